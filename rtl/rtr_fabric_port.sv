@@ -1,0 +1,417 @@
+module rtr_fabric_port #(
+  parameter int PORT = 0
+) (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             tx_clk,
+  input  logic             rx_clk,
+  input  logic             test_mode,
+  input  logic             port_reset,
+  input  logic             port_enable,
+  input  logic [4:0]       cfg_node_x,
+  input  logic [4:0]       cfg_node_y,
+  input  logic [4:0]       cfg_node_z,
+  input  logic [2:0]       cfg_radius,
+  input  logic [15:0]      cfg_wdog_flit,
+  input  logic [15:0]      cfg_wdog_answer,
+  input  logic [15:0]      cfg_wdog_clock,
+  input  logic [6:0]       usable,
+  input  logic             link_faulty,
+
+  input  logic [15:0]      rx_data,
+  input  logic             rx_valid,
+  input  logic             rx_last,
+  input  logic             rx_prio,
+  input  logic             rx_arb,
+  input  logic             rx_ack,
+  input  logic             rx_nack,
+  input  logic             rx_ackvc,
+  input  logic             rx_ackseq,
+  output logic             clk_out,
+  output logic [15:0]      tx_data,
+  output logic             tx_valid,
+  output logic             tx_last,
+  output logic             tx_prio,
+  output logic             tx_oe,
+  output logic             tx_arb,
+  output logic             tx_ack,
+  output logic             tx_nack,
+  output logic             tx_ackvc,
+  output logic             tx_ackseq,
+
+  output logic [1:0]       in_claim_req,
+  output logic [1:0][14:0] in_claim_sender,
+  output logic [1:0][14:0] in_claim_dest,
+  input  logic [1:0]       in_claim_done,
+  input  logic [1:0]       in_claim_ok,
+  output logic [1:0]       in_word_valid,
+  output logic [1:0][31:0] in_word_data,
+  input  logic [1:0]       in_word_taken,
+  output logic [1:0]       in_route_valid,
+  output logic [1:0][6:0]  in_route_best,
+  output logic [1:0][6:0]  in_route_nofar,
+  output logic [1:0]       in_route_fault,
+  output logic [1:0]       in_end_valid,
+  output logic [1:0]       in_end_good,
+
+  output logic [1:0]       out_open,
+  output logic [1:0]       out_word_ready,
+  input  logic [1:0]       out_word_valid,
+  input  logic [1:0][31:0] out_word_data,
+  input  logic [1:0][5:0]  out_word_index,
+  input  logic [1:0]       out_word_last,
+  input  logic [1:0]       out_word_bad,
+  input  logic [1:0]       out_word_nofar,
+  input  logic [1:0]       out_word_fault,
+  output logic [1:0]       out_ack,
+  output logic [1:0]       out_nack,
+  input  logic             out_wanted,
+  input  logic             route_hint,
+
+  output logic             hint_valid,
+  output logic [6:0]       hint_best,
+  output logic             slice_in_reset,
+
+  output logic             ev_pkt_in,
+  output logic             ev_nack_sent,
+  output logic             ev_crc_err,
+  output logic             ev_wdog,
+  output logic             ev_answer_timeout,
+  output logic             fault_set_link
+);
+
+  localparam bit OWNER = PORT < 3;
+
+  logic        slice_request_n;
+  logic        rx_rst_n;
+  logic        tx_rst_n;
+  logic        slice_rst_n;
+  logic        monitor_rst_n;
+  logic        slice_running;
+
+  logic        flit_write;
+  logic [17:0] flit_write_data;
+  logic        answer_write;
+  logic [2:0]  answer_write_data;
+  logic        arb_level;
+  logic        clock_toggle;
+  logic [17:0] flit_read_data;
+  logic        flit_empty;
+  logic        flit_read;
+  logic [2:0]  reply_data;
+  logic        reply_empty;
+  logic        reply_read;
+  logic        peer_arb;
+
+  logic        own_flit;
+  logic        close;
+  logic        flit_seen;
+  logic        packet_open;
+  logic        last_seen;
+  logic        flit0_valid;
+  logic [15:0] flit0_data;
+  logic        word0_valid;
+  logic        word0_vc;
+  logic [31:0] word0_data;
+  logic        word1_valid;
+  logic        word1_vc;
+  logic [31:0] word1_data;
+  logic [1:0]       route_valid;
+  logic [1:0][6:0]  route_best;
+  logic [1:0][6:0]  route_nofar;
+  logic [1:0]       route_fault;
+  logic [1:0]       route_eject;
+
+  logic [1:0]  answer_ready;
+  logic [1:0]  answer_request;
+  logic [1:0]  answer_nack;
+  logic [1:0]  answer_seq;
+  logic        answer_valid;
+  logic        answer_negative;
+  logic        answer_vc;
+  logic        answer_bit;
+  logic        update;
+  logic        egress_waiting;
+  logic        tx_busy;
+  logic [1:0]  last_sent;
+  logic [1:0]  next_seq;
+  logic [1:0]  word0_arrived;
+  logic        want_send;
+  logic        drive;
+  logic        arb;
+  logic        start_allow;
+  logic        answer_matched;
+
+  // slice resets: either half in reset holds the core half
+  assign slice_request_n = core_rst_n && !port_reset;
+
+  rtr_reset_sync rx_reset (
+    .clk       (rx_clk),
+    .test_mode (test_mode),
+    .arst_n    (slice_request_n),
+    .rst_n     (rx_rst_n)
+  );
+
+  rtr_reset_sync tx_reset (
+    .clk       (tx_clk),
+    .test_mode (test_mode),
+    .arst_n    (slice_request_n),
+    .rst_n     (tx_rst_n)
+  );
+
+  rtr_reset_sync core_reset (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (slice_request_n && rx_rst_n && tx_rst_n),
+    .rst_n     (slice_rst_n)
+  );
+
+  rtr_reset_sync monitor_reset (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (slice_request_n),
+    .rst_n     (monitor_rst_n)
+  );
+
+  rtr_sync #(.WIDTH(1)) running_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (slice_rst_n),
+    .q     (slice_running)
+  );
+
+  assign slice_in_reset = !slice_running;
+
+  // receive
+  rtr_link_rx receive (
+    .rx_clk       (rx_clk),
+    .rx_rst_n     (rx_rst_n),
+    .core_active  (slice_rst_n),
+    .rx_data      (rx_data),
+    .rx_valid     (rx_valid),
+    .rx_last      (rx_last),
+    .rx_prio      (rx_prio),
+    .rx_arb       (rx_arb),
+    .rx_ack       (rx_ack),
+    .rx_nack      (rx_nack),
+    .rx_ackvc     (rx_ackvc),
+    .rx_ackseq    (rx_ackseq),
+    .flit_write   (flit_write),
+    .flit_data    (flit_write_data),
+    .answer_write (answer_write),
+    .answer_data  (answer_write_data),
+    .arb_level    (arb_level),
+    .clock_toggle (clock_toggle)
+  );
+
+  rtr_link_fifo #(.WIDTH(18), .DEPTH(8)) flit_fifo (
+    .write_clk    (rx_clk),
+    .write_rst_n  (rx_rst_n),
+    .write_enable (flit_write),
+    .write_data   (flit_write_data),
+    .write_full   (),
+    .read_clk     (core_clk),
+    .read_rst_n   (slice_rst_n),
+    .read_enable  (flit_read),
+    .read_data    (flit_read_data),
+    .read_empty   (flit_empty)
+  );
+
+  rtr_link_fifo #(.WIDTH(3), .DEPTH(4)) answer_fifo (
+    .write_clk    (rx_clk),
+    .write_rst_n  (rx_rst_n),
+    .write_enable (answer_write),
+    .write_data   (answer_write_data),
+    .write_full   (),
+    .read_clk     (core_clk),
+    .read_rst_n   (slice_rst_n),
+    .read_enable  (reply_read),
+    .read_data    (reply_data),
+    .read_empty   (reply_empty)
+  );
+
+  rtr_sync #(.WIDTH(1)) arb_sync (
+    .clk   (core_clk),
+    .rst_n (slice_rst_n),
+    .d     (arb_level),
+    .q     (peer_arb)
+  );
+
+  rtr_flit_assembler assembler (
+    .clk             (core_clk),
+    .rst_n           (slice_rst_n),
+    .hold_rst_n      (core_rst_n),
+    .flush           (slice_in_reset),
+    .port_enable     (port_enable),
+    .fifo_data       (flit_read_data),
+    .fifo_empty      (flit_empty),
+    .fifo_read       (flit_read),
+    .own_flit        (own_flit),
+    .close           (close),
+    .flit_seen       (flit_seen),
+    .packet_open     (packet_open),
+    .last_seen       (last_seen),
+    .flit0_valid     (flit0_valid),
+    .flit0_data      (flit0_data),
+    .word0_valid     (word0_valid),
+    .word0_vc        (word0_vc),
+    .word0_data      (word0_data),
+    .word1_valid     (word1_valid),
+    .word1_vc        (word1_vc),
+    .word1_data      (word1_data),
+    .route_valid     (route_valid),
+    .route_best      (route_best),
+    .route_nofar     (route_nofar),
+    .route_fault     (route_fault),
+    .in_claim_req    (in_claim_req),
+    .in_claim_sender (in_claim_sender),
+    .in_claim_dest   (in_claim_dest),
+    .in_claim_done   (in_claim_done),
+    .in_claim_ok     (in_claim_ok),
+    .in_word_valid   (in_word_valid),
+    .in_word_data    (in_word_data),
+    .in_word_taken   (in_word_taken),
+    .in_route_valid  (in_route_valid),
+    .in_route_best   (in_route_best),
+    .in_route_nofar  (in_route_nofar),
+    .in_route_fault  (in_route_fault),
+    .in_end_valid    (in_end_valid),
+    .in_end_good     (in_end_good),
+    .answer_ready    (answer_ready),
+    .answer_request  (answer_request),
+    .answer_nack     (answer_nack),
+    .answer_seq      (answer_seq),
+    .ev_crc_err      (ev_crc_err)
+  );
+
+  rtr_route_unit route (
+    .clk         (core_clk),
+    .rst_n       (slice_rst_n),
+    .cfg_node_x  (cfg_node_x),
+    .cfg_node_y  (cfg_node_y),
+    .cfg_node_z  (cfg_node_z),
+    .cfg_radius  (cfg_radius),
+    .usable      (usable),
+    .word0_valid (word0_valid),
+    .word0_vc    (word0_vc),
+    .word0_data  (word0_data),
+    .flit0_valid (flit0_valid),
+    .flit0_data  (flit0_data),
+    .word1_valid (word1_valid),
+    .word1_vc    (word1_vc),
+    .word1_data  (word1_data),
+    .hint_valid  (hint_valid),
+    .hint_best   (hint_best),
+    .route_valid (route_valid),
+    .route_best  (route_best),
+    .route_nofar (route_nofar),
+    .route_fault (route_fault),
+    .route_eject (route_eject)
+  );
+
+  rtr_link_watchdog watchdog (
+    .clk             (core_clk),
+    .rst_n           (slice_rst_n),
+    .monitor_rst_n   (monitor_rst_n),
+    .cfg_wdog_flit   (cfg_wdog_flit),
+    .cfg_wdog_clock  (cfg_wdog_clock),
+    .packet_open     (packet_open),
+    .flit_seen       (flit_seen),
+    .clock_toggle    (clock_toggle),
+    .answer_timeout  (ev_answer_timeout),
+    .answer_matched  (answer_matched),
+    .close           (close),
+    .ev_wdog         (ev_wdog),
+    .fault_set_link  (fault_set_link)
+  );
+
+  // channel turn and answers
+  assign want_send = out_wanted || route_hint || egress_waiting || (!OWNER && tx_busy);
+
+  for (genvar v = 0; v < 2; v++) begin : arrival
+    assign word0_arrived[v] = out_word_valid[v] && out_word_index[v] == 6'd0;
+  end
+
+  rtr_link_ctrl #(.OWNER(OWNER)) control (
+    .clk             (core_clk),
+    .rst_n           (slice_rst_n),
+    .hold_rst_n      (core_rst_n),
+    .flush           (slice_in_reset),
+    .update          (update),
+    .port_enable     (port_enable),
+    .link_faulty     (link_faulty),
+    .cfg_wdog_answer (cfg_wdog_answer),
+    .cfg_wdog_flit   (cfg_wdog_flit),
+    .peer_arb        (peer_arb),
+    .want_send       (want_send),
+    .tx_busy         (tx_busy),
+    .last_seen       (last_seen),
+    .drive           (drive),
+    .arb             (arb),
+    .start_allow     (start_allow),
+    .answer_request  (answer_request),
+    .answer_nack     (answer_nack),
+    .answer_seq      (answer_seq),
+    .answer_ready    (answer_ready),
+    .answer_valid    (answer_valid),
+    .answer_negative (answer_negative),
+    .answer_vc       (answer_vc),
+    .answer_bit      (answer_bit),
+    .ev_pkt_in       (ev_pkt_in),
+    .ev_nack_sent    (ev_nack_sent),
+    .reply_data      (reply_data),
+    .reply_empty     (reply_empty),
+    .reply_read      (reply_read),
+    .word0_arrived   (word0_arrived),
+    .last_sent       (last_sent),
+    .next_seq        (next_seq),
+    .out_open        (out_open),
+    .out_ack         (out_ack),
+    .out_nack        (out_nack),
+    .answer_timeout  (ev_answer_timeout),
+    .answer_matched  (answer_matched)
+  );
+
+  // transmit
+  rtr_link_tx transmit (
+    .core_clk        (core_clk),
+    .core_rst_n      (slice_rst_n),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .flush           (slice_in_reset),
+    .port_enable     (port_enable),
+    .out_word_valid  (out_word_valid),
+    .out_word_data   (out_word_data),
+    .out_word_index  (out_word_index),
+    .out_word_last   (out_word_last),
+    .out_word_bad    (out_word_bad),
+    .out_word_nofar  (out_word_nofar),
+    .out_word_fault  (out_word_fault),
+    .out_word_ready  (out_word_ready),
+    .next_seq        (next_seq),
+    .update          (update),
+    .egress_waiting  (egress_waiting),
+    .tx_busy         (tx_busy),
+    .last_sent       (last_sent),
+    .own_flit        (own_flit),
+    .drive           (drive),
+    .arb             (arb),
+    .start_allow     (start_allow),
+    .answer_valid    (answer_valid),
+    .answer_negative (answer_negative),
+    .answer_vc       (answer_vc),
+    .answer_bit      (answer_bit),
+    .clk_out         (clk_out),
+    .tx_data         (tx_data),
+    .tx_valid        (tx_valid),
+    .tx_last         (tx_last),
+    .tx_prio         (tx_prio),
+    .tx_oe           (tx_oe),
+    .tx_arb          (tx_arb),
+    .tx_ack          (tx_ack),
+    .tx_nack         (tx_nack),
+    .tx_ackvc        (tx_ackvc),
+    .tx_ackseq       (tx_ackseq)
+  );
+
+endmodule

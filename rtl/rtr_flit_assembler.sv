@@ -1,0 +1,460 @@
+module rtr_flit_assembler (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             hold_rst_n,
+  input  logic             flush,
+  input  logic             port_enable,
+
+  input  logic [17:0]      fifo_data,
+  input  logic             fifo_empty,
+  output logic             fifo_read,
+
+  input  logic             own_flit,
+  input  logic             close,
+  output logic             flit_seen,
+  output logic             packet_open,
+  output logic             last_seen,
+
+  output logic             flit0_valid,
+  output logic [15:0]      flit0_data,
+  output logic             word0_valid,
+  output logic             word0_vc,
+  output logic [31:0]      word0_data,
+  output logic             word1_valid,
+  output logic             word1_vc,
+  output logic [31:0]      word1_data,
+  input  logic [1:0]       route_valid,
+  input  logic [1:0][6:0]  route_best,
+  input  logic [1:0][6:0]  route_nofar,
+  input  logic [1:0]       route_fault,
+
+  output logic [1:0]       in_claim_req,
+  output logic [1:0][14:0] in_claim_sender,
+  output logic [1:0][14:0] in_claim_dest,
+  input  logic [1:0]       in_claim_done,
+  input  logic [1:0]       in_claim_ok,
+  output logic [1:0]       in_word_valid,
+  output logic [1:0][31:0] in_word_data,
+  input  logic [1:0]       in_word_taken,
+  output logic [1:0]       in_route_valid,
+  output logic [1:0][6:0]  in_route_best,
+  output logic [1:0][6:0]  in_route_nofar,
+  output logic [1:0]       in_route_fault,
+  output logic [1:0]       in_end_valid,
+  output logic [1:0]       in_end_good,
+
+  input  logic [1:0]       answer_ready,
+  output logic [1:0]       answer_request,
+  output logic [1:0]       answer_nack,
+  output logic [1:0]       answer_seq,
+  output logic             ev_crc_err
+);
+
+  localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
+
+  // queue entry fields
+  localparam int E_FIRST = 32;
+  localparam int E_LAST = 33;
+  localparam int E_GOOD = 34;
+  localparam int E_MARKER = 35;
+  localparam int E_ANSWER = 36;
+
+  logic        stage_valid;
+  logic [15:0] stage_data;
+  logic        stage_last;
+  logic        stage_vc;
+  logic        stage_consume;
+  logic [3:0]  echo_count;
+  logic        echo_block;
+
+  logic [1:0]       tail_half;
+  logic [1:0][15:0] tail_low;
+  logic [1:0][5:0]  word_index;
+  logic [1:0][5:0]  length;
+  logic [1:0]       length_bad;
+  logic [1:0]       tail_drop;
+  logic [1:0]       close_pending;
+  logic [1:0]       close_answer;
+  logic [1:0]       route_wait;
+
+  logic [1:0][1:0][36:0] queue_entry;
+  logic [1:0]            queue_write_ptr;
+  logic [1:0]            queue_read_ptr;
+  logic [1:0][1:0]       queue_count;
+  logic [1:0]            push;
+  logic [1:0][36:0]      push_entry;
+  logic [1:0]            pop;
+  logic [1:0][36:0]      head;
+  logic [1:0]            head_valid;
+
+  logic [1:0]       claim_wanted;
+  logic [1:0]       launch;
+  logic [1:0]       active_next;
+  logic [1:0]       drop_next;
+  logic [1:0]       claim_granted;
+  logic [1:0]       claim_refused;
+  logic [1:0]       claim_busy;
+  logic [1:0]       active;
+  logic [1:0]       head_drop;
+  logic [1:0]       current_seq;
+  logic [1:0]       route_pending;
+  logic [1:0][14:0] route_hold;
+  logic [1:0]       crc_error_pending;
+
+  logic [1:0]        hit;
+  logic [1:0]        consume;
+  logic [1:0]        crc_step;
+  logic [1:0]        crc_start;
+  logic [1:0][31:0]  crc_state;
+  logic [1:0][31:0]  crc_next;
+  logic [1:0]        limit_hit;
+  logic [1:0]        push_word;
+  logic [1:0]        refuse;
+  logic [1:0]        taken;
+  logic [1:0]        end_taken;
+  logic [1:0]        end_marker;
+  logic [1:0]        end_ready;
+  logic [1:0]        bad_end;
+
+  // own flits echo back through the shared pads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_count <= '0;
+    end else if (own_flit) begin
+      echo_count <= 4'd10;
+    end else if (echo_count != 4'd0) begin
+      echo_count <= echo_count - 4'd1;
+    end
+  end
+
+  assign echo_block = own_flit || echo_count != 4'd0;
+
+  // flit stage
+  assign fifo_read = !fifo_empty && !flush && (!stage_valid || stage_consume);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_data <= '0;
+      stage_last <= 1'b0;
+      stage_vc <= 1'b0;
+    end else if (!stage_valid || stage_consume) begin
+      stage_valid <= fifo_read;
+      stage_data <= fifo_data[15:0];
+      stage_last <= fifo_data[16];
+      stage_vc <= fifo_data[17];
+    end
+  end
+
+  assign stage_consume = |consume;
+  assign flit_seen = stage_consume && !echo_block;
+  assign last_seen = flit_seen && stage_last;
+  assign packet_open = |tail_half || |word_index;
+
+  // route unit strobes
+  assign flit0_valid = hit[stage_vc] && consume[stage_vc] && crc_start[stage_vc] && !stage_last;
+  assign flit0_data = stage_data;
+  assign word0_valid = push_word[stage_vc] && word_index[stage_vc] == 6'd0;
+  assign word0_vc = stage_vc;
+  assign word0_data = {stage_data, tail_low[stage_vc]};
+  assign word1_valid = push_word[stage_vc] && word_index[stage_vc] == 6'd1;
+  assign word1_vc = stage_vc;
+  assign word1_data = {stage_data, tail_low[stage_vc]};
+
+  for (genvar v = 0; v < 2; v++) begin : channel
+
+    logic [31:0] word;
+    logic        first_word;
+    logic        good;
+
+    assign word = {stage_data, tail_low[v]};
+    assign first_word = word_index[v] == 6'd0;
+    assign hit[v] = stage_valid && stage_vc == 1'(v) && !close;
+    assign limit_hit[v] = word_index[v] >= 6'd2 && word_index[v] >= (length_bad[v] ? 6'd40 : length[v]);
+    assign good = word_index[v] >= 6'd7 && !length_bad[v] && word_index[v] + 6'd1 == length[v] && crc_next[v] == RESIDUE;
+
+    // take the staged flit
+    always_comb begin
+      consume[v] = 1'b0;
+      push_word[v] = 1'b0;
+      crc_step[v] = 1'b0;
+      crc_start[v] = 1'b0;
+      if (hit[v]) begin
+        if (echo_block || tail_drop[v]) begin
+          consume[v] = 1'b1;
+        end else if (close_pending[v]) begin
+          consume[v] = 1'b0;
+        end else if (!tail_half[v]) begin
+          consume[v] = 1'b1;
+          crc_step[v] = 1'b1;
+          crc_start[v] = first_word;
+        end else if (first_word && claim_busy[v]) begin
+          consume[v] = 1'b0;
+        end else if (limit_hit[v]) begin
+          consume[v] = 1'b1;
+        end else if (queue_count[v] != 2'd2) begin
+          consume[v] = 1'b1;
+          push_word[v] = 1'b1;
+          crc_step[v] = 1'b1;
+        end
+      end
+    end
+
+    rtr_crc32 check (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .step       (crc_step[v]),
+      .start      (crc_start[v]),
+      .data       (stage_data),
+      .state      (crc_state[v]),
+      .state_next (crc_next[v])
+    );
+
+    // assembly context
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_half[v] <= 1'b0;
+        tail_low[v] <= '0;
+        word_index[v] <= '0;
+        length[v] <= '0;
+        length_bad[v] <= 1'b0;
+        tail_drop[v] <= 1'b0;
+        close_pending[v] <= 1'b0;
+        close_answer[v] <= 1'b0;
+      end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
+        tail_half[v] <= 1'b0;
+        word_index[v] <= '0;
+        tail_drop[v] <= 1'b0;
+        close_pending[v] <= word_index[v] != 6'd0;
+        close_answer[v] <= 1'b0;
+      end else if (close_pending[v]) begin
+        if (queue_count[v] != 2'd2) begin
+          close_pending[v] <= 1'b0;
+        end
+      end else if (hit[v] && consume[v] && !echo_block) begin
+        if (tail_drop[v]) begin
+          tail_drop[v] <= !stage_last;
+        end else if (!tail_half[v]) begin
+          if (stage_last) begin
+            word_index[v] <= '0;
+            close_pending[v] <= !first_word;
+            close_answer[v] <= 1'b1;
+          end else begin
+            tail_half[v] <= 1'b1;
+            tail_low[v] <= stage_data;
+          end
+        end else if (limit_hit[v]) begin
+          tail_half[v] <= 1'b0;
+          word_index[v] <= '0;
+          tail_drop[v] <= !stage_last;
+          close_pending[v] <= 1'b1;
+          close_answer[v] <= 1'b1;
+        end else begin
+          tail_half[v] <= 1'b0;
+          word_index[v] <= stage_last ? 6'd0 : word_index[v] + 6'd1;
+          if (word_index[v] == 6'd1) begin
+            length[v] <= word[5:0];
+            length_bad[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
+          end
+        end
+      end
+    end
+
+    // word queue
+    always_comb begin
+      push[v] = 1'b0;
+      push_entry[v] = '0;
+      if (push_word[v]) begin
+        push[v] = 1'b1;
+        push_entry[v] = {1'b0, 1'b0, stage_last && good, stage_last, first_word, word};
+      end else if (close_pending[v] && queue_count[v] != 2'd2) begin
+        push[v] = 1'b1;
+        push_entry[v] = {close_answer[v], 1'b1, 1'b0, 1'b0, 1'b0, 32'd0};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_write_ptr[v] <= 1'b0;
+        queue_read_ptr[v] <= 1'b0;
+        queue_count[v] <= '0;
+      end else begin
+        if (push[v]) begin
+          queue_write_ptr[v] <= !queue_write_ptr[v];
+        end
+        if (pop[v]) begin
+          queue_read_ptr[v] <= !queue_read_ptr[v];
+        end
+        queue_count[v] <= queue_count[v] + 2'(push[v]) - 2'(pop[v]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[v]) begin
+        queue_entry[v][queue_write_ptr[v]] <= push_entry[v];
+      end
+    end
+
+    assign head[v] = queue_entry[v][queue_read_ptr[v]];
+    assign head_valid[v] = queue_count[v] != 2'd0;
+
+    // one claimed packet per channel, so a claim waits for the previous end
+    assign claim_busy[v] = claim_wanted[v] || in_claim_req[v] || claim_granted[v] || claim_refused[v];
+    assign launch[v] = (claim_wanted[v] || (push_word[v] && first_word)) && !active_next[v] && !drop_next[v];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        claim_wanted[v] <= 1'b0;
+      end else begin
+        claim_wanted[v] <= (claim_wanted[v] || (push_word[v] && first_word)) && !launch[v];
+      end
+    end
+
+    // kept through a port reset until the buffer answers
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        in_claim_req[v] <= 1'b0;
+        in_claim_sender[v] <= '0;
+        in_claim_dest[v] <= '0;
+        claim_granted[v] <= 1'b0;
+        claim_refused[v] <= 1'b0;
+      end else begin
+        if (push_word[v] && first_word) begin
+          in_claim_sender[v] <= word[30:16];
+          in_claim_dest[v] <= word[14:0];
+        end
+        if (launch[v] && !flush) begin
+          in_claim_req[v] <= port_enable;
+          claim_refused[v] <= !port_enable;
+        end else if (in_claim_req[v] && in_claim_done[v]) begin
+          in_claim_req[v] <= 1'b0;
+          claim_granted[v] <= in_claim_ok[v];
+          claim_refused[v] <= !in_claim_ok[v];
+        end else if (flush) begin
+          claim_granted[v] <= claim_granted[v] && active[v];
+          claim_refused[v] <= 1'b0;
+        end else begin
+          if (taken[v] && head[v][E_FIRST]) begin
+            claim_granted[v] <= 1'b0;
+          end
+          if (refuse[v]) begin
+            claim_refused[v] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // head of the queue towards the buffer
+    assign end_ready[v] = answer_ready[v] && !route_wait[v] && !route_pending[v];
+    assign in_word_valid[v] = head_valid[v] && !head[v][E_MARKER] && !head_drop[v] && !flush
+                              && (active[v] || (head[v][E_FIRST] && claim_granted[v]))
+                              && (!head[v][E_LAST] || end_ready[v]);
+    assign in_word_data[v] = head[v][31:0];
+    assign taken[v] = in_word_taken[v] && in_word_valid[v];
+    assign refuse[v] = head_valid[v] && !head[v][E_MARKER] && head[v][E_FIRST] && !active[v] && !head_drop[v]
+                       && claim_refused[v] && answer_ready[v];
+    assign end_taken[v] = taken[v] && head[v][E_LAST];
+    assign end_marker[v] = head_valid[v] && head[v][E_MARKER] && active[v] && !flush
+                           && (!head[v][E_ANSWER] || answer_ready[v]) && !route_wait[v] && !route_pending[v];
+
+    always_comb begin
+      pop[v] = taken[v] || end_marker[v] || refuse[v];
+      if (head_valid[v] && head[v][E_MARKER] && !active[v]) begin
+        pop[v] = !head_drop[v] || !route_wait[v];
+      end
+      if (head_valid[v] && !head[v][E_MARKER] && head_drop[v]) begin
+        pop[v] = !head[v][E_LAST] || !route_wait[v];
+      end
+      if (head_valid[v] && !head[v][E_MARKER] && !head[v][E_FIRST] && !head_drop[v] && !active[v]) begin
+        pop[v] = 1'b1;
+      end
+    end
+
+    always_comb begin
+      active_next[v] = active[v];
+      drop_next[v] = head_drop[v];
+      if (taken[v]) begin
+        active_next[v] = !head[v][E_LAST];
+      end
+      if (end_marker[v]) begin
+        active_next[v] = 1'b0;
+      end
+      if (refuse[v]) begin
+        drop_next[v] = !head[v][E_LAST];
+      end
+      if (pop[v] && head_drop[v] && (head[v][E_LAST] || head[v][E_MARKER])) begin
+        drop_next[v] = 1'b0;
+      end
+      if (flush) begin
+        active_next[v] = 1'b0;
+        drop_next[v] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        active[v] <= 1'b0;
+        head_drop[v] <= 1'b0;
+        current_seq[v] <= 1'b0;
+      end else begin
+        active[v] <= active_next[v];
+        head_drop[v] <= drop_next[v];
+        if (taken[v] && head[v][E_FIRST]) begin
+          current_seq[v] <= head[v][31];
+        end
+      end
+    end
+
+    assign in_end_valid[v] = end_taken[v] || end_marker[v] || (flush && (active[v] || claim_granted[v]));
+    assign in_end_good[v] = end_taken[v] && head[v][E_GOOD];
+    assign bad_end[v] = (end_taken[v] && !head[v][E_GOOD]) || end_marker[v];
+
+    // answers to the neighbour
+    assign answer_request[v] = end_taken[v] || (end_marker[v] && head[v][E_ANSWER]) || refuse[v];
+    assign answer_nack[v] = !(end_taken[v] && head[v][E_GOOD]);
+    assign answer_seq[v] = (refuse[v] || head[v][E_FIRST]) ? head[v][31] : current_seq[v];
+
+    // route result, passed on once the packet owns a slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        route_wait[v] <= 1'b0;
+        route_pending[v] <= 1'b0;
+        route_hold[v] <= '0;
+      end else begin
+        if (word1_valid && word1_vc == 1'(v)) begin
+          route_wait[v] <= 1'b1;
+        end else if (route_valid[v]) begin
+          route_wait[v] <= 1'b0;
+        end
+        if (route_valid[v] && !head_drop[v] && !refuse[v]) begin
+          route_pending[v] <= 1'b1;
+          route_hold[v] <= {route_fault[v], route_nofar[v], route_best[v]};
+        end else if (in_route_valid[v] || refuse[v]) begin
+          route_pending[v] <= 1'b0;
+        end
+      end
+    end
+
+    assign in_route_valid[v] = route_pending[v] && active[v] && !flush;
+    assign in_route_best[v] = route_hold[v][6:0];
+    assign in_route_nofar[v] = route_hold[v][13:7];
+    assign in_route_fault[v] = route_hold[v][14];
+
+  end
+
+  // one crc event a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_error_pending <= '0;
+      ev_crc_err <= 1'b0;
+    end else begin
+      ev_crc_err <= |crc_error_pending;
+      if (crc_error_pending[1]) begin
+        crc_error_pending <= {bad_end[1], crc_error_pending[0] || bad_end[0]};
+      end else begin
+        crc_error_pending <= {bad_end[1], bad_end[0]};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+module rtr_link_watchdog (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        monitor_rst_n,
+  input  logic [15:0] cfg_wdog_flit,
+  input  logic [15:0] cfg_wdog_clock,
+
+  input  logic        packet_open,
+  input  logic        flit_seen,
+  input  logic        clock_toggle,
+  input  logic        answer_timeout,
+  input  logic        answer_matched,
+
+  output logic        close,
+  output logic        ev_wdog,
+  output logic        fault_set_link
+);
+
+  logic [15:0] flit_timer;
+  logic        flit_expired;
+  logic        toggle_synced;
+  logic        toggle_previous;
+  logic        clock_edge;
+  logic [15:0] clock_timer;
+  logic        clock_lost;
+  logic        clock_expired;
+  logic [1:0]  timeout_run;
+  logic        answer_fault;
+
+  // stopped packet
+  assign flit_expired = packet_open && flit_timer >= cfg_wdog_flit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flit_timer <= '0;
+    end else if (flit_seen || !packet_open || close) begin
+      flit_timer <= '0;
+    end else if (flit_timer != 16'hFFFF) begin
+      flit_timer <= flit_timer + 16'd1;
+    end
+  end
+
+  // clock loss, on its own reset so that it also sees a neighbour whose clock never started
+  rtr_sync #(.WIDTH(1)) toggle_sync_stage (
+    .clk   (clk),
+    .rst_n (monitor_rst_n),
+    .d     (clock_toggle),
+    .q     (toggle_synced)
+  );
+
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      toggle_previous <= 1'b0;
+      clock_edge <= 1'b0;
+      clock_timer <= '0;
+      clock_lost <= 1'b0;
+    end else begin
+      toggle_previous <= toggle_synced;
+      clock_edge <= toggle_previous != toggle_synced;
+      if (clock_edge) begin
+        clock_timer <= '0;
+        clock_lost <= 1'b0;
+      end else if (clock_timer >= cfg_wdog_clock) begin
+        clock_lost <= 1'b1;
+      end else begin
+        clock_timer <= clock_timer + 16'd1;
+      end
+    end
+  end
+
+  assign clock_expired = clock_timer >= cfg_wdog_clock && !clock_edge && !clock_lost;
+
+  // answer timeouts in a row
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_run <= '0;
+    end else if (answer_matched) begin
+      timeout_run <= '0;
+    end else if (answer_timeout) begin
+      timeout_run <= timeout_run + 2'd1;
+    end
+  end
+
+  assign answer_fault = answer_timeout && timeout_run == 2'd3;
+
+  // events
+  assign close = flit_expired || clock_expired;
+
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      ev_wdog <= 1'b0;
+      fault_set_link <= 1'b0;
+    end else begin
+      ev_wdog <= flit_expired || (clock_expired && packet_open);
+      fault_set_link <= clock_expired || answer_fault;
+    end
+  end
+
+endmodule

@@ -1,0 +1,651 @@
+module tb_fabric_port;
+
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic rst_n_a = 1'b0;
+  logic rst_n_b = 1'b0;
+  logic port_reset_a = 1'b0;
+  logic port_reset_b = 1'b0;
+  logic port_enable_a = 1'b1;
+  logic port_enable_b = 1'b1;
+
+  // the neighbour runs 4 ppm slow
+  always #3750 clk_a = !clk_a;
+  always #3750.015 clk_b = !clk_b;
+
+  logic        a_clk_out;
+  logic [15:0] a_tx_data;
+  logic        a_tx_valid;
+  logic        a_tx_last;
+  logic        a_tx_prio;
+  logic        a_tx_oe;
+  logic        a_tx_arb;
+  logic        a_tx_ack;
+  logic        a_tx_nack;
+  logic        a_tx_ackvc;
+  logic        a_tx_ackseq;
+  logic        b_clk_out;
+  logic [15:0] b_tx_data;
+  logic        b_tx_valid;
+  logic        b_tx_last;
+  logic        b_tx_prio;
+  logic        b_tx_oe;
+  logic        b_tx_arb;
+  logic        b_tx_ack;
+  logic        b_tx_nack;
+  logic        b_tx_ackvc;
+  logic        b_tx_ackseq;
+
+  // shared data wires seen by both sides, back channel point to point
+  logic [15:0] bus_data;
+  logic        bus_valid;
+  logic        bus_last;
+  logic        bus_prio;
+  logic [15:0] corrupt_mask = '0;
+  bit          stop_clock_to_a;
+  bit          mask_answers_to_a;
+  logic        inject_ack;
+  logic        inject_seq;
+  logic        inject_vc;
+  logic        a_rx_clk;
+
+  always_comb begin
+    if (a_tx_oe) begin
+      bus_data = a_tx_data ^ corrupt_mask;
+      bus_valid = a_tx_valid;
+      bus_last = a_tx_last;
+      bus_prio = a_tx_prio;
+    end else if (b_tx_oe) begin
+      bus_data = b_tx_data ^ corrupt_mask;
+      bus_valid = b_tx_valid;
+      bus_last = b_tx_last;
+      bus_prio = b_tx_prio;
+    end else begin
+      bus_data = '0;
+      bus_valid = 1'b0;
+      bus_last = 1'b0;
+      bus_prio = 1'b0;
+    end
+  end
+
+  assign a_rx_clk = b_clk_out && !stop_clock_to_a;
+
+  tb_node #(.PORT(0)) a (
+    .core_clk    (clk_a),
+    .rst_n       (rst_n_a),
+    .port_reset  (port_reset_a),
+    .port_enable (port_enable_a),
+    .rx_clk      (a_rx_clk),
+    .rx_data     (bus_data),
+    .rx_valid    (bus_valid),
+    .rx_last     (bus_last),
+    .rx_prio     (bus_prio),
+    .rx_arb      (b_tx_arb),
+    .rx_ack      ((b_tx_ack && !mask_answers_to_a) || inject_ack),
+    .rx_nack     (b_tx_nack && !mask_answers_to_a),
+    .rx_ackvc    (inject_ack ? inject_vc : b_tx_ackvc),
+    .rx_ackseq   (inject_ack ? inject_seq : b_tx_ackseq),
+    .clk_out     (a_clk_out),
+    .tx_data     (a_tx_data),
+    .tx_valid    (a_tx_valid),
+    .tx_last     (a_tx_last),
+    .tx_prio     (a_tx_prio),
+    .tx_oe       (a_tx_oe),
+    .tx_arb      (a_tx_arb),
+    .tx_ack      (a_tx_ack),
+    .tx_nack     (a_tx_nack),
+    .tx_ackvc    (a_tx_ackvc),
+    .tx_ackseq   (a_tx_ackseq)
+  );
+
+  tb_node #(.PORT(3)) b (
+    .core_clk    (clk_b),
+    .rst_n       (rst_n_b),
+    .port_reset  (port_reset_b),
+    .port_enable (port_enable_b),
+    .rx_clk      (a_clk_out),
+    .rx_data     (bus_data),
+    .rx_valid    (bus_valid),
+    .rx_last     (bus_last),
+    .rx_prio     (bus_prio),
+    .rx_arb      (a_tx_arb),
+    .rx_ack      (a_tx_ack),
+    .rx_nack     (a_tx_nack),
+    .rx_ackvc    (a_tx_ackvc),
+    .rx_ackseq   (a_tx_ackseq),
+    .clk_out     (b_clk_out),
+    .tx_data     (b_tx_data),
+    .tx_valid    (b_tx_valid),
+    .tx_last     (b_tx_last),
+    .tx_prio     (b_tx_prio),
+    .tx_oe       (b_tx_oe),
+    .tx_arb      (b_tx_arb),
+    .tx_ack      (b_tx_ack),
+    .tx_nack     (b_tx_nack),
+    .tx_ackvc    (b_tx_ackvc),
+    .tx_ackseq   (b_tx_ackseq)
+  );
+
+  int failures;
+  int checks;
+  longint cycle_a;
+  longint cycle_b;
+
+  always @(posedge clk_a) cycle_a <= cycle_a + 1;
+  always @(posedge clk_b) cycle_b <= cycle_b + 1;
+
+  function automatic void check(bit condition, string name);
+    checks = checks + 1;
+    if (condition) begin
+      $display("PASS %s", name);
+    end else begin
+      $display("FAIL %s", name);
+      failures = failures + 1;
+    end
+  endfunction
+
+  // never both drivers on the wires
+  int contention;
+  int overflow_b;
+  always @(posedge a_clk_out) begin
+    if (b.port.flit_write && b.port.flit_fifo.write_full) begin
+      overflow_b <= overflow_b + 1;
+    end
+  end
+  always @(posedge clk_a) begin
+    if (a_tx_oe && b_tx_oe) begin
+      contention <= contention + 1;
+    end
+  end
+
+  // link monitor per direction
+  int     turns;
+  logic   last_driver;
+  always @(posedge clk_a) begin
+    if (a_tx_oe || b_tx_oe) begin
+      if (a_tx_oe != last_driver) begin
+        turns <= turns + 1;
+      end
+      last_driver <= a_tx_oe;
+    end
+  end
+
+  int      misaligned [2];
+  int      seq_errors [2];
+  int      max_run [2];
+  longint  start_time [2][$];
+  int      start_vc [2][$];
+
+  task automatic monitor(int side);
+    bit      half;
+    logic    half_vc;
+    bit      in_packet [2];
+    logic    last_seq [2];
+    bit      seen_seq [2];
+    int      run;
+    int      flit_count [2];
+    logic    oe;
+    logic    valid;
+    logic    last;
+    logic    prio;
+    logic [15:0] data;
+    half = 0;
+    run = 0;
+    in_packet[0] = 0;
+    in_packet[1] = 0;
+    seen_seq[0] = 0;
+    seen_seq[1] = 0;
+    forever begin
+      if (side == 0) begin
+        @(posedge a_clk_out);
+        oe = a_tx_oe;
+        valid = a_tx_valid;
+        last = a_tx_last;
+        prio = a_tx_prio;
+        data = a_tx_data;
+      end else begin
+        @(posedge b_clk_out);
+        oe = b_tx_oe;
+        valid = b_tx_valid;
+        last = b_tx_last;
+        prio = b_tx_prio;
+        data = b_tx_data;
+      end
+      if (valid && !oe) begin
+        misaligned[side] = misaligned[side] + 1;
+      end
+      if (oe && valid) begin
+        run = run + 1;
+        if (run > max_run[side]) begin
+          max_run[side] = run;
+        end
+        if (half && prio != half_vc) begin
+          misaligned[side] = misaligned[side] + 1;
+        end
+        if (!in_packet[prio]) begin
+          in_packet[prio] = 1;
+          flit_count[prio] = 0;
+          start_time[side].push_back($time);
+          start_vc[side].push_back(int'(prio));
+        end
+        if (flit_count[prio] == 1) begin
+          if (seen_seq[prio] && data[15] == last_seq[prio]) begin
+            seq_errors[side] = seq_errors[side] + 1;
+          end
+          seen_seq[prio] = 1;
+          last_seq[prio] = data[15];
+        end
+        flit_count[prio] = flit_count[prio] + 1;
+        half = !half;
+        half_vc = prio;
+        if (last) begin
+          in_packet[prio] = 0;
+          if (half) begin
+            misaligned[side] = misaligned[side] + 1;
+          end
+        end
+      end else begin
+        run = 0;
+      end
+    end
+  endtask
+
+  initial fork
+    monitor(0);
+    monitor(1);
+  join_none
+
+  // reference crc over words as sent on the link
+  function automatic logic [31:0] crc_words(logic [31:0] words [40], int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int k = 0; k < count; k++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        crc = {1'b0, crc[31:1]} ^ ({32{crc[0] ^ words[k][bit_index]}} & 32'hEDB8_8320);
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // every packet sent from one side arrives good at the other, with the header updated and a fresh crc
+  int delivered [128];
+
+  function automatic int check_delivery(int direction, int first_rx, int last_id_from, int last_id_to, string name);
+    logic [31:0] words [40];
+    logic [31:0] sent [40];
+    int          length;
+    int          id;
+    int          bad_content;
+    int          missing;
+    int          duplicates;
+    int          received;
+    bad_content = 0;
+    missing = 0;
+    duplicates = 0;
+    for (int k = 0; k < 128; k++) begin
+      delivered[k] = 0;
+    end
+    received = direction == 0 ? b.stub.rx_count : a.stub.rx_count;
+    for (int r = first_rx; r < received; r++) begin
+      if (direction == 0) begin
+        if (!b.stub.rx_good[r]) continue;
+        length = b.stub.rx_len[r];
+        for (int k = 0; k < 40; k++) words[k] = b.stub.rx_mem[r][k];
+      end else begin
+        if (!a.stub.rx_good[r]) continue;
+        length = a.stub.rx_len[r];
+        for (int k = 0; k < 40; k++) words[k] = a.stub.rx_mem[r][k];
+      end
+      id = int'(words[2][6:0]);
+      delivered[id] = delivered[id] + 1;
+      for (int k = 0; k < 40; k++) begin
+        sent[k] = direction == 0 ? a.stub.tx_mem[id][k] : b.stub.tx_mem[id][k];
+      end
+      if (length != int'(sent[1][5:0])) bad_content = bad_content + 1;
+      if (words[0][30:0] != sent[0][30:0]) bad_content = bad_content + 1;
+      if (words[1][14:10] != sent[1][14:10] - 5'd1) bad_content = bad_content + 1;
+      if ({words[1][31:15], words[1][9:0]} != {sent[1][31:15], sent[1][9:0]}) bad_content = bad_content + 1;
+      for (int k = 2; k < length - 1; k++) begin
+        if (words[k] != sent[k]) bad_content = bad_content + 1;
+      end
+      if (words[length - 1] != crc_words(words, length - 1)) bad_content = bad_content + 1;
+    end
+    for (int id2 = last_id_from; id2 < last_id_to; id2++) begin
+      if (delivered[id2] == 0) missing = missing + 1;
+      if (delivered[id2] > 1) duplicates = duplicates + 1;
+    end
+    $display("  %s: %0d received, %0d missing, %0d duplicated, %0d content errors", name, received - first_rx,
+             missing, duplicates, bad_content);
+    check(missing == 0 && bad_content == 0, name);
+    return duplicates;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int count;
+    count = 0;
+    while (count < limit && (a.stub.busy() || b.stub.busy())) begin
+      @(posedge clk_a);
+      count = count + 1;
+    end
+    repeat (200) @(posedge clk_a);
+  endtask
+
+  function automatic int new_packet(int side, int vc, int len);
+    int id;
+    if (side == 0) begin
+      id = a.stub.make_packet(vc, len, len, 15'h0123, 15'h0456);
+      a.stub.send(id);
+    end else begin
+      id = b.stub.make_packet(vc, len, len, 15'h0456, 15'h0123);
+      b.stub.send(id);
+    end
+    return id;
+  endfunction
+
+  int first_a;
+  int first_b;
+  int rx_a_before;
+  int rx_b_before;
+  int id;
+  int counter_before;
+  int acks_before;
+  int nacks_before;
+  int duplicates;
+  longint t0;
+  longint t1;
+  longint worst;
+
+  initial begin
+    a.wdog_flit = 16'd256;
+    a.wdog_answer = 16'd1024;
+    a.wdog_clock = 16'd64;
+    b.wdog_flit = 16'd256;
+    b.wdog_answer = 16'd1024;
+    b.wdog_clock = 16'd64;
+    a.stub.claim_delay = 2;
+    b.stub.claim_delay = 2;
+    inject_ack = 1'b0;
+    inject_seq = 1'b0;
+    inject_vc = 1'b0;
+    repeat (10) @(posedge clk_a);
+    @(posedge clk_a);
+    rst_n_a <= 1'b1;
+    @(posedge clk_b);
+    rst_n_b <= 1'b1;
+    repeat (50) @(posedge clk_a);
+
+    // one direction, both channels, all lengths
+    $display("-- basic traffic, owner to requester");
+    first_a = a.stub.next_id;
+    for (int k = 0; k < 6; k++) begin
+      id = new_packet(0, k % 2, 8 + k * 6);
+    end
+    wait_quiet(20000);
+    void'(check_delivery(0, 0, first_a, a.stub.next_id, "owner to requester delivery and crc"));
+    check(a.stub.acks[0] + a.stub.acks[1] == 6 && a.stub.nacks[0] + a.stub.nacks[1] == 0, "six acks, no nack");
+    check(b.count_pkt_in == 6, "ev_pkt_in counted six");
+    check(seq_errors[0] == 0, "sequence bit alternates per channel");
+
+    // requester sends after request and grant
+    $display("-- requester to owner");
+    rx_a_before = a.stub.rx_count;
+    first_b = b.stub.next_id;
+    for (int k = 0; k < 4; k++) begin
+      id = new_packet(1, k % 2, 10 + k);
+    end
+    wait_quiet(20000);
+    void'(check_delivery(1, rx_a_before, first_b, b.stub.next_id, "requester to owner delivery and crc"));
+
+    // traffic both ways at once
+    $display("-- both directions");
+    rx_a_before = a.stub.rx_count;
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    first_b = b.stub.next_id;
+    t0 = turns;
+    for (int k = 0; k < 5; k++) begin
+      id = new_packet(0, 0, 20);
+      id = new_packet(1, 0, 20);
+    end
+    wait_quiet(40000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "both ways, owner side delivered"));
+    void'(check_delivery(1, rx_a_before, first_b, b.stub.next_id, "both ways, requester side delivered"));
+    $display("  channel turns during the exchange: %0d", turns - t0);
+    check(turns - t0 >= 5, "channel changes hands repeatedly with traffic both ways");
+    check(contention == 0, "never both sides driving");
+
+    // priority packet embedded in a long normal packet
+    $display("-- priority interleave");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    id = new_packet(0, 0, 40);
+    repeat (60) @(posedge clk_a);
+    id = new_packet(0, 1, 12);
+    wait_quiet(20000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "interleaved packets delivered"));
+    check(b.stub.rx_vc[rx_b_before] == 1, "priority packet finished first");
+    check(misaligned[0] == 0 && misaligned[1] == 0, "channel switches only at word boundaries");
+
+    // bit error on the wires, late nack and replay
+    $display("-- crc error");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    nacks_before = a.stub.nacks[0];
+    counter_before = b.count_crc_err;
+    id = new_packet(0, 0, 24);
+    wait (a_tx_valid && a_tx_oe);
+    repeat (30) @(posedge clk_a);
+    @(posedge a.tx_clk);
+    corrupt_mask <= 16'h0010;
+    @(posedge a.tx_clk);
+    corrupt_mask <= 16'h0000;
+    wait_quiet(20000);
+    check(b.stub.rx_good[rx_b_before] == 0, "corrupted copy ends bad at the receiver");
+    check(b.count_crc_err == counter_before + 1, "ev_crc_err counted");
+    check(a.stub.nacks[0] == nacks_before + 1, "late nack reaches the sender");
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "replay after crc error delivered"));
+
+    // slot refused at word 0
+    $display("-- early nack");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    nacks_before = a.stub.nacks[0];
+    counter_before = b.count_nack_sent;
+    b.stub.refuse_next = 1;
+    id = new_packet(0, 0, 30);
+    wait_quiet(20000);
+    check(a.stub.nacks[0] == nacks_before + 1 && b.count_nack_sent == counter_before + 1, "early nack sent and received");
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "replay after early nack delivered"));
+
+    // stale answer, then a lost answer
+    $display("-- sequence bit and answer timeout");
+    a.wdog_answer = 16'd400;
+    mask_answers_to_a = 1;
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    acks_before = a.stub.acks[0];
+    nacks_before = a.stub.nacks[0];
+    counter_before = a.count_answer_timeout;
+    id = new_packet(0, 0, 8);
+    wait (a.stub.outstanding[0].size() != 0);
+    repeat (80) @(posedge clk_a);
+    @(posedge b.tx_clk);
+    inject_ack <= 1'b1;
+    inject_vc <= 1'b0;
+    inject_seq <= !a.port.control.channel[0].oldest_seq;
+    @(posedge b.tx_clk);
+    inject_ack <= 1'b0;
+    repeat (40) @(posedge clk_a);
+    check(a.stub.acks[0] == acks_before, "answer with the wrong sequence bit ignored");
+    wait (a.stub.nacks[0] != nacks_before || cycle_a > 4000000);
+    check(a.count_answer_timeout == counter_before + 1, "answer timeout counted");
+    mask_answers_to_a = 0;
+    wait_quiet(20000);
+    check(a.stub.nacks[0] == nacks_before + 1, "timeout treated as nack and replayed");
+    duplicates = check_delivery(0, rx_b_before, first_a, a.stub.next_id, "delivered after timeout");
+    check(duplicates == 1, "duplicate after a lost answer (stated limitation)");
+
+    // four timeouts in a row mark the link faulty
+    $display("-- answer timeouts in a row");
+    a.wdog_answer = 16'd200;
+    mask_answers_to_a = 1;
+    counter_before = a.count_fault;
+    id = new_packet(0, 0, 8);
+    t0 = cycle_a;
+    wait (a.count_fault != counter_before || cycle_a > t0 + 20000);
+    check(a.count_fault == counter_before + 1 && a.count_answer_timeout >= 4, "fourth timeout marks the link faulty");
+    check(a.port.out_open == 2'b00, "faulty output closed");
+    mask_answers_to_a = 0;
+    a.link_faulty = 1'b0;
+    a.wdog_answer = 16'd1024;
+    wait_quiet(20000);
+
+    // sender stops in mid packet
+    $display("-- flit timeout");
+    counter_before = b.count_wdog;
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    id = new_packet(0, 0, 40);
+    wait (a.stub.read_index[0] == 12);
+    a.stub.pause_send = 1;
+    repeat (800) @(posedge clk_a);
+    check(b.count_wdog == counter_before + 1, "flit timeout counted");
+    check(b.stub.rx_count == rx_b_before + 1 && !b.stub.rx_good[rx_b_before] && b.stub.rx_len[rx_b_before] < 40,
+          "stopped packet closed early as bad");
+    a.stub.pause_send = 0;
+    wait_quiet(40000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "stopped packet delivered on replay"));
+
+    // forwarded clock stops
+    $display("-- clock loss");
+    counter_before = a.count_fault;
+    stop_clock_to_a = 1;
+    repeat (200) @(posedge clk_a);
+    check(a.count_fault == counter_before + 1, "clock loss marks the link faulty");
+    stop_clock_to_a = 0;
+    a.link_faulty = 1'b0;
+    repeat (200) @(posedge clk_a);
+    check(a.count_fault == counter_before + 1, "one fault event per loss");
+
+    // port reset of the receiver in mid packet
+    $display("-- port reset, receiver");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    id = new_packet(0, 0, 40);
+    wait (a.stub.read_index[0] == 20);
+    @(posedge clk_b);
+    port_reset_b <= 1'b1;
+    repeat (4) @(posedge clk_b);
+    check(b.slice_in_reset == 1'b1, "slice_in_reset within 4 cycles of the port reset");
+    repeat (40) @(posedge clk_b);
+    check(b.stub.rx_count == rx_b_before + 1 && !b.stub.rx_good[rx_b_before], "open input packet closed bad by the reset");
+    check(!b.stub.open_packet[0] && !b.stub.open_packet[1] && b.in_claim_req == 2'b00, "no input packet or claim left open in reset");
+    port_reset_b <= 1'b0;
+    wait_quiet(40000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "packet cut by the receiver reset delivered on replay"));
+
+    // port reset of the sender with two packets unanswered
+    $display("-- port reset, sender");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    mask_answers_to_a = 1;
+    id = new_packet(0, 0, 8);
+    id = new_packet(0, 0, 8);
+    id = new_packet(0, 1, 8);
+    wait (a.stub.outstanding[0].size() == 2 && a.stub.outstanding[1].size() == 1 && !a.port.tx_busy);
+    repeat (20) @(posedge clk_a);
+    nacks_before = a.stub.nacks[0] + a.stub.nacks[1];
+    @(posedge clk_a);
+    port_reset_a <= 1'b1;
+    repeat (30) @(posedge clk_a);
+    check(a.stub.nacks[0] + a.stub.nacks[1] == nacks_before + 3, "every unanswered packet nacked by the port reset");
+    check(a.port.out_open == 2'b00, "output closed during port reset");
+    mask_answers_to_a = 0;
+    port_reset_a <= 1'b0;
+    wait (!a.slice_in_reset);
+    id = new_packet(0, 0, 8);
+    t0 = cycle_a;
+    wait (a.stub.outstanding[0].size() != 0 || cycle_a > t0 + 100);
+    $display("  first word taken %0d cycles after the slice left reset", cycle_a - t0);
+    wait_quiet(40000);
+    duplicates = check_delivery(0, rx_b_before, first_a, a.stub.next_id, "delivered after the sender reset");
+    for (int r = rx_b_before; r < b.stub.rx_count; r++) begin
+      $display("  rx %0d good %0d len %0d id %0d", r, b.stub.rx_good[r], b.stub.rx_len[r], b.stub.rx_mem[r][2]);
+    end
+
+    // latency with the owner holding the channel
+    $display("-- latency");
+    wait_quiet(1000);
+    id = new_packet(0, 0, 8);
+    wait (a.stub.out_word_valid[0]);
+    t0 = cycle_a;
+    wait (a_tx_valid);
+    $display("  owner: word 0 in to first flit out %0d core cycles", cycle_a - t0);
+    check(cycle_a - t0 <= 4, "owner egress latency within 4 cycles");
+    wait_quiet(1000);
+
+    // rx pin to route hint at the receiver
+    wait (bus_valid == 1'b0);
+    id = new_packet(0, 0, 8);
+    wait (bus_valid && a_tx_oe);
+    t0 = cycle_b;
+    wait (b.hint_valid);
+    $display("  receiver: flit 0 at the pins to route hint %0d core cycles", cycle_b - t0);
+    check(cycle_b - t0 <= 9, "flit 0 to hint within 9 cycles");
+    wait_quiet(2000);
+
+    // requester round trip
+    b.hint_force = 1;
+    t0 = cycle_b;
+    wait (b_tx_oe);
+    t1 = cycle_b;
+    $display("  requester: route hint to tx_oe %0d core cycles", t1 - t0);
+    check(t1 - t0 <= 16, "request round trip within 16 cycles");
+    b.hint_force = 0;
+    wait_quiet(2000);
+
+    // sustained back-to-back 40-word packets
+    $display("-- throughput");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    start_time[0].delete();
+    nacks_before = a.stub.nacks[0];
+    counter_before = b.count_crc_err;
+    overflow_b = 0;
+    for (int k = 0; k < 40; k++) begin
+      id = new_packet(0, 0, 40);
+    end
+    wait_quiet(200000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "forty back-to-back packets delivered"));
+    $display("  nacks at the sender %0d, crc errors at the receiver %0d, elastic fifo overflows %0d",
+             a.stub.nacks[0] - nacks_before, b.count_crc_err - counter_before, overflow_b);
+    check(b.count_crc_err == counter_before, "no receive overflow under back-to-back packets");
+    worst = 0;
+    for (int k = 2; k < start_time[0].size(); k++) begin
+      t1 = (start_time[0][k] - start_time[0][k - 1]) / 7500;
+      if (t1 > worst) worst = t1;
+    end
+    $display("  packets started at the pins: %0d, mean interval %0d core cycles, largest %0d",
+             start_time[0].size(),
+             (start_time[0][start_time[0].size() - 1] - start_time[0][1]) / 7500 / (start_time[0].size() - 2), worst);
+    check(worst <= 162, "back-to-back packets leave every 160 cycles (+2 for an idle flit)");
+    check(max_run[0] <= 1000, "idle flit after at most 1000 valid flits");
+    $display("  longest valid run %0d flits", max_run[0]);
+
+    check(a.stub.errors == 0 && b.stub.errors == 0, "stub buffers saw no protocol error");
+    check(contention == 0, "never both sides driving (whole run)");
+    $display("%0d checks, %0d failures", checks, failures);
+    if (failures != 0) begin
+      $fatal(1, "unit test failed");
+    end
+    $finish;
+  end
+
+  // hard limit
+  initial begin
+    #2ms;
+    $display("FAIL time limit");
+    $fatal(1, "time limit");
+  end
+
+endmodule

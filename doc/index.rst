@@ -1,0 +1,10 @@
+Kazanlak-RTR
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

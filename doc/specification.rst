@@ -1,0 +1,1106 @@
+Kazanlak-RTR specification
+==========================
+
+Design
+------
+
+Kazanlak-RTR is the packet router of the cluster node controller. Every node
+chip carries one router, and up to 91 nodes on a backplane form a hexagonal
+mesh in which each node has six neighbours. The router has six fabric ports to
+those neighbours and a local port to the node's host interface. It is built as
+one flat block, top module ``rtr_top``, in IHP SG13G2 with a core clock of
+133 MHz (7.5 ns).
+
+Packets of 8 to 40 words are stored whole in a shared buffer of eight two-port
+SRAMs and forwarded by virtual cut-through. A normal packet may take a detour
+that keeps its distance to the destination when its best paths are busy, as
+long as the adaptive credits in its header last. A priority packet uses best
+paths only and can be interleaved word by word into a normal packet that is
+leaving the same port. The routing rules, header and link scheme follow
+"R2: A Damped Adaptive Router Design", sections 2.2 and 2.4.
+
+Ports are numbered 0 to 6. Ports 0 to 5 are the fabric ports and port 6 is the
+local port. Every port is both an input and an output of the router, and every
+vector indexed by port uses bit 6 for the local port. Each port carries two
+virtual channels, normal (0) and priority (1), and every per-packet context in
+a port exists once per virtual channel.
+
+The buffer size is set by the parameter ``SLOTS`` of ``rtr_top``, which is 32,
+40 or 48 and always a multiple of 8. This specification uses the default of 40
+slots (32 normal and 8 priority) wherever a number depends on it.
+
+Data flow
+---------
+
+A packet arrives at a fabric port as 16-bit flits launched on the neighbour's
+clock, which is forwarded with the data and becomes the port's ``rx_clkN``. The
+receive unit captures each flit at the pins and writes it into an elastic FIFO
+of eight flits. On the core side the flits are read out, paired into 32-bit
+words and checked against the packet's CRC. Word 0 asks for a slot of the
+shared buffer (the claim), and the route unit computes the candidate outputs
+from the destination in flit 0 and completes the decision when word 1 has
+arrived. Every word is written into the claimed slot in the slot's own phase of
+the bank schedule.
+
+As soon as the route decision is stored, the slot takes part in allocation. The
+allocator grants an output to the slot, and the output reads the slot one word
+per frame, one frame behind the writer if the packet is still arriving. A
+fabric output updates word 0 and word 1, regenerates the CRC and sends the
+words as flits on ``tx_clk``. The slot is freed when the downstream node
+acknowledges the packet. The local port works on whole words in the core clock
+domain and has no CRC unit.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Module
+     - Count
+     - Clock
+     - Function
+   * - ``rtr_link_rx``
+     - 6
+     - ``rx_clkN``
+     - capture registers at the pins, write side of the elastic FIFO and the
+       answer FIFO
+   * - ``rtr_link_fifo``
+     - 12
+     - both
+     - Gray-coded pointers and synchronizers (one flit FIFO and one answer FIFO
+       per port)
+   * - ``rtr_flit_assembler``
+     - 6
+     - core
+     - flits to words, one context per virtual channel
+   * - ``rtr_crc32``
+     - 24
+     - core
+     - CRC check on every fabric input and generation on every fabric output,
+       one per virtual channel
+   * - ``rtr_route_unit``
+     - 7
+     - core
+     - directions, credits, hop limit, destination suspect and eject, one
+       context per virtual channel
+   * - ``rtr_link_ctrl``
+     - 6
+     - core
+     - channel arbitration, answers, replay and the sender's window
+   * - ``rtr_link_tx``
+     - 6
+     - ``tx_clk``
+     - words to flits, output registers at the pins, clock forwarding
+   * - ``rtr_link_watchdog``
+     - 6
+     - core
+     - flit timeout, answer timeout, clock loss, fault marking
+   * - ``rtr_local_port``
+     - 1
+     - core
+     - host ingress and egress
+   * - ``rtr_slot_table``
+     - 1
+     - core
+     - slot states, free lists, write and read progress, input result, age,
+       stalled-packet match
+   * - ``rtr_output_allocator``
+     - 1
+     - core
+     - one grant per output and virtual channel per cycle
+   * - ``rtr_entry_switch``, ``rtr_exit_switch``
+     - 1 each
+     - core
+     - seven inputs to eight bank write ports, eight bank read ports to seven
+       outputs
+   * - ``rtr_bank``
+     - 8
+     - core
+     - SRAM wrapper with its input registers and registered read data
+   * - ``rtr_apb_regs``
+     - 1
+     - ``pclk``
+     - APB slave and the handshake to the core registers
+   * - ``rtr_counters``
+     - 1
+     - core
+     - configuration, fault status and event counters
+
+Tool-specific cells are used only inside the wrappers ``rtr_sync``,
+``rtr_handshake``, ``rtr_reset_sync``, ``rtr_clock_gate``, ``rtr_clock_mux``,
+``rtr_clock_divider``, ``rtr_clock_forward`` and ``rtr_sram_2p_256x32``.
+
+Packet format
+-------------
+
+A packet has L words of 32 bits, where 8 <= L <= 40, and its last word is the
+CRC. The fields interpreted by the router are in words 0 and 1.
+
+.. list-table:: Header words
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [4:0], [9:5], [14:10]
+     - destination x, y and z (5-bit two's complement)
+   * - 0
+     - [15]
+     - priority, equal to the packet's virtual channel
+   * - 0
+     - [20:16], [25:21], [30:26]
+     - sender x, y and z
+   * - 0
+     - [31]
+     - sequence bit of the link, rewritten by every sender
+   * - 1
+     - [5:0]
+     - length L in words, CRC word included
+   * - 1
+     - [9:6]
+     - adaptive credits (0 to 15)
+   * - 1
+     - [14:10]
+     - hop limit (0 to 31)
+   * - 1
+     - [15]
+     - eject
+   * - 1
+     - [16]
+     - destination suspect
+   * - 1
+     - [31:17]
+     - reserved, forwarded unchanged
+   * - 2 to L-2
+     - [31:0]
+     - protocol header and payload, not interpreted
+   * - L-1
+     - [31:0]
+     - CRC-32
+
+On a link, word k is sent as flit 2k (bits [15:0]) followed by flit 2k+1
+(bits [31:16]). Flit 0 therefore holds the destination and the priority bit,
+and the route unit can start on it before the rest of word 0 has arrived.
+Every flit of a packet carries ``prio`` equal to the packet's virtual channel,
+and the last flit of the packet carries ``last``. A sender changes virtual
+channel only between words. Idle flits have ``valid`` low and may appear
+anywhere, including inside a packet.
+
+The CRC is the reflected CRC-32 with the IEEE 802.3 polynomial 0x04C11DB7, an
+initial value of all ones and a final inversion, which is the ``crc32``
+function of zlib. It is computed over words 0 to L-2 as little-endian bytes
+(bits [7:0] of word 0 first). Every sender regenerates it over the words as it
+sends them, after updating words 0 and 1. A copy of a packet that is known to
+be bad is sent with the CRC word inverted, that is, the bitwise complement of
+the correct CRC of the words actually sent.
+
+A packet is bad, and is treated exactly like a CRC error, when any of the
+following holds:
+
+* The CRC word does not match.
+* The length field is outside 8 to 40.
+* The ``last`` flit comes at another word count than the length field states,
+  or on the low flit of a word.
+* 40 words have arrived without ``last``. The rest is dropped through
+  ``last``.
+* The priority bit of word 0 differs from the virtual channel that carried it.
+* The packet was closed early by the watchdog or by a reset.
+
+Routing
+-------
+
+Coordinates and wrap
+~~~~~~~~~~~~~~~~~~~~
+
+Each node has cube coordinates (x, y, z) with x + y + z = 0. The surface is a
+hexagon of radius R (field ``radius`` of ``NODE_ID``), so it has
+3R\ :sup:`2` + 3R + 1 nodes, 91 for R = 5. The router supports R = 1 to 5. A
+destination is legal when its coordinates sum to zero and none of them exceeds
+R in magnitude. The node's own coordinates must be legal, which software
+ensures.
+
+The surface wraps, so a displacement is only defined up to the lattice spanned
+by six wrap vectors. They are (2R+1, -R, -R-1) and its rotations by 60 degrees,
+a rotation taking (x, y, z) to (-z, -x, -y):
+
+.. list-table:: Wrap vectors
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - i
+     - m\ :sub:`i`
+     - R = 5
+   * - 0
+     - (2R+1, -R, -R-1)
+     - (11, -5, -6)
+   * - 1
+     - (R+1, -2R-1, R)
+     - (6, -11, 5)
+   * - 2
+     - (-R, -R-1, 2R+1)
+     - (-5, -6, 11)
+   * - 3
+     - (-2R-1, R, R+1)
+     - (-11, 5, 6)
+   * - 4
+     - (-R-1, 2R+1, -R)
+     - (-6, 11, -5)
+   * - 5
+     - (R, R+1, -2R-1)
+     - (5, 6, -11)
+
+Note that the vectors must be true rotations of one another. A set that mixes
+the rotations of (2R+1, -R, -R-1) with those of its mirror image does not tile
+the plane, and for R = 5 it leaves 110 pairs of legal nodes with no reduced
+displacement and 110 with two.
+
+For a destination t seen at node s, the displacement d = t - s is computed per
+component in at least 6-bit signed arithmetic. The reduced displacement is the
+one candidate among d and d - m\ :sub:`i` (i = 0 to 5) whose largest component
+magnitude is at most R. For a legal destination exactly one candidate
+qualifies. The distance D is the largest component magnitude of the reduced
+displacement, and D = 0 means that the packet has arrived.
+
+Directions
+~~~~~~~~~~
+
+The fabric outputs point in the directions e\ :sub:`0` = (1, -1, 0),
+e\ :sub:`1` = (0, 1, -1), e\ :sub:`2` = (-1, 0, 1), and
+e\ :sub:`p+3` = -e\ :sub:`p`. Port p (p = 0 to 2) of node s is linked to port
+p+3 of node s + e\ :sub:`p`. Output p is a best-path output when the distance
+of d - e\ :sub:`p` is D - 1, and a no-farther output when it is D, where d is
+the reduced displacement and the distance of d - e\ :sub:`p` is taken without
+reducing again. Every displacement with D > 0 has one or two best-path outputs
+and exactly two no-farther outputs. At D = R this rule does not see the
+shorter routes across the wrap, and those routes are not used.
+
+.. list-table:: Examples (R = 5)
+   :header-rows: 1
+   :widths: 17 17 20 8 19 19
+
+   * - Node
+     - Destination
+     - Reduced d
+     - D
+     - Best path
+     - No farther
+   * - (0, 0, 0)
+     - (3, -1, -2)
+     - (3, -1, -2)
+     - 3
+     - 0, 5
+     - 1, 4
+   * - (0, 0, 0)
+     - (5, -5, 0)
+     - (5, -5, 0)
+     - 5
+     - 0
+     - 4, 5
+   * - (5, 0, -5)
+     - (-5, 0, 5)
+     - (1, -5, 4)
+     - 5
+     - 0, 4
+     - 2, 5
+   * - (2, -3, 1)
+     - (-4, 1, 3)
+     - (5, -1, -4)
+     - 5
+     - 0, 5
+     - 1, 4
+
+A fabric output is usable when it is enabled in ``PORT_CTRL``, not held in
+port reset and not marked faulty. Unusable outputs are removed from both sets.
+The local output counts as usable for routing at all times, and a packet
+routed to it waits there while the local port is disabled or in reset.
+
+Route decision
+~~~~~~~~~~~~~~
+
+The route unit starts on flit 0. One or two cycles after flit 0 has been read
+from the FIFO it has the best-path outputs of the destination, which the port
+uses only to request the channel early. The decision itself is due one cycle
+after word 1 is assembled, and it is taken by the first rule below that
+applies:
+
+#. Word 1 has eject set. The packet goes to the local output as an exception.
+#. D = 0. The packet goes to the local output.
+#. The hop limit is 0. The packet is ejected.
+#. The destination is illegal. The packet is ejected.
+#. No best-path output is usable. If destination suspect is already set, the
+   packet is ejected. Otherwise, if a no-farther output is usable, the packet
+   takes the usable no-farther outputs under the fault rule, whatever its
+   credits. Otherwise the packet is ejected.
+#. Otherwise the packet is routed normally. Its best-path set is stored, and
+   for a normal packet with credits above 0 so is its no-farther set. A
+   priority packet stores the best-path set only.
+
+An ejected packet goes to the local output as an exception. The fault rule of
+step 5 applies to priority packets too, because a priority packet facing a
+failed link would otherwise be ejected at once. The host recognizes an
+exception because its destination is not the node's own, or because word 1
+has eject set.
+
+When a packet leaves on a fabric output, the output updates the header as it
+sends it. The hop limit is decremented. The credits are decremented when the
+output was taken as a no-farther output under normal routing, but not under
+the fault rule. Destination suspect is set when the output was taken under the
+fault rule. The sequence bit is replaced by the output's own (see Link
+protocol), and the CRC is regenerated. The slot itself keeps the header as it
+arrived, and the local output delivers the words unchanged, CRC word included.
+
+Shared buffer
+-------------
+
+Banks, slots and phases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer has eight banks, each one ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+behind ``rtr_sram_2p_256x32``. Port A of a bank only writes and port B only
+reads, and read data appears on ``B_DOUT`` after the clock edge of the read.
+Each bank holds SB = SLOTS/8 slots of 40 rows, slot k starting at row 40k.
+Slot number s = bank x SB + k. The highest slot of every bank
+(k = SB - 1) is that bank's priority slot, and the others are normal slots.
+
+A free-running 2-bit phase counter, reset with the core, divides the core
+cycles into frames of four phases. ``tx_clk`` rises at the start of phases 0
+and 2. Every slot has a fixed phase in which its bank writes and reads it. The
+priority slot has phase 3, and normal slot k has phase k mod 3. Each bank
+writes at most one word and reads at most one word per phase, so a slot moves
+one word per frame in each direction, which is the link rate. Two normal slots
+of a bank with the same phase are phase partners.
+
+.. list-table:: Bank schedule
+   :header-rows: 1
+   :widths: 12 10 30 18 16 14
+
+   * - SLOTS
+     - SB
+     - Normal slots (phase)
+     - Partners
+     - Priority slot
+     - Rows used
+   * - 32
+     - 4
+     - 0 (0), 1 (1), 2 (2)
+     - none
+     - 3
+     - 0 to 159
+   * - 40
+     - 5
+     - 0 (0), 1 (1), 2 (2), 3 (0)
+     - 0 and 3
+     - 4
+     - 0 to 199
+   * - 48
+     - 6
+     - 0 (0), 1 (1), 2 (2), 3 (0), 4 (1)
+     - 0 and 3, 1 and 4
+     - 5
+     - 0 to 239
+
+Partners are never written together and never read together. A slot can be
+claimed only while its partner is not being written, and a slot can be granted
+only while its partner is not being read. Phase 3 is reserved for the priority
+slot, so a priority packet always finds a free read and write phase in its
+bank however many normal packets the bank is serving.
+
+Claims
+~~~~~~
+
+When an input holds word 0 of a new packet, it claims a slot of the packet's
+class. One claim is served per cycle, in round-robin order over the fourteen
+input and virtual channel pairs, so two claims never meet in one cycle. The
+claim takes any free slot of the class whose partner is not being written. The
+choice among such slots is free and is not visible at the ports.
+
+The claim is refused, and the packet is NACKed early, when any of the
+following holds:
+
+* No free slot of the class is eligible.
+* A stalled slot of the same virtual channel has the same sender and
+  destination.
+* The input port is disabled.
+
+A slot is stalled from the moment its route decision has presented an output
+and failed to win it, by losing arbitration, by being masked for its partner
+or by waiting for a busy best path, until it is granted. A slot that has not
+yet presented does not count, so a packet that arrives shortly after another
+of the same message is not refused while the first one is still being routed.
+The match covers only slots of the same virtual channel, because a congested
+normal message must not hold back priority traffic.
+
+A claim can wait 13 cycles behind the other input and virtual channel pairs,
+and the first write can wait three more cycles for the slot's phase. Words keep
+arriving at the rate the slot is written, so the backlog persists until the
+packet ends. Each input therefore holds five words per virtual channel between
+its FIFO and the bank.
+
+Cut-through, input result and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is free or claimed. A claimed slot has its write progress, route
+decision, input result (pending, good or bad), age, and for its reader the
+state waiting, granted or sent and unanswered. Word k of a slot is read only
+after it has been written, which with fixed phases means at least one frame
+later. When the writer falls behind the reader, the read of that frame is
+skipped and the output sends an idle flit.
+
+The input result becomes good or bad when the packet ends. A bad slot is never
+granted again. A reader that already holds it sends what has been written and
+ends the copy with an inverted CRC, or on the local output with
+``loc_out_error``. No reader sends its CRC word, or on the local output the
+last word, before the input result is known. A bad slot is freed as soon as no
+reader holds it.
+
+A good slot is freed on the first ACK for it, which for the local output is the
+host taking the last word. A NACK returns the slot to waiting, and it is
+allocated again with its stored route decision after a back-off of 16 core
+cycles. When the NACK arrives while the slot is still being read, it takes
+effect when the read has ended, and the back-off counts from then, so a slot
+never has two readers. An answer timeout, and a port reset or disable of the
+output, count as NACKs.
+
+Age limit
+~~~~~~~~~
+
+Every claimed slot counts its age from the claim in units of 16 core cycles.
+When the age exceeds ``AGE_INTERVAL`` units (``AGE_INTERVAL`` = 0 turns the
+limit off) and the slot is waiting, with no reader and no unanswered copy, it
+is marked for eject and routed to the local output as an exception. The mark
+is therefore set between ``AGE_INTERVAL`` x 16 and
+(``AGE_INTERVAL`` + 1) x 16 cycles after the claim, or later if a copy was
+still out at that time. The age limit breaks the deadlock in which two
+neighbours with full buffers NACK each other's packets for ever.
+
+Allocation
+----------
+
+Every waiting slot presents at most one output per cycle. It presents the
+lowest-numbered free best-path output. If there is none and the slot may
+detour (a normal packet with credits above 0, or a packet under the fault
+rule), it presents the lowest-numbered free no-farther output. Otherwise it
+presents its lowest-numbered usable best-path output, or under the fault rule
+its lowest-numbered usable no-farther output, and waits for it. The stored
+sets are masked with the outputs usable in the current cycle, so a slot whose
+outputs have all failed since its decision presents nothing until one returns
+or the age limit ejects it.
+
+An output virtual channel is free when no slot is being read to it and the
+port can take a new packet on it, which means that the port is enabled, not in
+reset, not faulty and has fewer than two unanswered packets on that channel.
+
+Each output has one arbiter per virtual channel, fourteen arbiters in all. An
+arbiter chooses among the eligible slots that present its output and channel,
+in round-robin order, and grants at most one per cycle. Before arbitration, if
+two phase partners both present, one of them is masked, and the mask
+alternates between the two on successive meetings. Because no slot presents
+two outputs and no two eligible slots share a read phase, the arbiters never
+need to consult each other and a grant takes one cycle of about ten gate
+levels.
+
+Each output has both virtual channels open at once. It sends priority words
+ahead of normal words, switching only between words, so a priority packet is
+embedded in a normal packet that is already leaving the port. The local
+output does the same with its words tagged by ``loc_out_prio``.
+
+Link protocol
+-------------
+
+Wires and turns
+~~~~~~~~~~~~~~~
+
+A link joins port p (0 to 2) of one node, the owner, to port p+3 of the
+neighbour, the requester. The data wires (``data``, ``valid``, ``last`` and
+``prio``) are shared and carry one direction at a time, and a side drives them
+only while its ``fabN_tx_oe`` is 1. The back-channel wires (``arb``, ``ack``,
+``nack``, ``ackvc`` and ``ackseq``) are point to point and always driven. A
+node launches everything on its ``tx_clk`` and the neighbour captures it with
+the forwarded clock.
+
+On the owner's side ``arb`` is GRANT, and on the requester's side it is
+REQUEST. Both are levels that cross into the receiving core through a
+two-flop synchronizer. The channel is passed as follows:
+
+#. After reset the owner holds the channel, GRANT is 0 and REQUEST is 0.
+#. The requester raises REQUEST when it has a packet for this port, meaning a
+   slot granted to the port, a waiting slot with the port in its best-path
+   set, or a route hint from a flit 0 whose best path is the port. A hint is
+   held for 16 cycles.
+#. The owner raises GRANT when it sees REQUEST and has no packet partly sent
+   on either virtual channel. Its ``fabN_tx_oe`` must have been 0 for at least
+   one tx cycle before GRANT rises. While GRANT is 1 the owner sends nothing.
+#. The requester, seeing GRANT, sets ``fabN_tx_oe`` and sends.
+#. The requester ends its turn, with no packet partly sent on either channel,
+   when it has nothing more to send or when GRANT has fallen. It clears
+   ``fabN_tx_oe`` and at least one tx cycle later drops REQUEST.
+#. The owner drops GRANT when REQUEST falls, or to take the channel back at
+   the end of any requester packet (its ``last`` received) while the owner has
+   a packet waiting for this port. After dropping GRANT it waits until it sees
+   REQUEST at 0 and then two more tx cycles before it drives.
+#. The owner grants at the end of its own current packet when REQUEST is up,
+   even if it has more to send.
+
+Rules 6 and 7 make the channel alternate packet by packet when both sides have
+traffic, and consecutive packets in one direction follow back to back only
+while the other side has nothing waiting.
+
+An owner drives the data wires only while it is sending. An idle owner keeps
+``fabN_tx_oe`` at 0, so that it can grant at once and the request round trip
+stays within the latency limit. A side that stops driving sends one idle flit
+(``valid`` low) in its last driven tx cycle, so that the wires are left low.
+The chip must hold ``valid`` low at the block's receive pin while neither side
+drives and while the block itself drives, as given in the Kazanlak-RTR
+integration notes, section Fabric pads.
+
+A sender sends at least one idle flit after every 1,000 consecutive valid
+flits. The receive side writes only valid flits into its FIFO, and the core
+drains it at the bank write rate, so a neighbour clock up to 200 ppm fast
+cannot fill the eight-flit FIFO.
+
+Answers
+~~~~~~~
+
+The receiver answers every copy of a packet exactly once, with one tx cycle of
+``ack`` or ``nack``, ``ackvc`` equal to the packet's virtual channel and
+``ackseq`` equal to the sequence bit of its word 0. An early NACK is sent when
+the claim of word 0 is refused, and the receiver then drops the rest of that
+packet through ``last``. The sender always sends the whole packet anyway. A
+late answer is sent after ``last``, ACK when the packet is good and NACK when
+it is bad. A packet closed by the watchdog or by a reset gets no answer.
+
+At most one answer goes out per tx cycle. Answers of one virtual channel are
+sent in the order their packets arrived, and when answers of both channels are
+ready in one tx cycle the priority answer goes first. A sender has at most two
+unanswered packets per channel, so the receiver queues at most two answers per
+channel. Each answer crosses from ``rx_clkN`` into the core as one entry of a
+four-entry answer FIFO of 3 bits (``nack``, ``ackvc``, ``ackseq``), so its
+channel and sequence bit can never be seen apart from the strobe.
+
+Sender window and replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fabric output keeps, per virtual channel, at most two unanswered packets
+and a sequence bit. The bit is 0 after reset and toggles with every packet
+sent on that channel of that output. A replay is a new send and takes the next
+bit, so the two unanswered packets always have different bits.
+
+An answer is matched to the oldest unanswered packet of its channel when its
+sequence bit equals that packet's bit, and is otherwise ignored as stale. An
+ACK releases the slot for this reader and a NACK returns it to waiting, as
+given under Cut-through, input result and release. Because the receiver
+answers in arrival order, a late answer for a copy that has already timed out
+arrives ahead of the answers for later packets and is ignored.
+
+A packet that has had no answer ``WDOG_ANSWER`` core cycles after its last
+flit is treated as NACKed, and the timeout is counted. When an answer arrives
+in the same cycle as the timeout of its packet, the answer wins and no timeout
+is counted. An answer normally returns within about 30 core cycles of the last
+flit, so ``WDOG_ANSWER`` must be at least 64 to avoid replaying packets that
+were delivered. Four answer timeouts in a row on one port, with no answer
+between them, mark the link faulty.
+
+A port reset of the output ends its current transmission at once, and every
+unanswered or partly sent packet of the output is treated as NACKed. Disabling
+the output stops it at the next packet boundary. It finishes the packet it is
+sending, takes no new grant, and then treats every unanswered packet as
+NACKed, and answers that come later are ignored.
+
+The receiver keeps no record of the packets it has accepted. After an answer
+timeout, or a reset of either end, a packet can therefore be delivered twice,
+at most one per virtual channel and link. The host's message protocol removes
+such duplicates by message ID and packet number ("R2: A Damped Adaptive Router
+Design", section 2.2).
+
+Watchdog and faulty links
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fabric port has a watchdog in the core domain with three timeouts, each
+counted in core cycles and turned off by the value 0.
+
+* Flit timeout. While a packet is open on either virtual channel of the input
+  and no valid flit has arrived on the port for ``WDOG_FLIT`` cycles, every
+  open packet of the port is closed as bad. Any flit of the port restarts the
+  count, so a normal packet held back by a stream of priority packets is not
+  closed.
+* Clock loss. When no ``rx_clkN`` edge has been seen for ``WDOG_CLOCK`` cycles,
+  the link is marked faulty and the packets open on it are closed as bad.
+* Answer timeout, as given under Sender window and replay.
+
+A closed packet has fewer words than its length field. The slot gets a bad
+end, its readers end their copies as bad, and the sender gets no answer and
+replays after its own answer timeout. A link is marked faulty only when its
+clock or back-channel fails, never for a stopped packet alone. The mark is a
+sticky bit of ``FAULT_STATUS``, and the link is removed from routing until
+software clears the bit.
+
+Links and resets
+~~~~~~~~~~~~~~~~
+
+A port leaving any reset knows neither the state of the channel nor whether a
+packet was in flight, so it first returns the link to a packet boundary.
+
+* An owner port leaves reset as if it had just dropped GRANT. It drives nothing
+  and discards every flit until it has seen REQUEST at 0, and it drives only
+  two tx cycles after that. A requester that was sending sees GRANT fall,
+  finishes its packet and releases the channel.
+* A requester port leaves reset with REQUEST and ``fabN_tx_oe`` at 0. It waits
+  until it sees GRANT at 0, then requests one turn and discards every flit
+  until that turn is granted. The owner grants only at a packet boundary, so
+  the next flit received is the start of a packet. If the requester has nothing
+  to send it ends the turn at once.
+
+Packets cut short by these rules get no answer, and their senders replay them
+after the answer timeout.
+
+Local port
+----------
+
+The local port moves whole 32-bit words on ``core_clk``. In each direction at
+most one normal and one priority packet are open at a time, and words are
+tagged with their channel. Ingress takes at most one word per frame per
+channel. The host supplies the complete packet with its CRC word, and the port
+does not check the CRC, so a local packet is good at ``loc_in_last`` unless its
+length field is wrong. A refused packet is reported by ``loc_in_nack``. A bad
+local packet is counted in ``CRC_ERR`` but not reported to the host. Egress
+delivers the stored words unchanged, priority words first, and flags a bad
+packet with ``loc_out_error`` on its last word. The handshakes are specified in
+the Kazanlak-RTR interface, section Local port.
+
+Throughput and latency
+----------------------
+
+All seven ports can forward at the link rate at once. Fabric links are half
+duplex, so this means every port busy in one direction. A 40-word packet is 80
+flits and holds an output for 160 core cycles, and with one idle flit in every
+1,001 the mean interval between packet starts on a busy port is 160.16 cycles.
+The ``workload`` run prints this interval as ``FIGURE cycles_per_packet`` and
+must stay at or below 161.
+
+Latency is counted in core cycles from the moment flit 0 appears at the input
+pins (the neighbour's tx edge) to the tx edge that launches flit 0 at the
+output pins, without contention. Each asynchronous crossing is counted at its
+worst phase, three core cycles for a two-flop synchronizer, and each wait for
+a tx edge or a slot phase at its longest.
+
+.. list-table:: Latency, owner-side output (ports 0 to 2)
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycle at end
+   * - flit 0 captured by the forwarded clock
+     - 1
+   * - flit 0 written into the elastic FIFO, write pointer updated
+     - 3
+   * - write pointer through the synchronizer
+     - 6
+   * - flit 0 read from the FIFO
+     - 7
+   * - route hint from flit 0 (one or two cycles)
+     - 9
+   * - flit 1 read, word 0 assembled
+     - 9
+   * - slot claimed
+     - 10
+   * - flit 3 read, word 1 assembled
+     - 13
+   * - route decision
+     - 14
+   * - grant
+     - 15
+   * - read address registered in the slot's phase, at most three cycles after
+       the grant
+     - 18
+   * - SRAM read
+     - 19
+   * - read data registered
+     - 20
+   * - exit switch register, header update
+     - 21
+   * - flit 0 in the transmit output register at the next tx edge
+     - 23
+
+A requester-side output (ports 3 to 5) must also win the channel. The request
+starts from the route hint and runs in parallel with the steps above.
+
+.. list-table:: Latency, channel request of a requester-side output
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycle at end
+   * - route hint
+     - 9
+   * - REQUEST in the transmit register at the next tx edge
+     - 11
+   * - REQUEST captured by the neighbour
+     - 12
+   * - through the neighbour's synchronizer
+     - 15
+   * - GRANT in the neighbour's transmit register at its next tx edge
+     - 17
+   * - GRANT captured here
+     - 18
+   * - through the synchronizer
+     - 21
+   * - flit 0 and ``fabN_tx_oe`` at the next tx edge
+     - 23
+
+The latency is therefore 23 cycles in both channel states against a limit of
+24. This is an estimate until the ``latency`` run measures it, and it prints
+the larger of the two states as ``FIGURE latency_cycles``. It holds only with
+the following four timing rules, which leave one cycle of margin:
+
+* The route decision follows word 1 by one cycle. This is possible because the
+  directions are computed from flit 0 at least four cycles earlier.
+* An idle owner does not drive the data wires, so it can grant without first
+  clearing ``fabN_tx_oe``, which would cost two more cycles.
+* REQUEST, GRANT and ``fabN_tx_oe`` are loaded into their transmit registers
+  straight from the synchronizer outputs, with no further core register.
+* When the slot's read phase comes next, the bank's read address register is
+  loaded at the same clock edge that records the grant. Word 0 is written in the slot's first phase
+  after the claim (cycle 11 to 14), and its read must follow one frame later,
+  so with a register between the grant and the address the read can slip to
+  cycle 19 and the latency to 24.
+
+Clocks
+------
+
+.. list-table:: Clocks in the functional mode
+   :header-rows: 1
+   :widths: 18 12 42 28
+
+   * - Clock
+     - Period
+     - Source
+     - Tree
+   * - ``core_clk``
+     - 7.5 ns
+     - pin ``core_clk`` (south edge), the chip's clock root
+     - whole block, including the 16 SRAM clock pins
+   * - ``tx_clk``
+     - 15 ns
+     - ``rtr_clock_divider``, a toggle flop clocked from the core clock root
+       ahead of the balanced tree
+     - six transmit regions, at most 2.0 ns below the divider
+   * - ``tx_clk_fwd0`` to ``tx_clk_fwd5``
+     - 15 ns
+     - ``tx_clk`` inverted by ``rtr_clock_forward`` at pin ``fabN_clk_out``
+     - one leaf buffer per port, shared with the port's output registers
+   * - ``rx_clk0`` to ``rx_clk5``
+     - 15 ns
+     - pin ``fabN_clk_in`` through ``rtr_clock_mux``, the neighbour's forwarded
+       clock, 66.7 MHz +/-100 ppm
+     - one receive region next to the port's pins
+   * - ``pclk``
+     - 20 ns
+     - pin ``pclk`` through ``rtr_clock_mux``
+     - APB region
+
+``tx_clk`` is synchronous to ``core_clk``, and paths between them are timed
+both ways. The divider and the phase counter leave reset together, so
+``tx_clk`` rises at phases 0 and 2. Transmit registers launch on the rising
+edge of ``tx_clk``. The forwarded clock is ``tx_clk`` inverted, so its rising
+edge falls in the middle of the data eye, half a link cycle after the data
+change. ``rx_clk0`` to ``rx_clk5`` and ``pclk`` are asynchronous to every
+other clock.
+
+In the shift mode ``test_mode`` selects ``core_clk`` at every
+``rtr_clock_mux`` and bypasses the divider, and the clock ``test_clk``
+(40 ns, 25 MHz) is applied at pin ``core_clk``. All nine domains then run on
+``test_clk``.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``rtr_clock_gate``, with their test
+enable on ``scan_en``.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-flop
+``rtr_reset_sync`` in the clock domain it resets. A unit with halves in two
+clock domains resets both halves whenever either half's reset is asserted, and
+no port accepts a flit, word, answer, grant or register access until both
+halves are out of reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The core, ``tx_clk`` and every ``rx_clkN`` domain reset, and so does the
+       core half of the APB handshake. The buffer's contents are lost, and
+       packets in flight get no answer. The divider is held, so ``tx_clk`` and
+       the forwarded clocks stop, and after ``WDOG_CLOCK`` cycles every
+       neighbour marks its link to this node faulty. Every register returns to
+       its reset value. APB accesses complete at once with ``apb_pslverr``
+       from the assertion of ``rst_n`` until the core's reset release has been
+       seen in the ``pclk`` domain. ``loc_in_ready`` and ``loc_out_valid`` are
+       0.
+   * - ``presetn``
+     - The APB slave resets, with its handshake (both halves) and the ``irq``
+       register. An access in flight is abandoned, and a write in flight may
+       or may not take effect. Configuration, counters and traffic are
+       untouched.
+   * - port reset
+     - While bit 8+p of ``PORT_CTRL`` is 1, port p's whole slice is held in
+       reset, both FIFO halves, assembler, route unit, link control, watchdog
+       and transmit included. Its input's open packets are closed as bad, and
+       its output's unanswered and partly sent packets are treated as NACKed.
+       The output is unusable for routing. A fabric port drives
+       ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded
+       clock keeps running. The local port holds ``loc_in_ready`` and
+       ``loc_out_valid`` at 0, and a host packet that was partly delivered is
+       abandoned and delivered again in full after the reset.
+
+In the shift mode the reset synchronizers are bypassed, and the resets of the
+block come from ``rst_n`` and ``presetn`` alone. Port resets from
+``PORT_CTRL`` are masked by ``test_mode``, because that register is part of a
+scan chain and its bits change during shift.
+
+Crossings
+---------
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - From, to
+     - Signals
+     - Structure
+   * - ``rx_clkN``, core
+     - flits (data, ``last``, ``prio``)
+     - ``rtr_link_fifo``, 8 entries, Gray pointers, data qualified by the
+       synchronized write pointer
+   * - ``rx_clkN``, core
+     - answers (``nack``, ``ackvc``, ``ackseq``)
+     - ``rtr_link_fifo``, 4 entries of 3 bits
+   * - ``rx_clkN``, core
+     - REQUEST or GRANT level, clock activity toggle
+     - ``rtr_sync``, one bit each
+   * - core, ``rx_clkN``
+     - read pointers of both FIFOs
+     - ``rtr_sync`` on Gray pointers
+   * - core, ``tx_clk``
+     - transmit words, REQUEST or GRANT, answers, ``fabN_tx_oe``
+     - synchronous, timed both ways
+   * - ``pclk``, core
+     - register accesses and their answers
+     - ``rtr_handshake`` (request and acknowledge levels, data held stable)
+   * - core, ``pclk``
+     - interrupt level, core reset state
+     - ``rtr_sync``
+   * - any
+     - every reset release
+     - ``rtr_reset_sync``
+
+Hold on the core to ``tx_clk`` paths is repaired with delay cells rather than
+by balancing the two trees.
+
+Test
+----
+
+Every flop is a scan flop, in ten chains of near-equal length on
+``scan_in[9:0]`` and ``scan_out[9:0]``, about 900 flops each. The chains are
+stitched by placement and cross clock domains, with a lockup latch
+(``sg13g2_dllrq_1``) at every change of domain. No chain ends on the first
+stage of a synchronizer. Shift runs at 25 MHz with ``test_mode`` and
+``scan_en`` at 1.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the cell area at a starting utilization of 56%,
+scan flops included, because the chip is area bound.
+
+.. list-table:: Core area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 9,000 scan flops at 63.5 um\ :sup:`2`
+     - 0.572 mm\ :sup:`2`
+   * - 25,000 other cells at about 9 um\ :sup:`2`
+     - 0.225 mm\ :sup:`2`
+   * - eight SRAMs of 702.83 by 136.97 um
+     - 0.770 mm\ :sup:`2`
+   * - total
+     - 1.567 mm\ :sup:`2`
+   * - core at 56% utilization
+     - 2.80 mm\ :sup:`2`
+
+The core is 1,550 um wide and 1,800 um high (2.79 mm\ :sup:`2`, aspect ratio
+1.16 against the allowed 1.25). The die is the core plus a margin of 10 um on
+every side. The outline is set again from the first synthesis and frozen with
+the RTL.
+
+SRAM column
+~~~~~~~~~~~
+
+The SRAMs have their pins on one long edge on Metal2. They form one column
+against the east edge of the core, starting at its south edge, in four facing
+pairs. The lower SRAM of a pair is mirrored about the x axis (MX) with its pins
+up, and the upper one is unmirrored with its pins down, so the pair shares one
+70 um pin channel. Pairs stand back to back. A pair is 2 x 136.97 + 70 =
+344 um high, so the column is 1,376 um plus halos, about 1,390 um, and leaves a
+north-east corner about 410 um high above it.
+
+Each channel holds the input registers, read data registers and tie cells of
+its two banks, about 150 flops in 49,000 um\ :sup:`2`, which leaves room for the
+hold buffers of the SRAM inputs. The channels open west into the logic. Metal5
+over the SRAMs is free for signals between the power straps.
+
+Logic regions
+~~~~~~~~~~~~~
+
+The logic fills the region west of the column, about 840 by 1,800 um, and the
+north-east corner, together about 1.8 mm\ :sup:`2` for 0.80 mm\ :sup:`2` of
+cells. The slot table, allocator and switches sit in the middle of the logic
+region, next to the channel mouths. Each fabric port's receive and transmit
+registers sit within 150 um of its pins, and the receive registers of each port
+are fenced so that its ``rx_clkN`` tree stays short. The local port and the APB
+slave sit in the north-east corner.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - north
+     - ports 0, 1 and 2 from west to east, each grouped with its two clocks
+       (153 pins)
+   * - west
+     - ports 3, 4 and 5 from north to south, each grouped with its two clocks
+       (153 pins)
+   * - east, above the SRAM column
+     - local port, APB and ``irq`` (158 pins in about 410 um)
+   * - south, west of the SRAM column
+     - ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (24 pins)
+
+Signals route on Metal2 to Metal5. The power grid has Metal1 rails, horizontal
+Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
+chip. Static IR drop is computed with feed points where the chip's horizontal
+TopMetal2 straps cross the block's TopMetal1 straps, with a VDD and a VSS strap
+every 75.6 um.
+
+Budgets and margins
+-------------------
+
+Transmit pins
+~~~~~~~~~~~~~
+
+Data launched on a rising ``tx_clk`` edge must be at the pin 6.0 ns before the
+next rising edge of the forwarded clock, which comes 7.5 ns later. With 0.4 ns
+of setup uncertainty this leaves 7.5 - 6.0 - 0.4 = 1.1 ns by which the data
+path (clock to the output register, the register and the wire to the pin) may
+exceed the clock path (clock to the forwarding inverter and the wire to
+``fabN_clk_out``), measured from their common point. Each port's forwarding
+cell and output registers therefore hang on one ``tx_clk`` leaf buffer at the
+pins. Hold at these pins needs the data held 1.5 ns after the forwarded edge,
+and the next change comes 7.5 ns after it, so hold has 6 ns to spare.
+
+Receive pins
+~~~~~~~~~~~~
+
+Receive data changes no earlier than 2.0 ns and settles no later than 7.5 ns
+after the rising edge of ``rx_clkN`` at the pin, and it is captured by the next
+rising edge. Setup has 15 - 7.5 - 0.4 = 7.1 ns, less the pin-to-flop wire. Hold
+has 2.0 ns against the port's own clock tree. With the tree at its limit of
+1.5 ns and 0.05 ns of hold uncertainty, 0.45 ns remain for the flop's hold time
+before any delay cell is needed, so the capture registers sit next to the pins
+on a short tree.
+
+SRAM read
+~~~~~~~~~
+
+The slow-corner clock-to-output of ``B_DOUT`` is 5.4 ns at the largest load.
+Of the 7.5 ns cycle, 0.25 ns go to setup uncertainty, about 0.15 ns to the
+read data register's setup and 0.3 ns to the SRAM's clock arriving later than
+the register's, which leaves 1.4 ns for the wire. The read data registers
+therefore sit in the pin channel beside their SRAM. The SRAM inputs need about
+1.0 ns of hold at the slow corner from registers on shorter clock branches,
+which the hold buffer budget below covers.
+
+Local and APB pins
+~~~~~~~~~~~~~~~~~~
+
+Local inputs arrive 3.4 ns after ``core_clk`` and local outputs must be ready
+3.0 ns before the next edge, which leaves 3.85 ns and 4.25 ns inside the block.
+``loc_in_ready`` may depend on ``loc_in_prio`` in the same cycle, and that
+pin-to-pin path has 7.5 - 3.4 - 3.0 - 0.25 = 0.85 ns, so its multiplexer sits
+at the pins. APB inputs and outputs have 10 ns of the 20 ns ``pclk`` period
+outside the block.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` and ``tx_clk`` must reach their sinks within 2.7 ns of the
+``core_clk`` pin, and each ``rx_clkN`` within 1.5 ns of its pin. Skew within
+each domain is at most 0.6 ns. A divider balanced as one of 9,000 core sinks
+would be clocked about 2.1 ns after the pin and leave only 0.6 ns for the
+``tx_clk`` tree. Clocked from the root, it leaves 2.7 - 2.0 = 0.7 ns for the
+root wire, the divider flop and its output, and 2.0 ns for the tree below it.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Cells added for hold repair, over both modes, may take at most 8% of the
+standard-cell area, about 0.064 mm\ :sup:`2` or 3,900 delay cells of
+``sg13g2_dlygate4sd3_1`` (16.3 um\ :sup:`2`). The expected users are the
+8 x 50 SRAM input pins, the core to ``tx_clk`` paths and the scan shift paths,
+whose domain changes are covered by the lockup latches. This is an estimate
+until the first placed run.
+
+IR drop
+~~~~~~~
+
+Static IR drop inside the block is at most 2% of the 1.2 V supply, 24 mV, on
+each of VDD and VSS, measured from the feed points. This is the block's share.
+The chip's grid adds its own drop up to the feed points, and the two add.
+
+Port loads
+~~~~~~~~~~
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 fF. The
+fabric outputs do not drive the pads directly, although the kit's bidirectional
+pad presents 25 fF on ``c2p`` and 24 fF on ``c2p_en`` and ``fabN_tx_oe``
+enables nineteen of them. The pads of one port span more than a millimetre of
+the pad ring, so the chip buffers each fabric output next to the block, and
+10 fF is the load of that buffer and its wire.
+
+Cells
+~~~~~
+
+The estimate is 32,000 to 38,000 placed cells (fabric ports 17,000, slot table
+8,000, allocator 3,000, switches and banks 4,500, APB and counters 3,000, ties
+2,000) and about 9,000 flops, against a ceiling of 64,000 cells.
+
+Model checking
+--------------
+
+The link protocol (turns, answers, sequence bits, timeouts and the reset rules
+above) is model-checked in ``models/link.m``. The buffer pipeline (claims,
+partner masking, grants, reads behind the writer and release) is checked in
+``models/buffer.m``, and the age limit against the deadlock of full buffers in
+``models/ring.m``. ``make model`` runs them.
+
+Limitations
+-----------
+
+* The SRAMs have no BIST in this block. The BIST inputs are tied inactive,
+  ``A_DLY`` and ``B_DLY`` are tied to 1 and the bit masks to all ones, so the
+  arrays can only be tested by traffic.
+* A packet can be delivered twice after an answer timeout or a reset of either
+  end of a link, as given under Sender window and replay.
+* Routes across the wrap at distance R are not used.
+* A bad packet from the host is counted but not reported to it.

@@ -1,0 +1,1332 @@
+`timescale 1ns/1ps
+
+module rtr_tb;
+
+  import rtr_bench_packet_pkg::*;
+  import rtr_bench_scoreboard_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_NODE_ID = 12'h004;
+  localparam logic [11:0] REG_PORT_CTRL = 12'h008;
+  localparam logic [11:0] REG_FAULT_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_WDOG_FLIT = 12'h014;
+  localparam logic [11:0] REG_WDOG_ANSWER = 12'h018;
+  localparam logic [11:0] REG_WDOG_CLOCK = 12'h01C;
+  localparam logic [11:0] REG_AGE_INTERVAL = 12'h020;
+  localparam logic [11:0] REG_PKT_IN = 12'h100;
+  localparam logic [11:0] REG_PKT_OUT = 12'h120;
+  localparam logic [11:0] REG_NACK_SENT = 12'h140;
+  localparam logic [11:0] REG_CRC_ERR = 12'h160;
+  localparam logic [11:0] REG_WDOG_EVENT = 12'h180;
+  localparam logic [11:0] REG_EJECT_COUNT = 12'h1A0;
+
+  // clocks and resets
+  real period_ns;
+  logic core_clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  longint core_cycle;
+
+  // fabric ports
+  logic [5:0] link_clock;
+  logic [15:0] rx_data[6];
+  logic [5:0] rx_valid;
+  logic [5:0] rx_last;
+  logic [5:0] rx_prio;
+  logic [5:0] rx_arb;
+  logic [5:0] rx_ack;
+  logic [5:0] rx_nack;
+  logic [5:0] rx_ackvc;
+  logic [5:0] rx_ackseq;
+  logic [5:0] clk_out;
+  logic [15:0] tx_data[6];
+  logic [5:0] tx_valid;
+  logic [5:0] tx_last;
+  logic [5:0] tx_prio;
+  logic [5:0] tx_oe;
+  logic [5:0] tx_arb;
+  logic [5:0] tx_ack;
+  logic [5:0] tx_nack;
+  logic [5:0] tx_ackvc;
+  logic [5:0] tx_ackseq;
+
+  // local port
+  logic [31:0] loc_in_data;
+  logic loc_in_valid;
+  logic loc_in_last;
+  logic loc_in_prio;
+  logic loc_in_ready;
+  logic loc_in_nack;
+  logic [31:0] loc_out_data;
+  logic loc_out_valid;
+  logic loc_out_last;
+  logic loc_out_prio;
+  logic loc_out_error;
+  logic loc_out_ready;
+
+  // apb
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic [9:0] scan_out;
+
+  rtr_top dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(10'b0),
+    .fab0_clk_in(link_clock[0]),
+    .fab0_rx_data(rx_data[0]),
+    .fab0_rx_valid(rx_valid[0]),
+    .fab0_rx_last(rx_last[0]),
+    .fab0_rx_prio(rx_prio[0]),
+    .fab0_rx_arb(rx_arb[0]),
+    .fab0_rx_ack(rx_ack[0]),
+    .fab0_rx_nack(rx_nack[0]),
+    .fab0_rx_ackvc(rx_ackvc[0]),
+    .fab0_rx_ackseq(rx_ackseq[0]),
+    .fab0_clk_out(clk_out[0]),
+    .fab0_tx_data(tx_data[0]),
+    .fab0_tx_valid(tx_valid[0]),
+    .fab0_tx_last(tx_last[0]),
+    .fab0_tx_prio(tx_prio[0]),
+    .fab0_tx_oe(tx_oe[0]),
+    .fab0_tx_arb(tx_arb[0]),
+    .fab0_tx_ack(tx_ack[0]),
+    .fab0_tx_nack(tx_nack[0]),
+    .fab0_tx_ackvc(tx_ackvc[0]),
+    .fab0_tx_ackseq(tx_ackseq[0]),
+    .fab1_clk_in(link_clock[1]),
+    .fab1_rx_data(rx_data[1]),
+    .fab1_rx_valid(rx_valid[1]),
+    .fab1_rx_last(rx_last[1]),
+    .fab1_rx_prio(rx_prio[1]),
+    .fab1_rx_arb(rx_arb[1]),
+    .fab1_rx_ack(rx_ack[1]),
+    .fab1_rx_nack(rx_nack[1]),
+    .fab1_rx_ackvc(rx_ackvc[1]),
+    .fab1_rx_ackseq(rx_ackseq[1]),
+    .fab1_clk_out(clk_out[1]),
+    .fab1_tx_data(tx_data[1]),
+    .fab1_tx_valid(tx_valid[1]),
+    .fab1_tx_last(tx_last[1]),
+    .fab1_tx_prio(tx_prio[1]),
+    .fab1_tx_oe(tx_oe[1]),
+    .fab1_tx_arb(tx_arb[1]),
+    .fab1_tx_ack(tx_ack[1]),
+    .fab1_tx_nack(tx_nack[1]),
+    .fab1_tx_ackvc(tx_ackvc[1]),
+    .fab1_tx_ackseq(tx_ackseq[1]),
+    .fab2_clk_in(link_clock[2]),
+    .fab2_rx_data(rx_data[2]),
+    .fab2_rx_valid(rx_valid[2]),
+    .fab2_rx_last(rx_last[2]),
+    .fab2_rx_prio(rx_prio[2]),
+    .fab2_rx_arb(rx_arb[2]),
+    .fab2_rx_ack(rx_ack[2]),
+    .fab2_rx_nack(rx_nack[2]),
+    .fab2_rx_ackvc(rx_ackvc[2]),
+    .fab2_rx_ackseq(rx_ackseq[2]),
+    .fab2_clk_out(clk_out[2]),
+    .fab2_tx_data(tx_data[2]),
+    .fab2_tx_valid(tx_valid[2]),
+    .fab2_tx_last(tx_last[2]),
+    .fab2_tx_prio(tx_prio[2]),
+    .fab2_tx_oe(tx_oe[2]),
+    .fab2_tx_arb(tx_arb[2]),
+    .fab2_tx_ack(tx_ack[2]),
+    .fab2_tx_nack(tx_nack[2]),
+    .fab2_tx_ackvc(tx_ackvc[2]),
+    .fab2_tx_ackseq(tx_ackseq[2]),
+    .fab3_clk_in(link_clock[3]),
+    .fab3_rx_data(rx_data[3]),
+    .fab3_rx_valid(rx_valid[3]),
+    .fab3_rx_last(rx_last[3]),
+    .fab3_rx_prio(rx_prio[3]),
+    .fab3_rx_arb(rx_arb[3]),
+    .fab3_rx_ack(rx_ack[3]),
+    .fab3_rx_nack(rx_nack[3]),
+    .fab3_rx_ackvc(rx_ackvc[3]),
+    .fab3_rx_ackseq(rx_ackseq[3]),
+    .fab3_clk_out(clk_out[3]),
+    .fab3_tx_data(tx_data[3]),
+    .fab3_tx_valid(tx_valid[3]),
+    .fab3_tx_last(tx_last[3]),
+    .fab3_tx_prio(tx_prio[3]),
+    .fab3_tx_oe(tx_oe[3]),
+    .fab3_tx_arb(tx_arb[3]),
+    .fab3_tx_ack(tx_ack[3]),
+    .fab3_tx_nack(tx_nack[3]),
+    .fab3_tx_ackvc(tx_ackvc[3]),
+    .fab3_tx_ackseq(tx_ackseq[3]),
+    .fab4_clk_in(link_clock[4]),
+    .fab4_rx_data(rx_data[4]),
+    .fab4_rx_valid(rx_valid[4]),
+    .fab4_rx_last(rx_last[4]),
+    .fab4_rx_prio(rx_prio[4]),
+    .fab4_rx_arb(rx_arb[4]),
+    .fab4_rx_ack(rx_ack[4]),
+    .fab4_rx_nack(rx_nack[4]),
+    .fab4_rx_ackvc(rx_ackvc[4]),
+    .fab4_rx_ackseq(rx_ackseq[4]),
+    .fab4_clk_out(clk_out[4]),
+    .fab4_tx_data(tx_data[4]),
+    .fab4_tx_valid(tx_valid[4]),
+    .fab4_tx_last(tx_last[4]),
+    .fab4_tx_prio(tx_prio[4]),
+    .fab4_tx_oe(tx_oe[4]),
+    .fab4_tx_arb(tx_arb[4]),
+    .fab4_tx_ack(tx_ack[4]),
+    .fab4_tx_nack(tx_nack[4]),
+    .fab4_tx_ackvc(tx_ackvc[4]),
+    .fab4_tx_ackseq(tx_ackseq[4]),
+    .fab5_clk_in(link_clock[5]),
+    .fab5_rx_data(rx_data[5]),
+    .fab5_rx_valid(rx_valid[5]),
+    .fab5_rx_last(rx_last[5]),
+    .fab5_rx_prio(rx_prio[5]),
+    .fab5_rx_arb(rx_arb[5]),
+    .fab5_rx_ack(rx_ack[5]),
+    .fab5_rx_nack(rx_nack[5]),
+    .fab5_rx_ackvc(rx_ackvc[5]),
+    .fab5_rx_ackseq(rx_ackseq[5]),
+    .fab5_clk_out(clk_out[5]),
+    .fab5_tx_data(tx_data[5]),
+    .fab5_tx_valid(tx_valid[5]),
+    .fab5_tx_last(tx_last[5]),
+    .fab5_tx_prio(tx_prio[5]),
+    .fab5_tx_oe(tx_oe[5]),
+    .fab5_tx_arb(tx_arb[5]),
+    .fab5_tx_ack(tx_ack[5]),
+    .fab5_tx_nack(tx_nack[5]),
+    .fab5_tx_ackvc(tx_ackvc[5]),
+    .fab5_tx_ackseq(tx_ackseq[5]),
+    .loc_in_data(loc_in_data),
+    .loc_in_valid(loc_in_valid),
+    .loc_in_last(loc_in_last),
+    .loc_in_prio(loc_in_prio),
+    .loc_in_ready(loc_in_ready),
+    .loc_in_nack(loc_in_nack),
+    .loc_out_data(loc_out_data),
+    .loc_out_valid(loc_out_valid),
+    .loc_out_last(loc_out_last),
+    .loc_out_prio(loc_out_prio),
+    .loc_out_error(loc_out_error),
+    .loc_out_ready(loc_out_ready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_out(scan_out)
+  );
+
+  // neighbours: ports 0 to 2 face requesters, 3 to 5 face owners
+  for (genvar p = 0; p < 6; p++) begin : link
+    rtr_link_model #(
+      .PORT(p),
+      .OWNER(p >= 3),
+      .PPM(p == 0 ? 90.0 : p == 1 ? -60.0 : p == 2 ? 35.0 : p == 3 ? -100.0 : p == 4 ? 100.0 : -20.0),
+      .PHASE_NS(p == 0 ? 0.4 : p == 1 ? 3.1 : p == 2 ? 6.7 : p == 3 ? 9.2 : p == 4 ? 11.9 : 13.6),
+      .LAUNCH_NS(p == 0 ? 2.5 : p == 1 ? 3.5 : p == 2 ? 4.5 : p == 3 ? 5.5 : p == 4 ? 6.5 : 7.0)
+    ) u_model (
+      .clock(link_clock[p]),
+      .data(rx_data[p]),
+      .valid(rx_valid[p]),
+      .last(rx_last[p]),
+      .prio(rx_prio[p]),
+      .arb(rx_arb[p]),
+      .ack(rx_ack[p]),
+      .nack(rx_nack[p]),
+      .ackvc(rx_ackvc[p]),
+      .ackseq(rx_ackseq[p]),
+      .peer_clock(clk_out[p]),
+      .peer_data(tx_data[p]),
+      .peer_valid(tx_valid[p]),
+      .peer_last(tx_last[p]),
+      .peer_prio(tx_prio[p]),
+      .peer_oe(tx_oe[p]),
+      .peer_arb(tx_arb[p]),
+      .peer_ack(tx_ack[p]),
+      .peer_nack(tx_nack[p]),
+      .peer_ackvc(tx_ackvc[p]),
+      .peer_ackseq(tx_ackseq[p])
+    );
+  end
+
+  rtr_host_model u_host (
+    .clock(core_clk),
+    .rst_n(rst_n),
+    .in_data(loc_in_data),
+    .in_valid(loc_in_valid),
+    .in_last(loc_in_last),
+    .in_prio(loc_in_prio),
+    .in_ready(loc_in_ready),
+    .in_nack(loc_in_nack),
+    .out_data(loc_out_data),
+    .out_valid(loc_out_valid),
+    .out_last(loc_out_last),
+    .out_prio(loc_out_prio),
+    .out_error(loc_out_error),
+    .out_ready(loc_out_ready)
+  );
+
+  rtr_apb_master u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(apb_paddr),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    core_period_ns = period_ns;
+    core_clk = 1'b0;
+    core_cycle = 0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk)
+        core_cycle++;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1.3;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // every output is known and the fabric is quiet while the core is in reset
+  always @(negedge core_clk)
+    if (!rst_n && core_cycle > 2) begin
+      if (tx_valid != 6'b0 || tx_ack != 6'b0 || tx_nack != 6'b0 || tx_oe != 6'b0 || tx_arb != 6'b0)
+        fail_once("fabric during reset", $sformatf("fabric outputs active during core reset (valid %b oe %b arb %b ack %b nack %b)",
+                                                   tx_valid, tx_oe, tx_arb, tx_ack, tx_nack));
+    end
+
+  // helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // tests post register accesses here, so that each call site stays small
+  bit apb_pending;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  logic [31:0] apb_answer_rdata;
+  int apb_answer_status;
+  int apb_answer_waits;
+
+  initial
+    apb_pending = 1'b0;
+
+  always begin
+    wait (apb_pending);
+    u_apb.access(apb_request_write, apb_request_address, apb_request_wdata, apb_answer_rdata, apb_answer_status,
+                 apb_answer_waits);
+    if (apb_answer_status == 3)
+      fail($sformatf("APB access to %h got no pready", apb_request_address));
+    else if (apb_answer_status == 0 && (apb_answer_waits < 2 || apb_answer_waits > 9))
+      fail($sformatf("APB access to %h took %0d wait states, expected 2 to 9", apb_request_address, apb_answer_waits));
+    apb_pending = 1'b0;
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int status);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_pending = 1'b1;
+    wait (!apb_pending);
+    rdata = apb_answer_rdata;
+    status = apb_answer_status;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    int status;
+    apb_access(1'b1, address, wdata, rdata, status);
+    if (status != 0)
+      fail($sformatf("APB write of %h to %h ended with status %0d", wdata, address, status));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    int status;
+    apb_access(1'b0, address, 32'h0, rdata, status);
+    if (status != 0)
+      fail($sformatf("APB read of %h ended with status %0d", address, status));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, rdata, expected, mask));
+  endtask
+
+  task automatic set_port_ctrl(input logic [31:0] value);
+    apb_write(REG_PORT_CTRL, value);
+    usable = {1'b1, value[5:0] & ~value[13:8]};
+  endtask
+
+  function automatic bench_packet packet_to(input int vc, input logic [14:0] destination, input int length,
+                                            input int credits = 0, input int hop_limit = 31,
+                                            input bit eject = 0, input bit suspect = 0);
+    return make_packet(new_tag(), vc, destination, random_node(5), length, credits, hop_limit, eject, suspect);
+  endfunction
+
+  function automatic bit all_idle();
+    for (int p = 0; p < 7; p++)
+      if (model_busy[p])
+        return 0;
+    return senders_busy() == 0 && outstanding() == 0;
+  endfunction
+
+  task automatic drain(input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (!all_idle() && waited < limit_cycles) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (!all_idle())
+      drain_failed(what, limit_cycles);
+    wait_cycles(24);
+  endtask
+
+  task automatic pause_senders(input bit value);
+    for (int p = 0; p < 7; p++)
+      sender_pause[p] = value;
+  endtask
+
+  task automatic clear_counters();
+    for (int p = 0; p < 7; p++) begin
+      apb_write(REG_PKT_IN + 12'(4 * p), 32'h0);
+      apb_write(REG_PKT_OUT + 12'(4 * p), 32'h0);
+      apb_write(REG_NACK_SENT + 12'(4 * p), 32'h0);
+      apb_write(REG_CRC_ERR + 12'(4 * p), 32'h0);
+    end
+  endtask
+
+  task automatic core_reset_sequence();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(8);
+    presetn = 1'b1;
+    wait_cycles(12);
+    #1.0;
+    rst_n = 1'b1;
+
+    // requester ports take one empty turn after reset, and flits sent before it are dropped
+    wait_cycles(100);
+  endtask
+
+  // sustained traffic, every port busy in one direction
+  task automatic test_workload();
+    int count;
+    real interval;
+    real worst;
+    int worst_port;
+    logic [31:0] value;
+    count = 16;
+    check_order = 1;
+    pause_senders(1'b1);
+    for (int i = 0; i < count; i++) begin
+      send(0, packet_to(0, node_beyond(3, 2), 40));
+      send(1, packet_to(0, node_beyond(4, 2), 40));
+      send(2, packet_to(0, pack_node(0, 0, 0), 40));
+      send(LOCAL, packet_to(0, node_beyond(5, 2), 40));
+    end
+    pause_senders(1'b0);
+    drain(count * 160 * 2 + 2000, "workload");
+
+    worst = 0.0;
+    worst_port = -1;
+    for (int index = 0; index < 8; index++) begin
+      if (index >= 0 && index < 8) begin
+        interval = mean_interval(index, 3);
+        if (interval < 0.0)
+          fail($sformatf("workload: port index %0d saw %0d packet starts, too few to measure", index, starts[index].size()));
+        else begin
+          note($sformatf("workload: index %0d (0-5 fabric, 6 local in, 7 local out) mean interval %0.2f cycles over %0d packets",
+                         index, interval, starts[index].size() - 3));
+          if (interval > worst) begin
+            worst = interval;
+            worst_port = index;
+          end
+        end
+      end
+    end
+    $display("FIGURE cycles_per_packet %0.2f", worst);
+    if (worst > 161.0)
+      fail($sformatf("workload: index %0d takes %0.2f cycles per 40-word packet, above 160 plus idle flits", worst_port, worst));
+
+    for (int p = 0; p < 3; p++)
+      apb_expect(REG_PKT_IN + 12'(4 * p), count, 32'hFFFF, $sformatf("PKT_IN[%0d]", p));
+    apb_expect(REG_PKT_IN + 12'(4 * LOCAL), count, 32'hFFFF, "PKT_IN[6]");
+    for (int p = 3; p < 7; p++)
+      apb_expect(REG_PKT_OUT + 12'(4 * p), count, 32'hFFFF, $sformatf("PKT_OUT[%0d]", p));
+    for (int p = 0; p < 7; p++) begin
+      apb_expect(REG_NACK_SENT + 12'(4 * p), 0, 32'hFFFF, $sformatf("NACK_SENT[%0d]", p));
+      apb_expect(REG_CRC_ERR + 12'(4 * p), 0, 32'hFFFF, $sformatf("CRC_ERR[%0d]", p));
+    end
+    apb_read(REG_FAULT_STATUS, value);
+    if (value != 0)
+      fail($sformatf("workload: FAULT_STATUS %h after clean traffic", value));
+  endtask
+
+  // first flit in to first flit out, one packet at a time
+  task automatic test_latency();
+    int pairs_in[12] = '{3, 4, 5, 4, 5, 3, 0, 1, 2, 1, 2, 0};
+    int pairs_out[12] = '{0, 1, 2, 0, 1, 2, 3, 4, 5, 3, 4, 5};
+    real worst[2];
+    real cycles;
+    bench_packet packet;
+    packet_record record;
+    worst[0] = 0.0;
+    worst[1] = 0.0;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 12; i++) begin
+        packet = packet_to(round, node_beyond(pairs_out[i], 2), 8);
+        wait_cycles(1 + int'($urandom % 8));
+        send(pairs_in[i], packet);
+        drain(800, "latency");
+        wait_cycles(40);
+        record = records[packet.tag];
+        if (record.first_out_ns < 0.0 || record.first_in_ns < 0.0) begin
+          fail($sformatf("latency: packet %0d from %0d to %0d was not measured", packet.tag, pairs_in[i], pairs_out[i]));
+          continue;
+        end
+        if (record.exit_port != pairs_out[i])
+          fail($sformatf("latency: packet %0d left on %0d, expected %0d", packet.tag, record.exit_port, pairs_out[i]));
+        cycles = (record.first_out_ns - record.first_in_ns) / period_ns;
+        note($sformatf("latency: %0d to %0d, channel %0d: %0.2f cycles", pairs_in[i], pairs_out[i], round, cycles));
+        if (cycles > worst[pairs_out[i] >= 3])
+          worst[pairs_out[i] >= 3] = cycles;
+      end
+    note($sformatf("latency: worst %0.2f cycles through owner outputs, %0.2f through requester outputs", worst[0], worst[1]));
+    $display("FIGURE latency_cycles %0.2f", worst[0] > worst[1] ? worst[0] : worst[1]);
+    for (int s = 0; s < 2; s++)
+      if (worst[s] > 24.0)
+        fail($sformatf("latency: %0.2f cycles through %s outputs, limit 24", worst[s], s == 1 ? "requester" : "owner"));
+  endtask
+
+  // priority packets inside normal ones
+  task automatic test_priority();
+    bench_packet normal;
+    bench_packet urgent;
+
+    // fabric input, after word 0 and after word 1
+    normal = packet_to(0, node_beyond(0, 2), 40);
+    normal.embed = packet_to(1, node_beyond(1, 2), 8);
+    normal.embed_after = 0;
+    send(3, normal);
+    normal = packet_to(0, node_beyond(2, 2), 40);
+    normal.embed = packet_to(1, pack_node(0, 0, 0), 8);
+    normal.embed_after = 1;
+    send(4, normal);
+    drain(2000, "priority on a fabric input");
+
+    // fabric outputs, owner and requester side
+    send(5, packet_to(0, node_beyond(1, 2), 40));
+    send(0, packet_to(0, node_beyond(4, 2), 40));
+    wait_cycles(70);
+    send(3, packet_to(1, node_beyond(1, 2), 8));
+    send(2, packet_to(1, node_beyond(4, 2), 8));
+    drain(2000, "priority on fabric outputs");
+    if (interleaves[1] == 0)
+      fail("priority: no priority packet interleaved into the normal packet leaving output 1");
+    if (interleaves[4] == 0)
+      fail("priority: no priority packet interleaved into the normal packet leaving output 4");
+
+    // local egress
+    send(3, packet_to(0, pack_node(0, 0, 0), 40));
+    wait_cycles(70);
+    send(4, packet_to(1, pack_node(0, 0, 0), 8));
+    drain(2000, "priority on the local output");
+    if (interleaves[LOCAL] == 0)
+      fail("priority: no priority packet interleaved into the normal packet leaving the local port");
+
+    // local ingress, after word 0 and after word 1
+    normal = packet_to(0, node_beyond(2, 2), 40);
+    normal.embed = packet_to(1, node_beyond(0, 2), 8);
+    normal.embed_after = 0;
+    send(LOCAL, normal);
+    normal = packet_to(0, node_beyond(5, 2), 40);
+    normal.embed = packet_to(1, node_beyond(3, 2), 10);
+    normal.embed_after = 1;
+    send(LOCAL, normal);
+    drain(2000, "priority on the local input");
+  endtask
+
+  function automatic logic [14:0] random_destination();
+    int pick;
+    pick = int'($urandom % 9);
+    if (pick < 6)
+      return node_beyond(pick, 2);
+    if (pick == 6)
+      return pack_node(0, 0, 0);
+    return random_node(5);
+  endfunction
+
+  // allocator and bank contention
+  task automatic test_contention();
+    bench_packet packet;
+    bench_packet first;
+    bench_packet second;
+    packet_record record;
+    logic [14:0] sender;
+    logic [31:0] value;
+    real cycles;
+
+    // every input at once
+    pause_senders(1'b1);
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 5; i++) begin
+        packet = packet_to(int'(i == 2), random_destination(), 8 + int'($urandom % 17), int'($urandom % 3));
+        send(p, packet);
+      end
+    pause_senders(1'b0);
+    drain(6000, "contention, simultaneous requests");
+
+    // buffer loaded with normal packets held by slow answers, then priority packets
+    for (int p = 0; p < 6; p++)
+      answer_hold[p] = 60;
+    pause_senders(1'b1);
+    for (int p = 0; p < 6; p++)
+      for (int i = 0; i < 5; i++)
+        send(p, packet_to(0, node_beyond((p + 3 + i % 2) % 6, 2), 40));
+    for (int i = 0; i < 5; i++)
+      send(LOCAL, packet_to(0, node_beyond(i, 2), 40));
+    pause_senders(1'b0);
+    wait_cycles(400);
+    for (int p = 3; p < 6; p++) begin
+      packet = packet_to(1, node_beyond(p - 3, 2), 8);
+      send(p, packet);
+      wait_cycles(300);
+      record = records[packet.tag];
+      if (record.first_out_ns < 0.0)
+        fail($sformatf("contention: priority packet %0d from %0d not out after 300 cycles of load", packet.tag, p));
+      else begin
+        cycles = (record.first_out_ns - record.first_in_ns) / period_ns;
+        note($sformatf("contention: priority packet under load, %0d to %0d in %0.2f cycles", p, p - 3, cycles));
+        if (cycles > 28.0)
+          fail($sformatf("contention: priority packet %0d took %0.2f cycles to output %0d under normal load", packet.tag, cycles, p - 3));
+      end
+    end
+    for (int p = 0; p < 6; p++)
+      answer_hold[p] = 0;
+    drain(12000, "contention, loaded buffer");
+
+    // same sender and destination on two inputs two cycles apart, both best paths free
+    sender = random_node(5);
+    first = make_packet(new_tag(), 0, pack_node(2, -1, -1), sender, 16);
+    second = make_packet(new_tag(), 0, pack_node(2, -1, -1), sender, 16);
+    for (int p = 0; p < 7; p++)
+      early_nacks_seen[p] = 0;
+    sender_pause[3] = 1'b1;
+    sender_pause[4] = 1'b1;
+    send(3, first);
+    send(4, second);
+    @(posedge link_clock[3]);
+    sender_pause[3] = 1'b0;
+    wait_cycles(2);
+    sender_pause[4] = 1'b0;
+    drain(2000, "contention, same sender and destination");
+    if (records[first.tag].nacked != 0 || records[second.tag].nacked != 0)
+      fail("contention: packet with the sender and destination of an unstalled packet was refused");
+
+    // a stalled slot refuses its sender and destination
+    apb_write(REG_WDOG_ANSWER, 32'd400);
+    silent[1] = 2;
+    send(3, packet_to(0, node_beyond(1, 2), 8));
+    send(3, packet_to(0, node_beyond(1, 2), 8));
+    wait_cycles(120);
+    sender = random_node(5);
+    first = make_packet(new_tag(), 0, node_beyond(1, 2), sender, 16);
+    second = make_packet(new_tag(), 0, node_beyond(1, 2), sender, 16);
+    send(4, first);
+    wait_cycles(80);
+    send(5, second);
+    drain(4000, "contention, stalled slot");
+    if (records[second.tag].nacked == 0)
+      fail("contention: packet matching a stalled slot's sender and destination was not refused");
+    if (records[first.tag].first_out_ns > records[second.tag].first_out_ns)
+      fail("contention: packet of a stalled slot was overtaken by a later one of the same sender and destination");
+    apb_read(REG_FAULT_STATUS, value);
+    if (!value[9])
+      fail($sformatf("contention: FAULT_STATUS %h lacks the answer timeout of output 1", value));
+    apb_write(REG_FAULT_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_WDOG_ANSWER, 32'd1024);
+  endtask
+
+  // a neighbour stops in mid-packet, or never answers
+  task automatic test_neighbour_reset();
+    bench_packet packet;
+    logic [31:0] value;
+    apb_write(REG_WDOG_FLIT, 32'd64);
+    apb_write(REG_WDOG_ANSWER, 32'd300);
+    clear_counters();
+
+    // stop at word 20, cut through to a fabric output
+    packet = packet_to(0, node_beyond(3, 2), 40);
+    packet.truncate_after = 20;
+    send(0, packet);
+    wait_cycles(600);
+    apb_expect(REG_CRC_ERR, 1, 32'hFFFF, "CRC_ERR[0] after a stopped packet");
+    apb_expect(REG_WDOG_EVENT, 1, 32'hFFFF, "WDOG_EVENT[0] after a stopped packet");
+    if (bad_delivered[3] != 1)
+      fail($sformatf("neighbour_reset: output 3 delivered %0d closed copies of the stopped packet, expected 1", bad_delivered[3]));
+    send(0, packet_to(0, node_beyond(3, 2), 8));
+    drain(1000, "neighbour_reset, after the stop on port 0");
+
+    // stop at word 20, cut through to the local port
+    packet = packet_to(0, pack_node(0, 0, 0), 40);
+    packet.truncate_after = 20;
+    send(4, packet);
+    wait_cycles(600);
+    apb_expect(REG_CRC_ERR + 12'd16, 1, 32'hFFFF, "CRC_ERR[4] after a stopped packet");
+    if (bad_delivered[LOCAL] != 1)
+      fail($sformatf("neighbour_reset: local output delivered %0d closed copies of the stopped packet, expected 1", bad_delivered[LOCAL]));
+    send(4, packet_to(0, pack_node(0, 0, 0), 8));
+    drain(1000, "neighbour_reset, after the stop on port 4");
+
+    // answer lost on a requester output and on an owner output
+    silent[5] = 1;
+    send(1, packet_to(0, node_beyond(5, 2), 8));
+    silent[2] = 1;
+    send(4, packet_to(0, node_beyond(2, 2), 8));
+    drain(3000, "neighbour_reset, lost answers");
+    apb_read(REG_FAULT_STATUS, value);
+    if (!value[13] || !value[10])
+      fail($sformatf("neighbour_reset: FAULT_STATUS %h lacks the answer timeouts of outputs 2 and 5", value));
+    apb_expect(REG_PKT_OUT + 12'd20, 1, 32'hFFFF, "PKT_OUT[5] after a replay");
+    apb_expect(REG_PKT_OUT + 12'd8, 1, 32'hFFFF, "PKT_OUT[2] after a replay");
+    apb_read(REG_WDOG_EVENT + 12'd20, value);
+    if (value[15:0] == 0)
+      fail("neighbour_reset: WDOG_EVENT[5] did not count the answer timeout");
+    if (delivered_count[5] != 1 || delivered_count[2] != 1)
+      fail("neighbour_reset: replayed packets were not delivered once each");
+  endtask
+
+  // crc and length errors
+  task automatic test_crc_error();
+    bench_packet packet;
+    logic [31:0] value;
+    clear_counters();
+
+    // bad crc once, to the local port and to a fabric output
+    packet = packet_to(0, pack_node(0, 0, 0), 40);
+    packet.corrupt_copies = 1;
+    send(3, packet);
+    packet = packet_to(0, node_beyond(0, 2), 40);
+    packet.corrupt_copies = 1;
+    send(4, packet);
+    drain(3000, "crc_error, bad crc");
+    if (bad_delivered[LOCAL] != 1)
+      fail($sformatf("crc_error: local output delivered %0d flagged copies, expected 1", bad_delivered[LOCAL]));
+
+    // early nack downstream, then the input crc fails
+    early_nack[1] = 1;
+    packet = packet_to(0, node_beyond(1, 2), 40);
+    packet.corrupt_copies = 1;
+    send(5, packet);
+    drain(3000, "crc_error, early nack then bad crc");
+
+    // length errors, from links and from the host
+    packet = packet_to(0, node_beyond(2, 2), 24);
+    set_length_field(packet, 20);
+    send(3, packet);
+    packet = packet_to(0, node_beyond(3, 2), 16);
+    set_length_field(packet, 45);
+    send(4, packet);
+    packet = packet_to(0, pack_node(0, 0, 0), 8);
+    set_length_field(packet, 5);
+    send(5, packet);
+    packet = packet_to(0, node_beyond(4, 2), 16);
+    set_length_field(packet, 12);
+    send(LOCAL, packet);
+    drain(3000, "crc_error, length errors");
+
+    for (int p = 3; p < 6; p++) begin
+      apb_expect(REG_CRC_ERR + 12'(4 * p), 2, 32'hFFFF, $sformatf("CRC_ERR[%0d]", p));
+      apb_read(REG_NACK_SENT + 12'(4 * p), value);
+      if (value[15:0] < 2)
+        fail($sformatf("crc_error: NACK_SENT[%0d] is %0d, expected at least 2", p, value[15:0]));
+    end
+    apb_expect(REG_CRC_ERR + 12'(4 * LOCAL), 1, 32'hFFFF, "CRC_ERR[6]");
+    for (int p = 3; p < 6; p++)
+      if (late_nacks_seen[p] < 2)
+        fail($sformatf("crc_error: input %0d sent %0d late nacks, expected 2", p, late_nacks_seen[p]));
+  endtask
+
+  // full buffers for a neighbour that refuses everything
+  task automatic test_deadlock();
+    int count;
+    int at_local;
+    logic [31:0] value;
+    apb_write(REG_AGE_INTERVAL, 32'd16);
+    apb_write(REG_IRQ_ENABLE, 32'h1_0000);
+    nack_all[3] = 1'b1;
+    age_eject = 1'b1;
+    count = 0;
+    pause_senders(1'b1);
+    for (int i = 0; i < 8; i++)
+      for (int p = 0; p < 7; p++)
+        if (p != 3) begin
+          send(p, packet_to(0, node_beyond(3, 2), 8));
+          count++;
+        end
+    pause_senders(1'b0);
+    drain(20000, "deadlock");
+    at_local = delivered_count[LOCAL];
+    if (at_local != count)
+      fail($sformatf("deadlock: %0d of %0d packets left through the local port", at_local, count));
+    if (early_nacks_seen[0] + early_nacks_seen[1] + early_nacks_seen[2] + early_nacks_seen[4] + early_nacks_seen[5] == 0)
+      fail("deadlock: the buffer never refused a packet, so it was never full");
+    apb_expect(REG_EJECT_COUNT, count, 32'hFFFF, "EJECT_COUNT");
+    apb_read(REG_FAULT_STATUS, value);
+    if (!value[16])
+      fail($sformatf("deadlock: FAULT_STATUS %h lacks the eject event", value));
+    repeat (4) @(posedge pclk);
+    if (irq !== 1'b1)
+      fail("deadlock: irq low with the eject event enabled");
+    apb_write(REG_FAULT_STATUS, 32'h1_0000);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("deadlock: irq still high after the eject event was cleared");
+
+    nack_all[3] = 1'b0;
+    age_eject = 1'b0;
+    apb_write(REG_AGE_INTERVAL, 32'd4096);
+    for (int i = 0; i < 4; i++)
+      send(i == 3 ? 5 : i, packet_to(0, node_beyond(3, 2), 8));
+    drain(2000, "deadlock, after recovery");
+    if (delivered_count[3] != 4)
+      fail($sformatf("deadlock: output 3 delivered %0d packets after recovery, expected 4", delivered_count[3]));
+  endtask
+
+  // port reset of an input and of an output in mid-packet
+  task automatic test_port_reset();
+    bench_packet packet;
+    bench_packet next;
+    int seen_grant;
+    clear_counters();
+
+    // input port 1, mid-packet
+    packet = packet_to(0, node_beyond(4, 2), 40);
+    send(1, packet);
+    while (records[packet.tag].copies == 0)
+      wait_cycles(1);
+    wait_cycles(60);
+    records[packet.tag].may_cut = 1;
+    records[packet.tag].may_duplicate = 1;
+    expect_silence[1] = 1'b1;
+    apb_write(REG_PORT_CTRL, 32'h0000_027F);
+    usable = 7'h7D;
+    resync_request[1] = 1'b1;
+    seen_grant = 0;
+    send(1, packet_to(0, node_beyond(4, 2), 8));
+    repeat (40) begin
+      @(posedge core_clk);
+      seen_grant += tx_arb[1];
+    end
+    if (seen_grant != 0)
+      fail("port_reset: port 1 raised GRANT while in port reset");
+    next = packet_to(0, node_beyond(4, 2), 8);
+    apb_write(REG_PORT_CTRL, 32'h0000_007F);
+    usable = 7'h7F;
+    send(1, next);
+    drain(6000, "port_reset, input");
+    apb_expect(REG_CRC_ERR + 12'd4, 0, 32'hFFFF, "CRC_ERR[1] after a port reset mid-packet, which is not counted");
+    expect_silence[1] = 1'b0;
+
+    // output port 4, mid-packet
+    packet = packet_to(0, node_beyond(4, 2), 40);
+    send(2, packet);
+    while (records[packet.tag].first_out_ns < 0.0)
+      wait_cycles(1);
+    wait_cycles(60);
+    mark_output_reset();
+    expect_silence[4] = 1'b1;
+    apb_write(REG_PORT_CTRL, 32'h0000_107F);
+    usable = 7'h6F;
+    resync_request[4] = 1'b1;
+    repeat (40) begin
+      @(posedge core_clk);
+      if (tx_oe[4] || tx_valid[4] || tx_arb[4])
+        fail("port_reset: output 4 drove the link while in port reset");
+    end
+    next = packet_to(0, node_beyond(1, 2), 8);
+    apb_write(REG_PORT_CTRL, 32'h0000_007F);
+    usable = 7'h7F;
+    send(4, next);
+    drain(6000, "port_reset, output");
+    if (records[packet.tag].delivered != 1)
+      fail($sformatf("port_reset: packet cut by the output reset was delivered %0d times", records[packet.tag].delivered));
+  endtask
+
+  task automatic background_traffic(input int per_port, input int max_length);
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < per_port; i++)
+        send(p, packet_to(int'(i % 4 == 3), random_destination(), 8 + int'($urandom % (max_length - 7))));
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    int status;
+    int waits;
+    apb_write(REG_WDOG_FLIT, 32'd500);
+    apb_write(REG_IRQ_ENABLE, 32'h3F);
+    background_traffic(6, 24);
+    wait_cycles(300);
+
+    #(period_ns * 0.3);
+    relaxed_until_ns = $realtime + 30.0 * period_ns;
+    rst_n = 1'b0;
+    reset_happened(-1, 1'b1);
+    for (int p = 0; p < 7; p++)
+      expect_silence[p] = 1'b1;
+    for (int p = 0; p < 7; p++)
+      resync_request[p] = 1'b1;
+    wait_cycles(4);
+    u_apb.access(1'b0, REG_NODE_ID, 32'h0, rdata, status, waits);
+    if (status != 1 || rdata != 0)
+      fail($sformatf("core_reset: read during core reset ended with status %0d data %h, expected a slave error and 0", status, rdata));
+    if (waits > 2)
+      fail($sformatf("core_reset: read during core reset took %0d wait states", waits));
+    u_apb.access(1'b1, REG_WDOG_FLIT, 32'd77, rdata, status, waits);
+    if (status != 1)
+      fail($sformatf("core_reset: write during core reset ended with status %0d, expected a slave error", status));
+    wait_cycles(20);
+
+    @(posedge pclk);
+    #1.0;
+    rst_n = 1'b1;
+    u_apb.access(1'b0, REG_NODE_ID, 32'h0, rdata, status, waits);
+    if (status > 1)
+      fail($sformatf("core_reset: read in the first cycle after reset ended with status %0d", status));
+    else if (status == 0 && rdata != 32'h0500_0000)
+      fail($sformatf("core_reset: NODE_ID reads %h after reset", rdata));
+    wait_cycles(20);
+    apb_expect(REG_WDOG_FLIT, 32'd256, 32'hFFFF_FFFF, "WDOG_FLIT back at its reset value");
+    apb_expect(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "IRQ_ENABLE back at its reset value");
+    background_traffic(3, 16);
+    drain(12000, "core_reset");
+  endtask
+
+  // register reset values, masks and undefined addresses
+  task automatic register_sweep();
+    logic [11:0] address;
+    logic [31:0] rdata;
+    int status;
+    apb_expect(REG_ID, 32'h5254_5201, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_NODE_ID, 32'h0500_0000, 32'hFFFF_FFFF, "NODE_ID reset");
+    apb_expect(REG_PORT_CTRL, 32'h0000_007F, 32'hFFFF_FFFF, "PORT_CTRL reset");
+    apb_expect(REG_FAULT_STATUS, 32'h0, 32'hFFFF_FFFF, "FAULT_STATUS reset");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
+    apb_expect(REG_WDOG_FLIT, 32'd256, 32'hFFFF_FFFF, "WDOG_FLIT reset");
+    apb_expect(REG_WDOG_ANSWER, 32'd1024, 32'hFFFF_FFFF, "WDOG_ANSWER reset");
+    apb_expect(REG_WDOG_CLOCK, 32'd64, 32'hFFFF_FFFF, "WDOG_CLOCK reset");
+    apb_expect(REG_AGE_INTERVAL, 32'd4096, 32'hFFFF_FFFF, "AGE_INTERVAL reset");
+
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, 32'h5254_5201, 32'hFFFF_FFFF, "ID after a write");
+    apb_write(REG_NODE_ID, 32'hFFFF_FFFF);
+    apb_expect(REG_NODE_ID, 32'h071F_1F1F, 32'hFFFF_FFFF, "NODE_ID fields");
+    apb_write(REG_NODE_ID, 32'h0500_0000);
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(REG_IRQ_ENABLE, 32'h0001_3F3F, 32'hFFFF_FFFF, "IRQ_ENABLE fields");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_FAULT_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_FAULT_STATUS, 32'h0, 32'hFFFF_FFFF, "FAULT_STATUS after writing ones");
+    apb_write(REG_PORT_CTRL, 32'h0000_2A55);
+    apb_expect(REG_PORT_CTRL, 32'h0000_2A55, 32'hFFFF_FFFF, "PORT_CTRL fields");
+    apb_write(REG_PORT_CTRL, 32'h0000_007F);
+    for (int i = 0; i < 4; i++) begin
+      address = REG_WDOG_FLIT + 12'(4 * i);
+      apb_write(address, 32'hFFFF_A5A5);
+      apb_expect(address, 32'h0000_A5A5, 32'hFFFF_FFFF, "interval register");
+    end
+    apb_write(REG_WDOG_FLIT, 32'd256);
+    apb_write(REG_WDOG_ANSWER, 32'd1024);
+    apb_write(REG_WDOG_CLOCK, 32'd64);
+    apb_write(REG_AGE_INTERVAL, 32'd4096);
+    for (int i = 0; i < 38; i++) begin
+      address = i < 31 ? REG_PKT_IN + 12'(4 * i) : REG_WDOG_EVENT + 12'(4 * (i - 31));
+      if (i == 37)
+        address = REG_EJECT_COUNT;
+      if (address == 12'h11C || address == 12'h13C || address == 12'h15C || address == 12'h17C)
+        continue;
+      apb_expect(address, 32'h0, 32'hFFFF_FFFF, "counter reset");
+      apb_write(address, 32'h0000_5A5A ^ 32'(i));
+      apb_expect(address, 32'h0000_5A5A ^ 32'(i), 32'hFFFF_FFFF, "counter write");
+      apb_write(address, 32'h0);
+    end
+    foreach (undefined_addresses[i]) begin
+      address = undefined_addresses[i];
+      apb_write(address, 32'hDEAD_BEEF);
+      apb_access(1'b0, address, 32'h0, rdata, status);
+      if (status != 0 || rdata != 0)
+        fail($sformatf("undefined address %h reads %h with status %0d", address, rdata, status));
+    end
+  endtask
+
+  logic [11:0] undefined_addresses[6] = '{12'h024, 12'h0FC, 12'h11C, 12'h198, 12'h1A4, 12'hFFC};
+
+  // apb reset alone in mid-traffic
+  task automatic test_apb_reset();
+    bench_packet packet;
+    logic [31:0] rdata;
+    int status;
+    int waits;
+    bit irq_back;
+    register_sweep();
+    apb_write(REG_WDOG_FLIT, 32'd300);
+    apb_write(REG_WDOG_ANSWER, 32'd900);
+    apb_write(REG_AGE_INTERVAL, 32'd3000);
+    apb_write(REG_IRQ_ENABLE, 32'h1_0000);
+    packet = packet_to(0, node_beyond(1, 2), 8, 0, 31, 1'b1);
+    send(3, packet);
+    background_traffic(5, 24);
+    wait_cycles(200);
+    while (records[packet.tag].delivered == 0 && core_cycle < 20000)
+      wait_cycles(8);
+    repeat (4) @(posedge pclk);
+    if (records[packet.tag].delivered == 0)
+      fail("apb_reset: the packet with eject set never reached the local port");
+    else if (irq !== 1'b1)
+      fail("apb_reset: irq low after an eject event with its enable set");
+
+    fork
+      u_apb.access(1'b1, REG_WDOG_CLOCK, 32'd85, rdata, status, waits);
+      begin
+        @(posedge pclk);
+        #3.0;
+        presetn = 1'b0;
+      end
+    join
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("apb_reset: irq not cleared by presetn");
+    repeat (3) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    u_apb.access(1'b0, REG_WDOG_FLIT, 32'h0, rdata, status, waits);
+    if (status != 0 || rdata != 32'd300)
+      fail($sformatf("apb_reset: read in the first cycle after presetn: status %0d data %h, expected 300", status, rdata));
+    irq_back = 1'b0;
+    repeat (20) begin
+      @(posedge pclk);
+      irq_back |= irq;
+    end
+    if (!irq_back)
+      fail("apb_reset: irq did not return after presetn with the eject event still set");
+    apb_expect(REG_WDOG_ANSWER, 32'd900, 32'hFFFF_FFFF, "WDOG_ANSWER kept through presetn");
+    apb_expect(REG_AGE_INTERVAL, 32'd3000, 32'hFFFF_FFFF, "AGE_INTERVAL kept through presetn");
+    apb_expect(REG_IRQ_ENABLE, 32'h1_0000, 32'hFFFF_FFFF, "IRQ_ENABLE kept through presetn");
+    apb_expect(REG_NODE_ID, 32'h0500_0000, 32'hFFFF_FFFF, "NODE_ID kept through presetn");
+    apb_expect(REG_FAULT_STATUS, 32'h1_0000, 32'h1_0000, "FAULT_STATUS kept through presetn");
+    apb_read(REG_WDOG_CLOCK, rdata);
+    if (rdata != 32'd64 && rdata != 32'd85)
+      fail($sformatf("apb_reset: WDOG_CLOCK %h after an abandoned write", rdata));
+    apb_write(REG_WDOG_CLOCK, 32'd64);
+    drain(12000, "apb_reset");
+    apb_write(REG_FAULT_STATUS, 32'h1_0000);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("apb_reset: irq still high after the status was cleared");
+  endtask
+
+  function automatic int longest_run(input int source, input logic [31:0] tags[$]);
+    real times[$];
+    int sides[$];
+    int run;
+    int longest;
+    int remaining[2];
+    remaining[0] = 0;
+    remaining[1] = 0;
+    foreach (tags[i]) begin
+      packet_record record;
+      record = records[tags[i]];
+      if (record.source == source) begin
+        times.push_back(record.first_in_ns);
+        sides.push_back(0);
+        remaining[0]++;
+      end else begin
+        times.push_back(record.first_out_ns);
+        sides.push_back(1);
+        remaining[1]++;
+      end
+    end
+    for (int i = 0; i < times.size(); i++)
+      for (int j = i + 1; j < times.size(); j++)
+        if (times[j] < times[i]) begin
+          real t;
+          int s;
+          t = times[i];
+          times[i] = times[j];
+          times[j] = t;
+          s = sides[i];
+          sides[i] = sides[j];
+          sides[j] = s;
+        end
+    longest = 0;
+    run = 0;
+    for (int i = 0; i < times.size(); i++) begin
+      if (remaining[0] == 0 || remaining[1] == 0)
+        break;
+      if (i > 0 && sides[i] == sides[i - 1])
+        run++;
+      else
+        run = 1;
+      remaining[sides[i]]--;
+      if (run > longest)
+        longest = run;
+    end
+    return longest;
+  endfunction
+
+  // both directions on one link, answers back to back, a stopped clock
+  task automatic test_link_fairness();
+    logic [31:0] tags_owner[$];
+    logic [31:0] tags_requester[$];
+    bench_packet packet;
+    logic [31:0] value;
+    int run;
+
+    // traffic both ways on link 0 (owner here) and link 3 (requester here)
+    pause_senders(1'b1);
+    for (int i = 0; i < 6; i++) begin
+      packet = packet_to(0, node_beyond(3, 2), 16);
+      send(0, packet);
+      tags_owner.push_back(packet.tag);
+      packet = packet_to(0, node_beyond(0, 2), 16);
+      send(4, packet);
+      tags_owner.push_back(packet.tag);
+      packet = packet_to(0, node_beyond(1, 2), 16);
+      send(3, packet);
+      tags_requester.push_back(packet.tag);
+      packet = packet_to(0, node_beyond(3, 2), 16);
+      send(5, packet);
+      tags_requester.push_back(packet.tag);
+    end
+    pause_senders(1'b0);
+    drain(8000, "link_fairness, both ways");
+    run = longest_run(0, tags_owner);
+    note($sformatf("link_fairness: longest run in one direction on link 0 is %0d packets", run));
+    if (run > 2)
+      fail($sformatf("link_fairness: %0d packets in a row in one direction on link 0 while the other side waited", run));
+    run = longest_run(3, tags_requester);
+    note($sformatf("link_fairness: longest run in one direction on link 3 is %0d packets", run));
+    if (run > 2)
+      fail($sformatf("link_fairness: %0d packets in a row in one direction on link 3 while the other side waited", run));
+
+    // answers of both channels back to back
+    clear_counters();
+    answer_hold[2] = -1;
+    send(4, packet_to(0, node_beyond(2, 2), 16));
+    send(5, packet_to(1, node_beyond(2, 2), 8));
+    wait_cycles(250);
+    answer_hold[2] = 0;
+    drain(2000, "link_fairness, answers back to back");
+    apb_expect(REG_PKT_OUT + 12'd8, 2, 32'hFFFF, "PKT_OUT[2] after answers back to back");
+
+    // clock of neighbour 2 stops
+    apb_write(REG_IRQ_ENABLE, 32'h4);
+    clock_run[2] = 1'b0;
+    wait_cycles(200);
+    apb_read(REG_FAULT_STATUS, value);
+    if (!value[2])
+      fail($sformatf("link_fairness: FAULT_STATUS %h lacks link 2 after its clock stopped", value));
+    repeat (4) @(posedge pclk);
+    if (irq !== 1'b1)
+      fail("link_fairness: irq low with link 2 faulty and enabled");
+    usable[2] = 1'b0;
+    send(3, packet_to(0, node_beyond(2, 2), 8));
+    send(4, packet_to(0, node_beyond(2, 2), 8, 0, 31, 1'b0, 1'b1));
+    drain(2000, "link_fairness, faulty link");
+    if (fault_routes == 0)
+      fail("link_fairness: no packet took the fault rule around link 2");
+    clock_run[2] = 1'b1;
+    wait_cycles(40);
+    apb_write(REG_FAULT_STATUS, 32'h4);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[2])
+      fail("link_fairness: link 2 still faulty after its clock returned and the status was cleared");
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("link_fairness: irq high after the status was cleared");
+    usable[2] = 1'b1;
+    send(3, packet_to(0, node_beyond(2, 2), 8));
+    drain(2000, "link_fairness, link 2 back");
+    if (delivered_count[2] == 0)
+      fail("link_fairness: link 2 carried nothing after it returned");
+  endtask
+
+  function automatic logic [14:0] illegal_node();
+    logic [14:0] node;
+    bit legal;
+    int hops;
+    logic [6:0] best;
+    logic [6:0] nofar;
+    do begin
+      node = 15'($urandom);
+      route_sets(node_x, node_y, node_z, radius, node, legal, hops, best, nofar);
+    end while (legal);
+    return node;
+  endfunction
+
+  // random traffic over the wrapped surface
+  task automatic test_routing();
+    bench_packet packet;
+    int roll;
+    logic [14:0] destination;
+
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 10; i++) begin
+        roll = int'($urandom % 100);
+        destination = roll < 3 ? illegal_node() : roll < 10 ? pack_node(0, 0, 0) : random_node(5);
+        packet = packet_to(int'($urandom % 5 == 0), destination, 8 + int'($urandom % 9), int'($urandom % 4),
+                           roll >= 90 ? 0 : roll >= 80 ? 1 : 31, roll >= 75 && roll < 80, roll >= 65 && roll < 75);
+        send(p, packet);
+      end
+    drain(8000, "routing, random");
+
+    // deroute around a busy best path
+    send(3, packet_to(0, node_beyond(0, 2), 40));
+    wait_cycles(40);
+    send(4, packet_to(0, node_beyond(0, 2), 8, 2));
+    drain(2000, "routing, deroute");
+    if (deroutes == 0)
+      fail("routing: no packet was derouted around the busy output 0");
+
+    // port 1 disabled: fault rule and suspect eject
+    set_port_ctrl(32'h0000_007D);
+    send(3, packet_to(0, node_beyond(1, 2), 8));
+    send(4, packet_to(1, node_beyond(1, 2), 8));
+    send(5, packet_to(0, node_beyond(1, 2), 8, 0, 31, 1'b0, 1'b1));
+    drain(2000, "routing, port disabled");
+    set_port_ctrl(32'h0000_007F);
+    if (fault_routes < 2)
+      fail($sformatf("routing: %0d packets took the fault rule around port 1, expected 2", fault_routes));
+
+    // another node and radius
+    apb_write(REG_NODE_ID, 32'h031F_1F02);
+    node_x = 2;
+    node_y = -1;
+    node_z = -1;
+    radius = 3;
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 4; i++)
+        send(p, packet_to(0, random_node(3), 8, int'($urandom % 3)));
+    drain(4000, "routing, radius 3");
+    apb_write(REG_NODE_ID, 32'h0500_0000);
+    node_x = 0;
+    node_y = 0;
+    node_z = 0;
+    radius = 5;
+    apb_expect(REG_EJECT_COUNT, exceptions, 32'hFFFF, "EJECT_COUNT against the exceptions seen");
+  endtask
+
+  string test_name;
+  real watchdog_us;
+
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    for (int p = 0; p < 7; p++) begin
+      sender_pause[p] = 1'b0;
+      sender_timeout_cycles[p] = 600;
+      expect_silence[p] = 1'b0;
+      early_nack[p] = 0;
+      late_nack[p] = 0;
+      silent[p] = 0;
+      nack_all[p] = 1'b0;
+      answer_hold[p] = 0;
+      resync_request[p] = 1'b0;
+      model_busy[p] = 1'b0;
+      interleaves[p] = 0;
+      early_nacks_seen[p] = 0;
+      late_nacks_seen[p] = 0;
+      timeouts_seen[p] = 0;
+      delivered_count[p] = 0;
+      bad_delivered[p] = 0;
+    end
+    for (int p = 0; p < 6; p++)
+      clock_run[p] = 1'b1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    watchdog_us = 250.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    core_reset_sequence();
+    $display("note: test %s, core clock %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "priority": test_priority();
+      "contention": test_contention();
+      "neighbour_reset": test_neighbour_reset();
+      "crc_error": test_crc_error();
+      "deadlock": test_deadlock();
+      "port_reset": test_port_reset();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "link_fairness": test_link_fairness();
+      "routing": test_routing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_check();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  end
+
+  // stop early once a run has failed often enough
+  always @(posedge core_clk)
+    if (errors >= 25) begin
+      $display("BENCH FAIL: stopped after %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+
+endmodule

@@ -127,11 +127,11 @@ package rtr_bench_packet_pkg;
     static function void wrap_vector(input int i, input int r, output int x, output int y, output int z);
       case (i)
         0: begin x = 2 * r + 1; y = -r; z = -r - 1; end
-        1: begin x = r + 1; y = r; z = -2 * r - 1; end
-        2: begin x = -r; y = 2 * r + 1; z = -r - 1; end
+        1: begin x = r + 1; y = -2 * r - 1; z = r; end
+        2: begin x = -r; y = -r - 1; z = 2 * r + 1; end
         3: begin x = -2 * r - 1; y = r; z = r + 1; end
-        4: begin x = -r - 1; y = -r; z = 2 * r + 1; end
-        default: begin x = r; y = -2 * r - 1; z = r + 1; end
+        4: begin x = -r - 1; y = 2 * r + 1; z = -r; end
+        default: begin x = r; y = r + 1; z = -2 * r - 1; end
       endcase
     endfunction
 

@@ -1,0 +1,264 @@
+module rtr_buffer
+  import rtr_pkg::*;
+#(
+  parameter int SLOTS = 40
+) (
+  input  logic                  core_clk,
+  input  logic                  rst_n,
+  input  logic [15:0]           cfg_age_interval,
+  input  logic [6:0]            port_reset,
+  output logic [1:0]            frame_phase,
+
+  input  logic [6:0][1:0]       in_claim_req,
+  input  logic [6:0][1:0][14:0] in_claim_sender,
+  input  logic [6:0][1:0][14:0] in_claim_dest,
+  output logic [6:0][1:0]       in_claim_done,
+  output logic [6:0][1:0]       in_claim_ok,
+  input  logic [6:0][1:0]       in_word_valid,
+  input  logic [6:0][1:0][31:0] in_word_data,
+  output logic [6:0][1:0]       in_word_taken,
+  input  logic [6:0][1:0]       in_route_valid,
+  input  logic [6:0][1:0][6:0]  in_route_best,
+  input  logic [6:0][1:0][6:0]  in_route_nofar,
+  input  logic [6:0][1:0]       in_route_fault,
+  input  logic [6:0][1:0]       in_end_valid,
+  input  logic [6:0][1:0]       in_end_good,
+
+  input  logic [6:0][1:0]       out_open,
+  input  logic [6:0][1:0]       out_word_ready,
+  output logic [6:0][1:0]       out_word_valid,
+  output logic [6:0][1:0][31:0] out_word_data,
+  output logic [6:0][1:0][5:0]  out_word_index,
+  output logic [6:0][1:0]       out_word_last,
+  output logic [6:0][1:0]       out_word_bad,
+  output logic [6:0][1:0]       out_word_nofar,
+  output logic [6:0][1:0]       out_word_fault,
+  input  logic [6:0][1:0]       out_ack,
+  input  logic [6:0][1:0]       out_nack,
+
+  output logic [6:0]            out_wanted,
+  output logic                  ev_eject,
+  output logic [6:0]            ev_pkt_out
+);
+
+  localparam int TAG_WIDTH = 14;
+
+  // frame phase, reset together with the tx_clk divider so phase 0 is a rising tx_clk edge
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_phase <= 2'd0;
+    end else begin
+      frame_phase <= frame_phase + 2'd1;
+    end
+  end
+
+  logic [SLOTS-1:0]      slot_ready;
+  logic [SLOTS-1:0][6:0] slot_best;
+  logic [SLOTS-1:0][6:0] slot_nofar;
+  logic [SLOTS-1:0]      grant;
+  logic [SLOTS-1:0][2:0] grant_output;
+  logic [SLOTS-1:0]      grant_queued;
+  logic [SLOTS-1:0]      grant_second;
+  logic [SLOTS-1:0]      grant_nofar;
+  logic [SLOTS-1:0]      stall;
+  logic [SLOTS-1:0]      present_request;
+  logic [6:0][1:0]       first_owner;
+  logic [6:0]            output_granted;
+  logic [6:0][1:0]       issue_last;
+  logic [6:0][1:0]       issue_from_queued;
+
+  logic                  bank_vc;
+  logic [7:0]            write_enable;
+  logic [7:0][7:0]       write_address;
+  logic [7:0][2:0]       write_input;
+  logic [7:0][31:0]      write_data;
+  logic [7:0]            read_enable;
+  logic [7:0][7:0]       read_address;
+  logic [7:0][2:0]       issue_output;
+  logic [7:0][5:0]       issue_index;
+  logic [7:0]            issue_last_word;
+  logic [7:0]            issue_bad;
+  logic [7:0]            issue_nofar;
+  logic [7:0]            issue_fault;
+
+  logic [7:0]            read_valid;
+  logic [7:0][31:0]      read_data;
+  logic [7:0][TAG_WIDTH-1:0] issue_tag;
+  logic [7:0][TAG_WIDTH-1:0] read_tag;
+  logic [7:0][2:0]       read_output;
+  logic [7:0]            read_vc;
+  logic [7:0][5:0]       read_index;
+  logic [7:0]            read_last;
+  logic [7:0]            read_bad;
+  logic [7:0]            read_nofar;
+  logic [7:0]            read_fault;
+
+  logic [6:0]            reset_delayed;
+  logic [6:0]            reset_delayed2;
+  logic [6:0]            output_hold;
+  logic [6:0][5:0]       deliver_index;
+  logic [6:0]            deliver_last;
+  logic [6:0][5:0]       deliver_length;
+
+  rtr_slot_table #(
+    .SLOTS(SLOTS)
+  ) slot_table (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .frame_phase(frame_phase),
+    .cfg_age_interval(cfg_age_interval),
+    .port_reset(port_reset),
+    .in_claim_req(in_claim_req),
+    .in_claim_sender(in_claim_sender),
+    .in_claim_dest(in_claim_dest),
+    .in_claim_done(in_claim_done),
+    .in_claim_ok(in_claim_ok),
+    .in_word_valid(in_word_valid),
+    .in_word_taken(in_word_taken),
+    .in_route_valid(in_route_valid),
+    .in_route_best(in_route_best),
+    .in_route_nofar(in_route_nofar),
+    .in_route_fault(in_route_fault),
+    .in_end_valid(in_end_valid),
+    .in_end_good(in_end_good),
+    .out_word_ready(out_word_ready),
+    .out_ack(out_ack),
+    .out_nack(out_nack),
+    .slot_ready(slot_ready),
+    .slot_best(slot_best),
+    .slot_nofar(slot_nofar),
+    .grant(grant),
+    .grant_output(grant_output),
+    .grant_queued(grant_queued),
+    .grant_second(grant_second),
+    .grant_nofar(grant_nofar),
+    .stall(stall),
+    .present_request(present_request),
+    .first_owner(first_owner),
+    .output_granted(output_granted),
+    .issue_last(issue_last),
+    .issue_from_queued(issue_from_queued),
+    .bank_vc(bank_vc),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_input(write_input),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_output(issue_output),
+    .read_index(issue_index),
+    .read_last(issue_last_word),
+    .read_bad(issue_bad),
+    .read_nofar(issue_nofar),
+    .read_fault(issue_fault),
+    .out_wanted(out_wanted),
+    .ev_eject(ev_eject),
+    .ev_pkt_out(ev_pkt_out)
+  );
+
+  rtr_output_allocator #(
+    .SLOTS(SLOTS)
+  ) allocator (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .port_reset(port_reset),
+    .out_open(out_open),
+    .out_ack(out_ack),
+    .out_nack(out_nack),
+    .slot_ready(slot_ready),
+    .slot_best(slot_best),
+    .slot_nofar(slot_nofar),
+    .issue_last(issue_last),
+    .issue_from_queued(issue_from_queued),
+    .deliver_valid(out_word_valid),
+    .deliver_index(deliver_index),
+    .deliver_last(deliver_last),
+    .deliver_length(deliver_length),
+    .first_owner(first_owner),
+    .output_granted(output_granted),
+    .grant(grant),
+    .grant_output(grant_output),
+    .grant_queued(grant_queued),
+    .grant_second(grant_second),
+    .grant_nofar(grant_nofar),
+    .stall(stall),
+    .present_request(present_request)
+  );
+
+  rtr_entry_switch entry_switch (
+    .in_word_data(in_word_data),
+    .bank_vc(bank_vc),
+    .write_input(write_input),
+    .write_data(write_data)
+  );
+
+  for (genvar b = 0; b < NBANKS; b++) begin : g_bank
+    assign issue_tag[b] = {issue_fault[b], issue_nofar[b], issue_bad[b], issue_last_word[b], issue_index[b], bank_vc, issue_output[b]};
+
+    rtr_bank #(
+      .TAG_WIDTH(TAG_WIDTH)
+    ) bank (
+      .clk(core_clk),
+      .rst_n(rst_n),
+      .write_enable(write_enable[b]),
+      .write_address(write_address[b]),
+      .write_data(write_data[b]),
+      .read_enable(read_enable[b]),
+      .read_address(read_address[b]),
+      .read_tag_in(issue_tag[b]),
+      .read_valid(read_valid[b]),
+      .read_data(read_data[b]),
+      .read_tag(read_tag[b])
+    );
+
+    assign read_output[b] = read_tag[b][2:0];
+    assign read_vc[b] = read_tag[b][3];
+    assign read_index[b] = read_tag[b][9:4];
+    assign read_last[b] = read_tag[b][10];
+    assign read_bad[b] = read_tag[b][11];
+    assign read_nofar[b] = read_tag[b][12];
+    assign read_fault[b] = read_tag[b][13];
+  end
+
+  // reads already in the banks when an output is reset never reach it
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_delayed <= '0;
+      reset_delayed2 <= '0;
+    end else begin
+      reset_delayed <= port_reset;
+      reset_delayed2 <= reset_delayed;
+    end
+  end
+
+  assign output_hold = port_reset | reset_delayed | reset_delayed2;
+
+  rtr_exit_switch exit_switch (
+    .read_valid(read_valid),
+    .read_data(read_data),
+    .read_output(read_output),
+    .read_vc(read_vc),
+    .read_index(read_index),
+    .read_last(read_last),
+    .read_bad(read_bad),
+    .read_nofar(read_nofar),
+    .read_fault(read_fault),
+    .output_hold(output_hold),
+    .out_word_valid(out_word_valid),
+    .out_word_data(out_word_data),
+    .out_word_index(out_word_index),
+    .out_word_last(out_word_last),
+    .out_word_bad(out_word_bad),
+    .out_word_nofar(out_word_nofar),
+    .out_word_fault(out_word_fault)
+  );
+
+  // length field of word 1 as it leaves, for the early grant of the next packet
+  always_comb begin
+    for (int o = 0; o < 7; o++) begin
+      deliver_index[o] = out_word_index[o][0];
+      deliver_last[o] = out_word_last[o][0];
+      deliver_length[o] = out_word_data[o][0][W1_LENGTH_LSB +: 6];
+    end
+  end
+
+endmodule

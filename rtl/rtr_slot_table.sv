@@ -1,0 +1,773 @@
+module rtr_slot_table
+  import rtr_pkg::*;
+#(
+  parameter int SLOTS = 40
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [1:0]            frame_phase,
+  input  logic [15:0]           cfg_age_interval,
+  input  logic [6:0]            port_reset,
+
+  input  logic [6:0][1:0]       in_claim_req,
+  input  logic [6:0][1:0][14:0] in_claim_sender,
+  input  logic [6:0][1:0][14:0] in_claim_dest,
+  output logic [6:0][1:0]       in_claim_done,
+  output logic [6:0][1:0]       in_claim_ok,
+  input  logic [6:0][1:0]       in_word_valid,
+  output logic [6:0][1:0]       in_word_taken,
+  input  logic [6:0][1:0]       in_route_valid,
+  input  logic [6:0][1:0][6:0]  in_route_best,
+  input  logic [6:0][1:0][6:0]  in_route_nofar,
+  input  logic [6:0][1:0]       in_route_fault,
+  input  logic [6:0][1:0]       in_end_valid,
+  input  logic [6:0][1:0]       in_end_good,
+
+  input  logic [6:0][1:0]       out_word_ready,
+  input  logic [6:0][1:0]       out_ack,
+  input  logic [6:0][1:0]       out_nack,
+
+  output logic [SLOTS-1:0]      slot_ready,
+  output logic [SLOTS-1:0][6:0] slot_best,
+  output logic [SLOTS-1:0][6:0] slot_nofar,
+  input  logic [SLOTS-1:0]      grant,
+  input  logic [SLOTS-1:0][2:0] grant_output,
+  input  logic [SLOTS-1:0]      grant_queued,
+  input  logic [SLOTS-1:0]      grant_second,
+  input  logic [SLOTS-1:0]      grant_nofar,
+  input  logic [SLOTS-1:0]      stall,
+  input  logic [SLOTS-1:0]      present_request,
+  input  logic [6:0][1:0]       first_owner,
+  input  logic [6:0]            output_granted,
+  output logic [6:0][1:0]       issue_last,
+  output logic [6:0][1:0]       issue_from_queued,
+
+  output logic                  bank_vc,
+  output logic [7:0]            write_enable,
+  output logic [7:0][7:0]       write_address,
+  output logic [7:0][2:0]       write_input,
+  output logic [7:0]            read_enable,
+  output logic [7:0][7:0]       read_address,
+  output logic [7:0][2:0]       read_output,
+  output logic [7:0][5:0]       read_index,
+  output logic [7:0]            read_last,
+  output logic [7:0]            read_bad,
+  output logic [7:0]            read_nofar,
+  output logic [7:0]            read_fault,
+
+  output logic [6:0]            out_wanted,
+  output logic                  ev_eject,
+  output logic [6:0]            ev_pkt_out
+);
+
+  localparam int BANK_SLOTS = SLOTS / NBANKS;
+  localparam int PAIRS = NPORTS * NVC;
+
+  function automatic int slot_phase(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k == BANK_SLOTS - 1) begin
+      return 3;
+    end
+    return k % 3;
+  endfunction
+
+  function automatic int phase_low(int f);
+    if (f == 3) begin
+      return BANK_SLOTS - 1;
+    end
+    return f;
+  endfunction
+
+  function automatic bit phase_has_high(int f);
+    return (f < 3) && (f + 3 <= BANK_SLOTS - 2);
+  endfunction
+
+  function automatic int phase_slot(int b, int f, bit high);
+    if (high && phase_has_high(f)) begin
+      return b * BANK_SLOTS + phase_low(f) + 3;
+    end
+    return b * BANK_SLOTS + phase_low(f);
+  endfunction
+
+  function automatic bit is_priority(int s);
+    return (s % BANK_SLOTS) == BANK_SLOTS - 1;
+  endfunction
+
+  function automatic bit has_partner(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k == BANK_SLOTS - 1) begin
+      return 1'b0;
+    end
+    return (k + 3 <= BANK_SLOTS - 2) || (k >= 3);
+  endfunction
+
+  function automatic int partner_of(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k + 3 <= BANK_SLOTS - 2) begin
+      return s + 3;
+    end
+    if (k >= 3) begin
+      return s - 3;
+    end
+    return s;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lowest(logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic pick7(logic [6:0] bits, logic [2:0] index);
+    logic pair01;
+    logic pair23;
+    logic pair45;
+    logic low;
+    logic high;
+    pair01 = index[0] ? bits[1] : bits[0];
+    pair23 = index[0] ? bits[3] : bits[2];
+    pair45 = index[0] ? bits[5] : bits[4];
+    low = index[1] ? pair23 : pair01;
+    high = index[1] ? bits[6] : pair45;
+    return index[2] ? high : low;
+  endfunction
+
+  // slot state
+  logic [SLOTS-1:0]       busy;
+  logic [SLOTS-1:0]       writing;
+  logic [SLOTS-1:0]       good;
+  logic [SLOTS-1:0][2:0]  writer;
+  logic [SLOTS-1:0][5:0]  write_count;
+  logic [SLOTS-1:0][14:0] sender;
+  logic [SLOTS-1:0][14:0] dest;
+  logic [SLOTS-1:0]       route_valid;
+  logic [SLOTS-1:0][6:0]  best;
+  logic [SLOTS-1:0][6:0]  nofar;
+  logic [SLOTS-1:0]       fault;
+  logic [SLOTS-1:0]       stalled;
+  logic [SLOTS-1:0]       owned;
+  logic [SLOTS-1:0]       queued;
+  logic [SLOTS-1:0]       held;
+  logic [SLOTS-1:0]       second;
+  logic [SLOTS-1:0][2:0]  reader;
+  logic [SLOTS-1:0]       used_nofar;
+  logic [SLOTS-1:0][5:0]  read_count;
+  logic [SLOTS-1:0][1:0]  backoff;
+  logic [SLOTS-1:0][2:0]  age;
+
+  // timers
+  logic [3:0]  phase_hit;
+  logic [1:0]  frame_count;
+  logic        backoff_tick;
+  logic [15:0] age_count;
+  logic        age_wrap;
+  logic        age_tick;
+  logic        age_enabled;
+
+  assign bank_vc = frame_phase == 2'd3;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      phase_hit[i] = frame_phase == 2'(i);
+    end
+  end
+
+  // back-off counts frames in fours, age counts frames up to the interval
+  assign backoff_tick = phase_hit[3] & (frame_count == 2'd3);
+  assign age_wrap = (17'(age_count) + 17'd1) >= 17'(cfg_age_interval);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+      age_count <= '0;
+      age_tick <= 1'b0;
+      age_enabled <= 1'b0;
+    end else begin
+      if (phase_hit[3]) begin
+        frame_count <= frame_count + 2'd1;
+      end
+      if (cfg_age_interval == 16'd0) begin
+        age_count <= '0;
+      end else if (phase_hit[3]) begin
+        age_count <= age_wrap ? 16'd0 : age_count + 16'd1;
+      end
+      age_tick <= phase_hit[3] & age_wrap & (cfg_age_interval != 16'd0);
+      age_enabled <= cfg_age_interval != 16'd0;
+    end
+  end
+
+  // route bus
+  logic [PAIRS-1:0]       route_live;
+  logic [PAIRS-1:0]       route_pending;
+  logic [PAIRS-1:0]       route_offer;
+  logic [PAIRS-1:0]       route_pick;
+  logic [PAIRS-1:0]       route_cancel;
+  logic [PAIRS-1:0][14:0] route_live_data;
+  logic [PAIRS-1:0][14:0] route_held;
+  logic [PAIRS-1:0][5:0]  pair_slot;
+  logic [5:0]             claim2_index;
+  logic [14:0]            route_bus;
+  logic [5:0]             route_bus_slot;
+  logic [7:0]             route_slot_high;
+  logic [7:0]             route_slot_low;
+  logic [SLOTS-1:0]       route_load;
+  logic                   route_bus_valid;
+  logic                   eject_write;
+  logic [5:0]             eject_index;
+  logic [SLOTS-1:0]       eject_candidate;
+  logic [SLOTS-1:0]       eject_mark;
+
+  // claim pipeline
+  logic [6:0]        reset_seen;
+  logic [PAIRS-1:0]  claim_request;
+  logic [PAIRS-1:0]  claim_pick;
+  logic [PAIRS-1:0]  claim_inflight;
+  logic              claim1_valid;
+  logic [PAIRS-1:0]  claim1_pair;
+  logic [2:0]        claim1_port;
+  logic              claim1_priority;
+  logic [14:0]       claim1_sender;
+  logic [14:0]       claim1_dest;
+  logic [14:0]       pick_sender;
+  logic [14:0]       pick_dest;
+  logic [SLOTS-1:0]  stalled_match;
+  logic [SLOTS-1:0]  open_slot;
+  logic [SLOTS-1:0]  open_first;
+  logic [SLOTS-1:0]  claim1_slot;
+  logic              claim1_ok;
+  logic              claim2_valid;
+  logic              claim2_ok;
+  logic [PAIRS-1:0]  claim2_pair;
+  logic [2:0]        claim2_port;
+  logic [SLOTS-1:0]  claim2_slot;
+  logic [14:0]       claim2_sender;
+  logic [14:0]       claim2_dest;
+  logic              claim2_live;
+  logic [SLOTS-1:0]  claim_init;
+
+  assign claim_inflight = ({PAIRS{claim1_valid}} & claim1_pair) | ({PAIRS{claim2_valid}} & claim2_pair);
+
+  always_comb begin
+    for (int q = 0; q < PAIRS; q++) begin
+      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_seen[q / 2] & ~claim_inflight[q] & ~route_pending[q];
+    end
+  end
+
+  rtr_round_robin #(
+    .N(PAIRS)
+  ) claim_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(claim_request),
+    .grant(claim_pick)
+  );
+
+  always_comb begin
+    pick_sender = '0;
+    pick_dest = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
+      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
+    end
+  end
+
+  always_comb begin
+    claim1_port = '0;
+    claim1_priority = 1'b0;
+    for (int q = 0; q < PAIRS; q++) begin
+      claim1_port = claim1_port | (3'(q / 2) & {3{claim1_pair[q]}});
+      claim1_priority = claim1_priority | (claim1_pair[q] & (q % 2 == 1));
+    end
+  end
+
+  // free slot of the class, partner not being written, partner slots last
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic partner_writing;
+      partner_writing = 1'b0;
+      if (has_partner(s)) begin
+        partner_writing = writing[partner_of(s)] | claim2_slot[partner_of(s)];
+      end
+      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim1_sender) & (dest[s] == claim1_dest);
+      open_slot[s] = ~busy[s] & ~claim2_slot[s] & ~partner_writing & (is_priority(s) == claim1_priority);
+      open_first[s] = open_slot[s] & ((s % BANK_SLOTS) < 3);
+    end
+    claim1_slot = (|open_first) ? lowest(open_first) : lowest(open_slot);
+    claim1_ok = ~(|stalled_match) & (|open_slot);
+  end
+
+  assign claim2_live = claim2_valid & ~port_reset[claim2_port];
+  assign claim_init = claim2_slot & {SLOTS{claim2_live}};
+
+  // The request mask uses last cycle's port reset to keep that input off the arbiter path.
+  // Both later stages drop a claim of a port in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= '0;
+      claim1_valid <= 1'b0;
+      claim1_pair <= '0;
+      claim1_sender <= '0;
+      claim1_dest <= '0;
+      claim2_valid <= 1'b0;
+      claim2_ok <= 1'b0;
+      claim2_pair <= '0;
+      claim2_port <= '0;
+      claim2_slot <= '0;
+      claim2_sender <= '0;
+      claim2_dest <= '0;
+    end else begin
+      reset_seen <= port_reset;
+      claim1_valid <= |claim_request;
+      claim1_pair <= claim_pick;
+      claim1_sender <= pick_sender;
+      claim1_dest <= pick_dest;
+      claim2_valid <= claim1_valid & ~port_reset[claim1_port];
+      claim2_ok <= claim1_ok;
+      claim2_pair <= claim1_pair;
+      claim2_port <= claim1_port;
+      claim2_slot <= claim1_slot & {SLOTS{claim1_valid & claim1_ok & ~port_reset[claim1_port]}};
+      claim2_sender <= claim1_sender;
+      claim2_dest <= claim1_dest;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < PAIRS; q++) begin
+      in_claim_done[q / 2][q % 2] = claim2_live & claim2_pair[q];
+      in_claim_ok[q / 2][q % 2] = claim2_live & claim2_pair[q] & claim2_ok;
+    end
+  end
+
+  // Route decisions reach the slots over one bus. A decision that loses waits in its channel's register.
+  always_comb begin
+    for (int q = 0; q < PAIRS; q++) begin
+      route_live[q] = in_route_valid[q / 2][q % 2] & ~port_reset[q / 2];
+      route_live_data[q] = {in_route_fault[q / 2][q % 2], in_route_nofar[q / 2][q % 2], in_route_best[q / 2][q % 2]};
+      route_cancel[q] = port_reset[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
+    end
+  end
+
+  assign route_offer = route_live | route_pending;
+
+  rtr_round_robin #(
+    .N(PAIRS)
+  ) route_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(route_offer),
+    .grant(route_pick)
+  );
+
+  // an age eject uses the bus in a cycle without route decisions
+  always_comb begin
+    route_bus = '0;
+    route_bus_slot = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      route_bus = route_bus | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {15{route_pick[q]}});
+      route_bus_slot = route_bus_slot | (pair_slot[q] & {6{route_pick[q]}});
+    end
+    eject_index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      eject_index = eject_index | (6'(s) & {6{eject_mark[s]}});
+    end
+    eject_write = ~(|route_offer) & (|eject_candidate);
+    if (eject_write) begin
+      route_bus = 15'b000000001000000;
+      route_bus_slot = eject_index;
+    end
+    route_bus_valid = (|route_offer) | eject_write;
+    for (int i = 0; i < 8; i++) begin
+      route_slot_high[i] = route_bus_valid & (route_bus_slot[5:3] == 3'(i));
+      route_slot_low[i] = route_bus_slot[2:0] == 3'(i);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      route_load[s] = route_slot_high[s / 8] & route_slot_low[s % 8] & busy[s];
+    end
+    claim2_index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      claim2_index = claim2_index | (6'(s) & {6{claim2_slot[s]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_pending <= '0;
+      route_held <= '0;
+      pair_slot <= '0;
+    end else begin
+      route_pending <= route_offer & ~route_pick & ~route_cancel;
+      for (int q = 0; q < PAIRS; q++) begin
+        if (route_live[q]) begin
+          route_held[q] <= route_live_data[q];
+        end
+        if (claim2_live & claim2_pair[q]) begin
+          pair_slot[q] <= claim2_index;
+        end
+      end
+    end
+  end
+
+  // port signals regrouped by virtual channel, selected by a slot's writer or reader
+  logic [1:0][6:0]      end_offered;
+  logic [1:0][6:0]      end_good_bits;
+  logic [1:0][6:0]      answer_offered;
+  logic [1:0][6:0]      ack_offered;
+  logic [1:0][6:0]      first_busy;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int p = 0; p < 7; p++) begin
+        end_offered[v][p] = in_end_valid[p][v];
+        end_good_bits[v][p] = in_end_good[p][v];
+        answer_offered[v][p] = (out_ack[p][v] | out_nack[p][v]) & ~port_reset[p];
+        ack_offered[v][p] = out_ack[p][v];
+        first_busy[v][p] = first_owner[p][v];
+      end
+    end
+  end
+
+  // per-slot events
+  logic [SLOTS-1:0]      ended;
+  logic [SLOTS-1:0] bad;
+  logic [SLOTS-1:0] end_pulse;
+  logic [SLOTS-1:0] end_good;
+  logic [SLOTS-1:0] writer_reset;
+  logic [SLOTS-1:0] reader_reset;
+  logic [SLOTS-1:0] answer_hit;
+  logic [SLOTS-1:0] ack_hit;
+  logic [SLOTS-1:0] second_clear;
+  logic [SLOTS-1:0] release_bad;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] may_read;
+  logic [SLOTS-1:0] expired;
+  logic [SLOTS-1:0] write_load;
+  logic [SLOTS-1:0] read_load;
+  logic [SLOTS-1:0] read_done;
+  logic [7:0][5:0]  write_next;
+  logic [7:0][5:0]  read_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic answered;
+      ended[s] = busy[s] & ~writing[s];
+      bad[s] = ended[s] & ~good[s];
+      end_pulse[s] = writing[s] & pick7(end_offered[is_priority(s)], writer[s]);
+      end_good[s] = pick7(end_good_bits[is_priority(s)], writer[s]);
+      writer_reset[s] = writing[s] & pick7(port_reset, writer[s]);
+      reader_reset[s] = (held[s] | owned[s]) & pick7(port_reset, reader[s]);
+      answered = pick7(answer_offered[is_priority(s)], reader[s]);
+      answer_hit[s] = held[s] & ~second[s] & answered;
+      ack_hit[s] = answer_hit[s] & pick7(ack_offered[is_priority(s)], reader[s]);
+      second_clear[s] = held[s] & second[s] & answered;
+      release_bad[s] = bad[s] & ~held[s] & ~owned[s];
+      waiting[s] = busy[s] & route_valid[s] & ~bad[s] & ~owned[s] & ~held[s] & (backoff[s] == 2'd0) & (write_count[s] != 6'd0);
+      may_read[s] = owned[s] & (~queued[s] | ~pick7(first_busy[is_priority(s)], reader[s]));
+      expired[s] = (age[s] == 3'd5) & age_enabled;
+      eject_candidate[s] = expired[s] & busy[s] & ~bad[s] & ~owned[s] & ~held[s] & (route_valid[s] | ended[s]) & ~(route_valid[s] & (best[s] == 7'b1000000) & (nofar[s] == 7'd0)) & ~present_request[s];
+    end
+    eject_mark = lowest(eject_candidate);
+  end
+
+  // eligible while the partner holds no read
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_ready[s] = waiting[s];
+      if (has_partner(s)) begin
+        slot_ready[s] = waiting[s] & ~owned[partner_of(s)];
+      end
+    end
+  end
+
+  assign slot_best = best;
+  assign slot_nofar = nofar;
+
+  // bank schedule by phase
+  logic [6:0] word_offered;
+  logic [6:0] room;
+  logic [SLOTS-1:0][4:0] read_state;
+  logic [7:0] take;
+  logic [7:0] issue;
+  logic [7:0] issue_queued;
+  logic [6:0][1:0] taken_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      read_state[s] = {fault[s], used_nofar[s], queued[s], good[s], ended[s]};
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 7; p++) begin
+      word_offered[p] = in_word_valid[p][bank_vc] & ~port_reset[p];
+      room[p] = out_word_ready[p][bank_vc] & ~port_reset[p];
+    end
+  end
+
+  for (genvar b = 0; b < NBANKS; b++) begin : g_bank
+    logic [3:0]            phase_write;
+    logic [3:0][2:0]       phase_writer;
+    logic [3:0][5:0]       phase_write_at;
+    logic [3:0][7:0]       phase_write_base;
+    logic [3:0]            phase_read;
+    logic [3:0][2:0]       phase_reader;
+    logic [3:0][5:0]       phase_read_at;
+    logic [3:0][5:0]       phase_read_limit;
+    logic [3:0][7:0]       phase_read_base;
+    logic [3:0][4:0]       phase_read_flags;
+    logic [3:0]            phase_same;
+    logic [BANK_SLOTS-1:0] write_pick;
+    logic [BANK_SLOTS-1:0] read_pick;
+    logic                  write_any;
+    logic [2:0]            write_who;
+    logic [5:0]            write_at;
+    logic [7:0]            write_base;
+    logic                  read_any;
+    logic [2:0]            read_who;
+    logic [5:0]            read_at;
+    logic [5:0]            read_limit;
+    logic [7:0]            read_base;
+    logic [4:0]            read_flags;
+    logic                  same_slot;
+    logic                  two_ahead;
+    logic                  one_ahead;
+    logic                  can_read;
+
+    // slot of each phase, or its partner holding the write or read
+    always_comb begin
+      for (int f = 0; f < 4; f++) begin
+        logic write_high;
+        logic read_high;
+        write_high = 1'b0;
+        read_high = 1'b0;
+        if (phase_has_high(f)) begin
+          write_high = writing[phase_slot(b, f, 1'b1)];
+          read_high = may_read[phase_slot(b, f, 1'b1)];
+        end
+        phase_write[f] = writing[phase_slot(b, f, 1'b0)] | write_high;
+        phase_writer[f] = write_high ? writer[phase_slot(b, f, 1'b1)] : writer[phase_slot(b, f, 1'b0)];
+        phase_write_at[f] = write_high ? write_count[phase_slot(b, f, 1'b1)] : write_count[phase_slot(b, f, 1'b0)];
+        phase_write_base[f] = write_high ? 8'(WORDS_MAX * (phase_low(f) + 3)) : 8'(WORDS_MAX * phase_low(f));
+        phase_read[f] = may_read[phase_slot(b, f, 1'b0)] | read_high;
+        phase_reader[f] = read_high ? reader[phase_slot(b, f, 1'b1)] : reader[phase_slot(b, f, 1'b0)];
+        phase_read_at[f] = read_high ? read_count[phase_slot(b, f, 1'b1)] : read_count[phase_slot(b, f, 1'b0)];
+        phase_read_limit[f] = read_high ? write_count[phase_slot(b, f, 1'b1)] : write_count[phase_slot(b, f, 1'b0)];
+        phase_read_base[f] = read_high ? 8'(WORDS_MAX * (phase_low(f) + 3)) : 8'(WORDS_MAX * phase_low(f));
+        phase_read_flags[f] = read_high ? read_state[phase_slot(b, f, 1'b1)] : read_state[phase_slot(b, f, 1'b0)];
+        phase_same[f] = (write_high == read_high) & phase_write[f] & phase_read[f];
+      end
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        write_pick[k] = phase_hit[slot_phase(k)] & writing[b * BANK_SLOTS + k];
+        read_pick[k] = phase_hit[slot_phase(k)] & may_read[b * BANK_SLOTS + k];
+      end
+    end
+
+    always_comb begin
+      write_any = frame_phase[1] ? (frame_phase[0] ? phase_write[3] : phase_write[2]) : (frame_phase[0] ? phase_write[1] : phase_write[0]);
+      write_who = frame_phase[1] ? (frame_phase[0] ? phase_writer[3] : phase_writer[2]) : (frame_phase[0] ? phase_writer[1] : phase_writer[0]);
+      write_at = frame_phase[1] ? (frame_phase[0] ? phase_write_at[3] : phase_write_at[2]) : (frame_phase[0] ? phase_write_at[1] : phase_write_at[0]);
+      write_base = frame_phase[1] ? (frame_phase[0] ? phase_write_base[3] : phase_write_base[2]) : (frame_phase[0] ? phase_write_base[1] : phase_write_base[0]);
+      read_any = frame_phase[1] ? (frame_phase[0] ? phase_read[3] : phase_read[2]) : (frame_phase[0] ? phase_read[1] : phase_read[0]);
+      read_who = frame_phase[1] ? (frame_phase[0] ? phase_reader[3] : phase_reader[2]) : (frame_phase[0] ? phase_reader[1] : phase_reader[0]);
+      read_at = frame_phase[1] ? (frame_phase[0] ? phase_read_at[3] : phase_read_at[2]) : (frame_phase[0] ? phase_read_at[1] : phase_read_at[0]);
+      read_limit = frame_phase[1] ? (frame_phase[0] ? phase_read_limit[3] : phase_read_limit[2]) : (frame_phase[0] ? phase_read_limit[1] : phase_read_limit[0]);
+      read_base = frame_phase[1] ? (frame_phase[0] ? phase_read_base[3] : phase_read_base[2]) : (frame_phase[0] ? phase_read_base[1] : phase_read_base[0]);
+      read_flags = frame_phase[1] ? (frame_phase[0] ? phase_read_flags[3] : phase_read_flags[2]) : (frame_phase[0] ? phase_read_flags[1] : phase_read_flags[0]);
+      same_slot = frame_phase[1] ? (frame_phase[0] ? phase_same[3] : phase_same[2]) : (frame_phase[0] ? phase_same[1] : phase_same[0]);
+    end
+
+    // write, never beyond the slot
+    assign write_input[b] = write_who;
+    assign take[b] = write_any & pick7(word_offered, write_who);
+    assign write_enable[b] = take[b] & (write_at != 6'(WORDS_MAX));
+    assign write_address[b] = write_base + 8'(write_at);
+    assign write_next[b] = write_at + 6'd1;
+
+    // The last word written is read only once the input result is known, so no reader sends it early.
+    assign two_ahead = (7'(read_at) + 7'd2) <= 7'(read_limit);
+    assign one_ahead = (7'(read_at) + 7'd1) == 7'(read_limit);
+    assign can_read = two_ahead | (one_ahead & (read_flags[0] | (same_slot & take[b])));
+    assign issue[b] = read_any & can_read & pick7(room, read_who);
+    assign issue_queued[b] = issue[b] & read_flags[2];
+    assign read_enable[b] = issue[b];
+    assign read_address[b] = read_base + 8'(read_at);
+    assign read_next[b] = read_at + 6'd1;
+    assign read_output[b] = read_who;
+    assign read_index[b] = read_at;
+    assign read_last[b] = one_ahead & read_flags[0];
+    assign read_bad[b] = one_ahead & read_flags[0] & ~read_flags[1];
+    assign read_nofar[b] = read_flags[3];
+    assign read_fault[b] = read_flags[3] & read_flags[4];
+
+    assign write_load[b * BANK_SLOTS +: BANK_SLOTS] = write_pick & {BANK_SLOTS{write_enable[b]}};
+    assign read_load[b * BANK_SLOTS +: BANK_SLOTS] = read_pick & {BANK_SLOTS{issue[b]}};
+    assign read_done[b * BANK_SLOTS +: BANK_SLOTS] = read_pick & {BANK_SLOTS{issue[b] & read_last[b]}};
+  end
+
+  // read events per output channel
+  always_comb begin
+    issue_last = '0;
+    issue_from_queued = '0;
+    taken_next = '0;
+    for (int b = 0; b < NBANKS; b++) begin
+      for (int o = 0; o < 7; o++) begin
+        issue_last[o][bank_vc] = issue_last[o][bank_vc] | (issue[b] & read_last[b] & (read_output[b] == 3'(o)));
+        issue_from_queued[o][bank_vc] = issue_from_queued[o][bank_vc] | (issue_queued[b] & (read_output[b] == 3'(o)));
+        taken_next[o][bank_vc] = taken_next[o][bank_vc] | (take[b] & (write_input[b] == 3'(o)));
+      end
+    end
+  end
+
+  // slot state update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+      writing <= '0;
+      good <= '0;
+      writer <= '0;
+      write_count <= '0;
+      sender <= '0;
+      dest <= '0;
+      route_valid <= '0;
+      best <= '0;
+      nofar <= '0;
+      fault <= '0;
+      stalled <= '0;
+      owned <= '0;
+      queued <= '0;
+      held <= '0;
+      second <= '0;
+      reader <= '0;
+      used_nofar <= '0;
+      read_count <= '0;
+      backoff <= '0;
+      age <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        // allocation and input side
+        if (claim_init[s]) begin
+          busy[s] <= 1'b1;
+          writing[s] <= 1'b1;
+          good[s] <= 1'b0;
+          writer[s] <= claim2_port;
+          sender[s] <= claim2_sender;
+          dest[s] <= claim2_dest;
+          route_valid[s] <= 1'b0;
+        end else begin
+          if (ack_hit[s] | release_bad[s]) begin
+            busy[s] <= 1'b0;
+          end
+          if (end_pulse[s] | writer_reset[s]) begin
+            writing[s] <= 1'b0;
+            good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
+          end
+          if (route_load[s]) begin
+            route_valid[s] <= 1'b1;
+          end
+        end
+
+        if (claim_init[s]) begin
+          write_count[s] <= '0;
+        end else if (write_load[s]) begin
+          write_count[s] <= write_next[s / BANK_SLOTS];
+        end
+
+        // route, or the local output after an age eject
+        if (route_load[s]) begin
+          best[s] <= route_bus[6:0];
+          nofar[s] <= route_bus[13:7];
+          fault[s] <= route_bus[14];
+        end
+
+        if (claim_init[s] | grant[s]) begin
+          stalled[s] <= 1'b0;
+        end else if (stall[s]) begin
+          stalled[s] <= 1'b1;
+        end
+
+        // reader side
+        if (claim_init[s] | reader_reset[s] | ack_hit[s] | read_done[s]) begin
+          owned[s] <= 1'b0;
+        end else if (grant[s]) begin
+          owned[s] <= 1'b1;
+        end
+
+        if (grant[s]) begin
+          queued[s] <= grant_queued[s];
+        end else if (read_load[s] | reader_reset[s]) begin
+          queued[s] <= 1'b0;
+        end
+
+        if (claim_init[s] | reader_reset[s] | answer_hit[s]) begin
+          held[s] <= 1'b0;
+        end else if (grant[s]) begin
+          held[s] <= 1'b1;
+        end
+
+        if (grant[s]) begin
+          second[s] <= grant_second[s];
+        end else if (second_clear[s] | reader_reset[s]) begin
+          second[s] <= 1'b0;
+        end
+
+        if (grant[s]) begin
+          reader[s] <= grant_output[s];
+          used_nofar[s] <= grant_nofar[s];
+        end
+
+        if (grant[s]) begin
+          read_count[s] <= '0;
+        end else if (read_load[s]) begin
+          read_count[s] <= read_next[s / BANK_SLOTS];
+        end
+
+        // a NACK or a reset of the output replays after the back-off
+        if (claim_init[s]) begin
+          backoff[s] <= '0;
+        end else if ((answer_hit[s] & ~ack_hit[s]) | reader_reset[s]) begin
+          backoff[s] <= 2'd2;
+        end else if (backoff_tick & (backoff[s] != 2'd0)) begin
+          backoff[s] <= backoff[s] - 2'd1;
+        end
+
+        if (claim_init[s]) begin
+          age[s] <= '0;
+        end else if (age_tick & busy[s] & (age[s] != 3'd5)) begin
+          age[s] <= age[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // events and channel requests
+  logic [6:0] wanted;
+
+  always_comb begin
+    wanted = output_granted;
+    for (int s = 0; s < SLOTS; s++) begin
+      wanted = wanted | (best[s] & {7{busy[s] & route_valid[s] & ~bad[s] & ~owned[s] & ~held[s]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_word_taken <= '0;
+      out_wanted <= '0;
+      ev_eject <= 1'b0;
+      ev_pkt_out <= '0;
+    end else begin
+      in_word_taken <= taken_next;
+      out_wanted <= wanted;
+      ev_eject <= eject_write;
+      for (int o = 0; o < 7; o++) begin
+        ev_pkt_out[o] <= (|out_ack[o]) & ~port_reset[o];
+      end
+    end
+  end
+
+endmodule

@@ -116,9 +116,16 @@ module rtr_host_model
     offered = -1;
   endfunction
 
-  function automatic void egress_taken(input real edge_ns);
+  function automatic void egress_taken(input real edge_ns, input logic [35:0] offer);
     int v;
-    v = int'(out_prio);
+    logic [31:0] data;
+    logic last;
+    logic prio;
+    logic error;
+
+    // the word that moved is the one sampled before the edge
+    {data, last, prio, error} = offer[35:1];
+    v = int'(prio);
     if (out_words[v].size() == 0) begin
       out_start_ns[v] = edge_ns;
       if (out_words[1 - v].size() > 0)
@@ -126,13 +133,13 @@ module rtr_host_model
       if (v == 0 || out_words[0].size() == 0)
         starts[7].push_back(edge_ns);
     end
-    out_words[v].push_back(out_data);
+    out_words[v].push_back(data);
     if (trace)
-      note($sformatf("host takes word %0d %h prio %b last %b error %b", out_words[v].size() - 1, out_data, out_prio, out_last, out_error));
-    if (out_error && !out_last)
+      note($sformatf("host takes word %0d %h prio %b last %b error %b", out_words[v].size() - 1, data, prio, last, error));
+    if (error && !last)
       fail("loc_out_error without loc_out_last");
-    if (out_last) begin
-      delivered(LOCAL, out_words[v], !out_error, 1'b1, out_start_ns[v]);
+    if (last) begin
+      delivered(LOCAL, out_words[v], !error, 1'b1, out_start_ns[v]);
       out_words[v].delete();
     end else if (out_words[v].size() > 40) begin
       fail("local output: packet longer than 40 words without last");
@@ -144,12 +151,14 @@ module rtr_host_model
     bit take_in;
     bit take_out;
     bit nack_seen;
+    logic [35:0] taken_offer;
     real edge_ns;
     int v;
 
     @(negedge clock);
     take_in = in_valid && in_ready && offered >= 0;
     take_out = out_valid && out_ready;
+    taken_offer = {out_data, out_last, out_prio, out_error, 1'b1};
     nack_seen = in_nack;
     if (!rst_n && in_ready)
       fail("loc_in_ready during core reset");
@@ -201,7 +210,7 @@ module rtr_host_model
     if (take_in)
       ingress_taken(edge_ns);
     if (take_out)
-      egress_taken(edge_ns);
+      egress_taken(edge_ns, taken_offer);
 
     // next word offered, held until taken
     if (offered < 0) begin

@@ -64,7 +64,7 @@ module rtr_counters (
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       for (int p = 0; p < 7; p++) begin
-        hit_counter[g * 7 + p] = aligned & (word == 10'(10'h040 + g * 8 + p));
+        hit_counter[g * 7 + p] = aligned & (word == 10'h040 + 10'(g * 8 + p));
       end
     end
     for (int p = 0; p < 6; p++) begin

@@ -35,6 +35,7 @@ module rtr_local_port (
   output logic [1:0][6:0]  in_route_best,
   output logic [1:0][6:0]  in_route_nofar,
   output logic [1:0]       in_route_fault,
+  output logic [1:0]       in_route_eject,
   output logic [1:0]       in_end_valid,
   output logic [1:0]       in_end_good,
 
@@ -61,29 +62,30 @@ module rtr_local_port (
   localparam logic [2:0] CLAIM = 3'd1;
   localparam logic [2:0] ANSWER = 3'd2;
   localparam logic [2:0] PACKET = 3'd3;
-  localparam logic [2:0] CLOSE = 3'd4;
-  localparam logic [2:0] DROP = 3'd5;
+  localparam logic [2:0] DROP = 3'd4;
 
   // ingress, one context per virtual channel
-  // Word 0 is captured while it is offered but accepted only once its claim
-  // is answered, so that a refusal can be signalled in the next cycle.
-  logic [1:0]        offer;
-  logic [1:0]        accept;
-  logic [1:0]        ready;
-  logic [1:0][2:0]   state;
-  logic [1:0]        granted;
-  logic [1:0]        full;
-  logic [1:0][31:0]  buffer;
-  logic [1:0][5:0]   index;
-  logic [1:0][5:0]   length;
-  logic [1:0]        good;
-  logic [1:0]        capture;
-  logic [1:0]        load_word1;
-  logic [1:0]        accepted_first;
-  logic [1:0]        refused;
-  logic [1:0]        end_bad;
-  logic [1:0]        route_valid;
-  logic [1:0]        route_eject;
+  // Word 0 is held while its slot is claimed and taken only once the claim is
+  // answered, so that a refusal can be signalled in the next cycle. The next
+  // packet claims while the last word of the previous one still waits for the
+  // bank, because a claim after its end would cost a frame per packet.
+  logic [1:0]             offer;
+  logic [1:0]             accept;
+  logic [1:0]             ready;
+  logic [1:0][2:0]        state;
+  logic [1:0]             granted;
+  logic [1:0][31:0]       first_word;
+  logic [1:0][5:0]        index;
+  logic [1:0][5:0]        length;
+  logic [1:0][1:0]        spacing;
+  logic [1:0]             capture;
+  logic [1:0]             accepted_first;
+  logic [1:0]             refused;
+  logic [1:0]             take_header;
+  logic [1:0]             open;
+  logic [1:0]             held;
+  logic [1:0][33:0]       held_word;
+  logic [1:0]             route_valid;
 
   assign offer[0] = loc_in_valid & ~loc_in_prio;
   assign offer[1] = loc_in_valid & loc_in_prio;
@@ -92,37 +94,28 @@ module rtr_local_port (
 
   for (genvar v = 0; v < 2; v++) begin : ingress
     logic [2:0] state_next;
-    logic       full_next;
-    logic       load;
+    logic       granted_next;
+    logic [1:0] spacing_next;
+    logic       held_next;
+    logic       held_push;
+    logic       push_last;
+    logic       push_good;
+    logic       held_pop;
     logic       finish;
-    logic       close_bad;
+    logic       room_needed;
+    logic       ready_state;
 
+    // host side
     always_comb begin
       state_next = state[v];
-      full_next = full[v] & ~in_word_taken[v];
-      load = 1'b0;
-      finish = 1'b0;
-      close_bad = 1'b0;
       capture[v] = 1'b0;
-      load_word1[v] = 1'b0;
       accepted_first[v] = 1'b0;
       refused[v] = 1'b0;
-
+      take_header[v] = 1'b0;
+      held_push = 1'b0;
+      push_last = loc_in_last;
       if (port_reset) begin
-        full_next = 1'b0;
-        case (state[v])
-          ANSWER: begin
-            state_next = IDLE;
-            close_bad = granted[v];
-          end
-          PACKET, CLOSE: begin
-            state_next = IDLE;
-            close_bad = 1'b1;
-          end
-          default: begin
-            state_next = IDLE;
-          end
-        endcase
+        state_next = IDLE;
       end else begin
         case (state[v])
           IDLE: begin
@@ -139,31 +132,23 @@ module rtr_local_port (
           ANSWER: begin
             if (accept[v] & granted[v]) begin
               accepted_first[v] = 1'b1;
-              full_next = 1'b1;
-              state_next = loc_in_last ? CLOSE : PACKET;
+              held_push = 1'b1;
+              state_next = loc_in_last ? IDLE : PACKET;
             end else if (accept[v]) begin
               refused[v] = 1'b1;
               state_next = loc_in_last ? IDLE : DROP;
             end
           end
           PACKET: begin
-            if (accept[v] & (index[v] >= 6'd40)) begin
-              close_bad = 1'b1;
-              full_next = 1'b0;
-              state_next = loc_in_last ? IDLE : DROP;
-            end else if (accept[v]) begin
-              load = 1'b1;
-              full_next = 1'b1;
-              load_word1[v] = index[v] == 6'd1;
+            if (accept[v]) begin
+              held_push = 1'b1;
+              take_header[v] = index[v] == 6'd1;
               if (loc_in_last) begin
-                state_next = CLOSE;
+                state_next = IDLE;
+              end else if (index[v] == 6'd39) begin
+                push_last = 1'b1;
+                state_next = DROP;
               end
-            end
-          end
-          CLOSE: begin
-            if (in_word_taken[v]) begin
-              finish = 1'b1;
-              state_next = IDLE;
             end
           end
           DROP: begin
@@ -178,91 +163,126 @@ module rtr_local_port (
       end
     end
 
-    assign end_bad[v] = close_bad | (finish & ~good[v]);
+    assign push_good = loc_in_last & (index[v] >= 6'd7) & (length[v] == index[v] + 6'd1);
+    assign granted_next = capture[v] ? 1'b0 : ((state[v] == CLAIM) & in_claim_done[v]) ? in_claim_ok[v] : granted[v];
+    assign spacing_next = accept[v] ? 2'd3 : (spacing[v] == 2'd0) ? 2'd0 : spacing[v] - 2'd1;
+
+    // bank side
+    assign held_pop = in_word_taken[v] & in_word_valid[v];
+    assign finish = held_pop & held_word[v][33];
+    assign held_next = ~port_reset & (held[v] | held_push) & ~held_pop;
+
+    // ready for the next cycle: one word per frame, and room for it unless it is dropped
+    always_comb begin
+      room_needed = 1'b1;
+      ready_state = 1'b0;
+      case (state_next)
+        ANSWER: begin
+          ready_state = 1'b1;
+          room_needed = granted_next;
+        end
+        PACKET: begin
+          ready_state = 1'b1;
+        end
+        DROP: begin
+          ready_state = 1'b1;
+          room_needed = 1'b0;
+        end
+        default: begin
+          ready_state = 1'b0;
+        end
+      endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[v] <= IDLE;
         granted[v] <= 1'b0;
-        full[v] <= 1'b0;
         ready[v] <= 1'b0;
+        spacing[v] <= '0;
         index[v] <= '0;
-        good[v] <= 1'b0;
-        in_end_valid[v] <= 1'b0;
-        in_end_good[v] <= 1'b0;
+        held[v] <= 1'b0;
+        open[v] <= 1'b0;
       end else begin
         state[v] <= state_next;
-        full[v] <= full_next;
-        in_end_valid[v] <= close_bad | finish;
-        in_end_good[v] <= finish & good[v];
+        granted[v] <= granted_next;
+        spacing[v] <= spacing_next;
+        ready[v] <= ~port_reset & ready_state & (spacing_next == 2'd0) & ~(room_needed & held_next);
+        held[v] <= held_next;
         if (capture[v]) begin
-          granted[v] <= 1'b0;
-        end else if ((state[v] == CLAIM) & in_claim_done[v]) begin
-          granted[v] <= in_claim_ok[v];
-        end
-        if (accepted_first[v]) begin
-          index[v] <= 6'd1;
-          good[v] <= 1'b0;
-        end else if (load) begin
+          index[v] <= '0;
+        end else if (held_push) begin
           index[v] <= index[v] + 6'd1;
-          if (loc_in_last) begin
-            good[v] <= (index[v] >= 6'd7) & (length[v] == index[v] + 6'd1);
-          end
         end
-
-        // ready for the next cycle, from the next state
-        case (state_next)
-          ANSWER: ready[v] <= ~port_reset;
-          PACKET: ready[v] <= ~port_reset & ~full_next;
-          DROP: ready[v] <= ~port_reset;
-          default: ready[v] <= 1'b0;
-        endcase
+        if (port_reset | in_end_valid[v]) begin
+          open[v] <= 1'b0;
+        end else if (accepted_first[v]) begin
+          open[v] <= 1'b1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (capture[v] | load) begin
-        buffer[v] <= loc_in_data;
+      if (capture[v]) begin
+        first_word[v] <= loc_in_data;
       end
-      if (load_word1[v]) begin
+      if (take_header[v]) begin
         length[v] <= loc_in_data[5:0];
+      end
+      if (held_push) begin
+        held_word[v] <= {push_last, push_good, loc_in_data};
       end
     end
 
     assign in_claim_req[v] = state[v] == CLAIM;
-    assign in_claim_sender[v] = buffer[v][30:16];
-    assign in_claim_dest[v] = buffer[v][14:0];
-    assign in_word_valid[v] = full[v];
-    assign in_word_data[v] = buffer[v];
-    assign in_route_valid[v] = route_valid[v] & ((state[v] == PACKET) | (state[v] == CLOSE));
+    assign in_claim_sender[v] = first_word[v][30:16];
+    assign in_claim_dest[v] = first_word[v][14:0];
+
+    // The end goes out with the taken pulse of the last word, so that a slot
+    // claimed ahead is written from its first phase after the write of that word.
+    assign in_word_valid[v] = held[v];
+    assign in_end_valid[v] = finish & ~port_reset;
+    assign in_end_good[v] = held_word[v][32];
+    assign in_word_data[v] = held_word[v][31:0];
+
+    // Word 0 of a packet is taken only after the previous one has ended, so a
+    // decision always belongs to the open packet. A short bad packet can end
+    // before its decision, which is then dropped.
+    assign in_route_valid[v] = route_valid[v] & open[v] & ~in_end_valid[v];
   end
 
-  // route unit feed, one cycle after the word is held
-  logic             word0_valid;
-  logic             word1_valid;
-  logic             word0_vc;
-  logic             word1_vc;
+  // route unit feed, one cycle after the word is taken
+  logic        word0_valid;
+  logic        word0_vc;
+  logic        word1_valid;
+  logic        word1_vc;
+  logic [10:0] header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word0_valid <= 1'b0;
-      word1_valid <= 1'b0;
       word0_vc <= 1'b0;
+      word1_valid <= 1'b0;
       word1_vc <= 1'b0;
     end else begin
-      word0_valid <= (capture[0] | capture[1]) & port_enable;
-      word1_valid <= |load_word1;
-      if (capture[0] | capture[1]) begin
+      word0_valid <= (|capture) & port_enable;
+      word1_valid <= |take_header;
+      if (|capture) begin
         word0_vc <= capture[1];
       end
-      if (|load_word1) begin
-        word1_vc <= load_word1[1];
+      if (|take_header) begin
+        word1_vc <= take_header[1];
       end
     end
   end
 
-  // A word 0 from the host is also its flit 0, so the hint comes from the
-  // same word.
+  always_ff @(posedge clk) begin
+    if (|take_header) begin
+      header <= loc_in_data[16:6];
+    end
+  end
+
+  // A word 0 from the host is also its flit 0, so the hint comes from the same word.
   rtr_route_unit route (
     .clk(clk),
     .rst_n(rst_n),
@@ -273,26 +293,28 @@ module rtr_local_port (
     .usable(usable),
     .word0_valid(word0_valid),
     .word0_vc(word0_vc),
-    .word0_data(buffer[word0_vc]),
+    .word0_data(first_word[word0_vc]),
     .flit0_valid(word0_valid),
-    .flit0_data(buffer[word0_vc][15:0]),
+    .flit0_data(first_word[word0_vc][15:0]),
     .word1_valid(word1_valid),
     .word1_vc(word1_vc),
-    .word1_data(buffer[word1_vc]),
+    .word1_data({15'd0, header, 6'd0}),
     .hint_valid(hint_valid),
     .hint_best(hint_best),
     .route_valid(route_valid),
     .route_best(in_route_best),
     .route_nofar(in_route_nofar),
     .route_fault(in_route_fault),
-    .route_eject(route_eject)
+    .route_eject(in_route_eject)
   );
 
   // ingress events; two bad ends in one cycle are counted on successive cycles
+  logic [1:0] bad_end;
   logic [1:0] bad_backlog;
   logic [2:0] bad_total;
 
-  assign bad_total = {1'b0, bad_backlog} + {2'd0, end_bad[0]} + {2'd0, end_bad[1]};
+  assign bad_end = in_end_valid & ~in_end_good;
+  assign bad_total = {1'b0, bad_backlog} + {2'd0, bad_end[0]} + {2'd0, bad_end[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,34 +332,46 @@ module rtr_local_port (
     end
   end
 
-  // egress, a two-word queue per virtual channel
-  // A disabled port keeps taking words and drops them, and answers every
-  // packet with NACK once it has arrived, because the buffer holds a packet
-  // from its grant until it is answered. It opens again only when nothing is
-  // left unanswered. In port reset the buffer cancels the packets itself.
-  logic [1:0]       push;
-  logic [1:0]       pop;
-  logic [1:0][1:0]  queue_count;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  // egress, a two-word queue per virtual channel behind one output register
+  // The queue is needed because a channel can have the last word of one packet
+  // and word 0 of the next in flight from the banks at once. A disabled port
+  // keeps taking words and drops them, and answers every packet with NACK once
+  // it has arrived, because the buffer holds a packet from its grant until it
+  // is answered. In port reset the buffer cancels the packets itself.
+  logic [1:0]            arrive;
+  logic [1:0]            start_packet;
+  logic [1:0]            incoming;
+  logic [1:0]            push;
+  logic [1:0]            pop;
+  logic [1:0]            bypass;
+  logic [1:0]            waiting;
+  logic [1:0][1:0]       queue_count;
+  logic [1:0]            write_pointer;
+  logic [1:0]            read_pointer;
   logic [1:0][1:0][33:0] queue;
-  logic [1:0]       receiving;
-  logic [1:0]       discarding;
-  logic [1:0][1:0]  unanswered;
-  logic [1:0]       start_packet;
-  logic [1:0]       arrive;
-  logic [1:0]       finish_packet;
-  logic [1:0]       refuse_packet;
-  logic [1:0][1:0] queue_count_next;
-  logic             select;
-  logic [33:0]      head;
+  logic [1:0][33:0]      queue_head;
+  logic [1:0]            receiving;
+  logic [1:0]            discarding;
+  logic [1:0][1:0]       unanswered;
+  logic [1:0]            finish_packet;
+  logic [1:0]            refuse_packet;
+  logic [33:0]           arrival;
+  logic                  take;
+  logic                  free;
+
+  assign arrival = out_word_valid[1] ? {out_word_last[1] & out_word_bad[1], out_word_last[1], out_word_data[1]}
+                                     : {out_word_last[0] & out_word_bad[0], out_word_last[0], out_word_data[0]};
+  assign take = loc_out_valid & loc_out_ready;
+  assign free = ~loc_out_valid | take;
 
   for (genvar v = 0; v < 2; v++) begin : egress
     assign start_packet[v] = out_word_valid[v] & (out_word_index[v] == 6'd0) & ~receiving[v];
     assign arrive[v] = ~port_reset & out_word_valid[v] & (start_packet[v] | receiving[v]);
-    assign push[v] = arrive[v] & ~discarding[v] & (queue_count[v] != 2'd2);
-    assign pop[v] = loc_out_valid & loc_out_ready & (select == v);
-    assign finish_packet[v] = pop[v] & head[32];
+    assign incoming[v] = arrive[v] & ~discarding[v];
+    assign push[v] = incoming[v] & ~bypass[v];
+    assign queue_head[v] = queue[v][read_pointer[v]];
+    assign waiting[v] = (queue_count[v] != 2'd0) & ~discarding[v];
+    assign finish_packet[v] = take & (loc_out_prio == v) & loc_out_last;
     assign refuse_packet[v] = discarding[v] & (unanswered[v] > {1'b0, receiving[v]});
     assign out_open[v] = ~port_reset & port_enable & ~discarding[v] & (unanswered[v] != 2'd2);
     assign out_word_ready[v] = ~port_reset & (discarding[v] | (queue_count[v] == 2'd0));
@@ -363,18 +397,19 @@ module rtr_local_port (
           if (arrive[v]) begin
             receiving[v] <= ~out_word_last[v];
           end
-          if (~port_enable) begin
+          if (~port_enable & ~loc_out_valid) begin
             discarding[v] <= 1'b1;
-          end else if ((unanswered[v] == 2'd0) & ~receiving[v]) begin
+          end else if (port_enable & (unanswered[v] == 2'd0) & ~receiving[v]) begin
             discarding[v] <= 1'b0;
           end
-          unanswered[v] <= unanswered[v] + {1'b0, arrive[v] & start_packet[v]} - {1'b0, finish_packet[v]} - {1'b0, refuse_packet[v]};
+          unanswered[v] <= unanswered[v] + {1'b0, start_packet[v] & arrive[v]} - {1'b0, finish_packet[v]} - {1'b0, refuse_packet[v]};
         end
-        queue_count[v] <= queue_count_next[v];
         if (port_reset | discarding[v]) begin
+          queue_count[v] <= '0;
           write_pointer[v] <= 1'b0;
           read_pointer[v] <= 1'b0;
         end else begin
+          queue_count[v] <= queue_count[v] + {1'b0, push[v]} - {1'b0, pop[v]};
           if (push[v]) begin
             write_pointer[v] <= ~write_pointer[v];
           end
@@ -385,29 +420,60 @@ module rtr_local_port (
       end
     end
 
-    assign queue_count_next[v] = port_reset | discarding[v] ? 2'd0 : queue_count[v] + {1'b0, push[v]} - {1'b0, pop[v]};
-
     always_ff @(posedge clk) begin
       if (push[v]) begin
-        queue[v][write_pointer[v]] <= {out_word_bad[v], out_word_last[v], out_word_data[v]};
+        queue[v][write_pointer[v]] <= arrival;
       end
     end
   end
 
-  // priority words first; a word on offer stays until the host takes it
-  // The channel select is a register because it steers every output bit.
-  assign head = queue[select][read_pointer[select]];
-  assign loc_out_valid = ~port_reset & ~discarding[select] & (queue_count[select] != 2'd0);
-  assign loc_out_data = head[31:0];
-  assign loc_out_last = head[32];
-  assign loc_out_error = head[32] & head[33];
-  assign loc_out_prio = select;
+  // output register, priority words first
+  // Every local output comes straight from a flop to meet the output budget.
+  logic        load;
+  logic        load_prio;
+  logic [33:0] load_word;
+
+  always_comb begin
+    pop = '0;
+    bypass = '0;
+    load = free & ~port_reset;
+    load_prio = 1'b1;
+    load_word = queue_head[1];
+    if (waiting[1]) begin
+      pop[1] = free;
+    end else if (incoming[1]) begin
+      bypass[1] = free;
+      load_word = arrival;
+    end else if (waiting[0]) begin
+      pop[0] = free;
+      load_prio = 1'b0;
+      load_word = queue_head[0];
+    end else if (incoming[0]) begin
+      bypass[0] = free;
+      load_prio = 1'b0;
+      load_word = arrival;
+    end else begin
+      load = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select <= 1'b0;
-    end else if (~loc_out_valid | loc_out_ready) begin
-      select <= queue_count_next[1] != 2'd0;
+      loc_out_valid <= 1'b0;
+      loc_out_data <= '0;
+      loc_out_last <= 1'b0;
+      loc_out_error <= 1'b0;
+      loc_out_prio <= 1'b0;
+    end else if (port_reset) begin
+      loc_out_valid <= 1'b0;
+    end else if (free) begin
+      loc_out_valid <= load;
+      if (load) begin
+        loc_out_data <= load_word[31:0];
+        loc_out_last <= load_word[32];
+        loc_out_error <= load_word[33];
+        loc_out_prio <= load_prio;
+      end
     end
   end
 

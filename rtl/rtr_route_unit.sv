@@ -31,10 +31,9 @@ module rtr_route_unit (
   localparam int CODE_Y [7] = '{0, 4, 2, 3, 1, 5, 6};
   localparam int CODE_Z [7] = '{0, 5, 6, 4, 2, 3, 1};
 
-  // thresholds and offsets from the radius
+  // window thresholds from the radius
   logic signed [5:0] radius;
   logic signed [5:0] threshold [10];
-  logic signed [5:0] offset [7];
 
   assign radius = $signed({3'b000, cfg_radius});
 
@@ -48,14 +47,6 @@ module rtr_route_unit (
   assign threshold[7] = radius + radius + 6'sd1;
   assign threshold[8] = radius + radius + 6'sd2;
   assign threshold[9] = radius + radius + radius + 6'sd2;
-
-  assign offset[0] = 6'sd0;
-  assign offset[1] = radius;
-  assign offset[2] = radius + 6'sd1;
-  assign offset[3] = radius + radius + 6'sd1;
-  assign offset[4] = -radius;
-  assign offset[5] = -radius - 6'sd1;
-  assign offset[6] = -(radius + radius) - 6'sd1;
 
   // window of each offset: the component lies within R of it
   function automatic logic [6:0] window(input logic signed [5:0] value, input logic signed [5:0] limits [10]);
@@ -139,12 +130,30 @@ module rtr_route_unit (
     end
   end
 
+  // a destination off the surface is illegal even when some candidate qualifies
+  logic signed [5:0] target_x;
+  logic signed [5:0] target_y;
+  logic signed [5:0] target_z;
+  logic signed [5:0] target_sum;
+  logic              outside;
+
+  assign target_x = $signed({destination[4], destination[4:0]});
+  assign target_y = $signed({destination[9], destination[9:5]});
+  assign target_z = $signed({destination[14], destination[14:10]});
+  assign target_sum = target_x + target_y + target_z;
+  assign outside = (target_sum != 6'sd0)
+                 | (target_x > radius) | (target_x < -radius)
+                 | (target_y > radius) | (target_y < -radius)
+                 | (target_z > radius) | (target_z < -radius);
+
   // a new word 0 on a channel drops that channel's older work in flight
   logic        stage1_valid;
   logic        stage1_hint;
   logic        stage1_vc;
   logic [6:0]  stage1_qualify;
   logic [11:0] stage1_d;
+  logic        stage1_outside;
+  logic [2:0]  stage1_radius;
   logic        stage1_kill;
 
   assign stage1_kill = word0_valid & (word0_vc == stage1_vc);
@@ -169,10 +178,26 @@ module rtr_route_unit (
     if (take_held | take_flit | take_word) begin
       stage1_qualify <= qualify;
       stage1_d <= {dz[3:0], dy[3:0], dx[3:0]};
+      stage1_outside <= outside;
+      stage1_radius <= cfg_radius;
     end
   end
 
   // stage 2: reduced displacement (|r| <= R <= 7 fits in four bits)
+  // The offsets use the radius of stage 1, so that a change of NODE_ID never
+  // mixes two radii in one decision.
+  logic signed [5:0] stage1_size;
+  logic signed [5:0] offset [7];
+
+  assign stage1_size = $signed({3'b000, stage1_radius});
+  assign offset[0] = 6'sd0;
+  assign offset[1] = stage1_size;
+  assign offset[2] = stage1_size + 6'sd1;
+  assign offset[3] = stage1_size + stage1_size + 6'sd1;
+  assign offset[4] = -stage1_size;
+  assign offset[5] = -stage1_size - 6'sd1;
+  assign offset[6] = -(stage1_size + stage1_size) - 6'sd1;
+
   logic [3:0]  subtract_x;
   logic [3:0]  subtract_y;
   logic [3:0]  subtract_z;
@@ -195,7 +220,7 @@ module rtr_route_unit (
   assign reduced_x = stage1_d[3:0] - subtract_x;
   assign reduced_y = stage1_d[7:4] - subtract_y;
   assign reduced_z = stage1_d[11:8] - subtract_z;
-  assign illegal = ~(|stage1_qualify);
+  assign illegal = ~(|stage1_qualify) | stage1_outside;
 
   // hint by signs, exact for nodes of the surface (x + y + z = 0)
   logic       positive_x;
@@ -352,16 +377,27 @@ module rtr_route_unit (
   logic [1:0]      header_credits;
   logic [1:0]      decide;
 
-  assign decide = geometry_valid & header_valid;
-
   for (genvar v = 0; v < 2; v++) begin : channel
     logic restart;
     logic geometry_load;
     logic header_load;
 
+    logic eject_flag;
+    logic suspect_flag;
+    logic no_hops_flag;
+    logic credits_flag;
+
     assign restart = word0_valid & (word0_vc == v);
     assign geometry_load = stage2_valid & (stage2_vc == v) & ~stage2_kill;
     assign header_load = word1_valid & (word1_vc == v);
+
+    // The geometry is normally ready from word 0, so word 1 is decided in its
+    // own cycle straight from the word and the decision registered.
+    assign decide[v] = geometry_valid[v] & (header_valid[v] | header_load);
+    assign eject_flag = header_load ? word1_data[15] : header_eject[v];
+    assign suspect_flag = header_load ? word1_data[16] : header_suspect[v];
+    assign no_hops_flag = header_load ? word1_data[14:10] == 5'd0 : header_no_hops[v];
+    assign credits_flag = header_load ? word1_data[9:6] != 4'd0 : header_credits[v];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -412,14 +448,14 @@ module rtr_route_unit (
       eject_next = 1'b0;
       local_next = 1'b0;
       fault_next = 1'b0;
-      if (header_eject[v]) begin
+      if (eject_flag) begin
         eject_next = 1'b1;
       end else if (geometry_local[v]) begin
         local_next = 1'b1;
-      end else if (header_no_hops[v] | geometry_illegal[v]) begin
+      end else if (no_hops_flag | geometry_illegal[v]) begin
         eject_next = 1'b1;
       end else if (best_usable == 6'd0) begin
-        if (header_suspect[v] | (nofar_usable == 6'd0)) begin
+        if (suspect_flag | (nofar_usable == 6'd0)) begin
           eject_next = 1'b1;
         end else begin
           fault_next = 1'b1;
@@ -434,7 +470,7 @@ module rtr_route_unit (
         nofar_next = {1'b0, nofar_usable};
       end else begin
         best_next = {1'b0, best_usable};
-        nofar_next = (v == 0) && header_credits[v] ? {1'b0, nofar_usable} : 7'd0;
+        nofar_next = (v == 0) && credits_flag ? {1'b0, nofar_usable} : 7'd0;
       end
     end
 

@@ -72,8 +72,8 @@ module tb_route;
     cases[9] = '{5, '{-3, 5, -2}, '{4, -2, -2}, 0, 3, 9, 0, 0, 7'h7F, 7'h22, 7'h09, 0, 0, 7'h22};
     // R = 1, D = R
     cases[10] = '{1, '{0, 0, 0}, '{1, 0, -1}, 0, 3, 9, 0, 0, 7'h7F, 7'h20, 7'h03, 0, 0, 7'h20};
-    // coordinates off the surface (sum 1): empty best set, fault rule by the literal distance
-    cases[11] = '{5, '{0, 0, 0}, '{1, 0, 0}, 0, 3, 9, 0, 0, 7'h7F, 7'h00, 7'h33, 1, 0, 7'h40};
+    // coordinates off the surface (sum 1): illegal, ejected
+    cases[11] = '{5, '{0, 0, 0}, '{1, 0, 0}, 0, 3, 9, 0, 0, 7'h7F, 7'h40, 7'h00, 0, 1, 7'h40};
     // hop limit 0
     cases[12] = '{5, '{0, 0, 0}, '{1, -1, 0}, 0, 3, 0, 0, 0, 7'h7F, 7'h40, 7'h00, 0, 1, 7'h01};
     // hop limit 0 at the destination: delivered, not ejected
@@ -138,8 +138,10 @@ module tb_route;
   int expect_hint [$];
   int hint_due [$];
 
+  bit sweeping = 1'b0;
+
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !sweeping) begin
       for (int v = 0; v < 2; v++) begin
         if (route_valid[v]) begin
           checks++;
@@ -219,7 +221,7 @@ module tb_route;
     word1_vc = 1'(cases[k].vc);
     word1_data = make_word1(cases[k]);
     expect_route[cases[k].vc].push_back(k);
-    route_due[cases[k].vc].push_back(cycle + 5);
+    route_due[cases[k].vc].push_back(cycle + 1);
   endtask
 
   task automatic idle();
@@ -255,6 +257,133 @@ module tb_route;
     repeat (6) idle();
   endtask
 
+  // reference rules for the sweep over every destination code
+  function automatic int signed5(logic [4:0] value);
+    return value[4] ? int'(value) - 32 : int'(value);
+  endfunction
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int distance(int x, int y, int z);
+    int d;
+    d = magnitude(x);
+    if (magnitude(y) > d)
+      d = magnitude(y);
+    if (magnitude(z) > d)
+      d = magnitude(z);
+    return d;
+  endfunction
+
+  function automatic void reference(int r, int node [3], logic [14:0] dest, output logic [6:0] best,
+                                    output logic [6:0] nofar, output logic ejected);
+    int t [3];
+    int d [3];
+    int wrap [6][3];
+    int step [6][3];
+    int dd;
+    bit found;
+    t[0] = signed5(dest[4:0]);
+    t[1] = signed5(dest[9:5]);
+    t[2] = signed5(dest[14:10]);
+    best = '0;
+    nofar = '0;
+    ejected = 1'b0;
+    if (t[0] + t[1] + t[2] != 0 || distance(t[0], t[1], t[2]) > r) begin
+      best = 7'h40;
+      ejected = 1'b1;
+      return;
+    end
+    wrap = '{'{2 * r + 1, -r, -r - 1}, '{r + 1, -2 * r - 1, r}, '{-r, -r - 1, 2 * r + 1},
+             '{-2 * r - 1, r, r + 1}, '{-r - 1, 2 * r + 1, -r}, '{r, r + 1, -2 * r - 1}};
+    step = '{'{1, -1, 0}, '{0, 1, -1}, '{-1, 0, 1}, '{-1, 1, 0}, '{0, -1, 1}, '{1, 0, -1}};
+    for (int i = 0; i < 3; i++)
+      d[i] = t[i] - node[i];
+    found = distance(d[0], d[1], d[2]) <= r;
+    for (int m = 0; m < 6 && !found; m++)
+      if (distance(d[0] - wrap[m][0], d[1] - wrap[m][1], d[2] - wrap[m][2]) <= r) begin
+        for (int i = 0; i < 3; i++)
+          d[i] = d[i] - wrap[m][i];
+        found = 1'b1;
+      end
+    dd = distance(d[0], d[1], d[2]);
+    if (!found || dd == 0) begin
+      best = 7'h40;
+      ejected = !found;
+      return;
+    end
+    for (int p = 0; p < 6; p++) begin
+      int e;
+      e = distance(d[0] - step[p][0], d[1] - step[p][1], d[2] - step[p][2]);
+      if (e == dd - 1)
+        best[p] = 1'b1;
+      else if (e == dd)
+        nofar[p] = 1'b1;
+    end
+  endfunction
+
+  // every destination code from a few nodes at every radius, fabric timing
+  int sweep_errors = 0;
+
+  task automatic sweep();
+    int nodes [4][3];
+    int count;
+    logic [6:0] best;
+    logic [6:0] nofar;
+    logic ejected;
+    nodes = '{'{0, 0, 0}, '{1, -1, 0}, '{-1, 2, -1}, '{5, 0, -5}};
+    count = 0;
+    usable = 7'h7F;
+    sweeping = 1'b1;
+    for (int r = 1; r <= 5; r++)
+      for (int n = 0; n < 4; n++) begin
+        if (distance(nodes[n][0], nodes[n][1], nodes[n][2]) > r)
+          continue;
+        @(negedge clk);
+        cfg_radius = 3'(r);
+        cfg_node_x = 5'(nodes[n][0]);
+        cfg_node_y = 5'(nodes[n][1]);
+        cfg_node_z = 5'(nodes[n][2]);
+        for (int code = 0; code < 32768; code++) begin
+          reference(r, nodes[n], 15'(code), best, nofar, ejected);
+          @(negedge clk);
+          word0_valid = 1'b1;
+          word0_vc = 1'b0;
+          word0_data = {17'd0, 15'(code)};
+          flit0_valid = 1'b1;
+          flit0_data = {1'b0, 15'(code)};
+          @(negedge clk);
+          word0_valid = 1'b0;
+          flit0_valid = 1'b0;
+          @(negedge clk);
+          if (hint_best !== best && sweep_errors < 10) begin
+            $display("ERROR sweep R %0d node %0d dest %h: hint %h, expected %h", r, n, code, hint_best, best);
+            sweep_errors++;
+          end
+          @(negedge clk);
+          @(negedge clk);
+          word1_valid = 1'b1;
+          word1_vc = 1'b0;
+          word1_data = 32'h0000_24C8;
+          @(negedge clk);
+          word1_valid = 1'b0;
+          checks++;
+          if (route_valid[0] !== 1'b1 || route_best[0] !== best || route_nofar[0] !== nofar || route_eject[0] !== ejected) begin
+            if (sweep_errors < 10)
+              $display("ERROR sweep R %0d node %0d dest %h: valid %b best %h nofar %h eject %b, expected %h %h %b",
+                       r, n, code, route_valid[0], route_best[0], route_nofar[0], route_eject[0], best, nofar, ejected);
+            sweep_errors++;
+          end
+          count++;
+        end
+      end
+    @(negedge clk);
+    sweeping = 1'b0;
+    errors += sweep_errors;
+    $display("sweep: %0d destinations, %0d errors", count, sweep_errors);
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -280,6 +409,9 @@ module tb_route;
     send_word0(16);
     idle();
     send_word1(16);
+    // word 1 two cycles after word 0 is faster than a link delivers it, so the
+    // geometry is one cycle late here
+    route_due[1][route_due[1].size() - 1] = cycle + 2;
     idle();
     send_word1(2);
     idle();
@@ -309,13 +441,17 @@ module tb_route;
     idle();
     repeat (8) idle();
 
-    // word 1 before the geometry is ready: word 0 and word 1 one cycle apart
+    // word 1 before the geometry is ready: word 0 and word 1 one cycle apart,
+    // decided once the geometry is stored
     configure(9);
     send_word0(9);
     idle();
     send_word1(9);
+    route_due[cases[9].vc][route_due[cases[9].vc].size() - 1] = cycle + 3;
     idle();
     repeat (8) idle();
+
+    sweep();
 
     for (int v = 0; v < 2; v++) begin
       if (expect_route[v].size() != 0) begin

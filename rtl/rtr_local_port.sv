@@ -420,8 +420,11 @@ module rtr_local_port (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[v]) begin
+    // reset costs nothing here (every flop of the library has a reset pin) and keeps the netlist free of unknowns
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[v] <= '0;
+      end else if (push[v]) begin
         queue[v][write_pointer[v]] <= arrival;
       end
     end

@@ -76,6 +76,7 @@ module rtr_link_model
   bit peer_granted;
   real peer_sample_ns;
   real stale_until_ns[2];
+  bit second_answered[2];
   int idle_drive;
   real peer_grant_ns;
   real arb_rise_ns;
@@ -134,6 +135,8 @@ module rtr_link_model
     peer_sample_ns = 0.0;
     stale_until_ns[0] = 0.0;
     stale_until_ns[1] = 0.0;
+    second_answered[0] = 1'b0;
+    second_answered[1] = 1'b0;
     arb_rise_ns = 0.0;
     arb_fall_ns = -1000.0;
     peer_arb_capture = 1'b0;
@@ -186,6 +189,7 @@ module rtr_link_model
       rx_half[v] = 1'b0;
       rx_words[v].delete();
       rx_seq_known[v] = 1'b0;
+      second_answered[v] = 1'b0;
       backoff_until[v] = tx_cycle + 4;
     end
     answer_vc.delete();
@@ -306,6 +310,14 @@ module rtr_link_model
           $realtime - unanswered[v][0].end_ns > sender_timeout_cycles[PORT] * core_period_ns) begin
         entry = unanswered[v].pop_front();
         stale_until_ns[v] = $realtime + sender_timeout_cycles[PORT] * core_period_ns;
+        if (second_answered[v] && unanswered[v].size() > 0) begin
+          sent_copy second;
+          second = unanswered[v].pop_front();
+          copy_timed_out(second.packet.tag, PORT);
+          if (!second.packet.bad_length)
+            sendq[PORT][v].push_front(second.packet);
+        end
+        second_answered[v] = 1'b0;
         copy_timed_out(entry.packet.tag, PORT);
         if (!entry.packet.bad_length)
           sendq[PORT][v].push_front(entry.packet);
@@ -461,10 +473,15 @@ module rtr_link_model
     end
     entry = unanswered[v][0];
     if (entry.sequence_bit != seq) begin
-      if ($realtime > quiet_until_ns && $realtime > stale_until_ns[v])
+      // the oldest copy may have been dropped by a receiver leaving reset; the answer is then stale, and the
+      // oldest copy's timeout replays both
+      if (unanswered[v].size() > 1 && unanswered[v][1].sequence_bit == seq)
+        second_answered[v] = 1'b1;
+      else if ($realtime > quiet_until_ns && $realtime > stale_until_ns[v])
         fail($sformatf("input %0d answered packet %0d with sequence bit %0d, sent with %0d", PORT, entry.packet.tag, seq, entry.sequence_bit));
       return;
     end
+    second_answered[v] = 1'b0;
     void'(unanswered[v].pop_front());
     copy_answered(entry.packet.tag, is_nack, !entry.complete, entry.bad, PORT);
     if (is_nack) begin

@@ -628,9 +628,13 @@ module rtr_tb;
     pause_senders(1'b0);
     wait_cycles(400);
     for (int p = 3; p < 6; p++) begin
+      // the half-duplex link carries nothing of ours while the neighbour sends, so its packet in progress is let finish first
+      sender_pause[p - 3] = 1'b1;
+      wait_cycles(250);
       packet = packet_to(1, node_beyond(p - 3, 2), 8);
       send(p, packet);
       wait_cycles(300);
+      sender_pause[p - 3] = 1'b0;
       record = records[packet.tag];
       if (record.first_out_ns < 0.0)
         fail($sformatf("contention: priority packet %0d from %0d not out after 300 cycles of load", packet.tag, p));

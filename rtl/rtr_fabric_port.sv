@@ -51,6 +51,7 @@ module rtr_fabric_port #(
   output logic [1:0][6:0]  in_route_best,
   output logic [1:0][6:0]  in_route_nofar,
   output logic [1:0]       in_route_fault,
+  output logic [1:0]       in_route_eject,
   output logic [1:0]       in_end_valid,
   output logic [1:0]       in_end_good,
 
@@ -103,7 +104,7 @@ module rtr_fabric_port #(
   logic        reply_read;
   logic        peer_arb;
 
-  logic        own_flit;
+  logic        discard;
   logic        close;
   logic        flit_seen;
   logic        packet_open;
@@ -132,15 +133,16 @@ module rtr_fabric_port #(
   logic        answer_bit;
   logic        update;
   logic        egress_waiting;
-  logic        tx_busy;
   logic [1:0]  last_sent;
   logic [1:0]  next_seq;
   logic [1:0]  word0_arrived;
   logic        want_send;
-  logic        drive;
-  logic        arb;
-  logic        start_allow;
-  logic        answer_matched;
+  logic        cut;
+  logic        flit_arrived;
+  logic        end_hold;
+  logic        arrival_hold;
+  logic        peer_end;
+  logic        rx_recent;
 
   // slice resets: either half in reset holds the core half
   assign slice_request_n = core_rst_n && !port_reset;
@@ -246,9 +248,10 @@ module rtr_fabric_port #(
     .fifo_data       (flit_read_data),
     .fifo_empty      (flit_empty),
     .fifo_read       (flit_read),
-    .own_flit        (own_flit),
+    .discard         (discard),
     .close           (close),
     .flit_seen       (flit_seen),
+    .flit_arrived    (flit_arrived),
     .packet_open     (packet_open),
     .last_seen       (last_seen),
     .flit0_valid     (flit0_valid),
@@ -263,6 +266,7 @@ module rtr_fabric_port #(
     .route_best      (route_best),
     .route_nofar     (route_nofar),
     .route_fault     (route_fault),
+    .route_eject     (route_eject),
     .in_claim_req    (in_claim_req),
     .in_claim_sender (in_claim_sender),
     .in_claim_dest   (in_claim_dest),
@@ -275,6 +279,7 @@ module rtr_fabric_port #(
     .in_route_best   (in_route_best),
     .in_route_nofar  (in_route_nofar),
     .in_route_fault  (in_route_fault),
+    .in_route_eject  (in_route_eject),
     .in_end_valid    (in_end_valid),
     .in_end_good     (in_end_good),
     .answer_ready    (answer_ready),
@@ -319,20 +324,36 @@ module rtr_fabric_port #(
     .flit_seen       (flit_seen),
     .clock_toggle    (clock_toggle),
     .answer_timeout  (ev_answer_timeout),
-    .answer_matched  (answer_matched),
+    .answer_seen     (reply_read),
     .close           (close),
     .ev_wdog         (ev_wdog),
     .fault_set_link  (fault_set_link)
   );
 
   // channel turn and answers
-  assign want_send = out_wanted || route_hint || egress_waiting || (!OWNER && tx_busy);
+  // a slot waiting for this output counts only while the output can take a packet, so that a full
+  // window or a faulty link does not hold the channel
+  assign want_send = (out_wanted && |out_open) || route_hint || egress_waiting;
+
+  // core pulses held for two cycles, so that the next tx edge sees each once
+  always_ff @(posedge core_clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
+      end_hold <= 1'b0;
+      arrival_hold <= 1'b0;
+    end else begin
+      end_hold <= last_seen;
+      arrival_hold <= flit_arrived;
+    end
+  end
+
+  assign peer_end = last_seen || end_hold;
+  assign rx_recent = flit_arrived || arrival_hold;
 
   for (genvar v = 0; v < 2; v++) begin : arrival
     assign word0_arrived[v] = out_word_valid[v] && out_word_index[v] == 6'd0;
   end
 
-  rtr_link_ctrl #(.OWNER(OWNER)) control (
+  rtr_link_ctrl control (
     .clk             (core_clk),
     .rst_n           (slice_rst_n),
     .hold_rst_n      (core_rst_n),
@@ -342,13 +363,7 @@ module rtr_fabric_port #(
     .link_faulty     (link_faulty),
     .cfg_wdog_answer (cfg_wdog_answer),
     .cfg_wdog_flit   (cfg_wdog_flit),
-    .peer_arb        (peer_arb),
-    .want_send       (want_send),
-    .tx_busy         (tx_busy),
-    .last_seen       (last_seen),
-    .drive           (drive),
-    .arb             (arb),
-    .start_allow     (start_allow),
+    .cut             (cut),
     .answer_request  (answer_request),
     .answer_nack     (answer_nack),
     .answer_seq      (answer_seq),
@@ -368,12 +383,11 @@ module rtr_fabric_port #(
     .out_open        (out_open),
     .out_ack         (out_ack),
     .out_nack        (out_nack),
-    .answer_timeout  (ev_answer_timeout),
-    .answer_matched  (answer_matched)
+    .answer_timeout  (ev_answer_timeout)
   );
 
   // transmit
-  rtr_link_tx transmit (
+  rtr_link_tx #(.OWNER(OWNER)) transmit (
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n),
     .tx_clk          (tx_clk),
@@ -391,12 +405,13 @@ module rtr_fabric_port #(
     .next_seq        (next_seq),
     .update          (update),
     .egress_waiting  (egress_waiting),
-    .tx_busy         (tx_busy),
     .last_sent       (last_sent),
-    .own_flit        (own_flit),
-    .drive           (drive),
-    .arb             (arb),
-    .start_allow     (start_allow),
+    .peer_arb        (peer_arb),
+    .want_send       (want_send),
+    .peer_end        (peer_end),
+    .rx_recent       (rx_recent),
+    .cut             (cut),
+    .discard         (discard),
     .answer_valid    (answer_valid),
     .answer_negative (answer_negative),
     .answer_vc       (answer_vc),

@@ -9,9 +9,10 @@ module rtr_flit_assembler (
   input  logic             fifo_empty,
   output logic             fifo_read,
 
-  input  logic             own_flit,
+  input  logic             discard,
   input  logic             close,
   output logic             flit_seen,
+  output logic             flit_arrived,
   output logic             packet_open,
   output logic             last_seen,
 
@@ -27,6 +28,7 @@ module rtr_flit_assembler (
   input  logic [1:0][6:0]  route_best,
   input  logic [1:0][6:0]  route_nofar,
   input  logic [1:0]       route_fault,
+  input  logic [1:0]       route_eject,
 
   output logic [1:0]       in_claim_req,
   output logic [1:0][14:0] in_claim_sender,
@@ -40,6 +42,7 @@ module rtr_flit_assembler (
   output logic [1:0][6:0]  in_route_best,
   output logic [1:0][6:0]  in_route_nofar,
   output logic [1:0]       in_route_fault,
+  output logic [1:0]       in_route_eject,
   output logic [1:0]       in_end_valid,
   output logic [1:0]       in_end_good,
 
@@ -64,8 +67,6 @@ module rtr_flit_assembler (
   logic        stage_last;
   logic        stage_vc;
   logic        stage_consume;
-  logic [3:0]  echo_count;
-  logic        echo_block;
 
   logic [1:0]       tail_half;
   logic [1:0][15:0] tail_low;
@@ -87,7 +88,6 @@ module rtr_flit_assembler (
   logic [1:0][36:0]      head;
   logic [1:0]            head_valid;
 
-  logic [1:0]       claim_wanted;
   logic [1:0]       launch;
   logic [1:0]       active_next;
   logic [1:0]       drop_next;
@@ -98,7 +98,7 @@ module rtr_flit_assembler (
   logic [1:0]       head_drop;
   logic [1:0]       current_seq;
   logic [1:0]       route_pending;
-  logic [1:0][14:0] route_hold;
+  logic [1:0]       route_arrived;
   logic [1:0]       crc_error_pending;
 
   logic [1:0]        hit;
@@ -106,7 +106,7 @@ module rtr_flit_assembler (
   logic [1:0]        crc_step;
   logic [1:0]        crc_start;
   logic [1:0][31:0]  crc_state;
-  logic [1:0][31:0]  crc_next;
+  logic [31:0]       crc_next;
   logic [1:0]        limit_hit;
   logic [1:0]        push_word;
   logic [1:0]        refuse;
@@ -115,19 +115,6 @@ module rtr_flit_assembler (
   logic [1:0]        end_marker;
   logic [1:0]        end_ready;
   logic [1:0]        bad_end;
-
-  // own flits echo back through the shared pads
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      echo_count <= '0;
-    end else if (own_flit) begin
-      echo_count <= 4'd10;
-    end else if (echo_count != 4'd0) begin
-      echo_count <= echo_count - 4'd1;
-    end
-  end
-
-  assign echo_block = own_flit || echo_count != 4'd0;
 
   // flit stage
   assign fifo_read = !fifo_empty && !flush && (!stage_valid || stage_consume);
@@ -147,7 +134,8 @@ module rtr_flit_assembler (
   end
 
   assign stage_consume = |consume;
-  assign flit_seen = stage_consume && !echo_block;
+  assign flit_seen = stage_consume && !discard;
+  assign flit_arrived = stage_consume;
   assign last_seen = flit_seen && stage_last;
   assign packet_open = |tail_half || |word_index;
 
@@ -171,7 +159,7 @@ module rtr_flit_assembler (
     assign first_word = word_index[v] == 6'd0;
     assign hit[v] = stage_valid && stage_vc == 1'(v) && !close;
     assign limit_hit[v] = word_index[v] >= 6'd2 && word_index[v] >= (length_bad[v] ? 6'd40 : length[v]);
-    assign good = word_index[v] >= 6'd7 && !length_bad[v] && word_index[v] + 6'd1 == length[v] && crc_next[v] == RESIDUE;
+    assign good = word_index[v] >= 6'd7 && !length_bad[v] && word_index[v] + 6'd1 == length[v] && crc_next == RESIDUE;
 
     // take the staged flit
     always_comb begin
@@ -180,7 +168,7 @@ module rtr_flit_assembler (
       crc_step[v] = 1'b0;
       crc_start[v] = 1'b0;
       if (hit[v]) begin
-        if (echo_block || tail_drop[v]) begin
+        if (discard || tail_drop[v]) begin
           consume[v] = 1'b1;
         end else if (close_pending[v]) begin
           consume[v] = 1'b0;
@@ -199,16 +187,6 @@ module rtr_flit_assembler (
         end
       end
     end
-
-    rtr_crc32 check (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .step       (crc_step[v]),
-      .start      (crc_start[v]),
-      .data       (stage_data),
-      .state      (crc_state[v]),
-      .state_next (crc_next[v])
-    );
 
     // assembly context
     always_ff @(posedge clk or negedge rst_n) begin
@@ -231,9 +209,14 @@ module rtr_flit_assembler (
         if (queue_count[v] != 2'd2) begin
           close_pending[v] <= 1'b0;
         end
-      end else if (hit[v] && consume[v] && !echo_block) begin
+      end else if (hit[v] && consume[v] && !discard) begin
         if (tail_drop[v]) begin
           tail_drop[v] <= !stage_last;
+          if (stage_last) begin
+            word_index[v] <= '0;
+            close_pending[v] <= 1'b1;
+            close_answer[v] <= 1'b1;
+          end
         end else if (!tail_half[v]) begin
           if (stage_last) begin
             word_index[v] <= '0;
@@ -244,11 +227,15 @@ module rtr_flit_assembler (
             tail_low[v] <= stage_data;
           end
         end else if (limit_hit[v]) begin
+          // a packet longer than its length field is dropped up to its last flit and then closed,
+          // so that its nack is a late answer
           tail_half[v] <= 1'b0;
-          word_index[v] <= '0;
           tail_drop[v] <= !stage_last;
-          close_pending[v] <= 1'b1;
-          close_answer[v] <= 1'b1;
+          if (stage_last) begin
+            word_index[v] <= '0;
+            close_pending[v] <= 1'b1;
+            close_answer[v] <= 1'b1;
+          end
         end else begin
           tail_half[v] <= 1'b0;
           word_index[v] <= stage_last ? 6'd0 : word_index[v] + 6'd1;
@@ -298,17 +285,10 @@ module rtr_flit_assembler (
     assign head[v] = queue_entry[v][queue_read_ptr[v]];
     assign head_valid[v] = queue_count[v] != 2'd0;
 
-    // one claimed packet per channel, so a claim waits for the previous end
-    assign claim_busy[v] = claim_wanted[v] || in_claim_req[v] || claim_granted[v] || claim_refused[v];
-    assign launch[v] = (claim_wanted[v] || (push_word[v] && first_word)) && !active_next[v] && !drop_next[v];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        claim_wanted[v] <= 1'b0;
-      end else begin
-        claim_wanted[v] <= (claim_wanted[v] || (push_word[v] && first_word)) && !launch[v];
-      end
-    end
+    // claim ahead: the next packet claims while the open one is still written, and at most one
+    // claim is outstanding, so a third packet waits until the first has ended
+    assign claim_busy[v] = in_claim_req[v] || claim_granted[v] || claim_refused[v];
+    assign launch[v] = push_word[v] && first_word;
 
     // kept through a port reset until the buffer answers
     always_ff @(posedge clk or negedge hold_rst_n) begin
@@ -414,33 +394,43 @@ module rtr_flit_assembler (
     assign answer_nack[v] = !(end_taken[v] && head[v][E_GOOD]);
     assign answer_seq[v] = (refuse[v] || head[v][E_FIRST]) ? head[v][31] : current_seq[v];
 
-    // route result, passed on once the packet owns a slot
+    // route result, passed on once the packet owns a slot. the route unit holds its decision until
+    // the next word 1 of the channel, which cannot come before this one is passed on
+    assign route_arrived[v] = route_valid[v] && !head_drop[v] && !refuse[v];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         route_wait[v] <= 1'b0;
         route_pending[v] <= 1'b0;
-        route_hold[v] <= '0;
       end else begin
         if (word1_valid && word1_vc == 1'(v)) begin
           route_wait[v] <= 1'b1;
         end else if (route_valid[v]) begin
           route_wait[v] <= 1'b0;
         end
-        if (route_valid[v] && !head_drop[v] && !refuse[v]) begin
-          route_pending[v] <= 1'b1;
-          route_hold[v] <= {route_fault[v], route_nofar[v], route_best[v]};
-        end else if (in_route_valid[v] || refuse[v]) begin
-          route_pending[v] <= 1'b0;
-        end
+        route_pending[v] <= (route_pending[v] || route_arrived[v]) && !in_route_valid[v] && !refuse[v];
       end
     end
 
-    assign in_route_valid[v] = route_pending[v] && active[v] && !flush;
-    assign in_route_best[v] = route_hold[v][6:0];
-    assign in_route_nofar[v] = route_hold[v][13:7];
-    assign in_route_fault[v] = route_hold[v][14];
+    // a granted claim is the oldest open packet once the one before it has ended
+    assign in_route_valid[v] = (route_pending[v] || route_arrived[v]) && (active[v] || claim_granted[v]) && !flush;
+    assign in_route_best[v] = route_best[v];
+    assign in_route_nofar[v] = route_nofar[v];
+    assign in_route_fault[v] = route_fault[v];
+    assign in_route_eject[v] = route_eject[v];
 
   end
+
+  rtr_crc32 check (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .step       (|crc_step),
+    .start      (crc_start[stage_vc]),
+    .select     (stage_vc),
+    .data       (stage_data),
+    .state      (crc_state),
+    .state_next (crc_next)
+  );
 
   // one crc event a cycle
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,4 @@
-module rtr_link_ctrl #(
-  parameter bit OWNER = 1'b1
-) (
+module rtr_link_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold_rst_n,
@@ -11,13 +9,7 @@ module rtr_link_ctrl #(
   input  logic [15:0] cfg_wdog_answer,
   input  logic [15:0] cfg_wdog_flit,
 
-  input  logic        peer_arb,
-  input  logic        want_send,
-  input  logic        tx_busy,
-  input  logic        last_seen,
-  output logic        drive,
-  output logic        arb,
-  output logic        start_allow,
+  output logic        cut,
 
   input  logic [1:0]  answer_request,
   input  logic [1:0]  answer_nack,
@@ -39,25 +31,8 @@ module rtr_link_ctrl #(
   output logic [1:0]  out_open,
   output logic [1:0]  out_ack,
   output logic [1:0]  out_nack,
-  output logic        answer_timeout,
-  output logic        answer_matched
+  output logic        answer_timeout
 );
-
-  typedef enum logic [2:0] {
-    RECLAIM,
-    OWN,
-    HANDOFF,
-    GRANTED,
-    IDLE,
-    REQUEST,
-    ACTIVE,
-    RELEASE
-  } turn_t;
-
-  turn_t      turn;
-  logic [1:0] quiet;
-  logic       last_flag;
-  logic       started;
 
   logic [1:0] pending;
   logic [1:0] pending_nack;
@@ -70,92 +45,11 @@ module rtr_link_ctrl #(
   logic [1:0] timeout_hit;
   logic [1:0] match_hit;
   logic [1:0] unsent;
-  logic       cut;
   logic [16:0] quiet_timer;
   logic       quiet_done;
-  logic       start_turn;
-
-  // channel turn, stepped once per tx cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      turn <= OWNER ? RECLAIM : IDLE;
-      quiet <= '0;
-      drive <= 1'b0;
-      arb <= 1'b0;
-      start_turn <= 1'b0;
-      started <= 1'b0;
-    end else if (update) begin
-      case (turn)
-        RECLAIM: begin
-          if (peer_arb) begin
-            quiet <= '0;
-          end else if (quiet == 2'd2) begin
-            turn <= OWN;
-            drive <= 1'b1;
-            start_turn <= 1'b1;
-            started <= 1'b0;
-          end else begin
-            quiet <= quiet + 2'd1;
-          end
-        end
-        // a reclaimed turn carries at least one own packet before the next grant
-        OWN: begin
-          started <= started || tx_busy;
-          start_turn <= !peer_arb || (want_send && !started && !tx_busy);
-          if (peer_arb && !start_turn && !tx_busy) begin
-            turn <= HANDOFF;
-            drive <= 1'b0;
-          end
-        end
-        HANDOFF: begin
-          turn <= GRANTED;
-          arb <= 1'b1;
-        end
-        GRANTED: begin
-          if (!peer_arb || ((last_flag || last_seen) && want_send)) begin
-            turn <= RECLAIM;
-            arb <= 1'b0;
-            quiet <= '0;
-          end
-        end
-        IDLE: begin
-          if (quiet != 2'd3) begin
-            quiet <= quiet + 2'd1;
-          end else if (want_send && !peer_arb) begin
-            turn <= REQUEST;
-            arb <= 1'b1;
-          end
-        end
-        REQUEST: begin
-          if (peer_arb) begin
-            turn <= ACTIVE;
-            drive <= 1'b1;
-            start_turn <= 1'b1;
-          end else if (!want_send) begin
-            turn <= IDLE;
-            arb <= 1'b0;
-            quiet <= '0;
-          end
-        end
-        ACTIVE: begin
-          start_turn <= want_send && peer_arb;
-          if (!start_turn && !tx_busy) begin
-            turn <= RELEASE;
-            drive <= 1'b0;
-          end
-        end
-        default: begin
-          turn <= IDLE;
-          arb <= 1'b0;
-          quiet <= '0;
-        end
-      endcase
-    end
-  end
 
   // a packet cut by a reset or disable stays open at the neighbour. keep quiet until its flit
   // watchdog has closed it, so that the next packet is not taken as its tail
-  assign start_allow = start_turn && !cut;
   assign quiet_done = quiet_timer >= {1'b0, cfg_wdog_flit} + 17'd32;
 
   always_ff @(posedge clk or negedge hold_rst_n) begin
@@ -175,15 +69,6 @@ module rtr_link_ctrl #(
       quiet_timer <= '0;
     end else if (!quiet_done) begin
       quiet_timer <= quiet_timer + 17'd1;
-    end
-  end
-
-  // end of a packet from the requester, held until the next turn step
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_flag <= 1'b0;
-    end else begin
-      last_flag <= (last_flag && !update) || (last_seen && turn == GRANTED && !update);
     end
   end
 
@@ -246,28 +131,39 @@ module rtr_link_ctrl #(
     logic [1:0]  sent;
     logic        answered;
     logic        answered_nack;
-    logic        second_lost;
+    logic        timed_out;
+    logic        second_answered;
     logic        second_hit;
+    logic        second_lost;
     logic [15:0] timer;
+    logic [15:0] timer_second;
     logic        deliver;
     logic        deliver_nack;
     logic [1:0]  count_after_pop;
     logic [1:0]  sent_after_pop;
+    logic        oldest_after_pop;
 
-    assign match_hit[v] = !reply_empty && reply_vc == 1'(v) && !flushing && count != 2'd0 && !answered
-                          && reply_seq == oldest_seq;
-    // one timeout a cycle, so that every one is counted
-    assign timeout_hit[v] = !flushing && count != 2'd0 && sent[0] && !answered && !match_hit[v]
-                            && timer >= cfg_wdog_answer && (v == 1 || !timeout_hit[1]);
-    // the second packet's answer came while the oldest was still open and was dropped. replay
-    // the second at once when the oldest resolves, instead of waiting for its own timeout
-    assign second_hit = !reply_empty && reply_vc == 1'(v) && !flushing && count == 2'd2 && !answered
-                        && reply_seq != oldest_seq;
+    // an answer may meet the release of the packet before it, so it is matched against the
+    // window as it stands after that release
     assign unsent[v] = (count != 2'd0 && !sent[0]) || (count == 2'd2 && !sent[1]);
     assign deliver = count != 2'd0 && (flushing || (answered && sent[0]));
     assign deliver_nack = flushing || answered_nack;
     assign count_after_pop = deliver ? count - 2'd1 : count;
     assign sent_after_pop = deliver ? {1'b0, sent[1]} : sent;
+    assign oldest_after_pop = deliver ? !oldest_seq : oldest_seq;
+
+    assign match_hit[v] = !reply_empty && reply_vc == 1'(v) && !flushing && count_after_pop != 2'd0
+                          && (deliver || !answered) && reply_seq == oldest_after_pop;
+
+    // an answer with the second packet's bit while the oldest is open is ignored. if the oldest then
+    // times out, that answer was the second's own and the oldest's is lost, so the second is
+    // replayed at once. waiting for its own timeout would let every later answer meet an older lost one
+    assign second_hit = !reply_empty && reply_vc == 1'(v) && !flushing && count == 2'd2 && !answered
+                        && reply_seq != oldest_seq;
+    assign second_lost = second_answered && timed_out;
+    // one timeout a cycle, so that every one is counted
+    assign timeout_hit[v] = !flushing && count != 2'd0 && sent[0] && !answered && !match_hit[v]
+                            && timer >= cfg_wdog_answer && (v == 1 || !timeout_hit[1]);
 
     // unanswered packets of this output, kept through a port reset so that each gets its nack
     always_ff @(posedge clk or negedge hold_rst_n) begin
@@ -278,32 +174,47 @@ module rtr_link_ctrl #(
         sent <= '0;
         answered <= 1'b0;
         answered_nack <= 1'b0;
-        second_lost <= 1'b0;
+        timed_out <= 1'b0;
+        second_answered <= 1'b0;
         timer <= '0;
+        timer_second <= '0;
         out_ack[v] <= 1'b0;
         out_nack[v] <= 1'b0;
       end else begin
         out_ack[v] <= deliver && !deliver_nack;
         out_nack[v] <= deliver && deliver_nack;
+        oldest_seq <= oldest_after_pop;
 
-        if (deliver) begin
-          oldest_seq <= !oldest_seq;
-          answered <= second_lost && !flushing;
-          answered_nack <= 1'b1;
-          second_lost <= 1'b0;
-        end else if (match_hit[v] || timeout_hit[v]) begin
+        if (match_hit[v] || timeout_hit[v]) begin
           answered <= 1'b1;
           answered_nack <= reply_nack || timeout_hit[v];
+        end else if (deliver) begin
+          answered <= second_lost && !flushing;
+          answered_nack <= 1'b1;
         end
 
-        if (second_hit) begin
-          second_lost <= 1'b1;
+        if (deliver) begin
+          timed_out <= 1'b0;
+          second_answered <= 1'b0;
+        end else begin
+          timed_out <= timed_out || timeout_hit[v];
+          second_answered <= second_answered || second_hit;
         end
 
-        if (deliver || !sent[0] || answered) begin
+        // each packet times out from its own last flit, so the second one keeps its age when it
+        // becomes the oldest
+        if (deliver) begin
+          timer <= timer_second;
+        end else if (!sent[0] || answered) begin
           timer <= '0;
         end else if (timer != 16'hFFFF) begin
           timer <= timer + 16'd1;
+        end
+
+        if (deliver || !sent[1]) begin
+          timer_second <= '0;
+        end else if (timer_second != 16'hFFFF) begin
+          timer_second <= timer_second + 16'd1;
         end
 
         if (word0_arrived[v] && count_after_pop != 2'd2) begin
@@ -331,6 +242,5 @@ module rtr_link_ctrl #(
   end
 
   assign answer_timeout = |timeout_hit;
-  assign answer_matched = |match_hit;
 
 endmodule

@@ -21,40 +21,7 @@ module rtr_link_rx (
   output logic        clock_toggle
 );
 
-  logic [15:0] data_q;
-  logic        valid_q;
-  logic        last_q;
-  logic        prio_q;
-  logic        ack_q;
-  logic        nack_q;
-  logic        ackvc_q;
-  logic        ackseq_q;
-  logic        accept;
-
-  // capture at the pins
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      data_q <= '0;
-      valid_q <= 1'b0;
-      last_q <= 1'b0;
-      prio_q <= 1'b0;
-      arb_level <= 1'b0;
-      ack_q <= 1'b0;
-      nack_q <= 1'b0;
-      ackvc_q <= 1'b0;
-      ackseq_q <= 1'b0;
-    end else begin
-      data_q <= rx_data;
-      valid_q <= rx_valid;
-      last_q <= rx_last;
-      prio_q <= rx_prio;
-      arb_level <= rx_arb;
-      ack_q <= rx_ack;
-      nack_q <= rx_nack;
-      ackvc_q <= rx_ackvc;
-      ackseq_q <= rx_ackseq;
-    end
-  end
+  logic accept;
 
   // nothing is taken in until the core half has left reset
   rtr_sync #(.WIDTH(1)) core_active_sync (
@@ -64,10 +31,14 @@ module rtr_link_rx (
     .q     (accept)
   );
 
-  assign flit_write = valid_q && accept;
-  assign flit_data = {prio_q, last_q, data_q};
-  assign answer_write = (ack_q || nack_q) && accept;
-  assign answer_data = {nack_q, ackvc_q, ackseq_q};
+  // the fifo entries are the capture registers at the pins
+  assign flit_write = rx_valid && accept;
+  assign flit_data = {rx_prio, rx_last, rx_data};
+  assign answer_write = (rx_ack || rx_nack) && accept;
+  assign answer_data = {rx_nack, rx_ackvc, rx_ackseq};
+
+  // a level from the neighbour's flop, taken by the core synchronizer directly
+  assign arb_level = rx_arb;
 
   // edge marker for the clock-loss monitor
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin

@@ -1,4 +1,6 @@
-module rtr_link_tx (
+module rtr_link_tx #(
+  parameter bit OWNER = 1'b1
+) (
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             tx_clk,
@@ -18,13 +20,15 @@ module rtr_link_tx (
 
   output logic             update,
   output logic             egress_waiting,
-  output logic             tx_busy,
   output logic [1:0]       last_sent,
-  output logic             own_flit,
 
-  input  logic             drive,
-  input  logic             arb,
-  input  logic             start_allow,
+  input  logic             peer_arb,
+  input  logic             want_send,
+  input  logic             peer_end,
+  input  logic             rx_recent,
+  input  logic             cut,
+  output logic             discard,
+
   input  logic             answer_valid,
   input  logic             answer_negative,
   input  logic             answer_vc,
@@ -43,42 +47,57 @@ module rtr_link_tx (
   output logic             tx_ackseq
 );
 
-  // egress entry: bad, last, data
+  // egress entry fields
   localparam int E_LAST = 32;
   localparam int E_BAD = 33;
+
+  typedef enum logic [1:0] {
+    WAIT,
+    IDLE,
+    DRIVE,
+    HANDOVER
+  } turn_t;
 
   logic                  tx_toggle;
   logic                  toggle_seen;
   logic                  abort;
-  logic [1:0]            staging_valid;
-  logic [1:0][33:0]      staging;
   logic [1:0][3:0][33:0] egress;
   logic [1:0][2:0]       write_ptr;
   logic [1:0][2:0]       read_ptr;
   logic [1:0]            sent_toggle;
   logic [1:0]            sent_seen;
   logic [1:0][33:0]      arriving;
-  logic [1:0]            accept;
 
+  turn_t                 turn;
+  logic [1:0]            quiet;
+  logic [6:0]            silence;
+  logic                  resync;
+  logic                  owed;
+  logic                  peer_sending;
   logic [1:0]            open_packet;
   logic                  high_pending;
-  logic [15:0]           high_data;
-  logic                  high_last;
   logic                  high_prio;
   logic [9:0]            valid_run;
   logic [1:0]            available;
+  logic [1:0]            bypass;
+  logic                  boundary;
+  logic                  start_permit;
+  logic                  continue_permit;
+  logic [1:0]            embed_permit;
   logic [1:0]            eligible;
   logic                  load;
   logic                  load_vc;
-  logic [33:0]           load_entry;
-  logic [31:0]           load_word;
+  logic                  read_vc;
+  logic [33:0]           read_entry;
+  logic [31:0]           read_word;
+  logic                  release_turn;
   logic [1:0][31:0]      crc_state;
-  logic [1:0][31:0]      crc_next;
+  logic [31:0]           crc_next;
   logic [1:0][31:0]      crc_value;
   logic                  crc_follow;
   logic                  crc_first;
 
-  // core edges that are not tx edges; core registers read by tx_clk change only there
+  // core edges that are not tx edges
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       toggle_seen <= 1'b0;
@@ -120,31 +139,21 @@ module rtr_link_tx (
     end
 
     assign arriving[v] = {out_word_bad[v], out_word_last[v], word};
-    assign accept[v] = out_word_valid[v] && !abort && !flush;
-    assign used = write_ptr[v] - read_ptr[v] + 3'(staging_valid[v]);
+    assign used = write_ptr[v] - read_ptr[v];
     assign out_word_ready[v] = used <= 3'd2 && !abort && !flush;
 
+    // tx_clk is core_clk divided, so the fifo is read on tx edges without a crossing
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        staging_valid[v] <= 1'b0;
-        staging[v] <= '0;
         write_ptr[v] <= '0;
-      end else begin
-        if (update && !abort && (staging_valid[v] || accept[v])) begin
-          write_ptr[v] <= write_ptr[v] + 3'd1;
-        end
-        if (accept[v] && (!update || staging_valid[v])) begin
-          staging_valid[v] <= 1'b1;
-          staging[v] <= arriving[v];
-        end else if (update || abort) begin
-          staging_valid[v] <= 1'b0;
-        end
+      end else if (out_word_valid[v] && !abort && !flush) begin
+        write_ptr[v] <= write_ptr[v] + 3'd1;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (update && !abort && (staging_valid[v] || accept[v])) begin
-        egress[v][write_ptr[v][1:0]] <= staging_valid[v] ? staging[v] : arriving[v];
+      if (out_word_valid[v] && !abort && !flush) begin
+        egress[v][write_ptr[v][1:0]] <= arriving[v];
       end
     end
 
@@ -158,32 +167,160 @@ module rtr_link_tx (
 
     assign last_sent[v] = sent_toggle[v] != sent_seen[v];
     assign available[v] = write_ptr[v] != read_ptr[v];
-    assign eligible[v] = available[v] && (open_packet[v] || start_allow) && drive;
+    assign bypass[v] = !available[v] && out_word_valid[v] && !abort && !flush;
+    assign eligible[v] = (available[v] || bypass[v]) && (open_packet[v] ? continue_permit : start_permit || embed_permit[v]);
 
   end
 
-  assign egress_waiting = |available || |staging_valid;
+  assign egress_waiting = |available;
+
+  // channel turn
+  // an owner waits in WAIT for REQUEST low after a reclaim or reset and grants in HANDOVER. a requester
+  // waits in WAIT to request, requests in IDLE and keeps tx_oe low in HANDOVER before REQUEST falls
+  assign boundary = !open_packet[0] && !open_packet[1] && !high_pending;
+
+  always_comb begin
+    start_permit = 1'b0;
+    continue_permit = turn == DRIVE;
+    if (OWNER) begin
+      start_permit = (turn == IDLE || turn == DRIVE) && (!peer_arb || (owed && turn == IDLE));
+    end else begin
+      start_permit = (turn == IDLE || turn == DRIVE) && peer_arb;
+    end
+    if (cut || abort) begin
+      start_permit = 1'b0;
+    end
+  end
+
+  // a priority packet is embedded into an open normal packet even when the other side waits for the
+  // channel, because the boundary it waits for is the end of that normal packet
+  assign embed_permit = {turn == DRIVE && open_packet[0] && !cut && !abort, 1'b0};
+
+  assign load = !high_pending && valid_run < 10'd1000 && |eligible;
+  assign load_vc = eligible[1];
+
+  // the side hands the channel over at a packet boundary once it has nothing more to start
+  assign release_turn = turn == DRIVE && boundary && !(|eligible)
+                        && (OWNER ? 1'b1 : (!peer_arb || !want_send));
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      turn <= WAIT;
+      quiet <= '0;
+      silence <= '0;
+      resync <= 1'b1;
+      owed <= 1'b0;
+      peer_sending <= 1'b0;
+      tx_oe <= 1'b0;
+      tx_arb <= 1'b0;
+    end else if (OWNER) begin
+      case (turn)
+        WAIT: begin
+          if (rx_recent) begin
+            silence <= '0;
+          end else if (silence != 7'h7F) begin
+            silence <= silence + 7'd1;
+          end
+          if (peer_arb && !(resync && silence == 7'h7F)) begin
+            quiet <= '0;
+          end else if (quiet == 2'd1 || peer_arb) begin
+            turn <= IDLE;
+          end else begin
+            quiet <= quiet + 2'd1;
+          end
+        end
+        IDLE: begin
+          if (load) begin
+            turn <= DRIVE;
+            tx_oe <= 1'b1;
+            owed <= 1'b0;
+          end else if (peer_arb && !tx_oe) begin
+            turn <= HANDOVER;
+            tx_arb <= 1'b1;
+            resync <= 1'b0;
+            peer_sending <= 1'b0;
+          end
+        end
+        DRIVE: begin
+          if (release_turn && !tx_valid) begin
+            turn <= IDLE;
+            tx_oe <= 1'b0;
+          end
+        end
+        default: begin
+          // GRANT falls while the requester sends, so that it releases the channel at the end of that
+          // packet rather than one packet later, and the channel taken back carries one own packet
+          peer_sending <= peer_sending || rx_recent;
+          if (!peer_arb || ((peer_sending || peer_end) && want_send)) begin
+            turn <= WAIT;
+            tx_arb <= 1'b0;
+            quiet <= '0;
+            silence <= '0;
+            owed <= peer_arb;
+          end
+        end
+      endcase
+    end else begin
+      case (turn)
+        WAIT: begin
+          if (quiet != 2'd3) begin
+            quiet <= quiet + 2'd1;
+          end else if ((want_send || resync) && !peer_arb) begin
+            turn <= IDLE;
+            tx_arb <= 1'b1;
+          end
+        end
+        IDLE: begin
+          if (peer_arb) begin
+            turn <= DRIVE;
+            tx_oe <= 1'b1;
+          end else if (!want_send && !resync) begin
+            turn <= WAIT;
+            tx_arb <= 1'b0;
+            quiet <= '0;
+          end
+        end
+        DRIVE: begin
+          if (release_turn && !tx_valid) begin
+            turn <= HANDOVER;
+            tx_oe <= 1'b0;
+            resync <= 1'b0;
+          end
+        end
+        default: begin
+          turn <= WAIT;
+          tx_arb <= 1'b0;
+          quiet <= '0;
+        end
+      endcase
+    end
+  end
+
+  // flits are dropped after a reset until the link is back at a packet boundary
+  assign discard = resync;
 
   // serializer
-  assign load = !abort && !high_pending && valid_run < 10'd1000 && |eligible;
-  assign load_vc = eligible[1];
-  assign load_entry = egress[load_vc][read_ptr[load_vc][1:0]];
-  assign load_word = !load_entry[E_LAST] ? load_entry[31:0]
-                     : load_entry[E_BAD] ? crc_value[load_vc] : ~crc_value[load_vc];
+  // the high half is read from the same entry, which stays until it is sent. a word that reaches an
+  // empty fifo at a tx edge is loaded straight from the exit switch
+  assign read_vc = high_pending ? high_prio : load_vc;
+  assign read_entry = !high_pending && bypass[load_vc] ? arriving[load_vc] : egress[read_vc][read_ptr[read_vc][1:0]];
+  assign read_word = !read_entry[E_LAST] ? read_entry[31:0]
+                     : read_entry[E_BAD] ? crc_value[read_vc] : ~crc_value[read_vc];
 
   // the crc takes each flit from the output register, so the xor tree starts at tx flops
-  for (genvar v = 0; v < 2; v++) begin : generator
-    rtr_crc32 crc (
-      .clk        (tx_clk),
-      .rst_n      (tx_rst_n),
-      .step       (crc_follow && tx_prio == 1'(v)),
-      .start      (crc_first),
-      .data       (tx_data),
-      .state      (crc_state[v]),
-      .state_next (crc_next[v])
-    );
+  rtr_crc32 crc (
+    .clk        (tx_clk),
+    .rst_n      (tx_rst_n),
+    .step       (crc_follow),
+    .start      (crc_first),
+    .select     (tx_prio),
+    .data       (tx_data),
+    .state      (crc_state),
+    .state_next (crc_next)
+  );
 
-    assign crc_value[v] = crc_follow && tx_prio == 1'(v) ? crc_next[v] : crc_state[v];
+  for (genvar v = 0; v < 2; v++) begin : generator
+    assign crc_value[v] = crc_follow && tx_prio == 1'(v) ? crc_next : crc_state[v];
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
@@ -193,8 +330,6 @@ module rtr_link_tx (
       open_packet <= '0;
       sent_toggle <= '0;
       high_pending <= 1'b0;
-      high_data <= '0;
-      high_last <= 1'b0;
       high_prio <= 1'b0;
       valid_run <= '0;
       crc_follow <= 1'b0;
@@ -211,59 +346,54 @@ module rtr_link_tx (
         high_pending <= 1'b0;
         valid_run <= '0;
         crc_follow <= 1'b0;
+        tx_data <= '0;
         tx_valid <= 1'b0;
         tx_last <= 1'b0;
+        tx_prio <= 1'b0;
       end else if (high_pending) begin
+        read_ptr[high_prio] <= read_ptr[high_prio] + 3'd1;
         high_pending <= 1'b0;
         valid_run <= valid_run + 10'd1;
-        crc_follow <= !high_last;
+        crc_follow <= !read_entry[E_LAST];
         crc_first <= 1'b0;
-        tx_data <= high_data;
+        tx_data <= read_word[31:16];
         tx_valid <= 1'b1;
-        tx_last <= high_last;
+        tx_last <= read_entry[E_LAST];
         tx_prio <= high_prio;
-        if (high_last) begin
+        if (read_entry[E_LAST]) begin
           open_packet[high_prio] <= 1'b0;
           sent_toggle[high_prio] <= !sent_toggle[high_prio];
         end
       end else if (load) begin
-        read_ptr[load_vc] <= read_ptr[load_vc] + 3'd1;
         open_packet[load_vc] <= 1'b1;
         high_pending <= 1'b1;
-        high_data <= load_word[31:16];
-        high_last <= load_entry[E_LAST];
         high_prio <= load_vc;
         valid_run <= valid_run + 10'd1;
-        crc_follow <= !load_entry[E_LAST];
+        crc_follow <= !read_entry[E_LAST];
         crc_first <= !open_packet[load_vc];
-        tx_data <= load_word[15:0];
+        tx_data <= read_word[15:0];
         tx_valid <= 1'b1;
         tx_last <= 1'b0;
         tx_prio <= load_vc;
       end else begin
         valid_run <= '0;
         crc_follow <= 1'b0;
+        tx_data <= '0;
         tx_valid <= 1'b0;
         tx_last <= 1'b0;
+        tx_prio <= 1'b0;
       end
     end
   end
 
-  assign tx_busy = |open_packet || high_pending;
-  assign own_flit = tx_valid;
-
-  // back channel and turn at the pins
+  // answers
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      tx_oe <= 1'b0;
-      tx_arb <= 1'b0;
       tx_ack <= 1'b0;
       tx_nack <= 1'b0;
       tx_ackvc <= 1'b0;
       tx_ackseq <= 1'b0;
     end else begin
-      tx_oe <= drive;
-      tx_arb <= arb;
       tx_ack <= answer_valid && !answer_negative;
       tx_nack <= answer_valid && answer_negative;
       tx_ackvc <= answer_vc;

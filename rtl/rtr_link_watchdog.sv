@@ -9,7 +9,7 @@ module rtr_link_watchdog (
   input  logic        flit_seen,
   input  logic        clock_toggle,
   input  logic        answer_timeout,
-  input  logic        answer_matched,
+  input  logic        answer_seen,
 
   output logic        close,
   output logic        ev_wdog,
@@ -71,10 +71,11 @@ module rtr_link_watchdog (
   assign clock_expired = clock_timer >= cfg_wdog_clock && !clock_edge && !clock_lost;
 
   // answer timeouts in a row
+  // any answer resets the run, stale ones included, because it shows that the back channel works
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_run <= '0;
-    end else if (answer_matched) begin
+    end else if (answer_seen) begin
       timeout_run <= '0;
     end else if (answer_timeout) begin
       timeout_run <= timeout_run + 2'd1;

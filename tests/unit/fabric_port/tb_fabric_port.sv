@@ -36,7 +36,8 @@ module tb_fabric_port;
   logic        b_tx_ackvc;
   logic        b_tx_ackseq;
 
-  // shared data wires seen by both sides, back channel point to point
+  // shared data wires seen by both sides, back channel point to point. the chip holds valid low at
+  // the receive pin of the side that drives
   logic [15:0] bus_data;
   logic        bus_valid;
   logic        bus_last;
@@ -77,7 +78,7 @@ module tb_fabric_port;
     .port_enable (port_enable_a),
     .rx_clk      (a_rx_clk),
     .rx_data     (bus_data),
-    .rx_valid    (bus_valid),
+    .rx_valid    (bus_valid && !a_tx_oe),
     .rx_last     (bus_last),
     .rx_prio     (bus_prio),
     .rx_arb      (b_tx_arb),
@@ -105,7 +106,7 @@ module tb_fabric_port;
     .port_enable (port_enable_b),
     .rx_clk      (a_clk_out),
     .rx_data     (bus_data),
-    .rx_valid    (bus_valid),
+    .rx_valid    (bus_valid && !b_tx_oe),
     .rx_last     (bus_last),
     .rx_prio     (bus_prio),
     .rx_arb      (a_tx_arb),
@@ -253,6 +254,75 @@ module tb_fabric_port;
   initial fork
     monitor(0);
     monitor(1);
+  join_none
+
+  // pin rules
+  // flit outputs are low without tx_oe, every drive ends with an idle flit, an idle owner does not
+  // drive, and GRANT rises and REQUEST falls only after a tx cycle with tx_oe low
+  int      pins_not_low [2];
+  int      no_closing_idle [2];
+  int      idle_owner_drive;
+  int      arb_after_oe [2];
+  int      drives [2];
+
+  task automatic pin_rules(int side);
+    logic oe;
+    logic oe_last;
+    logic valid;
+    logic valid_last;
+    logic arb;
+    logic arb_last;
+    logic [18:0] flit;
+    bit   open_low [2];
+    bit   open_high [2];
+    oe_last = 0;
+    valid_last = 0;
+    arb_last = 0;
+    forever begin
+      if (side == 0) begin
+        @(posedge a_clk_out);
+        oe = a_tx_oe;
+        valid = a_tx_valid;
+        arb = a_tx_arb;
+        flit = {a_tx_data, a_tx_valid, a_tx_last, a_tx_prio};
+      end else begin
+        @(posedge b_clk_out);
+        oe = b_tx_oe;
+        valid = b_tx_valid;
+        arb = b_tx_arb;
+        flit = {b_tx_data, b_tx_valid, b_tx_last, b_tx_prio};
+      end
+      if (!oe && flit != '0) begin
+        pins_not_low[side] = pins_not_low[side] + 1;
+      end
+      // a port reset ends a transmission at once
+      if (!oe && oe_last && valid_last && (side == 0 ? a.port.tx_rst_n : b.port.tx_rst_n)) begin
+        no_closing_idle[side] = no_closing_idle[side] + 1;
+      end
+      if (oe && !oe_last) begin
+        drives[side] = drives[side] + 1;
+      end
+      // rising GRANT of the owner, falling REQUEST of the requester
+      if ((side == 0 && arb && !arb_last && (oe || oe_last)) || (side == 1 && !arb && arb_last && (oe || oe_last))) begin
+        arb_after_oe[side] = arb_after_oe[side] + 1;
+      end
+      if (side == 0 && oe && !valid && !valid_last && monitor_boundary(0)) begin
+        idle_owner_drive = idle_owner_drive + 1;
+      end
+      oe_last = oe;
+      valid_last = valid;
+      arb_last = arb;
+    end
+  endtask
+
+  // no packet partly sent by side a, as its transmit unit sees it
+  function automatic bit monitor_boundary(int side);
+    return a.port.transmit.open_packet == 2'b00 && !a.port.transmit.high_pending;
+  endfunction
+
+  initial fork
+    pin_rules(0);
+    pin_rules(1);
   join_none
 
   // reference crc over words as sent on the link
@@ -426,6 +496,20 @@ module tb_fabric_port;
     check(b.stub.rx_vc[rx_b_before] == 1, "priority packet finished first");
     check(misaligned[0] == 0 && misaligned[1] == 0, "channel switches only at word boundaries");
 
+    // hop limit 0 is an exception eject, reported with the route
+    $display("-- route eject");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    // destination (1, -1, 0) is legal and one hop away, and hop limit 1 reaches the receiver as 0
+    id = a.stub.make_packet(0, 8, 8, 15'h03E1, 15'h0456);
+    a.stub.tx_mem[id][1][14:10] = 5'd1;
+    a.stub.send(id);
+    id = a.stub.make_packet(0, 8, 8, 15'h03E1, 15'h0456);
+    a.stub.send(id);
+    wait_quiet(20000);
+    check(b.stub.rx_count == rx_b_before + 2 && b.stub.rx_eject[rx_b_before] && !b.stub.rx_eject[rx_b_before + 1],
+          "in_route_eject set for the hop-limit packet only");
+
     // bit error on the wires, late nack and replay
     $display("-- crc error");
     rx_b_before = b.stub.rx_count;
@@ -552,7 +636,7 @@ module tb_fabric_port;
     id = new_packet(0, 0, 8);
     id = new_packet(0, 0, 8);
     id = new_packet(0, 1, 8);
-    wait (a.stub.outstanding[0].size() == 2 && a.stub.outstanding[1].size() == 1 && !a.port.tx_busy);
+    wait (a.stub.outstanding[0].size() == 2 && a.stub.outstanding[1].size() == 1 && a.port.transmit.open_packet == 2'b00 && !a.port.transmit.high_pending);
     repeat (20) @(posedge clk_a);
     nacks_before = a.stub.nacks[0] + a.stub.nacks[1];
     @(posedge clk_a);
@@ -572,6 +656,24 @@ module tb_fabric_port;
     for (int r = rx_b_before; r < b.stub.rx_count; r++) begin
       $display("  rx %0d good %0d len %0d id %0d", r, b.stub.rx_good[r], b.stub.rx_len[r], b.stub.rx_mem[r][2]);
     end
+
+    // owner port reset while the requester sends. the requester raises REQUEST again during the
+    // reset and holds it, so the owner must leave reset on flit silence
+    $display("-- owner reset with REQUEST held");
+    rx_a_before = a.stub.rx_count;
+    first_b = b.stub.next_id;
+    for (int k = 0; k < 4; k++) begin
+      id = new_packet(1, 0, 40);
+    end
+    wait (a.stub.rx_count == rx_a_before + 1);
+    repeat (20) @(posedge clk_a);
+    @(posedge clk_a);
+    port_reset_a <= 1'b1;
+    repeat (300) @(posedge clk_a);
+    check(b_tx_arb == 1'b1, "requester holds REQUEST across the owner reset");
+    port_reset_a <= 1'b0;
+    wait_quiet(80000);
+    void'(check_delivery(1, rx_a_before, first_b, b.stub.next_id, "requester traffic resumes after the owner reset"));
 
     // latency with the owner holding the channel
     $display("-- latency");
@@ -632,6 +734,16 @@ module tb_fabric_port;
     check(max_run[0] <= 1000, "idle flit after at most 1000 valid flits");
     $display("  longest valid run %0d flits", max_run[0]);
 
+    $display("  claims raised while the previous packet was open: %0d", b.stub.claims_ahead);
+    check(b.stub.claims_ahead > 0, "claim ahead used under back-to-back packets");
+
+    $display("-- pin rules (whole run)");
+    $display("  flit outputs not low without tx_oe %0d/%0d, drives without a closing idle flit %0d/%0d of %0d/%0d",
+             pins_not_low[0], pins_not_low[1], no_closing_idle[0], no_closing_idle[1], drives[0], drives[1]);
+    check(pins_not_low[0] == 0 && pins_not_low[1] == 0, "flit outputs 0 while tx_oe is 0");
+    check(no_closing_idle[0] == 0 && no_closing_idle[1] == 0, "every drive ends with an idle flit");
+    check(idle_owner_drive == 0, "an idle owner keeps tx_oe at 0");
+    check(arb_after_oe[0] == 0 && arb_after_oe[1] == 0, "GRANT rises and REQUEST falls one tx cycle after tx_oe");
     check(a.stub.errors == 0 && b.stub.errors == 0, "stub buffers saw no protocol error");
     check(contention == 0, "never both sides driving (whole run)");
     $display("%0d checks, %0d failures", checks, failures);

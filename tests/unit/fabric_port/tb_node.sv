@@ -41,6 +41,7 @@ module tb_node #(
   logic [1:0][6:0]  in_route_best;
   logic [1:0][6:0]  in_route_nofar;
   logic [1:0]       in_route_fault;
+  logic [1:0]       in_route_eject;
   logic [1:0]       in_end_valid;
   logic [1:0]       in_end_good;
   logic [1:0]       out_open;
@@ -155,6 +156,7 @@ module tb_node #(
     .in_route_best     (in_route_best),
     .in_route_nofar    (in_route_nofar),
     .in_route_fault    (in_route_fault),
+    .in_route_eject    (in_route_eject),
     .in_end_valid      (in_end_valid),
     .in_end_good       (in_end_good),
     .out_open          (out_open),
@@ -196,6 +198,7 @@ module tb_node #(
     .in_route_best   (in_route_best),
     .in_route_nofar  (in_route_nofar),
     .in_route_fault  (in_route_fault),
+    .in_route_eject  (in_route_eject),
     .in_end_valid    (in_end_valid),
     .in_end_good     (in_end_good),
     .out_open        (out_open),

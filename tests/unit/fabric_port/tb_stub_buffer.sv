@@ -13,6 +13,7 @@ module tb_stub_buffer (
   input  logic [1:0][6:0]  in_route_best,
   input  logic [1:0][6:0]  in_route_nofar,
   input  logic [1:0]       in_route_fault,
+  input  logic [1:0]       in_route_eject,
   input  logic [1:0]       in_end_valid,
   input  logic [1:0]       in_end_good,
   input  logic [1:0]       out_open,
@@ -51,6 +52,10 @@ module tb_stub_buffer (
   int          rx_len [256];
   bit          rx_good [256];
   int          rx_vc [256];
+  bit          rx_eject [256];
+  bit          cur_eject [2];
+  bit          ahead [2];
+  int          claims_ahead;
   int          rx_count;
   logic [31:0] cur_words [2][40];
   int          cur_len [2];
@@ -111,6 +116,7 @@ module tb_stub_buffer (
         reading[v] <= 1'b0;
         claim_wait[v] <= 0;
         open_packet[v] <= 1'b0;
+        ahead[v] = 1'b0;
         backoff[v] <= 0;
       end
     end else begin
@@ -120,10 +126,11 @@ module tb_stub_buffer (
       out_word_valid <= '0;
       for (int v = 0; v < 2; v++) begin
 
-        // claims, answered after a delay like the slot table's two stages
+        // claims, answered after a delay like the slot table's two stages. a claim while a
+        // packet is open takes the next slot ahead, and a third packet must wait for the first to end
         if (in_claim_req[v] && !in_claim_done[v]) begin
-          if (open_packet[v]) begin
-            $display("%t %m ERROR claim while a packet is open on vc %0d", $time, v);
+          if (ahead[v]) begin
+            $display("%t %m ERROR claim with a claimed packet already waiting on vc %0d", $time, v);
             errors = errors + 1;
           end
           if (claim_wait[v] + 1 >= claim_delay) begin
@@ -131,10 +138,16 @@ module tb_stub_buffer (
             in_claim_done[v] <= 1'b1;
             in_claim_ok[v] <= refuse_next == 0;
             if (refuse_next == 0) begin
-              open_packet[v] <= 1'b1;
-              cur_len[v] = 0;
-              route_seen[v] = 1'b0;
-              write_phase[v] <= v == 1 ? 3 : $urandom_range(0, 2);
+              if (open_packet[v]) begin
+                ahead[v] = 1'b1;
+                claims_ahead = claims_ahead + 1;
+              end else begin
+                open_packet[v] <= 1'b1;
+                cur_len[v] = 0;
+                route_seen[v] = 1'b0;
+                cur_eject[v] = 1'b0;
+                write_phase[v] <= v == 1 ? 3 : $urandom_range(0, 2);
+              end
             end else begin
               refuse_next = refuse_next - 1;
             end
@@ -167,13 +180,27 @@ module tb_stub_buffer (
             rx_len[rx_count] = cur_len[v];
             rx_good[rx_count] = in_end_good[v];
             rx_vc[rx_count] = v;
+            rx_eject[rx_count] = cur_eject[v];
             rx_count = rx_count + 1;
           end
-          open_packet[v] <= 1'b0;
+          // the slot claimed ahead becomes the open packet
+          open_packet[v] <= ahead[v];
+          if (ahead[v]) begin
+            ahead[v] = 1'b0;
+            cur_len[v] = 0;
+            route_seen[v] = 1'b0;
+            cur_eject[v] = 1'b0;
+            write_phase[v] <= v == 1 ? 3 : $urandom_range(0, 2);
+          end
         end
 
         if (in_route_valid[v]) begin
+          if (!open_packet[v] || route_seen[v]) begin
+            $display("%t %m ERROR route info without an open packet or twice on vc %0d", $time, v);
+            errors = errors + 1;
+          end
           route_seen[v] = 1'b1;
+          cur_eject[v] = in_route_eject[v];
         end
 
         // replays wait out their back-off

@@ -8,3 +8,4 @@ Kazanlak-RTR
    interface
    integration
    design_review
+   models

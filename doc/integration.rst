@@ -115,6 +115,19 @@ Only the shift mode is timed at the block level. Capture paths between the
 block's functional clock domains are not timed, so the chip's test patterns
 must treat captures across domains as unknown.
 
+Host interface
+--------------
+
+The host that drives the local port must remove duplicate packets by message ID
+and packet number, because after an answer timeout or a reset a packet can be
+accepted, and delivered, more than once. After a port reset of the local port,
+a packet that the port had partly taken is lost without ``loc_in_nack`` and
+must be offered again from word 0. After a port reset or disable of the local
+port, a packet that the host had partly received is delivered again in full.
+The host therefore discards an unfinished packet when word 0 of a new packet
+arrives on the same channel. The handshakes are given in the Kazanlak-RTR
+interface, section Local port.
+
 SRAMs
 -----
 

@@ -330,6 +330,9 @@ looks as follows.
   ``fabN_tx_arb``, the answer outputs and the flit outputs are 0. The
   forwarded clock keeps running during a port reset and stops during a core
   reset.
+* After a port reset, and after a disable that cut a packet short, the port
+  sends no packet for ``WDOG_FLIT`` + 32 core cycles and ignores the answers
+  that arrive meanwhile.
 
 A turn of the channel from an idle owner (port 0 to 2) to the requester and
 back, as seen at the owner's pins, is this sequence:
@@ -344,10 +347,28 @@ back, as seen at the owner's pins, is this sequence:
 #. GRANT falls, and at least two tx cycles after the owner has seen REQUEST
    fall it may raise ``fabN_tx_oe`` and send.
 
+When the owner has a packet waiting while the requester sends, GRANT falls as
+soon as a flit of the requester's turn has arrived. The requester finishes its
+current packet, with a priority packet embedded in it if one is open, and
+then ends its turn as in steps 4 and 5. The owner then sends one packet before
+it grants again, even when REQUEST has risen once more.
+
 A requester (port 3 to 5) shows the mirror image. It raises REQUEST, drives
 ``fabN_tx_oe`` and flits from the first tx edge after GRANT has passed its
 synchronizer, and ends its turn with an idle flit, ``fabN_tx_oe`` at 0 and then
-REQUEST at 0.
+REQUEST at 0. It raises REQUEST again only after it has seen GRANT at 0, and
+no sooner than six tx cycles after REQUEST fell.
+
+After a reset the two sides find the channel again as follows.
+
+* An owner leaves reset with ``fabN_tx_oe`` and GRANT at 0 and discards the
+  flits it receives until it first grants. When it sees REQUEST at 0 for two
+  tx cycles it may drive. When REQUEST stays at 1 and no valid flit arrives
+  for 127 tx cycles, it grants.
+* A requester leaves reset with ``fabN_tx_oe`` and REQUEST at 0. Four tx
+  cycles later, once it sees GRANT at 0, it raises REQUEST for one turn,
+  whether or not it has a packet, and discards the flits it receives until
+  that turn has ended.
 
 Local port
 ----------
@@ -364,14 +385,21 @@ Ingress
 ~~~~~~~
 
 ``loc_in_ready`` refers to the channel of the offered word and may follow
-``loc_in_prio`` in the same cycle. The port takes at most one word per frame
-(four cycles) per channel.
+``loc_in_prio`` in the same cycle. It is the selection of two registers, one
+per channel. The port takes the words of one channel at least four cycles
+apart.
 
 For word 0 of a packet, the port reads the offered word and claims a slot
 before taking it, so ``loc_in_ready`` stays 0 until the claim is answered.
-Word 0 is taken no earlier than the second cycle in which it is offered and no
-later than the 16th. If the packet is refused, ``loc_in_nack`` is 1 for the one
-cycle after word 0 was taken. The host must still offer the rest of the packet
+The claim is raised in the second cycle and answered at the next clock edge,
+or up to 13 cycles later when other inputs claim too. While the port is
+enabled, word 0 is therefore taken no earlier than the fourth cycle in which
+it is offered and no later than the 17th. While it is disabled, word 0 is
+taken in the second cycle and refused. If the packet is refused,
+``loc_in_nack`` is 1 for the one cycle after word 0 was taken. The port claims
+for the next packet of a channel while the last word of the previous one
+still waits for the bank, so word 0 of the next packet may be taken four
+cycles after that last word. The host must still offer the rest of the packet
 through ``loc_in_last``, and the port takes and discards it. Whether to send
 the packet again, and when, is the host's choice.
 
@@ -380,7 +408,7 @@ the CRC. A packet whose length field is outside 8 to 40 or differs from its
 word count is bad. It is counted in ``CRC_ERR[6]`` and leaves the node flagged
 as bad, and the host is not told.
 
-One possible ingress sequence, with the claim answered after two cycles:
+The fastest ingress sequence, with no other claim in the way:
 
 .. list-table:: Ingress example
    :header-rows: 1
@@ -391,28 +419,32 @@ One possible ingress sequence, with the claim answered after two cycles:
      - Port
    * - 1
      - offers word 0 (normal)
-     - ready 0, claims a slot
+     - ready 0, reads word 0
    * - 2
      - holds word 0
-     - ready 0
+     - ready 0, claims a slot
    * - 3
      - holds word 0
-     - ready 1, word 0 taken
+     - ready 0, claim answered
    * - 4
+     - holds word 0
+     - ready 1, word 0 taken
+   * - 5
      - offers word 1
      - ``loc_in_nack`` 0, so the packet is accepted, ready 0
-   * - 5 to 6
+   * - 6 to 7
      - holds word 1
      - ready 0
-   * - 7
+   * - 8
      - holds word 1
-     - ready 1, word 1 taken, one frame after word 0
+     - ready 1, word 1 taken, four cycles after word 0
 
 Egress
 ~~~~~~
 
 The port offers at most one word per cycle, choosing a priority word over a
-normal word whenever both are ready. A word once offered stays until taken.
+normal word whenever both are ready. Every ``loc_out_*`` output comes from a
+register. A word once offered stays until taken.
 Words arrive from the buffer at one per frame per channel, so gaps are normal.
 The last word of every packet has ``loc_out_last``, and ``loc_out_error`` is 1
 with it when the packet is bad. A bad packet may be shorter than its length
@@ -424,17 +456,26 @@ host may hold ``loc_out_ready`` at 0 for as long as it likes.
 An exception packet (ejected here) is recognized by a destination other than
 ``NODE_ID`` or by eject set in word 1.
 
+When the port is disabled, it still delivers the words that it already holds
+(the word on offer and up to two queued words per channel). Once its output
+register is empty it drops the rest of the packets in progress, which are
+NACKed and offered again from word 0 once the port is enabled again. Packets
+for the local output wait in the buffer meanwhile. A port reset also abandons
+the packet in progress, which is offered again in full after the reset. In both
+cases the host sees a word 0 while a packet of the same channel is still open,
+and must discard the unfinished packet.
+
 APB
 ---
 
 The slave follows APB3 without ``pprot`` or ``pstrb``. Every access, to any
 address from 0x000 to 0xFFF and including ``ID``, passes through the handshake
-to the core, so ``apb_pready`` is 0 for at least two wait states. Outside core
-reset an access completes within 10 ``pclk`` cycles of its setup phase. The
-number of wait states depends on the phase of the two clocks and is otherwise
-free. Undefined addresses read 0 and ignore writes without an error, and so do
-reserved bits. ``apb_pslverr`` is 1 only for an access refused during core
-reset, which reads 0 and writes nothing.
+to the core, so an access outside core reset takes 2 to 9 wait states and
+completes within 10 ``pclk`` cycles of its setup phase. The number of wait
+states within that range depends on the phase of the two clocks and is
+otherwise free. Undefined addresses read 0 and ignore writes without an error,
+and so do reserved bits. ``apb_pslverr`` is 1 only for an access refused during
+core reset, which reads 0 and writes nothing.
 
 Registers
 ---------
@@ -527,12 +568,12 @@ the next core cycle.
      - ``EJECT_COUNT``
      - RW
      - 0
-     - [15:0] exception packets delivered here
+     - [15:0] exception packets taken by the host
 
 A faulty link bit is set by a clock loss or by four answer timeouts in a row,
 and while it is set the link is not used for routing. An answer timeout bit is
-set by every answer timeout on its port, and the eject bit by every exception
-delivered here. Writing 1 clears a bit. When a write clears a bit in the same
+set by every answer timeout on its port, and the eject bit by every event of
+``EJECT_COUNT``. Writing 1 clears a bit. When a write clears a bit in the same
 core cycle as an event sets it, the bit stays set. ``irq`` is the OR of
 ``FAULT_STATUS`` and ``IRQ_ENABLE`` bit by bit, passed through a synchronizer
 into ``pclk`` and held at 0 while ``presetn`` is asserted.
@@ -548,10 +589,13 @@ value. Their events are defined as follows.
 * ``CRC_ERR[p]`` counts a packet of input p found bad, by CRC, length or
   format, or closed by the watchdog. Packets closed by a port reset are not
   counted.
-* ``WDOG_EVENT[p]`` counts a flit timeout, a clock loss or an answer timeout
-  on port p.
-* ``EJECT_COUNT`` counts an exception packet when the host takes its last
-  word.
+* ``WDOG_EVENT[p]`` counts a packet of port p closed by the flit timeout or
+  by a clock loss, and an answer timeout on port p. A clock loss with no
+  packet open sets the faulty bit but is not counted.
+* ``EJECT_COUNT`` counts a good packet that was routed here as an exception
+  (eject set, hop limit 0, illegal destination or no usable output) or marked
+  by the age limit, when the host takes its last word. A bad packet, flagged
+  with ``loc_out_error``, and a packet for this node are not counted.
 
 Every event counts once, and when several events of one counter fall in the
 same cycle, all of them are counted. A read returns the value at the start of
@@ -573,7 +617,7 @@ Meeting requests
        taken is free.
    * - A slot is freed in the cycle of a claim
      - The freed slot can be claimed from the next cycle.
-   * - Two phase partners present outputs in one cycle
+   * - Two phase partners present outputs in one cycle (40 and 48 slots)
      - One is masked, alternating between the two on successive meetings.
        The masked slot counts as stalled.
    * - Two slots present one output and channel
@@ -608,6 +652,22 @@ Meeting requests
        discarded, and the owner takes the channel back when REQUEST falls.
    * - REQUEST rises while an idle owner starts a packet
      - The owner sends its packet and grants at its end.
+   * - REQUEST is up again when the owner has just taken the channel back
+     - The owner sends one waiting packet first and grants at its end.
+   * - A priority packet is ready for an owner output whose channel the
+       requester holds
+     - GRANT falls once a flit of the requester's turn has arrived. The
+       priority packet leaves after the requester's current packet has ended
+       and the channel has turned.
+   * - A priority packet is ready for an output that is sending a normal
+       packet while the other side waits for the channel
+     - The priority packet is embedded in the normal packet, and the channel
+       turns at the end of the normal packet.
+   * - An early NACK arrives while its packet is still being sent
+     - The packet is sent to its end. It is then replayed after the back-off.
+   * - The enable bit of a fabric output is cleared while it sends
+     - The packet is cut at once, and every unanswered or partly sent packet
+       of the output is treated as NACKed.
    * - A flit arrives in the cycle the flit timeout expires
      - The flit restarts the count and the packet stays open.
    * - ``PORT_CTRL`` changes while a claim or a grant is decided
@@ -631,7 +691,12 @@ Meeting requests
    * - An APB access starts just after ``presetn`` rises
      - ``apb_pready`` stays 0 until the slave's reset release, and then the
        access completes normally.
-   * - A word is offered on the local port during core or port reset
+   * - A word is offered on the local port during core reset
      - ``loc_in_ready`` is 0 until both the reset and its synchronized release
        have ended, from the third core cycle after ``rst_n`` rises at the
        earliest. ``loc_out_valid`` is 0 meanwhile.
+   * - A word is offered on the local port when bit 14 of ``PORT_CTRL`` is set
+     - ``loc_in_ready`` and ``loc_out_valid`` fall in the cycle after the bit
+       is set, because both come from registers. A word that moves in that
+       cycle is discarded with its packet. Both stay 0 at least until the
+       cycle after the bit is cleared.

@@ -26,8 +26,12 @@ virtual channels, normal (0) and priority (1), and every per-packet context in
 a port exists once per virtual channel.
 
 The buffer size is set by the parameter ``SLOTS`` of ``rtr_top``, which is 32,
-40 or 48 and always a multiple of 8. This specification uses the default of 40
-slots (32 normal and 8 priority) wherever a number depends on it.
+40 or 48 and always a multiple of 8. The default is 32 slots (24 normal and 8
+priority), and this specification uses it wherever a number depends on it. The
+plan had 40 slots, but the first synthesis at 40 slots gave about 82,000
+cells, far above the estimate of about 32,000 cells, and 32 is the size that
+comes nearest the estimate. The RTL remains correct at 40 and 48 slots, where
+phase partners exist, and their rules are kept below.
 
 Data flow
 ---------
@@ -318,8 +322,8 @@ routed to it waits there while the local port is disabled or in reset.
 Route decision
 ~~~~~~~~~~~~~~
 
-The route unit starts on flit 0. One or two cycles after flit 0 has been read
-from the FIFO it has the best-path outputs of the destination, which the port
+The route unit starts on flit 0. Two cycles after flit 0 has been read from
+the FIFO it has the best-path outputs of the destination, which the port
 uses only to request the channel early. The decision itself is due one cycle
 after word 1 is assembled, and it is taken by the first rule below that
 applies:
@@ -368,8 +372,9 @@ cycles into frames of four phases. ``tx_clk`` rises at the start of phases 0
 and 2. Every slot has a fixed phase in which its bank writes and reads it. The
 priority slot has phase 3, and normal slot k has phase k mod 3. Each bank
 writes at most one word and reads at most one word per phase, so a slot moves
-one word per frame in each direction, which is the link rate. Two normal slots
-of a bank with the same phase are phase partners.
+one word per frame in each direction, which is the link rate. At 32 slots each
+normal slot of a bank has a phase of its own. At 40 and 48 slots two normal
+slots of a bank share a phase and are phase partners.
 
 .. list-table:: Bank schedule
    :header-rows: 1
@@ -402,18 +407,32 @@ of a bank with the same phase are phase partners.
 
 Partners are never written together and never read together. A slot can be
 claimed only while its partner is not being written, and a slot can be granted
-only while its partner is not being read. Phase 3 is reserved for the priority
-slot, so a priority packet always finds a free read and write phase in its
-bank however many normal packets the bank is serving.
+only while its partner is not being read. These rules have no effect at 32
+slots. Phase 3 is reserved for the priority slot, so a priority packet always
+finds a free read and write phase in its bank however many normal packets the
+bank is serving.
 
 Claims
 ~~~~~~
 
 When an input holds word 0 of a new packet, it claims a slot of the packet's
 class. One claim is served per cycle, in round-robin order over the fourteen
-input and virtual channel pairs, so two claims never meet in one cycle. The
-claim takes any free slot of the class whose partner is not being written. The
-choice among such slots is free and is not visible at the ports.
+input and virtual channel pairs, so two claims never meet in one cycle, and the
+answer comes at the next clock edge. The claim takes a free slot of the class
+whose partner is not being written. The choice among such slots is free and is
+not visible at the ports. An input in port reset gets neither an answer nor a
+slot.
+
+An input claims the slot for its next packet as soon as it holds word 0 of that
+packet, even while the previous packet of the same virtual channel is still
+open (claim ahead). At most one such claim is outstanding per input and virtual
+channel, so a third packet waits until the first has ended. The slot claimed
+ahead takes words only after the open packet has ended, and the words, route
+decision and end that an input delivers always belong to its oldest open
+packet. Claim ahead is needed because an input receives at exactly the rate at
+which its slot is written. A claim made only after the previous packet had
+ended would add its wait at every packet boundary, and the backlog would grow
+in the elastic FIFO until it overflowed.
 
 The claim is refused, and the packet is NACKed early, when any of the
 following holds:
@@ -432,10 +451,9 @@ The match covers only slots of the same virtual channel, because a congested
 normal message must not hold back priority traffic.
 
 A claim can wait 13 cycles behind the other input and virtual channel pairs,
-and the first write can wait three more cycles for the slot's phase. Words keep
-arriving at the rate the slot is written, so the backlog persists until the
-packet ends. Each input therefore holds five words per virtual channel between
-its FIFO and the bank.
+and the first write can wait three more cycles for the slot's phase. The words
+that arrive meanwhile are held in the elastic FIFO and in the fabric port's
+queue of two words per virtual channel in front of the bank.
 
 Cut-through, input result and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,14 +483,16 @@ output, count as NACKs.
 Age limit
 ~~~~~~~~~
 
-Every claimed slot counts its age from the claim in units of 16 core cycles.
-When the age exceeds ``AGE_INTERVAL`` units (``AGE_INTERVAL`` = 0 turns the
-limit off) and the slot is waiting, with no reader and no unanswered copy, it
-is marked for eject and routed to the local output as an exception. The mark
-is therefore set between ``AGE_INTERVAL`` x 16 and
-(``AGE_INTERVAL`` + 1) x 16 cycles after the claim, or later if a copy was
-still out at that time. The age limit breaks the deadlock in which two
-neighbours with full buffers NACK each other's packets for ever.
+Every claimed slot has an age of three bits, cleared at the claim and advanced
+by a tick common to all slots, which comes every ``AGE_INTERVAL`` frames
+(``AGE_INTERVAL`` x 4 core cycles). ``AGE_INTERVAL`` = 0 turns the limit off.
+When the age has reached 5 and the slot is waiting, with no reader and no
+unanswered copy, it is marked for eject and routed to the local output as an
+exception. The mark is therefore set between ``AGE_INTERVAL`` x 16 and
+``AGE_INTERVAL`` x 20 core cycles after the claim, or later if a copy was still
+out at that time. A slot whose route is already the local output alone is not
+marked. The age limit breaks the deadlock in which two neighbours with full
+buffers NACK each other's packets for ever.
 
 Allocation
 ----------
@@ -493,12 +513,13 @@ reset, not faulty and has fewer than two unanswered packets on that channel.
 
 Each output has one arbiter per virtual channel, fourteen arbiters in all. An
 arbiter chooses among the eligible slots that present its output and channel,
-in round-robin order, and grants at most one per cycle. Before arbitration, if
-two phase partners both present, one of them is masked, and the mask
-alternates between the two on successive meetings. Because no slot presents
-two outputs and no two eligible slots share a read phase, the arbiters never
-need to consult each other and a grant takes one cycle of about ten gate
-levels.
+in round-robin order, and grants at most one per cycle. At 40 and 48 slots, if
+two phase partners both present before arbitration, one of them is masked, and
+the mask alternates between the two on successive meetings. Because no slot
+presents two outputs and no two eligible slots share a read phase, the arbiters
+never need to consult each other and a grant takes one cycle of about ten gate
+levels. A slot that presents no output because all of its outputs are busy
+counts as stalled in the same way as one that loses arbitration.
 
 Each output has both virtual channels open at once. It sends priority words
 ahead of normal words, switching only between words, so a priority packet is
@@ -524,10 +545,13 @@ REQUEST. Both are levels that cross into the receiving core through a
 two-flop synchronizer. The channel is passed as follows:
 
 #. After reset the owner holds the channel, GRANT is 0 and REQUEST is 0.
-#. The requester raises REQUEST when it has a packet for this port, meaning a
-   slot granted to the port, a waiting slot with the port in its best-path
-   set, or a route hint from a flit 0 whose best path is the port. A hint is
-   held for 16 cycles.
+#. The requester raises REQUEST when it has a packet for this port, meaning
+   words of a packet already in the port, a slot granted to the port, a
+   waiting slot with the port in its best-path set while the port can take a
+   packet on either channel, or a route hint from a flit 0 whose best path is
+   the port. A hint is held for 16 cycles. A port that cannot take a packet
+   (two unanswered packets on each channel, a faulty link or a disabled port)
+   therefore neither asks for nor keeps the channel for its waiting slots.
 #. The owner raises GRANT when it sees REQUEST and has no packet partly sent
    on either virtual channel. Its ``fabN_tx_oe`` must have been 0 for at least
    one tx cycle before GRANT rises. While GRANT is 1 the owner sends nothing.
@@ -535,16 +559,33 @@ two-flop synchronizer. The channel is passed as follows:
 #. The requester ends its turn, with no packet partly sent on either channel,
    when it has nothing more to send or when GRANT has fallen. It clears
    ``fabN_tx_oe`` and at least one tx cycle later drops REQUEST.
-#. The owner drops GRANT when REQUEST falls, or to take the channel back at
-   the end of any requester packet (its ``last`` received) while the owner has
-   a packet waiting for this port. After dropping GRANT it waits until it sees
-   REQUEST at 0 and then two more tx cycles before it drives.
+#. Once REQUEST has fallen, the requester raises it again only after it has
+   seen GRANT at 0, and no sooner than six tx cycles after the fall.
+#. The owner drops GRANT when REQUEST falls, or to take the channel back when
+   it has a packet waiting for this port and a flit of the requester's turn
+   has arrived. The requester finishes the packet it is sending and then ends
+   its turn. After dropping GRANT the owner waits until it sees REQUEST at 0
+   and then two more tx cycles before it drives.
+#. After taking the channel back, the owner sends one waiting packet before it
+   grants again, even when REQUEST is already up once more.
 #. The owner grants at the end of its own current packet when REQUEST is up,
    even if it has more to send.
 
-Rules 6 and 7 make the channel alternate packet by packet when both sides have
+Rules 7 to 9 make the channel alternate packet by packet when both sides have
 traffic, and consecutive packets in one direction follow back to back only
-while the other side has nothing waiting.
+while the other side has nothing waiting. Rule 6 keeps the requester from
+starting a turn on the GRANT of the turn before, which would let both sides
+drive. Its six tx cycles cover the owner's synchronizer, its capture of the
+low level and the two-cycle gap before it drives, so that the owner always
+sees the low level and the two sides cannot wait for each other.
+
+A side that holds the channel may start a priority packet inside its own open
+normal packet at any time, also while the other side waits for the channel,
+because the boundary that the other side waits for is the end of the normal
+packet. A turn is never taken back inside a packet, so a priority packet for
+an owner output whose channel the requester holds waits until the requester's
+current packet has ended, which for a 40-word packet can be about 160 core
+cycles.
 
 An owner drives the data wires only while it is sending. An idle owner keeps
 ``fabN_tx_oe`` at 0, so that it can grant at once and the request round trip
@@ -593,25 +634,45 @@ given under Cut-through, input result and release. Because the receiver
 answers in arrival order, a late answer for a copy that has already timed out
 arrives ahead of the answers for later packets and is ignored.
 
+A packet counts as unanswered from the moment its word 0 reaches the output,
+before its first flit is sent, because an early NACK can arrive while the
+packet is still being sent. Such a NACK takes effect once the last flit has
+gone, and the slot is then replayed.
+
 A packet that has had no answer ``WDOG_ANSWER`` core cycles after its last
-flit is treated as NACKed, and the timeout is counted. When an answer arrives
-in the same cycle as the timeout of its packet, the answer wins and no timeout
-is counted. An answer normally returns within about 30 core cycles of the last
-flit, so ``WDOG_ANSWER`` must be at least 64 to avoid replaying packets that
-were delivered. Four answer timeouts in a row on one port, with no answer
-between them, mark the link faulty.
+flit is treated as NACKed, and the timeout is counted. Each unanswered packet
+is timed from its own last flit, so the second packet keeps its age when the
+first is answered. When an answer arrives in the same cycle as the timeout of
+its packet, the answer wins and no timeout is counted. An answer is expected
+within about 30 core cycles of the last flit, so ``WDOG_ANSWER`` must be at
+least 64 to avoid replaying packets that were delivered.
 
-A port reset of the output ends its current transmission at once, and every
-unanswered or partly sent packet of the output is treated as NACKed. Disabling
-the output stops it at the next packet boundary. It finishes the packet it is
-sending, takes no new grant, and then treats every unanswered packet as
-NACKed, and answers that come later are ignored.
+An answer that carries the sequence bit of the second unanswered packet while
+the oldest is still open is ignored. When the oldest packet then times out,
+that answer was the second packet's own and the oldest packet's answer was
+lost, so the second packet is treated as NACKed at once. A sender that keeps
+two packets out would otherwise never recover from one lost answer, because
+every later answer would meet an older packet whose answer is lost. The cost
+is a possible duplicate, as after any answer timeout.
 
-The receiver keeps no record of the packets it has accepted. After an answer
-timeout, or a reset of either end, a packet can therefore be delivered twice,
-at most one per virtual channel and link. The host's message protocol removes
-such duplicates by message ID and packet number ("R2: A Damped Adaptive Router
-Design", section 2.2).
+Four answer timeouts in a row on one port, with no answer of any kind received
+between them, mark the link faulty. A stale answer also ends the run, because
+it shows that the back channel works.
+
+A port reset of the output, or clearing its enable bit, ends its current
+transmission at once, and every unanswered or partly sent packet of the
+output is treated as NACKed. Answers that come later match nothing and are
+ignored. A disabled fabric port still passes the channel as owner or
+requester and receives, and refuses every packet with an early NACK.
+
+The receiver keeps no record of the packets it has accepted, so after an
+answer timeout, or a reset of either end of a link, a packet can be accepted
+more than once. The number of copies is not bounded by the router. With one
+port reset, the link model found a sequence in which answer timeouts, together
+with a NACK carrying a random sequence bit for the tail of the packet that the
+reset cut, let one packet be accepted three times. The host's message protocol
+removes duplicates by message ID and packet number ("R2: A Damped Adaptive
+Router Design", section 2.2).
 
 Watchdog and faulty links
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,28 +702,47 @@ Links and resets
 A port leaving any reset knows neither the state of the channel nor whether a
 packet was in flight, so it first returns the link to a packet boundary.
 
-* An owner port leaves reset as if it had just dropped GRANT. It drives nothing
-  and discards every flit until it has seen REQUEST at 0, and it drives only
-  two tx cycles after that. A requester that was sending sees GRANT fall,
-  finishes its packet and releases the channel.
-* A requester port leaves reset with REQUEST and ``fabN_tx_oe`` at 0. It waits
-  until it sees GRANT at 0, then requests one turn and discards every flit
-  until that turn is granted. The owner grants only at a packet boundary, so
-  the next flit received is the start of a packet. If the requester has nothing
-  to send it ends the turn at once.
+* An owner port leaves reset with GRANT and ``fabN_tx_oe`` at 0 and discards
+  every flit until it first grants. It then waits for a fresh level of REQUEST
+  from its synchronizer. Once it has seen REQUEST at 0 for two tx cycles it is
+  an idle owner and may drive. If REQUEST stays at 1 and no valid flit arrives
+  for 127 tx cycles (254 core cycles), the requester has stopped at the end of
+  a packet and asked again during the reset, and the owner grants. A requester
+  that was sending when the owner was reset sees GRANT fall, finishes its
+  packet and releases the channel. Waiting for REQUEST at 0 alone would
+  deadlock against a requester that keeps asking, and leaving reset with
+  ``fabN_tx_oe`` at 1 would let both sides drive.
+* A requester port leaves reset with REQUEST and ``fabN_tx_oe`` at 0. Four tx
+  cycles later, once it sees GRANT at 0, it requests one turn whether or not
+  it has a packet, and it discards every flit until that turn has ended. The
+  owner grants only at a packet boundary, so the next flit received is the
+  start of a packet. If the requester has nothing to send it ends the turn at
+  once.
+* After a port reset the port sends no packet, and ignores every answer, for
+  ``WDOG_FLIT`` + 32 core cycles (the rule requires at least ``WDOG_FLIT``).
+  A packet that the reset cut short is then closed by the neighbour's flit
+  watchdog before the next packet starts, and an acknowledge of a packet sent
+  before the reset cannot match a new packet whose sequence bit has restarted
+  at 0. A disable that cuts a packet short is followed by the same quiet time
+  once the port is enabled again.
 
 Packets cut short by these rules get no answer, and their senders replay them
-after the answer timeout.
+after the answer timeout. A fragment of more than one flit of a cut packet that
+reaches a receiver which has just left reset is taken as a packet and closed as
+a length error with a NACK. The NACK carries a random sequence bit, which the
+matching rule makes harmless.
 
 Local port
 ----------
 
 The local port moves whole 32-bit words on ``core_clk``. In each direction at
 most one normal and one priority packet are open at a time, and words are
-tagged with their channel. Ingress takes at most one word per frame per
-channel. The host supplies the complete packet with its CRC word, and the port
-does not check the CRC, so a local packet is good at ``loc_in_last`` unless its
-length field is wrong. A refused packet is reported by ``loc_in_nack``. A bad
+tagged with their channel. Ingress takes the words of one channel at least
+four cycles apart, and the port claims the slot for the host's next packet
+while the last word of the previous one still waits for the bank. The host
+supplies the complete packet with its CRC word, and the port does not check
+the CRC, so a local packet is good at ``loc_in_last`` unless its length field
+is wrong. A refused packet is reported by ``loc_in_nack``. A bad
 local packet is counted in ``CRC_ERR`` but not reported to the host. Egress
 delivers the stored words unchanged, priority words first, and flags a bad
 packet with ``loc_out_error`` on its last word. The handshakes are specified in
@@ -676,7 +756,8 @@ duplex, so this means every port busy in one direction. A 40-word packet is 80
 flits and holds an output for 160 core cycles, and with one idle flit in every
 1,001 the mean interval between packet starts on a busy port is 160.16 cycles.
 The ``workload`` run prints this interval as ``FIGURE cycles_per_packet`` and
-must stay at or below 161.
+must stay at or below 161. The workload run of the bench measured 160.18
+cycles.
 
 Latency is counted in core cycles from the moment flit 0 appears at the input
 pins (the neighbour's tx edge) to the tx edge that launches flit 0 at the
@@ -748,22 +829,31 @@ starts from the route hint and runs in parallel with the steps above.
    * - flit 0 and ``fabN_tx_oe`` at the next tx edge
      - 23
 
-The latency is therefore 23 cycles in both channel states against a limit of
-24. This is an estimate until the ``latency`` run measures it, and it prints
-the larger of the two states as ``FIGURE latency_cycles``. It holds only with
+The latency is therefore at most 23 cycles in both channel states against a
+limit of 24. These tables are the budget set before the RTL was written. The
+RTL has since removed registers from the path (the capture register ahead of
+the elastic FIFO, the register that held the route decision, the presentation
+register ahead of the arbiters and the transmit FIFO stage for the first
+word), so it is faster. The ``latency`` run prints the larger of the two
+states as ``FIGURE latency_cycles``, and it measured 18.51 core cycles through
+owner outputs and 18.51 through requester outputs. The budget holds only with
 the following four timing rules, which leave one cycle of margin:
 
 * The route decision follows word 1 by one cycle. This is possible because the
-  directions are computed from flit 0 at least four cycles earlier.
+  route unit has the geometry of the destination three cycles after word 0
+  (four when word 0 meets a flit 0 of the other channel), before word 1
+  arrives at the link rate, and takes the decision in the cycle of word 1
+  straight from the word. A word 1 that comes sooner is decided one cycle
+  after the geometry.
 * An idle owner does not drive the data wires, so it can grant without first
   clearing ``fabN_tx_oe``, which would cost two more cycles.
 * REQUEST, GRANT and ``fabN_tx_oe`` are loaded into their transmit registers
   straight from the synchronizer outputs, with no further core register.
 * When the slot's read phase comes next, the bank's read address register is
-  loaded at the same clock edge that records the grant. Word 0 is written in the slot's first phase
-  after the claim (cycle 11 to 14), and its read must follow one frame later,
-  so with a register between the grant and the address the read can slip to
-  cycle 19 and the latency to 24.
+  loaded at the same clock edge that records the grant. Word 0 is written in
+  the slot's first phase after the claim (cycle 11 to 14), and its read must
+  follow one frame later, so with a register between the grant and the
+  address the read can slip to cycle 19 and the latency to 24.
 
 Clocks
 ------
@@ -853,8 +943,12 @@ halves are out of reset.
        The output is unusable for routing. A fabric port drives
        ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded
        clock keeps running. The local port holds ``loc_in_ready`` and
-       ``loc_out_valid`` at 0, and a host packet that was partly delivered is
-       abandoned and delivered again in full after the reset.
+       ``loc_out_valid`` at 0 from the cycle after the bit is set, one cycle
+       late because both come from registers, and a word that moves in that
+       cycle is discarded with its packet. A host packet that was partly
+       delivered is abandoned and delivered again in full after the reset. A
+       host packet that was partly taken is dropped without ``loc_in_nack``,
+       and the host must offer it again from word 0.
 
 In the shift mode the reset synchronizers are bypassed, and the resets of the
 block come from ``rst_n`` and ``presetn`` alone. Port resets from
@@ -1081,9 +1175,13 @@ the pad ring, so the chip buffers each fabric output next to the block, and
 Cells
 ~~~~~
 
-The estimate is 32,000 to 38,000 placed cells (fabric ports 17,000, slot table
-8,000, allocator 3,000, switches and banks 4,500, APB and counters 3,000, ties
-2,000) and about 9,000 flops, against a ceiling of 64,000 cells.
+The plan's estimate, made for 40 slots, is 32,000 to 38,000 placed cells
+(fabric ports 17,000, slot table 8,000, allocator 3,000, switches and banks
+4,500, APB and counters 3,000, ties 2,000) and about 9,000 flops, against a
+ceiling of 64,000 cells. The first synthesis, at 40 slots, gave about 82,000
+cells, and the default was reduced to 32 slots. The latest synthesis run of
+the flow, at 32 slots, gave 106,948 cells, so the count is still above the
+ceiling, and the floorplan above still rests on the estimate.
 
 Model checking
 --------------
@@ -1092,7 +1190,11 @@ The link protocol (turns, answers, sequence bits, timeouts and the reset rules
 above) is model-checked in ``models/link.m``. The buffer pipeline (claims,
 partner masking, grants, reads behind the writer and release) is checked in
 ``models/buffer.m``, and the age limit against the deadlock of full buffers in
-``models/ring.m``. ``make model`` runs them.
+``models/ring.m``. ``make model`` runs them. Rules 6 and 8 of Wires and turns,
+the reset rules of Links and resets and the count of unanswered packets from
+the first flit come from counterexamples of the link model. The models, their
+limits and their findings are described in Protocol models and reference
+model.
 
 Limitations
 -----------
@@ -1100,7 +1202,12 @@ Limitations
 * The SRAMs have no BIST in this block. The BIST inputs are tied inactive,
   ``A_DLY`` and ``B_DLY`` are tied to 1 and the bit masks to all ones, so the
   arrays can only be tested by traffic.
-* A packet can be delivered twice after an answer timeout or a reset of either
-  end of a link, as given under Sender window and replay.
+* A packet can be accepted more than once after an answer timeout or a reset
+  of either end of a link, three times in a sequence found by the link model,
+  and the router sets no bound on the number of copies. The host removes
+  duplicates, as given under Sender window and replay.
+* A priority packet does not preempt a turn. At an owner output whose channel
+  the requester holds, it waits for the end of the requester's current
+  packet.
 * Routes across the wrap at distance R are not used.
 * A bad packet from the host is counted but not reported to it.

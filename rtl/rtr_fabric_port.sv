@@ -349,6 +349,15 @@ module rtr_fabric_port #(
   assign peer_end = last_seen || end_hold;
   assign rx_recent = flit_arrived || arrival_hold;
 
+  // one claim is answered per cycle over all inputs, so the two channels never grant together
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_pkt_in <= 1'b0;
+    end else begin
+      ev_pkt_in <= |(in_claim_req & in_claim_done & in_claim_ok);
+    end
+  end
+
   for (genvar v = 0; v < 2; v++) begin : arrival
     assign word0_arrived[v] = out_word_valid[v] && out_word_index[v] == 6'd0;
   end
@@ -372,7 +381,6 @@ module rtr_fabric_port #(
     .answer_negative (answer_negative),
     .answer_vc       (answer_vc),
     .answer_bit      (answer_bit),
-    .ev_pkt_in       (ev_pkt_in),
     .ev_nack_sent    (ev_nack_sent),
     .reply_data      (reply_data),
     .reply_empty     (reply_empty),

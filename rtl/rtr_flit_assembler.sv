@@ -61,6 +61,8 @@ module rtr_flit_assembler (
   localparam int E_GOOD = 34;
   localparam int E_MARKER = 35;
   localparam int E_ANSWER = 36;
+  // marker of a packet that ended before its word 0, so it has no slot
+  localparam int E_FRAGMENT = 0;
 
   logic        stage_valid;
   logic [15:0] stage_data;
@@ -73,9 +75,11 @@ module rtr_flit_assembler (
   logic [1:0][5:0]  word_index;
   logic [1:0][5:0]  length;
   logic [1:0]       length_bad;
+  logic [1:0]       prio_bad;
   logic [1:0]       tail_drop;
   logic [1:0]       close_pending;
   logic [1:0]       close_answer;
+  logic [1:0]       close_fragment;
   logic [1:0]       route_wait;
 
   logic [1:0][1:0][36:0] queue_entry;
@@ -115,6 +119,7 @@ module rtr_flit_assembler (
   logic [1:0]        end_marker;
   logic [1:0]        end_ready;
   logic [1:0]        bad_end;
+  logic [1:0]        fragment_end;
 
   // flit stage
   assign fifo_read = !fifo_empty && !flush && (!stage_valid || stage_consume);
@@ -159,7 +164,8 @@ module rtr_flit_assembler (
     assign first_word = word_index[v] == 6'd0;
     assign hit[v] = stage_valid && stage_vc == 1'(v) && !close;
     assign limit_hit[v] = word_index[v] >= 6'd2 && word_index[v] >= (length_bad[v] ? 6'd40 : length[v]);
-    assign good = word_index[v] >= 6'd7 && !length_bad[v] && word_index[v] + 6'd1 == length[v] && crc_next == RESIDUE;
+    assign good = word_index[v] >= 6'd7 && !length_bad[v] && !prio_bad[v] && word_index[v] + 6'd1 == length[v]
+                  && crc_next == RESIDUE;
 
     // take the staged flit
     always_comb begin
@@ -196,15 +202,18 @@ module rtr_flit_assembler (
         word_index[v] <= '0;
         length[v] <= '0;
         length_bad[v] <= 1'b0;
+        prio_bad[v] <= 1'b0;
         tail_drop[v] <= 1'b0;
         close_pending[v] <= 1'b0;
         close_answer[v] <= 1'b0;
+        close_fragment[v] <= 1'b0;
       end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
         tail_half[v] <= 1'b0;
         word_index[v] <= '0;
         tail_drop[v] <= 1'b0;
-        close_pending[v] <= word_index[v] != 6'd0;
+        close_pending[v] <= 1'b1;
         close_answer[v] <= 1'b0;
+        close_fragment[v] <= word_index[v] == 6'd0;
       end else if (close_pending[v]) begin
         if (queue_count[v] != 2'd2) begin
           close_pending[v] <= 1'b0;
@@ -216,15 +225,20 @@ module rtr_flit_assembler (
             word_index[v] <= '0;
             close_pending[v] <= 1'b1;
             close_answer[v] <= 1'b1;
+            close_fragment[v] <= 1'b0;
           end
         end else if (!tail_half[v]) begin
           if (stage_last) begin
             word_index[v] <= '0;
-            close_pending[v] <= !first_word;
+            close_pending[v] <= 1'b1;
             close_answer[v] <= 1'b1;
+            close_fragment[v] <= first_word;
           end else begin
             tail_half[v] <= 1'b1;
             tail_low[v] <= stage_data;
+          end
+          if (first_word) begin
+            prio_bad[v] <= stage_data[15] != 1'(v);
           end
         end else if (limit_hit[v]) begin
           // a packet longer than its length field is dropped up to its last flit and then closed,
@@ -235,6 +249,7 @@ module rtr_flit_assembler (
             word_index[v] <= '0;
             close_pending[v] <= 1'b1;
             close_answer[v] <= 1'b1;
+            close_fragment[v] <= 1'b0;
           end
         end else begin
           tail_half[v] <= 1'b0;
@@ -256,7 +271,7 @@ module rtr_flit_assembler (
         push_entry[v] = {1'b0, 1'b0, stage_last && good, stage_last, first_word, word};
       end else if (close_pending[v] && queue_count[v] != 2'd2) begin
         push[v] = 1'b1;
-        push_entry[v] = {close_answer[v], 1'b1, 1'b0, 1'b0, 1'b0, 32'd0};
+        push_entry[v] = {close_answer[v], 1'b1, 1'b0, 1'b0, 1'b0, 31'd0, close_fragment[v]};
       end
     end
 
@@ -337,10 +352,14 @@ module rtr_flit_assembler (
     assign end_marker[v] = head_valid[v] && head[v][E_MARKER] && active[v] && !flush
                            && (!head[v][E_ANSWER] || answer_ready[v]) && !route_wait[v] && !route_pending[v];
 
+    // a packet closed before its word 0 only gets its count, and its nack when its last flit came
+    assign fragment_end[v] = head_valid[v] && head[v][E_MARKER] && head[v][E_FRAGMENT] && !active[v] && !head_drop[v]
+                             && (!head[v][E_ANSWER] || answer_ready[v]);
+
     always_comb begin
       pop[v] = taken[v] || end_marker[v] || refuse[v];
       if (head_valid[v] && head[v][E_MARKER] && !active[v]) begin
-        pop[v] = !head_drop[v] || !route_wait[v];
+        pop[v] = head[v][E_FRAGMENT] && !head_drop[v] ? fragment_end[v] : !head_drop[v] || !route_wait[v];
       end
       if (head_valid[v] && !head[v][E_MARKER] && head_drop[v]) begin
         pop[v] = !head[v][E_LAST] || !route_wait[v];
@@ -387,10 +406,11 @@ module rtr_flit_assembler (
 
     assign in_end_valid[v] = end_taken[v] || end_marker[v] || (flush && (active[v] || claim_granted[v]));
     assign in_end_good[v] = end_taken[v] && head[v][E_GOOD];
-    assign bad_end[v] = (end_taken[v] && !head[v][E_GOOD]) || end_marker[v];
+    assign bad_end[v] = (end_taken[v] && !head[v][E_GOOD]) || end_marker[v] || fragment_end[v];
 
     // answers to the neighbour
-    assign answer_request[v] = end_taken[v] || (end_marker[v] && head[v][E_ANSWER]) || refuse[v];
+    assign answer_request[v] = end_taken[v] || (end_marker[v] && head[v][E_ANSWER]) || refuse[v]
+                               || (fragment_end[v] && head[v][E_ANSWER]);
     assign answer_nack[v] = !(end_taken[v] && head[v][E_GOOD]);
     assign answer_seq[v] = (refuse[v] || head[v][E_FIRST]) ? head[v][31] : current_seq[v];
 

@@ -19,7 +19,6 @@ module rtr_link_ctrl (
   output logic        answer_negative,
   output logic        answer_vc,
   output logic        answer_bit,
-  output logic        ev_pkt_in,
   output logic        ev_nack_sent,
 
   input  logic [2:0]  reply_data,
@@ -47,15 +46,27 @@ module rtr_link_ctrl (
   logic [1:0] unsent;
   logic [16:0] quiet_timer;
   logic       quiet_done;
+  logic       started;
+  logic       answer_watch;
 
   // a packet cut by a reset or disable stays open at the neighbour. keep quiet until its flit
   // watchdog has closed it, so that the next packet is not taken as its tail
   assign quiet_done = quiet_timer >= {1'b0, cfg_wdog_flit} + 17'd32;
 
+  // every port reset is followed by the quiet time, because an acknowledge of a packet sent before
+  // it could match the restarted sequence bit. started keeps the core reset out of this
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
+      started <= 1'b0;
+    end else if (!flush) begin
+      started <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge hold_rst_n) begin
     if (!hold_rst_n) begin
       cut <= 1'b0;
-    end else if (flushing && |unsent) begin
+    end else if ((flush && started) || (flushing && |unsent)) begin
       cut <= 1'b1;
     end else if (quiet_done) begin
       cut <= 1'b0;
@@ -84,10 +95,8 @@ module rtr_link_ctrl (
       answer_negative <= 1'b0;
       answer_vc <= 1'b0;
       answer_bit <= 1'b0;
-      ev_pkt_in <= 1'b0;
       ev_nack_sent <= 1'b0;
     end else begin
-      ev_pkt_in <= 1'b0;
       ev_nack_sent <= 1'b0;
       for (int v = 0; v < 2; v++) begin
         if (answer_request[v] && !pending[v]) begin
@@ -103,14 +112,12 @@ module rtr_link_ctrl (
           answer_negative <= pending_nack[1];
           answer_vc <= 1'b1;
           answer_bit <= pending_seq[1];
-          ev_pkt_in <= !pending_nack[1];
           ev_nack_sent <= pending_nack[1];
         end else if (pending[0]) begin
           pending[0] <= 1'b0;
           answer_negative <= pending_nack[0];
           answer_vc <= 1'b0;
           answer_bit <= pending_seq[0];
-          ev_pkt_in <= !pending_nack[0];
           ev_nack_sent <= pending_nack[0];
         end
       end
@@ -123,6 +130,7 @@ module rtr_link_ctrl (
   assign reply_vc = reply_data[1];
   assign reply_seq = reply_data[0];
   assign flushing = flush || !port_enable;
+  assign answer_watch = cfg_wdog_answer != 16'd0;
 
   for (genvar v = 0; v < 2; v++) begin : channel
 
@@ -152,18 +160,19 @@ module rtr_link_ctrl (
     assign sent_after_pop = deliver ? {1'b0, sent[1]} : sent;
     assign oldest_after_pop = deliver ? !oldest_seq : oldest_seq;
 
-    assign match_hit[v] = !reply_empty && reply_vc == 1'(v) && !flushing && count_after_pop != 2'd0
+    // answers are ignored during the quiet time, when a word 0 may already wait in the egress fifo
+    assign match_hit[v] = !reply_empty && reply_vc == 1'(v) && !flushing && !cut && count_after_pop != 2'd0
                           && (deliver || !answered) && reply_seq == oldest_after_pop;
 
     // an answer with the second packet's bit while the oldest is open is ignored. if the oldest then
     // times out, that answer was the second's own and the oldest's is lost, so the second is
     // replayed at once. waiting for its own timeout would let every later answer meet an older lost one
-    assign second_hit = !reply_empty && reply_vc == 1'(v) && !flushing && count == 2'd2 && !answered
+    assign second_hit = !reply_empty && reply_vc == 1'(v) && !flushing && !cut && count == 2'd2 && !answered
                         && reply_seq != oldest_seq;
     assign second_lost = second_answered && timed_out;
     // one timeout a cycle, so that every one is counted
     assign timeout_hit[v] = !flushing && count != 2'd0 && sent[0] && !answered && !match_hit[v]
-                            && timer >= cfg_wdog_answer && (v == 1 || !timeout_hit[1]);
+                            && answer_watch && timer >= cfg_wdog_answer && (v == 1 || !timeout_hit[1]);
 
     // unanswered packets of this output, kept through a port reset so that each gets its nack
     always_ff @(posedge clk or negedge hold_rst_n) begin

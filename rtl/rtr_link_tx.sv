@@ -69,7 +69,7 @@ module rtr_link_tx #(
   logic [1:0][33:0]      arriving;
 
   turn_t                 turn;
-  logic [1:0]            quiet;
+  logic [2:0]            quiet;
   logic [6:0]            silence;
   logic                  resync;
   logic                  owed;
@@ -206,7 +206,8 @@ module rtr_link_tx #(
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       turn <= WAIT;
-      quiet <= '0;
+      // a requester leaving reset asks after four tx cycles, and after a fall of REQUEST after six
+      quiet <= OWNER ? 3'd0 : 3'd2;
       silence <= '0;
       resync <= 1'b1;
       owed <= 1'b0;
@@ -223,10 +224,10 @@ module rtr_link_tx #(
           end
           if (peer_arb && !(resync && silence == 7'h7F)) begin
             quiet <= '0;
-          end else if (quiet == 2'd1 || peer_arb) begin
+          end else if (quiet == 3'd1 || peer_arb) begin
             turn <= IDLE;
           end else begin
-            quiet <= quiet + 2'd1;
+            quiet <= quiet + 3'd1;
           end
         end
         IDLE: begin
@@ -263,8 +264,8 @@ module rtr_link_tx #(
     end else begin
       case (turn)
         WAIT: begin
-          if (quiet != 2'd3) begin
-            quiet <= quiet + 2'd1;
+          if (quiet != 3'd5) begin
+            quiet <= quiet + 3'd1;
           end else if ((want_send || resync) && !peer_arb) begin
             turn <= IDLE;
             tx_arb <= 1'b1;

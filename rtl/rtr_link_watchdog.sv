@@ -26,9 +26,15 @@ module rtr_link_watchdog (
   logic        clock_expired;
   logic [1:0]  timeout_run;
   logic        answer_fault;
+  logic        flit_watch;
+  logic        clock_watch;
+
+  // an interval of 0 turns its timeout off
+  assign flit_watch = cfg_wdog_flit != 16'd0;
+  assign clock_watch = cfg_wdog_clock != 16'd0;
 
   // stopped packet
-  assign flit_expired = packet_open && flit_timer >= cfg_wdog_flit;
+  assign flit_expired = packet_open && flit_watch && flit_timer >= cfg_wdog_flit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,6 +66,8 @@ module rtr_link_watchdog (
       if (clock_edge) begin
         clock_timer <= '0;
         clock_lost <= 1'b0;
+      end else if (!clock_watch) begin
+        clock_timer <= '0;
       end else if (clock_timer >= cfg_wdog_clock) begin
         clock_lost <= 1'b1;
       end else begin
@@ -68,7 +76,7 @@ module rtr_link_watchdog (
     end
   end
 
-  assign clock_expired = clock_timer >= cfg_wdog_clock && !clock_edge && !clock_lost;
+  assign clock_expired = clock_watch && clock_timer >= cfg_wdog_clock && !clock_edge && !clock_lost;
 
   // answer timeouts in a row
   // any answer resets the run, stale ones included, because it shows that the back channel works

@@ -163,7 +163,7 @@ module rtr_local_port (
       end
     end
 
-    assign push_good = loc_in_last & (index[v] >= 6'd7) & (length[v] == index[v] + 6'd1);
+    assign push_good = loc_in_last & (index[v] >= 6'd7) & (length[v] == index[v] + 6'd1) & (first_word[v][15] == 1'(v));
     assign granted_next = capture[v] ? 1'b0 : ((state[v] == CLAIM) & in_claim_done[v]) ? in_claim_ok[v] : granted[v];
     assign spacing_next = accept[v] ? 2'd3 : (spacing[v] == 2'd0) ? 2'd0 : spacing[v] - 2'd1;
 
@@ -325,7 +325,7 @@ module rtr_local_port (
       bad_backlog <= '0;
     end else begin
       loc_in_nack <= |refused;
-      ev_pkt_in <= |accepted_first;
+      ev_pkt_in <= |(in_claim_req & in_claim_done & in_claim_ok);
       ev_nack_sent <= |refused;
       ev_crc_err <= bad_total != 3'd0;
       bad_backlog <= bad_total == 3'd0 ? 2'd0 : 2'(bad_total - 3'd1);

@@ -49,9 +49,18 @@ module tb_fabric_port;
   logic        inject_seq;
   logic        inject_vc;
   logic        a_rx_clk;
+  logic        inject_drive = 1'b0;
+  logic [15:0] inject_data = '0;
+  logic        inject_last = 1'b0;
+  logic        inject_prio = 1'b0;
 
   always_comb begin
-    if (a_tx_oe) begin
+    if (inject_drive) begin
+      bus_data = inject_data;
+      bus_valid = 1'b1;
+      bus_last = inject_last;
+      bus_prio = inject_prio;
+    end else if (a_tx_oe) begin
       bus_data = a_tx_data ^ corrupt_mask;
       bus_valid = a_tx_valid;
       bus_last = a_tx_last;
@@ -325,6 +334,59 @@ module tb_fabric_port;
     pin_rules(1);
   join_none
 
+  // REQUEST of the requester stays low at least six tx cycles after it falls, unless a reset
+  // brought it down
+  int request_lows;
+  int request_low_shortest = 1000;
+
+  initial begin
+    int  low;
+    bit  timed;
+    logic arb_last;
+    arb_last = 1'b0;
+    timed = 0;
+    low = 0;
+    forever begin
+      @(negedge b.tx_clk);
+      if (!b.port.tx_rst_n) begin
+        timed = 0;
+      end else if (arb_last && !b_tx_arb) begin
+        timed = 1;
+        low = 1;
+      end else if (!b_tx_arb) begin
+        low = low + 1;
+      end else if (!arb_last && timed) begin
+        request_lows = request_lows + 1;
+        if (low < request_low_shortest) begin
+          request_low_shortest = low;
+        end
+        timed = 0;
+      end
+      arb_last = b_tx_arb;
+    end
+  end
+
+  // one flit driven onto the wires towards b in one tx cycle of a
+  task automatic inject_flit(logic [15:0] data, logic last, logic prio);
+    @(posedge a.tx_clk);
+    inject_drive <= 1'b1;
+    inject_data <= data;
+    inject_last <= last;
+    inject_prio <= prio;
+    @(posedge a.tx_clk);
+    inject_drive <= 1'b0;
+    inject_data <= '0;
+    inject_last <= 1'b0;
+    inject_prio <= 1'b0;
+  endtask
+
+  int nack_pins_b;
+  always @(posedge a_clk_out) begin
+    if (b_tx_nack) begin
+      nack_pins_b <= nack_pins_b + 1;
+    end
+  end
+
   // reference crc over words as sent on the link
   function automatic logic [31:0] crc_words(logic [31:0] words [40], int count);
     logic [31:0] crc;
@@ -420,6 +482,14 @@ module tb_fabric_port;
   int counter_before;
   int acks_before;
   int nacks_before;
+  int pkt_in_before;
+  int crc_before;
+  int wdog_before;
+  int timeout_before;
+  int nack_pins_before;
+  longint release_time;
+  int     starts_before;
+  longint first_start;
   int duplicates;
   longint t0;
   longint t1;
@@ -516,6 +586,7 @@ module tb_fabric_port;
     first_a = a.stub.next_id;
     nacks_before = a.stub.nacks[0];
     counter_before = b.count_crc_err;
+    pkt_in_before = b.count_pkt_in;
     id = new_packet(0, 0, 24);
     wait (a_tx_valid && a_tx_oe);
     repeat (30) @(posedge clk_a);
@@ -528,6 +599,7 @@ module tb_fabric_port;
     check(b.count_crc_err == counter_before + 1, "ev_crc_err counted");
     check(a.stub.nacks[0] == nacks_before + 1, "late nack reaches the sender");
     void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "replay after crc error delivered"));
+    check(b.count_pkt_in == pkt_in_before + 2, "PKT_IN counts the granted claims of the bad copy and the replay");
 
     // slot refused at word 0
     $display("-- early nack");
@@ -535,9 +607,11 @@ module tb_fabric_port;
     first_a = a.stub.next_id;
     nacks_before = a.stub.nacks[0];
     counter_before = b.count_nack_sent;
+    pkt_in_before = b.count_pkt_in;
     b.stub.refuse_next = 1;
     id = new_packet(0, 0, 30);
     wait_quiet(20000);
+    check(b.count_pkt_in == pkt_in_before + 1, "PKT_IN counts the replay only, not the refused claim");
     check(a.stub.nacks[0] == nacks_before + 1 && b.count_nack_sent == counter_before + 1, "early nack sent and received");
     void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "replay after early nack delivered"));
 
@@ -611,6 +685,51 @@ module tb_fabric_port;
     repeat (200) @(posedge clk_a);
     check(a.count_fault == counter_before + 1, "one fault event per loss");
 
+    // an interval of 0 turns its timeout off
+    $display("-- watchdog intervals of 0");
+    b.wdog_flit = 16'd0;
+    wdog_before = b.count_wdog;
+    crc_before = b.count_crc_err;
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    id = new_packet(0, 0, 40);
+    wait (a.stub.read_index[0] == 12);
+    a.stub.pause_send = 1;
+    repeat (800) @(posedge clk_a);
+    check(b.count_wdog == wdog_before && b.count_crc_err == crc_before && b.stub.rx_count == rx_b_before,
+          "WDOG_FLIT 0: stopped packet stays open");
+    a.stub.pause_send = 0;
+    wait_quiet(40000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "WDOG_FLIT 0: paused packet completes"));
+    b.wdog_flit = 16'd256;
+
+    a.wdog_clock = 16'd0;
+    counter_before = a.count_fault;
+    stop_clock_to_a = 1;
+    repeat (400) @(posedge clk_a);
+    check(a.count_fault == counter_before && a.link_faulty == 1'b0, "WDOG_CLOCK 0: stopped clock not marked");
+    stop_clock_to_a = 0;
+    repeat (50) @(posedge clk_a);
+    a.wdog_clock = 16'd64;
+    a.link_faulty = 1'b0;
+
+    a.wdog_answer = 16'd0;
+    mask_answers_to_a = 1;
+    timeout_before = a.count_answer_timeout;
+    nacks_before = a.stub.nacks[0];
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    id = new_packet(0, 0, 8);
+    t0 = cycle_a;
+    wait (a.stub.outstanding[0].size() != 0 || cycle_a > t0 + 2000);
+    repeat (3000) @(posedge clk_a);
+    check(a.count_answer_timeout == timeout_before && a.stub.nacks[0] == nacks_before && a.stub.outstanding[0].size() == 1,
+          "WDOG_ANSWER 0: unanswered packet never times out");
+    mask_answers_to_a = 0;
+    a.wdog_answer = 16'd1024;
+    wait_quiet(40000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "WDOG_ANSWER restored: packet replayed"));
+
     // port reset of the receiver in mid packet
     $display("-- port reset, receiver");
     rx_b_before = b.stub.rx_count;
@@ -646,16 +765,67 @@ module tb_fabric_port;
     check(a.port.out_open == 2'b00, "output closed during port reset");
     mask_answers_to_a = 0;
     port_reset_a <= 1'b0;
+    release_time = $time;
+    starts_before = start_time[0].size();
     wait (!a.slice_in_reset);
     id = new_packet(0, 0, 8);
     t0 = cycle_a;
     wait (a.stub.outstanding[0].size() != 0 || cycle_a > t0 + 100);
     $display("  first word taken %0d cycles after the slice left reset", cycle_a - t0);
+    // an acknowledge with the restarted sequence bit, as a stale one of a packet sent before the reset
+    acks_before = a.stub.acks[0];
+    @(posedge b.tx_clk);
+    inject_ack <= 1'b1;
+    inject_vc <= 1'b0;
+    inject_seq <= a.port.control.channel[0].oldest_seq;
+    @(posedge b.tx_clk);
+    inject_ack <= 1'b0;
+    repeat (40) @(posedge clk_a);
+    check(a.stub.acks[0] == acks_before, "answer during the quiet time after a port reset ignored");
+    wait (start_time[0].size() > starts_before || $time > release_time + 2000 * 7500);
+    first_start = start_time[0].size() > starts_before ? (start_time[0][starts_before] - release_time) / 7500 : 0;
+    $display("  first flit sent %0d cycles after the port reset fell (WDOG_FLIT + 32 = %0d)", first_start, a.wdog_flit + 32);
+    check(first_start >= a.wdog_flit + 32, "sender reset: no packet for WDOG_FLIT + 32 cycles");
     wait_quiet(40000);
     duplicates = check_delivery(0, rx_b_before, first_a, a.stub.next_id, "delivered after the sender reset");
     for (int r = rx_b_before; r < b.stub.rx_count; r++) begin
       $display("  rx %0d good %0d len %0d id %0d", r, b.stub.rx_good[r], b.stub.rx_len[r], b.stub.rx_mem[r][2]);
     end
+
+    // port reset of an idle port, nothing sent or cut: the quiet time still follows
+    $display("-- port reset with nothing in flight");
+    wait_quiet(1000);
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    @(posedge clk_a);
+    port_reset_a <= 1'b1;
+    repeat (30) @(posedge clk_a);
+    port_reset_a <= 1'b0;
+    release_time = $time;
+    starts_before = start_time[0].size();
+    wait (!a.slice_in_reset);
+    // the receiver refuses the first copy, so a stale acknowledge taken for it would lose the packet
+    b.stub.refuse_next = 1;
+    id = new_packet(0, 0, 8);
+    t0 = cycle_a;
+    wait (a.stub.outstanding[0].size() != 0 || cycle_a > t0 + 100);
+    acks_before = a.stub.acks[0];
+    nacks_before = a.stub.nacks[0];
+    @(posedge b.tx_clk);
+    inject_ack <= 1'b1;
+    inject_vc <= 1'b0;
+    inject_seq <= a.port.control.channel[0].oldest_seq;
+    @(posedge b.tx_clk);
+    inject_ack <= 1'b0;
+    repeat (40) @(posedge clk_a);
+    wait (start_time[0].size() > starts_before || $time > release_time + 2000 * 7500);
+    first_start = start_time[0].size() > starts_before ? (start_time[0][starts_before] - release_time) / 7500 : 0;
+    $display("  first flit sent %0d cycles after the port reset fell", first_start);
+    check(first_start >= a.wdog_flit + 32, "idle port reset: no packet for WDOG_FLIT + 32 cycles");
+    wait_quiet(40000);
+    check(a.stub.nacks[0] == nacks_before + 1 && a.stub.acks[0] == acks_before + 1,
+          "idle port reset: stale acknowledge in the quiet time ignored, refused copy nacked and replayed");
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "idle port reset: packet delivered after the quiet time"));
 
     // owner port reset while the requester sends. the requester raises REQUEST again during the
     // reset and holds it, so the owner must leave reset on flit silence
@@ -674,6 +844,64 @@ module tb_fabric_port;
     port_reset_a <= 1'b0;
     wait_quiet(80000);
     void'(check_delivery(1, rx_a_before, first_b, b.stub.next_id, "requester traffic resumes after the owner reset"));
+
+    // word 0 priority bit differs from the channel: bad, late nack, counted
+    $display("-- priority bit against channel");
+    for (int v = 0; v < 2; v++) begin
+      wait_quiet(1000);
+      rx_b_before = b.stub.rx_count;
+      nacks_before = a.stub.nacks[v];
+      acks_before = a.stub.acks[v];
+      crc_before = b.count_crc_err;
+      pkt_in_before = b.count_pkt_in;
+      id = a.stub.make_packet(v, 12, 12, 15'h0123, 15'h0456);
+      a.stub.tx_mem[id][0][15] = v == 0;
+      a.stub.send_queue[v].push_back(id);
+      t0 = cycle_a;
+      wait (a.stub.nacks[v] != nacks_before || a.stub.acks[v] != acks_before || cycle_a > t0 + 5000);
+      // the sender would replay it for ever
+      a.stub.send_queue[v].delete();
+      check(a.stub.nacks[v] == nacks_before + 1 && a.stub.acks[v] == acks_before,
+            $sformatf("channel %0d, priority bit %0d: late nack", v, v == 0));
+      check(b.stub.rx_count == rx_b_before + 1 && !b.stub.rx_good[rx_b_before] && b.stub.rx_len[rx_b_before] == 12,
+            $sformatf("channel %0d, priority bit %0d: ends bad after all its words", v, v == 0));
+      check(b.count_crc_err == crc_before + 1 && b.count_pkt_in == pkt_in_before + 1,
+            $sformatf("channel %0d, priority bit %0d: CRC_ERR and PKT_IN counted", v, v == 0));
+    end
+
+    // a fragment whose last flit is its flit 0 is answered and counted as a length error
+    $display("-- one-flit fragment");
+    for (int v = 0; v < 2; v++) begin
+      wait_quiet(1000);
+      wait (!a_tx_oe && !b_tx_oe);
+      nack_pins_before = nack_pins_b;
+      counter_before = b.count_nack_sent;
+      crc_before = b.count_crc_err;
+      pkt_in_before = b.count_pkt_in;
+      rx_b_before = b.stub.rx_count;
+      inject_flit(16'h0123 | (16'(v) << 15), 1'b1, 1'(v));
+      repeat (60) @(posedge clk_a);
+      check(nack_pins_b == nack_pins_before + 1 && b.count_nack_sent == counter_before + 1,
+            $sformatf("channel %0d fragment: one nack on the pins and in NACK_SENT", v));
+      check(b.count_crc_err == crc_before + 1 && b.count_pkt_in == pkt_in_before && b.stub.rx_count == rx_b_before,
+            $sformatf("channel %0d fragment: CRC_ERR counted, no claim and no slot", v));
+    end
+    // a packet that stops after its flit 0 is closed by the flit timeout and counted, without an answer
+    wait_quiet(1000);
+    wait (!a_tx_oe && !b_tx_oe);
+    nack_pins_before = nack_pins_b;
+    crc_before = b.count_crc_err;
+    wdog_before = b.count_wdog;
+    inject_flit(16'h0123, 1'b0, 1'b0);
+    repeat (400) @(posedge clk_a);
+    check(b.count_wdog == wdog_before + 1 && b.count_crc_err == crc_before + 1 && nack_pins_b == nack_pins_before,
+          "flit 0 alone: closed by the flit timeout, counted in WDOG_EVENT and CRC_ERR, no answer");
+    rx_b_before = b.stub.rx_count;
+    first_a = a.stub.next_id;
+    id = new_packet(0, 0, 8);
+    id = new_packet(0, 1, 8);
+    wait_quiet(20000);
+    void'(check_delivery(0, rx_b_before, first_a, a.stub.next_id, "traffic after the fragments delivered"));
 
     // latency with the owner holding the channel
     $display("-- latency");
@@ -744,6 +972,8 @@ module tb_fabric_port;
     check(no_closing_idle[0] == 0 && no_closing_idle[1] == 0, "every drive ends with an idle flit");
     check(idle_owner_drive == 0, "an idle owner keeps tx_oe at 0");
     check(arb_after_oe[0] == 0 && arb_after_oe[1] == 0, "GRANT rises and REQUEST falls one tx cycle after tx_oe");
+    $display("  REQUEST low runs %0d, shortest %0d tx cycles", request_lows, request_low_shortest);
+    check(request_lows > 0 && request_low_shortest >= 6, "REQUEST low at least six tx cycles before it rises again");
     check(a.stub.errors == 0 && b.stub.errors == 0, "stub buffers saw no protocol error");
     check(contention == 0, "never both sides driving (whole run)");
     $display("%0d checks, %0d failures", checks, failures);

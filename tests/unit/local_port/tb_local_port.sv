@@ -338,12 +338,13 @@ module tb_local_port;
   // a packet the host sends, with what the bank must see
   int serial = 0;
 
-  task automatic host_send(int vc, int length, int field, bit refused_expected = 1'b0);
+  task automatic host_send(int vc, int length, int field, bit refused_expected = 1'b0, bit flip_prio = 1'b0);
     words_t words;
     bit good;
     serial++;
     words = make_packet(serial, vc, length, field);
-    good = length >= 8 && length <= 40 && field == length;
+    words[0][15] = words[0][15] ^ flip_prio;
+    good = length >= 8 && length <= 40 && field == length && !flip_prio;
     host_queue[vc].push_back(words);
     if (!refused_expected) begin
       expect_in[vc].push_back(words);
@@ -373,6 +374,46 @@ module tb_local_port;
       error($sformatf("traffic did not drain: ingress %0d %0d, egress %0d %0d left", expect_in[0].size(), expect_in[1].size(),
                       expect_out[0].size(), expect_out[1].size()));
     repeat (10) @(negedge clk);
+  endtask
+
+  // events against their definitions: PKT_IN a granted claim, CRC_ERR a bad end outside a port reset
+  int grants = 0;
+  int pkt_in = 0;
+  int bad_ends = 0;
+  int crc_err = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int v = 0; v < 2; v++) begin
+        if (in_claim_req[v] && in_claim_done[v] && in_claim_ok[v])
+          grants++;
+        if (in_end_valid[v] && !in_end_good[v] && !port_reset)
+          bad_ends++;
+      end
+      pkt_in += int'(ev_pkt_in);
+      crc_err += int'(ev_crc_err);
+    end
+  end
+
+  // forget the traffic of both stubs and the host, as a port reset does
+  task automatic drop_traffic();
+    for (int v = 0; v < 2; v++) begin
+      host_queue[v].delete();
+      host_busy[v] = 1'b0;
+      expect_in[v].delete();
+      expect_good[v].delete();
+      out_queue[v].delete();
+      out_bad[v].delete();
+      expect_out[v].delete();
+      expect_error[v].delete();
+      received[v].delete();
+      written[v].delete();
+      arrive_at[v].delete();
+      arrive_word[v].delete();
+      granted[v] = 1'b0;
+    end
+    offered = -1;
+    offer_pending = 1'b0;
   endtask
 
   // ingress packets whose claims the stub refuses (every fifth claim of a channel)
@@ -421,23 +462,7 @@ module tb_local_port;
       if (loc_in_ready || loc_out_valid || in_end_valid != 2'b00 || in_claim_req != 2'b00)
         error("port active in port reset");
     end
-    for (int v = 0; v < 2; v++) begin
-      host_queue[v].delete();
-      host_busy[v] = 1'b0;
-      expect_in[v].delete();
-      expect_good[v].delete();
-      out_queue[v].delete();
-      out_bad[v].delete();
-      expect_out[v].delete();
-      expect_error[v].delete();
-      received[v].delete();
-      written[v].delete();
-      arrive_at[v].delete();
-      arrive_word[v].delete();
-      granted[v] = 1'b0;
-    end
-    offered = -1;
-    offer_pending = 1'b0;
+    drop_traffic();
     host_ready_percent = 80;
     host_send(0, 8, 8);
     host_send(1, 9, 9);
@@ -446,6 +471,36 @@ module tb_local_port;
     port_reset = 1'b0;
     checking = 1'b1;
     wait_idle(4000);
+
+    // word 0 priority bit against the channel: accepted, then bad at its end
+    crc_err = 0;
+    bad_ends = 0;
+    host_send(0, 12, 12, 1'b0, 1'b1);
+    host_send(1, 9, 9, 1'b0, 1'b1);
+    host_send(0, 8, 8);
+    wait_idle(4000);
+    if (crc_err != 2 || bad_ends != 2)
+      error($sformatf("priority bit against channel: CRC_ERR %0d, bad ends %0d, expected 2", crc_err, bad_ends));
+
+    // a claim granted just before a port reset, with word 0 not yet taken, is counted in PKT_IN
+    begin
+      int pkt_in_before;
+      pkt_in_before = pkt_in;
+      host_send(0, 8, 8);
+      @(posedge clk iff (in_claim_req[0] && in_claim_done[0] && in_claim_ok[0]));
+      @(negedge clk);
+      port_reset = 1'b1;
+      checking = 1'b0;
+      repeat (4) @(negedge clk);
+      drop_traffic();
+      port_reset = 1'b0;
+      checking = 1'b1;
+      repeat (4) @(negedge clk);
+      if (pkt_in != pkt_in_before + 1)
+        error($sformatf("claim granted before a port reset: PKT_IN counted %0d, expected 1", pkt_in - pkt_in_before));
+      host_send(0, 8, 8);
+      wait_idle(2000);
+    end
 
     // a disabled port refuses every new packet without a claim
     port_enable = 1'b0;
@@ -460,6 +515,10 @@ module tb_local_port;
     for (int v = 0; v < 2; v++)
       if (routes[v] == 0 || delivered[v] == 0 || acks[v] != delivered[v])
         error($sformatf("channel %0d: %0d routes, %0d packets out, %0d ACKs", v, routes[v], delivered[v], acks[v]));
+
+    if (pkt_in != grants || grants == 0)
+      error($sformatf("PKT_IN counted %0d, claims granted %0d", pkt_in, grants));
+    $display("claims granted %0d, PKT_IN %0d", grants, pkt_in);
 
     if (errors == 0) begin
       $display("PASS local port: %0d + %0d packets in, %0d + %0d packets out", ends[0], ends[1], delivered[0], delivered[1]);

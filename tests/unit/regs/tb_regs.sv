@@ -267,6 +267,16 @@ module tb_regs;
     if (cfg_wdog_flit !== 16'h1234 || cfg_wdog_answer !== 16'h10 || cfg_wdog_clock !== 16'h20 || cfg_age_interval !== 16'h30) begin
       fail("interval outputs");
     end
+    // 0 turns a watchdog timeout off, so it must reach the ports as 0
+    write_ok(12'h014, 32'h0000_0000);
+    write_ok(12'h018, 32'h0000_0000);
+    write_ok(12'h01C, 32'h0000_0000);
+    read_check(12'h014, 32'd0);
+    read_check(12'h018, 32'd0);
+    read_check(12'h01C, 32'd0);
+    if (cfg_wdog_flit !== 16'h0 || cfg_wdog_answer !== 16'h0 || cfg_wdog_clock !== 16'h0) begin
+      fail("interval outputs of 0");
+    end
     write_ok(12'h010, 32'hFFFF_FFFF);
     read_check(12'h010, 32'h0001_3F3F);
     write_ok(12'h010, 32'h0000_0000);

@@ -1,0 +1,39 @@
+# rtr: build, test and sign-off entry points
+
+SHELL := /bin/bash
+PYTHON ?= python3
+CONFIG := signoff/rtr.toml
+
+.PHONY: all test unit pytest bench ci signoff-ci early signoff clean
+
+all: place
+
+# fast checks that need only the sources
+test: pytest unit bench
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+unit:
+	@set -e; for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script; done
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+include models/models.mk
+include flow/flow.mk
+
+# own checks listed as open in signoff/pending (keys without a colon)
+OWN_PENDING = $(shell awk '$$1 !~ /:/ && NF && $$1 !~ /^\#/ {print $$1}' signoff/pending 2>/dev/null)
+
+# what CI runs on every landing
+ci: pytest unit signoff-ci place check_floorplan early
+
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+early:
+	signoff run $(CONFIG) --early $(RTR_RESULTS)/3_3_place_gp.odb -j 8
+
+clean:
+	rm -rf build/flow build/signoff build/unit_* build/tb

@@ -1,0 +1,132 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# transmit clock
+# tx_clk is created on the divider's output gate, not on the divider register, because the clock tree builder crashes on a clock generated at a register output
+set divider_gate [get_pins -of_objects [get_nets tx_clk] -filter "direction == output"]
+create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 2 $divider_gate
+set_clock_uncertainty -setup 0.4 [get_clocks tx_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
+
+# forwarded clocks, tx_clk inverted at each fabric clock output
+foreach port {0 1 2 3 4 5} {
+  create_generated_clock -name tx_clk_fwd$port -source $divider_gate -master_clock tx_clk -divide_by 1 -invert [get_ports fab${port}_clk_out]
+  set_clock_uncertainty -setup 0.4 [get_clocks tx_clk_fwd$port]
+  set_clock_uncertainty -hold 0.05 [get_clocks tx_clk_fwd$port]
+}
+
+# receive clocks
+foreach port {0 1 2 3 4 5} {
+  create_clock -name rx_clk$port -period 15.0 [get_ports fab${port}_clk_in]
+  set_clock_uncertainty -setup 0.4 [get_clocks rx_clk$port]
+  set_clock_uncertainty -hold 0.05 [get_clocks rx_clk$port]
+}
+
+# apb clock
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# test controls
+# test_mode is held low in operation, so every clock mux passes its functional clock and the divider and reset synchronizers stay in circuit
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low outside scan shift
+set_case_analysis 0 [get_ports scan_en]
+# the core clock reaches the test input of every rx and apb clock mux, and check_setup counts it there despite test_mode, so that input is disabled
+set_disable_timing [get_pins -of_objects [get_nets core_clk] -filter "full_name =~ *_clock_mux/*"]
+
+# drive, load and limits
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# fabric ports, against the clock at the pin
+foreach port {0 1 2 3 4 5} {
+  set_input_delay -clock rx_clk$port -max 7.5 [get_ports fab${port}_rx_*]
+  set_input_delay -clock rx_clk$port -min 2.0 [get_ports fab${port}_rx_*]
+  set_output_delay -clock tx_clk_fwd$port -max 6.0 [get_ports fab${port}_tx_*]
+  set_output_delay -clock tx_clk_fwd$port -min -1.5 [get_ports fab${port}_tx_*]
+}
+
+# local port, from the mean core clock arrival
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max 3.4 [get_ports loc_* -filter "direction == input"]
+set_input_delay {*}$core_edge -min 0.0 [get_ports loc_* -filter "direction == input"]
+set_output_delay {*}$core_edge -max 3.0 [get_ports loc_* -filter "direction == output"]
+set_output_delay {*}$core_edge -min 0.0 [get_ports loc_* -filter "direction == output"]
+
+# apb and interrupt, from the mean pclk arrival
+set apb_edge [at_mean_arrival pclk]
+set_input_delay {*}$apb_edge -max 10.0 [get_ports apb_* -filter "direction == input"]
+set_input_delay {*}$apb_edge -min 0.0 [get_ports apb_* -filter "direction == input"]
+set_output_delay {*}$apb_edge -max 10.0 [get_ports {apb_* irq} -filter "direction == output"]
+set_output_delay {*}$apb_edge -min 0.0 [get_ports {apb_* irq} -filter "direction == output"]
+# irq is a level that the interrupt controller outside samples on its own clock, so one pclk period bounds it
+set_max_delay 20.0 -to [get_ports irq]
+# no hold requirement on a level sampled asynchronously
+set_false_path -hold -to [get_ports irq]
+
+# scan ports
+# scan_in and scan_out carry no data outside shift, so they get the core clock with half a period each way to keep them bounded
+set_input_delay {*}$core_edge -max 3.75 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 3.75 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+
+# asynchronous resets
+# rst_n and presetn assert their reset synchronizers asynchronously and are released through them, so they get a nominal clock and only their delay to the synchronizers is bounded, to one core period
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# no hold or removal check for the same reason
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clock domain crossings
+set first_stages [get_cells -hierarchical *sync*stage1*]
+set reset_stages [get_cells -hierarchical *reset*stage*]
+set fifo_storage [get_cells -hierarchical *_fifo*storage*]
+set access_data [get_cells -hierarchical *handshake*access_data*]
+set response_data [get_cells -hierarchical *handshake*response_data*]
+
+# Gray write pointers, the arbitration level and the clock-loss toggle enter the core through two-flop synchronizers, and the rx reset state joins the core slice reset; one core period keeps Gray bits within one sampling edge
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks rx_clk*] -to [concat $first_stages $reset_stages]
+# no hold check on a synchronizer input
+set_false_path -hold -from [get_clocks rx_clk*] -to [concat $first_stages $reset_stages]
+
+# Gray read pointers, the core-active level, the handshake answer and the interrupt leave the core through synchronizers, and the slice reset asserts the rx and tx reset synchronizers asynchronously
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
+# no hold check on a synchronizer input
+set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
+
+# the tx reset state joins the core slice reset asynchronously
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tx_clk] -to $reset_stages
+# no removal check on an asynchronous reset
+set_false_path -hold -from [get_clocks tx_clk] -to $reset_stages
+
+# the apb request level enters the core through a synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to $first_stages
+# no hold check on a synchronizer input
+set_false_path -hold -from [get_clocks pclk] -to $first_stages
+
+# elastic FIFO entries are read by the core only after their write pointer has passed the synchronizer, so they are stable for two core cycles when read
+set_max_delay 7.5 -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk]
+# entries are stable while they are read
+set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
+
+# apb address and data come from the pins, held by the master through the wait states until the core has taken them after the synchronized request, so the bound is one pclk period including their 10 ns input delay
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to $access_data
+# held data is stable while it is taken
+set_false_path -hold -from [get_clocks pclk] -to $access_data
+
+# the register response is held in the core until the apb side has seen the synchronized answer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to $response_data
+# held data is stable while it is taken
+set_false_path -hold -from [get_clocks core_clk] -to $response_data

@@ -1,0 +1,41 @@
+source /opt/signoff/sdc.tcl
+
+# test clock, which every domain takes through its clock mux
+create_clock -name test_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+
+# test controls
+# test_mode is high in test, so every clock mux passes the test clock and the divider and reset synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+# the tester holds both resets released during shift
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
+# drive, load and limits
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan and functional ports, a quarter period each way from the mean test clock arrival
+set test_edge [at_mean_arrival test_clk]
+set held_inputs [get_ports {scan_in* fab*_rx_* loc_* apb_* fab*_clk_in pclk} -filter "direction == input"]
+set strobed_outputs [get_ports {scan_out* fab* loc_* apb_* irq} -filter "direction == output"]
+set_input_delay {*}$test_edge -max 10.0 $held_inputs
+set_input_delay {*}$test_edge -min 0.0 $held_inputs
+set_output_delay {*}$test_edge -max 10.0 $strobed_outputs
+set_output_delay {*}$test_edge -min 0.0 $strobed_outputs
+
+# the specification gives no port budgets for shift, so every port path is bounded by half a test period instead
+set_max_delay 20.0 -from $held_inputs
+# outputs are bounded the same way
+set_max_delay 20.0 -to $strobed_outputs
+
+# forwarded clocks
+# the fabric clock outputs carry the inverted test clock in shift, which is no data, so they have no timed path
+set_false_path -to [get_ports fab*_clk_out]

@@ -1,0 +1,60 @@
+export DESIGN_NAME     = rtr_top
+export DESIGN_NICKNAME = rtr
+export PLATFORM        = ihp-sg13g2
+
+RTR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export RTR_FLOW_DIR = $(RTR_ROOT)/flow
+
+# sources
+export VERILOG_FILES ?= $(RTR_ROOT)/rtl/rtr_pkg.sv $(filter-out %/rtr_pkg.sv,$(sort $(wildcard $(RTR_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(RTR_ROOT)/constraints/func.sdc
+export RTR_SDC_FILE = $(SDC_FILE)
+
+# shared buffer macro
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export RTR_SRAM_MASTER = $(SRAM_NAME)
+export ADDITIONAL_LEFS      += $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       += $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS      += $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS += $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  += $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# corners: setup is signed off at slow, hold at fast
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# synthesis
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan: core from the first synthesis, die about 10 um larger on every side (on the site and row grid)
+export RTR_CORE_WIDTH  = 1920.48
+export RTR_CORE_HEIGHT = 2226.42
+export RTR_MARGIN_X = 10.08
+export RTR_MARGIN_Y = 11.34
+export CORE_AREA = $(shell awk 'BEGIN { print $(RTR_MARGIN_X), $(RTR_MARGIN_Y), $(RTR_MARGIN_X) + $(RTR_CORE_WIDTH), $(RTR_MARGIN_Y) + $(RTR_CORE_HEIGHT) }')
+export DIE_AREA  = $(shell awk 'BEGIN { print 0, 0, 2 * $(RTR_MARGIN_X) + $(RTR_CORE_WIDTH), 2 * $(RTR_MARGIN_Y) + $(RTR_CORE_HEIGHT) }')
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(RTR_FLOW_DIR)/make_tracks.tcl
+export MACRO_PLACEMENT_TCL = $(RTR_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(RTR_FLOW_DIR)/pins.tcl
+export PRE_TAPCELL_TCL = $(RTR_FLOW_DIR)/regions.tcl
+export PDN_TCL = $(RTR_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# placement stops at 5% overflow, because at 10% it left 164 cells on the SRAMs and in their pin channels
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
+
+# repair
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100

@@ -1,0 +1,2 @@
+# buffers that global placement added get their supplies
+global_connect

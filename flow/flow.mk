@@ -1,0 +1,43 @@
+RTR_ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+RTR_FLOW_VARIANT ?= base
+RTR_WORK = $(RTR_ROOT_DIR)/build/flow
+RTR_RESULTS = $(RTR_WORK)/results/ihp-sg13g2/rtr/$(RTR_FLOW_VARIANT)
+RTR_REPORTS = $(RTR_WORK)/reports/ihp-sg13g2/rtr/$(RTR_FLOW_VARIANT)
+RTR_LOGS = $(RTR_WORK)/logs/ihp-sg13g2/rtr/$(RTR_FLOW_VARIANT)
+
+# the platform's list minus sg13g2_slgcp_1, which the clock gates use
+RTR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+RTR_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RTR_ROOT_DIR)/flow/config.mk \
+	WORK_HOME=$(RTR_WORK) FLOW_VARIANT=$(RTR_FLOW_VARIANT) \
+	NUM_CORES=8 DONT_USE_CELLS="$(RTR_DONT_USE)" \
+	$(if $(RTR_VERILOG),VERILOG_FILES="$(RTR_VERILOG)") \
+	$(if $(RTR_SDC),SDC_FILE=$(RTR_SDC))
+
+.PHONY: synth floorplan place check_place check_floorplan
+
+synth:
+	$(RTR_ORFS) synth
+
+floorplan: synth
+	$(RTR_ORFS) floorplan
+
+place: floorplan
+	$(RTR_ORFS) 3_3_place_gp
+	$(MAKE) -f $(RTR_ROOT_DIR)/flow/flow.mk check_place
+
+# unconstrained endpoints, unmatched names, illegal macros and open supplies stop the flow here
+check_place:
+	cd $(RTR_ROOT_DIR) && for mode in func shift; do \
+		RTR_MODE=$$mode RTR_ODB=$(RTR_RESULTS)/3_3_place_gp.odb RTR_REPORT=$(RTR_REPORTS)/check_place_$$mode.rpt \
+		openroad -exit -no_init -threads 4 -log $(RTR_LOGS)/check_place_$$mode.log flow/check_place.tcl || exit 1; \
+	done
+
+check_floorplan:
+	cd $(RTR_ROOT_DIR) && openroad -exit -no_init -threads 4 -python scripts/check_floorplan.py \
+		--odb $(RTR_RESULTS)/3_3_place_gp.odb --floorplan $(RTR_RESULTS)/2_floorplan.odb --config flow/config.mk \
+		$(foreach key,$(patsubst check_floorplan/%,%,$(filter check_floorplan/%,$(OWN_PENDING))),--pending $(key))

@@ -1,0 +1,130 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+
+# fence of 50% cell density, so that scan and repair can grow inside it
+set fence_density 0.5
+# receive registers stay within 150 um of their pins, which stand 10 um outside the core
+set receive_depth [expr {round(140.0 * $dbu)}]
+
+# one fence: region, box and group of the given instances
+proc make_fence {name box members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x1 y1 x2 y2
+  puts [format "fence %s: %d cells, %.1f %.1f %.1f %.1f um" $name [llength $members] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc snap {value origin step} {
+  return [expr {$origin + int(round(double($value - $origin) / $step)) * $step}]
+}
+
+# bank registers and their tie cells in the pin channel of each sram pair
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(RTR_SRAM_MASTER)} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
+
+set pair 0
+foreach {lower upper} $srams {
+  set members {}
+  foreach sram [list $lower $upper] {
+    # the bank is two levels above the macro: rtr_bank, then rtr_sram_2p_256x32
+    set prefix "[join [lrange [split [$sram getName] /] 0 end-2] /]/"
+    foreach inst [$block getInsts] {
+      if {$inst ne $sram && [string first $prefix [$inst getName]] == 0} {
+        lappend members $inst
+      }
+    }
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        set cell [[$driver getInst] getMaster]
+        if {[$driver isOutputSignal] && [string match *tie* [$cell getName]]} {
+          lappend members [$driver getInst]
+        }
+      }
+    }
+  }
+  if {![llength $members]} {
+    utl::error FLW 903 "no bank cells found beside [$lower getName]"
+  }
+  set box [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] [$core xMax] [[$upper getBBox] yMin]]
+  make_fence bank_channel$pair $box [lsort -unique $members]
+  incr pair
+}
+
+# receive unit of each fabric port next to its pins
+foreach port {0 1 2 3 4 5} {
+  # registers on the port's rx clock, and the rest of its receive unit
+  set members {}
+  foreach cell [all_registers -cells -clock [get_clocks rx_clk$port]] {
+    lappend members [sta::sta_to_db_inst $cell]
+  }
+  # database names keep the backslashes of escaped brackets
+  foreach inst [$block getInsts] {
+    if {[regexp "\\\[$port\\\]\[^/\]*/receive/" [string map {\\ {}} [$inst getName]]]} {
+      lappend members $inst
+    }
+  }
+  set members [lsort -unique $members]
+  if {![llength $members]} {
+    utl::error FLW 904 "no receive registers found for port $port"
+  }
+
+  set xs {}
+  set ys {}
+  foreach bterm [$block getBTerms] {
+    if {![string match fab${port}_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set north [expr {[tcl::mathfunc::max {*}$ys] >= [$die yMax]}]
+  if {!$north} {
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+  }
+
+  set length [expr {max($high - $low, [cell_area $members] / $fence_density / $receive_depth)}]
+  set center [expr {($low + $high) / 2.0}]
+  if {$north} {
+    set x1 [snap [expr {$center - $length / 2}] [$core xMin] $site_width]
+    set x2 [snap [expr {$center + $length / 2}] [$core xMin] $site_width]
+    set y1 [snap [expr {[$core yMax] - $receive_depth}] [$core yMin] $row_height]
+    set box [list $x1 $y1 $x2 [$core yMax]]
+  } else {
+    set y1 [snap [expr {$center - $length / 2}] [$core yMin] $row_height]
+    set y2 [snap [expr {$center + $length / 2}] [$core yMin] $row_height]
+    set x2 [snap [expr {[$core xMin] + $receive_depth}] [$core xMin] $site_width]
+    set box [list [$core xMin] $y1 $x2 $y2]
+  }
+  make_fence receive$port $box $members
+}

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is the
+functional mode at the slow corner (setup) and the fast corner (hold), on
+parasitics estimated from global placement with ideal clocks and no scan.
+Area is the standard-cell area of the database at the stage reached, without
+the eight SRAMs (770,133 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001-first-placement
+     - global placement
+     - -10.787
+     - -18,817
+     - -0.782
+     - 0.099
+     - not run
+     - 1,678,719
+   * - 002-overflow
+     - global placement
+     - -10.054
+     - -18,110
+     - -0.782
+     - 0.049
+     - not run
+     - 1,681,116

@@ -1,0 +1,245 @@
+import argparse
+import re
+import sys
+
+import odb
+
+UTILIZATION = 0.56
+UTILIZATION_TOLERANCE = 0.02
+CHANNEL_UM = 70.0
+SCAN_CHAINS = 10
+SCAN_FLOP_AREA_UM2 = 63.5
+SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+BANK_GROUP = re.compile(r"bank_channel\d+$")
+
+results = []
+
+
+def report(key, passed, detail):
+    results.append((key, passed, detail))
+
+
+def make_settings(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?+]?=\s*(.*?)\s*$")
+    with open(path) as config:
+        for line in config:
+            match = pattern.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run as: openroad -exit -no_init -python scripts/check_floorplan.py --odb ... --floorplan ... --config flow/config.mk")
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--floorplan", required=True, help="database at the end of the floorplan, for utilization")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", action="append", default=[], help="key of a check that is allowed to fail")
+    args = parser.parse_args()
+
+    settings = make_settings(args.config)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, args.odb) is None:
+        print(f"FAIL read: cannot read {args.odb}")
+        return 1
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    core = box(block.getCoreArea())
+    die = box(block.getDieArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    row = block.getRows()[0]
+    row_height = row.getSite().getHeight()
+    site_width = row.getSite().getWidth()
+
+    insts = list(block.getInsts())
+    macros = sorted((i for i in insts if i.getMaster().isBlock()), key=lambda i: i.getBBox().yMin())
+    cells = [i for i in insts if not i.getMaster().isBlock() and not i.getMaster().isFiller()]
+
+    # utilization at the floorplan, with plain registers counted at their scan size until scan is inserted
+    floorplan_db = odb.dbDatabase.create()
+    if odb.read_db(floorplan_db, args.floorplan) is None:
+        print(f"FAIL read: cannot read {args.floorplan}")
+        return 1
+    floorplan_insts = list(floorplan_db.getChip().getBlock().getInsts())
+    floorplan_cells = [i for i in floorplan_insts if not i.getMaster().isBlock() and not i.getMaster().isFiller()]
+    cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in floorplan_cells)
+    macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in floorplan_insts if i.getMaster().isBlock())
+    plain_flops = [i for i in floorplan_cells if i.getMaster().isSequential() and not i.getMaster().getName().startswith("sg13g2_sdf")]
+    scan_growth = sum(SCAN_FLOP_AREA_UM2 * dbu * dbu - i.getMaster().getWidth() * i.getMaster().getHeight() for i in plain_flops)
+    utilization = (cell_area + macro_area + max(scan_growth, 0)) / core_area
+    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{100 * utilization:.1f}% with {len(plain_flops)} registers at scan size "
+           f"(cells {cell_area / dbu / dbu:.0f} um2, macros {macro_area / dbu / dbu:.0f} um2, core {core_area / dbu / dbu:.0f} um2), "
+           f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
+
+    # sram column: eight macros against the east edge from the south edge, facing pairs, back to back
+    problems = []
+    orientations = []
+    if len(macros) != 8:
+        problems.append(f"{len(macros)} macros, 8 expected")
+    xs = {m.getBBox().xMin() for m in macros}
+    if len(xs) > 1:
+        problems.append("macros are not in one column")
+    if any((x - core[0]) % site_width or (m.getBBox().yMin() - core[1]) % row_height for x, m in ((m.getBBox().xMin(), m) for m in macros)):
+        problems.append("macros off the site and row grid")
+    for m in macros:
+        b = box(m.getBBox())
+        if core[2] - b[2] >= site_width or b[2] > core[2]:
+            problems.append(f"{m.getName()} is not against the east edge of the core")
+    if macros and macros[0].getBBox().yMin() - core[1] >= row_height:
+        problems.append("the column does not start at the south edge of the core")
+    channels = []
+    for index, m in enumerate(macros):
+        wanted = "MX" if index % 2 == 0 else "R0"
+        orientations.append(f"{m.getName()}={m.getOrient()}")
+        if m.getOrient() != wanted:
+            problems.append(f"{m.getName()} is {m.getOrient()}, {wanted} expected")
+        if index + 1 < len(macros):
+            gap = macros[index + 1].getBBox().yMin() - m.getBBox().yMax()
+            if index % 2 == 0:
+                channels.append((m.getBBox().xMin(), m.getBBox().yMax(), core[2], macros[index + 1].getBBox().yMin()))
+                if not CHANNEL_UM * dbu <= gap < CHANNEL_UM * dbu + row_height:
+                    problems.append(f"channel above {m.getName()} is {gap / dbu:.2f} um")
+            elif gap >= row_height or gap < 0:
+                problems.append(f"pairs are {gap / dbu:.2f} um apart above {m.getName()}")
+    orientation_problems = [p for p in problems if " is MX" in p or " is R0" in p or " is R" in p or " is M" in p]
+    report("orientation", not orientation_problems, "; ".join(orientation_problems) or "lower MX, upper R0 in every pair")
+    column_problems = [p for p in problems if p not in orientation_problems]
+    report("column", not column_problems, "; ".join(column_problems) or
+           f"x {min(xs) / dbu if xs else 0:.2f} um, top {macros[-1].getBBox().yMax() / dbu if macros else 0:.2f} um, "
+           f"channels {', '.join(f'{(c[3] - c[1]) / dbu:.2f}' for c in channels)} um")
+
+    # keep-outs: channels hold only their banks' registers and ties, and no cell overlaps a macro
+    intruders = []
+    for inst in cells:
+        b = box(inst.getBBox())
+        if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+            intruders.append(f"{inst.getName()} unplaced")
+            continue
+        # centres, because global placement is not legalized yet
+        x, y = (b[0] + b[2]) // 2, (b[1] + b[3]) // 2
+        centre = (x, y, x + 1, y + 1)
+        if any(overlaps(centre, box(m.getBBox())) for m in macros):
+            intruders.append(f"{inst.getName()} on a macro")
+            continue
+        if any(overlaps(centre, c) for c in channels):
+            group = inst.getGroup()
+            if group is None or not BANK_GROUP.match(group.getName()):
+                if not inst.getMaster().getName().startswith("sg13g2_tie"):
+                    intruders.append(inst.getName())
+    report("keepout", not intruders, f"{len(intruders)} cells where only bank registers and ties may stand"
+           + (f": {', '.join(intruders[:5])}" if intruders else ""))
+
+    # pin sides
+    column_top = max((m.getBBox().yMax() for m in macros), default=core[3])
+    column_west = min((m.getBBox().xMin() for m in macros), default=core[2])
+    sides = {
+        "north": re.compile(r"fab[012]_"),
+        "west": re.compile(r"fab[345]_"),
+        "east": re.compile(r"(loc_|apb_|pclk$|presetn$|irq$)"),
+        "south": re.compile(r"(core_clk|rst_n|test_mode|scan_en|scan_in|scan_out)"),
+    }
+    misplaced = []
+    centers = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        shape = box(bterm.getBBox())
+        x, y = (shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2
+        side = "north" if shape[3] >= die[3] else "south" if shape[1] <= die[1] else "east" if shape[2] >= die[2] else "west" if shape[0] <= die[0] else "inside"
+        wanted = [s for s, p in sides.items() if p.match(name)]
+        if side not in wanted:
+            misplaced.append(f"{name} on {side}")
+        elif side == "east" and y < column_top:
+            misplaced.append(f"{name} beside the sram column")
+        elif side == "south" and x > column_west:
+            misplaced.append(f"{name} below the sram column")
+        port = re.match(r"fab(\d)_", name)
+        if port:
+            centers.setdefault(int(port.group(1)), []).append(x if side == "north" else y)
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                if shape.getTechLayer().getName() not in SIGNAL_LAYERS:
+                    misplaced.append(f"{name} on {shape.getTechLayer().getName()}")
+    mean = {port: sum(v) / len(v) for port, v in centers.items()}
+    if len(mean) == 6 and not (mean[0] < mean[1] < mean[2] and mean[3] > mean[4] > mean[5]):
+        misplaced.append("fabric ports out of order")
+    report("pins", not misplaced, f"{len(misplaced)} misplaced" + (f": {', '.join(misplaced[:5])}" if misplaced else ""))
+
+    # routing layers: flow setting, and no signal wire above Metal5
+    high = []
+    if settings.get("MAX_ROUTING_LAYER") != "Metal5":
+        high.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for layer in {s.getTechLayer().getName() for s in wire.getGeometry(False) if s.getTechLayer()}:
+            if layer.startswith("TopMetal"):
+                high.append(f"{net.getName()} on {layer}")
+    report("layers", not high, "; ".join(high[:5]) or "signals on Metal2 to Metal5")
+
+    # scan chains: from scan_in[k] through scan flops to scan_out[k]
+    scan_flops = [i for i in cells if i.getMaster().getName().startswith("sg13g2_sdf")]
+    lengths = []
+    for k in range(SCAN_CHAINS):
+        bterm = block.findBTerm(f"scan_in[{k}]")
+        length = 0
+        net = bterm.getNet() if bterm else None
+        visited = set()
+        while net is not None and net.getId() not in visited:
+            visited.add(net.getId())
+            following = None
+            for iterm in net.getITerms():
+                master = iterm.getInst().getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if pin == "SCD" or (pin in ("D", "A") and re.match(r"sg13g2_(dll|buf|dlygate)", master)):
+                    following = iterm
+                    break
+            if following is None:
+                break
+            if following.getMTerm().getName() == "SCD":
+                length += 1
+            output = following.getInst().findITerm("Q") or following.getInst().findITerm("X")
+            net = output.getNet() if output else None
+        out = block.findBTerm(f"scan_out[{k}]")
+        ends = out is not None and net is not None and out.getNet() is not None and out.getNet().getId() == net.getId()
+        lengths.append(length if ends else 0)
+    if not scan_flops or not any(lengths):
+        report("scan", False, "not present")
+    else:
+        even = min(lengths) > 0 and max(lengths) <= min(lengths) * 1.02 + 1
+        report("scan", even and len(lengths) == SCAN_CHAINS,
+               f"{SCAN_CHAINS} chains, lengths {lengths}, {len(scan_flops)} scan flops")
+
+    failed = 0
+    for key, passed, detail in results:
+        if passed:
+            state = "PASS"
+            if key in args.pending:
+                state = "FAIL"
+                detail += " (listed as pending but passes)"
+                failed += 1
+        elif key in args.pending:
+            state = "PENDING"
+        else:
+            state = "FAIL"
+            failed += 1
+        print(f"{state} {key}: {detail}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -329,6 +329,21 @@ module rtr_tb;
                                                    tx_valid, tx_oe, tx_arb, tx_ack, tx_nack));
     end
 
+  // the divider is held in core reset, so the forwarded clocks stop
+  logic [5:0] clk_out_held;
+  int reset_cycles;
+
+  always @(negedge core_clk) begin
+    if (rst_n)
+      reset_cycles = 0;
+    else begin
+      if (reset_cycles > 2 && clk_out != clk_out_held)
+        fail_once("forwarded clock in reset", $sformatf("forwarded clocks toggle during core reset (%b, then %b)", clk_out_held, clk_out));
+      clk_out_held = clk_out;
+      reset_cycles++;
+    end
+  end
+
   // helpers
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
@@ -440,7 +455,7 @@ module rtr_tb;
     presetn = 1'b0;
     wait_cycles(8);
     presetn = 1'b1;
-    wait_cycles(12);
+    wait_cycles(13);
     #1.0;
     rst_n = 1'b1;
 
@@ -574,6 +589,13 @@ module rtr_tb;
     if (interleaves[LOCAL] == 0)
       fail("priority: no priority packet interleaved into the normal packet leaving the local port");
 
+    // host stalls a priority packet while the normal channel is empty
+    host_ready_percent = 0;
+    send(5, packet_to(1, pack_node(0, 0, 0), 40));
+    wait_cycles(300);
+    host_ready_percent = 100;
+    drain(2000, "priority to a stalled host");
+
     // local ingress, after word 0 and after word 1
     normal = packet_to(0, node_beyond(2, 2), 40);
     normal.embed = packet_to(1, node_beyond(0, 2), 8);
@@ -584,6 +606,10 @@ module rtr_tb;
     normal.embed_after = 1;
     send(LOCAL, normal);
     drain(2000, "priority on the local input");
+
+    // every copy a neighbour acknowledged is counted once on its output
+    for (int p = 0; p < 6; p++)
+      apb_expect(REG_PKT_OUT + 12'(4 * p), delivered_count[p], 32'hFFFF, $sformatf("PKT_OUT[%0d] against the acknowledged copies", p));
   endtask
 
   function automatic logic [14:0] random_destination();
@@ -689,6 +715,23 @@ module rtr_tb;
       fail($sformatf("contention: FAULT_STATUS %h lacks the answer timeout of output 1", value));
     apb_write(REG_FAULT_STATUS, 32'hFFFF_FFFF);
     apb_write(REG_WDOG_ANSWER, 32'd1024);
+
+    // every slot filled behind outputs 3 and 5, whose answers are held, then drained through them
+    answer_hold[3] = -1;
+    answer_hold[5] = -1;
+    pause_senders(1'b1);
+    for (int i = 0; i < 7; i++)
+      for (int p = 0; p < 7; p++)
+        if (p != 3 && p != 5)
+          send(p, packet_to(0, node_beyond(3, 2), 8));
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < 5; p++)
+        send(p, packet_to(1, node_beyond(5, 2), 8));
+    pause_senders(1'b0);
+    wait_cycles(500);
+    answer_hold[3] = 0;
+    answer_hold[5] = 0;
+    drain(8000, "contention, every slot held");
   endtask
 
   // a neighbour stops in mid-packet, or never answers
@@ -738,6 +781,24 @@ module rtr_tb;
       fail("neighbour_reset: WDOG_EVENT[5] did not count the answer timeout");
     if (delivered_count[5] != 1 || delivered_count[2] != 1)
       fail("neighbour_reset: replayed packets were not delivered once each");
+
+    // the oldest of two packets loses its answer and times out, so the second, whose own answer was
+    // ignored, is sent again at once
+    for (int vc = 0; vc < 2; vc++) begin
+      bench_packet second;
+      silent[2] = 1;
+      send(4, packet_to(vc, node_beyond(2, 2), 8));
+      second = packet_to(vc, node_beyond(2, 2), 8);
+      send(4, second);
+      records[second.tag].may_duplicate = 1;
+      drain(3000, "neighbour_reset, second packet after a lost answer");
+      for (int i = 0; i < 60 && records[second.tag].delivered < 2; i++)
+        wait_cycles(8);
+      drain(1000, "neighbour_reset, second packet sent again");
+      if (records[second.tag].delivered != 2)
+        fail($sformatf("neighbour_reset: channel %0d packet %0d behind a lost answer was acknowledged %0d times, expected 2 (sent again)",
+                       vc, second.tag, records[second.tag].delivered));
+    end
   endtask
 
   // crc and length errors
@@ -789,6 +850,22 @@ module rtr_tb;
     for (int p = 3; p < 6; p++)
       if (late_nacks_seen[p] < 2)
         fail($sformatf("crc_error: input %0d sent %0d late nacks, expected 2", p, late_nacks_seen[p]));
+
+    // a fragment refused by a disabled input lends nothing to the next packet of that input
+    set_port_ctrl(32'h0000_0079);
+    for (int p = 1; p < 3; p++) begin
+      packet = packet_to(0, node_beyond(0, 2), 8);
+      void'(packet.words.pop_back());
+      while (packet.words.size() > 2)
+        void'(packet.words.pop_back());
+      packet.bad_length = 1;
+      send(p, packet);
+    end
+    wait_cycles(120);
+    set_port_ctrl(32'h0000_007F);
+    for (int p = 1; p < 3; p++)
+      send(p, packet_to(0, node_beyond(4, 2), 8));
+    drain(3000, "crc_error, packet after a refused fragment");
   endtask
 
   // full buffers for a neighbour that refuses everything
@@ -1194,6 +1271,26 @@ module rtr_tb;
     drain(2000, "link_fairness, link 2 back");
     if (delivered_count[2] == 0)
       fail("link_fairness: link 2 carried nothing after it returned");
+
+    // every link loses its clock twice, and the second loss is flagged like the first
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 6; p++)
+        clock_run[p] = 1'b0;
+      wait_cycles(200);
+      apb_read(REG_FAULT_STATUS, value);
+      if (value[5:0] != 6'h3F)
+        fail($sformatf("link_fairness: FAULT_STATUS %h after every clock stopped, loss %0d", value, round + 1));
+      for (int p = 0; p < 6; p++)
+        clock_run[p] = 1'b1;
+      wait_cycles(40);
+      apb_write(REG_FAULT_STATUS, 32'h3F);
+      apb_read(REG_FAULT_STATUS, value);
+      if (value[5:0] != 6'h0)
+        fail($sformatf("link_fairness: FAULT_STATUS %h after the clocks returned and the bits were cleared", value));
+    end
+    for (int p = 0; p < 6; p++)
+      send(p, packet_to(0, node_beyond((p + 3) % 6, 2), 8));
+    drain(3000, "link_fairness, every link back");
   endtask
 
   function automatic logic [14:0] illegal_node();
@@ -1224,6 +1321,30 @@ module rtr_tb;
         send(p, packet);
       end
     drain(8000, "routing, random");
+
+    // an idle router takes the lowest-numbered of two best paths
+    for (int p = 0; p < 6; p++) begin
+      int x0, y0, z0, x1, y1, z1;
+      logic [6:0] best;
+      logic [6:0] nofar;
+      bit legal;
+      int hops;
+      int lowest;
+      port_vector(p, x0, y0, z0);
+      port_vector((p + 1) % 6, x1, y1, z1);
+      destination = pack_node(2 * x0 + x1, 2 * y0 + y1, 2 * z0 + z1);
+      route_sets(node_x, node_y, node_z, radius, destination, legal, hops, best, nofar);
+      lowest = -1;
+      for (int o = 5; o >= 0; o--)
+        if (best[o])
+          lowest = o;
+      packet = packet_to(0, destination, 8);
+      send(LOCAL, packet);
+      drain(1000, "routing, two best paths");
+      if (records[packet.tag].exit_port != lowest)
+        fail($sformatf("routing: packet %0d with best paths %b left on %0d, expected the lowest free one, %0d",
+                       packet.tag, best, records[packet.tag].exit_port, lowest));
+    end
 
     // deroute around a busy best path
     send(3, packet_to(0, node_beyond(0, 2), 40));

@@ -21,6 +21,7 @@ module rtr_buffer
   input  logic [6:0][1:0][6:0]  in_route_best,
   input  logic [6:0][1:0][6:0]  in_route_nofar,
   input  logic [6:0][1:0]       in_route_fault,
+  input  logic [6:0][1:0]       in_route_eject,
   input  logic [6:0][1:0]       in_end_valid,
   input  logic [6:0][1:0]       in_end_good,
 
@@ -57,15 +58,12 @@ module rtr_buffer
   logic [SLOTS-1:0][6:0] slot_nofar;
   logic [SLOTS-1:0]      grant;
   logic [SLOTS-1:0][2:0] grant_output;
-  logic [SLOTS-1:0]      grant_queued;
   logic [SLOTS-1:0]      grant_second;
   logic [SLOTS-1:0]      grant_nofar;
   logic [SLOTS-1:0]      stall;
   logic [SLOTS-1:0]      present_request;
-  logic [6:0][1:0]       first_owner;
   logic [6:0]            output_granted;
   logic [6:0][1:0]       issue_last;
-  logic [6:0][1:0]       issue_from_queued;
 
   logic                  bank_vc;
   logic [7:0]            write_enable;
@@ -96,9 +94,6 @@ module rtr_buffer
   logic [6:0]            reset_delayed;
   logic [6:0]            reset_delayed2;
   logic [6:0]            output_hold;
-  logic [6:0][5:0]       deliver_index;
-  logic [6:0]            deliver_last;
-  logic [6:0][5:0]       deliver_length;
 
   rtr_slot_table #(
     .SLOTS(SLOTS)
@@ -119,6 +114,7 @@ module rtr_buffer
     .in_route_best(in_route_best),
     .in_route_nofar(in_route_nofar),
     .in_route_fault(in_route_fault),
+    .in_route_eject(in_route_eject),
     .in_end_valid(in_end_valid),
     .in_end_good(in_end_good),
     .out_word_ready(out_word_ready),
@@ -129,15 +125,12 @@ module rtr_buffer
     .slot_nofar(slot_nofar),
     .grant(grant),
     .grant_output(grant_output),
-    .grant_queued(grant_queued),
     .grant_second(grant_second),
     .grant_nofar(grant_nofar),
     .stall(stall),
     .present_request(present_request),
-    .first_owner(first_owner),
     .output_granted(output_granted),
     .issue_last(issue_last),
-    .issue_from_queued(issue_from_queued),
     .bank_vc(bank_vc),
     .write_enable(write_enable),
     .write_address(write_address),
@@ -168,16 +161,9 @@ module rtr_buffer
     .slot_best(slot_best),
     .slot_nofar(slot_nofar),
     .issue_last(issue_last),
-    .issue_from_queued(issue_from_queued),
-    .deliver_valid(out_word_valid),
-    .deliver_index(deliver_index),
-    .deliver_last(deliver_last),
-    .deliver_length(deliver_length),
-    .first_owner(first_owner),
     .output_granted(output_granted),
     .grant(grant),
     .grant_output(grant_output),
-    .grant_queued(grant_queued),
     .grant_second(grant_second),
     .grant_nofar(grant_nofar),
     .stall(stall),
@@ -251,14 +237,5 @@ module rtr_buffer
     .out_word_nofar(out_word_nofar),
     .out_word_fault(out_word_fault)
   );
-
-  // length field of word 1 as it leaves, for the early grant of the next packet
-  always_comb begin
-    for (int o = 0; o < 7; o++) begin
-      deliver_index[o] = out_word_index[o][0];
-      deliver_last[o] = out_word_last[o][0];
-      deliver_length[o] = out_word_data[o][0][W1_LENGTH_LSB +: 6];
-    end
-  end
 
 endmodule

@@ -20,6 +20,7 @@ module rtr_slot_table
   input  logic [6:0][1:0][6:0]  in_route_best,
   input  logic [6:0][1:0][6:0]  in_route_nofar,
   input  logic [6:0][1:0]       in_route_fault,
+  input  logic [6:0][1:0]       in_route_eject,
   input  logic [6:0][1:0]       in_end_valid,
   input  logic [6:0][1:0]       in_end_good,
 
@@ -32,15 +33,12 @@ module rtr_slot_table
   output logic [SLOTS-1:0][6:0] slot_nofar,
   input  logic [SLOTS-1:0]      grant,
   input  logic [SLOTS-1:0][2:0] grant_output,
-  input  logic [SLOTS-1:0]      grant_queued,
   input  logic [SLOTS-1:0]      grant_second,
   input  logic [SLOTS-1:0]      grant_nofar,
   input  logic [SLOTS-1:0]      stall,
   input  logic [SLOTS-1:0]      present_request,
-  input  logic [6:0][1:0]       first_owner,
   input  logic [6:0]            output_granted,
   output logic [6:0][1:0]       issue_last,
-  output logic [6:0][1:0]       issue_from_queued,
 
   output logic                  bank_vc,
   output logic [7:0]            write_enable,
@@ -141,6 +139,7 @@ module rtr_slot_table
   // slot state
   logic [SLOTS-1:0]       busy;
   logic [SLOTS-1:0]       writing;
+  logic [SLOTS-1:0]       ahead;
   logic [SLOTS-1:0]       good;
   logic [SLOTS-1:0][2:0]  writer;
   logic [SLOTS-1:0][5:0]  write_count;
@@ -150,9 +149,9 @@ module rtr_slot_table
   logic [SLOTS-1:0][6:0]  best;
   logic [SLOTS-1:0][6:0]  nofar;
   logic [SLOTS-1:0]       fault;
+  logic [SLOTS-1:0]       exception;
   logic [SLOTS-1:0]       stalled;
   logic [SLOTS-1:0]       owned;
-  logic [SLOTS-1:0]       queued;
   logic [SLOTS-1:0]       held;
   logic [SLOTS-1:0]       second;
   logic [SLOTS-1:0][2:0]  reader;
@@ -160,6 +159,11 @@ module rtr_slot_table
   logic [SLOTS-1:0][5:0]  read_count;
   logic [SLOTS-1:0][1:0]  backoff;
   logic [SLOTS-1:0][2:0]  age;
+
+  // the slot that takes words, routes and ends for its input
+  logic [SLOTS-1:0]       filling;
+
+  assign filling = writing & ~ahead;
 
   // timers
   logic [3:0]  phase_hit;
@@ -202,60 +206,39 @@ module rtr_slot_table
     end
   end
 
-  // route bus
-  logic [PAIRS-1:0]       route_live;
-  logic [PAIRS-1:0]       route_pending;
-  logic [PAIRS-1:0]       route_offer;
-  logic [PAIRS-1:0]       route_pick;
-  logic [PAIRS-1:0]       route_cancel;
-  logic [PAIRS-1:0][14:0] route_live_data;
-  logic [PAIRS-1:0][14:0] route_held;
-  logic [PAIRS-1:0][5:0]  pair_slot;
-  logic [5:0]             claim2_index;
-  logic [14:0]            route_bus;
-  logic [5:0]             route_bus_slot;
-  logic [7:0]             route_slot_high;
-  logic [7:0]             route_slot_low;
-  logic [SLOTS-1:0]       route_load;
-  logic                   route_bus_valid;
-  logic                   eject_write;
-  logic [5:0]             eject_index;
-  logic [SLOTS-1:0]       eject_candidate;
-  logic [SLOTS-1:0]       eject_mark;
-
-  // claim pipeline
-  logic [6:0]        reset_seen;
-  logic [PAIRS-1:0]  claim_request;
-  logic [PAIRS-1:0]  claim_pick;
-  logic [PAIRS-1:0]  claim_inflight;
-  logic              claim1_valid;
-  logic [PAIRS-1:0]  claim1_pair;
-  logic [2:0]        claim1_port;
-  logic              claim1_priority;
-  logic [14:0]       claim1_sender;
-  logic [14:0]       claim1_dest;
-  logic [14:0]       pick_sender;
-  logic [14:0]       pick_dest;
-  logic [SLOTS-1:0]  stalled_match;
-  logic [SLOTS-1:0]  open_slot;
-  logic [SLOTS-1:0]  open_first;
-  logic [SLOTS-1:0]  claim1_slot;
-  logic              claim1_ok;
-  logic              claim2_valid;
-  logic              claim2_ok;
-  logic [PAIRS-1:0]  claim2_pair;
-  logic [2:0]        claim2_port;
-  logic [SLOTS-1:0]  claim2_slot;
-  logic [14:0]       claim2_sender;
-  logic [14:0]       claim2_dest;
-  logic              claim2_live;
-  logic [SLOTS-1:0]  claim_init;
-
-  assign claim_inflight = ({PAIRS{claim1_valid}} & claim1_pair) | ({PAIRS{claim2_valid}} & claim2_pair);
+  // claim, answered at the next edge
+  // The slot of each phase is prepared from flops, so the pick only selects among four
+  // candidates. The match against stalled slots comes last and only sets the data of the
+  // claimed slot: a refused claim leaves an ended bad slot, which is freed in the next cycle.
+  logic [6:0]             reset_seen;
+  logic [PAIRS-1:0]       claim_request;
+  logic [PAIRS-1:0]       claim_pick;
+  logic [PAIRS-1:0]       claim_done_next;
+  logic                   claim_live;
+  logic [2:0]             claim_port;
+  logic                   claim_priority;
+  logic [14:0]            claim_sender;
+  logic [14:0]            claim_dest;
+  logic [1:0]             base_phase;
+  logic                   claim_open;
+  logic                   claim_refused;
+  logic                   claim_ok;
+  logic [SLOTS-1:0]       stalled_match;
+  logic [SLOTS-1:0]       open_slot;
+  logic [3:0][SLOTS-1:0]  phase_candidate;
+  logic [3:0]             open_by_phase;
+  logic [3:0]             open_in_turn;
+  logic [3:0]             turn_pick;
+  logic [3:0]             phase_choice;
+  logic [SLOTS-1:0]       claim_slot;
+  logic [SLOTS-1:0]       claim_init;
+  logic [SLOTS-1:0][6:0]  writer_hot;
+  logic [PAIRS-1:0]       pair_open;
+  logic [PAIRS-1:0][1:0]  pair_base;
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_seen[q / 2] & ~claim_inflight[q] & ~route_pending[q];
+      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_seen[q / 2] & ~in_claim_done[q / 2][q % 2];
     end
   end
 
@@ -268,92 +251,152 @@ module rtr_slot_table
     .grant(claim_pick)
   );
 
+  // phase of the open packet of every input and channel, else this cycle's
   always_comb begin
-    pick_sender = '0;
-    pick_dest = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int p = 0; p < 7; p++) begin
+        writer_hot[s][p] = filling[s] & (writer[s] == 3'(p));
+      end
+    end
     for (int q = 0; q < PAIRS; q++) begin
-      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
-      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
+      logic [1:0] phase;
+      logic       open;
+      phase = '0;
+      open = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (is_priority(s) == (q % 2 == 1)) begin
+          open = open | writer_hot[s][q / 2];
+          phase = phase | (2'(slot_phase(s)) & {2{writer_hot[s][q / 2]}});
+        end
+      end
+      pair_open[q] = open & ~in_end_valid[q / 2][q % 2];
+      pair_base[q] = pair_open[q] ? phase : frame_phase;
     end
   end
 
+  // free slots whose partner is not being written, lowest of each phase
   always_comb begin
-    claim1_port = '0;
-    claim1_priority = 1'b0;
-    for (int q = 0; q < PAIRS; q++) begin
-      claim1_port = claim1_port | (3'(q / 2) & {3{claim1_pair[q]}});
-      claim1_priority = claim1_priority | (claim1_pair[q] & (q % 2 == 1));
-    end
-  end
-
-  // free slot of the class, partner not being written, partner slots last
-  always_comb begin
+    open_by_phase = '0;
     for (int s = 0; s < SLOTS; s++) begin
       logic partner_writing;
       partner_writing = 1'b0;
       if (has_partner(s)) begin
-        partner_writing = writing[partner_of(s)] | claim2_slot[partner_of(s)];
+        partner_writing = writing[partner_of(s)];
       end
-      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim1_sender) & (dest[s] == claim1_dest);
-      open_slot[s] = ~busy[s] & ~claim2_slot[s] & ~partner_writing & (is_priority(s) == claim1_priority);
-      open_first[s] = open_slot[s] & ((s % BANK_SLOTS) < 3);
+      open_slot[s] = ~busy[s] & ~partner_writing;
+      open_by_phase[slot_phase(s)] = open_by_phase[slot_phase(s)] | open_slot[s];
     end
-    claim1_slot = (|open_first) ? lowest(open_first) : lowest(open_slot);
-    claim1_ok = ~(|stalled_match) & (|open_slot);
+    for (int f = 0; f < 4; f++) begin
+      logic [SLOTS-1:0] in_phase;
+      for (int s = 0; s < SLOTS; s++) begin
+        in_phase[s] = open_slot[s] & (slot_phase(s) == f);
+      end
+      phase_candidate[f] = lowest(in_phase);
+    end
   end
 
-  assign claim2_live = claim2_valid & ~port_reset[claim2_port];
-  assign claim_init = claim2_slot & {SLOTS{claim2_live}};
+  always_comb begin
+    claim_sender = '0;
+    claim_dest = '0;
+    claim_port = '0;
+    claim_priority = 1'b0;
+    claim_open = 1'b0;
+    base_phase = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      claim_sender = claim_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
+      claim_dest = claim_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
+      claim_port = claim_port | (3'(q / 2) & {3{claim_pick[q]}});
+      claim_priority = claim_priority | (claim_pick[q] & (q % 2 == 1));
+      claim_open = claim_open | (claim_pick[q] & pair_open[q]);
+      base_phase = base_phase | (pair_base[q] & {2{claim_pick[q]}});
+    end
+  end
 
-  // The request mask uses last cycle's port reset to keep that input off the arbiter path.
-  // Both later stages drop a claim of a port in reset.
+  // Prefer the phase two cycles on from the base, when the input first offers word 0 after
+  // the answer or after the end of its open packet; a later phase leaves a gap at the packet
+  // boundary that the input never makes up at the link rate. Priority slots all have phase 3.
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      open_in_turn[d] = open_by_phase[2'(base_phase + 2'(d + 2))] & (2'(base_phase + 2'(d + 2)) != 2'd3);
+    end
+    turn_pick[0] = open_in_turn[0];
+    turn_pick[1] = open_in_turn[1] & ~open_in_turn[0];
+    turn_pick[2] = open_in_turn[2] & ~(|open_in_turn[1:0]);
+    turn_pick[3] = open_in_turn[3] & ~(|open_in_turn[2:0]);
+    phase_choice = '0;
+    for (int d = 0; d < 4; d++) begin
+      phase_choice[2'(base_phase + 2'(d + 2))] = turn_pick[d];
+    end
+    if (claim_priority) begin
+      phase_choice = {open_by_phase[3], 3'b000};
+    end
+    claim_slot = '0;
+    for (int f = 0; f < 4; f++) begin
+      claim_slot = claim_slot | (phase_candidate[f] & {SLOTS{phase_choice[f]}});
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim_sender) & (dest[s] == claim_dest) & (is_priority(s) == claim_priority);
+    end
+    claim_refused = |stalled_match;
+    claim_ok = (|phase_choice) & ~claim_refused;
+  end
+
+  // a port in reset gets no answer and no slot
+  assign claim_live = (|claim_request) & ~port_reset[claim_port];
+  assign claim_init = claim_slot & {SLOTS{claim_live}};
+
+  always_comb begin
+    for (int q = 0; q < PAIRS; q++) begin
+      claim_done_next[q] = claim_pick[q] & claim_live;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= '0;
-      claim1_valid <= 1'b0;
-      claim1_pair <= '0;
-      claim1_sender <= '0;
-      claim1_dest <= '0;
-      claim2_valid <= 1'b0;
-      claim2_ok <= 1'b0;
-      claim2_pair <= '0;
-      claim2_port <= '0;
-      claim2_slot <= '0;
-      claim2_sender <= '0;
-      claim2_dest <= '0;
+      in_claim_done <= '0;
+      in_claim_ok <= '0;
     end else begin
       reset_seen <= port_reset;
-      claim1_valid <= |claim_request;
-      claim1_pair <= claim_pick;
-      claim1_sender <= pick_sender;
-      claim1_dest <= pick_dest;
-      claim2_valid <= claim1_valid & ~port_reset[claim1_port];
-      claim2_ok <= claim1_ok;
-      claim2_pair <= claim1_pair;
-      claim2_port <= claim1_port;
-      claim2_slot <= claim1_slot & {SLOTS{claim1_valid & claim1_ok & ~port_reset[claim1_port]}};
-      claim2_sender <= claim1_sender;
-      claim2_dest <= claim1_dest;
+      for (int q = 0; q < PAIRS; q++) begin
+        in_claim_done[q / 2][q % 2] <= claim_done_next[q];
+        in_claim_ok[q / 2][q % 2] <= claim_done_next[q] & claim_ok;
+      end
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < PAIRS; q++) begin
-      in_claim_done[q / 2][q % 2] = claim2_live & claim2_pair[q];
-      in_claim_ok[q / 2][q % 2] = claim2_live & claim2_pair[q] & claim2_ok;
-    end
-  end
+  // Route decisions reach the slots over one bus, addressed by input and channel.
+  // A decision that loses waits in its channel's register, at most 13 cycles, well
+  // before the end of its packet, which comes at least six frames after word 1.
+  logic [PAIRS-1:0]       route_live;
+  logic [PAIRS-1:0]       route_pending;
+  logic [PAIRS-1:0]       route_offer;
+  logic [PAIRS-1:0]       route_pick;
+  logic [PAIRS-1:0]       route_cancel;
+  logic [PAIRS-1:0][15:0] route_live_data;
+  logic [PAIRS-1:0][15:0] route_held;
+  logic [15:0]            route_bus;
+  logic [2:0]             route_port;
+  logic                   route_vc;
+  logic                   route_any;
+  logic [SLOTS-1:0]       route_load;
+  logic                   eject_write;
+  logic [SLOTS-1:0]       eject_candidate;
+  logic [SLOTS-1:0]       eject_mark;
 
-  // Route decisions reach the slots over one bus. A decision that loses waits in its channel's register.
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
       route_live[q] = in_route_valid[q / 2][q % 2] & ~port_reset[q / 2];
-      route_live_data[q] = {in_route_fault[q / 2][q % 2], in_route_nofar[q / 2][q % 2], in_route_best[q / 2][q % 2]};
+      route_live_data[q] = {in_route_eject[q / 2][q % 2], in_route_fault[q / 2][q % 2], in_route_nofar[q / 2][q % 2], in_route_best[q / 2][q % 2]};
       route_cancel[q] = port_reset[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
     end
   end
 
   assign route_offer = route_live | route_pending;
+  assign route_any = |route_offer;
 
   rtr_round_robin #(
     .N(PAIRS)
@@ -364,34 +407,24 @@ module rtr_slot_table
     .grant(route_pick)
   );
 
-  // an age eject uses the bus in a cycle without route decisions
   always_comb begin
     route_bus = '0;
-    route_bus_slot = '0;
+    route_port = '0;
+    route_vc = 1'b0;
     for (int q = 0; q < PAIRS; q++) begin
-      route_bus = route_bus | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {15{route_pick[q]}});
-      route_bus_slot = route_bus_slot | (pair_slot[q] & {6{route_pick[q]}});
+      route_bus = route_bus | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {16{route_pick[q]}});
+      route_port = route_port | (3'(q / 2) & {3{route_pick[q]}});
+      route_vc = route_vc | (route_pick[q] & (q % 2 == 1));
     end
-    eject_index = '0;
+  end
+
+  // an age eject uses the bus in a cycle without route decisions, never on a slot presenting an output
+  assign eject_write = ~route_any & (|eject_candidate);
+
+  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      eject_index = eject_index | (6'(s) & {6{eject_mark[s]}});
-    end
-    eject_write = ~(|route_offer) & (|eject_candidate);
-    if (eject_write) begin
-      route_bus = 15'b000000001000000;
-      route_bus_slot = eject_index;
-    end
-    route_bus_valid = (|route_offer) | eject_write;
-    for (int i = 0; i < 8; i++) begin
-      route_slot_high[i] = route_bus_valid & (route_bus_slot[5:3] == 3'(i));
-      route_slot_low[i] = route_bus_slot[2:0] == 3'(i);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      route_load[s] = route_slot_high[s / 8] & route_slot_low[s % 8] & busy[s];
-    end
-    claim2_index = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      claim2_index = claim2_index | (6'(s) & {6{claim2_slot[s]}});
+      route_load[s] = (route_any & filling[s] & (writer[s] == route_port) & (is_priority(s) == route_vc))
+                    | (eject_write & eject_mark[s]);
     end
   end
 
@@ -399,26 +432,21 @@ module rtr_slot_table
     if (!rst_n) begin
       route_pending <= '0;
       route_held <= '0;
-      pair_slot <= '0;
     end else begin
       route_pending <= route_offer & ~route_pick & ~route_cancel;
       for (int q = 0; q < PAIRS; q++) begin
         if (route_live[q]) begin
           route_held[q] <= route_live_data[q];
         end
-        if (claim2_live & claim2_pair[q]) begin
-          pair_slot[q] <= claim2_index;
-        end
       end
     end
   end
 
   // port signals regrouped by virtual channel, selected by a slot's writer or reader
-  logic [1:0][6:0]      end_offered;
-  logic [1:0][6:0]      end_good_bits;
-  logic [1:0][6:0]      answer_offered;
-  logic [1:0][6:0]      ack_offered;
-  logic [1:0][6:0]      first_busy;
+  logic [1:0][6:0] end_offered;
+  logic [1:0][6:0] end_good_bits;
+  logic [1:0][6:0] answer_offered;
+  logic [1:0][6:0] ack_offered;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
@@ -427,37 +455,42 @@ module rtr_slot_table
         end_good_bits[v][p] = in_end_good[p][v];
         answer_offered[v][p] = (out_ack[p][v] | out_nack[p][v]) & ~port_reset[p];
         ack_offered[v][p] = out_ack[p][v];
-        first_busy[v][p] = first_owner[p][v];
       end
     end
   end
 
   // per-slot events
   logic [SLOTS-1:0]      ended;
-  logic [SLOTS-1:0] bad;
-  logic [SLOTS-1:0] end_pulse;
-  logic [SLOTS-1:0] end_good;
-  logic [SLOTS-1:0] writer_reset;
-  logic [SLOTS-1:0] reader_reset;
-  logic [SLOTS-1:0] answer_hit;
-  logic [SLOTS-1:0] ack_hit;
-  logic [SLOTS-1:0] second_clear;
-  logic [SLOTS-1:0] release_bad;
-  logic [SLOTS-1:0] waiting;
-  logic [SLOTS-1:0] may_read;
-  logic [SLOTS-1:0] expired;
-  logic [SLOTS-1:0] write_load;
-  logic [SLOTS-1:0] read_load;
-  logic [SLOTS-1:0] read_done;
-  logic [7:0][5:0]  write_next;
-  logic [7:0][5:0]  read_next;
+  logic [SLOTS-1:0]      bad;
+  logic [SLOTS-1:0]      end_hit;
+  logic [SLOTS-1:0]      end_pulse;
+  logic [SLOTS-1:0]      promote;
+  logic [SLOTS-1:0]      end_good;
+  logic [SLOTS-1:0]      writer_reset;
+  logic [SLOTS-1:0]      reader_reset;
+  logic [SLOTS-1:0]      answer_hit;
+  logic [SLOTS-1:0]      ack_hit;
+  logic [SLOTS-1:0]      second_clear;
+  logic [SLOTS-1:0]      release_bad;
+  logic [SLOTS-1:0]      waiting;
+  logic [SLOTS-1:0]      may_read;
+  logic [SLOTS-1:0]      fresh_ready;
+  logic [SLOTS-1:0]      fresh_issue;
+  logic [SLOTS-1:0]      expired;
+  logic [SLOTS-1:0]      write_load;
+  logic [SLOTS-1:0]      read_load;
+  logic [SLOTS-1:0]      read_done;
+  logic [7:0][5:0]       write_next;
+  logic [7:0][5:0]       read_next;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic answered;
       ended[s] = busy[s] & ~writing[s];
       bad[s] = ended[s] & ~good[s];
-      end_pulse[s] = writing[s] & pick7(end_offered[is_priority(s)], writer[s]);
+      end_hit[s] = pick7(end_offered[is_priority(s)], writer[s]);
+      end_pulse[s] = filling[s] & end_hit[s];
+      promote[s] = writing[s] & ahead[s] & end_hit[s];
       end_good[s] = pick7(end_good_bits[is_priority(s)], writer[s]);
       writer_reset[s] = writing[s] & pick7(port_reset, writer[s]);
       reader_reset[s] = (held[s] | owned[s]) & pick7(port_reset, reader[s]);
@@ -467,12 +500,13 @@ module rtr_slot_table
       second_clear[s] = held[s] & second[s] & answered;
       release_bad[s] = bad[s] & ~held[s] & ~owned[s];
       waiting[s] = busy[s] & route_valid[s] & ~bad[s] & ~owned[s] & ~held[s] & (backoff[s] == 2'd0) & (write_count[s] != 6'd0);
-      may_read[s] = owned[s] & (~queued[s] | ~pick7(first_busy[is_priority(s)], reader[s]));
       expired[s] = (age[s] == 3'd5) & age_enabled;
       eject_candidate[s] = expired[s] & busy[s] & ~bad[s] & ~owned[s] & ~held[s] & (route_valid[s] | ended[s]) & ~(route_valid[s] & (best[s] == 7'b1000000) & (nofar[s] == 7'd0)) & ~present_request[s];
     end
     eject_mark = lowest(eject_candidate);
   end
+
+  assign may_read = owned;
 
   // eligible while the partner holds no read
   always_comb begin
@@ -490,15 +524,16 @@ module rtr_slot_table
   // bank schedule by phase
   logic [6:0] word_offered;
   logic [6:0] room;
-  logic [SLOTS-1:0][4:0] read_state;
+  logic [SLOTS-1:0][3:0] read_state;
   logic [7:0] take;
   logic [7:0] issue;
-  logic [7:0] issue_queued;
   logic [6:0][1:0] taken_next;
+  logic [7:0] owned_last_bank;
+  logic [7:0][2:0] read_who_bank;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      read_state[s] = {fault[s], used_nofar[s], queued[s], good[s], ended[s]};
+      read_state[s] = {fault[s], used_nofar[s], good[s], ended[s]};
     end
   end
 
@@ -506,6 +541,17 @@ module rtr_slot_table
     for (int p = 0; p < 7; p++) begin
       word_offered[p] = in_word_valid[p][bank_vc] & ~port_reset[p];
       room[p] = out_word_ready[p][bank_vc] & ~port_reset[p];
+    end
+  end
+
+  // A grant in the slot's phase reads word 0 at once. Everything but the grant itself is
+  // prepared from flops, and the address is the slot's base row, so the grant only gates it.
+  // The partner of a granted slot holds no read, so this never meets a read of the same bank.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      fresh_ready[s] = phase_hit[slot_phase(s)] & pick7(room, grant_output[s])
+                     & ((write_count[s] > 6'd1) | ((write_count[s] == 6'd1) & filling[s] & pick7(word_offered, writer[s])));
+      fresh_issue[s] = grant[s] & fresh_ready[s];
     end
   end
 
@@ -519,7 +565,7 @@ module rtr_slot_table
     logic [3:0][5:0]       phase_read_at;
     logic [3:0][5:0]       phase_read_limit;
     logic [3:0][7:0]       phase_read_base;
-    logic [3:0][4:0]       phase_read_flags;
+    logic [3:0][3:0]       phase_read_flags;
     logic [3:0]            phase_same;
     logic [BANK_SLOTS-1:0] write_pick;
     logic [BANK_SLOTS-1:0] read_pick;
@@ -532,11 +578,15 @@ module rtr_slot_table
     logic [5:0]            read_at;
     logic [5:0]            read_limit;
     logic [7:0]            read_base;
-    logic [4:0]            read_flags;
+    logic [3:0]            read_flags;
     logic                  same_slot;
     logic                  two_ahead;
     logic                  one_ahead;
     logic                  can_read;
+    logic                  owned_last;
+    logic                  fresh_any;
+    logic [7:0]            fresh_base;
+    logic [2:0]            fresh_who;
 
     // slot of each phase, or its partner holding the write or read
     always_comb begin
@@ -546,10 +596,10 @@ module rtr_slot_table
         write_high = 1'b0;
         read_high = 1'b0;
         if (phase_has_high(f)) begin
-          write_high = writing[phase_slot(b, f, 1'b1)];
+          write_high = filling[phase_slot(b, f, 1'b1)];
           read_high = may_read[phase_slot(b, f, 1'b1)];
         end
-        phase_write[f] = writing[phase_slot(b, f, 1'b0)] | write_high;
+        phase_write[f] = filling[phase_slot(b, f, 1'b0)] | write_high;
         phase_writer[f] = write_high ? writer[phase_slot(b, f, 1'b1)] : writer[phase_slot(b, f, 1'b0)];
         phase_write_at[f] = write_high ? write_count[phase_slot(b, f, 1'b1)] : write_count[phase_slot(b, f, 1'b0)];
         phase_write_base[f] = write_high ? 8'(WORDS_MAX * (phase_low(f) + 3)) : 8'(WORDS_MAX * phase_low(f));
@@ -562,7 +612,7 @@ module rtr_slot_table
         phase_same[f] = (write_high == read_high) & phase_write[f] & phase_read[f];
       end
       for (int k = 0; k < BANK_SLOTS; k++) begin
-        write_pick[k] = phase_hit[slot_phase(k)] & writing[b * BANK_SLOTS + k];
+        write_pick[k] = phase_hit[slot_phase(k)] & filling[b * BANK_SLOTS + k];
         read_pick[k] = phase_hit[slot_phase(k)] & may_read[b * BANK_SLOTS + k];
       end
     end
@@ -593,31 +643,44 @@ module rtr_slot_table
     assign one_ahead = (7'(read_at) + 7'd1) == 7'(read_limit);
     assign can_read = two_ahead | (one_ahead & (read_flags[0] | (same_slot & take[b])));
     assign issue[b] = read_any & can_read & pick7(room, read_who);
-    assign issue_queued[b] = issue[b] & read_flags[2];
-    assign read_enable[b] = issue[b];
-    assign read_address[b] = read_base + 8'(read_at);
+    assign owned_last = one_ahead & read_flags[0];
+    assign owned_last_bank[b] = owned_last;
+    assign read_who_bank[b] = read_who;
+
+    always_comb begin
+      fresh_base = '0;
+      fresh_who = '0;
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        fresh_base = fresh_base | (8'(WORDS_MAX * k) & {8{fresh_issue[b * BANK_SLOTS + k]}});
+        fresh_who = fresh_who | (grant_output[b * BANK_SLOTS + k] & {3{fresh_issue[b * BANK_SLOTS + k]}});
+      end
+      fresh_any = |fresh_issue[b * BANK_SLOTS +: BANK_SLOTS];
+    end
+
+    // Word 0 of a fresh grant is never the last word, because a waiting slot that has ended is good
+    // and at least 8 words long. The no-farther and fault flags count only with word 1.
+    assign read_enable[b] = issue[b] | fresh_any;
+    assign read_address[b] = fresh_any ? fresh_base : read_base + 8'(read_at);
     assign read_next[b] = read_at + 6'd1;
-    assign read_output[b] = read_who;
-    assign read_index[b] = read_at;
-    assign read_last[b] = one_ahead & read_flags[0];
-    assign read_bad[b] = one_ahead & read_flags[0] & ~read_flags[1];
-    assign read_nofar[b] = read_flags[3];
-    assign read_fault[b] = read_flags[3] & read_flags[4];
+    assign read_output[b] = fresh_any ? fresh_who : read_who;
+    assign read_index[b] = fresh_any ? 6'd0 : read_at;
+    assign read_last[b] = ~fresh_any & owned_last;
+    assign read_bad[b] = ~fresh_any & owned_last & ~read_flags[1];
+    assign read_nofar[b] = read_flags[2] & ~read_flags[3];
+    assign read_fault[b] = read_flags[2] & read_flags[3];
 
     assign write_load[b * BANK_SLOTS +: BANK_SLOTS] = write_pick & {BANK_SLOTS{write_enable[b]}};
     assign read_load[b * BANK_SLOTS +: BANK_SLOTS] = read_pick & {BANK_SLOTS{issue[b]}};
-    assign read_done[b * BANK_SLOTS +: BANK_SLOTS] = read_pick & {BANK_SLOTS{issue[b] & read_last[b]}};
+    assign read_done[b * BANK_SLOTS +: BANK_SLOTS] = read_pick & {BANK_SLOTS{issue[b] & owned_last}};
   end
 
   // read events per output channel
   always_comb begin
     issue_last = '0;
-    issue_from_queued = '0;
     taken_next = '0;
     for (int b = 0; b < NBANKS; b++) begin
       for (int o = 0; o < 7; o++) begin
-        issue_last[o][bank_vc] = issue_last[o][bank_vc] | (issue[b] & read_last[b] & (read_output[b] == 3'(o)));
-        issue_from_queued[o][bank_vc] = issue_from_queued[o][bank_vc] | (issue_queued[b] & (read_output[b] == 3'(o)));
+        issue_last[o][bank_vc] = issue_last[o][bank_vc] | (issue[b] & owned_last_bank[b] & (read_who_bank[b] == 3'(o)));
         taken_next[o][bank_vc] = taken_next[o][bank_vc] | (take[b] & (write_input[b] == 3'(o)));
       end
     end
@@ -628,6 +691,7 @@ module rtr_slot_table
     if (!rst_n) begin
       busy <= '0;
       writing <= '0;
+      ahead <= '0;
       good <= '0;
       writer <= '0;
       write_count <= '0;
@@ -637,9 +701,9 @@ module rtr_slot_table
       best <= '0;
       nofar <= '0;
       fault <= '0;
+      exception <= '0;
       stalled <= '0;
       owned <= '0;
-      queued <= '0;
       held <= '0;
       second <= '0;
       reader <= '0;
@@ -649,14 +713,15 @@ module rtr_slot_table
       age <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        // allocation and input side
+        // input side; a claim behind an open packet waits for its end
         if (claim_init[s]) begin
           busy[s] <= 1'b1;
-          writing[s] <= 1'b1;
+          writing[s] <= ~claim_refused;
+          ahead[s] <= claim_open;
           good[s] <= 1'b0;
-          writer[s] <= claim2_port;
-          sender[s] <= claim2_sender;
-          dest[s] <= claim2_dest;
+          writer[s] <= claim_port;
+          sender[s] <= claim_sender;
+          dest[s] <= claim_dest;
           route_valid[s] <= 1'b0;
         end else begin
           if (ack_hit[s] | release_bad[s]) begin
@@ -665,6 +730,9 @@ module rtr_slot_table
           if (end_pulse[s] | writer_reset[s]) begin
             writing[s] <= 1'b0;
             good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
+          end
+          if (promote[s] | writer_reset[s]) begin
+            ahead[s] <= 1'b0;
           end
           if (route_load[s]) begin
             route_valid[s] <= 1'b1;
@@ -679,9 +747,10 @@ module rtr_slot_table
 
         // route, or the local output after an age eject
         if (route_load[s]) begin
-          best[s] <= route_bus[6:0];
-          nofar[s] <= route_bus[13:7];
-          fault[s] <= route_bus[14];
+          best[s] <= eject_write ? 7'b1000000 : route_bus[6:0];
+          nofar[s] <= eject_write ? 7'd0 : route_bus[13:7];
+          fault[s] <= ~eject_write & route_bus[14];
+          exception[s] <= eject_write | route_bus[15];
         end
 
         if (claim_init[s] | grant[s]) begin
@@ -695,12 +764,6 @@ module rtr_slot_table
           owned[s] <= 1'b0;
         end else if (grant[s]) begin
           owned[s] <= 1'b1;
-        end
-
-        if (grant[s]) begin
-          queued[s] <= grant_queued[s];
-        end else if (read_load[s] | reader_reset[s]) begin
-          queued[s] <= 1'b0;
         end
 
         if (claim_init[s] | reader_reset[s] | answer_hit[s]) begin
@@ -720,18 +783,21 @@ module rtr_slot_table
           used_nofar[s] <= grant_nofar[s];
         end
 
-        if (grant[s]) begin
+        // zero between reads, so a grant reads word 0 without a select
+        if (claim_init[s] | reader_reset[s] | read_done[s]) begin
           read_count[s] <= '0;
+        end else if (fresh_issue[s]) begin
+          read_count[s] <= 6'd1;
         end else if (read_load[s]) begin
           read_count[s] <= read_next[s / BANK_SLOTS];
         end
 
-        // a NACK or a reset of the output replays after the back-off
+        // a NACK or a reset of the output replays after the back-off, counted once the read has ended
         if (claim_init[s]) begin
           backoff[s] <= '0;
         end else if ((answer_hit[s] & ~ack_hit[s]) | reader_reset[s]) begin
           backoff[s] <= 2'd2;
-        end else if (backoff_tick & (backoff[s] != 2'd0)) begin
+        end else if (backoff_tick & ~owned[s] & (backoff[s] != 2'd0)) begin
           backoff[s] <= backoff[s] - 2'd1;
         end
 
@@ -754,6 +820,7 @@ module rtr_slot_table
     end
   end
 
+  // an exception counts when the host takes its last word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_word_taken <= '0;
@@ -763,7 +830,7 @@ module rtr_slot_table
     end else begin
       in_word_taken <= taken_next;
       out_wanted <= wanted;
-      ev_eject <= eject_write;
+      ev_eject <= |(ack_hit & exception & good);
       for (int o = 0; o < 7; o++) begin
         ev_pkt_out[o] <= (|out_ack[o]) & ~port_reset[o];
       end

@@ -1,5 +1,5 @@
 module rtr_top #(
-  parameter int SLOTS = 40
+  parameter int SLOTS = 32
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -473,6 +473,7 @@ module rtr_top #(
   logic [6:0][1:0][6:0]  in_route_best;
   logic [6:0][1:0][6:0]  in_route_nofar;
   logic [6:0][1:0]       in_route_fault;
+  logic [6:0][1:0]       in_route_eject;
   logic [6:0][1:0]       in_end_valid;
   logic [6:0][1:0]       in_end_good;
 
@@ -560,6 +561,7 @@ module rtr_top #(
       .in_route_best     (in_route_best[port]),
       .in_route_nofar    (in_route_nofar[port]),
       .in_route_fault    (in_route_fault[port]),
+      .in_route_eject    (in_route_eject[port]),
       .in_end_valid      (in_end_valid[port]),
       .in_end_good       (in_end_good[port]),
       .out_open          (out_open[port]),
@@ -624,6 +626,7 @@ module rtr_top #(
     .in_route_best   (in_route_best[6]),
     .in_route_nofar  (in_route_nofar[6]),
     .in_route_fault  (in_route_fault[6]),
+    .in_route_eject  (in_route_eject[6]),
     .in_end_valid    (in_end_valid[6]),
     .in_end_good     (in_end_good[6]),
     .out_open        (out_open[6]),
@@ -664,6 +667,7 @@ module rtr_top #(
     .in_route_best    (in_route_best),
     .in_route_nofar   (in_route_nofar),
     .in_route_fault   (in_route_fault),
+    .in_route_eject   (in_route_eject),
     .in_end_valid     (in_end_valid),
     .in_end_good      (in_end_good),
     .out_open         (out_open),

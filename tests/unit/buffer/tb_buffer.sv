@@ -1,9 +1,11 @@
 `timescale 1ns / 1ps
 
-module tb_buffer;
+module tb_buffer #(
+  parameter int SLOTS = 40
+);
 
-  localparam int SLOTS = 40;
   localparam int BANK_SLOTS = SLOTS / 8;
+  localparam int NORMAL = SLOTS - 8;
   localparam int DEPTH = 4;
   localparam int MAX_PACKETS = 1024;
 
@@ -25,6 +27,7 @@ module tb_buffer;
   logic [6:0][1:0][6:0] in_route_best = '0;
   logic [6:0][1:0][6:0] in_route_nofar = '0;
   logic [6:0][1:0] in_route_fault = '0;
+  logic [6:0][1:0] in_route_eject = '0;
   logic [6:0][1:0] in_end_valid = '0;
   logic [6:0][1:0] in_end_good = '0;
 
@@ -65,6 +68,7 @@ module tb_buffer;
     .in_route_best(in_route_best),
     .in_route_nofar(in_route_nofar),
     .in_route_fault(in_route_fault),
+    .in_route_eject(in_route_eject),
     .in_end_valid(in_end_valid),
     .in_end_good(in_end_good),
     .out_open(out_open),
@@ -113,6 +117,9 @@ module tb_buffer;
   int pk_first_out [MAX_PACKETS];
   int pk_end_in [MAX_PACKETS];
   int pk_nofar [MAX_PACKETS];
+  bit pk_eject [MAX_PACKETS];
+  int pk_first_take [MAX_PACKETS];
+  int pk_last_take [MAX_PACKETS];
   int next_id = 1;
 
   function automatic logic [31:0] word_of(int id, int index);
@@ -138,6 +145,9 @@ module tb_buffer;
     pk_first_out[id] = -1;
     pk_end_in[id] = -1;
     pk_nofar[id] = -1;
+    pk_eject[id] = 1'b0;
+    pk_first_take[id] = -1;
+    pk_last_take[id] = -1;
     return id;
   endfunction
 
@@ -158,6 +168,24 @@ module tb_buffer;
     if (!accepted) begin
       return;
     end
+    send_words(p, v, id, best, nofar, good, stop_after);
+  endtask
+
+  // claim only, for a packet that follows an open one
+  task automatic claim_slot(input int p, input int v, input logic [14:0] sender, input logic [14:0] dest, output bit accepted);
+    in_claim_sender[p][v] = sender;
+    in_claim_dest[p][v] = dest;
+    in_claim_req[p][v] = 1'b1;
+    do begin
+      @(negedge core_clk);
+    end while (!in_claim_done[p][v]);
+    accepted = in_claim_ok[p][v];
+    in_claim_req[p][v] = 1'b0;
+  endtask
+
+  task automatic send_words(input int p, input int v, input int id, input logic [6:0] best, input logic [6:0] nofar,
+                            input bit good, input int stop_after);
+    int sent;
     sent = 0;
     for (int k = 0; k < pk_length[id]; k++) begin
       if (k == stop_after || input_reset_seen[p]) begin
@@ -175,6 +203,10 @@ module tb_buffer;
       end while (!in_word_taken[p][v] && !input_reset_seen[p]);
       if (in_word_taken[p][v]) begin
         sent++;
+        if (pk_first_take[id] < 0) begin
+          pk_first_take[id] = cycle;
+        end
+        pk_last_take[id] = cycle;
       end
       if (input_reset_seen[p]) begin
         break;
@@ -183,6 +215,7 @@ module tb_buffer;
         in_route_best[p][v] = best;
         in_route_nofar[p][v] = nofar;
         in_route_fault[p][v] = 1'b0;
+        in_route_eject[p][v] = pk_eject[id];
         in_route_valid[p][v] = 1'b1;
       end else begin
         in_route_valid[p][v] = 1'b0;
@@ -476,7 +509,9 @@ module tb_buffer;
       // refused only when every free normal slot has a partner that is being written
       for (int s = 0; s < SLOTS; s++) begin
         if (s % BANK_SLOTS != BANK_SLOTS - 1 && !dut.slot_table.busy[s]) begin
-          check(s % BANK_SLOTS == 3 && dut.slot_table.writing[s - 3], $sformatf("partners: packet %0d refused with slot %0d free", id, s));
+          int partner;
+          partner = (s % BANK_SLOTS >= 3) ? s - 3 : (s % BANK_SLOTS + 3 <= BANK_SLOTS - 2) ? s + 3 : -1;
+          check(partner >= 0 && dut.slot_table.writing[partner], $sformatf("partners: packet %0d refused with slot %0d free", id, s));
         end
       end
       partner_refusals++;
@@ -487,7 +522,7 @@ module tb_buffer;
 
   // a slot whose partner is being written is not claimed; partners that both wait are masked in turn
   task automatic test_partners();
-    int ids [40];
+    int ids [48];
     int n;
     reset_all();
     partner_refusals = 0;
@@ -501,8 +536,8 @@ module tb_buffer;
       job(0, ids[0], 0, 1);
     join_none
     n = 1;
-    while (n < 32) begin
-      for (int p = 1; p < 7 && n < 32; p++) begin
+    while (n < NORMAL) begin
+      for (int p = 1; p < 7 && n < NORMAL; p++) begin
         automatic int pp = p;
         automatic int nn = n;
         ids[n] = new_packet(8, 0, 1 << (n < 24 ? 0 : 1 + (n % 5)));
@@ -518,7 +553,7 @@ module tb_buffer;
         end
       end
     end
-    while (jobs_done < 32) begin
+    while (jobs_done < NORMAL) begin
       @(negedge core_clk);
     end
     check(partner_refusals <= 1, "partners: more than one refusal");
@@ -530,12 +565,12 @@ module tb_buffer;
       send_packet(1, 0, refused_id, node(refused_id % 16, refused_id / 16), node(2, 1), 7'(pk_allowed[refused_id]), 7'b0, 1'b1, -1, ok);
       check(ok, "partners: claim refused after the partner's write ended");
     end
-    check(busy_slots() == 32, $sformatf("partners: %0d slots busy", busy_slots()));
+    check(busy_slots() == NORMAL, $sformatf("partners: %0d slots busy", busy_slots()));
     for (int o = 0; o < 7; o++) begin
       port_enable[o] = 1'b1;
     end
     wait_idle(6000);
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < NORMAL; i++) begin
       check(pk_delivered[ids[i]] == 1, $sformatf("partners: packet %0d delivered %0d times", ids[i], pk_delivered[ids[i]]));
     end
     $display("test partners: done, errors so far %0d", errors);
@@ -562,12 +597,12 @@ module tb_buffer;
   // phase partners whose outputs open in the same cycle
   task automatic test_partner_reads();
     bit ok;
-    int ids [32];
+    int ids [48];
     reset_all();
     for (int o = 0; o < 7; o++) begin
       port_enable[o] = 1'b0;
     end
-    for (int n = 0; n < 32; n++) begin
+    for (int n = 0; n < NORMAL; n++) begin
       int o;
       o = (n >= 24) ? 1 : ((n % 3 == 0) ? 6 : 0);
       ids[n] = new_packet(8, 0, 1 << o);
@@ -579,7 +614,7 @@ module tb_buffer;
     repeat (600) @(negedge core_clk);
     port_enable[0] = 1'b1;
     wait_idle(3000);
-    for (int n = 0; n < 32; n++) begin
+    for (int n = 0; n < NORMAL; n++) begin
       check(pk_delivered[ids[n]] == 1, $sformatf("partner reads: packet %0d delivered %0d times", ids[n], pk_delivered[ids[n]]));
     end
     $display("test partner_reads: done, errors so far %0d", errors);
@@ -623,15 +658,15 @@ module tb_buffer;
       port_enable[o] = 1'b0;
     end
     accepted = 0;
-    for (int n = 0; n < 33; n++) begin
+    for (int n = 0; n < NORMAL + 1; n++) begin
       id = new_packet(8, 0, 1 << 2);
       send_packet(n % 7, 0, id, node(n % 16, n / 16), node(1, 2), 7'b0000100, 7'b0, 1'b1, -1, ok);
       accepted += int'(ok);
-      if (n == 32) begin
-        check(!ok, "full: 33rd normal packet accepted");
+      if (n == NORMAL) begin
+        check(!ok, "full: normal packet beyond the normal slots accepted");
       end
     end
-    check(accepted == 32, $sformatf("full: %0d normal packets accepted", accepted));
+    check(accepted == NORMAL, $sformatf("full: %0d normal packets accepted", accepted));
     for (int n = 0; n < 9; n++) begin
       id = new_packet(8, 1, 1 << 2);
       send_packet(n % 7, 1, id, node(n % 16, 3 + n / 16), node(1, 2), 7'b0000100, 7'b0, 1'b1, -1, ok);
@@ -725,6 +760,7 @@ module tb_buffer;
     a = new_packet(10, 0, (1 << 3) | (1 << 6));
     send_packet(2, 0, a, node(1, 2), node(3, -1), 7'b0001000, 7'b0, 1'b1, -1, ok);
     wait_idle(400);
+    repeat (2) @(negedge core_clk);
     check(pk_delivered[a] == 1 && pk_delivered_on[a] == 6, "age: packet not ejected to the local output");
     check(eject_events == 1, $sformatf("age: %0d eject events", eject_events));
     $display("test age_eject: done, errors so far %0d", errors);
@@ -791,6 +827,93 @@ module tb_buffer;
     $display("test throughput: mean start interval %0.2f cycles per 40-word packet, empty frames %0d", mean, underflow[3]);
   endtask
 
+  // a claim while the previous packet of the input is open; the next packet follows without a gap
+  task automatic ahead_claimer(input int p, input int v, input int id, input int open_id, input int early, output bit accepted);
+    int taken_count;
+    taken_count = 0;
+    while (taken_count < pk_length[open_id] - (early > 0 ? early : 0)) begin
+      @(negedge core_clk);
+      taken_count += int'(in_word_taken[p][v]);
+    end
+    // negative: a claim in the cycle of the end or later
+    if (early < 0) begin
+      repeat (-early) @(negedge core_clk);
+    end
+    claim_slot(p, v, node(id % 16, 3), node(-1, 2), accepted);
+  endtask
+
+  bit ahead_done;
+  bit ahead_ok;
+
+  task automatic test_claim_ahead();
+    int a;
+    int b;
+    int c;
+    bit ok;
+    bit ok_b;
+    int gap;
+    int worst_gap;
+    reset_all();
+    worst_gap = 0;
+    for (int round = 0; round < 12; round++) begin
+      automatic int early = 4 - 2 * (round % 6) + (round % 6 > 2 ? 3 : 0);
+      automatic int v = round / 6;
+      a = new_packet(12 + round, v, 1 << 4);
+      b = new_packet(9 + round, v, 1 << 4);
+      c = new_packet(8, v, 1 << 4);
+      repeat (round) @(negedge core_clk);
+      claim_slot(1, v, node(a % 16, 3), node(-1, 2), ok);
+      check(ok, "claim ahead: first claim refused");
+      ahead_done = 1'b0;
+      fork
+        begin
+          ahead_claimer(1, v, b, a, early, ahead_ok);
+          ahead_done = 1'b1;
+        end
+      join_none
+      send_words(1, v, a, 7'b0010000, 7'b0, 1'b1, -1);
+      while (!ahead_done) begin
+        @(negedge core_clk);
+      end
+      ok_b = ahead_ok;
+      if (trace) $display("claim ahead round %0d: early %0d, a %0d b %0d claimed at %0d", round, early, a, b, cycle);
+      check(ok_b, $sformatf("claim ahead: claim %0d words before the end refused", early));
+      if (early > 0) begin
+        check(pk_first_take[b] < 0, "claim ahead: the next packet took a word before the end");
+      end
+      send_words(1, v, b, 7'b0010000, 7'b0, 1'b1, -1);
+      gap = pk_first_take[b] - pk_last_take[a];
+      if (early > 0) begin
+        worst_gap = gap > worst_gap ? gap : worst_gap;
+      end
+      send_packet(1, v, c, node(c % 16, 3), node(-1, 2), 7'b0010000, 7'b0, 1'b1, -1, ok);
+      wait_idle(1000);
+      check(pk_delivered[a] == 1 && pk_delivered[b] == 1 && pk_delivered[c] == 1, $sformatf("claim ahead: round %0d deliveries", round));
+      check(pk_first_out[a] < pk_first_out[b] && pk_first_out[b] < pk_first_out[c], "claim ahead: order");
+    end
+    // the input's clock of the tb adds two cycles to every end, so the buffer's own gap is at most 4
+    check(worst_gap <= 6, $sformatf("claim ahead: %0d cycles between the last word and the next packet's word 0", worst_gap));
+    $display("test claim_ahead: worst gap %0d cycles at the packet boundary, errors so far %0d", worst_gap, errors);
+  endtask
+
+  // an exception counts when its last word has been taken, a packet for this node does not
+  task automatic test_route_eject();
+    bit ok;
+    int a;
+    int b;
+    reset_all();
+    a = new_packet(10, 0, 1 << 6);
+    pk_eject[a] = 1'b1;
+    b = new_packet(10, 1, 1 << 6);
+    send_packet(4, 0, a, node(1, 2), node(3, -1), 7'b1000000, 7'b0, 1'b1, -1, ok);
+    send_packet(5, 1, b, node(1, 2), node(0, 0), 7'b1000000, 7'b0, 1'b1, -1, ok);
+    wait_idle(600);
+    repeat (2) @(negedge core_clk);
+    check(pk_delivered[a] == 1 && pk_delivered[b] == 1, "route eject: deliveries");
+    check(eject_events == 1, $sformatf("route eject: %0d eject events, expected 1", eject_events));
+    $display("test route_eject: done, errors so far %0d", errors);
+  endtask
+
   initial begin
     if ($test$plusargs("trace")) trace = 1;
     test_basic();
@@ -807,6 +930,8 @@ module tb_buffer;
     test_age_eject();
     test_port_reset();
     test_throughput();
+    test_claim_ahead();
+    test_route_eject();
     if (errors == 0) begin
       $display("PASS tb_buffer (%0d cycles)", cycle);
     end else begin

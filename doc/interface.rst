@@ -583,15 +583,18 @@ value. Their events are defined as follows.
 
 * ``PKT_IN[p]`` counts a claim granted on input p.
 * ``PKT_OUT[p]`` counts an ACK matched on fabric output p, or the host taking
-  the last word on the local output.
+  the last word on the local output. At most one answer reaches an output in
+  a cycle, so the two channels never count in the same cycle.
 * ``NACK_SENT[p]`` counts a NACK put on ``fabN_tx_nack``, early or late, or a
   pulse of ``loc_in_nack``.
 * ``CRC_ERR[p]`` counts a packet of input p found bad, by CRC, length or
   format, or closed by the watchdog. Packets closed by a port reset are not
-  counted.
-* ``WDOG_EVENT[p]`` counts a packet of port p closed by the flit timeout or
-  by a clock loss, and an answer timeout on port p. A clock loss with no
-  packet open sets the faulty bit but is not counted.
+  counted, and neither is a packet refused at word 0 (early NACK), whatever
+  follows of it.
+* ``WDOG_EVENT[p]`` counts each close by the flit timeout or by a clock loss
+  on port p, once per event even when it closes open packets of both
+  channels, and each answer timeout on port p. A clock loss with no packet
+  open sets the faulty bit but is not counted.
 * ``EJECT_COUNT`` counts a good packet that was routed here as an exception
   (eject set, hop limit 0, illegal destination or no usable output) or marked
   by the age limit, when the host takes its last word. A bad packet, flagged

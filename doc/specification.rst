@@ -77,10 +77,11 @@ domain and has no CRC unit.
      - core
      - flits to words, one context per virtual channel
    * - ``rtr_crc32``
-     - 24
+     - 12
      - core
      - CRC check on every fabric input and generation on every fabric output,
-       one per virtual channel
+       with a CRC register per virtual channel and one shared XOR network,
+       since one flit moves per cycle in each direction
    * - ``rtr_route_unit``
      - 7
      - core
@@ -727,7 +728,7 @@ packet was in flight, so it first returns the link to a packet boundary.
   once the port is enabled again.
 
 Packets cut short by these rules get no answer, and their senders replay them
-after the answer timeout. A fragment of more than one flit of a cut packet that
+after the answer timeout. A fragment of a cut packet, a single flit included, that
 reaches a receiver which has just left reset is taken as a packet and closed as
 a length error with a NACK. The NACK carries a random sequence bit, which the
 matching rule makes harmless.

@@ -49,11 +49,14 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
+# timing-driven placement stops with RSZ-2008 (wire step options empty) while rebuffering a reset net of the receive
+# synchronizers, so placement is wirelength-driven and the nets are buffered by repair_design in the resize step
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # placement stops at 5% overflow, because at 10% it left 164 cells on the SRAMs and in their pin channels
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
 export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05

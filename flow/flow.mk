@@ -27,17 +27,17 @@ floorplan: synth
 	$(RTR_ORFS) floorplan
 
 place: floorplan
-	$(RTR_ORFS) 3_3_place_gp
+	$(RTR_ORFS) 3_4_place_resized
 	$(MAKE) -f $(RTR_ROOT_DIR)/flow/flow.mk check_place
 
 # unconstrained endpoints, unmatched names, illegal macros and open supplies stop the flow here
 check_place:
 	cd $(RTR_ROOT_DIR) && for mode in func shift; do \
-		RTR_MODE=$$mode RTR_ODB=$(RTR_RESULTS)/3_3_place_gp.odb RTR_REPORT=$(RTR_REPORTS)/check_place_$$mode.rpt \
+		RTR_MODE=$$mode RTR_ODB=$(RTR_RESULTS)/3_4_place_resized.odb RTR_REPORT=$(RTR_REPORTS)/check_place_$$mode.rpt \
 		openroad -exit -no_init -threads 4 -log $(RTR_LOGS)/check_place_$$mode.log flow/check_place.tcl || exit 1; \
 	done
 
 check_floorplan:
 	cd $(RTR_ROOT_DIR) && openroad -exit -no_init -threads 4 -python scripts/check_floorplan.py \
-		--odb $(RTR_RESULTS)/3_3_place_gp.odb --floorplan $(RTR_RESULTS)/2_floorplan.odb --config flow/config.mk \
+		--odb $(RTR_RESULTS)/3_4_place_resized.odb --floorplan $(RTR_RESULTS)/2_floorplan.odb --config flow/config.mk \
 		$(foreach key,$(patsubst check_floorplan/%,%,$(filter check_floorplan/%,$(OWN_PENDING))),--pending $(key))

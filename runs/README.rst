@@ -34,3 +34,11 @@ the eight SRAMs (770,133 um2).
      - 0.049
      - not run
      - 1,681,116
+   * - 004-placement
+     - repair_design after global placement (diverged)
+     - -8.477
+     - -20,488
+     - -0.782
+     - 0.249
+     - not run
+     - 1,536,196

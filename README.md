@@ -22,7 +22,25 @@ on the placed database's constraints (`--early`) alone. The table gives every
 target of the specification against the latest measured figure and the run
 that produced it. Open items are listed in `signoff/pending`.
 
-@@TARGETS@@
+| Target (specification) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | bench `+test=workload`, `6574b18` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 18.73 | bench `+test=latency`, `6574b18` |
+| Bench, twelve runs | all pass | 12 of 12 pass | `signoff --only ... bench`, `6574b18` |
+| Line and branch coverage | 90% each | 96.4% and 94.3% | `signoff --only coverage`, `6574b18` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, and 19 of 20 | `signoff --only mutants`, `6574b18` (open, `runs/003-mutants.rst`) |
+| Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
+| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 100,277 | `runs/005-area-study.rst` (open) |
+| Utilization at the floorplan | 56% | 56.0% with every register counted as a scan flop | `runs/001-first-placement.rst` |
+| Setup, slow corner, both modes | no negative slack | -8.48 ns at placement, func, ideal clocks | `runs/004-placement.rst` (open) |
+| Hold, fast corner, both modes | no negative slack | not run (no clock tree yet) | |
+| Hold, typical corner (own script) | no negative slack | not run | |
+| Hold cells, both modes | at most 8% of standard-cell area | not run | |
+| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | not run | |
+| Skew in each domain | 0.6 ns | not run | |
+| Static IR drop | 2% per rail | not run | |
+| Scan | ten chains of near-equal length | hooks written, not yet in the flow; 10 chains of 1,480 to 1,485 flops on a trial copy | |
+| DRC and LVS | clean | not run | |
 
 The RTL is about twice the cell area that the plan estimated, so the outline
 is 1.5 times the planned one, and setup at placement misses by far. Both are

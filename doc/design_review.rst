@@ -282,10 +282,10 @@ Status
      - Note
    * - ``+test=workload``
      - pass
-     - 160.18 cycles per packet
+     - 160.18 cycles per packet (sign-off run of commit ``6574b18``)
    * - ``+test=latency``
      - pass
-     - 18.51 core cycles in both channel states
+     - 18.73 core cycles (sign-off run of commit ``6574b18``)
    * - ``+test=priority``
      - pass
      -
@@ -327,6 +327,7 @@ Status
      - at 32 and at 40 slots, partner cases included at 40
    * - flow and sign-off checks
      - not run
-     - The design is not yet routed, and ``check_floorplan``,
+     - Placement of this RTL (``runs/004-placement.rst``) misses setup by
+       8.48 ns. The design is not yet routed, and ``check_floorplan``,
        ``check_clock_tree.tcl`` and the sign-off checks ``slack``, ``sdc`` and
        ``crossings`` have no result for this RTL.

@@ -833,11 +833,13 @@ starts from the route hint and runs in parallel with the steps above.
 The latency is therefore at most 23 cycles in both channel states against a
 limit of 24. These tables are the budget set before the RTL was written. The
 RTL has since removed registers from the path (the capture register ahead of
-the elastic FIFO, the register that held the route decision, the presentation
-register ahead of the arbiters and the transmit FIFO stage for the first
-word), so it is faster. The ``latency`` run prints the larger of the two
-states as ``FIGURE latency_cycles``, and it measured 18.51 core cycles through
-owner outputs and 18.51 through requester outputs. The budget holds only with
+the elastic FIFO, the register that held the route decision and the transmit
+FIFO stage for the first word), so it is faster. The ``latency`` run prints
+the larger of the two states as ``FIGURE latency_cycles``, and the sign-off
+run of commit ``6574b18`` measured 18.73 core cycles. Placement of that RTL
+showed the one-cycle claim and the path from the bank read data to the
+transmit registers far too long for 7.5 ns, so registers will come back on
+this path and the figure will grow. The budget holds only with
 the following four timing rules, which leave one cycle of margin:
 
 * The route decision follows word 1 by one cycle. This is possible because the

@@ -83,6 +83,7 @@ module rtr_fabric_port #(
 
   localparam bit OWNER = PORT < 3;
 
+  logic        reset_request_n;
   logic        slice_request_n;
   logic        rx_rst_n;
   logic        tx_rst_n;
@@ -145,7 +146,18 @@ module rtr_fabric_port #(
   logic        rx_recent;
 
   // slice resets: either half in reset holds the core half
-  assign slice_request_n = core_rst_n && !port_reset;
+  // the request is registered here, because the port reset and the core reset come from across the die
+  // and the synchronizers below have only one core period for their asynchronous inputs. in test mode
+  // the pin reset is passed on directly, so that no scan flop can reset the slice during shift
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_request_n <= 1'b0;
+    end else begin
+      reset_request_n <= !port_reset;
+    end
+  end
+
+  assign slice_request_n = test_mode ? core_rst_n : reset_request_n;
 
   rtr_reset_sync rx_reset (
     .clk       (rx_clk),
@@ -358,8 +370,16 @@ module rtr_fabric_port #(
     end
   end
 
-  for (genvar v = 0; v < 2; v++) begin : arrival
-    assign word0_arrived[v] = out_word_valid[v] && out_word_index[v] == 6'd0;
+  // word 0 is counted a cycle after it arrives. the next grant of the channel waits until the current
+  // packet has been read out, so the window never sees a late count
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word0_arrived <= '0;
+    end else begin
+      for (int v = 0; v < 2; v++) begin
+        word0_arrived[v] <= out_word_valid[v] && out_word_index[v] == 6'd0;
+      end
+    end
   end
 
   rtr_link_ctrl control (

@@ -441,11 +441,13 @@ module rtr_flit_assembler (
 
   end
 
+  // the start is taken from the context registers rather than from the take decision, which gives the
+  // same value whenever the crc steps and keeps the decision off the xor tree and the residue compare
   rtr_crc32 check (
     .clk        (clk),
     .rst_n      (rst_n),
     .step       (|crc_step),
-    .start      (crc_start[stage_vc]),
+    .start      (!tail_half[stage_vc] && word_index[stage_vc] == 6'd0),
     .select     (stage_vc),
     .data       (stage_data),
     .state      (crc_state),

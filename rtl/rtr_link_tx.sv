@@ -50,6 +50,11 @@ module rtr_link_tx #(
   // egress entry fields
   localparam int E_LAST = 32;
   localparam int E_BAD = 33;
+  localparam int E_FIRST = 34;
+  localparam int E_SECOND = 35;
+  localparam int E_NOFAR = 36;
+  localparam int E_FAULT = 37;
+  localparam int E_SEQ = 38;
 
   typedef enum logic [1:0] {
     WAIT,
@@ -61,12 +66,12 @@ module rtr_link_tx #(
   logic                  tx_toggle;
   logic                  toggle_seen;
   logic                  abort;
-  logic [1:0][3:0][33:0] egress;
+  logic [1:0][3:0][38:0] egress;
   logic [1:0][2:0]       write_ptr;
   logic [1:0][2:0]       read_ptr;
   logic [1:0]            sent_toggle;
   logic [1:0]            sent_seen;
-  logic [1:0][33:0]      arriving;
+  logic [1:0][38:0]      arriving;
 
   turn_t                 turn;
   logic [2:0]            quiet;
@@ -79,7 +84,6 @@ module rtr_link_tx #(
   logic                  high_prio;
   logic [9:0]            valid_run;
   logic [1:0]            available;
-  logic [1:0]            bypass;
   logic                  boundary;
   logic                  start_permit;
   logic                  continue_permit;
@@ -87,15 +91,16 @@ module rtr_link_tx #(
   logic [1:0]            eligible;
   logic                  load;
   logic                  load_vc;
-  logic                  read_vc;
-  logic [33:0]           read_entry;
-  logic [31:0]           read_word;
+  logic [1:0][38:0]      head_entry;
+  logic [1:0][31:0]      head_word;
   logic                  release_turn;
   logic [1:0][31:0]      crc_state;
   logic [31:0]           crc_next;
   logic [1:0][31:0]      crc_value;
   logic                  crc_follow;
   logic                  crc_first;
+  logic [15:0]           crc_flit;
+  logic                  crc_vc;
 
   // core edges that are not tx edges
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -116,29 +121,15 @@ module rtr_link_tx #(
     end
   end
 
-  // header update and egress write
+  // egress write
+  // words from the exit switch go straight into the fifo entries, because they cross the die from the
+  // bank column. the header is updated on the way out
   for (genvar v = 0; v < 2; v++) begin : channel
 
-    logic [31:0] word;
-    logic [2:0]  used;
+    logic [2:0] used;
 
-    always_comb begin
-      word = out_word_data[v];
-      if (out_word_index[v] == 6'd0) begin
-        word[31] = next_seq[v];
-      end
-      if (out_word_index[v] == 6'd1) begin
-        word[14:10] = word[14:10] - 5'd1;
-        if (out_word_nofar[v] && !out_word_fault[v] && word[9:6] != 4'd0) begin
-          word[9:6] = word[9:6] - 4'd1;
-        end
-        if (out_word_fault[v]) begin
-          word[16] = 1'b1;
-        end
-      end
-    end
-
-    assign arriving[v] = {out_word_bad[v], out_word_last[v], word};
+    assign arriving[v] = {next_seq[v], out_word_fault[v], out_word_nofar[v], out_word_index[v] == 6'd1,
+                          out_word_index[v] == 6'd0, out_word_bad[v], out_word_last[v], out_word_data[v]};
     assign used = write_ptr[v] - read_ptr[v];
     assign out_word_ready[v] = used <= 3'd2 && !abort && !flush;
 
@@ -167,8 +158,7 @@ module rtr_link_tx #(
 
     assign last_sent[v] = sent_toggle[v] != sent_seen[v];
     assign available[v] = write_ptr[v] != read_ptr[v];
-    assign bypass[v] = !available[v] && out_word_valid[v] && !abort && !flush;
-    assign eligible[v] = (available[v] || bypass[v]) && (open_packet[v] ? continue_permit : start_permit || embed_permit[v]);
+    assign eligible[v] = available[v] && (open_packet[v] ? continue_permit : start_permit || embed_permit[v]);
 
   end
 
@@ -243,7 +233,7 @@ module rtr_link_tx #(
           end
         end
         DRIVE: begin
-          if (release_turn && !tx_valid) begin
+          if (release_turn && valid_run == 10'd0) begin
             turn <= IDLE;
             tx_oe <= 1'b0;
           end
@@ -282,7 +272,7 @@ module rtr_link_tx #(
           end
         end
         DRIVE: begin
-          if (release_turn && !tx_valid) begin
+          if (release_turn && valid_run == 10'd0) begin
             turn <= HANDOVER;
             tx_oe <= 1'b0;
             resync <= 1'b0;
@@ -301,27 +291,51 @@ module rtr_link_tx #(
   assign discard = resync;
 
   // serializer
-  // the high half is read from the same entry, which stays until it is sent. a word that reaches an
-  // empty fifo at a tx edge is loaded straight from the exit switch
-  assign read_vc = high_pending ? high_prio : load_vc;
-  assign read_entry = !high_pending && bypass[load_vc] ? arriving[load_vc] : egress[read_vc][read_ptr[read_vc][1:0]];
-  assign read_word = !read_entry[E_LAST] ? read_entry[31:0]
-                     : read_entry[E_BAD] ? crc_value[read_vc] : ~crc_value[read_vc];
+  // the head word of each channel is prepared while the load is decided, so that the decision only
+  // picks one of two. the high half is read from the same entry, which stays until it is sent
+  for (genvar v = 0; v < 2; v++) begin : head
 
-  // the crc takes each flit from the output register, so the xor tree starts at tx flops
+    logic [31:0] header;
+
+    assign head_entry[v] = egress[v][read_ptr[v][1:0]];
+
+    // header update
+    always_comb begin
+      header = head_entry[v][31:0];
+      if (head_entry[v][E_FIRST]) begin
+        header[31] = head_entry[v][E_SEQ];
+      end
+      if (head_entry[v][E_SECOND]) begin
+        header[14:10] = header[14:10] - 5'd1;
+        if (head_entry[v][E_NOFAR] && !head_entry[v][E_FAULT] && header[9:6] != 4'd0) begin
+          header[9:6] = header[9:6] - 4'd1;
+        end
+        if (head_entry[v][E_FAULT]) begin
+          header[16] = 1'b1;
+        end
+      end
+    end
+
+    assign head_word[v] = !head_entry[v][E_LAST] ? header
+                          : head_entry[v][E_BAD] ? crc_value[v] : ~crc_value[v];
+
+  end
+
+  // the crc takes each flit from its own copy of the output register, so that the output registers
+  // drive only their pins and can be placed there
   rtr_crc32 crc (
     .clk        (tx_clk),
     .rst_n      (tx_rst_n),
     .step       (crc_follow),
     .start      (crc_first),
-    .select     (tx_prio),
-    .data       (tx_data),
+    .select     (crc_vc),
+    .data       (crc_flit),
     .state      (crc_state),
     .state_next (crc_next)
   );
 
   for (genvar v = 0; v < 2; v++) begin : generator
-    assign crc_value[v] = crc_follow && tx_prio == 1'(v) ? crc_next : crc_state[v];
+    assign crc_value[v] = crc_follow && crc_vc == 1'(v) ? crc_next : crc_state[v];
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
@@ -335,6 +349,8 @@ module rtr_link_tx #(
       valid_run <= '0;
       crc_follow <= 1'b0;
       crc_first <= 1'b0;
+      crc_flit <= '0;
+      crc_vc <= 1'b0;
       tx_data <= '0;
       tx_valid <= 1'b0;
       tx_last <= 1'b0;
@@ -355,13 +371,15 @@ module rtr_link_tx #(
         read_ptr[high_prio] <= read_ptr[high_prio] + 3'd1;
         high_pending <= 1'b0;
         valid_run <= valid_run + 10'd1;
-        crc_follow <= !read_entry[E_LAST];
+        crc_follow <= !head_entry[high_prio][E_LAST];
         crc_first <= 1'b0;
-        tx_data <= read_word[31:16];
+        crc_flit <= head_word[high_prio][31:16];
+        crc_vc <= high_prio;
+        tx_data <= head_word[high_prio][31:16];
         tx_valid <= 1'b1;
-        tx_last <= read_entry[E_LAST];
+        tx_last <= head_entry[high_prio][E_LAST];
         tx_prio <= high_prio;
-        if (read_entry[E_LAST]) begin
+        if (head_entry[high_prio][E_LAST]) begin
           open_packet[high_prio] <= 1'b0;
           sent_toggle[high_prio] <= !sent_toggle[high_prio];
         end
@@ -370,9 +388,11 @@ module rtr_link_tx #(
         high_pending <= 1'b1;
         high_prio <= load_vc;
         valid_run <= valid_run + 10'd1;
-        crc_follow <= !read_entry[E_LAST];
+        crc_follow <= !head_entry[load_vc][E_LAST];
         crc_first <= !open_packet[load_vc];
-        tx_data <= read_word[15:0];
+        crc_flit <= head_word[load_vc][15:0];
+        crc_vc <= load_vc;
+        tx_data <= head_word[load_vc][15:0];
         tx_valid <= 1'b1;
         tx_last <= 1'b0;
         tx_prio <= load_vc;

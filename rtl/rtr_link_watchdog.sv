@@ -18,11 +18,13 @@ module rtr_link_watchdog (
 
   logic [15:0] flit_timer;
   logic        flit_expired;
+  logic        flit_due;
   logic        toggle_synced;
   logic        toggle_previous;
   logic        clock_edge;
   logic [15:0] clock_timer;
   logic        clock_lost;
+  logic        clock_due;
   logic        clock_expired;
   logic [1:0]  timeout_run;
   logic        answer_fault;
@@ -34,15 +36,22 @@ module rtr_link_watchdog (
   assign clock_watch = cfg_wdog_clock != 16'd0;
 
   // stopped packet
-  assign flit_expired = packet_open && flit_watch && flit_timer >= cfg_wdog_flit;
+  // the interval compares are registered, so a timeout fires one cycle after its count is reached. the
+  // intervals come from the register block across the die, and close feeds the assembler and transmit
+  assign flit_expired = packet_open && flit_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flit_timer <= '0;
+      flit_due <= 1'b0;
     end else if (flit_seen || !packet_open || close) begin
       flit_timer <= '0;
-    end else if (flit_timer != 16'hFFFF) begin
-      flit_timer <= flit_timer + 16'd1;
+      flit_due <= 1'b0;
+    end else begin
+      flit_due <= flit_watch && flit_timer >= cfg_wdog_flit;
+      if (flit_timer != 16'hFFFF) begin
+        flit_timer <= flit_timer + 16'd1;
+      end
     end
   end
 
@@ -60,23 +69,25 @@ module rtr_link_watchdog (
       clock_edge <= 1'b0;
       clock_timer <= '0;
       clock_lost <= 1'b0;
+      clock_due <= 1'b0;
     end else begin
       toggle_previous <= toggle_synced;
       clock_edge <= toggle_previous != toggle_synced;
+      clock_due <= !clock_edge && clock_watch && clock_timer >= cfg_wdog_clock;
       if (clock_edge) begin
         clock_timer <= '0;
         clock_lost <= 1'b0;
       end else if (!clock_watch) begin
         clock_timer <= '0;
-      end else if (clock_timer >= cfg_wdog_clock) begin
+      end else if (clock_due) begin
         clock_lost <= 1'b1;
-      end else begin
+      end else if (clock_timer != 16'hFFFF) begin
         clock_timer <= clock_timer + 16'd1;
       end
     end
   end
 
-  assign clock_expired = clock_watch && clock_timer >= cfg_wdog_clock && !clock_edge && !clock_lost;
+  assign clock_expired = clock_due && !clock_edge && !clock_lost;
 
   // answer timeouts in a row
   // any answer resets the run, stale ones included, because it shows that the back channel works

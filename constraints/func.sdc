@@ -101,9 +101,12 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks rx_clk*] -to [concat $
 # no hold check on a synchronizer input
 set_false_path -hold -from [get_clocks rx_clk*] -to [concat $first_stages $reset_stages]
 
+# the arbitration level goes from its pin straight into a core synchronizer; it settles up to its 7.5 ns input delay after the neighbour's edge, and one core period is allowed after that
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports fab*_rx_arb] -to $first_stages
+
 # Gray read pointers, the core-active level, the handshake answer and the interrupt leave the core through synchronizers, and the slice reset asserts the rx and tx reset synchronizers asynchronously
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
-# no hold check on a synchronizer input
+# no hold check on a synchronizer input; this also covers the core-clocked synchronizer of each port's reset state (running_sync), whose input is a reset synchronizer output, and a capture one cycle early there only moves the reported reset state by a cycle, which every user of that level tolerates
 set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
 
 # the tx reset state joins the core slice reset asynchronously

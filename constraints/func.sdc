@@ -90,8 +90,8 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock domain crossings
-set first_stages [get_cells -hierarchical *sync*stage1*]
-set reset_stages [get_cells -hierarchical *reset*stage*]
+set first_stages [get_pins -hierarchical *sync*stage1*/D]
+set reset_stages [get_pins -hierarchical *reset*stage*/RESET_B]
 set fifo_storage [get_cells -hierarchical *_fifo*storage*]
 set access_data [get_cells -hierarchical *handshake*access_data*]
 set response_data [get_cells -hierarchical *handshake*response_data*]
@@ -106,7 +106,10 @@ set_max_delay 15.0 -ignore_clock_latency -from [get_ports fab*_rx_arb] -to $firs
 
 # Gray read pointers, the core-active level, the handshake answer and the interrupt leave the core through synchronizers, and the slice reset asserts the rx and tx reset synchronizers asynchronously
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
-# no hold check on a synchronizer input; this also covers the core-clocked synchronizer of each port's reset state (running_sync), whose input is a reset synchronizer output, and a capture one cycle early there only moves the reported reset state by a cycle, which every user of that level tolerates
+# no hold check on a synchronizer input. Two kinds of path here start and end on core_clk, and neither needs one: the
+# port's reset state enters running_sync from a reset synchronizer output, where a capture one cycle early only moves the
+# reported state by a cycle that every user tolerates; and the registered port reset request asserts the core-side reset
+# synchronizers, whose release is resynchronized whatever the request's timing
 set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
 
 # the tx reset state joins the core slice reset asynchronously

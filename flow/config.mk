@@ -55,9 +55,6 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # placement stops at 5% overflow, because at 10% it left 164 cells on the SRAMs and in their pin channels
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
-# input ports stay unbuffered, because a buffer on each fabric pin, ahead of the unfenced write logic of the receive
-# fifos, left the fenced rx registers without a pull towards their pins and global placement diverged
-export BUFFER_PORTS_ARGS = -outputs
 export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
 

@@ -92,10 +92,46 @@ foreach port {0 1 2 3 4 5} {
       lappend members $inst
     }
   }
-  set members [lsort -unique $members]
   if {![llength $members]} {
     utl::error FLW 904 "no receive registers found for port $port"
   }
+
+  # write side of both fifos and the rx reset logic: the fan-in of those registers, up to the next register
+  # the fenced registers are fed only through this logic, so without it a buffered fabric pin gives
+  # the fence no pull towards the pins and global placement diverges
+  set unit_pattern "^\[^/\]*\\\[$port\\\]\[^/\]*/(flit_fifo|answer_fifo|rx_reset)/"
+  set nets {}
+  foreach inst $members {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set visited [dict create]
+  set write_side 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential]} continue
+      if {![regexp $unit_pattern [string map {\\ {}} [$driver getName]]]} continue
+      lappend members $driver
+      incr write_side
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  if {!$write_side} {
+    utl::error FLW 905 "no fifo write logic found for port $port"
+  }
+  set members [lsort -unique $members]
 
   set xs {}
   set ys {}

@@ -35,5 +35,10 @@ signoff-ci:
 early:
 	signoff run $(CONFIG) --early $(RTR_RESULTS)/3_4_place_resized.odb -j 8
 
+# the whole flow to GDS and the complete sign-off; hours long, outside CI
+signoff:
+	$(RTR_ORFS) finish
+	signoff run $(CONFIG) -j 8
+
 clean:
 	rm -rf build/flow build/signoff build/unit_* build/tb

@@ -69,9 +69,15 @@ module rtr_local_port (
   // answered, so that a refusal can be signalled in the next cycle. The next
   // packet claims while the last word of the previous one still waits for the
   // bank, because a claim after its end would cost a frame per packet.
+  // The buffer answers at the second edge after the claim, so for word 0 ready is the
+  // answer itself, gated by a register that holds the spacing and room checks. This puts
+  // a buffer register two gates from loc_in_ready, and a registered ready after the
+  // answer would cost a cycle per packet on the host link.
   logic [1:0]             offer;
   logic [1:0]             accept;
   logic [1:0]             ready;
+  logic [1:0]             ready_claim;
+  logic [1:0]             word_ready;
   logic [1:0][2:0]        state;
   logic [1:0]             granted;
   logic [1:0][31:0]       first_word;
@@ -89,8 +95,9 @@ module rtr_local_port (
 
   assign offer[0] = loc_in_valid & ~loc_in_prio;
   assign offer[1] = loc_in_valid & loc_in_prio;
-  assign accept = offer & ready;
-  assign loc_in_ready = loc_in_prio ? ready[1] : ready[0];
+  assign word_ready = ready | (ready_claim & in_claim_done);
+  assign accept = offer & word_ready;
+  assign loc_in_ready = loc_in_prio ? word_ready[1] : word_ready[0];
 
   for (genvar v = 0; v < 2; v++) begin : ingress
     logic [2:0] state_next;
@@ -125,7 +132,14 @@ module rtr_local_port (
             end
           end
           CLAIM: begin
-            if (in_claim_done[v]) begin
+            if (accept[v] & in_claim_ok[v]) begin
+              accepted_first[v] = 1'b1;
+              held_push = 1'b1;
+              state_next = loc_in_last ? IDLE : PACKET;
+            end else if (accept[v]) begin
+              refused[v] = 1'b1;
+              state_next = loc_in_last ? IDLE : DROP;
+            end else if (in_claim_done[v]) begin
               state_next = ANSWER;
             end
           end
@@ -199,6 +213,7 @@ module rtr_local_port (
         state[v] <= IDLE;
         granted[v] <= 1'b0;
         ready[v] <= 1'b0;
+        ready_claim[v] <= 1'b0;
         spacing[v] <= '0;
         index[v] <= '0;
         held[v] <= 1'b0;
@@ -208,6 +223,7 @@ module rtr_local_port (
         granted[v] <= granted_next;
         spacing[v] <= spacing_next;
         ready[v] <= ~port_reset & ready_state & (spacing_next == 2'd0) & ~(room_needed & held_next);
+        ready_claim[v] <= ~port_reset & (state_next == CLAIM) & (spacing_next == 2'd0) & ~held_next;
         held[v] <= held_next;
         if (capture[v]) begin
           index[v] <= '0;

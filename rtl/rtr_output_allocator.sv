@@ -80,6 +80,7 @@ module rtr_output_allocator
   logic [SLOTS-1:0]      request_q;
   logic [SLOTS-1:0][6:0] choice_q;
   logic [SLOTS-1:0]      nofar_q;
+  logic [SLOTS-1:0]      waited_q;
 
   logic [6:0][NORMAL-1:0] normal_request;
   logic [6:0][NORMAL-1:0] normal_grant;
@@ -153,15 +154,27 @@ module rtr_output_allocator
 
   // The output choice is registered, so the arbiters start from flops and the grant
   // still loads the bank's read address in its own cycle. A slot granted now does not present again.
+  // A slot that found no free output counts as stalled one cycle later, which keeps the
+  // output state off the path to the stalled flag.
+  logic [SLOTS-1:0] route_set;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      route_set[s] = (|slot_best[s]) | (|slot_nofar[s]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= '0;
       choice_q <= '0;
       nofar_q <= '0;
+      waited_q <= '0;
     end else begin
       request_q <= present & has_free & ~grant;
       choice_q <= choice;
       nofar_q <= choice_nofar;
+      waited_q <= present & ~has_free & ~grant & route_set;
     end
   end
 
@@ -226,7 +239,7 @@ module rtr_output_allocator
       grant_output[s] = encode7(choice_q[s]);
       grant_nofar[s] = nofar_q[s];
       grant_second[s] = |(second_by_vc[is_priority(s)] & choice_q[s]);
-      stall[s] = (present[s] & ~has_free[s] & ((|slot_best[s]) | (|slot_nofar[s]))) | (request_q[s] & slot_ready[s] & ~grant[s]);
+      stall[s] = (waited_q[s] | request_q[s]) & slot_ready[s] & ~grant[s];
     end
   end
 

@@ -136,6 +136,25 @@ module rtr_slot_table
     return index[2] ? high : low;
   endfunction
 
+  function automatic logic [2:0] encode_port(logic [PAIRS-1:0] pick);
+    logic [2:0] port;
+    port = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      port = port | (3'(q / 2) & {3{pick[q]}});
+    end
+    return port;
+  endfunction
+
+  function automatic logic [PAIRS-1:0] priority_pairs();
+    logic [PAIRS-1:0] bits;
+    for (int q = 0; q < PAIRS; q++) begin
+      bits[q] = q % 2 == 1;
+    end
+    return bits;
+  endfunction
+
+  localparam logic [PAIRS-1:0] PRIORITY_PAIRS = priority_pairs();
+
   // slot state
   logic [SLOTS-1:0]       busy;
   logic [SLOTS-1:0]       writing;
@@ -143,6 +162,8 @@ module rtr_slot_table
   logic [SLOTS-1:0]       good;
   logic [SLOTS-1:0][2:0]  writer;
   logic [SLOTS-1:0][5:0]  write_count;
+  logic [SLOTS-1:0]       one_written;
+  logic [SLOTS-1:0]       two_written;
   logic [SLOTS-1:0][14:0] sender;
   logic [SLOTS-1:0][14:0] dest;
   logic [SLOTS-1:0]       route_valid;
@@ -176,6 +197,20 @@ module rtr_slot_table
 
   assign bank_vc = frame_phase == 2'd3;
 
+  // Every bank keeps its own copy of the frame phase, reset and advanced with it, because
+  // one counter driving all bank selects gave the grant and issue paths a deep buffer tree.
+  logic [NBANKS-1:0][1:0] bank_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_phase <= '0;
+    end else begin
+      for (int b = 0; b < NBANKS; b++) begin
+        bank_phase[b] <= bank_phase[b] + 2'd1;
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       phase_hit[i] = frame_phase == 2'(i);
@@ -206,14 +241,18 @@ module rtr_slot_table
     end
   end
 
-  // claim, answered at the next edge
-  // The slot of each phase is prepared from flops, so the pick only selects among four
-  // candidates. The match against stalled slots comes last and only sets the data of the
-  // claimed slot: a refused claim leaves an ended bad slot, which is freed in the next cycle.
+  // claim in two stages
+  // The first stage arbitrates and registers the picked word 0 fields. The second
+  // matches them against the stalled slots, picks the slot and answers, so a claim
+  // is answered at the second edge after it is picked.
   logic [6:0]             reset_seen;
   logic [PAIRS-1:0]       claim_request;
   logic [PAIRS-1:0]       claim_pick;
+  logic [PAIRS-1:0]       pick_q;
+  logic [14:0]            pick_sender;
+  logic [14:0]            pick_dest;
   logic [PAIRS-1:0]       claim_done_next;
+  logic [PAIRS-1:0]       end_by_pair;
   logic                   claim_live;
   logic [2:0]             claim_port;
   logic                   claim_priority;
@@ -234,11 +273,17 @@ module rtr_slot_table
   logic [SLOTS-1:0]       claim_init;
   logic [SLOTS-1:0][6:0]  writer_hot;
   logic [PAIRS-1:0]       pair_open;
-  logic [PAIRS-1:0][1:0]  pair_base;
+  logic [PAIRS-1:0][1:0]  pair_phase;
+  logic                   pick_open;
+  logic [1:0]             pick_phase;
+  logic                   open_q;
+  logic [1:0]             open_phase_q;
 
+  // first stage
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_seen[q / 2] & ~in_claim_done[q / 2][q % 2];
+      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_seen[q / 2] & ~in_claim_done[q / 2][q % 2] & ~pick_q[q];
+      end_by_pair[q] = in_end_valid[q / 2][q % 2];
     end
   end
 
@@ -251,7 +296,8 @@ module rtr_slot_table
     .grant(claim_pick)
   );
 
-  // phase of the open packet of every input and channel, else this cycle's
+  // Open packet of every input and channel, and its phase. Only this claim or its end
+  // can change it before the second stage, so the second stage checks just the end.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int p = 0; p < 7; p++) begin
@@ -269,10 +315,50 @@ module rtr_slot_table
           phase = phase | (2'(slot_phase(s)) & {2{writer_hot[s][q / 2]}});
         end
       end
-      pair_open[q] = open & ~in_end_valid[q / 2][q % 2];
-      pair_base[q] = pair_open[q] ? phase : frame_phase;
+      pair_open[q] = open & ~in_end_valid[q / 2][q % 2] & ~port_reset[q / 2];
+      pair_phase[q] = phase;
     end
   end
+
+  always_comb begin
+    pick_sender = '0;
+    pick_dest = '0;
+    pick_open = 1'b0;
+    pick_phase = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
+      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
+      pick_open = pick_open | (pair_open[q] & claim_pick[q]);
+      pick_phase = pick_phase | (pair_phase[q] & {2{claim_pick[q]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_q <= '0;
+      claim_port <= '0;
+      claim_priority <= 1'b0;
+      claim_sender <= '0;
+      claim_dest <= '0;
+      open_q <= 1'b0;
+      open_phase_q <= '0;
+    end else begin
+      pick_q <= claim_pick;
+      if (|claim_pick) begin
+        claim_port <= encode_port(claim_pick);
+        claim_priority <= |(claim_pick & PRIORITY_PAIRS);
+        claim_sender <= pick_sender;
+        claim_dest <= pick_dest;
+        open_q <= pick_open;
+        open_phase_q <= pick_phase;
+      end
+    end
+  end
+
+  // second stage
+  // phase of the open packet of the picked input and channel, else this cycle's
+  assign claim_open = open_q & ~(|(pick_q & end_by_pair));
+  assign base_phase = claim_open ? open_phase_q : frame_phase;
 
   // free slots whose partner is not being written, lowest of each phase
   always_comb begin
@@ -292,23 +378,6 @@ module rtr_slot_table
         in_phase[s] = open_slot[s] & (slot_phase(s) == f);
       end
       phase_candidate[f] = lowest(in_phase);
-    end
-  end
-
-  always_comb begin
-    claim_sender = '0;
-    claim_dest = '0;
-    claim_port = '0;
-    claim_priority = 1'b0;
-    claim_open = 1'b0;
-    base_phase = '0;
-    for (int q = 0; q < PAIRS; q++) begin
-      claim_sender = claim_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
-      claim_dest = claim_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
-      claim_port = claim_port | (3'(q / 2) & {3{claim_pick[q]}});
-      claim_priority = claim_priority | (claim_pick[q] & (q % 2 == 1));
-      claim_open = claim_open | (claim_pick[q] & pair_open[q]);
-      base_phase = base_phase | (pair_base[q] & {2{claim_pick[q]}});
     end
   end
 
@@ -336,6 +405,8 @@ module rtr_slot_table
     end
   end
 
+  // A refused claim still takes its slot, which ends bad and is freed in the next cycle,
+  // so the match stays off the path that selects the slot.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim_sender) & (dest[s] == claim_dest) & (is_priority(s) == claim_priority);
@@ -345,12 +416,12 @@ module rtr_slot_table
   end
 
   // a port in reset gets no answer and no slot
-  assign claim_live = (|claim_request) & ~port_reset[claim_port];
+  assign claim_live = (|pick_q) & ~port_reset[claim_port];
   assign claim_init = claim_slot & {SLOTS{claim_live}};
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_done_next[q] = claim_pick[q] & claim_live;
+      claim_done_next[q] = pick_q[q] & ~port_reset[q / 2];
     end
   end
 
@@ -499,7 +570,7 @@ module rtr_slot_table
       ack_hit[s] = answer_hit[s] & pick7(ack_offered[is_priority(s)], reader[s]);
       second_clear[s] = held[s] & second[s] & answered;
       release_bad[s] = bad[s] & ~held[s] & ~owned[s];
-      waiting[s] = busy[s] & route_valid[s] & ~bad[s] & ~owned[s] & ~held[s] & (backoff[s] == 2'd0) & (write_count[s] != 6'd0);
+      waiting[s] = busy[s] & route_valid[s] & ~bad[s] & ~owned[s] & ~held[s] & (backoff[s] == 2'd0) & one_written[s];
       expired[s] = (age[s] == 3'd5) & age_enabled;
       eject_candidate[s] = expired[s] & busy[s] & ~bad[s] & ~owned[s] & ~held[s] & (route_valid[s] | ended[s]) & ~(route_valid[s] & (best[s] == 7'b1000000) & (nofar[s] == 7'd0)) & ~present_request[s];
     end
@@ -528,7 +599,7 @@ module rtr_slot_table
   logic [7:0] take;
   logic [7:0] issue;
   logic [6:0][1:0] taken_next;
-  logic [7:0] owned_last_bank;
+  logic [7:0] last_issue;
   logic [7:0][2:0] read_who_bank;
 
   always_comb begin
@@ -549,8 +620,8 @@ module rtr_slot_table
   // The partner of a granted slot holds no read, so this never meets a read of the same bank.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      fresh_ready[s] = phase_hit[slot_phase(s)] & pick7(room, grant_output[s])
-                     & ((write_count[s] > 6'd1) | ((write_count[s] == 6'd1) & filling[s] & pick7(word_offered, writer[s])));
+      fresh_ready[s] = (bank_phase[s / BANK_SLOTS] == 2'(slot_phase(s))) & pick7(room, grant_output[s])
+                     & (two_written[s] | (one_written[s] & filling[s] & pick7(word_offered, writer[s])));
       fresh_issue[s] = grant[s] & fresh_ready[s];
     end
   end
@@ -612,23 +683,23 @@ module rtr_slot_table
         phase_same[f] = (write_high == read_high) & phase_write[f] & phase_read[f];
       end
       for (int k = 0; k < BANK_SLOTS; k++) begin
-        write_pick[k] = phase_hit[slot_phase(k)] & filling[b * BANK_SLOTS + k];
-        read_pick[k] = phase_hit[slot_phase(k)] & may_read[b * BANK_SLOTS + k];
+        write_pick[k] = (bank_phase[b] == 2'(slot_phase(k))) & filling[b * BANK_SLOTS + k];
+        read_pick[k] = (bank_phase[b] == 2'(slot_phase(k))) & may_read[b * BANK_SLOTS + k];
       end
     end
 
     always_comb begin
-      write_any = frame_phase[1] ? (frame_phase[0] ? phase_write[3] : phase_write[2]) : (frame_phase[0] ? phase_write[1] : phase_write[0]);
-      write_who = frame_phase[1] ? (frame_phase[0] ? phase_writer[3] : phase_writer[2]) : (frame_phase[0] ? phase_writer[1] : phase_writer[0]);
-      write_at = frame_phase[1] ? (frame_phase[0] ? phase_write_at[3] : phase_write_at[2]) : (frame_phase[0] ? phase_write_at[1] : phase_write_at[0]);
-      write_base = frame_phase[1] ? (frame_phase[0] ? phase_write_base[3] : phase_write_base[2]) : (frame_phase[0] ? phase_write_base[1] : phase_write_base[0]);
-      read_any = frame_phase[1] ? (frame_phase[0] ? phase_read[3] : phase_read[2]) : (frame_phase[0] ? phase_read[1] : phase_read[0]);
-      read_who = frame_phase[1] ? (frame_phase[0] ? phase_reader[3] : phase_reader[2]) : (frame_phase[0] ? phase_reader[1] : phase_reader[0]);
-      read_at = frame_phase[1] ? (frame_phase[0] ? phase_read_at[3] : phase_read_at[2]) : (frame_phase[0] ? phase_read_at[1] : phase_read_at[0]);
-      read_limit = frame_phase[1] ? (frame_phase[0] ? phase_read_limit[3] : phase_read_limit[2]) : (frame_phase[0] ? phase_read_limit[1] : phase_read_limit[0]);
-      read_base = frame_phase[1] ? (frame_phase[0] ? phase_read_base[3] : phase_read_base[2]) : (frame_phase[0] ? phase_read_base[1] : phase_read_base[0]);
-      read_flags = frame_phase[1] ? (frame_phase[0] ? phase_read_flags[3] : phase_read_flags[2]) : (frame_phase[0] ? phase_read_flags[1] : phase_read_flags[0]);
-      same_slot = frame_phase[1] ? (frame_phase[0] ? phase_same[3] : phase_same[2]) : (frame_phase[0] ? phase_same[1] : phase_same[0]);
+      write_any = bank_phase[b][1] ? (bank_phase[b][0] ? phase_write[3] : phase_write[2]) : (bank_phase[b][0] ? phase_write[1] : phase_write[0]);
+      write_who = bank_phase[b][1] ? (bank_phase[b][0] ? phase_writer[3] : phase_writer[2]) : (bank_phase[b][0] ? phase_writer[1] : phase_writer[0]);
+      write_at = bank_phase[b][1] ? (bank_phase[b][0] ? phase_write_at[3] : phase_write_at[2]) : (bank_phase[b][0] ? phase_write_at[1] : phase_write_at[0]);
+      write_base = bank_phase[b][1] ? (bank_phase[b][0] ? phase_write_base[3] : phase_write_base[2]) : (bank_phase[b][0] ? phase_write_base[1] : phase_write_base[0]);
+      read_any = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read[3] : phase_read[2]) : (bank_phase[b][0] ? phase_read[1] : phase_read[0]);
+      read_who = bank_phase[b][1] ? (bank_phase[b][0] ? phase_reader[3] : phase_reader[2]) : (bank_phase[b][0] ? phase_reader[1] : phase_reader[0]);
+      read_at = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_at[3] : phase_read_at[2]) : (bank_phase[b][0] ? phase_read_at[1] : phase_read_at[0]);
+      read_limit = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_limit[3] : phase_read_limit[2]) : (bank_phase[b][0] ? phase_read_limit[1] : phase_read_limit[0]);
+      read_base = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_base[3] : phase_read_base[2]) : (bank_phase[b][0] ? phase_read_base[1] : phase_read_base[0]);
+      read_flags = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_flags[3] : phase_read_flags[2]) : (bank_phase[b][0] ? phase_read_flags[1] : phase_read_flags[0]);
+      same_slot = bank_phase[b][1] ? (bank_phase[b][0] ? phase_same[3] : phase_same[2]) : (bank_phase[b][0] ? phase_same[1] : phase_same[0]);
     end
 
     // write, never beyond the slot
@@ -644,7 +715,9 @@ module rtr_slot_table
     assign can_read = two_ahead | (one_ahead & (read_flags[0] | (same_slot & take[b])));
     assign issue[b] = read_any & can_read & pick7(room, read_who);
     assign owned_last = one_ahead & read_flags[0];
-    assign owned_last_bank[b] = owned_last;
+
+    // the last word needs no check of the write side, which keeps the input words off the allocator's path
+    assign last_issue[b] = read_any & owned_last & pick7(room, read_who);
     assign read_who_bank[b] = read_who;
 
     always_comb begin
@@ -680,7 +753,7 @@ module rtr_slot_table
     taken_next = '0;
     for (int b = 0; b < NBANKS; b++) begin
       for (int o = 0; o < 7; o++) begin
-        issue_last[o][bank_vc] = issue_last[o][bank_vc] | (issue[b] & owned_last_bank[b] & (read_who_bank[b] == 3'(o)));
+        issue_last[o][bank_vc] = issue_last[o][bank_vc] | (last_issue[b] & (read_who_bank[b] == 3'(o)));
         taken_next[o][bank_vc] = taken_next[o][bank_vc] | (take[b] & (write_input[b] == 3'(o)));
       end
     end
@@ -695,6 +768,8 @@ module rtr_slot_table
       good <= '0;
       writer <= '0;
       write_count <= '0;
+      one_written <= '0;
+      two_written <= '0;
       sender <= '0;
       dest <= '0;
       route_valid <= '0;
@@ -739,10 +814,15 @@ module rtr_slot_table
           end
         end
 
+        // write count above zero and above one, kept apart for the grant path
         if (claim_init[s]) begin
           write_count[s] <= '0;
+          one_written[s] <= 1'b0;
+          two_written[s] <= 1'b0;
         end else if (write_load[s]) begin
           write_count[s] <= write_next[s / BANK_SLOTS];
+          one_written[s] <= 1'b1;
+          two_written[s] <= one_written[s];
         end
 
         // route, or the local output after an age eject

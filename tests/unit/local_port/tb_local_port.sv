@@ -101,6 +101,9 @@ module tb_local_port;
   int refuse_every = 5;
   bit refuse_next [2] = '{1'b0, 1'b0};
   bit answer_next [2] = '{1'b0, 1'b0};
+  bit answer_wait [2] = '{1'b0, 1'b0};
+  bit keep_phase = 1'b0;
+  longint word0_cycles [2][$];
   int write_phase [2] = '{0, 3};
   int next_phase [2] = '{0, 3};
   bit open_packet [2] = '{1'b0, 1'b0};
@@ -140,6 +143,7 @@ module tb_local_port;
     end else begin
       for (int v = 0; v < 2; v++) begin
         answer_next[v] = 1'b0;
+        answer_wait[v] = 1'b0;
         taken_next[v] = 1'b0;
         open_packet[v] = 1'b0;
         ahead[v] = 1'b0;
@@ -162,9 +166,10 @@ module tb_local_port;
         error($sformatf("channel %0d: two words within one frame", v));
       last_take[v] = cycle;
       if (host_index[v] == 0) begin
-        if (offer_cycles < 2)
-          error("word 0 taken in its first offered cycle");
+        if (offer_cycles < (port_enable ? 4 : 2))
+          error($sformatf("word 0 taken in its offered cycle %0d, before the claim can be answered", offer_cycles));
         word0_taken = v;
+        word0_cycles[v].push_back(cycle);
       end
       host_index[v]++;
       if (host_index[v] == host_packet[v].size())
@@ -173,13 +178,16 @@ module tb_local_port;
     end
 
     for (int v = 0; v < 2; v++) begin
-      // claims, answered one cycle after they are seen
-      if (in_claim_req[v] && !in_claim_done[v] && !answer_next[v]) begin
-        claims[v]++;
+      // claims, answered at the second edge after they are seen, as the buffer does
+      if (answer_wait[v]) begin
+        answer_wait[v] = 1'b0;
         answer_next[v] = 1'b1;
+      end else if (in_claim_req[v] && !in_claim_done[v] && !answer_next[v]) begin
+        claims[v]++;
+        answer_wait[v] = 1'b1;
         refuse_next[v] = (claims[v] % refuse_every) == 0;
         if (!refuse_next[v]) begin
-          next_phase[v] = v == 1 ? 3 : int'($urandom % 3);
+          next_phase[v] = v == 1 ? 3 : (keep_phase && open_packet[v]) ? write_phase[v] : int'($urandom % 3);
           if (open_packet[v])
             ahead[v] = 1'b1;
           else begin
@@ -448,6 +456,21 @@ module tb_local_port;
     host_send(0, 45, 40);
     host_send(0, 8, 8);
     wait_idle(4000);
+
+    // back-to-back 40-word packets on each channel must start exactly 160 cycles apart
+    keep_phase = 1'b1;
+    for (int v = 0; v < 2; v++) begin
+      word0_cycles[v].delete();
+      for (int i = 0; i < 5; i++)
+        host_send(v, 40, 40);
+      wait_idle(4000);
+      for (int i = 1; i < word0_cycles[v].size(); i++)
+        if (word0_cycles[v][i] - word0_cycles[v][i - 1] != 160)
+          error($sformatf("channel %0d: word 0 of packets %0d and %0d taken %0d cycles apart", v, i - 1, i, word0_cycles[v][i] - word0_cycles[v][i - 1]));
+      if (word0_cycles[v].size() != 5)
+        error($sformatf("channel %0d: %0d packets started, expected 5", v, word0_cycles[v].size()));
+    end
+    keep_phase = 1'b0;
 
     // port reset with traffic open in both directions, then traffic from the first cycle after it
     host_ready_percent = 0;

@@ -282,10 +282,10 @@ Status
      - Note
    * - ``+test=workload``
      - pass
-     - 160.18 cycles per packet (sign-off run of commit ``6574b18``)
+     - 160.18 cycles per packet (sign-off run of commit ``2985040``)
    * - ``+test=latency``
      - pass
-     - 18.73 core cycles (sign-off run of commit ``6574b18``)
+     - 21.51 core cycles (sign-off run of commit ``2985040``)
    * - ``+test=priority``
      - pass
      -

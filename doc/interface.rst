@@ -385,17 +385,22 @@ Ingress
 ~~~~~~~
 
 ``loc_in_ready`` refers to the channel of the offered word and may follow
-``loc_in_prio`` in the same cycle. It is the selection of two registers, one
-per channel. The port takes the words of one channel at least four cycles
+``loc_in_prio`` in the same cycle. For each channel it is a ready register of
+the port, or, while word 0 waits for its claim, the buffer's registered claim
+answer for that channel gated by a register of the port that holds the spacing
+and room checks. The port takes the words of one channel at least four cycles
 apart.
 
 For word 0 of a packet, the port reads the offered word and claims a slot
 before taking it, so ``loc_in_ready`` stays 0 until the claim is answered.
-The claim is raised in the second cycle and answered at the next clock edge,
-or up to 13 cycles later when other inputs claim too. While the port is
-enabled, word 0 is therefore taken no earlier than the fourth cycle in which
-it is offered and no later than the 17th. While it is disabled, word 0 is
-taken in the second cycle and refused. If the packet is refused,
+The claim is raised in the second cycle and answered at the second clock edge
+after it, or up to 13 cycles later when other inputs claim too. Word 0 is taken
+in the cycle in which the answer arrives, whether the claim was granted or
+refused, unless the previous word of the channel was taken less than four
+cycles before or still waits for the bank. While the port is enabled, word 0
+is therefore taken no earlier than the fourth cycle in which it is offered and
+no later than the 17th. While it is disabled, word 0 is taken in the second
+cycle and refused. If the packet is refused,
 ``loc_in_nack`` is 1 for the one cycle after word 0 was taken. The port claims
 for the next packet of a channel while the last word of the previous one
 still waits for the bank, so word 0 of the next packet may be taken four
@@ -425,10 +430,10 @@ The fastest ingress sequence, with no other claim in the way:
      - ready 0, claims a slot
    * - 3
      - holds word 0
-     - ready 0, claim answered
+     - ready 0, claim in its second stage
    * - 4
      - holds word 0
-     - ready 1, word 0 taken
+     - claim answered, ready 1, word 0 taken
    * - 5
      - offers word 1
      - ``loc_in_nack`` 0, so the packet is accepted, ready 0
@@ -482,7 +487,9 @@ Registers
 
 All registers are 32 bits wide at word addresses. All except ``ID`` live in
 the core domain and are reset by ``rst_n``. A core-side write takes effect in
-the next core cycle.
+the next core cycle. A fabric port registers its reset bit of ``PORT_CTRL``
+once more, so its reset follows the bit one core cycle later, as given in the
+specification, section Resets.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -628,7 +635,8 @@ Meeting requests
        separate, and both may grant in one cycle.
    * - Two outputs want one slot
      - Cannot happen, because a slot presents one output per cycle.
-   * - A new packet matches a slot that is granted in the same cycle
+   * - A new packet matches, in the second stage of its claim, a slot that
+       is granted in the same cycle
      - The match uses the slot states at the start of the cycle, so the
        packet is refused.
    * - The age limit expires in the cycle of a grant
@@ -671,8 +679,10 @@ Meeting requests
    * - The enable bit of a fabric output is cleared while it sends
      - The packet is cut at once, and every unanswered or partly sent packet
        of the output is treated as NACKed.
-   * - A flit arrives in the cycle the flit timeout expires
-     - The flit restarts the count and the packet stays open.
+   * - A flit arrives in the cycle the flit timeout closes the packets
+     - The close stands, because the timeout was decided from the count of
+       the cycle before. A flit that arrives one cycle earlier restarts the
+       count and the packet stays open.
    * - ``PORT_CTRL`` changes while a claim or a grant is decided
      - The decision uses the value as it stands in that cycle.
    * - ``NODE_ID`` changes while packets are routed

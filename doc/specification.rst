@@ -49,9 +49,11 @@ the bank schedule.
 As soon as the route decision is stored, the slot takes part in allocation. The
 allocator grants an output to the slot, and the output reads the slot one word
 per frame, one frame behind the writer if the packet is still arriving. A
-fabric output updates word 0 and word 1, regenerates the CRC and sends the
-words as flits on ``tx_clk``. The slot is freed when the downstream node
-acknowledges the packet. The local port works on whole words in the core clock
+fabric output writes each word into its egress FIFO in the cycle it arrives
+from the buffer. The header update of words 0 and 1 and the substitution of the
+regenerated CRC are made as the words are read out of that FIFO and sent as
+flits on ``tx_clk``. The slot is freed when the downstream node acknowledges
+the packet. The local port works on whole words in the core clock
 domain and has no CRC unit.
 
 .. list-table:: Units
@@ -417,12 +419,17 @@ Claims
 ~~~~~~
 
 When an input holds word 0 of a new packet, it claims a slot of the packet's
-class. One claim is served per cycle, in round-robin order over the fourteen
-input and virtual channel pairs, so two claims never meet in one cycle, and the
-answer comes at the next clock edge. The claim takes a free slot of the class
-whose partner is not being written. The choice among such slots is free and is
-not visible at the ports. An input in port reset gets neither an answer nor a
-slot.
+class. A claim passes through two stages. The first arbitrates in round-robin
+order over the fourteen input and virtual channel pairs and registers the
+winner, so two claims never meet in one cycle. The second compares the winner
+against the stalled slots, picks the slot and answers. One claim enters each
+stage per cycle, and the answer comes at the second clock edge after the claim
+wins arbitration. Without other claims it wins in the cycle it is raised, so
+the answer comes at the second edge after the request. The claim takes a free
+slot of the class whose partner is not being written. Which of these slots is
+taken is not visible at the ports, apart from the phase preference that the
+latency budget relies on (see Throughput and latency). An input in port reset
+gets neither an answer nor a slot.
 
 An input claims the slot for its next packet as soon as it holds word 0 of that
 packet, even while the previous packet of the same virtual channel is still
@@ -445,11 +452,14 @@ following holds:
 
 A slot is stalled from the moment its route decision has presented an output
 and failed to win it, by losing arbitration, by being masked for its partner
-or by waiting for a busy best path, until it is granted. A slot that has not
-yet presented does not count, so a packet that arrives shortly after another
-of the same message is not refused while the first one is still being routed.
-The match covers only slots of the same virtual channel, because a congested
-normal message must not hold back priority traffic.
+or by waiting for a busy best path, until it is granted. A slot that waits
+because it found no free output counts as stalled only from the cycle after it
+found none. A slot that has not yet presented does not count, so a packet that
+arrives shortly after another of the same message is not refused while the
+first one is still being routed. The compare uses the slot states in the
+claim's second stage. The match covers only slots of the same virtual
+channel, because a congested normal message must not hold back priority
+traffic.
 
 A claim can wait 13 cycles behind the other input and virtual channel pairs,
 and the first write can wait three more cycles for the slot's phase. The words
@@ -519,8 +529,8 @@ two phase partners both present before arbitration, one of them is masked, and
 the mask alternates between the two on successive meetings. Because no slot
 presents two outputs and no two eligible slots share a read phase, the arbiters
 never need to consult each other and a grant takes one cycle of about ten gate
-levels. A slot that presents no output because all of its outputs are busy
-counts as stalled in the same way as one that loses arbitration.
+levels. A slot that finds all of its outputs busy counts as stalled from the
+next cycle, in the same way as one that loses arbitration.
 
 Each output has both virtual channels open at once. It sends priority words
 ahead of normal words, switching only between words, so a priority packet is
@@ -682,12 +692,13 @@ Each fabric port has a watchdog in the core domain with three timeouts, each
 counted in core cycles and turned off by the value 0.
 
 * Flit timeout. While a packet is open on either virtual channel of the input
-  and no valid flit has arrived on the port for ``WDOG_FLIT`` cycles, every
-  open packet of the port is closed as bad. Any flit of the port restarts the
-  count, so a normal packet held back by a stream of priority packets is not
-  closed.
-* Clock loss. When no ``rx_clkN`` edge has been seen for ``WDOG_CLOCK`` cycles,
-  the link is marked faulty and the packets open on it are closed as bad.
+  and no valid flit has arrived on the port for ``WDOG_FLIT`` + 1 cycles,
+  every open packet of the port is closed as bad in the next cycle. Any flit
+  of the port restarts the count, so a normal packet held back by a stream of
+  priority packets is not closed.
+* Clock loss. When no ``rx_clkN`` edge has been seen for ``WDOG_CLOCK`` + 1
+  cycles, the link is marked faulty in the next cycle and the packets open on
+  it are closed as bad.
 * Answer timeout, as given under Sender window and replay.
 
 A closed packet has fewer words than its length field. The slot gets a bad
@@ -757,8 +768,8 @@ duplex, so this means every port busy in one direction. A 40-word packet is 80
 flits and holds an output for 160 core cycles, and with one idle flit in every
 1,001 the mean interval between packet starts on a busy port is 160.16 cycles.
 The ``workload`` run prints this interval as ``FIGURE cycles_per_packet`` and
-must stay at or below 161. The workload run of the bench measured 160.18
-cycles.
+must stay at or below 161. The bench's sign-off run on the tree of commit
+``2985040`` measured 160.18 cycles (``bench_cycles_per_packet``).
 
 Latency is counted in core cycles from the moment flit 0 appears at the input
 pins (the neighbour's tx edge) to the tx edge that launches flit 0 at the
@@ -784,8 +795,8 @@ a tx edge or a slot phase at its longest.
      - 9
    * - flit 1 read, word 0 assembled
      - 9
-   * - slot claimed
-     - 10
+   * - slot claimed (two stages)
+     - 11
    * - flit 3 read, word 1 assembled
      - 13
    * - route decision
@@ -830,17 +841,21 @@ starts from the route hint and runs in parallel with the steps above.
    * - flit 0 and ``fabN_tx_oe`` at the next tx edge
      - 23
 
-The latency is therefore at most 23 cycles in both channel states against a
-limit of 24. These tables are the budget set before the RTL was written. The
-RTL has since removed registers from the path (the capture register ahead of
-the elastic FIFO, the register that held the route decision and the transmit
-FIFO stage for the first word), so it is faster. The ``latency`` run prints
-the larger of the two states as ``FIGURE latency_cycles``, and the sign-off
-run of commit ``6574b18`` measured 18.73 core cycles. Placement of that RTL
-showed the one-cycle claim and the path from the bank read data to the
-transmit registers far too long for 7.5 ns, so registers will come back on
-this path and the figure will grow. The budget holds only with
-the following four timing rules, which leave one cycle of margin:
+The latency of a normal packet is therefore at most 23 cycles in both channel
+states against a limit of 24. These tables are the budget set before the RTL
+was written, with the second claim stage added. The RTL has removed two
+registers from the path, the capture register ahead of the elastic FIFO and
+the register that held the route decision. It also passed the first word of a
+packet around the transmit FIFO and answered claims in one cycle, and the
+sign-off run of commit ``6574b18`` measured 18.73 core cycles with that RTL.
+Placement showed the one-cycle claim and the path from the bank read data to
+the transmit registers far too long for 7.5 ns. The claim now takes two
+stages, and the transmit FIFO stage for the first word is back. The
+``latency`` run prints the larger of the two states as
+``FIGURE latency_cycles``, and the bench's sign-off run on the tree of commit
+``2985040`` measured 21.51 core cycles (``bench_latency_cycles``, limit 24).
+The budget holds only with the following four timing rules, which leave one
+cycle of margin for a normal packet:
 
 * The route decision follows word 1 by one cycle. This is possible because the
   route unit has the geometry of the destination three cycles after word 0
@@ -854,9 +869,17 @@ the following four timing rules, which leave one cycle of margin:
   straight from the synchronizer outputs, with no further core register.
 * When the slot's read phase comes next, the bank's read address register is
   loaded at the same clock edge that records the grant. Word 0 is written in
-  the slot's first phase after the claim (cycle 11 to 14), and its read must
-  follow one frame later, so with a register between the grant and the
-  address the read can slip to cycle 19 and the latency to 24.
+  the slot's first phase after the claim, and its read must follow one frame
+  later. A normal packet is given a free slot whose phase comes two cycles
+  after the claim's second stage, or three when that is phase 3, so with a
+  slot of that phase free word 0 is written in cycle 13 or 14 and read in
+  cycle 17 or 18. With a register
+  between the grant and the address the read can slip to cycle 19 and the
+  latency to 24.
+
+A priority slot always has phase 3, so word 0 of a priority packet is written
+in cycle 12 to 15. At the worst phase its read comes in cycle 19, and the
+budget of a priority packet is 24 cycles, with no margin.
 
 Clocks
 ------
@@ -927,9 +950,9 @@ halves are out of reset.
      - The core, ``tx_clk`` and every ``rx_clkN`` domain reset, and so does the
        core half of the APB handshake. The buffer's contents are lost, and
        packets in flight get no answer. The divider is held, so ``tx_clk`` and
-       the forwarded clocks stop, and after ``WDOG_CLOCK`` cycles every
-       neighbour marks its link to this node faulty. Every register returns to
-       its reset value. APB accesses complete at once with ``apb_pslverr``
+       the forwarded clocks stop, and every neighbour marks its link to this
+       node faulty when its clock-loss timeout expires. Every register returns
+       to its reset value. APB accesses complete at once with ``apb_pslverr``
        from the assertion of ``rst_n`` until the core's reset release has been
        seen in the ``pclk`` domain. ``loc_in_ready`` and ``loc_out_valid`` are
        0.
@@ -941,10 +964,13 @@ halves are out of reset.
    * - port reset
      - While bit 8+p of ``PORT_CTRL`` is 1, port p's whole slice is held in
        reset, both FIFO halves, assembler, route unit, link control, watchdog
-       and transmit included. Its input's open packets are closed as bad, and
-       its output's unanswered and partly sent packets are treated as NACKed.
-       The output is unusable for routing. A fabric port drives
-       ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded
+       and transmit included. A fabric port registers the bit before its reset
+       synchronizers, so its reset is asserted one core cycle after the cycle
+       in which the bit is set, and its release starts one core cycle after
+       the cycle in which the bit is cleared. Its input's open packets are
+       closed as bad, and its output's unanswered and partly sent packets are
+       treated as NACKed. The output is unusable for routing. A fabric port
+       drives ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded
        clock keeps running. The local port holds ``loc_in_ready`` and
        ``loc_out_valid`` at 0 from the cycle after the bit is set, one cycle
        late because both come from registers, and a word that moves in that

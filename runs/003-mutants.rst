@@ -80,3 +80,13 @@ specification states, so no check can be written for them from it:
 The check stays open in ``signoff/pending``. Catching more of them needs the
 specification to pin down cycle timing after reset or a functional run in test
 mode.
+
+Third draw
+----------
+
+The timing changes of commits ``6c7d7ac`` and ``2985040`` moved the draw. At
+``2985040`` the check caught 21 of 30 mutants over all modules and 18 of 20 in
+control logic (``make ci`` on a clean clone), with line and branch coverage at
+95.8% and 93.0%. Besides the survivors above, two are new and not yet
+analysed: ``word0_arrived`` in ``rtr_fabric_port`` losing its reset, and a
+stuck term of the CRC start in ``rtr_flit_assembler`` (control draw).

@@ -42,3 +42,11 @@ the eight SRAMs (770,133 um2).
      - 0.249
      - not run
      - 1,536,196
+   * - 006-placement
+     - repair_design after global placement
+     - -16.287
+     - -52,290
+     - -0.782
+     - 0.050
+     - not run
+     - 1,577,492

@@ -7,7 +7,7 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-![Placed layout, run 004](runs/004-placement.png)
+![Placed layout, run 006](runs/006-placement.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the notes
@@ -24,15 +24,15 @@ that produced it. Open items are listed in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | bench `+test=workload`, `6574b18` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 18.73 | bench `+test=latency`, `6574b18` |
-| Bench, twelve runs | all pass | 12 of 12 pass | `signoff --only ... bench`, `6574b18` |
-| Line and branch coverage | 90% each | 96.4% and 94.3% | `signoff --only coverage`, `6574b18` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, and 19 of 20 | `signoff --only mutants`, `6574b18` (open, `runs/003-mutants.rst`) |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | bench `+test=workload`, `2985040` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.51 | bench `+test=latency`, `2985040` |
+| Bench, twelve runs | all pass | 12 of 12 pass | `make ci` on a clean clone, `2985040` |
+| Line and branch coverage | 90% each | 95.8% and 93.0% | `make ci` on a clean clone, `2985040` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 21 of 30, and 18 of 20 | `make ci` on a clean clone, `2985040` (open, `runs/003-mutants.rst`) |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
-| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 100,277 | `runs/005-area-study.rst` (open) |
-| Utilization at the floorplan | 56% | 56.0% with every register counted as a scan flop | `runs/001-first-placement.rst` |
-| Setup, slow corner, both modes | no negative slack | -8.48 ns at placement, func, ideal clocks | `runs/004-placement.rst` (open) |
+| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 100,277 at `6574b18` | `runs/005-area-study.rst` (open) |
+| Utilization at the floorplan | 56% | 57.5% with every register counted as a scan flop | `runs/006-placement.rst`, `2985040` |
+| Setup, slow corner, both modes | no negative slack | -16.29 ns (func) and -2.73 ns (shift) at placement, ideal clocks | `runs/006-placement.rst`, `2985040` (open) |
 | Hold, fast corner, both modes | no negative slack | not run (no clock tree yet) | |
 | Hold, typical corner (own script) | no negative slack | not run | |
 | Hold cells, both modes | at most 8% of standard-cell area | not run | |
@@ -43,8 +43,11 @@ that produced it. Open items are listed in `signoff/pending`.
 | DRC and LVS | clean | not run | |
 
 The RTL is about twice the cell area that the plan estimated, so the outline
-is 1.5 times the planned one, and setup at placement misses by far. Both are
-the next work.
+is 1.5 times the planned one, and setup at placement misses by far, because
+the buffer's logic spreads among the ports under wirelength-driven placement
+and its paths cross the die. Timing-driven placement, registers on every path
+between the buffer and the ports, and clock gates inferred in synthesis
+(`runs/005-area-study.rst`) are the next work.
 
 ## Tests
 

@@ -65,10 +65,13 @@ short.
 Next
 ----
 
-The placement must see timing: timing-driven global placement passed on the
-same netlist with ``GPL_KEEP_OVERFLOW = 0`` and
-``-timing_driven_net_reweight_overflow {30 15}`` in a trial (variant ``fx4``)
-and is the next flow change. The slot table and allocator need a region at the
+The placement must see timing. Timing-driven global placement of this same
+database with ``GPL_KEEP_OVERFLOW = 0`` and
+``-timing_driven_net_reweight_overflow {30 15}`` (variant ``td``) converged at
+iteration 684 in 523 s, passed the placement check and improved the worst
+slack only to -13.910 ns (TNS -47,527 ns), so the flow change alone does not
+close the gap; it is still the next flow change, together with the RTL and
+floorplan work below. The slot table and allocator need a region at the
 SRAM channel mouths, and every signal between the buffer and the ports needs a
 register at one end, because these paths cross the die. The frame phase fans
 out to every slot and needs copies.

@@ -344,7 +344,7 @@ module rtr_tb;
     end
   end
 
-  // helpers
+  // utility tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask

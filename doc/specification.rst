@@ -132,6 +132,14 @@ domain and has no CRC unit.
      - core
      - configuration, fault status and event counters
 
+Every fabric port keeps its own copy of the configuration it uses (``NODE_ID``,
+its enable bit of ``PORT_CTRL``, the three watchdog intervals, its fault mark
+and the set of usable outputs), registered one core cycle behind
+``rtr_counters``. The local port copies ``NODE_ID`` and the set of usable
+outputs in the same way and takes its bits of ``PORT_CTRL`` directly. A write
+to these registers therefore takes effect in a fabric port one core cycle after
+it takes effect in the register block.
+
 Tool-specific cells are used only inside the wrappers ``rtr_sync``,
 ``rtr_handshake``, ``rtr_reset_sync``, ``rtr_clock_gate``, ``rtr_clock_mux``,
 ``rtr_clock_divider``, ``rtr_clock_forward`` and ``rtr_sram_2p_256x32``.
@@ -366,6 +374,10 @@ Banks, slots and phases
 The buffer has eight banks, each one ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 behind ``rtr_sram_2p_256x32``. Port A of a bank only writes and port B only
 reads, and read data appears on ``B_DOUT`` after the clock edge of the read.
+The read data is registered next to the SRAM. The exit switch decodes which
+bank serves each output one cycle ahead, from the output number that travels
+with the read, so the registered data reaches the port's egress FIFO through a
+single AND-OR level.
 Each bank holds SB = SLOTS/8 slots of 40 rows, slot k starting at row 40k.
 Slot number s = bank x SB + k. The highest slot of every bank
 (k = SB - 1) is that bank's priority slot, and the others are normal slots.
@@ -377,7 +389,9 @@ priority slot has phase 3, and normal slot k has phase k mod 3. Each bank
 writes at most one word and reads at most one word per phase, so a slot moves
 one word per frame in each direction, which is the link rate. At 32 slots each
 normal slot of a bank has a phase of its own. At 40 and 48 slots two normal
-slots of a bank share a phase and are phase partners.
+slots of a bank share a phase and are phase partners. The slot table keeps
+copies of the phase, one for every bank and every port, which are reset and
+advanced together with the counter.
 
 .. list-table:: Bank schedule
    :header-rows: 1
@@ -429,7 +443,11 @@ the answer comes at the second edge after the request. The claim takes a free
 slot of the class whose partner is not being written. Which of these slots is
 taken is not visible at the ports, apart from the phase preference that the
 latency budget relies on (see Throughput and latency). An input in port reset
-gets neither an answer nor a slot.
+gets no answer. The buffer takes a port reset one core cycle after the port
+does, so a claim whose second stage meets the first cycle of the reset can
+still take a slot. That slot ends bad in the next cycle and is free again
+three cycles after the claim, and only a claim that needs it in those cycles
+sees it taken.
 
 An input claims the slot for its next packet as soon as it holds word 0 of that
 packet, even while the previous packet of the same virtual channel is still
@@ -489,7 +507,8 @@ allocated again with its stored route decision after a back-off of 16 core
 cycles. When the NACK arrives while the slot is still being read, it takes
 effect when the read has ended, and the back-off counts from then, so a slot
 never has two readers. An answer timeout, and a port reset or disable of the
-output, count as NACKs.
+output, count as NACKs. The buffer acts on an answer one core cycle after the
+port gives it.
 
 Age limit
 ~~~~~~~~~
@@ -521,6 +540,9 @@ or the age limit ejects it.
 An output virtual channel is free when no slot is being read to it and the
 port can take a new packet on it, which means that the port is enabled, not in
 reset, not faulty and has fewer than two unanswered packets on that channel.
+The allocator takes this state of the port, its reset and its answers one core
+cycle late, from registers of its own, so a grant can follow a change at the
+port by one cycle.
 
 Each output has one arbiter per virtual channel, fourteen arbiters in all. An
 arbiter chooses among the eligible slots that present its output and channel,
@@ -810,7 +832,7 @@ a tx edge or a slot phase at its longest.
      - 19
    * - read data registered
      - 20
-   * - exit switch register, header update
+   * - word 0 through the exit switch into the egress FIFO, header update
      - 21
    * - flit 0 in the transmit output register at the next tx edge
      - 23
@@ -940,6 +962,20 @@ clock domains resets both halves whenever either half's reset is asserted, and
 no port accepts a flit, word, answer, grant or register access until both
 halves are out of reset.
 
+The core reset is distributed through registered copies. The output of the
+core synchronizer drives only one further ``rtr_reset_sync`` for each large
+unit: the buffer, the ``tx_clk`` divider, the configuration registers, the
+event counters, the local port with the route hint, and each fabric port. Each
+reset net then stays within its unit. The copies assert with ``rst_n`` and are
+released together, two core cycles after the core synchronizer, at the fourth
+core clock edge after ``rst_n`` rises (the fifth when the first flop of the
+core synchronizer goes metastable). Their input is synchronous to
+``core_clk``, so unlike the synchronizers they keep their recovery and removal
+checks, and the divider and the phase counter leave reset at the same edge.
+The core half of the APB handshake keeps its own synchronizer on ``rst_n``
+and ``presetn``. It needs more than ten core cycles after its release to pass
+an access, so no access reaches the registers before they have left reset.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
    :widths: 16 84
@@ -1000,7 +1036,8 @@ Crossings
        synchronized write pointer
    * - ``rx_clkN``, core
      - answers (``nack``, ``ackvc``, ``ackseq``)
-     - ``rtr_link_fifo``, 4 entries of 3 bits
+     - ``rtr_link_fifo``, 4 entries of 3 bits, read into a core register
+       before the answer is matched
    * - ``rx_clkN``, core
      - REQUEST or GRANT level, clock activity toggle
      - ``rtr_sync``, one bit each

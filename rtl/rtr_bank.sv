@@ -9,7 +9,8 @@ module rtr_bank #(
   input  logic                 read_enable,
   input  logic [7:0]           read_address,
   input  logic [TAG_WIDTH-1:0] read_tag_in,
-  output logic                 read_valid,
+  output logic                 access_valid,
+  output logic [TAG_WIDTH-1:0] access_tag,
   output logic [31:0]          read_data,
   output logic [TAG_WIDTH-1:0] read_tag
 );
@@ -20,9 +21,7 @@ module rtr_bank #(
   logic                 read_enable_q;
   logic [7:0]           read_address_q;
   logic [31:0]          sram_data;
-  logic                 access_valid;
   logic [TAG_WIDTH-1:0] issue_tag;
-  logic [TAG_WIDTH-1:0] access_tag;
 
   // macro input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,13 +57,11 @@ module rtr_bank #(
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_tag <= '0;
-      read_valid <= 1'b0;
       read_tag <= '0;
       read_data <= '0;
     end else begin
       access_valid <= read_enable_q;
       access_tag <= issue_tag;
-      read_valid <= access_valid;
       read_tag <= access_tag;
       read_data <= sram_data;
     end

@@ -65,7 +65,8 @@ module rtr_buffer
   logic [6:0]            output_granted;
   logic [6:0][1:0]       issue_last;
 
-  logic                  bank_vc;
+  logic [6:0]            port_vc;
+  logic [7:0]            bank_vc;
   logic [7:0]            write_enable;
   logic [7:0][7:0]       write_address;
   logic [7:0][2:0]       write_input;
@@ -79,20 +80,21 @@ module rtr_buffer
   logic [7:0]            issue_nofar;
   logic [7:0]            issue_fault;
 
-  logic [7:0]            read_valid;
+  logic [7:0]            access_valid;
+  logic [7:0][TAG_WIDTH-1:0] access_tag;
+  logic [7:0][2:0]       access_output;
+  logic [7:0]            access_vc;
   logic [7:0][31:0]      read_data;
   logic [7:0][TAG_WIDTH-1:0] issue_tag;
   logic [7:0][TAG_WIDTH-1:0] read_tag;
-  logic [7:0][2:0]       read_output;
-  logic [7:0]            read_vc;
   logic [7:0][5:0]       read_index;
   logic [7:0]            read_last;
   logic [7:0]            read_bad;
   logic [7:0]            read_nofar;
   logic [7:0]            read_fault;
 
+  logic [6:0]            reset_q;
   logic [6:0]            reset_delayed;
-  logic [6:0]            reset_delayed2;
   logic [6:0]            output_hold;
 
   rtr_slot_table #(
@@ -100,7 +102,6 @@ module rtr_buffer
   ) slot_table (
     .clk(core_clk),
     .rst_n(rst_n),
-    .frame_phase(frame_phase),
     .cfg_age_interval(cfg_age_interval),
     .port_reset(port_reset),
     .in_claim_req(in_claim_req),
@@ -131,6 +132,7 @@ module rtr_buffer
     .present_request(present_request),
     .output_granted(output_granted),
     .issue_last(issue_last),
+    .port_vc(port_vc),
     .bank_vc(bank_vc),
     .write_enable(write_enable),
     .write_address(write_address),
@@ -172,13 +174,13 @@ module rtr_buffer
 
   rtr_entry_switch entry_switch (
     .in_word_data(in_word_data),
-    .bank_vc(bank_vc),
+    .port_vc(port_vc),
     .write_input(write_input),
     .write_data(write_data)
   );
 
   for (genvar b = 0; b < NBANKS; b++) begin : g_bank
-    assign issue_tag[b] = {issue_fault[b], issue_nofar[b], issue_bad[b], issue_last_word[b], issue_index[b], bank_vc, issue_output[b]};
+    assign issue_tag[b] = {issue_fault[b], issue_nofar[b], issue_bad[b], issue_last_word[b], issue_index[b], bank_vc[b], issue_output[b]};
 
     rtr_bank #(
       .TAG_WIDTH(TAG_WIDTH)
@@ -191,13 +193,14 @@ module rtr_buffer
       .read_enable(read_enable[b]),
       .read_address(read_address[b]),
       .read_tag_in(issue_tag[b]),
-      .read_valid(read_valid[b]),
+      .access_valid(access_valid[b]),
+      .access_tag(access_tag[b]),
       .read_data(read_data[b]),
       .read_tag(read_tag[b])
     );
 
-    assign read_output[b] = read_tag[b][2:0];
-    assign read_vc[b] = read_tag[b][3];
+    assign access_output[b] = access_tag[b][2:0];
+    assign access_vc[b] = access_tag[b][3];
     assign read_index[b] = read_tag[b][9:4];
     assign read_last[b] = read_tag[b][10];
     assign read_bad[b] = read_tag[b][11];
@@ -205,24 +208,28 @@ module rtr_buffer
     assign read_fault[b] = read_tag[b][13];
   end
 
-  // reads already in the banks when an output is reset never reach it
+  // Reads already in the banks when an output is reset never reach it. A read reaches the
+  // port three cycles after its issue, and the exit switch drops its word when the reset
+  // was seen in any of the three cycles before.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_q <= '0;
       reset_delayed <= '0;
-      reset_delayed2 <= '0;
     end else begin
-      reset_delayed <= port_reset;
-      reset_delayed2 <= reset_delayed;
+      reset_q <= port_reset;
+      reset_delayed <= reset_q;
     end
   end
 
-  assign output_hold = port_reset | reset_delayed | reset_delayed2;
+  assign output_hold = port_reset | reset_q | reset_delayed;
 
   rtr_exit_switch exit_switch (
-    .read_valid(read_valid),
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .access_valid(access_valid),
+    .access_output(access_output),
+    .access_vc(access_vc),
     .read_data(read_data),
-    .read_output(read_output),
-    .read_vc(read_vc),
     .read_index(read_index),
     .read_last(read_last),
     .read_bad(read_bad),

@@ -1,6 +1,7 @@
 module rtr_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -165,8 +166,8 @@ module rtr_counters (
     increment[34] = {1'b0, ev_eject};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       count <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin

@@ -1,6 +1,6 @@
 module rtr_entry_switch (
   input  logic [6:0][1:0][31:0] in_word_data,
-  input  logic                  bank_vc,
+  input  logic [6:0]            port_vc,
   input  logic [7:0][2:0]       write_input,
   output logic [7:0][31:0]      write_data
 );
@@ -10,7 +10,7 @@ module rtr_entry_switch (
   // one virtual channel per phase, so each input offers one word
   always_comb begin
     for (int p = 0; p < 7; p++) begin
-      port_word[p] = bank_vc ? in_word_data[p][1] : in_word_data[p][0];
+      port_word[p] = port_vc[p] ? in_word_data[p][1] : in_word_data[p][0];
     end
   end
 

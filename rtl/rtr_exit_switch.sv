@@ -1,8 +1,10 @@
 module rtr_exit_switch (
-  input  logic [7:0]            read_valid,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0]            access_valid,
+  input  logic [7:0][2:0]       access_output,
+  input  logic [7:0]            access_vc,
   input  logic [7:0][31:0]      read_data,
-  input  logic [7:0][2:0]       read_output,
-  input  logic [7:0]            read_vc,
   input  logic [7:0][5:0]       read_index,
   input  logic [7:0]            read_last,
   input  logic [7:0]            read_bad,
@@ -18,58 +20,64 @@ module rtr_exit_switch (
   output logic [6:0][1:0]       out_word_fault
 );
 
-  localparam int FIELDS = 32 + 6 + 5;
+  localparam int FIELDS = 32 + 6 + 4;
 
   logic [7:0][FIELDS-1:0] bank_word;
-  logic [6:0][7:0]        hit;
-  logic [6:0][2:0]        bank;
-  logic [6:0]             present;
+  logic [6:0][7:0]        select_next;
+  logic [6:0][1:0]        valid_next;
+  logic [6:0][7:0]        select;
+  logic [6:0][1:0]        valid;
   logic [6:0][FIELDS-1:0] word;
 
+  // The bank and channel of each output are decoded a cycle ahead, from the tag that travels
+  // beside the SRAM access, so the read data passes only an AND-OR on its way to the ports.
+  // Normal reads use phases 0 to 2 and priority reads phase 3, so at most one bank serves an
+  // output per cycle.
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_word[b] = {read_fault[b], read_nofar[b], read_bad[b], read_last[b], read_vc[b], read_index[b], read_data[b]};
+    for (int o = 0; o < 7; o++) begin
+      valid_next[o] = '0;
+      for (int b = 0; b < 8; b++) begin
+        select_next[o][b] = access_valid[b] & (access_output[b] == 3'(o)) & ~output_hold[o];
+        valid_next[o][0] = valid_next[o][0] | (select_next[o][b] & ~access_vc[b]);
+        valid_next[o][1] = valid_next[o][1] | (select_next[o][b] & access_vc[b]);
+      end
     end
   end
 
-  // normal reads use phases 0 to 2 and priority reads phase 3, so at most one bank serves an output per cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+      valid <= '0;
+    end else begin
+      select <= select_next;
+      valid <= valid_next;
+    end
+  end
+
   always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_word[b] = {read_fault[b], read_nofar[b], read_bad[b], read_last[b], read_index[b], read_data[b]};
+    end
     for (int o = 0; o < 7; o++) begin
-      logic [FIELDS-1:0] pair01;
-      logic [FIELDS-1:0] pair23;
-      logic [FIELDS-1:0] pair45;
-      logic [FIELDS-1:0] pair67;
-      logic [FIELDS-1:0] low;
-      logic [FIELDS-1:0] high;
+      word[o] = '0;
       for (int b = 0; b < 8; b++) begin
-        hit[o][b] = read_valid[b] & (read_output[b] == 3'(o));
+        word[o] = word[o] | (bank_word[b] & {FIELDS{select[o][b]}});
       end
-      bank[o][0] = hit[o][1] | hit[o][3] | hit[o][5] | hit[o][7];
-      bank[o][1] = hit[o][2] | hit[o][3] | hit[o][6] | hit[o][7];
-      bank[o][2] = hit[o][4] | hit[o][5] | hit[o][6] | hit[o][7];
-      present[o] = (|hit[o]) & ~output_hold[o];
-      pair01 = bank[o][0] ? bank_word[1] : bank_word[0];
-      pair23 = bank[o][0] ? bank_word[3] : bank_word[2];
-      pair45 = bank[o][0] ? bank_word[5] : bank_word[4];
-      pair67 = bank[o][0] ? bank_word[7] : bank_word[6];
-      low = bank[o][1] ? pair23 : pair01;
-      high = bank[o][1] ? pair67 : pair45;
-      word[o] = bank[o][2] ? high : low;
     end
   end
 
   // both channels of an output share the word lines
   always_comb begin
     for (int o = 0; o < 7; o++) begin
-      out_word_valid[o][0] = present[o] & ~word[o][38];
-      out_word_valid[o][1] = present[o] & word[o][38];
+      out_word_valid[o][0] = valid[o][0];
+      out_word_valid[o][1] = valid[o][1];
       for (int v = 0; v < 2; v++) begin
         out_word_data[o][v] = word[o][31:0];
         out_word_index[o][v] = word[o][37:32];
-        out_word_last[o][v] = word[o][39];
-        out_word_bad[o][v] = word[o][40];
-        out_word_nofar[o][v] = word[o][41];
-        out_word_fault[o][v] = word[o][42];
+        out_word_last[o][v] = word[o][38];
+        out_word_bad[o][v] = word[o][39];
+        out_word_nofar[o][v] = word[o][40];
+        out_word_fault[o][v] = word[o][41];
       end
     end
   end

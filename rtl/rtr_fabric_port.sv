@@ -145,6 +145,46 @@ module rtr_fabric_port #(
   logic        peer_end;
   logic        rx_recent;
 
+  // configuration copies
+  // the register block drives every port from across the die, so each port keeps its own copy of what
+  // it uses, one core cycle behind the register
+  logic [4:0]  node_x;
+  logic [4:0]  node_y;
+  logic [4:0]  node_z;
+  logic [2:0]  radius;
+  logic [15:0] wdog_flit;
+  logic [15:0] wdog_answer;
+  logic [15:0] wdog_clock;
+  logic        enabled;
+  logic        faulty;
+  logic [6:0]  usable_copy;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      node_x <= 5'd0;
+      node_y <= 5'd0;
+      node_z <= 5'd0;
+      radius <= 3'd5;
+      wdog_flit <= 16'd256;
+      wdog_answer <= 16'd1024;
+      wdog_clock <= 16'd64;
+      enabled <= 1'b1;
+      faulty <= 1'b0;
+      usable_copy <= 7'b100_0000;
+    end else begin
+      node_x <= cfg_node_x;
+      node_y <= cfg_node_y;
+      node_z <= cfg_node_z;
+      radius <= cfg_radius;
+      wdog_flit <= cfg_wdog_flit;
+      wdog_answer <= cfg_wdog_answer;
+      wdog_clock <= cfg_wdog_clock;
+      enabled <= port_enable;
+      faulty <= link_faulty;
+      usable_copy <= usable;
+    end
+  end
+
   // slice resets: either half in reset holds the core half
   // the request is registered here, because the port reset and the core reset come from across the die
   // and the synchronizers below have only one core period for their asynchronous inputs. in test mode
@@ -244,6 +284,31 @@ module rtr_fabric_port #(
     .read_empty   (reply_empty)
   );
 
+  // answers from the neighbour are taken into a core register before the window logic, because the
+  // fifo entries are rx flops and reach the core under a max_delay only
+  logic       reply_valid;
+  logic [2:0] reply_held;
+  logic       reply_taken;
+  logic       answer_seen;
+
+  assign reply_read = !reply_empty;
+
+  always_ff @(posedge core_clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
+      reply_valid <= 1'b0;
+      answer_seen <= 1'b0;
+    end else begin
+      reply_valid <= !reply_empty;
+      answer_seen <= reply_taken;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reply_empty) begin
+      reply_held <= reply_data;
+    end
+  end
+
   rtr_sync #(.WIDTH(1)) arb_sync (
     .clk   (core_clk),
     .rst_n (slice_rst_n),
@@ -256,7 +321,7 @@ module rtr_fabric_port #(
     .rst_n           (slice_rst_n),
     .hold_rst_n      (core_rst_n),
     .flush           (slice_in_reset),
-    .port_enable     (port_enable),
+    .port_enable     (enabled),
     .fifo_data       (flit_read_data),
     .fifo_empty      (flit_empty),
     .fifo_read       (flit_read),
@@ -304,11 +369,11 @@ module rtr_fabric_port #(
   rtr_route_unit route (
     .clk         (core_clk),
     .rst_n       (slice_rst_n),
-    .cfg_node_x  (cfg_node_x),
-    .cfg_node_y  (cfg_node_y),
-    .cfg_node_z  (cfg_node_z),
-    .cfg_radius  (cfg_radius),
-    .usable      (usable),
+    .cfg_node_x  (node_x),
+    .cfg_node_y  (node_y),
+    .cfg_node_z  (node_z),
+    .cfg_radius  (radius),
+    .usable      (usable_copy),
     .word0_valid (word0_valid),
     .word0_vc    (word0_vc),
     .word0_data  (word0_data),
@@ -330,13 +395,13 @@ module rtr_fabric_port #(
     .clk             (core_clk),
     .rst_n           (slice_rst_n),
     .monitor_rst_n   (monitor_rst_n),
-    .cfg_wdog_flit   (cfg_wdog_flit),
-    .cfg_wdog_clock  (cfg_wdog_clock),
+    .cfg_wdog_flit   (wdog_flit),
+    .cfg_wdog_clock  (wdog_clock),
     .packet_open     (packet_open),
     .flit_seen       (flit_seen),
     .clock_toggle    (clock_toggle),
     .answer_timeout  (ev_answer_timeout),
-    .answer_seen     (reply_read),
+    .answer_seen     (answer_seen),
     .close           (close),
     .ev_wdog         (ev_wdog),
     .fault_set_link  (fault_set_link)
@@ -388,10 +453,10 @@ module rtr_fabric_port #(
     .hold_rst_n      (core_rst_n),
     .flush           (slice_in_reset),
     .update          (update),
-    .port_enable     (port_enable),
-    .link_faulty     (link_faulty),
-    .cfg_wdog_answer (cfg_wdog_answer),
-    .cfg_wdog_flit   (cfg_wdog_flit),
+    .port_enable     (enabled),
+    .link_faulty     (faulty),
+    .cfg_wdog_answer (wdog_answer),
+    .cfg_wdog_flit   (wdog_flit),
     .cut             (cut),
     .answer_request  (answer_request),
     .answer_nack     (answer_nack),
@@ -402,9 +467,9 @@ module rtr_fabric_port #(
     .answer_vc       (answer_vc),
     .answer_bit      (answer_bit),
     .ev_nack_sent    (ev_nack_sent),
-    .reply_data      (reply_data),
-    .reply_empty     (reply_empty),
-    .reply_read      (reply_read),
+    .reply_data      (reply_held),
+    .reply_empty     (!reply_valid),
+    .reply_read      (reply_taken),
     .word0_arrived   (word0_arrived),
     .last_sent       (last_sent),
     .next_seq        (next_seq),
@@ -421,7 +486,7 @@ module rtr_fabric_port #(
     .tx_clk          (tx_clk),
     .tx_rst_n        (tx_rst_n),
     .flush           (slice_in_reset),
-    .port_enable     (port_enable),
+    .port_enable     (enabled),
     .out_word_valid  (out_word_valid),
     .out_word_data   (out_word_data),
     .out_word_index  (out_word_index),

@@ -64,10 +64,18 @@ module rtr_flit_assembler (
   // marker of a packet that ended before its word 0, so it has no slot
   localparam int E_FRAGMENT = 0;
 
+  // control flags of the head entry, kept in registers of their own
+  localparam int F_FIRST = 0;
+  localparam int F_LAST = 1;
+  localparam int F_MARKER = 2;
+  localparam int F_ANSWER = 3;
+  localparam int F_FRAGMENT = 4;
+
   logic        stage_valid;
   logic [15:0] stage_data;
   logic        stage_last;
   logic        stage_vc;
+  logic        stage_other;
   logic        stage_consume;
 
   logic [1:0]       tail_half;
@@ -90,6 +98,7 @@ module rtr_flit_assembler (
   logic [1:0][36:0]      push_entry;
   logic [1:0]            pop;
   logic [1:0][36:0]      head;
+  logic [1:0][4:0]       head_flag;
   logic [1:0]            head_valid;
 
   logic [1:0]       launch;
@@ -110,7 +119,6 @@ module rtr_flit_assembler (
   logic [1:0]        crc_step;
   logic [1:0]        crc_start;
   logic [1:0][31:0]  crc_state;
-  logic [31:0]       crc_next;
   logic [1:0]        limit_hit;
   logic [1:0]        push_word;
   logic [1:0]        refuse;
@@ -120,6 +128,7 @@ module rtr_flit_assembler (
   logic [1:0]        end_ready;
   logic [1:0]        bad_end;
   logic [1:0]        fragment_end;
+  logic [1:0]        head_good;
 
   // flit stage
   assign fifo_read = !fifo_empty && !flush && (!stage_valid || stage_consume);
@@ -130,11 +139,13 @@ module rtr_flit_assembler (
       stage_data <= '0;
       stage_last <= 1'b0;
       stage_vc <= 1'b0;
+      stage_other <= 1'b1;
     end else if (!stage_valid || stage_consume) begin
       stage_valid <= fifo_read;
       stage_data <= fifo_data[15:0];
       stage_last <= fifo_data[16];
       stage_vc <= fifo_data[17];
+      stage_other <= !fifo_data[17];
     end
   end
 
@@ -158,14 +169,17 @@ module rtr_flit_assembler (
 
     logic [31:0] word;
     logic        first_word;
-    logic        good;
+    logic        good_base;
+    logic        check_pending;
+    logic        check_base;
+    logic        check_ptr;
+    logic        check_good;
 
     assign word = {stage_data, tail_low[v]};
     assign first_word = word_index[v] == 6'd0;
     assign hit[v] = stage_valid && stage_vc == 1'(v) && !close;
     assign limit_hit[v] = word_index[v] >= 6'd2 && word_index[v] >= (length_bad[v] ? 6'd40 : length[v]);
-    assign good = word_index[v] >= 6'd7 && !length_bad[v] && !prio_bad[v] && word_index[v] + 6'd1 == length[v]
-                  && crc_next == RESIDUE;
+    assign good_base = word_index[v] >= 6'd7 && !length_bad[v] && !prio_bad[v] && word_index[v] + 6'd1 == length[v];
 
     // take the staged flit
     always_comb begin
@@ -268,7 +282,7 @@ module rtr_flit_assembler (
       push_entry[v] = '0;
       if (push_word[v]) begin
         push[v] = 1'b1;
-        push_entry[v] = {1'b0, 1'b0, stage_last && good, stage_last, first_word, word};
+        push_entry[v] = {1'b0, 1'b0, 1'b0, stage_last, first_word, word};
       end else if (close_pending[v] && queue_count[v] != 2'd2) begin
         push[v] = 1'b1;
         push_entry[v] = {close_answer[v], 1'b1, 1'b0, 1'b0, 1'b0, 31'd0, close_fragment[v]};
@@ -291,13 +305,55 @@ module rtr_flit_assembler (
       end
     end
 
+    // crc result of a last word
+    // the residue is compared on the crc register in the cycle after the last word is queued and then
+    // written into its entry, which keeps the channel select and the xor tree off the compare. the entry
+    // can be at the head in that cycle, so the result is passed around the queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        check_pending <= 1'b0;
+      end else begin
+        check_pending <= push_word[v] && stage_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_word[v] && stage_last) begin
+        check_base <= good_base;
+        check_ptr <= queue_write_ptr[v];
+      end
+    end
+
+    assign check_good = check_base && crc_state[v] == RESIDUE;
+
     always_ff @(posedge clk) begin
       if (push[v]) begin
         queue_entry[v][queue_write_ptr[v]] <= push_entry[v];
       end
+      if (check_pending) begin
+        queue_entry[v][check_ptr][E_GOOD] <= check_good;
+      end
     end
 
     assign head[v] = queue_entry[v][queue_read_ptr[v]];
+
+    // the flags of the next head are chosen ahead, so that the word offered to the buffer and the pop
+    // decision do not wait for the read pointer mux
+    logic        read_next;
+    logic [36:0] head_next;
+
+    assign read_next = pop[v] ? !queue_read_ptr[v] : queue_read_ptr[v];
+    assign head_next = push[v] && queue_write_ptr[v] == read_next ? push_entry[v] : queue_entry[v][read_next];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_flag[v] <= '0;
+      end else begin
+        head_flag[v] <= {head_next[E_FRAGMENT], head_next[E_ANSWER], head_next[E_MARKER], head_next[E_LAST],
+                         head_next[E_FIRST]};
+      end
+    end
+    assign head_good[v] = check_pending && queue_read_ptr[v] == check_ptr ? check_good : head[v][E_GOOD];
     assign head_valid[v] = queue_count[v] != 2'd0;
 
     // claim ahead: the next packet claims while the open one is still written, and at most one
@@ -329,7 +385,7 @@ module rtr_flit_assembler (
           claim_granted[v] <= claim_granted[v] && active[v];
           claim_refused[v] <= 1'b0;
         end else begin
-          if (taken[v] && head[v][E_FIRST]) begin
+          if (taken[v] && head_flag[v][F_FIRST]) begin
             claim_granted[v] <= 1'b0;
           end
           if (refuse[v]) begin
@@ -341,30 +397,30 @@ module rtr_flit_assembler (
 
     // head of the queue towards the buffer
     assign end_ready[v] = answer_ready[v] && !route_wait[v] && !route_pending[v];
-    assign in_word_valid[v] = head_valid[v] && !head[v][E_MARKER] && !head_drop[v] && !flush
-                              && (active[v] || (head[v][E_FIRST] && claim_granted[v]))
-                              && (!head[v][E_LAST] || end_ready[v]);
+    assign in_word_valid[v] = head_valid[v] && !head_flag[v][F_MARKER] && !head_drop[v] && !flush
+                              && (active[v] || (head_flag[v][F_FIRST] && claim_granted[v]))
+                              && (!head_flag[v][F_LAST] || end_ready[v]);
     assign in_word_data[v] = head[v][31:0];
     assign taken[v] = in_word_taken[v] && in_word_valid[v];
-    assign refuse[v] = head_valid[v] && !head[v][E_MARKER] && head[v][E_FIRST] && !active[v] && !head_drop[v]
+    assign refuse[v] = head_valid[v] && !head_flag[v][F_MARKER] && head_flag[v][F_FIRST] && !active[v] && !head_drop[v]
                        && claim_refused[v] && answer_ready[v];
-    assign end_taken[v] = taken[v] && head[v][E_LAST];
-    assign end_marker[v] = head_valid[v] && head[v][E_MARKER] && active[v] && !flush
-                           && (!head[v][E_ANSWER] || answer_ready[v]) && !route_wait[v] && !route_pending[v];
+    assign end_taken[v] = taken[v] && head_flag[v][F_LAST];
+    assign end_marker[v] = head_valid[v] && head_flag[v][F_MARKER] && active[v] && !flush
+                           && (!head_flag[v][F_ANSWER] || answer_ready[v]) && !route_wait[v] && !route_pending[v];
 
     // a packet closed before its word 0 only gets its count, and its nack when its last flit came
-    assign fragment_end[v] = head_valid[v] && head[v][E_MARKER] && head[v][E_FRAGMENT] && !active[v] && !head_drop[v]
-                             && (!head[v][E_ANSWER] || answer_ready[v]);
+    assign fragment_end[v] = head_valid[v] && head_flag[v][F_MARKER] && head_flag[v][F_FRAGMENT] && !active[v] && !head_drop[v]
+                             && (!head_flag[v][F_ANSWER] || answer_ready[v]);
 
     always_comb begin
       pop[v] = taken[v] || end_marker[v] || refuse[v];
-      if (head_valid[v] && head[v][E_MARKER] && !active[v]) begin
-        pop[v] = head[v][E_FRAGMENT] && !head_drop[v] ? fragment_end[v] : !head_drop[v] || !route_wait[v];
+      if (head_valid[v] && head_flag[v][F_MARKER] && !active[v]) begin
+        pop[v] = head_flag[v][F_FRAGMENT] && !head_drop[v] ? fragment_end[v] : !head_drop[v] || !route_wait[v];
       end
-      if (head_valid[v] && !head[v][E_MARKER] && head_drop[v]) begin
-        pop[v] = !head[v][E_LAST] || !route_wait[v];
+      if (head_valid[v] && !head_flag[v][F_MARKER] && head_drop[v]) begin
+        pop[v] = !head_flag[v][F_LAST] || !route_wait[v];
       end
-      if (head_valid[v] && !head[v][E_MARKER] && !head[v][E_FIRST] && !head_drop[v] && !active[v]) begin
+      if (head_valid[v] && !head_flag[v][F_MARKER] && !head_flag[v][F_FIRST] && !head_drop[v] && !active[v]) begin
         pop[v] = 1'b1;
       end
     end
@@ -373,15 +429,15 @@ module rtr_flit_assembler (
       active_next[v] = active[v];
       drop_next[v] = head_drop[v];
       if (taken[v]) begin
-        active_next[v] = !head[v][E_LAST];
+        active_next[v] = !head_flag[v][F_LAST];
       end
       if (end_marker[v]) begin
         active_next[v] = 1'b0;
       end
       if (refuse[v]) begin
-        drop_next[v] = !head[v][E_LAST];
+        drop_next[v] = !head_flag[v][F_LAST];
       end
-      if (pop[v] && head_drop[v] && (head[v][E_LAST] || head[v][E_MARKER])) begin
+      if (pop[v] && head_drop[v] && (head_flag[v][F_LAST] || head_flag[v][F_MARKER])) begin
         drop_next[v] = 1'b0;
       end
       if (flush) begin
@@ -398,21 +454,21 @@ module rtr_flit_assembler (
       end else begin
         active[v] <= active_next[v];
         head_drop[v] <= drop_next[v];
-        if (taken[v] && head[v][E_FIRST]) begin
+        if (taken[v] && head_flag[v][F_FIRST]) begin
           current_seq[v] <= head[v][31];
         end
       end
     end
 
     assign in_end_valid[v] = end_taken[v] || end_marker[v] || (flush && (active[v] || claim_granted[v]));
-    assign in_end_good[v] = end_taken[v] && head[v][E_GOOD];
-    assign bad_end[v] = (end_taken[v] && !head[v][E_GOOD]) || end_marker[v] || fragment_end[v];
+    assign in_end_good[v] = end_taken[v] && head_good[v];
+    assign bad_end[v] = (end_taken[v] && !head_good[v]) || end_marker[v] || fragment_end[v];
 
     // answers to the neighbour
-    assign answer_request[v] = end_taken[v] || (end_marker[v] && head[v][E_ANSWER]) || refuse[v]
-                               || (fragment_end[v] && head[v][E_ANSWER]);
-    assign answer_nack[v] = !(end_taken[v] && head[v][E_GOOD]);
-    assign answer_seq[v] = (refuse[v] || head[v][E_FIRST]) ? head[v][31] : current_seq[v];
+    assign answer_request[v] = end_taken[v] || (end_marker[v] && head_flag[v][F_ANSWER]) || refuse[v]
+                               || (fragment_end[v] && head_flag[v][F_ANSWER]);
+    assign answer_nack[v] = !(end_taken[v] && head_good[v]);
+    assign answer_seq[v] = (refuse[v] || head_flag[v][F_FIRST]) ? head[v][31] : current_seq[v];
 
     // route result, passed on once the packet owns a slot. the route unit holds its decision until
     // the next word 1 of the channel, which cannot come before this one is passed on
@@ -442,16 +498,18 @@ module rtr_flit_assembler (
   end
 
   // the start is taken from the context registers rather than from the take decision, which gives the
-  // same value whenever the crc steps and keeps the decision off the xor tree and the residue compare
+  // same value whenever the crc steps and keeps the decision off the xor tree. the channel select comes
+  // from a register of its own, kept inverted so that synthesis does not merge it with stage_vc, which
+  // fans out to every context
   rtr_crc32 check (
     .clk        (clk),
     .rst_n      (rst_n),
     .step       (|crc_step),
-    .start      (!tail_half[stage_vc] && word_index[stage_vc] == 6'd0),
-    .select     (stage_vc),
+    .start      (!tail_half[!stage_other] && word_index[!stage_other] == 6'd0),
+    .select     (!stage_other),
     .data       (stage_data),
     .state      (crc_state),
-    .state_next (crc_next)
+    .state_next ()
   );
 
   // one crc event a cycle

@@ -250,6 +250,13 @@ module rtr_link_ctrl (
 
   end
 
-  assign answer_timeout = |timeout_hit;
+  // registered, because the event goes to the register block across the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_timeout <= 1'b0;
+    end else begin
+      answer_timeout <= |timeout_hit;
+    end
+  end
 
 endmodule

@@ -72,6 +72,7 @@ module rtr_link_tx #(
   logic [1:0]            sent_toggle;
   logic [1:0]            sent_seen;
   logic [1:0][38:0]      arriving;
+  logic [1:0]            room;
 
   turn_t                 turn;
   logic [2:0]            quiet;
@@ -126,12 +127,31 @@ module rtr_link_tx #(
   // bank column. the header is updated on the way out
   for (genvar v = 0; v < 2; v++) begin : channel
 
-    logic [2:0] used;
+    logic [2:0] write_next;
+    logic [2:0] read_next;
+    logic [2:0] used_next;
 
     assign arriving[v] = {next_seq[v], out_word_fault[v], out_word_nofar[v], out_word_index[v] == 6'd1,
                           out_word_index[v] == 6'd0, out_word_bad[v], out_word_last[v], out_word_data[v]};
-    assign used = write_ptr[v] - read_ptr[v];
-    assign out_word_ready[v] = used <= 3'd2 && !abort && !flush;
+
+    // room for two more words, registered from the pointers of the next cycle because the ready crosses
+    // the die to the buffer. the read pointer moves only at a tx edge, which is the next edge when update
+    // is low, and there it follows the serializer below
+    assign write_next = out_word_valid[v] && !abort && !flush ? write_ptr[v] + 3'd1 : write_ptr[v];
+    assign read_next = update ? read_ptr[v]
+                       : abort ? write_ptr[v]
+                       : high_pending && high_prio == 1'(v) ? read_ptr[v] + 3'd1 : read_ptr[v];
+    assign used_next = write_next - read_next;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        room[v] <= 1'b1;
+      end else begin
+        room[v] <= used_next <= 3'd2;
+      end
+    end
+
+    assign out_word_ready[v] = room[v] && !abort && !flush;
 
     // tx_clk is core_clk divided, so the fifo is read on tx edges without a crossing
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -225,7 +245,8 @@ module rtr_link_tx #(
             turn <= DRIVE;
             tx_oe <= 1'b1;
             owed <= 1'b0;
-          end else if (peer_arb && !tx_oe) begin
+          end else if (peer_arb) begin
+            // an owner in IDLE never drives, so tx_oe is not read back and drives only its pin
             turn <= HANDOVER;
             tx_arb <= 1'b1;
             resync <= 1'b0;

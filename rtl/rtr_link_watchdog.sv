@@ -36,9 +36,11 @@ module rtr_link_watchdog (
   assign clock_watch = cfg_wdog_clock != 16'd0;
 
   // stopped packet
-  // the interval compares are registered, so a timeout fires one cycle after its count is reached. the
-  // intervals come from the register block across the die, and close feeds the assembler and transmit
-  assign flit_expired = packet_open && flit_due;
+  // the interval compares are registered, so a timeout fires one cycle after its count is reached. close
+  // feeds the assembler and transmit, so it comes from registers alone. flit_due is set only after a
+  // cycle with the packet open and no flit, and nothing else closes the packet in between, so the packet
+  // is still open whenever flit_due is set
+  assign flit_expired = flit_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -298,15 +298,38 @@ module rtr_local_port (
     end
   end
 
+  // routing inputs are copied here, one cycle behind the register block
+  logic [4:0] node_x;
+  logic [4:0] node_y;
+  logic [4:0] node_z;
+  logic [2:0] radius;
+  logic [6:0] usable_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_x <= 5'd0;
+      node_y <= 5'd0;
+      node_z <= 5'd0;
+      radius <= 3'd5;
+      usable_copy <= 7'b100_0000;
+    end else begin
+      node_x <= cfg_node_x;
+      node_y <= cfg_node_y;
+      node_z <= cfg_node_z;
+      radius <= cfg_radius;
+      usable_copy <= usable;
+    end
+  end
+
   // A word 0 from the host is also its flit 0, so the hint comes from the same word.
   rtr_route_unit route (
     .clk(clk),
     .rst_n(rst_n),
-    .cfg_node_x(cfg_node_x),
-    .cfg_node_y(cfg_node_y),
-    .cfg_node_z(cfg_node_z),
-    .cfg_radius(cfg_radius),
-    .usable(usable),
+    .cfg_node_x(node_x),
+    .cfg_node_y(node_y),
+    .cfg_node_z(node_z),
+    .cfg_radius(radius),
+    .usable(usable_copy),
     .word0_valid(word0_valid),
     .word0_vc(word0_vc),
     .word0_data(first_word[word0_vc]),

@@ -93,15 +93,64 @@ module rtr_output_allocator
     end
   end
 
+  // Port state and answers are taken one cycle late, from flops of their own, so the port
+  // logic behind them stays off the allocation paths. The slot table takes the answers
+  // with the same delay.
+  logic [6:0]      reset_q;
+  logic [6:0][1:0] ack_q;
+  logic [6:0][1:0] nack_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= '0;
+      ack_q <= '0;
+      nack_q <= '0;
+    end else begin
+      reset_q <= port_reset;
+      ack_q <= out_ack;
+      nack_q <= out_nack;
+    end
+  end
+
   // An output channel is free once the last word of its packet has been issued
   // and the port has room in its window, counted here as well because the port
   // sees a grant only when its first word arrives.
+  logic [6:0][1:0]      reading_next;
+  logic [6:0][1:0][1:0] held_next;
+  logic [6:0][1:0]      open_next;
+  logic [6:0][1:0]      open_q;
+
   always_comb begin
     for (int o = 0; o < 7; o++) begin
       for (int v = 0; v < 2; v++) begin
-        answer[o][v] = (out_ack[o][v] | out_nack[o][v]) & ~port_reset[o] & (held_count[o][v] != 2'd0);
-        free[o][v] = out_open[o][v] & ~port_reset[o] & ~reading[o][v] & (held_count[o][v] != 2'd2);
-        free_soon[o][v] = out_open[o][v] & ~port_reset[o] & (~reading[o][v] | issue_last[o][v]) & (held_count[o][v] != 2'd2);
+        answer[o][v] = (ack_q[o][v] | nack_q[o][v]) & ~reset_q[o] & (held_count[o][v] != 2'd0);
+        reading_next[o][v] = ~reset_q[o] & ((reading[o][v] & ~issue_last[o][v]) | granted_any[o][v]);
+        held_next[o][v] = reset_q[o] ? 2'd0 : held_count[o][v] + {1'b0, granted_any[o][v]} - {1'b0, answer[o][v]};
+        open_next[o][v] = out_open[o][v] & ~port_reset[o] & (held_next[o][v] != 2'd2);
+      end
+    end
+  end
+
+  // Both conditions are registered from the next state, so the arbiters and the choice
+  // start from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= '0;
+      held_count <= '0;
+      open_q <= '0;
+      free <= '0;
+    end else begin
+      reading <= reading_next;
+      held_count <= held_next;
+      open_q <= open_next;
+      free <= open_next & ~reading_next;
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 7; o++) begin
+      for (int v = 0; v < 2; v++) begin
+        free_soon[o][v] = open_q[o][v] & (~reading[o][v] | issue_last[o][v]);
       end
     end
   end
@@ -180,14 +229,15 @@ module rtr_output_allocator
 
   assign present_request = request_q;
 
-  // arbiter requests, checked again against this cycle's state
+  // arbiter requests, checked again against this cycle's state; an output that is not free
+  // disables its arbiter, which then neither grants nor moves on
   always_comb begin
     for (int o = 0; o < 7; o++) begin
       for (int i = 0; i < NORMAL; i++) begin
-        normal_request[o][i] = request_q[normal_slot(i)] & slot_ready[normal_slot(i)] & choice_q[normal_slot(i)][o] & free[o][0];
+        normal_request[o][i] = request_q[normal_slot(i)] & slot_ready[normal_slot(i)] & choice_q[normal_slot(i)][o];
       end
       for (int b = 0; b < NBANKS; b++) begin
-        priority_request[o][b] = request_q[priority_slot(b)] & slot_ready[priority_slot(b)] & choice_q[priority_slot(b)][o] & free[o][1];
+        priority_request[o][b] = request_q[priority_slot(b)] & slot_ready[priority_slot(b)] & choice_q[priority_slot(b)][o];
       end
     end
   end
@@ -198,6 +248,7 @@ module rtr_output_allocator
     ) normal_arbiter (
       .clk(clk),
       .rst_n(rst_n),
+      .enable(free[o][0]),
       .request(normal_request[o]),
       .grant(normal_grant[o])
     );
@@ -207,6 +258,7 @@ module rtr_output_allocator
     ) priority_arbiter (
       .clk(clk),
       .rst_n(rst_n),
+      .enable(free[o][1]),
       .request(priority_request[o]),
       .grant(priority_grant[o])
     );
@@ -240,25 +292,6 @@ module rtr_output_allocator
       grant_nofar[s] = nofar_q[s];
       grant_second[s] = |(second_by_vc[is_priority(s)] & choice_q[s]);
       stall[s] = (waited_q[s] | request_q[s]) & slot_ready[s] & ~grant[s];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reading <= '0;
-      held_count <= '0;
-    end else begin
-      for (int o = 0; o < 7; o++) begin
-        for (int v = 0; v < 2; v++) begin
-          if (port_reset[o]) begin
-            reading[o][v] <= 1'b0;
-            held_count[o][v] <= 2'd0;
-          end else begin
-            reading[o][v] <= (reading[o][v] & ~issue_last[o][v]) | granted_any[o][v];
-            held_count[o][v] <= held_count[o][v] + {1'b0, granted_any[o][v]} - {1'b0, answer[o][v]};
-          end
-        end
-      end
     end
   end
 

@@ -3,6 +3,7 @@ module rtr_round_robin #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         enable,
   input  logic [N-1:0] request,
   output logic [N-1:0] grant
 );
@@ -40,7 +41,9 @@ module rtr_round_robin #(
   end
 
   assign upper = request & above;
-  assign grant = (|upper) ? lowest(upper) : lowest(request);
+
+  // the enable gates only the result, so it stays off the path through the priority chain
+  assign grant = ((|upper) ? lowest(upper) : lowest(request)) & {N{enable}};
 
   always_comb begin
     grant_index = '0;
@@ -52,7 +55,7 @@ module rtr_round_robin #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= '0;
-    end else if (|request) begin
+    end else if (enable && |request) begin
       last <= grant_index;
     end
   end

@@ -75,22 +75,11 @@ module rtr_route_unit (
   logic        take_flit;
   logic        take_word;
   logic        hold_word;
-  logic [14:0] destination;
 
   assign take_held = held_valid;
   assign take_flit = flit0_valid & ~held_valid;
   assign take_word = word0_valid & ~held_valid & ~flit0_valid;
   assign hold_word = word0_valid & (held_valid | flit0_valid);
-
-  always_comb begin
-    if (take_held) begin
-      destination = held_destination;
-    end else if (take_flit) begin
-      destination = flit0_data[14:0];
-    end else begin
-      destination = word0_data[14:0];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,43 +97,56 @@ module rtr_route_unit (
   end
 
   // stage 1: displacement and wrap candidate
-  logic signed [5:0] dx;
-  logic signed [5:0] dy;
-  logic signed [5:0] dz;
-  logic [6:0]        window_x;
-  logic [6:0]        window_y;
-  logic [6:0]        window_z;
-  logic [6:0]        qualify;
+  // the strobes come late from the assembler, so the flit and the word are both worked out from their
+  // registers and the strobe only picks the result
+  logic [1:0][14:0]  destination;
+  logic [1:0][6:0]   qualify;
+  logic [1:0][11:0]  displacement;
+  logic [1:0]        outside;
+  logic              pick_word;
 
-  assign dx = $signed({destination[4], destination[4:0]}) - $signed({cfg_node_x[4], cfg_node_x});
-  assign dy = $signed({destination[9], destination[9:5]}) - $signed({cfg_node_y[4], cfg_node_y});
-  assign dz = $signed({destination[14], destination[14:10]}) - $signed({cfg_node_z[4], cfg_node_z});
+  assign destination[0] = held_valid ? held_destination : flit0_data[14:0];
+  assign destination[1] = held_valid ? held_destination : word0_data[14:0];
+  assign pick_word = ~take_held & ~take_flit;
 
-  assign window_x = window(dx, threshold);
-  assign window_y = window(dy, threshold);
-  assign window_z = window(dz, threshold);
+  for (genvar c = 0; c < 2; c++) begin : candidate
+    logic signed [5:0] dx;
+    logic signed [5:0] dy;
+    logic signed [5:0] dz;
+    logic [6:0]        window_x;
+    logic [6:0]        window_y;
+    logic [6:0]        window_z;
+    logic signed [5:0] target_x;
+    logic signed [5:0] target_y;
+    logic signed [5:0] target_z;
+    logic signed [5:0] target_sum;
 
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      qualify[i] = window_x[CODE_X[i]] & window_y[CODE_Y[i]] & window_z[CODE_Z[i]];
+    assign dx = $signed({destination[c][4], destination[c][4:0]}) - $signed({cfg_node_x[4], cfg_node_x});
+    assign dy = $signed({destination[c][9], destination[c][9:5]}) - $signed({cfg_node_y[4], cfg_node_y});
+    assign dz = $signed({destination[c][14], destination[c][14:10]}) - $signed({cfg_node_z[4], cfg_node_z});
+
+    assign window_x = window(dx, threshold);
+    assign window_y = window(dy, threshold);
+    assign window_z = window(dz, threshold);
+
+    always_comb begin
+      for (int i = 0; i < 7; i++) begin
+        qualify[c][i] = window_x[CODE_X[i]] & window_y[CODE_Y[i]] & window_z[CODE_Z[i]];
+      end
     end
+
+    assign displacement[c] = {dz[3:0], dy[3:0], dx[3:0]};
+
+    // a destination off the surface is illegal even when some candidate qualifies
+    assign target_x = $signed({destination[c][4], destination[c][4:0]});
+    assign target_y = $signed({destination[c][9], destination[c][9:5]});
+    assign target_z = $signed({destination[c][14], destination[c][14:10]});
+    assign target_sum = target_x + target_y + target_z;
+    assign outside[c] = (target_sum != 6'sd0)
+                      | (target_x > radius) | (target_x < -radius)
+                      | (target_y > radius) | (target_y < -radius)
+                      | (target_z > radius) | (target_z < -radius);
   end
-
-  // a destination off the surface is illegal even when some candidate qualifies
-  logic signed [5:0] target_x;
-  logic signed [5:0] target_y;
-  logic signed [5:0] target_z;
-  logic signed [5:0] target_sum;
-  logic              outside;
-
-  assign target_x = $signed({destination[4], destination[4:0]});
-  assign target_y = $signed({destination[9], destination[9:5]});
-  assign target_z = $signed({destination[14], destination[14:10]});
-  assign target_sum = target_x + target_y + target_z;
-  assign outside = (target_sum != 6'sd0)
-                 | (target_x > radius) | (target_x < -radius)
-                 | (target_y > radius) | (target_y < -radius)
-                 | (target_z > radius) | (target_z < -radius);
 
   // a new word 0 on a channel drops that channel's older work in flight
   logic        stage1_valid;
@@ -176,9 +178,9 @@ module rtr_route_unit (
 
   always_ff @(posedge clk) begin
     if (take_held | take_flit | take_word) begin
-      stage1_qualify <= qualify;
-      stage1_d <= {dz[3:0], dy[3:0], dx[3:0]};
-      stage1_outside <= outside;
+      stage1_qualify <= qualify[pick_word];
+      stage1_d <= displacement[pick_word];
+      stage1_outside <= outside[pick_word];
       stage1_radius <= cfg_radius;
     end
   end
@@ -364,6 +366,45 @@ module rtr_route_unit (
 
   assign stage2_local = ~stage2_illegal & (distance == 3'd0);
 
+  // route decision from the header flags and the stored geometry: eject, fault rule, best and no-farther sets
+  function automatic logic [15:0] decision(input logic eject_flag, input logic suspect_flag, input logic no_hops_flag,
+                                           input logic credits_flag, input logic local_flag, input logic illegal_flag,
+                                           input logic [5:0] best_usable, input logic [5:0] nofar_usable,
+                                           input logic normal);
+    logic       eject;
+    logic       local_route;
+    logic       fault;
+    logic [6:0] best;
+    logic [6:0] nofar;
+    eject = 1'b0;
+    local_route = 1'b0;
+    fault = 1'b0;
+    if (eject_flag) begin
+      eject = 1'b1;
+    end else if (local_flag) begin
+      local_route = 1'b1;
+    end else if (no_hops_flag | illegal_flag) begin
+      eject = 1'b1;
+    end else if (best_usable == 6'd0) begin
+      if (suspect_flag | (nofar_usable == 6'd0)) begin
+        eject = 1'b1;
+      end else begin
+        fault = 1'b1;
+      end
+    end
+    if (eject | local_route) begin
+      best = LOCAL_ONLY;
+      nofar = '0;
+    end else if (fault) begin
+      best = '0;
+      nofar = {1'b0, nofar_usable};
+    end else begin
+      best = {1'b0, best_usable};
+      nofar = normal && credits_flag ? {1'b0, nofar_usable} : 7'd0;
+    end
+    return {eject, fault, best, nofar};
+  endfunction
+
   // per-channel packet context
   logic [1:0]      geometry_valid;
   logic [1:0][5:0] geometry_best;
@@ -382,11 +423,6 @@ module rtr_route_unit (
     logic geometry_load;
     logic header_load;
 
-    logic eject_flag;
-    logic suspect_flag;
-    logic no_hops_flag;
-    logic credits_flag;
-
     assign restart = word0_valid & (word0_vc == v);
     assign geometry_load = stage2_valid & (stage2_vc == v) & ~stage2_kill;
     assign header_load = word1_valid & (word1_vc == v);
@@ -394,10 +430,6 @@ module rtr_route_unit (
     // The geometry is normally ready from word 0, so word 1 is decided in its
     // own cycle straight from the word and the decision registered.
     assign decide[v] = geometry_valid[v] & (header_valid[v] | header_load);
-    assign eject_flag = header_load ? word1_data[15] : header_eject[v];
-    assign suspect_flag = header_load ? word1_data[16] : header_suspect[v];
-    assign no_hops_flag = header_load ? word1_data[14:10] == 5'd0 : header_no_hops[v];
-    assign credits_flag = header_load ? word1_data[9:6] != 4'd0 : header_credits[v];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -436,7 +468,6 @@ module rtr_route_unit (
     logic [5:0] best_usable;
     logic [5:0] nofar_usable;
     logic       eject_next;
-    logic       local_next;
     logic       fault_next;
     logic [6:0] best_next;
     logic [6:0] nofar_next;
@@ -444,35 +475,16 @@ module rtr_route_unit (
     assign best_usable = geometry_best[v] & usable[5:0];
     assign nofar_usable = geometry_nofar[v] & usable[5:0];
 
-    always_comb begin
-      eject_next = 1'b0;
-      local_next = 1'b0;
-      fault_next = 1'b0;
-      if (eject_flag) begin
-        eject_next = 1'b1;
-      end else if (geometry_local[v]) begin
-        local_next = 1'b1;
-      end else if (no_hops_flag | geometry_illegal[v]) begin
-        eject_next = 1'b1;
-      end else if (best_usable == 6'd0) begin
-        if (suspect_flag | (nofar_usable == 6'd0)) begin
-          eject_next = 1'b1;
-        end else begin
-          fault_next = 1'b1;
-        end
-      end
+    // word 1 comes late in its cycle, so the decision is taken both from the word and from the header
+    // registers, and header_load only picks one
+    logic [15:0] from_word;
+    logic [15:0] from_header;
 
-      if (eject_next | local_next) begin
-        best_next = LOCAL_ONLY;
-        nofar_next = '0;
-      end else if (fault_next) begin
-        best_next = '0;
-        nofar_next = {1'b0, nofar_usable};
-      end else begin
-        best_next = {1'b0, best_usable};
-        nofar_next = (v == 0) && credits_flag ? {1'b0, nofar_usable} : 7'd0;
-      end
-    end
+    assign from_word = decision(word1_data[15], word1_data[16], word1_data[14:10] == 5'd0, word1_data[9:6] != 4'd0,
+                                geometry_local[v], geometry_illegal[v], best_usable, nofar_usable, v == 0);
+    assign from_header = decision(header_eject[v], header_suspect[v], header_no_hops[v], header_credits[v],
+                                  geometry_local[v], geometry_illegal[v], best_usable, nofar_usable, v == 0);
+    assign {eject_next, fault_next, best_next, nofar_next} = header_load ? from_word : from_header;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -5,7 +5,6 @@ module rtr_slot_table
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [1:0]            frame_phase,
   input  logic [15:0]           cfg_age_interval,
   input  logic [6:0]            port_reset,
 
@@ -40,7 +39,8 @@ module rtr_slot_table
   input  logic [6:0]            output_granted,
   output logic [6:0][1:0]       issue_last,
 
-  output logic                  bank_vc,
+  output logic [6:0]            port_vc,
+  output logic [7:0]            bank_vc,
   output logic [7:0]            write_enable,
   output logic [7:0][7:0]       write_address,
   output logic [7:0][2:0]       write_input,
@@ -195,25 +195,58 @@ module rtr_slot_table
   logic        age_tick;
   logic        age_enabled;
 
-  assign bank_vc = frame_phase == 2'd3;
-
-  // Every bank keeps its own copy of the frame phase, reset and advanced with it, because
-  // one counter driving all bank selects gave the grant and issue paths a deep buffer tree.
-  logic [NBANKS-1:0][1:0] bank_phase;
+  // Phase copies, reset and advanced together with the frame phase. Every bank and every
+  // port has a one-hot copy of its own, because one counter driving all the selects gave
+  // the write, issue and grant paths a deep buffer tree.
+  logic [1:0]             current_phase;
+  logic [NBANKS-1:0][3:0] bank_hot;
+  logic [6:0][3:0]        port_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_phase <= '0;
+      current_phase <= '0;
+      bank_hot <= {NBANKS{4'b0001}};
+      port_hot <= {7{4'b0001}};
     end else begin
+      current_phase <= current_phase + 2'd1;
       for (int b = 0; b < NBANKS; b++) begin
-        bank_phase[b] <= bank_phase[b] + 2'd1;
+        bank_hot[b] <= {bank_hot[b][2:0], bank_hot[b][3]};
+      end
+      for (int p = 0; p < 7; p++) begin
+        port_hot[p] <= {port_hot[p][2:0], port_hot[p][3]};
       end
     end
   end
 
   always_comb begin
+    for (int b = 0; b < NBANKS; b++) begin
+      bank_vc[b] = bank_hot[b][3];
+    end
+    for (int p = 0; p < 7; p++) begin
+      port_vc[p] = port_hot[p][3];
+    end
     for (int i = 0; i < 4; i++) begin
-      phase_hit[i] = frame_phase == 2'(i);
+      phase_hit[i] = current_phase == 2'(i);
+    end
+  end
+
+  // Port resets and answers are taken one cycle late, as in the allocator, so that the
+  // reset from the registers and the synchronized link state fan out from a flop here.
+  // Only the claim answer sees the reset at once, because an input keeps its claim
+  // through a reset until answered.
+  logic [6:0]      reset_q;
+  logic [6:0][1:0] ack_q;
+  logic [6:0][1:0] nack_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= '0;
+      ack_q <= '0;
+      nack_q <= '0;
+    end else begin
+      reset_q <= port_reset;
+      ack_q <= out_ack;
+      nack_q <= out_nack;
     end
   end
 
@@ -245,7 +278,6 @@ module rtr_slot_table
   // The first stage arbitrates and registers the picked word 0 fields. The second
   // matches them against the stalled slots, picks the slot and answers, so a claim
   // is answered at the second edge after it is picked.
-  logic [6:0]             reset_seen;
   logic [PAIRS-1:0]       claim_request;
   logic [PAIRS-1:0]       claim_pick;
   logic [PAIRS-1:0]       pick_q;
@@ -282,7 +314,7 @@ module rtr_slot_table
   // first stage
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_seen[q / 2] & ~in_claim_done[q / 2][q % 2] & ~pick_q[q];
+      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_q[q / 2] & ~in_claim_done[q / 2][q % 2] & ~pick_q[q];
       end_by_pair[q] = in_end_valid[q / 2][q % 2];
     end
   end
@@ -292,6 +324,7 @@ module rtr_slot_table
   ) claim_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .enable(1'b1),
     .request(claim_request),
     .grant(claim_pick)
   );
@@ -315,7 +348,7 @@ module rtr_slot_table
           phase = phase | (2'(slot_phase(s)) & {2{writer_hot[s][q / 2]}});
         end
       end
-      pair_open[q] = open & ~in_end_valid[q / 2][q % 2] & ~port_reset[q / 2];
+      pair_open[q] = open & ~in_end_valid[q / 2][q % 2] & ~reset_q[q / 2];
       pair_phase[q] = phase;
     end
   end
@@ -358,7 +391,7 @@ module rtr_slot_table
   // second stage
   // phase of the open packet of the picked input and channel, else this cycle's
   assign claim_open = open_q & ~(|(pick_q & end_by_pair));
-  assign base_phase = claim_open ? open_phase_q : frame_phase;
+  assign base_phase = claim_open ? open_phase_q : current_phase;
 
   // free slots whose partner is not being written, lowest of each phase
   always_comb begin
@@ -412,26 +445,26 @@ module rtr_slot_table
       stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim_sender) & (dest[s] == claim_dest) & (is_priority(s) == claim_priority);
     end
     claim_refused = |stalled_match;
-    claim_ok = (|phase_choice) & ~claim_refused;
+
+    // every normal phase comes up in some turn, so this does not wait for the base phase
+    claim_ok = (claim_priority ? open_by_phase[3] : (|open_by_phase[2:0])) & ~claim_refused;
   end
 
-  // a port in reset gets no answer and no slot
-  assign claim_live = (|pick_q) & ~port_reset[claim_port];
+  // A slot taken in the first cycle of a port reset ends bad in the next cycle and is freed.
+  assign claim_live = (|pick_q) & ~reset_q[claim_port];
   assign claim_init = claim_slot & {SLOTS{claim_live}};
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_done_next[q] = pick_q[q] & ~port_reset[q / 2];
+      claim_done_next[q] = pick_q[q] & ~reset_q[q / 2] & ~port_reset[q / 2];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_seen <= '0;
       in_claim_done <= '0;
       in_claim_ok <= '0;
     end else begin
-      reset_seen <= port_reset;
       for (int q = 0; q < PAIRS; q++) begin
         in_claim_done[q / 2][q % 2] <= claim_done_next[q];
         in_claim_ok[q / 2][q % 2] <= claim_done_next[q] & claim_ok;
@@ -439,8 +472,8 @@ module rtr_slot_table
     end
   end
 
-  // Route decisions reach the slots over one bus, addressed by input and channel.
-  // A decision that loses waits in its channel's register, at most 13 cycles, well
+  // Route decisions reach the slots over one bus per virtual channel, addressed by input.
+  // A decision that loses waits in its channel's register, at most 6 cycles, well
   // before the end of its packet, which comes at least six frames after word 1.
   logic [PAIRS-1:0]       route_live;
   logic [PAIRS-1:0]       route_pending;
@@ -449,9 +482,9 @@ module rtr_slot_table
   logic [PAIRS-1:0]       route_cancel;
   logic [PAIRS-1:0][15:0] route_live_data;
   logic [PAIRS-1:0][15:0] route_held;
-  logic [15:0]            route_bus;
-  logic [2:0]             route_port;
-  logic                   route_vc;
+  logic [1:0][6:0]        route_offer_vc;
+  logic [1:0][6:0]        route_pick_vc;
+  logic [1:0][15:0]       route_bus;
   logic                   route_any;
   logic [SLOTS-1:0]       route_load;
   logic                   eject_write;
@@ -460,42 +493,52 @@ module rtr_slot_table
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      route_live[q] = in_route_valid[q / 2][q % 2] & ~port_reset[q / 2];
+      route_live[q] = in_route_valid[q / 2][q % 2] & ~reset_q[q / 2];
       route_live_data[q] = {in_route_eject[q / 2][q % 2], in_route_fault[q / 2][q % 2], in_route_nofar[q / 2][q % 2], in_route_best[q / 2][q % 2]};
-      route_cancel[q] = port_reset[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
+      route_cancel[q] = reset_q[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
     end
   end
 
   assign route_offer = route_live | route_pending;
   assign route_any = |route_offer;
 
-  rtr_round_robin #(
-    .N(PAIRS)
-  ) route_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(route_offer),
-    .grant(route_pick)
-  );
-
   always_comb begin
-    route_bus = '0;
-    route_port = '0;
-    route_vc = 1'b0;
     for (int q = 0; q < PAIRS; q++) begin
-      route_bus = route_bus | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {16{route_pick[q]}});
-      route_port = route_port | (3'(q / 2) & {3{route_pick[q]}});
-      route_vc = route_vc | (route_pick[q] & (q % 2 == 1));
+      route_offer_vc[q % 2][q / 2] = route_offer[q];
+      route_pick[q] = route_pick_vc[q % 2][q / 2];
     end
   end
 
-  // an age eject uses the bus in a cycle without route decisions, never on a slot presenting an output
+  for (genvar v = 0; v < 2; v++) begin : g_route
+    rtr_round_robin #(
+      .N(7)
+    ) route_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(1'b1),
+      .request(route_offer_vc[v]),
+      .grant(route_pick_vc[v])
+    );
+  end
+
+  always_comb begin
+    route_bus = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      route_bus[q % 2] = route_bus[q % 2] | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {16{route_pick[q]}});
+    end
+  end
+
+  // an age eject uses the buses in a cycle without route decisions, never on a slot presenting an output
   assign eject_write = ~route_any & (|eject_candidate);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      route_load[s] = (route_any & filling[s] & (writer[s] == route_port) & (is_priority(s) == route_vc))
-                    | (eject_write & eject_mark[s]);
+      logic picked;
+      picked = 1'b0;
+      for (int p = 0; p < 7; p++) begin
+        picked = picked | (route_pick[2 * p + int'(is_priority(s))] & (writer[s] == 3'(p)));
+      end
+      route_load[s] = (filling[s] & picked) | (eject_write & eject_mark[s]);
     end
   end
 
@@ -524,8 +567,8 @@ module rtr_slot_table
       for (int p = 0; p < 7; p++) begin
         end_offered[v][p] = in_end_valid[p][v];
         end_good_bits[v][p] = in_end_good[p][v];
-        answer_offered[v][p] = (out_ack[p][v] | out_nack[p][v]) & ~port_reset[p];
-        ack_offered[v][p] = out_ack[p][v];
+        answer_offered[v][p] = (ack_q[p][v] | nack_q[p][v]) & ~reset_q[p];
+        ack_offered[v][p] = ack_q[p][v];
       end
     end
   end
@@ -563,8 +606,8 @@ module rtr_slot_table
       end_pulse[s] = filling[s] & end_hit[s];
       promote[s] = writing[s] & ahead[s] & end_hit[s];
       end_good[s] = pick7(end_good_bits[is_priority(s)], writer[s]);
-      writer_reset[s] = writing[s] & pick7(port_reset, writer[s]);
-      reader_reset[s] = (held[s] | owned[s]) & pick7(port_reset, reader[s]);
+      writer_reset[s] = writing[s] & pick7(reset_q, writer[s]);
+      reader_reset[s] = (held[s] | owned[s]) & pick7(reset_q, reader[s]);
       answered = pick7(answer_offered[is_priority(s)], reader[s]);
       answer_hit[s] = held[s] & ~second[s] & answered;
       ack_hit[s] = answer_hit[s] & pick7(ack_offered[is_priority(s)], reader[s]);
@@ -593,14 +636,12 @@ module rtr_slot_table
   assign slot_nofar = nofar;
 
   // bank schedule by phase
-  logic [6:0] word_offered;
-  logic [6:0] room;
+  logic [NBANKS-1:0][6:0] word_offered;
+  logic [NBANKS-1:0][6:0] room;
   logic [SLOTS-1:0][3:0] read_state;
   logic [7:0] take;
   logic [7:0] issue;
   logic [6:0][1:0] taken_next;
-  logic [7:0] last_issue;
-  logic [7:0][2:0] read_who_bank;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -610,8 +651,10 @@ module rtr_slot_table
 
   always_comb begin
     for (int p = 0; p < 7; p++) begin
-      word_offered[p] = in_word_valid[p][bank_vc] & ~port_reset[p];
-      room[p] = out_word_ready[p][bank_vc] & ~port_reset[p];
+      for (int b = 0; b < NBANKS; b++) begin
+        word_offered[b][p] = in_word_valid[p][bank_vc[b]] & ~reset_q[p];
+        room[b][p] = out_word_ready[p][bank_vc[b]] & ~reset_q[p];
+      end
     end
   end
 
@@ -620,8 +663,8 @@ module rtr_slot_table
   // The partner of a granted slot holds no read, so this never meets a read of the same bank.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      fresh_ready[s] = (bank_phase[s / BANK_SLOTS] == 2'(slot_phase(s))) & pick7(room, grant_output[s])
-                     & (two_written[s] | (one_written[s] & filling[s] & pick7(word_offered, writer[s])));
+      fresh_ready[s] = bank_hot[s / BANK_SLOTS][slot_phase(s)] & pick7(room[s / BANK_SLOTS], grant_output[s])
+                     & (two_written[s] | (one_written[s] & filling[s] & pick7(word_offered[s / BANK_SLOTS], writer[s])));
       fresh_issue[s] = grant[s] & fresh_ready[s];
     end
   end
@@ -683,28 +726,41 @@ module rtr_slot_table
         phase_same[f] = (write_high == read_high) & phase_write[f] & phase_read[f];
       end
       for (int k = 0; k < BANK_SLOTS; k++) begin
-        write_pick[k] = (bank_phase[b] == 2'(slot_phase(k))) & filling[b * BANK_SLOTS + k];
-        read_pick[k] = (bank_phase[b] == 2'(slot_phase(k))) & may_read[b * BANK_SLOTS + k];
+        write_pick[k] = bank_hot[b][slot_phase(k)] & filling[b * BANK_SLOTS + k];
+        read_pick[k] = bank_hot[b][slot_phase(k)] & may_read[b * BANK_SLOTS + k];
       end
     end
 
     always_comb begin
-      write_any = bank_phase[b][1] ? (bank_phase[b][0] ? phase_write[3] : phase_write[2]) : (bank_phase[b][0] ? phase_write[1] : phase_write[0]);
-      write_who = bank_phase[b][1] ? (bank_phase[b][0] ? phase_writer[3] : phase_writer[2]) : (bank_phase[b][0] ? phase_writer[1] : phase_writer[0]);
-      write_at = bank_phase[b][1] ? (bank_phase[b][0] ? phase_write_at[3] : phase_write_at[2]) : (bank_phase[b][0] ? phase_write_at[1] : phase_write_at[0]);
-      write_base = bank_phase[b][1] ? (bank_phase[b][0] ? phase_write_base[3] : phase_write_base[2]) : (bank_phase[b][0] ? phase_write_base[1] : phase_write_base[0]);
-      read_any = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read[3] : phase_read[2]) : (bank_phase[b][0] ? phase_read[1] : phase_read[0]);
-      read_who = bank_phase[b][1] ? (bank_phase[b][0] ? phase_reader[3] : phase_reader[2]) : (bank_phase[b][0] ? phase_reader[1] : phase_reader[0]);
-      read_at = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_at[3] : phase_read_at[2]) : (bank_phase[b][0] ? phase_read_at[1] : phase_read_at[0]);
-      read_limit = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_limit[3] : phase_read_limit[2]) : (bank_phase[b][0] ? phase_read_limit[1] : phase_read_limit[0]);
-      read_base = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_base[3] : phase_read_base[2]) : (bank_phase[b][0] ? phase_read_base[1] : phase_read_base[0]);
-      read_flags = bank_phase[b][1] ? (bank_phase[b][0] ? phase_read_flags[3] : phase_read_flags[2]) : (bank_phase[b][0] ? phase_read_flags[1] : phase_read_flags[0]);
-      same_slot = bank_phase[b][1] ? (bank_phase[b][0] ? phase_same[3] : phase_same[2]) : (bank_phase[b][0] ? phase_same[1] : phase_same[0]);
+      write_any = 1'b0;
+      write_who = '0;
+      write_at = '0;
+      write_base = '0;
+      read_any = 1'b0;
+      read_who = '0;
+      read_at = '0;
+      read_limit = '0;
+      read_base = '0;
+      read_flags = '0;
+      same_slot = 1'b0;
+      for (int f = 0; f < 4; f++) begin
+        write_any = write_any | (bank_hot[b][f] & phase_write[f]);
+        write_who = write_who | (phase_writer[f] & {3{bank_hot[b][f]}});
+        write_at = write_at | (phase_write_at[f] & {6{bank_hot[b][f]}});
+        write_base = write_base | (phase_write_base[f] & {8{bank_hot[b][f]}});
+        read_any = read_any | (bank_hot[b][f] & phase_read[f]);
+        read_who = read_who | (phase_reader[f] & {3{bank_hot[b][f]}});
+        read_at = read_at | (phase_read_at[f] & {6{bank_hot[b][f]}});
+        read_limit = read_limit | (phase_read_limit[f] & {6{bank_hot[b][f]}});
+        read_base = read_base | (phase_read_base[f] & {8{bank_hot[b][f]}});
+        read_flags = read_flags | (phase_read_flags[f] & {4{bank_hot[b][f]}});
+        same_slot = same_slot | (bank_hot[b][f] & phase_same[f]);
+      end
     end
 
     // write, never beyond the slot
     assign write_input[b] = write_who;
-    assign take[b] = write_any & pick7(word_offered, write_who);
+    assign take[b] = write_any & pick7(word_offered[b], write_who);
     assign write_enable[b] = take[b] & (write_at != 6'(WORDS_MAX));
     assign write_address[b] = write_base + 8'(write_at);
     assign write_next[b] = write_at + 6'd1;
@@ -713,12 +769,8 @@ module rtr_slot_table
     assign two_ahead = (7'(read_at) + 7'd2) <= 7'(read_limit);
     assign one_ahead = (7'(read_at) + 7'd1) == 7'(read_limit);
     assign can_read = two_ahead | (one_ahead & (read_flags[0] | (same_slot & take[b])));
-    assign issue[b] = read_any & can_read & pick7(room, read_who);
+    assign issue[b] = read_any & can_read & pick7(room[b], read_who);
     assign owned_last = one_ahead & read_flags[0];
-
-    // the last word needs no check of the write side, which keeps the input words off the allocator's path
-    assign last_issue[b] = read_any & owned_last & pick7(room, read_who);
-    assign read_who_bank[b] = read_who;
 
     always_comb begin
       fresh_base = '0;
@@ -747,15 +799,53 @@ module rtr_slot_table
     assign read_done[b * BANK_SLOTS +: BANK_SLOTS] = read_pick & {BANK_SLOTS{issue[b] & owned_last}};
   end
 
+  // Last-word reads of the coming phase are prepared a cycle ahead. Outside its own phase a
+  // slot changes only by the end of its write, an answer or a reset, and a new grant never
+  // starts at the last word, because a waiting slot that has ended holds at least 8 words.
+  logic [SLOTS-1:0]       last_next;
+  logic [NBANKS-1:0][6:0] last_reader_next;
+  logic [NBANKS-1:0][6:0] last_reader;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic ended_next;
+      ended_next = busy[s] & ~(writing[s] & ~end_pulse[s] & ~writer_reset[s]);
+      last_next[s] = owned[s] & ~reader_reset[s] & ~ack_hit[s] & ended_next & ((7'(read_count[s]) + 7'd1) == 7'(write_count[s]));
+    end
+    for (int b = 0; b < NBANKS; b++) begin
+      last_reader_next[b] = '0;
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        for (int o = 0; o < 7; o++) begin
+          last_reader_next[b][o] = last_reader_next[b][o] | (bank_hot[b][(slot_phase(k) + 3) % 4] & last_next[b * BANK_SLOTS + k] & (reader[b * BANK_SLOTS + k] == 3'(o)));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_reader <= '0;
+    end else begin
+      last_reader <= last_reader_next;
+    end
+  end
+
   // read events per output channel
   always_comb begin
-    issue_last = '0;
     taken_next = '0;
     for (int b = 0; b < NBANKS; b++) begin
       for (int o = 0; o < 7; o++) begin
-        issue_last[o][bank_vc] = issue_last[o][bank_vc] | (last_issue[b] & (read_who_bank[b] == 3'(o)));
-        taken_next[o][bank_vc] = taken_next[o][bank_vc] | (take[b] & (write_input[b] == 3'(o)));
+        taken_next[o][port_vc[o]] = taken_next[o][port_vc[o]] | (take[b] & (write_input[b] == 3'(o)));
       end
+    end
+    for (int o = 0; o < 7; o++) begin
+      logic last_any;
+      last_any = 1'b0;
+      for (int b = 0; b < NBANKS; b++) begin
+        last_any = last_any | last_reader[b][o];
+      end
+      issue_last[o][0] = last_any & ~port_vc[o] & out_word_ready[o][0] & ~reset_q[o];
+      issue_last[o][1] = last_any & port_vc[o] & out_word_ready[o][1] & ~reset_q[o];
     end
   end
 
@@ -827,10 +917,10 @@ module rtr_slot_table
 
         // route, or the local output after an age eject
         if (route_load[s]) begin
-          best[s] <= eject_write ? 7'b1000000 : route_bus[6:0];
-          nofar[s] <= eject_write ? 7'd0 : route_bus[13:7];
-          fault[s] <= ~eject_write & route_bus[14];
-          exception[s] <= eject_write | route_bus[15];
+          best[s] <= eject_write ? 7'b1000000 : route_bus[is_priority(s)][6:0];
+          nofar[s] <= eject_write ? 7'd0 : route_bus[is_priority(s)][13:7];
+          fault[s] <= ~eject_write & route_bus[is_priority(s)][14];
+          exception[s] <= eject_write | route_bus[is_priority(s)][15];
         end
 
         if (claim_init[s] | grant[s]) begin
@@ -912,7 +1002,7 @@ module rtr_slot_table
       out_wanted <= wanted;
       ev_eject <= |(ack_hit & exception & good);
       for (int o = 0; o < 7; o++) begin
-        ev_pkt_out[o] <= (|out_ack[o]) & ~port_reset[o];
+        ev_pkt_out[o] <= (|ack_q[o]) & ~reset_q[o];
       end
     end
   end

@@ -330,9 +330,65 @@ module rtr_top #(
     .rst_n     (core_rst_n)
   );
 
+  // reset copies
+  // each large unit releases from its own copy of core_rst_n, so that no reset net crosses the die from
+  // one flop. the copies leave reset together, two cycles after core_rst_n. their input is synchronous,
+  // so they are named apart from the synchronizers and keep their recovery and removal checks, which
+  // holds the divider in step with the frame phase counter of the buffer
+  logic       buffer_rst_n;
+  logic       counters_rst_n;
+  logic       count_rst_n;
+  logic       local_rst_n;
+  logic       divider_rst_n;
+  logic [5:0] port_rst_n;
+
+  rtr_reset_sync u_buffer_rst_copy (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (buffer_rst_n)
+  );
+
+  rtr_reset_sync u_counters_rst_copy (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (counters_rst_n)
+  );
+
+  rtr_reset_sync u_count_rst_copy (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (count_rst_n)
+  );
+
+  rtr_reset_sync u_local_rst_copy (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (local_rst_n)
+  );
+
+  rtr_reset_sync u_divider_rst_copy (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (divider_rst_n)
+  );
+
+  for (genvar port = 0; port < 6; port++) begin : g_port_rst_copy
+    rtr_reset_sync u_port_rst_copy (
+      .clk       (core_clk),
+      .test_mode (test_mode),
+      .arst_n    (core_rst_n),
+      .rst_n     (port_rst_n[port])
+    );
+  end
+
   rtr_clock_divider u_tx_divider (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (divider_rst_n),
     .test_mode (test_mode),
     .clk_out   (tx_clk)
   );
@@ -428,7 +484,8 @@ module rtr_top #(
 
   rtr_counters u_counters (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (counters_rst_n),
+    .count_rst_n       (count_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -502,7 +559,7 @@ module rtr_top #(
 
   rtr_route_hint u_route_hint (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (local_rst_n),
     .hint_valid (hint_valid),
     .hint_best  (hint_best),
     .route_hint (route_hint)
@@ -514,7 +571,7 @@ module rtr_top #(
       .PORT (port)
     ) u_port (
       .core_clk          (core_clk),
-      .core_rst_n        (core_rst_n),
+      .core_rst_n        (port_rst_n[port]),
       .tx_clk            (tx_clk),
       .rx_clk            (rx_clk[port]),
       .test_mode         (test_mode),
@@ -594,7 +651,7 @@ module rtr_top #(
 
   rtr_local_port u_local_port (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (local_rst_n),
     .port_reset      (cfg_port_reset[6]),
     .port_enable     (cfg_port_enable[6]),
     .cfg_node_x      (cfg_node_x),
@@ -652,7 +709,7 @@ module rtr_top #(
     .SLOTS (SLOTS)
   ) u_buffer (
     .core_clk         (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (buffer_rst_n),
     .cfg_age_interval (cfg_age_interval),
     .port_reset       (slice_in_reset),
     .in_claim_req     (in_claim_req),

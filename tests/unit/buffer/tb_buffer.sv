@@ -797,6 +797,33 @@ module tb_buffer #(
     $display("test port_reset: done, errors so far %0d", errors);
   endtask
 
+  // a claim that meets the first cycles of a port reset leaves no slot behind
+  task automatic test_reset_claim();
+    bit ok;
+    int a;
+    int b;
+    int leaked;
+    leaked = 0;
+    for (int d = 0; d < 4; d++) begin
+      reset_all();
+      a = new_packet(10, 0, 1 << 2);
+      fork
+        reset_pulse(3, d, 1);
+      join_none
+      send_packet(3, 0, a, node(1, 2), node(3, -1), 7'b0000100, 7'b0, 1'b1, -1, ok);
+      repeat (6) @(negedge core_clk);
+      wait_idle(1000);
+      leaked += busy_slots();
+      b = new_packet(10, 0, 1 << 2);
+      send_packet(3, 0, b, node(1, 2), node(3, -1), 7'b0000100, 7'b0, 1'b1, -1, ok);
+      check(ok, $sformatf("reset claim %0d: claim after the reset refused", d));
+      wait_idle(1000);
+      check(pk_delivered[b] == 1, $sformatf("reset claim %0d: packet after the reset not delivered", d));
+    end
+    check(leaked == 0, $sformatf("reset claim: %0d slots left busy after a port reset at the claim", leaked));
+    $display("test reset_claim: done, errors so far %0d", errors);
+  endtask
+
   task automatic test_throughput();
     bit ok;
     int ids [8];
@@ -929,6 +956,7 @@ module tb_buffer #(
     test_nofar();
     test_age_eject();
     test_port_reset();
+    test_reset_claim();
     test_throughput();
     test_claim_ahead();
     test_route_eject();

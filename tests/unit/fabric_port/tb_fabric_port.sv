@@ -652,6 +652,9 @@ module tb_fabric_port;
     t0 = cycle_a;
     wait (a.count_fault != counter_before || cycle_a > t0 + 20000);
     check(a.count_fault == counter_before + 1 && a.count_answer_timeout >= 4, "fourth timeout marks the link faulty");
+    // the port keeps its own copy of the fault mark, one cycle behind
+    @(posedge clk_a);
+    #1;
     check(a.port.out_open == 2'b00, "faulty output closed");
     mask_answers_to_a = 0;
     a.link_faulty = 1'b0;

@@ -113,6 +113,7 @@ module tb_regs;
   rtr_counters registers (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .count_rst_n(core_rst_n),
     .*
   );
 

@@ -34,8 +34,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 # test controls
 # test_mode is held low in operation, so every clock mux passes its functional clock and the divider and reset synchronizers stay in circuit
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is low outside scan shift
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
+  # scan_en is low outside scan shift. The flow leaves it free, so that hold repair also sees the shift paths
+  set_case_analysis 0 [get_ports scan_en]
+}
 # the core clock reaches the test input of every rx and apb clock mux, and check_setup counts it there despite test_mode, so that input is disabled
 set_disable_timing [get_pins -of_objects [get_nets core_clk] -filter "full_name =~ *_clock_mux/*"]
 

@@ -30,6 +30,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT = $(RTR_FLOW_DIR)/synth.tcl
+export RTR_SCAN_EN_FREE = 1
 
 # floorplan: core from the first synthesis, die about 10 um larger on every side (on the site and row grid)
 export RTR_CORE_WIDTH  = 1920.48
@@ -44,20 +46,38 @@ export MACRO_PLACEMENT_TCL = $(RTR_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(RTR_FLOW_DIR)/pins.tcl
 export PRE_TAPCELL_TCL = $(RTR_FLOW_DIR)/regions.tcl
 export PDN_TCL = $(RTR_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(RTR_FLOW_DIR)/scan_replace.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.55
-# timing-driven placement stops with RSZ-2008 (wire step options empty) while rebuffering a reset net of the receive
-# synchronizers, so placement is wirelength-driven and the nets are buffered by repair_design in the resize step
-export GPL_TIMING_DRIVEN = 0
+# timing-driven placement stopped with RSZ-2008 (wire step options empty) while rebuffering a reset net when the
+# placer kept its resizing above the overflow it reached; it converges when every virtual resize is undone
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # placement stops at 5% overflow, because at 10% it left 164 cells on the SRAMs and in their pin channels
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
-export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
-export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/connect_supplies.tcl
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overflow {30 15}
+export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/open_channels.tcl
+
+# clock trees: the kit's fanout limit of 8 binds the leaves
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RTR_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(RTR_FLOW_DIR)/post_cts.tcl
+
+# metrics reports are skipped: with test_mode selecting clocks ahead of the port budgets' reference pins, report_checks -from does not end
+export SKIP_REPORT_METRICS = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT ?= 100
+
+# routing
+export FASTROUTE_TCL = $(RTR_FLOW_DIR)/fastroute.tcl
+
+# finishing: fill only, since decap placed after routing is not clean
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -18,7 +18,7 @@ RTR_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	$(if $(RTR_VERILOG),VERILOG_FILES="$(RTR_VERILOG)") \
 	$(if $(RTR_SDC),SDC_FILE=$(RTR_SDC))
 
-.PHONY: synth floorplan place check_place check_floorplan
+.PHONY: synth floorplan place cts route finish check_place check_floorplan
 
 synth:
 	$(RTR_ORFS) synth
@@ -29,6 +29,15 @@ floorplan: synth
 place: floorplan
 	$(RTR_ORFS) 3_4_place_resized
 	$(MAKE) -f $(RTR_ROOT_DIR)/flow/flow.mk check_place
+
+cts: place
+	$(RTR_ORFS) cts
+
+route: cts
+	$(RTR_ORFS) route
+
+finish: route
+	$(RTR_ORFS) finish
 
 # unconstrained endpoints, unmatched names, illegal macros and open supplies stop the flow here
 check_place:

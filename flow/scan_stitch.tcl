@@ -506,5 +506,28 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
 }
 close $stream
 
+# clock gates: the test enable follows scan_en, so that every gated flop shifts
+set gates 0
+foreach inst [$::scan(block) getInsts] {
+  if { ![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm SCE]
+  set old_net [$iterm getNet]
+  if { $old_net != "NULL" } {
+    $iterm disconnect
+    set old_driver [scan_driver $old_net]
+    if { [$old_net getITermCount] == 1 && [$old_net getBTermCount] == 0 && $old_driver != "NULL" } {
+      set old [$old_driver getInst]
+      $old_driver disconnect
+      odb::dbNet_destroy $old_net
+      odb::dbInst_destroy $old
+    }
+  }
+  $iterm connect $enable_net
+  incr gates
+}
+utl::info FLW 738 "scan stitch: test enable of $gates clock gates on scan_en"
+
 global_connect
 utl::info FLW 735 "scan stitch: [llength $flops] flip-flops in $::scan(chains) chains, $latches lockup latches, order in $chain_file"

@@ -1,0 +1,99 @@
+set block [ord::get_db_block]
+
+proc rtr_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc rtr_loads { net } {
+  return [expr { [$net getITermCount] + [$net getBTermCount] - 1 }]
+}
+
+# SRAM clock pins: each joins the tree at the leaf of the register that drives its first address bit. It takes a
+# place on that leaf net if the net has room under the fanout limit of 8, or else a buffer of its own beside the leaf
+# buffer, fed from the same branch or the one above it, so that the macro and its registers see the same insertion delay
+set added 0
+set direct 0
+foreach entry $::rtr_sram_clocks {
+  lassign $entry name pin
+  set sram [$block findInst $name]
+  set address [$sram findITerm [expr { $pin eq "A_CLK" ? "A_ADDR\[0\]" : "B_ADDR\[0\]" }]]
+  set net [$address getNet]
+  set register "NULL"
+  while { $net != "NULL" } {
+    set driver [rtr_driver $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+      set register $inst
+      break
+    }
+    if { ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if { $register == "NULL" } {
+    utl::error FLW 742 "$name/$pin: its address does not come from a register"
+  }
+  set leaf [[$register findITerm CLK] getNet]
+  if { [rtr_loads $leaf] < 8 } {
+    [$sram findITerm $pin] connect $leaf
+    utl::info FLW 743 "$name/$pin on leaf [$leaf getName]"
+    incr direct
+    continue
+  }
+  set leaf_buffer [[rtr_driver $leaf] getInst]
+  set branch [[$leaf_buffer findITerm A] getNet]
+  while { [rtr_loads $branch] >= 8 } {
+    set upper [rtr_driver $branch]
+    if { $upper == "NULL" || [$upper getInst] == "NULL" || [[$upper getInst] findITerm A] == "NULL" } {
+      utl::error FLW 746 "$name/$pin: no branch above [$leaf getName] has room for another buffer"
+    }
+    set branch [[[$upper getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "rtr_sram_clock_buffer_$added"]
+  set clock_net [odb::dbNet_create $block "rtr_sram_clock_$added"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $clock_net
+  [$sram findITerm $pin] connect $clock_net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 743 "$name/$pin on a new buffer from branch [$branch getName] beside [$leaf_buffer getName]"
+  incr added
+}
+utl::info FLW 747 "SRAM clock pins: $direct on their registers' leaves, $added on buffers of their own"
+
+# the tx_clk divider takes the clock at the root, ahead of the balanced tree, so that the transmit tree starts level
+# with the core tree's leaves
+set divider [$block findInst [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {u_tx_divider/divided}] 0]]
+if { $divider == "NULL" } {
+  utl::error FLW 744 "the tx_clk divider register is missing"
+}
+set root [$block findNet core_clk]
+set clock_pin [$divider findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect $root
+utl::info FLW 745 "[$divider getName] clocked from the root"
+global_connect
+detailed_placement
+
+# port budgets follow the built tree, so the constraints are read again before timing repair
+set ::clock_tree_built 1
+read_sdc $::env(RTR_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+# RTR_SKIP_REPAIR gives a quick pass through the later stages, for trying flow changes
+if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
+  repair_timing_helper
+  detailed_placement
+}
+check_placement -verbose
+global_connect

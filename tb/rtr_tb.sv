@@ -28,6 +28,7 @@ module rtr_tb;
   logic rst_n;
   logic pclk;
   logic presetn;
+  logic test_mode = 1'b0;
   longint core_cycle;
 
   // fabric ports
@@ -82,7 +83,7 @@ module rtr_tb;
   rtr_top dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(10'b0),
     .fab0_clk_in(link_clock[0]),
@@ -287,8 +288,12 @@ module rtr_tb;
     .out_ready(loc_out_ready)
   );
 
+  // in test mode the slave runs on the core clock, and so does the master
+  logic apb_master_clock;
+  assign apb_master_clock = test_mode ? core_clk : pclk;
+
   rtr_apb_master u_apb (
-    .pclk(pclk),
+    .pclk(apb_master_clock),
     .presetn(presetn),
     .paddr(apb_paddr),
     .psel(apb_psel),
@@ -334,14 +339,22 @@ module rtr_tb;
   int reset_cycles;
 
   always @(negedge core_clk) begin
-    if (rst_n)
+    if (rst_n || test_mode)
       reset_cycles = 0;
     else begin
-      if (reset_cycles > 2 && clk_out != clk_out_held)
+      if (reset_cycles > 2 && !test_mode && clk_out != clk_out_held)
         fail_once("forwarded clock in reset", $sformatf("forwarded clocks toggle during core reset (%b, then %b)", clk_out_held, clk_out));
       clk_out_held = clk_out;
       reset_cycles++;
     end
+  end
+
+  // rise of REQUEST on the requester ports
+  real request_rise_ns[6];
+
+  for (genvar p = 3; p < 6; p++) begin : request_watch
+    always @(posedge tx_arb[p])
+      request_rise_ns[p] = $realtime;
   end
 
   // utility tasks
@@ -512,6 +525,8 @@ module rtr_tb;
       apb_expect(REG_NACK_SENT + 12'(4 * p), 0, 32'hFFFF, $sformatf("NACK_SENT[%0d]", p));
       apb_expect(REG_CRC_ERR + 12'(4 * p), 0, 32'hFFFF, $sformatf("CRC_ERR[%0d]", p));
     end
+    for (int p = 0; p < 6; p++)
+      apb_expect(REG_WDOG_EVENT + 12'(4 * p), 0, 32'hFFFF, $sformatf("WDOG_EVENT[%0d]", p));
     apb_read(REG_FAULT_STATUS, value);
     if (value != 0)
       fail($sformatf("workload: FAULT_STATUS %h after clean traffic", value));
@@ -531,6 +546,8 @@ module rtr_tb;
       for (int i = 0; i < 12; i++) begin
         packet = packet_to(round, node_beyond(pairs_out[i], 2), 8);
         wait_cycles(1 + int'($urandom % 8));
+        if (pairs_out[i] >= 3)
+          request_rise_ns[pairs_out[i]] = -1.0;
         send(pairs_in[i], packet);
         drain(800, "latency");
         wait_cycles(40);
@@ -539,6 +556,16 @@ module rtr_tb;
           fail($sformatf("latency: packet %0d from %0d to %0d was not measured", packet.tag, pairs_in[i], pairs_out[i]));
           continue;
         end
+        // a requester output asks for the channel from the route hint of flit 0, by cycle 11 at worst phases
+        if (pairs_out[i] >= 3) begin
+          cycles = (request_rise_ns[pairs_out[i]] - record.first_in_ns) / period_ns;
+          note($sformatf("latency: %0d to %0d, channel %0d: REQUEST after %0.2f cycles", pairs_in[i], pairs_out[i], round, cycles));
+          if (request_rise_ns[pairs_out[i]] < record.first_in_ns)
+            fail($sformatf("latency: output %0d raised no REQUEST for packet %0d", pairs_out[i], packet.tag));
+          else if (cycles > 11.0)
+            fail($sformatf("latency: output %0d raised REQUEST %0.2f cycles after flit 0 of packet %0d arrived, limit 11",
+                           pairs_out[i], cycles, packet.tag));
+        end
         if (record.exit_port != pairs_out[i])
           fail($sformatf("latency: packet %0d left on %0d, expected %0d", packet.tag, record.exit_port, pairs_out[i]));
         cycles = (record.first_out_ns - record.first_in_ns) / period_ns;
@@ -546,6 +573,44 @@ module rtr_tb;
         if (cycles > worst[pairs_out[i] >= 3])
           worst[pairs_out[i] >= 3] = cycles;
       end
+
+    // later banks: the lowest slots are held by packets for a stalled host, so each measured packet
+    // claims a slot further on and is read at the writer's heels in another bank. the fillers come
+    // from three links, whose claims fall on different phases, so every phase fills
+    host_ready_percent = 0;
+    for (int step = 0; step < 7; step++) begin
+      for (int i = 0; i < 4; i++)
+        send(i < 3 ? i + 3 : LOCAL, make_packet(new_tag(), int'(i == 3), pack_node(0, 0, 0), pack_node(step - 3, i - 2, 5 - step - i), 8));
+      for (int waited = 0; waited < 400 && sendq[3][0].size() + sendq[4][0].size() + sendq[5][0].size() + sendq[LOCAL][1].size() > 0; waited += 8)
+        wait_cycles(8);
+      wait_cycles(80);
+      for (int k = 0; k < 6; k++) begin
+        int i;
+        int vc;
+        i = (6 * step + k) % 12;
+        vc = int'(k == 5);
+        packet = packet_to(vc, node_beyond(pairs_out[i], 2), 8);
+        wait_cycles(1 + int'($urandom % 8));
+        send(pairs_in[i], packet);
+        for (int waited = 0; waited < 800 && records[packet.tag].delivered == 0; waited += 8)
+          wait_cycles(8);
+        wait_cycles(40);
+        record = records[packet.tag];
+        if (record.first_out_ns < 0.0 || record.first_in_ns < 0.0) begin
+          fail($sformatf("latency: packet %0d from %0d to %0d behind %0d held slots was not measured",
+                         packet.tag, pairs_in[i], pairs_out[i], 4 * (step + 1)));
+          continue;
+        end
+        cycles = (record.first_out_ns - record.first_in_ns) / period_ns;
+        note($sformatf("latency: %0d to %0d, channel %0d, %0d slots held: %0.2f cycles", pairs_in[i], pairs_out[i],
+                       vc, 4 * (step + 1), cycles));
+        if (cycles > worst[pairs_out[i] >= 3])
+          worst[pairs_out[i] >= 3] = cycles;
+      end
+    end
+    host_ready_percent = 100;
+    drain(4000, "latency, held slots released");
+
     note($sformatf("latency: worst %0.2f cycles through owner outputs, %0.2f through requester outputs", worst[0], worst[1]));
     $display("FIGURE latency_cycles %0.2f", worst[0] > worst[1] ? worst[0] : worst[1]);
     for (int s = 0; s < 2; s++)
@@ -765,6 +830,40 @@ module rtr_tb;
     send(4, packet_to(0, pack_node(0, 0, 0), 8));
     drain(1000, "neighbour_reset, after the stop on port 4");
 
+    // a priority packet stops at word 5, to a fabric output and to the local port
+    packet = packet_to(1, node_beyond(3, 2), 16);
+    packet.truncate_after = 5;
+    send(0, packet);
+    packet = packet_to(1, pack_node(0, 0, 0), 16);
+    packet.truncate_after = 5;
+    send(4, packet);
+    wait_cycles(400);
+    apb_expect(REG_CRC_ERR, 2, 32'hFFFF, "CRC_ERR[0] after a stopped priority packet");
+    apb_expect(REG_CRC_ERR + 12'd16, 2, 32'hFFFF, "CRC_ERR[4] after a stopped priority packet");
+    if (bad_delivered[3] != 2 || bad_delivered[LOCAL] != 2)
+      fail($sformatf("neighbour_reset: outputs 3 and 6 delivered %0d and %0d closed copies in all, expected 2 each",
+                     bad_delivered[3], bad_delivered[LOCAL]));
+    send(0, packet_to(1, node_beyond(3, 2), 8));
+    send(4, packet_to(1, pack_node(0, 0, 0), 8));
+    drain(1000, "neighbour_reset, after the priority stops");
+
+    // the other four links stop in mid-packet at once, with senders of their own so that none is refused
+    for (int p = 1; p < 6; p++)
+      if (p != 4) begin
+        packet = make_packet(new_tag(), 0, pack_node(0, 0, 0), pack_node(p - 3, 1, 2 - p), 24);
+        packet.truncate_after = 9;
+        send(p, packet);
+      end
+    wait_cycles(500);
+    for (int p = 1; p < 6; p++)
+      if (p != 4) begin
+        apb_expect(REG_CRC_ERR + 12'(4 * p), 1, 32'hFFFF, $sformatf("CRC_ERR[%0d] after a stopped packet", p));
+        send(p, packet_to(0, pack_node(0, 0, 0), 8));
+      end
+    for (int p = 0; p < 6; p++)
+      apb_expect(REG_WDOG_EVENT + 12'(4 * p), p == 0 || p == 4 ? 2 : 1, 32'hFFFF, $sformatf("WDOG_EVENT[%0d] after the stopped packets", p));
+    drain(2000, "neighbour_reset, after the stops on links 1, 2, 3 and 5");
+
     // answer lost on a requester output and on an owner output
     silent[5] = 1;
     send(1, packet_to(0, node_beyond(5, 2), 8));
@@ -852,20 +951,24 @@ module rtr_tb;
         fail($sformatf("crc_error: input %0d sent %0d late nacks, expected 2", p, late_nacks_seen[p]));
 
     // a fragment refused by a disabled input lends nothing to the next packet of that input
-    set_port_ctrl(32'h0000_0079);
-    for (int p = 1; p < 3; p++) begin
-      packet = packet_to(0, node_beyond(0, 2), 8);
-      void'(packet.words.pop_back());
-      while (packet.words.size() > 2)
-        void'(packet.words.pop_back());
-      packet.bad_length = 1;
-      send(p, packet);
+    for (int round = 0; round < 2; round++) begin
+      set_port_ctrl(round == 0 ? 32'h0000_0079 : 32'h0000_0046);
+      for (int p = 0; p < 6; p++)
+        if ((p == 1 || p == 2) == (round == 0)) begin
+          packet = packet_to(0, node_beyond(round == 0 ? 0 : (p + 1) % 6, 2), 8);
+          void'(packet.words.pop_back());
+          while (packet.words.size() > 2)
+            void'(packet.words.pop_back());
+          packet.bad_length = 1;
+          send(p, packet);
+        end
+      wait_cycles(120);
+      set_port_ctrl(32'h0000_007F);
+      for (int p = 0; p < 6; p++)
+        if ((p == 1 || p == 2) == (round == 0))
+          send(p, packet_to(0, node_beyond(round == 0 ? 4 : (p + 3) % 6, 2), 8));
+      drain(3000, "crc_error, packet after a refused fragment");
     end
-    wait_cycles(120);
-    set_port_ctrl(32'h0000_007F);
-    for (int p = 1; p < 3; p++)
-      send(p, packet_to(0, node_beyond(4, 2), 8));
-    drain(3000, "crc_error, packet after a refused fragment");
   endtask
 
   // full buffers for a neighbour that refuses everything
@@ -987,11 +1090,15 @@ module rtr_tb;
     int waits;
     apb_write(REG_WDOG_FLIT, 32'd500);
     apb_write(REG_IRQ_ENABLE, 32'h3F);
+    apb_write(REG_WDOG_ANSWER, 32'd2000);
+    apb_write(REG_WDOG_CLOCK, 32'd100);
+    apb_write(REG_AGE_INTERVAL, 32'd4000);
     background_traffic(6, 24);
     wait_cycles(300);
 
     #(period_ns * 0.3);
     relaxed_until_ns = $realtime + 30.0 * period_ns;
+    pause_senders(1'b1);
     rst_n = 1'b0;
     reset_happened(-1, 1'b1);
     for (int p = 0; p < 7; p++)
@@ -1018,10 +1125,95 @@ module rtr_tb;
     else if (status == 0 && rdata != 32'h0500_0000)
       fail($sformatf("core_reset: NODE_ID reads %h after reset", rdata));
     wait_cycles(20);
-    apb_expect(REG_WDOG_FLIT, 32'd256, 32'hFFFF_FFFF, "WDOG_FLIT back at its reset value");
-    apb_expect(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "IRQ_ENABLE back at its reset value");
+    expect_reset_values("after a core reset");
+
+    // a reset of three core cycles while every unit is busy
+    pause_senders(1'b0);
+    apb_write(REG_WDOG_FLIT, 32'd500);
+    apb_write(REG_IRQ_ENABLE, 32'h3F);
+    apb_write(REG_WDOG_ANSWER, 32'd2000);
+    apb_write(REG_WDOG_CLOCK, 32'd100);
+    apb_write(REG_AGE_INTERVAL, 32'd4000);
+    background_traffic(4, 24);
+    wait_cycles(400);
+    #(period_ns * 0.6);
+    relaxed_until_ns = $realtime + 30.0 * period_ns;
+    pause_senders(1'b1);
+    rst_n = 1'b0;
+    reset_happened(-1, 1'b1);
+    for (int p = 0; p < 7; p++)
+      resync_request[p] = 1'b1;
+    wait_cycles(3);
+    #1.0;
+    rst_n = 1'b1;
+    repeat (10) @(posedge pclk);
+    expect_reset_values("after a short core reset");
+
+    pause_senders(1'b0);
     background_traffic(3, 16);
     drain(12000, "core_reset");
+
+    // test mode bypasses the divider, so every forwarded clock is the core clock inverted
+    rst_n = 1'b0;
+    for (int p = 0; p < 7; p++)
+      resync_request[p] = 1'b1;
+    wait_cycles(2);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    repeat (8) begin
+      @(posedge core_clk);
+      #(period_ns * 0.25);
+      if (clk_out !== 6'h00)
+        fail_once("test mode clock", $sformatf("core_reset: forwarded clocks %b a quarter cycle after the core clock rose in test mode", clk_out));
+      @(negedge core_clk);
+      #(period_ns * 0.25);
+      if (clk_out !== 6'h3F)
+        fail_once("test mode clock", $sformatf("core_reset: forwarded clocks %b a quarter cycle after the core clock fell in test mode", clk_out));
+    end
+
+    // every receive domain runs on the core clock in test mode, so stopped link clocks are not lost
+    for (int p = 0; p < 6; p++)
+      clock_run[p] = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(300);
+    u_apb.access(1'b0, REG_FAULT_STATUS, 32'h0, rdata, status, waits);
+    if (status != 0 || rdata[5:0] != 6'h00)
+      fail($sformatf("core_reset: FAULT_STATUS read in test mode with the link clocks stopped ended with status %0d data %h, expected no lost link",
+                     status, rdata));
+    rst_n = 1'b0;
+    wait_cycles(2);
+    for (int p = 0; p < 6; p++)
+      clock_run[p] = 1'b1;
+    test_mode = 1'b0;
+    wait_cycles(4);
+    core_reset_sequence();
+    for (int p = 0; p < 6; p++)
+      send(p, packet_to(0, node_beyond((p + 3) % 6, 2), 8));
+    send(LOCAL, packet_to(1, node_beyond(0, 2), 8));
+    drain(3000, "core_reset, after test mode");
+  endtask
+
+  // every register at its reset value and every counter at 0
+  task automatic expect_reset_values(input string what);
+    logic [11:0] address;
+    apb_expect(REG_ID, 32'h5254_5201, 32'hFFFF_FFFF, {"ID ", what});
+    apb_expect(REG_NODE_ID, 32'h0500_0000, 32'hFFFF_FFFF, {"NODE_ID ", what});
+    apb_expect(REG_PORT_CTRL, 32'h0000_007F, 32'hFFFF_FFFF, {"PORT_CTRL ", what});
+    apb_expect(REG_FAULT_STATUS, 32'h0, 32'hFFFF_FFFF, {"FAULT_STATUS ", what});
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {"IRQ_ENABLE ", what});
+    apb_expect(REG_WDOG_FLIT, 32'd256, 32'hFFFF_FFFF, {"WDOG_FLIT ", what});
+    apb_expect(REG_WDOG_ANSWER, 32'd1024, 32'hFFFF_FFFF, {"WDOG_ANSWER ", what});
+    apb_expect(REG_WDOG_CLOCK, 32'd64, 32'hFFFF_FFFF, {"WDOG_CLOCK ", what});
+    apb_expect(REG_AGE_INTERVAL, 32'd4096, 32'hFFFF_FFFF, {"AGE_INTERVAL ", what});
+    for (int i = 0; i < 38; i++) begin
+      address = i < 31 ? REG_PKT_IN + 12'(4 * i) : REG_WDOG_EVENT + 12'(4 * (i - 31));
+      if (i == 37)
+        address = REG_EJECT_COUNT;
+      if (address == 12'h11C || address == 12'h13C || address == 12'h15C || address == 12'h17C)
+        continue;
+      apb_expect(address, 32'h0, 32'hFFFF_FFFF, {"counter ", what});
+    end
   endtask
 
   // register reset values, masks and undefined addresses
@@ -1257,6 +1449,19 @@ module rtr_tb;
     drain(2000, "link_fairness, faulty link");
     if (fault_routes == 0)
       fail("link_fairness: no packet took the fault rule around link 2");
+
+    // a port reset restarts the clock watch of its slice, so the clock that is still stopped is lost again
+    apb_write(REG_FAULT_STATUS, 32'h4);
+    resync_request[2] = 1'b1;
+    set_port_ctrl(32'h0000_047F);
+    wait_cycles(20);
+    set_port_ctrl(32'h0000_007F);
+    usable[2] = 1'b0;
+    wait_cycles(200);
+    apb_read(REG_FAULT_STATUS, value);
+    if (!value[2])
+      fail($sformatf("link_fairness: FAULT_STATUS %h lacks link 2 after a port reset with its clock still stopped", value));
+
     clock_run[2] = 1'b1;
     wait_cycles(40);
     apb_write(REG_FAULT_STATUS, 32'h4);
@@ -1288,6 +1493,25 @@ module rtr_tb;
       if (value[5:0] != 6'h0)
         fail($sformatf("link_fairness: FAULT_STATUS %h after the clocks returned and the bits were cleared", value));
     end
+
+    // a clock-loss interval of 300 cycles, counted in full
+    apb_write(REG_WDOG_CLOCK, 32'd300);
+    for (int p = 0; p < 6; p++)
+      clock_run[p] = 1'b0;
+    wait_cycles(200);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5:0] != 6'h0)
+      fail($sformatf("link_fairness: FAULT_STATUS %h about 200 cycles into a stop, with WDOG_CLOCK at 300", value));
+    wait_cycles(200);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5:0] != 6'h3F)
+      fail($sformatf("link_fairness: FAULT_STATUS %h about 430 cycles into a stop, with WDOG_CLOCK at 300", value));
+    for (int p = 0; p < 6; p++)
+      clock_run[p] = 1'b1;
+    wait_cycles(40);
+    apb_write(REG_FAULT_STATUS, 32'h3F);
+    apb_write(REG_WDOG_CLOCK, 32'd64);
+
     for (int p = 0; p < 6; p++)
       send(p, packet_to(0, node_beyond((p + 3) % 6, 2), 8));
     drain(3000, "link_fairness, every link back");
@@ -1321,6 +1545,14 @@ module rtr_tb;
         send(p, packet);
       end
     drain(8000, "routing, random");
+
+    // hop limit exactly at the limit and one above it, on every input and channel, back to back
+    pause_senders(1'b1);
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 4; i++)
+        send(p, packet_to(i % 2, node_beyond((p + 1 + i) % 6, 2), 8, i / 2, i < 2 ? 0 : 1));
+    pause_senders(1'b0);
+    drain(4000, "routing, hop limits 0 and 1");
 
     // an idle router takes the lowest-numbered of two best paths
     for (int p = 0; p < 6; p++) begin
@@ -1374,6 +1606,15 @@ module rtr_tb;
       for (int i = 0; i < 4; i++)
         send(p, packet_to(0, random_node(3), 8, int'($urandom % 3)));
     drain(4000, "routing, radius 3");
+    apb_write(REG_NODE_ID, 32'h0401_011E);
+    node_x = -2;
+    node_y = 1;
+    node_z = 1;
+    radius = 4;
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 4; i++)
+        send(p, packet_to(0, random_node(4), 8, int'($urandom % 3)));
+    drain(4000, "routing, radius 4");
     apb_write(REG_NODE_ID, 32'h0500_0000);
     node_x = 0;
     node_y = 0;

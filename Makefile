@@ -22,6 +22,7 @@ bench:
 
 include models/models.mk
 include flow/flow.mk
+include flow/signoff.mk
 
 # own checks listed as open in signoff/pending (keys without a colon)
 OWN_PENDING = $(shell awk '$$1 !~ /:/ && NF && $$1 !~ /^\#/ {print $$1}' signoff/pending 2>/dev/null)
@@ -35,10 +36,14 @@ signoff-ci:
 early:
 	signoff run $(CONFIG) --early $(RTR_RESULTS)/3_4_place_resized.odb -j 8
 
-# the whole flow to GDS and the complete sign-off; hours long, outside CI
+# the whole flow to GDS, the complete sign-off, the own checks and the hand-off views; hours long, outside CI.
+# The own checks and the views run even when sign-off fails, and the target then fails with sign-off's status.
 signoff:
 	$(RTR_ORFS) finish
-	signoff run $(CONFIG) -j 8
+	@mkdir -p $(RTR_OWN)
+	signoff run $(CONFIG) -j 8; echo $$? > $(RTR_OWN)/signoff.status
+	$(MAKE) -k own_checks views
+	exit $$(cat $(RTR_OWN)/signoff.status)
 
 clean:
-	rm -rf build/flow build/signoff build/unit_* build/tb
+	rm -rf build/flow build/signoff build/unit_* build/tb build/views build/own

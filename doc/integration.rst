@@ -139,24 +139,100 @@ through the router.
 Outline and pin order
 ---------------------
 
-The outline, the die size and the pin order on each edge are delivered at RTL
-freeze.
+The die outline, the core area and every signal pin, with its edge, layer and
+position, are listed in the pin order page. The page is generated from the
+floorplan database by ``make pin_order`` and copied into the documents, so a
+pin moves only through the floorplan script. Pins on the north and south edges
+are on Metal2, pins on the east and west edges on Metal3.
 
-.. list-table:: Outline and pins
+.. toctree::
+   :maxdepth: 1
+
+   pin_order
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout to
+``build/views``. Each view has a target of its own.
+
+.. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 16 54
 
-   * - Item
-     - Value
-   * - Die size
-     - delivered at RTL freeze
-   * - Core area
-     - delivered at RTL freeze
-   * - North edge pin order
-     - delivered at RTL freeze
-   * - West edge pin order
-     - delivered at RTL freeze
-   * - East edge pin order
-     - delivered at RTL freeze
-   * - South edge pin order
-     - delivered at RTL freeze
+   * - File
+     - Target
+     - Content
+   * - ``rtr_top.gds``
+     - ``view_gds``
+     - the final layout, as streamed by the flow
+   * - ``rtr_top.lef``
+     - ``view_lef``
+     - abstract with the signal pins, the TopMetal1 straps as the supply
+       pins ``VDD`` and ``VSS``, and an obstruction of the whole block on
+       Metal1 to TopMetal1
+   * - ``rtr_top.v``, ``rtr_top_power.v``
+     - ``view_netlist``
+     - the netlist without and with supply connections. Fill and
+       antenna cells are only in the second.
+   * - ``rtr_top_CORNER.spef``
+     - ``view_spef``
+     - parasitics extracted from the final layout at each corner
+   * - ``rtr_top_CORNER.lib``
+     - ``view_lib``
+     - timing model of the functional mode at each corner
+   * - ``rtr_top_func.sdc``, ``rtr_top_shift.sdc``
+     - ``view_sdc``
+     - the block's constraints of the two modes
+   * - ``pin_order.rst``
+     - ``pin_order``
+     - outline and pin order, as above
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Corner
+     - Liberty of cells and SRAMs
+     - Extraction rules
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - maximum RC
+   * - ``typ_1p20V_25C``
+     - typical, 1.2 V, 25 C
+     - nominal RC
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C (SRAMs at -55 C, the kit's only fast view)
+     - minimum RC
+
+The extraction rules are the kit's OpenRCX rules for minimum, nominal and
+maximum RC. The project's own clock tree and typical-corner hold checks read
+these parasitics too. The flow's final report extracts with the platform's
+pattern rules instead, which give less wire capacitance.
+
+Each timing model is written in a session that has only its own corner loaded,
+because with several corners the fast model takes the slow corner's clock to
+output. Clocks are propagated, so the model's arcs contain the block's clock
+insertion delay. The models are written without the input driving cell and
+without the block's 5% derates, because the chip applies its own drivers and
+derates to the model's arcs. The shift mode is timed at the block only and has
+no model.
+
+The fabric transmit outputs and the forwarded clocks are launched by the
+divided clock ``tx_clk``, which OpenSTA's model writer cannot relate to a pin.
+Their arcs are therefore added to each model from the same session as scalar
+delays from the rising edge of ``core_clk`` that causes the change, at the
+block's output load of 10 fF. Such an arc does not say which of two
+``core_clk`` edges it follows, so the model cannot time a fabric port against
+its forwarded clock. That relation is met at the block's pins, as the
+Kazanlak-RTR interface specifies. ``scan_out`` has no arc, because
+``scan_en`` is held low in the functional mode. The models also list ``VDD``
+and ``VSS`` as input pins without timing.
+
+``make views`` ends with a check that the LEF and the three models have the
+same pins, that every output except ``scan_out`` has an arc, and that the mean
+clock to output falls from the slow to the typical to the fast model.
+
+The mode SDCs are the block's own constraints. They read the sign-off
+installation's SDC helper and time the local and APB ports from the mean clock
+arrival at the block's registers, so they serve to time the block alone.

@@ -79,6 +79,27 @@ foreach {lower upper} $srams {
   incr pair
 }
 
+# entry and exit switches at the channel mouths, west of the column. They reach every bank, and the SRAMs block
+# Metal2 to Metal4, so placed anywhere above the column their data buses cannot be routed down to the channels
+set column_west [$core xMax]
+set column_top [$core yMin]
+foreach sram $srams {
+  set column_west [expr {min($column_west, [[$sram getBBox] xMin])}]
+  set column_top [expr {max($column_top, [[$sram getBBox] yMax])}]
+}
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_buffer/(entry|exit)_switch/} [string map {\\ {}} [$inst getName]]]} {
+    lappend members $inst
+  }
+}
+if {![llength $members]} {
+  utl::error FLW 906 "no switch cells found"
+}
+set width [expr {max(60.0 * $dbu, [cell_area $members] / $fence_density / double($column_top - [$core yMin]))}]
+set x1 [snap [expr {$column_west - $width}] [$core xMin] $site_width]
+make_fence switches [list $x1 [$core yMin] $column_west $column_top] $members
+
 # receive unit of each fabric port next to its pins
 foreach port {0 1 2 3 4 5} {
   # registers on the port's rx clock, and the rest of its receive unit

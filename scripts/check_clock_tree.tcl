@@ -91,12 +91,53 @@ proc clock_arrivals { pin } {
   return $found
 }
 
+# a register that generates a clock (the tx_clk divider) is clocked ahead
+# of the tree on purpose, so it is traced back from the generated clock's
+# source through a few gates and left out of its domain
+set generators {}
+foreach clock [all_clocks] {
+  if { ![$clock is_generated] } {
+    continue
+  }
+  set pending {}
+  foreach source [$clock sources] {
+    if { [get_ports -quiet [sta::get_full_name $source]] eq "" } {
+      lappend pending $source
+    }
+  }
+  for {set level 0} {$level < 4 && [llength $pending] > 0} {incr level} {
+    set drivers {}
+    foreach pin $pending {
+      set cell [get_cells [sta::get_full_name [$pin instance]]]
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach net [get_nets -quiet -of_objects $input] {
+          lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+      }
+    }
+    set pending {}
+    foreach driver $drivers {
+      if { [regexp {^sg13g2_s?df} [[[$driver instance] cell] name]] } {
+        dict set generators [sta::get_full_name [$driver instance]] [sta::get_name $clock]
+      } else {
+        lappend pending $driver
+      }
+    }
+  }
+}
+dict for {register clock} $generators {
+  puts "note: $register generates $clock and is left out of its domain"
+}
+
 # flops form the domains; macros count for insertion only; latches (scan
 # lockups) and clock gates are left out
 set arrivals {}
 set macro_arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
   set cell [[[$pin instance] cell] name]
+  if { [dict exists $generators [sta::get_full_name [$pin instance]]] } {
+    continue
+  }
   if { [regexp {^sg13g2_s?df} $cell] } {
     set kind flop
   } elseif { [dict exists $macros $cell] } {

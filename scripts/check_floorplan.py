@@ -38,6 +38,47 @@ def box(shape):
     return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
 
+# the next scan input or scan_out port on a net, through the buffers, delay
+# cells, lockup latches and scan_out gates on the chain; a scan input is
+# taken before a buffer, because repair adds delay cells to the functional
+# loads of the same flop
+def scan_successor(net, visited):
+    if net.getId() in visited:
+        return None
+    visited.add(net.getId())
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getName() == "SCD":
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out["):
+            return bterm
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.getMTerm().getName() in ("D", "A") and re.match(r"sg13g2_(dll|buf|dlygate|and2)", master):
+            output = iterm.getInst().findITerm("Q") or iterm.getInst().findITerm("X")
+            if output is not None and output.getNet() is not None:
+                found = scan_successor(output.getNet(), visited)
+                if found is not None:
+                    return found
+    return None
+
+
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
+        elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        opcode = decoder.next()
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser(description="run as: openroad -exit -no_init -python scripts/check_floorplan.py --odb ... --floorplan ... --config flow/config.mk")
     parser.add_argument("--odb", required=True, help="placed database")
@@ -186,7 +227,7 @@ def main():
         wire = net.getWire()
         if wire is None:
             continue
-        for layer in {s.getTechLayer().getName() for s in wire.getGeometry(False) if s.getTechLayer()}:
+        for layer in wire_layers(wire):
             if layer.startswith("TopMetal"):
                 high.append(f"{net.getName()} on {layer}")
     report("layers", not high, "; ".join(high[:5]) or "signals on Metal2 to Metal5")
@@ -197,25 +238,19 @@ def main():
     for k in range(SCAN_CHAINS):
         bterm = block.findBTerm(f"scan_in[{k}]")
         length = 0
+        ends = False
         net = bterm.getNet() if bterm else None
         visited = set()
-        while net is not None and net.getId() not in visited:
-            visited.add(net.getId())
-            following = None
-            for iterm in net.getITerms():
-                master = iterm.getInst().getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                if pin == "SCD" or (pin in ("D", "A") and re.match(r"sg13g2_(dll|buf|dlygate)", master)):
-                    following = iterm
-                    break
-            if following is None:
+        while net is not None:
+            found = scan_successor(net, visited)
+            if found is None:
                 break
-            if following.getMTerm().getName() == "SCD":
-                length += 1
-            output = following.getInst().findITerm("Q") or following.getInst().findITerm("X")
+            if isinstance(found, odb.dbBTerm):
+                ends = found.getName() == f"scan_out[{k}]"
+                break
+            length += 1
+            output = found.getInst().findITerm("Q")
             net = output.getNet() if output else None
-        out = block.findBTerm(f"scan_out[{k}]")
-        ends = out is not None and net is not None and out.getNet() is not None and out.getNet().getId() == net.getId()
         lengths.append(length if ends else 0)
     if not scan_flops or not any(lengths):
         report("scan", False, "not present")

@@ -7,7 +7,7 @@ results=$root/build/flow/results/ihp-sg13g2/rtr/base
 netlist=$(realpath "${1:-$results/6_final.v}")
 chains=$(realpath "${2:-$results/scan_chains.txt}")
 shift $(( $# < 2 ? $# : 2 ))
-work=$root/build/scan_sim
+work=${SCAN_WORK:-$root/build/scan_sim}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

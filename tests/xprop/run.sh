@@ -19,7 +19,7 @@ print(d["top"], " ".join("-D" + k + ("=" + str(v) if v is not None else "") for 
 if [ $# -ge 1 ]; then
   netlist=$(realpath "$1")
   [ -r "$netlist" ] || { echo "XPROP FAIL: $netlist is missing"; exit 1; }
-  work=$root/build/xprop/$(basename "$netlist" .v)
+  work=${XPROP_WORK:-$root/build/xprop/$(basename "$netlist" .v)}
   sources=("$netlist")
   for macro in $(grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' "$netlist" | sort -u); do
     sources+=("$sram/$macro.v")

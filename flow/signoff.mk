@@ -1,0 +1,132 @@
+RTR_VIEWS = $(RTR_ROOT_DIR)/build/views
+RTR_OWN = $(RTR_ROOT_DIR)/build/own
+RTR_FINAL ?= $(RTR_RESULTS)/6_final
+RTR_PIN_ODB ?= $(RTR_RESULTS)/2_floorplan.odb
+RTR_CONSTRAINTS ?= $(RTR_ROOT_DIR)/constraints
+RTR_MODES = func shift
+RTR_OPENROAD = openroad -exit -no_init -threads 4
+
+# corners by the kit's Liberty names, each with its own extraction rules
+RTR_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RTR_RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RTR_RCX_slow_1p08V_125C = $(RTR_RCX_DIR)/ihp-sg13g2.max.magic.rules
+RTR_RCX_typ_1p20V_25C = $(RTR_RCX_DIR)/ihp-sg13g2.nom.magic.rules
+RTR_RCX_fast_1p32V_m40C = $(RTR_RCX_DIR)/ihp-sg13g2.min.magic.rules
+
+VIEW_GDS = $(RTR_VIEWS)/rtr_top.gds
+VIEW_LEF = $(RTR_VIEWS)/rtr_top.lef
+VIEW_NETLIST = $(RTR_VIEWS)/rtr_top.v
+VIEW_SPEF = $(foreach corner,$(RTR_CORNERS),$(RTR_VIEWS)/rtr_top_$(corner).spef)
+VIEW_LIB = $(foreach corner,$(RTR_CORNERS),$(RTR_VIEWS)/rtr_top_$(corner).lib)
+VIEW_SDC = $(foreach mode,$(RTR_MODES),$(RTR_VIEWS)/rtr_top_$(mode).sdc)
+VIEW_PINS = $(RTR_VIEWS)/pin_order.rst
+
+.PHONY: views view_gds view_lef view_netlist view_spef view_lib view_sdc pin_order
+
+views: view_gds view_lef view_netlist view_spef view_lib view_sdc pin_order
+	cd $(RTR_ROOT_DIR) && set -o pipefail && python3 scripts/check_views.py --lef $(VIEW_LEF) --lib $(VIEW_LIB) --untimed 'scan_out*' | tee $(RTR_VIEWS)/logs/check_views.log
+
+view_gds: $(VIEW_GDS)
+view_lef: $(VIEW_LEF)
+view_netlist: $(VIEW_NETLIST)
+view_spef: $(VIEW_SPEF)
+view_lib: $(VIEW_LIB)
+view_sdc: $(VIEW_SDC)
+pin_order: $(VIEW_PINS)
+
+$(VIEW_GDS): $(RTR_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_LEF): $(RTR_FINAL).odb
+	@mkdir -p $(@D)/logs
+	cd $(RTR_ROOT_DIR) && VIEW_KIND=lef VIEW_ODB=$< VIEW_OUTPUT=$@ \
+		$(RTR_OPENROAD) -log $(@D)/logs/lef.log scripts/write_views.tcl
+
+# with supplies as well, in rtr_top_power.v
+$(VIEW_NETLIST): $(RTR_FINAL).odb
+	@mkdir -p $(@D)/logs
+	cd $(RTR_ROOT_DIR) && VIEW_KIND=netlist VIEW_ODB=$< VIEW_OUTPUT=$@ \
+		$(RTR_OPENROAD) -log $(@D)/logs/netlist.log scripts/write_views.tcl
+
+$(RTR_VIEWS)/rtr_top_%.spef: $(RTR_FINAL).odb
+	@mkdir -p $(@D)/logs
+	cd $(RTR_ROOT_DIR) && VIEW_KIND=spef VIEW_ODB=$< VIEW_OUTPUT=$@ VIEW_CORNER=$* VIEW_RCX_RULES=$(RTR_RCX_$*) \
+		$(RTR_OPENROAD) -log $(@D)/logs/spef_$*.log scripts/write_views.tcl
+
+# functional mode only; shift is timed at the block
+$(RTR_VIEWS)/rtr_top_%.lib: $(RTR_FINAL).odb $(RTR_VIEWS)/rtr_top_%.spef $(RTR_CONSTRAINTS)/func.sdc
+	@mkdir -p $(@D)/logs
+	cd $(RTR_ROOT_DIR) && VIEW_KIND=lib VIEW_ODB=$< VIEW_OUTPUT=$@ VIEW_CORNER=$* \
+		VIEW_SPEF=$(RTR_VIEWS)/rtr_top_$*.spef VIEW_SDC=$(RTR_CONSTRAINTS)/func.sdc \
+		$(RTR_OPENROAD) -log $(@D)/logs/lib_$*.log scripts/write_views.tcl
+
+$(RTR_VIEWS)/rtr_top_%.sdc: $(RTR_CONSTRAINTS)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_PINS): $(RTR_PIN_ODB)
+	@mkdir -p $(@D)
+	cd $(RTR_ROOT_DIR) && $(RTR_OPENROAD) -python scripts/pin_order.py --odb $< --output $@
+
+# the project's own checks on the final layout, one after the other; a
+# failing check listed in signoff/pending (hold_typical, hold_share,
+# clock_tree, scan_shift, xprop; check_floorplan/ITEM for the floorplan
+# items) is reported as pending, and one that passes while listed fails
+RTR_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+OWN_CHECKS = hold_typical hold_share clock_tree scan_shift xprop check_floorplan
+
+.PHONY: own_checks $(addprefix own_,$(OWN_CHECKS))
+
+own_checks:
+	@mkdir -p $(RTR_OWN); rm -f $(RTR_OWN)/summary.txt; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		start=$$(date +%s); rm -f $(RTR_OWN)/$$check.rpt; \
+		$(MAKE) --no-print-directory -f $(RTR_MAKEFILE) own_$$check > $(RTR_OWN)/$$check.log 2>&1; status=$$?; \
+		seconds=$$(( $$(date +%s) - start )); \
+		listed=$$(echo " $(OWN_PENDING) " | grep -c " $$check "); \
+		if [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then result=PASS; \
+		elif [ $$status -eq 0 ]; then result="FAIL (passes but is listed in signoff/pending)"; failed=1; \
+		elif [ $$listed -ne 0 ]; then result=PENDING; \
+		else result=FAIL; failed=1; fi; \
+		report=$(RTR_OWN)/$$check.rpt; [ -s $$report ] || report=$(RTR_OWN)/$$check.log; \
+		if [ $$status -eq 0 ]; then line=$$(grep -aE 'PASS|PENDING' $$report | tail -n 1); \
+		else line=$$(grep -aE 'FAIL|rror|\*\*\*' $$report | head -n 1); fi; \
+		echo "$$result $$check ($${seconds} s): $$line" | tee -a $(RTR_OWN)/summary.txt; \
+	done; \
+	exit $$failed
+
+# parasitics of the views, so that each corner has its own RC
+own_hold_typical: $(RTR_FINAL).odb $(RTR_VIEWS)/rtr_top_typ_1p20V_25C.spef
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && CHECK_ODB=$(RTR_FINAL).odb CHECK_SPEF=$(RTR_VIEWS)/rtr_top_typ_1p20V_25C.spef \
+		CHECK_MODES="$(foreach mode,$(RTR_MODES),$(mode) $(RTR_CONSTRAINTS)/$(mode).sdc)" \
+		$(RTR_OPENROAD) scripts/check_hold_typical.tcl 2>&1 | tee $(RTR_OWN)/hold_typical.rpt
+
+own_hold_share: $(RTR_FINAL).odb
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && CHECK_ODB=$(RTR_FINAL).odb CHECK_LOGS=$(RTR_LOGS) \
+		$(RTR_OPENROAD) scripts/check_hold_share.tcl 2>&1 | tee $(RTR_OWN)/hold_share.rpt
+
+own_clock_tree: $(RTR_FINAL).odb $(RTR_VIEWS)/rtr_top_slow_1p08V_125C.spef
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && CHECK_ODB=$(RTR_FINAL).odb CHECK_SPEF=$(RTR_VIEWS)/rtr_top_slow_1p08V_125C.spef \
+		CHECK_SDC=$(RTR_CONSTRAINTS)/func.sdc \
+		$(RTR_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(RTR_OWN)/clock_tree.rpt
+
+own_scan_shift: $(RTR_FINAL).v $(RTR_RESULTS)/scan_chains.txt
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && SCAN_WORK=$(RTR_OWN)/scan_shift \
+		bash tests/scan/run.sh $(RTR_FINAL).v $(RTR_RESULTS)/scan_chains.txt 2>&1 | tee $(RTR_OWN)/scan_shift.rpt
+
+own_xprop: $(RTR_FINAL).v
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && XPROP_WORK=$(RTR_OWN)/xprop \
+		bash tests/xprop/run.sh $(RTR_FINAL).v 2>&1 | tee $(RTR_OWN)/xprop.rpt
+
+own_check_floorplan: $(RTR_FINAL).odb $(RTR_RESULTS)/2_floorplan.odb
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && $(RTR_OPENROAD) -python scripts/check_floorplan.py \
+		--odb $(RTR_FINAL).odb --floorplan $(RTR_RESULTS)/2_floorplan.odb --config flow/config.mk \
+		$(foreach key,$(patsubst check_floorplan/%,%,$(filter check_floorplan/%,$(OWN_PENDING))),--pending $(key)) \
+		2>&1 | tee $(RTR_OWN)/check_floorplan.rpt

@@ -62,9 +62,10 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overfl
 export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/open_channels.tcl
 
-# clock trees: the kit's fanout limit of 8 binds the leaves
+# clock trees: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um gave 24 buffers from the pin
+# to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RTR_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(RTR_FLOW_DIR)/post_cts.tcl
@@ -76,7 +77,9 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT ?= 100
 
-# routing
+# routing: repair at global route is skipped to bound the run time while setup still misses by several ns;
+# setup and hold are repaired after the tree
+export SKIP_INCREMENTAL_REPAIR = 1
 export FASTROUTE_TCL = $(RTR_FLOW_DIR)/fastroute.tcl
 
 # finishing: fill only, since decap placed after routing is not clean

@@ -950,8 +950,10 @@ In the shift mode ``test_mode`` selects ``core_clk`` at every
 (40 ns, 25 MHz) is applied at pin ``core_clk``. All nine domains then run on
 ``test_clk``.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``rtr_clock_gate``, with their test
-enable on ``scan_en``.
+Clock gates are inferred in synthesis from register enables, one
+``sg13g2_slgcp_1`` for every enable that loads at least three flops (688 gates
+at commit ``0a5251e``). Their test enable is tied low in synthesis and moved to
+``scan_en`` when the chains are stitched, so that every gated flop shifts.
 
 Resets
 ------
@@ -1096,10 +1098,12 @@ scan flops included, because the chip is area bound.
    * - core at 56% utilization
      - 2.80 mm\ :sup:`2`
 
-The core is 1,550 um wide and 1,800 um high (2.79 mm\ :sup:`2`, aspect ratio
-1.16 against the allowed 1.25). The die is the core plus a margin of 10 um on
-every side. The outline is set again from the first synthesis and frozen with
-the RTL.
+The estimate gave a core of 1,550 by 1,800 um. The first synthesis of the full
+RTL needed more, and the core was set again from it to 1,920.48 um wide and
+2,226.42 um high (4.276 mm\ :sup:`2`, aspect ratio 1.16 against the allowed
+1.25), on the site and row grid. The die is 1,940.64 by 2,249.10 um, the core
+plus 10.08 um on the east and west and 11.34 um on the north and south. At
+commit ``0a5251e`` the placed cells take 56% of the core, SRAMs included.
 
 SRAM column
 ~~~~~~~~~~~
@@ -1109,8 +1113,8 @@ against the east edge of the core, starting at its south edge, in four facing
 pairs. The lower SRAM of a pair is mirrored about the x axis (MX) with its pins
 up, and the upper one is unmirrored with its pins down, so the pair shares one
 70 um pin channel. Pairs stand back to back. A pair is 2 x 136.97 + 70 =
-344 um high, so the column is 1,376 um plus halos, about 1,390 um, and leaves a
-north-east corner about 410 um high above it.
+344 um high, so the column reaches 1,399.49 um from the core's south edge and
+leaves a north-east corner about 827 um high above it.
 
 Each channel holds the input registers, read data registers and tie cells of
 its two banks, about 150 flops in 49,000 um\ :sup:`2`, which leaves room for the
@@ -1127,6 +1131,17 @@ region, next to the channel mouths. Each fabric port's receive and transmit
 registers sit within 150 um of its pins, and the receive registers of each port
 are fenced so that its ``rx_clkN`` tree stays short. The local port and the APB
 slave sit in the north-east corner.
+
+The entry and exit switches are fenced in a strip along the west side of the
+column, from the core's south edge to the column top, at the channel mouths.
+They reach every bank, and nothing can cross the SRAMs on Metal2 to Metal4, so
+a switch placed in the north-east corner would send its data buses over the
+SRAMs. Without the strip, global routing of commit ``5ad5055`` overflowed in
+2,321 places at the channel mouths and over the top SRAM. The bank channel
+fences hold the bank registers through global placement and are then removed,
+so that repair buffers on nets across the column can be legalized in the
+channels. The other fences are removed before the clock trees are built,
+because clock buffers join no fence.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -1244,10 +1259,12 @@ Cells
 The plan's estimate, made for 40 slots, is 32,000 to 38,000 placed cells
 (fabric ports 17,000, slot table 8,000, allocator 3,000, switches and banks
 4,500, APB and counters 3,000, ties 2,000) and about 9,000 flops, against a
-ceiling of 64,000 cells. The first synthesis, at 40 slots, gave about 82,000
-cells, and the default was reduced to 32 slots. The latest synthesis run of
-the flow, at 32 slots, gave 106,948 cells, so the count is still above the
-ceiling, and the floorplan above still rests on the estimate.
+planned size of 64,000 cells, of which a synthesized netlist may hold 1.5 times
+(96,000 logic cells, buffers and ties aside). The first synthesis, at 40 slots,
+gave about 107,000 cells, and the default was reduced to 32 slots. Clock gates
+inferred in synthesis then removed the enable multiplexers in front of most
+flops. The flow's synthesis of commit ``0a5251e`` gives 85,911 logic cells,
+14,990 flops and 688 clock gates (92,970 cells with buffers and ties).
 
 Model checking
 --------------

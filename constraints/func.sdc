@@ -37,6 +37,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
   # scan_en is low outside scan shift. The flow leaves it free, so that hold repair also sees the shift paths
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # in the flow only: shift runs at 25 MHz on one clock, so a scan input has no setup path worth repairing here,
+  # and the chains cross clock domains that this mode times as related
+  set_false_path -setup -to [get_pins -hierarchical */SCD]
 }
 # the core clock reaches the test input of every rx and apb clock mux, and check_setup counts it there despite test_mode, so that input is disabled
 set_disable_timing [get_pins -of_objects [get_nets core_clk] -filter "full_name =~ *_clock_mux/*"]

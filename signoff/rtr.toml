@@ -34,6 +34,28 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# scan ports carry no data outside shift: half a core period each way in the functional mode, and a quarter of the
+# test period in shift, from the mean clock arrival
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # scan lockup latches, one at each change of clock domain along a chain
 [[allow]]
 what = "latch"

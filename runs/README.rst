@@ -50,3 +50,11 @@ the eight SRAMs (770,133 um2).
      - 0.050
      - not run
      - 1,577,492
+   * - 007-full-pass
+     - clock trees and repair (routing in progress)
+     - -2.414
+     - -2,292
+     - -2.155
+     - not read
+     - not run
+     - 2,065,074

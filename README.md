@@ -7,47 +7,47 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-![Placed layout, run 006](runs/006-placement.png)
+![Layout after the clock trees, run 007](runs/007-full-pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the notes
-for chip integration in [doc/integration.rst](doc/integration.rst).
+for chip integration in [doc/integration.rst](doc/integration.rst), with the
+outline and pin order in [doc/pin_order.rst](doc/pin_order.rst).
 
 ## Status
 
-This design is not signed off. It has been taken through global placement
-and repair_design only: no clock tree, scan stitching, routing or GDS has been
-made yet, and the sign-off command has been run on its function checks and
-on the placed database's constraints (`--early`) alone. The table gives every
+This design is not signed off. Run 007 took the RTL of commit `0a5251e`
+through synthesis with inferred clock gates, scan, timing-driven placement,
+the clock trees and repair (`runs/007-full-pass.rst`). The table gives every
 target of the specification against the latest measured figure and the run
 that produced it. Open items are listed in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | bench `+test=workload`, `2985040` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.51 | bench `+test=latency`, `2985040` |
-| Bench, twelve runs | all pass | 12 of 12 pass | `make ci` on a clean clone, `2985040` |
-| Line and branch coverage | 90% each | 95.8% and 93.0% | `make ci` on a clean clone, `2985040` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 21 of 30, and 18 of 20 | `make ci` on a clean clone, `2985040` (open, `runs/003-mutants.rst`) |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | `make ci` on a clean clone, `d3559f0` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | `make ci` on a clean clone, `d3559f0` |
+| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass, 30.9 s of Verilator time on a loaded machine (6.6 s in a run at low load) | `make ci` on a clean clone, `d3559f0` |
+| Line and branch coverage | 90% each | 96.4% and 93.1% | `make ci` on a clean clone, `d3559f0` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20 (two proved equivalent) | `make ci` on a clean clone, `d3559f0` (open) |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
-| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 100,277 at `6574b18` | `runs/005-area-study.rst` (open) |
-| Utilization at the floorplan | 56% | 57.5% with every register counted as a scan flop | `runs/006-placement.rst`, `2985040` |
-| Setup, slow corner, both modes | no negative slack | -16.29 ns (func) and -2.73 ns (shift) at placement, ideal clocks | `runs/006-placement.rst`, `2985040` (open) |
-| Hold, fast corner, both modes | no negative slack | not run (no clock tree yet) | |
-| Hold, typical corner (own script) | no negative slack | not run | |
-| Hold cells, both modes | at most 8% of standard-cell area | not run | |
-| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | not run | |
-| Skew in each domain | 0.6 ns | not run | |
+| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,911 | flow synthesis in run 007, `0a5251e` |
+| Utilization at placement | 56% | 56.8% | floorplan check, clean clone of `d3559f0` |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -11.60 ns with ideal clocks; -2.41 ns after the tree and repair | `runs/007-full-pass.rst`, `0a5251e` (open) |
+| Hold, fast corner | no negative slack | -2.155 ns after repair, core_clk to tx_clk | `runs/007-full-pass.rst` (open) |
+| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | core_clk 4.09 ns, tx_clk 9.16 ns, rx_clk0 1.46 ns, rx_clk5 1.36 ns (estimated parasitics) | `runs/007-full-pass.rst` (open) |
+| Skew in each domain | 0.6 ns | rx_clk0 0.37 ns; core_clk and tx_clk not measured apart from the divider | `runs/007-full-pass.rst` |
+| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops, 19 lockup latches | run 007 and the floorplan check, `d3559f0` |
+| Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | `signoff --only crossings,structure`, `0a5251e` |
+| Constraints on the placed database | clean | `--early` passes (constrained, exceptions, sdc) | clean clone of `d3559f0` with `3d34929`'s scan port budgets |
 | Static IR drop | 2% per rail | not run | |
-| Scan | ten chains of near-equal length | hooks written, not yet in the flow; 10 chains of 1,480 to 1,485 flops on a trial copy | |
+| Hold cells, both modes | at most 8% of standard-cell area | not run on a routed database | |
 | DRC and LVS | clean | not run | |
 
-The RTL is about twice the cell area that the plan estimated, so the outline
-is 1.5 times the planned one, and setup at placement misses by far, because
-the buffer's logic spreads among the ports under wirelength-driven placement
-and its paths cross the die. Timing-driven placement, registers on every path
-between the buffer and the ports, and clock gates inferred in synthesis
-(`runs/005-area-study.rst`) are the next work.
+Setup misses mainly on the slot table's claim paths and the bank read
+addresses, and hold on core_clk to tx_clk paths, because the tx_clk tree is
+about 5 ns deeper than the core tree. The tx_clk tree, the remaining long
+paths in the slot table (a second RTL round is on branch `rtl-timing-2`, not
+yet placed) and the full sign-off run are the next work.
 
 ## Tests
 
@@ -61,7 +61,9 @@ command on the lock, the design description and the testbench
 global placement with its constraint and supply checks, the early sign-off
 check on the placed database, and the floorplan check. `make model` runs the
 Murphi models (about six minutes, outside CI). `make signoff` rebuilds the
-design from this checkout and runs the complete sign-off.
+design from this checkout to GDS, runs the complete sign-off, the project's
+own checks on the final layout (`make own_checks`) and writes the hand-off
+views (`make views`, in `build/views/`).
 
 ## Tools
 

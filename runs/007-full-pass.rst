@@ -104,15 +104,60 @@ registers. The tx_clk tree is far longer than the core tree::
     rx_clk5    1.08 to 1.36 ns
 
 Clock insertion therefore misses its 2.7 ns for core_clk and tx_clk by far.
-The rx trees are within 1.5 ns.
+The rx trees are within 1.5 ns. The clock path of a transmit register of port
+3 shows where tx_clk loses its time::
+
+    1.101   16.101 ^ core_clk (in)                                  slew 1.977 at the divider
+    0.663   16.764 v u_tx_divider/divided$_DFF_PN1_/Q
+    0.605   17.443 v u_tx_divider/select/_4_/Y (sg13g2_nand2_2)    0.184 pF
+    0.641   18.084 ^ u_tx_divider/select/_6_/Y (sg13g2_nand2_2)
+    0.209   18.293 ^ delaybuf_12_tx_clk/X (sg13g2_buf_16)           three delay buffers
+    ...
+    0.199   19.761 ^ clkbuf_leaf_31_tx_clk_regs/X                   ten levels in all
+
+Moving the divider onto the root net put it on the pin's unbuffered wire,
+far from the pin, and its clock mux drives the tree's first wire with a
+two-input NAND. The divider and its mux belong next to the ``core_clk`` pin,
+with a buffer of the tree's size after the mux, and the tree builder's
+balancing buffers against the core tree then become unnecessary.
 
 The first repair after the tree stalled at -2.94 ns on scan inputs: with
 scan_en left free in the flow, chains that cross domains were timed as paths
 between related clocks (a tx_clk lockup latch into a pclk flop). Setup into
 scan inputs is now false in the flow only.
 
-Routing and GDS
----------------
+Global routing
+--------------
 
 Repair at global route was skipped (``SKIP_INCREMENTAL_REPAIR``) to bound the
-run time.
+run time. Global routing did not converge, and the run was stopped after 15 of
+its 30 extra iterations, so this pass has no detailed routing, fill or GDS:
+
+.. list-table:: Overflowing global routing edges (congestion reports)
+   :header-rows: 1
+
+   * - Iteration
+     - Edges
+     - Of no capacity
+   * - 5
+     - 9,250
+     - 7,009
+   * - 10
+     - 8,417
+     - 7,221
+   * - 15
+     - 8,155
+     - 7,037
+
+Most were vertical (7,933 of 9,250 at iteration 5), over the SRAMs beside the
+channel mouths and over the middle of the column. The nets on edges of no
+capacity were the banks' read data (3,104) and write data (2,105), then the
+read indices, write addresses and read addresses. The switch strip of 97 um
+put the switches at the mouths, but each output's multiplexer takes every
+bank's data, so about 800 nets run up and down the strip, more than its
+vertical tracks on Metal2 and Metal4 carry, and global routing sends the rest
+over the SRAMs.
+
+Two changes follow from this report, and run 008 tries them: the strip is
+300 um wide, sized for those nets rather than for its cells, and Metal2 keeps
+half its tracks in global routing instead of 35%.

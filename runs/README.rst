@@ -51,10 +51,10 @@ the eight SRAMs (770,133 um2).
      - not run
      - 1,577,492
    * - 007-full-pass
-     - clock trees and repair (routing in progress)
+     - clock trees and repair; global routing stopped, overflowing
      - -2.414
      - -2,292
      - -2.155
-     - not read
+     - 8,155 edges
      - not run
      - 2,065,074

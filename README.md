@@ -16,9 +16,11 @@ outline and pin order in [doc/pin_order.rst](doc/pin_order.rst).
 
 ## Status
 
-This design is not signed off. Run 007 took the RTL of commit `0a5251e`
-through synthesis with inferred clock gates, scan, timing-driven placement,
-the clock trees and repair (`runs/007-full-pass.rst`). The table gives every
+This design is not signed off, and no GDS has been made yet. Run 007 took the
+RTL of commit `0a5251e` through synthesis with inferred clock gates, scan,
+timing-driven placement, the clock trees and repair, and then stopped in
+global routing, which overflowed over the SRAMs beside the switch strip
+(`runs/007-full-pass.rst`). Run 008 repeats it with a wider strip. The table gives every
 target of the specification against the latest measured figure and the run
 that produced it. Open items are listed in `signoff/pending`.
 
@@ -41,13 +43,15 @@ that produced it. Open items are listed in `signoff/pending`.
 | Constraints on the placed database | clean | `--early` passes (constrained, exceptions, sdc) | clean clone of `d3559f0` with `3d34929`'s scan port budgets |
 | Static IR drop | 2% per rail | not run | |
 | Hold cells, both modes | at most 8% of standard-cell area | not run on a routed database | |
-| DRC and LVS | clean | not run | |
+| Global routing | no overflow | 8,155 overflowing edges after 15 iterations, stopped | `runs/007-full-pass.rst` (open) |
+| DRC and LVS | clean | not run (no routed layout yet) | |
 
 Setup misses mainly on the slot table's claim paths and the bank read
 addresses, and hold on core_clk to tx_clk paths, because the tx_clk tree is
-about 5 ns deeper than the core tree. The tx_clk tree, the remaining long
-paths in the slot table (a second RTL round is on branch `rtl-timing-2`, not
-yet placed) and the full sign-off run are the next work.
+about 5 ns deeper than the core tree. Routing over the SRAM column, the
+tx_clk tree, the remaining long paths in the slot table (a second RTL round is
+on branch `rtl-timing-2`, not yet placed) and the full sign-off run are the
+next work.
 
 ## Tests
 

@@ -1137,7 +1137,11 @@ column, from the core's south edge to the column top, at the channel mouths.
 They reach every bank, and nothing can cross the SRAMs on Metal2 to Metal4, so
 a switch placed in the north-east corner would send its data buses over the
 SRAMs. Without the strip, global routing of commit ``5ad5055`` overflowed in
-2,321 places at the channel mouths and over the top SRAM. The bank channel
+2,321 places at the channel mouths and over the top SRAM. The strip is 300 um
+wide, sized for routing rather than for its cells, because every output's
+multiplexer takes every bank's data, so about 800 nets run along it. At 97 um,
+global routing still sent 7,000 edges' worth of them over the SRAMs beside it
+(run 007). The bank channel
 fences hold the bank registers through global placement and are then removed,
 so that repair buffers on nets across the column can be legalized in the
 channels. The other fences are removed before the clock trees are built,

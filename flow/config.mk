@@ -43,6 +43,9 @@ export DIE_AREA  = $(shell awk 'BEGIN { print 0, 0, 2 * $(RTR_MARGIN_X) + $(RTR_
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RTR_FLOW_DIR)/make_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(RTR_FLOW_DIR)/macro_place.tcl
+# pin channel height between the SRAMs of a pair, and the least width of the switch strip west of the column (um)
+export RTR_CHANNEL_UM ?= 70
+export RTR_STRIP_UM ?= 300
 export POST_MACRO_PLACE_TCL = $(RTR_FLOW_DIR)/pins.tcl
 export PRE_TAPCELL_TCL = $(RTR_FLOW_DIR)/regions.tcl
 export PDN_TCL = $(RTR_FLOW_DIR)/pdn.tcl

@@ -23,7 +23,12 @@ if {[llength $srams] != 8} {
 set master [[lindex $srams 0] getMaster]
 set sram_width [$master getWidth]
 set sram_height [$master getHeight]
-set channel [expr {round(70.0 * $dbu)}]
+# pin channel height between the SRAMs of a pair (RTR_CHANNEL_UM, default 70 um)
+set channel_um 70.0
+if {[info exists ::env(RTR_CHANNEL_UM)]} {
+  set channel_um $::env(RTR_CHANNEL_UM)
+}
+set channel [expr {round($channel_um * $dbu)}]
 
 set x [expr {[$core xMin] + (([$core xMax] - $sram_width - [$core xMin]) / $site_width) * $site_width}]
 set y [$core yMin]

@@ -98,7 +98,11 @@ if {![llength $members]} {
 }
 # the strip is sized for routing, not for its cells: every bank's read and write data, addresses and tags run up and
 # down it to the switch cells, about 800 nets, and at 97 um wide global routing overflowed over the SRAMs beside it
-set strip_width [expr {300.0 * $dbu}]
+set strip_um 300.0
+if {[info exists ::env(RTR_STRIP_UM)]} {
+  set strip_um $::env(RTR_STRIP_UM)
+}
+set strip_width [expr {$strip_um * $dbu}]
 set width [expr {max($strip_width, [cell_area $members] / $fence_density / double($column_top - [$core yMin]))}]
 set x1 [snap [expr {$column_west - $width}] [$core xMin] $site_width]
 make_fence switches [list $x1 [$core yMin] $column_west $column_top] $members

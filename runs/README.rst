@@ -58,3 +58,11 @@ the eight SRAMs (770,133 um2).
      - 8,155 edges
      - not run
      - 2,065,074
+   * - 008-routing-trials
+     - global routing trials (w2 to w4) and the second RTL round (p2, after the tree)
+     - -2.890 (p2)
+     - -2,751 (p2)
+     - not read
+     - 13,726 edges (w2)
+     - not run
+     - not read

@@ -88,6 +88,7 @@ def main():
     args = parser.parse_args()
 
     settings = make_settings(args.config)
+    channel_um = float(settings.get("RTR_CHANNEL_UM", CHANNEL_UM))
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.odb) is None:
         print(f"FAIL read: cannot read {args.odb}")
@@ -148,7 +149,7 @@ def main():
             gap = macros[index + 1].getBBox().yMin() - m.getBBox().yMax()
             if index % 2 == 0:
                 channels.append((m.getBBox().xMin(), m.getBBox().yMax(), core[2], macros[index + 1].getBBox().yMin()))
-                if not CHANNEL_UM * dbu <= gap < CHANNEL_UM * dbu + row_height:
+                if not channel_um * dbu <= gap < channel_um * dbu + row_height:
                     problems.append(f"channel above {m.getName()} is {gap / dbu:.2f} um")
             elif gap >= row_height or gap < 0:
                 problems.append(f"pairs are {gap / dbu:.2f} um apart above {m.getName()}")

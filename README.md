@@ -20,7 +20,10 @@ This design is not signed off, and no GDS has been made yet. Run 007 took the
 RTL of commit `0a5251e` through synthesis with inferred clock gates, scan,
 timing-driven placement, the clock trees and repair, and then stopped in
 global routing, which overflowed over the SRAMs beside the switch strip
-(`runs/007-full-pass.rst`). Run 008 repeats it with a wider strip. The table gives every
+(`runs/007-full-pass.rst`). The trials of `runs/008-routing-trials.rst` found
+that each 70 um pin channel carries about 300 nets for about 227 horizontal
+tracks; trials with 110 um channels were still in global routing when this
+was written. The table gives every
 target of the specification against the latest measured figure and the run
 that produced it. Open items are listed in `signoff/pending`.
 
@@ -34,7 +37,7 @@ that produced it. Open items are listed in `signoff/pending`.
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
 | Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,911 | flow synthesis in run 007, `0a5251e` |
 | Utilization at placement | 56% | 56.8% | floorplan check, clean clone of `d3559f0` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -11.60 ns with ideal clocks; -2.41 ns after the tree and repair | `runs/007-full-pass.rst`, `0a5251e` (open) |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -11.60 ns with ideal clocks; -2.41 ns after the tree and repair (-2.89 ns for the RTL of branch `rtl-timing-2`) | `runs/007-full-pass.rst`, `0a5251e`; `runs/008-routing-trials.rst` (open) |
 | Hold, fast corner | no negative slack | -2.155 ns after repair, core_clk to tx_clk | `runs/007-full-pass.rst` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | core_clk 4.09 ns, tx_clk 9.16 ns, rx_clk0 1.46 ns, rx_clk5 1.36 ns (estimated parasitics) | `runs/007-full-pass.rst` (open) |
 | Skew in each domain | 0.6 ns | rx_clk0 0.37 ns; core_clk and tx_clk not measured apart from the divider | `runs/007-full-pass.rst` |
@@ -43,13 +46,13 @@ that produced it. Open items are listed in `signoff/pending`.
 | Constraints on the placed database | clean | `--early` passes (constrained, exceptions, sdc) | clean clone of `d3559f0` with `3d34929`'s scan port budgets |
 | Static IR drop | 2% per rail | not run | |
 | Hold cells, both modes | at most 8% of standard-cell area | not run on a routed database | |
-| Global routing | no overflow | 8,155 overflowing edges after 15 iterations, stopped | `runs/007-full-pass.rst` (open) |
+| Global routing | no overflow | 8,155 overflowing edges after 15 iterations, stopped; 13,726 at iteration 5 with a 300 um strip | `runs/007-full-pass.rst`, `runs/008-routing-trials.rst` (open) |
 | DRC and LVS | clean | not run (no routed layout yet) | |
 
 Setup misses mainly on the slot table's claim paths and the bank read
 addresses, and hold on core_clk to tx_clk paths, because the tx_clk tree is
-about 5 ns deeper than the core tree. Routing over the SRAM column, the
-tx_clk tree, the remaining long paths in the slot table (a second RTL round is
+about 5 ns deeper than the core tree. Routing out of the pin channels, the
+tx_clk tree (its divider and clock mux belong at the `core_clk` pin), the remaining long paths in the slot table (a second RTL round is
 on branch `rtl-timing-2`, not yet placed) and the full sign-off run are the
 next work.
 

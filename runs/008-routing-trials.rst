@@ -32,14 +32,14 @@ is judged here, not timing, and stop after global routing.
      - 110 um
      - 300 um
      - 0.5
-     - running
-     -
+     - 7,557 (5,694 at iteration 10)
+     - 4,695 (3,454)
    * - ``w4``
      - 110 um
      - 86 um (cell density)
      - 0.5
-     - running
-     -
+     - 7,106
+     - 4,874
 
 The wider strip made it worse. In ``w2`` the nets on edges of no capacity
 were again the banks' write data (3,475) and read data (3,327), then the local
@@ -64,9 +64,12 @@ try the strip at 300 um and at its cell-density width (``RTR_STRIP_UM``).
 Placed with ideal clocks, ``w4`` reads -11.44 ns and ``w3`` -12.60 ns against
 -11.60 ns in run 007, and the floorplan check passes on ``w4`` with the wider
 channels (column top 1,565.81 um, 1,396 cells on the SRAMs or in the channels
-before detailed placement). Their global routing had not reached its fifth
-iteration when this record was written, so the channel height stays at the
-specification's 70 um in ``flow/config.mk`` until one of them routes.
+before detailed placement). The wider channels take about a third off the
+overflow, and the banks' read and write data still lead on the edges of no
+capacity, so 110 um is not enough on its own. Both runs were still iterating
+when this record was written (``w3`` at iteration 10, ``w4`` at 9), and the
+channel height stays at the specification's 70 um in ``flow/config.mk`` until
+a variant routes.
 
 Timing of the second RTL round
 ------------------------------

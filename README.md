@@ -22,8 +22,8 @@ timing-driven placement, the clock trees and repair, and then stopped in
 global routing, which overflowed over the SRAMs beside the switch strip
 (`runs/007-full-pass.rst`). The trials of `runs/008-routing-trials.rst` found
 that each 70 um pin channel carries about 300 nets for about 227 horizontal
-tracks; trials with 110 um channels were still in global routing when this
-was written. The table gives every
+tracks; with 110 um channels the overflow fell by about a third but did not
+clear. The table gives every
 target of the specification against the latest measured figure and the run
 that produced it. Open items are listed in `signoff/pending`.
 

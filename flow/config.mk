@@ -43,9 +43,12 @@ export DIE_AREA  = $(shell awk 'BEGIN { print 0, 0, 2 * $(RTR_MARGIN_X) + $(RTR_
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RTR_FLOW_DIR)/make_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(RTR_FLOW_DIR)/macro_place.tcl
-# pin channel height between the SRAMs of a pair, and the least width of the switch strip west of the column (um)
-export RTR_CHANNEL_UM ?= 70
-export RTR_STRIP_UM ?= 300
+# pin channel height between the SRAMs of a pair, and the least width of the switch strip west of the column (um).
+# Each channel carries about 250 nets west to its mouth, and nothing leaves it over the SRAMs. At 70 um global
+# routing overflowed (total 4,620 in run 009's trial t6), at 110 um it routed (11, trial t3). The strip takes the
+# width that its cells need at the fence density: at 300 um, routing overflowed more (run 008).
+export RTR_CHANNEL_UM ?= 110
+export RTR_STRIP_UM ?= 0
 export POST_MACRO_PLACE_TCL = $(RTR_FLOW_DIR)/pins.tcl
 export PRE_TAPCELL_TCL = $(RTR_FLOW_DIR)/regions.tcl
 export PDN_TCL = $(RTR_FLOW_DIR)/pdn.tcl
@@ -78,12 +81,18 @@ export SKIP_REPORT_METRICS = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT ?= 100
+# setup repair after the tree works on the worst tenth of the failing endpoints, which bounds it to about an hour
+# while setup misses by over 2 ns (runs 007 and 008)
+export TNS_END_PERCENT ?= 10
 
 # routing: repair at global route is skipped to bound the run time while setup still misses by several ns;
 # setup and hold are repaired after the tree
 export SKIP_INCREMENTAL_REPAIR = 1
 export FASTROUTE_TCL = $(RTR_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
+# the run goes on to detailed routing even if a few global routing edges still overflow, so that one pass reaches
+# the GDS and sign-off; the overflow left is in the global routing log and congestion report
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # finishing: fill only, since decap placed after routing is not clean
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

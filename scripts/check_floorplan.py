@@ -260,6 +260,29 @@ def main():
         report("scan", even and len(lengths) == SCAN_CHAINS,
                f"{SCAN_CHAINS} chains, lengths {lengths}, {len(scan_flops)} scan flops")
 
+    # scan enable: every SCE pin of a scan flop reaches the scan_en port through buffers only, so that scan_en held
+    # at 0 deselects every SCD input (the reason for the SCD false path in constraints/func.sdc)
+    bad_enable = []
+    for inst in scan_flops:
+        iterm = inst.findITerm("SCE")
+        net = iterm.getNet() if iterm else None
+        steps = 0
+        while net is not None and steps < 64:
+            if any(b.getName() == "scan_en" for b in net.getBTerms()):
+                break
+            driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+            if driver is None or not re.match(r"sg13g2_(buf|dlygate)", driver.getInst().getMaster().getName()):
+                net = None
+                break
+            source = driver.getInst().findITerm("A")
+            net = source.getNet() if source else None
+            steps += 1
+        if net is None or steps >= 64:
+            bad_enable.append(inst.getName())
+    report("scan_enable", bool(scan_flops) and not bad_enable,
+           f"{len(bad_enable)} of {len(scan_flops)} SCE pins not on scan_en through buffers"
+           + (f": {', '.join(bad_enable[:3])}" if bad_enable else ""))
+
     failed = 0
     for key, passed, detail in results:
         if passed:

@@ -90,3 +90,33 @@ control logic (``make ci`` on a clean clone), with line and branch coverage at
 95.8% and 93.0%. Besides the survivors above, two are new and not yet
 analysed: ``word0_arrived`` in ``rtr_fabric_port`` losing its reset, and a
 stuck term of the CRC start in ``rtr_flit_assembler`` (control draw).
+
+Fourth draw
+-----------
+
+Two checks were added to the ``core_reset`` run, both with ``test_mode`` at 1,
+where every fabric port's receive side runs on ``core_clk`` and the reset
+synchronizers are bypassed. After a one-cycle reset, a requester port whose
+first turn has nothing to send must drop ``fabN_tx_oe`` within two cycles. The
+same packet, arriving at the same point of the frame, must reach the host in
+the same number of cycles whichever bank and port it uses (21.87 cycles in
+bank 3, bank 4 and port 0). Each was seen to fail on its mutant, both applied
+by hand to a copy of the RTL and in the sign-off draw: the route hint's hold
+counter without reset kept the turn for 7 cycles, the bank 3 read slip took
+25.87 cycles and the rx clock mux inverted in test mode 17.87.
+
+With them, ``signoff run --only lock,design,bench,mutants`` on the working
+tree of commit ``269acbe`` caught 26 of 30 mutants (86.7%) and 20 of 20 in
+control logic, with all twelve runs passing. The bench read 38.7 s of Verilator
+time in that run and 35.5 s in a bench-only run, both while a detailed route
+used eight cores, against the 40 s limit.
+
+Four survivors remain. The assembler's ``claim_refused`` and the bank's
+``read_enable_q`` without reset are cleared by their own inputs within every
+reset, and a 2 ns test-mode reset during a bank 4 read did not expose the
+second. The claim pointer inverted reorders only claims made in one cycle. The
+port 3 clock-loss monitor leaving reset one cycle early is visible only through
+``FAULT_STATUS`` and ``irq``, for which the specification gives no exact cycle.
+The new checks run traffic in test mode, which the specification does not
+describe beyond its clocks and resets, and the second compares banks and ports
+with each other rather than with a figure of the specification.

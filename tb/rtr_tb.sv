@@ -80,6 +80,26 @@ module rtr_tb;
   logic irq;
   logic [9:0] scan_out;
 
+  // the bench drives the arbitration and flit inputs itself in test mode, where the neighbours are stopped
+  logic [5:0] arb_pin;
+  logic [5:0] arb_force = 6'h00;
+  logic [5:0] arb_value = 6'h00;
+  logic [15:0] data_pin[6];
+  logic [5:0] valid_pin;
+  logic [5:0] last_pin;
+  logic [5:0] prio_pin;
+  logic [5:0] flit_force = 6'h00;
+  logic [18:0] flit_value = '0;
+
+  assign arb_pin = (rx_arb & ~arb_force) | (arb_value & arb_force);
+
+  for (genvar p = 0; p < 6; p++) begin : pin
+    assign data_pin[p] = flit_force[p] ? flit_value[15:0] : rx_data[p];
+    assign valid_pin[p] = flit_force[p] ? flit_value[16] : rx_valid[p];
+    assign last_pin[p] = flit_force[p] ? flit_value[17] : rx_last[p];
+    assign prio_pin[p] = flit_force[p] ? flit_value[18] : rx_prio[p];
+  end
+
   rtr_top dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -87,11 +107,11 @@ module rtr_tb;
     .scan_en(1'b0),
     .scan_in(10'b0),
     .fab0_clk_in(link_clock[0]),
-    .fab0_rx_data(rx_data[0]),
-    .fab0_rx_valid(rx_valid[0]),
-    .fab0_rx_last(rx_last[0]),
-    .fab0_rx_prio(rx_prio[0]),
-    .fab0_rx_arb(rx_arb[0]),
+    .fab0_rx_data(data_pin[0]),
+    .fab0_rx_valid(valid_pin[0]),
+    .fab0_rx_last(last_pin[0]),
+    .fab0_rx_prio(prio_pin[0]),
+    .fab0_rx_arb(arb_pin[0]),
     .fab0_rx_ack(rx_ack[0]),
     .fab0_rx_nack(rx_nack[0]),
     .fab0_rx_ackvc(rx_ackvc[0]),
@@ -108,11 +128,11 @@ module rtr_tb;
     .fab0_tx_ackvc(tx_ackvc[0]),
     .fab0_tx_ackseq(tx_ackseq[0]),
     .fab1_clk_in(link_clock[1]),
-    .fab1_rx_data(rx_data[1]),
-    .fab1_rx_valid(rx_valid[1]),
-    .fab1_rx_last(rx_last[1]),
-    .fab1_rx_prio(rx_prio[1]),
-    .fab1_rx_arb(rx_arb[1]),
+    .fab1_rx_data(data_pin[1]),
+    .fab1_rx_valid(valid_pin[1]),
+    .fab1_rx_last(last_pin[1]),
+    .fab1_rx_prio(prio_pin[1]),
+    .fab1_rx_arb(arb_pin[1]),
     .fab1_rx_ack(rx_ack[1]),
     .fab1_rx_nack(rx_nack[1]),
     .fab1_rx_ackvc(rx_ackvc[1]),
@@ -129,11 +149,11 @@ module rtr_tb;
     .fab1_tx_ackvc(tx_ackvc[1]),
     .fab1_tx_ackseq(tx_ackseq[1]),
     .fab2_clk_in(link_clock[2]),
-    .fab2_rx_data(rx_data[2]),
-    .fab2_rx_valid(rx_valid[2]),
-    .fab2_rx_last(rx_last[2]),
-    .fab2_rx_prio(rx_prio[2]),
-    .fab2_rx_arb(rx_arb[2]),
+    .fab2_rx_data(data_pin[2]),
+    .fab2_rx_valid(valid_pin[2]),
+    .fab2_rx_last(last_pin[2]),
+    .fab2_rx_prio(prio_pin[2]),
+    .fab2_rx_arb(arb_pin[2]),
     .fab2_rx_ack(rx_ack[2]),
     .fab2_rx_nack(rx_nack[2]),
     .fab2_rx_ackvc(rx_ackvc[2]),
@@ -150,11 +170,11 @@ module rtr_tb;
     .fab2_tx_ackvc(tx_ackvc[2]),
     .fab2_tx_ackseq(tx_ackseq[2]),
     .fab3_clk_in(link_clock[3]),
-    .fab3_rx_data(rx_data[3]),
-    .fab3_rx_valid(rx_valid[3]),
-    .fab3_rx_last(rx_last[3]),
-    .fab3_rx_prio(rx_prio[3]),
-    .fab3_rx_arb(rx_arb[3]),
+    .fab3_rx_data(data_pin[3]),
+    .fab3_rx_valid(valid_pin[3]),
+    .fab3_rx_last(last_pin[3]),
+    .fab3_rx_prio(prio_pin[3]),
+    .fab3_rx_arb(arb_pin[3]),
     .fab3_rx_ack(rx_ack[3]),
     .fab3_rx_nack(rx_nack[3]),
     .fab3_rx_ackvc(rx_ackvc[3]),
@@ -171,11 +191,11 @@ module rtr_tb;
     .fab3_tx_ackvc(tx_ackvc[3]),
     .fab3_tx_ackseq(tx_ackseq[3]),
     .fab4_clk_in(link_clock[4]),
-    .fab4_rx_data(rx_data[4]),
-    .fab4_rx_valid(rx_valid[4]),
-    .fab4_rx_last(rx_last[4]),
-    .fab4_rx_prio(rx_prio[4]),
-    .fab4_rx_arb(rx_arb[4]),
+    .fab4_rx_data(data_pin[4]),
+    .fab4_rx_valid(valid_pin[4]),
+    .fab4_rx_last(last_pin[4]),
+    .fab4_rx_prio(prio_pin[4]),
+    .fab4_rx_arb(arb_pin[4]),
     .fab4_rx_ack(rx_ack[4]),
     .fab4_rx_nack(rx_nack[4]),
     .fab4_rx_ackvc(rx_ackvc[4]),
@@ -192,11 +212,11 @@ module rtr_tb;
     .fab4_tx_ackvc(tx_ackvc[4]),
     .fab4_tx_ackseq(tx_ackseq[4]),
     .fab5_clk_in(link_clock[5]),
-    .fab5_rx_data(rx_data[5]),
-    .fab5_rx_valid(rx_valid[5]),
-    .fab5_rx_last(rx_last[5]),
-    .fab5_rx_prio(rx_prio[5]),
-    .fab5_rx_arb(rx_arb[5]),
+    .fab5_rx_data(data_pin[5]),
+    .fab5_rx_valid(valid_pin[5]),
+    .fab5_rx_last(last_pin[5]),
+    .fab5_rx_prio(prio_pin[5]),
+    .fab5_rx_arb(arb_pin[5]),
     .fab5_rx_ack(rx_ack[5]),
     .fab5_rx_nack(rx_nack[5]),
     .fab5_rx_ackvc(rx_ackvc[5]),
@@ -1181,7 +1201,13 @@ module rtr_tb;
     if (status != 0 || rdata[5:0] != 6'h00)
       fail($sformatf("core_reset: FAULT_STATUS read in test mode with the link clocks stopped ended with status %0d data %h, expected no lost link",
                      status, rdata));
+    first_turn_after_reset();
+    same_latency_in_every_bank();
     rst_n = 1'b0;
+    arb_force = 6'h00;
+    reset_happened(-1, 1'b1);
+    for (int p = 0; p < 7; p++)
+      resync_request[p] = 1'b1;
     wait_cycles(2);
     for (int p = 0; p < 6; p++)
       clock_run[p] = 1'b1;
@@ -1192,6 +1218,182 @@ module rtr_tb;
       send(p, packet_to(0, node_beyond((p + 3) % 6, 2), 8));
     send(LOCAL, packet_to(1, node_beyond(0, 2), 8));
     drain(3000, "core_reset, after test mode");
+  endtask
+
+  // a host packet for a requester output starts, and a reset of one cycle follows in test mode, where no
+  // synchronizer stretches it. the reset clears the packet and its route hint, so every requester's first
+  // turn after it ends at once
+  task automatic first_turn_after_reset();
+    bench_packet packet;
+    bit legal;
+    int hops;
+    logic [6:0] best;
+    logic [6:0] nofar;
+    bit [5:0] granted;
+    int drive_cycles[6];
+
+    relaxed_until_ns = $realtime + 500.0 * period_ns;
+    arb_force = 6'h3F;
+    for (int target = 3; target < 6; target++) begin
+      arb_value = 6'h00;
+      packet = packet_to(0, node_beyond(target, 2), 8);
+      route_sets(node_x, node_y, node_z, radius, packet.destination(), legal, hops, best, nofar);
+      if (!best[target])
+        fail($sformatf("core_reset: the test packet for requester %0d has best paths %b", target, best));
+      send(LOCAL, packet);
+      do
+        @(negedge core_clk);
+      while (!(loc_in_valid && loc_in_ready));
+      sender_pause[LOCAL] = 1'b1;
+      repeat (2) @(posedge core_clk);
+      #1.0;
+      rst_n = 1'b0;
+      reset_happened(-1, 1'b1);
+      resync_request[LOCAL] = 1'b1;
+      @(posedge core_clk);
+      #1.0;
+      rst_n = 1'b1;
+
+      // grant each request and count the cycles the requester drives
+      granted = '0;
+      for (int p = 3; p < 6; p++)
+        drive_cycles[p] = 0;
+      repeat (40) begin
+        @(posedge core_clk);
+        #1.0;
+        for (int p = 3; p < 6; p++) begin
+          if (tx_arb[p] && !granted[p]) begin
+            granted[p] = 1'b1;
+            arb_value[p] = 1'b1;
+          end else if (granted[p] && !tx_arb[p])
+            arb_value[p] = 1'b0;
+          drive_cycles[p] += int'(tx_oe[p]);
+        end
+      end
+      for (int p = 3; p < 6; p++) begin
+        if (!granted[p])
+          fail($sformatf("core_reset: requester %0d asked for no turn after a reset in test mode", p));
+        else if (drive_cycles[p] > 2)
+          fail($sformatf("core_reset: requester %0d held its first turn after a reset for %0d cycles with nothing to send%s",
+                         p, drive_cycles[p], p == target ? ", so the route hint of a packet lost in the reset survived it" : ""));
+      end
+      note($sformatf("core_reset: packet for requester %0d lost in a reset, then first turns of %0d, %0d and %0d cycles",
+                     target, drive_cycles[3], drive_cycles[4], drive_cycles[5]));
+      sendq[LOCAL][0].delete();
+      sender_pause[LOCAL] = 1'b0;
+    end
+    arb_value = 6'h00;
+  endtask
+
+  // a packet held in the buffer, with a sender of its own so that no stalled slot refuses it
+  function automatic bench_packet filler_to(input int vc, input int port, input int index);
+    return make_packet(new_tag(), vc, node_beyond(port, 2), pack_node(index % 5 - 2, index / 5 - 2, 4 - index % 5 - index / 5), 8);
+  endfunction
+
+  // packet into an owner port from the bench in test mode, one flit every two cycles as a link sends, and
+  // the cycles from its first flit to its first word at the host
+  task automatic cut_through_from(input int port, output real cycles);
+    bench_packet packet;
+    logic [31:0] words[$];
+    int waited;
+
+    packet = packet_to(0, pack_node(0, 0, 0), 8);
+    words = packet.copy(1'b0);
+    send(port, packet);
+    void'(sendq[port][0].pop_back());
+    copy_started(packet.tag, words, 1'b0, $realtime + 1.0);
+    case (port)
+      0: link[0].u_model.quiet_until_ns = $realtime + 200.0 * period_ns;
+      1: link[1].u_model.quiet_until_ns = $realtime + 200.0 * period_ns;
+      default: link[2].u_model.quiet_until_ns = $realtime + 200.0 * period_ns;
+    endcase
+    flit_force[port] = 1'b1;
+    for (int k = 0; k < 2 * words.size(); k++) begin
+      #1.0;
+      flit_value = {1'b0, k == 2 * words.size() - 1, 1'b1, k % 2 == 1 ? words[k / 2][31:16] : words[k / 2][15:0]};
+      @(posedge core_clk);
+      #1.0;
+      flit_value = '0;
+      @(posedge core_clk);
+    end
+    flit_force[port] = 1'b0;
+    for (waited = 0; waited < 400 && records[packet.tag].delivered == 0; waited += 8)
+      wait_cycles(8);
+    cycles = -1.0;
+    if (records[packet.tag].delivered == 0)
+      fail($sformatf("core_reset: a packet from port %0d did not reach the host in test mode", port));
+    else
+      cycles = (records[packet.tag].first_out_ns - records[packet.tag].first_in_ns) / period_ns;
+  endtask
+
+  // every bank runs the same phase schedule, so a packet cut through to the host takes as long in one bank
+  // as in another when its slot has the same phase and it comes at the same point of the frame.
+  // host packets in a row take every slot of a phase before the next, and after a reset of one cycle they
+  // start with phase 0, so nineteen of them leave the phase 2 slot of bank 3 as the lowest free slot. a
+  // packet from port 1 takes it, one more host packet refills it, and a second packet from port 1, sent a
+  // whole number of frames later, takes the phase 2 slot of bank 4. the receive side of every fabric port
+  // runs on the core clock in test mode, so a third packet, from port 0, takes as long as the second
+  task automatic same_latency_in_every_bank();
+    real first;
+    real second;
+    real third;
+    longint start;
+    int waited;
+
+    relaxed_until_ns = $realtime + 4000.0 * period_ns;
+    arb_force = 6'h3F;
+    arb_value = 6'h00;
+    @(posedge core_clk);
+    #1.0;
+    rst_n = 1'b0;
+    reset_happened(-1, 1'b1);
+    resync_request[LOCAL] = 1'b1;
+    @(posedge core_clk);
+    #1.0;
+    rst_n = 1'b1;
+    for (int i = 0; i < 19; i++)
+      send(LOCAL, filler_to(0, 3 + i % 3, i));
+    for (waited = 0; waited < 1000 && (sendq[LOCAL][0].size() > 0 || model_busy[LOCAL]); waited += 8)
+      wait_cycles(8);
+
+    // port 1 grants the bench, which plays the requester on that link
+    arb_value[1] = 1'b1;
+    for (waited = 0; waited < 20 && !tx_arb[1]; waited++)
+      @(posedge core_clk);
+    if (!tx_arb[1])
+      fail("core_reset: owner port 1 did not grant in test mode");
+    @(posedge core_clk);
+    start = core_cycle;
+    cut_through_from(1, first);
+
+    send(LOCAL, filler_to(0, 4, 19));
+    for (waited = 0; waited < 200 && (sendq[LOCAL][0].size() > 0 || model_busy[LOCAL]); waited += 8)
+      wait_cycles(8);
+    do
+      @(posedge core_clk);
+    while ((core_cycle - start) % 4 != 0);
+    cut_through_from(1, second);
+    arb_value[1] = 1'b0;
+
+    arb_value[0] = 1'b1;
+    for (waited = 0; waited < 20 && !tx_arb[0]; waited++)
+      @(posedge core_clk);
+    if (!tx_arb[0])
+      fail("core_reset: owner port 0 did not grant in test mode");
+    do
+      @(posedge core_clk);
+    while ((core_cycle - start) % 4 != 0);
+    cut_through_from(0, third);
+    arb_value[0] = 1'b0;
+
+    note($sformatf("core_reset: packets to the host took %0.2f cycles from port 1 in bank 3, %0.2f from port 1 in bank 4 and %0.2f from port 0",
+                   first, second, third));
+    if (first != second)
+      fail($sformatf("core_reset: a packet cut through to the host took %0.2f cycles in bank 3 and %0.2f in bank 4, in slots of one phase",
+                     first, second));
+    if (third != second)
+      fail($sformatf("core_reset: a packet cut through to the host took %0.2f cycles from port 0 and %0.2f from port 1 in test mode",
+                     third, second));
   endtask
 
   // every register at its reset value and every counter at 0

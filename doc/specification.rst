@@ -1112,21 +1112,30 @@ The SRAMs have their pins on one long edge on Metal2. They form one column
 against the east edge of the core, starting at its south edge, in four facing
 pairs. The lower SRAM of a pair is mirrored about the x axis (MX) with its pins
 up, and the upper one is unmirrored with its pins down, so the pair shares one
-70 um pin channel. Pairs stand back to back. A pair is 2 x 136.97 + 70 =
-344 um high, so the column reaches 1,399.49 um from the core's south edge and
-leaves a north-east corner about 827 um high above it.
+pin channel of 110 um, which the rows round up to 112.51 um. Pairs stand back
+to back. A pair is 2 x 136.97 + 112.51 = 386.45 um high, so the column reaches
+1,565.81 um from the core's south edge and leaves a north-east corner about
+660 um high above it.
 
 Each channel holds the input registers, read data registers and tie cells of
-its two banks, about 150 flops in 49,000 um\ :sup:`2`, which leaves room for the
+its two banks, about 150 flops and 500 tie cells, which leaves room for the
 hold buffers of the SRAM inputs. The channels open west into the logic. Metal5
 over the SRAMs is free for signals between the power straps.
+
+The channel height is set by routing, not by its cells. Each channel carries
+about 250 nets west to its mouth: the write data, read data, addresses and
+controls of two banks, and the clock branches of their registers. Nothing can
+leave a channel over the SRAMs, because they block Metal2 and Metal3 whole and
+half of Metal4, so every one of these nets runs along the channel on Metal3 or
+Metal5. With 70 um channels, global routing trials of run 009 left a total
+overflow of 4,620 and 5,780 after five iterations on two placements, and with
+110 um channels 11.
 
 Logic regions
 ~~~~~~~~~~~~~
 
-The logic fills the region west of the column, about 840 by 1,800 um, and the
-north-east corner, together about 1.8 mm\ :sup:`2` for 0.80 mm\ :sup:`2` of
-cells. The slot table, allocator and switches sit in the middle of the logic
+The logic fills the region west of the column, about 1,220 by 2,230 um, and
+the north-east corner. The slot table, allocator and switches sit in the middle of the logic
 region, next to the channel mouths. Each fabric port's receive and transmit
 registers sit within 150 um of its pins, and the receive registers of each port
 are fenced so that its ``rx_clkN`` tree stays short. The local port and the APB
@@ -1137,11 +1146,10 @@ column, from the core's south edge to the column top, at the channel mouths.
 They reach every bank, and nothing can cross the SRAMs on Metal2 to Metal4, so
 a switch placed in the north-east corner would send its data buses over the
 SRAMs. Without the strip, global routing of commit ``5ad5055`` overflowed in
-2,321 places at the channel mouths and over the top SRAM. The strip is 300 um
-wide, sized for routing rather than for its cells, because every output's
-multiplexer takes every bank's data, so about 800 nets run along it. At 97 um,
-global routing still sent 7,000 edges' worth of them over the SRAMs beside it
-(run 007). The bank channel
+2,321 places at the channel mouths and over the top SRAM. The strip is as wide
+as its cells need at a density of 50% (about 86 um). A strip of 300 um, tried
+in run 008, spread the switches' inputs away from the mouths and made global
+routing worse. The bank channel
 fences hold the bank registers through global placement and are then removed,
 so that repair buffers on nets across the column can be legalized in the
 channels. The other fences are removed before the clock trees are built,
@@ -1160,7 +1168,7 @@ because clock buffers join no fence.
      - ports 3, 4 and 5 from north to south, each grouped with its two clocks
        (153 pins)
    * - east, above the SRAM column
-     - local port, APB and ``irq`` (158 pins in about 410 um)
+     - local port, APB and ``irq`` (158 pins in about 660 um)
    * - south, west of the SRAM column
      - ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out`` (24 pins)

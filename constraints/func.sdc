@@ -34,15 +34,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 # test controls
 # test_mode is held low in operation, so every clock mux passes its functional clock and the divider and reset synchronizers stay in circuit
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is low in operation, so every scan flop takes D and no SCD input is selected. The flow leaves scan_en
-# free, so that hold repair also sees the shift paths, which the shift mode signs off at 25 MHz on one clock.
-# Exception: no setup or hold check ends on an SCD pin in this mode, since no functional data passes it. The chains
-# cross clock domains that this mode times as related. Proof: scripts/check_floorplan.py (item scan_enable) traces
-# every SCE pin of a scan flop through buffers only to the scan_en port, so scan_en at 0 deselects SCD everywhere.
+# scan_en is low in operation, so every scan flop takes D and no SCD input is selected
 if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_false_path -to [get_pins -hierarchical */SCD]
 } else {
+  # In the flow only, scan_en is left free, so that hold repair also sees the shift paths, which the shift mode signs
+  # off at 25 MHz on one clock. Setup into SCD is false here because the chains cross clock domains that this mode
+  # times as related. Proof: scripts/check_floorplan.py (item scan_enable) traces every SCE pin of a scan flop
+  # through buffers only to the scan_en port, so with scan_en at 0 no SCD input is selected.
   set_false_path -setup -to [get_pins -hierarchical */SCD]
 }
 # the core clock reaches the test input of every rx and apb clock mux, and check_setup counts it there despite test_mode, so that input is disabled

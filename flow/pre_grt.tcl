@@ -12,3 +12,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 760 "non-default rule released on $released nets"
+
+# the floorplan step stores the layer adjustments in the database, so they are set again here from the current script
+source $::env(FASTROUTE_TCL)

@@ -23,8 +23,8 @@ if {[llength $srams] != 8} {
 set master [[lindex $srams 0] getMaster]
 set sram_width [$master getWidth]
 set sram_height [$master getHeight]
-# pin channel height between the SRAMs of a pair (RTR_CHANNEL_UM, default 70 um)
-set channel_um 70.0
+# pin channel height between the SRAMs of a pair (RTR_CHANNEL_UM, default 110 um)
+set channel_um 110.0
 if {[info exists ::env(RTR_CHANNEL_UM)]} {
   set channel_um $::env(RTR_CHANNEL_UM)
 }

@@ -96,9 +96,9 @@ foreach inst [$block getInsts] {
 if {![llength $members]} {
   utl::error FLW 906 "no switch cells found"
 }
-# the strip is sized for routing, not for its cells: every bank's read and write data, addresses and tags run up and
-# down it to the switch cells, about 800 nets, and at 97 um wide global routing overflowed over the SRAMs beside it
-set strip_um 300.0
+# least width of the strip (RTR_STRIP_UM); by default it is as wide as its cells need at the fence density, since a
+# 300 um strip spread the switches away from the channel mouths and global routing overflowed more
+set strip_um 0.0
 if {[info exists ::env(RTR_STRIP_UM)]} {
   set strip_um $::env(RTR_STRIP_UM)
 }

@@ -66,3 +66,11 @@ the eight SRAMs (770,133 um2).
      - 13,726 edges (w2)
      - not run
      - not read
+   * - 009-first-gds
+     - global routing without overflow; detailed routing stopped after two iterations (45,050 violations)
+     - -4.134
+     - -6,671
+     - -2.595
+     - none
+     - not run
+     - not read

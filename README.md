@@ -7,7 +7,7 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-![Layout after the clock trees, run 007](runs/007-full-pass.png)
+![Layout after the clock trees, run 009](runs/009-first-gds.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the notes
@@ -16,45 +16,53 @@ outline and pin order in [doc/pin_order.rst](doc/pin_order.rst).
 
 ## Status
 
-This design is not signed off, and no GDS has been made yet. Run 007 took the
-RTL of commit `0a5251e` through synthesis with inferred clock gates, scan,
-timing-driven placement, the clock trees and repair, and then stopped in
-global routing, which overflowed over the SRAMs beside the switch strip
-(`runs/007-full-pass.rst`). The trials of `runs/008-routing-trials.rst` found
-that each 70 um pin channel carries about 300 nets for about 227 horizontal
-tracks; with 110 um channels the overflow fell by about a third but did not
-clear. The table gives every
-target of the specification against the latest measured figure and the run
-that produced it. Open items are listed in `signoff/pending`.
+This design is not signed off, and no GDS has been made yet. In run 009
+(`runs/009-first-gds.rst`), `make signoff` on a clean clone of commit
+`269acbe` took the RTL of commit `0a5251e` through synthesis, scan,
+placement, the clock trees and repair, and global routing converged for the
+first time, with 110 um pin channels and lower routing adjustments. Detailed
+routing was stopped with 45,050 violations after two iterations, 90% of them
+on Metal2, and variant `r2` reroutes the same database with more of Metal2
+held back in global routing. There is no detailed route, GDS or full sign-off
+report yet. The table gives every target of the specification against the
+latest measured figure and the run that produced it. Open items are listed in
+`signoff/pending`.
+
+RTL freeze: the RTL of commit `0a5251e` is frozen. The outline (die and core)
+and the pin order are in [doc/pin_order.rst](doc/pin_order.rst), generated
+from the floorplan of commit `269acbe`. Later RTL changes need a reason from a
+report, a review or a failing test. The setup misses below will need such
+changes, in the slot table's claim checks first.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | `make ci` on a clean clone, `d3559f0` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | `make ci` on a clean clone, `d3559f0` |
-| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass, 30.9 s of Verilator time on a loaded machine (6.6 s in a run at low load) | `make ci` on a clean clone, `d3559f0` |
-| Line and branch coverage | 90% each | 96.4% and 93.1% | `make ci` on a clean clone, `d3559f0` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 23 of 30, and 20 of 20 (two proved equivalent) | `make ci` on a clean clone, `d3559f0` (open) |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | `make ci` on a clean clone, `eb0038d` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | `make ci` on a clean clone, `eb0038d` |
+| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass; 34.5 s of Verilator time in a dry run of `make ci` beside a detailed route, 40.1 s in one beside a detailed route and a flow | `make ci` on a clean clone, `eb0038d` and `d5fa6b9` (close to the limit under load) |
+| Line and branch coverage | 90% each | 96.4% and 93.1% | `make ci` on a clean clone, `eb0038d` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 20 of 20 | `make ci` on a clean clone, `eb0038d` |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
 | Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,911 | flow synthesis in run 007, `0a5251e` |
-| Utilization at placement | 56% | 56.8% | floorplan check, clean clone of `d3559f0` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -11.60 ns with ideal clocks; -2.41 ns after the tree and repair (-2.89 ns for the RTL of branch `rtl-timing-2`) | `runs/007-full-pass.rst`, `0a5251e`; `runs/008-routing-trials.rst` (open) |
-| Hold, fast corner | no negative slack | -2.155 ns after repair, core_clk to tx_clk | `runs/007-full-pass.rst` (open) |
+| Utilization at placement | 56% | 56.8% | floorplan check, `make ci` on a clean clone, `eb0038d` |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -11.44 ns with ideal clocks before any timing repair (`make ci`, `eb0038d`); -3.75 ns after a trial repair at placement; -4.13 ns after the tree and repair | `runs/009-first-gds.rst`, `269acbe` (open) |
+| Hold, fast corner | no negative slack | -2.60 ns after repair, core_clk to tx_clk | `runs/009-first-gds.rst`, `269acbe` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | core_clk 4.09 ns, tx_clk 9.16 ns, rx_clk0 1.46 ns, rx_clk5 1.36 ns (estimated parasitics) | `runs/007-full-pass.rst` (open) |
 | Skew in each domain | 0.6 ns | rx_clk0 0.37 ns; core_clk and tx_clk not measured apart from the divider | `runs/007-full-pass.rst` |
-| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops, 19 lockup latches | run 007 and the floorplan check, `d3559f0` |
+| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops; every scan enable on `scan_en` through buffers | floorplan check, `make ci` on a clean clone, `eb0038d` |
 | Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | `signoff --only crossings,structure`, `0a5251e` |
-| Constraints on the placed database | clean | `--early` passes (constrained, exceptions, sdc) | clean clone of `d3559f0` with `3d34929`'s scan port budgets |
+| Constraints on the placed database | clean | `--early` passes (constrained, exceptions, sdc) | `make ci` on a clean clone, `eb0038d` |
 | Static IR drop | 2% per rail | not run | |
 | Hold cells, both modes | at most 8% of standard-cell area | not run on a routed database | |
-| Global routing | no overflow | 8,155 overflowing edges after 15 iterations, stopped; 13,726 at iteration 5 with a 300 um strip | `runs/007-full-pass.rst`, `runs/008-routing-trials.rst` (open) |
-| DRC and LVS | clean | not run (no routed layout yet) | |
+| Global routing | no overflow | no overflow after 9 iterations (`269acbe`) and after 14 with Metal2 held back more (`r2`) | `runs/009-first-gds.rst` |
+| DRC and LVS | clean | not run; detailed routing stopped at 45,050 violations after two iterations | `runs/009-first-gds.rst` (open) |
 
-Setup misses mainly on the slot table's claim paths and the bank read
+Setup misses mainly on the slot table's claim checks and the bank read
 addresses, and hold on core_clk to tx_clk paths, because the tx_clk tree is
-about 5 ns deeper than the core tree. Routing out of the pin channels, the
-tx_clk tree (its divider and clock mux belong at the `core_clk` pin), the remaining long paths in the slot table (a second RTL round is
-on branch `rtl-timing-2`, not yet placed) and the full sign-off run are the
-next work.
+several nanoseconds deeper than the core tree. A trial in run 009 moved the
+divider and its clock mux to the `core_clk` pin and took the tx_clk source
+latency from 3.4 to 2.4 ns, but the mux's gate still drives the long wire to
+the tree. Next are the detailed route of `r2`, the full sign-off run, the
+tx_clk tree, timing repair at placement and the claim checks.
 
 ## Tests
 

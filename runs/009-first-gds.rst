@@ -169,7 +169,15 @@ Variant ``r2`` restarts from the clone's database after the clock trees, with
 step stores the layer adjustments in the database, so ``flow/pre_grt.tcl`` now
 sets them again from the script before global routing. Global routing then
 left no overflow after 14 iterations, with Metal2 at 306,417 of demand against
-391,576 before and the difference taken by Metal4.
+391,576 before and the difference taken by Metal4. Its first detailed routing
+iteration took 33 min instead of 52 and left 56,515 violations instead of
+81,724, with 14,507 shorts on Metal2 instead of 36,788::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        0      0   9865      0    134      0    576      0    507
+    Short                0    148  14507    138   4879     20   3151     16   1979
+
+``r2`` was still routing when this record was written.
 
 tx_clk divider at the pin (trial)
 ---------------------------------

@@ -177,7 +177,10 @@ iteration took 33 min instead of 52 and left 56,515 violations instead of
     Metal Spacing        0      0   9865      0    134      0    576      0    507
     Short                0    148  14507    138   4879     20   3151     16   1979
 
-``r2`` was still routing when this record was written.
+Its second iteration took 29 min and left 21,030 violations, against 45,050
+in the clone's run, still 80% of them on Metal2 (9,657 shorts and 7,073
+spacing). ``r2`` was in its third iteration when this record was written, and
+the session's end stops it.
 
 tx_clk divider at the pin (trial)
 ---------------------------------

@@ -54,7 +54,7 @@ changes, in the slot table's claim checks first.
 | Static IR drop | 2% per rail | not run | |
 | Hold cells, both modes | at most 8% of standard-cell area | not run on a routed database | |
 | Global routing | no overflow | no overflow after 9 iterations (`269acbe`) and after 14 with Metal2 held back more (`r2`) | `runs/009-first-gds.rst` |
-| DRC and LVS | clean | not run; detailed routing stopped at 45,050 violations after two iterations, and `r2` had 56,515 after its first | `runs/009-first-gds.rst` (open) |
+| DRC and LVS | clean | not run; detailed routing stopped at 45,050 violations after two iterations, and `r2` had 21,030 after two | `runs/009-first-gds.rst` (open) |
 
 Setup misses mainly on the slot table's claim checks and the bank read
 addresses, and hold on core_clk to tx_clk paths, because the tx_clk tree is

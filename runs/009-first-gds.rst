@@ -179,8 +179,7 @@ iteration took 33 min instead of 52 and left 56,515 violations instead of
 
 Its second iteration took 29 min and left 21,030 violations, against 45,050
 in the clone's run, still 80% of them on Metal2 (9,657 shorts and 7,073
-spacing). ``r2`` was in its third iteration when this record was written, and
-the session's end stops it.
+spacing). ``r2`` was stopped in its third iteration.
 
 tx_clk divider at the pin (trial)
 ---------------------------------

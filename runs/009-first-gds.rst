@@ -7,7 +7,7 @@ Global routing trials
 Run 008 left global routing overflowing over the SRAMs. Each trial below reads
 a database after the clock trees (``4_cts.odb``, ``RTR_SKIP_REPAIR``) of run
 008 and runs global routing alone for five iterations with 4 threads
-(``build/lead/grt/grt.tcl``, not committed), so that one trial takes one to
+(a short OpenROAD script, not committed), so that one trial takes one to
 two minutes.
 
 A count of the nets across each channel mouth of variant ``w4`` (110 um
@@ -86,7 +86,7 @@ Timing repair at placement (trial)
 The placed figure that the specification limits is read before any timing
 repair, so it shows the unsized fanout trees of ``repair_design``. A trial on
 the placed database of ``w4`` ran ``repair_timing -setup -repair_tns 10`` after
-``repair_design`` (``build/lead/prep/trial2.tcl``, 4 threads), with setup to
+``repair_design`` (a short OpenROAD script, not committed, 4 threads), with setup to
 ``scan_out`` false as in the signed-off functional mode:
 
 .. list-table::
@@ -189,7 +189,7 @@ stood near the north edge, about 2,100 um from the ``core_clk`` pin, because
 nothing ties them to the pin before the tree is built. A trial moved the five
 divider cells next to the pin, legalized them, and then removed the ten delay
 buffers that the tree builder had put into the tx_clk tree
-(``build/lead/cts/txfix.tcl``, estimated parasitics, slow corner):
+(a short OpenROAD script, not committed, with estimated parasitics at the slow corner):
 
 .. list-table:: tx_clk arrival from the core_clk pin, rising edge (ns)
    :header-rows: 1

@@ -66,7 +66,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # placement stops at 5% overflow, because at 10% it left 164 cells on the SRAMs and in their pin channels
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overflow {30 15}
 export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/open_channels.tcl
+export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/post_resize.tcl
 
 # clock trees: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um gave 24 buffers from the pin
 # to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget
@@ -93,6 +93,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
 # the run goes on to detailed routing even if a few global routing edges still overflow, so that one pass reaches
 # the GDS and sign-off; the overflow left is in the global routing log and congestion report
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed routing stops after five iterations, whatever violations are left, so that one pass from a clean checkout
+# reaches the GDS and sign-off in a bounded time. In run 009 (variant r2, 8 threads) pin access took 10 min and the
+# first two iterations 33 and 29 min, leaving 56,515 and 21,030 violations. What is left stands in sign-off's
+# routing and drc checks and in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION ?= 5
 
 # finishing: fill only, since decap placed after routing is not clean
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

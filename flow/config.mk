@@ -94,11 +94,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
 # the GDS and sign-off; the overflow left is in the global routing log and congestion report
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Detailed routing stops after five iterations, whatever violations are left, so that one pass from a clean checkout
-# reaches the GDS and sign-off in a bounded time. In run 009 (variant r2, 8 threads) pin access took 10 min and the
-# first two iterations 33 and 29 min, leaving 56,515 and 21,030 violations. What is left stands in sign-off's
-# routing and drc checks and in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# Detailed routing stops after its iteration 3, whatever violations are left, so that one pass from a clean checkout
+# reaches the GDS and sign-off within a working session. In run 009 (variant r2, 8 threads) pin access took 10 min
+# and the first two iterations 33 and 29 min, leaving 56,515 and 21,030 violations; the third had only reached about
+# 20,400 at 80% when it was stopped, so later iterations of the same run gain little. What is left stands in
+# sign-off's routing and drc checks and in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION ?= 3
 
 # finishing: fill only, since decap placed after routing is not clean
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

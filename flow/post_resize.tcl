@@ -11,3 +11,5 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   report_wns
   report_tns
 }
+# cells added by the repair join the supply nets
+global_connect

@@ -26,31 +26,28 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 741 "[llength $::rtr_sram_clocks] SRAM clock pins held out of the tree"
 
-# The tx_clk divider and its clock mux stand next to the core_clk pin, so that the transmit tree starts at the root.
-# Placement puts them near their loads: in run 009's database they stood about 2,100 um from the pin, and a trial
-# that moved them to the pin took the tx_clk source latency at the slow corner from 3.4 to 2.4 ns
-# (runs/009-first-gds.rst, tx_clk divider at the pin).
+# The tx_clk divider and its clock mux were placed in their fence at the core_clk pin (regions.tcl). The tree builder
+# moves cells that drive a clock: in run 010 (commit cba65c4) it put the mux's output gate about 1,300 um from the
+# pin. They are held in place here.
 set pins [[$block findBTerm core_clk] getBPins]
 if { [llength $pins] != 1 } {
   utl::error FLW 748 "core_clk has [llength $pins] pins, one expected"
 }
 set box [[lindex $pins 0] getBBox]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set x [expr { max([$core xMin], [$box xMin] - 10000) }]
-set y [expr { [$box yMin] < ([$die yMax] / 2) ? [$core yMin] + 15000 : [$core yMax] - 15000 }]
-set moved 0
+set held 0
 foreach inst [$block getInsts] {
   if { ![string match u_tx_divider/* [$inst getName]] } {
     continue
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set x [expr { $x + 6000 }]
-  incr moved
+  lassign [$inst getLocation] x y
+  set distance [expr { (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double([$block getDbUnitsPerMicron]) }]
+  if { $distance > 60.0 } {
+    utl::error FLW 753 "[$inst getName] stands [format %.0f $distance] um from the core_clk pin"
+  }
+  $inst setPlacementStatus FIRM
+  incr held
 }
-if { $moved == 0 } {
+if { $held == 0 } {
   utl::error FLW 749 "no u_tx_divider cells found"
 }
-detailed_placement
-utl::info FLW 752 "$moved tx_clk divider cells moved to the core_clk pin"
+utl::info FLW 752 "$held tx_clk divider cells held at the core_clk pin"

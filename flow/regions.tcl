@@ -192,3 +192,31 @@ foreach port {0 1 2 3 4 5} {
   }
   make_fence receive$port $box $members
 }
+
+# tx_clk divider and its clock mux at the core_clk pin, so that the transmit tree starts at the clock's root.
+# Without a fence, placement puts them next to their loads (about 2,100 um from the pin in run 009). Moved to the pin
+# only before the tree (run 010, commit cba65c4), the divider kept its scan neighbour from its old place, about
+# 1,100 um away: 0.21 pF on its output and 1.25 ns from clock to output at the slow corner. Fenced here (variant div of
+# run 010), it is placed and stitched at the pin, with 0.008 pF and 0.44 ns, and tx_clk reached its registers by
+# 3.61 ns at most after the tree instead of 5.54 ns. The tree step holds the cells there (pre_cts.tcl).
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match u_tx_divider/* [$inst getName]]} {
+    lappend members $inst
+  }
+}
+if {![llength $members]} {
+  utl::error FLW 907 "no tx_clk divider cells found"
+}
+set pins [[$block findBTerm core_clk] getBPins]
+if {[llength $pins] != 1} {
+  utl::error FLW 908 "core_clk has [llength $pins] pins, one expected"
+}
+set pin [[lindex $pins 0] getBBox]
+if {[$pin yMax] > [$die yMin] + 2 * $dbu} {
+  utl::error FLW 909 "core_clk is not on the south edge, where the divider fence is drawn"
+}
+set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set x1 [snap [expr {$center - 20 * $dbu}] [$core xMin] $site_width]
+set x2 [snap [expr {$center + 20 * $dbu}] [$core xMin] $site_width]
+make_fence tx_divider [list $x1 [$core yMin] $x2 [expr {[$core yMin] + 4 * $row_height}]] $members

@@ -1149,7 +1149,10 @@ SRAMs. Without the strip, global routing of commit ``5ad5055`` overflowed in
 2,321 places at the channel mouths and over the top SRAM. The strip is as wide
 as its cells need at a density of 50% (about 86 um). A strip of 300 um, tried
 in run 008, spread the switches' inputs away from the mouths and made global
-routing worse. The bank channel
+routing worse. The ``tx_clk`` divider and its clock
+multiplexer are fenced in a box of 40 by 15 um at the ``core_clk`` pin, so
+that the transmit tree starts at the clock's root and the divider is stitched
+to scan neighbours beside it; the tree step holds them there. The bank channel
 fences hold the bank registers through global placement and are then removed,
 so that repair buffers on nets across the column can be legalized in the
 channels. The other fences are removed before the clock trees are built,

@@ -387,6 +387,84 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   }
 }
 
+# Moving first stages unbalances the chains: in variant div of run 010, 28 first stages of pclk went to chain 7,
+# which left chains of 1,468 to 1,520 flip-flops. The longest chain then hands one flip-flop at a time to the
+# shortest: of a domain that both hold, the one nearest to the shortest chain's part of that domain, never a first
+# stage and never the last flop of its domain that is not one
+proc scan_chain_size { chain } {
+  set size 0
+  dict for {domain members} $::scan(groups,$chain) {
+    incr size [llength $members]
+  }
+  return $size
+}
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+  set ::scan(groups,$chain) $groups($chain)
+}
+set rebalanced 0
+while { 1 } {
+  set sizes {}
+  for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+    lappend sizes [list $chain [scan_chain_size $chain]]
+  }
+  set sizes [lsort -integer -index 1 $sizes]
+  lassign [lindex $sizes 0] short short_size
+  lassign [lindex $sizes end] long long_size
+  if { $long_size - $short_size <= 1 } {
+    break
+  }
+  set best ""
+  set best_domain ""
+  set best_distance inf
+  dict for {domain members} $::scan(groups,$long) {
+    if { ![dict exists $::scan(groups,$short) $domain] } {
+      continue
+    }
+    set others 0
+    foreach inst $members {
+      incr others [expr { !$::scan(first,$inst) }]
+    }
+    if { $others < 2 } {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    set targets [dict get $::scan(groups,$short) $domain]
+    foreach inst $targets {
+      lassign $::scan(xy,$inst) x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set sx [expr { $sx / [llength $targets] }]
+    set sy [expr { $sy / [llength $targets] }]
+    foreach inst $members {
+      if { $::scan(first,$inst) } {
+        continue
+      }
+      lassign $::scan(xy,$inst) x y
+      set distance [expr { abs($x - $sx) + abs($y - $sy) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $inst
+        set best_domain $domain
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 739 "chains $long ($long_size) and $short ($short_size) share no domain that can give a flip-flop"
+    break
+  }
+  set members [dict get $::scan(groups,$long) $best_domain]
+  set index [lsearch -exact $members $best]
+  dict set ::scan(groups,$long) $best_domain [lreplace $members $index $index]
+  dict lappend ::scan(groups,$short) $best_domain $best
+  incr rebalanced
+}
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+  set groups($chain) $::scan(groups,$chain)
+}
+utl::info FLW 754 "$rebalanced flip-flops moved between chains to balance their lengths"
+
 # order: one segment per domain, nearest neighbour within it; a segment
 # must not end on a first stage, since the lockup latch or scan_out that
 # follows would load the synchroniser

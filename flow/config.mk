@@ -67,6 +67,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overflow {30 15}
 export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/post_resize.tcl
+# slew limit of the flow (ns), a tenth of the core period, below the kit's 2.5 ns (flow/post_resize.tcl)
+export RTR_FLOW_MAX_SLEW ?= 0.75
 
 # clock trees: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um gave 24 buffers from the pin
 # to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget

@@ -88,6 +88,8 @@ detailed_placement
 # port budgets follow the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(RTR_SDC_FILE)
+# the flow's slew limit (post_resize.tcl), also written into the tree step's SDC for the later stages
+set_max_transition $::env(RTR_FLOW_MAX_SLEW) [current_design]
 estimate_parasitics -placement
 report_clock_skew
 # RTR_SKIP_REPAIR gives a quick pass through the later stages, for trying flow changes

@@ -6,6 +6,13 @@ source $::env(RTR_FLOW_DIR)/open_channels.tcl
 
 # RTR_SKIP_REPAIR gives a quick pass through the later stages, for trying flow changes
 if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
+  # The kit's Liberty allows 2.5 ns of slew, so repair_design leaves fanout trees of sg13g2_buf_1 with slews of 1
+  # to 1.6 ns. After the tree in variant div of run 010, the failing core_clk paths spent 1 to 4.5 ns in stages
+  # slower than 0.6 ns, and the worst recovery paths (reset fanout) 5.1 of 7.7 ns. The flow holds slews to a tenth
+  # of the core period (RTR_FLOW_MAX_SLEW) and repairs the design again; sign-off reads the specification's SDC.
+  set_max_transition $::env(RTR_FLOW_MAX_SLEW) [current_design]
+  estimate_parasitics -placement
+  repair_design_helper
   estimate_parasitics -placement
   repair_timing_helper -setup
   report_wns

@@ -96,12 +96,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
 # the GDS and sign-off; the overflow left is in the global routing log and congestion report
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Detailed routing stops after its iteration 3, whatever violations are left, so that one pass from a clean checkout
-# reaches the GDS and sign-off within a working session. In run 009 (variant r2, 8 threads) pin access took 10 min
-# and the first two iterations 33 and 29 min, leaving 56,515 and 21,030 violations; the third had only reached about
-# 20,400 at 80% when it was stopped, so later iterations of the same run gain little. What is left stands in
-# sign-off's routing and drc checks and in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# Detailed routing stops after its iteration 8, whatever violations are left, so that one pass from a clean checkout
+# reaches the GDS and sign-off within a working session. In run 010 (8 threads) pin access took 6 min and
+# iterations 0 to 3 left 56,943, 20,234, 19,844 and 960 violations in 23, 19, 19 and 10 min, so the bound of 3 that
+# it ran with stopped the router just as it began to converge. What is left stands in sign-off's
+# routing and drc checks and in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION ?= 8
 
 # finishing: fill only, since decap placed after routing is not clean
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -38,10 +38,11 @@ early:
 
 # the whole flow to GDS, the complete sign-off, the own checks and the hand-off views; hours long, outside CI.
 # The own checks and the views run even when sign-off fails, and the target then fails with sign-off's status.
+# The run writes its figures to runs/signoff.csv (--record), which is committed with the run's record.
 signoff:
 	$(RTR_ORFS) finish
 	@mkdir -p $(RTR_OWN)
-	signoff run $(CONFIG) -j 8; echo $$? > $(RTR_OWN)/signoff.status
+	signoff run $(CONFIG) -j 8 --record; echo $$? > $(RTR_OWN)/signoff.status
 	$(MAKE) -k own_checks views
 	exit $$(cat $(RTR_OWN)/signoff.status)
 

@@ -74,3 +74,11 @@ the eight SRAMs (770,133 um2).
      - none
      - not run
      - not read
+   * - 010-first-signoff
+     - GDS and the complete sign-off, both modes (``base``); trials ``div``, ``stitch`` and ``slew``
+     - -14.929 (sign-off, extracted, slow corner)
+     - -18,770 (sign-off, extracted)
+     - -0.862 (sign-off, fast corner; -2.394 at the slow one)
+     - none
+     - 133 (kit deck), 1,977 (detailed router)
+     - 2,075,124 (routed, without fill)

@@ -7,7 +7,7 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-![Layout after the clock trees, run 009](runs/009-first-gds.png)
+![Routing congestion and detailed routing markers of the first routed layout, run 010](runs/010-first-signoff.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the notes
@@ -16,53 +16,79 @@ outline and pin order in [doc/pin_order.rst](doc/pin_order.rst).
 
 ## Status
 
-This design is not signed off, and no GDS has been made yet. In run 009
-(`runs/009-first-gds.rst`), `make signoff` on a clean clone of commit
-`269acbe` took the RTL of commit `0a5251e` through synthesis, scan,
-placement, the clock trees and repair, and global routing converged for the
-first time, with 110 um pin channels and lower routing adjustments. Detailed
-routing was stopped with 45,050 violations after two iterations, 90% of them
-on Metal2, and variant `r2` reroutes the same database with more of Metal2
-held back in global routing. There is no detailed route, GDS or full sign-off
-report yet. The table gives every target of the specification against the
-latest measured figure and the run that produced it. Open items are listed in
-`signoff/pending`.
+This design is not signed off. In run 010 (`runs/010-first-signoff.rst`),
+`make signoff` on a clean clone of commit `cba65c4` took the RTL of commit
+`0a5251e` from synthesis to a GDS for the first time, ran the complete
+sign-off command in both modes (`func` and `shift`), the project's own checks
+and the hand-off views. The verdict is SIGNOFF FAIL: the routed design misses
+setup by 14.9 ns and hold by 2.4 ns in the functional mode and 6.4 ns in
+shift, detailed routing stopped with 1,977
+violations, the gate-level simulations fail, and the power and drop checks
+cannot run on them. Every failing check is listed in `signoff/pending` with
+its figures; the table below gives each target against the latest measured
+figure and the run and commit that produced it.
+
+The design is one flat level, `rtr`, so sign-off's own timing is the flat
+timing of the block; there is no hierarchical model to compare it with.
+
+After run 010, the flow changed in four ways, each tried on a database of
+the same pass (variants `div`, `stitch` and `slew` in the run's record) but
+not yet carried from a clean checkout to sign-off:
+
+- the tx_clk divider is fenced at the `core_clk` pin from the floorplan on
+  and held through the tree (`f127746`): tx_clk arrival 3.61 ns at most
+  instead of 5.54 ns, and hold after the tree -0.71 ns instead of -3.11 ns;
+- the scan stitcher rebalances chains after it moves synchroniser first
+  stages (`230c9f8`);
+- the flow holds slews to 0.75 ns and runs `repair_design` again at placement
+  (`7c30e1f`): placed setup TNS -2,401 ns instead of -6,035 ns, and after
+  the tree setup -2.28 ns and hold +0.06 ns;
+- detailed routing may run nine iterations instead of four (`5bf21f8`),
+  since its fourth took the violations from 19,844 to 960.
 
 RTL freeze: the RTL of commit `0a5251e` is frozen. The outline (die and core)
 and the pin order are in [doc/pin_order.rst](doc/pin_order.rst), generated
 from the floorplan of commit `269acbe`. Later RTL changes need a reason from a
 report, a review or a failing test. The setup misses below will need such
-changes, in the slot table's claim checks first.
+changes, in the slot table's read side into the banks first.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | `make ci` on a clean clone, `eb0038d` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | `make ci` on a clean clone, `eb0038d` |
-| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass; 34.5 s of Verilator time in a dry run of `make ci` beside a detailed route, 40.1 s in one beside a detailed route and a flow | `make ci` on a clean clone, `eb0038d` and `d5fa6b9` (close to the limit under load) |
-| Line and branch coverage | 90% each | 96.4% and 93.1% | `make ci` on a clean clone, `eb0038d` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 20 of 20 | `make ci` on a clean clone, `eb0038d` |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | run 010, `cba65c4` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | run 010, `cba65c4` |
+| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass | run 010, `cba65c4`; CI dry run of `7c30e1f` |
+| Line and branch coverage | 90% each | 96.4% and 93.1% | run 010, `cba65c4` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 20 of 20; the four survivors are those of `runs/003-mutants.rst` | run 010, `cba65c4` |
+| Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | 0 of 24 items (open, `signoff/pending`) | run 010, `cba65c4` |
+| Equivalence, final netlist to synthesis and RTL | proved | pass, with `scan_en` and `test_mode` at 0; 106 of 47,631 compare points by 20,000 random cycles | run 010, `cba65c4` |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
-| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,911 | flow synthesis in run 007, `0a5251e` |
-| Utilization at placement | 56% | 56.8% | floorplan check, `make ci` on a clean clone, `eb0038d` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -11.44 ns with ideal clocks before any timing repair (`make ci`, `eb0038d`); -3.75 ns after a trial repair at placement; -4.13 ns after the tree and repair | `runs/009-first-gds.rst`, `269acbe` (open) |
-| Hold, fast corner | no negative slack | -2.60 ns after repair, core_clk to tx_clk | `runs/009-first-gds.rst`, `269acbe` (open) |
-| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | core_clk 4.09 ns, tx_clk 9.16 ns, rx_clk0 1.46 ns, rx_clk5 1.36 ns (estimated parasitics) | `runs/007-full-pass.rst` (open) |
-| Skew in each domain | 0.6 ns | rx_clk0 0.37 ns; core_clk and tx_clk not measured apart from the divider | `runs/007-full-pass.rst` |
-| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops; every scan enable on `scan_en` through buffers | floorplan check, `make ci` on a clean clone, `eb0038d` |
-| Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | `signoff --only crossings,structure`, `0a5251e` |
-| Constraints on the placed database | clean | `--early` passes (constrained, exceptions, sdc) | `make ci` on a clean clone, `eb0038d` |
-| Static IR drop | 2% per rail | not run | |
-| Hold cells, both modes | at most 8% of standard-cell area | not run on a routed database | |
-| Global routing | no overflow | no overflow after 9 iterations (`269acbe`) and after 14 with Metal2 held back more (`r2`) | `runs/009-first-gds.rst` |
-| DRC and LVS | clean | not run; detailed routing stopped at 45,050 violations after two iterations, and `r2` had 21,030 after two | `runs/009-first-gds.rst` (open) |
+| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,903 logic cells, 92,962 with buffers and ties | run 010, `cba65c4` |
+| Utilization at placement | 56% | 56.8% | floorplan check, CI dry run of `7c30e1f` |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -3.23 ns, TNS -2,401 ns (ideal clocks, estimated parasitics) | variant `slew` of run 010, flow of `7c30e1f` (open) |
+| Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
+| Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
+| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | sign-off's mean arrivals at the slow corner: core_clk 3.34 ns, tx_clk 6.22 ns, rx_clk 1.27 to 1.37 ns; the own check reads core_clk 10.15 ns, tx_clk 15.99 ns and rx_clk up to 2.27 ns at the latest register, on a view SPEF that lacks 73 nets | own check, run 010, `cba65c4` (open) |
+| Skew in each domain | 0.6 ns | own check: core_clk 5.54 ns, tx_clk 1.37 ns, each rx_clk within 0.6 ns; sign-off: port registers up to 1.02 ns from the mean arrival (limit 0.5) | own check, run 010, `cba65c4` (open) |
+| Hold cells, both modes | at most 8% of standard-cell area | not counted: 670 cells are named as hold buffers where the logs report 333 | own check, run 010, `cba65c4` (open) |
+| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of `7c30e1f` |
+| Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
+| Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |
+| Constraints | clean | `sdc` and `constrained` pass; `exceptions` fails on one `set_disable_timing` that matches nothing after the tree | run 010, `cba65c4` (open) |
+| Static IR drop | 2% per rail | not computed: the workload fails on the final netlist | run 010, `cba65c4` (open) |
+| Global routing | no overflow | no overflow | run 010, `cba65c4` |
+| Detailed routing | no violation | 1,977 violations, 1,685 on Metal2 | run 010, `cba65c4` (open) |
+| DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
+| Antennas | none | `antenna` passes | run 010, `cba65c4` |
 
-Setup misses mainly on the slot table's claim checks and the bank read
-addresses, and hold on core_clk to tx_clk paths, because the tx_clk tree is
-several nanoseconds deeper than the core tree. A trial in run 009 moved the
-divider and its clock mux to the `core_clk` pin and took the tx_clk source
-latency from 3.4 to 2.4 ns, but the mux's gate still drives the long wire to
-the tree. Next are the detailed route of `r2`, the full sign-off run, the
-tx_clk tree, timing repair at placement and the claim checks.
+Setup misses most on the slot table's read side into the banks (the
+allocator into `issue_tag` and `read_address_q`, 30 to 39 gate levels), the
+bank write data and the route units; the routed figures are far worse than
+the estimates after the tree because no repair runs after global routing and
+the reset and fanout nets carry slews of up to 8.8 ns there. Detailed routing
+leaves its violations mostly on Metal2 in the switch strip at the SRAM
+channel mouths. Next are a pass from a clean checkout with the four flow
+changes above, repair after global routing, the gate-level simulation fault,
+and the RTL of the slot table's read side.
 
 ## Tests
 
@@ -78,7 +104,9 @@ check on the placed database, and the floorplan check. `make model` runs the
 Murphi models (about six minutes, outside CI). `make signoff` rebuilds the
 design from this checkout to GDS, runs the complete sign-off, the project's
 own checks on the final layout (`make own_checks`) and writes the hand-off
-views (`make views`, in `build/views/`).
+views (`make views`, in `build/views/`). It writes sign-off's figures to
+`runs/signoff.csv` (`--record`), which is committed with the run's record;
+run 010 came before that, so the file does not exist yet.
 
 ## Tools
 

@@ -165,14 +165,17 @@ The gate-level runs (``gatesim``) fail on the synthesised netlist as well as
 the final one, with the same messages, so the fault lies before layout. They
 start from random register values (``+verilator+rand+reset``) or all ones;
 the RTL bench starts from zeros and passes. The first messages come at 0.0 ns,
-before any reset, from the bench's output monitors (ack and nack together,
-last on the low half of a word). The runs then report GRANT inside a packet
-and channel switches inside a word, at about 930 ns in ``contention``. The
-cause is not yet found: the bench's monitors and models may hold state with no
-defined start, a transmit register may rely on a zero start, or the
-zero-delay netlist may race at the tx_clk divider. The RTL bench run from a
-random start (``+verilator+rand+reset+1`` on sign-off's RTL bench binary)
-passed, but that binary may not randomize its registers.
+before any reset, from the link models' receive monitors (valid flit without
+``tx_oe``, ack and nack together, last on the low half of a word). The runs
+then report GRANT inside a packet and channel switches inside a word, at about
+930 ns in ``contention``. Reading ``tb/rtr_link_model.sv`` gives the likely
+cause, not yet confirmed by a run: the receive monitor runs on every rising
+edge of the forwarded clock from time 0, is not held off during the first
+reset, and keeps what it took from the random outputs in its word state
+(``rx_half``, ``rx_words``), which the later checks read. The monitors are to
+be armed, with their state cleared, at the end of the first reset. The RTL
+bench run from a random start (``+verilator+rand+reset+1`` on sign-off's RTL
+bench binary) passed, but that binary may not randomize its registers.
 
 The timing of variant ``div`` (below) was read by ``signoff run -D
 variant=div --only slack,clocks,electrical`` on its routed database, with the

@@ -87,8 +87,10 @@ the estimates after the tree because no repair runs after global routing and
 the reset and fanout nets carry slews of up to 8.8 ns there. Detailed routing
 leaves its violations mostly on Metal2 in the switch strip at the SRAM
 channel mouths. Next are a pass from a clean checkout with the four flow
-changes above, repair after global routing, the gate-level simulation fault,
-and the RTL of the slot table's read side.
+changes above, repair after global routing, clock gates kept from cloning
+after the tree, the gate-level simulation fault (most likely the bench's link
+monitors, which run before the first reset), and the RTL of the slot table's
+read side.
 
 ## Tests
 

@@ -226,7 +226,11 @@ sign-off ran, and again by ``make signoff``):
        does not find (``STA-1650``)
    * - ``hold_share``
      - fail: 670 cells are named as hold buffers, where the flow's log reports
-       333 (``RSZ-0032`` in the tree step), so the share is not counted
+       333 (``RSZ-0032`` in the tree step), so the check refuses to count them.
+       All 670 are ``sg13g2_dlygate4sd3_1`` and already stand in the tree
+       step's database, so the log's count is not the number of cells; by
+       hand they take about 10,900 um\ :sup:`2`, 0.5% of the standard-cell
+       area
    * - ``clock_tree``
      - fail: core_clk 10.15 ns and skew 5.54 ns, tx_clk 15.99 ns and 1.37 ns,
        rx_clk 1.99 to 2.27 ns, SRAM clock pins 6.05 ns (slow corner, view SPEF)

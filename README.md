@@ -69,7 +69,7 @@ changes, in the slot table's read side into the banks first.
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | sign-off's mean arrivals at the slow corner: core_clk 3.34 ns, tx_clk 6.22 ns, rx_clk 1.27 to 1.37 ns; the own check reads core_clk 10.15 ns, tx_clk 15.99 ns and rx_clk up to 2.27 ns at the latest register, on a view SPEF that lacks 73 nets | own check, run 010, `cba65c4` (open) |
 | Skew in each domain | 0.6 ns | own check: core_clk 5.54 ns, tx_clk 1.37 ns, each rx_clk within 0.6 ns; sign-off: port registers up to 1.02 ns from the mean arrival (limit 0.5) | own check, run 010, `cba65c4` (open) |
-| Hold cells, both modes | at most 8% of standard-cell area | not counted: 670 cells are named as hold buffers where the logs report 333 | own check, run 010, `cba65c4` (open) |
+| Hold cells, both modes | at most 8% of standard-cell area | the check refuses: 670 cells are named as hold buffers where the log reports 333; by hand about 0.5% | own check, run 010, `cba65c4` (open) |
 | Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of `7c30e1f` |
 | Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
 | Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |

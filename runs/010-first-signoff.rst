@@ -37,7 +37,8 @@ Pass from a clean clone
    * - clock trees and repair
      - 28 min
      - setup -3.97 ns, TNS -3,686 ns (``slot_table/in_claim_ok[11]``); hold
-       -3.11 ns after 333 hold buffers (``RSZ-0064``)
+       -3.11 ns after repair (``RSZ-0064``), with 670 hold cells in the
+       database (the log reports 333 hold buffers)
    * - global routing
      - 15 min
      - no overflow; Metal2 66.6%, Metal3 56.0%, Metal4 42.8%, Metal5 23.9%
@@ -228,7 +229,8 @@ sign-off ran, and again by ``make signoff``):
      - fail: 670 cells are named as hold buffers, where the flow's log reports
        333 (``RSZ-0032`` in the tree step), so the check refuses to count them.
        All 670 are ``sg13g2_dlygate4sd3_1`` and already stand in the tree
-       step's database, so the log's count is not the number of cells; by
+       step's database (744 in ``div`` against 144 logged, 843 in ``slew``
+       against 23), so the log's count is not the number of cells; by
        hand they take about 10,900 um\ :sup:`2`, 0.5% of the standard-cell
        area
    * - ``clock_tree``
@@ -301,9 +303,9 @@ placement with the flow of ``f127746``. The divider's output then carries
    * - hold WNS after repair in the flow's log (ns)
      - -3.11
      - -0.71
-   * - hold buffers
-     - 333
-     - 144
+   * - hold cells in the database (the log's ``RSZ-0032`` count)
+     - 670 (333)
+     - 744 (144)
 
 The arrivals come from the project's clock tree check
 (``scripts/check_clock_tree.tcl``) with estimated instead of extracted
@@ -373,9 +375,9 @@ keeps the kit's limit.
    * - hold WNS after the tree's repair (ns)
      - -0.71
      - +0.06
-   * - hold buffers
-     - 144
-     - 23
+   * - hold cells in the database (the log's ``RSZ-0032`` count)
+     - 744 (144)
+     - 843 (23)
 
 The worst paths after the tree are still the slot table's read side into the
 banks (``slot_table/writing`` or ``busy`` through the allocator to

@@ -42,7 +42,7 @@ not yet carried from a clean checkout to sign-off:
   stages (`230c9f8`);
 - the flow holds slews to 0.75 ns and runs `repair_design` again at placement
   (`7c30e1f`): placed setup TNS -2,401 ns instead of -6,035 ns, and after
-  the tree setup -2.28 ns and hold +0.06 ns;
+  the tree setup -2.28 ns and hold +0.06 ns (with 843 hold cells against 744);
 - detailed routing may run nine iterations instead of four (`5bf21f8`),
   since its fourth took the violations from 19,844 to 960.
 

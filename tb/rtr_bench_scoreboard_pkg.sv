@@ -56,6 +56,9 @@ package rtr_bench_scoreboard_pkg;
   bit clock_run[6];
   bit model_busy[8];
   real relaxed_until_ns = 0.0;
+  // the link monitors judge the device's outputs only once the first core reset has ended; before it, registers
+  // start from any value (gate-level runs start from random values or all ones)
+  bit monitors_armed = 1'b0;
   int host_ready_percent = 100;
 
   // figures and events

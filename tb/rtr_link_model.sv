@@ -457,7 +457,7 @@ module rtr_link_model
 
   // both ends never drive the shared wires at once
   always @(peer_oe or oe)
-    if (peer_oe && oe && $realtime > relaxed_until_ns)
+    if (monitors_armed && peer_oe && oe && $realtime > relaxed_until_ns)
       fail($sformatf("link %0d: both ends drive the data wires", PORT));
 
   always @(negedge peer_clock)
@@ -521,8 +521,27 @@ module rtr_link_model
     rx_words[v].delete();
   endfunction
 
+  // until the first core reset has ended, the monitor only follows the outputs, and keeps no word of them
+  function automatic void monitor_idle();
+    peer_arb_capture = peer_arb;
+    for (int v = 0; v < 2; v++) begin
+      rx_half[v] = 1'b0;
+      rx_words[v].delete();
+      rx_seq_known[v] = 1'b0;
+    end
+    peer_granted = 1'b0;
+    idle_drive = 0;
+    peer_arb_last = peer_arb;
+    peer_oe_last = peer_oe;
+    peer_valid_last = peer_valid;
+    peer_sample_ns = $realtime;
+  endfunction
+
   // receive side, on the device's forwarded clock
-  always @(posedge peer_clock) begin
+  always @(posedge peer_clock)
+    if (!monitors_armed)
+      monitor_idle();
+    else begin
     int v;
     logic [31:0] word;
     bit boundary;

@@ -491,6 +491,7 @@ module rtr_tb;
     wait_cycles(13);
     #1.0;
     rst_n = 1'b1;
+    monitors_armed = 1'b1;
 
     // requester ports take one empty turn after reset, and flits sent before it are dropped
     wait_cycles(100);

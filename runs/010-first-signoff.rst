@@ -169,14 +169,26 @@ the RTL bench starts from zeros and passes. The first messages come at 0.0 ns,
 before any reset, from the link models' receive monitors (valid flit without
 ``tx_oe``, ack and nack together, last on the low half of a word). The runs
 then report GRANT inside a packet and channel switches inside a word, at about
-930 ns in ``contention``. Reading ``tb/rtr_link_model.sv`` gives the likely
-cause, not yet confirmed by a run: the receive monitor runs on every rising
-edge of the forwarded clock from time 0, is not held off during the first
-reset, and keeps what it took from the random outputs in its word state
-(``rx_half``, ``rx_words``), which the later checks read. The monitors are to
-be armed, with their state cleared, at the end of the first reset. The RTL
-bench run from a random start (``+verilator+rand+reset+1`` on sign-off's RTL
-bench binary) passed, but that binary may not randomize its registers.
+930 ns in ``contention``. Reading ``tb/rtr_link_model.sv`` gave the cause of
+these: the receive monitor ran on every rising edge of the forwarded clock
+from time 0, was not held off during the first reset, and kept what it took
+from the random outputs in its word state (``rx_half``, ``rx_words``), which
+the later checks read. From commit ``266929f`` the bench arms the link monitors
+at the end of the first reset and clears their word state until then.
+
+``signoff run -D variant=div --only gatesim`` with that bench (on the
+synthesised netlist of this pass and the final netlist of ``div``) no longer
+shows those messages, but every test still fails on data::
+
+    BENCH FAIL: 1736.2 ns: output 3 delivered packet 33 as bad, but every copy of it entered good
+    BENCH FAIL: 1736.2 ns: output 3: bad copy of packet 33 does not end with the inverted crc
+
+The synthesised netlist fails in the same way from a zero start
+(``+verilator+rand+reset+0``), while the RTL bench passes and ``equiv`` and
+``rtl`` prove the netlists equal to the RTL with ``scan_en`` and
+``test_mode`` at 0. The cause is not yet traced; a zero-delay race in the
+gate-level simulation at the netlist's clock gates or clock multiplexers is
+the first suspect.
 
 The timing of variant ``div`` (below) was read by ``signoff run -D
 variant=div --only slack,clocks,electrical`` on its routed database, with the
@@ -259,7 +271,7 @@ Every failing check stands in ``signoff/pending``. The next pass from a clean
 checkout carries the four flow changes above. Still to do: timing repair after
 global routing, clock gates kept from cloning after the tree, the
 ``set_disable_timing`` of ``constraints/func.sdc`` rewritten on the
-multiplexers' own pins, the gate-level simulation fault, the scan trace of
+multiplexers' own pins, the gate-level data fault, the scan trace of
 the floorplan check through hold buffers, the view SPEF's cloned nets, and the
 RTL of the slot table's read side, which the setup misses call for.
 

@@ -93,6 +93,8 @@ module rtr_link_selftest;
     bench_packet packet;
     int waited;
     broken = 1'b0;
+    // two link models and no device: there is no first reset to wait for
+    monitors_armed = 1'b1;
     break_answers = $test$plusargs("break");
     through_wire = 1'b1;
     trace = $test$plusargs("trace");

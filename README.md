@@ -56,7 +56,7 @@ changes, in the slot table's read side into the banks first.
 |---|---|---|---|
 | Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | run 010, `cba65c4` |
 | Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | run 010, `cba65c4` |
-| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass | run 010, `cba65c4`; CI dry run of `7c30e1f`; `signoff run --only lock,design,bench,coverage,mutants,goals` at `266929f` |
+| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass, 21.9 s of simulation | run 010, `cba65c4`; CI dry run of `7c30e1f`; `signoff run --only lock,design,bench,coverage,mutants,goals` at `266929f` |
 | Line and branch coverage | 90% each | 96.4% and 93.1% | run 010, `cba65c4` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 20 of 20; the four survivors are those of `runs/003-mutants.rst` | run 010, `cba65c4` |
 | Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | 0 of 24 items (open, `signoff/pending`) | run 010, `cba65c4` |

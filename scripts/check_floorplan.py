@@ -41,7 +41,8 @@ def box(shape):
 # the next scan input or scan_out port on a net, through the buffers, delay
 # cells, lockup latches and scan_out gates on the chain; a scan input is
 # taken before a buffer, because repair adds delay cells to the functional
-# loads of the same flop
+# loads of the same flop. Timing repair may swap the scan_out gate's inputs
+# (run 010, chain 9), so either input of that gate is followed
 def scan_successor(net, visited):
     if net.getId() in visited:
         return None
@@ -54,7 +55,7 @@ def scan_successor(net, visited):
             return bterm
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
-        if iterm.getMTerm().getName() in ("D", "A") and re.match(r"sg13g2_(dll|buf|dlygate|and2)", master):
+        if iterm.getMTerm().getName() in ("D", "A", "B") and re.match(r"sg13g2_(dll|buf|dlygate|and2)", master):
             output = iterm.getInst().findITerm("Q") or iterm.getInst().findITerm("X")
             if output is not None and output.getNet() is not None:
                 found = scan_successor(output.getNet(), visited)

@@ -44,8 +44,18 @@ if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
   # through buffers only to the scan_en port, so with scan_en at 0 no SCD input is selected.
   set_false_path -setup -to [get_pins -hierarchical */SCD]
 }
+# test clock inputs of the rx and apb clock muxes: the gate input paired with test_mode. After the tree the core_clk
+# net drives only the root buffer, so the inputs are found from test_mode, which the flow leaves unbuffered (run 010)
+set test_clock_pins {}
+foreach select [get_pins -of_objects [get_nets test_mode] -filter "direction == input && full_name =~ *_clock_mux/*"] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $select] -filter "direction == input"] {
+    if {[get_full_name $pin] ne [get_full_name $select]} {
+      lappend test_clock_pins $pin
+    }
+  }
+}
 # the core clock reaches the test input of every rx and apb clock mux, and check_setup counts it there despite test_mode, so that input is disabled
-set_disable_timing [get_pins -of_objects [get_nets core_clk] -filter "full_name =~ *_clock_mux/*"]
+set_disable_timing $test_clock_pins
 
 # drive, load and limits
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

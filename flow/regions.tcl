@@ -106,6 +106,7 @@ set strip_width [expr {$strip_um * $dbu}]
 set width [expr {max($strip_width, [cell_area $members] / $fence_density / double($column_top - [$core yMin]))}]
 set x1 [snap [expr {$column_west - $width}] [$core xMin] $site_width]
 make_fence switches [list $x1 [$core yMin] $column_west $column_top] $members
+set strip_west $x1
 
 # receive unit of each fabric port next to its pins
 foreach port {0 1 2 3 4 5} {
@@ -220,3 +221,23 @@ set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
 set x1 [snap [expr {$center - 20 * $dbu}] [$core xMin] $site_width]
 set x2 [snap [expr {$center + 20 * $dbu}] [$core xMin] $site_width]
 make_fence tx_divider [list $x1 [$core yMin] $x2 [expr {[$core yMin] + 4 * $row_height}]] $members
+
+# output allocator at half the column's height, west of the switch strip
+# Unfenced, the placer put it above the slot table (y 1,420 to 1,890 um), so every grant path ran to the top of the
+# die and back down to the banks. Fenced here, placed setup TNS went from -2,343 to -887 ns (runs/011-placed-timing.rst).
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match u_buffer/allocator/* [$inst getName]]} {
+    lappend members $inst
+  }
+}
+if {![llength $members]} {
+  utl::error FLW 910 "no allocator cells found"
+}
+set side [expr {sqrt([cell_area $members] / $fence_density)}]
+set west [expr {[$core xMin] + $receive_depth}]
+set center_x [expr {$west + 0.7 * ($strip_west - $west)}]
+set center_y [expr {([$core yMin] + $column_top) / 2.0}]
+set box [list [snap [expr {$center_x - $side / 2}] [$core xMin] $site_width] [snap [expr {$center_y - $side / 2}] [$core yMin] $row_height] \
+  [snap [expr {$center_x + $side / 2}] [$core xMin] $site_width] [snap [expr {$center_y + $side / 2}] [$core yMin] $row_height]]
+make_fence allocator $box $members

@@ -124,11 +124,19 @@ set_max_delay 15.0 -ignore_clock_latency -from [get_ports fab*_rx_arb] -to $firs
 
 # Gray read pointers, the core-active level, the handshake answer and the interrupt leave the core through synchronizers, and the slice reset asserts the rx and tx reset synchronizers asynchronously
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
-# no hold check on a synchronizer input. Two kinds of path here start and end on core_clk, and neither needs one: the
-# port's reset state enters running_sync from a reset synchronizer output, where a capture one cycle early only moves the
-# reported state by a cycle that every user tolerates; and the registered port reset request asserts the core-side reset
-# synchronizers, whose release is resynchronized whatever the request's timing
-set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $reset_stages]
+# synchronizer inputs and reset pins in other domains; those on core_clk itself keep their hold and removal checks
+set core_registers [dict create]
+foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+  dict set core_registers [get_full_name $cell] 1
+}
+set leaving_stages {}
+foreach pin [concat $first_stages $reset_stages] {
+  if {![dict exists $core_registers [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend leaving_stages $pin
+  }
+}
+# no hold check on a synchronizer input or removal check on a reset synchronizer in another domain
+set_false_path -hold -from [get_clocks core_clk] -to $leaving_stages
 
 # the tx reset state joins the core slice reset asynchronously
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tx_clk] -to $reset_stages

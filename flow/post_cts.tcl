@@ -13,7 +13,49 @@ proc rtr_loads { net } {
   return [expr { [$net getITermCount] + [$net getBTermCount] - 1 }]
 }
 
-# SRAM clock pins: each joins the tree at the leaf of the register that drives its first address bit. It takes a
+# the register nearest to a net in logic levels, through buffers and gates, preferring one whose name starts with
+# the prefix; the read address passes a multiplexer behind the bank's registers, where the word 0 read of a fresh
+# grant is merged in
+proc rtr_nearest_register { net prefix } {
+  set frontier [list $net]
+  set seen [dict create]
+  for { set level 0 } { $level < 8 && [llength $frontier] } { incr level } {
+    set found {}
+    set next {}
+    foreach net $frontier {
+      if { [dict exists $seen [$net getId]] } {
+        continue
+      }
+      dict set seen [$net getId] 1
+      set driver [rtr_driver $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+        lappend found $inst
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    foreach inst $found {
+      if { [string first $prefix [$inst getName]] == 0 } {
+        return $inst
+      }
+    }
+    if { [llength $found] } {
+      return [lindex $found 0]
+    }
+    set frontier $next
+  }
+  return "NULL"
+}
+
+# SRAM clock pins: each joins the tree at the leaf of the nearest bank register on its first address bit. It takes a
 # place on that leaf net if the net has room under the fanout limit of 8, or else a buffer of its own beside the leaf
 # buffer, fed from the same branch or the one above it, so that the macro and its registers see the same insertion delay
 set added 0
@@ -22,25 +64,10 @@ foreach entry $::rtr_sram_clocks {
   lassign $entry name pin
   set sram [$block findInst $name]
   set address [$sram findITerm [expr { $pin eq "A_CLK" ? "A_ADDR\[0\]" : "B_ADDR\[0\]" }]]
-  set net [$address getNet]
-  set register "NULL"
-  while { $net != "NULL" } {
-    set driver [rtr_driver $net]
-    if { $driver == "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
-      set register $inst
-      break
-    }
-    if { ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
+  set prefix [string range $name 0 [expr { [string first ".bank/" $name] + 5 }]]
+  set register [rtr_nearest_register [$address getNet] $prefix]
   if { $register == "NULL" } {
-    utl::error FLW 742 "$name/$pin: its address does not come from a register"
+    utl::error FLW 742 "$name/$pin: no register drives its address"
   }
   set leaf [[$register findITerm CLK] getNet]
   if { [rtr_loads $leaf] < 8 } {

@@ -26,6 +26,9 @@ module rtr_link_watchdog (
   logic        clock_lost;
   logic        clock_due;
   logic        clock_expired;
+  logic        clock_edge_next;
+  logic        clock_due_next;
+  logic        clock_lost_next;
   logic [1:0]  timeout_run;
   logic        answer_fault;
   logic        flit_watch;
@@ -65,6 +68,19 @@ module rtr_link_watchdog (
     .q     (toggle_synced)
   );
 
+  // the timeout itself is registered from the next state, so that close comes from registers alone
+  assign clock_edge_next = toggle_previous != toggle_synced;
+  assign clock_due_next = !clock_edge_next && clock_watch && clock_timer >= cfg_wdog_clock;
+
+  always_comb begin
+    clock_lost_next = clock_lost;
+    if (clock_edge) begin
+      clock_lost_next = 1'b0;
+    end else if (clock_watch && clock_due) begin
+      clock_lost_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin
       toggle_previous <= 1'b0;
@@ -72,24 +88,22 @@ module rtr_link_watchdog (
       clock_timer <= '0;
       clock_lost <= 1'b0;
       clock_due <= 1'b0;
+      clock_expired <= 1'b0;
     end else begin
       toggle_previous <= toggle_synced;
-      clock_edge <= toggle_previous != toggle_synced;
-      clock_due <= !clock_edge && clock_watch && clock_timer >= cfg_wdog_clock;
+      clock_edge <= clock_edge_next;
+      clock_due <= clock_due_next;
+      clock_lost <= clock_lost_next;
+      clock_expired <= clock_due_next && !clock_lost_next;
       if (clock_edge) begin
         clock_timer <= '0;
-        clock_lost <= 1'b0;
       end else if (!clock_watch) begin
         clock_timer <= '0;
-      end else if (clock_due) begin
-        clock_lost <= 1'b1;
-      end else if (clock_timer != 16'hFFFF) begin
+      end else if (!clock_due && clock_timer != 16'hFFFF) begin
         clock_timer <= clock_timer + 16'd1;
       end
     end
   end
-
-  assign clock_expired = clock_due && !clock_edge && !clock_lost;
 
   // answer timeouts in a row
   // any answer resets the run, stale ones included, because it shows that the back channel works

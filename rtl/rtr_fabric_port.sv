@@ -89,7 +89,9 @@ module rtr_fabric_port #(
   logic        tx_rst_n;
   logic        slice_rst_n;
   logic        monitor_rst_n;
+  logic        running_synced;
   logic        slice_running;
+  logic        flush_next;
 
   logic        flit_write;
   logic [17:0] flit_write_data;
@@ -119,12 +121,14 @@ module rtr_fabric_port #(
   logic        word1_vc;
   logic [31:0] word1_data;
   logic [1:0]       route_valid;
+  logic [1:0]       route_valid_next;
   logic [1:0][6:0]  route_best;
   logic [1:0][6:0]  route_nofar;
   logic [1:0]       route_fault;
   logic [1:0]       route_eject;
 
   logic [1:0]  answer_ready;
+  logic [1:0]  answer_ready_next;
   logic [1:0]  answer_request;
   logic [1:0]  answer_nack;
   logic [1:0]  answer_seq;
@@ -231,9 +235,20 @@ module rtr_fabric_port #(
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (slice_rst_n),
-    .q     (slice_running)
+    .q     (running_synced)
   );
 
+  // the flush takes one register more than the synchronizer, so that the outputs to the buffer can be
+  // registered from its next state
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slice_running <= 1'b0;
+    end else begin
+      slice_running <= running_synced;
+    end
+  end
+
+  assign flush_next = !running_synced;
   assign slice_in_reset = !slice_running;
 
   // receive
@@ -321,6 +336,7 @@ module rtr_fabric_port #(
     .rst_n           (slice_rst_n),
     .hold_rst_n      (core_rst_n),
     .flush           (slice_in_reset),
+    .flush_next      (flush_next),
     .port_enable     (enabled),
     .fifo_data       (flit_read_data),
     .fifo_empty      (flit_empty),
@@ -340,6 +356,7 @@ module rtr_fabric_port #(
     .word1_vc        (word1_vc),
     .word1_data      (word1_data),
     .route_valid     (route_valid),
+    .route_valid_next (route_valid_next),
     .route_best      (route_best),
     .route_nofar     (route_nofar),
     .route_fault     (route_fault),
@@ -360,6 +377,7 @@ module rtr_fabric_port #(
     .in_end_valid    (in_end_valid),
     .in_end_good     (in_end_good),
     .answer_ready    (answer_ready),
+    .answer_ready_next (answer_ready_next),
     .answer_request  (answer_request),
     .answer_nack     (answer_nack),
     .answer_seq      (answer_seq),
@@ -385,6 +403,7 @@ module rtr_fabric_port #(
     .hint_valid  (hint_valid),
     .hint_best   (hint_best),
     .route_valid (route_valid),
+    .route_valid_next (route_valid_next),
     .route_best  (route_best),
     .route_nofar (route_nofar),
     .route_fault (route_fault),
@@ -452,9 +471,12 @@ module rtr_fabric_port #(
     .rst_n           (slice_rst_n),
     .hold_rst_n      (core_rst_n),
     .flush           (slice_in_reset),
+    .flush_next      (flush_next),
     .update          (update),
     .port_enable     (enabled),
+    .port_enable_next (port_enable),
     .link_faulty     (faulty),
+    .link_faulty_next (link_faulty),
     .cfg_wdog_answer (wdog_answer),
     .cfg_wdog_flit   (wdog_flit),
     .cut             (cut),
@@ -462,6 +484,7 @@ module rtr_fabric_port #(
     .answer_nack     (answer_nack),
     .answer_seq      (answer_seq),
     .answer_ready    (answer_ready),
+    .answer_ready_next (answer_ready_next),
     .answer_valid    (answer_valid),
     .answer_negative (answer_negative),
     .answer_vc       (answer_vc),
@@ -486,6 +509,8 @@ module rtr_fabric_port #(
     .tx_clk          (tx_clk),
     .tx_rst_n        (tx_rst_n),
     .flush           (slice_in_reset),
+    .flush_next      (flush_next),
+    .hold_rst_n      (core_rst_n),
     .port_enable     (enabled),
     .out_word_valid  (out_word_valid),
     .out_word_data   (out_word_data),

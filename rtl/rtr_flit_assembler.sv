@@ -3,6 +3,7 @@ module rtr_flit_assembler (
   input  logic             rst_n,
   input  logic             hold_rst_n,
   input  logic             flush,
+  input  logic             flush_next,
   input  logic             port_enable,
 
   input  logic [17:0]      fifo_data,
@@ -25,6 +26,7 @@ module rtr_flit_assembler (
   output logic             word1_vc,
   output logic [31:0]      word1_data,
   input  logic [1:0]       route_valid,
+  input  logic [1:0]       route_valid_next,
   input  logic [1:0][6:0]  route_best,
   input  logic [1:0][6:0]  route_nofar,
   input  logic [1:0]       route_fault,
@@ -47,6 +49,7 @@ module rtr_flit_assembler (
   output logic [1:0]       in_end_good,
 
   input  logic [1:0]       answer_ready,
+  input  logic [1:0]       answer_ready_next,
   output logic [1:0]       answer_request,
   output logic [1:0]       answer_nack,
   output logic [1:0]       answer_seq,
@@ -94,6 +97,7 @@ module rtr_flit_assembler (
   logic [1:0]            queue_write_ptr;
   logic [1:0]            queue_read_ptr;
   logic [1:0][1:0]       queue_count;
+  logic [1:0][1:0]       queue_count_next;
   logic [1:0]            push;
   logic [1:0][36:0]      push_entry;
   logic [1:0]            pop;
@@ -106,16 +110,25 @@ module rtr_flit_assembler (
   logic [1:0]       drop_next;
   logic [1:0]       claim_granted;
   logic [1:0]       claim_refused;
+  logic [1:0]       request_next;
+  logic [1:0]       granted_next;
+  logic [1:0]       refused_next;
   logic [1:0]       claim_busy;
   logic [1:0]       active;
   logic [1:0]       head_drop;
   logic [1:0]       current_seq;
   logic [1:0]       route_pending;
   logic [1:0]       route_arrived;
+  logic [1:0]       wait_next;
+  logic [1:0]       pending_next;
   logic [1:0]       crc_error_pending;
 
   logic [1:0]        hit;
+  logic [1:0]        accept;
   logic [1:0]        consume;
+  logic [1:0]        flit0_load;
+  logic [1:0]        word0_load;
+  logic [1:0]        word1_load;
   logic [1:0]        crc_step;
   logic [1:0]        crc_start;
   logic [1:0][31:0]  crc_state;
@@ -125,7 +138,9 @@ module rtr_flit_assembler (
   logic [1:0]        taken;
   logic [1:0]        end_taken;
   logic [1:0]        end_marker;
-  logic [1:0]        end_ready;
+  logic [1:0]        end_word;
+  logic [1:0]        offer_next;
+  logic [1:0]        end_flush;
   logic [1:0]        bad_end;
   logic [1:0]        fragment_end;
   logic [1:0]        head_good;
@@ -156,12 +171,12 @@ module rtr_flit_assembler (
   assign packet_open = |tail_half || |word_index;
 
   // route unit strobes
-  assign flit0_valid = hit[stage_vc] && consume[stage_vc] && crc_start[stage_vc] && !stage_last;
+  assign flit0_valid = |flit0_load;
   assign flit0_data = stage_data;
-  assign word0_valid = push_word[stage_vc] && word_index[stage_vc] == 6'd0;
+  assign word0_valid = |word0_load;
   assign word0_vc = stage_vc;
   assign word0_data = {stage_data, tail_low[stage_vc]};
-  assign word1_valid = push_word[stage_vc] && word_index[stage_vc] == 6'd1;
+  assign word1_valid = |word1_load;
   assign word1_vc = stage_vc;
   assign word1_data = {stage_data, tail_low[stage_vc]};
 
@@ -182,31 +197,18 @@ module rtr_flit_assembler (
     assign good_base = word_index[v] >= 6'd7 && !length_bad[v] && !prio_bad[v] && word_index[v] + 6'd1 == length[v];
 
     // take the staged flit
-    always_comb begin
-      consume[v] = 1'b0;
-      push_word[v] = 1'b0;
-      crc_step[v] = 1'b0;
-      crc_start[v] = 1'b0;
-      if (hit[v]) begin
-        if (discard || tail_drop[v]) begin
-          consume[v] = 1'b1;
-        end else if (close_pending[v]) begin
-          consume[v] = 1'b0;
-        end else if (!tail_half[v]) begin
-          consume[v] = 1'b1;
-          crc_step[v] = 1'b1;
-          crc_start[v] = first_word;
-        end else if (first_word && claim_busy[v]) begin
-          consume[v] = 1'b0;
-        end else if (limit_hit[v]) begin
-          consume[v] = 1'b1;
-        end else if (queue_count[v] != 2'd2) begin
-          consume[v] = 1'b1;
-          push_word[v] = 1'b1;
-          crc_step[v] = 1'b1;
-        end
-      end
-    end
+    // written as flat terms of registers, so that the strobes towards the route unit stay short. a word 0 or
+    // word 1 is never at the length limit, which leaves its strobe without the compare
+    assign accept[v] = hit[v] && !discard && !tail_drop[v] && !close_pending[v];
+    assign push_word[v] = accept[v] && tail_half[v] && !(first_word && claim_busy[v]) && !limit_hit[v]
+                          && queue_count[v] != 2'd2;
+    assign crc_step[v] = accept[v] && (!tail_half[v] || push_word[v]);
+    assign crc_start[v] = accept[v] && !tail_half[v] && first_word;
+    assign consume[v] = (hit[v] && (discard || tail_drop[v])) || crc_step[v]
+                        || (accept[v] && tail_half[v] && limit_hit[v] && !(first_word && claim_busy[v]));
+    assign flit0_load[v] = accept[v] && !tail_half[v] && first_word && !stage_last;
+    assign word0_load[v] = accept[v] && tail_half[v] && first_word && !claim_busy[v] && queue_count[v] != 2'd2;
+    assign word1_load[v] = accept[v] && tail_half[v] && word_index[v] == 6'd1 && queue_count[v] != 2'd2;
 
     // assembly context
     always_ff @(posedge clk or negedge rst_n) begin
@@ -289,6 +291,8 @@ module rtr_flit_assembler (
       end
     end
 
+    assign queue_count_next[v] = queue_count[v] + 2'(push[v]) - 2'(pop[v]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_write_ptr[v] <= 1'b0;
@@ -301,7 +305,7 @@ module rtr_flit_assembler (
         if (pop[v]) begin
           queue_read_ptr[v] <= !queue_read_ptr[v];
         end
-        queue_count[v] <= queue_count[v] + 2'(push[v]) - 2'(pop[v]);
+        queue_count[v] <= queue_count_next[v];
       end
     end
 
@@ -361,6 +365,30 @@ module rtr_flit_assembler (
     assign claim_busy[v] = in_claim_req[v] || claim_granted[v] || claim_refused[v];
     assign launch[v] = push_word[v] && first_word;
 
+    always_comb begin
+      request_next[v] = in_claim_req[v];
+      granted_next[v] = claim_granted[v];
+      refused_next[v] = claim_refused[v];
+      if (launch[v] && !flush) begin
+        request_next[v] = port_enable;
+        refused_next[v] = !port_enable;
+      end else if (in_claim_req[v] && in_claim_done[v]) begin
+        request_next[v] = 1'b0;
+        granted_next[v] = in_claim_ok[v];
+        refused_next[v] = !in_claim_ok[v];
+      end else if (flush) begin
+        granted_next[v] = claim_granted[v] && active[v];
+        refused_next[v] = 1'b0;
+      end else begin
+        if (taken[v] && head_flag[v][F_FIRST]) begin
+          granted_next[v] = 1'b0;
+        end
+        if (refuse[v]) begin
+          refused_next[v] = 1'b0;
+        end
+      end
+    end
+
     // kept through a port reset until the buffer answers
     always_ff @(posedge clk or negedge hold_rst_n) begin
       if (!hold_rst_n) begin
@@ -374,39 +402,18 @@ module rtr_flit_assembler (
           in_claim_sender[v] <= word[30:16];
           in_claim_dest[v] <= word[14:0];
         end
-        if (launch[v] && !flush) begin
-          in_claim_req[v] <= port_enable;
-          claim_refused[v] <= !port_enable;
-        end else if (in_claim_req[v] && in_claim_done[v]) begin
-          in_claim_req[v] <= 1'b0;
-          claim_granted[v] <= in_claim_ok[v];
-          claim_refused[v] <= !in_claim_ok[v];
-        end else if (flush) begin
-          claim_granted[v] <= claim_granted[v] && active[v];
-          claim_refused[v] <= 1'b0;
-        end else begin
-          if (taken[v] && head_flag[v][F_FIRST]) begin
-            claim_granted[v] <= 1'b0;
-          end
-          if (refuse[v]) begin
-            claim_refused[v] <= 1'b0;
-          end
-        end
+        in_claim_req[v] <= request_next[v];
+        claim_granted[v] <= granted_next[v];
+        claim_refused[v] <= refused_next[v];
       end
     end
 
     // head of the queue towards the buffer
-    assign end_ready[v] = answer_ready[v] && !route_wait[v] && !route_pending[v];
-    assign in_word_valid[v] = head_valid[v] && !head_flag[v][F_MARKER] && !head_drop[v] && !flush
-                              && (active[v] || (head_flag[v][F_FIRST] && claim_granted[v]))
-                              && (!head_flag[v][F_LAST] || end_ready[v]);
     assign in_word_data[v] = head[v][31:0];
     assign taken[v] = in_word_taken[v] && in_word_valid[v];
     assign refuse[v] = head_valid[v] && !head_flag[v][F_MARKER] && head_flag[v][F_FIRST] && !active[v] && !head_drop[v]
                        && claim_refused[v] && answer_ready[v];
-    assign end_taken[v] = taken[v] && head_flag[v][F_LAST];
-    assign end_marker[v] = head_valid[v] && head_flag[v][F_MARKER] && active[v] && !flush
-                           && (!head_flag[v][F_ANSWER] || answer_ready[v]) && !route_wait[v] && !route_pending[v];
+    assign end_taken[v] = in_word_taken[v] && end_word[v];
 
     // a packet closed before its word 0 only gets its count, and its nack when its last flit came
     assign fragment_end[v] = head_valid[v] && head_flag[v][F_MARKER] && head_flag[v][F_FRAGMENT] && !active[v] && !head_drop[v]
@@ -460,7 +467,7 @@ module rtr_flit_assembler (
       end
     end
 
-    assign in_end_valid[v] = end_taken[v] || end_marker[v] || (flush && (active[v] || claim_granted[v]));
+    assign in_end_valid[v] = end_taken[v] || end_marker[v] || end_flush[v];
     assign in_end_good[v] = end_taken[v] && head_good[v];
     assign bad_end[v] = (end_taken[v] && !head_good[v]) || end_marker[v] || fragment_end[v];
 
@@ -473,23 +480,69 @@ module rtr_flit_assembler (
     // route result, passed on once the packet owns a slot. the route unit holds its decision until
     // the next word 1 of the channel, which cannot come before this one is passed on
     assign route_arrived[v] = route_valid[v] && !head_drop[v] && !refuse[v];
+    assign wait_next[v] = word1_load[v] || (route_wait[v] && !route_valid[v]);
+    assign pending_next[v] = (route_pending[v] || route_arrived[v]) && !in_route_valid[v] && !refuse[v];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         route_wait[v] <= 1'b0;
         route_pending[v] <= 1'b0;
       end else begin
-        if (word1_valid && word1_vc == 1'(v)) begin
-          route_wait[v] <= 1'b1;
-        end else if (route_valid[v]) begin
-          route_wait[v] <= 1'b0;
-        end
-        route_pending[v] <= (route_pending[v] || route_arrived[v]) && !in_route_valid[v] && !refuse[v];
+        route_wait[v] <= wait_next[v];
+        route_pending[v] <= pending_next[v];
       end
     end
 
+    // outputs to the buffer
+    // each is registered from the next state of its terms, because the buffer sits across the die and
+    // takes them into deep logic. only the end of a written packet waits for the take, which comes from
+    // the buffer in the same cycle
+    logic [4:0] flag_next;
+    logic       valid_next;
+    logic       refuse_next;
+    logic       ready_next;
+    logic       marker_next;
+    logic       route_next;
+
+    assign flag_next = {head_next[E_FRAGMENT], head_next[E_ANSWER], head_next[E_MARKER], head_next[E_LAST],
+                        head_next[E_FIRST]};
+    assign valid_next = queue_count_next[v] != 2'd0;
+    assign ready_next = answer_ready_next[v] && !wait_next[v] && !pending_next[v];
+    assign refuse_next = valid_next && !flag_next[F_MARKER] && flag_next[F_FIRST] && !active_next[v] && !drop_next[v]
+                         && refused_next[v] && answer_ready_next[v];
+    assign offer_next[v] = valid_next && !flag_next[F_MARKER] && !drop_next[v] && !flush_next
+                           && (active_next[v] || (flag_next[F_FIRST] && granted_next[v]))
+                           && (!flag_next[F_LAST] || ready_next);
+    assign marker_next = valid_next && flag_next[F_MARKER] && active_next[v] && !flush_next
+                         && (!flag_next[F_ANSWER] || answer_ready_next[v]) && !wait_next[v] && !pending_next[v];
     // a granted claim is the oldest open packet once the one before it has ended
-    assign in_route_valid[v] = (route_pending[v] || route_arrived[v]) && (active[v] || claim_granted[v]) && !flush;
+    assign route_next = (pending_next[v] || (route_valid_next[v] && !drop_next[v] && !refuse_next))
+                        && (active_next[v] || granted_next[v]) && !flush_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_word_valid[v] <= 1'b0;
+        end_word[v] <= 1'b0;
+        end_marker[v] <= 1'b0;
+        in_route_valid[v] <= 1'b0;
+      end else begin
+        in_word_valid[v] <= offer_next[v];
+        end_word[v] <= offer_next[v] && flag_next[F_LAST];
+        end_marker[v] <= marker_next;
+        in_route_valid[v] <= route_next;
+      end
+    end
+
+    // an open packet ends bad when the slice is flushed. this is kept through the port reset, like the
+    // packet state it reads
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        end_flush[v] <= 1'b0;
+      end else begin
+        end_flush[v] <= flush_next && (active_next[v] || granted_next[v]);
+      end
+    end
+
     assign in_route_best[v] = route_best[v];
     assign in_route_nofar[v] = route_nofar[v];
     assign in_route_fault[v] = route_fault[v];

@@ -3,9 +3,12 @@ module rtr_link_ctrl (
   input  logic        rst_n,
   input  logic        hold_rst_n,
   input  logic        flush,
+  input  logic        flush_next,
   input  logic        update,
   input  logic        port_enable,
+  input  logic        port_enable_next,
   input  logic        link_faulty,
+  input  logic        link_faulty_next,
   input  logic [15:0] cfg_wdog_answer,
   input  logic [15:0] cfg_wdog_flit,
 
@@ -15,6 +18,7 @@ module rtr_link_ctrl (
   input  logic [1:0]  answer_nack,
   input  logic [1:0]  answer_seq,
   output logic [1:0]  answer_ready,
+  output logic [1:0]  answer_ready_next,
   output logic        answer_valid,
   output logic        answer_negative,
   output logic        answer_vc,
@@ -34,6 +38,7 @@ module rtr_link_ctrl (
 );
 
   logic [1:0] pending;
+  logic [1:0] pending_next;
   logic [1:0] pending_nack;
   logic [1:0] pending_seq;
 
@@ -85,6 +90,18 @@ module rtr_link_ctrl (
 
   // answers to the neighbour, one per tx cycle, priority first
   assign answer_ready = ~pending;
+  assign answer_ready_next = ~pending_next;
+
+  always_comb begin
+    pending_next = pending | answer_request;
+    if (update) begin
+      if (pending[1]) begin
+        pending_next[1] = 1'b0;
+      end else if (pending[0]) begin
+        pending_next[0] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,9 +115,9 @@ module rtr_link_ctrl (
       ev_nack_sent <= 1'b0;
     end else begin
       ev_nack_sent <= 1'b0;
+      pending <= pending_next;
       for (int v = 0; v < 2; v++) begin
         if (answer_request[v] && !pending[v]) begin
-          pending[v] <= 1'b1;
           pending_nack[v] <= answer_nack[v];
           pending_seq[v] <= answer_seq[v];
         end
@@ -108,13 +125,11 @@ module rtr_link_ctrl (
       if (update) begin
         answer_valid <= |pending;
         if (pending[1]) begin
-          pending[1] <= 1'b0;
           answer_negative <= pending_nack[1];
           answer_vc <= 1'b1;
           answer_bit <= pending_seq[1];
           ev_nack_sent <= pending_nack[1];
         end else if (pending[0]) begin
-          pending[0] <= 1'b0;
           answer_negative <= pending_nack[0];
           answer_vc <= 1'b0;
           answer_bit <= pending_seq[0];
@@ -148,6 +163,7 @@ module rtr_link_ctrl (
     logic        deliver;
     logic        deliver_nack;
     logic [1:0]  count_after_pop;
+    logic [1:0]  count_next;
     logic [1:0]  sent_after_pop;
     logic        oldest_after_pop;
 
@@ -226,11 +242,9 @@ module rtr_link_ctrl (
           timer_second <= timer_second + 16'd1;
         end
 
+        count <= count_next;
         if (word0_arrived[v] && count_after_pop != 2'd2) begin
-          count <= count_after_pop + 2'd1;
           next_seq[v] <= !next_seq[v];
-        end else begin
-          count <= count_after_pop;
         end
 
         if (last_sent[v]) begin
@@ -246,7 +260,16 @@ module rtr_link_ctrl (
       end
     end
 
-    assign out_open[v] = !flushing && !link_faulty && count != 2'd2;
+    assign count_next = word0_arrived[v] && count_after_pop != 2'd2 ? count_after_pop + 2'd1 : count_after_pop;
+
+    // registered from the next state, because the allocator takes it across the die
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        out_open[v] <= 1'b0;
+      end else begin
+        out_open[v] <= !flush_next && port_enable_next && !link_faulty_next && count_next != 2'd2;
+      end
+    end
 
   end
 

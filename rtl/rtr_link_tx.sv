@@ -6,6 +6,8 @@ module rtr_link_tx #(
   input  logic             tx_clk,
   input  logic             tx_rst_n,
   input  logic             flush,
+  input  logic             flush_next,
+  input  logic             hold_rst_n,
   input  logic             port_enable,
 
   input  logic [1:0]       out_word_valid,
@@ -66,13 +68,13 @@ module rtr_link_tx #(
   logic                  tx_toggle;
   logic                  toggle_seen;
   logic                  abort;
+  logic                  abort_next;
   logic [1:0][3:0][38:0] egress;
   logic [1:0][2:0]       write_ptr;
   logic [1:0][2:0]       read_ptr;
   logic [1:0]            sent_toggle;
   logic [1:0]            sent_seen;
   logic [1:0][38:0]      arriving;
-  logic [1:0]            room;
 
   turn_t                 turn;
   logic [2:0]            quiet;
@@ -87,10 +89,14 @@ module rtr_link_tx #(
   logic [1:0]            available;
   logic                  boundary;
   logic                  start_permit;
+  logic                  start_open;
   logic                  continue_permit;
   logic [1:0]            embed_permit;
+  logic                  embed_open;
   logic [1:0]            eligible;
+  logic [1:0]            eligible_open;
   logic                  load;
+  logic                  load_open;
   logic                  load_vc;
   logic [1:0][38:0]      head_entry;
   logic [1:0][31:0]      head_word;
@@ -114,11 +120,13 @@ module rtr_link_tx #(
 
   assign update = tx_toggle != toggle_seen;
 
+  assign abort_next = update ? !port_enable : abort;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       abort <= 1'b0;
-    end else if (update) begin
-      abort <= !port_enable;
+    end else begin
+      abort <= abort_next;
     end
   end
 
@@ -143,15 +151,16 @@ module rtr_link_tx #(
                        : high_pending && high_prio == 1'(v) ? read_ptr[v] + 3'd1 : read_ptr[v];
     assign used_next = write_next - read_next;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        room[v] <= 1'b1;
+    // the ready is reset with the core rather than the slice, because its flush term changes while the
+    // slice is held in reset. the tx reset covers the first cycles of every slice reset, so the next
+    // state seen here is then the reset state
+    always_ff @(posedge core_clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        out_word_ready[v] <= 1'b0;
       end else begin
-        room[v] <= used_next <= 3'd2;
+        out_word_ready[v] <= (used_next <= 3'd2) && !abort_next && !flush_next;
       end
     end
-
-    assign out_word_ready[v] = room[v] && !abort && !flush;
 
     // tx_clk is core_clk divided, so the fifo is read on tx edges without a crossing
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -179,6 +188,7 @@ module rtr_link_tx #(
     assign last_sent[v] = sent_toggle[v] != sent_seen[v];
     assign available[v] = write_ptr[v] != read_ptr[v];
     assign eligible[v] = available[v] && (open_packet[v] ? continue_permit : start_permit || embed_permit[v]);
+    assign eligible_open[v] = available[v] && (open_packet[v] ? continue_permit : start_open || (v == 1 && embed_open));
 
   end
 
@@ -190,24 +200,27 @@ module rtr_link_tx #(
   assign boundary = !open_packet[0] && !open_packet[1] && !high_pending;
 
   always_comb begin
-    start_permit = 1'b0;
+    start_open = 1'b0;
     continue_permit = turn == DRIVE;
     if (OWNER) begin
-      start_permit = (turn == IDLE || turn == DRIVE) && (!peer_arb || (owed && turn == IDLE));
+      start_open = (turn == IDLE || turn == DRIVE) && (!peer_arb || (owed && turn == IDLE)) && !cut;
     end else begin
-      start_permit = (turn == IDLE || turn == DRIVE) && peer_arb;
-    end
-    if (cut || abort) begin
-      start_permit = 1'b0;
+      start_open = (turn == IDLE || turn == DRIVE) && peer_arb && !cut;
     end
   end
 
+  assign start_permit = start_open && !abort;
+
   // a priority packet is embedded into an open normal packet even when the other side waits for the
   // channel, because the boundary it waits for is the end of that normal packet
-  assign embed_permit = {turn == DRIVE && open_packet[0] && !cut && !abort, 1'b0};
+  assign embed_open = turn == DRIVE && open_packet[0] && !cut;
+  assign embed_permit = {embed_open && !abort, 1'b0};
 
+  // abort comes from a core edge half a tx cycle before the serializer takes it, and it already wins
+  // there, so the serializer loads without it
   assign load = !high_pending && valid_run < 10'd1000 && |eligible;
-  assign load_vc = eligible[1];
+  assign load_open = !high_pending && valid_run < 10'd1000 && |eligible_open;
+  assign load_vc = eligible_open[1];
 
   // the side hands the channel over at a packet boundary once it has nothing more to start
   assign release_turn = turn == DRIVE && boundary && !(|eligible)
@@ -404,7 +417,7 @@ module rtr_link_tx #(
           open_packet[high_prio] <= 1'b0;
           sent_toggle[high_prio] <= !sent_toggle[high_prio];
         end
-      end else if (load) begin
+      end else if (load_open) begin
         open_packet[load_vc] <= 1'b1;
         high_pending <= 1'b1;
         high_prio <= load_vc;

@@ -17,6 +17,7 @@ module rtr_route_unit (
   output logic             hint_valid,
   output logic [6:0]       hint_best,
   output logic [1:0]       route_valid,
+  output logic [1:0]       route_valid_next,
   output logic [1:0][6:0]  route_best,
   output logic [1:0][6:0]  route_nofar,
   output logic [1:0]       route_fault,
@@ -467,16 +468,12 @@ module rtr_route_unit (
     // route decision
     logic [5:0] best_usable;
     logic [5:0] nofar_usable;
-    logic       eject_next;
-    logic       fault_next;
-    logic [6:0] best_next;
-    logic [6:0] nofar_next;
 
     assign best_usable = geometry_best[v] & usable[5:0];
     assign nofar_usable = geometry_nofar[v] & usable[5:0];
 
     // word 1 comes late in its cycle, so the decision is taken both from the word and from the header
-    // registers, and header_load only picks one
+    // registers, and header_load only picks one in front of the registers
     logic [15:0] from_word;
     logic [15:0] from_header;
 
@@ -484,7 +481,7 @@ module rtr_route_unit (
                                 geometry_local[v], geometry_illegal[v], best_usable, nofar_usable, v == 0);
     assign from_header = decision(header_eject[v], header_suspect[v], header_no_hops[v], header_credits[v],
                                   geometry_local[v], geometry_illegal[v], best_usable, nofar_usable, v == 0);
-    assign {eject_next, fault_next, best_next, nofar_next} = header_load ? from_word : from_header;
+    assign route_valid_next[v] = decide[v] & ~restart;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -494,12 +491,11 @@ module rtr_route_unit (
         route_fault[v] <= 1'b0;
         route_eject[v] <= 1'b0;
       end else begin
-        route_valid[v] <= decide[v] & ~restart;
-        if (decide[v]) begin
-          route_best[v] <= best_next;
-          route_nofar[v] <= nofar_next;
-          route_fault[v] <= fault_next;
-          route_eject[v] <= eject_next;
+        route_valid[v] <= route_valid_next[v];
+        if (geometry_valid[v] & header_load) begin
+          {route_eject[v], route_fault[v], route_best[v], route_nofar[v]} <= from_word;
+        end else if (geometry_valid[v] & header_valid[v]) begin
+          {route_eject[v], route_fault[v], route_best[v], route_nofar[v]} <= from_header;
         end
       end
     end

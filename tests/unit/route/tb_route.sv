@@ -18,6 +18,7 @@ module tb_route;
   logic             hint_valid;
   logic [6:0]       hint_best;
   logic [1:0]       route_valid;
+  logic [1:0]       route_valid_next;
   logic [1:0][6:0]  route_best;
   logic [1:0][6:0]  route_nofar;
   logic [1:0]       route_fault;

@@ -1005,7 +1005,12 @@ an access, so no access reaches the registers before they have left reset.
        and transmit included. A fabric port registers the bit before its reset
        synchronizers, so its reset is asserted one core cycle after the cycle
        in which the bit is set, and its release starts one core cycle after
-       the cycle in which the bit is cleared. Its input's open packets are
+       the cycle in which the bit is cleared. The slice's reset state passes
+       a two-flop synchronizer and one more register, whose input gives the
+       port's registered outputs to the buffer their next state. The buffer
+       and the routing masks therefore see the reset from the third core clock
+       edge after the slice reset is asserted to the third edge after it is
+       released. Its input's open packets are
        closed as bad, and its output's unanswered and partly sent packets are
        treated as NACKed. The output is unusable for routing. A fabric port
        drives ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded

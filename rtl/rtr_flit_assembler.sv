@@ -79,9 +79,11 @@ module rtr_flit_assembler (
   logic        stage_last;
   logic        stage_vc;
   logic        stage_other;
+  logic        tail_vc;
   logic        stage_consume;
 
   logic [1:0]       tail_half;
+  logic [1:0]       fresh;
   logic [1:0][15:0] tail_low;
   logic [1:0][5:0]  word_index;
   logic [1:0][5:0]  length;
@@ -155,12 +157,14 @@ module rtr_flit_assembler (
       stage_last <= 1'b0;
       stage_vc <= 1'b0;
       stage_other <= 1'b1;
+      tail_vc <= 1'b1;
     end else if (!stage_valid || stage_consume) begin
       stage_valid <= fifo_read;
       stage_data <= fifo_data[15:0];
       stage_last <= fifo_data[16];
       stage_vc <= fifo_data[17];
       stage_other <= !fifo_data[17];
+      tail_vc <= fifo_data[17];
     end
   end
 
@@ -171,14 +175,17 @@ module rtr_flit_assembler (
   assign packet_open = |tail_half || |word_index;
 
   // route unit strobes
+  // the low half of the word is selected by a copy of stage_vc of its own, so that the route unit's
+  // destination does not wait for the tree that spreads stage_vc over the contexts. the copy resets to
+  // the other value, so that synthesis keeps both
   assign flit0_valid = |flit0_load;
   assign flit0_data = stage_data;
   assign word0_valid = |word0_load;
   assign word0_vc = stage_vc;
-  assign word0_data = {stage_data, tail_low[stage_vc]};
+  assign word0_data = {stage_data, tail_low[tail_vc]};
   assign word1_valid = |word1_load;
   assign word1_vc = stage_vc;
-  assign word1_data = {stage_data, tail_low[stage_vc]};
+  assign word1_data = {stage_data, tail_low[tail_vc]};
 
   for (genvar v = 0; v < 2; v++) begin : channel
 
@@ -274,6 +281,30 @@ module rtr_flit_assembler (
             length[v] <= word[5:0];
             length_bad[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
           end
+        end
+      end
+    end
+
+    // packet start for the crc, following tail_half and word_index in every branch above, so that the
+    // crc takes its start from a register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh[v] <= 1'b1;
+      end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
+        fresh[v] <= 1'b1;
+      end else if (close_pending[v]) begin
+        fresh[v] <= fresh[v];
+      end else if (hit[v] && consume[v] && !discard) begin
+        if (tail_drop[v]) begin
+          if (stage_last) begin
+            fresh[v] <= !tail_half[v];
+          end
+        end else if (!tail_half[v]) begin
+          fresh[v] <= stage_last;
+        end else if (limit_hit[v]) begin
+          fresh[v] <= stage_last || word_index[v] == 6'd0;
+        end else begin
+          fresh[v] <= stage_last || word_index[v] + 6'd1 == 6'd0;
         end
       end
     end
@@ -558,7 +589,7 @@ module rtr_flit_assembler (
     .clk        (clk),
     .rst_n      (rst_n),
     .step       (|crc_step),
-    .start      (!tail_half[!stage_other] && word_index[!stage_other] == 6'd0),
+    .start      (fresh[!stage_other]),
     .select     (!stage_other),
     .data       (stage_data),
     .state      (crc_state),

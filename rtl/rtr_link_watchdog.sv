@@ -19,6 +19,8 @@ module rtr_link_watchdog (
   logic [15:0] flit_timer;
   logic        flit_expired;
   logic        flit_due;
+  logic        flit_due_next;
+  logic        expired;
   logic        toggle_synced;
   logic        toggle_previous;
   logic        clock_edge;
@@ -39,22 +41,21 @@ module rtr_link_watchdog (
   assign clock_watch = cfg_wdog_clock != 16'd0;
 
   // stopped packet
-  // the interval compares are registered, so a timeout fires one cycle after its count is reached. close
-  // feeds the assembler and transmit, so it comes from registers alone. flit_due is set only after a
-  // cycle with the packet open and no flit, and nothing else closes the packet in between, so the packet
-  // is still open whenever flit_due is set
+  // the interval compares are registered, so a timeout fires one cycle after its count is reached. flit_due
+  // is set only after a cycle with the packet open and no flit, and nothing else closes the packet in
+  // between, so the packet is still open whenever flit_due is set
   assign flit_expired = flit_due;
+  assign flit_due_next = !(flit_seen || !packet_open || expired) && flit_watch && flit_timer >= cfg_wdog_flit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flit_timer <= '0;
       flit_due <= 1'b0;
-    end else if (flit_seen || !packet_open || close) begin
-      flit_timer <= '0;
-      flit_due <= 1'b0;
     end else begin
-      flit_due <= flit_watch && flit_timer >= cfg_wdog_flit;
-      if (flit_timer != 16'hFFFF) begin
+      flit_due <= flit_due_next;
+      if (flit_seen || !packet_open || expired) begin
+        flit_timer <= '0;
+      end else if (flit_timer != 16'hFFFF) begin
         flit_timer <= flit_timer + 16'd1;
       end
     end
@@ -120,7 +121,18 @@ module rtr_link_watchdog (
   assign answer_fault = answer_timeout && timeout_run == 2'd3;
 
   // events
-  assign close = flit_expired || clock_expired;
+  assign expired = flit_expired || clock_expired;
+
+  // close goes to the assembler from a register of its own, loaded with the next state of both timeouts,
+  // so that it can be placed there. while the slice is held in reset the packet is not open and the
+  // assembler ignores it
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      close <= 1'b0;
+    end else begin
+      close <= flit_due_next || (clock_due_next && !clock_lost_next);
+    end
+  end
 
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin

@@ -118,5 +118,5 @@ reason = "answer FIFO entries are read only after their write pointer has passed
 [[crossing]]
 scheme = "qualified"
 from = ["g_fabric[*].u_port.flit_fifo.storage"]
-to = ["g_fabric[*].u_port.assembler.flit0_data", "g_fabric[*].u_port.assembler.stage_last", "g_fabric[*].u_port.assembler.stage_other", "g_fabric[*].u_port.assembler.word0_vc"]
+to = ["g_fabric[*].u_port.assembler.flit0_data", "g_fabric[*].u_port.assembler.stage_last", "g_fabric[*].u_port.assembler.stage_other", "g_fabric[*].u_port.assembler.tail_vc", "g_fabric[*].u_port.assembler.word0_vc"]
 reason = "elastic FIFO entries are read only after their write pointer has passed the synchronizer"

@@ -20,6 +20,8 @@ module rtr_link_watchdog (
   logic        flit_expired;
   logic        flit_due;
   logic        flit_due_next;
+  logic        flit_overdue;
+  logic        clock_close;
   logic        expired;
   logic        toggle_synced;
   logic        toggle_previous;
@@ -45,7 +47,8 @@ module rtr_link_watchdog (
   // is set only after a cycle with the packet open and no flit, and nothing else closes the packet in
   // between, so the packet is still open whenever flit_due is set
   assign flit_expired = flit_due;
-  assign flit_due_next = !(flit_seen || !packet_open || expired) && flit_watch && flit_timer >= cfg_wdog_flit;
+  assign flit_overdue = packet_open && !expired && flit_watch && flit_timer >= cfg_wdog_flit;
+  assign flit_due_next = flit_overdue && !flit_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +72,7 @@ module rtr_link_watchdog (
     .q     (toggle_synced)
   );
 
-  // the timeout itself is registered from the next state, so that close comes from registers alone
+  // the timeout is registered from its next state, which also loads close below
   assign clock_edge_next = toggle_previous != toggle_synced;
   assign clock_due_next = !clock_edge_next && clock_watch && clock_timer >= cfg_wdog_clock;
 
@@ -95,7 +98,7 @@ module rtr_link_watchdog (
       clock_edge <= clock_edge_next;
       clock_due <= clock_due_next;
       clock_lost <= clock_lost_next;
-      clock_expired <= clock_due_next && !clock_lost_next;
+      clock_expired <= clock_close;
       if (clock_edge) begin
         clock_timer <= '0;
       end else if (!clock_watch) begin
@@ -124,13 +127,15 @@ module rtr_link_watchdog (
   assign expired = flit_expired || clock_expired;
 
   // close goes to the assembler from a register of its own, loaded with the next state of both timeouts,
-  // so that it can be placed there. while the slice is held in reset the packet is not open and the
-  // assembler ignores it
+  // so that it can be placed there. flit_seen comes late from the assembler and only selects. while the
+  // slice is held in reset the packet is not open and the assembler ignores close
+  assign clock_close = clock_due_next && !clock_lost_next;
+
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin
       close <= 1'b0;
     end else begin
-      close <= flit_due_next || (clock_due_next && !clock_lost_next);
+      close <= flit_seen ? clock_close : flit_overdue || clock_close;
     end
   end
 

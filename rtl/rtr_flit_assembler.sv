@@ -128,6 +128,8 @@ module rtr_flit_assembler (
   logic [1:0]        hit;
   logic [1:0]        accept;
   logic [1:0]        consume;
+  logic [1:0]        open_consume;
+  logic              open_taken;
   logic [1:0]        flit0_load;
   logic [1:0]        word0_load;
   logic [1:0]        word1_load;
@@ -168,10 +170,14 @@ module rtr_flit_assembler (
     end
   end
 
+  // the take as it would be without close, which the watchdog and transmit get with close applied last.
+  // close comes from the watchdog and its loop back through the take would cross the port twice. the
+  // watchdog clears its timer whenever close is set, so it takes the flit without the close term
   assign stage_consume = |consume;
-  assign flit_seen = stage_consume && !discard;
-  assign flit_arrived = stage_consume;
-  assign last_seen = flit_seen && stage_last;
+  assign open_taken = |open_consume;
+  assign flit_seen = open_taken && !discard;
+  assign flit_arrived = open_taken && !close;
+  assign last_seen = open_taken && !close && !discard && stage_last;
   assign packet_open = |tail_half || |word_index;
 
   // route unit strobes
@@ -211,8 +217,10 @@ module rtr_flit_assembler (
                           && queue_count[v] != 2'd2;
     assign crc_step[v] = accept[v] && (!tail_half[v] || push_word[v]);
     assign crc_start[v] = accept[v] && !tail_half[v] && first_word;
-    assign consume[v] = (hit[v] && (discard || tail_drop[v])) || crc_step[v]
-                        || (accept[v] && tail_half[v] && limit_hit[v] && !(first_word && claim_busy[v]));
+    assign open_consume[v] = stage_valid && stage_vc == 1'(v)
+                             && (discard || tail_drop[v] || (!close_pending[v] && (!tail_half[v]
+                                 || (!(first_word && claim_busy[v]) && (limit_hit[v] || queue_count[v] != 2'd2)))));
+    assign consume[v] = open_consume[v] && !close;
     assign flit0_load[v] = accept[v] && !tail_half[v] && first_word && !stage_last;
     assign word0_load[v] = accept[v] && tail_half[v] && first_word && !claim_busy[v] && queue_count[v] != 2'd2;
     assign word1_load[v] = accept[v] && tail_half[v] && word_index[v] == 6'd1 && queue_count[v] != 2'd2;

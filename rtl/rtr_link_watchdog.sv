@@ -45,7 +45,8 @@ module rtr_link_watchdog (
   // stopped packet
   // the interval compares are registered, so a timeout fires one cycle after its count is reached. flit_due
   // is set only after a cycle with the packet open and no flit, and nothing else closes the packet in
-  // between, so the packet is still open whenever flit_due is set
+  // between, so the packet is still open whenever flit_due is set. flit_seen leaves out close, since
+  // expired clears the timer and flit_overdue in that cycle anyway
   assign flit_expired = flit_due;
   assign flit_overdue = packet_open && !expired && flit_watch && flit_timer >= cfg_wdog_flit;
   assign flit_due_next = flit_overdue && !flit_seen;

@@ -85,6 +85,7 @@ module rtr_flit_assembler (
   logic [1:0]       tail_half;
   logic [1:0]       fresh;
   logic [1:0][15:0] tail_low;
+  logic [1:0][15:0] route_low;
   logic [1:0][5:0]  word_index;
   logic [1:0][5:0]  length;
   logic [1:0]       length_bad;
@@ -181,17 +182,17 @@ module rtr_flit_assembler (
   assign packet_open = |tail_half || |word_index;
 
   // route unit strobes
-  // the low half of the word is selected by a copy of stage_vc of its own, so that the route unit's
-  // destination does not wait for the tree that spreads stage_vc over the contexts. the copy resets to
-  // the other value, so that synthesis keeps both
+  // the destination in word 0 comes from copies of the low halves and of stage_vc that serve the route
+  // unit alone, so that they can be placed beside it. the copies reset to other values than the
+  // originals, so that synthesis keeps both
   assign flit0_valid = |flit0_load;
   assign flit0_data = stage_data;
   assign word0_valid = |word0_load;
   assign word0_vc = stage_vc;
-  assign word0_data = {stage_data, tail_low[tail_vc]};
+  assign word0_data = {stage_data, route_low[tail_vc]};
   assign word1_valid = |word1_load;
   assign word1_vc = stage_vc;
-  assign word1_data = {stage_data, tail_low[tail_vc]};
+  assign word1_data = {stage_data, tail_low[stage_vc]};
 
   for (genvar v = 0; v < 2; v++) begin : channel
 
@@ -290,6 +291,15 @@ module rtr_flit_assembler (
             length_bad[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
           end
         end
+      end
+    end
+
+    // low half for the route unit, loaded with tail_low
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        route_low[v] <= '1;
+      end else if (accept[v] && !tail_half[v] && !stage_last) begin
+        route_low[v] <= stage_data;
       end
     end
 

@@ -3,6 +3,7 @@ module rtr_flit_assembler (
   input  logic             rst_n,
   input  logic             hold_rst_n,
   input  logic             flush,
+  input  logic             flush_next,
   input  logic             port_enable,
 
   input  logic [17:0]      fifo_data,
@@ -25,6 +26,7 @@ module rtr_flit_assembler (
   output logic             word1_vc,
   output logic [31:0]      word1_data,
   input  logic [1:0]       route_valid,
+  input  logic [1:0]       route_valid_next,
   input  logic [1:0][6:0]  route_best,
   input  logic [1:0][6:0]  route_nofar,
   input  logic [1:0]       route_fault,
@@ -47,6 +49,7 @@ module rtr_flit_assembler (
   output logic [1:0]       in_end_good,
 
   input  logic [1:0]       answer_ready,
+  input  logic [1:0]       answer_ready_next,
   output logic [1:0]       answer_request,
   output logic [1:0]       answer_nack,
   output logic [1:0]       answer_seq,
@@ -76,10 +79,13 @@ module rtr_flit_assembler (
   logic        stage_last;
   logic        stage_vc;
   logic        stage_other;
+  logic        tail_vc;
   logic        stage_consume;
 
   logic [1:0]       tail_half;
+  logic [1:0]       fresh;
   logic [1:0][15:0] tail_low;
+  logic [1:0][15:0] route_low;
   logic [1:0][5:0]  word_index;
   logic [1:0][5:0]  length;
   logic [1:0]       length_bad;
@@ -94,6 +100,7 @@ module rtr_flit_assembler (
   logic [1:0]            queue_write_ptr;
   logic [1:0]            queue_read_ptr;
   logic [1:0][1:0]       queue_count;
+  logic [1:0][1:0]       queue_count_next;
   logic [1:0]            push;
   logic [1:0][36:0]      push_entry;
   logic [1:0]            pop;
@@ -106,16 +113,27 @@ module rtr_flit_assembler (
   logic [1:0]       drop_next;
   logic [1:0]       claim_granted;
   logic [1:0]       claim_refused;
+  logic [1:0]       request_next;
+  logic [1:0]       granted_next;
+  logic [1:0]       refused_next;
   logic [1:0]       claim_busy;
   logic [1:0]       active;
   logic [1:0]       head_drop;
   logic [1:0]       current_seq;
   logic [1:0]       route_pending;
   logic [1:0]       route_arrived;
+  logic [1:0]       wait_next;
+  logic [1:0]       pending_next;
   logic [1:0]       crc_error_pending;
 
   logic [1:0]        hit;
+  logic [1:0]        accept;
   logic [1:0]        consume;
+  logic [1:0]        open_consume;
+  logic              open_taken;
+  logic [1:0]        flit0_load;
+  logic [1:0]        word0_load;
+  logic [1:0]        word1_load;
   logic [1:0]        crc_step;
   logic [1:0]        crc_start;
   logic [1:0][31:0]  crc_state;
@@ -125,7 +143,9 @@ module rtr_flit_assembler (
   logic [1:0]        taken;
   logic [1:0]        end_taken;
   logic [1:0]        end_marker;
-  logic [1:0]        end_ready;
+  logic [1:0]        end_word;
+  logic [1:0]        offer_next;
+  logic [1:0]        end_flush;
   logic [1:0]        bad_end;
   logic [1:0]        fragment_end;
   logic [1:0]        head_good;
@@ -140,28 +160,37 @@ module rtr_flit_assembler (
       stage_last <= 1'b0;
       stage_vc <= 1'b0;
       stage_other <= 1'b1;
+      tail_vc <= 1'b1;
     end else if (!stage_valid || stage_consume) begin
       stage_valid <= fifo_read;
       stage_data <= fifo_data[15:0];
       stage_last <= fifo_data[16];
       stage_vc <= fifo_data[17];
       stage_other <= !fifo_data[17];
+      tail_vc <= fifo_data[17];
     end
   end
 
+  // the take as it would be without close, which the watchdog and transmit get with close applied last.
+  // close comes from the watchdog and its loop back through the take would cross the port twice. the
+  // watchdog clears its timer whenever close is set, so it takes the flit without the close term
   assign stage_consume = |consume;
-  assign flit_seen = stage_consume && !discard;
-  assign flit_arrived = stage_consume;
-  assign last_seen = flit_seen && stage_last;
+  assign open_taken = |open_consume;
+  assign flit_seen = open_taken && !discard;
+  assign flit_arrived = open_taken && !close;
+  assign last_seen = open_taken && !close && !discard && stage_last;
   assign packet_open = |tail_half || |word_index;
 
   // route unit strobes
-  assign flit0_valid = hit[stage_vc] && consume[stage_vc] && crc_start[stage_vc] && !stage_last;
+  // the destination in word 0 comes from copies of the low halves and of stage_vc that serve the route
+  // unit alone, so that they can be placed beside it. the copies reset to other values than the
+  // originals, so that synthesis keeps both
+  assign flit0_valid = |flit0_load;
   assign flit0_data = stage_data;
-  assign word0_valid = push_word[stage_vc] && word_index[stage_vc] == 6'd0;
+  assign word0_valid = |word0_load;
   assign word0_vc = stage_vc;
-  assign word0_data = {stage_data, tail_low[stage_vc]};
-  assign word1_valid = push_word[stage_vc] && word_index[stage_vc] == 6'd1;
+  assign word0_data = {stage_data, route_low[tail_vc]};
+  assign word1_valid = |word1_load;
   assign word1_vc = stage_vc;
   assign word1_data = {stage_data, tail_low[stage_vc]};
 
@@ -182,31 +211,20 @@ module rtr_flit_assembler (
     assign good_base = word_index[v] >= 6'd7 && !length_bad[v] && !prio_bad[v] && word_index[v] + 6'd1 == length[v];
 
     // take the staged flit
-    always_comb begin
-      consume[v] = 1'b0;
-      push_word[v] = 1'b0;
-      crc_step[v] = 1'b0;
-      crc_start[v] = 1'b0;
-      if (hit[v]) begin
-        if (discard || tail_drop[v]) begin
-          consume[v] = 1'b1;
-        end else if (close_pending[v]) begin
-          consume[v] = 1'b0;
-        end else if (!tail_half[v]) begin
-          consume[v] = 1'b1;
-          crc_step[v] = 1'b1;
-          crc_start[v] = first_word;
-        end else if (first_word && claim_busy[v]) begin
-          consume[v] = 1'b0;
-        end else if (limit_hit[v]) begin
-          consume[v] = 1'b1;
-        end else if (queue_count[v] != 2'd2) begin
-          consume[v] = 1'b1;
-          push_word[v] = 1'b1;
-          crc_step[v] = 1'b1;
-        end
-      end
-    end
+    // written as flat terms of registers, so that the strobes towards the route unit stay short. a word 0 or
+    // word 1 is never at the length limit, which leaves its strobe without the compare
+    assign accept[v] = hit[v] && !discard && !tail_drop[v] && !close_pending[v];
+    assign push_word[v] = accept[v] && tail_half[v] && !(first_word && claim_busy[v]) && !limit_hit[v]
+                          && queue_count[v] != 2'd2;
+    assign crc_step[v] = accept[v] && (!tail_half[v] || push_word[v]);
+    assign crc_start[v] = accept[v] && !tail_half[v] && first_word;
+    assign open_consume[v] = stage_valid && stage_vc == 1'(v)
+                             && (discard || tail_drop[v] || (!close_pending[v] && (!tail_half[v]
+                                 || (!(first_word && claim_busy[v]) && (limit_hit[v] || queue_count[v] != 2'd2)))));
+    assign consume[v] = open_consume[v] && !close;
+    assign flit0_load[v] = accept[v] && !tail_half[v] && first_word && !stage_last;
+    assign word0_load[v] = accept[v] && tail_half[v] && first_word && !claim_busy[v] && queue_count[v] != 2'd2;
+    assign word1_load[v] = accept[v] && tail_half[v] && word_index[v] == 6'd1 && queue_count[v] != 2'd2;
 
     // assembly context
     always_ff @(posedge clk or negedge rst_n) begin
@@ -276,6 +294,39 @@ module rtr_flit_assembler (
       end
     end
 
+    // low half for the route unit, loaded with tail_low
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        route_low[v] <= '1;
+      end else if (accept[v] && !tail_half[v] && !stage_last) begin
+        route_low[v] <= stage_data;
+      end
+    end
+
+    // packet start for the crc, following tail_half and word_index in every branch above, so that the
+    // crc takes its start from a register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh[v] <= 1'b1;
+      end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
+        fresh[v] <= 1'b1;
+      end else if (close_pending[v]) begin
+        fresh[v] <= fresh[v];
+      end else if (hit[v] && consume[v] && !discard) begin
+        if (tail_drop[v]) begin
+          if (stage_last) begin
+            fresh[v] <= !tail_half[v];
+          end
+        end else if (!tail_half[v]) begin
+          fresh[v] <= stage_last;
+        end else if (limit_hit[v]) begin
+          fresh[v] <= stage_last || word_index[v] == 6'd0;
+        end else begin
+          fresh[v] <= stage_last || word_index[v] + 6'd1 == 6'd0;
+        end
+      end
+    end
+
     // word queue
     always_comb begin
       push[v] = 1'b0;
@@ -289,6 +340,8 @@ module rtr_flit_assembler (
       end
     end
 
+    assign queue_count_next[v] = queue_count[v] + 2'(push[v]) - 2'(pop[v]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_write_ptr[v] <= 1'b0;
@@ -301,7 +354,7 @@ module rtr_flit_assembler (
         if (pop[v]) begin
           queue_read_ptr[v] <= !queue_read_ptr[v];
         end
-        queue_count[v] <= queue_count[v] + 2'(push[v]) - 2'(pop[v]);
+        queue_count[v] <= queue_count_next[v];
       end
     end
 
@@ -361,6 +414,30 @@ module rtr_flit_assembler (
     assign claim_busy[v] = in_claim_req[v] || claim_granted[v] || claim_refused[v];
     assign launch[v] = push_word[v] && first_word;
 
+    always_comb begin
+      request_next[v] = in_claim_req[v];
+      granted_next[v] = claim_granted[v];
+      refused_next[v] = claim_refused[v];
+      if (launch[v] && !flush) begin
+        request_next[v] = port_enable;
+        refused_next[v] = !port_enable;
+      end else if (in_claim_req[v] && in_claim_done[v]) begin
+        request_next[v] = 1'b0;
+        granted_next[v] = in_claim_ok[v];
+        refused_next[v] = !in_claim_ok[v];
+      end else if (flush) begin
+        granted_next[v] = claim_granted[v] && active[v];
+        refused_next[v] = 1'b0;
+      end else begin
+        if (taken[v] && head_flag[v][F_FIRST]) begin
+          granted_next[v] = 1'b0;
+        end
+        if (refuse[v]) begin
+          refused_next[v] = 1'b0;
+        end
+      end
+    end
+
     // kept through a port reset until the buffer answers
     always_ff @(posedge clk or negedge hold_rst_n) begin
       if (!hold_rst_n) begin
@@ -374,39 +451,18 @@ module rtr_flit_assembler (
           in_claim_sender[v] <= word[30:16];
           in_claim_dest[v] <= word[14:0];
         end
-        if (launch[v] && !flush) begin
-          in_claim_req[v] <= port_enable;
-          claim_refused[v] <= !port_enable;
-        end else if (in_claim_req[v] && in_claim_done[v]) begin
-          in_claim_req[v] <= 1'b0;
-          claim_granted[v] <= in_claim_ok[v];
-          claim_refused[v] <= !in_claim_ok[v];
-        end else if (flush) begin
-          claim_granted[v] <= claim_granted[v] && active[v];
-          claim_refused[v] <= 1'b0;
-        end else begin
-          if (taken[v] && head_flag[v][F_FIRST]) begin
-            claim_granted[v] <= 1'b0;
-          end
-          if (refuse[v]) begin
-            claim_refused[v] <= 1'b0;
-          end
-        end
+        in_claim_req[v] <= request_next[v];
+        claim_granted[v] <= granted_next[v];
+        claim_refused[v] <= refused_next[v];
       end
     end
 
     // head of the queue towards the buffer
-    assign end_ready[v] = answer_ready[v] && !route_wait[v] && !route_pending[v];
-    assign in_word_valid[v] = head_valid[v] && !head_flag[v][F_MARKER] && !head_drop[v] && !flush
-                              && (active[v] || (head_flag[v][F_FIRST] && claim_granted[v]))
-                              && (!head_flag[v][F_LAST] || end_ready[v]);
     assign in_word_data[v] = head[v][31:0];
     assign taken[v] = in_word_taken[v] && in_word_valid[v];
     assign refuse[v] = head_valid[v] && !head_flag[v][F_MARKER] && head_flag[v][F_FIRST] && !active[v] && !head_drop[v]
                        && claim_refused[v] && answer_ready[v];
-    assign end_taken[v] = taken[v] && head_flag[v][F_LAST];
-    assign end_marker[v] = head_valid[v] && head_flag[v][F_MARKER] && active[v] && !flush
-                           && (!head_flag[v][F_ANSWER] || answer_ready[v]) && !route_wait[v] && !route_pending[v];
+    assign end_taken[v] = in_word_taken[v] && end_word[v];
 
     // a packet closed before its word 0 only gets its count, and its nack when its last flit came
     assign fragment_end[v] = head_valid[v] && head_flag[v][F_MARKER] && head_flag[v][F_FRAGMENT] && !active[v] && !head_drop[v]
@@ -460,7 +516,7 @@ module rtr_flit_assembler (
       end
     end
 
-    assign in_end_valid[v] = end_taken[v] || end_marker[v] || (flush && (active[v] || claim_granted[v]));
+    assign in_end_valid[v] = end_taken[v] || end_marker[v] || end_flush[v];
     assign in_end_good[v] = end_taken[v] && head_good[v];
     assign bad_end[v] = (end_taken[v] && !head_good[v]) || end_marker[v] || fragment_end[v];
 
@@ -473,23 +529,69 @@ module rtr_flit_assembler (
     // route result, passed on once the packet owns a slot. the route unit holds its decision until
     // the next word 1 of the channel, which cannot come before this one is passed on
     assign route_arrived[v] = route_valid[v] && !head_drop[v] && !refuse[v];
+    assign wait_next[v] = word1_load[v] || (route_wait[v] && !route_valid[v]);
+    assign pending_next[v] = (route_pending[v] || route_arrived[v]) && !in_route_valid[v] && !refuse[v];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         route_wait[v] <= 1'b0;
         route_pending[v] <= 1'b0;
       end else begin
-        if (word1_valid && word1_vc == 1'(v)) begin
-          route_wait[v] <= 1'b1;
-        end else if (route_valid[v]) begin
-          route_wait[v] <= 1'b0;
-        end
-        route_pending[v] <= (route_pending[v] || route_arrived[v]) && !in_route_valid[v] && !refuse[v];
+        route_wait[v] <= wait_next[v];
+        route_pending[v] <= pending_next[v];
       end
     end
 
+    // outputs to the buffer
+    // each is registered from the next state of its terms, because the buffer sits across the die and
+    // takes them into deep logic. only the end of a written packet waits for the take, which comes from
+    // the buffer in the same cycle
+    logic [4:0] flag_next;
+    logic       valid_next;
+    logic       refuse_next;
+    logic       ready_next;
+    logic       marker_next;
+    logic       route_next;
+
+    assign flag_next = {head_next[E_FRAGMENT], head_next[E_ANSWER], head_next[E_MARKER], head_next[E_LAST],
+                        head_next[E_FIRST]};
+    assign valid_next = queue_count_next[v] != 2'd0;
+    assign ready_next = answer_ready_next[v] && !wait_next[v] && !pending_next[v];
+    assign refuse_next = valid_next && !flag_next[F_MARKER] && flag_next[F_FIRST] && !active_next[v] && !drop_next[v]
+                         && refused_next[v] && answer_ready_next[v];
+    assign offer_next[v] = valid_next && !flag_next[F_MARKER] && !drop_next[v] && !flush_next
+                           && (active_next[v] || (flag_next[F_FIRST] && granted_next[v]))
+                           && (!flag_next[F_LAST] || ready_next);
+    assign marker_next = valid_next && flag_next[F_MARKER] && active_next[v] && !flush_next
+                         && (!flag_next[F_ANSWER] || answer_ready_next[v]) && !wait_next[v] && !pending_next[v];
     // a granted claim is the oldest open packet once the one before it has ended
-    assign in_route_valid[v] = (route_pending[v] || route_arrived[v]) && (active[v] || claim_granted[v]) && !flush;
+    assign route_next = (pending_next[v] || (route_valid_next[v] && !drop_next[v] && !refuse_next))
+                        && (active_next[v] || granted_next[v]) && !flush_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_word_valid[v] <= 1'b0;
+        end_word[v] <= 1'b0;
+        end_marker[v] <= 1'b0;
+        in_route_valid[v] <= 1'b0;
+      end else begin
+        in_word_valid[v] <= offer_next[v];
+        end_word[v] <= offer_next[v] && flag_next[F_LAST];
+        end_marker[v] <= marker_next;
+        in_route_valid[v] <= route_next;
+      end
+    end
+
+    // an open packet ends bad when the slice is flushed. this is kept through the port reset, like the
+    // packet state it reads
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        end_flush[v] <= 1'b0;
+      end else begin
+        end_flush[v] <= flush_next && (active_next[v] || granted_next[v]);
+      end
+    end
+
     assign in_route_best[v] = route_best[v];
     assign in_route_nofar[v] = route_nofar[v];
     assign in_route_fault[v] = route_fault[v];
@@ -505,7 +607,7 @@ module rtr_flit_assembler (
     .clk        (clk),
     .rst_n      (rst_n),
     .step       (|crc_step),
-    .start      (!tail_half[!stage_other] && word_index[!stage_other] == 6'd0),
+    .start      (fresh[!stage_other]),
     .select     (!stage_other),
     .data       (stage_data),
     .state      (crc_state),

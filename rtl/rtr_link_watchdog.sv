@@ -19,6 +19,10 @@ module rtr_link_watchdog (
   logic [15:0] flit_timer;
   logic        flit_expired;
   logic        flit_due;
+  logic        flit_due_next;
+  logic        flit_overdue;
+  logic        clock_close;
+  logic        expired;
   logic        toggle_synced;
   logic        toggle_previous;
   logic        clock_edge;
@@ -26,6 +30,9 @@ module rtr_link_watchdog (
   logic        clock_lost;
   logic        clock_due;
   logic        clock_expired;
+  logic        clock_edge_next;
+  logic        clock_due_next;
+  logic        clock_lost_next;
   logic [1:0]  timeout_run;
   logic        answer_fault;
   logic        flit_watch;
@@ -36,22 +43,23 @@ module rtr_link_watchdog (
   assign clock_watch = cfg_wdog_clock != 16'd0;
 
   // stopped packet
-  // the interval compares are registered, so a timeout fires one cycle after its count is reached. close
-  // feeds the assembler and transmit, so it comes from registers alone. flit_due is set only after a
-  // cycle with the packet open and no flit, and nothing else closes the packet in between, so the packet
-  // is still open whenever flit_due is set
+  // the interval compares are registered, so a timeout fires one cycle after its count is reached. flit_due
+  // is set only after a cycle with the packet open and no flit, and nothing else closes the packet in
+  // between, so the packet is still open whenever flit_due is set. flit_seen leaves out close, since
+  // expired clears the timer and flit_overdue in that cycle anyway
   assign flit_expired = flit_due;
+  assign flit_overdue = packet_open && !expired && flit_watch && flit_timer >= cfg_wdog_flit;
+  assign flit_due_next = flit_overdue && !flit_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flit_timer <= '0;
       flit_due <= 1'b0;
-    end else if (flit_seen || !packet_open || close) begin
-      flit_timer <= '0;
-      flit_due <= 1'b0;
     end else begin
-      flit_due <= flit_watch && flit_timer >= cfg_wdog_flit;
-      if (flit_timer != 16'hFFFF) begin
+      flit_due <= flit_due_next;
+      if (flit_seen || !packet_open || expired) begin
+        flit_timer <= '0;
+      end else if (flit_timer != 16'hFFFF) begin
         flit_timer <= flit_timer + 16'd1;
       end
     end
@@ -65,6 +73,19 @@ module rtr_link_watchdog (
     .q     (toggle_synced)
   );
 
+  // the timeout is registered from its next state, which also loads close below
+  assign clock_edge_next = toggle_previous != toggle_synced;
+  assign clock_due_next = !clock_edge_next && clock_watch && clock_timer >= cfg_wdog_clock;
+
+  always_comb begin
+    clock_lost_next = clock_lost;
+    if (clock_edge) begin
+      clock_lost_next = 1'b0;
+    end else if (clock_watch && clock_due) begin
+      clock_lost_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin
       toggle_previous <= 1'b0;
@@ -72,24 +93,22 @@ module rtr_link_watchdog (
       clock_timer <= '0;
       clock_lost <= 1'b0;
       clock_due <= 1'b0;
+      clock_expired <= 1'b0;
     end else begin
       toggle_previous <= toggle_synced;
-      clock_edge <= toggle_previous != toggle_synced;
-      clock_due <= !clock_edge && clock_watch && clock_timer >= cfg_wdog_clock;
+      clock_edge <= clock_edge_next;
+      clock_due <= clock_due_next;
+      clock_lost <= clock_lost_next;
+      clock_expired <= clock_close;
       if (clock_edge) begin
         clock_timer <= '0;
-        clock_lost <= 1'b0;
       end else if (!clock_watch) begin
         clock_timer <= '0;
-      end else if (clock_due) begin
-        clock_lost <= 1'b1;
-      end else if (clock_timer != 16'hFFFF) begin
+      end else if (!clock_due && clock_timer != 16'hFFFF) begin
         clock_timer <= clock_timer + 16'd1;
       end
     end
   end
-
-  assign clock_expired = clock_due && !clock_edge && !clock_lost;
 
   // answer timeouts in a row
   // any answer resets the run, stale ones included, because it shows that the back channel works
@@ -106,7 +125,20 @@ module rtr_link_watchdog (
   assign answer_fault = answer_timeout && timeout_run == 2'd3;
 
   // events
-  assign close = flit_expired || clock_expired;
+  assign expired = flit_expired || clock_expired;
+
+  // close goes to the assembler from a register of its own, loaded with the next state of both timeouts,
+  // so that it can be placed there. flit_seen comes late from the assembler and only selects. while the
+  // slice is held in reset the packet is not open and the assembler ignores close
+  assign clock_close = clock_due_next && !clock_lost_next;
+
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      close <= 1'b0;
+    end else begin
+      close <= flit_seen ? clock_close : flit_overdue || clock_close;
+    end
+  end
 
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin

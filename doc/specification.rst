@@ -377,7 +377,18 @@ reads, and read data appears on ``B_DOUT`` after the clock edge of the read.
 The read data is registered next to the SRAM. The exit switch decodes which
 bank serves each output one cycle ahead, from the output number that travels
 with the read, so the registered data reaches the port's egress FIFO through a
-single AND-OR level.
+single AND-OR level. The index and flags of the word travel with the read as
+well and are registered per output in the exit switch in the same cycle.
+
+The slot table prepares the bank's inputs from its own state a cycle ahead
+wherever the timing needs it. It loads a one-hot register beside the entry
+switch with the input that writes each bank in the next cycle, so the write
+data passes only an AND-OR from the ports to the bank's input register. The
+read of word 0 that follows a grant is recorded in a register of the slot
+table, one bit per slot, at the edge that records the grant. In the next
+cycle the bank selects the slot's first row and the granted output behind its
+own input registers, so the SRAM reads word 0 in the same cycle as it would
+from an address register loaded with the grant.
 Each bank holds SB = SLOTS/8 slots of 40 rows, slot k starting at row 40k.
 Slot number s = bank x SB + k. The highest slot of every bank
 (k = SB - 1) is that bank's priority slot, and the others are normal slots.
@@ -889,15 +900,14 @@ cycle of margin for a normal packet:
   clearing ``fabN_tx_oe``, which would cost two more cycles.
 * REQUEST, GRANT and ``fabN_tx_oe`` are loaded into their transmit registers
   straight from the synchronizer outputs, with no further core register.
-* When the slot's read phase comes next, the bank's read address register is
-  loaded at the same clock edge that records the grant. Word 0 is written in
-  the slot's first phase after the claim, and its read must follow one frame
-  later. A normal packet is given a free slot whose phase comes two cycles
-  after the claim's second stage, or three when that is phase 3, so with a
-  slot of that phase free word 0 is written in cycle 13 or 14 and read in
-  cycle 17 or 18. With a register
-  between the grant and the address the read can slip to cycle 19 and the
-  latency to 24.
+* When the slot's read phase comes next, the read of word 0 is recorded at the
+  same clock edge as the grant, and the SRAM reads the word in the next cycle.
+  Word 0 is written in the slot's first phase after the claim, and its read
+  must follow one frame later. A normal packet is given a free slot whose
+  phase comes two cycles after the claim's second stage, or three when that
+  is phase 3, so with a slot of that phase free word 0 is written in cycle 13
+  or 14 and read in cycle 17 or 18. One more cycle between the grant and the
+  SRAM read can let the read slip to cycle 19 and the latency to 24.
 
 A priority slot always has phase 3, so word 0 of a priority packet is written
 in cycle 12 to 15. At the worst phase its read comes in cycle 19, and the

@@ -42,7 +42,7 @@ module rtr_buffer
   output logic [6:0]            ev_pkt_out
 );
 
-  localparam int TAG_WIDTH = 14;
+  localparam int BANK_SLOTS = SLOTS / NBANKS;
 
   // frame phase, reset together with the tx_clk divider so phase 0 is a rising tx_clk edge
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -69,7 +69,7 @@ module rtr_buffer
   logic [7:0]            bank_vc;
   logic [7:0]            write_enable;
   logic [7:0][7:0]       write_address;
-  logic [7:0][2:0]       write_input;
+  logic [7:0][6:0]       write_port_next;
   logic [7:0][31:0]      write_data;
   logic [7:0]            read_enable;
   logic [7:0][7:0]       read_address;
@@ -79,19 +79,18 @@ module rtr_buffer
   logic [7:0]            issue_bad;
   logic [7:0]            issue_nofar;
   logic [7:0]            issue_fault;
+  logic [SLOTS-1:0]      fresh_read;
+  logic [7:0][2:0]       fresh_output;
 
   logic [7:0]            access_valid;
-  logic [7:0][TAG_WIDTH-1:0] access_tag;
   logic [7:0][2:0]       access_output;
   logic [7:0]            access_vc;
+  logic [7:0][5:0]       access_index;
+  logic [7:0]            access_last;
+  logic [7:0]            access_bad;
+  logic [7:0]            access_nofar;
+  logic [7:0]            access_fault;
   logic [7:0][31:0]      read_data;
-  logic [7:0][TAG_WIDTH-1:0] issue_tag;
-  logic [7:0][TAG_WIDTH-1:0] read_tag;
-  logic [7:0][5:0]       read_index;
-  logic [7:0]            read_last;
-  logic [7:0]            read_bad;
-  logic [7:0]            read_nofar;
-  logic [7:0]            read_fault;
 
   logic [6:0]            reset_q;
   logic [6:0]            reset_delayed;
@@ -136,7 +135,7 @@ module rtr_buffer
     .bank_vc(bank_vc),
     .write_enable(write_enable),
     .write_address(write_address),
-    .write_input(write_input),
+    .write_port_next(write_port_next),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_output(issue_output),
@@ -145,6 +144,8 @@ module rtr_buffer
     .read_bad(issue_bad),
     .read_nofar(issue_nofar),
     .read_fault(issue_fault),
+    .fresh_read(fresh_read),
+    .fresh_output(fresh_output),
     .out_wanted(out_wanted),
     .ev_eject(ev_eject),
     .ev_pkt_out(ev_pkt_out)
@@ -173,39 +174,45 @@ module rtr_buffer
   );
 
   rtr_entry_switch entry_switch (
+    .clk(core_clk),
+    .rst_n(rst_n),
     .in_word_data(in_word_data),
     .port_vc(port_vc),
-    .write_input(write_input),
+    .write_port_next(write_port_next),
     .write_data(write_data)
   );
 
   for (genvar b = 0; b < NBANKS; b++) begin : g_bank
-    assign issue_tag[b] = {issue_fault[b], issue_nofar[b], issue_bad[b], issue_last_word[b], issue_index[b], bank_vc[b], issue_output[b]};
-
     rtr_bank #(
-      .TAG_WIDTH(TAG_WIDTH)
+      .SLOTS(BANK_SLOTS),
+      .SLOT_ROWS(WORDS_MAX)
     ) bank (
       .clk(core_clk),
       .rst_n(rst_n),
       .write_enable(write_enable[b]),
       .write_address(write_address[b]),
       .write_data(write_data[b]),
-      .read_enable(read_enable[b]),
-      .read_address(read_address[b]),
-      .read_tag_in(issue_tag[b]),
+      .issue_enable(read_enable[b]),
+      .issue_address(read_address[b]),
+      .issue_output(issue_output[b]),
+      .issue_vc(bank_vc[b]),
+      .issue_index(issue_index[b]),
+      .issue_last(issue_last_word[b]),
+      .issue_bad(issue_bad[b]),
+      .issue_nofar(issue_nofar[b]),
+      .issue_fault(issue_fault[b]),
+      .fresh_read(fresh_read[b * BANK_SLOTS +: BANK_SLOTS]),
+      .fresh_output(fresh_output[b]),
       .access_valid(access_valid[b]),
-      .access_tag(access_tag[b]),
-      .read_data(read_data[b]),
-      .read_tag(read_tag[b])
+      .access_output(access_output[b]),
+      .access_vc(access_vc[b]),
+      .access_index(access_index[b]),
+      .access_last(access_last[b]),
+      .access_bad(access_bad[b]),
+      .access_nofar(access_nofar[b]),
+      .access_fault(access_fault[b]),
+      .read_data(read_data[b])
     );
-
-    assign access_output[b] = access_tag[b][2:0];
-    assign access_vc[b] = access_tag[b][3];
-    assign read_index[b] = read_tag[b][9:4];
-    assign read_last[b] = read_tag[b][10];
-    assign read_bad[b] = read_tag[b][11];
-    assign read_nofar[b] = read_tag[b][12];
-    assign read_fault[b] = read_tag[b][13];
   end
 
   // Reads already in the banks when an output is reset never reach it. A read reaches the
@@ -229,12 +236,12 @@ module rtr_buffer
     .access_valid(access_valid),
     .access_output(access_output),
     .access_vc(access_vc),
+    .access_index(access_index),
+    .access_last(access_last),
+    .access_bad(access_bad),
+    .access_nofar(access_nofar),
+    .access_fault(access_fault),
     .read_data(read_data),
-    .read_index(read_index),
-    .read_last(read_last),
-    .read_bad(read_bad),
-    .read_nofar(read_nofar),
-    .read_fault(read_fault),
     .output_hold(output_hold),
     .out_word_valid(out_word_valid),
     .out_word_data(out_word_data),

@@ -43,7 +43,7 @@ module rtr_slot_table
   output logic [7:0]            bank_vc,
   output logic [7:0]            write_enable,
   output logic [7:0][7:0]       write_address,
-  output logic [7:0][2:0]       write_input,
+  output logic [7:0][6:0]       write_port_next,
   output logic [7:0]            read_enable,
   output logic [7:0][7:0]       read_address,
   output logic [7:0][2:0]       read_output,
@@ -52,6 +52,8 @@ module rtr_slot_table
   output logic [7:0]            read_bad,
   output logic [7:0]            read_nofar,
   output logic [7:0]            read_fault,
+  output logic [SLOTS-1:0]      fresh_read,
+  output logic [7:0][2:0]       fresh_output,
 
   output logic [6:0]            out_wanted,
   output logic                  ev_eject,
@@ -641,6 +643,7 @@ module rtr_slot_table
   logic [SLOTS-1:0][3:0] read_state;
   logic [7:0] take;
   logic [7:0] issue;
+  logic [7:0][2:0] write_input;
   logic [6:0][1:0] taken_next;
 
   always_comb begin
@@ -666,6 +669,25 @@ module rtr_slot_table
       fresh_ready[s] = bank_hot[s / BANK_SLOTS][slot_phase(s)] & pick7(room[s / BANK_SLOTS], grant_output[s])
                      & (two_written[s] | (one_written[s] & filling[s] & pick7(word_offered[s / BANK_SLOTS], writer[s])));
       fresh_issue[s] = grant[s] & fresh_ready[s];
+    end
+  end
+
+  // The read of word 0 reaches the bank from this register, one cycle after the grant, and
+  // the bank selects it behind its own input registers. The slot has recorded its reader by then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_read <= '0;
+    end else begin
+      fresh_read <= fresh_issue;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NBANKS; b++) begin
+      fresh_output[b] = '0;
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        fresh_output[b] = fresh_output[b] | (reader[b * BANK_SLOTS + k] & {3{fresh_read[b * BANK_SLOTS + k]}});
+      end
     end
   end
 
@@ -696,11 +718,14 @@ module rtr_slot_table
     logic                  same_slot;
     logic                  two_ahead;
     logic                  one_ahead;
-    logic                  can_read;
     logic                  owned_last;
-    logic                  fresh_any;
-    logic [7:0]            fresh_base;
-    logic [2:0]            fresh_who;
+    logic [3:0][2:0]       next_writer;
+    logic [2:0]            write_who_next;
+    logic [6:0][1:0]       offer_select;
+    logic [6:0][1:0]       room_select;
+    logic                  room_pick;
+    logic                  ready_now;
+    logic                  ready_on_take;
 
     // slot of each phase, or its partner holding the write or read
     always_comb begin
@@ -758,39 +783,72 @@ module rtr_slot_table
       end
     end
 
+    // The port handshakes arrive late, so the writing and reading input and channel are
+    // decoded first, and each handshake passes only an AND-OR. Index 7 stands for port 6,
+    // as in pick7.
+    always_comb begin
+      for (int p = 0; p < 7; p++) begin
+        for (int v = 0; v < 2; v++) begin
+          logic write_match;
+          logic read_match;
+          write_match = (p == 6) ? (write_who[2:1] == 2'b11) : (write_who == 3'(p));
+          read_match = (p == 6) ? (read_who[2:1] == 2'b11) : (read_who == 3'(p));
+          offer_select[p][v] = write_any & write_match & ~reset_q[p] & (bank_vc[b] == 1'(v));
+          room_select[p][v] = read_any & read_match & ~reset_q[p] & (bank_vc[b] == 1'(v));
+        end
+      end
+    end
+
     // write, never beyond the slot
     assign write_input[b] = write_who;
-    assign take[b] = write_any & pick7(word_offered[b], write_who);
+    assign take[b] = |(offer_select & in_word_valid);
     assign write_enable[b] = take[b] & (write_at != 6'(WORDS_MAX));
     assign write_address[b] = write_base + 8'(write_at);
     assign write_next[b] = write_at + 6'd1;
 
+    // Writing input of the next phase, registered beside the entry switch. A busy slot keeps
+    // its writer. A slot that is free now can write in the next cycle only if this cycle's claim
+    // takes it, since claims take free slots and partners are never written together, so its
+    // input is the claim's. The one exception, a free slot still written after an early
+    // answer, gets another input's word in rows that a later claim rewrites before any read.
+    always_comb begin
+      for (int f = 0; f < 4; f++) begin
+        int g;
+        g = (f + 1) % 4;
+        next_writer[f] = claim_port;
+        if (busy[phase_slot(b, g, 1'b0)] & writing[phase_slot(b, g, 1'b0)]) begin
+          next_writer[f] = writer[phase_slot(b, g, 1'b0)];
+        end
+        if (phase_has_high(g) && (busy[phase_slot(b, g, 1'b1)] & writing[phase_slot(b, g, 1'b1)])) begin
+          next_writer[f] = writer[phase_slot(b, g, 1'b1)];
+        end
+      end
+      write_who_next = '0;
+      for (int f = 0; f < 4; f++) begin
+        write_who_next = write_who_next | (next_writer[f] & {3{bank_hot[b][f]}});
+      end
+      for (int p = 0; p < 7; p++) begin
+        write_port_next[b][p] = write_who_next == 3'(p);
+      end
+    end
+
     // The last word written is read only once the input result is known, so no reader sends it early.
     assign two_ahead = (7'(read_at) + 7'd2) <= 7'(read_limit);
     assign one_ahead = (7'(read_at) + 7'd1) == 7'(read_limit);
-    assign can_read = two_ahead | (one_ahead & (read_flags[0] | (same_slot & take[b])));
-    assign issue[b] = read_any & can_read & pick7(room[b], read_who);
+    assign ready_now = two_ahead | (one_ahead & read_flags[0]);
+    assign ready_on_take = one_ahead & same_slot;
+    assign room_pick = |(room_select & out_word_ready);
+    assign issue[b] = room_pick & (ready_now | (ready_on_take & take[b]));
     assign owned_last = one_ahead & read_flags[0];
 
-    always_comb begin
-      fresh_base = '0;
-      fresh_who = '0;
-      for (int k = 0; k < BANK_SLOTS; k++) begin
-        fresh_base = fresh_base | (8'(WORDS_MAX * k) & {8{fresh_issue[b * BANK_SLOTS + k]}});
-        fresh_who = fresh_who | (grant_output[b * BANK_SLOTS + k] & {3{fresh_issue[b * BANK_SLOTS + k]}});
-      end
-      fresh_any = |fresh_issue[b * BANK_SLOTS +: BANK_SLOTS];
-    end
-
-    // Word 0 of a fresh grant is never the last word, because a waiting slot that has ended is good
-    // and at least 8 words long. The no-farther and fault flags count only with word 1.
-    assign read_enable[b] = issue[b] | fresh_any;
-    assign read_address[b] = fresh_any ? fresh_base : read_base + 8'(read_at);
+    // Reads of granted slots; word 0 of a fresh grant goes its own way.
+    assign read_enable[b] = issue[b];
+    assign read_address[b] = read_base + 8'(read_at);
     assign read_next[b] = read_at + 6'd1;
-    assign read_output[b] = fresh_any ? fresh_who : read_who;
-    assign read_index[b] = fresh_any ? 6'd0 : read_at;
-    assign read_last[b] = ~fresh_any & owned_last;
-    assign read_bad[b] = ~fresh_any & owned_last & ~read_flags[1];
+    assign read_output[b] = read_who;
+    assign read_index[b] = read_at;
+    assign read_last[b] = owned_last;
+    assign read_bad[b] = owned_last & ~read_flags[1];
     assign read_nofar[b] = read_flags[2] & ~read_flags[3];
     assign read_fault[b] = read_flags[2] & read_flags[3];
 

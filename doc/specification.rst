@@ -401,8 +401,8 @@ writes at most one word and reads at most one word per phase, so a slot moves
 one word per frame in each direction, which is the link rate. At 32 slots each
 normal slot of a bank has a phase of its own. At 40 and 48 slots two normal
 slots of a bank share a phase and are phase partners. The slot table keeps
-copies of the phase, one for every bank and every port, which are reset and
-advanced together with the counter.
+copies of the phase, two for every bank (its write and its read side) and one
+for every port, which are reset and advanced together with the counter.
 
 .. list-table:: Bank schedule
    :header-rows: 1

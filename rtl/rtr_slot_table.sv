@@ -643,20 +643,39 @@ module rtr_slot_table
   logic [SLOTS-1:0][3:0] read_state;
   logic [7:0] take;
   logic [7:0] issue;
-  logic [7:0][2:0] write_input;
+  logic [NBANKS-1:0][6:0][1:0] taken_select;
   logic [6:0][1:0] taken_next;
 
+  // The read side has a phase copy of its own, because one copy per bank drove both sides'
+  // selects through a deep buffer tree.
+  logic [NBANKS-1:0][3:0] read_hot;
+  logic [SLOTS-1:0]       slot_two_ahead;
+  logic [SLOTS-1:0]       slot_one_ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_hot <= {NBANKS{4'b0001}};
+    end else begin
+      for (int b = 0; b < NBANKS; b++) begin
+        read_hot[b] <= {read_hot[b][2:0], read_hot[b][3]};
+      end
+    end
+  end
+
+  // read progress of every slot, compared before the phase select
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       read_state[s] = {fault[s], used_nofar[s], good[s], ended[s]};
+      slot_two_ahead[s] = (7'(read_count[s]) + 7'd2) <= 7'(write_count[s]);
+      slot_one_ahead[s] = (7'(read_count[s]) + 7'd1) == 7'(write_count[s]);
     end
   end
 
   always_comb begin
     for (int p = 0; p < 7; p++) begin
       for (int b = 0; b < NBANKS; b++) begin
-        word_offered[b][p] = in_word_valid[p][bank_vc[b]] & ~reset_q[p];
-        room[b][p] = out_word_ready[p][bank_vc[b]] & ~reset_q[p];
+        word_offered[b][p] = in_word_valid[p][bank_hot[b][3]] & ~reset_q[p];
+        room[b][p] = out_word_ready[p][read_hot[b][3]] & ~reset_q[p];
       end
     end
   end
@@ -666,7 +685,7 @@ module rtr_slot_table
   // The partner of a granted slot holds no read, so this never meets a read of the same bank.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      fresh_ready[s] = bank_hot[s / BANK_SLOTS][slot_phase(s)] & pick7(room[s / BANK_SLOTS], grant_output[s])
+      fresh_ready[s] = read_hot[s / BANK_SLOTS][slot_phase(s)] & pick7(room[s / BANK_SLOTS], grant_output[s])
                      & (two_written[s] | (one_written[s] & filling[s] & pick7(word_offered[s / BANK_SLOTS], writer[s])));
       fresh_issue[s] = grant[s] & fresh_ready[s];
     end
@@ -699,7 +718,8 @@ module rtr_slot_table
     logic [3:0]            phase_read;
     logic [3:0][2:0]       phase_reader;
     logic [3:0][5:0]       phase_read_at;
-    logic [3:0][5:0]       phase_read_limit;
+    logic [3:0]            phase_two_ahead;
+    logic [3:0]            phase_one_ahead;
     logic [3:0][7:0]       phase_read_base;
     logic [3:0][3:0]       phase_read_flags;
     logic [3:0]            phase_same;
@@ -712,7 +732,6 @@ module rtr_slot_table
     logic                  read_any;
     logic [2:0]            read_who;
     logic [5:0]            read_at;
-    logic [5:0]            read_limit;
     logic [7:0]            read_base;
     logic [3:0]            read_flags;
     logic                  same_slot;
@@ -745,14 +764,15 @@ module rtr_slot_table
         phase_read[f] = may_read[phase_slot(b, f, 1'b0)] | read_high;
         phase_reader[f] = read_high ? reader[phase_slot(b, f, 1'b1)] : reader[phase_slot(b, f, 1'b0)];
         phase_read_at[f] = read_high ? read_count[phase_slot(b, f, 1'b1)] : read_count[phase_slot(b, f, 1'b0)];
-        phase_read_limit[f] = read_high ? write_count[phase_slot(b, f, 1'b1)] : write_count[phase_slot(b, f, 1'b0)];
+        phase_two_ahead[f] = read_high ? slot_two_ahead[phase_slot(b, f, 1'b1)] : slot_two_ahead[phase_slot(b, f, 1'b0)];
+        phase_one_ahead[f] = read_high ? slot_one_ahead[phase_slot(b, f, 1'b1)] : slot_one_ahead[phase_slot(b, f, 1'b0)];
         phase_read_base[f] = read_high ? 8'(WORDS_MAX * (phase_low(f) + 3)) : 8'(WORDS_MAX * phase_low(f));
         phase_read_flags[f] = read_high ? read_state[phase_slot(b, f, 1'b1)] : read_state[phase_slot(b, f, 1'b0)];
         phase_same[f] = (write_high == read_high) & phase_write[f] & phase_read[f];
       end
       for (int k = 0; k < BANK_SLOTS; k++) begin
         write_pick[k] = bank_hot[b][slot_phase(k)] & filling[b * BANK_SLOTS + k];
-        read_pick[k] = bank_hot[b][slot_phase(k)] & may_read[b * BANK_SLOTS + k];
+        read_pick[k] = read_hot[b][slot_phase(k)] & may_read[b * BANK_SLOTS + k];
       end
     end
 
@@ -764,7 +784,8 @@ module rtr_slot_table
       read_any = 1'b0;
       read_who = '0;
       read_at = '0;
-      read_limit = '0;
+      two_ahead = 1'b0;
+      one_ahead = 1'b0;
       read_base = '0;
       read_flags = '0;
       same_slot = 1'b0;
@@ -773,13 +794,14 @@ module rtr_slot_table
         write_who = write_who | (phase_writer[f] & {3{bank_hot[b][f]}});
         write_at = write_at | (phase_write_at[f] & {6{bank_hot[b][f]}});
         write_base = write_base | (phase_write_base[f] & {8{bank_hot[b][f]}});
-        read_any = read_any | (bank_hot[b][f] & phase_read[f]);
-        read_who = read_who | (phase_reader[f] & {3{bank_hot[b][f]}});
-        read_at = read_at | (phase_read_at[f] & {6{bank_hot[b][f]}});
-        read_limit = read_limit | (phase_read_limit[f] & {6{bank_hot[b][f]}});
-        read_base = read_base | (phase_read_base[f] & {8{bank_hot[b][f]}});
-        read_flags = read_flags | (phase_read_flags[f] & {4{bank_hot[b][f]}});
-        same_slot = same_slot | (bank_hot[b][f] & phase_same[f]);
+        read_any = read_any | (read_hot[b][f] & phase_read[f]);
+        read_who = read_who | (phase_reader[f] & {3{read_hot[b][f]}});
+        read_at = read_at | (phase_read_at[f] & {6{read_hot[b][f]}});
+        two_ahead = two_ahead | (read_hot[b][f] & phase_two_ahead[f]);
+        one_ahead = one_ahead | (read_hot[b][f] & phase_one_ahead[f]);
+        read_base = read_base | (phase_read_base[f] & {8{read_hot[b][f]}});
+        read_flags = read_flags | (phase_read_flags[f] & {4{read_hot[b][f]}});
+        same_slot = same_slot | (read_hot[b][f] & phase_same[f]);
       end
     end
 
@@ -793,14 +815,14 @@ module rtr_slot_table
           logic read_match;
           write_match = (p == 6) ? (write_who[2:1] == 2'b11) : (write_who == 3'(p));
           read_match = (p == 6) ? (read_who[2:1] == 2'b11) : (read_who == 3'(p));
-          offer_select[p][v] = write_any & write_match & ~reset_q[p] & (bank_vc[b] == 1'(v));
-          room_select[p][v] = read_any & read_match & ~reset_q[p] & (bank_vc[b] == 1'(v));
+          offer_select[p][v] = write_any & write_match & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
+          taken_select[b][p][v] = write_any & (write_who == 3'(p)) & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
+          room_select[p][v] = read_any & read_match & ~reset_q[p] & (read_hot[b][3] == 1'(v));
         end
       end
     end
 
     // write, never beyond the slot
-    assign write_input[b] = write_who;
     assign take[b] = |(offer_select & in_word_valid);
     assign write_enable[b] = take[b] & (write_at != 6'(WORDS_MAX));
     assign write_address[b] = write_base + 8'(write_at);
@@ -833,8 +855,6 @@ module rtr_slot_table
     end
 
     // The last word written is read only once the input result is known, so no reader sends it early.
-    assign two_ahead = (7'(read_at) + 7'd2) <= 7'(read_limit);
-    assign one_ahead = (7'(read_at) + 7'd1) == 7'(read_limit);
     assign ready_now = two_ahead | (one_ahead & read_flags[0]);
     assign ready_on_take = one_ahead & same_slot;
     assign room_pick = |(room_select & out_word_ready);
@@ -866,15 +886,17 @@ module rtr_slot_table
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic ended_next;
-      ended_next = busy[s] & ~(writing[s] & ~end_pulse[s] & ~writer_reset[s]);
-      last_next[s] = owned[s] & ~reader_reset[s] & ~ack_hit[s] & ended_next & ((7'(read_count[s]) + 7'd1) == 7'(write_count[s]));
+      logic last_word;
+      logic write_done;
+      last_word = busy[s] & owned[s] & ~reader_reset[s] & ~ack_hit[s] & slot_one_ahead[s];
+      write_done = ~writing[s] | writer_reset[s];
+      last_next[s] = last_word & (write_done | (filling[s] & end_hit[s]));
     end
     for (int b = 0; b < NBANKS; b++) begin
       last_reader_next[b] = '0;
       for (int k = 0; k < BANK_SLOTS; k++) begin
         for (int o = 0; o < 7; o++) begin
-          last_reader_next[b][o] = last_reader_next[b][o] | (bank_hot[b][(slot_phase(k) + 3) % 4] & last_next[b * BANK_SLOTS + k] & (reader[b * BANK_SLOTS + k] == 3'(o)));
+          last_reader_next[b][o] = last_reader_next[b][o] | (read_hot[b][(slot_phase(k) + 3) % 4] & last_next[b * BANK_SLOTS + k] & (reader[b * BANK_SLOTS + k] == 3'(o)));
         end
       end
     end
@@ -889,12 +911,11 @@ module rtr_slot_table
   end
 
   // read events per output channel
+  // the bank and port copies of the phase are equal, so a bank's channel is the port's
   always_comb begin
     taken_next = '0;
     for (int b = 0; b < NBANKS; b++) begin
-      for (int o = 0; o < 7; o++) begin
-        taken_next[o][port_vc[o]] = taken_next[o][port_vc[o]] | (take[b] & (write_input[b] == 3'(o)));
-      end
+      taken_next = taken_next | (taken_select[b] & in_word_valid);
     end
     for (int o = 0; o < 7; o++) begin
       logic last_any;

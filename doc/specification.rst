@@ -379,16 +379,6 @@ bank serves each output one cycle ahead, from the output number that travels
 with the read, so the registered data reaches the port's egress FIFO through a
 single AND-OR level. The index and flags of the word travel with the read as
 well and are registered per output in the exit switch in the same cycle.
-
-The slot table prepares the bank's inputs from its own state a cycle ahead
-wherever the timing needs it. It loads a one-hot register beside the entry
-switch with the input that writes each bank in the next cycle, so the write
-data passes only an AND-OR from the ports to the bank's input register. The
-read of word 0 that follows a grant is recorded in a register of the slot
-table, one bit per slot, at the edge that records the grant. In the next
-cycle the bank selects the slot's first row and the granted output behind its
-own input registers, so the SRAM reads word 0 in the same cycle as it would
-from an address register loaded with the grant.
 Each bank holds SB = SLOTS/8 slots of 40 rows, slot k starting at row 40k.
 Slot number s = bank x SB + k. The highest slot of every bank
 (k = SB - 1) is that bank's priority slot, and the others are normal slots.
@@ -439,6 +429,16 @@ only while its partner is not being read. These rules have no effect at 32
 slots. Phase 3 is reserved for the priority slot, so a priority packet always
 finds a free read and write phase in its bank however many normal packets the
 bank is serving.
+
+The entry switch selects the input that writes each bank from a one-hot
+register. The slot table loads it a cycle ahead with the writer of the next
+phase's slot, or with the input of the claim in progress when that slot is
+free, so the write data passes only an AND-OR from the ports to the bank's
+input register. The read of word 0 that follows a grant is recorded in a
+register of the slot table, one bit per slot, at the edge that records the
+grant. In the next cycle the bank selects the slot's first row and the granted
+output behind its own input registers, so the SRAM reads word 0 in the same
+cycle as it would from an address register loaded with the grant.
 
 Claims
 ~~~~~~

@@ -643,7 +643,7 @@ module rtr_slot_table
   logic [SLOTS-1:0][3:0] read_state;
   logic [7:0] take;
   logic [7:0] issue;
-  logic [NBANKS-1:0][6:0][1:0] offer_select;
+  logic [NBANKS-1:0][6:0][1:0] taken_select;
   logic [6:0][1:0] taken_next;
 
   // The read side has a phase copy of its own, because one copy per bank drove both sides'
@@ -740,6 +740,7 @@ module rtr_slot_table
     logic                  owned_last;
     logic [3:0][2:0]       next_writer;
     logic [2:0]            write_who_next;
+    logic [6:0][1:0]       offer_select;
     logic [6:0][1:0]       room_select;
     logic                  room_pick;
     logic                  ready_now;
@@ -805,18 +806,24 @@ module rtr_slot_table
     end
 
     // The port handshakes arrive late, so the writing and reading input and channel are
-    // decoded first, and each handshake passes only an AND-OR.
+    // decoded first, and each handshake passes only an AND-OR. Index 7 stands for port 6,
+    // as in pick7.
     always_comb begin
       for (int p = 0; p < 7; p++) begin
         for (int v = 0; v < 2; v++) begin
-          offer_select[b][p][v] = write_any & (write_who == 3'(p)) & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
-          room_select[p][v] = read_any & (read_who == 3'(p)) & ~reset_q[p] & (read_hot[b][3] == 1'(v));
+          logic write_match;
+          logic read_match;
+          write_match = (p == 6) ? (write_who[2:1] == 2'b11) : (write_who == 3'(p));
+          read_match = (p == 6) ? (read_who[2:1] == 2'b11) : (read_who == 3'(p));
+          offer_select[p][v] = write_any & write_match & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
+          taken_select[b][p][v] = write_any & (write_who == 3'(p)) & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
+          room_select[p][v] = read_any & read_match & ~reset_q[p] & (read_hot[b][3] == 1'(v));
         end
       end
     end
 
     // write, never beyond the slot
-    assign take[b] = |(offer_select[b] & in_word_valid);
+    assign take[b] = |(offer_select & in_word_valid);
     assign write_enable[b] = take[b] & (write_at != 6'(WORDS_MAX));
     assign write_address[b] = write_base + 8'(write_at);
     assign write_next[b] = write_at + 6'd1;
@@ -904,11 +911,11 @@ module rtr_slot_table
   end
 
   // read events per output channel
-  // A word is taken on the channel of its bank's phase, which is also its input's phase.
+  // the bank and port copies of the phase are equal, so a bank's channel is the port's
   always_comb begin
     taken_next = '0;
     for (int b = 0; b < NBANKS; b++) begin
-      taken_next = taken_next | (offer_select[b] & in_word_valid);
+      taken_next = taken_next | (taken_select[b] & in_word_valid);
     end
     for (int o = 0; o < 7; o++) begin
       logic last_any;

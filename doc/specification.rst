@@ -377,7 +377,8 @@ reads, and read data appears on ``B_DOUT`` after the clock edge of the read.
 The read data is registered next to the SRAM. The exit switch decodes which
 bank serves each output one cycle ahead, from the output number that travels
 with the read, so the registered data reaches the port's egress FIFO through a
-single AND-OR level.
+single AND-OR level. The index and flags of the word travel with the read as
+well and are registered per output in the exit switch in the same cycle.
 Each bank holds SB = SLOTS/8 slots of 40 rows, slot k starting at row 40k.
 Slot number s = bank x SB + k. The highest slot of every bank
 (k = SB - 1) is that bank's priority slot, and the others are normal slots.
@@ -390,8 +391,8 @@ writes at most one word and reads at most one word per phase, so a slot moves
 one word per frame in each direction, which is the link rate. At 32 slots each
 normal slot of a bank has a phase of its own. At 40 and 48 slots two normal
 slots of a bank share a phase and are phase partners. The slot table keeps
-copies of the phase, one for every bank and every port, which are reset and
-advanced together with the counter.
+copies of the phase, two for every bank (its write and its read side) and one
+for every port, which are reset and advanced together with the counter.
 
 .. list-table:: Bank schedule
    :header-rows: 1
@@ -428,6 +429,16 @@ only while its partner is not being read. These rules have no effect at 32
 slots. Phase 3 is reserved for the priority slot, so a priority packet always
 finds a free read and write phase in its bank however many normal packets the
 bank is serving.
+
+The entry switch selects the input that writes each bank from a one-hot
+register. The slot table loads it a cycle ahead with the writer of the next
+phase's slot, or with the input of the claim in progress when that slot is
+free, so the write data passes only an AND-OR from the ports to the bank's
+input register. The read of word 0 that follows a grant is recorded in a
+register of the slot table, one bit per slot, at the edge that records the
+grant. In the next cycle the bank selects the slot's first row and the granted
+output behind its own input registers, so the SRAM reads word 0 in the same
+cycle as it would from an address register loaded with the grant.
 
 Claims
 ~~~~~~
@@ -889,15 +900,14 @@ cycle of margin for a normal packet:
   clearing ``fabN_tx_oe``, which would cost two more cycles.
 * REQUEST, GRANT and ``fabN_tx_oe`` are loaded into their transmit registers
   straight from the synchronizer outputs, with no further core register.
-* When the slot's read phase comes next, the bank's read address register is
-  loaded at the same clock edge that records the grant. Word 0 is written in
-  the slot's first phase after the claim, and its read must follow one frame
-  later. A normal packet is given a free slot whose phase comes two cycles
-  after the claim's second stage, or three when that is phase 3, so with a
-  slot of that phase free word 0 is written in cycle 13 or 14 and read in
-  cycle 17 or 18. With a register
-  between the grant and the address the read can slip to cycle 19 and the
-  latency to 24.
+* When the slot's read phase comes next, the read of word 0 is recorded at the
+  same clock edge as the grant, and the SRAM reads the word in the next cycle.
+  Word 0 is written in the slot's first phase after the claim, and its read
+  must follow one frame later. A normal packet is given a free slot whose
+  phase comes two cycles after the claim's second stage, or three when that
+  is phase 3, so with a slot of that phase free word 0 is written in cycle 13
+  or 14 and read in cycle 17 or 18. One more cycle between the grant and the
+  SRAM read can let the read slip to cycle 19 and the latency to 24.
 
 A priority slot always has phase 3, so word 0 of a priority packet is written
 in cycle 12 to 15. At the worst phase its read comes in cycle 19, and the

@@ -54,6 +54,7 @@ module rtr_buffer
   end
 
   logic [SLOTS-1:0]      slot_ready;
+  logic [SLOTS-1:0]      slot_bad_next;
   logic [SLOTS-1:0][6:0] slot_best;
   logic [SLOTS-1:0][6:0] slot_nofar;
   logic [SLOTS-1:0]      grant;
@@ -122,6 +123,7 @@ module rtr_buffer
     .out_ack(out_ack),
     .out_nack(out_nack),
     .slot_ready(slot_ready),
+    .slot_bad_next(slot_bad_next),
     .slot_best(slot_best),
     .slot_nofar(slot_nofar),
     .grant(grant),
@@ -160,6 +162,7 @@ module rtr_buffer
     .out_ack(out_ack),
     .out_nack(out_nack),
     .slot_ready(slot_ready),
+    .slot_bad_next(slot_bad_next),
     .slot_best(slot_best),
     .slot_nofar(slot_nofar),
     .issue_last(issue_last),

@@ -10,6 +10,7 @@ module rtr_output_allocator
   input  logic [6:0][1:0]       out_ack,
   input  logic [6:0][1:0]       out_nack,
   input  logic [SLOTS-1:0]      slot_ready,
+  input  logic [SLOTS-1:0]      slot_bad_next,
   input  logic [SLOTS-1:0][6:0] slot_best,
   input  logic [SLOTS-1:0][6:0] slot_nofar,
   input  logic [6:0][1:0]       issue_last,
@@ -58,6 +59,27 @@ module rtr_output_allocator
     return b * BANK_SLOTS + BANK_SLOTS - 1;
   endfunction
 
+  function automatic bit has_partner(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k == BANK_SLOTS - 1) begin
+      return 1'b0;
+    end
+    return (k + 3 <= BANK_SLOTS - 2) || (k >= 3);
+  endfunction
+
+  function automatic int partner_of(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k + 3 <= BANK_SLOTS - 2) begin
+      return s + 3;
+    end
+    if (k >= 3) begin
+      return s - 3;
+    end
+    return s;
+  endfunction
+
   function automatic int pair_low(int i);
     return (i / PAIRS_PER_BANK) * BANK_SLOTS + (i % PAIRS_PER_BANK);
   endfunction
@@ -68,7 +90,8 @@ module rtr_output_allocator
   logic [6:0][1:0]      answer;
   logic [6:0][1:0]      granted_any;
   logic [6:0][1:0]      free;
-  logic [6:0][1:0]      free_soon;
+  logic [6:0][1:0]      free_now;
+  logic [6:0][1:0]      free_after;
 
   logic [SLOTS-1:0]      has_free;
   logic [SLOTS-1:0][6:0] choice;
@@ -78,6 +101,7 @@ module rtr_output_allocator
 
   // presentation register
   logic [SLOTS-1:0]      request_q;
+  logic [SLOTS-1:0]      offer_q;
   logic [SLOTS-1:0][6:0] choice_q;
   logic [SLOTS-1:0]      nofar_q;
   logic [SLOTS-1:0]      waited_q;
@@ -150,7 +174,8 @@ module rtr_output_allocator
   always_comb begin
     for (int o = 0; o < 7; o++) begin
       for (int v = 0; v < 2; v++) begin
-        free_soon[o][v] = open_q[o][v] & (~reading[o][v] | issue_last[o][v]);
+        free_now[o][v] = open_q[o][v] & ~reading[o][v];
+        free_after[o][v] = open_q[o][v] & reading[o][v];
       end
     end
   end
@@ -158,16 +183,21 @@ module rtr_output_allocator
   // best path first, then no-farther
   // An output whose last word is issued now is presented already, so the next packet
   // is granted in the following cycle and its first read follows within a frame.
+  // The issue of the last word comes late from the ports, so it enters each set last.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [6:0] free_set;
+      logic [6:0] now_set;
+      logic [6:0] after_set;
+      logic [6:0] last_set;
       logic [6:0] best_free;
       logic [6:0] nofar_free;
       for (int o = 0; o < 7; o++) begin
-        free_set[o] = free_soon[o][is_priority(s)];
+        now_set[o] = free_now[o][is_priority(s)];
+        after_set[o] = free_after[o][is_priority(s)];
+        last_set[o] = issue_last[o][is_priority(s)];
       end
-      best_free = slot_best[s] & free_set;
-      nofar_free = slot_nofar[s] & free_set;
+      best_free = (slot_best[s] & now_set) | (slot_best[s] & after_set & last_set);
+      nofar_free = (slot_nofar[s] & now_set) | (slot_nofar[s] & after_set & last_set);
       choice_nofar[s] = ~(|best_free);
       choice[s] = (|best_free) ? lowest7(best_free) : lowest7(nofar_free);
       has_free[s] = (|best_free) | (|nofar_free);
@@ -206,21 +236,31 @@ module rtr_output_allocator
   // A slot that found no free output counts as stalled one cycle later, which keeps the
   // output state off the path to the stalled flag.
   logic [SLOTS-1:0] route_set;
+  logic [SLOTS-1:0] partner_grant;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       route_set[s] = (|slot_best[s]) | (|slot_nofar[s]);
+      partner_grant[s] = 1'b0;
+      if (has_partner(s)) begin
+        partner_grant[s] = grant[partner_of(s)];
+      end
     end
   end
 
+  // A presented slot stays eligible into the next cycle unless it is granted, its partner is
+  // granted or it turns bad, so the offer to the arbiters drops exactly these cases and
+  // needs no check against the slot state of the arbitration cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= '0;
+      offer_q <= '0;
       choice_q <= '0;
       nofar_q <= '0;
       waited_q <= '0;
     end else begin
       request_q <= present & has_free & ~grant;
+      offer_q <= present & has_free & ~grant & ~partner_grant & ~slot_bad_next;
       choice_q <= choice;
       nofar_q <= choice_nofar;
       waited_q <= present & ~has_free & ~grant & route_set;
@@ -229,15 +269,14 @@ module rtr_output_allocator
 
   assign present_request = request_q;
 
-  // arbiter requests, checked again against this cycle's state; an output that is not free
-  // disables its arbiter, which then neither grants nor moves on
+  // an output that is not free disables its arbiter, which then neither grants nor moves on
   always_comb begin
     for (int o = 0; o < 7; o++) begin
       for (int i = 0; i < NORMAL; i++) begin
-        normal_request[o][i] = request_q[normal_slot(i)] & slot_ready[normal_slot(i)] & choice_q[normal_slot(i)][o];
+        normal_request[o][i] = offer_q[normal_slot(i)] & choice_q[normal_slot(i)][o];
       end
       for (int b = 0; b < NBANKS; b++) begin
-        priority_request[o][b] = request_q[priority_slot(b)] & slot_ready[priority_slot(b)] & choice_q[priority_slot(b)][o];
+        priority_request[o][b] = offer_q[priority_slot(b)] & choice_q[priority_slot(b)][o];
       end
     end
   end

@@ -8,15 +8,6 @@ module rtr_round_robin #(
   output logic [N-1:0] grant
 );
 
-  function automatic int index_width(int count);
-    int width;
-    width = 1;
-    while ((1 << width) < count) begin
-      width = width + 1;
-    end
-    return width;
-  endfunction
-
   // one-hot of the lowest set bit, prefix OR in log depth
   function automatic logic [N-1:0] lowest(logic [N-1:0] bits);
     logic [N-1:0] below;
@@ -27,18 +18,10 @@ module rtr_round_robin #(
     return bits & ~below;
   endfunction
 
-  localparam int W = index_width(N);
-
-  logic [W-1:0] last;
+  // requests above the last grant, kept as a mask so that no index compare precedes the choice
   logic [N-1:0] above;
+  logic [N-1:0] above_next;
   logic [N-1:0] upper;
-  logic [W-1:0] grant_index;
-
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      above[i] = W'(i) > last;
-    end
-  end
 
   assign upper = request & above;
 
@@ -46,17 +29,17 @@ module rtr_round_robin #(
   assign grant = ((|upper) ? lowest(upper) : lowest(request)) & {N{enable}};
 
   always_comb begin
-    grant_index = '0;
-    for (int i = 0; i < N; i++) begin
-      grant_index = grant_index | (W'(i) & {W{grant[i]}});
+    above_next = grant << 1;
+    for (int span = 1; span < N; span = span * 2) begin
+      above_next = above_next | (above_next << span);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last <= '0;
+      above <= {{(N - 1){1'b1}}, 1'b0};
     end else if (enable && |request) begin
-      last <= grant_index;
+      above <= above_next;
     end
   end
 

@@ -28,6 +28,7 @@ module rtr_slot_table
   input  logic [6:0][1:0]       out_nack,
 
   output logic [SLOTS-1:0]      slot_ready,
+  output logic [SLOTS-1:0]      slot_bad_next,
   output logic [SLOTS-1:0][6:0] slot_best,
   output logic [SLOTS-1:0][6:0] slot_nofar,
   input  logic [SLOTS-1:0]      grant,
@@ -145,6 +146,30 @@ module rtr_slot_table
     return port;
   endfunction
 
+  // Prefer the phase two cycles on from the base, when the input first offers word 0 after
+  // the answer or after the end of its open packet; a later phase leaves a gap at the packet
+  // boundary that the input never makes up at the link rate. Priority slots all have phase 3.
+  function automatic logic [3:0] choose_phase(logic [1:0] base, logic [3:0] open, logic priority_class);
+    logic [3:0] in_turn;
+    logic [3:0] turn;
+    logic [3:0] choice;
+    for (int d = 0; d < 4; d++) begin
+      in_turn[d] = open[2'(base + 2'(d + 2))] & (2'(base + 2'(d + 2)) != 2'd3);
+    end
+    turn[0] = in_turn[0];
+    turn[1] = in_turn[1] & ~in_turn[0];
+    turn[2] = in_turn[2] & ~(|in_turn[1:0]);
+    turn[3] = in_turn[3] & ~(|in_turn[2:0]);
+    choice = '0;
+    for (int d = 0; d < 4; d++) begin
+      choice[2'(base + 2'(d + 2))] = turn[d];
+    end
+    if (priority_class) begin
+      choice = {open[3], 3'b000};
+    end
+    return choice;
+  endfunction
+
   function automatic logic [PAIRS-1:0] priority_pairs();
     logic [PAIRS-1:0] bits;
     for (int q = 0; q < PAIRS; q++) begin
@@ -158,6 +183,7 @@ module rtr_slot_table
   // slot state
   logic [SLOTS-1:0]       busy;
   logic [SLOTS-1:0]       writing;
+  logic [SLOTS-1:0]       writing_q;
   logic [SLOTS-1:0]       ahead;
   logic [SLOTS-1:0]       good;
   logic [SLOTS-1:0][2:0]  writer;
@@ -180,6 +206,13 @@ module rtr_slot_table
   logic [SLOTS-1:0][5:0]  read_count;
   logic [SLOTS-1:0][1:0]  backoff;
   logic [SLOTS-1:0][2:0]  age;
+
+  // A claimed slot is marked writing without the stalled match. A refused claim masks the
+  // mark in the next cycle, which then clears it, so the match stays off the slot registers.
+  logic [SLOTS-1:0]       claim_init_q;
+  logic                   refused_q;
+
+  assign writing = writing_q & ~(claim_init_q & {SLOTS{refused_q}});
 
   // the slot that takes words, routes and ends for its input
   logic [SLOTS-1:0]       filling;
@@ -279,28 +312,33 @@ module rtr_slot_table
   // matches them against the stalled slots, picks the slot and answers, so a claim
   // is answered at the second edge after it is picked.
   logic [PAIRS-1:0]       claim_request;
+  logic [PAIRS-1:0]       claim_allow;
   logic [PAIRS-1:0]       claim_pick;
   logic [PAIRS-1:0]       pick_q;
   logic [14:0]            pick_sender;
   logic [14:0]            pick_dest;
   logic [PAIRS-1:0]       claim_done_next;
   logic [PAIRS-1:0]       end_by_pair;
+  logic [PAIRS-1:0]       pair_reset;
   logic                   claim_live;
   logic [2:0]             claim_port;
   logic                   claim_priority;
   logic [14:0]            claim_sender;
   logic [14:0]            claim_dest;
-  logic [1:0]             base_phase;
+  logic [14:0]            claim_sender_d;
+  logic [14:0]            claim_dest_d;
   logic                   claim_open;
   logic                   claim_refused;
   logic                   claim_ok;
+  logic                   answer_ok;
   logic [SLOTS-1:0]       stalled_match;
   logic [SLOTS-1:0]       open_slot;
   logic [3:0][SLOTS-1:0]  phase_candidate;
   logic [3:0]             open_by_phase;
-  logic [3:0]             open_in_turn;
-  logic [3:0]             turn_pick;
-  logic [3:0]             phase_choice;
+  logic [3:0]             choice_behind;
+  logic [3:0]             choice_direct;
+  logic [SLOTS-1:0]       slot_behind;
+  logic [SLOTS-1:0]       slot_direct;
   logic [SLOTS-1:0]       claim_slot;
   logic [SLOTS-1:0]       claim_init;
   logic [SLOTS-1:0][6:0]  writer_hot;
@@ -312,10 +350,13 @@ module rtr_slot_table
   logic [1:0]             open_phase_q;
 
   // first stage
+  // The request mask is registered from the next state of the port reset, the answer and
+  // the pick, so the arbiter starts from the inputs' own flops.
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_request[q] = in_claim_req[q / 2][q % 2] & ~reset_q[q / 2] & ~in_claim_done[q / 2][q % 2] & ~pick_q[q];
+      claim_request[q] = in_claim_req[q / 2][q % 2] & claim_allow[q];
       end_by_pair[q] = in_end_valid[q / 2][q % 2];
+      pair_reset[q] = port_reset[q / 2];
     end
   end
 
@@ -331,6 +372,7 @@ module rtr_slot_table
 
   // Open packet of every input and channel, and its phase. Only this claim or its end
   // can change it before the second stage, so the second stage checks just the end.
+  // A pair in port reset is never picked, so the reset is left out here.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int p = 0; p < 7; p++) begin
@@ -348,7 +390,7 @@ module rtr_slot_table
           phase = phase | (2'(slot_phase(s)) & {2{writer_hot[s][q / 2]}});
         end
       end
-      pair_open[q] = open & ~in_end_valid[q / 2][q % 2] & ~reset_q[q / 2];
+      pair_open[q] = open & ~in_end_valid[q / 2][q % 2];
       pair_phase[q] = phase;
     end
   end
@@ -366,9 +408,12 @@ module rtr_slot_table
     end
   end
 
+  // the pick is kept only for a port that is not in reset in the second stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      claim_allow <= '1;
       pick_q <= '0;
+      claim_live <= 1'b0;
       claim_port <= '0;
       claim_priority <= 1'b0;
       claim_sender <= '0;
@@ -376,7 +421,9 @@ module rtr_slot_table
       open_q <= 1'b0;
       open_phase_q <= '0;
     end else begin
-      pick_q <= claim_pick;
+      claim_allow <= ~pair_reset & ~claim_done_next & ~claim_pick;
+      pick_q <= claim_pick & ~pair_reset;
+      claim_live <= |(claim_pick & ~pair_reset);
       if (|claim_pick) begin
         claim_port <= encode_port(claim_pick);
         claim_priority <= |(claim_pick & PRIORITY_PAIRS);
@@ -391,7 +438,6 @@ module rtr_slot_table
   // second stage
   // phase of the open packet of the picked input and channel, else this cycle's
   assign claim_open = open_q & ~(|(pick_q & end_by_pair));
-  assign base_phase = claim_open ? open_phase_q : current_phase;
 
   // free slots whose partner is not being written, lowest of each phase
   always_comb begin
@@ -414,28 +460,19 @@ module rtr_slot_table
     end
   end
 
-  // Prefer the phase two cycles on from the base, when the input first offers word 0 after
-  // the answer or after the end of its open packet; a later phase leaves a gap at the packet
-  // boundary that the input never makes up at the link rate. Priority slots all have phase 3.
+  // The slot is chosen for both outcomes of the end check from flops, and the end of the
+  // open packet, which arrives late from the port, only selects between the two.
+  assign choice_behind = choose_phase(open_phase_q, open_by_phase, claim_priority);
+  assign choice_direct = choose_phase(current_phase, open_by_phase, claim_priority);
+
   always_comb begin
-    for (int d = 0; d < 4; d++) begin
-      open_in_turn[d] = open_by_phase[2'(base_phase + 2'(d + 2))] & (2'(base_phase + 2'(d + 2)) != 2'd3);
-    end
-    turn_pick[0] = open_in_turn[0];
-    turn_pick[1] = open_in_turn[1] & ~open_in_turn[0];
-    turn_pick[2] = open_in_turn[2] & ~(|open_in_turn[1:0]);
-    turn_pick[3] = open_in_turn[3] & ~(|open_in_turn[2:0]);
-    phase_choice = '0;
-    for (int d = 0; d < 4; d++) begin
-      phase_choice[2'(base_phase + 2'(d + 2))] = turn_pick[d];
-    end
-    if (claim_priority) begin
-      phase_choice = {open_by_phase[3], 3'b000};
-    end
-    claim_slot = '0;
+    slot_behind = '0;
+    slot_direct = '0;
     for (int f = 0; f < 4; f++) begin
-      claim_slot = claim_slot | (phase_candidate[f] & {SLOTS{phase_choice[f]}});
+      slot_behind = slot_behind | (phase_candidate[f] & {SLOTS{choice_behind[f]}});
+      slot_direct = slot_direct | (phase_candidate[f] & {SLOTS{choice_direct[f]}});
     end
+    claim_slot = claim_open ? slot_behind : slot_direct;
   end
 
   // A refused claim still takes its slot, which ends bad and is freed in the next cycle,
@@ -451,26 +488,37 @@ module rtr_slot_table
   end
 
   // A slot taken in the first cycle of a port reset ends bad in the next cycle and is freed.
-  assign claim_live = (|pick_q) & ~reset_q[claim_port];
   assign claim_init = claim_slot & {SLOTS{claim_live}};
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      claim_done_next[q] = pick_q[q] & ~reset_q[q / 2] & ~port_reset[q / 2];
+      claim_done_next[q] = pick_q[q] & ~pair_reset[q];
     end
   end
 
+  // The answer is registered once and gated by the done flags at the outputs, so the
+  // match does not fan out to every input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_claim_done <= '0;
-      in_claim_ok <= '0;
+      answer_ok <= 1'b0;
+      refused_q <= 1'b0;
+      claim_init_q <= '0;
+      claim_sender_d <= '0;
+      claim_dest_d <= '0;
     end else begin
       for (int q = 0; q < PAIRS; q++) begin
         in_claim_done[q / 2][q % 2] <= claim_done_next[q];
-        in_claim_ok[q / 2][q % 2] <= claim_done_next[q] & claim_ok;
       end
+      answer_ok <= claim_ok;
+      refused_q <= claim_refused;
+      claim_init_q <= claim_init;
+      claim_sender_d <= claim_sender;
+      claim_dest_d <= claim_dest;
     end
   end
+
+  assign in_claim_ok = in_claim_done & {PAIRS{answer_ok}};
 
   // Route decisions reach the slots over one bus per virtual channel, addressed by input.
   // A decision that loses waits in its channel's register, at most 6 cycles, well
@@ -631,6 +679,9 @@ module rtr_slot_table
       end
     end
   end
+
+  // slots that turn bad at the next edge, so the allocator drops their presented request
+  assign slot_bad_next = writer_reset | (end_pulse & ~end_good);
 
   assign slot_best = best;
   assign slot_nofar = nofar;
@@ -853,7 +904,7 @@ module rtr_slot_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
-      writing <= '0;
+      writing_q <= '0;
       ahead <= '0;
       good <= '0;
       writer <= '0;
@@ -881,20 +932,20 @@ module rtr_slot_table
         // input side; a claim behind an open packet waits for its end
         if (claim_init[s]) begin
           busy[s] <= 1'b1;
-          writing[s] <= ~claim_refused;
+          writing_q[s] <= 1'b1;
           ahead[s] <= claim_open;
           good[s] <= 1'b0;
           writer[s] <= claim_port;
-          sender[s] <= claim_sender;
-          dest[s] <= claim_dest;
           route_valid[s] <= 1'b0;
         end else begin
           if (ack_hit[s] | release_bad[s]) begin
             busy[s] <= 1'b0;
           end
           if (end_pulse[s] | writer_reset[s]) begin
-            writing[s] <= 1'b0;
+            writing_q[s] <= 1'b0;
             good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
+          end else begin
+            writing_q[s] <= writing[s];
           end
           if (promote[s] | writer_reset[s]) begin
             ahead[s] <= 1'b0;
@@ -902,6 +953,13 @@ module rtr_slot_table
           if (route_load[s]) begin
             route_valid[s] <= 1'b1;
           end
+        end
+
+        // The word 0 fields count only once the slot is stalled, which is never in the
+        // cycle after the claim, so they are taken then from a copy of the claim registers.
+        if (claim_init_q[s]) begin
+          sender[s] <= claim_sender_d;
+          dest[s] <= claim_dest_d;
         end
 
         // write count above zero and above one, kept apart for the grant path

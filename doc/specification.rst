@@ -554,6 +554,13 @@ never need to consult each other and a grant takes one cycle of about ten gate
 levels. A slot that finds all of its outputs busy counts as stalled from the
 next cycle, in the same way as one that loses arbitration.
 
+A slot presents in one cycle and is arbitrated in the next, from registers
+only. Between the two cycles a presented slot can become ineligible only by
+its own grant, by a grant to its phase partner or by its input ending bad.
+The registered request is dropped in exactly these cases, so the arbiters need
+no slot state of the arbitration cycle and the outcome is the same as with a
+check in that cycle.
+
 Each output has both virtual channels open at once. It sends priority words
 ahead of normal words, switching only between words, so a priority packet is
 embedded in a normal packet that is already leaving the port. The local

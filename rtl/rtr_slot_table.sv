@@ -266,20 +266,26 @@ module rtr_slot_table
   // Port resets and answers are taken one cycle late, as in the allocator, so that the
   // reset from the registers and the synchronized link state fan out from a flop here.
   // Only the claim answer sees the reset at once, because an input keeps its claim
-  // through a reset until answered.
+  // through a reset until answered. The copy for the writers and the route buses is
+  // kept inverted, so synthesis does not merge it with reset_q and each drives half the loads.
   logic [6:0]      reset_q;
+  logic [6:0]      input_running;
   logic [6:0][1:0] ack_q;
-  logic [6:0][1:0] nack_q;
+  logic [6:0][1:0] answer_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_q <= '0;
+      input_running <= '1;
       ack_q <= '0;
-      nack_q <= '0;
+      answer_q <= '0;
     end else begin
       reset_q <= port_reset;
+      input_running <= ~port_reset;
       ack_q <= out_ack;
-      nack_q <= out_nack;
+      for (int p = 0; p < 7; p++) begin
+        answer_q[p] <= (out_ack[p] | out_nack[p]) & {2{~port_reset[p]}};
+      end
     end
   end
 
@@ -532,6 +538,7 @@ module rtr_slot_table
   logic [PAIRS-1:0][15:0] route_held;
   logic [1:0][6:0]        route_offer_vc;
   logic [1:0][6:0]        route_pick_vc;
+  logic [1:0][6:0]        load_pick_vc;
   logic [1:0][15:0]       route_bus;
   logic                   route_any;
   logic [SLOTS-1:0]       route_load;
@@ -541,9 +548,9 @@ module rtr_slot_table
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      route_live[q] = in_route_valid[q / 2][q % 2] & ~reset_q[q / 2];
+      route_live[q] = in_route_valid[q / 2][q % 2] & input_running[q / 2];
       route_live_data[q] = {in_route_eject[q / 2][q % 2], in_route_fault[q / 2][q % 2], in_route_nofar[q / 2][q % 2], in_route_best[q / 2][q % 2]};
-      route_cancel[q] = reset_q[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
+      route_cancel[q] = ~input_running[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
     end
   end
 
@@ -557,6 +564,8 @@ module rtr_slot_table
     end
   end
 
+  // The arbiter is kept twice with the same requests and state, one copy for the buses and
+  // one for the slots' load enables, to halve the load on the late grant.
   for (genvar v = 0; v < 2; v++) begin : g_route
     rtr_round_robin #(
       .N(7)
@@ -567,24 +576,37 @@ module rtr_slot_table
       .request(route_offer_vc[v]),
       .grant(route_pick_vc[v])
     );
+
+    rtr_round_robin #(
+      .N(7)
+    ) load_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(1'b1),
+      .request(route_offer_vc[v]),
+      .grant(load_pick_vc[v])
+    );
   end
 
+  // An age eject uses the buses in a cycle without route decisions, never on a slot presenting
+  // an output, and drives the local output and the exception flag onto them.
+  assign eject_write = ~route_any & (|eject_candidate);
+
   always_comb begin
-    route_bus = '0;
+    for (int v = 0; v < 2; v++) begin
+      route_bus[v] = {eject_write, 8'd0, eject_write, 6'd0};
+    end
     for (int q = 0; q < PAIRS; q++) begin
       route_bus[q % 2] = route_bus[q % 2] | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {16{route_pick[q]}});
     end
   end
-
-  // an age eject uses the buses in a cycle without route decisions, never on a slot presenting an output
-  assign eject_write = ~route_any & (|eject_candidate);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic picked;
       picked = 1'b0;
       for (int p = 0; p < 7; p++) begin
-        picked = picked | (route_pick[2 * p + int'(is_priority(s))] & (writer[s] == 3'(p)));
+        picked = picked | (load_pick_vc[int'(is_priority(s))][p] & (writer[s] == 3'(p)));
       end
       route_load[s] = (filling[s] & picked) | (eject_write & eject_mark[s]);
     end
@@ -615,7 +637,7 @@ module rtr_slot_table
       for (int p = 0; p < 7; p++) begin
         end_offered[v][p] = in_end_valid[p][v];
         end_good_bits[v][p] = in_end_good[p][v];
-        answer_offered[v][p] = (ack_q[p][v] | nack_q[p][v]) & ~reset_q[p];
+        answer_offered[v][p] = answer_q[p][v];
         ack_offered[v][p] = ack_q[p][v];
       end
     end
@@ -634,6 +656,7 @@ module rtr_slot_table
   logic [SLOTS-1:0]      ack_hit;
   logic [SLOTS-1:0]      second_clear;
   logic [SLOTS-1:0]      release_bad;
+  logic [SLOTS-1:0]      freeing;
   logic [SLOTS-1:0]      waiting;
   logic [SLOTS-1:0]      may_read;
   logic [SLOTS-1:0]      fresh_ready;
@@ -654,7 +677,7 @@ module rtr_slot_table
       end_pulse[s] = filling[s] & end_hit[s];
       promote[s] = writing[s] & ahead[s] & end_hit[s];
       end_good[s] = pick7(end_good_bits[is_priority(s)], writer[s]);
-      writer_reset[s] = writing[s] & pick7(reset_q, writer[s]);
+      writer_reset[s] = writing[s] & ~pick7(input_running, writer[s]);
       reader_reset[s] = (held[s] | owned[s]) & pick7(reset_q, reader[s]);
       answered = pick7(answer_offered[is_priority(s)], reader[s]);
       answer_hit[s] = held[s] & ~second[s] & answered;
@@ -669,6 +692,10 @@ module rtr_slot_table
   end
 
   assign may_read = owned;
+
+  // Back-off, age and the stalled flag are cleared when the slot is freed rather than at the
+  // claim, so the claim reaches fewer registers. A free slot has no reader and no copy out.
+  assign freeing = ack_hit | release_bad;
 
   // eligible while the partner holds no read
   always_comb begin
@@ -938,7 +965,7 @@ module rtr_slot_table
           writer[s] <= claim_port;
           route_valid[s] <= 1'b0;
         end else begin
-          if (ack_hit[s] | release_bad[s]) begin
+          if (freeing[s]) begin
             busy[s] <= 1'b0;
           end
           if (end_pulse[s] | writer_reset[s]) begin
@@ -975,26 +1002,26 @@ module rtr_slot_table
 
         // route, or the local output after an age eject
         if (route_load[s]) begin
-          best[s] <= eject_write ? 7'b1000000 : route_bus[is_priority(s)][6:0];
-          nofar[s] <= eject_write ? 7'd0 : route_bus[is_priority(s)][13:7];
-          fault[s] <= ~eject_write & route_bus[is_priority(s)][14];
-          exception[s] <= eject_write | route_bus[is_priority(s)][15];
+          best[s] <= route_bus[is_priority(s)][6:0];
+          nofar[s] <= route_bus[is_priority(s)][13:7];
+          fault[s] <= route_bus[is_priority(s)][14];
+          exception[s] <= route_bus[is_priority(s)][15];
         end
 
-        if (claim_init[s] | grant[s]) begin
+        if (freeing[s] | grant[s]) begin
           stalled[s] <= 1'b0;
         end else if (stall[s]) begin
           stalled[s] <= 1'b1;
         end
 
         // reader side
-        if (claim_init[s] | reader_reset[s] | ack_hit[s] | read_done[s]) begin
+        if (reader_reset[s] | ack_hit[s] | read_done[s]) begin
           owned[s] <= 1'b0;
         end else if (grant[s]) begin
           owned[s] <= 1'b1;
         end
 
-        if (claim_init[s] | reader_reset[s] | answer_hit[s]) begin
+        if (reader_reset[s] | answer_hit[s]) begin
           held[s] <= 1'b0;
         end else if (grant[s]) begin
           held[s] <= 1'b1;
@@ -1021,7 +1048,7 @@ module rtr_slot_table
         end
 
         // a NACK or a reset of the output replays after the back-off, counted once the read has ended
-        if (claim_init[s]) begin
+        if (freeing[s]) begin
           backoff[s] <= '0;
         end else if ((answer_hit[s] & ~ack_hit[s]) | reader_reset[s]) begin
           backoff[s] <= 2'd2;
@@ -1029,7 +1056,7 @@ module rtr_slot_table
           backoff[s] <= backoff[s] - 2'd1;
         end
 
-        if (claim_init[s]) begin
+        if (freeing[s]) begin
           age[s] <= '0;
         end else if (age_tick & busy[s] & (age[s] != 3'd5)) begin
           age[s] <= age[s] + 3'd1;
@@ -1039,7 +1066,8 @@ module rtr_slot_table
   end
 
   // events and channel requests
-  logic [6:0] wanted;
+  logic [6:0]      wanted;
+  logic [1:0][6:0] eject_copy;
 
   always_comb begin
     wanted = output_granted;
@@ -1048,7 +1076,17 @@ module rtr_slot_table
     end
   end
 
-  // an exception counts when the host takes its last word
+  // An exception counts when the host takes its last word. The copies that wait for their
+  // answer are gathered by output channel from flops, so the answer only meets them there.
+  always_comb begin
+    eject_copy = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int p = 0; p < 7; p++) begin
+        eject_copy[is_priority(s)][p] = eject_copy[is_priority(s)][p] | (held[s] & ~second[s] & exception[s] & good[s] & (reader[s] == 3'(p)));
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_word_taken <= '0;
@@ -1058,7 +1096,7 @@ module rtr_slot_table
     end else begin
       in_word_taken <= taken_next;
       out_wanted <= wanted;
-      ev_eject <= |(ack_hit & exception & good);
+      ev_eject <= |(eject_copy & answer_offered & ack_offered);
       for (int o = 0; o < 7; o++) begin
         ev_pkt_out[o] <= (|ack_q[o]) & ~reset_q[o];
       end

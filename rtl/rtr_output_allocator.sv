@@ -141,16 +141,22 @@ module rtr_output_allocator
   // sees a grant only when its first word arrives.
   logic [6:0][1:0]      reading_next;
   logic [6:0][1:0][1:0] held_next;
+  logic [6:0][1:0]      full_if_granted;
+  logic [6:0][1:0]      full_if_idle;
   logic [6:0][1:0]      open_next;
   logic [6:0][1:0]      open_q;
 
+  // the window is full after this cycle when two packets stay unanswered, worked out for
+  // both outcomes of the grant so that the grant only selects
   always_comb begin
     for (int o = 0; o < 7; o++) begin
       for (int v = 0; v < 2; v++) begin
         answer[o][v] = (ack_q[o][v] | nack_q[o][v]) & ~reset_q[o] & (held_count[o][v] != 2'd0);
         reading_next[o][v] = ~reset_q[o] & ((reading[o][v] & ~issue_last[o][v]) | granted_any[o][v]);
         held_next[o][v] = reset_q[o] ? 2'd0 : held_count[o][v] + {1'b0, granted_any[o][v]} - {1'b0, answer[o][v]};
-        open_next[o][v] = out_open[o][v] & ~port_reset[o] & (held_next[o][v] != 2'd2);
+        full_if_granted[o][v] = ~reset_q[o] & (((held_count[o][v] == 2'd1) & ~answer[o][v]) | ((held_count[o][v] == 2'd2) & answer[o][v]));
+        full_if_idle[o][v] = ~reset_q[o] & (((held_count[o][v] == 2'd2) & ~answer[o][v]) | ((held_count[o][v] == 2'd3) & answer[o][v]));
+        open_next[o][v] = out_open[o][v] & ~port_reset[o] & ~(granted_any[o][v] ? full_if_granted[o][v] : full_if_idle[o][v]);
       end
     end
   end

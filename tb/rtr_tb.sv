@@ -717,6 +717,9 @@ module rtr_tb;
     logic [14:0] sender;
     logic [31:0] value;
     real cycles;
+    int first_tag;
+    int passed;
+    int passed_most;
 
     // every input at once
     pause_senders(1'b1);
@@ -818,6 +821,32 @@ module rtr_tb;
     answer_hold[3] = 0;
     answer_hold[5] = 0;
     drain(8000, "contention, every slot held");
+
+    // Every fabric input sends a burst to the host, which keeps the buffer full. The local
+    // output serves its waiting slots in round-robin order, so no packet is passed by more
+    // than about two rounds of the other normal slots.
+    first_tag = next_tag;
+    pause_senders(1'b1);
+    for (int i = 0; i < 16; i++)
+      for (int p = 0; p < 6; p++)
+        send(p, packet_to(0, pack_node(0, 0, 0), 8));
+    pause_senders(1'b0);
+    drain(30000, "contention, host flooded");
+    passed_most = 0;
+    for (int tag = first_tag; tag < next_tag; tag++) begin
+      if (records[tag].nacked != 0 || records[tag].first_out_ns < 0.0)
+        continue;
+      passed = 0;
+      for (int other = first_tag; other < next_tag; other++)
+        if (records[other].first_in_ns > records[tag].first_in_ns && records[other].first_out_ns >= 0.0
+            && records[other].first_out_ns < records[tag].first_out_ns)
+          passed++;
+      if (passed > passed_most)
+        passed_most = passed;
+    end
+    note($sformatf("contention: host flooded, a packet passed by at most %0d later ones", passed_most));
+    if (passed_most > 64)
+      fail($sformatf("contention: a packet to the host was passed by %0d later ones", passed_most));
   endtask
 
   // a neighbour stops in mid-packet, or never answers

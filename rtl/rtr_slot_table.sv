@@ -137,6 +137,15 @@ module rtr_slot_table
     return index[2] ? high : low;
   endfunction
 
+  function automatic logic [NBANKS-1:0] lowest_bank(logic [NBANKS-1:0] bits);
+    logic [NBANKS-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < NBANKS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
   function automatic logic [2:0] encode_port(logic [PAIRS-1:0] pick);
     logic [2:0] port;
     port = '0;
@@ -320,6 +329,7 @@ module rtr_slot_table
   logic [PAIRS-1:0]       claim_request;
   logic [PAIRS-1:0]       claim_allow;
   logic [PAIRS-1:0]       claim_pick;
+  logic [PAIRS-1:0]       field_pick;
   logic [PAIRS-1:0]       pick_q;
   logic [14:0]            pick_sender;
   logic [14:0]            pick_dest;
@@ -331,6 +341,8 @@ module rtr_slot_table
   logic                   claim_priority;
   logic [14:0]            claim_sender;
   logic [14:0]            claim_dest;
+  logic [14:0]            upper_sender_inverted;
+  logic [14:0]            upper_dest_inverted;
   logic [14:0]            claim_sender_d;
   logic [14:0]            claim_dest_d;
   logic                   claim_open;
@@ -366,6 +378,8 @@ module rtr_slot_table
     end
   end
 
+  // The arbiter is kept twice with the same requests and state, one copy for the word 0
+  // field select and one for the rest, to halve the load on the pick.
   rtr_round_robin #(
     .N(PAIRS)
   ) claim_arbiter (
@@ -374,6 +388,16 @@ module rtr_slot_table
     .enable(1'b1),
     .request(claim_request),
     .grant(claim_pick)
+  );
+
+  rtr_round_robin #(
+    .N(PAIRS)
+  ) field_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .request(claim_request),
+    .grant(field_pick)
   );
 
   // Open packet of every input and channel, and its phase. Only this claim or its end
@@ -407,8 +431,8 @@ module rtr_slot_table
     pick_open = 1'b0;
     pick_phase = '0;
     for (int q = 0; q < PAIRS; q++) begin
-      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
-      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
+      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{field_pick[q]}});
+      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{field_pick[q]}});
       pick_open = pick_open | (pair_open[q] & claim_pick[q]);
       pick_phase = pick_phase | (pair_phase[q] & {2{claim_pick[q]}});
     end
@@ -424,6 +448,8 @@ module rtr_slot_table
       claim_priority <= 1'b0;
       claim_sender <= '0;
       claim_dest <= '0;
+      upper_sender_inverted <= '1;
+      upper_dest_inverted <= '1;
       open_q <= 1'b0;
       open_phase_q <= '0;
     end else begin
@@ -435,6 +461,8 @@ module rtr_slot_table
         claim_priority <= |(claim_pick & PRIORITY_PAIRS);
         claim_sender <= pick_sender;
         claim_dest <= pick_dest;
+        upper_sender_inverted <= ~pick_sender;
+        upper_dest_inverted <= ~pick_dest;
         open_q <= pick_open;
         open_phase_q <= pick_phase;
       end
@@ -445,9 +473,9 @@ module rtr_slot_table
   // phase of the open packet of the picked input and channel, else this cycle's
   assign claim_open = open_q & ~(|(pick_q & end_by_pair));
 
-  // free slots whose partner is not being written, lowest of each phase
+  // Free slots whose partner is not being written, lowest of each phase. Slots are numbered
+  // bank by bank, so the lowest is the first of its phase in the lowest bank that has one.
   always_comb begin
-    open_by_phase = '0;
     for (int s = 0; s < SLOTS; s++) begin
       logic partner_writing;
       partner_writing = 1'b0;
@@ -455,14 +483,28 @@ module rtr_slot_table
         partner_writing = writing[partner_of(s)];
       end
       open_slot[s] = ~busy[s] & ~partner_writing;
-      open_by_phase[slot_phase(s)] = open_by_phase[slot_phase(s)] | open_slot[s];
     end
     for (int f = 0; f < 4; f++) begin
-      logic [SLOTS-1:0] in_phase;
-      for (int s = 0; s < SLOTS; s++) begin
-        in_phase[s] = open_slot[s] & (slot_phase(s) == f);
+      logic [NBANKS-1:0] bank_open;
+      logic [NBANKS-1:0] bank_first;
+      logic [SLOTS-1:0]  first_in_bank;
+      for (int b = 0; b < NBANKS; b++) begin
+        logic lower_open;
+        lower_open = 1'b0;
+        for (int k = 0; k < BANK_SLOTS; k++) begin
+          first_in_bank[b * BANK_SLOTS + k] = 1'b0;
+          if (slot_phase(k) == f) begin
+            first_in_bank[b * BANK_SLOTS + k] = open_slot[b * BANK_SLOTS + k] & ~lower_open;
+            lower_open = lower_open | open_slot[b * BANK_SLOTS + k];
+          end
+        end
+        bank_open[b] = lower_open;
       end
-      phase_candidate[f] = lowest(in_phase);
+      bank_first = lowest_bank(bank_open);
+      for (int s = 0; s < SLOTS; s++) begin
+        phase_candidate[f][s] = first_in_bank[s] & bank_first[s / BANK_SLOTS];
+      end
+      open_by_phase[f] = |bank_open;
     end
   end
 
@@ -482,10 +524,19 @@ module rtr_slot_table
   end
 
   // A refused claim still takes its slot, which ends bad and is freed in the next cycle,
-  // so the match stays off the path that selects the slot.
+  // so the match stays off the path that selects the slot. The upper half of the slots is
+  // matched against a copy of the fields, kept inverted so synthesis does not merge the two.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim_sender) & (dest[s] == claim_dest) & (is_priority(s) == claim_priority);
+      logic [14:0] match_sender;
+      logic [14:0] match_dest;
+      match_sender = claim_sender;
+      match_dest = claim_dest;
+      if (s >= SLOTS / 2) begin
+        match_sender = ~upper_sender_inverted;
+        match_dest = ~upper_dest_inverted;
+      end
+      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == match_sender) & (dest[s] == match_dest) & (is_priority(s) == claim_priority);
     end
     claim_refused = |stalled_match;
 
@@ -693,8 +744,9 @@ module rtr_slot_table
 
   assign may_read = owned;
 
-  // Back-off, age and the stalled flag are cleared when the slot is freed rather than at the
-  // claim, so the claim reaches fewer registers. A free slot has no reader and no copy out.
+  // The input result, route flag, back-off, age and stalled flag are cleared when the slot is
+  // freed rather than at the claim, so the claim reaches fewer registers. A free slot has no
+  // writer, reader or copy out, so none of them changes until the next claim.
   assign freeing = ack_hit | release_bad;
 
   // eligible while the partner holds no read
@@ -961,21 +1013,28 @@ module rtr_slot_table
           busy[s] <= 1'b1;
           writing_q[s] <= 1'b1;
           ahead[s] <= claim_open;
-          good[s] <= 1'b0;
           writer[s] <= claim_port;
-          route_valid[s] <= 1'b0;
         end else begin
           if (freeing[s]) begin
             busy[s] <= 1'b0;
           end
           if (end_pulse[s] | writer_reset[s]) begin
             writing_q[s] <= 1'b0;
-            good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
           end else begin
             writing_q[s] <= writing[s];
           end
           if (promote[s] | writer_reset[s]) begin
             ahead[s] <= 1'b0;
+          end
+        end
+
+        // input result and route flag, neither of which changes in the cycle of a claim
+        if (freeing[s]) begin
+          good[s] <= 1'b0;
+          route_valid[s] <= 1'b0;
+        end else begin
+          if (end_pulse[s] | writer_reset[s]) begin
+            good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
           end
           if (route_load[s]) begin
             route_valid[s] <= 1'b1;

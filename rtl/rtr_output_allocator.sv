@@ -59,27 +59,6 @@ module rtr_output_allocator
     return b * BANK_SLOTS + BANK_SLOTS - 1;
   endfunction
 
-  function automatic bit has_partner(int s);
-    int k;
-    k = s % BANK_SLOTS;
-    if (k == BANK_SLOTS - 1) begin
-      return 1'b0;
-    end
-    return (k + 3 <= BANK_SLOTS - 2) || (k >= 3);
-  endfunction
-
-  function automatic int partner_of(int s);
-    int k;
-    k = s % BANK_SLOTS;
-    if (k + 3 <= BANK_SLOTS - 2) begin
-      return s + 3;
-    end
-    if (k >= 3) begin
-      return s - 3;
-    end
-    return s;
-  endfunction
-
   function automatic int pair_low(int i);
     return (i / PAIRS_PER_BANK) * BANK_SLOTS + (i % PAIRS_PER_BANK);
   endfunction
@@ -247,10 +226,11 @@ module rtr_output_allocator
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       route_set[s] = (|slot_best[s]) | (|slot_nofar[s]);
-      partner_grant[s] = 1'b0;
-      if (has_partner(s)) begin
-        partner_grant[s] = grant[partner_of(s)];
-      end
+    end
+    partner_grant = '0;
+    for (int i = 0; i < PAIRS; i++) begin
+      partner_grant[pair_low(i)] = grant[pair_low(i) + 3];
+      partner_grant[pair_low(i) + 3] = grant[pair_low(i)];
     end
   end
 

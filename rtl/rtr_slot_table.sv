@@ -114,14 +114,6 @@ module rtr_slot_table
     return s;
   endfunction
 
-  function automatic logic [SLOTS-1:0] lowest(logic [SLOTS-1:0] bits);
-    logic [SLOTS-1:0] below;
-    below = bits << 1;
-    for (int span = 1; span < SLOTS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return bits & ~below;
-  endfunction
 
   function automatic logic pick7(logic [6:0] bits, logic [2:0] index);
     logic pair01;
@@ -137,13 +129,29 @@ module rtr_slot_table
     return index[2] ? high : low;
   endfunction
 
-  function automatic logic [NBANKS-1:0] lowest_bank(logic [NBANKS-1:0] bits);
-    logic [NBANKS-1:0] below;
-    below = bits << 1;
-    for (int span = 1; span < NBANKS; span = span * 2) begin
-      below = below | (below << span);
+  // Lowest set slot, found as the first set slot of the lowest bank that has one, because
+  // a priority chain over all slots runs the length of the slot table.
+  function automatic logic [SLOTS-1:0] lowest(logic [SLOTS-1:0] bits);
+    logic [NBANKS-1:0] bank_any;
+    logic [NBANKS-1:0] bank_below;
+    logic [SLOTS-1:0]  first;
+    for (int b = 0; b < NBANKS; b++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        first[b * BANK_SLOTS + k] = bits[b * BANK_SLOTS + k] & ~lower;
+        lower = lower | bits[b * BANK_SLOTS + k];
+      end
+      bank_any[b] = lower;
     end
-    return bits & ~below;
+    bank_below = bank_any << 1;
+    for (int span = 1; span < NBANKS; span = span * 2) begin
+      bank_below = bank_below | (bank_below << span);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      first[s] = first[s] & ~bank_below[s / BANK_SLOTS];
+    end
+    return first;
   endfunction
 
   function automatic logic [2:0] encode_port(logic [PAIRS-1:0] pick);
@@ -473,9 +481,9 @@ module rtr_slot_table
   // phase of the open packet of the picked input and channel, else this cycle's
   assign claim_open = open_q & ~(|(pick_q & end_by_pair));
 
-  // Free slots whose partner is not being written, lowest of each phase. Slots are numbered
-  // bank by bank, so the lowest is the first of its phase in the lowest bank that has one.
+  // free slots whose partner is not being written, lowest of each phase
   always_comb begin
+    open_by_phase = '0;
     for (int s = 0; s < SLOTS; s++) begin
       logic partner_writing;
       partner_writing = 1'b0;
@@ -483,28 +491,14 @@ module rtr_slot_table
         partner_writing = writing[partner_of(s)];
       end
       open_slot[s] = ~busy[s] & ~partner_writing;
+      open_by_phase[slot_phase(s)] = open_by_phase[slot_phase(s)] | open_slot[s];
     end
     for (int f = 0; f < 4; f++) begin
-      logic [NBANKS-1:0] bank_open;
-      logic [NBANKS-1:0] bank_first;
-      logic [SLOTS-1:0]  first_in_bank;
-      for (int b = 0; b < NBANKS; b++) begin
-        logic lower_open;
-        lower_open = 1'b0;
-        for (int k = 0; k < BANK_SLOTS; k++) begin
-          first_in_bank[b * BANK_SLOTS + k] = 1'b0;
-          if (slot_phase(k) == f) begin
-            first_in_bank[b * BANK_SLOTS + k] = open_slot[b * BANK_SLOTS + k] & ~lower_open;
-            lower_open = lower_open | open_slot[b * BANK_SLOTS + k];
-          end
-        end
-        bank_open[b] = lower_open;
-      end
-      bank_first = lowest_bank(bank_open);
+      logic [SLOTS-1:0] in_phase;
       for (int s = 0; s < SLOTS; s++) begin
-        phase_candidate[f][s] = first_in_bank[s] & bank_first[s / BANK_SLOTS];
+        in_phase[s] = open_slot[s] & (slot_phase(s) == f);
       end
-      open_by_phase[f] = |bank_open;
+      phase_candidate[f] = lowest(in_phase);
     end
   end
 

@@ -59,6 +59,27 @@ module rtr_output_allocator
     return b * BANK_SLOTS + BANK_SLOTS - 1;
   endfunction
 
+  function automatic bit has_partner(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k == BANK_SLOTS - 1) begin
+      return 1'b0;
+    end
+    return (k + 3 <= BANK_SLOTS - 2) || (k >= 3);
+  endfunction
+
+  function automatic int partner_of(int s);
+    int k;
+    k = s % BANK_SLOTS;
+    if (k + 3 <= BANK_SLOTS - 2) begin
+      return s + 3;
+    end
+    if (k >= 3) begin
+      return s - 3;
+    end
+    return s;
+  endfunction
+
   function automatic int pair_low(int i);
     return (i / PAIRS_PER_BANK) * BANK_SLOTS + (i % PAIRS_PER_BANK);
   endfunction
@@ -120,22 +141,16 @@ module rtr_output_allocator
   // sees a grant only when its first word arrives.
   logic [6:0][1:0]      reading_next;
   logic [6:0][1:0][1:0] held_next;
-  logic [6:0][1:0]      full_if_granted;
-  logic [6:0][1:0]      full_if_idle;
   logic [6:0][1:0]      open_next;
   logic [6:0][1:0]      open_q;
 
-  // the window is full after this cycle when two packets stay unanswered, worked out for
-  // both outcomes of the grant so that the grant only selects
   always_comb begin
     for (int o = 0; o < 7; o++) begin
       for (int v = 0; v < 2; v++) begin
         answer[o][v] = (ack_q[o][v] | nack_q[o][v]) & ~reset_q[o] & (held_count[o][v] != 2'd0);
         reading_next[o][v] = ~reset_q[o] & ((reading[o][v] & ~issue_last[o][v]) | granted_any[o][v]);
         held_next[o][v] = reset_q[o] ? 2'd0 : held_count[o][v] + {1'b0, granted_any[o][v]} - {1'b0, answer[o][v]};
-        full_if_granted[o][v] = ~reset_q[o] & (((held_count[o][v] == 2'd1) & ~answer[o][v]) | ((held_count[o][v] == 2'd2) & answer[o][v]));
-        full_if_idle[o][v] = ~reset_q[o] & (((held_count[o][v] == 2'd2) & ~answer[o][v]) | ((held_count[o][v] == 2'd3) & answer[o][v]));
-        open_next[o][v] = out_open[o][v] & ~port_reset[o] & ~(granted_any[o][v] ? full_if_granted[o][v] : full_if_idle[o][v]);
+        open_next[o][v] = out_open[o][v] & ~port_reset[o] & (held_next[o][v] != 2'd2);
       end
     end
   end
@@ -226,11 +241,10 @@ module rtr_output_allocator
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       route_set[s] = (|slot_best[s]) | (|slot_nofar[s]);
-    end
-    partner_grant = '0;
-    for (int i = 0; i < PAIRS; i++) begin
-      partner_grant[pair_low(i)] = grant[pair_low(i) + 3];
-      partner_grant[pair_low(i) + 3] = grant[pair_low(i)];
+      partner_grant[s] = 1'b0;
+      if (has_partner(s)) begin
+        partner_grant[s] = grant[partner_of(s)];
+      end
     end
   end
 

@@ -114,6 +114,14 @@ module rtr_slot_table
     return s;
   endfunction
 
+  function automatic logic [SLOTS-1:0] lowest(logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
 
   function automatic logic pick7(logic [6:0] bits, logic [2:0] index);
     logic pair01;
@@ -127,31 +135,6 @@ module rtr_slot_table
     low = index[1] ? pair23 : pair01;
     high = index[1] ? bits[6] : pair45;
     return index[2] ? high : low;
-  endfunction
-
-  // Lowest set slot, found as the first set slot of the lowest bank that has one, because
-  // a priority chain over all slots runs the length of the slot table.
-  function automatic logic [SLOTS-1:0] lowest(logic [SLOTS-1:0] bits);
-    logic [NBANKS-1:0] bank_any;
-    logic [NBANKS-1:0] bank_below;
-    logic [SLOTS-1:0]  first;
-    for (int b = 0; b < NBANKS; b++) begin
-      logic lower;
-      lower = 1'b0;
-      for (int k = 0; k < BANK_SLOTS; k++) begin
-        first[b * BANK_SLOTS + k] = bits[b * BANK_SLOTS + k] & ~lower;
-        lower = lower | bits[b * BANK_SLOTS + k];
-      end
-      bank_any[b] = lower;
-    end
-    bank_below = bank_any << 1;
-    for (int span = 1; span < NBANKS; span = span * 2) begin
-      bank_below = bank_below | (bank_below << span);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      first[s] = first[s] & ~bank_below[s / BANK_SLOTS];
-    end
-    return first;
   endfunction
 
   function automatic logic [2:0] encode_port(logic [PAIRS-1:0] pick);
@@ -283,26 +266,20 @@ module rtr_slot_table
   // Port resets and answers are taken one cycle late, as in the allocator, so that the
   // reset from the registers and the synchronized link state fan out from a flop here.
   // Only the claim answer sees the reset at once, because an input keeps its claim
-  // through a reset until answered. The copy for the writers and the route buses is
-  // kept inverted, so synthesis does not merge it with reset_q and each drives half the loads.
+  // through a reset until answered.
   logic [6:0]      reset_q;
-  logic [6:0]      input_running;
   logic [6:0][1:0] ack_q;
-  logic [6:0][1:0] answer_q;
+  logic [6:0][1:0] nack_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_q <= '0;
-      input_running <= '1;
       ack_q <= '0;
-      answer_q <= '0;
+      nack_q <= '0;
     end else begin
       reset_q <= port_reset;
-      input_running <= ~port_reset;
       ack_q <= out_ack;
-      for (int p = 0; p < 7; p++) begin
-        answer_q[p] <= (out_ack[p] | out_nack[p]) & {2{~port_reset[p]}};
-      end
+      nack_q <= out_nack;
     end
   end
 
@@ -337,7 +314,6 @@ module rtr_slot_table
   logic [PAIRS-1:0]       claim_request;
   logic [PAIRS-1:0]       claim_allow;
   logic [PAIRS-1:0]       claim_pick;
-  logic [PAIRS-1:0]       field_pick;
   logic [PAIRS-1:0]       pick_q;
   logic [14:0]            pick_sender;
   logic [14:0]            pick_dest;
@@ -349,8 +325,6 @@ module rtr_slot_table
   logic                   claim_priority;
   logic [14:0]            claim_sender;
   logic [14:0]            claim_dest;
-  logic [14:0]            upper_sender_inverted;
-  logic [14:0]            upper_dest_inverted;
   logic [14:0]            claim_sender_d;
   logic [14:0]            claim_dest_d;
   logic                   claim_open;
@@ -386,8 +360,6 @@ module rtr_slot_table
     end
   end
 
-  // The arbiter is kept twice with the same requests and state, one copy for the word 0
-  // field select and one for the rest, to halve the load on the pick.
   rtr_round_robin #(
     .N(PAIRS)
   ) claim_arbiter (
@@ -396,16 +368,6 @@ module rtr_slot_table
     .enable(1'b1),
     .request(claim_request),
     .grant(claim_pick)
-  );
-
-  rtr_round_robin #(
-    .N(PAIRS)
-  ) field_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(1'b1),
-    .request(claim_request),
-    .grant(field_pick)
   );
 
   // Open packet of every input and channel, and its phase. Only this claim or its end
@@ -439,8 +401,8 @@ module rtr_slot_table
     pick_open = 1'b0;
     pick_phase = '0;
     for (int q = 0; q < PAIRS; q++) begin
-      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{field_pick[q]}});
-      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{field_pick[q]}});
+      pick_sender = pick_sender | (in_claim_sender[q / 2][q % 2] & {15{claim_pick[q]}});
+      pick_dest = pick_dest | (in_claim_dest[q / 2][q % 2] & {15{claim_pick[q]}});
       pick_open = pick_open | (pair_open[q] & claim_pick[q]);
       pick_phase = pick_phase | (pair_phase[q] & {2{claim_pick[q]}});
     end
@@ -456,8 +418,6 @@ module rtr_slot_table
       claim_priority <= 1'b0;
       claim_sender <= '0;
       claim_dest <= '0;
-      upper_sender_inverted <= '1;
-      upper_dest_inverted <= '1;
       open_q <= 1'b0;
       open_phase_q <= '0;
     end else begin
@@ -469,8 +429,6 @@ module rtr_slot_table
         claim_priority <= |(claim_pick & PRIORITY_PAIRS);
         claim_sender <= pick_sender;
         claim_dest <= pick_dest;
-        upper_sender_inverted <= ~pick_sender;
-        upper_dest_inverted <= ~pick_dest;
         open_q <= pick_open;
         open_phase_q <= pick_phase;
       end
@@ -518,19 +476,10 @@ module rtr_slot_table
   end
 
   // A refused claim still takes its slot, which ends bad and is freed in the next cycle,
-  // so the match stays off the path that selects the slot. The upper half of the slots is
-  // matched against a copy of the fields, kept inverted so synthesis does not merge the two.
+  // so the match stays off the path that selects the slot.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [14:0] match_sender;
-      logic [14:0] match_dest;
-      match_sender = claim_sender;
-      match_dest = claim_dest;
-      if (s >= SLOTS / 2) begin
-        match_sender = ~upper_sender_inverted;
-        match_dest = ~upper_dest_inverted;
-      end
-      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == match_sender) & (dest[s] == match_dest) & (is_priority(s) == claim_priority);
+      stalled_match[s] = busy[s] & stalled[s] & (sender[s] == claim_sender) & (dest[s] == claim_dest) & (is_priority(s) == claim_priority);
     end
     claim_refused = |stalled_match;
 
@@ -583,7 +532,6 @@ module rtr_slot_table
   logic [PAIRS-1:0][15:0] route_held;
   logic [1:0][6:0]        route_offer_vc;
   logic [1:0][6:0]        route_pick_vc;
-  logic [1:0][6:0]        load_pick_vc;
   logic [1:0][15:0]       route_bus;
   logic                   route_any;
   logic [SLOTS-1:0]       route_load;
@@ -593,9 +541,9 @@ module rtr_slot_table
 
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
-      route_live[q] = in_route_valid[q / 2][q % 2] & input_running[q / 2];
+      route_live[q] = in_route_valid[q / 2][q % 2] & ~reset_q[q / 2];
       route_live_data[q] = {in_route_eject[q / 2][q % 2], in_route_fault[q / 2][q % 2], in_route_nofar[q / 2][q % 2], in_route_best[q / 2][q % 2]};
-      route_cancel[q] = ~input_running[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
+      route_cancel[q] = reset_q[q / 2] | (in_end_valid[q / 2][q % 2] & ~in_end_good[q / 2][q % 2]);
     end
   end
 
@@ -609,8 +557,6 @@ module rtr_slot_table
     end
   end
 
-  // The arbiter is kept twice with the same requests and state, one copy for the buses and
-  // one for the slots' load enables, to halve the load on the late grant.
   for (genvar v = 0; v < 2; v++) begin : g_route
     rtr_round_robin #(
       .N(7)
@@ -621,37 +567,24 @@ module rtr_slot_table
       .request(route_offer_vc[v]),
       .grant(route_pick_vc[v])
     );
-
-    rtr_round_robin #(
-      .N(7)
-    ) load_arbiter (
-      .clk(clk),
-      .rst_n(rst_n),
-      .enable(1'b1),
-      .request(route_offer_vc[v]),
-      .grant(load_pick_vc[v])
-    );
   end
 
-  // An age eject uses the buses in a cycle without route decisions, never on a slot presenting
-  // an output, and drives the local output and the exception flag onto them.
-  assign eject_write = ~route_any & (|eject_candidate);
-
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      route_bus[v] = {eject_write, 8'd0, eject_write, 6'd0};
-    end
+    route_bus = '0;
     for (int q = 0; q < PAIRS; q++) begin
       route_bus[q % 2] = route_bus[q % 2] | ((route_pending[q] ? route_held[q] : route_live_data[q]) & {16{route_pick[q]}});
     end
   end
+
+  // an age eject uses the buses in a cycle without route decisions, never on a slot presenting an output
+  assign eject_write = ~route_any & (|eject_candidate);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic picked;
       picked = 1'b0;
       for (int p = 0; p < 7; p++) begin
-        picked = picked | (load_pick_vc[int'(is_priority(s))][p] & (writer[s] == 3'(p)));
+        picked = picked | (route_pick[2 * p + int'(is_priority(s))] & (writer[s] == 3'(p)));
       end
       route_load[s] = (filling[s] & picked) | (eject_write & eject_mark[s]);
     end
@@ -682,7 +615,7 @@ module rtr_slot_table
       for (int p = 0; p < 7; p++) begin
         end_offered[v][p] = in_end_valid[p][v];
         end_good_bits[v][p] = in_end_good[p][v];
-        answer_offered[v][p] = answer_q[p][v];
+        answer_offered[v][p] = (ack_q[p][v] | nack_q[p][v]) & ~reset_q[p];
         ack_offered[v][p] = ack_q[p][v];
       end
     end
@@ -701,7 +634,6 @@ module rtr_slot_table
   logic [SLOTS-1:0]      ack_hit;
   logic [SLOTS-1:0]      second_clear;
   logic [SLOTS-1:0]      release_bad;
-  logic [SLOTS-1:0]      freeing;
   logic [SLOTS-1:0]      waiting;
   logic [SLOTS-1:0]      may_read;
   logic [SLOTS-1:0]      fresh_ready;
@@ -722,7 +654,7 @@ module rtr_slot_table
       end_pulse[s] = filling[s] & end_hit[s];
       promote[s] = writing[s] & ahead[s] & end_hit[s];
       end_good[s] = pick7(end_good_bits[is_priority(s)], writer[s]);
-      writer_reset[s] = writing[s] & ~pick7(input_running, writer[s]);
+      writer_reset[s] = writing[s] & pick7(reset_q, writer[s]);
       reader_reset[s] = (held[s] | owned[s]) & pick7(reset_q, reader[s]);
       answered = pick7(answer_offered[is_priority(s)], reader[s]);
       answer_hit[s] = held[s] & ~second[s] & answered;
@@ -737,11 +669,6 @@ module rtr_slot_table
   end
 
   assign may_read = owned;
-
-  // The input result, route flag, back-off, age and stalled flag are cleared when the slot is
-  // freed rather than at the claim, so the claim reaches fewer registers. A free slot has no
-  // writer, reader or copy out, so none of them changes until the next claim.
-  assign freeing = ack_hit | release_bad;
 
   // eligible while the partner holds no read
   always_comb begin
@@ -1007,28 +934,21 @@ module rtr_slot_table
           busy[s] <= 1'b1;
           writing_q[s] <= 1'b1;
           ahead[s] <= claim_open;
+          good[s] <= 1'b0;
           writer[s] <= claim_port;
+          route_valid[s] <= 1'b0;
         end else begin
-          if (freeing[s]) begin
+          if (ack_hit[s] | release_bad[s]) begin
             busy[s] <= 1'b0;
           end
           if (end_pulse[s] | writer_reset[s]) begin
             writing_q[s] <= 1'b0;
+            good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
           end else begin
             writing_q[s] <= writing[s];
           end
           if (promote[s] | writer_reset[s]) begin
             ahead[s] <= 1'b0;
-          end
-        end
-
-        // input result and route flag, neither of which changes in the cycle of a claim
-        if (freeing[s]) begin
-          good[s] <= 1'b0;
-          route_valid[s] <= 1'b0;
-        end else begin
-          if (end_pulse[s] | writer_reset[s]) begin
-            good[s] <= end_pulse[s] & end_good[s] & ~writer_reset[s];
           end
           if (route_load[s]) begin
             route_valid[s] <= 1'b1;
@@ -1055,26 +975,26 @@ module rtr_slot_table
 
         // route, or the local output after an age eject
         if (route_load[s]) begin
-          best[s] <= route_bus[is_priority(s)][6:0];
-          nofar[s] <= route_bus[is_priority(s)][13:7];
-          fault[s] <= route_bus[is_priority(s)][14];
-          exception[s] <= route_bus[is_priority(s)][15];
+          best[s] <= eject_write ? 7'b1000000 : route_bus[is_priority(s)][6:0];
+          nofar[s] <= eject_write ? 7'd0 : route_bus[is_priority(s)][13:7];
+          fault[s] <= ~eject_write & route_bus[is_priority(s)][14];
+          exception[s] <= eject_write | route_bus[is_priority(s)][15];
         end
 
-        if (freeing[s] | grant[s]) begin
+        if (claim_init[s] | grant[s]) begin
           stalled[s] <= 1'b0;
         end else if (stall[s]) begin
           stalled[s] <= 1'b1;
         end
 
         // reader side
-        if (reader_reset[s] | ack_hit[s] | read_done[s]) begin
+        if (claim_init[s] | reader_reset[s] | ack_hit[s] | read_done[s]) begin
           owned[s] <= 1'b0;
         end else if (grant[s]) begin
           owned[s] <= 1'b1;
         end
 
-        if (reader_reset[s] | answer_hit[s]) begin
+        if (claim_init[s] | reader_reset[s] | answer_hit[s]) begin
           held[s] <= 1'b0;
         end else if (grant[s]) begin
           held[s] <= 1'b1;
@@ -1101,7 +1021,7 @@ module rtr_slot_table
         end
 
         // a NACK or a reset of the output replays after the back-off, counted once the read has ended
-        if (freeing[s]) begin
+        if (claim_init[s]) begin
           backoff[s] <= '0;
         end else if ((answer_hit[s] & ~ack_hit[s]) | reader_reset[s]) begin
           backoff[s] <= 2'd2;
@@ -1109,7 +1029,7 @@ module rtr_slot_table
           backoff[s] <= backoff[s] - 2'd1;
         end
 
-        if (freeing[s]) begin
+        if (claim_init[s]) begin
           age[s] <= '0;
         end else if (age_tick & busy[s] & (age[s] != 3'd5)) begin
           age[s] <= age[s] + 3'd1;
@@ -1119,8 +1039,7 @@ module rtr_slot_table
   end
 
   // events and channel requests
-  logic [6:0]      wanted;
-  logic [1:0][6:0] eject_copy;
+  logic [6:0] wanted;
 
   always_comb begin
     wanted = output_granted;
@@ -1129,17 +1048,7 @@ module rtr_slot_table
     end
   end
 
-  // An exception counts when the host takes its last word. The copies that wait for their
-  // answer are gathered by output channel from flops, so the answer only meets them there.
-  always_comb begin
-    eject_copy = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int p = 0; p < 7; p++) begin
-        eject_copy[is_priority(s)][p] = eject_copy[is_priority(s)][p] | (held[s] & ~second[s] & exception[s] & good[s] & (reader[s] == 3'(p)));
-      end
-    end
-  end
-
+  // an exception counts when the host takes its last word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_word_taken <= '0;
@@ -1149,7 +1058,7 @@ module rtr_slot_table
     end else begin
       in_word_taken <= taken_next;
       out_wanted <= wanted;
-      ev_eject <= |(eject_copy & answer_offered & ack_offered);
+      ev_eject <= |(ack_hit & exception & good);
       for (int o = 0; o < 7; o++) begin
         ev_pkt_out[o] <= (|ack_q[o]) & ~reset_q[o];
       end

@@ -54,6 +54,7 @@ module rtr_buffer
   end
 
   logic [SLOTS-1:0]      slot_ready;
+  logic [SLOTS-1:0]      slot_bad_next;
   logic [SLOTS-1:0][6:0] slot_best;
   logic [SLOTS-1:0][6:0] slot_nofar;
   logic [SLOTS-1:0]      grant;
@@ -121,6 +122,7 @@ module rtr_buffer
     .out_ack(out_ack),
     .out_nack(out_nack),
     .slot_ready(slot_ready),
+    .slot_bad_next(slot_bad_next),
     .slot_best(slot_best),
     .slot_nofar(slot_nofar),
     .grant(grant),
@@ -161,6 +163,7 @@ module rtr_buffer
     .out_ack(out_ack),
     .out_nack(out_nack),
     .slot_ready(slot_ready),
+    .slot_bad_next(slot_bad_next),
     .slot_best(slot_best),
     .slot_nofar(slot_nofar),
     .issue_last(issue_last),

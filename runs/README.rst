@@ -82,3 +82,11 @@ the eight SRAMs (770,133 um2).
      - none
      - 133 (kit deck), 1,977 (detailed router)
      - 2,075,124 (routed, without fill)
+   * - 011-placed-timing
+     - detailed placement of the RTL round (``m3``); trials ``p0``, ``pa``, ``pb``, ``m1``, ``m1n``, ``m2``; tree and global routing of ``p0`` and ``pa``
+     - -0.796 (``m3``, placed, ideal clocks)
+     - -87.3 (``m3``)
+     - -0.537 (``pa`` after the tree, estimated, fast corner)
+     - 4,913 (``p0``), 8,332 (``pa``)
+     - not run
+     - 1,859,943 (``m3``, placed)

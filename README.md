@@ -46,51 +46,67 @@ not yet carried from a clean checkout to sign-off:
 - detailed routing may run nine iterations instead of four (`5bf21f8`),
   since its fourth took the violations from 19,844 to 960.
 
+Run 011 (`runs/011-placed-timing.rst`) changed the RTL of the paths that
+failed at placement, which ran 2.5 to 4.4 mm of wire in one cycle: the bank
+interface, the slot table's claim stages, the allocator's offer and the
+fabric ports' outputs to the buffer, each with the cycle behaviour at the
+unit's ports kept (the buffer sees a port reset one core cycle later). The
+floorplan now fences the allocator at half the column's height. Placed setup
+at the slow corner went from -3.23 ns (TNS -2,343 ns) to -0.80 ns (TNS
+-87 ns), still 0.42 ns short of the limit, on the allocator's registers and
+the slot table's read count. The same run found and cured the gate-level
+fault (clock gates on tx_clk flops, see the table), fixed the sign-off
+`exceptions` failure and two of the project's own checks, and keeps clock
+gates from cloning in the tree step. Global routing of this flow's placements
+overflows in the SRAM column (4,913 without the fence, 8,332 with it), where
+run 010 routed cleanly; that and the routed figures are the next work.
+
 RTL freeze: the RTL of commit `0a5251e` is frozen. The outline (die and core)
 and the pin order are in [doc/pin_order.rst](doc/pin_order.rst), generated
 from the floorplan of commit `269acbe`. Later RTL changes need a reason from a
-report, a review or a failing test. The setup misses below will need such
-changes, in the slot table's read side into the banks first.
+report, a review or a failing test; those of run 011 have run 010's and their
+own placed timing reports as their reason, and change no port of `rtr_top`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | run 010, `cba65c4` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | run 010, `cba65c4` |
-| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass, 21.9 s of simulation | run 010, `cba65c4`; CI dry run of `7c30e1f`; `signoff run --only lock,design,bench,coverage,mutants,goals` at `266929f` |
-| Line and branch coverage | 90% each | 96.4% and 93.1% | run 010, `cba65c4` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 20 of 20; the four survivors are those of `runs/003-mutants.rst` | run 010, `cba65c4` |
-| Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | 0 of 24 items (open, `signoff/pending`) | run 010, `cba65c4` |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 (160.33 in a gate-level model with the trees' silicon order, run 011) | CI dry run of the RTL of `c1e7fa6` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 (up to 22.85 in the silicon-order model) | CI dry run of the RTL of `c1e7fa6` |
+| Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass | CI dry run of the RTL and bench of `c1e7fa6` (run 011) |
+| Line and branch coverage | 90% each | 96.4% and 93.0% | CI dry run of the RTL of `c1e7fa6` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20; survivors: a monitor reset synchroniser stuck at 1 and `claim_refused` never reset (both older), and the watchdog's clock-loss term inverted (new, no bench run stops a neighbour's clock) | CI dry run of the RTL of `c1e7fa6` (run 011) |
+| Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | synthesised netlist: 12 of 12 runs pass with the tx_clk flops left ungated (`845fc1c`); final netlist not simulated since (open, `signoff/pending`) | run 011, variant `cg`; run 010 for the final netlist |
 | Equivalence, final netlist to synthesis and RTL | proved | pass, with `scan_en` and `test_mode` at 0; 106 of 47,631 compare points by 20,000 random cycles | run 010, `cba65c4` |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
 | Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,903 logic cells, 92,962 with buffers and ties | run 010, `cba65c4` |
 | Utilization at placement | 56% | 56.8% | floorplan check, CI dry run of `7c30e1f` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -3.23 ns, TNS -2,401 ns (ideal clocks, estimated parasitics) | variant `slew` of run 010, flow of `7c30e1f` (open) |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.80 ns, TNS -87 ns (ideal clocks, estimated parasitics); -3.23 ns before the RTL round | run 011, variant `m3`, RTL of `c1e7fa6` (open) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | sign-off's mean arrivals at the slow corner: core_clk 3.34 ns, tx_clk 6.22 ns, rx_clk 1.27 to 1.37 ns; the own check reads core_clk 10.15 ns, tx_clk 15.99 ns and rx_clk up to 2.27 ns at the latest register, on a view SPEF that lacks 73 nets | own check, run 010, `cba65c4` (open) |
 | Skew in each domain | 0.6 ns | own check: core_clk 5.54 ns, tx_clk 1.37 ns, each rx_clk within 0.6 ns; sign-off: port registers up to 1.02 ns from the mean arrival (limit 0.5) | own check, run 010, `cba65c4` (open) |
-| Hold cells, both modes | at most 8% of standard-cell area | the check refuses: 670 cells are named as hold buffers where the log reports 333; by hand about 0.5% | own check, run 010, `cba65c4` (open) |
-| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of `7c30e1f` |
+| Hold cells, both modes | at most 8% of standard-cell area | 0.527% (670 cells) | own check of `1b700cc` on run 010's final database |
+| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops, at placement and on the final layout; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of `7c30e1f`; check of `1b700cc` on run 010's final database |
 | Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
 | Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |
-| Constraints | clean | `sdc` and `constrained` pass; `exceptions` fails on one `set_disable_timing` that matches nothing after the tree | run 010, `cba65c4` (open) |
+| Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
 | Static IR drop | 2% per rail | not computed: the workload fails on the final netlist | run 010, `cba65c4` (open) |
-| Global routing | no overflow | no overflow | run 010, `cba65c4` |
+| Global routing | no overflow | run 010: none; this flow overflows in the SRAM column, 4,913 without the allocator fence and 8,332 with it (old RTL) | run 010, `cba65c4`; run 011, variants `p0` and `pa` (open) |
 | Detailed routing | no violation | 1,977 violations, 1,685 on Metal2 | run 010, `cba65c4` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
 | Antennas | none | `antenna` passes | run 010, `cba65c4` |
 
-Setup misses most on the slot table's read side into the banks (the
-allocator into `issue_tag` and `read_address_q`, 30 to 39 gate levels), the
-bank write data and the route units; the routed figures are far worse than
-the estimates after the tree because no repair runs after global routing and
-the reset and fanout nets carry slews of up to 8.8 ns there. Detailed routing
-leaves its violations mostly on Metal2 in the switch strip at the SRAM
-channel mouths. Next are a pass from a clean checkout with the four flow
-changes above, repair after global routing, clock gates kept from cloning
-after the tree, the gate-level simulation fault (packets leave the netlists with
-a bad CRC in simulation, while the RTL passes and equivalence is proved), and the RTL of the slot table's
-read side.
+At placement, setup now misses most on the allocator's registers
+(`choice_q`, `offer_q`, `present_request`, fed from the slot table and the
+ports) and on the slot table's read count, loaded by the arbiters' grant in
+the same cycle. The routed figures of run 010 were far worse than the
+estimates after the tree because no repair runs after global routing and the
+reset and fanout nets carried slews of up to 8.8 ns there; detailed routing
+left its violations mostly on Metal2 in the switch strip at the SRAM channel
+mouths. Next are the remaining 0.42 ns at placement, the global routing
+overflow in the SRAM column, a pass from a clean checkout with this run's
+changes (tree step with held clock gates, gate-level fault cured, new
+constraints), repair after global routing, and a bench run that stops a
+neighbour's clock.
 
 ## Tests
 

@@ -948,6 +948,143 @@ module rtr_tb;
         fail($sformatf("neighbour_reset: channel %0d packet %0d behind a lost answer was acknowledged %0d times, expected 2 (sent again)",
                        vc, second.tag, records[second.tag].delivered));
     end
+
+    neighbour_clock_loss();
+  endtask
+
+  // neighbour 5 is reset with both channels open on its link, so its forwarded clock stops for longer than
+  // WDOG_CLOCK. the flit timeout is set far longer, so only the clock loss can close the packets
+  task automatic neighbour_clock_loss();
+    bench_packet packet;
+    bench_packet urgent;
+    bench_packet others[$];
+    logic [31:0] value;
+    int routed_around;
+    int delivered_before;
+
+    apb_write(REG_WDOG_FLIT, 32'd2000);
+    apb_write(REG_WDOG_CLOCK, 32'd64);
+    apb_write(REG_FAULT_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_IRQ_ENABLE, 32'h20);
+    apb_write(REG_WDOG_EVENT + 12'd20, 32'h0);
+    clear_counters();
+    for (int p = 0; p < 7; p++)
+      bad_delivered[p] = 0;
+
+    packet = packet_to(0, node_beyond(2, 2), 40);
+    urgent = packet_to(1, pack_node(0, 0, 0), 16);
+    packet.embed = urgent;
+    packet.embed_after = 3;
+    send(5, packet);
+    while (records[packet.tag].copies == 0)
+      wait_cycles(1);
+    wait_cycles(40);
+    if (records[urgent.tag].copies == 0)
+      fail("neighbour_reset: the priority packet inside the packet from link 5 had not started");
+    records[packet.tag].may_cut = 1;
+    records[urgent.tag].may_cut = 1;
+
+    // a neighbour in reset stops driving, and the pads hold valid low
+    clock_run[5] = 1'b0;
+    flit_value = '0;
+    flit_force[5] = 1'b1;
+    resync_request[5] = 1'b1;
+
+    // nothing is closed or flagged before the timeout
+    wait_cycles(30);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5])
+      fail($sformatf("neighbour_reset: FAULT_STATUS %h flags link 5 about 40 cycles into a clock stop, with WDOG_CLOCK at 64", value));
+    if (bad_delivered[2] != 0 || bad_delivered[LOCAL] != 0)
+      fail("neighbour_reset: a packet from link 5 was closed before its clock-loss timeout");
+
+    wait_cycles(60);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5:0] != 6'h20)
+      fail($sformatf("neighbour_reset: FAULT_STATUS %h about 100 cycles into a clock stop of link 5, expected link 5 alone", value));
+    usable[5] = 1'b0;
+    repeat (4) @(posedge pclk);
+    if (irq !== 1'b1)
+      fail("neighbour_reset: irq low with link 5 faulty and enabled");
+    wait_cycles(100);
+    if (bad_delivered[2] != 1)
+      fail($sformatf("neighbour_reset: output 2 delivered %0d closed copies of the packet from the stopped link 5, expected 1",
+                     bad_delivered[2]));
+    if (bad_delivered[LOCAL] != 1)
+      fail($sformatf("neighbour_reset: local output delivered %0d closed copies of the priority packet from the stopped link 5, expected 1",
+                     bad_delivered[LOCAL]));
+    apb_expect(REG_CRC_ERR + 12'd20, 2, 32'hFFFF, "CRC_ERR[5] after a clock loss closed both channels");
+    apb_expect(REG_WDOG_EVENT + 12'd20, 1, 32'hFFFF, "WDOG_EVENT[5] after one clock loss that closed both channels");
+
+    // the other links and the host keep working, and traffic for link 5 takes the fault rule
+    routed_around = fault_routes;
+    others.push_back(packet_to(0, node_beyond(3, 2), 8));
+    send(0, others[$]);
+    others.push_back(packet_to(0, node_beyond(1, 2), 16));
+    send(3, others[$]);
+    others.push_back(packet_to(1, pack_node(0, 0, 0), 8));
+    send(4, others[$]);
+    others.push_back(packet_to(0, node_beyond(4, 2), 8));
+    send(LOCAL, others[$]);
+    others.push_back(packet_to(0, node_beyond(5, 2), 8));
+    send(1, others[$]);
+    for (int waited = 0; waited < 1500; waited += 8) begin
+      int left;
+      left = 0;
+      foreach (others[i])
+        left += records[others[i].tag].delivered == 0;
+      if (left == 0)
+        break;
+      wait_cycles(8);
+    end
+    foreach (others[i])
+      if (records[others[i].tag].delivered != 1)
+        fail($sformatf("neighbour_reset: packet %0d from %0d delivered %0d times while link 5 was stopped, expected 1",
+                       others[i].tag, records[others[i].tag].source, records[others[i].tag].delivered));
+    if (fault_routes == routed_around)
+      fail("neighbour_reset: no packet took the fault rule around the stopped link 5");
+    for (int p = 0; p < 5; p++)
+      apb_expect(REG_CRC_ERR + 12'(4 * p), 0, 32'hFFFF, $sformatf("CRC_ERR[%0d] while link 5 was stopped", p));
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5:0] != 6'h20)
+      fail($sformatf("neighbour_reset: FAULT_STATUS %h while link 5 was stopped, expected link 5 alone", value));
+
+    // a clock that stays stopped is one loss, so a bit cleared meanwhile stays clear
+    apb_write(REG_FAULT_STATUS, 32'h20);
+    wait_cycles(100);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5])
+      fail($sformatf("neighbour_reset: FAULT_STATUS %h flags link 5 again after the bit was cleared, with its clock still stopped", value));
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("neighbour_reset: irq high after the fault of link 5 was cleared, with its clock still stopped");
+
+    // the neighbour leaves reset at a packet boundary and sends both packets again
+    clock_run[5] = 1'b1;
+    @(posedge link_clock[5]);
+    #8.0;
+    flit_force[5] = 1'b0;
+    wait_cycles(40);
+    apb_write(REG_FAULT_STATUS, 32'h20);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[5])
+      fail("neighbour_reset: link 5 still faulty after its clock returned and the status was cleared");
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("neighbour_reset: irq high after the fault of link 5 was cleared");
+    usable[5] = 1'b1;
+    delivered_before = delivered_count[5];
+    send(0, packet_to(0, node_beyond(5, 2), 8));
+    send(5, packet_to(0, node_beyond(0, 2), 8));
+    drain(3000, "neighbour_reset, link 5 back");
+    if (records[packet.tag].delivered != 1 || records[urgent.tag].delivered != 1)
+      fail($sformatf("neighbour_reset: packets cut by the clock stop of link 5 were delivered %0d and %0d times after it returned, expected 1 each",
+                     records[packet.tag].delivered, records[urgent.tag].delivered));
+    if (delivered_count[5] != delivered_before + 1)
+      fail("neighbour_reset: output 5 carried nothing after its clock returned");
+    apb_expect(REG_WDOG_EVENT + 12'd20, 1, 32'hFFFF, "WDOG_EVENT[5] after the clock of link 5 returned");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_WDOG_FLIT, 32'd64);
   endtask
 
   // crc and length errors

@@ -738,7 +738,9 @@ counted in core cycles and turned off by the value 0.
   priority packets is not closed.
 * Clock loss. When no ``rx_clkN`` edge has been seen for ``WDOG_CLOCK`` + 1
   cycles, the link is marked faulty in the next cycle and the packets open on
-  it are closed as bad.
+  it are closed as bad. One stop of the clock is one loss: it counts once in
+  ``WDOG_EVENT``, and a mark that software clears while the clock is still
+  stopped is not set again until the clock has returned and stopped anew.
 * Answer timeout, as given under Sender window and replay.
 
 A closed packet has fewer words than its length field. The slot gets a bad

@@ -306,12 +306,24 @@ the SRAM's own bank (checked on the placed databases of ``m1`` and ``p0``);
 the tree step was not re-run with it.
 
 The mutant check on the merged RTL (CI dry run of ``trial-merge3``, the same
-RTL and bench) caught 28 of 30 and 19 of 20 in control, with line and branch
-coverage of 96.4% and 93.0%. The survivors are the monitor reset
-synchroniser's first stage of fabric port 3 stuck at 1 and the assembler's
-``claim_refused`` never reset, both survivors before this round, and a new
-one in control: the watchdog's ``clock_lost_next`` inverted in its
-``clock_close`` term, since the bench never stops a neighbour's clock.
+RTL and bench as ``c1e7fa6``) caught 28 of 30 and 19 of 20 in control, with
+line and branch coverage of 96.4% and 93.0%. The survivors were the monitor
+reset synchroniser's first stage of fabric port 3 stuck at 1 and the
+assembler's ``claim_refused`` never reset, both survivors before this round,
+and a new one in control: the watchdog's ``clock_lost_next`` inverted in its
+``clock_close`` term, which flags the link again in every cycle of a stopped
+clock, since no bench run stopped a neighbour's clock. From ``b489418`` the
+``neighbour_reset`` run stops link 5's forwarded clock with both channels
+open and checks the closed packets, ``FAULT_STATUS``, ``irq``, ``CRC_ERR`` and
+``WDOG_EVENT``, that the other inputs keep delivering, that a fault bit
+cleared while the clock is still stopped stays clear, and that the link
+recovers (specification, Watchdog and faulty links, which now says that one
+stop is one loss). With it the mutants check caught 20 of 20 in control and
+the same 28 of 30 (same draw), and the twelve runs took 13.4 s.
+
+In the CI dry run the placed design had a utilization of 58.0% (the
+floorplan check allows 56 +/- 2 points), 15,577 scan flops in ten chains of
+1,557 or 1,558, and 2,151 cells in the keep-outs (pending).
 
 Gate-level fault
 ----------------

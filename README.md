@@ -73,19 +73,19 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 | Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 (up to 22.85 in the silicon-order model) | CI dry run of the RTL of `c1e7fa6` |
 | Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass | CI dry run of the RTL and bench of `c1e7fa6` (run 011) |
 | Line and branch coverage | 90% each | 96.4% and 93.0% | CI dry run of the RTL of `c1e7fa6` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20; survivors: a monitor reset synchroniser stuck at 1 and `claim_refused` never reset (both older), and the watchdog's clock-loss term inverted (new, no bench run stops a neighbour's clock) | CI dry run of the RTL of `c1e7fa6` (run 011) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20; the two survivors, a monitor reset synchroniser stuck at 1 and `claim_refused` never reset, survived before run 011 too | `signoff run --only lock,design,bench,coverage,mutants,goals` on the RTL of `c1e7fa6` with the bench of `b489418` (run 011) |
 | Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | synthesised netlist: 12 of 12 runs pass with the tx_clk flops left ungated (`845fc1c`); final netlist not simulated since (open, `signoff/pending`) | run 011, variant `cg`; run 010 for the final netlist |
 | Equivalence, final netlist to synthesis and RTL | proved | pass, with `scan_en` and `test_mode` at 0; 106 of 47,631 compare points by 20,000 random cycles | run 010, `cba65c4` |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
 | Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,903 logic cells, 92,962 with buffers and ties | run 010, `cba65c4` |
-| Utilization at placement | 56% | 56.8% | floorplan check, CI dry run of `7c30e1f` |
+| Utilization at placement | 56% | 58.0%, at the edge of the check's two points | floorplan check, CI dry run of the RTL of `c1e7fa6` |
 | Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.80 ns, TNS -87 ns (ideal clocks, estimated parasitics); -3.23 ns before the RTL round | run 011, variant `m3`, RTL of `c1e7fa6` (open) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | sign-off's mean arrivals at the slow corner: core_clk 3.34 ns, tx_clk 6.22 ns, rx_clk 1.27 to 1.37 ns; the own check reads core_clk 10.15 ns, tx_clk 15.99 ns and rx_clk up to 2.27 ns at the latest register, on a view SPEF that lacks 73 nets | own check, run 010, `cba65c4` (open) |
 | Skew in each domain | 0.6 ns | own check: core_clk 5.54 ns, tx_clk 1.37 ns, each rx_clk within 0.6 ns; sign-off: port registers up to 1.02 ns from the mean arrival (limit 0.5) | own check, run 010, `cba65c4` (open) |
 | Hold cells, both modes | at most 8% of standard-cell area | 0.527% (670 cells) | own check of `1b700cc` on run 010's final database |
-| Scan | ten chains of near-equal length | 10 chains of 1,492 or 1,493 flops, at placement and on the final layout; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of `7c30e1f`; check of `1b700cc` on run 010's final database |
+| Scan | ten chains of near-equal length | 10 chains of 1,557 or 1,558 flops at placement (15,577 scan flops); all ten chains traced on run 010's final layout; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of the RTL of `c1e7fa6`; check of `1b700cc` on run 010's final database |
 | Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
 | Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
@@ -103,10 +103,9 @@ estimates after the tree because no repair runs after global routing and the
 reset and fanout nets carried slews of up to 8.8 ns there; detailed routing
 left its violations mostly on Metal2 in the switch strip at the SRAM channel
 mouths. Next are the remaining 0.42 ns at placement, the global routing
-overflow in the SRAM column, a pass from a clean checkout with this run's
-changes (tree step with held clock gates, gate-level fault cured, new
-constraints), repair after global routing, and a bench run that stops a
-neighbour's clock.
+overflow in the SRAM column, and a pass from a clean checkout with this
+run's changes (tree step with held clock gates, gate-level fault cured, new
+constraints) and repair after global routing.
 
 ## Tests
 

@@ -289,6 +289,13 @@ fence unless named):
      - -0.80
      - +0.13
 
+A placement of the landed RTL without the fence (``m3n``) stopped in global
+placement with ``RSZ-2008`` (``buffering pin u_buffer/entry_switch/_4358_/Y:
+wire step options empty``) in the timing-driven placer's virtual repair, the
+failure that ``GPL_KEEP_OVERFLOW`` had cured on earlier netlists; the flow
+with the fence placed the same netlist (``m3`` and the CI dry runs), and the
+unfenced variant was not repeated.
+
 The specification's limit of -0.375 ns is still missed, by 0.42 ns, on the
 allocator's registers and on the slot table's read count. Their paths now
 run from the slot table and the ports into the fenced allocator

@@ -1176,11 +1176,22 @@ in run 008, spread the switches' inputs away from the mouths and made global
 routing worse. The ``tx_clk`` divider and its clock
 multiplexer are fenced in a box of 40 by 15 um at the ``core_clk`` pin, so
 that the transmit tree starts at the clock's root and the divider is stitched
-to scan neighbours beside it; the tree step holds them there. The bank channel
-fences hold the bank registers through global placement and are then removed,
-so that repair buffers on nets across the column can be legalized in the
-channels. The other fences are removed before the clock trees are built,
-because clock buffers join no fence.
+to scan neighbours beside it; the tree step holds them there. The fences hold
+their cells through global placement only, and all of them are removed before
+the repair at placement: repair and clock buffers join no fence, so the
+detailed placer would move every buffer that repair puts inside a fence out of
+it. Kept through detailed placement in run 011 (placement ``m3``), the fences
+made the legalizer move 2,315 cells more than 50 um (the allocator's fanout
+buffers up to 225 um) and setup went from -0.40 to -0.94 ns; removed, it stayed
+at -0.27 ns (run 012).
+
+``loc_in_ready`` may follow ``loc_in_prio`` in the same cycle, which leaves
+0.85 ns from pin to pin at the slow corner (7.5 ns less the 3.4 ns input
+budget, the 3.0 ns output budget and 0.25 ns of uncertainty). The flow moves
+the cells of every constrained path from an input pin to an output pin to the
+middle of its two pins before the repair at placement, since global placement
+put the select multiplexer about 600 um from the pins, beside the port's ready
+registers (-0.40 ns in run 011).
 
 .. list-table:: Pin edges
    :header-rows: 1

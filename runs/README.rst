@@ -90,3 +90,11 @@ the eight SRAMs (770,133 um2).
      - 4,913 (``p0``), 8,332 (``pa``)
      - not run
      - 1,859,943 (``m3``, placed)
+   * - 012-placement-legalization
+     - detailed placement from a clean checkout of ``488d02f``; trial ``f1`` on to the tree and global routing
+     - -0.268 (placed, ideal clocks)
+     - -2.2
+     - -0.281 (placed, estimated, fast corner)
+     - 723 (``f1``)
+     - not run
+     - 1,860,099 (placed)

@@ -1,5 +1,5 @@
 012: fences lifted before the repair at placement
-================================================
+=================================================
 
 Run 011's placement ``m3`` (RTL of ``c1e7fa6``) missed the specification's
 placed setup limit (WNS no worse than -0.375 ns at the slow corner) with
@@ -66,7 +66,7 @@ buffers at x 1,337 um, 600 um west of the two pins on the east edge, beside
 the port's ready registers; the path took 1.25 ns, 0.7 ns of it in wire.
 
 Changes (``488d02f``)
---------------------
+---------------------
 
 - ``flow/open_channels.tcl``, now sourced from a new ``PRE_RESIZE_TCL``
   (``flow/pre_resize.tcl``): every fence is removed once global placement has

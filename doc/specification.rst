@@ -1183,7 +1183,13 @@ detailed placer would move every buffer that repair puts inside a fence out of
 it. Kept through detailed placement in run 011 (placement ``m3``), the fences
 made the legalizer move 2,315 cells more than 50 um (the allocator's fanout
 buffers up to 225 um) and setup went from -0.40 to -0.94 ns; removed, it stayed
-at -0.27 ns (run 012).
+at -0.27 ns (run 012). The resizer places its buffers along each net's
+Steiner tree, which crosses the SRAM column, so after every repair the flow
+moves each cell that stands on an SRAM just outside the macro's north, south
+or west edge, on the side nearest to the pins of its nets, before the
+detailed placer legalizes it. Left to the detailed placer, such a buffer took
+the nearest free site, often in the next pin channel, and its nets crossed
+the SRAMs upright (run 012, trial ``f1``).
 
 ``loc_in_ready`` may follow ``loc_in_prio`` in the same cycle, which leaves
 0.85 ns from pin to pin at the slow corner (7.5 ns less the 3.4 ns input

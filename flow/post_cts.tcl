@@ -136,6 +136,8 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   foreach inst $clock_gates {
     $inst setDoNotTouch 0
   }
+  source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+  rtr_lift_off_macros
   detailed_placement
 }
 check_placement -verbose

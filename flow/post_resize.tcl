@@ -17,5 +17,8 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   report_wns
   report_tns
 }
+# cells that the repairs put on the SRAMs leave them on the side of their nets (flow/lift_off_macros.tcl)
+source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+rtr_lift_off_macros
 # cells added by the repair join the supply nets
 global_connect

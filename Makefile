@@ -40,7 +40,7 @@ early:
 # The own checks and the views run even when sign-off fails, and the target then fails with sign-off's status.
 # The run writes its figures to runs/signoff.csv (--record), which is committed with the run's record.
 signoff:
-	$(RTR_ORFS) finish
+	$(MAKE) finish
 	@mkdir -p $(RTR_OWN)
 	signoff run $(CONFIG) -j 8 --record; echo $$? > $(RTR_OWN)/signoff.status
 	$(MAKE) -k own_checks views

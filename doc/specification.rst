@@ -1084,7 +1084,15 @@ Crossings
      - ``rtr_reset_sync``
 
 Hold on the core to ``tx_clk`` paths is repaired with delay cells rather than
-by balancing the two trees.
+by balancing the two trees. The flow repairs it one corner at a time, as
+sign-off reads it: with the slow and fast corners in one OpenROAD session,
+``tx_clk`` took the slow corner's latency up to its divider at the fast corner
+too, and the repair after the tree put five to eight delay cells on core to
+``tx_clk`` paths that kept 1.70 ns of hold slack at the fast corner alone and
+then missed setup at the slow corner by up to 1.68 ns (run 012, trial ``f2``).
+The flow's sessions therefore load the slow corner only, and hold at the fast
+corner is repaired after the tree in a session of its own
+(``flow/hold_fast.tcl``).
 
 Test
 ----

@@ -30,8 +30,15 @@ place: floorplan
 	$(RTR_ORFS) 3_4_place_resized
 	$(MAKE) -f $(RTR_ROOT_DIR)/flow/flow.mk check_place
 
+# hold at the fast corner after the tree, in a session with that corner alone (flow/hold_fast.tcl); once for each tree
+RTR_HOLD_STAMP = $(RTR_RESULTS)/4_cts.hold_fast
 cts: place
 	$(RTR_ORFS) cts
+	@if [ ! -f $(RTR_HOLD_STAMP) ] || [ $(RTR_RESULTS)/4_1_cts.odb -nt $(RTR_HOLD_STAMP) ]; then \
+		cd $(RTR_ROOT_DIR) && RTR_ODB=$(RTR_RESULTS)/4_cts.odb RTR_SDC_FILE=$(abspath $(or $(RTR_SDC),$(RTR_ROOT_DIR)/constraints/func.sdc)) \
+		RTR_SCAN_EN_FREE=1 RTR_FLOW_DIR=$(RTR_ROOT_DIR)/flow HOLD_SLACK_MARGIN=0.05 \
+		openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/4_2_hold_fast.log flow/hold_fast.tcl && touch $(RTR_HOLD_STAMP); \
+	fi
 
 route: cts
 	$(RTR_ORFS) route

@@ -1,0 +1,53 @@
+# Hold repair at the fast corner, in a session of its own with only that corner loaded, after the tree step.
+# openroad -exit -no_init flow/hold_fast.tcl with RTR_ODB (read and written back), RTR_SDC_FILE and RTR_SCAN_EN_FREE.
+#
+# With several corners in one OpenROAD session, a divided clock gets the slow corner's latency up to its divider at the
+# fast corner too. In run 012's trial f2 (corners slow and fast in every flow session), the tree step's repair put
+# chains of five to eight sg13g2_dlygate4sd3_1 on core_clk to tx_clk paths of the transmit units; read with the fast
+# corner alone, one such path (egress[88] to crc_flit[12] of port 0) kept 1.70 ns of hold slack with its five delay
+# cells, and the same paths then missed setup at the slow corner by up to 1.68 ns (tx_data). The flow's own sessions
+# therefore load the slow corner only (flow/config.mk), where setup and hold are repaired, and hold at the fast corner
+# is repaired here, as sign-off reads it: one corner at a time.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty ${sram_libs}_fast_1p32V_m55C.lib
+read_db $::env(RTR_ODB)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(RTR_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+set margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.05 }]
+puts "hold at the fast corner before repair:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# clock gates are held, as in the tree step's repair (flow/post_cts.tcl)
+set block [ord::get_db_block]
+set clock_gates [lmap inst [$block getInsts] {
+  if { ![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]] } continue
+  set inst
+}]
+foreach inst $clock_gates {
+  $inst setDoNotTouch 1
+}
+repair_timing -hold -hold_margin $margin -verbose
+foreach inst $clock_gates {
+  $inst setDoNotTouch 0
+}
+source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+rtr_lift_off_macros
+detailed_placement
+set violations [check_placement -verbose]
+if { $violations } {
+  utl::error FLW 767 "$violations placement violations after the hold repair at the fast corner"
+}
+global_connect
+estimate_parasitics -placement
+puts "hold at the fast corner after repair:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+write_db $::env(RTR_ODB)

@@ -133,6 +133,12 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
     $inst setDoNotTouch 1
   }
   repair_timing_helper
+  # strings of rebuffer cells are removed and timing repaired again (flow/unchain_buffers.tcl)
+  source $::env(RTR_FLOW_DIR)/unchain_buffers.tcl
+  if { [rtr_unchain_buffers 4] } {
+    estimate_parasitics -placement
+    repair_timing_helper
+  }
   foreach inst $clock_gates {
     $inst setDoNotTouch 0
   }

@@ -14,6 +14,14 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   repair_design_helper
   estimate_parasitics -placement
   repair_timing_helper -setup
+  # strings of rebuffer cells are removed and the design repaired again (flow/unchain_buffers.tcl)
+  source $::env(RTR_FLOW_DIR)/unchain_buffers.tcl
+  if { [rtr_unchain_buffers 4] } {
+    estimate_parasitics -placement
+    repair_design_helper
+    estimate_parasitics -placement
+    repair_timing_helper -setup
+  }
   report_wns
   report_tns
 }

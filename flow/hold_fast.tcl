@@ -41,8 +41,9 @@ foreach inst $clock_gates {
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
 rtr_lift_off_macros
 detailed_placement
+# check_placement returns the number of violations, or nothing when there are none
 set violations [check_placement -verbose]
-if { $violations } {
+if { $violations ne "" && $violations > 0 } {
   utl::error FLW 767 "$violations placement violations after the hold repair at the fast corner"
 }
 global_connect

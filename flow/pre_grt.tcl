@@ -18,6 +18,9 @@ source $::env(FASTROUTE_TCL)
 # Global routing keeps no capacity back on Metal4 and Metal5, the only layers over the SRAMs (Metal4 upright between
 # the macros' supply pins, Metal5 across), where the last overflows of the column stood. On trial f2 of run 012, 0.1
 # and 0.05 there left 153 overflows after 30 iterations (Metal4 48, Metal5 64); 0 and 0 routed without overflow in
-# 19 (trial f2b), with Metal4 43% and Metal5 32% used. Placement keeps the figures of FASTROUTE_TCL.
+# 19 (trial f2b), with Metal4 43% and Metal5 32% used. The release pass of run 012 then left 14 overflows after 30
+# iterations, all at the mouth of the middle channel (Metal3 4, Metal5 7), so Metal3 keeps 0.2 instead of 0.3 there.
+# Metal2 keeps half its tracks for detailed routing. Placement keeps the figures of FASTROUTE_TCL.
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0

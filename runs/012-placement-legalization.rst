@@ -165,6 +165,107 @@ of banks 4 and 5 and over those SRAMs' west ends, on the exit and entry
 switches' nets and the banks' read and write data. Detailed routing was not
 tried.
 
+Global routing overflow
+-----------------------
+
+The nets on the overflowing edges of ``f1`` joined a pin channel to the next
+one: for example ``u_buffer/read_data[71]`` from a register at (1,362,
+574) um in the channel of banks 2 and 3 to a buffer at (1,311, 933) um in the
+channel of banks 4 and 5, and many exit switch nets from the strip to buffers
+in the channels. After the repair at placement, 460 buffers (398
+``sg13g2_buf_8``) stood on the SRAMs, where the resizer had put them along the
+nets' Steiner trees; the detailed placer took the nearest free site for each,
+often in the next channel, so that its nets crossed an SRAM upright, on
+Metal4 only. From ``9d9119c`` every cell that a repair leaves on an SRAM goes
+just outside the macro's north, south or west edge, on the side with the
+least Manhattan distance to the pins of its nets (``flow/lift_off_macros.tcl``,
+``FLW-0765``), before the detailed placer runs.
+
+Trial ``f2`` took the clean checkout's global placement through the flow with
+this step: placed setup -0.276 ns, TNS -2.3 ns; global routing after the tree
+overflowed in 153 places (Metal2 14, Metal3 27, Metal4 48, Metal5 64), after
+3,481, 495, 259, 188, 168 and 156 at iterations 5 to 30, so more iterations
+would not have cleared it. The stage then stopped with ``GRT-0116``: the
+incremental route after the flow's power recovery allows no congestion, so
+any overflow ends the pass. On ``f2``'s tree, global routing alone with other
+layer adjustments (capacity kept back on Metal2 to Metal5):
+
+.. list-table:: Global routing of ``f2``'s tree
+   :header-rows: 1
+
+   * - Trial
+     - Adjustments
+     - Overflow after iterations 5, 10, 15
+     - Iterations to none
+   * - ``f2``
+     - 0.5, 0.3, 0.1, 0.05
+     - 3,481, 495, 259 (153 after 30)
+     - not reached
+   * - ``f2a``
+     - 0.4, 0.2, 0.05, 0
+     - 239
+     - 9
+   * - ``f2b``
+     - 0.5, 0.3, 0, 0
+     - 927, 21, 2
+     - 19
+
+``f2b`` keeps Metal2 and Metal3 as they were, since run 009's detailed
+routing failed on Metal2 when less was kept back; Metal4 and Metal5 were 43%
+and 32% used. From ``7e94228`` global routing keeps no capacity back on
+Metal4 and Metal5 (``flow/pre_grt.tcl``); placement keeps the old figures.
+
+Hold at the fast corner
+-----------------------
+
+Read with the slow corner alone (as sign-off reads it), ``f2`` after the tree
+missed setup by up to 1.676 ns on ``g_fabric[0]`` transmit ``tx_data[14]``,
+from ``egress[88]`` on ``core_clk``: eight ``sg13g2_dlygate4sd3_1`` of the
+tree step's hold repair stood on that path, 0.7 to 0.8 ns each. Read with the
+fast corner alone, the path from the same register to ``crc_flit[12]`` kept
+1.698 ns of hold slack with its five delay cells. With the slow and fast
+corners in one OpenROAD session, ``tx_clk`` takes the slow corner's latency up
+to its divider at the fast corner too, so the repair saw hold misses that are
+not there. From ``0db1515`` the flow's sessions load the slow corner only, and
+``flow/hold_fast.tcl`` repairs hold after the tree with only the fast corner
+loaded (``make cts``; ``9e95e2d`` fixed its placement check, which stopped
+trial ``f3`` after the repair the first time).
+
+Trial ``f3`` built the tree on ``f2``'s placement with the slow corner only,
+ran the hold step and routed globally with ``f2b``'s adjustments:
+
+- Hold at the fast corner before the step: -0.094 ns, TNS -3.6 ns; the step
+  added 547 hold cells and left +0.050 ns (its margin).
+- Setup after the tree, slow corner alone, estimated: -1.781 ns, TNS
+  -77.5 ns (``f2``: -1.782 ns, TNS -200.3 ns). The transmit classes
+  (``tx_data``, ``crc_flit``, ``valid_run``) no longer fail. The worst
+  endpoints are two scan inputs (``SCD``) of ``u_apb_regs/handshake``
+  ``response_data`` behind a lockup latch on ``tx_clk``: in the functional
+  mode that sign-off reads, with ``scan_en`` held at 0, the ``SCD`` setup
+  checks stay timed; the flow's SDC makes them false only while ``scan_en``
+  is free. Next come the slot table's clock gate enables (-0.99 ns, 66
+  endpoints) and ``claim_sender`` (-0.70 ns).
+- Global routing: no overflow after 17 iterations; Metal2 67.8%, Metal3
+  57.2%, Metal4 37.3%, Metal5 21.3% used.
+- Setup on global routing parasitics, slow corner alone: -1.796 ns, TNS
+  -469.3 ns; slot table clock gate enables -1.63 ns (95 endpoints), read
+  count -1.29 ns (151), ``may_read`` -1.05 ns, local port route stage
+  -0.98 ns. The flow does not repair after global routing
+  (``SKIP_INCREMENTAL_REPAIR``).
+
+Strings of rebuffer cells
+-------------------------
+
+From ``584a8d7`` strings of four or more ``rebuffer`` cells, each the only
+load of the one before, are removed after the repair at placement and after
+the tree's repair, and the design is repaired again
+(``flow/unchain_buffers.tcl``, ``FLW-0768``). A trial on the clean placement,
+removing the two strings of four or more (36 cells) and repairing again,
+gave -0.066 ns (TNS -0.7 ns). Trial ``f4`` ran the clean checkout's global
+placement through the placement stage of the single-corner flow with this
+step: 44 cells removed in 3 strings, placed setup -0.108 ns, TNS -2.4 ns
+(against -0.268 ns and -2.2 ns).
+
 Open
 ----
 

@@ -16,9 +16,10 @@ below). OpenROAD-flow-scripts ran with 8 threads.
 
 .. figure:: 012-placement-legalization.png
 
-   The clean checkout of ``488d02f`` after detailed placement: standard cells
-   grey, the eight SRAMs green in the east column. No fence is outlined,
-   since all of them are lifted once global placement has put their cells.
+   The release pass (clean clone of ``7e94228``) after detailed placement:
+   standard cells grey, the eight SRAMs green in the east column. No fence is
+   outlined, since all of them are lifted once global placement has put
+   their cells.
    Drawn by ``scripts/layout_picture.py``.
 
 Where the time went
@@ -266,11 +267,73 @@ placement through the placement stage of the single-corner flow with this
 step: 44 cells removed in 3 strings, placed setup -0.108 ns, TNS -2.4 ns
 (against -0.268 ns and -2.2 ns).
 
+Release pass
+------------
+
+``make signoff`` ran on a clean clone of ``7e94228`` with an empty ``HOME``
+(8 threads). The hold step stopped the first attempt's tree stage on a check
+that read an empty result as an error; its fix (``9e95e2d``) was pulled into
+the clone before the step ran. Global routing then overflowed in 14 places
+after 30 iterations, all at the mouth of the middle channel (Metal2 1,
+Metal3 4, Metal4 2, Metal5 7), and ``GRT-0116`` stopped the pass. With
+Metal3 keeping 0.2 of its capacity instead of 0.3 (``a1f55c9``, pulled into
+the clone), ``make signoff`` went on from the tree's database.
+
+.. list-table:: Stages of the release pass
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, global placement and scan
+     - 5 min
+     - 15,577 scan flops in 10 chains; ``check_place`` passes in both modes
+   * - repair at placement
+     - 11 min
+     - 38 ``rebuffer`` cells removed in 2 strings, 463 cells moved off the
+       SRAMs; setup in the flow's view -0.13 ns, TNS -0.24 ns
+   * - clock trees and repair
+     - 32 min
+     - setup -2.354 ns before repair, -0.597 ns after the first and
+       -0.435 ns (TNS -120.6 ns) after the second, once 103 ``rebuffer``
+       cells in 7 strings were removed (flow's view, slow corner); 707 hold
+       cells at the slow corner; SRAM clock pins 8 on their registers'
+       leaves, 8 on buffers of their own
+   * - hold at the fast corner
+     - 1 min
+     - -0.151 ns (TNS -4.8 ns) before, +0.050 ns after, with 652 hold cells
+   * - global routing
+     - 8 min
+     - no overflow after 18 iterations; Metal2 68.6%, Metal3 53.6%,
+       Metal4 37.1%, Metal5 18.8% used
+
+Placed setup on the pass's detailed placement (``scripts/timing_classes.tcl``):
+**WNS -0.123 ns, TNS -0.2 ns**, 110,147 standard cells (1,860,664
+um\ :sup:`2`, taps and SRAMs aside). The worst endpoint is the scan input of
+``u_apb_regs/handshake/answer_sync/stage1[0]``, behind a lockup latch on
+``core_clk``; the next are ``slot_table/answer_ok`` (-0.064 ns) and three
+``fault`` registers. The floorplan check of the CI dry run of ``9e95e2d``
+passes utilization (58.0%), scan (ten chains of 1,557 or 1,558) and the scan
+enable trace, with 1,942 cells in the pin channels where only bank registers
+and ties were planned (pending; 2,151 in run 011).
+
+On global routing parasitics at the slow corner alone, setup is -1.802 ns
+with a TNS of -476.3 ns over 1,165 endpoints: the worst is again a scan
+input behind a lockup latch (``answer_sync/stage1[0]``, pclk), then the slot
+table's route arbiters (-1.73 ns), ``open_q`` (-1.44 ns), its clock gate
+enables (-1.29 ns, 95 endpoints), ``claim_sender`` (-1.27 ns) and the slot
+states ``slot_best`` and ``slot_nofar`` (-0.99 and -0.79 ns, 223 and 222
+endpoints). The flow does not repair after global routing.
+
 Open
 ----
 
-- Global routing overflow of 723 at the middle channel's mouth (the
-  specification's floorplan allows none).
-- Setup after the tree, -0.86 ns with propagated clocks, on paths launched
-  from gated configuration registers.
-- The repair's strings of ``rebuffer`` cells.
+- Setup on global routing parasitics, -1.80 ns (TNS -476 ns) in the release
+  pass, with no repair after global routing; the slot table's clock gate
+  enables (the gates clocked about 0.5 ns ahead of their registers) and the
+  scan inputs behind lockup latches, which the functional mode with
+  ``scan_en`` held at 0 still times.
+- Detailed routing, the final layout and the complete sign-off of this flow.
+- The repair's strings of ``rebuffer`` cells come back after each repair;
+  why it builds them was not traced.
+- 1,942 cells in the pin channels (floorplan check, pending).

@@ -79,7 +79,7 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
 | Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,903 logic cells, 92,962 with buffers and ties | run 010, `cba65c4` |
 | Utilization at placement | 56% | 58.0%, at the edge of the check's two points | floorplan check, CI dry run of the RTL of `c1e7fa6` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.268 ns, TNS -2.2 ns (ideal clocks, estimated parasitics, after detailed placement); -0.80 ns in run 011 before the fences were lifted, -3.23 ns before the RTL round | run 012, clean checkout of `488d02f` (RTL of `c1e7fa6`) |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.123 ns, TNS -0.2 ns (ideal clocks, estimated parasitics, after detailed placement); -0.80 ns in run 011 before the fences were lifted, -3.23 ns before the RTL round | run 012, release pass (clean clone of `7e94228`, RTL of `c1e7fa6`) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | sign-off's mean arrivals at the slow corner: core_clk 3.34 ns, tx_clk 6.22 ns, rx_clk 1.27 to 1.37 ns; the own check reads core_clk 10.15 ns, tx_clk 15.99 ns and rx_clk up to 2.27 ns at the latest register, on a view SPEF that lacks 73 nets | own check, run 010, `cba65c4` (open) |
@@ -90,7 +90,7 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 | Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
 | Static IR drop | 2% per rail | not computed: the workload fails on the final netlist | run 010, `cba65c4` (open) |
-| Global routing | no overflow | run 010: none; 723 with the RTL of `c1e7fa6` and the flow of `488d02f`, 511 of them at the middle SRAM channel's mouth (run 011's `pa`: 8,332) | run 010, `cba65c4`; run 012, trial `f1` (open) |
+| Global routing | no overflow | none (Metal2 68.6%, Metal3 53.6%, Metal4 37.1%, Metal5 18.8% used) | run 012, release pass at `a1f55c9` |
 | Detailed routing | no violation | 1,977 violations, 1,685 on Metal2 | run 010, `cba65c4` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
 | Antennas | none | `antenna` passes | run 010, `cba65c4` |
@@ -98,23 +98,29 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 Run 012 (`runs/012-placement-legalization.rst`) found that the last 0.4 ns
 at placement came from the flow, not the RTL: the repair's buffers joined no
 fence, so detailed placement moved 2,315 of them more than 50 um out of the
-allocator, switch and receive fences. From `488d02f` every fence is lifted
-before the repair at placement, and the cells of the one pin-to-pin path
-(`loc_in_prio` to `loc_in_ready`, 0.85 ns by the specification) are placed
-beside their pins. On a clean checkout of that commit, placed setup at the
-slow corner is -0.268 ns (TNS -2.2 ns), within the specification's limit of
--0.375 ns. In a trial of the same flow through the tree and global routing,
-setup after the tree was -0.86 ns (propagated clocks, from gated
-configuration registers) and global routing overflowed in 723 places, 511 of
-them at the mouth of the middle SRAM channel (run 011: 8,332). The routed
-figures of run 010 were far worse than the estimates after the tree because
-no repair ran after global routing and the reset and fanout nets carried
-slews of up to 8.8 ns there; detailed routing left its violations mostly on
-Metal2 in the switch strip at the SRAM channel mouths. Next are the overflow
-at the middle channel, setup after the tree, and a pass from a clean checkout
-with the changes of runs 011 and 012 (tree step with held clock gates,
-gate-level fault cured, new constraints, fences lifted before repair) and
-repair after global routing.
+allocator, switch and receive fences. The flow now lifts every fence before
+the repair at placement (`488d02f`), places the cells of the one pin-to-pin
+path (`loc_in_prio` to `loc_in_ready`, 0.85 ns by the specification) beside
+their pins, moves cells that a repair leaves on an SRAM to the side of their
+nets (`9d9119c`), removes the setup repair's strings of `rebuffer` cells and
+repairs again (`584a8d7`), runs its OpenROAD sessions with the slow corner
+only and repairs hold at the fast corner in a session of its own
+(`0db1515`, since with both corners loaded `tx_clk` took the slow latency at
+the fast corner and the tree's repair put needless delay chains on core to
+`tx_clk` paths), and keeps no global routing capacity back on Metal4 and
+Metal5 and 0.2 on Metal3 (`7e94228`, `a1f55c9`). A release pass
+(`make signoff` on a clean clone) placed the design with setup at -0.123 ns
+(TNS -0.2 ns) at the slow corner, within the specification's -0.375 ns, and
+routed it globally without overflow; on global routing parasitics setup is
+-1.80 ns (TNS -476 ns), mostly in the slot table, and the flow does not yet
+repair after global routing. The routed figures of run 010 were far worse
+than the estimates after the tree because no repair ran after global routing
+and the reset and fanout nets carried slews of up to 8.8 ns there; detailed
+routing left its violations mostly on Metal2 in the switch strip at the SRAM
+channel mouths. Next are setup after global routing (repair there, the slot
+table's clock gate enables and the scan inputs behind lockup latches that
+the functional mode still times), detailed routing and the complete
+sign-off of this flow.
 
 ## Tests
 

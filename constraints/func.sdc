@@ -37,6 +37,16 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is low in operation, so every scan flop takes D and no SCD input is selected
 if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  # The timer keeps the setup check of an SCD pin under that case analysis. A lockup latch of a scan chain (named
+  # scan_lockup_* by flow/scan_stitch.tcl, so present once the chains are stitched) drives only the SCD pin of the next
+  # flop of its chain, in another clock domain, which then read as a crossing between unrelated clocks: -1.80 ns into
+  # the pclk synchronizer u_apb_regs/handshake/answer_sync in run 012's release pass. With scan_en at 0 no SCD input
+  # is selected (proof: scripts/check_floorplan.py, item scan_enable, traces every SCE pin through buffers only to
+  # scan_en), and the shift mode times these paths on its one test clock. They keep a bound of one shift period.
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_max_delay 40.0 -ignore_clock_latency -from $lockups
+  }
 } else {
   # In the flow only, scan_en is left free, so that hold repair also sees the shift paths, which the shift mode signs
   # off at 25 MHz on one clock. Setup into SCD is false here because the chains cross clock domains that this mode

@@ -91,9 +91,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # while setup misses by over 2 ns (runs 007 and 008)
 export TNS_END_PERCENT ?= 10
 
-# routing: repair at global route is skipped to bound the run time while setup still misses by several ns;
-# setup and hold are repaired after the tree
-export SKIP_INCREMENTAL_REPAIR = 1
+# routing: setup and hold are repaired on global routing parasitics. On the release pass of run 012 (trial g1) the
+# repair took setup in the flow's view from -1.396 to -0.490 ns (TNS -250 to -130 ns) in 5 minutes, with 147 buffers
+# and 52 hold cells, and the incremental routing after it ended without overflow. It was skipped while setup missed by
+# several ns (runs 007 to 011).
+export SKIP_INCREMENTAL_REPAIR = 0
 export FASTROUTE_TCL = $(RTR_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
 # the run goes on to detailed routing even if a few global routing edges still overflow, so that one pass reaches

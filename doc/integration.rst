@@ -110,6 +110,10 @@ The block has ten scan chains, ``scan_in[9:0]`` to ``scan_out[9:0]``, of about
 In the shift mode every clock domain runs on ``test_clk``, the reset
 synchronizers are bypassed and the port resets from ``PORT_CTRL`` are masked.
 The chains cross clock domains, with a lockup latch at every change of domain.
+In the functional SDC, where ``scan_en`` is held at 0, the path from each lockup
+latch to the next flop's scan input keeps only a bound of one shift period
+(40 ns, ``set_max_delay -ignore_clock_latency``), since the timer still checks
+setup into a scan input that ``scan_en`` deselects.
 
 Only the shift mode is timed at the block level. Capture paths between the
 block's functional clock domains are not timed, so the chip's test patterns

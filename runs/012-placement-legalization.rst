@@ -325,14 +325,38 @@ enables (-1.29 ns, 95 endpoints), ``claim_sender`` (-1.27 ns) and the slot
 states ``slot_best`` and ``slot_nofar`` (-0.99 and -0.79 ns, 223 and 222
 endpoints). The flow does not repair after global routing.
 
+Repair on global routing parasitics (trial ``g1``)
+--------------------------------------------------
+
+``g1`` ran the global routing stage again on the release pass's tree with the
+flow's repair after global routing (``SKIP_INCREMENTAL_REPAIR = 0``), 6
+threads. Global routing again ended without overflow; the repair took setup
+in the flow's view from -1.396 to -0.490 ns (TNS -250.2 to -130.1 ns) in 5
+minutes with 147 buffers and 52 hold cells, and the incremental routing
+after it ended without overflow. Read at the slow corner alone on its global
+routing parasitics, setup was -1.804 ns (TNS -65.0 ns, 536 endpoints),
+again on the lockup latch's path into ``answer_sync/stage1[0]``.
+
+In the functional mode, with ``scan_en`` held at 0, the timer keeps the
+setup check of every ``SCD`` pin, so the path from each lockup latch to the
+next flop of its chain, in another clock domain, reads as a crossing between
+unrelated clocks. From ``a1f1783`` the functional SDC bounds those paths by
+one shift period (``set_max_delay 40.0 -ignore_clock_latency`` from the cells
+named ``scan_lockup_*``; no ``SCD`` is selected with ``scan_en`` at 0, which
+the floorplan check's ``scan_enable`` item traces, and the shift mode times
+them). With it, ``g1`` reads -0.802 ns (TNS -63.0 ns, 534 endpoints): slot
+table ``claim_dest`` -0.80 ns, ``ev_eject`` -0.49 ns, clock gate enables
+-0.49 ns (54 endpoints), allocator ``offer_q`` -0.48 ns. The same commit
+turns the repair after global routing on.
+
 Open
 ----
 
-- Setup on global routing parasitics, -1.80 ns (TNS -476 ns) in the release
-  pass, with no repair after global routing; the slot table's clock gate
-  enables (the gates clocked about 0.5 ns ahead of their registers) and the
-  scan inputs behind lockup latches, which the functional mode with
-  ``scan_en`` held at 0 still times.
+- Setup on global routing parasitics: -0.80 ns (TNS -63 ns) with the repair
+  after global routing and the lockup bound (trial ``g1``), against -1.80 ns
+  in the release pass without them; the slot table's claim registers and
+  clock gate enables (the gates clocked about 0.5 ns ahead of their
+  registers).
 - Detailed routing, the final layout and the complete sign-off of this flow.
 - The repair's strings of ``rebuffer`` cells come back after each repair;
   why it builds them was not traced.

@@ -111,15 +111,16 @@ the fast corner and the tree's repair put needless delay chains on core to
 Metal5 and 0.2 on Metal3 (`7e94228`, `a1f55c9`). A release pass
 (`make signoff` on a clean clone) placed the design with setup at -0.123 ns
 (TNS -0.2 ns) at the slow corner, within the specification's -0.375 ns, and
-routed it globally without overflow; on global routing parasitics setup is
--1.80 ns (TNS -476 ns), mostly in the slot table, and the flow does not yet
-repair after global routing. The routed figures of run 010 were far worse
+routed it globally without overflow; on global routing parasitics setup was
+-1.80 ns (TNS -476 ns). With the repair after global routing turned on and
+the scan paths from lockup latches bounded in the functional SDC
+(`a1f1783`), the same tree reads -0.80 ns (TNS -63 ns), mostly in the slot
+table (trial `g1`). The routed figures of run 010 were far worse
 than the estimates after the tree because no repair ran after global routing
 and the reset and fanout nets carried slews of up to 8.8 ns there; detailed
 routing left its violations mostly on Metal2 in the switch strip at the SRAM
-channel mouths. Next are setup after global routing (repair there, the slot
-table's clock gate enables and the scan inputs behind lockup latches that
-the functional mode still times), detailed routing and the complete
+channel mouths. Next are setup after global routing (the slot table's claim
+registers and clock gate enables), detailed routing and the complete
 sign-off of this flow.
 
 ## Tests

@@ -1262,6 +1262,69 @@ module rtr_tb;
     drain(6000, "port_reset, output");
     if (records[packet.tag].delivered != 1)
       fail($sformatf("port_reset: packet cut by the output reset was delivered %0d times", records[packet.tag].delivered));
+
+    clock_loss_after_port_reset();
+  endtask
+
+  // links 3 and 4 leave one port reset with their clocks stopped, so both watchdogs start in the same cycle
+  // and mark both links in the same cycle. the interval grows by one cycle a round, which moves the marks
+  // across the sampling points of the status reads
+  task automatic clock_loss_after_port_reset();
+    logic [31:0] value;
+    bit marked;
+
+    drain(3000, "port_reset, before the clock stops");
+    for (int p = 3; p < 5; p++) begin
+      clock_run[p] = 1'b0;
+      flit_value = '0;
+      flit_force[p] = 1'b1;
+      expect_silence[p] = 1'b1;
+    end
+
+    for (int interval = 16; interval < 80; interval++) begin
+      apb_write(REG_WDOG_CLOCK, 32'(interval));
+      set_port_ctrl(32'h0000_187F);
+      resync_request[3] = 1'b1;
+      resync_request[4] = 1'b1;
+      apb_write(REG_FAULT_STATUS, 32'h18);
+      apb_read(REG_FAULT_STATUS, value);
+      if (value[4:3] != 2'b00)
+        fail($sformatf("port_reset: FAULT_STATUS %h flags links 3 or 4 while both ports are in reset", value));
+      set_port_ctrl(32'h0000_007F);
+      usable[4:3] = 2'b00;
+      marked = 1'b0;
+      for (int reads = 0; reads < 40 && !marked; reads++) begin
+        apb_read(REG_FAULT_STATUS, value);
+        if (value[3] != value[4])
+          fail($sformatf("port_reset: FAULT_STATUS %h after a port reset of links 3 and 4 with their clocks stopped, WDOG_CLOCK %0d, expected both links or neither",
+                         value, interval));
+        marked = value[3] && value[4];
+      end
+      if (!marked)
+        fail($sformatf("port_reset: links 3 and 4 not marked faulty after a port reset with their clocks stopped, WDOG_CLOCK %0d", interval));
+    end
+
+    // both links come back and carry traffic
+    for (int p = 3; p < 5; p++) begin
+      clock_run[p] = 1'b1;
+      @(posedge link_clock[p]);
+      #8.0;
+      flit_force[p] = 1'b0;
+    end
+    wait_cycles(40);
+    apb_write(REG_WDOG_CLOCK, 32'd64);
+    apb_write(REG_FAULT_STATUS, 32'h18);
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[4:3] != 2'b00)
+      fail($sformatf("port_reset: FAULT_STATUS %h after the clocks of links 3 and 4 returned and the status was cleared", value));
+    usable[4:3] = 2'b11;
+    send(3, packet_to(0, node_beyond(0, 2), 8));
+    send(4, packet_to(0, node_beyond(1, 2), 8));
+    send(0, packet_to(0, node_beyond(3, 2), 8));
+    send(1, packet_to(0, node_beyond(4, 2), 8));
+    drain(3000, "port_reset, links 3 and 4 back");
+    for (int p = 3; p < 5; p++)
+      expect_silence[p] = 1'b0;
   endtask
 
   task automatic background_traffic(input int per_port, input int max_length);

@@ -73,7 +73,7 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 | Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 (up to 22.85 in the silicon-order model) | CI dry run of the RTL of `c1e7fa6` |
 | Bench, twelve runs | all pass, at most 40 s of simulation | 12 of 12 pass | CI dry run of the RTL and bench of `c1e7fa6` (run 011) |
 | Line and branch coverage | 90% each | 96.4% and 93.0% | CI dry run of the RTL of `c1e7fa6` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20; the two survivors, a monitor reset synchroniser stuck at 1 and `claim_refused` never reset, survived before run 011 too | `signoff run --only lock,design,bench,coverage,mutants,goals` on the RTL of `c1e7fa6` with the bench of `b489418` (run 011) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20. The survivor, port 2's `claim_refused` never reset, is cleared by the port's flush at the first core clock edge after every reset, before any output can read it; a stronger mutant that keeps the flag through the whole reset passed all twelve runs. This is reasoned from the RTL, not proved | `signoff run --only lock,design,bench,coverage,mutants,goals` on the bench of `d425029` (run 012) |
 | Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | synthesised netlist: 12 of 12 runs pass with the tx_clk flops left ungated (`845fc1c`); final netlist not simulated since (open, `signoff/pending`) | run 011, variant `cg`; run 010 for the final netlist |
 | Equivalence, final netlist to synthesis and RTL | proved | pass, with `scan_en` and `test_mode` at 0; 106 of 47,631 compare points by 20,000 random cycles | run 010, `cba65c4` |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |

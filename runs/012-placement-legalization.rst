@@ -349,6 +349,24 @@ table ``claim_dest`` -0.80 ns, ``ev_eject`` -0.49 ns, clock gate enables
 -0.49 ns (54 endpoints), allocator ``offer_q`` -0.48 ns. The same commit
 turns the repair after global routing on.
 
+Bench
+-----
+
+The port_reset run now also releases the port resets of links 3 and 4 with
+one ``PORT_CTRL`` write while both links' clocks are stopped, and reads
+``FAULT_STATUS`` until both links are marked faulty, with ``WDOG_CLOCK`` from
+16 to 79 so that the marks move across the reads (``d425029``). Both
+watchdogs start in the same cycle, so a read never shows one link marked
+without the other; this catches port 3's monitor reset synchronizer stuck at
+1 (a reset released one cycle early). ``signoff run --only
+lock,design,bench,coverage,mutants,goals``: mutants 29 of 30 and 20 of 20,
+cycles per packet 160.18 and latency 21.95 as before, the twelve runs in
+about 16.5 s. The survivor, port 2's ``claim_refused`` never reset, is
+cleared by the port's flush at the first core clock edge after any reset,
+before any output can read it; a stronger mutant that kept the flag through
+the whole reset, built outside the repository, passed all twelve runs. This
+is reasoned from the RTL, not proved.
+
 Open
 ----
 

@@ -306,6 +306,11 @@ the clone), ``make signoff`` went on from the tree's database.
      - 8 min
      - no overflow after 18 iterations; Metal2 68.6%, Metal3 53.6%,
        Metal4 37.1%, Metal5 18.8% used
+   * - detailed routing
+     - 120 min
+     - 73,344, 35,069, 37,007, 8,076, 4,980, 3,704, 3,214, 2,821 and 2,292
+       violations after iterations 0 to 8 (pin access 16 min, then 15 to 17
+       min an iteration for the first four, 7 to 15 min for the rest)
 
 Placed setup on the pass's detailed placement (``scripts/timing_classes.tcl``):
 **WNS -0.123 ns, TNS -0.2 ns**, 110,147 standard cells (1,860,664
@@ -316,6 +321,15 @@ um\ :sup:`2`, taps and SRAMs aside). The worst endpoint is the scan input of
 passes utilization (58.0%), scan (ten chains of 1,557 or 1,558) and the scan
 enable trace, with 1,942 cells in the pin channels where only bank registers
 and ties were planned (pending; 2,151 in run 011).
+
+Detailed routing ended its bound of nine iterations with 2,292 violations
+(run 010: 1,977 after its antenna rounds): 1,547 shorts and 744 spacing
+violations, 1,377 of them on Metal2, 421 on Metal3, 333 on Metal4 and 161 on
+Metal5; 2,083 lie in the switch strip west of the column (x 1,100 to
+1,227 um), 88 in the column and 121 elsewhere. The flow then began its
+antenna repair, whose first routing pass read 11,207 violations; the pass
+was stopped there, at the end of the working session, so there is no final
+layout and no sign-off of it.
 
 On global routing parasitics at the slow corner alone, setup is -1.802 ns
 with a TNS of -476.3 ns over 1,165 endpoints: the worst is again a scan
@@ -375,7 +389,9 @@ Open
   in the release pass without them; the slot table's claim registers and
   clock gate enables (the gates clocked about 0.5 ns ahead of their
   registers).
-- Detailed routing, the final layout and the complete sign-off of this flow.
+- Detailed routing: 2,292 violations after nine iterations, 2,083 of them in
+  the switch strip at the channel mouths, mostly Metal2 shorts; the final
+  layout and the complete sign-off of this flow.
 - The repair's strings of ``rebuffer`` cells come back after each repair;
   why it builds them was not traced.
 - 1,942 cells in the pin channels (floorplan check, pending).

@@ -91,10 +91,10 @@ the eight SRAMs (770,133 um2).
      - not run
      - 1,859,943 (``m3``, placed)
    * - 012-placement-legalization
-     - release pass (clean clone of ``7e94228``, routing from ``a1f55c9``) through global routing; trials ``f1`` to ``f4``
+     - release pass (clean clone of ``7e94228``, routing from ``a1f55c9``) through detailed routing, stopped in the antenna rounds; trials ``f1`` to ``f4`` and ``g1``
      - -0.123 (placed, ideal clocks); -1.802 (global routing, slow corner)
      - -0.2 (placed); -476.3 (global routing)
      - +0.050 (after the fast-corner hold step, estimated)
      - none (release pass); 723 (``f1``)
-     - not run
+     - 2,292 (detailed router, after nine iterations)
      - 1,860,664 (placed)

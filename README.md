@@ -91,7 +91,7 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
 | Static IR drop | 2% per rail | not computed: the workload fails on the final netlist | run 010, `cba65c4` (open) |
 | Global routing | no overflow | none (Metal2 68.6%, Metal3 53.6%, Metal4 37.1%, Metal5 18.8% used) | run 012, release pass at `a1f55c9` |
-| Detailed routing | no violation | 1,977 violations, 1,685 on Metal2 | run 010, `cba65c4` (open) |
+| Detailed routing | no violation | 2,292 after nine iterations (1,547 shorts, 744 spacing; 1,377 on Metal2; 2,083 in the switch strip); run 010: 1,977 | run 012, release pass at `a1f55c9` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
 | Antennas | none | `antenna` passes | run 010, `cba65c4` |
 
@@ -119,9 +119,12 @@ table (trial `g1`). The routed figures of run 010 were far worse
 than the estimates after the tree because no repair ran after global routing
 and the reset and fanout nets carried slews of up to 8.8 ns there; detailed
 routing left its violations mostly on Metal2 in the switch strip at the SRAM
-channel mouths. Next are setup after global routing (the slot table's claim
-registers and clock gate enables), detailed routing and the complete
-sign-off of this flow.
+channel mouths. Detailed routing of the release pass ended its nine iterations with 2,292
+violations, 2,083 of them in the switch strip at the channel mouths (mostly
+Metal2 shorts), and the pass was stopped in the antenna rounds that follow,
+so this flow has no final layout or sign-off yet. Next are routing in the
+switch strip, setup after global routing (the slot table's claim registers
+and clock gate enables) and the complete sign-off of this flow.
 
 ## Tests
 

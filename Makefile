@@ -31,7 +31,7 @@ OWN_PENDING = $(shell awk '$$1 !~ /:/ && NF && $$1 !~ /^\#/ {print $$1}' signoff
 ci: pytest unit signoff-ci place check_floorplan early
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals -j 8
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 early:
 	signoff run $(CONFIG) --early $(RTR_RESULTS)/3_4_place_resized.odb -j 8

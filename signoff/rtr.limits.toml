@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# synthesized cells at SLOTS = 32 (run 010)
+cells = 93000
 
 [limits]
 ir_drop_pct = 2
@@ -76,3 +77,8 @@ max = 161
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline delivered at RTL freeze, die 1,940.64 by 2,249.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 4364700

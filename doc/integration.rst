@@ -7,6 +7,12 @@ functional and shift modes. Its ports, pin budgets and registers are given in
 the Kazanlak-RTR interface, and its function, clocks and floorplan in the
 Kazanlak-RTR specification. These notes cover what the chip must provide.
 
+The block is 1,940.64 by 2,249.10 um (4,364,693 um2), the outline delivered at
+RTL freeze. It holds eight 256x32 two-port SRAMs and about 93,000 synthesized
+standard cells (92,962 in run 010), which the tree, scan and timing repair take
+to about 110,000 placed cells (110,147 in the placement of run 012's release
+pass).
+
 Power
 -----
 

@@ -1320,15 +1320,20 @@ the pad ring, so the chip buffers each fabric output next to the block, and
 Cells
 ~~~~~
 
-The plan's estimate, made for 40 slots, is 32,000 to 38,000 placed cells
+The plan's estimate, made for 40 slots, was 32,000 to 38,000 placed cells
 (fabric ports 17,000, slot table 8,000, allocator 3,000, switches and banks
-4,500, APB and counters 3,000, ties 2,000) and about 9,000 flops, against a
-planned size of 64,000 cells, of which a synthesized netlist may hold 1.5 times
-(96,000 logic cells, buffers and ties aside). The first synthesis, at 40 slots,
-gave about 107,000 cells, and the default was reduced to 32 slots. Clock gates
-inferred in synthesis then removed the enable multiplexers in front of most
-flops. The flow's synthesis of commit ``0a5251e`` gives 85,911 logic cells,
-14,990 flops and 688 clock gates (92,970 cells with buffers and ties).
+4,500, APB and counters 3,000, ties 2,000) and about 9,000 flops, for a planned
+size of 64,000 cells. The first synthesis, at 40 slots, gave about 107,000
+cells, and the default was reduced to 32 slots, the sizing parameter's lowest
+value. The estimate was about three times too small, so the planned size is
+corrected to the synthesized count at 32 slots: 93,000 cells (92,962 in run 010,
+buffers and ties included). Clock gates inferred in synthesis removed the
+enable multiplexers in front of most flops. The flow's synthesis of commit
+``0a5251e`` gives 85,911 logic cells, 14,990 flops and 688 clock gates (92,970
+cells with buffers and ties).
+
+The outline is the one delivered at RTL freeze: a die of 1,940.64 by 2,249.10
+um, at most 4,364,700 um2 (Floorplan).
 
 Model checking
 --------------

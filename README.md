@@ -77,7 +77,8 @@ own placed timing reports as their reason, and change no port of `rtr_top`.
 | Gate-level simulation, synthesised and final netlist | every run passes from random and all-ones starts | synthesised netlist: 12 of 12 runs pass with the tx_clk flops left ungated (`845fc1c`); final netlist not simulated since (open, `signoff/pending`) | run 011, variant `cg`; run 010 for the final netlist |
 | Equivalence, final netlist to synthesis and RTL | proved | pass, with `scan_en` and `test_mode` at 0; 106 of 47,631 compare points by 20,000 random cycles | run 010, `cba65c4` |
 | Murphi models (link, link with reset, buffer, ring) | no error | no error, nine rule switches give their counterexample | `make model`, `50a584f` |
-| Synthesized logic cells | 96,000 (1.5 x the planned 64,000) | 85,903 logic cells, 92,962 with buffers and ties | run 010, `cba65c4` |
+| Synthesized cells | 93,000, the synthesized count at 32 slots (the plan's 64,000 was about three times too small) | 92,962 with buffers and ties (85,903 logic cells) | run 010, `cba65c4` |
+| Die area | at most 4,364,700 um2 (outline of the RTL freeze) | 1,940.64 by 2,249.10 um, 4,364,693 um2 in the floorplan; judged by sign-off's `goals` on the final layout in `make signoff` | floorplan of `269acbe` |
 | Utilization at placement | 56% | 58.0%, at the edge of the check's two points | floorplan check, CI dry run of the RTL of `c1e7fa6` |
 | Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.123 ns, TNS -0.2 ns (ideal clocks, estimated parasitics, after detailed placement); -0.80 ns in run 011 before the fences were lifted, -3.23 ns before the RTL round | run 012, release pass (clean clone of `7e94228`, RTL of `c1e7fa6`) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
@@ -133,14 +134,16 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the Python reference model's tests, the unit benches, the sign-off
-command on the lock, the design description and the testbench
-(`signoff run signoff/rtr.toml --only lock,design,bench`), the flow through
+command on the lock, the design description, the testbench, coverage and
+mutants (`signoff run signoff/rtr.toml --only lock,design,bench,coverage,mutants`),
+which prints the bench figures, the flow through
 global placement with its constraint and supply checks, the early sign-off
 check on the placed database, and the floorplan check. `make model` runs the
 Murphi models (about six minutes, outside CI). `make signoff` rebuilds the
 design from this checkout to GDS, runs the complete sign-off, the project's
 own checks on the final layout (`make own_checks`) and writes the hand-off
-views (`make views`, in `build/views/`). It writes sign-off's figures to
+views (`make views`, in `build/views/`). The goals (the bench figures and the
+die area) are judged there, since a run without a layout measures no die area. It writes sign-off's figures to
 `runs/signoff.csv` (`--record`), which is committed with the run's record;
 run 010 came before that, so the file does not exist yet.
 

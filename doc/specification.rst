@@ -1154,6 +1154,22 @@ its two banks, about 150 flops and 500 tie cells, which leaves room for the
 hold buffers of the SRAM inputs. The channels open west into the logic. Metal5
 over the SRAMs is free for signals between the power straps.
 
+A channel holds its own banks' cells and no others. These are the cells of
+its two banks (registers, tie cells and the banks' logic), and cells whose
+every load is one of them or one of the pair's SRAMs: the clock leaf buffers
+of the bank registers, and the fanout and hold buffers of the registers'
+inputs. After each repair at placement, after the tree and in the hold step,
+every other cell in a channel, such as a wire buffer on a net that crosses the
+column, is moved out at the mouth or above the column top, whichever is
+nearer to the pins of its nets, and each channel is fenced with its own cells
+until the legalizer has run, so that it does not push cells from the crowded
+mouth back in. The floorplan check applies the same rule to the resized
+database. In run 014 it found 3,584 own cells in the channels, 323 of them
+outside the banks (buffers whose loads are all their channel's bank cells or
+SRAMs), and no other cell. The release pass of run 012 had 290 other cells
+in the channels after the repair at placement, the repair's wire and fanout
+buffers of nets between the switch strip and the north-east corner.
+
 The channel height is set by routing, not by its cells. Each channel carries
 about 250 nets west to its mouth: the write data, read data, addresses and
 controls of two banks, and the clock branches of their registers. Nothing can
@@ -1179,9 +1195,13 @@ They reach every bank, and nothing can cross the SRAMs on Metal2 to Metal4, so
 a switch placed in the north-east corner would send its data buses over the
 SRAMs. Without the strip, global routing of commit ``5ad5055`` overflowed in
 2,321 places at the channel mouths and over the top SRAM. The strip is as wide
-as its cells need at a density of 50% (about 86 um). A strip of 300 um, tried
-in run 008, spread the switches' inputs away from the mouths and made global
-routing worse. The ``tx_clk`` divider and its clock
+as its cells need at a density of 35% (135 um). The switch cells have twice
+the pins per area of the other logic, and the repair at placement adds a
+third to their area with the wire and fanout buffers of the bank buses, so a
+strip sized at the fence density of 50% (95 um) stood at 70% after the tree
+and its mouths held 2,083 of the 2,292 violations that detailed routing left
+in run 012. A strip of 300 um, tried in run 008, spread the switches' inputs
+away from the mouths and made global routing worse. The ``tx_clk`` divider and its clock
 multiplexer are fenced in a box of 40 by 15 um at the ``core_clk`` pin, so
 that the transmit tree starts at the clock's root and the divider is stitched
 to scan neighbours beside it; the tree step holds them there. The fences hold

@@ -71,6 +71,7 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overfl
 export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(RTR_FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(RTR_FLOW_DIR)/post_detail_place.tcl
 # slew limit of the flow (ns), a tenth of the core period, below the kit's 2.5 ns (flow/post_resize.tcl)
 export RTR_FLOW_MAX_SLEW ?= 0.75
 

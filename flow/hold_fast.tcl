@@ -41,6 +41,7 @@ foreach inst $clock_gates {
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
 rtr_lift_off_macros
 detailed_placement
+rtr_release_channels
 # check_placement returns the number of violations, or nothing when there are none
 set violations [check_placement -verbose]
 if { $violations ne "" && $violations > 0 } {

@@ -6,6 +6,13 @@
 # crossed an SRAM upright: 511 of the 723 global routing overflows lay over the west ends of the middle pair of SRAMs.
 # Here each such cell goes just outside the macro's north, south or west edge (the east edge is the core's), at the
 # point of that edge nearest to it, choosing the side that gives the least Manhattan distance to the pins of its nets.
+#
+# The pin channels hold their own banks' cells only: the cells of the two banks, and cells whose every load is one of
+# those cells or one of the pair's SRAMs (tie cells, the bank registers' clock leaves, fanout buffers of their inputs).
+# Any other cell in a channel, and any cell lifted off an SRAM that would land in a channel it does not serve, leaves
+# the column at its mouth (west of the SRAMs, at the same height) or above its top, whichever is nearer to its nets.
+# In run 012 the repair's wire and fanout buffers of nets that cross the column stood in the channels (711 cells in
+# the release pass's resized database), where the channel's own wires run.
 
 proc rtr_lift_off_macros { } {
   set block [ord::get_db_block]
@@ -13,14 +20,35 @@ proc rtr_lift_off_macros { } {
   set core [$block getCoreArea]
   set margin [expr { round(2 * $dbu) }]
   set macros {}
+  set srams {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       set box [$inst getBBox]
       lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend srams $inst
     }
   }
   if { ![llength $macros] } {
     utl::error FLW 764 "no macros found"
+  }
+
+  # pin channels: box, bank prefixes and SRAMs of each pair
+  set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
+  set channels {}
+  set column_west [$core xMax]
+  set column_top [$core yMin]
+  foreach sram $srams {
+    set column_west [expr { min($column_west, [[$sram getBBox] xMin]) }]
+    set column_top [expr { max($column_top, [[$sram getBBox] yMax]) }]
+  }
+  foreach {lower upper} $srams {
+    set prefixes {}
+    foreach sram [list $lower $upper] {
+      lappend prefixes "[join [lrange [split [$sram getName] /] 0 end-2] /]/"
+    }
+    lappend channels [dict create \
+      box [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] [$core xMax] [[$upper getBBox] yMin]] \
+      prefixes $prefixes srams [list $lower $upper]]
   }
 
   # a box overlaps a macro, or leaves the core
@@ -37,7 +65,86 @@ proc rtr_lift_off_macros { } {
     return 0
   }
 
+  # index of the channel that holds a point, or -1
+  proc rtr_channel_at { x y channels } {
+    set index 0
+    foreach channel $channels {
+      lassign [dict get $channel box] cx1 cy1 cx2 cy2
+      if { $x >= $cx1 && $x < $cx2 && $y >= $cy1 && $y < $cy2 } {
+        return $index
+      }
+      incr index
+    }
+    return -1
+  }
+
+  # cells of each channel's own banks, then every cell in the channel whose loads are all the channel's own
+  set own [dict create]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isFiller] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set index 0
+    foreach channel $channels {
+      foreach prefix [dict get $channel prefixes] {
+        if { [string first [string map {\\ {}} $prefix] $name] == 0 } {
+          dict set own $inst $index
+        }
+      }
+      incr index
+    }
+    if { [dict exists $own $inst] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set index [rtr_channel_at [expr { $x + [$master getWidth] / 2 }] [expr { $y + [$master getHeight] / 2 }] $channels]
+    if { $index >= 0 } {
+      lappend candidates [list $inst $index]
+    }
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set left {}
+    foreach entry $candidates {
+      lassign $entry inst index
+      set srams_here [dict get [lindex $channels $index] srams]
+      set serves 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+          continue
+        }
+        if { [$net getBTermCount] } {
+          set serves 0
+        }
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if { $other eq $inst } {
+            continue
+          }
+          incr loads
+          if { !([dict exists $own $other] && [dict get $own $other] == $index) && [lsearch -exact $srams_here $other] < 0 } {
+            set serves 0
+          }
+        }
+      }
+      if { $serves && $loads } {
+        dict set own $inst $index
+        set changed 1
+      } else {
+        lappend left $entry
+      }
+    }
+    set candidates $left
+  }
+
   set moved 0
+  set cleared 0
   set stuck 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -49,15 +156,21 @@ proc rtr_lift_off_macros { } {
     lassign [$inst getLocation] x y
     set cx [expr { $x + $w / 2 }]
     set cy [expr { $y + $h / 2 }]
+    # a cell overlapping a macro, also one that stands in the gap of less than a row between two pairs
     set on {}
     foreach m $macros {
       lassign $m mx1 my1 mx2 my2
-      if { $cx > $mx1 && $cx < $mx2 && $cy > $my1 && $cy < $my2 } {
+      if { $x < $mx2 && $x + $w > $mx1 && $y < $my2 && $y + $h > $my1 } {
         set on $m
         break
       }
     }
-    if { $on eq {} } {
+    set channel [rtr_channel_at $cx $cy $channels]
+    set serves -1
+    if { [dict exists $own $inst] } {
+      set serves [dict get $own $inst]
+    }
+    if { $on eq {} && ($channel < 0 || $channel == $serves) } {
       continue
     }
     # the pins that this cell's nets reach
@@ -77,16 +190,22 @@ proc rtr_lift_off_macros { } {
         lappend points [list [$box xMin] [$box yMin]]
       }
     }
-    lassign $on mx1 my1 mx2 my2
-    set candidates [list \
-      [list $x [expr { $my2 + $margin }]] \
-      [list $x [expr { $my1 - $margin - $h }]] \
-      [list [expr { $mx1 - $margin - $w }] $y]]
+    set places {}
+    if { $on ne {} } {
+      lassign $on mx1 my1 mx2 my2
+      lappend places [list $x [expr { $my2 + $margin }]] [list $x [expr { $my1 - $margin - $h }]] \
+        [list [expr { $mx1 - $margin - $w }] $y]
+    }
+    lappend places [list [expr { $column_west - $margin - $w }] $y] [list $x [expr { $column_top + $margin }]]
     set best {}
     set best_cost 0
-    foreach candidate $candidates {
-      lassign $candidate nx ny
+    foreach place $places {
+      lassign $place nx ny
       if { [rtr_blocked $nx $ny [expr { $nx + $w }] [expr { $ny + $h }] $macros $core] } {
+        continue
+      }
+      set landing [rtr_channel_at [expr { $nx + $w / 2 }] [expr { $ny + $h / 2 }] $channels]
+      if { $landing >= 0 && $landing != $serves } {
         continue
       }
       set cost 0
@@ -94,7 +213,7 @@ proc rtr_lift_off_macros { } {
         set cost [expr { $cost + abs([lindex $point 0] - $nx) + abs([lindex $point 1] - $ny) }]
       }
       if { $best eq {} || $cost < $best_cost } {
-        set best $candidate
+        set best $place
         set best_cost $cost
       }
     }
@@ -103,10 +222,59 @@ proc rtr_lift_off_macros { } {
       continue
     }
     $inst setLocation {*}$best
-    incr moved
+    if { $on ne {} } {
+      incr moved
+    } else {
+      incr cleared
+    }
   }
   utl::info FLW 765 "$moved cells moved off the SRAMs to the side nearest their nets"
+  utl::info FLW 769 "$cleared cells moved out of pin channels they do not serve"
   if { $stuck } {
-    utl::error FLW 766 "$stuck cells on the SRAMs found no free side"
+    utl::error FLW 766 "$stuck cells on the SRAMs or in the pin channels found no free side"
+  }
+
+  # Each channel is fenced with the own cells that stand in it until the next legalization is done
+  # (rtr_release_channels). Without the fences the legalizer pushed cells from the crowded mouths back into the
+  # channels: on the release pass's resized database, 148 of the 290 cells moved out.
+  set members [dict create]
+  dict for {inst index} $own {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    if { [rtr_channel_at [expr { $x + [$master getWidth] / 2 }] [expr { $y + [$master getHeight] / 2 }] $channels] == $index } {
+      dict lappend members $index $inst
+    }
+  }
+  set index 0
+  foreach channel $channels {
+    set region [odb::dbRegion_create $block pin_channel$index]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[dict get $channel box]
+    set group [odb::dbGroup_create $region pin_channel$index]
+    if { [dict exists $members $index] } {
+      foreach inst [dict get $members $index] {
+        $group addInst $inst
+      }
+    }
+    incr index
+  }
+  utl::info FLW 770 "pin channels fenced with [dict size $own] own cells until legalization"
+}
+
+# the fences of rtr_lift_off_macros, once the cells are legalized
+proc rtr_release_channels { } {
+  set block [ord::get_db_block]
+  set released 0
+  foreach region [$block getRegions] {
+    if { [string match pin_channel* [$region getName]] } {
+      foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+      incr released
+    }
+  }
+  if { !$released } {
+    utl::error FLW 771 "no pin channel fences to release"
   }
 }

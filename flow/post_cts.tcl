@@ -145,6 +145,7 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
   rtr_lift_off_macros
   detailed_placement
+  rtr_release_channels
 }
 check_placement -verbose
 global_connect

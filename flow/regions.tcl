@@ -96,14 +96,18 @@ foreach inst [$block getInsts] {
 if {![llength $members]} {
   utl::error FLW 906 "no switch cells found"
 }
-# least width of the strip (RTR_STRIP_UM); by default it is as wide as its cells need at the fence density, since a
-# 300 um strip spread the switches away from the channel mouths and global routing overflowed more
+# least width of the strip (RTR_STRIP_UM); by default it is as wide as its cells need at 35%, since a 300 um strip
+# spread the switches away from the channel mouths and global routing overflowed more. The switch cells have twice
+# the pins per area of the rest of the logic, and the repair at placement adds a third to their area with the wire
+# and fanout buffers of the bank buses. Sized at the fence density of 50%, the strip stood at 70% after the tree in
+# run 012's release pass, and detailed routing left 2,083 of its 2,292 violations there.
+set strip_density 0.35
 set strip_um 0.0
 if {[info exists ::env(RTR_STRIP_UM)]} {
   set strip_um $::env(RTR_STRIP_UM)
 }
 set strip_width [expr {$strip_um * $dbu}]
-set width [expr {max($strip_width, [cell_area $members] / $fence_density / double($column_top - [$core yMin]))}]
+set width [expr {max($strip_width, [cell_area $members] / $strip_density / double($column_top - [$core yMin]))}]
 set x1 [snap [expr {$column_west - $width}] [$core xMin] $site_width]
 make_fence switches [list $x1 [$core yMin] $column_west $column_top] $members
 set strip_west $x1

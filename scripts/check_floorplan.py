@@ -10,7 +10,6 @@ CHANNEL_UM = 110.0
 SCAN_CHAINS = 10
 SCAN_FLOP_AREA_UM2 = 63.5
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
-BANK_GROUP = re.compile(r"bank_channel\d+$")
 
 results = []
 
@@ -161,26 +160,69 @@ def main():
            f"x {min(xs) / dbu if xs else 0:.2f} um, top {macros[-1].getBBox().yMax() / dbu if macros else 0:.2f} um, "
            f"channels {', '.join(f'{(c[3] - c[1]) / dbu:.2f}' for c in channels)} um")
 
-    # keep-outs: channels hold only their banks' registers and ties, and no cell overlaps a macro
-    intruders = []
-    for inst in cells:
+    # keep-outs: a channel holds its own banks' cells, and cells whose every load is one of those cells or one of
+    # the pair's SRAMs (ties, clock leaves and fanout buffers of the bank registers); no cell overlaps a macro
+    prefixes = []
+    for index in range(0, len(macros) - 1, 2):
+        names = [m.getName().replace("\\", "") for m in macros[index:index + 2]]
+        prefixes.append(tuple("/".join(n.split("/")[:-2]) + "/" for n in names))
+
+    def channel_at(inst):
         b = box(inst.getBBox())
+        # centres, because global placement is not legalized yet
+        x, y = (b[0] + b[2]) // 2, (b[1] + b[3]) // 2
+        return next((k for k, c in enumerate(channels) if c[0] <= x < c[2] and c[1] <= y < c[3]), None)
+
+    owner = {}
+    for inst in cells:
+        name = inst.getName().replace("\\", "")
+        for k, bank_prefixes in enumerate(prefixes):
+            if name.startswith(bank_prefixes):
+                owner[inst.getName()] = k
+    bank_cells = len(owner)
+    pending_cells = [(inst, channel_at(inst)) for inst in cells if inst.getName() not in owner]
+    pending_cells = [(inst, k) for inst, k in pending_cells if k is not None]
+    pair_macros = {k: {m.getName() for m in macros[2 * k:2 * k + 2]} for k in range(len(channels))}
+    serving = 0
+    changed = True
+    while changed:
+        changed = False
+        left = []
+        for inst, k in pending_cells:
+            loads = [load.getInst() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None
+                     and iterm.getNet().getSigType() not in ("POWER", "GROUND")
+                     for load in iterm.getNet().getITerms() if load.getInst().getName() != inst.getName()]
+            ports = any(iterm.getNet().getBTerms() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None)
+            if loads and not ports and all(owner.get(load.getName()) == k or load.getName() in pair_macros[k] for load in loads):
+                owner[inst.getName()] = k
+                serving += 1
+                changed = True
+            else:
+                left.append((inst, k))
+        pending_cells = left
+    intruders = []
+    own_in_place = 0
+    for inst in cells:
         if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
             intruders.append(f"{inst.getName()} unplaced")
             continue
-        # centres, because global placement is not legalized yet
+        b = box(inst.getBBox())
         x, y = (b[0] + b[2]) // 2, (b[1] + b[3]) // 2
         centre = (x, y, x + 1, y + 1)
         if any(overlaps(centre, box(m.getBBox())) for m in macros):
             intruders.append(f"{inst.getName()} on a macro")
             continue
-        if any(overlaps(centre, c) for c in channels):
-            group = inst.getGroup()
-            if group is None or not BANK_GROUP.match(group.getName()):
-                if not inst.getMaster().getName().startswith("sg13g2_tie"):
-                    intruders.append(inst.getName())
-    report("keepout", not intruders, f"{len(intruders)} cells where only bank registers and ties may stand"
-           + (f": {', '.join(intruders[:5])}" if intruders else ""))
+        k = channel_at(inst)
+        if k is None:
+            continue
+        if owner.get(inst.getName()) == k:
+            own_in_place += 1
+        else:
+            intruders.append(inst.getName())
+    report("keepout", not intruders, f"{len(intruders)} cells in pin channels they do not serve or on a macro"
+           + (f": {', '.join(intruders[:5])}" if intruders else "")
+           + f"; {own_in_place} channel cells are their banks' own ({bank_cells} bank cells in all,"
+           f" {serving} other cells whose loads are all their channel's bank cells or SRAMs)")
 
     # pin sides
     column_top = max((m.getBBox().yMax() for m in macros), default=core[3])

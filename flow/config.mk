@@ -55,6 +55,7 @@ export RTR_STRIP_UM ?= 0
 export POST_MACRO_PLACE_TCL = $(RTR_FLOW_DIR)/pins.tcl
 export PRE_TAPCELL_TCL = $(RTR_FLOW_DIR)/regions.tcl
 export PDN_TCL = $(RTR_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(RTR_FLOW_DIR)/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(RTR_FLOW_DIR)/scan_replace.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

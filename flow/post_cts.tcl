@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# long wires of the top of the trees, from the root buffers to the first branch, get repeaters
+repair_clock_nets -max_wire_length 600
+
 proc rtr_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -54,6 +57,111 @@ proc rtr_nearest_register { net prefix } {
   }
   return "NULL"
 }
+
+# Registers that hang on a tree leaf beside clock gates are brought to the gated registers' mean arrival by a
+# buffer or delay cell of their own. The gates drive their registers directly, 0.14 to 0.34 ns after the leaf,
+# so the ungated registers would be clocked that much earlier (trial t5b, skew 0.59 ns). Trees without gates
+# (tx_clk) are left as built.
+proc rtr_clock_arrival { iterm } {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set found {}
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]
+      && ([llength $found] == 0 || [sta::time_sta_ui [$path arrival]] > [lindex $found 1]) } {
+      set found [list $clock [sta::time_sta_ui [$path arrival]]]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc rtr_is_register { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+    && ![string match u_tx_divider/* [$inst getName]] }]
+}
+
+# arrivals are searched only once slack is asked for
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set gated_sum [dict create]
+set gated_count [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [rtr_is_register $iterm] } {
+      lassign [rtr_clock_arrival $iterm] clock arrival
+      if { $clock ne "" } {
+        dict incr gated_count $clock
+        if { ![dict exists $gated_sum $clock] } {
+          dict set gated_sum $clock 0.0
+        }
+        dict set gated_sum $clock [expr { [dict get $gated_sum $clock] + $arrival }]
+      }
+    }
+  }
+}
+
+# delay cells with their delay at the slow corner (ns) into a few registers
+set delay_cells {sg13g2_buf_8 0.11 sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.27}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [rtr_driver $net]
+  if { [$net getSigType] ne "CLOCK" || $driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { [rtr_is_register $iterm] } {
+      lappend registers $iterm
+    }
+  }
+  if { [llength $registers] == 0 } {
+    continue
+  }
+  lassign [rtr_clock_arrival [lindex $registers 0]] clock arrival
+  if { [dict exists $gated_count $clock] } {
+    lappend leaves [list $net $registers [expr { [dict get $gated_sum $clock] / [dict get $gated_count $clock] - $arrival }]]
+  }
+}
+
+set delayed 0
+foreach leaf_entry $leaves {
+  lassign $leaf_entry net registers gap
+  set best ""
+  set best_error [expr { abs($gap) }]
+  foreach {master delay} $delay_cells {
+    if { abs($gap - $delay) < $best_error } {
+      set best $master
+      set best_error [expr { abs($gap - $delay) }]
+    }
+  }
+  if { $best eq "" } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best] "clock_register_delay_$delayed"]
+  set leaf [odb::dbNet_create $block "clock_register_delay_$delayed"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set x [expr { $x + $register_x }]
+    set y [expr { $y + $register_y }]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr { $x / [llength $registers] }] [expr { $y / [llength $registers] }]
+  $buffer setPlacementStatus PLACED
+  incr delayed
+}
+utl::info FLW 758 "$delayed leaves' registers delayed to the gated registers' arrival"
 
 # SRAM clock pins: each joins the tree at the leaf of the nearest bank register on its first address bit. It takes a
 # place on that leaf net if the net has room under the fanout limit of 8, or else a buffer of its own beside the leaf

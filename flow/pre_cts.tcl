@@ -51,3 +51,133 @@ if { $held == 0 } {
   utl::error FLW 749 "no u_tx_divider cells found"
 }
 utl::info FLW 752 "$held tx_clk divider cells held at the core_clk pin"
+
+# Clock gates are split by placement: each copy of a gate drives at most eight of its loads within a short
+# wire, and stands at their centroid. Under one gate, the tree builder put a root buffer and a level of leaf
+# buffers, three buffers even for four registers, so the gate was clocked about 0.5 ns ahead of its registers
+# and its enable lost that much. The gate's one drive strength allows no long wire: into eight registers spread
+# over 1 mm it took 0.8 ns and 1.1 ns of slew (trial t2). Gate nets are left out of the tree, which balances
+# the gates from their registers' arrivals.
+proc rtr_place_center { items } {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr { $x + [lindex $item 1] }]
+    set y [expr { $y + [lindex $item 2] }]
+  }
+  return [list [expr { round($x / double([llength $items])) }] [expr { round($y / double([llength $items])) }]]
+}
+
+# half perimeter of the box around the loads (um)
+proc rtr_spread { items } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+}
+
+# estimated load of a gate at the centroid of its loads (fF): 2.7 fF a register clock pin, 0.17 fF a micron
+proc rtr_gate_load { items } {
+  return [expr { 2.7 * [llength $items] + 0.17 * [rtr_spread $items] }]
+}
+
+# bisect the wider side until every group has at most 8 loads and fits the gate's load limit
+proc rtr_split_loads { items limit } {
+  if { [llength $items] <= 1 || ([llength $items] <= 8 && [rtr_gate_load $items] <= $limit) } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $items]
+  set groups [expr { ([llength $items] + 7) / 8 }]
+  set count [expr { $groups > 1 ? 8 * (($groups + 1) / 2) : [llength $items] / 2 }]
+  set count [expr { min($count, [llength $items] / 2 + 4) }]
+  return [concat [rtr_split_loads [lrange $sorted 0 [expr { $count - 1 }]] $limit] \
+    [rtr_split_loads [lrange $sorted $count end] $limit]]
+}
+
+# 35 fF keep the gate's output slew near 0.1 ns at the typical corner, within the 0.15 ns clock slew limit
+set gate_load_limit 35.0
+set gate_nets {}
+set gate_count 0
+set copy_count 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  incr gate_count
+  set groups [rtr_split_loads $loads $gate_load_limit]
+  $inst setLocation {*}[rtr_place_center [lindex $groups 0]]
+  $inst setPlacementStatus PLACED
+  lappend gate_nets $net
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "clock_gate_copy_$copy_count"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "clock_gate_copy_$copy_count"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $copy_net
+    }
+    $copy setLocation {*}[rtr_place_center $group]
+    $copy setPlacementStatus PLACED
+    lappend gate_nets $copy_net
+    incr copy_count
+  }
+}
+set_cts_config -skip_nets [lmap net $gate_nets { get_nets [$net getName] }]
+utl::info FLW 756 "$gate_count clock gates split by placement into [expr { $gate_count + $copy_count }]"
+
+# Root buffers: the core_clk pin and the tx_clk multiplexer each drive one buffer beside them, which takes the
+# wire to the tree. Driven straight from the pin and the multiplexer, those wires took 0.3 and 1.2 ns (trial t1).
+# The divider joins the core_clk buffer's loads during the tree build, and post_cts.tcl puts it back on the pin.
+proc rtr_clock_buffer { block name input location } {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+foreach name {core_clk tx_clk} {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    set location [list [$box xMin] [[$block getCoreArea] yMin]]
+  } else {
+    set location [[$driver getInst] getLocation]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set root [rtr_clock_buffer $block "${name}_root" $net $location]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  utl::info FLW 757 "$name drives [llength $loads] loads through a root buffer"
+}
+detailed_placement

@@ -55,14 +55,25 @@ if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
   set_false_path -setup -to [get_pins -hierarchical */SCD]
 }
 # test clock inputs of the rx and apb clock muxes: the gate input paired with test_mode. After the tree the core_clk
-# net drives only the root buffer, so the inputs are found from test_mode, which the flow leaves unbuffered (run 010)
+# net drives only the root buffer, so the inputs are found from test_mode (run 010), through the buffers that the
+# placement step puts on it (run 016)
+set test_mode_nets [get_nets test_mode]
 set test_clock_pins {}
-foreach select [get_pins -of_objects [get_nets test_mode] -filter "direction == input && full_name =~ *_clock_mux/*"] {
-  foreach pin [get_pins -of_objects [get_cells -of_objects $select] -filter "direction == input"] {
-    if {[get_full_name $pin] ne [get_full_name $select]} {
-      lappend test_clock_pins $pin
+while {[llength $test_mode_nets]} {
+  set next_nets {}
+  foreach select [get_pins -of_objects $test_mode_nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $select]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      lappend next_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {[string match *_clock_mux/* [get_full_name $select]]} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_full_name $pin] ne [get_full_name $select]} {
+          lappend test_clock_pins $pin
+        }
+      }
     }
   }
+  set test_mode_nets $next_nets
 }
 # the core clock reaches the test input of every rx and apb clock mux, and check_setup counts it there despite test_mode, so that input is disabled
 set_disable_timing $test_clock_pins

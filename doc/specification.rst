@@ -1090,9 +1090,11 @@ sign-off reads it: with the slow and fast corners in one OpenROAD session,
 too, and the repair after the tree put five to eight delay cells on core to
 ``tx_clk`` paths that kept 1.70 ns of hold slack at the fast corner alone and
 then missed setup at the slow corner by up to 1.68 ns (run 012, trial ``f2``).
-The flow's sessions therefore load the slow corner only, and hold at the fast
-corner is repaired after the tree in a session of its own
-(``flow/hold_fast.tcl``).
+The flow's sessions therefore load the slow corner only. Hold at the fast
+corner is repaired after the tree, and at the fast and typical corners again
+after global routing, each in a session of its own (``flow/hold_corner.tcl``),
+because global routing parasitics took up to 0.36 ns of hold from the SRAM
+inputs and the bank registers' scan links (run 016).
 
 Test
 ----

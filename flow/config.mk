@@ -25,8 +25,8 @@ export ADDITIONAL_TYP_LIBS  += $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 # corners: setup is signed off at slow, hold at every corner. The flow's sessions load the slow corner only: with
 # several corners in one session a divided clock gets the slow corner's latency up to its divider at the fast corner
 # too, and the tree step's repair then put delay chains on core_clk to tx_clk paths that sign-off, one corner at a
-# time, does not ask for (run 012, trial f2). Hold at the fast corner is repaired after the tree in a session of its
-# own (flow/hold_fast.tcl, make cts).
+# time, does not ask for (run 012, trial f2). Hold at the fast corner is repaired after the tree, and at the fast and
+# typical corners after global routing, each in a session of its own (flow/hold_corner.tcl, make cts and make route).
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # synthesis

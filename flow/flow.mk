@@ -30,17 +30,31 @@ place: floorplan
 	$(RTR_ORFS) 3_4_place_resized
 	$(MAKE) -f $(RTR_ROOT_DIR)/flow/flow.mk check_place
 
-# hold at the fast corner after the tree, in a session with that corner alone (flow/hold_fast.tcl); once for each tree
+# hold at the other corners, each in a session with that corner alone (flow/hold_corner.tcl): the fast corner after
+# the tree on estimated parasitics, then the fast and typical corners after global routing on its parasitics; once
+# for each database
+RTR_HOLD = cd $(RTR_ROOT_DIR) && RTR_SDC_FILE=$(abspath $(or $(RTR_SDC),$(RTR_ROOT_DIR)/constraints/func.sdc)) \
+	RTR_SCAN_EN_FREE=1 RTR_FLOW_DIR=$(RTR_ROOT_DIR)/flow HOLD_SLACK_MARGIN=0.05 \
+	FASTROUTE_TCL=$(RTR_ROOT_DIR)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	RTR_CONGESTION_REPORT=$(RTR_REPORTS)/congestion_hold.rpt
 RTR_HOLD_STAMP = $(RTR_RESULTS)/4_cts.hold_fast
 cts: place
 	$(RTR_ORFS) cts
 	@if [ ! -f $(RTR_HOLD_STAMP) ] || [ $(RTR_RESULTS)/4_1_cts.odb -nt $(RTR_HOLD_STAMP) ]; then \
-		cd $(RTR_ROOT_DIR) && RTR_ODB=$(RTR_RESULTS)/4_cts.odb RTR_SDC_FILE=$(abspath $(or $(RTR_SDC),$(RTR_ROOT_DIR)/constraints/func.sdc)) \
-		RTR_SCAN_EN_FREE=1 RTR_FLOW_DIR=$(RTR_ROOT_DIR)/flow HOLD_SLACK_MARGIN=0.05 \
-		openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/4_2_hold_fast.log flow/hold_fast.tcl && touch $(RTR_HOLD_STAMP); \
+		$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/4_cts.odb RTR_HOLD_CORNER=fast RTR_HOLD_PARASITICS=placement \
+		openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/4_2_hold_fast.log flow/hold_corner.tcl && touch $(RTR_HOLD_STAMP); \
 	fi
 
+RTR_ROUTE_HOLD_STAMP = $(RTR_RESULTS)/5_1_grt.hold
 route: cts
+	$(RTR_ORFS) grt
+	@if [ ! -f $(RTR_ROUTE_HOLD_STAMP) ] || [ $(RTR_RESULTS)/5_1_grt.odb -nt $(RTR_ROUTE_HOLD_STAMP) ]; then \
+		for corner in fast typ; do \
+			$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/5_1_grt.odb RTR_HOLD_CORNER=$$corner RTR_HOLD_PARASITICS=global_routing \
+			openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/5_1_hold_$$corner.log flow/hold_corner.tcl || exit 1; \
+		done; \
+		touch $(RTR_ROUTE_HOLD_STAMP); \
+	fi
 	$(RTR_ORFS) route
 
 finish: route

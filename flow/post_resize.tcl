@@ -25,6 +25,11 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   report_wns
   report_tns
 }
+# test_mode is constant in both modes, so repair_design passes over it, and its one net from the south pin reached
+# 111 pins across the die with 10 ns of slew at the slow corner (run 016). It is repaired here on its own, with its
+# case analysis still in place.
+rsz::repair_net_cmd [get_nets test_mode] 0 0.0 0.0
+
 # cells that the repairs put on the SRAMs leave them on the side of their nets (flow/lift_off_macros.tcl)
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
 rtr_lift_off_macros

@@ -71,10 +71,10 @@ $(VIEW_PINS): $(RTR_PIN_ODB)
 
 # the project's own checks on the final layout, one after the other; a
 # failing check listed in signoff/pending (hold_typical, hold_share,
-# clock_tree, scan_shift, xprop; check_floorplan/ITEM for the floorplan
-# items) is reported as pending, and one that passes while listed fails
+# clock_tree, scan_shift, scan_links, xprop; check_floorplan/ITEM for the
+# floorplan items) is reported as pending, and one that passes while listed fails
 RTR_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS = hold_typical hold_share clock_tree scan_shift xprop check_floorplan
+OWN_CHECKS = hold_typical hold_share clock_tree scan_shift scan_links xprop check_floorplan
 
 .PHONY: own_checks $(addprefix own_,$(OWN_CHECKS))
 
@@ -118,6 +118,17 @@ own_scan_shift: $(RTR_FINAL).v $(RTR_RESULTS)/scan_chains.txt
 	@mkdir -p $(RTR_OWN)
 	cd $(RTR_ROOT_DIR) && set -o pipefail && SCAN_WORK=$(RTR_OWN)/scan_shift \
 		bash tests/scan/run.sh $(RTR_FINAL).v $(RTR_RESULTS)/scan_chains.txt 2>&1 | tee $(RTR_OWN)/scan_shift.rpt
+
+# hold on every scan chain link in shift, at each corner on its view SPEF
+RTR_LINK_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+own_scan_links: $(RTR_FINAL).odb $(VIEW_SPEF) $(RTR_RESULTS)/scan_chains.txt
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && ( failed=0; for pair in $(RTR_LINK_CORNERS); do \
+		CHECK_ODB=$(RTR_FINAL).odb CHECK_CORNER=$${pair%%:*} CHECK_PARASITICS=$(RTR_VIEWS)/rtr_top_$${pair#*:}.spef \
+		CHECK_SDC=$(RTR_CONSTRAINTS)/shift.sdc CHECK_CHAINS=$(RTR_RESULTS)/scan_chains.txt \
+		CHECK_REPORT=$(RTR_OWN)/scan_links_$${pair%%:*}.txt \
+		$(RTR_OPENROAD) scripts/check_scan_links.tcl || failed=1; \
+	done; exit $$failed ) 2>&1 | tee $(RTR_OWN)/scan_links.rpt
 
 own_xprop: $(RTR_FINAL).v
 	@mkdir -p $(RTR_OWN)

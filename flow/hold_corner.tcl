@@ -1,0 +1,86 @@
+# Hold repair at one corner other than the slow one, in a session with that corner alone.
+# openroad -exit -no_init flow/hold_corner.tcl with RTR_ODB (read and written back), RTR_SDC_FILE, RTR_SCAN_EN_FREE,
+# RTR_HOLD_CORNER (fast or typ) and RTR_HOLD_PARASITICS (placement after the tree, global_routing after global routing).
+#
+# With several corners in one OpenROAD session, a divided clock gets the slow corner's latency up to its divider at the
+# fast corner too. In run 012's trial f2 (corners slow and fast in every flow session), the tree step's repair put
+# chains of five to eight sg13g2_dlygate4sd3_1 on core_clk to tx_clk paths of the transmit units; read with the fast
+# corner alone, one such path (egress[88] to crc_flit[12] of port 0) kept 1.70 ns of hold slack with its five delay
+# cells, and the same paths then missed setup at the slow corner by up to 1.68 ns (tx_data). The flow's own sessions
+# therefore load the slow corner only (flow/config.mk), where setup and hold are repaired, and hold at the other
+# corners is repaired here, as sign-off reads it: one corner at a time.
+#
+# On global routing parasitics the SRAM inputs and the bank registers' scan links lose up to 0.36 ns of hold against
+# the estimate after the tree (run 016), so the fast and typical corners are repaired again after global routing.
+set corner $::env(RTR_HOLD_CORNER)
+set libraries {
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+if { ![dict exists $libraries $corner] } {
+  utl::error FLW 769 "hold corner $corner is neither fast nor typ"
+}
+lassign [dict get $libraries $corner] stdcell_view sram_view
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/$stdcell_view.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_view.lib
+read_db $::env(RTR_ODB)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(RTR_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# after global routing, the routing layers and capacities of that stage (flow/pre_grt.tcl) serve the incremental route
+set routed [expr { $::env(RTR_HOLD_PARASITICS) eq "global_routing" }]
+if { $routed } {
+  source $::env(RTR_FLOW_DIR)/pre_grt.tcl
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+set margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.05 }]
+puts "hold at the $corner corner before repair:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# clock gates are held, as in the tree step's repair (flow/post_cts.tcl)
+set block [ord::get_db_block]
+set clock_gates [lmap inst [$block getInsts] {
+  if { ![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]] } continue
+  set inst
+}]
+foreach inst $clock_gates {
+  $inst setDoNotTouch 1
+}
+repair_timing -hold -hold_margin $margin -verbose
+foreach inst $clock_gates {
+  $inst setDoNotTouch 0
+}
+
+source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+rtr_lift_off_macros
+if { $routed } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(RTR_CONGESTION_REPORT)
+} else {
+  detailed_placement
+}
+# check_placement returns the number of violations, or nothing when there are none
+set violations [check_placement -verbose]
+if { $violations ne "" && $violations > 0 } {
+  utl::error FLW 767 "$violations placement violations after the hold repair at the $corner corner"
+}
+global_connect
+
+if { $routed } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts "hold at the $corner corner after repair:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+write_db $::env(RTR_ODB)

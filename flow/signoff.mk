@@ -23,8 +23,16 @@ VIEW_PINS = $(RTR_VIEWS)/pin_order.rst
 
 .PHONY: views view_gds view_lef view_netlist view_spef view_lib view_sdc pin_order
 
+# each view read back by the tool that uses it, and each timing model against flat timing of the netlist
+RTR_MODEL_MARGIN = 0.05
+RTR_GDS_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)
+RTR_VIEW_CHECK = cd $(RTR_ROOT_DIR) && python3 scripts/check_views.py --odb $(RTR_FINAL).odb \
+	--sdc $(RTR_CONSTRAINTS)/func.sdc --limits signoff/rtr.limits.toml --corners $(RTR_CORNERS) \
+	--macro RM_IHPSG13_2P_256x32_c2_bm_bist --margin $(RTR_MODEL_MARGIN) --untimed 'scan_out*' --allow-empty '$(RTR_GDS_EMPTY)'
+
 views: view_gds view_lef view_netlist view_spef view_lib view_sdc pin_order
-	cd $(RTR_ROOT_DIR) && set -o pipefail && python3 scripts/check_views.py --lef $(VIEW_LEF) --lib $(VIEW_LIB) --untimed 'scan_out*' | tee $(RTR_VIEWS)/logs/check_views.log
+	set -o pipefail && $(RTR_VIEW_CHECK) --gds $(VIEW_GDS) --lef $(VIEW_LEF) --netlist $(VIEW_NETLIST) \
+		--spef $(VIEW_SPEF) --lib $(VIEW_LIB) --work $(RTR_VIEWS)/check | tee $(RTR_VIEWS)/logs/check_views.log
 
 view_gds: $(VIEW_GDS)
 view_lef: $(VIEW_LEF)
@@ -40,7 +48,7 @@ $(VIEW_GDS): $(RTR_FINAL).gds
 
 $(VIEW_LEF): $(RTR_FINAL).odb
 	@mkdir -p $(@D)/logs
-	cd $(RTR_ROOT_DIR) && VIEW_KIND=lef VIEW_ODB=$< VIEW_OUTPUT=$@ \
+	cd $(RTR_ROOT_DIR) && VIEW_KIND=lef VIEW_ODB=$< VIEW_OUTPUT=$@ VIEW_TOP_LAYER=Metal5 \
 		$(RTR_OPENROAD) -log $(@D)/logs/lef.log scripts/write_views.tcl
 
 # with supplies as well, in rtr_top_power.v

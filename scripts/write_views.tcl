@@ -25,11 +25,45 @@ set block [ord::get_db_block]
 switch $kind {
   lef {
     write_abstract_lef -bloat_occupied_layers $output
+
+    # The abstract also covers TopMetal1 with an obstruction, over the
+    # supply pins. Obstructions stop at the top signal layer instead, so
+    # the chip can drop vias from TopMetal2 onto the straps.
+    set tech [[ord::get_db] getTech]
+    set top_level [[$tech findLayer $::env(VIEW_TOP_LAYER)] getRoutingLevel]
+    set stream [open $output]
+    set lines [split [read $stream] \n]
+    close $stream
+    set kept {}
+    set section ""
+    set dropped 0
+    foreach line $lines {
+      if { [regexp {^\s*OBS\s*$} $line] } {
+        set section obs
+      } elseif { $section ne "" && [regexp {^\s*END\s*$} $line] } {
+        set section ""
+      } elseif { $section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name] } {
+        set section obs
+        if { [[$tech findLayer $name] getRoutingLevel] > $top_level } {
+          set section skip
+          incr dropped
+          continue
+        }
+      }
+      if { $section ne "skip" } {
+        lappend kept $line
+      }
+    }
+    set stream [open $output w]
+    puts -nonewline $stream [join $kept \n]
+    close $stream
+    puts "views: obstructions above $::env(VIEW_TOP_LAYER) removed on $dropped layers"
   }
 
   netlist {
-    # fill, spacer, tap and antenna cells are left out of the logical
-    # netlist and kept in the one with supplies
+    # Fill, spacer and tap cells are left out of the logical netlist and
+    # kept in the one with supplies. Antenna cells stay in both, because
+    # their pins load the nets of the parasitics.
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -39,7 +73,7 @@ switch $kind {
             incr signals
           }
         }
-        if { $signals == 0 || [regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|CORE_FEEDTHROUGH|ENDCAP)} [$master getType]] } {
+        if { $signals == 0 || [regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_FEEDTHROUGH|ENDCAP)} [$master getType]] } {
           lappend physical [$master getName]
         }
       }

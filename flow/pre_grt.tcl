@@ -20,7 +20,12 @@ source $::env(FASTROUTE_TCL)
 # and 0.05 there left 153 overflows after 30 iterations (Metal4 48, Metal5 64); 0 and 0 routed without overflow in
 # 19 (trial f2b), with Metal4 43% and Metal5 32% used. The release pass of run 012 then left 14 overflows after 30
 # iterations, all at the mouth of the middle channel (Metal3 4, Metal5 7), so Metal3 keeps 0.2 instead of 0.3 there.
-# Metal2 keeps half its tracks for detailed routing. Placement keeps the figures of FASTROUTE_TCL.
+# Metal2 keeps 65% of its tracks for detailed routing: the release pass of run 012 used 68.6% of what global routing
+# left it at 0.5, and detailed routing then stopped with 2,292 violations, mostly Metal2 shorts at the pin channel
+# mouths, where pin access needs Metal2 beside the cells. The kit's note on routing at this size in the sign-off
+# tool's closing guide reports 0.65 on Metal2 and 0.5 on Metal3 taking under half the detailed routing time of 0.2.
+# Placement keeps the figures of FASTROUTE_TCL.
+set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0

@@ -45,19 +45,8 @@ puts "hold at the $corner corner before repair:"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# clock gates are held, as in the tree step's repair (flow/post_cts.tcl)
 set block [ord::get_db_block]
-set clock_gates [lmap inst [$block getInsts] {
-  if { ![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]] } continue
-  set inst
-}]
-foreach inst $clock_gates {
-  $inst setDoNotTouch 1
-}
 repair_timing -hold -hold_margin $margin -verbose
-foreach inst $clock_gates {
-  $inst setDoNotTouch 0
-}
 
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
 rtr_lift_off_macros

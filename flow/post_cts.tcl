@@ -229,26 +229,17 @@ estimate_parasitics -placement
 report_clock_skew
 # RTR_SKIP_REPAIR gives a quick pass through the later stages, for trying flow changes
 if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
-  # Clock gates are held while timing is repaired. In run 010 the repair cloned 73 of them to split their enable
-  # loads, and the clones drove leaf registers with no tree below them (core_clk arrivals up to 10 ns), and their
-  # names (clone_1_u_buffer/...) split in the SPEF reader.
-  set clock_gates [lmap inst [$block getInsts] {
-    if { ![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]] } continue
-    set inst
-  }]
-  utl::info FLW 755 "[llength $clock_gates] clock gates held through timing repair"
-  foreach inst $clock_gates {
-    $inst setDoNotTouch 1
-  }
+  # Clock gates are not cloned by the repair. In run 010 it cloned 73 of them to split their enable loads, and the
+  # clones drove leaf registers with no tree below them (core_clk arrivals up to 10 ns). Holding the gates as
+  # dont_touch instead stopped the repair with ODB-0370 once the gates were split, since buffering an enable net
+  # that reaches several copies disconnects their GATE pins.
+  set ::env(SKIP_GATE_CLONING) 1
   repair_timing_helper
   # strings of rebuffer cells are removed and timing repaired again (flow/unchain_buffers.tcl)
   source $::env(RTR_FLOW_DIR)/unchain_buffers.tcl
   if { [rtr_unchain_buffers 4] } {
     estimate_parasitics -placement
     repair_timing_helper
-  }
-  foreach inst $clock_gates {
-    $inst setDoNotTouch 0
   }
   source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
   rtr_lift_off_macros

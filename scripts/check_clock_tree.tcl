@@ -41,7 +41,12 @@ dict for {clock limit} [setting CHECK_CLOCK_LIMITS $specified] {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach file [list $odb $spef $sdc $stdcell_lib] {
+# CHECK_SPEF=placement judges a tree right after the tree step, on the flow's estimate
+set files [list $odb $sdc $stdcell_lib]
+if { $spef ne "placement" } {
+  lappend files $spef
+}
+foreach file $files {
   if { ![file readable $file] } {
     fail "$file is missing"
   }
@@ -63,7 +68,12 @@ foreach macro [dict keys $macros] {
   }
   read_liberty $view
 }
-read_spef $spef
+if { $spef eq "placement" } {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) slow

@@ -1,4 +1,8 @@
 RTR_VIEWS = $(RTR_ROOT_DIR)/build/views
+
+# the view scripts read the platform from the environment
+export FLOW_HOME
+
 RTR_OWN = $(RTR_ROOT_DIR)/build/own
 RTR_FINAL ?= $(RTR_RESULTS)/6_final
 RTR_PIN_ODB ?= $(RTR_RESULTS)/2_floorplan.odb

@@ -119,8 +119,11 @@ foreach mterm [$master getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set level [[$box getTechLayer] getRoutingLevel]
-      if { $level > $supply_level || ($level == $supply_level && [$mterm getSigType] ni {POWER GROUND}) } {
+      set supply [expr { [$mterm getSigType] in {POWER GROUND} }]
+      if { $level > $supply_level || ($level == $supply_level && !$supply) } {
         lappend problems "pin [$mterm getName] has a shape on [[$box getTechLayer] getName]"
+      } elseif { $supply && $level != $supply_level } {
+        lappend problems "supply pin [$mterm getName] has a shape on [[$box getTechLayer] getName], not $::env(CHECK_SUPPLY_LAYER)"
       }
     }
   }

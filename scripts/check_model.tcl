@@ -1,7 +1,8 @@
 # sta -no_init -exit scripts/check_model.tcl
 # MODEL_SESSION is flat (netlist, SPEF and the mode's SDC) or model (the
 # timing model in a wrapper, with the budgets as port delays). Both print
-# one line for each port of MODEL_PORTS.
+# one line for each port of MODEL_PORTS, which lists pattern, clock,
+# direction, minimum and maximum of each budget.
 
 proc fail { message } {
   puts "FAIL model: $message"
@@ -67,17 +68,19 @@ if { $session eq "flat" } {
   set_load 0.010 [all_outputs]
 
   # port budgets
-  foreach {pattern clock minimum maximum} $ports {
-    set matched [get_ports $pattern]
-    set inputs [get_ports $pattern -filter "direction == input"]
-    set outputs [get_ports $pattern -filter "direction == output"]
-    if { [llength $inputs] } {
-      set_input_delay -clock $clock -max $maximum $inputs
-      set_input_delay -clock $clock -min $minimum $inputs
+  # Each budget applies to its own direction only, because loc_* has an input and an output budget and the
+  # second would otherwise overwrite the first on every port of the group.
+  foreach {pattern clock direction minimum maximum} $ports {
+    set matched [get_ports -quiet $pattern -filter "direction == $direction"]
+    if { [llength $matched] == 0 } {
+      fail "no $direction port matches $pattern"
     }
-    if { [llength $outputs] } {
-      set_output_delay -clock $clock -max $maximum $outputs
-      set_output_delay -clock $clock -min $minimum $outputs
+    if { $direction eq "input" } {
+      set_input_delay -clock $clock -max $maximum $matched
+      set_input_delay -clock $clock -min $minimum $matched
+    } else {
+      set_output_delay -clock $clock -max $maximum $matched
+      set_output_delay -clock $clock -min $minimum $matched
     }
   }
 }
@@ -120,8 +123,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   set listed 0
-  foreach {pattern clock minimum maximum} $ports {
-    if { [string match $pattern $name] } {
+  foreach {pattern clock port_direction minimum maximum} $ports {
+    if { $port_direction eq $direction && [string match $pattern $name] } {
       set listed 1
     }
   }

@@ -21,7 +21,7 @@ PORT_CLOCKS = [
 ]
 CLOCK_PINS = {"core_clk": "core_clk", "rx_clk{port}": "fab{port}_clk_in", "pclk": "pclk"}
 FORWARDED = "fab{port}_clk_out"
-READER_MESSAGE = re.compile(r"^(\[(WARNING|ERROR) [A-Z]+-\d+\]|Warning:|Error:)")
+READER_MESSAGE = re.compile(r"^(\[(WARNING|ERROR) [A-Z]+-\d+\]|(Warning|Error)( \d+)?:)")
 
 
 def lef_macro(path):
@@ -156,13 +156,24 @@ def check_gds(path, macro, size, pins, allow_empty):
     return problems
 
 
-def run_tool(command, environment, log):
+def run_tool(command, environment, log, timeout):
     print(f"run: {' '.join(command)} (log {log})")
     with open(log, "w") as stream:
-        result = subprocess.run(command, env={**os.environ, **environment}, stdout=stream, stderr=subprocess.STDOUT)
+        try:
+            status = subprocess.run(command, env={**os.environ, **environment}, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except OSError as error:
+            return 127, [], [f"{command[0]} did not start: {error}"]
+        except subprocess.TimeoutExpired:
+            return 124, [], [f"{command[0]} stopped after {timeout} s"]
     lines = open(log, errors="replace").read().splitlines()
     messages = [line for line in lines if READER_MESSAGE.match(line)]
-    return result.returncode, lines, messages
+    return status, lines, messages
+
+
+def first_failure(lines, messages):
+    found = [line for line in lines if line.startswith(("FAIL", "Error"))] + messages
+    return found[0] if found else "no verdict"
 
 
 def budgets(limits_path):
@@ -220,14 +231,15 @@ def compare_corner(args, corner, spef, model_lib, clocks, port_budgets, work):
         macros.append(os.path.join(sram_dir, views[0]))
 
     # flat: the netlist with its parasitics and the mode's own constraints
-    patterns = " ".join(f"{{{pattern}}} - 0 0" for pattern, *_ in port_budgets)
+    patterns = " ".join(f"{{{pattern}}} - {direction} 0 0" for pattern, direction, *_ in port_budgets)
     flat_log = os.path.join(work, f"flat_{corner}.log")
     status, lines, messages = run_tool(
         ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/check_model.tcl"],
         {"MODEL_SESSION": "flat", "MODEL_LIBERTY": " ".join([stdcell, *macros]), "MODEL_NETLIST": args.netlist,
-         "MODEL_TOP": args.top, "MODEL_SPEF": spef, "MODEL_SDC": args.sdc, "MODEL_PORTS": patterns}, flat_log)
+         "MODEL_TOP": args.top, "MODEL_SPEF": spef, "MODEL_SDC": args.sdc, "MODEL_PORTS": patterns},
+        flat_log, args.timeout)
     if status != 0 or not any(line.startswith("model: flat session") for line in lines):
-        return [f"{corner}: flat timing failed (status {status}, {flat_log})"]
+        return [f"{corner}: flat timing failed (status {status}, {first_failure(lines, messages)}, {flat_log})"]
     if messages:
         problems.append(f"{corner}: flat timing read {len(messages)} warnings or errors, first: {messages[0]} ({flat_log})")
     flat = session_lines(lines)
@@ -254,23 +266,24 @@ def compare_corner(args, corner, spef, model_lib, clocks, port_budgets, work):
     for pattern, direction, minimum, maximum in port_budgets:
         if pattern == "fab*_tx_*":
             # arrivals only, from the rising edge of core_clk; the budget is applied with the flat clock's edges below
-            model_ports += [pattern, "core_clk", 0, 0]
+            model_ports += [pattern, "core_clk", direction, 0, 0]
             forwarded.add(FORWARDED.replace("{port}", "*"))
         else:
             for port in (range(6) if pattern.startswith("fab*") else [None]):
                 clock = clock_of(pattern, f"fab{port}_" if port is not None else "")
-                model_ports += [pattern.replace("*", str(port), 1) if port is not None else pattern, clock, minimum, maximum]
+                model_ports += [pattern.replace("*", str(port), 1) if port is not None else pattern, clock, direction,
+                                minimum, maximum]
     for pattern in forwarded:
-        model_ports += [pattern, "core_clk", 0, 0]
+        model_ports += [pattern, "core_clk", "output", 0, 0]
     model_log = os.path.join(work, f"model_{corner}.log")
     status, lines, messages = run_tool(
         ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/check_model.tcl"],
         {"MODEL_SESSION": "model", "MODEL_LIBERTY": " ".join([stdcell, model_lib]), "MODEL_NETLIST": wrapper,
          "MODEL_TOP": f"{args.top}_chip", "MODEL_CLOCKS": " ".join(map(str, model_clocks)),
          "MODEL_PORTS": " ".join(f"{{{value}}}" if isinstance(value, str) else str(value) for value in model_ports)},
-        model_log)
+        model_log, args.timeout)
     if status != 0 or not any(line.startswith("model: model session") for line in lines):
-        return problems + [f"{corner}: model timing failed (status {status}, {model_log})"]
+        return problems + [f"{corner}: model timing failed (status {status}, {first_failure(lines, messages)}, {model_log})"]
     if messages:
         problems.append(f"{corner}: model timing read {len(messages)} warnings or errors, first: {messages[0]} ({model_log})")
     model = session_lines(lines)
@@ -322,7 +335,80 @@ def compare_corner(args, corner, spef, model_lib, clocks, port_budgets, work):
     return problems
 
 
-def main():
+def check_lef(args, log):
+    status, lines, messages = run_tool(
+        ["openroad", "-exit", "-no_init", "-threads", str(args.threads), "scripts/check_lef.tcl"],
+        {"CHECK_ODB": args.odb, "CHECK_LEF": args.lef, "CHECK_TOP_LAYER": "Metal5", "CHECK_SUPPLY_LAYER": "TopMetal1"},
+        log, args.timeout)
+    problems = []
+    verdict = [line for line in lines if line.startswith(("PASS lef", "FAIL lef"))]
+    problems += [line[len("FAIL lef: "):] for line in verdict if line.startswith("FAIL")]
+    if messages:
+        problems.append(f"{args.lef}: OpenROAD read {len(messages)} warnings or errors, first: {messages[0]}")
+    if status != 0 or not verdict or not verdict[-1].startswith("PASS"):
+        problems.append(f"{args.lef}: read-back failed (status {status}, {log})")
+    else:
+        print(f"lef: {verdict[-1][len('PASS lef: '):]}")
+    return problems
+
+
+def check_pins(args, macro, lef_pins):
+    problems = []
+    ports = netlist_ports(args.netlist, args.top)
+    if not ports:
+        problems.append(f"{args.netlist}: no module {args.top}")
+        ports = []
+    netlist_pins = port_bits(ports)
+    signal_pins = {name for name, (use, _) in lef_pins.items() if use == "SIGNAL"}
+    supplies = {name for name, (use, _) in lef_pins.items() if use in ("POWER", "GROUND")}
+    if netlist_pins != signal_pins:
+        problems.append(f"{args.netlist}: LEF signal pins not in the netlist: {listing(signal_pins - netlist_pins)}; "
+                        f"ports not in the LEF: {listing(netlist_pins - signal_pins)}")
+    if not supplies:
+        problems.append(f"{args.lef}: no supply pins")
+    shapeless = sorted(name for name, (_, rects) in lef_pins.items() if not rects)
+    if shapeless:
+        problems.append(f"{args.lef}: pins without a shape: {listing(shapeless)}")
+
+    # every model has exactly the netlist's ports and the supplies
+    means = []
+    for path in args.lib:
+        cell, lib_pins, delays, untimed = liberty(path)
+        if cell is None:
+            problems.append(f"{path}: no cell group")
+            means.append(None)
+            continue
+        if cell != macro:
+            problems.append(f"{path}: cell {cell}, LEF macro {macro}")
+        if lib_pins - supplies != netlist_pins:
+            problems.append(f"{path}: ports missing from the model: {listing(netlist_pins - lib_pins)}; "
+                            f"model pins not in the netlist: {listing(lib_pins - supplies - netlist_pins)}")
+        unexpected = [pin for pin in untimed if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.untimed)]
+        if unexpected:
+            problems.append(f"{path}: outputs without an arc: {listing(unexpected)}")
+        if not delays:
+            problems.append(f"{path}: no clock to output arc")
+            means.append(None)
+            continue
+        means.append(statistics.mean(delays))
+        print(f"liberty: {path}: {len(lib_pins)} pins, {len(delays)} clock to output arcs, mean {means[-1]:.3f} ns")
+
+    # a model written with other corners loaded takes the slow delays
+    if None not in means and not means[0] > means[1] > means[2]:
+        problems.append("clock to output does not fall from slow to typical to fast: "
+                        + ", ".join(f"{mean:.3f}" for mean in means))
+    return problems
+
+
+def listing(names, most=5):
+    names = sorted(names)
+    if not names:
+        return "none"
+    more = f" and {len(names) - most} more" if len(names) > most else ""
+    return ", ".join(names[:most]) + more
+
+
+def arguments(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="rtr_top")
     parser.add_argument("--gds", required=True)
@@ -340,11 +426,15 @@ def main():
     parser.add_argument("--allow-empty", default="^$", help="cells that may be empty in the GDS")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=2)
-    args = parser.parse_args()
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool session")
+    return parser.parse_args(argv)
+
+
+def main(argv=None):
+    args = arguments(argv)
     os.makedirs(args.work, exist_ok=True)
 
-    problems = []
-    views = [args.gds, args.lef, args.netlist, args.sdc, *args.spef, *args.lib]
+    views = [args.gds, args.lef, args.odb, args.netlist, args.sdc, args.limits, *args.spef, *args.lib]
     missing = [path for path in views if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         for path in missing:
@@ -357,64 +447,27 @@ def main():
         return 1
 
     # GDS in KLayout
+    problems = []
     try:
         problems += check_gds(args.gds, macro, size, lef_pins, args.allow_empty)
     except Exception as error:
-        problems.append(f"{args.gds}: KLayout stopped: {error}")
+        problems.append(f"{args.gds}: KLayout stopped: {error!r}")
 
     # LEF in OpenROAD, against the final layout
-    log = os.path.join(args.work, "lef.log")
-    status, lines, messages = run_tool(
-        ["openroad", "-exit", "-no_init", "-threads", str(args.threads), "scripts/check_lef.tcl"],
-        {"CHECK_ODB": args.odb, "CHECK_LEF": args.lef, "CHECK_TOP_LAYER": "Metal5", "CHECK_SUPPLY_LAYER": "TopMetal1"}, log)
-    verdict = [line for line in lines if line.startswith(("PASS lef", "FAIL lef"))]
-    problems += [line[len("FAIL lef: "):] for line in verdict if line.startswith("FAIL")]
-    if messages:
-        problems.append(f"{args.lef}: OpenROAD read {len(messages)} warnings or errors, first: {messages[0]}")
-    if status != 0 or not verdict or not verdict[-1].startswith("PASS"):
-        problems.append(f"{args.lef}: read-back failed (status {status}, {log})")
-    else:
-        print(f"lef: {verdict[-1][len('PASS lef: '):]}")
+    problems += check_lef(args, os.path.join(args.work, "lef.log"))
 
     # pins of the netlist, the LEF and the models
-    ports = netlist_ports(args.netlist, args.top)
-    if not ports:
-        problems.append(f"{args.netlist}: no module {args.top}")
-        ports = []
-    netlist_pins = port_bits(ports)
-    signal_pins = {name for name, (use, _) in lef_pins.items() if use == "SIGNAL"}
-    if netlist_pins != signal_pins:
-        problems.append(f"{args.netlist}: {len(signal_pins - netlist_pins)} LEF signal pins missing, "
-                        f"{len(netlist_pins - signal_pins)} ports not in the LEF")
-    supplies = sorted(name for name, (use, _) in lef_pins.items() if use in ("POWER", "GROUND"))
-    if not supplies:
-        problems.append(f"{args.lef}: no supply pins")
-
-    means = []
-    for path in args.lib:
-        cell, lib_pins, delays, untimed = liberty(path)
-        unexpected = [pin for pin in untimed if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.untimed)]
-        if unexpected:
-            problems.append(f"{path}: {len(unexpected)} outputs without an arc: {', '.join(unexpected[:5])}")
-        if cell != macro:
-            problems.append(f"{path}: cell {cell}, LEF macro {macro}")
-        if lib_pins != set(lef_pins):
-            problems.append(f"{path}: {len(set(lef_pins) - lib_pins)} LEF pins missing, {len(lib_pins - set(lef_pins))} pins not in the LEF")
-        if not delays:
-            problems.append(f"{path}: no clock to output arc")
-            means.append(None)
-            continue
-        means.append(statistics.mean(delays))
-        print(f"liberty: {path}: {len(lib_pins)} pins, {len(delays)} clock to output arcs, mean {means[-1]:.3f} ns")
-
-    # a model written with other corners loaded takes the slow delays
-    if None not in means and not means[0] > means[1] > means[2]:
-        problems.append("clock to output does not fall from slow to typical to fast: "
-                        + ", ".join(f"{mean:.3f}" for mean in means))
+    problems += check_pins(args, macro, lef_pins)
 
     # each model against flat timing of the netlist and its parasitics
-    clocks, port_budgets = budgets(args.limits)
-    for corner, spef, lib in zip(args.corners, args.spef, args.lib):
+    try:
+        clocks, port_budgets = budgets(args.limits)
+        if not port_budgets:
+            problems.append(f"{args.limits}: no port budgets of the functional mode")
+    except Exception as error:
+        problems.append(f"{args.limits}: not read: {error!r}")
+        port_budgets = []
+    for corner, spef, lib in zip(args.corners, args.spef, args.lib) if port_budgets else []:
         try:
             problems += compare_corner(args, corner, spef, lib, clocks, port_budgets, args.work)
         except Exception as error:

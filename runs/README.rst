@@ -98,3 +98,85 @@ the eight SRAMs (770,133 um2).
      - none (release pass); 723 (``f1``)
      - 2,292 (detailed router, after nine iterations)
      - 1,860,664 (placed)
+
+History
+-------
+
+In run 010, ``make signoff`` on a clean clone of commit ``cba65c4`` took the
+RTL of commit ``0a5251e`` from synthesis to a GDS for the first time, ran the
+complete sign-off command in both modes (``func`` and ``shift``), the
+project's own checks and the hand-off views. The verdict was SIGNOFF FAIL. The
+routed design missed setup by 14.9 ns and hold by 2.4 ns in the functional
+mode and 6.4 ns in shift, detailed routing stopped with 1,977 violations, the
+gate-level simulations failed, and the power and drop checks could not run on
+them. Every failing check is listed in ``signoff/pending`` with its figures.
+
+The design is one flat level, ``rtr``, so sign-off's own timing is the flat
+timing of the block; there is no hierarchical model to compare it with.
+
+After run 010, the flow changed in four ways, each tried on a database of the
+same pass (variants ``div``, ``stitch`` and ``slew`` in the run's record) but
+not yet carried from a clean checkout to sign-off:
+
+* the tx_clk divider is fenced at the ``core_clk`` pin from the floorplan on
+  and held through the tree (``f127746``): tx_clk arrival 3.61 ns at most
+  instead of 5.54 ns, and hold after the tree -0.71 ns instead of -3.11 ns;
+* the scan stitcher rebalances chains after it moves synchroniser first
+  stages (``230c9f8``);
+* the flow holds slews to 0.75 ns and runs ``repair_design`` again at
+  placement (``7c30e1f``): placed setup TNS -2,401 ns instead of -6,035 ns,
+  and after the tree setup -2.28 ns and hold +0.06 ns (with 843 hold cells
+  against 744);
+* detailed routing may run nine iterations instead of four (``5bf21f8``),
+  since its fourth took the violations from 19,844 to 960.
+
+Run 011 changed the RTL of the paths that failed at placement, which ran 2.5
+to 4.4 mm of wire in one cycle: the bank interface, the slot table's claim
+stages, the allocator's offer and the fabric ports' outputs to the buffer,
+each with the cycle behaviour at the unit's ports kept (the buffer sees a port
+reset one core cycle later). The floorplan now fences the allocator at half
+the column's height. Placed setup at the slow corner went from -3.23 ns (TNS
+-2,343 ns) to -0.80 ns (TNS -87 ns), still 0.42 ns short of the limit, on the
+allocator's registers and the slot table's read count. The same run found and
+cured the gate-level fault (clock gates on tx_clk flops), fixed the sign-off
+``exceptions`` failure and two of the project's own checks, and keeps clock
+gates from cloning in the tree step. Global routing of this flow's placements
+overflows in the SRAM column (4,913 without the fence, 8,332 with it), where
+run 010 routed cleanly; that and the routed figures are the next work.
+
+At RTL freeze the RTL of commit ``0a5251e`` is frozen. The outline (die and
+core) and the pin order are in the pin order page, generated from the
+floorplan of commit ``269acbe``. Later RTL changes need a reason from a
+report, a review or a failing test; those of run 011 have run 010's and their
+own placed timing reports as their reason, and change no port of ``rtr_top``.
+
+Run 012 found that the last 0.4 ns at placement came from the flow, not the
+RTL: the repair's buffers joined no fence, so detailed placement moved 2,315
+of them more than 50 um out of the allocator, switch and receive fences. The
+flow now lifts every fence before the repair at placement (``488d02f``),
+places the cells of the one pin-to-pin path (``loc_in_prio`` to
+``loc_in_ready``, 0.85 ns by the specification) beside their pins, moves cells
+that a repair leaves on an SRAM to the side of their nets (``9d9119c``),
+removes the setup repair's strings of ``rebuffer`` cells and repairs again
+(``584a8d7``), runs its OpenROAD sessions with the slow corner only and
+repairs hold at the fast corner in a session of its own (``0db1515``, since
+with both corners loaded ``tx_clk`` took the slow latency at the fast corner
+and the tree's repair put needless delay chains on core to ``tx_clk`` paths),
+and keeps no global routing capacity back on Metal4 and Metal5 and 0.2 on
+Metal3 (``7e94228``, ``a1f55c9``). A release pass (``make signoff`` on a clean
+clone) placed the design with setup at -0.123 ns (TNS -0.2 ns) at the slow
+corner, within the specification's -0.375 ns, and routed it globally without
+overflow; on global routing parasitics setup was -1.80 ns (TNS -476 ns). With
+the repair after global routing turned on and the scan paths from lockup
+latches bounded in the functional SDC (``a1f1783``), the same tree reads -0.80
+ns (TNS -63 ns), mostly in the slot table (trial ``g1``). The routed figures
+of run 010 were far worse than the estimates after the tree because no repair
+ran after global routing and the reset and fanout nets carried slews of up to
+8.8 ns there; detailed routing left its violations mostly on Metal2 in the
+switch strip at the SRAM channel mouths. Detailed routing of the release pass
+ended its nine iterations with 2,292 violations, 2,083 of them in the switch
+strip at the channel mouths (mostly Metal2 shorts), and the pass was stopped
+in the antenna rounds that follow, so this flow has no final layout or sign-
+off yet. Next are routing in the switch strip, setup after global routing (the
+slot table's claim registers and clock gate enables) and the complete sign-off
+of this flow.

@@ -7,5 +7,6 @@ Kazanlak-RTR
    specification
    interface
    integration
+   release
    design_review
    models

@@ -458,11 +458,11 @@ from ``loc_in_prio`` to ``loc_in_ready``, is seventeen times larger. The chip
 must keep 0.05 ns of slack at the block's ports when it times the block
 through the model.
 
-The check has run on a small hand-written block in the project's tests, where
-the models agree with flat timing within 0.004 ns and a model with three more
-buffers before its output is 0.11 to 0.26 ns off and fails. It has not yet run
-on a final layout, so neither the margin nor the transmit arcs have been seen
-against the real design.
+The check has run only on the small hand-written block of the project's
+tests (``tests/test_views.py``), which passes it, and on bad views made from
+that block, such as a model written with three more buffers before its
+output, which fail it. It has not yet run on a final layout, so neither the
+margin nor the transmit arcs have been seen against the real design.
 
 Sign-off state
 --------------

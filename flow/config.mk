@@ -80,6 +80,13 @@ export RTR_FLOW_MAX_SLEW ?= 0.75
 # to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+# The split clock gates (flow/pre_cts.tcl) are the tree's macro sinks, which the builder clusters by four within
+# 1.4 mm unless told otherwise: a gate then hung 730 um from its leaf, and core_clk reached 3.54 ns with 0.85 ns of
+# skew (run 014, pass p1). Clustered like registers, by eight within 50 um, the tree read 2.84 ns and 0.32 ns (trial
+# t3). CTS_ARGS replaces the settings above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 -macro_clustering_size 8 \
+	-macro_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RTR_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(RTR_FLOW_DIR)/post_cts.tcl

@@ -107,7 +107,9 @@ foreach inst [$block getInsts] {
 }
 
 # delay cells with their delay at the slow corner (ns) into a few registers
-set delay_cells {sg13g2_buf_8 0.11 sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.27}
+# sg13g2_dlygate4sd1_1, listed at 0.27 ns, gave 0.64 ns into three registers at the slow corner and made the latest
+# core_clk register of trial t1 in run 014 (3.12 ns). Only buffers serve (trial t3: 2.84 ns, skew 0.32 ns)
+set delay_cells {sg13g2_buf_8 0.11 sg13g2_buf_2 0.14}
 set leaves {}
 foreach net [$block getNets] {
   set driver [rtr_driver $net]

@@ -56,7 +56,7 @@ if {![info exists ::env(RTR_SCAN_EN_FREE)]} {
 }
 # test clock inputs of the rx and apb clock muxes: the gate input paired with test_mode. After the tree the core_clk
 # net drives only the root buffer, so the inputs are found from test_mode (run 010), through the buffers that the
-# placement step puts on it (run 016)
+# placement step puts on it
 set test_mode_nets [get_nets test_mode]
 set test_clock_pins {}
 while {[llength $test_mode_nets]} {

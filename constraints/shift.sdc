@@ -40,8 +40,8 @@ set_max_delay 20.0 -to $strobed_outputs
 # Every scan flop takes SCD while scan_en is 1, so no D input is captured in shift (the floorplan check's scan_enable
 # item traces the SCE pin of every scan flop to scan_en through buffers only). The kit's Liberty gives the D hold check
 # no condition on SCE, so the case analysis above leaves it timed: the functional paths into the tx_clk, pclk and rx
-# flops then read as hold misses of up to 4.1 ns (run 016), because the test clock reaches those domains through their
-# clock muxes up to 5.4 ns after the core clock's leaves. The hold check on D is therefore false in shift.
+# flops then read as hold misses, because the test clock reaches those domains through their clock muxes later than
+# the core clock's leaves. The hold check on D is therefore false in shift.
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 
 # forwarded clocks

@@ -1093,8 +1093,8 @@ then missed setup at the slow corner by up to 1.68 ns (run 012, trial ``f2``).
 The flow's sessions therefore load the slow corner only. Hold at the fast
 corner is repaired after the tree, and at the fast and typical corners again
 after global routing, each in a session of its own (``flow/hold_corner.tcl``),
-because global routing parasitics took up to 0.36 ns of hold from the SRAM
-inputs and the bank registers' scan links (run 016).
+because global routing parasitics take hold slack from the SRAM inputs and the
+bank registers' scan links that the estimate after the tree does not show.
 
 Test
 ----

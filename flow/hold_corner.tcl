@@ -10,8 +10,8 @@
 # therefore load the slow corner only (flow/config.mk), where setup and hold are repaired, and hold at the other
 # corners is repaired here, as sign-off reads it: one corner at a time.
 #
-# On global routing parasitics the SRAM inputs and the bank registers' scan links lose up to 0.36 ns of hold against
-# the estimate after the tree (run 016), so the fast and typical corners are repaired again after global routing.
+# On global routing parasitics the SRAM inputs and the bank registers' scan links lose hold against the estimate
+# after the tree, so the fast and typical corners are repaired again after global routing.
 set corner $::env(RTR_HOLD_CORNER)
 set libraries {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}

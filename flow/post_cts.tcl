@@ -60,7 +60,7 @@ proc rtr_nearest_register { net prefix } {
 
 # Registers that hang on a tree leaf beside clock gates are brought to the gated registers' mean arrival by a
 # buffer or delay cell of their own. The gates drive their registers directly, 0.14 to 0.34 ns after the leaf,
-# so the ungated registers would be clocked that much earlier (trial t5b, skew 0.59 ns). Trees without gates
+# so the ungated registers would be clocked that much earlier. Trees without gates
 # (tx_clk) are left as built.
 proc rtr_clock_arrival { iterm } {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -1,7 +1,6 @@
 # Below the top of the SRAM column, the core grid's Metal5 straps end at the last TopMetal1 strap of their net west of
 # the switch strip, and their TopVia1 arrays further east are removed. The strip and the pin channels carry the
-# channel nets on Metal3 and Metal5, and straps through them left 13 global routing overflows at the mouth of the
-# middle channel (run 015). pdngen cannot cut them there itself, since a blockage on Metal5 also stops the rails'
+# channel nets on Metal3 and Metal5, where straps would take tracks at the channel mouths. pdngen cannot cut them there itself, since a blockage on Metal5 also stops the rails'
 # stacked vias underneath.
 set block [ord::get_db_block]
 set strip [$block findRegion switches]

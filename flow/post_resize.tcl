@@ -26,7 +26,7 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   report_tns
 }
 # test_mode is constant in both modes, so repair_design passes over it, and its one net from the south pin reached
-# 111 pins across the die with 10 ns of slew at the slow corner (run 016). It is repaired here on its own, with its
+# 111 pins across the die with 15.9 ns of slew at the slow corner (run 013, after placement). It is repaired here on its own, with its
 # case analysis still in place.
 rsz::repair_net_cmd [get_nets test_mode] 0 0.0 0.0
 

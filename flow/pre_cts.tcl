@@ -56,7 +56,7 @@ utl::info FLW 752 "$held tx_clk divider cells held at the core_clk pin"
 # wire, and stands at their centroid. Under one gate, the tree builder put a root buffer and a level of leaf
 # buffers, three buffers even for four registers, so the gate was clocked about 0.5 ns ahead of its registers
 # and its enable lost that much. The gate's one drive strength allows no long wire: into eight registers spread
-# over 1 mm it took 0.8 ns and 1.1 ns of slew (trial t2). Gate nets are left out of the tree, which balances
+# over 1 mm cannot meet the clock slew limit. Gate nets are left out of the tree, which balances
 # the gates from their registers' arrivals.
 proc rtr_place_center { items } {
   set x 0
@@ -146,7 +146,7 @@ set_cts_config -skip_nets [lmap net $gate_nets { get_nets [$net getName] }]
 utl::info FLW 756 "$gate_count clock gates split by placement into [expr { $gate_count + $copy_count }]"
 
 # Root buffers: the core_clk pin and the tx_clk multiplexer each drive one buffer beside them, which takes the
-# wire to the tree. Driven straight from the pin and the multiplexer, those wires took 0.3 and 1.2 ns (trial t1).
+# wire to the tree, since the pin and the multiplexer's output gate are weak drivers for a millimetre of wire.
 # The divider joins the core_clk buffer's loads during the tree build, and post_cts.tcl puts it back on the pin.
 proc rtr_clock_buffer { block name input location } {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]

@@ -1166,11 +1166,11 @@ column, is moved out at the mouth or above the column top, whichever is
 nearer to the pins of its nets, and each channel is fenced with its own cells
 until the legalizer has run, so that it does not push cells from the crowded
 mouth back in. The floorplan check applies the same rule to the resized
-database. In run 014 it found 3,584 own cells in the channels, 323 of them
-outside the banks (buffers whose loads are all their channel's bank cells or
-SRAMs), and no other cell. The release pass of run 012 had 290 other cells
-in the channels after the repair at placement, the repair's wire and fanout
-buffers of nets between the switch strip and the north-east corner.
+database. On the resized database of run 014's pass it found 3,587 cells in
+the channels, all of them their banks' own: 3,257 bank cells and 330 buffers
+whose loads are all their channel's bank cells or SRAMs. The CI dry run of
+run 012 had 1,942 cells in the channels where only bank registers and ties
+were allowed, most of them repair buffers on nets across the column.
 
 The channel height is set by routing, not by its cells. Each channel carries
 about 250 nets west to its mouth: the write data, read data, addresses and

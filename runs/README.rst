@@ -98,6 +98,22 @@ the eight SRAMs (770,133 um2).
      - none (release pass); 723 (``f1``)
      - 2,292 (detailed router, after nine iterations)
      - 1,860,664 (placed)
+   * - 013-baseline
+     - clean clone of ``c3b15c9`` through the repairs after global routing; stopped by ``EST-0005`` after the antenna rounds
+     - -0.13 (placed, flow's view); -0.336 (global routing)
+     - -0.24 (placed); -109.7 (global routing)
+     - +0.050 (after the fast-corner hold step, estimated)
+     - none (before repair)
+     - not run
+     - 1,860,664 (placed); 2,172,465 (after the tree)
+   * - 014-closure-pass
+     - pass ``p1`` (clean clone of ``13032da``, resumed after ``c8f0084`` and ``cd0e536``) to detailed routing; tree trials ``t1`` to ``t3``
+     - -0.43 (placed, flow's view); -0.315 (global routing)
+     - -0.83 (placed); -119.0 (global routing)
+     - +0.047 (after the fast-corner hold step, estimated)
+     - none (before repair)
+     - see record
+     - 1,856,754 (placed); 2,093,580 (after the tree)
 
 History
 -------

@@ -153,7 +153,60 @@ have all twelve answer and flit FIFOs at full size (22 and 158 flops). The
 read inside the sign-off command is not repeatable on this machine, and a
 CI run can fail this way; it is listed in the README's open items.
 
+Static drop estimate
+--------------------
+
+``scripts/ir_estimate.tcl`` on ``p1``'s database after the tree, with the
+Metal5 core straps of ``52bb550``: typical corner, a uniform activity of 0.1
+toggles per core cycle on inputs and register outputs (0.221 W in all), fed
+where the chip's TopMetal2 straps cross the block's TopMetal1 straps at their
+75.6 um pitch (750 points on VDD, 754 on VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Share of 1.2 V
+     - Where
+   * - VDD
+     - 4.70
+     - 0.39%
+     - port 5's transmit registers, x 18 um, y 514 um
+   * - VSS
+     - 12.98
+     - 1.08%
+     - tree buffers at x 1,219 um, the east edge of the switch strip
+
+Both are within the specification's 2% per rail, but this is an estimate: no
+workload activity, no routed parasitics, and not sign-off's ``ir`` check. The
+worst VSS points lie where ``flow/post_pdn.tcl`` ends the Metal5 straps west of
+the switch strip; why VSS drops there three times as much as VDD has not
+been traced.
+
+Global routing of ``p1``
+------------------------
+
+The pass's global routing step ran for over two hours and was still in the
+second of its antenna rounds (419 diodes inserted in the first) when the
+session ended. A stack read at that point showed the router in its maze
+routing of the nets that the antenna repair had changed
+(``GlobalRouter::updateDirtyRoutes`` under ``repairAntennas``). Run 013's
+four rounds, with Metal2 at 0.5, took a few minutes in all. With 65% of
+Metal2 kept back, the incremental routing after the repairs already ended
+with congestion, so each reroute searches long detours; the Metal2 setting
+is judged by that, and by detailed routing once it runs.
+
+CI
+--
+
+The CI dry run of ``14f83be`` passed in 2,514 s, with this pass, the tree
+trials and the drop estimate running beside it on the same machine.
+
 Not run
 -------
 
-[detailed routing and later: filled in at the end of the session]
+Detailed routing, the final layout, sign-off, the own checks on the final
+layout and the views did not run, so none of the routed targets has a figure
+from this flow yet. The settings of ``e9ebedf`` (tree clustering) have not
+been through a full pass.

@@ -50,7 +50,7 @@ pass was in detailed routing when its session ended).
 | Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
 | Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
-| Static IR drop | 2% per rail | not computed: the workload fails on the final netlist | run 010, `cba65c4` (open) |
+| Static IR drop | 2% per rail | estimate after the tree with the Metal5 straps, uniform activity of 0.1, fed at the TopMetal2 crossings: VDD 0.39%, VSS 1.08%; sign-off's `ir` not yet run (no workload activity on a final netlist) | run 014, pass `p1`, `scripts/ir_estimate.tcl` (open) |
 | Global routing | no overflow | none before the repairs (Metal2 72.9% of the 35% of its tracks that global routing may use, Metal3 53.9%, Metal4 43.2%, Metal5 21.4%); the incremental routing after the repairs ends with congestion (`GRT-0115`) | run 014, pass `p1` |
 | Detailed routing | no violation | 2,292 after nine iterations (1,547 shorts, 744 spacing; 1,377 on Metal2; 2,083 in the switch strip); run 010: 1,977 | run 012, release pass at `a1f55c9` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |

@@ -1307,10 +1307,207 @@ Clock trees
 
 ``core_clk`` and ``tx_clk`` must reach their sinks within 2.7 ns of the
 ``core_clk`` pin, and each ``rx_clkN`` within 1.5 ns of its pin. Skew within
-each domain is at most 0.6 ns. A divider balanced as one of 9,000 core sinks
-would be clocked about 2.1 ns after the pin and leave only 0.6 ns for the
-``tx_clk`` tree. Clocked from the root, it leaves 2.7 - 2.0 = 0.7 ns for the
-root wire, the divider flop and its output, and 2.0 ns for the tree below it.
+each domain is at most 0.6 ns. The delays and slews in this section are derived
+from the kit's slow-corner Liberty and the flow's wire RC for clock nets (2.49
+ohm and 0.145 fF per um), not measured. The delay of a stage includes the wire
+into the next cell's input.
+
+.. list-table:: Clock sinks in a synthesized netlist of the current RTL
+   :header-rows: 1
+   :widths: 16 14 26 44
+
+   * - Clock
+     - Registers
+     - Clock gates
+     - Sinks of the tree
+   * - ``core_clk``
+     - 13,593
+     - 596 with 9,684 registers, at least 1,356 copies of eight loads
+     - 3,909 ungated registers and 1,356 gate copies, then the 16 SRAM clock
+       pins
+   * - ``tx_clk``
+     - 873
+     - none
+     - 873 registers and the six forwarding cells
+   * - each ``rx_clkN``
+     - 187
+     - 14 with 168 registers, at least 30 copies
+     - 19 ungated registers and 30 gate copies
+
+The ``core_clk`` pin stands 617 um from the west end of the south edge, and the
+core sinks fill the whole core of 1,920 by 2,226 um. A balanced tree runs about
+1.48 mm from the pin to the middle of the core and 2.07 mm from there to every
+leaf (half the core's width plus half its height). Each ``core_clk`` path
+therefore carries about 3.55 mm of wire. The transmit registers sit at the
+fabric pins on the north and west edges, and the farthest, at port 2, is 3.3 mm
+from the ``core_clk`` pin. The ``rx_clkN`` tree stays inside its receive fence,
+140 um deep along the port's pins, and is taken here as 300 um of wire.
+
+An unrepeated clock wire has an Elmore delay of 0.18 ns times the square of its
+length in mm, 2.3 ns over 3.55 mm, and the trunk needs repeaters. A repeater of
+``sg13g2_buf_16`` takes about 0.1 ns even at a light load, and that delay, not
+the wire, sets the delay per mm at short spacing.
+
+.. list-table:: Wire repeated with sg13g2_buf_16, slow corner
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Spacing (um)
+     - Stage delay (ns)
+     - Output slew (ns)
+     - Delay per mm (ns)
+   * - 100
+     - 0.106
+     - 0.034
+     - 1.06
+   * - 200
+     - 0.123
+     - 0.038
+     - 0.62
+   * - 400
+     - 0.171
+     - 0.044
+     - 0.43
+   * - 600
+     - 0.237
+     - 0.049
+     - 0.40
+   * - 800
+     - 0.315
+     - 0.055
+     - 0.39
+   * - 1,000
+     - 0.406
+     - 0.063
+     - 0.41
+
+The delay per mm is lowest, about 0.40 ns, at a spacing of 600 to 800 um, and
+``sg13g2_buf_8`` is 0.01 to 0.05 ns per mm slower at every spacing. The spacing
+of the tree builder's repeaters is ``CTS_BUF_DISTANCE``. At its present 200 um
+a ``core_clk`` path has 18 wire segments (the root buffer, 17 repeaters and a
+leaf buffer) and at 600 um it has 6. About ten of the repeaters stand at branch
+points, where they drive two wires: 660 leaf buffers of eight sinks each need
+about ten levels of branching, and ``tx_clk`` about seven.
+
+The leaves are set by the kit's fanout limit of 8, which is also the
+constraints' limit. ``CTS_CLUSTER_SIZE`` is 8 for that reason, and a leaf
+buffer into eight gate copies over 150 um carries 59 fF. Each gate copy drives
+at most eight registers and at most 35 fF. At that load its output slew is 0.23
+ns at the slow corner and about 0.15 ns at the typical corner, at the limit of
+sign-off's clock slew check there. A gate therefore cannot take a longer wire.
+
+.. list-table:: core_clk levels, repeaters every 200 um, slow corner
+   :header-rows: 1
+   :widths: 16 24 32 14 14
+
+   * - Level
+     - Cell
+     - Load
+     - Delay (ns)
+     - Slew (ns)
+   * - pin
+     - ``sg13g2_buf_4``, the constraints' input drive
+     - root buffer, divider and test multiplexer, 29 fF
+     - 0.04
+     - 0.07
+   * - root buffer
+     - ``sg13g2_buf_16``
+     - 200 um and one repeater, 45 fF
+     - 0.12
+     - 0.04
+   * - trunk
+     - 17 x ``sg13g2_buf_16``
+     - 45 fF, or 90 fF at the 10 branch points
+     - 2.28 (0.12 or 0.14 each)
+     - 0.05
+   * - leaf buffer
+     - ``sg13g2_buf_16``
+     - eight gate copies over 150 um, 59 fF
+     - 0.14
+     - 0.04
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - eight ``sg13g2_sdfrbpq_1`` (2.75 fF each) and wire, 35 fF
+     - 0.30
+     - 0.23
+   * - total
+     -
+     -
+     - 2.88
+     -
+
+``tx_clk`` starts at the pin. Its tree is allowed 2.0 ns below the divider
+(Clocks), which leaves 0.7 ns for the divider itself. The divider register is
+clocked from the pin's own net, and its clock to output (0.38 ns into 16 fF)
+and the two ``sg13g2_nand2_2`` of its multiplexer (0.18 ns) bring the
+``tx_clk`` root buffer's input to 0.61 ns after the pin, which leaves 2.09 ns
+for the tree below it. The tree has no clock gates, and its leaves drive eight
+registers directly.
+
+The ``rx_clkN`` tree is local. The pin (0.01 ns) and the two gates of the clock
+multiplexer (0.15 ns) feed a root buffer that drives seven leaf buffers across
+the receive fence (157 fF, 0.14 ns). The leaf buffers take 0.22 ns with the 300
+um wire into them, and the clock gates 0.29 ns. A gated receive register is
+clocked 0.81 ns after the pin.
+
+.. list-table:: Insertion at the slow corner
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Repeaters every 200 um (ns)
+     - Repeaters every 600 um (ns)
+     - Limit (ns)
+   * - ``core_clk``
+     - 2.88
+     - 2.09
+     - 2.7
+   * - ``tx_clk``
+     - 2.95 (2.35 below the divider)
+     - 2.26 (1.65 below the divider)
+     - 2.7
+   * - ``rx_clkN``
+     - 0.81
+     - 0.81
+     - 1.5
+
+At the present 200 um the trunk alone takes 2.28 ns, and ``core_clk`` and
+``tx_clk`` exceed their limit by 0.18 and 0.25 ns before any balancing buffer.
+At 600 um the trunk takes 1.35 ns (five repeaters at 0.27 ns), which leaves
+0.61 ns on ``core_clk`` and 0.44 ns on ``tx_clk`` for imbalance and balancing
+buffers. Note that the flow's wire RC is close to Metal2, and a trunk routed on
+Metal4 and Metal5 has a quarter of that resistance, so routed insertion can be
+lower than these figures.
+
+The skew limit of 0.6 ns is shared as follows.
+
+.. list-table:: Skew budget in each domain
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Share
+     - Allowance (ns)
+     - Derived (ns)
+   * - clock gates against ungated registers: a gate takes 0.22 to 0.30 ns
+       for four to eight registers, and an ungated leaf gets the nearest of
+       three delay cells, which take 0.15, 0.18 and 0.35 ns into eight
+       registers (``sg13g2_buf_8``, ``sg13g2_buf_2``,
+       ``sg13g2_dlygate4sd1_1``)
+     - 0.15
+     - up to 0.14
+   * - tree imbalance: branch wires, leaf loads, detours around the SRAM
+       column
+     - 0.35
+     - not derived
+   * - SRAM clock pins (3.79 fF) against their bank registers on the same
+       leaf
+     - 0.10
+     - 0.01
+
+The delay cells are chosen by their delay into a few registers (0.11, 0.14 and
+0.27 ns), which is below their delay into eight. A leaf whose gap is 0.22 ns is
+therefore given ``sg13g2_dlygate4sd1_1`` and clocked up to 0.14 ns late, which
+takes almost all of the first share.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -1479,6 +1479,13 @@ buffers. Note that the flow's wire RC is close to Metal2, and a trunk routed on
 Metal4 and Metal5 has a quarter of that resistance, so routed insertion can be
 lower than these figures.
 
+The tree builder did not follow the longer spacing with a balanced tree. In
+trials ``t4`` and ``t5`` of run 014, at 600 and 400 um, the mean ``core_clk``
+arrival fell from 2.69 to 2.52 and 2.55 ns, but the latest register stayed at
+2.94 and 2.85 ns and the skew rose to 0.90 and 0.76 ns, against 2.84 and 0.32
+ns at 200 um (trial ``t3``). The flow keeps 200 um, and the last 0.14 ns of
+``core_clk`` insertion is open.
+
 The skew limit of 0.6 ns is shared as follows.
 
 .. list-table:: Skew budget in each domain
@@ -1490,9 +1497,8 @@ The skew limit of 0.6 ns is shared as follows.
      - Derived (ns)
    * - clock gates against ungated registers: a gate takes 0.22 to 0.30 ns
        for four to eight registers, and an ungated leaf gets the nearest of
-       three delay cells, which take 0.15, 0.18 and 0.35 ns into eight
-       registers (``sg13g2_buf_8``, ``sg13g2_buf_2``,
-       ``sg13g2_dlygate4sd1_1``)
+       two buffers, which take 0.15 and 0.18 ns into eight registers
+       (``sg13g2_buf_8``, ``sg13g2_buf_2``)
      - 0.15
      - up to 0.14
    * - tree imbalance: branch wires, leaf loads, detours around the SRAM
@@ -1504,10 +1510,10 @@ The skew limit of 0.6 ns is shared as follows.
      - 0.10
      - 0.01
 
-The delay cells are chosen by their delay into a few registers (0.11, 0.14 and
-0.27 ns), which is below their delay into eight. A leaf whose gap is 0.22 ns is
-therefore given ``sg13g2_dlygate4sd1_1`` and clocked up to 0.14 ns late, which
-takes almost all of the first share.
+The buffers are chosen by their delay into a few registers (0.11 and 0.14
+ns), which is below their delay into eight, so a leaf can be clocked up to 0.04
+ns late. ``sg13g2_dlygate4sd1_1`` was dropped from the choice, since it takes
+0.35 ns into eight registers and was taken for 0.27 ns.
 
 Hold buffers
 ~~~~~~~~~~~~

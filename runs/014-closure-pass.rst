@@ -80,6 +80,18 @@ the same as ``t1``. Trial ``t3`` delays ungated leaves by buffers only.
      - 2.974
      - 1.113
      - 2.752
+   * - ``t4``, 600 um between repeaters, no repair
+     - 2.943
+     - 0.900
+     - 2.761
+     - 1.203
+     - 2.613
+   * - ``t5``, 400 um between repeaters, no repair
+     - 2.854
+     - 0.758
+     - 2.712
+     - 1.203
+     - 2.604
    * - specification
      - 2.7
      - 0.6
@@ -87,7 +99,11 @@ the same as ``t1``. Trial ``t3`` delays ungated leaves by buffers only.
      - 1.5
      - 2.7
 
-The settings of ``t3`` are in ``e9ebedf``. The receive trees meet their
+Trials ``t4`` and ``t5`` tried the longer repeater spacing that the
+specification's derivation favours (``CTS_BUF_DISTANCE`` 600 and 400 um, with
+``t3``'s clustering). The mean ``core_clk`` arrival fell to 2.52 and 2.55 ns,
+but the builder balanced the branches less well, so the latest register and
+the skew got worse. The settings of ``t3`` are in ``e9ebedf``. The receive trees meet their
 limit since the root buffers, and ``core_clk`` skew is within its limit. The
 ``core_clk`` and ``tx_clk`` insertion still miss by 0.14 and 0.27 ns: eleven
 tree levels of 0.14 ns each and the 0.65 ns trunk from the south pin to the
@@ -188,8 +204,9 @@ Global routing of ``p1``
 ------------------------
 
 The pass's global routing step ran for over two hours and was still in the
-second of its antenna rounds (419 diodes inserted in the first) when the
-session ended. A stack read at that point showed the router in its maze
+second of its antenna rounds (419 diodes inserted in the first), 55 minutes
+into that round, when it was stopped at 14:16 to free the machine for the
+last tree trials. A stack read shortly before showed the router in its maze
 routing of the nets that the antenna repair had changed
 (``GlobalRouter::updateDirtyRoutes`` under ``repairAntennas``). Run 013's
 four rounds, with Metal2 at 0.5, took a few minutes in all. With 65% of

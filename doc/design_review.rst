@@ -326,8 +326,13 @@ Status
      - pass
      - at 32 and at 40 slots, partner cases included at 40
    * - flow and sign-off checks
-     - not run
-     - Placement of this RTL (``runs/004-placement.rst``) misses setup by
-       8.48 ns. The design is not yet routed, and ``check_floorplan``,
-       ``check_clock_tree.tcl`` and the sign-off checks ``slack``, ``sdc`` and
-       ``crossings`` have no result for this RTL.
+     - partly run
+     - Run 010 is the one complete sign-off (SIGNOFF FAIL). The current flow
+       has not yet reached a final layout: run 013 stopped in global
+       routing and run 014's pass was stopped in its antenna rounds. On run
+       014's pass the floorplan check passes every item on the resized
+       database, setup is -0.43 ns placed and -0.315 ns on global routing
+       parasitics, and the clock tree check after the tree step reads
+       ``core_clk`` 2.84 ns and ``tx_clk`` 2.97 ns against 2.7 ns (trial
+       ``t3``). ``slack``, ``sdc`` and ``crossings`` have no result on this
+       flow.

@@ -60,8 +60,11 @@ export POST_FLOORPLAN_TCL = $(RTR_FLOW_DIR)/scan_replace.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# placement
-export PLACE_DENSITY = 0.55
+# placement: density and cell padding (flow/padding.mk)
+include $(RTR_FLOW_DIR)/padding.mk
+export PLACE_DENSITY = $(RTR_PLACE_DENSITY)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(RTR_CELL_PAD)
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = $(RTR_CELL_PAD)
 # timing-driven placement stopped with RSZ-2008 (wire step options empty) while rebuffering a reset net when the
 # placer kept its resizing above the overflow it reached; it converges when every virtual resize is undone
 export GPL_TIMING_DRIVEN = 1
@@ -111,13 +114,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
 # the GDS and sign-off; the overflow left is in the global routing log and congestion report
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Antennas are repaired after detailed routing (the flow's default of up to 5 rounds there, bounded to 3), not after
+# Antennas are repaired after detailed routing (the flow's default of up to 5 rounds there, bounded below), not after
 # global routing. With 65% of Metal2 kept back, the global router's incremental routing after each antenna round
 # searched long detours: the clean-checkout pass of run 014 was still in the second round after 55 minutes (419 diodes
 # in the first), and run 013's rounds left the router with no routes (EST-0005). After detailed routing the repair works
 # on the real wires, and the detailed router's incremental runs touch only the nets that it changed.
+# One round only, so that a pass whose detailed routing does not converge still reaches the GDS within a session: in
+# run 015 the routing after the first round stood at 7,533 violations after its iteration 4, 50 minutes in.
 export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Detailed routing stops after its iteration 8, whatever violations are left, so that one pass from a clean checkout
 # reaches the GDS and sign-off within a working session. In run 010 (8 threads) pin access took 6 min and

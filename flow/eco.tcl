@@ -208,6 +208,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 795 "$free new or resized cells to legalize, [llength $locked] locked"
 
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+# the cell padding of every legalization in the flow (flow/padding.mk)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 rtr_lift_off_macros
 detailed_placement

@@ -3,6 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 RTR_FLOW_VARIANT ?= base
+# threads of every OpenROAD session; results repeat at a fixed count
+RTR_THREADS ?= 8
+include $(RTR_ROOT_DIR)/flow/padding.mk
 RTR_WORK = $(RTR_ROOT_DIR)/build/flow
 RTR_RESULTS = $(RTR_WORK)/results/ihp-sg13g2/rtr/$(RTR_FLOW_VARIANT)
 RTR_REPORTS = $(RTR_WORK)/reports/ihp-sg13g2/rtr/$(RTR_FLOW_VARIANT)
@@ -14,7 +17,7 @@ RTR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 RTR_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(RTR_ROOT_DIR)/flow/config.mk \
 	WORK_HOME=$(RTR_WORK) FLOW_VARIANT=$(RTR_FLOW_VARIANT) \
-	NUM_CORES=8 DONT_USE_CELLS="$(RTR_DONT_USE)" \
+	NUM_CORES=$(RTR_THREADS) DONT_USE_CELLS="$(RTR_DONT_USE)" \
 	$(if $(RTR_VERILOG),VERILOG_FILES="$(RTR_VERILOG)") \
 	$(if $(RTR_SDC),SDC_FILE=$(RTR_SDC))
 
@@ -34,7 +37,7 @@ place: floorplan
 # the tree on estimated parasitics, then the fast and typical corners after global routing on its parasitics; once
 # for each database
 RTR_HOLD = cd $(RTR_ROOT_DIR) && RTR_SDC_FILE=$(abspath $(or $(RTR_SDC),$(RTR_ROOT_DIR)/constraints/func.sdc)) \
-	RTR_SCAN_EN_FREE=1 RTR_FLOW_DIR=$(RTR_ROOT_DIR)/flow HOLD_SLACK_MARGIN=0.05 \
+	RTR_SCAN_EN_FREE=1 RTR_FLOW_DIR=$(RTR_ROOT_DIR)/flow HOLD_SLACK_MARGIN=0.05 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(RTR_CELL_PAD) \
 	FASTROUTE_TCL=$(RTR_ROOT_DIR)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	RTR_CONGESTION_REPORT=$(RTR_REPORTS)/congestion_hold.rpt
 RTR_HOLD_STAMP = $(RTR_RESULTS)/4_cts.hold_fast
@@ -42,7 +45,7 @@ cts: place
 	$(RTR_ORFS) cts
 	@if [ ! -f $(RTR_HOLD_STAMP) ] || [ $(RTR_RESULTS)/4_1_cts.odb -nt $(RTR_HOLD_STAMP) ]; then \
 		$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/4_cts.odb RTR_HOLD_CORNER=fast RTR_HOLD_PARASITICS=placement \
-		openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/4_2_hold_fast.log flow/hold_corner.tcl && touch $(RTR_HOLD_STAMP); \
+		openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/4_2_hold_fast.log flow/hold_corner.tcl && touch $(RTR_HOLD_STAMP); \
 	fi
 
 RTR_ROUTE_HOLD_STAMP = $(RTR_RESULTS)/5_1_grt.hold
@@ -55,10 +58,11 @@ RTR_ROUTE_HOLD_STAMP = $(RTR_RESULTS)/5_1_grt.hold
 RTR_ECO_ENABLE ?= 0
 RTR_ECO = cd $(RTR_ROOT_DIR) && RTR_SDC_FILE=$(abspath $(or $(RTR_SDC),$(RTR_ROOT_DIR)/constraints/func.sdc)) \
 	RTR_SCAN_EN_FREE=1 RTR_FLOW_DIR=$(RTR_ROOT_DIR)/flow RTR_ODB=$(RTR_RESULTS)/5_2_route_eco.odb RTR_ECO_REPORTS=$(RTR_REPORTS) \
-	HOLD_SLACK_MARGIN=0.05 TNS_END_PERCENT=10 DETAILED_ROUTE_END_ITERATION=8 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+	HOLD_SLACK_MARGIN=0.05 TNS_END_PERCENT=10 DETAILED_ROUTE_END_ITERATION=8 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
+	CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(RTR_CELL_PAD) \
 	FASTROUTE_TCL=$(RTR_ROOT_DIR)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 rtr_eco_session = ( $(RTR_ECO) RTR_ECO_CORNER=$(1) RTR_RCX_RULES=$(RTR_RCX_$(2)) RTR_ECO_STEP=$(3) \
-	openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/5_2_eco_$(1)_$(3).log flow/eco.tcl )
+	openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/5_2_eco_$(1)_$(3).log flow/eco.tcl )
 # a failed incremental detailed routing is followed by a routing of every signal net (flow/eco.tcl)
 rtr_eco_corner = $(call rtr_eco_session,$(1),$(2),extract) && $(call rtr_eco_session,$(1),$(2),repair) && \
 	{ $(call rtr_eco_session,$(1),$(2),route) || $(call rtr_eco_session,$(1),$(2),reroute); }
@@ -69,7 +73,7 @@ route: cts
 	@if [ ! -f $(RTR_ROUTE_HOLD_STAMP) ] || [ $(RTR_RESULTS)/5_1_grt.odb -nt $(RTR_ROUTE_HOLD_STAMP) ]; then \
 		for corner in fast typ; do \
 			$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/5_1_grt.odb RTR_HOLD_CORNER=$$corner RTR_HOLD_PARASITICS=global_routing \
-			openroad -exit -no_init -threads 8 -log $(RTR_LOGS)/5_1_hold_$$corner.log flow/hold_corner.tcl || exit 1; \
+			openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/5_1_hold_$$corner.log flow/hold_corner.tcl || exit 1; \
 		done; \
 		touch $(RTR_ROUTE_HOLD_STAMP); \
 	fi

@@ -49,6 +49,9 @@ set block [ord::get_db_block]
 repair_timing -hold -hold_margin $margin -verbose
 
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+# the cell padding of every legalization in the flow (flow/padding.mk)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 rtr_lift_off_macros
 if { $routed } {
   global_route -start_incremental

@@ -1,0 +1,14 @@
+# Cell padding and placement density, shared by flow/config.mk (the flow's stages) and flow/flow.mk (the hold and ECO
+# sessions, which legalize on their own).
+#
+# Run 015's detailed routing left 3,019 violations after nine iterations, 2,925 of them in the switch strip at
+# x 1,160 to 1,227 um, in clusters at the mouths of pin channels 1 to 3. Their nets are mostly the entry switch's own
+# (3,321 of the 4,930 net names in the report) and the exit switch's (1,225): the entry switch of each bank selects
+# its write data from every port's flits, so several hundred nets end in each cluster of small cells (5.3 sites wide
+# on average, against 9.8 for the whole design), and its cells abut in full rows. One site of padding on each side
+# at global placement spreads each cluster over more area, and the same padding at every legalization keeps a free
+# site between neighbours for pin access on Metal2 (1,971 of the violations were Metal2 shorts and spacing).
+# The target density rises with the padding so that the padded fences still fit: the allocator fence, sized at 50%,
+# is 63% full with one site on each side of its cells (8.0 sites on average).
+RTR_CELL_PAD ?= 1
+RTR_PLACE_DENSITY ?= 0.68

@@ -1,7 +1,9 @@
 RTR_VIEWS = $(RTR_ROOT_DIR)/build/views
 
-# the view scripts read the platform from the environment
-export FLOW_HOME
+# the view scripts read the platform and the kit from the environment; the kit's install path is the default, so
+# that a run with a bare environment (CI) finds the SRAM models and extraction rules
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 
 RTR_OWN = $(RTR_ROOT_DIR)/build/own
 RTR_FINAL ?= $(RTR_RESULTS)/6_final

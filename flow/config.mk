@@ -83,16 +83,23 @@ export ENABLE_DPO = 0
 export RTR_FLOW_MAX_SLEW ?= 0.75
 
 # clock trees: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um gave 24 buffers from the pin
-# to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget
+# to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget. At 200 um the tree of run 016's
+# pass p4 had a root, repeaters and 12 to 13 levels of sg13g2_buf_16, each 0.12 to 0.18 ns with 0.03 to 0.1 pF of
+# load, and read core_clk 3.437 ns (skew 0.844), tx_clk 3.156 ns and the SRAM clock pins 3.301 ns right after the tree
+# step. The resizer puts the length at which a repeater starts to cost more than it saves at 1,471 um on this kit
+# (RSZ-0065), so the upper levels' repeaters every 200 um only add delay. Repeaters every 500 um, the sinks
+# clustered in two levels and the long-wire bound of flow/post_cts.tcl at 1,500 um read 2.748 ns (skew 0.771),
+# 2.778 ns and 2.459 ns on the same placement, with setup before the tree's repair at -0.857 ns against -1.233 ns
+# (trial t12 in runs/016-padding-pass.rst). The specification's 2.7 ns and 0.6 ns are still missed.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 500
 # The split clock gates (flow/pre_cts.tcl) are the tree's macro sinks, which the builder clusters by four within
 # 1.4 mm unless told otherwise: a gate then hung 730 um from its leaf, and core_clk reached 3.54 ns with 0.85 ns of
 # skew (run 014, pass p1). Clustered like registers, by eight within 50 um, the tree read 2.84 ns and 0.32 ns (trial
 # t3). CTS_ARGS replaces the settings above, so they are repeated.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 -macro_clustering_size 8 \
-	-macro_clustering_max_diameter 50
+	-macro_clustering_max_diameter 50 -sink_clustering_levels 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RTR_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(RTR_FLOW_DIR)/post_cts.tcl

@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 
-# long wires of the top of the trees, from the root buffers to the first branch, get repeaters
-repair_clock_nets -max_wire_length 600
+# long wires of the top of the trees, from the root buffers to the first branch, get repeaters. The bound is the
+# resizer's own length beyond which a repeater saves delay on this kit (1,471 um, RSZ-0065): at 600 um it put 8 to 9
+# repeaters on the trees' upper wires that only added delay (runs/016-padding-pass.rst)
+repair_clock_nets -max_wire_length 1500
 
 proc rtr_driver { net } {
   foreach iterm [$net getITerms] {

@@ -83,8 +83,8 @@ export ENABLE_DPO = 0
 export RTR_FLOW_MAX_SLEW ?= 0.75
 
 # clock trees: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um gave 24 buffers from the pin
-# to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget. At 200 um the tree of run 016's
-# pass p4 had a root, repeaters and 12 to 13 levels of sg13g2_buf_16, each 0.12 to 0.18 ns with 0.03 to 0.1 pF of
+# to a gated leaf and 3.7 ns of insertion at the slow corner, over the 2.7 ns budget. At 200 um a register's clock in run 016's
+# pass p4 passed 18 to 21 cells after the pin, nearly all sg13g2_buf_16, each 0.12 to 0.18 ns with 0.03 to 0.1 pF of
 # load, and read core_clk 3.437 ns (skew 0.844), tx_clk 3.156 ns and the SRAM clock pins 3.301 ns right after the tree
 # step. The resizer puts the length at which a repeater starts to cost more than it saves at 1,471 um on this kit
 # (RSZ-0065), so the upper levels' repeaters every 200 um only add delay. Repeaters every 500 um, the sinks

@@ -122,6 +122,14 @@ the eight SRAMs (770,133 um2).
      - none (before repair)
      - 3,019 detailed routing violations after nine iterations
      - 1,856,255 (placed); 2,114,805 (after the tree); 2,137,561 (global routing)
+   * - 016-padding-pass
+     - pass ``p4`` (clean clone; placement at ``885af09``, from the tree step on ``1a67c65``, 12 threads) into detailed routing, not ended when recorded; tree trials ``t8`` to ``t15``
+     - -0.03 (placed, flow's view); -0.590 (global routing)
+     - -0.03 (placed); -123.4 (global routing)
+     - -0.124 (fast corner, global routing, after its repair); -0.028 (typical)
+     - none (before repair)
+     - 36,871 detailed routing violations after iteration 3 (``p3``: 9,327)
+     - 1,857,969 (placed); 2,110,144 (after the tree); 2,142,195 (global routing)
 
 History
 -------

@@ -1,0 +1,256 @@
+016: cell padding and a shallower clock tree
+=============================================
+
+Pass ``p4`` is ``make signoff`` on a clean clone of ``885af09`` (12 threads,
+``RTR_THREADS=12``, empty HOME). It carries one site
+of cell padding at global placement and at every legalization (``967eedc``,
+``885af09``) and, from its tree step on, the clock tree of trial ``t12``
+(``1a67c65``). Its synthesis, floorplan and placement ran at ``885af09``; the
+tree step and everything after it ran again at ``1a67c65``, whose changes
+touch only the tree step (``flow/config.mk`` ``CTS_*``, ``flow/post_cts.tcl``).
+
+Cause: the switch strip's east edge
+-----------------------------------
+
+Read on run 015's pass ``p3`` (placement after global routing, and the
+report of its detailed routing):
+
+* The violations left by detailed routing stand at x 1,160 to 1,200 um
+  (829 in the 20 um bin at 1,180 and 742 at 1,190), in clusters at y 500 to
+  660, 840 to 960 and 1,280 to 1,380 um, the mouths of pin channels 1 to 3.
+  They are Metal2 shorts (1,399) and spacing (572), Metal3 shorts (409) and
+  Metal4 shorts (287). Their nets are mostly the entry switch's own (3,321
+  name hits) and the exit switch's (1,225).
+* The fences were filled at global placement to 23% (bank channels), 35.1%
+  (switches, whose cells are 5.3 sites wide on average), about 50% (receive,
+  19.5 sites) and 50.2% (allocator, 8.0 sites); the design's cells average 9.8
+  sites.
+* The strip's east edge, x 1,200 to 1,220 um, was packed to 85 to 125% along
+  the whole column height after the repairs, the tree and global routing. The
+  exit switch's area doubles at the resize step (7,878 to 15,194 um2), with 219
+  ``wire*`` buffers, and the tree step adds 111 leaf clock buffers there: cells
+  whose ideal spot lies over the SRAMs or their channels are legalized to the
+  strip's nearest edge.
+
+The flow now pads every cell by one site on each side at global placement
+and at every legalization (the flow's stages, the hold sessions and the ECO
+stage), with the target density raised to 0.68 so that the padded fences
+still fit (``flow/padding.mk``). The padding spreads the switch clusters and
+leaves a free site between neighbours for pin access on Metal2. On ``p4``'s
+placement the edge column is still about 90% full: the padding adds gaps
+between cells rather than moving them off the edge.
+
+Two other settings were tried on the way:
+
+* two sites of padding at density 0.80 (pass ``p5``): the timing-driven
+  repair inside global placement stopped (``RSZ-2008``, rebuffering
+  ``u_buffer_rst_copy/_7_/Y``), after ``GPL-0302`` warnings. Abandoned.
+* one site with the placement improver on: detailed placement stopped on an
+  edge spacing violation that the improver left at
+  ``u_buffer/g_bank[6].bank/fault_q`` (``DPL-0033``). The improver is off
+  (``ENABLE_DPO = 0``, ``885af09``).
+
+Placement of ``p4``
+-------------------
+
+The repair at placement ended at WNS -0.03 ns, TNS -0.03 ns at the slow
+corner in the flow's view (run 015's ``p3``: -0.15 / -0.46 ns), from the
+step's log (``3_4_place_resized.log``)::
+
+   wns max -0.03
+   tns max -0.03
+
+Clock trees
+-----------
+
+Each tree below was built by the tree step (``do-4_1_cts``, with
+``flow/post_cts.tcl`` and its repair) on ``p4``'s placed database, and read
+by ``scripts/check_clock_tree.tcl`` on the placement estimate at the slow
+corner; the setup figure is the tree step's database before any later hold
+step. Trials ran at 3 threads beside the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``core_clk`` max / mean (ns)
+     - skew (ns)
+     - ``tx_clk`` max (ns)
+     - SRAM clock pins max (ns)
+     - setup WNS / TNS (ns)
+   * - ``p4`` at ``885af09`` (repeaters every 200 um)
+     - 3.437 / 3.058
+     - 0.844
+     - 3.156
+     - 3.301
+     - -1.233 / -11.2
+   * - ``t8``: every 500 um
+     - 2.954 / 2.526
+     - 0.922
+     - 2.913
+     - 2.527
+     - -0.942 / -14.6
+   * - ``t9``: every 800 um
+     - 2.821 / 2.443
+     - 0.850
+     - 3.056
+     - 2.512
+     - -1.048 / -7.2
+   * - ``t10``: 500 um, sinks clustered in two levels
+     - 2.841 / 2.532
+     - 0.761
+     - 2.914
+     - 2.552
+     - -0.943 / -14.0
+   * - ``t11``: 200 um, two levels
+     - 3.166 / 2.896
+     - 0.733
+     - 3.166
+     - 2.937
+     - -1.231 / -7.2
+   * - ``t12``: 500 um, two levels, long clock wires repeated beyond 1,500 um
+     - 2.748 / 2.441
+     - 0.771
+     - 2.778
+     - 2.459
+     - -0.857 / -13.8
+   * - ``t13``: 800 um, two levels, 1,500 um
+     - 2.827 / 2.426
+     - 0.860
+     - 2.994
+     - 2.559
+     - -1.006 / -6.8
+   * - specification
+     - 2.7
+     - 0.6
+     - 2.7
+     - 2.7
+     -
+
+The tree step logs ``RSZ-0065``: on this kit a repeater only saves delay on
+a wire longer than 1,471 um. At 200 um a register's clock passed 18 to 21
+cells after the pin, nearly all ``sg13g2_buf_16``, each 0.12 to 0.18 ns with
+0.03 to 0.1 pF of load (counted on the tree step's database by tracing each
+register's clock net back to the pin), and ``flow/post_cts.tcl`` put 8 to 9 more repeaters on the
+trees' upper wires at its 600 um bound. ``t12`` is the flow's tree from
+``1a67c65``: 10 to 12 cells after the pin, 0.69 ns less ``core_clk`` insertion, 0.38 ns
+less ``tx_clk`` and 0.84 ns less at the SRAM clock pins, and 0.38 ns better
+setup before the repair. ``core_clk`` and ``tx_clk`` still miss 2.7 ns by
+0.05 and 0.08 ns, and skew misses 0.6 ns.
+
+The skew's ends are bank registers on leaves that ``flow/post_cts.tcl``
+delayed to the gated registers' mean arrival. The earliest ``core_clk``
+registers (1.977 ns, ``u_buffer/g_bank[2].bank/write_data_q[13]`` and
+``g_bank[3].bank/read_data[15]``) each hang alone on a ``sg13g2_buf_2`` delay
+cell; the latest (2.748 ns) are six registers of ``g_bank[6]`` at x 1,860 to
+1,900 um on one ``sg13g2_buf_2``, ``clock_register_delay_465``. The script
+picks a delay cell by its delay listed at a fixed load (0.14 ns for
+``sg13g2_buf_2``), not at the leaf's own load, so a cell driving six
+registers adds more than it should. Of the 13,535 ``core_clk`` registers,
+16 read 2.7 ns or more and 25 less than 2.1 ns.
+
+Trials ``t14`` and ``t15`` chose each leaf's delay cell by timing the leaf
+with each candidate in place (``sg13g2_buf_8``, ``_4``, ``_2``, ``_1`` and
+``sg13g2_dlygate4sd1_1``), ``t15`` with the parasitics estimated again after
+the cells went in. The body of the distribution narrowed (11,344 registers
+between 2.4 and 2.6 ns in ``t14``), but the ends moved out: ``core_clk``
+3.000 and 3.034 ns, skew 0.915 and 0.950 ns. Read on ``t15``'s database, the
+leaf of ``clock_register_delay_467`` (four ``g_bank[6]`` registers over
+200 um) arrives at 2.570 ns at the delay cell's input, past the gated mean,
+and the ``sg13g2_dlygate4sd1_1`` chosen there gives 3.009 ns where
+``sg13g2_buf_8`` would give 2.693 ns; an SRAM clock pin that joined a leaf
+after the choice sits behind a ``sg13g2_dlygate4sd1_1`` at 0.494 ns of slew.
+The leaves' arrivals move after the choice, when the SRAM clock pins join
+and the cells are legalized, so a choice made inside the loop does not hold.
+The flow keeps ``t12``'s tree; the per-load choice is not in the flow.
+
+After ``p4``'s tree step at ``1a67c65``, with its repair and the fast-corner
+hold step (599 hold buffers), the own check read the same insertion (2.748,
+2.774 and 2.459 ns, skew 0.771 ns), every ``rx_clk`` at most 1.245 ns, and
+setup -0.540 ns (TNS -21.6 ns) on the placement estimate.
+
+Global routing of ``p4``
+------------------------
+
+Global routing left no overflow, with Metal2 at 74.47% of the 35% of its
+tracks that it may use, Metal3 55.27%, Metal4 43.84% and Metal5 21.16%.
+The repair after it inserted 1,336 buffers in 1,032 nets for 896 slew and 371
+fanout violations (979 s), and the setup repair ended at WNS -0.590 ns, TNS
+-123.4 ns (426 endpoints, worst ``u_buffer/slot_table/ev_eject``), against
+``p3``'s -0.662 / -154.9 ns. Hold in sessions of one corner each: fast corner
+-0.137 ns (691 endpoints, TNS -13.85 ns) before and -0.124 ns (TNS -0.83 ns)
+after its repair; typical corner -0.073 ns (10 endpoints) before and -0.028 ns
+after.
+
+Detailed routing of ``p4``
+--------------------------
+
+Detailed routing (12 threads) began at 02:06 after the hold steps. Its
+violations after each iteration, against ``p3`` (8 threads, run 015):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``p3``
+     - 73,378
+     - 32,487
+     - 31,956
+     - 9,327
+   * - ``p4``
+     - 86,067
+     - 54,512
+     - 53,853
+     - 36,871
+   * - ``p4`` elapsed (min)
+     - 17
+     - 15
+     - 14
+     - 31
+
+After iteration 3 the report reads::
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Cut Spacing          0      1      0      0      0      0      0
+   Metal Spacing     5309      0    477      0    986      0    106
+   Short            16570      6   6708      5   4723      5   1975
+
+``p4`` converges far more slowly than ``p3``. The step's progress lines show
+the violations of iteration 0 arising in every tenth of the workers, not in
+one part of the die, whereas ``p3`` ended with nearly all of its violations at
+the channel mouths. The router writes where its violations stand only when
+it ends, so the cause is not yet read from the layout. ``p4`` differs from
+``p3`` in four ways, any of which may bear on it: the padding and the density
+of 0.68, the placement improver off, the tree of ``1a67c65``, and 12 threads
+instead of 8. This record was written while ``p4`` was in its iteration 4,
+at 03:40; the pass goes on, but at about 25 min an iteration it cannot reach
+sign-off within this working session, and its later figures are not in this
+record.
+
+.. figure:: 016-global-routing.png
+
+   Pass ``p4`` after global routing and its repairs, standard cells grey,
+   switch cells blue, SRAMs green. Drawn by ``scripts/layout_picture.py``.
+
+CI
+--
+
+The CI dry run (``.ci/run`` on a clean clone, ``env -i`` with PATH, HOME and
+CI only) of ``885af09`` stopped in its Python tests: the view check read the
+kit's path from ``PDK_ROOT``, which a bare environment lacks
+(``KeyError('PDK_ROOT')``, 3 tests). The sign-off makefile now defaults it to
+the kit's install path (``c120d5a``); the CI dry run of ``c120d5a`` passed in
+1,406 s.
+
+Not run
+-------
+
+No final layout was written, so sign-off, the own checks on the final layout,
+the views, gate-level simulation, power and drop did not run, and
+``runs/signoff.csv`` stays empty. The padding is kept in the flow for now,
+since the pass that tests it has not ended; whether it stays is decided on
+the map of the violations that ``p4`` leaves.

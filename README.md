@@ -7,10 +7,10 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-![Detailed placement of run 012's release pass, standard cells grey and the eight SRAMs green](runs/012-placement-legalization.png)
+![Pass p4 of run 016 after global routing, standard cells grey and the eight SRAMs green](runs/016-global-routing.png)
 
-The picture is the latest that a run has recorded, the detailed placement of
-run 012. No final layout of the current flow exists yet.
+The picture is the latest that a run has recorded, pass `p4` of run 016
+after global routing. No final layout of the current flow exists yet.
 
 The function is given in the [specification](doc/specification.rst), the ports
 and registers in the [interface](doc/interface.rst), and what chip integration
@@ -24,7 +24,9 @@ are in [runs/](runs/README.rst).
 The design is not signed off, because no run has given SIGNOFF PASS: the one
 complete sign-off, run 010, ended in SIGNOFF FAIL, and the current flow has
 not yet reached a final layout (run 015's pass ended detailed routing with
-3,019 violations and was stopped in its first antenna round).
+3,019 violations; run 016's pass, with cell padding and a shallower clock
+tree, had 36,871 after its fourth of nine iterations, against 9,327 for run
+015 at the same point, and could not reach sign-off within its session).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,19 +42,19 @@ not yet reached a final layout (run 015's pass ended detailed routing with
 | Die area | at most 4,364,700 um2 (outline of the RTL freeze) | 1,940.64 by 2,249.10 um, 4,364,693 um2 in the floorplan; judged by sign-off's `goals` on the final layout in `make signoff` | floorplan of `269acbe` |
 | Utilization at placement | 56% | 58.0%, at the edge of the check's two points | floorplan check, CI dry run of the RTL of `c1e7fa6` |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,587 own cells (3,257 bank cells, 330 buffers whose loads are all their bank's cells or SRAMs) on the resized database; 1,942 other cells in run 012 | floorplan check, run 014, pass `p1` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.15 ns, TNS -0.46 ns after the repair at placement (the flow's view); run 014's -0.43 ns came from scan links timed at 7.5 ns, whose exception the synthesized constraints had lost | run 015, pass `p3` (clean clone of `c10e9d6`) |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.03 ns, TNS -0.03 ns after the repair at placement (the flow's view); run 015: -0.15 ns | run 016, pass `p4` (clean clone, placement at `885af09`) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
-| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | own check after the tree step, its repair and fast hold, placement estimate: core_clk 3.267 ns, tx_clk 3.058 ns, rx_clk up to 1.198 ns, SRAM clock pins 3.183 ns; on run 010's final layout core_clk 10.15 ns and tx_clk 15.99 ns | run 015, pass `p3` (open) |
-| Skew in each domain | 0.6 ns | own check after the tree step: core_clk 0.654 ns, tx_clk 0.240 ns, rx_clk up to 0.267 ns; sign-off's port register check not yet run on this tree | run 015, pass `p3` (open) |
+| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | own check after the tree step, its repair and fast hold, placement estimate: core_clk 2.748 ns, tx_clk 2.774 ns, rx_clk up to 1.245 ns, SRAM clock pins 2.459 ns (run 015: 3.267, 3.058, 1.198 and 3.183 ns); on run 010's final layout core_clk 10.15 ns and tx_clk 15.99 ns | run 016, pass `p4`, tree of `1a67c65` (open) |
+| Skew in each domain | 0.6 ns | own check after the tree step: core_clk 0.771 ns, tx_clk 0.515 ns, rx_clk up to 0.174 ns; sign-off's port register check not yet run on this tree | run 016, pass `p4`, tree of `1a67c65` (open) |
 | Hold cells, both modes | at most 8% of standard-cell area | 0.527% (670 cells) | own check of `1b700cc` on run 010's final database |
 | Scan | ten chains of near-equal length | 10 chains of 1,557 or 1,558 flops at placement (15,577 scan flops); all ten chains traced on run 010's final layout; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of the RTL of `c1e7fa6`; check of `1b700cc` on run 010's final database |
 | Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
 | Crossings and structure | every crossing listed with its scheme | pass on the final netlist | run 010, `cba65c4` |
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
 | Static IR drop | 2% per rail | estimate after the tree with the Metal5 straps, uniform activity of 0.1, fed at the TopMetal2 crossings: VDD 0.39%, VSS 1.08%; sign-off's `ir` not yet run (no workload activity on a final netlist) | run 014, pass `p1`, `scripts/ir_estimate.tcl` (open) |
-| Global routing | no overflow | none (Metal2 73.1% of the 35% of its tracks that global routing may use, Metal3 54.2%, Metal4 43.5%, Metal5 21.9%) | run 015, pass `p3` |
-| Detailed routing | no violation | 3,019 after nine iterations, before the antenna rounds, nearly all within 60 um west of the SRAM column at the pin channel mouths; run 012: 2,292, run 010: 1,977 | run 015, pass `p3` (open) |
+| Global routing | no overflow | none (Metal2 74.5% of the 35% of its tracks that global routing may use, Metal3 55.3%, Metal4 43.8%, Metal5 21.2%) | run 016, pass `p4` |
+| Detailed routing | no violation | run 015: 3,019 after nine iterations, before the antenna rounds, nearly all within 60 um west of the SRAM column at the pin channel mouths; run 016: 36,871 after iteration 3 of 0 to 8, arising all over the die (run 015: 9,327 there), pass not ended when recorded; run 012: 2,292, run 010: 1,977 | run 015, pass `p3`; run 016, pass `p4` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
 | Antennas | none | `antenna` passes | run 010, `cba65c4` |
 
@@ -91,10 +93,10 @@ Every miss stands in `signoff/pending` with its figure and cause.
 |---|---|
 | Timing (`rtr:slack`) | run 010: setup -14.93 ns, hold -2.39 ns in func and -6.42 ns in shift at the slow corner |
 | Slew and capacitance (`rtr:electrical`) | run 010: 2,956 pins over the slew limit, 554 over the capacitance limit |
-| Clocks (`rtr:clocks`, `clock_tree`) | run 010: insertion and skew over the limits, port registers up to 1.02 ns from the mean arrival |
+| Clocks (`rtr:clocks`, `clock_tree`) | run 016, after the tree step: core_clk 2.748 ns and tx_clk 2.774 ns against 2.7, core_clk skew 0.771 ns against 0.6, the skew's ends on leaves that the tree step delayed by a fixed delay cell; run 010: port registers up to 1.02 ns from the mean arrival |
 | Gate-level simulation (`rtr:gatesim`) | cured in synthesis (run 011), final netlist not simulated since |
 | Power and static drop (`rtr:power`, `rtr:ir`) | not computed, since the workload failed on run 010's final netlist |
-| Detailed routing, DRC, LVS (`rtr:routing`, `rtr:drc`, `rtr:lvs`) | run 015: 3,019 routing violations at the pin channel mouths, where placement packed the switch strip's east edge to full rows; five placement trials to keep the mouths clear (run 015, m1 to m5); only m5, fill cells held there through placement, left them clear, and it has not been through detailed routing; run 010: 133 DRC violations and 46 shorts |
+| Detailed routing, DRC, LVS (`rtr:routing`, `rtr:drc`, `rtr:lvs`) | run 015: 3,019 routing violations at the pin channel mouths, where placement packed the switch strip's east edge to full rows; five placement trials to keep the mouths clear (run 015, m1 to m5); only m5, fill cells held there through placement, left them clear, and it has not been through detailed routing; run 016: with one site of cell padding the router converged far more slowly (36,871 after iteration 3, against 9,327), cause not yet read from the layout; run 010: 133 DRC violations and 46 shorts |
 | Typical-corner hold (`hold_typical`) | run 010: the check stopped on 73 nets missing from the view SPEF |
 | Sign-off record (`rtr:record`) | `runs/signoff.csv` has no figures until a `make signoff` with `--record` |
 | Hand-off views | the view check and its boundary timing comparison have run only on the test cases, not on a final layout |

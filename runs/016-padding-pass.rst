@@ -219,17 +219,62 @@ After iteration 3 the report reads::
    Metal Spacing     5309      0    477      0    986      0    106
    Short            16570      6   6708      5   4723      5   1975
 
-``p4`` converges far more slowly than ``p3``. The step's progress lines show
-the violations of iteration 0 arising in every tenth of the workers, not in
-one part of the die, whereas ``p3`` ended with nearly all of its violations at
-the channel mouths. The router writes where its violations stand only when
-it ends, so the cause is not yet read from the layout. ``p4`` differs from
-``p3`` in four ways, any of which may bear on it: the padding and the density
-of 0.68, the placement improver off, the tree of ``1a67c65``, and 12 threads
-instead of 8. This record was written while ``p4`` was in its iteration 4,
-at 03:40; the pass goes on, but at about 25 min an iteration it cannot reach
-sign-off within this working session, and its later figures are not in this
-record.
+Iterations 4 and 5 left 33,647 and 32,134 (``p3``: 6,859 and 4,944).
+``p4`` converges far more slowly than ``p3``.
+
+The router's report at iteration 5 (``-drc_report_iter_step 5``,
+``5_route_drc.rpt-5.rpt``, 15,888 markers) shows where they stand. Nearly all
+lie at x 1,100 to 1,220 um (5,654 in the 20 um bin at 1,160, 4,681 at 1,180,
+2,504 at 1,140) and y 250 to 950 um; above y 1,000 um there are fewer than
+250. Their nets are the entry switch's (20,826 name hits) and the exit
+switch's (3,999); 861 markers touch VDD or VSS (402 on Metal2, 378 on
+Metal4), the power grid's via stacks. Markers per 20 by 50 um tile, and the
+entry switch's share of each tile's area on the database after global
+routing (cell area over tile area, in percent), both counted by a short
+OpenROAD Python script run by hand, which is not in the repository:
+
+.. list-table:: x 1,100 to 1,200 um
+   :header-rows: 1
+
+   * - y (um)
+     - markers, five tiles west to east
+     - entry switch cells (%)
+   * - 850 to 900
+     - 2, 66, 263, 586, 602
+     - 48, 58, 63, 68, 54
+   * - 750 to 800
+     - 0, 9, 122, 748, 550
+     - 71, 41, 46, 58, 58
+   * - 550 to 600
+     - 367, 544, 512, 862, 329
+     - 36, 39, 50, 52, 31
+   * - 300 to 350
+     - 1, 5, 49, 466, 803
+     - 44, 0, 0, 1, 28
+
+.. figure:: 016-routing-violations.png
+
+   Pass ``p4``: x 900 to 1,500 um, y 100 to 1,500 um after global routing,
+   with the markers of detailed routing's iteration 5 (Metal2 red, Metal3
+   yellow, Metal4 cyan, Metal5 magenta). Switch cells are blue, the SRAMs
+   green. Drawn by ``scripts/layout_picture.py``.
+
+The violations are no longer at the channel mouths only, as in ``p3``, but
+fill the body of the entry switch in front of the lower SRAMs, where the
+switch's own cells take 40 to 70% of each tile and every bank's write data
+is selected from every port's flits. Global routing found no overflow there,
+so its capacity there is more than detailed routing finds. The tiles were
+not read on ``p3``'s database in this way, so how much of the change comes
+from the padding is not measured; ``p4`` also differs from ``p3`` in the
+placement improver (off), the tree of ``1a67c65`` and 12 threads instead of
+8. Two fixes follow from the map, neither tried yet: less global routing
+capacity over the entry switch, so that the global router spreads its nets
+as the detailed router must, and fewer cells per tile there (padding on the
+switch cells alone, or a wider switch fence).
+
+This record was written while ``p4`` was in its iteration 6, at 04:45; the
+pass goes on, but at about 25 min an iteration it cannot reach sign-off
+within this working session, and its later figures are not in this record.
 
 .. figure:: 016-global-routing.png
 
@@ -253,4 +298,4 @@ No final layout was written, so sign-off, the own checks on the final layout,
 the views, gate-level simulation, power and drop did not run, and
 ``runs/signoff.csv`` stays empty. The padding is kept in the flow for now,
 since the pass that tests it has not ended; whether it stays is decided on
-the map of the violations that ``p4`` leaves.
+the map above and on a pass with the fixes that it points to.

@@ -128,7 +128,7 @@ the eight SRAMs (770,133 um2).
      - -0.03 (placed); -123.4 (global routing)
      - -0.124 (fast corner, global routing, after its repair); -0.028 (typical)
      - none (before repair)
-     - 36,871 detailed routing violations after iteration 3 (``p3``: 9,327)
+     - 32,134 detailed routing violations after iteration 5 (``p3``: 4,944)
      - 1,857,969 (placed); 2,110,144 (after the tree); 2,142,195 (global routing)
 
 History

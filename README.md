@@ -25,7 +25,7 @@ The design is not signed off, because no run has given SIGNOFF PASS: the one
 complete sign-off, run 010, ended in SIGNOFF FAIL, and the current flow has
 not yet reached a final layout (run 015's pass ended detailed routing with
 3,019 violations; run 016's pass, with cell padding and a shallower clock
-tree, had 36,871 after its fourth of nine iterations, against 9,327 for run
+tree, had 32,134 after its sixth of nine iterations, against 4,944 for run
 015 at the same point, and could not reach sign-off within its session).
 
 | Target (specification) | Limit | Measured | Run, commit |
@@ -54,7 +54,7 @@ tree, had 36,871 after its fourth of nine iterations, against 9,327 for run
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
 | Static IR drop | 2% per rail | estimate after the tree with the Metal5 straps, uniform activity of 0.1, fed at the TopMetal2 crossings: VDD 0.39%, VSS 1.08%; sign-off's `ir` not yet run (no workload activity on a final netlist) | run 014, pass `p1`, `scripts/ir_estimate.tcl` (open) |
 | Global routing | no overflow | none (Metal2 74.5% of the 35% of its tracks that global routing may use, Metal3 55.3%, Metal4 43.8%, Metal5 21.2%) | run 016, pass `p4` |
-| Detailed routing | no violation | run 015: 3,019 after nine iterations, before the antenna rounds, nearly all within 60 um west of the SRAM column at the pin channel mouths; run 016: 36,871 after iteration 3 of 0 to 8, arising all over the die (run 015: 9,327 there), pass not ended when recorded; run 012: 2,292, run 010: 1,977 | run 015, pass `p3`; run 016, pass `p4` (open) |
+| Detailed routing | no violation | run 015: 3,019 after nine iterations, before the antenna rounds, nearly all within 60 um west of the SRAM column at the pin channel mouths; run 016: 32,134 after iteration 5 of 0 to 8 (run 015: 4,944 there), in the body of the entry switch at x 1,100 to 1,220 um and y 250 to 950 um, pass not ended when recorded; run 012: 2,292, run 010: 1,977 | run 015, pass `p3`; run 016, pass `p4` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
 | Antennas | none | `antenna` passes | run 010, `cba65c4` |
 
@@ -96,7 +96,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | Clocks (`rtr:clocks`, `clock_tree`) | run 016, after the tree step: core_clk 2.748 ns and tx_clk 2.774 ns against 2.7, core_clk skew 0.771 ns against 0.6, the skew's ends on leaves that the tree step delayed by a fixed delay cell; run 010: port registers up to 1.02 ns from the mean arrival |
 | Gate-level simulation (`rtr:gatesim`) | cured in synthesis (run 011), final netlist not simulated since |
 | Power and static drop (`rtr:power`, `rtr:ir`) | not computed, since the workload failed on run 010's final netlist |
-| Detailed routing, DRC, LVS (`rtr:routing`, `rtr:drc`, `rtr:lvs`) | run 015: 3,019 routing violations at the pin channel mouths, where placement packed the switch strip's east edge to full rows; five placement trials to keep the mouths clear (run 015, m1 to m5); only m5, fill cells held there through placement, left them clear, and it has not been through detailed routing; run 016: with one site of cell padding the router converged far more slowly (36,871 after iteration 3, against 9,327), cause not yet read from the layout; run 010: 133 DRC violations and 46 shorts |
+| Detailed routing, DRC, LVS (`rtr:routing`, `rtr:drc`, `rtr:lvs`) | run 015: 3,019 routing violations at the pin channel mouths, where placement packed the switch strip's east edge to full rows; five placement trials to keep the mouths clear (run 015, m1 to m5); only m5, fill cells held there through placement, left them clear, and it has not been through detailed routing; run 016: with one site of cell padding the router converged far more slowly (32,134 after iteration 5, against 4,944), the violations filling the entry switch's body in front of the lower SRAMs, where global routing saw no overflow; run 010: 133 DRC violations and 46 shorts |
 | Typical-corner hold (`hold_typical`) | run 010: the check stopped on 73 nets missing from the view SPEF |
 | Sign-off record (`rtr:record`) | `runs/signoff.csv` has no figures until a `make signoff` with `--record` |
 | Hand-off views | the view check and its boundary timing comparison have run only on the test cases, not on a final layout |

@@ -76,9 +76,9 @@ export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(RTR_FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(RTR_FLOW_DIR)/post_detail_place.tcl
-# the placement improver after legalization is off: with the cell padding it left an edge spacing violation that the
+# the placement improver after legalization is off with cell padding: there it left an edge spacing violation that the
 # stage's placement check stopped on (DPL-0033, u_buffer/g_bank[6].bank/fault_q), after 3.6% less wirelength
-export ENABLE_DPO = 0
+export ENABLE_DPO = $(if $(filter 0,$(RTR_CELL_PAD)),1,0)
 # slew limit of the flow (ns), a tenth of the core period, below the kit's 2.5 ns (flow/post_resize.tcl)
 export RTR_FLOW_MAX_SLEW ?= 0.75
 

@@ -10,5 +10,10 @@
 # site between neighbours for pin access on Metal2 (1,971 of the violations were Metal2 shorts and spacing).
 # The target density rises with the padding so that the padded fences still fit: the allocator fence, sized at 50%,
 # is 63% full with one site on each side of its cells (8.0 sites on average).
-RTR_CELL_PAD ?= 1
-RTR_PLACE_DENSITY ?= 0.68
+#
+# Run 016's pass p4 placed with one site at 0.68 at -0.03 ns, but its detailed routing converged far more slowly than
+# run 015's without padding (32,134 violations after iteration 5 against 4,944), nearly all in the entry switch's body
+# (runs/016-padding-pass.rst). The padding is off again, at run 015's density, until a routing separates its effect
+# from the pass's other changes; RTR_CELL_PAD=1 RTR_PLACE_DENSITY=0.68 gives p4's placement.
+RTR_CELL_PAD ?= 0
+RTR_PLACE_DENSITY ?= $(if $(filter 0,$(RTR_CELL_PAD)),0.55,0.68)

@@ -262,15 +262,40 @@ OpenROAD Python script run by hand, which is not in the repository:
 The violations are no longer at the channel mouths only, as in ``p3``, but
 fill the body of the entry switch in front of the lower SRAMs, where the
 switch's own cells take 40 to 70% of each tile and every bank's write data
-is selected from every port's flits. Global routing found no overflow there,
-so its capacity there is more than detailed routing finds. The tiles were
-not read on ``p3``'s database in this way, so how much of the change comes
-from the padding is not measured; ``p4`` also differs from ``p3`` in the
-placement improver (off), the tree of ``1a67c65`` and 12 threads instead of
-8. Two fixes follow from the map, neither tried yet: less global routing
-capacity over the entry switch, so that the global router spreads its nets
-as the detailed router must, and fewer cells per tile there (padding on the
-switch cells alone, or a wider switch fence).
+is selected from every port's flits. Global routing found no overflow there.
+
+Short scripts of the same kind compared that zone (x 1,100 to 1,220 um, y 250 to 950 um)
+with the strip above it (y 1,000 to 1,400 um), which has few violations:
+
+.. list-table:: ``p4`` after global routing
+   :header-rows: 1
+
+   * - Zone
+     - cells (entry switch)
+     - cell area
+     - signal pins per 100 um2
+     - global routing guides per gcell, Metal2 / 3 / 4 / 5
+   * - entry switch body
+     - 4,723 (3,333)
+     - 65%
+     - 16.1
+     - 16.8 / 19.6 / 21.3 / 10.3
+   * - strip above
+     - 2,370 (521)
+     - 58%
+     - 16.0
+     - 16.5 / 17.6 / 17.7 / 10.1
+
+Pin density and global routing demand differ little between the two; the
+zone's cells are mostly ``sg13g2_nand2_1`` (2,113) and ``sg13g2_nor2_1``
+(515), with 408 ``sg13g2_buf_8`` and 112 ``sg13g2_buf_16``. So neither
+figure explains the difference, and the cause in the entry switch's body is
+not found yet. The tiles were not read on ``p3``'s database in this way, so
+how much of the change comes from the padding is not measured; ``p4`` also
+differs from ``p3`` in the placement improver (off), the tree of ``1a67c65``
+and 12 threads instead of 8. Next are the nets of the markers (which of the
+switch's nets, how long, on which layers) and a detailed routing of the
+same placement without padding, to separate the padding from the rest.
 
 This record was written while ``p4`` was in its iteration 6, at 04:45; the
 pass goes on, but at about 25 min an iteration it cannot reach sign-off
@@ -296,6 +321,10 @@ Not run
 
 No final layout was written, so sign-off, the own checks on the final layout,
 the views, gate-level simulation, power and drop did not run, and
-``runs/signoff.csv`` stays empty. The padding is kept in the flow for now,
-since the pass that tests it has not ended; whether it stays is decided on
-the map above and on a pass with the fixes that it points to.
+``runs/signoff.csv`` stays empty.
+
+The padding is off again by default, at run 015's density of 0.55 with the
+placement improver on (``flow/padding.mk``), since the one routing that has
+tried it converged far more slowly; ``RTR_CELL_PAD=1`` gives ``p4``'s
+placement. The flow on main therefore places as run 015's ``p3`` did, with
+``t12``'s tree; that combination has not been routed.

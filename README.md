@@ -42,7 +42,7 @@ tree, had 32,134 after its sixth of nine iterations, against 4,944 for run
 | Die area | at most 4,364,700 um2 (outline of the RTL freeze) | 1,940.64 by 2,249.10 um, 4,364,693 um2 in the floorplan; judged by sign-off's `goals` on the final layout in `make signoff` | floorplan of `269acbe` |
 | Utilization at placement | 56% | 58.0%, at the edge of the check's two points | floorplan check, CI dry run of the RTL of `c1e7fa6` |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,587 own cells (3,257 bank cells, 330 buffers whose loads are all their bank's cells or SRAMs) on the resized database; 1,942 other cells in run 012 | floorplan check, run 014, pass `p1` |
-| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.03 ns, TNS -0.03 ns after the repair at placement (the flow's view); run 015: -0.15 ns | run 016, pass `p4` (clean clone, placement at `885af09`) |
+| Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.15 ns, TNS -0.46 ns after the repair at placement (the flow's view), the placement of the flow on main; with one site of cell padding, now off by default, -0.03 ns (run 016, pass `p4`, `885af09`) | run 015, pass `p3` (clean clone of `c10e9d6`) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
 | Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | own check after the tree step, its repair and fast hold, placement estimate: core_clk 2.748 ns, tx_clk 2.774 ns, rx_clk up to 1.245 ns, SRAM clock pins 2.459 ns (run 015: 3.267, 3.058, 1.198 and 3.183 ns); on run 010's final layout core_clk 10.15 ns and tx_clk 15.99 ns | run 016, pass `p4`, tree of `1a67c65` (open) |
@@ -96,7 +96,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | Clocks (`rtr:clocks`, `clock_tree`) | run 016, after the tree step: core_clk 2.748 ns and tx_clk 2.774 ns against 2.7, core_clk skew 0.771 ns against 0.6, the skew's ends on leaves that the tree step delayed by a fixed delay cell; run 010: port registers up to 1.02 ns from the mean arrival |
 | Gate-level simulation (`rtr:gatesim`) | cured in synthesis (run 011), final netlist not simulated since |
 | Power and static drop (`rtr:power`, `rtr:ir`) | not computed, since the workload failed on run 010's final netlist |
-| Detailed routing, DRC, LVS (`rtr:routing`, `rtr:drc`, `rtr:lvs`) | run 015: 3,019 routing violations at the pin channel mouths, where placement packed the switch strip's east edge to full rows; five placement trials to keep the mouths clear (run 015, m1 to m5); only m5, fill cells held there through placement, left them clear, and it has not been through detailed routing; run 016: with one site of cell padding the router converged far more slowly (32,134 after iteration 5, against 4,944), the violations filling the entry switch's body in front of the lower SRAMs, where global routing saw no overflow; run 010: 133 DRC violations and 46 shorts |
+| Detailed routing, DRC, LVS (`rtr:routing`, `rtr:drc`, `rtr:lvs`) | run 015: 3,019 routing violations at the pin channel mouths, where placement packed the switch strip's east edge to full rows; five placement trials to keep the mouths clear (run 015, m1 to m5); only m5, fill cells held there through placement, left them clear, and it has not been through detailed routing; run 016: with one site of cell padding the router converged far more slowly (32,134 after iteration 5, against 4,944), the violations filling the entry switch's body in front of the lower SRAMs, where global routing saw no overflow, so the padding is off again by default; run 010: 133 DRC violations and 46 shorts |
 | Typical-corner hold (`hold_typical`) | run 010: the check stopped on 73 nets missing from the view SPEF |
 | Sign-off record (`rtr:record`) | `runs/signoff.csv` has no figures until a `make signoff` with `--record` |
 | Hand-off views | the view check and its boundary timing comparison have run only on the test cases, not on a final layout |

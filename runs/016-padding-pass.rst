@@ -293,9 +293,20 @@ figure explains the difference, and the cause in the entry switch's body is
 not found yet. The tiles were not read on ``p3``'s database in this way, so
 how much of the change comes from the padding is not measured; ``p4`` also
 differs from ``p3`` in the placement improver (off), the tree of ``1a67c65``
-and 12 threads instead of 8. Next are the nets of the markers (which of the
-switch's nets, how long, on which layers) and a detailed routing of the
-same placement without padding, to separate the padding from the rest.
+and 12 threads instead of 8.
+
+The markers name 3,086 signal nets. Read on the same database by a script run
+by hand, their median
+fanout is 1 (7 at the 90th percentile) and their median half-perimeter 133 um
+(514 um at the 90th percentile, 1,557 um at most): mostly two-pin nets of
+over 100 um between the switch's gates, driven (counted by marker) by
+``sg13g2_buf_1`` (7,644), ``sg13g2_nand2_1`` (6,908) and ``sg13g2_buf_8``
+(6,673) and ending mostly on ``sg13g2_nand2_1`` (3,611 pins). The switch's
+gate trees are thus spread over hundreds of um rather than placed together,
+and their long wires cross its body; why the detailed router cannot fit them
+where the global router did is the open question. Next are a detailed
+routing of run 015's placement with ``t12``'s tree, to separate the padding
+from the rest, and the placement of the switch's gate trees.
 
 This record was written while ``p4`` was in its iteration 6, at 04:45; the
 pass goes on, but at about 25 min an iteration it cannot reach sign-off

@@ -338,4 +338,6 @@ The padding is off again by default, at run 015's density of 0.55 with the
 placement improver on (``flow/padding.mk``), since the one routing that has
 tried it converged far more slowly; ``RTR_CELL_PAD=1`` gives ``p4``'s
 placement. The flow on main therefore places as run 015's ``p3`` did, with
-``t12``'s tree; that combination has not been routed.
+``t12``'s tree; that combination has not been routed. The CI dry run of
+``22bfcee`` (1,393 s, pass) placed at WNS -0.15 ns, TNS -0.46 ns, ``p3``'s
+figures.

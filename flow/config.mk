@@ -97,9 +97,12 @@ export CTS_BUF_DISTANCE = 500
 # 1.4 mm unless told otherwise: a gate then hung 730 um from its leaf, and core_clk reached 3.54 ns with 0.85 ns of
 # skew (run 014, pass p1). Clustered like registers, by eight within 50 um, the tree read 2.84 ns and 0.32 ns (trial
 # t3). CTS_ARGS replaces the settings above, so they are repeated.
+# The builder's dummy loads are left out. It hung 1,292 of them on the leaves of run 017's pass p6, 118 in the 60 um in
+# front of the pin channels, and without them the tree on the same placement read 2.718 ns and 0.624 ns of skew
+# against 2.722 and 0.633 ns (trial c1).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 -macro_clustering_size 8 \
-	-macro_clustering_max_diameter 50 -sink_clustering_levels 2
+	-macro_clustering_max_diameter 50 -sink_clustering_levels 2 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RTR_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(RTR_FLOW_DIR)/post_cts.tcl

@@ -90,19 +90,30 @@ export RTR_FLOW_MAX_SLEW ?= 0.75
 # (RSZ-0065), so the upper levels' repeaters every 200 um only add delay. Repeaters every 500 um, the sinks
 # clustered in two levels and the long-wire bound of flow/post_cts.tcl at 1,500 um read 2.748 ns (skew 0.771),
 # 2.778 ns and 2.459 ns on the same placement, with setup before the tree's repair at -0.857 ns against -1.233 ns
-# (trial t12 in runs/016-padding-pass.rst). The specification's 2.7 ns and 0.6 ns are still missed.
+# (trial t12 in runs/016-padding-pass.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 500
 # The split clock gates (flow/pre_cts.tcl) are the tree's macro sinks, which the builder clusters by four within
 # 1.4 mm unless told otherwise: a gate then hung 730 um from its leaf, and core_clk reached 3.54 ns with 0.85 ns of
 # skew (run 014, pass p1). Clustered like registers, by eight within 50 um, the tree read 2.84 ns and 0.32 ns (trial
 # t3). CTS_ARGS replaces the settings above, so they are repeated.
+# The builder takes the gates for macros with an insertion delay of their own, so it gave them a tree apart from the
+# registers and delayed that tree to the registers' one with two sg13g2_buf_16 at its root (0.36 ns in trial t12),
+# and each rx_clk gate tree with three. The gated registers come later than the others anyway, by the gate's own
+# delay, so -no_insertion_delay builds one tree for gates and registers and flow/post_cts.tcl delays the registers.
+# The builder's own legalization moved tree buffers that fell on the SRAMs to the column's west edge, up to 600 um
+# from their loads, and the latest core_clk registers were behind one at the corner of g_bank[7]'s SRAM (2.70 ns).
+# With -no_obstruction_aware the detailed placement takes them to the nearest rows above or below the SRAM
+# (2.58 ns on the same placement). With both, and the register buffers sized on the finished tree
+# (flow/post_cts.tcl), the flow's placement read core_clk 2.494 ns (skew 0.428), tx_clk 2.629 ns and the SRAM
+# clock pins 2.373 ns. On pass p4's placement tx_clk still read 2.775 ns.
 # The builder's dummy loads are left out. It hung 1,292 of them on the leaves of run 017's pass p6, 118 in the 60 um in
 # front of the pin channels, and without them the tree on the same placement read 2.718 ns and 0.624 ns of skew
-# against 2.722 and 0.633 ns (trial c1).
+# against 2.722 and 0.633 ns (trial c1). With all three options and the buffers of flow/post_cts.tcl, p6's placement
+# read core_clk 2.484 ns (skew 0.442), tx_clk 2.623 ns and the SRAM clock pins 2.356 ns (trial c2).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 -macro_clustering_size 8 \
-	-macro_clustering_max_diameter 50 -sink_clustering_levels 2 -dont_use_dummy_load
+	-macro_clustering_max_diameter 50 -sink_clustering_levels 2 -no_insertion_delay -no_obstruction_aware -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RTR_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(RTR_FLOW_DIR)/post_cts.tcl

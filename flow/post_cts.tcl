@@ -1,9 +1,11 @@
 set block [ord::get_db_block]
 
-# long wires of the top of the trees, from the root buffers to the first branch, get repeaters. The bound is the
-# resizer's own length beyond which a repeater saves delay on this kit (1,471 um, RSZ-0065): at 600 um it put 8 to 9
-# repeaters on the trees' upper wires that only added delay (runs/016-padding-pass.rst)
-repair_clock_nets -max_wire_length 1500
+# Long wires of the top of the trees, from the root buffers to the first branch, get repeaters. The root wires from
+# the south edge to the trees' centres run about 1,450 um, just short of the resizer's own break-even length
+# (1,471 um, RSZ-0065), yet a repeater on each took 0.09 ns off core_clk and tx_clk. The bound stays above the
+# upper tree's wires, of up to about 1,100 um: at 600 um it put 8 to 9 repeaters on them that only added delay
+# (runs/016-padding-pass.rst).
+repair_clock_nets -max_wire_length 1300
 
 proc rtr_driver { net } {
   foreach iterm [$net getITerms] {
@@ -60,10 +62,10 @@ proc rtr_nearest_register { net prefix } {
   return "NULL"
 }
 
-# Registers that hang on a tree leaf beside clock gates are brought to the gated registers' mean arrival by a
-# buffer or delay cell of their own. The gates drive their registers directly, 0.14 to 0.34 ns after the leaf,
-# so the ungated registers would be clocked that much earlier. Trees without gates
-# (tx_clk) are left as built.
+# Registers that hang on a tree leaf of a clock with gates get a buffer of their own, sized once the tree is
+# complete to bring them to the gated registers' mean arrival. The gates drive their registers directly, 0.14 to
+# 0.34 ns after the leaf, so the ungated registers would be clocked that much earlier. Trees without gates (tx_clk)
+# are left as built.
 proc rtr_clock_arrival { iterm } {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -86,32 +88,31 @@ proc rtr_is_register { iterm } {
 }
 
 # arrivals are searched only once slack is asked for
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set gated_sum [dict create]
-set gated_count [dict create]
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if { [rtr_is_register $iterm] } {
-      lassign [rtr_clock_arrival $iterm] clock arrival
-      if { $clock ne "" } {
-        dict incr gated_count $clock
-        if { ![dict exists $gated_sum $clock] } {
-          dict set gated_sum $clock 0.0
+proc rtr_gated_means {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { [rtr_is_register $iterm] } {
+        lassign [rtr_clock_arrival $iterm] clock arrival
+        if { $clock ne "" } {
+          dict lappend sums $clock $arrival
         }
-        dict set gated_sum $clock [expr { [dict get $gated_sum $clock] + $arrival }]
       }
     }
   }
+  set means [dict create]
+  dict for {clock arrivals} $sums {
+    dict set means $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  return $means
 }
 
-# delay cells with their delay at the slow corner (ns) into a few registers
-# sg13g2_dlygate4sd1_1, listed at 0.27 ns, gave 0.64 ns into three registers at the slow corner and made the latest
-# core_clk register of trial t1 in run 014 (3.12 ns). Only buffers serve (trial t3: 2.84 ns, skew 0.32 ns)
-set delay_cells {sg13g2_buf_8 0.11 sg13g2_buf_2 0.14}
+set gated_means [rtr_gated_means]
 set leaves {}
 foreach net [$block getNets] {
   set driver [rtr_driver $net]
@@ -124,30 +125,15 @@ foreach net [$block getNets] {
       lappend registers $iterm
     }
   }
-  if { [llength $registers] == 0 } {
-    continue
-  }
-  lassign [rtr_clock_arrival [lindex $registers 0]] clock arrival
-  if { [dict exists $gated_count $clock] } {
-    lappend leaves [list $net $registers [expr { [dict get $gated_sum $clock] / [dict get $gated_count $clock] - $arrival }]]
+  if { [llength $registers] && [dict exists $gated_means [lindex [rtr_clock_arrival [lindex $registers 0]] 0]] } {
+    lappend leaves [list $net $registers]
   }
 }
 
 set delayed 0
 foreach leaf_entry $leaves {
-  lassign $leaf_entry net registers gap
-  set best ""
-  set best_error [expr { abs($gap) }]
-  foreach {master delay} $delay_cells {
-    if { abs($gap - $delay) < $best_error } {
-      set best $master
-      set best_error [expr { abs($gap - $delay) }]
-    }
-  }
-  if { $best eq "" } {
-    continue
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best] "clock_register_delay_$delayed"]
+  lassign $leaf_entry net registers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clock_register_delay_$delayed"]
   set leaf [odb::dbNet_create $block "clock_register_delay_$delayed"]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -165,7 +151,7 @@ foreach leaf_entry $leaves {
   $buffer setPlacementStatus PLACED
   incr delayed
 }
-utl::info FLW 758 "$delayed leaves' registers delayed to the gated registers' arrival"
+utl::info FLW 758 "$delayed leaves' registers on buffers of their own"
 
 # SRAM clock pins: each joins the tree at the leaf of the nearest bank register on its first address bit. It takes a
 # place on that leaf net if the net has room under the fanout limit of 8, or else a buffer of its own beside the leaf
@@ -223,6 +209,176 @@ $clock_pin connect $root
 utl::info FLW 745 "[$divider getName] clocked from the root"
 global_connect
 detailed_placement
+
+# Register buffers are sized on the finished tree, after the SRAM clock pins have joined and the cells are legal,
+# since a choice made before then did not hold (run 016, trials t14 and t15). Each takes the size that brings its
+# registers nearest the gated mean, or is bypassed, or gets a sg13g2_buf_1 ahead of it (about 0.12 ns) where even
+# sg13g2_buf_1 is early. Delay cells are left out: sg13g2_dlygate4sd1_1 gave 0.494 ns of slew at an SRAM clock pin.
+proc rtr_load_timing { buffer } {
+  set found {}
+  set slew 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr { max($slew, [get_property $pin slew_max_rise]) }]
+    if { [rtr_is_register $iterm] } {
+      lassign [rtr_clock_arrival $iterm] clock arrival
+      if { [llength $found] == 0 || $arrival > [lindex $found 1] } {
+        set found [list $clock $arrival]
+      }
+    }
+  }
+  return [list {*}$found $slew]
+}
+
+proc rtr_size_register_buffers { masters slew_limit stage_delay penalty } {
+  set block [ord::get_db_block]
+  set means [rtr_gated_means]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if { [string match clock_register_delay_* [$inst getName]] } {
+      lappend buffers $inst
+    }
+  }
+  set timing [dict create]
+  foreach master $masters {
+    foreach buffer $buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    sta::worst_slack_cmd max
+    foreach buffer $buffers {
+      dict set timing [$buffer getName] $master [rtr_load_timing $buffer]
+    }
+  }
+
+  set actions [dict create size 0 bypass 0 stage 0 unstage 0]
+  set errors {}
+  foreach buffer $buffers {
+    set name [$buffer getName]
+    set clock [lindex [dict get $timing $name [lindex $masters 0]] 0]
+    if { ![dict exists $means $clock] } {
+      continue
+    }
+    set target [dict get $means $clock]
+    set leaf [[$buffer findITerm A] getNet]
+    set stage [[rtr_driver $leaf] getInst]
+    if { ![string match clock_register_stage_* [$stage getName]] } {
+      set stage "NULL"
+    }
+    set input [lindex [rtr_clock_arrival [$buffer findITerm A]] 1]
+    if { $stage != "NULL" } {
+      set stage_input [lindex [rtr_clock_arrival [$stage findITerm A]] 1]
+    }
+    set options {}
+    foreach master $masters {
+      lassign [dict get $timing $name $master] clock arrival slew
+      if { $slew > $slew_limit } {
+        continue
+      }
+      lappend options [list $arrival size $master]
+      if { $stage == "NULL" } {
+        lappend options [list [expr { $arrival + $stage_delay }] stage $master]
+      } else {
+        lappend options [list [expr { $arrival - $input + $stage_input }] unstage $master]
+      }
+    }
+    set net [[$buffer findITerm X] getNet]
+    set upper $leaf
+    set upper_input $input
+    if { $stage != "NULL" } {
+      set upper [[$stage findITerm A] getNet]
+      set upper_input $stage_input
+    }
+    if { [rtr_loads $upper] - 1 + [rtr_loads $net] <= 8 } {
+      lappend options [list $upper_input bypass ""]
+    }
+    # a cell more must save more than the penalty
+    set best {}
+    foreach option $options {
+      set cells [dict get {size 0 stage 1 bypass -1 unstage -1} [lindex $option 1]]
+      set score [expr { abs([lindex $option 0] - $target) + $penalty * $cells }]
+      if { [llength $best] == 0 || $score < $best_score } {
+        set best $option
+        set best_score $score
+      }
+    }
+    # the strongest size where every size exceeds the slew limit
+    if { [llength $best] == 0 } {
+      set best [list $target size [lindex $masters end]]
+    }
+    lassign $best arrival action master
+    dict incr actions $action
+    lappend errors [expr { $arrival - $target }]
+    switch $action {
+      bypass {
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            $iterm disconnect
+            $iterm connect $upper
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        if { $stage != "NULL" } {
+          odb::dbInst_destroy $stage
+          odb::dbNet_destroy $leaf
+        }
+        continue
+      }
+      stage {
+        set number [string range $name [string length clock_register_delay_] end]
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "clock_register_stage_$number"]
+        set stage_net [odb::dbNet_create $block "clock_register_stage_$number"]
+        $stage_net setSigType CLOCK
+        [$stage findITerm A] connect $leaf
+        [$stage findITerm X] connect $stage_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $stage_net
+        $stage setLocation {*}[$buffer getLocation]
+        $stage setPlacementStatus PLACED
+      }
+      unstage {
+        set upper [[$stage findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $leaf
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  detailed_placement
+  set errors [lsort -real $errors]
+  utl::info FLW 759 [format "register buffers: %s, expected error %.3f to %.3f ns" \
+    [join [lmap {action count} $actions { string cat "$count $action" }] ", "] [lindex $errors 0] [lindex $errors end]]
+}
+
+# register buffer sizes, the clock slew limit at their loads, the delay of a stage ahead of one and the error that a
+# cell more or less is worth (ns)
+set register_buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+rtr_size_register_buffers $register_buffer_masters 0.3 0.12 0.05
+rtr_size_register_buffers $register_buffer_masters 0.3 0.12 0.05
+
+# The tree's buffers, dummy loads and gates are held where they stand now, since the later steps moved them after
+# their sizes were chosen. The pin channels' clearing (flow/lift_off_macros.tcl) took leaf buffers that drive bank
+# registers to the channel mouths, up to 460 um from their registers, and the legalization after the repair below
+# moved 299 of them by up to 235 um inside the crowded channels.
+set held 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]] || [$inst isFixed] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      $inst setPlacementStatus FIRM
+      incr held
+      break
+    }
+  }
+}
+utl::info FLW 755 "$held clock tree cells held in place"
 
 # port budgets follow the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1

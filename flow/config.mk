@@ -123,6 +123,9 @@ export SKIP_REPORT_METRICS = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
+# the slow corner's setup slack below which the hold sessions of the other corners leave a net alone: the delay of
+# sg13g2_dlygate4sd3_1, the repair's hold cell, into one load at the slow corner (0.665 ns in run 017), and a margin
+export RTR_SETUP_CRITICAL_MARGIN ?= 0.8
 # setup repair after the tree works on the worst tenth of the failing endpoints, which bounds it to about an hour
 # while setup misses by over 2 ns (runs 007 and 008)
 export TNS_END_PERCENT ?= 10
@@ -134,6 +137,7 @@ export TNS_END_PERCENT ?= 10
 export SKIP_INCREMENTAL_REPAIR = 0
 export FASTROUTE_TCL = $(RTR_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/post_grt.tcl
 # the run goes on to detailed routing even if a few global routing edges still overflow, so that one pass reaches
 # the GDS and sign-off; the overflow left is in the global routing log and congestion report
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -44,7 +44,8 @@ RTR_HOLD_STAMP = $(RTR_RESULTS)/4_cts.hold_fast
 cts: place
 	$(RTR_ORFS) cts
 	@if [ ! -f $(RTR_HOLD_STAMP) ] || [ $(RTR_RESULTS)/4_1_cts.odb -nt $(RTR_HOLD_STAMP) ]; then \
-		$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/4_cts.odb RTR_HOLD_CORNER=fast RTR_HOLD_PARASITICS=placement \
+		$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/4_cts.odb RTR_SETUP_CRITICAL=$(RTR_RESULTS)/4_1_cts.critical \
+		RTR_HOLD_CORNER=fast RTR_HOLD_PARASITICS=placement \
 		openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/4_2_hold_fast.log flow/hold_corner.tcl && touch $(RTR_HOLD_STAMP); \
 	fi
 
@@ -72,7 +73,8 @@ route: cts
 	$(RTR_ORFS) grt
 	@if [ ! -f $(RTR_ROUTE_HOLD_STAMP) ] || [ $(RTR_RESULTS)/5_1_grt.odb -nt $(RTR_ROUTE_HOLD_STAMP) ]; then \
 		for corner in fast typ; do \
-			$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/5_1_grt.odb RTR_HOLD_CORNER=$$corner RTR_HOLD_PARASITICS=global_routing \
+			$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/5_1_grt.odb RTR_SETUP_CRITICAL=$(RTR_RESULTS)/5_1_grt.critical \
+			RTR_HOLD_CORNER=$$corner RTR_HOLD_PARASITICS=global_routing \
 			openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/5_1_hold_$$corner.log flow/hold_corner.tcl || exit 1; \
 		done; \
 		touch $(RTR_ROUTE_HOLD_STAMP); \

@@ -46,7 +46,52 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 set block [ord::get_db_block]
+
+# Nets within reach of setup at the slow corner (flow/setup_critical.tcl) are held out of the repair, since this
+# session sees the setup of its own corner only. After run 017's tree step the fast session put a 0.665 ns delay cell
+# on the output of u_buffer/slot_table/age_enabled for the hold of the scan link that it shares with slot table
+# logic, and 691 of the 776 setup paths that missed after global routing passed it. A scan input on a held net that
+# misses hold first gets a buffer of its own, so that the repair can delay the link alone.
+set held {}
+set file [open $::env(RTR_SETUP_CRITICAL)]
+foreach name [split [string trim [read $file]] "\n"] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 782 "setup-critical net $name not found"
+  }
+  lappend held $net
+}
+close $file
+set scan_inputs {}
+foreach net $held {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      set slack [get_property [sta::find_pin "[[$iterm getInst] getName]/SCD"] slack_min]
+      if { [string is double -strict $slack] && $slack < $margin } {
+        lappend scan_inputs [list $net $iterm]
+      }
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set number [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold_scan_*]]
+foreach entry $scan_inputs {
+  lassign $entry net iterm
+  set inst [$iterm getInst]
+  set location [lmap value [$inst getLocation] { expr { double($value) / $dbu } }]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta::find_pin "[$inst getName]/SCD"] -location $location \
+    -buffer_name hold_scan_$number -net_name hold_scan_$number
+  incr number
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+utl::info FLW 783 "[llength $held] setup-critical nets held, [llength $scan_inputs] scan inputs on them buffered"
+
 repair_timing -hold -hold_margin $margin -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
 # the cell padding of every legalization in the flow (flow/padding.mk)

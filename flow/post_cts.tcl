@@ -408,3 +408,7 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
 }
 check_placement -verbose
 global_connect
+
+# setup-critical nets for the hold session of the fast corner
+source $::env(RTR_FLOW_DIR)/setup_critical.tcl
+rtr_write_setup_critical $::env(RESULTS_DIR)/4_1_cts.critical

@@ -51,7 +51,8 @@ set block [ord::get_db_block]
 # session sees the setup of its own corner only. After run 017's tree step the fast session put a 0.665 ns delay cell
 # on the output of u_buffer/slot_table/age_enabled for the hold of the scan link that it shares with slot table
 # logic, and 691 of the 776 setup paths that missed after global routing passed it. A scan input on a held net that
-# misses hold first gets a buffer of its own, so that the repair can delay the link alone.
+# misses hold first gets a buffer of its own, so that the repair can delay the link alone. A held net's hold miss
+# that the repair cannot reach stays in the session's report.
 set held {}
 set file [open $::env(RTR_SETUP_CRITICAL)]
 foreach name [split [string trim [read $file]] "\n"] {
@@ -73,8 +74,16 @@ foreach net $held {
     }
   }
 }
+# After global routing the resizer's insert_buffer stopped the session with a floating point exception in its
+# legalization (dpl::Opendp::pointOffMacro, pass p7 of run 017), and buffers made in the database left the
+# parasitics inconsistent for the repair (EST-0104). Scan inputs are buffered in the session after the tree only.
 set dbu [$block getDbUnitsPerMicron]
 set number [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold_scan_*]]
+set unbuffered 0
+if { $routed } {
+  set unbuffered [llength $scan_inputs]
+  set scan_inputs {}
+}
 foreach entry $scan_inputs {
   lassign $entry net iterm
   set inst [$iterm getInst]
@@ -86,7 +95,7 @@ foreach entry $scan_inputs {
 foreach net $held {
   $net setDoNotTouch 1
 }
-utl::info FLW 783 "[llength $held] setup-critical nets held, [llength $scan_inputs] scan inputs on them buffered"
+utl::info FLW 783 "[llength $held] setup-critical nets held, [llength $scan_inputs] scan inputs on them buffered, $unbuffered left"
 
 repair_timing -hold -hold_margin $margin -verbose
 foreach net $held {

@@ -130,6 +130,14 @@ the eight SRAMs (770,133 um2).
      - none (before repair)
      - 32,134 detailed routing violations after iteration 5 (``p3``: 4,944)
      - 1,857,969 (placed); 2,110,144 (after the tree); 2,142,195 (global routing)
+   * - 017-closure-pass
+     - pass ``p6`` (clean clone of ``a5bbeb2``, 12 threads) to a final layout, sign-off not ended when recorded; pass ``p7`` (``44dee32``) to global routing; tree trials ``s0`` to ``s11``, ``c1``, ``c2``; hold trials ``h1``, ``h2``
+     - -0.15 (placed); -0.655 (global routing, ``p6``); -0.308 (global routing, ``p7``)
+     - -0.46 (placed); -173.6 (``p6``); -115.9 (``p7``)
+     - -0.124 (``p6``, fast corner, global routing); -0.139 (``h2``)
+     - none (before repair)
+     - 5,259 after nine iterations, 10,599 after the antenna round (``p6``)
+     - not read
 
 History
 -------

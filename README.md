@@ -21,12 +21,10 @@ are in [runs/](runs/README.rst).
 
 ## Targets
 
-The design is not signed off, because no run has given SIGNOFF PASS: the one
-complete sign-off, run 010, ended in SIGNOFF FAIL, and the current flow has
-not yet reached a final layout (run 015's pass ended detailed routing with
-3,019 violations; run 016's pass, with cell padding and a shallower clock
-tree, had 32,134 after its sixth of nine iterations, against 4,944 for run
-015 at the same point, and could not reach sign-off within its session).
+The design is not signed off, because no run has given SIGNOFF PASS. Run
+017's pass reached a final layout of the current flow with 10,599 routing
+violations, and its sign-off had not ended when recorded
+([runs/017-closure-pass.rst](runs/017-closure-pass.rst)).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -45,8 +43,8 @@ tree, had 32,134 after its sixth of nine iterations, against 4,944 for run
 | Setup, slow corner, placed | WNS no worse than -0.375 ns | -0.15 ns, TNS -0.46 ns after the repair at placement (the flow's view), the placement of the flow on main; with one site of cell padding, now off by default, -0.03 ns (run 016, pass `p4`, `885af09`) | run 015, pass `p3` (clean clone of `c10e9d6`) |
 | Setup, routed, sign-off | no negative slack | -14.93 ns slow, -5.25 ns typical, -0.20 ns fast | run 010, `cba65c4` (open) |
 | Hold, routed, sign-off | no negative slack | -2.39 ns slow, -1.17 ns typical, -0.86 ns fast (func); -6.42 ns slow (shift) | run 010, `cba65c4` (open) |
-| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | own check after the tree step, its repair and fast hold, placement estimate: core_clk 2.748 ns, tx_clk 2.774 ns, rx_clk up to 1.245 ns, SRAM clock pins 2.459 ns (run 015: 3.267, 3.058, 1.198 and 3.183 ns); on run 010's final layout core_clk 10.15 ns and tx_clk 15.99 ns | run 016, pass `p4`, tree of `1a67c65` (open) |
-| Skew in each domain | 0.6 ns | own check after the tree step: core_clk 0.771 ns, tx_clk 0.515 ns, rx_clk up to 0.174 ns; sign-off's port register check not yet run on this tree | run 016, pass `p4`, tree of `1a67c65` (open) |
+| Clock insertion | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns | run 017, trial `c2` (flow of `c6bf9b1`) after the tree step on pass `p6`'s placement: core_clk 2.484 ns, tx_clk 2.623 ns, rx_clk up to 1.100 ns, SRAM clock pins 2.356 ns; earlier: own check after the tree step, its repair and fast hold, placement estimate: core_clk 2.748 ns, tx_clk 2.774 ns, rx_clk up to 1.245 ns, SRAM clock pins 2.459 ns (run 015: 3.267, 3.058, 1.198 and 3.183 ns); on run 010's final layout core_clk 10.15 ns and tx_clk 15.99 ns | run 016, pass `p4`, tree of `1a67c65` (open) |
+| Skew in each domain | 0.6 ns | run 017, trial `c2`: core_clk 0.442 ns; earlier: own check after the tree step: core_clk 0.771 ns, tx_clk 0.515 ns, rx_clk up to 0.174 ns; sign-off's port register check not yet run on this tree | run 016, pass `p4`, tree of `1a67c65` (open) |
 | Hold cells, both modes | at most 8% of standard-cell area | 0.527% (670 cells) | own check of `1b700cc` on run 010's final database |
 | Scan | ten chains of near-equal length | 10 chains of 1,557 or 1,558 flops at placement (15,577 scan flops); all ten chains traced on run 010's final layout; every scan enable on `scan_en` through buffers | floorplan check, CI dry run of the RTL of `c1e7fa6`; check of `1b700cc` on run 010's final database |
 | Scan shift simulation, final netlist | every chain shifts | all ten chains shift on the final netlist | own check, run 010, `cba65c4` |
@@ -54,7 +52,7 @@ tree, had 32,134 after its sixth of nine iterations, against 4,944 for run
 | Constraints | clean | `sdc` passes; `exceptions` (3 of 3) and `constrained` (19 of 19) pass with the SDC of `dd1a399` | run 010, `cba65c4`; `signoff run --only exceptions,constrained` on run 010's final layout (run 011) |
 | Static IR drop | 2% per rail | estimate after the tree with the Metal5 straps, uniform activity of 0.1, fed at the TopMetal2 crossings: VDD 0.39%, VSS 1.08%; sign-off's `ir` not yet run (no workload activity on a final netlist) | run 014, pass `p1`, `scripts/ir_estimate.tcl` (open) |
 | Global routing | no overflow | none (Metal2 74.5% of the 35% of its tracks that global routing may use, Metal3 55.3%, Metal4 43.8%, Metal5 21.2%) | run 016, pass `p4` |
-| Detailed routing | no violation | run 015: 3,019 after nine iterations, before the antenna rounds, nearly all within 60 um west of the SRAM column at the pin channel mouths; run 016: 32,134 after iteration 5 of 0 to 8 (run 015: 4,944 there), in the body of the entry switch at x 1,100 to 1,220 um and y 250 to 950 um, pass not ended when recorded; run 012: 2,292, run 010: 1,977 | run 015, pass `p3`; run 016, pass `p4` (open) |
+| Detailed routing | no violation | run 017, pass `p6`: 5,259 after nine iterations, 10,599 after the antenna round (final layout); earlier: run 015: 3,019 after nine iterations, before the antenna rounds, nearly all within 60 um west of the SRAM column at the pin channel mouths; run 016: 32,134 after iteration 5 of 0 to 8 (run 015: 4,944 there), in the body of the entry switch at x 1,100 to 1,220 um and y 250 to 950 um, pass not ended when recorded; run 012: 2,292, run 010: 1,977 | run 015, pass `p3`; run 016, pass `p4` (open) |
 | DRC and LVS | clean | DRC: 133 violations, 112 of them Metal2 spacing; LVS: 46 shorts | run 010, `cba65c4` (open) |
 | Antennas | none | `antenna` passes | run 010, `cba65c4` |
 

@@ -9,6 +9,14 @@
 #
 # The pin channels hold their own banks' cells only: the cells of the two banks, and cells whose every load is one of
 # those cells or one of the pair's SRAMs (tie cells, the bank registers' clock leaves, fanout buffers of their inputs).
+# A cell that only those cells and SRAMs drive serves the channel too: a buffer that the repair put on the read data
+# between an SRAM's output and the switches at the mouth. A cell on an SRAM is judged for that SRAM's channel, and a
+# cell that serves a channel goes into it wherever a side allows. Before, a buffer that the repair put at an SRAM's
+# pin stood on the macro, served no channel and went to the column's west edge, so that the pin drove the whole
+# channel: in run 019's pass p10, 13 B_DOUT pins broke the SRAM's 64 fF limit (162.5 fF), and in run 020's pass p11
+# eleven B_DOUT pins had their only load, such a buffer, 527 to 704 um away after the repair at placement (trial t5:
+# none over 314 um, the read data registers). Hold cells on the SRAMs' inputs met the same fate (run 019: A_DIN slew
+# 1.685 ns against 0.595, a hold cell 641 um from the pin on p9).
 # Any other cell in a channel, and any cell lifted off an SRAM that would land in a channel it does not serve, leaves
 # the column at its mouth (west of the SRAMs, at the same height) or above its top, whichever is nearer to its nets.
 # In run 012 the repair's wire and fanout buffers of nets that cross the column stood in the channels (711 cells in
@@ -78,6 +86,71 @@ proc rtr_lift_off_macros { } {
     return -1
   }
 
+
+  # whether a cell serves channel index: its every load is one of the channel's own cells or SRAMs, or every driver
+  # of its inputs is (the first buffers of the read data on its way out of the channel)
+  proc rtr_serves { inst index own channels } {
+    set srams_here [dict get [lindex $channels $index] srams]
+    foreach side {output input} {
+      set all 1
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+          continue
+        }
+        if { ($side eq "output" && ![$iterm isOutputSignal]) || ($side eq "input" && ![$iterm isInputSignal]) } {
+          continue
+        }
+        if { [$net getBTermCount] } {
+          set all 0
+        }
+        # the loads of an output, the drivers of an input
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if { $cell eq $inst || ($side eq "input" && ![$other isOutputSignal]) } {
+            continue
+          }
+          incr count
+          if { !([dict exists $own $cell] && [dict get $own $cell] == $index) && [lsearch -exact $srams_here $cell] < 0 } {
+            set all 0
+          }
+        }
+      }
+      if { $all && $count } {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # the pins that a cell's signal nets reach: a macro's pin where it stands, other cells at their origin
+  proc rtr_net_points { inst } {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [$other getInst] eq $inst } {
+          continue
+        }
+        if { [[[$other getInst] getMaster] isBlock] } {
+          lassign [$other getAvgXY] found px py
+          lappend points [list $px $py]
+        } else {
+          lappend points [[$other getInst] getLocation]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+      }
+    }
+    return $points
+  }
+
   # cells of each channel's own banks, then every cell in the channel whose loads are all the channel's own
   set own [dict create]
   set candidates {}
@@ -101,6 +174,21 @@ proc rtr_lift_off_macros { } {
     }
     lassign [$inst getLocation] x y
     set index [rtr_channel_at [expr { $x + [$master getWidth] / 2 }] [expr { $y + [$master getHeight] / 2 }] $channels]
+    # a cell on an SRAM is judged for the channel of that SRAM's pair
+    if { $index < 0 } {
+      set w [$master getWidth]
+      set h [$master getHeight]
+      set pair 0
+      foreach channel $channels {
+        foreach sram [dict get $channel srams] {
+          set box [$sram getBBox]
+          if { $x < [$box xMax] && $x + $w > [$box xMin] && $y < [$box yMax] && $y + $h > [$box yMin] } {
+            set index $pair
+          }
+        }
+        incr pair
+      }
+    }
     if { $index >= 0 } {
       lappend candidates [list $inst $index]
     }
@@ -111,29 +199,7 @@ proc rtr_lift_off_macros { } {
     set left {}
     foreach entry $candidates {
       lassign $entry inst index
-      set srams_here [dict get [lindex $channels $index] srams]
-      set serves 1
-      set loads 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
-          continue
-        }
-        if { [$net getBTermCount] } {
-          set serves 0
-        }
-        foreach load [$net getITerms] {
-          set other [$load getInst]
-          if { $other eq $inst } {
-            continue
-          }
-          incr loads
-          if { !([dict exists $own $other] && [dict get $own $other] == $index) && [lsearch -exact $srams_here $other] < 0 } {
-            set serves 0
-          }
-        }
-      }
-      if { $serves && $loads } {
+      if { [rtr_serves $inst $index $own $channels] } {
         dict set own $inst $index
         set changed 1
       } else {
@@ -173,23 +239,7 @@ proc rtr_lift_off_macros { } {
     if { $on eq {} && ($channel < 0 || $channel == $serves) } {
       continue
     }
-    # the pins that this cell's nets reach
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if { [$other getInst] ne $inst } {
-          lappend points [[$other getInst] getLocation]
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend points [list [$box xMin] [$box yMin]]
-      }
-    }
+    set points [rtr_net_points $inst]
     set places {}
     if { $on ne {} } {
       lassign $on mx1 my1 mx2 my2
@@ -199,6 +249,7 @@ proc rtr_lift_off_macros { } {
     lappend places [list [expr { $column_west - $margin - $w }] $y] [list $x [expr { $column_top + $margin }]]
     set best {}
     set best_cost 0
+    set best_home 0
     foreach place $places {
       lassign $place nx ny
       if { [rtr_blocked $nx $ny [expr { $nx + $w }] [expr { $ny + $h }] $macros $core] } {
@@ -212,9 +263,12 @@ proc rtr_lift_off_macros { } {
       foreach point $points {
         set cost [expr { $cost + abs([lindex $point 0] - $nx) + abs([lindex $point 1] - $ny) }]
       }
-      if { $best eq {} || $cost < $best_cost } {
+      # a cell that serves a channel goes into it wherever a side allows
+      set home [expr { $serves >= 0 && $landing == $serves }]
+      if { $best eq {} || $home > $best_home || ($home == $best_home && $cost < $best_cost) } {
         set best $place
         set best_cost $cost
+        set best_home $home
       }
     }
     if { $best eq {} } {
@@ -233,6 +287,78 @@ proc rtr_lift_off_macros { } {
   if { $stuck } {
     utl::error FLW 766 "$stuck cells on the SRAMs or in the pin channels found no free side"
   }
+
+  # Buffers in front of a channel's mouth that do not serve that channel leave it, to the nearest point in front of
+  # the SRAM below or above, mirrored about the mouth's edge so that they keep their spacing. In run 020's pass p11
+  # (flow of run 019), the repair at placement took the cells in the 60 um before the mouth of channel 2 from 39.1%
+  # of its area to 85.5%, with 121 sg13g2_buf_8: wire buffers of nets that run up or down the column's west edge to
+  # other channels (from the switches and banks, 62 of them lifted off the SRAMs to the column's edge), and of the
+  # switches' selectors for other channels. Detailed routing left most of its violations at such mouths (runs 018
+  # and 019), where the channel's own 250 or so nets turn into it. With this and the rules above, the same repair in
+  # trial t5 left the four mouths at 38.0%, 45.7%, 44.1% and 39.7% (p11: 46.3%, 71.3%, 85.5% and 58.4%). Clock nets
+  # and tree buffers are left alone, so as not to change the trees.
+  set depth [expr { round((([info exists ::env(RTR_MOUTH_UM)]) ? $::env(RTR_MOUTH_UM) : 60.0) * $dbu) }]
+  set mouths {}
+  foreach channel $channels {
+    lassign [dict get $channel box] cx1 cy1 cx2 cy2
+    lappend mouths [list [expr { $cx1 - $depth }] $cy1 $cx1 $cy2]
+  }
+  set mouth_cleared 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$inst isFixed] || ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
+      continue
+    }
+    set w [$master getWidth]
+    set h [$master getHeight]
+    lassign [$inst getLocation] x y
+    set cx [expr { $x + $w / 2 }]
+    set cy [expr { $y + $h / 2 }]
+    set index -1
+    set number 0
+    foreach mouth $mouths {
+      lassign $mouth mx1 my1 mx2 my2
+      if { $cx >= $mx1 && $cx < $mx2 && $cy >= $my1 && $cy < $my2 } {
+        set index $number
+        break
+      }
+      incr number
+    }
+    if { $index < 0 } {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set clock 1
+      }
+    }
+    set points [rtr_net_points $inst]
+    if { $clock || [regexp {^(clkbuf|clkload|clock_|rtr_sram_clock)} [$inst getName]] || ([dict exists $own $inst] && [dict get $own $inst] == $index) || [rtr_serves $inst $index $own $channels] } {
+      continue
+    }
+    lassign [lindex $mouths $index] mx1 my1 mx2 my2
+    set best {}
+    set best_cost 0
+    foreach ny [list [expr { $my1 - $margin - $h - ($y - $my1) }] [expr { $my2 + $margin + ($my2 - $y - $h) }]] {
+      if { [rtr_blocked $x $ny [expr { $x + $w }] [expr { $ny + $h }] $macros $core] } {
+        continue
+      }
+      set cost 0
+      foreach point $points {
+        set cost [expr { $cost + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $ny) }]
+      }
+      if { $best eq {} || $cost < $best_cost } {
+        set best $ny
+        set best_cost $cost
+      }
+    }
+    if { $best ne {} } {
+      $inst setLocation $x $best
+      incr mouth_cleared
+    }
+  }
+  utl::info FLW 919 "$mouth_cleared buffers moved out of channel mouths they do not serve"
 
   # Each channel is fenced with the own cells that stand in it until the next legalization is done
   # (rtr_release_channels). Without the fences the legalizer pushed cells from the crowded mouths back into the

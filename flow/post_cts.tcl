@@ -461,6 +461,17 @@ if { ![info exists ::env(RTR_SKIP_REPAIR)] } {
   # dont_touch instead stopped the repair with ODB-0370 once the gates were split, since buffering an enable net
   # that reaches several copies disconnects their GATE pins.
   set ::env(SKIP_GATE_CLONING) 1
+  # The split of the clock gates (flow/pre_cts.tcl) comes after the repair at placement and gives each gate's
+  # enable and scan enable net the copies' pins too. On pass p12's tree (run 020), 1,890 pins broke even the kit's
+  # 2.5 ns slew limit (scan enables of the copies up to 5.68 ns) and 478 the fanout limit, and the worst setup path
+  # after the tree's repair ran through an enable net of 21 gate copies at 4.29 ns of slew (-1.414 ns, TNS -156.1).
+  # The repair of timing does not mend slew, so the design is repaired first: on the same placement (trial t6) the
+  # tree's repair then ended at -0.314 ns (TNS -105.6), global routing's repair found 706 slew and no fanout
+  # violations (p12: 1,120 and 478) and inserted 583 buffers (p12: 2,035). Setup after global routing's repair was
+  # the same (-0.583 ns against -0.579, TNS -157.8 against -139.6 ns, in the slot table), and so was the fast
+  # corner's hold session after it (-0.121 ns against -0.131 left).
+  repair_design_helper
+  estimate_parasitics -placement
   repair_timing_helper
   # strings of rebuffer cells are removed and timing repaired again (flow/unchain_buffers.tcl)
   source $::env(RTR_FLOW_DIR)/unchain_buffers.tcl

@@ -160,8 +160,9 @@ def main():
            f"x {min(xs) / dbu if xs else 0:.2f} um, top {macros[-1].getBBox().yMax() / dbu if macros else 0:.2f} um, "
            f"channels {', '.join(f'{(c[3] - c[1]) / dbu:.2f}' for c in channels)} um")
 
-    # keep-outs: a channel holds its own banks' cells, and cells whose every load is one of those cells or one of
-    # the pair's SRAMs (ties, clock leaves and fanout buffers of the bank registers); no cell overlaps a macro
+    # keep-outs: a channel holds its own banks' cells, cells whose every load is one of those cells or one of the
+    # pair's SRAMs (ties, clock leaves and fanout buffers of the bank registers), and cells that only those drive
+    # (buffers of the read data on its way out), as flow/lift_off_macros.tcl has it; no cell overlaps a macro
     prefixes = []
     for index in range(0, len(macros) - 1, 2):
         names = [m.getName().replace("\\", "") for m in macros[index:index + 2]]
@@ -193,7 +194,14 @@ def main():
                      and iterm.getNet().getSigType() not in ("POWER", "GROUND")
                      for load in iterm.getNet().getITerms() if load.getInst().getName() != inst.getName()]
             ports = any(iterm.getNet().getBTerms() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None)
-            if loads and not ports and all(owner.get(load.getName()) == k or load.getName() in pair_macros[k] for load in loads):
+            drivers = [driver.getInst() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
+                       and iterm.getNet().getSigType() not in ("POWER", "GROUND")
+                       for driver in iterm.getNet().getITerms()
+                       if driver.isOutputSignal() and driver.getInst().getName() != inst.getName()]
+            driven_by_port = any(iterm.getNet().getBTerms() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None)
+            serves_loads = loads and not ports and all(owner.get(load.getName()) == k or load.getName() in pair_macros[k] for load in loads)
+            serves_drivers = drivers and not driven_by_port and all(owner.get(d.getName()) == k or d.getName() in pair_macros[k] for d in drivers)
+            if serves_loads or serves_drivers:
                 owner[inst.getName()] = k
                 serving += 1
                 changed = True
@@ -222,7 +230,7 @@ def main():
     report("keepout", not intruders, f"{len(intruders)} cells in pin channels they do not serve or on a macro"
            + (f": {', '.join(intruders[:5])}" if intruders else "")
            + f"; {own_in_place} channel cells are their banks' own ({bank_cells} bank cells in all,"
-           f" {serving} other cells whose loads are all their channel's bank cells or SRAMs)")
+           f" {serving} other cells whose loads or drivers are all their channel's bank cells or SRAMs)")
 
     # pin sides
     column_top = max((m.getBBox().yMax() for m in macros), default=core[3])

@@ -478,7 +478,9 @@ hold by 0.026 ns on one SRAM read enable, clock slew at the typical corner,
 electrical pins at the SRAM data pins, and antennas (9 nets). Its
 equivalence, crossing, ``sdc``, gate-level simulation, power and static drop
 checks passed. Every miss stands in ``signoff/pending`` with its figure
-(runs/019-parasitics-pass.rst).
+(runs/019-parasitics-pass.rst). Run 020's pass ``p12`` took the fixes of the
+channel mouths and the SRAM data pins into detailed routing, which had not
+ended when it was recorded; it has no sign-off (runs/020-channel-mouths.rst).
 
 .. list-table:: State of the hand-off
    :header-rows: 1

@@ -1159,15 +1159,23 @@ hold buffers of the SRAM inputs. The channels open west into the logic. Metal5
 over the SRAMs is free for signals between the power straps.
 
 A channel holds its own banks' cells and no others. These are the cells of
-its two banks (registers, tie cells and the banks' logic), and cells whose
-every load is one of them or one of the pair's SRAMs: the clock leaf buffers
-of the bank registers, and the fanout and hold buffers of the registers'
-inputs. After each repair at placement, after the tree and in the hold step,
-every other cell in a channel, such as a wire buffer on a net that crosses the
-column, is moved out at the mouth or above the column top, whichever is
-nearer to the pins of its nets, and each channel is fenced with its own cells
-until the legalizer has run, so that it does not push cells from the crowded
-mouth back in. The floorplan check applies the same rule to the resized
+its two banks (registers, tie cells and the banks' logic), cells whose every
+load is one of them or one of the pair's SRAMs (the clock leaf buffers of the
+bank registers, and the fanout and hold buffers of the registers' inputs and
+of the SRAM inputs), and cells that only those cells and SRAMs drive (the
+first buffers of the read data on its way out). A cell that a repair leaves on
+an SRAM counts for that SRAM's channel. After each repair at placement, after
+the tree and in the hold step, a cell on an SRAM that serves its channel goes
+into it, and every other cell in a channel or on an SRAM, such as a wire
+buffer on a net that crosses the column, is moved out at the column's west
+edge or above the column top, whichever is nearer to the pins of its nets.
+Each channel is fenced with its own cells until the legalizer has run, so
+that it does not push cells from the crowded mouth back in. The 60 um in front
+of each mouth is kept for the channel's own nets: a buffer there that does
+not serve that channel moves to the front of the SRAM below or above, since
+in run 020 the repair at placement had filled the mouth of channel 2 to 85.5%
+of its area with wire buffers of nets running along the column to other
+channels. The floorplan check applies the same ownership rule to the resized
 database. On the resized database of run 014's pass it found 3,587 cells in
 the channels, all of them their banks' own: 3,257 bank cells and 330 buffers
 whose loads are all their channel's bank cells or SRAMs. The CI dry run of

@@ -154,6 +154,14 @@ the eight SRAMs (770,133 um2).
      - none
      - 3,867 after nine iterations, 6,709 after the antenna round; sign-off 820 shorts
      - not read
+   * - 020-channel-mouths
+     - pass ``p12`` (clean clone of ``a847d7e`` from pass ``p11``'s global placement, 12 threads) into detailed routing, not ended when recorded; trials ``t5`` (repair at placement), ``t6`` (tree step of ``a328c27``, to global routing)
+     - +0.050 (placed, check view); -1.414 (tree); -0.579 (global routing)
+     - 0.000 (placed); -156.1 (tree); -139.6 (global routing)
+     - -0.131 (fast corner, global routing, after its session)
+     - none
+     - 23,139 after three iterations of detailed routing (not ended)
+     - not read
 
 History
 -------

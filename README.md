@@ -24,12 +24,15 @@ history are in [runs/](runs/README.rst).
 The block is not signed off: no run has given SIGNOFF PASS. Run 019's pass
 `p10` (`make signoff` on a clean clone of `e1b0ed0`, 12 threads) reached a
 final layout; sign-off passed 20 groups, among them equivalence, crossings, gate-level simulation, power, static drop and mutants; routing (820 shorts at the channel mouths), slack (setup -1.764 ns), clocks (clock slew), electrical, antenna and LVS stay open, and DRC had not ended when the run was recorded ([runs/019-parasitics-pass.rst](runs/019-parasitics-pass.rst)).
-Five fixes came after it and have not yet been through a pass: clock gates and
-register buffers sized for the clock slew limit (`5917ebf`), clock buffers
-over the fanout limit split (`ecef9b0`), a flow-only SDC exception for scan
-chains ending in other domains (`4cd91f2`), the shift mode's port-to-port
-bound (`b203482`) and the flow's parasitics fitted to sign-off's extraction
-(`564bbdd`).
+Run 020's pass `p12` (`make signoff` on a clean clone of `a847d7e` from the
+global placement of pass `p11`, 12 threads) took run 019's five fixes and the
+channel mouth fix of `a847d7e` through global routing without overflow (setup
+-0.579 ns on global routing parasitics fitted to sign-off, no antenna net over
+the ratio, the densest channel mouth at 51.4% cell area against 78.1% in
+`p10`) and was still in detailed routing when the run was recorded, so it has
+no sign-off yet ([runs/020-channel-mouths.rst](runs/020-channel-mouths.rst)).
+The repair of slew after the clock gate split (`a328c27`) has not yet been
+through a pass.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -82,13 +85,14 @@ machine image lacks.
 ## Open items
 
 Every miss stands in [`signoff/pending`](signoff/pending) with its figure and
-cause; the latest figures are those of run 019.
+cause; the latest sign-off figures are those of run 019, and run 020 reached
+global routing and part of detailed routing.
 
 | Item | State |
 |---|---|
-| Detailed routing, DRC, LVS | 3,867 violations after nine iterations, 6,709 after the antenna round, nearly all at the channel mouths (4,291 at the mouth of channel 2, among the entry switch's selectors, which placement draws to the middle of the column); a band fence per channel spread them but broke setup at placement (trials `t2`, `t3`) |
-| Setup and hold (`rtr:slack`) | setup -1.764 ns on the final routes; the flow's view on global routes read 0.53 ns optimistic at the median endpoint, and the flow takes parasitics fitted to sign-off since `564bbdd` (not yet in a pass); hold within 0.03 ns; no ECO stage runs while routing leaves violations |
-| Clocks, electrical, antenna | clock slew 204 ps at the typical corner (fixed at the tree by `5917ebf`, not yet in a pass), 32 electrical pins at the slow corner (SRAM data pins on long channel wires; the `rx_clk` roots, fixed by `ecef9b0`), 9 antenna nets |
+| Detailed routing, DRC, LVS | run 019: 3,867 violations after nine iterations, 6,709 after the antenna round, nearly all at the channel mouths (4,291 at the mouth of channel 2), where the repair at placement had packed wire buffers of other channels' nets (85.5% cell area in `p11`); `a847d7e` moves them out (44.1% after the repair, 51.4% after global routing in `p12`); `p12`'s detailed routing read 58,662, 23,523 and 23,139 violations after its first three iterations (`p10`: 59,282, 27,146, 25,076) and had not ended when run 020 was recorded |
+| Setup and hold (`rtr:slack`) | setup -1.764 ns on the final routes of run 019; run 020 (`p12`, parasitics fitted to sign-off): -0.579 ns after global routing's repair, in the slot table's age eject logic (`slot_best` to `fault`, about 25 cells in one cycle), and the fast hold session after global routing left -0.131 ns on a path it holds for setup; no ECO stage runs while routing leaves violations |
+| Clocks, electrical, antenna | run 019: clock slew 204 ps at the typical corner (fixed at the tree by `5917ebf`), 32 electrical pins at the slow corner, 9 antenna nets. Run 020: buffers that the repair put at SRAM data pins stay in their channel (`a847d7e`; no `B_DOUT` pin over 314 um from its load in `p12`, against 704 um in `p11`), three antenna rounds on the global routes left no net over the ratio, and the clock gate copies' enable nets are repaired for slew after the split (`a328c27`, not yet in a pass); none of these read at sign-off yet |
 | Own checks `hold_typical`, `clock_tree` | not yet read on a final layout of the current flow |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout; release 1.0 waits on SIGNOFF PASS and is not made |
-| Mutants in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014); a CI run can fail this way |
+| Mutants in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014), and again in one CI dry run of run 020 (the write port of `g_fabric[1]`'s flit fifo missing, so the bench failed with no mutant on); 23 reads of the same RTL by hand, two runs of the group and the next CI dry run kept it. A CI run can fail this way |

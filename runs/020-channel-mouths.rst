@@ -151,7 +151,12 @@ cycle). The fast hold session leaves a miss in both (``p12``:
 0.8 ns of setup at the slow corner. Trial ``t4`` of run 019 had read -0.238 ns
 after global routing's repair on ``p10``'s synthesis and floorplan; ``p12``
 reads -0.579 ns on its own synthesis. Which of the differences costs the
-0.34 ns is not known.
+0.34 ns is not known. Read on placement parasitics (the fitted file, slow
+corner) of ``p12``'s database after global routing and its hold sessions,
+419 endpoints fail setup (-0.51 ns, TNS -64.2 ns); 300 of them lie in the
+slot table and 333 of the paths start there, 21 end in the output allocator.
+The slot table's logic in one core cycle, not the placement, bounds setup
+after global routing.
 
 Antennas on the global routes
 -----------------------------

@@ -155,8 +155,8 @@ reads -0.579 ns on its own synthesis. Which of the differences costs the
 corner) of ``p12``'s database after global routing and its hold sessions,
 419 endpoints fail setup (-0.51 ns, TNS -64.2 ns); 300 of them lie in the
 slot table and 333 of the paths start there, 21 end in the output allocator.
-The slot table's logic in one core cycle, not the placement, bounds setup
-after global routing.
+The worst path has about 25 cells of slot table logic in one core cycle, so
+the slot table's logic depth is the first suspect for the next round.
 
 Antennas on the global routes
 -----------------------------

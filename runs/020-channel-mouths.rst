@@ -194,21 +194,25 @@ up to the recording of this run:
      - 1
      - 2
      - 3
+     - 4
    * - ``p9`` (run 018)
      - 56,030
      - 23,518
      - 22,755
      - 6,352
+     - 4,448
    * - ``p10`` (run 019)
      - 59,282
      - 27,146
      - 25,076
      - 8,871
+     - 6,845
    * - ``p12``
      - 58,662
      - 23,523
      - 23,139
      - 6,377
+     - 4,049
 
 The pass had not ended detailed routing when this run was recorded, so it has
 no final layout, sign-off, own checks or views, and no ``runs/signoff.csv``

@@ -160,7 +160,7 @@ the eight SRAMs (770,133 um2).
      - 0.000 (placed); -156.1 (tree); -139.6 (global routing)
      - -0.131 (fast corner, global routing, after its session)
      - none
-     - 6,377 after four iterations of detailed routing (not ended)
+     - 4,049 after five iterations of detailed routing (not ended)
      - not read
 
 History

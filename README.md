@@ -90,7 +90,7 @@ global routing and part of detailed routing.
 
 | Item | State |
 |---|---|
-| Detailed routing, DRC, LVS | run 019: 3,867 violations after nine iterations, 6,709 after the antenna round, nearly all at the channel mouths (4,291 at the mouth of channel 2), where the repair at placement had packed wire buffers of other channels' nets (85.5% cell area in `p11`); `a847d7e` moves them out (44.1% after the repair, 51.4% after global routing in `p12`); `p12`'s detailed routing read 58,662, 23,523, 23,139 and 6,377 violations after its first four iterations (`p10`: 59,282, 27,146, 25,076, 8,871) and had not ended when run 020 was recorded |
+| Detailed routing, DRC, LVS | run 019: 3,867 violations after nine iterations, 6,709 after the antenna round, nearly all at the channel mouths (4,291 at the mouth of channel 2), where the repair at placement had packed wire buffers of other channels' nets (85.5% cell area in `p11`); `a847d7e` moves them out (44.1% after the repair, 51.4% after global routing in `p12`); `p12`'s detailed routing read 58,662, 23,523, 23,139, 6,377 and 4,049 violations after its first five iterations (`p10`: 59,282, 27,146, 25,076, 8,871, 6,845) and had not ended when run 020 was recorded |
 | Setup and hold (`rtr:slack`) | setup -1.764 ns on the final routes of run 019; run 020 (`p12`, parasitics fitted to sign-off): -0.579 ns after global routing's repair, in the slot table's age eject logic (`slot_best` to `fault`, about 25 cells in one cycle), and the fast hold session after global routing left -0.131 ns on a path it holds for setup; no ECO stage runs while routing leaves violations |
 | Clocks, electrical, antenna | run 019: clock slew 204 ps at the typical corner (fixed at the tree by `5917ebf`), 32 electrical pins at the slow corner, 9 antenna nets. Run 020: buffers that the repair put at SRAM data pins stay in their channel (`a847d7e`; no `B_DOUT` pin over 314 um from its load in `p12`, against 704 um in `p11`), three antenna rounds on the global routes left no net over the ratio, and the clock gate copies' enable nets are repaired for slew after the split (`a328c27`, not yet in a pass); none of these read at sign-off yet |
 | Own checks `hold_typical`, `clock_tree` | not yet read on a final layout of the current flow |

@@ -28,8 +28,8 @@ Run 020's pass `p12` (`make signoff` on a clean clone of `a847d7e` from the
 global placement of pass `p11`, 12 threads) took run 019's five fixes and the
 channel mouth fix of `a847d7e` through global routing without overflow (setup
 -0.579 ns on global routing parasitics fitted to sign-off, no antenna net over
-the ratio, the densest channel mouth at 51.4% cell area against 78.1% in
-`p10`) and was still in detailed routing when the run was recorded, so it has
+the ratio, the densest channel mouth at 51.4% cell area after global routing,
+where pass `p11` had 85.5% after the repair at placement) and was still in detailed routing when the run was recorded, so it has
 no sign-off yet ([runs/020-channel-mouths.rst](runs/020-channel-mouths.rst)).
 The repair of slew after the clock gate split (`a328c27`) has not yet been
 through a pass.

@@ -220,7 +220,7 @@ fabric ports in turn, each receive group before its transmit group.
      - in
      - 12
      - ``pclk``
-     - byte address, bits [1:0] ignored
+     - byte address; an address with bits [1:0] other than 0 is undefined
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -286,7 +286,8 @@ its own pin.
    * - ``fabN_rx_*``
      - ``rx_clkN`` at ``fabN_clk_in``
      - inputs change no earlier than 2.0 ns and settle no later than 7.5 ns
-       after the rising edge, and are captured on the next rising edge
+       after the rising edge, and, except ``fabN_rx_arb``, are captured on
+       the next rising edge
    * - ``fabN_tx_*``
      - ``tx_clk_fwdN`` at ``fabN_clk_out``
      - outputs are valid 6.0 ns before and held 1.5 ns after the rising edge
@@ -320,7 +321,9 @@ looks as follows.
   edge of ``tx_clk``), and the neighbour samples them on the rising edge. A
   flit, an answer strobe and every change of ``fabN_tx_arb`` or
   ``fabN_tx_oe`` last one or more whole periods of ``fabN_clk_out``.
-* Receive inputs are sampled on the rising edge of ``fabN_clk_in``. An answer
+* Receive inputs except ``fabN_rx_arb`` are sampled on the rising edge of
+  ``fabN_clk_in``. ``fabN_rx_arb`` goes from the pin into a two-flop
+  synchronizer on ``core_clk``. An answer
   strobe is one period of ``fabN_clk_in`` long, and ``fabN_rx_ack`` and
   ``fabN_rx_nack`` are never 1 together.
 * ``fabN_tx_valid``, ``fabN_tx_last`` and ``fabN_tx_prio`` are 0 while
@@ -388,8 +391,9 @@ Ingress
 ``loc_in_prio`` in the same cycle. For each channel it is a ready register of
 the port, or, while word 0 waits for its claim, the buffer's registered claim
 answer for that channel gated by a register of the port that holds the spacing
-and room checks. The port takes the words of one channel at least four cycles
-apart.
+and room checks. The port takes the words of one channel four to seven cycles
+apart while the host offers them, since each word also waits for its slot's
+phase.
 
 For word 0 of a packet, the port reads the offered word and claims a slot
 before taking it, so ``loc_in_ready`` stays 0 until the claim is answered.
@@ -540,7 +544,7 @@ specification, section Resets.
      - ``WDOG_CLOCK``
      - RW
      - 0x0000_0040
-     - [15:0] clock-loss timeout in core cycles, 0 off
+     - [15:0] clock-loss timeout in core cycles, 0 off, otherwise at least 4
    * - 0x020
      - ``AGE_INTERVAL``
      - RW
@@ -653,8 +657,9 @@ Meeting requests
      - The read completes, and the slot waits from its end for the back-off
        of 16 core cycles before it is allocated again.
    * - An answer arrives for a copy already replayed after a timeout
-     - Its sequence bit differs from that of the oldest unanswered packet, so
-       it is ignored.
+     - An answer must reach the port before its packet's timeout, so
+       ``WDOG_ANSWER`` must exceed the neighbour's answer time. A later answer
+       can be matched to a later packet with the same sequence bit.
    * - A port reset meets a grant to that output
      - The grant is treated as NACKed. No word is sent, and the slot waits
        for the back-off and is allocated again.

@@ -340,7 +340,7 @@ after word 1 is assembled, and it is taken by the first rule below that
 applies:
 
 #. Word 1 has eject set. The packet goes to the local output as an exception.
-#. D = 0. The packet goes to the local output.
+#. The destination is legal and D = 0. The packet goes to the local output.
 #. The hop limit is 0. The packet is ejected.
 #. The destination is illegal. The packet is ejected.
 #. No best-path output is usable. If destination suspect is already set, the
@@ -506,8 +506,9 @@ later. When the writer falls behind the reader, the read of that frame is
 skipped and the output sends an idle flit.
 
 The input result becomes good or bad when the packet ends. A bad slot is never
-granted again. A reader that already holds it sends what has been written and
-ends the copy with an inverted CRC, or on the local output with
+granted again. A reader that already holds it sends the words written before
+the last one and then, in place of the last, the inverted CRC of the words it
+sent, or on the local output every word written, the last with
 ``loc_out_error``. No reader sends its CRC word, or on the local output the
 last word, before the input result is known. A bad slot is freed as soon as no
 reader holds it.
@@ -589,11 +590,12 @@ neighbour, the requester. The data wires (``data``, ``valid``, ``last`` and
 only while its ``fabN_tx_oe`` is 1. The back-channel wires (``arb``, ``ack``,
 ``nack``, ``ackvc`` and ``ackseq``) are point to point and always driven. A
 node launches everything on its ``tx_clk`` and the neighbour captures it with
-the forwarded clock.
+the forwarded clock, except ``arb``.
 
 On the owner's side ``arb`` is GRANT, and on the requester's side it is
-REQUEST. Both are levels that cross into the receiving core through a
-two-flop synchronizer. The channel is passed as follows:
+REQUEST. Both are levels that go from the pin, with no capture on the
+forwarded clock, into a two-flop synchronizer of the receiving core. The
+channel is passed as follows:
 
 #. After reset the owner holds the channel, GRANT is 0 and REQUEST is 0.
 #. The requester raises REQUEST when it has a packet for this port, meaning
@@ -613,12 +615,13 @@ two-flop synchronizer. The channel is passed as follows:
 #. Once REQUEST has fallen, the requester raises it again only after it has
    seen GRANT at 0, and no sooner than six tx cycles after the fall.
 #. The owner drops GRANT when REQUEST falls, or to take the channel back when
-   it has a packet waiting for this port and a flit of the requester's turn
-   has arrived. The requester finishes the packet it is sending and then ends
-   its turn. After dropping GRANT the owner waits until it sees REQUEST at 0
-   and then two more tx cycles before it drives.
+   it has a packet for this port, as rule 2 counts it, and a flit of the
+   requester's turn has arrived. The requester finishes the packet it is
+   sending and then ends its turn. After dropping GRANT the owner waits until
+   it sees REQUEST at 0 and then two more tx cycles before it drives.
 #. After taking the channel back, the owner sends one waiting packet before it
-   grants again, even when REQUEST is already up once more.
+   grants again, even when REQUEST is already up once more, if one is still
+   waiting; otherwise it grants again at once.
 #. The owner grants at the end of its own current packet when REQUEST is up,
    even if it has more to send.
 
@@ -674,16 +677,18 @@ Sender window and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each fabric output keeps, per virtual channel, at most two unanswered packets
-and a sequence bit. The bit is 0 after reset and toggles with every packet
-sent on that channel of that output. A replay is a new send and takes the next
+and a sequence bit. The bit is 0 after reset and toggles whenever word 0 of a
+packet reaches the output, so a copy cut by a disable also takes a bit; a
+disable does not restart it. A replay is a new send and takes the next
 bit, so the two unanswered packets always have different bits.
 
 An answer is matched to the oldest unanswered packet of its channel when its
 sequence bit equals that packet's bit, and is otherwise ignored as stale. An
 ACK releases the slot for this reader and a NACK returns it to waiting, as
-given under Cut-through, input result and release. Because the receiver
-answers in arrival order, a late answer for a copy that has already timed out
-arrives ahead of the answers for later packets and is ignored.
+given under Cut-through, input result and release. An answer must reach the
+port before its packet's timeout, so ``WDOG_ANSWER`` must exceed the
+neighbour's answer time: a later answer can be matched to a later packet with
+the same bit.
 
 A packet counts as unanswered from the moment its word 0 reaches the output,
 before its first flit is sent, because an early NACK can arrive while the
@@ -694,7 +699,11 @@ A packet that has had no answer ``WDOG_ANSWER`` core cycles after its last
 flit is treated as NACKed, and the timeout is counted. Each unanswered packet
 is timed from its own last flit, so the second packet keeps its age when the
 first is answered. When an answer arrives in the same cycle as the timeout of
-its packet, the answer wins and no timeout is counted. An answer is expected
+its packet, the answer wins and no timeout is counted. At the pins the race
+is decided four to five core cycles before ``WDOG_ANSWER`` has passed since
+the tx edge of the last flit, which is the answer's time from its capture
+through the answer FIFO to the reply register. An answer captured within one
+cycle of that point may win or lose. An answer is expected
 within about 30 core cycles of the last flit, so ``WDOG_ANSWER`` must be at
 least 64 to avoid replaying packets that were delivered.
 
@@ -735,7 +744,8 @@ counted in core cycles and turned off by the value 0.
   and no valid flit has arrived on the port for ``WDOG_FLIT`` + 1 cycles,
   every open packet of the port is closed as bad in the next cycle. Any flit
   of the port restarts the count, so a normal packet held back by a stream of
-  priority packets is not closed.
+  priority packets is not closed. Flits of a closed packet that arrive later
+  are taken as a new packet and handled as a fragment after a reset.
 * Clock loss. When no ``rx_clkN`` edge has been seen for ``WDOG_CLOCK`` + 1
   cycles, the link is marked faulty in the next cycle and the packets open on
   it are closed as bad. One stop of the clock is one loss: it counts once in
@@ -780,6 +790,9 @@ packet was in flight, so it first returns the link to a packet boundary.
   at 0. A disable that cuts a packet short is followed by the same quiet time
   once the port is enabled again.
 
+A neighbour in core reset drives REQUEST or GRANT at 0, which the synchronizer
+sees although its clock has stopped.
+
 Packets cut short by these rules get no answer, and their senders replay them
 after the answer timeout. A fragment of a cut packet, a single flit included, that
 reaches a receiver which has just left reset is taken as a packet and closed as
@@ -791,8 +804,9 @@ Local port
 
 The local port moves whole 32-bit words on ``core_clk``. In each direction at
 most one normal and one priority packet are open at a time, and words are
-tagged with their channel. Ingress takes the words of one channel at least
-four cycles apart, and the port claims the slot for the host's next packet
+tagged with their channel. Ingress takes the words of one channel four to
+seven cycles apart while the host offers them, since each word also waits for
+its slot's phase, and the port claims the slot for the host's next packet
 while the last word of the previous one still waits for the bank. The host
 supplies the complete packet with its CRC word, and the port does not check
 the CRC, so a local packet is good at ``loc_in_last`` unless its length field
@@ -1064,9 +1078,12 @@ Crossings
      - answers (``nack``, ``ackvc``, ``ackseq``)
      - ``rtr_link_fifo``, 4 entries of 3 bits, read into a core register
        before the answer is matched
+   * - pin, core
+     - REQUEST or GRANT level (``fabN_rx_arb``)
+     - ``rtr_sync``
    * - ``rx_clkN``, core
-     - REQUEST or GRANT level, clock activity toggle
-     - ``rtr_sync``, one bit each
+     - clock activity toggle
+     - ``rtr_sync``
    * - core, ``rx_clkN``
      - read pointers of both FIFOs
      - ``rtr_sync`` on Gray pointers

@@ -993,9 +993,12 @@ core clock edge after ``rst_n`` rises (the fifth when the first flop of the
 core synchronizer goes metastable). Their input is synchronous to
 ``core_clk``, so unlike the synchronizers they keep their recovery and removal
 checks, and the divider and the phase counter leave reset at the same edge.
-The core half of the APB handshake keeps its own synchronizer on ``rst_n``
-and ``presetn``. It needs more than ten core cycles after its release to pass
-an access, so no access reaches the registers before they have left reset.
+The core half of the APB handshake keeps its own synchronizer on ``rst_n``.
+It needs more than ten core cycles after its release to pass an access, so no
+access reaches the registers before they have left reset. ``presetn`` reaches
+the core half through a two-flop ``rtr_sync`` instead and clears it at a core
+clock edge, so that a register write in progress is performed whole or not at
+all.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1079,6 +1082,9 @@ Crossings
    * - core, ``pclk``
      - interrupt level, core reset state
      - ``rtr_sync``
+   * - ``presetn``, core
+     - APB reset to the core half of the handshake
+     - ``rtr_sync``, applied as a synchronous clear
    * - any
      - every reset release
      - ``rtr_reset_sync``

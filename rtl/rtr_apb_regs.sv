@@ -13,6 +13,7 @@ module rtr_apb_regs (
 
   input  logic        core_clk,
   input  logic        handshake_rst_n,
+  input  logic        handshake_clear,
   input  logic        fault_irq,
   output logic        reg_req,
   output logic        reg_write,
@@ -78,6 +79,7 @@ module rtr_apb_regs (
     .blocked(blocked),
     .answer_clk(core_clk),
     .answer_rst_n(handshake_rst_n),
+    .answer_clear(handshake_clear),
     .access(reg_req),
     .access_data({reg_write, reg_addr, reg_wdata}),
     .access_done(reg_ack),

@@ -14,6 +14,7 @@ module rtr_handshake #(
 
   input  logic                      answer_clk,
   input  logic                      answer_rst_n,
+  input  logic                      answer_clear,
   output logic                      access,
   output logic [REQUEST_WIDTH-1:0]  access_data,
   input  logic                      access_done,
@@ -83,6 +84,12 @@ module rtr_handshake #(
 
   always_ff @(posedge answer_clk or negedge answer_rst_n) begin
     if (!answer_rst_n) begin
+      settled <= 2'b00;
+      refusing <= 1'b1;
+      answer <= 1'b0;
+      access <= 1'b0;
+      issued <= 1'b0;
+    end else if (answer_clear) begin
       settled <= 2'b00;
       refusing <= 1'b1;
       answer <= 1'b0;

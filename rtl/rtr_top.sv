@@ -445,18 +445,24 @@ module rtr_top #(
   logic [31:0] reg_rdata;
   logic        reg_ack;
 
-  logic handshake_arst_n;
   logic handshake_rst_n;
+  logic apb_running;
   logic fault_irq;
 
-  // the handshake restarts when either side resets
-  assign handshake_arst_n = rst_n & presetn;
-
+  // the handshake restarts when either side resets. presetn reaches the core half through a synchronizer
+  // and clears it at a core clock edge, because an asynchronous clear could cut a register write in part
   rtr_reset_sync u_handshake_reset_sync (
     .clk       (core_clk),
     .test_mode (test_mode),
-    .arst_n    (handshake_arst_n),
+    .arst_n    (rst_n),
     .rst_n     (handshake_rst_n)
+  );
+
+  rtr_sync #(.WIDTH(1)) u_presetn_sync (
+    .clk   (core_clk),
+    .rst_n (handshake_rst_n),
+    .d     (presetn),
+    .q     (apb_running)
   );
 
   rtr_apb_regs u_apb_regs (
@@ -473,6 +479,7 @@ module rtr_top #(
     .irq             (irq),
     .core_clk        (core_clk),
     .handshake_rst_n (handshake_rst_n),
+    .handshake_clear (!apb_running),
     .fault_irq       (fault_irq),
     .reg_req         (reg_req),
     .reg_write       (reg_write),

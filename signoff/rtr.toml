@@ -89,8 +89,14 @@ reason = "the core reset pin, asserted asynchronously and released through its s
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_handshake_reset_sync.stage1", "u_handshake_reset_sync.stage2"]
-reason = "the APB reset pin, asserted asynchronously and released through its synchronizers"
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_presetn_sync.stage1"]
+reason = "the APB reset pin, taken into the core domain through a two-flop synchronizer, which clears the core half of the handshake at a core clock edge"
 
 [[crossing]]
 scheme = "reset"

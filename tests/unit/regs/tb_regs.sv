@@ -72,14 +72,21 @@ module tb_regs;
     end
   end
 
-  logic handshake_source;
-  assign handshake_source = rst_n & presetn;
+  logic [1:0] apb_seen_stages;
 
-  always_ff @(posedge core_clk or negedge handshake_source) begin
-    if (!handshake_source) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       handshake_stages <= '0;
     end else begin
       handshake_stages <= {handshake_stages[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      apb_seen_stages <= '0;
+    end else begin
+      apb_seen_stages <= {apb_seen_stages[0], presetn};
     end
   end
 
@@ -101,6 +108,7 @@ module tb_regs;
     .irq(irq),
     .core_clk(core_clk),
     .handshake_rst_n(handshake_rst_n),
+    .handshake_clear(!apb_seen_stages[1]),
     .fault_irq(fault_irq),
     .reg_req(reg_req),
     .reg_write(reg_write),

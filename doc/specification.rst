@@ -1032,7 +1032,12 @@ all.
        port's registered outputs to the buffer their next state. The buffer
        and the routing masks therefore see the reset from the third core clock
        edge after the slice reset is asserted to the third edge after it is
-       released. Its input's open packets are
+       released. The registers that carry words, packet ends, route decisions,
+       hints and events out of the port are not cleared by the slice reset, so
+       they change only at clock edges. Those that offer words, packet ends and
+       route decisions fall idle at the first edge after the slice reset is
+       asserted, because the slice's word queue is cleared then. The open
+       packets of port p's input are
        closed as bad, and its output's unanswered and partly sent packets are
        treated as NACKed. The output is unusable for routing. A fabric port
        drives ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded

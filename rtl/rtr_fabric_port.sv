@@ -92,6 +92,8 @@ module rtr_fabric_port #(
   logic        running_synced;
   logic        slice_running;
   logic        flush_next;
+  logic        request_held_n;
+  logic        idle_next;
 
   logic        flit_write;
   logic [17:0] flit_write_data;
@@ -251,6 +253,18 @@ module rtr_fabric_port #(
   assign flush_next = !running_synced;
   assign slice_in_reset = !slice_running;
 
+  // the slice clears in the cycle after reset_request_n falls, long before flush_next rises, so the outputs
+  // to the buffer are held idle from the request on. the delayed copy covers a request of a single cycle
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_held_n <= 1'b0;
+    end else begin
+      request_held_n <= reset_request_n;
+    end
+  end
+
+  assign idle_next = flush_next || !reset_request_n || !request_held_n;
+
   // receive
   rtr_link_rx receive (
     .rx_clk       (rx_clk),
@@ -337,6 +351,7 @@ module rtr_fabric_port #(
     .hold_rst_n      (core_rst_n),
     .flush           (slice_in_reset),
     .flush_next      (flush_next),
+    .idle_next       (idle_next),
     .port_enable     (enabled),
     .fifo_data       (flit_read_data),
     .fifo_empty      (flit_empty),
@@ -387,6 +402,7 @@ module rtr_fabric_port #(
   rtr_route_unit route (
     .clk         (core_clk),
     .rst_n       (slice_rst_n),
+    .hold_rst_n  (core_rst_n),
     .cfg_node_x  (node_x),
     .cfg_node_y  (node_y),
     .cfg_node_z  (node_z),
@@ -414,6 +430,7 @@ module rtr_fabric_port #(
     .clk             (core_clk),
     .rst_n           (slice_rst_n),
     .monitor_rst_n   (monitor_rst_n),
+    .hold_rst_n      (core_rst_n),
     .cfg_wdog_flit   (wdog_flit),
     .cfg_wdog_clock  (wdog_clock),
     .packet_open     (packet_open),

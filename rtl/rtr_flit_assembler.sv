@@ -4,6 +4,7 @@ module rtr_flit_assembler (
   input  logic             hold_rst_n,
   input  logic             flush,
   input  logic             flush_next,
+  input  logic             idle_next,
   input  logic             port_enable,
 
   input  logic [17:0]      fifo_data,
@@ -107,6 +108,8 @@ module rtr_flit_assembler (
   logic [1:0][36:0]      head;
   logic [1:0][4:0]       head_flag;
   logic [1:0]            head_valid;
+  logic [1:0]            word_ptr;
+  logic [1:0]            check_head;
 
   logic [1:0]       launch;
   logic [1:0]       active_next;
@@ -406,7 +409,19 @@ module rtr_flit_assembler (
                          head_next[E_FIRST]};
       end
     end
-    assign head_good[v] = check_pending && queue_read_ptr[v] == check_ptr ? check_good : head[v][E_GOOD];
+    // the word and its check result reach the buffer from registers that a port reset leaves alone. word_ptr
+    // follows queue_read_ptr, and check_head marks a last word that is at the head in the cycle of its check
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
+        word_ptr[v] <= 1'b0;
+        check_head[v] <= 1'b0;
+      end else begin
+        word_ptr[v] <= read_next;
+        check_head[v] <= push_word[v] && stage_last && read_next == queue_write_ptr[v];
+      end
+    end
+
+    assign head_good[v] = check_head[v] ? check_good : queue_entry[v][word_ptr[v]][E_GOOD];
     assign head_valid[v] = queue_count[v] != 2'd0;
 
     // claim ahead: the next packet claims while the open one is still written, and at most one
@@ -458,7 +473,7 @@ module rtr_flit_assembler (
     end
 
     // head of the queue towards the buffer
-    assign in_word_data[v] = head[v][31:0];
+    assign in_word_data[v] = queue_entry[v][word_ptr[v]][31:0];
     assign taken[v] = in_word_taken[v] && in_word_valid[v];
     assign refuse[v] = head_valid[v] && !head_flag[v][F_MARKER] && head_flag[v][F_FIRST] && !active[v] && !head_drop[v]
                        && claim_refused[v] && answer_ready[v];
@@ -545,7 +560,8 @@ module rtr_flit_assembler (
     // outputs to the buffer
     // each is registered from the next state of its terms, because the buffer sits across the die and
     // takes them into deep logic. only the end of a written packet waits for the take, which comes from
-    // the buffer in the same cycle
+    // the buffer in the same cycle. they are kept through a port reset and go idle with idle_next, because
+    // the queue they are computed from clears one edge after the reset is requested
     logic [4:0] flag_next;
     logic       valid_next;
     logic       refuse_next;
@@ -559,17 +575,17 @@ module rtr_flit_assembler (
     assign ready_next = answer_ready_next[v] && !wait_next[v] && !pending_next[v];
     assign refuse_next = valid_next && !flag_next[F_MARKER] && flag_next[F_FIRST] && !active_next[v] && !drop_next[v]
                          && refused_next[v] && answer_ready_next[v];
-    assign offer_next[v] = valid_next && !flag_next[F_MARKER] && !drop_next[v] && !flush_next
+    assign offer_next[v] = valid_next && !flag_next[F_MARKER] && !drop_next[v] && !idle_next
                            && (active_next[v] || (flag_next[F_FIRST] && granted_next[v]))
                            && (!flag_next[F_LAST] || ready_next);
-    assign marker_next = valid_next && flag_next[F_MARKER] && active_next[v] && !flush_next
+    assign marker_next = valid_next && flag_next[F_MARKER] && active_next[v] && !idle_next
                          && (!flag_next[F_ANSWER] || answer_ready_next[v]) && !wait_next[v] && !pending_next[v];
     // a granted claim is the oldest open packet once the one before it has ended
     assign route_next = (pending_next[v] || (route_valid_next[v] && !drop_next[v] && !refuse_next))
-                        && (active_next[v] || granted_next[v]) && !flush_next;
+                        && (active_next[v] || granted_next[v]) && !idle_next;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
         in_word_valid[v] <= 1'b0;
         end_word[v] <= 1'b0;
         end_marker[v] <= 1'b0;
@@ -605,7 +621,7 @@ module rtr_flit_assembler (
   // fans out to every context
   rtr_crc32 check (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (hold_rst_n),
     .step       (|crc_step),
     .start      (fresh[!stage_other]),
     .select     (!stage_other),
@@ -615,12 +631,18 @@ module rtr_flit_assembler (
   );
 
   // one crc event a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      crc_error_pending <= '0;
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       ev_crc_err <= 1'b0;
     end else begin
       ev_crc_err <= |crc_error_pending;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_error_pending <= '0;
+    end else begin
       if (crc_error_pending[1]) begin
         crc_error_pending <= {bad_end[1], crc_error_pending[0] || bad_end[0]};
       end else begin

@@ -112,9 +112,7 @@ module rtr_link_ctrl (
       answer_negative <= 1'b0;
       answer_vc <= 1'b0;
       answer_bit <= 1'b0;
-      ev_nack_sent <= 1'b0;
     end else begin
-      ev_nack_sent <= 1'b0;
       pending <= pending_next;
       for (int v = 0; v < 2; v++) begin
         if (answer_request[v] && !pending[v]) begin
@@ -128,14 +126,21 @@ module rtr_link_ctrl (
           answer_negative <= pending_nack[1];
           answer_vc <= 1'b1;
           answer_bit <= pending_seq[1];
-          ev_nack_sent <= pending_nack[1];
         end else if (pending[0]) begin
           answer_negative <= pending_nack[0];
           answer_vc <= 1'b0;
           answer_bit <= pending_seq[0];
-          ev_nack_sent <= pending_nack[0];
         end
       end
+    end
+  end
+
+  // events leave the port from registers that a port reset leaves alone
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
+      ev_nack_sent <= 1'b0;
+    end else begin
+      ev_nack_sent <= update && (pending[1] ? pending_nack[1] : pending[0] && pending_nack[0]);
     end
   end
 
@@ -274,8 +279,8 @@ module rtr_link_ctrl (
   end
 
   // registered, because the event goes to the register block across the die
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       answer_timeout <= 1'b0;
     end else begin
       answer_timeout <= |timeout_hit;

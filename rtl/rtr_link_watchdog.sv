@@ -2,6 +2,7 @@ module rtr_link_watchdog (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        monitor_rst_n,
+  input  logic        hold_rst_n,
   input  logic [15:0] cfg_wdog_flit,
   input  logic [15:0] cfg_wdog_clock,
 
@@ -140,8 +141,9 @@ module rtr_link_watchdog (
     end
   end
 
-  always_ff @(posedge clk or negedge monitor_rst_n) begin
-    if (!monitor_rst_n) begin
+  // events leave the port from registers that a port reset leaves alone
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       ev_wdog <= 1'b0;
       fault_set_link <= 1'b0;
     end else begin

@@ -325,6 +325,7 @@ module rtr_local_port (
   rtr_route_unit route (
     .clk(clk),
     .rst_n(rst_n),
+    .hold_rst_n(rst_n),
     .cfg_node_x(node_x),
     .cfg_node_y(node_y),
     .cfg_node_z(node_z),

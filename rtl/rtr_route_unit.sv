@@ -1,6 +1,7 @@
 module rtr_route_unit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             hold_rst_n,
   input  logic [4:0]       cfg_node_x,
   input  logic [4:0]       cfg_node_y,
   input  logic [4:0]       cfg_node_z,
@@ -248,8 +249,9 @@ module rtr_route_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // hint and decision outputs are kept through a port reset, so that they change only at clock edges
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       hint_valid <= 1'b0;
       hint_best <= '0;
     end else begin
@@ -486,12 +488,18 @@ module rtr_route_unit (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         route_valid[v] <= 1'b0;
+      end else begin
+        route_valid[v] <= route_valid_next[v];
+      end
+    end
+
+    always_ff @(posedge clk or negedge hold_rst_n) begin
+      if (!hold_rst_n) begin
         route_best[v] <= '0;
         route_nofar[v] <= '0;
         route_fault[v] <= 1'b0;
         route_eject[v] <= 1'b0;
       end else begin
-        route_valid[v] <= route_valid_next[v];
         if (geometry_valid[v] & header_load) begin
           {route_eject[v], route_fault[v], route_best[v], route_nofar[v]} <= from_word;
         end else if (geometry_valid[v] & header_valid[v]) begin

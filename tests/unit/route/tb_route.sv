@@ -2,6 +2,7 @@ module tb_route;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             hold_rst_n;
   logic [4:0]       cfg_node_x = '0;
   logic [4:0]       cfg_node_y = '0;
   logic [4:0]       cfg_node_z = '0;
@@ -23,6 +24,8 @@ module tb_route;
   logic [1:0][6:0]  route_nofar;
   logic [1:0]       route_fault;
   logic [1:0]       route_eject;
+
+  assign hold_rst_n = rst_n;
 
   rtr_route_unit dut (.*);
 

@@ -1007,9 +1007,12 @@ core clock edge after ``rst_n`` rises (the fifth when the first flop of the
 core synchronizer goes metastable). Their input is synchronous to
 ``core_clk``, so unlike the synchronizers they keep their recovery and removal
 checks, and the divider and the phase counter leave reset at the same edge.
-The core half of the APB handshake keeps its own synchronizer on ``rst_n``
-and ``presetn``. It needs more than ten core cycles after its release to pass
-an access, so no access reaches the registers before they have left reset.
+The core half of the APB handshake keeps its own synchronizer on ``rst_n``.
+It needs more than ten core cycles after its release to pass an access, so no
+access reaches the registers before they have left reset. ``presetn`` reaches
+the core half through a two-flop ``rtr_sync`` instead and clears it at a core
+clock edge, so that a register write in progress is performed whole or not at
+all.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1043,7 +1046,12 @@ an access, so no access reaches the registers before they have left reset.
        port's registered outputs to the buffer their next state. The buffer
        and the routing masks therefore see the reset from the third core clock
        edge after the slice reset is asserted to the third edge after it is
-       released. Its input's open packets are
+       released. The registers that carry words, packet ends, route decisions,
+       hints and events out of the port are not cleared by the slice reset, so
+       they change only at clock edges. Those that offer words, packet ends and
+       route decisions fall idle at the first edge after the slice reset is
+       asserted, because the slice's word queue is cleared then. The open
+       packets of port p's input are
        closed as bad, and its output's unanswered and partly sent packets are
        treated as NACKed. The output is unusable for routing. A fabric port
        drives ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded
@@ -1096,6 +1104,9 @@ Crossings
    * - core, ``pclk``
      - interrupt level, core reset state
      - ``rtr_sync``
+   * - ``presetn``, core
+     - APB reset to the core half of the handshake
+     - ``rtr_sync``, applied as a synchronous clear
    * - any
      - every reset release
      - ``rtr_reset_sync``

@@ -1626,6 +1626,267 @@ module rtr_tb;
                      third, second));
   endtask
 
+  // a clock that stops with a cleared mark, with and without a packet open on the link
+  task automatic clock_mark_round(input int port, input int interval, input int stop_cycles, input bit with_packet);
+    bench_packet packet;
+    logic [31:0] value;
+    longint stopped_at;
+    int bad_before;
+    bit marked;
+    bit marked_again;
+    bit irq_seen;
+    string round;
+
+    round = $sformatf("port %0d, WDOG_CLOCK %0d, clock stopped %0d cycles, %s", port, interval, stop_cycles,
+                      with_packet ? "packet open" : "no packet open");
+    apb_write(REG_WDOG_CLOCK, 32'(interval));
+    apb_write(REG_FAULT_STATUS, 32'h3F);
+    apb_write(REG_IRQ_ENABLE, 32'(1 << port));
+    apb_write(REG_WDOG_EVENT + 12'(4 * port), 32'h0);
+    apb_write(REG_CRC_ERR + 12'(4 * port), 32'h0);
+    bad_before = bad_delivered[LOCAL];
+
+    if (with_packet) begin
+      packet = packet_to(0, pack_node(0, 0, 0), 40);
+      send(port, packet);
+      while (records[packet.tag].copies == 0)
+        wait_cycles(1);
+      wait_cycles(40);
+      records[packet.tag].may_cut = 1;
+    end
+
+    // a neighbour with a packet open is reset, one without pauses its clock
+    clock_run[port] = 1'b0;
+    flit_value = '0;
+    flit_force[port] = 1'b1;
+    if (with_packet)
+      resync_request[port] = 1'b1;
+    stopped_at = core_cycle;
+
+    marked = 1'b0;
+    while (!marked && core_cycle - stopped_at < stop_cycles - 60) begin
+      apb_read(REG_FAULT_STATUS, value);
+      marked = value[port];
+    end
+    if (!marked)
+      fail($sformatf("clock_mark_clear: %s: FAULT_STATUS[%0d] not set before the clock returned", round, port));
+    apb_write(REG_FAULT_STATUS, 32'(1 << port));
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[port])
+      fail($sformatf("clock_mark_clear: %s: FAULT_STATUS[%0d] set again while the clock was still stopped", round, port));
+    if (core_cycle - stopped_at >= stop_cycles - 8)
+      fail($sformatf("clock_mark_clear: %s: the mark was cleared only %0d cycles into the stop", round, core_cycle - stopped_at));
+    while (core_cycle - stopped_at < stop_cycles)
+      @(posedge core_clk);
+
+    // the clock returns, and the cleared mark stays clear
+    clock_run[port] = 1'b1;
+    @(posedge link_clock[port]);
+    #8.0;
+    flit_force[port] = 1'b0;
+    marked_again = 1'b0;
+    irq_seen = 1'b0;
+    fork
+      repeat (200) begin
+        @(posedge core_clk);
+        irq_seen |= irq === 1'b1;
+      end
+      repeat (8) begin
+        apb_read(REG_FAULT_STATUS, value);
+        marked_again |= value[port];
+        wait_cycles(10);
+      end
+    join
+    if (marked_again)
+      fail($sformatf("clock_mark_clear: %s: FAULT_STATUS[%0d], cleared while the clock was stopped, was set again when it returned",
+                     round, port));
+    if (irq_seen)
+      fail($sformatf("clock_mark_clear: %s: irq rose after the clock returned, with the mark cleared during the stop", round));
+    apb_expect(REG_WDOG_EVENT + 12'(4 * port), with_packet ? 1 : 0, 32'hFFFF,
+               $sformatf("clock_mark_clear: %s: WDOG_EVENT[%0d] after one stop", round, port));
+    apb_expect(REG_CRC_ERR + 12'(4 * port), with_packet ? 1 : 0, 32'hFFFF,
+               $sformatf("clock_mark_clear: %s: CRC_ERR[%0d] after one stop", round, port));
+
+    // the packet cut by the stop is closed once and then sent again whole
+    if (with_packet) begin
+      drain(3000, $sformatf("clock_mark_clear, %s", round));
+      if (bad_delivered[LOCAL] - bad_before != 1)
+        fail($sformatf("clock_mark_clear: %s: the host got %0d closed copies of the packet cut by the stop, expected 1",
+                       round, bad_delivered[LOCAL] - bad_before));
+      if (records[packet.tag].delivered != 1)
+        fail($sformatf("clock_mark_clear: %s: the packet cut by the stop was delivered %0d times, expected 1",
+                       round, records[packet.tag].delivered));
+      apb_expect(REG_WDOG_EVENT + 12'(4 * port), 1, 32'hFFFF,
+                 $sformatf("clock_mark_clear: %s: WDOG_EVENT[%0d] once the packet was sent again", round, port));
+    end
+  endtask
+
+  task automatic test_clock_mark_clear();
+    clock_mark_round(0, 24, 200, 1'b0);
+    clock_mark_round(1, 63, 450, 1'b0);
+    clock_mark_round(3, 41, 260, 1'b0);
+    clock_mark_round(5, 52, 380, 1'b0);
+    clock_mark_round(2, 37, 310, 1'b1);
+    clock_mark_round(4, 29, 420, 1'b1);
+    clock_mark_round(5, 63, 200, 1'b1);
+    clock_mark_round(0, 46, 450, 1'b1);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_WDOG_CLOCK, 32'd64);
+  endtask
+
+  // packet starts and ends on each output channel, answers at each input and the rises of REQUEST and falls
+  // of GRANT on each port, in ns, kept only while answer_timer_second runs
+  bit answer_watch_on = 1'b0;
+  real output_starts[6][2][$];
+  real output_ends[6][2][$];
+  real acks_in[6][$];
+  real arb_turns[6][$];
+  bit output_inside[6][2];
+
+  for (genvar p = 0; p < 6; p++) begin : answer_watch
+    initial begin
+      output_inside[p][0] = 1'b0;
+      output_inside[p][1] = 1'b0;
+    end
+
+    always @(posedge clk_out[p])
+      if (answer_watch_on && tx_valid[p]) begin
+        if (!output_inside[p][tx_prio[p]]) begin
+          output_starts[p][tx_prio[p]].push_back($realtime);
+          output_inside[p][tx_prio[p]] = 1'b1;
+        end
+        if (tx_last[p]) begin
+          output_ends[p][tx_prio[p]].push_back($realtime);
+          output_inside[p][tx_prio[p]] = 1'b0;
+        end
+      end
+
+    always @(posedge link_clock[p])
+      if (answer_watch_on && rx_ack[p])
+        acks_in[p].push_back($realtime);
+
+    always @(tx_arb[p])
+      if (answer_watch_on && tx_arb[p] == (p >= 3))
+        arb_turns[p].push_back($realtime);
+  end
+
+  // cycles from a packet end to the first rise of REQUEST or fall of GRANT after it
+  function automatic real turn_after(input int port, input real end_ns);
+    foreach (arb_turns[port][i])
+      if (arb_turns[port][i] > end_ns)
+        return (arb_turns[port][i] - end_ns) / period_ns;
+    return -1.0;
+  endfunction
+
+  // A is acknowledged after the last flit of B, so B is the second packet of the window when A is released.
+  // B and its first replay get no answer, and that replay, from the same slot, is the packet alone. a replay
+  // waits for the back-off tick, so the timeout is taken where the port first wants the channel: REQUEST
+  // rising on a requester port, GRANT falling on an owner port while its neighbour sends
+  task automatic answer_second_round(input int output_port, input int vc, input int interval);
+    bench_packet first;
+    bench_packet second;
+    logic [31:0] value;
+    real as_second;
+    real alone;
+    bit owner;
+    string round;
+
+    owner = output_port < 3;
+    round = $sformatf("output %0d, channel %0d, WDOG_ANSWER %0d", output_port, vc, interval);
+    apb_write(REG_WDOG_ANSWER, 32'(interval));
+    apb_write(REG_FAULT_STATUS, 32'h3F3F);
+    apb_write(REG_WDOG_EVENT + 12'(4 * output_port), 32'h0);
+    output_starts[output_port][vc].delete();
+    output_ends[output_port][vc].delete();
+    acks_in[output_port].delete();
+    arb_turns[output_port].delete();
+    answer_hold[output_port] = 30;
+
+    first = packet_to(vc, node_beyond(output_port, 2), 8);
+    second = packet_to(vc, node_beyond(output_port, 2), 8);
+    pause_senders(1'b1);
+    send(LOCAL, first);
+    send(LOCAL, second);
+    records[second.tag].may_duplicate = 1;
+    pause_senders(1'b0);
+
+    // the answer of A goes out as usual, B and its replay get none
+    for (int waited = 0; waited < 400 && output_starts[output_port][vc].size() == 0; waited++)
+      @(posedge core_clk);
+    @(posedge clk_out[output_port]);
+    @(posedge clk_out[output_port]);
+    @(negedge clk_out[output_port]);
+    silent[output_port] = 2;
+
+    // the neighbour of an owner port asks for the channel while B is sent, and again after the replay
+    if (owner) begin
+      for (int waited = 0; waited < 400 && output_starts[output_port][vc].size() < 2; waited++)
+        @(posedge core_clk);
+      send(output_port, packet_to(0, pack_node(0, 0, 0), 40));
+      send(output_port, packet_to(0, pack_node(0, 0, 0), 40));
+    end
+
+    // B times out as the second packet, its replay alone
+    for (int waited = 0; waited < 2000 && output_starts[output_port][vc].size() < 3; waited++)
+      @(posedge core_clk);
+    if (output_starts[output_port][vc].size() < 3)
+      fail($sformatf("answer_timer_second: %s: the unanswered second packet was not sent again", round));
+    else begin
+      apb_read(REG_FAULT_STATUS, value);
+      if (!value[8 + output_port])
+        fail($sformatf("answer_timer_second: %s: FAULT_STATUS[%0d] not set by the timeout of the second packet", round,
+                       8 + output_port));
+      apb_write(REG_FAULT_STATUS, 32'(1 << (8 + output_port)));
+      apb_expect(REG_WDOG_EVENT + 12'(4 * output_port), 1, 32'hFFFF,
+                 $sformatf("answer_timer_second: %s: WDOG_EVENT[%0d] after the timeout of the second packet", round, output_port));
+    end
+    for (int waited = 0; waited < 2000 && output_starts[output_port][vc].size() < 4; waited++)
+      @(posedge core_clk);
+    if (output_starts[output_port][vc].size() < 4)
+      fail($sformatf("answer_timer_second: %s: the unanswered replay was not sent again", round));
+    else begin
+      apb_read(REG_FAULT_STATUS, value);
+      if (!value[8 + output_port])
+        fail($sformatf("answer_timer_second: %s: FAULT_STATUS[%0d] not set by the timeout of the packet alone", round,
+                       8 + output_port));
+      if (value[output_port])
+        fail($sformatf("answer_timer_second: %s: link %0d marked faulty after two answer timeouts", round, output_port));
+      apb_expect(REG_WDOG_EVENT + 12'(4 * output_port), 2, 32'hFFFF,
+                 $sformatf("answer_timer_second: %s: WDOG_EVENT[%0d] after the timeout of the packet alone", round, output_port));
+    end
+    drain(3000, $sformatf("answer_timer_second, %s", round));
+    answer_hold[output_port] = 0;
+    if (output_starts[output_port][vc].size() != 4 || output_ends[output_port][vc].size() != 4) begin
+      fail($sformatf("answer_timer_second: %s: %0d packets started and %0d ended, expected 4 (A, B and two replays of B)", round,
+                     output_starts[output_port][vc].size(), output_ends[output_port][vc].size()));
+      return;
+    end
+    if (acks_in[output_port].size() != 2 || acks_in[output_port][0] <= output_ends[output_port][vc][1])
+      fail($sformatf("answer_timer_second: %s: A was not acknowledged after the last flit of B", round));
+
+    as_second = turn_after(output_port, output_ends[output_port][vc][1]);
+    alone = turn_after(output_port, output_ends[output_port][vc][2]);
+    note($sformatf("answer_timer_second: %s: %s %0.2f cycles after the last flit of the second packet, %0.2f alone",
+                   round, owner ? "GRANT fell" : "REQUEST rose", as_second, alone));
+    if (as_second < interval || alone < interval)
+      fail($sformatf("answer_timer_second: %s: %s %0.2f and %0.2f cycles after the last flit, sooner than WDOG_ANSWER", round,
+                     owner ? "GRANT fell" : "REQUEST rose", as_second, alone));
+    if (as_second != alone)
+      fail($sformatf("answer_timer_second: %s: the second packet was treated as NACKed %0.2f cycles after its last flit, a packet alone in the window %0.2f",
+                     round, as_second, alone));
+  endtask
+
+  // the timeout moves by one cycle from output to output, so that each channel sees both tx clock phases
+  task automatic test_answer_timer_second();
+    answer_watch_on = 1'b1;
+    for (int output_port = 0; output_port < 6; output_port++)
+      for (int vc = 0; vc < 2; vc++)
+        answer_second_round(output_port, vc, 100 + (output_port + 2 * vc) % 4);
+    apb_write(REG_FAULT_STATUS, 32'h3F3F);
+    apb_write(REG_WDOG_ANSWER, 32'd1024);
+    answer_watch_on = 1'b0;
+  endtask
+
   // every register at its reset value and every counter at 0
   task automatic expect_reset_values(input string what);
     logic [11:0] address;
@@ -2109,6 +2370,8 @@ module rtr_tb;
       "apb_reset": test_apb_reset();
       "link_fairness": test_link_fairness();
       "routing": test_routing();
+      "clock_mark_clear": test_clock_mark_clear();
+      "answer_timer_second": test_answer_timer_second();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

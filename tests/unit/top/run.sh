@@ -15,6 +15,8 @@ read -r -a sizes <<< "${RTR_UNIT_SLOTS:-32 40 48}"
 
 # tests of rtr_top's port rules that sign-off's bench list (design.json) has no room for
 TESTS=(
+  clock_mark_clear
+  answer_timer_second
 )
 if [ $# -gt 0 ]; then TESTS=("$@"); fi
 if [ ${#TESTS[@]} -eq 0 ]; then

@@ -73,9 +73,10 @@ module rtr_link_watchdog (
     .q     (toggle_synced)
   );
 
-  // the timeout is registered from its next state, which also loads close below
+  // the timeout is registered from its next state, which also loads close below. the timer still holds
+  // its count in the cycle after an edge, when clock_edge clears it, so that cycle is left out too
   assign clock_edge_next = toggle_previous != toggle_synced;
-  assign clock_due_next = !clock_edge_next && clock_watch && clock_timer >= cfg_wdog_clock;
+  assign clock_due_next = !clock_edge_next && !clock_edge && clock_watch && clock_timer >= cfg_wdog_clock;
 
   always_comb begin
     clock_lost_next = clock_lost;

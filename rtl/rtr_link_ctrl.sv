@@ -160,6 +160,7 @@ module rtr_link_ctrl (
     logic        second_lost;
     logic [15:0] timer;
     logic [15:0] timer_second;
+    logic [15:0] second_age;
     logic        deliver;
     logic        deliver_nack;
     logic [1:0]  count_after_pop;
@@ -186,6 +187,7 @@ module rtr_link_ctrl (
     assign second_hit = !reply_empty && reply_vc == 1'(v) && !flushing && !cut && count == 2'd2 && !answered
                         && reply_seq != oldest_seq;
     assign second_lost = second_answered && timed_out;
+    assign second_age = sent[1] && timer_second != 16'hFFFF ? timer_second + 16'd1 : timer_second;
     // one timeout a cycle, so that every one is counted
     assign timeout_hit[v] = !flushing && count != 2'd0 && sent[0] && !answered && !match_hit[v]
                             && answer_watch && timer >= cfg_wdog_answer && (v == 1 || !timeout_hit[1]);
@@ -226,10 +228,10 @@ module rtr_link_ctrl (
           second_answered <= second_answered || second_hit;
         end
 
-        // each packet times out from its own last flit, so the second one keeps its age when it
-        // becomes the oldest
+        // each packet times out from its own last flit, so the second one keeps its age, this cycle's
+        // count included, when it becomes the oldest
         if (deliver) begin
-          timer <= timer_second;
+          timer <= second_age;
         end else if (!sent[0] || answered) begin
           timer <= '0;
         end else if (timer != 16'hFFFF) begin
@@ -238,8 +240,8 @@ module rtr_link_ctrl (
 
         if (deliver || !sent[1]) begin
           timer_second <= '0;
-        end else if (timer_second != 16'hFFFF) begin
-          timer_second <= timer_second + 16'd1;
+        end else begin
+          timer_second <= second_age;
         end
 
         count <= count_next;

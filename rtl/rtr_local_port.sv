@@ -53,6 +53,7 @@ module rtr_local_port (
 
   output logic             hint_valid,
   output logic [6:0]       hint_best,
+  output logic             slice_in_reset,
   output logic             ev_pkt_in,
   output logic             ev_nack_sent,
   output logic             ev_crc_err
@@ -93,9 +94,14 @@ module rtr_local_port (
   logic [1:0][33:0]       held_word;
   logic [1:0]             route_valid;
 
-  assign offer[0] = loc_in_valid & ~loc_in_prio;
-  assign offer[1] = loc_in_valid & loc_in_prio;
-  assign word_ready = ready | (ready_claim & in_claim_done);
+  // The host is stopped as soon as the reset bit is set, but the port enters reset only after a last
+  // word already taken has been written, so that a packet the host saw accepted is not closed as bad.
+  // The word waits for its bank phase, so this takes up to five cycles after the bit is set.
+  assign slice_in_reset = port_reset & ~(|(held & {held_word[1][33], held_word[0][33]}));
+
+  assign offer[0] = loc_in_valid & ~loc_in_prio & ~port_reset;
+  assign offer[1] = loc_in_valid & loc_in_prio & ~port_reset;
+  assign word_ready = (ready | (ready_claim & in_claim_done)) & ~{2{port_reset}};
   assign accept = offer & word_ready;
   assign loc_in_ready = loc_in_prio ? word_ready[1] : word_ready[0];
 
@@ -121,7 +127,7 @@ module rtr_local_port (
       take_header[v] = 1'b0;
       held_push = 1'b0;
       push_last = loc_in_last;
-      if (port_reset) begin
+      if (slice_in_reset) begin
         state_next = IDLE;
       end else begin
         case (state[v])
@@ -184,7 +190,7 @@ module rtr_local_port (
     // bank side
     assign held_pop = in_word_taken[v] & in_word_valid[v];
     assign finish = held_pop & held_word[v][33];
-    assign held_next = ~port_reset & (held[v] | held_push) & ~held_pop;
+    assign held_next = ~slice_in_reset & (held[v] | held_push) & ~held_pop;
 
     // ready for the next cycle: one word per frame, and room for it unless it is dropped
     always_comb begin
@@ -230,7 +236,7 @@ module rtr_local_port (
         end else if (held_push) begin
           index[v] <= index[v] + 6'd1;
         end
-        if (port_reset | in_end_valid[v]) begin
+        if (slice_in_reset | in_end_valid[v]) begin
           open[v] <= 1'b0;
         end else if (accepted_first[v]) begin
           open[v] <= 1'b1;
@@ -257,7 +263,7 @@ module rtr_local_port (
     // The end goes out with the taken pulse of the last word, so that a slot
     // claimed ahead is written from its first phase after the write of that word.
     assign in_word_valid[v] = held[v];
-    assign in_end_valid[v] = finish & ~port_reset;
+    assign in_end_valid[v] = finish;
     assign in_end_good[v] = held_word[v][32];
     assign in_word_data[v] = held_word[v][31:0];
 
@@ -405,15 +411,15 @@ module rtr_local_port (
 
   for (genvar v = 0; v < 2; v++) begin : egress
     assign start_packet[v] = out_word_valid[v] & (out_word_index[v] == 6'd0) & ~receiving[v];
-    assign arrive[v] = ~port_reset & out_word_valid[v] & (start_packet[v] | receiving[v]);
+    assign arrive[v] = ~slice_in_reset & out_word_valid[v] & (start_packet[v] | receiving[v]);
     assign incoming[v] = arrive[v] & ~discarding[v];
     assign push[v] = incoming[v] & ~bypass[v];
     assign queue_head[v] = queue[v][read_pointer[v]];
     assign waiting[v] = (queue_count[v] != 2'd0) & ~discarding[v];
     assign finish_packet[v] = take & (loc_out_prio == v) & loc_out_last;
     assign refuse_packet[v] = discarding[v] & (unanswered[v] > {1'b0, receiving[v]});
-    assign out_open[v] = ~port_reset & port_enable & ~discarding[v] & (unanswered[v] != 2'd2);
-    assign out_word_ready[v] = ~port_reset & (discarding[v] | (queue_count[v] == 2'd0));
+    assign out_open[v] = ~slice_in_reset & port_enable & ~discarding[v] & (unanswered[v] != 2'd2);
+    assign out_word_ready[v] = ~slice_in_reset & (discarding[v] | (queue_count[v] == 2'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -428,7 +434,7 @@ module rtr_local_port (
       end else begin
         out_ack[v] <= finish_packet[v];
         out_nack[v] <= refuse_packet[v];
-        if (port_reset) begin
+        if (slice_in_reset) begin
           receiving[v] <= 1'b0;
           discarding[v] <= 1'b0;
           unanswered[v] <= '0;
@@ -443,7 +449,7 @@ module rtr_local_port (
           end
           unanswered[v] <= unanswered[v] + {1'b0, start_packet[v] & arrive[v]} - {1'b0, finish_packet[v]} - {1'b0, refuse_packet[v]};
         end
-        if (port_reset | discarding[v]) begin
+        if (slice_in_reset | discarding[v]) begin
           queue_count[v] <= '0;
           write_pointer[v] <= 1'b0;
           read_pointer[v] <= 1'b0;
@@ -478,7 +484,7 @@ module rtr_local_port (
   always_comb begin
     pop = '0;
     bypass = '0;
-    load = free & ~port_reset;
+    load = free & ~slice_in_reset;
     load_prio = 1'b1;
     load_word = queue_head[1];
     if (waiting[1]) begin
@@ -506,7 +512,7 @@ module rtr_local_port (
       loc_out_last <= 1'b0;
       loc_out_error <= 1'b0;
       loc_out_prio <= 1'b0;
-    end else if (port_reset) begin
+    end else if (slice_in_reset) begin
       loc_out_valid <= 1'b0;
     end else if (free) begin
       loc_out_valid <= load;

@@ -647,8 +647,6 @@ module rtr_top #(
   end
 
   // local port
-  assign slice_in_reset[6] = cfg_port_reset[6];
-
   rtr_local_port u_local_port (
     .clk             (core_clk),
     .rst_n           (local_rst_n),
@@ -699,6 +697,7 @@ module rtr_top #(
     .out_nack        (out_nack[6]),
     .hint_valid      (hint_valid[6]),
     .hint_best       (hint_best[6]),
+    .slice_in_reset  (slice_in_reset[6]),
     .ev_pkt_in       (ev_pkt_in[6]),
     .ev_nack_sent    (ev_nack_sent[6]),
     .ev_crc_err      (ev_crc_err[6])

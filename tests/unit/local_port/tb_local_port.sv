@@ -53,6 +53,7 @@ module tb_local_port;
 
   logic             hint_valid;
   logic [6:0]       hint_best;
+  logic             slice_in_reset;
   logic             ev_pkt_in;
   logic             ev_nack_sent;
   logic             ev_crc_err;

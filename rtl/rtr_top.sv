@@ -555,7 +555,9 @@ module rtr_top #(
   logic [6:0][6:0] hint_best;
   logic [6:0]      route_hint;
 
-  assign usable = cfg_port_enable & ~slice_in_reset & {1'b1, ~link_faulty} | 7'b100_0000;
+  // The mask follows the reset bits rather than the slices, which stay in reset for several cycles
+  // after a core reset. A packet routed to a slice that is still in reset waits in the buffer.
+  assign usable = cfg_port_enable & ~cfg_port_reset & {1'b1, ~link_faulty} | 7'b100_0000;
 
   rtr_route_hint u_route_hint (
     .clk        (core_clk),

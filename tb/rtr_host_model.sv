@@ -165,8 +165,8 @@ module rtr_host_model
     if (!rst_n && out_valid)
       fail("loc_out_valid during core reset");
 
-    // handshake rules of the local port
-    if (out_pending && (!out_valid || {out_data, out_last, out_prio, out_error, 1'b1} != out_offer))
+    // handshake rules of the local port, relaxed after a reset that withdraws the offered word
+    if (out_pending && $realtime > relaxed_until_ns && (!out_valid || {out_data, out_last, out_prio, out_error, 1'b1} != out_offer))
       fail("local output changed an offered word before it was taken");
     out_pending = out_valid && !out_ready;
     out_offer = {out_data, out_last, out_prio, out_error, 1'b1};

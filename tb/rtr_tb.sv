@@ -1515,6 +1515,251 @@ module rtr_tb;
     arb_value = 6'h00;
   endtask
 
+  // PORT_CTRL written from a given core cycle. The clocks repeat their phases every eight core cycles, so
+  // a write started in the same cycle of that pattern sets its bit after the same delay.
+  task automatic port_ctrl_from(input logic [31:0] value, input longint start);
+    logic [31:0] rdata;
+    int status;
+    int waits;
+    while (core_cycle < start)
+      @(posedge core_clk);
+    if (core_cycle != start)
+      fail($sformatf("PORT_CTRL write planned for cycle %0d starts in cycle %0d", start, core_cycle));
+    u_apb.access(1'b1, REG_PORT_CTRL, value, rdata, status, waits);
+    if (status != 0)
+      fail($sformatf("PORT_CTRL write of %h ended with status %0d", value, status));
+  endtask
+
+  // cycles from the start of a write to the first cycle with the local reset bit set, for each cycle of the
+  // pattern, found from the word that a stalled host leaves on loc_out
+  task automatic local_reset_delays(output int delay[8]);
+    bench_packet packet;
+    longint start;
+    longint fall;
+    host_ready_percent = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      packet = packet_to(0, pack_node(0, 0, 0), 8);
+      send(phase % 6, packet);
+      while (!loc_out_valid)
+        @(negedge core_clk);
+      start = core_cycle + 8 + (phase - (core_cycle + 8) % 8 + 8) % 8;
+      relaxed_until_ns = $realtime + 60.0 * period_ns;
+      fork
+        begin
+          while (loc_out_valid)
+            @(negedge core_clk);
+          fall = core_cycle;
+        end
+        port_ctrl_from(32'h0000_407F, start);
+      join
+      delay[phase] = int'(fall - 1 - start);
+      resync_request[LOCAL] = 1'b1;
+      wait_cycles(8);
+      apb_write(REG_PORT_CTRL, 32'h0000_007F);
+      host_ready_percent = 100;
+      drain(1000, "local_reset_end, calibration");
+      host_ready_percent = 0;
+    end
+    host_ready_percent = 100;
+  endtask
+
+  // core reset released in a chosen cycle modulo 4, which sets the phase of the bank rotation
+  task automatic reset_at_bank_phase(input int phase);
+    rst_n = 1'b0;
+    reset_happened(-1, 1'b1);
+    for (int p = 0; p < 7; p++)
+      resync_request[p] = 1'b1;
+    wait_cycles(20);
+    while (core_cycle % 4 != phase)
+      @(posedge core_clk);
+    #1.0;
+    rst_n = 1'b1;
+    wait_cycles(100);
+  endtask
+
+  // A host packet whose last word moved without loc_in_nack is delivered, whatever the distance d from that
+  // word to the cycle in which bit 14 of PORT_CTRL is set. A last word offered in that very cycle may also be
+  // refused, and the packet is then offered again in full after the reset.
+  task automatic test_local_reset_end();
+    int delay[8];
+    int lengths[3] = '{8, 8, 40};
+    int channels[3] = '{0, 1, 0};
+    bit covered[3][5][4];
+    int classes[$];
+    bit class_seen[4];
+    bench_packet packet;
+    longint moves[$];
+    longint start;
+    longint write_at;
+    longint release_at;
+    longint last_move;
+    longint reset_cycle;
+    string channel_names[2] = '{"normal", "priority"};
+    string kind_name;
+    int lead;
+    int d;
+    int bank;
+    int phase;
+    bit nacked;
+    bit watching;
+
+    // one write phase for each cycle modulo 4 that the bit can land on
+    local_reset_delays(delay);
+    for (int p = 0; p < 8; p++)
+      if (!class_seen[(p + delay[p]) % 4]) begin
+        class_seen[(p + delay[p]) % 4] = 1'b1;
+        classes.push_back(p);
+      end
+    note($sformatf("local_reset_end: reset bit set %p cycles after a write starts, by cycle modulo 8", delay));
+
+    // words taken and NACKs, as the host sees them
+    watching = 1'b0;
+    fork
+      forever begin
+        @(negedge core_clk);
+        if (watching && loc_in_valid && loc_in_ready)
+          moves.push_back(core_cycle);
+        if (watching && loc_in_nack)
+          nacked = 1'b1;
+      end
+    join_none
+
+    // the second pass moves the bank rotation by one cycle against the write phases
+    for (int pass = 0; pass < 2; pass++) begin
+      reset_at_bank_phase(pass);
+      for (int kind = 0; kind < 3 - pass; kind++) begin
+        kind_name = $sformatf("%0d-word %s", lengths[kind], channel_names[channels[kind]]);
+
+        // cycles from the release of the host to its last word, with no reset
+        packet = packet_to(channels[kind], node_beyond(0, 1), lengths[kind]);
+        sender_pause[LOCAL] = 1'b1;
+        send(LOCAL, packet);
+        wait_cycles(1);
+        moves.delete();
+        watching = 1'b1;
+        start = core_cycle;
+        sender_pause[LOCAL] = 1'b0;
+        drain(1000, "local_reset_end, packet without a reset");
+        watching = 1'b0;
+        lead = int'(moves[$] - start);
+
+        foreach (classes[c])
+          for (int target = -1; target <= 5; target++) begin
+            phase = classes[c];
+            packet = packet_to(channels[kind], node_beyond((phase + target + 1) % 6, 1), lengths[kind]);
+            sender_pause[LOCAL] = 1'b1;
+            send(LOCAL, packet);
+            records[packet.tag].may_cut = 1'b1;
+
+            // release the host so that its last word would move target cycles before the bit is set
+            write_at = core_cycle + lead + 16;
+            write_at += (phase - write_at % 8 + 8) % 8;
+            reset_cycle = write_at + delay[phase];
+            release_at = reset_cycle - target - lead;
+            while (core_cycle < release_at)
+              @(posedge core_clk);
+            moves.delete();
+            nacked = 1'b0;
+            watching = 1'b1;
+            sender_pause[LOCAL] = 1'b0;
+            port_ctrl_from(32'h0000_407F, write_at);
+            wait_cycles(6);
+            watching = 1'b0;
+            sender_pause[LOCAL] = 1'b1;
+            resync_request[LOCAL] = 1'b1;
+
+            // a last word still with the host would have moved one frame after the word before it
+            last_move = -1;
+            if (moves.size() == lengths[kind])
+              last_move = moves[$];
+            else if (moves.size() >= 2)
+              last_move = moves[$] + (moves[$] - moves[$ - 1]);
+            d = int'(reset_cycle - last_move);
+            bank = int'((last_move + 4 - pass) % 4);
+            if (moves.size() > 0 && moves[$] > reset_cycle)
+              fail($sformatf("local_reset_end: a word of packet %0d moved %0d cycles after the local reset bit was set",
+                             packet.tag, moves[$] - reset_cycle));
+            if (last_move >= 0 && d >= 0 && d <= 4)
+              covered[kind][d][bank] = 1'b1;
+
+            wait_cycles(4);
+            apb_write(REG_PORT_CTRL, 32'h0000_007F);
+            sender_pause[LOCAL] = 1'b0;
+            for (int waited = 0; waited < 800 && records[packet.tag].delivered == 0; waited += 8)
+              wait_cycles(8);
+            if (records[packet.tag].delivered == 0) begin
+              if (moves.size() == lengths[kind] && !nacked)
+                fail($sformatf("local_reset_end: %s packet %0d lost, whose last word moved without loc_in_nack %0d cycles before the local reset bit was set",
+                               kind_name, packet.tag, d));
+              else
+                fail($sformatf("local_reset_end: %s packet %0d, cut by a local reset, was not delivered after it", kind_name, packet.tag));
+              records[packet.tag].may_lose = 1'b1;
+            end
+            drain(2000, "local_reset_end");
+          end
+      end
+    end
+    disable fork;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int distance = 0; distance <= 4; distance++) begin
+        int phases;
+        phases = 0;
+        for (int b = 0; b < 4; b++)
+          phases += int'(covered[kind][distance][b]);
+        if (phases == 0)
+          fail($sformatf("local_reset_end: the sweep of %0d-word packets on channel %0d reached no trial at d = %0d",
+                         lengths[kind], channels[kind], distance));
+        else
+          note($sformatf("local_reset_end: %0d-word packets on channel %0d, d = %0d: last word taken in %0d of 4 cycles of the bank rotation",
+                         lengths[kind], channels[kind], distance, phases));
+      end
+  endtask
+
+  // a host packet offered k cycles after a core reset leaves on its best output, not as an exception
+  task automatic test_route_after_core_reset();
+    string channel_names[2] = '{"normal", "priority"};
+    bench_packet packet;
+    int port;
+    real low_ns;
+
+    for (int k = 0; k <= 8; k++)
+      for (int vc = 0; vc < 2; vc++)
+        for (int step = 0; step < 2; step++) begin
+          port = (2 * k + vc + 3 * step) % 6;
+          drain(2000, "route_after_core_reset, before the reset");
+
+          // reset of 120 to 180 ns, released at varying phases of the core and link clocks
+          low_ns = 120.0 + 7.5 * ((5 * k + 3 * vc + 4 * step) % 9);
+          #(period_ns * (0.15 + 0.5 * step + 0.1 * (k % 4)));
+          rst_n = 1'b0;
+          reset_happened(-1, 1'b1);
+          for (int p = 0; p < 7; p++)
+            resync_request[p] = 1'b1;
+          #(low_ns);
+          packet = packet_to(vc, node_beyond(port, 1), 8, 0, 20);
+          sender_pause[LOCAL] = 1'b1;
+          send(LOCAL, packet);
+          rst_n = 1'b1;
+          repeat (k)
+            @(posedge core_clk);
+          sender_pause[LOCAL] = 1'b0;
+
+          for (int waited = 0; waited < 2000 && records[packet.tag].delivered == 0; waited += 8)
+            wait_cycles(8);
+          if (records[packet.tag].delivered == 0) begin
+            fail($sformatf("route_after_core_reset: %s packet %0d for output %0d, offered %0d cycles after rst_n rose, was not delivered",
+                           channel_names[vc], packet.tag, port, k));
+            records[packet.tag].may_lose = 1'b1;
+          end else if (records[packet.tag].exit_port != port)
+            fail($sformatf("route_after_core_reset: %s packet %0d for output %0d, offered %0d cycles after rst_n rose, left on %0d",
+                           channel_names[vc], packet.tag, port, k, records[packet.tag].exit_port));
+          apb_expect(REG_EJECT_COUNT, 32'h0, 32'hFFFF,
+                     $sformatf("route_after_core_reset: EJECT_COUNT after a %s packet offered %0d cycles after rst_n rose",
+                               channel_names[vc], k));
+        end
+  endtask
+
   // a packet held in the buffer, with a sender of its own so that no stalled slot refuses it
   function automatic bench_packet filler_to(input int vc, input int port, input int index);
     return make_packet(new_tag(), vc, node_beyond(port, 2), pack_node(index % 5 - 2, index / 5 - 2, 4 - index % 5 - index / 5), 8);
@@ -2109,6 +2354,8 @@ module rtr_tb;
       "apb_reset": test_apb_reset();
       "link_fairness": test_link_fairness();
       "routing": test_routing();
+      "local_reset_end": test_local_reset_end();
+      "route_after_core_reset": test_route_after_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

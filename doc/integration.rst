@@ -217,8 +217,10 @@ the block and are not timed in the functional mode.
    * - port reset (bit 8+p of ``PORT_CTRL``)
      - holds port p's slice in reset. A fabric port drives ``fabN_tx_oe``,
        ``arb`` and the answer wires at 0 and keeps its forwarded clock
-       running. The local port holds ``loc_in_ready`` and ``loc_out_valid``
-       at 0 from the cycle after the bit is set.
+       running. The local port holds ``loc_in_ready`` at 0 from the cycle in
+       which the bit is set and ``loc_out_valid`` from the cycle after it
+       enters reset, which is up to five cycles later while the last word of
+       a packet already taken is written.
 
 ``test_mode`` must be 0 in functional operation and may change only while
 ``rst_n`` is low. ``scan_en`` must be 0 in functional operation. In the shift
@@ -347,11 +349,12 @@ Host interface
 
 The host that drives the local port must remove duplicate packets by message
 ID and packet number, because after an answer timeout or a reset a packet can
-be accepted, and delivered, more than once. After a port reset of the local
-port, a packet that the port had partly taken is lost without ``loc_in_nack``
-and must be offered again from word 0, and a packet that the host had partly
-received is delivered again in full. The host therefore discards an
-unfinished packet when word 0 of a new packet arrives on the same channel.
+be accepted, and delivered, more than once. A port reset of the local port
+drops a packet that the port had partly taken, without ``loc_in_nack``, and
+the host must offer it again from word 0. A packet whose last word the port
+has taken is delivered. A packet that the host had partly received is
+delivered again in full, so the host discards an unfinished packet when word 0
+of a new packet arrives on the same channel.
 
 Views
 -----

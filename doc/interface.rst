@@ -707,9 +707,14 @@ Meeting requests
    * - A word is offered on the local port during core reset
      - ``loc_in_ready`` is 0 until both the reset and its synchronized release
        have ended, from the third core cycle after ``rst_n`` rises at the
-       earliest. ``loc_out_valid`` is 0 meanwhile.
+       earliest. ``loc_out_valid`` is 0 meanwhile. A packet taken from then on
+       is routed with every enabled fabric output usable, and waits in the
+       buffer until the slice of its output has left reset.
    * - A word is offered on the local port when bit 14 of ``PORT_CTRL`` is set
-     - ``loc_in_ready`` and ``loc_out_valid`` fall in the cycle after the bit
-       is set, because both come from registers. A word that moves in that
-       cycle is discarded with its packet. Both stay 0 at least until the
-       cycle after the bit is cleared.
+     - ``loc_in_ready`` is 0 from the cycle in which the bit is set, so no
+       word moves in it. A packet whose last word has already moved is kept
+       and delivered. ``loc_out_valid`` falls in the cycle after the port
+       enters reset, which is the cycle in which the bit is set or, while the
+       last word of a packet already taken waits for its bank phase, up to
+       five cycles later. Both stay 0 at least until the cycle after the bit
+       is cleared.

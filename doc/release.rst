@@ -62,7 +62,8 @@ Function
   specification gives under Sender window and replay.
 * After a port reset of the local port, a packet that the port had partly
   taken is lost without ``loc_in_nack``, and a packet that the host had
-  partly received is delivered again in full.
+  partly received is delivered again in full. A packet whose last word the
+  port had taken is delivered.
 * The SRAMs have no BIST. Their arrays can only be tested by packet traffic.
 * A priority packet does not preempt a turn, routes across the wrap at
   distance R are not used, and a bad packet from the host is counted but not

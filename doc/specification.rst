@@ -1012,7 +1012,9 @@ an access, so no access reaches the registers before they have left reset.
        to its reset value. APB accesses complete at once with ``apb_pslverr``
        from the assertion of ``rst_n`` until the core's reset release has been
        seen in the ``pclk`` domain. ``loc_in_ready`` and ``loc_out_valid`` are
-       0.
+       0. The fabric slices leave reset about nine core cycles after the local
+       port, and a packet routed to a slice before then waits for it in the
+       buffer.
    * - ``presetn``
      - The APB slave resets, with its handshake (both halves) and the ``irq``
        register. An access in flight is abandoned, and a write in flight may
@@ -1027,19 +1029,22 @@ an access, so no access reaches the registers before they have left reset.
        the cycle in which the bit is cleared. The slice's reset state passes
        a two-flop synchronizer and one more register, whose input gives the
        port's registered outputs to the buffer their next state. The buffer
-       and the routing masks therefore see the reset from the third core clock
-       edge after the slice reset is asserted to the third edge after it is
-       released. Its input's open packets are
-       closed as bad, and its output's unanswered and partly sent packets are
-       treated as NACKed. The output is unusable for routing. A fabric port
-       drives ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its forwarded
-       clock keeps running. The local port holds ``loc_in_ready`` and
-       ``loc_out_valid`` at 0 from the cycle after the bit is set, one cycle
-       late because both come from registers, and a word that moves in that
-       cycle is discarded with its packet. A host packet that was partly
-       delivered is abandoned and delivered again in full after the reset. A
-       host packet that was partly taken is dropped without ``loc_in_nack``,
-       and the host must offer it again from word 0.
+       therefore sees the reset from the third core clock edge after the slice
+       reset is asserted to the third edge after it is released. Its input's
+       open packets are closed as bad, and its output's unanswered and partly
+       sent packets are treated as NACKed. The output is unusable for routing
+       while the bit is set, and a packet routed to it after the bit is
+       cleared waits in the buffer until the slice has left reset. A fabric
+       port drives ``fabN_tx_oe``, ``arb`` and the answer wires at 0, and its
+       forwarded clock keeps running. The local port holds ``loc_in_ready`` at
+       0 from the cycle in which the bit is set. It enters reset in that cycle
+       or, while the last word of a packet already taken waits for its bank
+       phase, once that word has been written, at most five cycles later, so
+       such a packet is delivered. ``loc_out_valid`` is 0 from the cycle after
+       the port enters reset. A host packet that was partly delivered is
+       abandoned and delivered again in full after the reset. A host packet
+       that was partly taken is dropped without ``loc_in_nack``, and the host
+       must offer it again from word 0.
 
 In the shift mode the reset synchronizers are bypassed, and the resets of the
 block come from ``rst_n`` and ``presetn`` alone. Port resets from

@@ -562,7 +562,9 @@ module rtr_top #(
   logic [6:0][6:0] hint_best;
   logic [6:0]      route_hint;
 
-  assign usable = cfg_port_enable & ~slice_in_reset & {1'b1, ~link_faulty} | 7'b100_0000;
+  // The mask follows the reset bits rather than the slices, which stay in reset for several cycles
+  // after a core reset. A packet routed to a slice that is still in reset waits in the buffer.
+  assign usable = cfg_port_enable & ~cfg_port_reset & {1'b1, ~link_faulty} | 7'b100_0000;
 
   rtr_route_hint u_route_hint (
     .clk        (core_clk),
@@ -654,8 +656,6 @@ module rtr_top #(
   end
 
   // local port
-  assign slice_in_reset[6] = cfg_port_reset[6];
-
   rtr_local_port u_local_port (
     .clk             (core_clk),
     .rst_n           (local_rst_n),
@@ -706,6 +706,7 @@ module rtr_top #(
     .out_nack        (out_nack[6]),
     .hint_valid      (hint_valid[6]),
     .hint_best       (hint_best[6]),
+    .slice_in_reset  (slice_in_reset[6]),
     .ev_pkt_in       (ev_pkt_in[6]),
     .ev_nack_sent    (ev_nack_sent[6]),
     .ev_crc_err      (ev_crc_err[6])

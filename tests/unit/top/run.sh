@@ -17,6 +17,8 @@ read -r -a sizes <<< "${RTR_UNIT_SLOTS:-32 40 48}"
 TESTS=(
   clock_mark_clear
   answer_timer_second
+  local_reset_end
+  route_after_core_reset
 )
 if [ $# -gt 0 ]; then TESTS=("$@"); fi
 if [ ${#TESTS[@]} -eq 0 ]; then

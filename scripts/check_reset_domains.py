@@ -18,9 +18,10 @@ ALLOWED = {
          "the slice reset state enters the port's core registers only through running_sync, a two-flop synchronizer"),
         ("port registers", r"g_fabric\[(\d)\]\.u_port\.\S+ -> g_fabric\[\1\]\.u_port\.\S+",
          "within a fabric port, the registers on the port's copy of the core reset take the slice's state in their "
-         "next-state terms. The slice reset is asserted only by reset_request_n, a core register of the same port, "
-         "so its clear follows a core clock edge, and every output of the port comes from one of these registers, "
-         "which the rule still holds against everything outside the port"),
+         "next-state terms, so the slice's clear, which follows the core edge at which reset_request_n falls, reaches "
+         "them inside that cycle. Only the outputs to the buffer are forced idle by idle_next from that edge, and "
+         "sign-off's timing does not follow clear arcs, so these paths are an open item of the README. The entry "
+         "keeps the rule on every register outside the port, which takes the port's state only from these registers"),
     ],
 }
 
@@ -493,11 +494,14 @@ def main():
 
     allowed = ALLOWED.get(top, [])
     used = set()
+    allowed_sources = {}
     findings = {}
     for (source, destination), (extra, keep) in crossings.items():
         matched = [name for name, pattern, _ in allowed if re.fullmatch(pattern, f"{source} -> {destination}")]
         if matched:
             used.update(matched)
+            for name in matched:
+                allowed_sources.setdefault(name, set()).add(group(source))
             continue
         key = (group(source), tuple(sorted(extra)))
         findings.setdefault(key, set()).add((group(destination), tuple(sorted(keep))))
@@ -514,6 +518,8 @@ def main():
     if findings or unused:
         print(f"RESET DOMAINS FAIL: reset crossings from {plural(len(findings), 'register')}")
         return 1
+    for name in sorted(used):
+        print(f"allowed crossing {name}: {plural(len(allowed_sources[name]), 'source register')}")
     print(f"RESET DOMAINS PASS: {top}, {plural(len(used), 'allowed crossing')}")
     return 0
 

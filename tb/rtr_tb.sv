@@ -1327,6 +1327,232 @@ module rtr_tb;
       expect_silence[p] = 1'b0;
   endtask
 
+  // owner ports 0 to 2 after a reset with REQUEST at 1
+  real owner_grant_ns[3];
+  bit owner_request_fell[3];
+  real owner_flit_ns[3];
+  real tx_rise_ns;
+
+  always @(negedge clk_out[3])
+    tx_rise_ns = $realtime;
+
+  // the link model schedules its edges from next_edge_ns, so a delay added there moves every later edge
+  task automatic set_link_phase(input int port, input real phase_ns);
+    real link_rise_ns;
+    real delay_ns;
+    @(posedge link_clock[port]);
+    link_rise_ns = $realtime;
+    #0.1;
+    delay_ns = phase_ns - (link_rise_ns + 15.0 - tx_rise_ns);
+    delay_ns = delay_ns - 15.0 * $floor(delay_ns / 15.0);
+    case (port)
+      0: link[0].u_model.next_edge_ns += delay_ns;
+      1: link[1].u_model.next_edge_ns += delay_ns;
+      2: link[2].u_model.next_edge_ns += delay_ns;
+      default: fail($sformatf("owner_reset_grant: link %0d is not an owner port's link", port));
+    endcase
+  endtask
+
+  // pclk and tx_clk line up every 60 ns, so a write started on a pclk edge 0, 5 or 10 ns after a tx edge
+  // reaches the port at either tx phase
+  task automatic align_write(input int offset_class);
+    do
+      @(posedge pclk);
+    while (int'($floor(($realtime - tx_rise_ns) / 5.0)) != offset_class);
+  endtask
+
+  // first rise of GRANT on ports 0 to 2, whether REQUEST had been low for 15 ns before it, and the last
+  // valid flit before it
+  task automatic watch_owner_grants(input int cycles);
+    bit granted[3];
+    int low_samples[3];
+    for (int p = 0; p < 3; p++) begin
+      granted[p] = tx_arb[p];
+      low_samples[p] = 0;
+      owner_grant_ns[p] = -1.0;
+      owner_request_fell[p] = 1'b0;
+      owner_flit_ns[p] = $realtime;
+    end
+    repeat (cycles) begin
+      @(posedge core_clk);
+      #1.0;
+      for (int p = 0; p < 3; p++) begin
+        if (owner_grant_ns[p] < 0.0) begin
+          if (tx_arb[p] && !granted[p])
+            owner_grant_ns[p] = $realtime;
+          if (valid_pin[p])
+            owner_flit_ns[p] = $realtime;
+          low_samples[p] = arb_pin[p] ? 0 : low_samples[p] + 1;
+          if (low_samples[p] >= 3)
+            owner_request_fell[p] = 1'b1;
+        end
+        granted[p] = tx_arb[p];
+      end
+    end
+  endtask
+
+  // resets ports 0 to 2 and watches their GRANT from the clearing write on
+  task automatic pulse_owner_resets(input int offset_class, input int cycles, output real release_ns);
+    set_port_ctrl(32'h0000_077F);
+    align_write(offset_class);
+    release_ns = $realtime;
+    fork
+      set_port_ctrl(32'h0000_007F);
+      watch_owner_grants(cycles);
+    join
+  endtask
+
+  // the neighbour has a 40-word packet under way and goes on sending it through the reset
+  task automatic owner_reset_sending(input int round);
+    bench_packet packet[3];
+    real phase_ns[3];
+    real release_ns;
+    for (int p = 0; p < 3; p++) begin
+      phase_ns[p] = 2.5 * real'((3 * round + p) % 6);
+      set_link_phase(p, phase_ns[p]);
+      sender_timeout_cycles[p] = 300;
+    end
+    for (int p = 0; p < 3; p++) begin
+      packet[p] = packet_to(0, pack_node(0, 0, 0), 40);
+      send(p, packet[p]);
+    end
+    for (int waited = 0; waited < 200; waited++) begin
+      if (records[packet[0].tag].copies > 0 && records[packet[1].tag].copies > 0 && records[packet[2].tag].copies > 0)
+        break;
+      wait_cycles(1);
+    end
+    wait_cycles(24);
+    for (int p = 0; p < 3; p++) begin
+      if (!tx_arb[p] || records[packet[p].tag].copies == 0)
+        fail($sformatf("owner_reset_grant: link %0d had not started its packet under GRANT before the port reset", p));
+      reset_happened(p, 1'b0);
+      expect_silence[p] = 1'b1;
+    end
+
+    pulse_owner_resets(round % 3, 300, release_ns);
+    for (int p = 0; p < 3; p++) begin
+      if (owner_grant_ns[p] < 0.0)
+        note($sformatf("owner_reset_grant: port %0d, link phase %0.1f ns, packet going on: no GRANT in 300 cycles", p, phase_ns[p]));
+      else
+        note($sformatf("owner_reset_grant: port %0d, link phase %0.1f ns, packet going on: GRANT %0.1f cycles after the clearing write, REQUEST low before it %0d",
+                       p, phase_ns[p], (owner_grant_ns[p] - release_ns) / period_ns, owner_request_fell[p]));
+      if (owner_grant_ns[p] >= 0.0 && !owner_request_fell[p] && owner_grant_ns[p] - owner_flit_ns[p] < 240.0 * period_ns)
+        fail($sformatf("owner_reset_grant: owner port %0d raised GRANT %0.1f cycles after its port reset (link phase %0.1f ns) with REQUEST at 1 throughout and a flit %0.1f cycles before, so before REQUEST was 0 for two tx cycles or 127 tx cycles passed without a flit",
+                       p, (owner_grant_ns[p] - release_ns) / period_ns, phase_ns[p], (owner_grant_ns[p] - owner_flit_ns[p]) / period_ns));
+    end
+
+    drain(3000, "owner_reset_grant, replay after a reset of the owner");
+    for (int p = 0; p < 3; p++) begin
+      expect_silence[p] = 1'b0;
+      sender_timeout_cycles[p] = 600;
+      if (records[packet[p].tag].delivered != 1)
+        fail($sformatf("owner_reset_grant: packet %0d cut by the reset of owner port %0d was delivered %0d times after its replay",
+                       packet[p].tag, p, records[packet[p].tag].delivered));
+    end
+  endtask
+
+  // REQUEST is held at 1 at the pins with no flit, so the owner grants only after 127 tx cycles
+  task automatic owner_reset_silent(input int round);
+    real phase_ns[3];
+    real release_ns;
+    arb_value[2:0] = 3'b111;
+    arb_force[2:0] = 3'b111;
+    flit_value = '0;
+    flit_force[2:0] = 3'b111;
+    for (int p = 0; p < 3; p++) begin
+      phase_ns[p] = 2.5 * real'((3 * round + p) % 6) + 1.0;
+      set_link_phase(p, phase_ns[p]);
+    end
+    wait_cycles(8);
+    if (tx_arb[2:0] != 3'b111)
+      fail($sformatf("owner_reset_grant: idle owner ports granted %b of 111 with REQUEST at 1", tx_arb[2:0]));
+
+    pulse_owner_resets(round % 3, 400, release_ns);
+    for (int p = 0; p < 3; p++) begin
+      if (owner_grant_ns[p] < 0.0)
+        fail($sformatf("owner_reset_grant: owner port %0d did not grant within 400 cycles of its port reset (link phase %0.1f ns) with REQUEST at 1 and no flit, although 127 tx cycles passed without a flit",
+                       p, phase_ns[p]));
+      else if (owner_grant_ns[p] - release_ns < 254.0 * period_ns)
+        fail($sformatf("owner_reset_grant: owner port %0d raised GRANT %0.1f cycles after its port reset (link phase %0.1f ns) with REQUEST at 1 and no flit, before 127 tx cycles without a flit",
+                       p, (owner_grant_ns[p] - release_ns) / period_ns, phase_ns[p]));
+      else
+        note($sformatf("owner_reset_grant: port %0d, link phase %0.1f ns, no flit: GRANT %0.1f cycles after the clearing write",
+                       p, phase_ns[p], (owner_grant_ns[p] - release_ns) / period_ns));
+    end
+
+    arb_force[2:0] = 3'b000;
+    flit_force[2:0] = 3'b000;
+    wait_cycles(40);
+  endtask
+
+  // a core reset with REQUEST at 1 and no flit. one link keeps its clock and the other two start theirs
+  // some cycles after the reset, so their slices leave reset well after the transmit halves
+  task automatic owner_core_reset(input int running);
+    real release_ns;
+    real start_ns[3];
+    arb_value[2:0] = 3'b111;
+    arb_force[2:0] = 3'b111;
+    flit_value = '0;
+    flit_force[2:0] = 3'b111;
+    wait_cycles(8);
+
+    relaxed_until_ns = $realtime + 40.0 * period_ns;
+    rst_n = 1'b0;
+    reset_happened(-1, 1'b1);
+    for (int p = 0; p < 7; p++)
+      resync_request[p] = 1'b1;
+    for (int p = 0; p < 3; p++)
+      if (p != running)
+        clock_run[p] = 1'b0;
+    wait_cycles(6);
+    #(period_ns * 0.2 * real'(running + 1));
+    rst_n = 1'b1;
+    release_ns = $realtime;
+    for (int p = 0; p < 3; p++)
+      start_ns[p] = release_ns;
+
+    fork
+      watch_owner_grants(440);
+      for (int p = 0; p < 3; p++)
+        if (p != running) begin
+          wait_cycles(6);
+          clock_run[p] = 1'b1;
+          @(posedge link_clock[p]);
+          start_ns[p] = $realtime;
+        end
+    join
+    for (int p = 0; p < 3; p++) begin
+      if (owner_grant_ns[p] >= 0.0)
+        note($sformatf("owner_reset_grant: port %0d, core reset, link clock started %0.1f cycles after it: GRANT %0.1f cycles after that",
+                       p, (start_ns[p] - release_ns) / period_ns, (owner_grant_ns[p] - start_ns[p]) / period_ns));
+      if (owner_grant_ns[p] < 0.0)
+        fail($sformatf("owner_reset_grant: owner port %0d did not grant within 440 cycles of a core reset with REQUEST at 1 and no flit",
+                       p));
+      else if (owner_grant_ns[p] - start_ns[p] < 254.0 * period_ns)
+        fail($sformatf("owner_reset_grant: owner port %0d raised GRANT %0.1f cycles after a core reset (link clock started %0.1f cycles after it) with REQUEST at 1 and no flit, before 127 tx cycles without a flit",
+                       p, (owner_grant_ns[p] - start_ns[p]) / period_ns, (start_ns[p] - release_ns) / period_ns));
+    end
+
+    arb_force[2:0] = 3'b000;
+    flit_force[2:0] = 3'b000;
+    wait_cycles(100);
+    for (int p = 0; p < 3; p++)
+      send(p, packet_to(0, pack_node(0, 0, 0), 8));
+    drain(3000, "owner_reset_grant, traffic after a core reset");
+  endtask
+
+  // zero-delay simulation gives the transmit registers the core values from after a shared edge, where
+  // silicon gives those from before it. the early grant shows in that order only at some tx phases of the
+  // release, or when the link clock starts late
+  task automatic test_owner_reset_grant();
+    for (int round = 0; round < 6; round++)
+      owner_reset_sending(round);
+    for (int round = 0; round < 6; round++)
+      owner_reset_silent(round);
+    for (int running = 0; running < 3; running++)
+      owner_core_reset(running);
+  endtask
+
   task automatic background_traffic(input int per_port, input int max_length);
     for (int p = 0; p < 7; p++)
       for (int i = 0; i < per_port; i++)
@@ -2109,6 +2335,7 @@ module rtr_tb;
       "apb_reset": test_apb_reset();
       "link_fairness": test_link_fairness();
       "routing": test_routing();
+      "owner_reset_grant": test_owner_reset_grant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

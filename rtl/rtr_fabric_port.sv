@@ -106,6 +106,8 @@ module rtr_fabric_port #(
   logic        reply_empty;
   logic        reply_read;
   logic        peer_arb;
+  logic [1:0]  arb_primed;
+  logic        arb_fresh;
 
   logic        discard;
   logic        close;
@@ -331,6 +333,19 @@ module rtr_fabric_port #(
     .q     (peer_arb)
   );
 
+  // the synchronizer gives its reset value for two core edges after the slice leaves reset, and the
+  // transmit half may leave reset well before the slice. this pair leaves the same reset with it and marks
+  // the edge from which peer_arb is a sampled level
+  always_ff @(posedge core_clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
+      arb_primed <= 2'b00;
+    end else begin
+      arb_primed <= {arb_primed[0], 1'b1};
+    end
+  end
+
+  assign arb_fresh = arb_primed[1];
+
   rtr_flit_assembler assembler (
     .clk             (core_clk),
     .rst_n           (slice_rst_n),
@@ -525,6 +540,7 @@ module rtr_fabric_port #(
     .egress_waiting  (egress_waiting),
     .last_sent       (last_sent),
     .peer_arb        (peer_arb),
+    .arb_fresh       (arb_fresh),
     .want_send       (want_send),
     .peer_end        (peer_end),
     .rx_recent       (rx_recent),

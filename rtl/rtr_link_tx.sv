@@ -25,6 +25,7 @@ module rtr_link_tx #(
   output logic [1:0]       last_sent,
 
   input  logic             peer_arb,
+  input  logic             arb_fresh,
   input  logic             want_send,
   input  logic             peer_end,
   input  logic             rx_recent,
@@ -240,12 +241,14 @@ module rtr_link_tx #(
     end else if (OWNER) begin
       case (turn)
         WAIT: begin
+          // neither count runs before REQUEST is a sampled level, because the reset value of its
+          // synchronizer reads as REQUEST low
           if (rx_recent) begin
             silence <= '0;
-          end else if (silence != 7'h7F) begin
+          end else if (arb_fresh && silence != 7'h7F) begin
             silence <= silence + 7'd1;
           end
-          if (peer_arb && !(resync && silence == 7'h7F)) begin
+          if (!arb_fresh || (peer_arb && !(resync && silence == 7'h7F))) begin
             quiet <= '0;
           end else if (quiet == 3'd1 || peer_arb) begin
             turn <= IDLE;

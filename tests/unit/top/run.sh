@@ -19,6 +19,7 @@ TESTS=(
   answer_timer_second
   local_reset_end
   route_after_core_reset
+  owner_reset_grant
 )
 if [ $# -gt 0 ]; then TESTS=("$@"); fi
 if [ ${#TESTS[@]} -eq 0 ]; then

@@ -679,6 +679,10 @@ Meeting requests
    * - The enable bit of a fabric output is cleared while it sends
      - The packet is cut at once, and every unanswered or partly sent packet
        of the output is treated as NACKed.
+   * - The enable bit of a fabric output is cleared in the cycle of a grant
+       to that output
+     - The grant is treated as NACKed. No word is sent, and the slot waits
+       for the back-off and is allocated again.
    * - A flit arrives in the cycle the flit timeout closes the packets
      - The close stands, because the timeout was decided from the count of
        the cycle before. A flit that arrives one cycle earlier restarts the

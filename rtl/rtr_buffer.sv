@@ -7,6 +7,7 @@ module rtr_buffer
   input  logic                  rst_n,
   input  logic [15:0]           cfg_age_interval,
   input  logic [6:0]            port_reset,
+  input  logic [6:0]            port_disabled,
   output logic [1:0]            frame_phase,
 
   input  logic [6:0][1:0]       in_claim_req,
@@ -93,8 +94,9 @@ module rtr_buffer
   logic [7:0]            access_fault;
   logic [7:0][31:0]      read_data;
 
-  logic [6:0]            reset_q;
-  logic [6:0]            reset_delayed;
+  logic [6:0]            output_stop;
+  logic [6:0]            stop_q;
+  logic [6:0]            stop_delayed;
   logic [6:0]            output_hold;
 
   rtr_slot_table #(
@@ -104,6 +106,7 @@ module rtr_buffer
     .rst_n(rst_n),
     .cfg_age_interval(cfg_age_interval),
     .port_reset(port_reset),
+    .port_disabled(port_disabled),
     .in_claim_req(in_claim_req),
     .in_claim_sender(in_claim_sender),
     .in_claim_dest(in_claim_dest),
@@ -159,6 +162,7 @@ module rtr_buffer
     .clk(core_clk),
     .rst_n(rst_n),
     .port_reset(port_reset),
+    .port_disabled(port_disabled),
     .out_open(out_open),
     .out_ack(out_ack),
     .out_nack(out_nack),
@@ -218,20 +222,22 @@ module rtr_buffer
     );
   end
 
-  // Reads already in the banks when an output is reset never reach it. A read reaches the
-  // port three cycles after its issue, and the exit switch drops its word when the reset
-  // was seen in any of the three cycles before.
+  // Reads already in the banks when an output is reset or disabled never reach it. A read
+  // reaches the port three cycles after its issue, and the exit switch drops its word when the
+  // reset or disable was seen in any of the three cycles before.
+  assign output_stop = port_reset | port_disabled;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_q <= '0;
-      reset_delayed <= '0;
+      stop_q <= '0;
+      stop_delayed <= '0;
     end else begin
-      reset_q <= port_reset;
-      reset_delayed <= reset_q;
+      stop_q <= output_stop;
+      stop_delayed <= stop_q;
     end
   end
 
-  assign output_hold = port_reset | reset_q | reset_delayed;
+  assign output_hold = output_stop | stop_q | stop_delayed;
 
   rtr_exit_switch exit_switch (
     .clk(core_clk),

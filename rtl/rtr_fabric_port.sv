@@ -72,6 +72,7 @@ module rtr_fabric_port #(
   output logic             hint_valid,
   output logic [6:0]       hint_best,
   output logic             slice_in_reset,
+  output logic             port_disabled,
 
   output logic             ev_pkt_in,
   output logic             ev_nack_sent,
@@ -250,6 +251,7 @@ module rtr_fabric_port #(
 
   assign flush_next = !running_synced;
   assign slice_in_reset = !slice_running;
+  assign port_disabled = !enabled;
 
   // receive
   rtr_link_rx receive (

@@ -6,6 +6,7 @@ module rtr_output_allocator
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [6:0]            port_reset,
+  input  logic [6:0]            port_disabled,
   input  logic [6:0][1:0]       out_open,
   input  logic [6:0][1:0]       out_ack,
   input  logic [6:0][1:0]       out_nack,
@@ -121,20 +122,27 @@ module rtr_output_allocator
   // logic behind them stays off the allocation paths. The slot table takes the answers
   // with the same delay.
   logic [6:0]      reset_q;
+  logic [6:0]      disabled_q;
+  logic [6:0]      output_stop;
   logic [6:0][1:0] ack_q;
   logic [6:0][1:0] nack_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_q <= '0;
+      disabled_q <= '0;
       ack_q <= '0;
       nack_q <= '0;
     end else begin
       reset_q <= port_reset;
+      disabled_q <= port_disabled;
       ack_q <= out_ack;
       nack_q <= out_nack;
     end
   end
+
+  // the slot table drops the reads and held copies of a disabled output as of a reset one
+  assign output_stop = reset_q | disabled_q;
 
   // An output channel is free once the last word of its packet has been issued
   // and the port has room in its window, counted here as well because the port
@@ -148,8 +156,8 @@ module rtr_output_allocator
     for (int o = 0; o < 7; o++) begin
       for (int v = 0; v < 2; v++) begin
         answer[o][v] = (ack_q[o][v] | nack_q[o][v]) & ~reset_q[o] & (held_count[o][v] != 2'd0);
-        reading_next[o][v] = ~reset_q[o] & ((reading[o][v] & ~issue_last[o][v]) | granted_any[o][v]);
-        held_next[o][v] = reset_q[o] ? 2'd0 : held_count[o][v] + {1'b0, granted_any[o][v]} - {1'b0, answer[o][v]};
+        reading_next[o][v] = ~output_stop[o] & ((reading[o][v] & ~issue_last[o][v]) | granted_any[o][v]);
+        held_next[o][v] = output_stop[o] ? 2'd0 : held_count[o][v] + {1'b0, granted_any[o][v]} - {1'b0, answer[o][v]};
         open_next[o][v] = out_open[o][v] & ~port_reset[o] & (held_next[o][v] != 2'd2);
       end
     end

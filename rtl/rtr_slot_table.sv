@@ -7,6 +7,7 @@ module rtr_slot_table
   input  logic                  rst_n,
   input  logic [15:0]           cfg_age_interval,
   input  logic [6:0]            port_reset,
+  input  logic [6:0]            port_disabled,
 
   input  logic [6:0][1:0]       in_claim_req,
   input  logic [6:0][1:0][14:0] in_claim_sender,
@@ -270,20 +271,28 @@ module rtr_slot_table
   // Only the claim answer sees the reset at once, because an input keeps its claim
   // through a reset until answered.
   logic [6:0]      reset_q;
+  logic [6:0]      disabled_q;
+  logic [6:0]      reader_stop;
   logic [6:0][1:0] ack_q;
   logic [6:0][1:0] nack_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_q <= '0;
+      disabled_q <= '0;
       ack_q <= '0;
       nack_q <= '0;
     end else begin
       reset_q <= port_reset;
+      disabled_q <= port_disabled;
       ack_q <= out_ack;
       nack_q <= out_nack;
     end
   end
+
+  // A disabled output ends its reads at once, as a reset output does, and its readers wait for
+  // the back-off. Its answers still count, so an ACK that meets the disable frees the slot.
+  assign reader_stop = reset_q | disabled_q;
 
   // back-off counts frames in fours, age counts frames up to the interval
   assign backoff_tick = phase_hit[3] & (frame_count == 2'd3);
@@ -657,7 +666,7 @@ module rtr_slot_table
       promote[s] = writing[s] & ahead[s] & end_hit[s];
       end_good[s] = pick7(end_good_bits[is_priority(s)], writer[s]);
       writer_reset[s] = writing[s] & pick7(reset_q, writer[s]);
-      reader_reset[s] = (held[s] | owned[s]) & pick7(reset_q, reader[s]);
+      reader_reset[s] = (held[s] | owned[s]) & pick7(reader_stop, reader[s]);
       answered = pick7(answer_offered[is_priority(s)], reader[s]);
       answer_hit[s] = held[s] & ~second[s] & answered;
       ack_hit[s] = answer_hit[s] & pick7(ack_offered[is_priority(s)], reader[s]);
@@ -726,7 +735,7 @@ module rtr_slot_table
     for (int p = 0; p < 7; p++) begin
       for (int b = 0; b < NBANKS; b++) begin
         word_offered[b][p] = in_word_valid[p][bank_hot[b][3]] & ~reset_q[p];
-        room[b][p] = out_word_ready[p][read_hot[b][3]] & ~reset_q[p];
+        room[b][p] = out_word_ready[p][read_hot[b][3]] & ~reader_stop[p];
       end
     end
   end
@@ -868,7 +877,7 @@ module rtr_slot_table
           read_match = (p == 6) ? (read_who[2:1] == 2'b11) : (read_who == 3'(p));
           offer_select[p][v] = write_any & write_match & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
           taken_select[b][p][v] = write_any & (write_who == 3'(p)) & ~reset_q[p] & (bank_hot[b][3] == 1'(v));
-          room_select[p][v] = read_any & read_match & ~reset_q[p] & (read_hot[b][3] == 1'(v));
+          room_select[p][v] = read_any & read_match & ~reader_stop[p] & (read_hot[b][3] == 1'(v));
         end
       end
     end
@@ -974,8 +983,8 @@ module rtr_slot_table
       for (int b = 0; b < NBANKS; b++) begin
         last_any = last_any | last_reader[b][o];
       end
-      issue_last[o][0] = last_any & ~port_vc[o] & out_word_ready[o][0] & ~reset_q[o];
-      issue_last[o][1] = last_any & port_vc[o] & out_word_ready[o][1] & ~reset_q[o];
+      issue_last[o][0] = last_any & ~port_vc[o] & out_word_ready[o][0] & ~reader_stop[o];
+      issue_last[o][1] = last_any & port_vc[o] & out_word_ready[o][1] & ~reader_stop[o];
     end
   end
 

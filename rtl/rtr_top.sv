@@ -550,6 +550,7 @@ module rtr_top #(
 
   // routing state shared by the ports
   logic [6:0]      slice_in_reset;
+  logic [6:0]      port_disabled;
   logic [6:0]      usable;
   logic [6:0]      hint_valid;
   logic [6:0][6:0] hint_best;
@@ -637,6 +638,7 @@ module rtr_top #(
       .hint_valid        (hint_valid[port]),
       .hint_best         (hint_best[port]),
       .slice_in_reset    (slice_in_reset[port]),
+      .port_disabled     (port_disabled[port]),
       .ev_pkt_in         (ev_pkt_in[port]),
       .ev_nack_sent      (ev_nack_sent[port]),
       .ev_crc_err        (ev_crc_err[port]),
@@ -647,7 +649,10 @@ module rtr_top #(
   end
 
   // local port
+  // a disabled local port reads its packets to the end and drops the words itself, so the buffer
+  // does not end its reads
   assign slice_in_reset[6] = cfg_port_reset[6];
+  assign port_disabled[6] = 1'b0;
 
   rtr_local_port u_local_port (
     .clk             (core_clk),
@@ -712,6 +717,7 @@ module rtr_top #(
     .rst_n            (buffer_rst_n),
     .cfg_age_interval (cfg_age_interval),
     .port_reset       (slice_in_reset),
+    .port_disabled    (port_disabled),
     .in_claim_req     (in_claim_req),
     .in_claim_sender  (in_claim_sender),
     .in_claim_dest    (in_claim_dest),

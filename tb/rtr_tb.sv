@@ -1266,6 +1266,125 @@ module rtr_tb;
     clock_loss_after_port_reset();
   endtask
 
+  // flits as the fabric output pins carry them, kept only while a test watches
+  bit watch_flits = 1'b0;
+  logic [17:0] flits_seen[6][$];
+
+  for (genvar p = 0; p < 6; p++) begin : flit_watch
+    always @(posedge clk_out[p])
+      if (watch_flits && tx_valid[p])
+        flits_seen[p].push_back({tx_last[p], tx_prio[p], tx_data[p]});
+  end
+
+  function automatic int flits_of(input int port, input int vc);
+    int count;
+    count = 0;
+    foreach (flits_seen[port][i])
+      count += int'(flits_seen[port][i][16] == vc[0]);
+    return count;
+  endfunction
+
+  // the neighbour's flit watchdog closes a copy that a disable cut short
+  task automatic close_cut_copy(input int port);
+    for (int v = 0; v < 2; v++)
+      case (port)
+        0: begin
+          link[0].u_model.rx_words[v].delete();
+          link[0].u_model.rx_half[v] = 1'b0;
+          link[0].u_model.rx_seq_known[v] = 1'b0;
+        end
+        1: begin
+          link[1].u_model.rx_words[v].delete();
+          link[1].u_model.rx_half[v] = 1'b0;
+          link[1].u_model.rx_seq_known[v] = 1'b0;
+        end
+        2: begin
+          link[2].u_model.rx_words[v].delete();
+          link[2].u_model.rx_half[v] = 1'b0;
+          link[2].u_model.rx_seq_known[v] = 1'b0;
+        end
+        3: begin
+          link[3].u_model.rx_words[v].delete();
+          link[3].u_model.rx_half[v] = 1'b0;
+          link[3].u_model.rx_seq_known[v] = 1'b0;
+        end
+        4: begin
+          link[4].u_model.rx_words[v].delete();
+          link[4].u_model.rx_half[v] = 1'b0;
+          link[4].u_model.rx_seq_known[v] = 1'b0;
+        end
+        default: begin
+          link[5].u_model.rx_words[v].delete();
+          link[5].u_model.rx_half[v] = 1'b0;
+          link[5].u_model.rx_seq_known[v] = 1'b0;
+        end
+      endcase
+  endtask
+
+  // The output is disabled while it sends the packet, or about when the packet is granted to it, and enabled
+  // again after off_cycles. The first flit that it sends after the enable must start word 0 of a replay, and
+  // the packet is delivered once.
+  task automatic disable_output(input int source, input int port, input bench_packet packet, input int start_words,
+                                input real delay_ns, input int off_cycles, output int words_before);
+    int waited;
+    watch_flits = 1'b1;
+    flits_seen[port].delete();
+    send(source, packet);
+    if (start_words > 0)
+      for (waited = 0; waited < 600 && flits_of(port, packet.vc) < 2 * start_words; waited++)
+        @(posedge core_clk);
+    else
+      while (records[packet.tag].copies == 0)
+        @(posedge core_clk);
+    #(delay_ns);
+    set_port_ctrl(32'h0000_007F & ~(32'h1 << port));
+    wait_cycles(off_cycles);
+    words_before = flits_of(port, packet.vc) / 2;
+    close_cut_copy(port);
+    flits_seen[port].delete();
+    set_port_ctrl(32'h0000_007F);
+    for (waited = 0; waited < 2000 && records[packet.tag].delivered == 0; waited += 8)
+      wait_cycles(8);
+    if (flits_seen[port].size() > 0 && flits_seen[port][0] != {1'b0, 1'(packet.vc), packet.words[0][15:0]})
+      fail($sformatf("disable_cut: output %0d sent flit %h (prio %0d) first after its enable, not word 0 of packet %0d, so the read cut by the disable went on",
+                     port, flits_seen[port][0][15:0], flits_seen[port][0][16], packet.tag));
+    if (records[packet.tag].delivered != 1)
+      fail($sformatf("disable_cut: packet %0d through output %0d, disabled after %0d words, was delivered %0d times",
+                     packet.tag, port, words_before, records[packet.tag].delivered));
+    watch_flits = 1'b0;
+  endtask
+
+  // Clearing the enable bit of an output ends the read of its packet, both when words have left and when
+  // the grant meets the disable. The delay of the disable after the first flit of the packet grows in steps
+  // that are finer than the bank schedule, so that one step lands in the cycle of the grant.
+  task automatic test_disable_cut();
+    bench_packet packet;
+    int words;
+    int held;
+
+    apb_write(REG_WDOG_FLIT, 32'd64);
+    for (int round = 0; round < 2; round++) begin
+      int port;
+      port = round == 0 ? 1 : 4;
+      packet = packet_to(round, node_beyond(port, 2), 40);
+      disable_output((port + 3) % 6, port, packet, 8, 0.0, 150 + 50 * round, words);
+      if (words < 5 || words > 25)
+        fail($sformatf("disable_cut: output %0d was disabled after %0d words of packet %0d, expected 5 to 25", port, words, packet.tag));
+      drain(2000, "disable_cut, words sent");
+    end
+
+    held = 0;
+    for (int step = 8; step < 24; step++) begin
+      packet = packet_to(0, node_beyond(1, 2), 8);
+      disable_output(4, 1, packet, 0, 2.3 * step, 160, words);
+      held += int'(words == 0 && records[packet.tag].exit_port == 1);
+      drain(2000, "disable_cut, grant in the disable");
+    end
+    if (held == 0)
+      fail("disable_cut: no packet routed to output 1 waited over its disable, so the disable never met the grant");
+    apb_write(REG_WDOG_FLIT, 32'd256);
+  endtask
+
   // links 3 and 4 leave one port reset with their clocks stopped, so both watchdogs start in the same cycle
   // and mark both links in the same cycle. the interval grows by one cycle a round, which moves the marks
   // across the sampling points of the status reads
@@ -2109,6 +2228,7 @@ module rtr_tb;
       "apb_reset": test_apb_reset();
       "link_fairness": test_link_fairness();
       "routing": test_routing();
+      "disable_cut": test_disable_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

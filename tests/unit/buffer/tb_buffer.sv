@@ -55,6 +55,7 @@ module tb_buffer #(
     .rst_n(rst_n),
     .cfg_age_interval(cfg_age_interval),
     .port_reset(port_reset),
+    .port_disabled(7'h00),
     .frame_phase(frame_phase),
     .in_claim_req(in_claim_req),
     .in_claim_sender(in_claim_sender),

@@ -175,6 +175,7 @@ module tb_node #(
     .hint_valid        (hint_valid),
     .hint_best         (hint_best),
     .slice_in_reset    (slice_in_reset),
+    .port_disabled     (),
     .ev_pkt_in         (ev_pkt_in),
     .ev_nack_sent      (ev_nack_sent),
     .ev_crc_err        (ev_crc_err),

@@ -330,6 +330,7 @@ module rtr_link_tx #(
   for (genvar v = 0; v < 2; v++) begin : head
 
     logic [31:0] header;
+    logic [31:0] crc_sent;
 
     assign head_entry[v] = egress[v][read_ptr[v][1:0]];
 
@@ -350,8 +351,11 @@ module rtr_link_tx #(
       end
     end
 
+    // a bad copy that ends at word 0 has sent no word, so its crc is the initial value rather than
+    // the channel's register, which still holds the packet before
+    assign crc_sent = head_entry[v][E_FIRST] ? 32'hFFFF_FFFF : crc_value[v];
     assign head_word[v] = !head_entry[v][E_LAST] ? header
-                          : head_entry[v][E_BAD] ? crc_value[v] : ~crc_value[v];
+                          : head_entry[v][E_BAD] ? crc_sent : ~crc_sent;
 
   end
 

@@ -299,6 +299,14 @@ package rtr_bench_scoreboard_pkg;
       if (trace)
         note($sformatf("output %0d delivers packet %0d, %0d words, good %0d, acked %0d", port, tag, words.size(), good, acked));
       if (tag < 0 || !records.exists(tag)) begin
+        // a bad copy that ends before word 2 carries no tag, and only its crc word can be checked
+        if (!good && words.size() < 3) begin
+          bad_delivered[port]++;
+          if (port != LOCAL && !through_wire && words[last] != ~crc32(words, last))
+            fail($sformatf("output %0d: bad copy of %0d words ends with %h, not the inverted crc %h", port, words.size(),
+                           words[last], ~crc32(words, last)));
+          return;
+        end
         fail($sformatf("output %0d delivered an unknown packet of %0d words, word 2 %h", port, words.size(),
                        words.size() > 2 ? words[2] : 32'h0));
         return;

@@ -623,7 +623,11 @@ module rtr_link_model
         word = {peer_data, rx_low[v]};
         rx_half[v] = 1'b0;
         rx_words[v].push_back(word);
-        if (rx_words[v].size() == 1) begin
+        if (rx_words[v].size() == 1 && peer_last) begin
+          // a bad copy of word 0 alone sends its crc word in place of word 0
+          rx_seq_next[v] = ~rx_seq_next[v];
+          rx_policy[v] = POLICY_NORMAL;
+        end else if (rx_words[v].size() == 1) begin
           if (word[15] != v[0])
             fail($sformatf("output %0d: priority bit %0d on channel %0d", PORT, word[15], v));
           if (rx_seq_known[v] && word[31] != rx_seq_next[v])

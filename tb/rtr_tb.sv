@@ -1385,6 +1385,58 @@ module rtr_tb;
     apb_write(REG_WDOG_FLIT, 32'd256);
   endtask
 
+  // A port reset of input source lands about when word 0 of packet has been written and its slot granted to
+  // output port, so the slot can end bad holding one word. A copy of that word alone is its crc word, the
+  // inverted crc of no words, 0xFFFFFFFF.
+  task automatic bad_copy_round(input int source, input int port, input int vc, input real delay_ns,
+                                inout int short_copies);
+    bench_packet packet;
+    logic [31:0] word;
+    packet = packet_to(vc, node_beyond(port, 2), 24);
+    watch_flits = 1'b1;
+    flits_seen[port].delete();
+    send(source, packet);
+    while (records[packet.tag].copies == 0)
+      @(posedge core_clk);
+    #(delay_ns);
+    records[packet.tag].may_cut = 1;
+    records[packet.tag].may_duplicate = 1;
+    expect_silence[source] = 1'b1;
+    set_port_ctrl(32'h0000_007F | (32'h100 << source));
+    resync_request[source] = 1'b1;
+    wait_cycles(40);
+    set_port_ctrl(32'h0000_007F);
+    drain(3000, "bad_copy_crc");
+    expect_silence[source] = 1'b0;
+    watch_flits = 1'b0;
+    if (flits_seen[port].size() < 2 || !flits_seen[port][1][17])
+      return;
+    short_copies++;
+    word = {flits_seen[port][1][15:0], flits_seen[port][0][15:0]};
+    if (word != 32'hFFFF_FFFF)
+      fail($sformatf("bad_copy_crc: output %0d sent a bad copy of word 0 alone on channel %0d with crc word %h, expected FFFFFFFF, the inverted crc of no words",
+                     port, vc, word));
+  endtask
+
+  // a packet on the same output and channel first leaves its crc state behind
+  task automatic test_bad_copy_crc();
+    int short_copies;
+    apb_write(REG_WDOG_FLIT, 32'd64);
+    sender_timeout_cycles[3] = 150;
+    for (int vc = 0; vc < 2; vc++) begin
+      send(5, packet_to(vc, node_beyond(1, 2), 16));
+      drain(1000, "bad_copy_crc, packet before");
+      short_copies = 0;
+      for (int step = 0; step < 6; step++)
+        bad_copy_round(3, 1, vc, 18.4 + 4.6 * step, short_copies);
+      note($sformatf("bad_copy_crc: %0d of 6 port resets of input 3 left a copy of one word on output 1, channel %0d", short_copies, vc));
+      if (short_copies == 0)
+        fail($sformatf("bad_copy_crc: no port reset of input 3 left a copy of one word on output 1, channel %0d", vc));
+    end
+    sender_timeout_cycles[3] = 600;
+    apb_write(REG_WDOG_FLIT, 32'd256);
+  endtask
+
   // links 3 and 4 leave one port reset with their clocks stopped, so both watchdogs start in the same cycle
   // and mark both links in the same cycle. the interval grows by one cycle a round, which moves the marks
   // across the sampling points of the status reads
@@ -2229,6 +2281,7 @@ module rtr_tb;
       "link_fairness": test_link_fairness();
       "routing": test_routing();
       "disable_cut": test_disable_cut();
+      "bad_copy_crc": test_bad_copy_crc();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

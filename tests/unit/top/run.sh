@@ -16,6 +16,7 @@ read -r -a sizes <<< "${RTR_UNIT_SLOTS:-32 40 48}"
 # tests of rtr_top's port rules that sign-off's bench list (design.json) has no room for
 TESTS=(
   disable_cut
+  bad_copy_crc
 )
 if [ $# -gt 0 ]; then TESTS=("$@"); fi
 if [ ${#TESTS[@]} -eq 0 ]; then

@@ -141,7 +141,7 @@ module rtr_output_allocator
     end
   end
 
-  // the slot table drops the reads and held copies of a disabled output as of a reset one
+  // the slot table ends the reads and held copies of a disabled output as it does for a reset one
   assign output_stop = reset_q | disabled_q;
 
   // An output channel is free once the last word of its packet has been issued

@@ -72,6 +72,7 @@ module rtr_fabric_port #(
   output logic             hint_valid,
   output logic [6:0]       hint_best,
   output logic             slice_in_reset,
+  output logic             port_disabled,
 
   output logic             ev_pkt_in,
   output logic             ev_nack_sent,
@@ -254,6 +255,7 @@ module rtr_fabric_port #(
 
   assign flush_next = !running_synced;
   assign slice_in_reset = !slice_running;
+  assign port_disabled = !enabled;
 
   // the slice clears in the cycle after reset_request_n falls, long before flush_next rises, so the outputs
   // to the buffer are held idle from the request on. the delayed copy covers a request of a single cycle

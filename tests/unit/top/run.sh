@@ -20,6 +20,8 @@ TESTS=(
   local_reset_end
   route_after_core_reset
   owner_reset_grant
+  disable_cut
+  bad_copy_crc
 )
 if [ $# -gt 0 ]; then TESTS=("$@"); fi
 if [ ${#TESTS[@]} -eq 0 ]; then

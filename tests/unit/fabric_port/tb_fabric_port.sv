@@ -53,6 +53,8 @@ module tb_fabric_port;
   logic [15:0] inject_data = '0;
   logic        inject_last = 1'b0;
   logic        inject_prio = 1'b0;
+  bit          hold_request_to_a;
+  logic        a_rx_arb;
 
   always_comb begin
     if (inject_drive) begin
@@ -79,6 +81,7 @@ module tb_fabric_port;
   end
 
   assign a_rx_clk = b_clk_out && !stop_clock_to_a;
+  assign a_rx_arb = b_tx_arb || hold_request_to_a;
 
   tb_node #(.PORT(0)) a (
     .core_clk    (clk_a),
@@ -90,7 +93,7 @@ module tb_fabric_port;
     .rx_valid    (bus_valid && !a_tx_oe),
     .rx_last     (bus_last),
     .rx_prio     (bus_prio),
-    .rx_arb      (b_tx_arb),
+    .rx_arb      (a_rx_arb),
     .rx_ack      ((b_tx_ack && !mask_answers_to_a) || inject_ack),
     .rx_nack     (b_tx_nack && !mask_answers_to_a),
     .rx_ackvc    (inject_ack ? inject_vc : b_tx_ackvc),
@@ -366,6 +369,56 @@ module tb_fabric_port;
     end
   end
 
+  // first GRANT of a after the end of its reset, with the longest REQUEST low and the last valid flit at
+  // its pins before it
+  localparam longint TX_PERIOD = 15000;
+
+  bit     grant_armed;
+  longint owner_release;
+  longint request_low_from;
+  longint request_low_longest;
+  longint flit_at;
+  longint grant_at;
+  longint grant_low;
+  longint grant_quiet;
+
+  always @(a_rx_arb) begin
+    if (!a_rx_arb) begin
+      request_low_from = $time;
+    end else if (grant_armed && $time - low_start() > request_low_longest) begin
+      request_low_longest = $time - low_start();
+    end
+  end
+
+  always @(posedge a_rx_clk) begin
+    if (bus_valid && !a_tx_oe) begin
+      flit_at = $time;
+    end
+  end
+
+  always @(posedge a_tx_arb) begin
+    if (grant_armed) begin
+      grant_armed = 0;
+      grant_at = $time;
+      grant_low = request_low_longest;
+      if (!a_rx_arb && $time - low_start() > grant_low) begin
+        grant_low = $time - low_start();
+      end
+      grant_quiet = $time - (flit_at > owner_release ? flit_at : owner_release);
+    end
+  end
+
+  function automatic longint low_start();
+    return request_low_from > owner_release ? request_low_from : owner_release;
+  endfunction
+
+  function automatic void arm_grant_watch();
+    owner_release = $time;
+    request_low_longest = 0;
+    grant_at = -1;
+    grant_armed = 1;
+  endfunction
+
   // one flit driven onto the wires towards b in one tx cycle of a
   task automatic inject_flit(logic [15:0] data, logic last, logic prio);
     @(posedge a.tx_clk);
@@ -495,6 +548,62 @@ module tb_fabric_port;
   longint t1;
   longint worst;
 
+  // a reset of the owner with REQUEST held at 1 at its pins, while the requester goes on sending a
+  // 40-word packet or with no flit at all
+  task automatic owner_reset_held_request(bit core, bit sending, int length);
+    string name;
+    int    waited;
+    name = $sformatf("%s reset of %0d cycles", core ? "core" : "port", length);
+    if (sending) begin
+      name = {name, ", requester sending"};
+    end else begin
+      name = {name, ", no flit"};
+    end
+    wait_quiet(1000);
+    rx_a_before = a.stub.rx_count;
+    first_b = b.stub.next_id;
+    if (sending) begin
+      id = new_packet(1, 0, 40);
+      wait (b.stub.read_index[0] == 6);
+    end
+    hold_request_to_a = 1'b1;
+    @(posedge clk_a);
+    if (core) begin
+      rst_n_a <= 1'b0;
+    end else begin
+      port_reset_a <= 1'b1;
+    end
+    repeat (length) @(posedge clk_a);
+    if (core) begin
+      rst_n_a <= 1'b1;
+    end else begin
+      port_reset_a <= 1'b0;
+    end
+    arm_grant_watch();
+
+    waited = 0;
+    while (grant_at < 0 && waited < 1200) begin
+      @(posedge clk_a);
+      waited = waited + 1;
+    end
+    if (grant_at < 0) begin
+      $display("  %s: no GRANT within 1200 cycles", name);
+      check(0, {name, ": GRANT once 127 tx cycles passed without a flit"});
+    end else begin
+      $display("  %s: GRANT %0d tx cycles after the reset, REQUEST low %0d tx cycles and no flit for %0d before it",
+               name, (grant_at - owner_release) / TX_PERIOD, grant_low / TX_PERIOD, grant_quiet / TX_PERIOD);
+      check(grant_low >= 2 * TX_PERIOD || grant_quiet >= 127 * TX_PERIOD,
+            {name, ": no GRANT before REQUEST is 0 for two tx cycles or 127 tx cycles pass without a flit"});
+    end
+    grant_armed = 0;
+
+    hold_request_to_a = 1'b0;
+    wait_quiet(40000);
+    if (sending) begin
+      void'(check_delivery(1, rx_a_before, first_b, b.stub.next_id, {name, ": cut packet delivered on replay"}));
+    end
+  endtask
+
   initial begin
     a.wdog_flit = 16'd256;
     a.wdog_answer = 16'd1024;
@@ -507,6 +616,13 @@ module tb_fabric_port;
     inject_ack = 1'b0;
     inject_seq = 1'b0;
     inject_vc = 1'b0;
+    a.silicon_order = $test$plusargs("silicon_order");
+    b.silicon_order = a.silicon_order;
+    if (a.silicon_order) begin
+      $display("-- clock order: silicon, tx registers take the core values from before the edge");
+    end else begin
+      $display("-- clock order: divider flop, tx registers take the core values from after the edge");
+    end
     repeat (10) @(posedge clk_a);
     @(posedge clk_a);
     rst_n_a <= 1'b1;
@@ -847,6 +963,17 @@ module tb_fabric_port;
     port_reset_a <= 1'b0;
     wait_quiet(80000);
     void'(check_delivery(1, rx_a_before, first_b, b.stub.next_id, "requester traffic resumes after the owner reset"));
+
+    // first GRANT after a port or core reset of the owner, REQUEST held at 1
+    $display("-- owner grant after its reset, REQUEST held");
+    for (int length = 2; length <= 7; length++) begin
+      owner_reset_held_request(0, 1, length);
+      owner_reset_held_request(0, 0, length);
+    end
+    for (int length = 2; length <= 5; length++) begin
+      owner_reset_held_request(1, 0, length);
+      owner_reset_held_request(1, 1, length);
+    end
 
     // word 0 priority bit differs from the channel: bad, late nack, counted
     $display("-- priority bit against channel");

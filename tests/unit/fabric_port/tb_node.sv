@@ -78,14 +78,41 @@ module tb_node #(
   int               count_answer_timeout;
   int               count_fault;
 
+  logic             divided;
+  logic             rise_next;
+  logic             high_held;
+  bit               silicon_order;
+
   // divider, rising with core_clk on every other edge
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_clk <= 1'b0;
+      divided <= 1'b0;
     end else begin
-      tx_clk <= !tx_clk;
+      divided <= !divided;
     end
   end
+
+  // tx_clk from the divider's flop reaches the transmit registers after the core registers have taken the
+  // shared edge, so they see the core values from after it. in silicon order tx_clk is selected from
+  // core_clk itself, so both clocks reach their registers in the same step and every register takes the
+  // values from before the edge, as with hold met
+  always_ff @(negedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_next <= 1'b0;
+    end else begin
+      rise_next <= !divided;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_held <= 1'b0;
+    end else begin
+      high_held <= rise_next;
+    end
+  end
+
+  assign tx_clk = !silicon_order ? divided : core_clk ? rise_next : high_held;
 
   // sticky fault status as the counters keep it
   always_ff @(posedge core_clk or negedge rst_n) begin

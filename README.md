@@ -66,7 +66,13 @@ The test command, which CI runs on every landing, is:
 It runs the Python tests, the unit benches, the sign-off command's lock,
 design, bench, coverage and mutants groups, the flow through placement, the
 floorplan check and the early sign-off check on the placed database (about
-18 minutes). `make model` runs the Murphi models (about six minutes).
+18 minutes). Among the Python tests is the reset domain check
+(`scripts/check_reset_domains.py`), which fails when a register that a reset
+can clear feeds a register that the reset does not clear. Among the unit
+benches, `tests/unit/top/run.sh` runs directed tests of the port rules on the
+project's bench (`tb/rtr_tb.sv`) at 32, 40 and 48 slots, beside the twelve
+runs that sign-off's bench takes, and the fabric port bench runs once in each
+order of the shared edge of `core_clk` and `tx_clk`. `make model` runs the Murphi models (about six minutes).
 `make signoff` rebuilds the block from this checkout to GDS (about four hours
 at 12 threads, `RTR_THREADS=12`), runs the complete sign-off with `--record`,
 the project's own checks on the final layout (`make own_checks`) and writes

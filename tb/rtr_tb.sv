@@ -2865,11 +2865,26 @@ module rtr_tb;
     return node;
   endfunction
 
+  // sequence bit of the next copy that the link model on port sends on channel vc
+  function automatic bit next_sequence(input int port, input int vc);
+    case (port)
+      0: return link[0].u_model.sequence_bit[vc];
+      1: return link[1].u_model.sequence_bit[vc];
+      2: return link[2].u_model.sequence_bit[vc];
+      3: return link[3].u_model.sequence_bit[vc];
+      4: return link[4].u_model.sequence_bit[vc];
+      default: return link[5].u_model.sequence_bit[vc];
+    endcase
+  endfunction
+
   // random traffic over the wrapped surface
   task automatic test_routing();
     bench_packet packet;
     int roll;
     logic [14:0] destination;
+    bench_packet fragment;
+    bench_packet follower[6];
+    logic [31:0] eject_before;
 
     for (int p = 0; p < 7; p++)
       for (int i = 0; i < 10; i++) begin
@@ -2955,6 +2970,45 @@ module rtr_tb;
     node_y = 0;
     node_z = 0;
     radius = 5;
+
+    // packets right behind a copy of word 0 alone
+    // The copy keeps the claim of its input busy, so the next packet's word 0 waits in the elastic FIFO and
+    // its word 1 arrives ahead of the route geometry. That decision is taken from the stored header.
+    apb_read(REG_EJECT_COUNT, eject_before);
+    for (int v = 0; v < 2; v++) begin
+      // the copy carries the crc of no words (0) as word 0, so it must go with sequence bit 0
+      for (int p = 0; p < 6; p++)
+        if (next_sequence(p, v))
+          send(p, packet_to(v, node_beyond((p + 2) % 6, 2), 8));
+      drain(1000, "routing, sequence bits before copies of word 0 alone");
+
+      pause_senders(1'b1);
+      for (int p = 0; p < 6; p++) begin
+        fragment = new(new_tag());
+        fragment.vc = v;
+        fragment.words.push_back(32'h0);
+        fragment.bad_length = 1'b1;
+        send(p, fragment);
+        follower[p] = packet_to(v, node_beyond((p + 2) % 6, 2), 8, 0, 31);
+        send(p, follower[p]);
+      end
+      pause_senders(1'b0);
+      drain(2000, "routing, packets after copies of word 0 alone");
+
+      for (int p = 0; p < 6; p++) begin
+        logic [6:0] best;
+        logic [6:0] nofar;
+        bit legal;
+        int hops;
+        int exit_port;
+        route_sets(node_x, node_y, node_z, radius, follower[p].destination(), legal, hops, best, nofar);
+        exit_port = records[follower[p].tag].exit_port;
+        if (exit_port < 0 || exit_port == LOCAL || !best[exit_port])
+          fail($sformatf("routing: packet %0d with hop limit 31 behind a copy of word 0 alone on input %0d, channel %0d, left on %0d, expected its best path %b",
+                         follower[p].tag, p, v, exit_port, best));
+      end
+    end
+    apb_expect(REG_EJECT_COUNT, eject_before, 32'hFFFF, "EJECT_COUNT after packets behind copies of word 0 alone");
     apb_expect(REG_EJECT_COUNT, exceptions, 32'hFFFF, "EJECT_COUNT against the exceptions seen");
   endtask
 

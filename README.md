@@ -102,6 +102,6 @@ global routing and part of detailed routing.
 | Own checks `hold_typical`, `clock_tree` | not yet read on a final layout of the current flow |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout; release 1.0 waits on SIGNOFF PASS and is not made |
 | Reset crossings inside a fabric port | the registers that a port keeps through its reset take the slice's state in their next-state terms, so the slice's asynchronous clear, which follows the core edge at which `reset_request_n` falls, reaches them inside that cycle. The outputs to the buffer are forced idle from that edge (`idle_next`), the other kept registers are not, and sign-off's timing does not follow clear arcs. `scripts/check_reset_domains.py` allows these paths by name ("port registers", 342 source registers) and holds the rule on every register outside the ports |
-| Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
+| Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
 | Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside |
 | Mutants in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014), and again in one CI dry run of run 020 (the write port of `g_fabric[1]`'s flit fifo missing, so the bench failed with no mutant on); 23 reads of the same RTL by hand, two runs of the group and the next CI dry run kept it. A CI run can fail this way |

@@ -44,6 +44,7 @@ through a pass.
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 019, pass `p10` (`e1b0ed0`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |
+| Starting utilization | 56% (the floorplan check allows 2 points) | 58.2% (1,696,876 um2 of cells at the floorplan, registers at scan size); 58.0% at `f0c4188` before the port rules were mended | CI dry run of `7fae244` (open, `check_floorplan/utilization` in `signoff/pending`) |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,615 own cells | floorplan check, CI dry run of `564bbdd` |
 | Setup, routed, sign-off | no negative slack | -1.764 ns (func, slow corner; 1,859 of 34,487 endpoints); -0.254 ns in the flow's view on global routing parasitics, which read 0.53 ns optimistic at the median endpoint (fitted parasitics since `564bbdd`); shift: -3.713 ns on the `loc_in_prio` to `loc_in_ready` path (bound corrected in `b203482`) | run 019, pass `p10` (`e1b0ed0`) (open) |
 | Hold, routed, sign-off | no negative slack | -0.026 ns fast and typical, -0.004 ns slow, a bank's read enable into its SRAM | run 019, pass `p10` (`e1b0ed0`) (open) |

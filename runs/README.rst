@@ -162,6 +162,14 @@ the eight SRAMs (770,133 um2).
      - none
      - 4,049 after five iterations of detailed routing (not ended)
      - not read
+   * - 021-port-rules
+     - pass ``p13`` (clean clone of ``f0c4188``, 8 threads) to a final layout and sign-off (DRC not ended when recorded); passes ``p14`` (``0126df8``, stopped at placement) and ``p14b`` (``c7f7251``, from ``p14``'s global placement, 6 threads) of the mended port rules, in detailed routing when recorded
+     - ``p13``: -0.277 (placed); -0.285 (tree); -0.354 (global routing); -1.241 (sign-off, extracted). ``p14b``: -0.472 (placed); -0.696 (global routing)
+     - ``p13``: -95.2 (placed); -105.7 (tree); -134.7 (global routing); -251.8 (sign-off). ``p14b``: -110.3 (placed); -226.7 (global routing)
+     - ``p13``: -0.036 (fast corner, global routing, after its session); -0.066 (sign-off). ``p14b``: +0.051 (global routing)
+     - none
+     - ``p13``: 1,059 after nine iterations, 1,710 after the antenna round; sign-off 185 shorts
+     - not read
 
 History
 -------

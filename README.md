@@ -7,9 +7,9 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-<img src="runs/019-final-layout.png" alt="Final layout of pass p10 of run 019, standard cells grey, SRAMs green, routing violations red" width="320">
+<img src="runs/021-final-p13.png" alt="Final layout of pass p13 of run 021, standard cells grey, SRAMs green, routing violations red" width="320">
 
-Final layout of pass `p10` (run 019): standard cells grey, the eight SRAMs
+Final layout of pass `p13` (run 021): standard cells grey, the eight SRAMs
 green, routing violations left red.
 
 The function is given in the [specification](doc/specification.rst), the ports
@@ -31,32 +31,42 @@ channel mouth fix of `a847d7e` through global routing without overflow (setup
 the ratio, the densest channel mouth at 51.4% cell area after global routing,
 where pass `p11` had 85.5% after the repair at placement) and was still in detailed routing when the run was recorded, so it has
 no sign-off yet ([runs/020-channel-mouths.rst](runs/020-channel-mouths.rst)).
-The repair of slew after the clock gate split (`a328c27`) has not yet been
-through a pass.
+Run 021's pass `p13` (`make signoff` on a clean clone of `f0c4188`, 8
+threads) took that flow, with the slew repair after the clock gate split
+(`a328c27`), to a final layout: detailed routing ended its nine iterations at
+1,059 violations and the antenna round after it left 1,710, all at the west
+edge of the SRAM column between y 200 and 1,400 um. Its sign-off read setup
+-1.241 ns, hold misses up to 0.066 ns, 185 routing shorts, 39 LVS shorts, 9
+antenna nets, 32 clock pins over the slew limit and 9 electrical pins, and
+passed the other groups that had ended when the run was recorded (DRC had not)
+([runs/021-port-rules.rst](runs/021-port-rules.rst)). The RTL since then
+mends nine port rules, each with a directed test, and has no final layout
+yet: pass `p14b` (clean clone of `c7f7251`, 6 threads) was in detailed
+routing when the run was recorded.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | run 019, pass `p10` (`e1b0ed0`) |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | run 019, pass `p10` (`e1b0ed0`) |
-| Bench, twelve runs | all pass | 12 of 12 on the RTL; every run passes on the final netlist (`gatesim`) | run 019, pass `p10` (`e1b0ed0`) |
-| Line and branch coverage | 90% each | pass (`coverage`) | run 019, pass `p10` (`e1b0ed0`) |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst) | run 018, pass `p9` (`9f60fa0`) |
-| Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 019, pass `p10` (`e1b0ed0`) |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `de16b88` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.95 | CI dry run of `de16b88` |
+| Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `de16b88`); every run passes on the final netlist (`gatesim`) | run 021, pass `p13` (`f0c4188`) |
+| Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `de16b88` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst) | CI dry run of `de16b88` |
+| Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 021, pass `p13` (`f0c4188`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |
 | Starting utilization | 56% (the floorplan check allows 2 points) | 58.2% (1,696,876 um2 of cells at the floorplan, registers at scan size); 58.0% at `f0c4188` before the port rules were mended | CI dry run of `7fae244` (open, `check_floorplan/utilization` in `signoff/pending`) |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,615 own cells | floorplan check, CI dry run of `564bbdd` |
-| Setup, routed, sign-off | no negative slack | -1.764 ns (func, slow corner; 1,859 of 34,487 endpoints); -0.254 ns in the flow's view on global routing parasitics, which read 0.53 ns optimistic at the median endpoint (fitted parasitics since `564bbdd`); shift: -3.713 ns on the `loc_in_prio` to `loc_in_ready` path (bound corrected in `b203482`) | run 019, pass `p10` (`e1b0ed0`) (open) |
-| Hold, routed, sign-off | no negative slack | -0.026 ns fast and typical, -0.004 ns slow, a bank's read enable into its SRAM | run 019, pass `p10` (`e1b0ed0`) (open) |
-| Clock insertion and skew | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns; port registers within 0.5 ns of the mean | port skew passes (`clocks`); clock slew at the typical corner up to 203.7 ps against 150 on 3,108 pins (`5917ebf`: none over on trial `t4`'s tree) | run 019, pass `p10` (`e1b0ed0`) (open) |
-| Slew, capacitance, fanout | within the libraries' limits | 13 slew, 13 capacitance and 6 fanout pins over at the slow corner (SRAM data pins; the six `rx_clk` roots, split since `ecef9b0`) | run 019, pass `p10` (`e1b0ed0`) (open) |
+| Setup, routed, sign-off | no negative slack | -1.241 ns (func, slow corner; 1,076 of 35,485 endpoints, slot table `reset_q[1]` to `ev_eject`); the mended RTL (`p14b`, `c7f7251`) read -0.696 ns after global routing's repair | run 021, pass `p13` (`f0c4188`) (open) |
+| Hold, routed, sign-off | no negative slack | func -0.066 ns fast, -0.016 ns typical; shift -0.044 ns fast, -0.025 ns typical (scan inputs, `fab5_rx_ack`) | run 021, pass `p13` (`f0c4188`) (open) |
+| Clock insertion and skew | core_clk and tx_clk 2.7 ns, each rx_clk 1.5 ns; port registers within 0.5 ns of the mean | port skew passes (`clocks`); clock slew at the typical corner up to 240.0 ps against 150 on 32 of 15,594 pins | run 021, pass `p13` (`f0c4188`) (open) |
+| Slew, capacitance, fanout | within the libraries' limits | 4 slew pins (SRAM `B_ADDR`) and 5 capacitance pins (SRAM `B_DOUT`) at the slow corner, no fanout pin | run 021, pass `p13` (`f0c4188`) (open) |
 | Hold cells, both modes | at most 8% of standard-cell area | 0.566% with the scan-input buffers (trial `h3`, global routing) | run 018, `e526d82` |
-| Static IR drop | 2% per rail | VDD 0.13%, VSS 0.27% (`ir`) | run 019, pass `p10` (`e1b0ed0`) |
+| Static IR drop | 2% per rail | VDD 0.13%, VSS 0.18% (`ir`) | run 021, pass `p13` (`f0c4188`) |
 | Power | reported | 138.9 mW from the workload's activity (`power`) | run 019, pass `p10` (`e1b0ed0`) |
-| Global routing | no overflow | none (Metal2 71.85% of its allowed tracks) | run 019, pass `p10` (`e1b0ed0`) |
-| Detailed routing | no violation | 3,867 after nine iterations, 6,709 after the antenna round; sign-off reads 820 shorts, nearly all at the channel mouths | run 019, pass `p10` (`e1b0ed0`) (open) |
-| Antennas | none | 9 nets over the ratio of 200 | run 019, pass `p10` (`e1b0ed0`) (open) |
-| DRC and LVS | clean | LVS: 60 shorts between nets, among them both supplies with switch and bank nets at the channel mouths; DRC: had not ended when run 019 was recorded (run 017, `p6`: 811 results, mostly M2.b) | run 019, pass `p10` (`e1b0ed0`) (open) |
+| Global routing | no overflow | none (Metal2 72.91% of its allowed tracks; `p14b`: 72.58%) | run 021, pass `p13` (`f0c4188`) |
+| Detailed routing | no violation | 1,059 after nine iterations, 1,710 after the antenna round, all at the west edge of the SRAM column; sign-off reads 185 shorts | run 021, pass `p13` (`f0c4188`) (open) |
+| Antennas | none | 9 nets over the ratio of 200 | run 021, pass `p13` (`f0c4188`) (open) |
+| DRC and LVS | clean | LVS: 39 shorts at the channel mouths, among them both supplies with entry switch nets; DRC: had not ended when run 021 was recorded (run 017, `p6`: 811 results, mostly M2.b) | run 021, pass `p13` (`f0c4188`) (open) |
 
 ## Tests
 
@@ -92,15 +102,15 @@ machine image lacks.
 ## Open items
 
 Every miss stands in [`signoff/pending`](signoff/pending) with its figure and
-cause; the latest sign-off figures are those of run 019, and run 020 reached
-global routing and part of detailed routing.
+cause; the latest sign-off figures are those of run 021's pass `p13`, whose
+RTL (`f0c4188`) precedes the mended port rules.
 
 | Item | State |
 |---|---|
-| Detailed routing, DRC, LVS | run 019: 3,867 violations after nine iterations, 6,709 after the antenna round, nearly all at the channel mouths (4,291 at the mouth of channel 2), where the repair at placement had packed wire buffers of other channels' nets (85.5% cell area in `p11`); `a847d7e` moves them out (44.1% after the repair, 51.4% after global routing in `p12`); `p12`'s detailed routing read 58,662, 23,523, 23,139, 6,377 and 4,049 violations after its first five iterations (`p10`: 59,282, 27,146, 25,076, 8,871, 6,845) and had not ended when run 020 was recorded |
-| Setup and hold (`rtr:slack`) | setup -1.764 ns on the final routes of run 019; run 020 (`p12`, parasitics fitted to sign-off): -0.579 ns after global routing's repair, in the slot table's age eject logic (`slot_best` to `fault`, about 25 cells in one cycle), and the fast hold session after global routing left -0.131 ns on a path it holds for setup; no ECO stage runs while routing leaves violations |
-| Clocks, electrical, antenna | run 019: clock slew 204 ps at the typical corner (fixed at the tree by `5917ebf`), 32 electrical pins at the slow corner, 9 antenna nets. Run 020: buffers that the repair put at SRAM data pins stay in their channel (`a847d7e`; no `B_DOUT` pin over 314 um from its load in `p12`, against 704 um in `p11`), three antenna rounds on the global routes left no net over the ratio, and the clock gate copies' enable nets are repaired for slew after the split (`a328c27`, not yet in a pass); none of these read at sign-off yet |
-| Own checks `hold_typical`, `clock_tree` | not yet read on a final layout of the current flow |
+| Detailed routing, DRC, LVS | run 021 (`p13`, `f0c4188`): 1,059 violations after nine iterations, 1,710 after the antenna round (216 diodes, which the incremental routing does not absorb, as in run 019: 3,867 to 6,709), all at the west edge of the SRAM column between y 200 and 1,400 um where the switches meet the pin channels; sign-off reads 185 shorts, LVS 39 shorts; the DRC deck had not ended when the run was recorded |
+| Setup and hold (`rtr:slack`) | run 021 (`p13`): setup -1.241 ns at sign-off (slot table, `reset_q[1]` to `ev_eject`, 1,076 endpoints), -0.354 ns in the flow's view after global routing; hold misses of up to 0.066 ns on scan inputs and `fab5_rx_ack`. The mended RTL (`p14b`) read -0.472 ns after the repair at placement and -0.696 ns after global routing's repair; no ECO stage runs while routing leaves violations |
+| Clocks, electrical, antenna | run 021 (`p13`): clock slew up to 240.0 ps at the typical corner on 32 of 15,594 clock pins (run 019: 3,108), 4 slew and 5 capacitance pins at SRAM address and data pins (run 019: 32 electrical pins), 9 antenna nets after the round on the detailed routes |
+| Own checks `hold_typical`, `clock_tree` | not yet read on a final layout of the current flow; `p13`'s own checks had not run when run 021 was recorded |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout; release 1.0 waits on SIGNOFF PASS and is not made |
 | Reset crossings inside a fabric port | the registers that a port keeps through its reset take the slice's state in their next-state terms, so the slice's asynchronous clear, which follows the core edge at which `reset_request_n` falls, reaches them inside that cycle. The outputs to the buffer are forced idle from that edge (`idle_next`), the other kept registers are not, and sign-off's timing does not follow clear arcs. `scripts/check_reset_domains.py` allows these paths by name ("port registers", 342 source registers) and holds the rule on every register outside the ports |
 | Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |

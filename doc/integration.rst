@@ -7,8 +7,8 @@ the functional and shift modes. Its function is given in the Kazanlak-RTR
 specification and its ports and registers in the Kazanlak-RTR interface. The
 chip is integrated from this page and the pin order page alone.
 
-The block is not signed off. The static drop below comes from run 019's final
-layout (pass ``p10``); the other figures of a final layout below come from run
+The block is not signed off. The static drop below comes from run 021's final
+layout (pass ``p13``); the other figures of a final layout below come from run
 010, made by a flow that has changed since. Section Sign-off state lists what
 was checked.
 
@@ -91,13 +91,13 @@ may use only the part of the 24 mV per rail that the block leaves.
      - Measured
    * - block, feed points to cells
      - 24 mV
-     - VDD 1.56 mV (0.13%), VSS 3.20 mV (0.27%): sign-off's ``ir`` on run
-       019's pass ``p10``, with the workload's activity and ideal supplies over
+     - VDD 1.56 mV (0.13%), VSS 2.18 mV (0.18%): sign-off's ``ir`` on run
+       021's pass ``p13``, with the workload's activity and ideal supplies over
        the whole TopMetal1 pin shapes, not at the TopMetal2 crossings that
        this page states; the figure at the crossings is not computed yet
    * - chip, pads to feed points
      - 24 mV less the block's drop
-     - about 22.4 mV on VDD and 20.8 mV on VSS from the figures above, to be
+     - about 22.4 mV on VDD and 21.8 mV on VSS from the figures above, to be
        confirmed at the crossings
 
 Until the block's drop is measured, the chip's share cannot be stated, and
@@ -474,16 +474,16 @@ margin nor the transmit arcs have been seen against the real design.
 Sign-off state
 --------------
 
-The block is not signed off. The latest sign-off, run 019's pass ``p10``
-(clean clone of ``e1b0ed0``), leaves open: detailed routing at the SRAM pin
-channel mouths (6,709 router violations, LVS 60 shorts), setup by 1.764 ns,
-hold by 0.026 ns on one SRAM read enable, clock slew at the typical corner,
-electrical pins at the SRAM data pins, and antennas (9 nets). Its
-equivalence, crossing, ``sdc``, gate-level simulation, power and static drop
-checks passed. Every miss stands in ``signoff/pending`` with its figure
-(runs/019-parasitics-pass.rst). Run 020's pass ``p12`` took the fixes of the
-channel mouths and the SRAM data pins into detailed routing, which had not
-ended when it was recorded; it has no sign-off (runs/020-channel-mouths.rst).
+The block is not signed off. The latest sign-off, run 021's pass ``p13``
+(clean clone of ``f0c4188``), leaves open: detailed routing at the west edge
+of the SRAM column (1,710 router violations, 185 shorts at sign-off, LVS 39
+shorts), setup by 1.241 ns, hold by up to 0.066 ns on scan inputs and
+``fab5_rx_ack``, clock slew at the typical corner on 32 pins, 9 electrical
+pins at the SRAM address and data pins, and antennas (9 nets); its DRC deck
+had not ended when the run was recorded. Its equivalence, crossing, ``sdc``,
+gate-level simulation, power and static drop checks passed. Every miss stands
+in ``signoff/pending`` with its figure (runs/021-port-rules.rst). The RTL
+after ``f0c4188`` mends nine port rules and has no final layout yet.
 
 .. list-table:: State of the hand-off
    :header-rows: 1

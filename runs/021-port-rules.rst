@@ -79,7 +79,7 @@ Stages
      - -0.472 / -110.3
    * - cells moved after that repair: off the SRAMs, out of channels, out of mouths
      - not read
-     - 55, 14, 48
+     - 546, 140, 303
      - 492, 145, 282
    * - tree: setup after its repair (ns)
      - -1.414 / -156.1
@@ -118,15 +118,14 @@ Placement of the mended RTL
 ---------------------------
 
 ``p14b``'s repair at placement ends 0.2 ns worse than ``p13``'s, in the slot
-table (``answer_ok``, ``exception``, ``route_valid``), and the moves after it
-are ten times as many: 492 cells off the SRAMs where ``p13`` had 55. The moves
-take cells away from where the repair put them, and the check at placement
-then reads -1.432 ns of recovery at the exit switch's reset pins (a chain of
-``sg13g2_buf_1`` fanout buffers with slews up to 1.7 ns) and -1.13 ns at the
-local port's ``loc_out_data`` registers, where ``p13`` read +0.050 ns. The tree
-step's slew repair takes most of this back. Why global placement of the
-mended netlist puts so many more cells over the SRAMs was not found in this
-run.
+table (``answer_ok``, ``exception``, ``route_valid``). The moves after the
+repair are about as many as in ``p13`` (492 cells off the SRAMs against 546),
+yet the check at placement reads -1.432 ns of recovery at the exit switch's
+reset pins (a chain of ``sg13g2_buf_1`` fanout buffers with slews up to
+1.7 ns) and -1.13 ns at the local port's ``loc_out_data`` registers, where
+``p13`` read +0.050 ns. The tree step's slew repair takes most of this back.
+Why the repair at placement left those buffer chains on the mended netlist was
+not found in this run.
 
 Antenna round after detailed routing
 ------------------------------------
@@ -204,5 +203,5 @@ Not run or not read
   has no row of ``p13``.
 * ``p14b`` was in detailed routing when the run was recorded; the mended RTL
   has no final layout and no sign-off.
-* The cause of the many cells over the SRAMs in ``p14b``'s placement was not
-  found.
+* The cause of the slow buffer chains after ``p14b``'s repair at placement
+  was not found.

@@ -149,7 +149,10 @@ Sign-off of ``p13``
 -------------------
 
 The complete sign-off ran on ``p13``'s final layout (``make signoff``,
-``--record``). Groups that ended by the time of this record:
+``--record``) and ended in SIGNOFF OPEN: 21 groups passed, and routing,
+antenna, drc, lvs, slack, clocks and electrical are open. Its figures are in
+``runs/signoff.csv``, written by that run's ``--record``
+(setup -1.24142 ns, hold -0.065508 ns, 145.087 mW, die 4.36469 mm\ :sup:`2`).
 
 .. list-table:: Sign-off of ``p13`` against run 019's ``p10``
    :header-rows: 1
@@ -178,10 +181,16 @@ The complete sign-off ran on ``p13``'s final layout (``make signoff``,
    * - lvs
      - 60 shorts
      - 39 shorts
+   * - drc
+     - had not ended
+     - 90 results of the kit's deck (75 M2.b, 11 M4.b, 4 M3.b), all at the west edge of the SRAM column; density not checked
    * - ir
      - VDD 0.13%, VSS 0.27%
      - VDD 0.13%, VSS 0.18%
-   * - design, size, placement, structure, bench, equiv, coverage, crossings, grid, macros, parasitics, corners, power, constrained, exceptions, sdc, gatesim, rtl, mutants
+   * - power
+     - 138.9 mW
+     - 145.1 mW from the workload's activity
+   * - design, size, placement, structure, bench, equiv, coverage, crossings, grid, macros, parasitics, corners, power, constrained, exceptions, sdc, gatesim, ir, rtl, mutants, goals
      - pass
      - pass (mutants 29 of 30, the survivor the ``claim_refused`` reset of port 2)
 
@@ -198,9 +207,19 @@ SRAMs green, detailed routing's 1,710 violations red.
 Not run or not read
 -------------------
 
-* ``p13``'s DRC deck had not ended when the run was recorded, nor had the
-  own checks and the hand-off views that follow sign-off, so ``runs/signoff.csv``
-  has no row of ``p13``.
+* Of ``p13``'s own checks, ``hold_share`` (0.504%) and ``scan_shift`` (10
+  chains) pass, and ``hold_typical`` (-0.992 ns in func) and ``clock_tree``
+  (core_clk insertion 7.257 ns and skew 2.005 ns, tx_clk 4.767 ns, rx_clk0
+  1.864 ns) fail and stand in ``signoff/pending``. Both read far worse than
+  sign-off's own figures on the same layout (typical hold -0.016 ns, port
+  skew items passing), which was not looked into. ``xprop`` passes.
+  ``scan_links`` fails (16 links below zero hold at the slow corner, worst
+  -1.041 ns; 32 at the typical and 78 at the fast corner), against sign-off's
+  shift hold of -0.044 ns. The floorplan check on the final layout fails its
+  keep-out with 33 wire buffers (``wire59640`` and others) in pin channels they
+  do not serve, put there after placement. That key cannot stand in
+  ``signoff/pending``, because CI's floorplan check on the placed database
+  passes it and would then fail, so it is listed in the README's open items.
 * ``p14b`` was in detailed routing when the run was recorded; the mended RTL
   has no final layout and no sign-off.
 * The cause of the slow buffer chains after ``p14b``'s repair at placement

@@ -400,19 +400,25 @@ Views
 
    * - Corner
      - Liberty of cells and SRAMs
-     - Extraction rules
+     - Parasitics
    * - ``slow_1p08V_125C``
      - slow, 1.08 V, 125 C
-     - maximum RC
+     - capacitance x 1.12
    * - ``typ_1p20V_25C``
      - typical, 1.2 V, 25 C
-     - nominal RC
+     - capacitance x 1.00
    * - ``fast_1p32V_m40C``
      - fast, 1.32 V, -40 C (SRAMs at -55 C, the kit's only fast view)
-     - minimum RC
+     - capacitance x 0.88
 
-The extraction rules are the kit's OpenRCX rules. The project's own clock
-tree, typical hold and scan link checks read these parasitics too.
+Every corner's parasitics come from one OpenRCX extraction with the kit's
+pattern rules (``IHP_rcx_patterns.rules``) and the cut resistances of the
+kit's technology LEF, with every capacitance scaled by the factor in the
+table. This is how sign-off extracts the layout (the ``C_UNIT`` of its SPEFs),
+so the views time the block as sign-off does. The kit's per-corner rules
+(``ihp-sg13g2.*.magic.rules``) give about three times the capacitance on the
+same wires. The project's own clock tree, typical hold and scan link checks
+read these parasitics too.
 
 Each timing model is written in an OpenROAD session that has only its own
 corner loaded, because with several corners the fast model takes the slow

@@ -60,6 +60,8 @@ export POST_FLOORPLAN_TCL = $(RTR_FLOW_DIR)/scan_replace.tcl
 # wire and via parasitics of every estimate, fitted to sign-off's extraction (flow/layer_rc.tcl); the platform's file
 # read setup on global routing 0.53 ns more optimistic than sign-off at the median endpoint (run 019)
 export LAYER_PARASITICS_FILE = $(RTR_FLOW_DIR)/layer_rc.tcl
+# the flow's own sessions time the slow corner only, so their wire capacitance is the slow corner's
+export RTR_WIRE_CORNER = slow
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

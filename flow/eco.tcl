@@ -29,7 +29,8 @@ read_db $::env(RTR_ODB)
 if { $step in {extract repair} && ![design_is_routed] } {
   utl::error FLW 792 "$::env(RTR_ODB) is not detailed-routed"
 }
-# the flow's parasitics (flow/layer_rc.tcl)
+# the flow's parasitics (flow/layer_rc.tcl), with this session's corner's capacitance
+set ::env(RTR_WIRE_CORNER) $corner
 source $::env(RTR_FLOW_DIR)/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RTR_SDC_FILE)
@@ -44,6 +45,11 @@ proc rtr_eco_extract { } {
   global spef corner
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(RTR_RCX_RULES)
+  # the corner's capacitance scale (flow/signoff.mk)
+  if { ![info exists ::env(RTR_RCX_CAP)] || ![string is double -strict $::env(RTR_RCX_CAP)] } {
+    utl::error FLW 920 "RTR_RCX_CAP is not a number"
+  }
+  adjust_rc -cc_factor $::env(RTR_RCX_CAP) -gndc_factor $::env(RTR_RCX_CAP)
   write_spef $spef
 }
 

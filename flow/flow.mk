@@ -67,7 +67,7 @@ RTR_ECO = cd $(RTR_ROOT_DIR) && RTR_SDC_FILE=$(abspath $(or $(RTR_SDC),$(RTR_ROO
 	HOLD_SLACK_MARGIN=0.05 TNS_END_PERCENT=10 DETAILED_ROUTE_END_ITERATION=8 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
 	CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(RTR_CELL_PAD) \
 	FASTROUTE_TCL=$(RTR_ROOT_DIR)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-rtr_eco_session = ( $(RTR_ECO) RTR_ECO_CORNER=$(1) RTR_RCX_RULES=$(RTR_RCX_$(2)) RTR_ECO_STEP=$(3) \
+rtr_eco_session = ( $(RTR_ECO) RTR_ECO_CORNER=$(1) RTR_RCX_RULES=$(RTR_RCX_RULES) RTR_RCX_CAP=$(RTR_RCX_CAP_$(2)) RTR_ECO_STEP=$(3) \
 	openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/5_2_eco_$(1)_$(3).log flow/eco.tcl )
 # a failed incremental detailed routing is followed by a routing of every signal net (flow/eco.tcl)
 rtr_eco_corner = $(call rtr_eco_session,$(1),$(2),extract) && $(call rtr_eco_session,$(1),$(2),repair) && \

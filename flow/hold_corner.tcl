@@ -25,7 +25,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/$stdcell_view.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_view.lib
 read_db $::env(RTR_ODB)
-# the flow's parasitics (flow/layer_rc.tcl)
+# the flow's parasitics (flow/layer_rc.tcl), with this session's corner's capacitance
+set ::env(RTR_WIRE_CORNER) $corner
 source $::env(RTR_FLOW_DIR)/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RTR_SDC_FILE)

@@ -12,12 +12,15 @@ RTR_CONSTRAINTS ?= $(RTR_ROOT_DIR)/constraints
 RTR_MODES = func shift
 RTR_OPENROAD = openroad -exit -no_init -threads 4
 
-# corners by the kit's Liberty names, each with its own extraction rules
+# corners by the kit's Liberty names. Parasitics are extracted as sign-off extracts them: OpenRCX with the kit's
+# pattern rules and the tech LEF's cut resistances, every capacitance scaled by 1.12 at the slow corner and 0.88 at
+# the fast one (the C_UNIT of sign-off's SPEFs in build/signoff/rtr/parasitics). The kit's per-corner rules in the
+# same folder (ihp-sg13g2.*.magic.rules) give about three times that capacitance on the same wires.
 RTR_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-RTR_RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RTR_RCX_slow_1p08V_125C = $(RTR_RCX_DIR)/ihp-sg13g2.max.magic.rules
-RTR_RCX_typ_1p20V_25C = $(RTR_RCX_DIR)/ihp-sg13g2.nom.magic.rules
-RTR_RCX_fast_1p32V_m40C = $(RTR_RCX_DIR)/ihp-sg13g2.min.magic.rules
+RTR_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RTR_RCX_CAP_slow_1p08V_125C = 1.12
+RTR_RCX_CAP_typ_1p20V_25C = 1.00
+RTR_RCX_CAP_fast_1p32V_m40C = 0.88
 
 VIEW_GDS = $(RTR_VIEWS)/rtr_top.gds
 VIEW_LEF = $(RTR_VIEWS)/rtr_top.lef
@@ -65,7 +68,7 @@ $(VIEW_NETLIST): $(RTR_FINAL).odb
 
 $(RTR_VIEWS)/rtr_top_%.spef: $(RTR_FINAL).odb
 	@mkdir -p $(@D)/logs
-	cd $(RTR_ROOT_DIR) && VIEW_KIND=spef VIEW_ODB=$< VIEW_OUTPUT=$@ VIEW_CORNER=$* VIEW_RCX_RULES=$(RTR_RCX_$*) \
+	cd $(RTR_ROOT_DIR) && VIEW_KIND=spef VIEW_ODB=$< VIEW_OUTPUT=$@ VIEW_CORNER=$* VIEW_RCX_RULES=$(RTR_RCX_RULES) VIEW_CAP_FACTOR=$(RTR_RCX_CAP_$*) \
 		$(RTR_OPENROAD) -log $(@D)/logs/spef_$*.log scripts/write_views.tcl
 
 # functional mode only; shift is timed at the block

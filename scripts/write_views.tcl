@@ -87,8 +87,13 @@ switch $kind {
     if { ![file readable $rules] } {
       fail "$rules is missing"
     }
+    # the corner's capacitance scale (flow/signoff.mk)
+    if { ![info exists ::env(VIEW_CAP_FACTOR)] || ![string is double -strict $::env(VIEW_CAP_FACTOR)] } {
+      fail "VIEW_CAP_FACTOR is not a number"
+    }
     define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
     extract_parasitics -ext_model_file $rules
+    adjust_rc -cc_factor $::env(VIEW_CAP_FACTOR) -gndc_factor $::env(VIEW_CAP_FACTOR)
     write_spef $output
   }
 

@@ -111,10 +111,9 @@ RTL (`f0c4188`) precedes the mended port rules.
 | Detailed routing, DRC, LVS | run 021 (`p13`, `f0c4188`): 1,059 violations after nine iterations, 1,710 after the antenna round (216 diodes, which the incremental routing does not absorb, as in run 019: 3,867 to 6,709), all at the west edge of the SRAM column between y 200 and 1,400 um where the switches meet the pin channels; sign-off reads 185 shorts, LVS 39 shorts and 90 DRC results |
 | Setup and hold (`rtr:slack`) | run 021 (`p13`): setup -1.241 ns at sign-off (slot table, `reset_q[1]` to `ev_eject`, 1,076 endpoints), -0.354 ns in the flow's view after global routing; hold misses of up to 0.066 ns on scan inputs and `fab5_rx_ack`. The mended RTL (`p14b`) read -0.472 ns after the repair at placement and -0.696 ns after global routing's repair; no ECO stage runs while routing leaves violations |
 | Clocks, electrical, antenna | run 021 (`p13`): clock slew up to 240.0 ps at the typical corner on 32 of 15,594 clock pins (run 019: 3,108), 4 slew and 5 capacitance pins at SRAM address and data pins (run 019: 32 electrical pins), 9 antenna nets after the round on the detailed routes |
-| Own checks `hold_typical`, `clock_tree` | on run 021's `p13`: typical hold -0.992 ns in func and core_clk insertion 7.257 ns, skew 2.005 ns, tx_clk 4.767 ns, each far worse than sign-off's own reading of the same layout (typical hold -0.016 ns, port skew passing); not yet looked into |
+| Own checks `hold_typical`, `clock_tree`, `scan_links` | these read the views' parasitics, which until `f0a5869` came from the kit's per-corner extraction rules with about three times sign-off's capacitance (run 022). With the views extracted as sign-off extracts, on run 021's `p13` (by hand): typical hold -0.016 ns in func and -0.025 ns in shift, as sign-off reads; `core_clk` insertion 3.353 ns and skew 0.732 ns against 2.7 and 0.6 ns (tx_clk 2.667 ns, rx_clk up to 1.127 ns); scan links pass at the slow and typical corners and miss hold by 0.025 ns on 2 links at the fast corner. All three stay in `signoff/pending` |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout; release 1.0 waits on SIGNOFF PASS and is not made |
 | Floorplan keep-out on the final layout | run 021's `p13`: 33 wire buffers (`wire59640` and others) in pin channels they do not serve, put there after placement; the placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |
-| Own check `scan_links` | run 021's `p13`: 16 links below zero hold at the slow corner (worst -1.041 ns), 78 at the fast corner, where sign-off's shift hold reads -0.044 ns; listed in `signoff/pending` |
 | Reset crossings inside a fabric port | the registers that a port keeps through its reset take the slice's state in their next-state terms, so the slice's asynchronous clear, which follows the core edge at which `reset_request_n` falls, reaches them inside that cycle. The outputs to the buffer are forced idle from that edge (`idle_next`), the other kept registers are not, and sign-off's timing does not follow clear arcs. `scripts/check_reset_domains.py` allows these paths by name ("port registers", 342 source registers) and holds the rule on every register outside the ports |
 | Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
 | Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside |

@@ -163,12 +163,20 @@ the eight SRAMs (770,133 um2).
      - 4,049 after five iterations of detailed routing (not ended)
      - not read
    * - 021-port-rules
-     - pass ``p13`` (clean clone of ``f0c4188``, 8 threads) to a final layout and sign-off (DRC not ended when recorded); passes ``p14`` (``0126df8``, stopped at placement) and ``p14b`` (``c7f7251``, from ``p14``'s global placement, 6 threads) of the mended port rules, in detailed routing when recorded
+     - pass ``p13`` (clean clone of ``f0c4188``, 8 threads) to a final layout and sign-off; passes ``p14`` (``0126df8``, stopped at placement) and ``p14b`` (``c7f7251``, from ``p14``'s global placement, 6 threads) of the mended port rules, in detailed routing when recorded
      - ``p13``: -0.277 (placed); -0.285 (tree); -0.354 (global routing); -1.241 (sign-off, extracted). ``p14b``: -0.472 (placed); -0.696 (global routing)
      - ``p13``: -95.2 (placed); -105.7 (tree); -134.7 (global routing); -251.8 (sign-off). ``p14b``: -110.3 (placed); -226.7 (global routing)
      - ``p13``: -0.036 (fast corner, global routing, after its session); -0.066 (sign-off). ``p14b``: +0.051 (global routing)
      - none
      - ``p13``: 1,059 after nine iterations, 1,710 after the antenna round; sign-off 185 shorts
+     - not read
+   * - 022-mended-layout
+     - pass ``p17`` (clean clone of ``6f138dc``, 14 threads) of the mended port rules to a final layout and sign-off; pass ``p15`` (``eff19ce``, 12 threads) cut off in detailed routing by a restart of the machine; pass ``p16`` (``f0a5869``'s flow) stopped before detailed routing; views and flow estimates with sign-off's parasitics (``f0a5869``)
+     - -0.290 (placed); -0.536 (tree); -1.083 (global routing, slow capacitance); -1.623 (sign-off, extracted)
+     - -95.8 (placed); -127.2 (tree); -265.6 (global routing); -1,022 (sign-off)
+     - -0.066 (fast corner, global routing, after its session); -0.113 (sign-off)
+     - none
+     - 671 after nine iterations, 1,067 after the antenna round; sign-off 112 shorts
      - not read
 
 History

@@ -299,5 +299,11 @@ Not run or not read
 * The density figures of ``p13``, ``p15`` and ``p16`` come from a script run
   by hand that is not in the repository and was lost with the machine it ran
   on; they were not read on ``p17``.
-* The hand-off views were written (SPEFs by the own checks, the rest by
-  ``make views`` after them); ``make views`` was still running when the run was recorded, so ``check_views`` was not read.
+* ``make views`` wrote the hand-off views of ``p17``, and their check
+  (``scripts/check_views.py``, the timing models against flat timing on the
+  same SPEFs) fails on 9 items: hold on the 150 ``fab*_tx_*`` outputs differs
+  by about 15 ns at every corner (``fab1_tx_nack`` at the slow corner: flat
+  6.419 ns, model -8.561 ns), hold on 31 ``apb_*`` outputs by up to 0.675 ns
+  (``apb_prdata[20]``), hold on ``loc_in_ready`` by up to 0.121 ns and setup on
+  11 ``loc_*`` inputs by up to 0.076 ns. The cause was not looked into; the
+  15 ns on the forwarded-clock outputs is about two ``tx_clk`` periods.

@@ -72,12 +72,6 @@ Function
 Verification
 ~~~~~~~~~~~~
 
-* Inside each fabric port, the slice's asynchronous clear reaches the
-  registers that the port keeps through a port reset within the cycle after
-  the reset is requested. Only the outputs to the buffer are forced idle from
-  that edge, and sign-off's timing does not follow clear arcs, so these paths
-  are not timed. The reset domain check allows them by name and holds the rule
-  on every register outside the ports.
 * One mutant of 30 survives the testbench: port 2's ``claim_refused`` flag
   left out of reset. The port's flush clears the flag at the first core clock
   edge after every reset, before any output can read it, and a stronger

@@ -208,6 +208,11 @@ module rtr_fabric_port #(
 
   assign slice_request_n = test_mode ? core_rst_n : reset_request_n;
 
+  // the slice clears right after the core edge at which slice_request_n falls and stays clear while it is
+  // low. the slice registers that the registers kept through the port reset read are read through it
+  // (slice_live in the units), so the kept registers see reset values from that edge on and take their
+  // next state only from values that change at clock edges
+
   rtr_reset_sync rx_reset (
     .clk       (rx_clk),
     .test_mode (test_mode),
@@ -320,6 +325,7 @@ module rtr_fabric_port #(
   // answers from the neighbour are taken into a core register before the window logic, because the
   // fifo entries are rx flops and reach the core under a max_delay only
   logic       reply_valid;
+  logic       reply_valid_r;
   logic [2:0] reply_held;
   logic       reply_taken;
   logic       answer_seen;
@@ -328,16 +334,18 @@ module rtr_fabric_port #(
 
   always_ff @(posedge core_clk or negedge slice_rst_n) begin
     if (!slice_rst_n) begin
-      reply_valid <= 1'b0;
+      reply_valid_r <= 1'b0;
       answer_seen <= 1'b0;
     end else begin
-      reply_valid <= !reply_empty;
+      reply_valid_r <= !reply_empty;
       answer_seen <= reply_taken;
     end
   end
 
+  assign reply_valid = slice_request_n && reply_valid_r;
+
   always_ff @(posedge core_clk) begin
-    if (!reply_empty) begin
+    if (!reply_empty && slice_request_n) begin
       reply_held <= reply_data;
     end
   end
@@ -366,6 +374,7 @@ module rtr_fabric_port #(
     .clk             (core_clk),
     .rst_n           (slice_rst_n),
     .hold_rst_n      (core_rst_n),
+    .slice_live      (slice_request_n),
     .flush           (slice_in_reset),
     .flush_next      (flush_next),
     .idle_next       (idle_next),
@@ -420,6 +429,7 @@ module rtr_fabric_port #(
     .clk         (core_clk),
     .rst_n       (slice_rst_n),
     .hold_rst_n  (core_rst_n),
+    .slice_live  (slice_request_n),
     .cfg_node_x  (node_x),
     .cfg_node_y  (node_y),
     .cfg_node_z  (node_z),
@@ -448,6 +458,7 @@ module rtr_fabric_port #(
     .rst_n           (slice_rst_n),
     .monitor_rst_n   (monitor_rst_n),
     .hold_rst_n      (core_rst_n),
+    .slice_live      (slice_request_n),
     .cfg_wdog_flit   (wdog_flit),
     .cfg_wdog_clock  (wdog_clock),
     .packet_open     (packet_open),
@@ -504,6 +515,7 @@ module rtr_fabric_port #(
     .clk             (core_clk),
     .rst_n           (slice_rst_n),
     .hold_rst_n      (core_rst_n),
+    .slice_live      (slice_request_n),
     .flush           (slice_in_reset),
     .flush_next      (flush_next),
     .update          (update),
@@ -545,6 +557,7 @@ module rtr_fabric_port #(
     .flush           (slice_in_reset),
     .flush_next      (flush_next),
     .hold_rst_n      (core_rst_n),
+    .slice_live      (slice_request_n),
     .port_enable     (enabled),
     .out_word_valid  (out_word_valid),
     .out_word_data   (out_word_data),

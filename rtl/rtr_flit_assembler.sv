@@ -2,6 +2,7 @@ module rtr_flit_assembler (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             hold_rst_n,
+  input  logic             slice_live,
   input  logic             flush,
   input  logic             flush_next,
   input  logic             idle_next,
@@ -76,37 +77,60 @@ module rtr_flit_assembler (
   localparam int F_FRAGMENT = 4;
 
   logic        stage_valid;
+  logic        stage_valid_r;
   logic [15:0] stage_data;
+  logic [15:0] stage_data_r;
   logic        stage_last;
+  logic        stage_last_r;
   logic        stage_vc;
+  logic        stage_vc_r;
   logic        stage_other;
+  logic        stage_other_r;
   logic        tail_vc;
+  logic        tail_vc_r;
   logic        stage_consume;
 
   logic [1:0]       tail_half;
+  logic [1:0]       tail_half_r;
   logic [1:0]       fresh;
+  logic [1:0]       fresh_r;
   logic [1:0][15:0] tail_low;
+  logic [1:0][15:0] tail_low_r;
   logic [1:0][15:0] route_low;
+  logic [1:0][15:0] route_low_r;
   logic [1:0][5:0]  word_index;
+  logic [1:0][5:0]  word_index_r;
   logic [1:0][5:0]  length;
+  logic [1:0][5:0]  length_r;
   logic [1:0]       length_bad;
+  logic [1:0]       length_bad_r;
   logic [1:0]       prio_bad;
+  logic [1:0]       prio_bad_r;
   logic [1:0]       tail_drop;
+  logic [1:0]       tail_drop_r;
   logic [1:0]       close_pending;
+  logic [1:0]       close_pending_r;
   logic [1:0]       close_answer;
+  logic [1:0]       close_answer_r;
   logic [1:0]       close_fragment;
+  logic [1:0]       close_fragment_r;
   logic [1:0]       route_wait;
+  logic [1:0]       route_wait_r;
 
   logic [1:0][1:0][36:0] queue_entry;
   logic [1:0]            queue_write_ptr;
+  logic [1:0]            queue_write_ptr_r;
   logic [1:0]            queue_read_ptr;
+  logic [1:0]            queue_read_ptr_r;
   logic [1:0][1:0]       queue_count;
+  logic [1:0][1:0]       queue_count_r;
   logic [1:0][1:0]       queue_count_next;
   logic [1:0]            push;
   logic [1:0][36:0]      push_entry;
   logic [1:0]            pop;
   logic [1:0][36:0]      head;
   logic [1:0][4:0]       head_flag;
+  logic [1:0][4:0]       head_flag_r;
   logic [1:0]            head_valid;
   logic [1:0]            word_ptr;
   logic [1:0]            check_head;
@@ -124,10 +148,12 @@ module rtr_flit_assembler (
   logic [1:0]       head_drop;
   logic [1:0]       current_seq;
   logic [1:0]       route_pending;
+  logic [1:0]       route_pending_r;
   logic [1:0]       route_arrived;
   logic [1:0]       wait_next;
   logic [1:0]       pending_next;
   logic [1:0]       crc_error_pending;
+  logic [1:0]       crc_error_pending_r;
 
   logic [1:0]        hit;
   logic [1:0]        accept;
@@ -153,24 +179,51 @@ module rtr_flit_assembler (
   logic [1:0]        fragment_end;
   logic [1:0]        head_good;
 
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign stage_valid = slice_live ? stage_valid_r : '0;
+  assign stage_data = slice_live ? stage_data_r : '0;
+  assign stage_last = slice_live ? stage_last_r : '0;
+  assign stage_vc = slice_live ? stage_vc_r : '0;
+  assign stage_other = slice_live ? stage_other_r : '1;
+  assign tail_vc = slice_live ? tail_vc_r : '1;
+  assign tail_half = slice_live ? tail_half_r : '0;
+  assign tail_low = slice_live ? tail_low_r : '0;
+  assign word_index = slice_live ? word_index_r : '0;
+  assign length = slice_live ? length_r : '0;
+  assign length_bad = slice_live ? length_bad_r : '0;
+  assign prio_bad = slice_live ? prio_bad_r : '0;
+  assign tail_drop = slice_live ? tail_drop_r : '0;
+  assign close_pending = slice_live ? close_pending_r : '0;
+  assign close_answer = slice_live ? close_answer_r : '0;
+  assign close_fragment = slice_live ? close_fragment_r : '0;
+  assign route_low = slice_live ? route_low_r : '1;
+  assign fresh = slice_live ? fresh_r : '1;
+  assign queue_write_ptr = slice_live ? queue_write_ptr_r : '0;
+  assign queue_read_ptr = slice_live ? queue_read_ptr_r : '0;
+  assign queue_count = slice_live ? queue_count_r : '0;
+  assign head_flag = slice_live ? head_flag_r : '0;
+  assign route_wait = slice_live ? route_wait_r : '0;
+  assign route_pending = slice_live ? route_pending_r : '0;
+  assign crc_error_pending = slice_live ? crc_error_pending_r : '0;
+
   // flit stage
   assign fifo_read = !fifo_empty && !flush && (!stage_valid || stage_consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_data <= '0;
-      stage_last <= 1'b0;
-      stage_vc <= 1'b0;
-      stage_other <= 1'b1;
-      tail_vc <= 1'b1;
+      stage_valid_r <= 1'b0;
+      stage_data_r <= '0;
+      stage_last_r <= 1'b0;
+      stage_vc_r <= 1'b0;
+      stage_other_r <= 1'b1;
+      tail_vc_r <= 1'b1;
     end else if (!stage_valid || stage_consume) begin
-      stage_valid <= fifo_read;
-      stage_data <= fifo_data[15:0];
-      stage_last <= fifo_data[16];
-      stage_vc <= fifo_data[17];
-      stage_other <= !fifo_data[17];
-      tail_vc <= fifo_data[17];
+      stage_valid_r <= fifo_read;
+      stage_data_r <= fifo_data[15:0];
+      stage_last_r <= fifo_data[16];
+      stage_vc_r <= fifo_data[17];
+      stage_other_r <= !fifo_data[17];
+      tail_vc_r <= fifo_data[17];
     end
   end
 
@@ -203,9 +256,13 @@ module rtr_flit_assembler (
     logic        first_word;
     logic        good_base;
     logic        check_pending;
+    logic        check_pending_r;
     logic        check_base;
     logic        check_ptr;
     logic        check_good;
+
+    // slice registers as read through the slice request (rtr_fabric_port)
+    assign check_pending = slice_live ? check_pending_r : '0;
 
     assign word = {stage_data, tail_low[v]};
     assign first_word = word_index[v] == 6'd0;
@@ -232,66 +289,66 @@ module rtr_flit_assembler (
     // assembly context
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tail_half[v] <= 1'b0;
-        tail_low[v] <= '0;
-        word_index[v] <= '0;
-        length[v] <= '0;
-        length_bad[v] <= 1'b0;
-        prio_bad[v] <= 1'b0;
-        tail_drop[v] <= 1'b0;
-        close_pending[v] <= 1'b0;
-        close_answer[v] <= 1'b0;
-        close_fragment[v] <= 1'b0;
+        tail_half_r[v] <= 1'b0;
+        tail_low_r[v] <= '0;
+        word_index_r[v] <= '0;
+        length_r[v] <= '0;
+        length_bad_r[v] <= 1'b0;
+        prio_bad_r[v] <= 1'b0;
+        tail_drop_r[v] <= 1'b0;
+        close_pending_r[v] <= 1'b0;
+        close_answer_r[v] <= 1'b0;
+        close_fragment_r[v] <= 1'b0;
       end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
-        tail_half[v] <= 1'b0;
-        word_index[v] <= '0;
-        tail_drop[v] <= 1'b0;
-        close_pending[v] <= 1'b1;
-        close_answer[v] <= 1'b0;
-        close_fragment[v] <= word_index[v] == 6'd0;
+        tail_half_r[v] <= 1'b0;
+        word_index_r[v] <= '0;
+        tail_drop_r[v] <= 1'b0;
+        close_pending_r[v] <= 1'b1;
+        close_answer_r[v] <= 1'b0;
+        close_fragment_r[v] <= word_index[v] == 6'd0;
       end else if (close_pending[v]) begin
         if (queue_count[v] != 2'd2) begin
-          close_pending[v] <= 1'b0;
+          close_pending_r[v] <= 1'b0;
         end
       end else if (hit[v] && consume[v] && !discard) begin
         if (tail_drop[v]) begin
-          tail_drop[v] <= !stage_last;
+          tail_drop_r[v] <= !stage_last;
           if (stage_last) begin
-            word_index[v] <= '0;
-            close_pending[v] <= 1'b1;
-            close_answer[v] <= 1'b1;
-            close_fragment[v] <= 1'b0;
+            word_index_r[v] <= '0;
+            close_pending_r[v] <= 1'b1;
+            close_answer_r[v] <= 1'b1;
+            close_fragment_r[v] <= 1'b0;
           end
         end else if (!tail_half[v]) begin
           if (stage_last) begin
-            word_index[v] <= '0;
-            close_pending[v] <= 1'b1;
-            close_answer[v] <= 1'b1;
-            close_fragment[v] <= first_word;
+            word_index_r[v] <= '0;
+            close_pending_r[v] <= 1'b1;
+            close_answer_r[v] <= 1'b1;
+            close_fragment_r[v] <= first_word;
           end else begin
-            tail_half[v] <= 1'b1;
-            tail_low[v] <= stage_data;
+            tail_half_r[v] <= 1'b1;
+            tail_low_r[v] <= stage_data;
           end
           if (first_word) begin
-            prio_bad[v] <= stage_data[15] != 1'(v);
+            prio_bad_r[v] <= stage_data[15] != 1'(v);
           end
         end else if (limit_hit[v]) begin
           // a packet longer than its length field is dropped up to its last flit and then closed,
           // so that its nack is a late answer
-          tail_half[v] <= 1'b0;
-          tail_drop[v] <= !stage_last;
+          tail_half_r[v] <= 1'b0;
+          tail_drop_r[v] <= !stage_last;
           if (stage_last) begin
-            word_index[v] <= '0;
-            close_pending[v] <= 1'b1;
-            close_answer[v] <= 1'b1;
-            close_fragment[v] <= 1'b0;
+            word_index_r[v] <= '0;
+            close_pending_r[v] <= 1'b1;
+            close_answer_r[v] <= 1'b1;
+            close_fragment_r[v] <= 1'b0;
           end
         end else begin
-          tail_half[v] <= 1'b0;
-          word_index[v] <= stage_last ? 6'd0 : word_index[v] + 6'd1;
+          tail_half_r[v] <= 1'b0;
+          word_index_r[v] <= stage_last ? 6'd0 : word_index[v] + 6'd1;
           if (word_index[v] == 6'd1) begin
-            length[v] <= word[5:0];
-            length_bad[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
+            length_r[v] <= word[5:0];
+            length_bad_r[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
           end
         end
       end
@@ -300,9 +357,9 @@ module rtr_flit_assembler (
     // low half for the route unit, loaded with tail_low
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        route_low[v] <= '1;
+        route_low_r[v] <= '1;
       end else if (accept[v] && !tail_half[v] && !stage_last) begin
-        route_low[v] <= stage_data;
+        route_low_r[v] <= stage_data;
       end
     end
 
@@ -310,22 +367,22 @@ module rtr_flit_assembler (
     // crc takes its start from a register
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fresh[v] <= 1'b1;
+        fresh_r[v] <= 1'b1;
       end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
-        fresh[v] <= 1'b1;
+        fresh_r[v] <= 1'b1;
       end else if (close_pending[v]) begin
-        fresh[v] <= fresh[v];
+        fresh_r[v] <= fresh[v];
       end else if (hit[v] && consume[v] && !discard) begin
         if (tail_drop[v]) begin
           if (stage_last) begin
-            fresh[v] <= !tail_half[v];
+            fresh_r[v] <= !tail_half[v];
           end
         end else if (!tail_half[v]) begin
-          fresh[v] <= stage_last;
+          fresh_r[v] <= stage_last;
         end else if (limit_hit[v]) begin
-          fresh[v] <= stage_last || word_index[v] == 6'd0;
+          fresh_r[v] <= stage_last || word_index[v] == 6'd0;
         end else begin
-          fresh[v] <= stage_last || word_index[v] + 6'd1 == 6'd0;
+          fresh_r[v] <= stage_last || word_index[v] + 6'd1 == 6'd0;
         end
       end
     end
@@ -347,17 +404,17 @@ module rtr_flit_assembler (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        queue_write_ptr[v] <= 1'b0;
-        queue_read_ptr[v] <= 1'b0;
-        queue_count[v] <= '0;
+        queue_write_ptr_r[v] <= 1'b0;
+        queue_read_ptr_r[v] <= 1'b0;
+        queue_count_r[v] <= '0;
       end else begin
         if (push[v]) begin
-          queue_write_ptr[v] <= !queue_write_ptr[v];
+          queue_write_ptr_r[v] <= !queue_write_ptr[v];
         end
         if (pop[v]) begin
-          queue_read_ptr[v] <= !queue_read_ptr[v];
+          queue_read_ptr_r[v] <= !queue_read_ptr[v];
         end
-        queue_count[v] <= queue_count_next[v];
+        queue_count_r[v] <= queue_count_next[v];
       end
     end
 
@@ -367,9 +424,9 @@ module rtr_flit_assembler (
     // can be at the head in that cycle, so the result is passed around the queue
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        check_pending <= 1'b0;
+        check_pending_r <= 1'b0;
       end else begin
-        check_pending <= push_word[v] && stage_last;
+        check_pending_r <= push_word[v] && stage_last;
       end
     end
 
@@ -403,9 +460,9 @@ module rtr_flit_assembler (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_flag[v] <= '0;
+        head_flag_r[v] <= '0;
       end else begin
-        head_flag[v] <= {head_next[E_FRAGMENT], head_next[E_ANSWER], head_next[E_MARKER], head_next[E_LAST],
+        head_flag_r[v] <= {head_next[E_FRAGMENT], head_next[E_ANSWER], head_next[E_MARKER], head_next[E_LAST],
                          head_next[E_FIRST]};
       end
     end
@@ -549,11 +606,11 @@ module rtr_flit_assembler (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        route_wait[v] <= 1'b0;
-        route_pending[v] <= 1'b0;
+        route_wait_r[v] <= 1'b0;
+        route_pending_r[v] <= 1'b0;
       end else begin
-        route_wait[v] <= wait_next[v];
-        route_pending[v] <= pending_next[v];
+        route_wait_r[v] <= wait_next[v];
+        route_pending_r[v] <= pending_next[v];
       end
     end
 
@@ -641,12 +698,12 @@ module rtr_flit_assembler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc_error_pending <= '0;
+      crc_error_pending_r <= '0;
     end else begin
       if (crc_error_pending[1]) begin
-        crc_error_pending <= {bad_end[1], crc_error_pending[0] || bad_end[0]};
+        crc_error_pending_r <= {bad_end[1], crc_error_pending[0] || bad_end[0]};
       end else begin
-        crc_error_pending <= {bad_end[1], bad_end[0]};
+        crc_error_pending_r <= {bad_end[1], bad_end[0]};
       end
     end
   end

@@ -2,6 +2,7 @@ module rtr_link_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold_rst_n,
+  input  logic        slice_live,
   input  logic        flush,
   input  logic        flush_next,
   input  logic        update,
@@ -38,8 +39,10 @@ module rtr_link_ctrl (
 );
 
   logic [1:0] pending;
+  logic [1:0] pending_r;
   logic [1:0] pending_next;
   logic [1:0] pending_nack;
+  logic [1:0] pending_nack_r;
   logic [1:0] pending_seq;
 
   logic       flushing;
@@ -50,9 +53,15 @@ module rtr_link_ctrl (
   logic [1:0] match_hit;
   logic [1:0] unsent;
   logic [16:0] quiet_timer;
+  logic [16:0] quiet_timer_r;
   logic       quiet_done;
   logic       started;
   logic       answer_watch;
+
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign quiet_timer = slice_live ? quiet_timer_r : '0;
+  assign pending = slice_live ? pending_r : '0;
+  assign pending_nack = slice_live ? pending_nack_r : '0;
 
   // a packet cut by a reset or disable stays open at the neighbour. keep quiet until its flit
   // watchdog has closed it, so that the next packet is not taken as its tail
@@ -80,11 +89,11 @@ module rtr_link_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quiet_timer <= '0;
+      quiet_timer_r <= '0;
     end else if (!cut || flushing) begin
-      quiet_timer <= '0;
+      quiet_timer_r <= '0;
     end else if (!quiet_done) begin
-      quiet_timer <= quiet_timer + 17'd1;
+      quiet_timer_r <= quiet_timer + 17'd1;
     end
   end
 
@@ -105,18 +114,18 @@ module rtr_link_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
-      pending_nack <= '0;
+      pending_r <= '0;
+      pending_nack_r <= '0;
       pending_seq <= '0;
       answer_valid <= 1'b0;
       answer_negative <= 1'b0;
       answer_vc <= 1'b0;
       answer_bit <= 1'b0;
     end else begin
-      pending <= pending_next;
+      pending_r <= pending_next;
       for (int v = 0; v < 2; v++) begin
         if (answer_request[v] && !pending[v]) begin
-          pending_nack[v] <= answer_nack[v];
+          pending_nack_r[v] <= answer_nack[v];
           pending_seq[v] <= answer_seq[v];
         end
       end

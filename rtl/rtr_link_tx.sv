@@ -8,6 +8,7 @@ module rtr_link_tx #(
   input  logic             flush,
   input  logic             flush_next,
   input  logic             hold_rst_n,
+  input  logic             slice_live,
   input  logic             port_enable,
 
   input  logic [1:0]       out_word_valid,
@@ -67,25 +68,44 @@ module rtr_link_tx #(
   } turn_t;
 
   logic                  tx_toggle;
+  logic                  tx_toggle_r;
   logic                  toggle_seen;
+  logic                  toggle_seen_r;
   logic                  abort;
+  logic                  abort_r;
   logic                  abort_next;
   logic [1:0][3:0][38:0] egress;
   logic [1:0][2:0]       write_ptr;
+  logic [1:0][2:0]       write_ptr_r;
   logic [1:0][2:0]       read_ptr;
+  logic [1:0][2:0]       read_ptr_r;
   logic [1:0]            sent_toggle;
+  logic [1:0]            sent_toggle_r;
   logic [1:0]            sent_seen;
+  logic [1:0]            sent_seen_r;
   logic [1:0][38:0]      arriving;
+
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign toggle_seen = slice_live ? toggle_seen_r : '0;
+  assign abort = slice_live ? abort_r : '0;
+  assign write_ptr = slice_live ? write_ptr_r : '0;
+  assign sent_seen = slice_live ? sent_seen_r : '0;
+  assign tx_toggle = slice_live ? tx_toggle_r : '0;
+  assign read_ptr = slice_live ? read_ptr_r : '0;
+  assign sent_toggle = slice_live ? sent_toggle_r : '0;
 
   turn_t                 turn;
   logic [2:0]            quiet;
   logic [6:0]            silence;
   logic                  resync;
+  logic                  resync_r;
   logic                  owed;
   logic                  peer_sending;
   logic [1:0]            open_packet;
   logic                  high_pending;
+  logic                  high_pending_r;
   logic                  high_prio;
+  logic                  high_prio_r;
   logic [9:0]            valid_run;
   logic [1:0]            available;
   logic                  boundary;
@@ -110,12 +130,17 @@ module rtr_link_tx #(
   logic [15:0]           crc_flit;
   logic                  crc_vc;
 
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign resync = slice_live ? resync_r : '1;
+  assign high_pending = slice_live ? high_pending_r : '0;
+  assign high_prio = slice_live ? high_prio_r : '0;
+
   // core edges that are not tx edges
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      toggle_seen <= 1'b0;
+      toggle_seen_r <= 1'b0;
     end else begin
-      toggle_seen <= tx_toggle;
+      toggle_seen_r <= tx_toggle;
     end
   end
 
@@ -125,9 +150,9 @@ module rtr_link_tx #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      abort <= 1'b0;
+      abort_r <= 1'b0;
     end else begin
-      abort <= abort_next;
+      abort_r <= abort_next;
     end
   end
 
@@ -153,8 +178,8 @@ module rtr_link_tx #(
     assign used_next = write_next - read_next;
 
     // the ready is reset with the core rather than the slice, because its flush term changes while the
-    // slice is held in reset. the tx reset covers the first cycles of every slice reset, so the next
-    // state seen here is then the reset state
+    // slice is held in reset. the pointers and abort are read through the slice request, so from the edge
+    // at which a port reset is requested the next state seen here is the reset state
     always_ff @(posedge core_clk or negedge hold_rst_n) begin
       if (!hold_rst_n) begin
         out_word_ready[v] <= 1'b0;
@@ -166,9 +191,9 @@ module rtr_link_tx #(
     // tx_clk is core_clk divided, so the fifo is read on tx edges without a crossing
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        write_ptr[v] <= '0;
+        write_ptr_r[v] <= '0;
       end else if (out_word_valid[v] && !abort && !flush) begin
-        write_ptr[v] <= write_ptr[v] + 3'd1;
+        write_ptr_r[v] <= write_ptr[v] + 3'd1;
       end
     end
 
@@ -180,9 +205,9 @@ module rtr_link_tx #(
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        sent_seen[v] <= 1'b0;
+        sent_seen_r[v] <= 1'b0;
       end else begin
-        sent_seen[v] <= sent_toggle[v];
+        sent_seen_r[v] <= sent_toggle[v];
       end
     end
 
@@ -233,7 +258,7 @@ module rtr_link_tx #(
       // a requester leaving reset asks after four tx cycles, and after a fall of REQUEST after six
       quiet <= OWNER ? 3'd0 : 3'd2;
       silence <= '0;
-      resync <= 1'b1;
+      resync_r <= 1'b1;
       owed <= 1'b0;
       peer_sending <= 1'b0;
       tx_oe <= 1'b0;
@@ -265,7 +290,7 @@ module rtr_link_tx #(
             // an owner in IDLE never drives, so tx_oe is not read back and drives only its pin
             turn <= HANDOVER;
             tx_arb <= 1'b1;
-            resync <= 1'b0;
+            resync_r <= 1'b0;
             peer_sending <= 1'b0;
           end
         end
@@ -312,7 +337,7 @@ module rtr_link_tx #(
           if (release_turn && valid_run == 10'd0) begin
             turn <= HANDOVER;
             tx_oe <= 1'b0;
-            resync <= 1'b0;
+            resync_r <= 1'b0;
           end
         end
         default: begin
@@ -381,12 +406,12 @@ module rtr_link_tx #(
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      tx_toggle <= 1'b0;
-      read_ptr <= '0;
+      tx_toggle_r <= 1'b0;
+      read_ptr_r <= '0;
       open_packet <= '0;
-      sent_toggle <= '0;
-      high_pending <= 1'b0;
-      high_prio <= 1'b0;
+      sent_toggle_r <= '0;
+      high_pending_r <= 1'b0;
+      high_prio_r <= 1'b0;
       valid_run <= '0;
       crc_follow <= 1'b0;
       crc_first <= 1'b0;
@@ -397,11 +422,11 @@ module rtr_link_tx #(
       tx_last <= 1'b0;
       tx_prio <= 1'b0;
     end else begin
-      tx_toggle <= !tx_toggle;
+      tx_toggle_r <= !tx_toggle;
       if (abort) begin
-        read_ptr <= write_ptr;
+        read_ptr_r <= write_ptr;
         open_packet <= '0;
-        high_pending <= 1'b0;
+        high_pending_r <= 1'b0;
         valid_run <= '0;
         crc_follow <= 1'b0;
         tx_data <= '0;
@@ -409,8 +434,8 @@ module rtr_link_tx #(
         tx_last <= 1'b0;
         tx_prio <= 1'b0;
       end else if (high_pending) begin
-        read_ptr[high_prio] <= read_ptr[high_prio] + 3'd1;
-        high_pending <= 1'b0;
+        read_ptr_r[high_prio] <= read_ptr[high_prio] + 3'd1;
+        high_pending_r <= 1'b0;
         valid_run <= valid_run + 10'd1;
         crc_follow <= !head_entry[high_prio][E_LAST];
         crc_first <= 1'b0;
@@ -422,12 +447,12 @@ module rtr_link_tx #(
         tx_prio <= high_prio;
         if (head_entry[high_prio][E_LAST]) begin
           open_packet[high_prio] <= 1'b0;
-          sent_toggle[high_prio] <= !sent_toggle[high_prio];
+          sent_toggle_r[high_prio] <= !sent_toggle[high_prio];
         end
       end else if (load_open) begin
         open_packet[load_vc] <= 1'b1;
-        high_pending <= 1'b1;
-        high_prio <= load_vc;
+        high_pending_r <= 1'b1;
+        high_prio_r <= load_vc;
         valid_run <= valid_run + 10'd1;
         crc_follow <= !head_entry[load_vc][E_LAST];
         crc_first <= !open_packet[load_vc];

@@ -3,6 +3,7 @@ module rtr_link_watchdog (
   input  logic        rst_n,
   input  logic        monitor_rst_n,
   input  logic        hold_rst_n,
+  input  logic        slice_live,
   input  logic [15:0] cfg_wdog_flit,
   input  logic [15:0] cfg_wdog_clock,
 
@@ -17,9 +18,14 @@ module rtr_link_watchdog (
   output logic        fault_set_link
 );
 
+  logic close_r;
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign close = slice_live ? close_r : '0;
+
   logic [15:0] flit_timer;
   logic        flit_expired;
   logic        flit_due;
+  logic        flit_due_r;
   logic        flit_due_next;
   logic        flit_overdue;
   logic        clock_close;
@@ -31,13 +37,20 @@ module rtr_link_watchdog (
   logic        clock_lost;
   logic        clock_due;
   logic        clock_expired;
+  logic        clock_expired_r;
   logic        clock_edge_next;
   logic        clock_due_next;
   logic        clock_lost_next;
   logic [1:0]  timeout_run;
+  logic [1:0]  timeout_run_r;
   logic        answer_fault;
   logic        flit_watch;
   logic        clock_watch;
+
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign flit_due = slice_live ? flit_due_r : '0;
+  assign clock_expired = slice_live ? clock_expired_r : '0;
+  assign timeout_run = slice_live ? timeout_run_r : '0;
 
   // an interval of 0 turns its timeout off
   assign flit_watch = cfg_wdog_flit != 16'd0;
@@ -55,9 +68,9 @@ module rtr_link_watchdog (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flit_timer <= '0;
-      flit_due <= 1'b0;
+      flit_due_r <= 1'b0;
     end else begin
-      flit_due <= flit_due_next;
+      flit_due_r <= flit_due_next;
       if (flit_seen || !packet_open || expired) begin
         flit_timer <= '0;
       end else if (flit_timer != 16'hFFFF) begin
@@ -95,13 +108,13 @@ module rtr_link_watchdog (
       clock_timer <= '0;
       clock_lost <= 1'b0;
       clock_due <= 1'b0;
-      clock_expired <= 1'b0;
+      clock_expired_r <= 1'b0;
     end else begin
       toggle_previous <= toggle_synced;
       clock_edge <= clock_edge_next;
       clock_due <= clock_due_next;
       clock_lost <= clock_lost_next;
-      clock_expired <= clock_close;
+      clock_expired_r <= clock_close;
       if (clock_edge) begin
         clock_timer <= '0;
       end else if (!clock_watch) begin
@@ -116,11 +129,11 @@ module rtr_link_watchdog (
   // any answer resets the run, stale ones included, because it shows that the back channel works
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timeout_run <= '0;
+      timeout_run_r <= '0;
     end else if (answer_seen) begin
-      timeout_run <= '0;
+      timeout_run_r <= '0;
     end else if (answer_timeout) begin
-      timeout_run <= timeout_run + 2'd1;
+      timeout_run_r <= timeout_run + 2'd1;
     end
   end
 
@@ -136,9 +149,9 @@ module rtr_link_watchdog (
 
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin
-      close <= 1'b0;
+      close_r <= 1'b0;
     end else begin
-      close <= flit_seen ? clock_close : flit_overdue || clock_close;
+      close_r <= flit_seen ? clock_close : flit_overdue || clock_close;
     end
   end
 

@@ -332,6 +332,7 @@ module rtr_local_port (
     .clk(clk),
     .rst_n(rst_n),
     .hold_rst_n(rst_n),
+    .slice_live(1'b1),
     .cfg_node_x(node_x),
     .cfg_node_y(node_y),
     .cfg_node_z(node_z),

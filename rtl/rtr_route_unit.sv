@@ -2,6 +2,7 @@ module rtr_route_unit (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             hold_rst_n,
+  input  logic             slice_live,
   input  logic [4:0]       cfg_node_x,
   input  logic [4:0]       cfg_node_y,
   input  logic [4:0]       cfg_node_z,
@@ -24,6 +25,10 @@ module rtr_route_unit (
   output logic [1:0]       route_fault,
   output logic [1:0]       route_eject
 );
+
+  logic [1:0] route_valid_r;
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign route_valid = slice_live ? route_valid_r : '0;
 
   localparam logic [6:0] LOCAL_ONLY = 7'b1000000;
 
@@ -71,12 +76,16 @@ module rtr_route_unit (
   // A word 0 that meets a flit 0 waits one cycle in the holding register, so
   // that the hint keeps its fixed two-cycle latency.
   logic        held_valid;
+  logic        held_valid_r;
   logic        held_vc;
   logic [14:0] held_destination;
   logic        take_held;
   logic        take_flit;
   logic        take_word;
   logic        hold_word;
+
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign held_valid = slice_live ? held_valid_r : '0;
 
   assign take_held = held_valid;
   assign take_flit = flit0_valid & ~held_valid;
@@ -85,9 +94,9 @@ module rtr_route_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      held_valid_r <= 1'b0;
     end else begin
-      held_valid <= hold_word;
+      held_valid_r <= hold_word;
     end
   end
 
@@ -152,7 +161,9 @@ module rtr_route_unit (
 
   // a new word 0 on a channel drops that channel's older work in flight
   logic        stage1_valid;
+  logic        stage1_valid_r;
   logic        stage1_hint;
+  logic        stage1_hint_r;
   logic        stage1_vc;
   logic [6:0]  stage1_qualify;
   logic [11:0] stage1_d;
@@ -160,16 +171,20 @@ module rtr_route_unit (
   logic [2:0]  stage1_radius;
   logic        stage1_kill;
 
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign stage1_valid = slice_live ? stage1_valid_r : '0;
+  assign stage1_hint = slice_live ? stage1_hint_r : '0;
+
   assign stage1_kill = word0_valid & (word0_vc == stage1_vc);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_hint <= 1'b0;
+      stage1_valid_r <= 1'b0;
+      stage1_hint_r <= 1'b0;
       stage1_vc <= 1'b0;
     end else begin
-      stage1_valid <= (take_held & ~(word0_valid & (word0_vc == held_vc))) | take_word;
-      stage1_hint <= take_flit;
+      stage1_valid_r <= (take_held & ~(word0_valid & (word0_vc == held_vc))) | take_word;
+      stage1_hint_r <= take_flit;
       if (take_held) begin
         stage1_vc <= held_vc;
       end else if (take_word) begin
@@ -263,21 +278,27 @@ module rtr_route_unit (
   end
 
   logic        stage2_valid;
+  logic        stage2_valid_r;
   logic        stage2_vc;
+  logic        stage2_vc_r;
   logic        stage2_illegal;
   logic [11:0] stage2_r;
   logic        stage2_kill;
+
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign stage2_valid = slice_live ? stage2_valid_r : '0;
+  assign stage2_vc = slice_live ? stage2_vc_r : '0;
 
   assign stage2_kill = word0_valid & (word0_vc == stage2_vc);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_valid <= 1'b0;
-      stage2_vc <= 1'b0;
+      stage2_valid_r <= 1'b0;
+      stage2_vc_r <= 1'b0;
     end else begin
-      stage2_valid <= stage1_valid & ~stage1_kill;
+      stage2_valid_r <= stage1_valid & ~stage1_kill;
       if (stage1_valid) begin
-        stage2_vc <= stage1_vc;
+        stage2_vc_r <= stage1_vc;
       end
     end
   end
@@ -410,16 +431,22 @@ module rtr_route_unit (
 
   // per-channel packet context
   logic [1:0]      geometry_valid;
+  logic [1:0]      geometry_valid_r;
   logic [1:0][5:0] geometry_best;
   logic [1:0][5:0] geometry_nofar;
   logic [1:0]      geometry_local;
   logic [1:0]      geometry_illegal;
   logic [1:0]      header_valid;
+  logic [1:0]      header_valid_r;
   logic [1:0]      header_eject;
   logic [1:0]      header_suspect;
   logic [1:0]      header_no_hops;
   logic [1:0]      header_credits;
   logic [1:0]      decide;
+
+  // slice registers as read through the slice request (rtr_fabric_port)
+  assign geometry_valid = slice_live ? geometry_valid_r : '0;
+  assign header_valid = slice_live ? header_valid_r : '0;
 
   for (genvar v = 0; v < 2; v++) begin : channel
     logic restart;
@@ -436,18 +463,18 @@ module rtr_route_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        geometry_valid[v] <= 1'b0;
-        header_valid[v] <= 1'b0;
+        geometry_valid_r[v] <= 1'b0;
+        header_valid_r[v] <= 1'b0;
       end else begin
         if (restart | decide[v]) begin
-          geometry_valid[v] <= 1'b0;
+          geometry_valid_r[v] <= 1'b0;
         end else if (geometry_load) begin
-          geometry_valid[v] <= 1'b1;
+          geometry_valid_r[v] <= 1'b1;
         end
         if (restart | decide[v]) begin
-          header_valid[v] <= 1'b0;
+          header_valid_r[v] <= 1'b0;
         end else if (header_load) begin
-          header_valid[v] <= 1'b1;
+          header_valid_r[v] <= 1'b1;
         end
       end
     end
@@ -487,9 +514,9 @@ module rtr_route_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        route_valid[v] <= 1'b0;
+        route_valid_r[v] <= 1'b0;
       end else begin
-        route_valid[v] <= route_valid_next[v];
+        route_valid_r[v] <= route_valid_next[v];
       end
     end
 

@@ -16,12 +16,6 @@ ALLOWED = {
     "rtr_top": [
         ("slice state", r"g_fabric\[(\d)\]\.u_port\.core_reset\.stage2 -> g_fabric\[\1\]\.u_port\.running_sync\.stage1",
          "the slice reset state enters the port's core registers only through running_sync, a two-flop synchronizer"),
-        ("port registers", r"g_fabric\[(\d)\]\.u_port\.\S+ -> g_fabric\[\1\]\.u_port\.\S+",
-         "within a fabric port, the registers on the port's copy of the core reset take the slice's state in their "
-         "next-state terms, so the slice's clear, which follows the core edge at which reset_request_n falls, reaches "
-         "them inside that cycle. Only the outputs to the buffer are forced idle by idle_next from that edge, and "
-         "sign-off's timing does not follow clear arcs, so these paths are an open item of the README. The entry "
-         "keeps the rule on every register outside the port, which takes the port's state only from these registers"),
     ],
 }
 
@@ -147,6 +141,13 @@ class Graph:
                         if isinstance(bit, int):
                             self.driver[bit] = len(self.cells)
             self.cells.append(cell)
+        self.readers = {}
+        for index, cell in enumerate(self.cells):
+            if cell["type"] in GATES:
+                for name in GATES[cell["type"]]:
+                    bit = cell["connections"][name][0]
+                    if isinstance(bit, int):
+                        self.readers.setdefault(bit, []).append(index)
         self.constant = self.propagate_constants()
 
     def assigned(self, source):
@@ -182,6 +183,24 @@ class Graph:
         if isinstance(bit, int):
             return self.constant.get(bit)
         return None
+
+    def with_constants(self, seeds):
+        # the functional constants and the given bits held, carried forward through the gates they reach
+        constant = dict(self.constant)
+        constant.update(seeds)
+        work = list(seeds)
+        while work:
+            bit = work.pop()
+            for index in self.readers.get(bit, []):
+                cell = self.cells[index]
+                output = self.pin(cell, "Y")
+                if output in constant:
+                    continue
+                result = self.evaluate(cell, constant)
+                if result is not None:
+                    constant[output] = result
+                    work.append(output)
+        return constant
 
     def propagate_constants(self):
         constant = {bit: FUNCTIONAL[name] for bit, name in self.inputs.items() if name in FUNCTIONAL}
@@ -302,6 +321,16 @@ def storage_of(graph):
         else:
             raise CheckError(f"cell type {kind} is not understood")
     return found
+
+
+def active_level(cell, pin):
+    # the level at which an asynchronous reset, set or load pin acts, from the cell type's polarity letters
+    kind = cell["type"]
+    if pin not in cell["connections"] or not kind.startswith("$_"):
+        return None
+    letters = kind.split("_")[2]
+    position = {"S": 1, "L": 1, "R": 2 if kind.startswith("$_DFFSR") else 1}[pin]
+    return 0 if letters[position] == "N" else 1
 
 
 # walk back through gates, collecting what leaf gives at inputs and storage outputs
@@ -445,6 +474,93 @@ def analyse(module, top):
             stack.extend((source, False) for source in inputs if source not in cone_memo)
         return cone_memo[start]
 
+    # the registers whose change at a clock edge clears a register at once: its reset pins traced back through
+    # gates and through the reset pins of registers that no clock edge changes (synchronizers being cleared).
+    # Each is given with the registers whose reset pins it reaches through gates alone
+    direct_memo = {}
+
+    def direct_roots(item):
+        if item.index in direct_memo:
+            return direct_memo[item.index]
+        direct_memo[item.index] = {}
+        found = {}
+
+        def leaf(bit):
+            if bit in graph.inputs:
+                return {("input", graph.inputs[bit])}
+            source = owner.get(bit)
+            if source is None:
+                return set()
+            if edge_driven(source):
+                return {("register", source.index)}
+            for key, cleared in direct_roots(source).items():
+                found.setdefault(key, set()).update(cleared)
+            return set()
+
+        for key in trace(graph, item.resets, leaf):
+            found.setdefault(key, set()).add(item.index)
+        direct_memo[item.index] = found
+        return found
+
+    def asserting(root, cleared):
+        # the value of the root register at which a register it clears directly sees its reset pin active
+        bit = by_index[root].outputs[0]
+        values = []
+        for value in (0, 1):
+            constant = graph.with_constants({bit: value})
+            for index in cleared:
+                cell = by_index[index].cell
+                for pin in ("R", "S", "L"):
+                    level = active_level(cell, pin)
+                    if level is not None and constant.get(graph.pin(cell, pin)) == level:
+                        values.append(value)
+                        break
+                else:
+                    continue
+                break
+        return values[0] if len(values) == 1 else None
+
+    masking_memo = {}
+    held_memo = {}
+    reached_memo = {}
+
+    def masked_by(source, item, keep):
+        # a crossing is masked when, for each register whose edge can clear the source and whose reset the
+        # destination does not share, the destination's next state is free of the source while that register
+        # holds its asserting value: the register changed at the clock edge that starts the clear, so the
+        # destination ignores the source for the whole cycle in which the clear travels
+        names = []
+        for (kind, key), cleared in sorted(direct_roots(source).items(), key=str):
+            if kind == "input":
+                if key in keep:
+                    continue
+                return None
+            root = by_index[key]
+            if roots(root) - keep:
+                return None
+            name = group(name_of(root))
+            if name in keep:
+                continue
+            value = masking_memo.get(key)
+            if value is None:
+                value = masking_memo[key] = (asserting(key, cleared),)
+            if value[0] is None:
+                return None
+            if (key, item.index) not in reached_memo:
+                if key not in held_memo:
+                    held_memo[key] = graph.with_constants({root.outputs[0]: value[0]})
+                saved = graph.constant
+                graph.constant = held_memo[key]
+                try:
+                    reached_memo[(key, item.index)] = trace(
+                        graph, item.captures, lambda bit: {owner[bit].index} if bit in owner else set())
+                finally:
+                    graph.constant = saved
+            if source.index in reached_memo[(key, item.index)]:
+                return None
+            names.append(name)
+        return tuple(sorted(set(names))) or None
+
     crossings = {}
     for item in storage:
         mine = domain(item)
@@ -467,7 +583,8 @@ def analyse(module, top):
 
         for index in trace(graph, item.captures, leaf):
             source = by_index[index]
-            crossings.setdefault((name_of(source), name_of(item)), (roots(source) - keep, keep))
+            crossings.setdefault((name_of(source), name_of(item)),
+                                 (roots(source) - keep, keep, masked_by(source, item, keep)))
     return crossings
 
 
@@ -496,7 +613,11 @@ def main():
     used = set()
     allowed_sources = {}
     findings = {}
-    for (source, destination), (extra, keep) in crossings.items():
+    masked = {}
+    for (source, destination), (extra, keep, mask) in crossings.items():
+        if mask:
+            masked.setdefault(mask, set()).add(group(source))
+            continue
         matched = [name for name, pattern, _ in allowed if re.fullmatch(pattern, f"{source} -> {destination}")]
         if matched:
             used.update(matched)
@@ -520,7 +641,10 @@ def main():
         return 1
     for name in sorted(used):
         print(f"allowed crossing {name}: {plural(len(allowed_sources[name]), 'source register')}")
-    print(f"RESET DOMAINS PASS: {top}, {plural(len(used), 'allowed crossing')}")
+    for mask, sources in sorted(masked.items()):
+        print(f"masked by {', '.join(mask)}: {plural(len(sources), 'source register')}")
+    print(f"RESET DOMAINS PASS: {top}, {plural(len(used), 'allowed crossing')}, "
+          f"{plural(sum(len(sources) for sources in masked.values()), 'masked source register')}")
     return 0
 
 

@@ -25,7 +25,9 @@ def write_design(folder, files):
 def test_router_has_no_reset_crossing():
     status, output = check(os.path.join(ROOT, "design.json"))
     assert status == 0, output
-    assert "RESET DOMAINS PASS: rtr_top" in output
+    assert "RESET DOMAINS PASS: rtr_top, 1 allowed crossing" in output
+    for port in range(6):
+        assert f"masked by g_fabric[{port}].u_port.reset_request_n:" in output
 
 
 def test_partial_reset_into_whole_reset_fails():
@@ -33,6 +35,24 @@ def test_partial_reset_into_whole_reset_fails():
     assert status == 1, output
     assert "source reset by request_n reaches 1 register not reset by it" in output
     assert "    q (reset by rst_n)" in output
+
+
+def test_crossing_masked_by_its_request_passes():
+    status, output = check(os.path.join(CASES, "masked.json"))
+    assert status == 0, output
+    assert "masked by request_n: 1 source register" in output
+
+
+def test_crossing_masked_one_cycle_late_fails():
+    status, output = check(os.path.join(CASES, "masked_late.json"))
+    assert status == 1, output
+    assert "source reset by request_n reaches 1 register not reset by it" in output
+
+
+def test_crossing_masked_with_wrong_polarity_fails():
+    status, output = check(os.path.join(CASES, "masked_inverted.json"))
+    assert status == 1, output
+    assert "source reset by request_n reaches 1 register not reset by it" in output
 
 
 def test_missing_file_fails(tmp_path):

@@ -3,6 +3,7 @@ module tb_route;
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
   logic             hold_rst_n;
+  logic             slice_live;
   logic [4:0]       cfg_node_x = '0;
   logic [4:0]       cfg_node_y = '0;
   logic [4:0]       cfg_node_z = '0;
@@ -26,6 +27,7 @@ module tb_route;
   logic [1:0]       route_eject;
 
   assign hold_rst_n = rst_n;
+  assign slice_live = rst_n;
 
   rtr_route_unit dut (.*);
 

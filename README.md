@@ -73,7 +73,9 @@ design, bench, coverage and mutants groups, the flow through placement, the
 floorplan check and the early sign-off check on the placed database (about
 18 minutes). Among the Python tests is the reset domain check
 (`scripts/check_reset_domains.py`), which fails when a register that a reset
-can clear feeds a register that the reset does not clear. Among the unit
+can clear feeds a register that the reset does not clear, unless the second
+reads it through the register whose clock edge starts the clear (in each
+fabric port, the slice request). Among the unit
 benches, `tests/unit/top/run.sh` runs directed tests of the port rules on the
 project's bench (`tb/rtr_tb.sv`) at 32, 40 and 48 slots, beside the twelve
 runs that sign-off's bench takes, and the fabric port bench runs once in each
@@ -108,7 +110,6 @@ cause; the latest sign-off figures are those of run 022's pass `p17`
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 022 (`p17`), on the views, which since `f0a5869` are extracted as sign-off extracts (the kit's per-corner rules had given about three times sign-off's capacitance): typical hold -0.042 ns in func and -0.060 ns in shift, sign-off's own figures; `core_clk` insertion 3.149 ns and skew 0.746 ns against 2.7 and 0.6 ns, `tx_clk` 2.764 ns, the SRAM clock pins 2.958 ns, each `rx_clk` 1.118 ns or less; scan links meet hold at the slow corner and miss on 2 links at the typical (-0.042 ns) and 7 at the fast corner (-0.113 ns). All three stay in `signoff/pending`; `hold_share` (0.516%), `scan_shift` and `xprop` pass |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) fails: the timing models' hold on the 150 `fab*_tx_*` outputs differs from flat timing by about 15 ns at every corner, on 31 `apb_*` outputs by up to 0.675 ns, and `loc_*` pins by up to 0.121 ns; the cause was not looked into. Release 1.0 waits on SIGNOFF PASS and is not made |
 | Floorplan keep-out on the final layout | run 022's `p17`: 20 cells in pin channels they do not serve or on an SRAM, put there after placement (`wire62478` and clock tree leaf buffers such as `clkbuf_leaf_1182_core_clk_root`); run 021's `p13` had 33 wire buffers. The placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |
-| Reset crossings inside a fabric port | the registers that a port keeps through its reset take the slice's state in their next-state terms, so the slice's asynchronous clear, which follows the core edge at which `reset_request_n` falls, reaches them inside that cycle. The outputs to the buffer are forced idle from that edge (`idle_next`), the other kept registers are not, and sign-off's timing does not follow clear arcs. `scripts/check_reset_domains.py` allows these paths by name ("port registers", 342 source registers) and holds the rule on every register outside the ports |
 | Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
 | Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside |
 | Mutants in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014), and again in one CI dry run of run 020 (the write port of `g_fabric[1]`'s flit fifo missing, so the bench failed with no mutant on); 23 reads of the same RTL by hand, two runs of the group and the next CI dry run kept it. A CI run can fail this way |

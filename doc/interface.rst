@@ -354,7 +354,8 @@ When the owner has a packet waiting while the requester sends, GRANT falls as
 soon as a flit of the requester's turn has arrived. The requester finishes its
 current packet, with a priority packet embedded in it if one is open, and
 then ends its turn as in steps 4 and 5. The owner then sends one packet before
-it grants again, even when REQUEST has risen once more.
+it grants again, even when REQUEST has risen once more, except in the quiet
+time after a port reset or a disable, when it grants again at once.
 
 A requester (port 3 to 5) shows the mirror image. It raises REQUEST, drives
 ``fabN_tx_oe`` and flits from the first tx edge after GRANT has passed its

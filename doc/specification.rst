@@ -621,7 +621,9 @@ channel is passed as follows:
    it sees REQUEST at 0 and then two more tx cycles before it drives.
 #. After taking the channel back, the owner sends one waiting packet before it
    grants again, even when REQUEST is already up once more, if one is still
-   waiting; otherwise it grants again at once.
+   waiting; otherwise it grants again at once. During the quiet time after a
+   port reset or a disable (Links and resets) an owner that has taken the
+   channel back grants it again at once.
 #. The owner grants at the end of its own current packet when REQUEST is up,
    even if it has more to send.
 
@@ -787,8 +789,9 @@ packet was in flight, so it first returns the link to a packet boundary.
   A packet that the reset cut short is then closed by the neighbour's flit
   watchdog before the next packet starts, and an acknowledge of a packet sent
   before the reset cannot match a new packet whose sequence bit has restarted
-  at 0. A disable that cuts a packet short is followed by the same quiet time
-  once the port is enabled again.
+  at 0. A disable that meets a packet whose word 0 has reached the output,
+  sent in part or not at all, is followed by the same quiet time once the port
+  is enabled again.
 
 A neighbour in core reset drives REQUEST or GRANT at 0, which the synchronizer
 sees although its clock has stopped.

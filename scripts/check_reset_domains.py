@@ -80,7 +80,7 @@ def macro_stub(name):
     return f"(* blackbox *)\nmodule {name}({', '.join(pins)});\n" + "\n".join(pins.values()) + "\nendmodule\n"
 
 
-def netlist(top, files, macros, work):
+def netlist(top, files, macros, work, parameters=()):
     if not shutil.which("yosys"):
         raise CheckError("yosys is not on PATH")
     script = []
@@ -91,7 +91,7 @@ def netlist(top, files, macros, work):
         script.append(f"read_verilog -lib {stub}")
     output = os.path.join(work, "netlist.json")
     script += [
-        f"read_slang --top {top} " + " ".join(files),
+        f"read_slang --top {top} " + "".join(f"-G {value} " for value in parameters) + " ".join(files),
         f"hierarchy -check -top {top}",
         "proc",
         "flatten",
@@ -188,35 +188,23 @@ class Graph:
         # the functional constants and the given bits held, carried forward through the gates they reach
         constant = dict(self.constant)
         constant.update(seeds)
-        work = list(seeds)
-        while work:
-            bit = work.pop()
-            for index in self.readers.get(bit, []):
-                cell = self.cells[index]
-                output = self.pin(cell, "Y")
-                if output in constant:
-                    continue
-                result = self.evaluate(cell, constant)
-                if result is not None:
-                    constant[output] = result
-                    work.append(output)
-        return constant
+        return self.settle(constant, [index for bit in seeds for index in self.readers.get(bit, [])])
 
     def propagate_constants(self):
         constant = {bit: FUNCTIONAL[name] for bit, name in self.inputs.items() if name in FUNCTIONAL}
-        changed = True
-        while changed:
-            changed = False
-            for cell in self.cells:
-                if cell["type"] not in GATES:
-                    continue
-                output = self.pin(cell, "Y")
-                if output in constant:
-                    continue
-                result = self.evaluate(cell, constant)
-                if result is not None:
-                    constant[output] = result
-                    changed = True
+        return self.settle(constant, [index for index, cell in enumerate(self.cells) if cell["type"] in GATES])
+
+    def settle(self, constant, work):
+        # evaluates the listed gates, and again every gate that reads an output found constant
+        while work:
+            cell = self.cells[work.pop()]
+            output = self.pin(cell, "Y")
+            if output in constant:
+                continue
+            result = self.evaluate(cell, constant)
+            if result is not None:
+                constant[output] = result
+                work.extend(self.readers.get(output, []))
         return constant
 
     @staticmethod
@@ -599,11 +587,22 @@ def group(name):
 def main():
     parser = argparse.ArgumentParser(description="Lists registers whose reset reaches registers it does not reset.")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE",
+                        help="a parameter of the top module, e.g. SLOTS=40")
     options = parser.parse_args()
     try:
         top, files, macros = load_design(options.design)
+        sources = "\n".join(open(name).read() for name in files)
+        header = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\);", sources, re.S)
+        for value in options.param:
+            if not re.fullmatch(r"\w+=\d+", value):
+                raise CheckError(f"parameter {value} is not NAME=number")
+            # the reader ignores a parameter that the top does not have
+            name = value.split("=")[0]
+            if not header or not re.search(r"\bparameter\b[^;,)]*\b" + name + r"\s*=", header.group(1)):
+                raise CheckError(f"{top} has no parameter {name}")
         with tempfile.TemporaryDirectory() as work:
-            module = netlist(top, files, macros, work)
+            module = netlist(top, files, macros, work, options.param)
         crossings = analyse(module, top)
     except CheckError as error:
         print(f"RESET DOMAINS FAIL: {error}")
@@ -643,7 +642,7 @@ def main():
         print(f"allowed crossing {name}: {plural(len(allowed_sources[name]), 'source register')}")
     for mask, sources in sorted(masked.items()):
         print(f"masked by {', '.join(mask)}: {plural(len(sources), 'source register')}")
-    print(f"RESET DOMAINS PASS: {top}, {plural(len(used), 'allowed crossing')}, "
+    print(f"RESET DOMAINS PASS: {top}{''.join(' ' + value for value in options.param)}, {plural(len(used), 'allowed crossing')}, "
           f"{plural(sum(len(sources) for sources in masked.values()), 'masked source register')}")
     return 0
 

@@ -426,6 +426,10 @@ corner's clock to output. The models are written without the input driving
 cell and without the block's 5% derates, because the chip applies its own
 drivers and derates to the model's arcs. The shift mode has no model.
 
+Every arc to an output comes twice, from the latest arrival for setup and from
+the earliest for hold. The second arc carries ``min_delay_flag`` and, so that
+OpenSTA keeps both, the functional mode as its ``sdf_cond``.
+
 The fabric transmit outputs and the forwarded clocks are launched by
 ``tx_clk``, which the model writer cannot relate to a pin. Their arcs are
 added to each model as scalar delays from the rising edge of ``core_clk``,
@@ -459,7 +463,10 @@ it and fails on any reader warning.
   and each model in a wrapper with the port budgets at the clock pins. For
   every budgeted port the worst setup and hold slack of the model must be
   within 0.05 ns of the flat slack (``RTR_MODEL_MARGIN``). Transmit outputs
-  are compared through the shift of their data and forwarded clock arrivals.
+  are compared through the shift of their data and forwarded clock arrivals,
+  each counted from its launching edge, because flat hold launches on the
+  ``tx_clk`` edge one period after the ``core_clk`` edge that the model's arc
+  follows.
 
 The margin of 0.05 ns is enough because the model is written from the same
 netlist, parasitics and constraints that the flat timing reads, so the two

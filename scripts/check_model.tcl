@@ -112,8 +112,13 @@ proc worst { port direction path_delay } {
     }
     set clock [$end target_clk]
     set clock_name [expr { $clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock] }]
-    set result [list $slack [sta::time_sta_ui [$end data_arrival_time]] \
-      [sta::time_sta_ui [$end target_clk_delay]] $kind $clock_name]
+    # the launching edge's offset into the cycle, which the data arrival
+    # holds and the path's own arrival does not: 15 ns for hold at a
+    # fab*_tx_* output, whose tx_clk edge follows the forwarded clock's
+    set arrival [$end data_arrival_time]
+    set launch [expr { $arrival - [[$end path] arrival] }]
+    set result [list $slack [sta::time_sta_ui $arrival] \
+      [sta::time_sta_ui [$end target_clk_delay]] $kind $clock_name [sta::time_sta_ui $launch]]
   }
   return $result
 }
@@ -135,7 +140,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
   foreach path_delay {max min} {
     set values [worst $port $direction $path_delay]
     if { $values eq "" } {
-      set values {none - - - -}
+      set values {none - - - - -}
     }
     append line " $path_delay [join $values { }]"
   }

@@ -209,10 +209,11 @@ def session_lines(lines):
             continue
         name, direction = fields[1], fields[2]
         values = {}
-        for start in (3, 9):
+        for start in (3, 10):
             path_delay = fields[start]
-            slack, arrival, clock, kind, clock_name = fields[start + 1:start + 6]
-            values[path_delay] = None if slack == "none" else (float(slack), float(arrival), float(clock), kind, clock_name)
+            slack, arrival, clock, kind, clock_name, launch = fields[start + 1:start + 7]
+            values[path_delay] = None if slack == "none" else (
+                float(slack), float(arrival), float(clock), kind, clock_name, float(launch))
         ports[name] = (direction, values)
     return ports
 
@@ -312,7 +313,9 @@ def compare_corner(args, corner, spef, model_lib, clocks, port_budgets, work):
                     if clock_port is None:
                         problems.append(f"{corner}: {FORWARDED.format(port=found.group(1))} has no arc in the model")
                         continue
-                    data_shift = model_value[1] - flat_value[1]
+                    # arrivals from the launching edge: flat hold launches on the tx_clk edge one period after
+                    # the one that the model's core_clk arc follows
+                    data_shift = (model_value[1] - model_value[5]) - (flat_value[1] - flat_value[5])
                     clock_shift = clock_port[1] - flat_value[2]
                     model_slack = flat_value[0] + (clock_shift - data_shift if check == "setup" else data_shift - clock_shift)
                 else:

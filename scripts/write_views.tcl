@@ -141,9 +141,11 @@ switch $kind {
     }
     close $stream
 
-    # scan_en low, as in operation; the flow alone leaves it free
+    # scan_en low, as in operation; the flow alone leaves it free.
+    # ::clock_tree_built stays unset, so the SDC helper gives port delays
+    # without a reference pin, which the measurements below can replace.
+    # write_timing_model sets port delays aside in any case.
     unset -nocomplain ::env(RTR_SCAN_EN_FREE)
-    set ::clock_tree_built 1
     read_sdc $model_sdc
     file delete $model_sdc
     set_propagated_clock [all_clocks]
@@ -158,81 +160,223 @@ switch $kind {
 
     write_timing_model -library_name rtr_top_$corner $output
 
-    # write_timing_model relates an output only to a clock defined on a
-    # port. The outputs launched by tx_clk get no arc, and each forwarded
-    # clock output one from itself. Both are given a scalar arc from
-    # core_clk at the SDC's output load, because the divider follows the
-    # rising edge of core_clk.
+    # arrivals at the SDC's loads, every data input at 0 ns from a virtual
+    # clock, so that register paths and paths from pins are told apart
+    create_clock -name model_input -period 7.5
+    set_input_delay 0 -clock model_input [all_inputs -no_clocks]
     sta::worst_slack_cmd max
-    set arcs {}
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      set pin [sta::find_pin $name]
-      set vertex [lindex [$pin vertices] 0]
-      set delays {}
+    sta::worst_slack_cmd min
+
+    # earliest or latest delay to a pin from each clock edge, by clock, edge and transition
+    proc arrivals { name path_delay } {
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      set found {}
       foreach edge {rise fall} {
-        set paths [$vertex path_iterator $edge max]
+        set paths [$vertex path_iterator $edge $path_delay]
         while { [$paths has_next] } {
           set path [$paths next]
           if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> clock_name mark] } {
             continue
           }
           set clock [sta::find_clock $clock_name]
-          if { ![$clock is_generated] } {
+          if { $clock eq "NULL" || $clock eq "" } {
             continue
           }
           set delay [expr { [$path arrival] - [$clock time [expr { $mark eq "^" ? "rise" : "fall" }]] }]
-          if { ![dict exists $delays $edge] || $delay > [dict get $delays $edge] } {
-            dict set delays $edge $delay
+          set key [list $clock_name $mark $edge]
+          if { ![dict exists $found $key] || [tcl::mathfunc::$path_delay $delay [dict get $found $key]] == $delay } {
+            dict set found $key $delay
           }
         }
         $paths finish
       }
-      if { [dict size $delays] == 2 } {
-        dict set arcs $name [list [sta::time_sta_ui [dict get $delays rise]] [sta::time_sta_ui [dict get $delays fall]] \
-          [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+      return $found
+    }
+
+    # clock of each clock input
+    set port_clocks {}
+    foreach clock [all_clocks] {
+      foreach source [$clock sources] {
+        dict set port_clocks [get_full_name $source] [get_name $clock]
       }
     }
 
-    set stream [open $output]
-    set text [read $stream]
-    close $stream
-    set added 0
-    dict for {name values} $arcs {
-      set start [string first "pin(\"$name\") \{" $text]
-      if { $start < 0 } {
-        fail "pin $name not found in $output"
+    # earliest and latest delay to each output, from register paths
+    set outputs {}
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      dict set outputs $name [list [arrivals $name min] [arrivals $name max]]
+    }
+
+    # earliest and latest delay between two pins, by the transition at the second
+    proc pin_to_pin { from to } {
+      set found {}
+      foreach path_delay {min max} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -from [get_ports $from] -${edge}_to [get_ports $to] -path_delay $path_delay]
+          foreach end $ends {
+            dict set found $path_delay $edge [$end data_arrival_time]
+          }
+        }
       }
+      return $found
+    }
+
+    # start and end index of the brace group that begins at start
+    proc group_end { text start } {
       set depth 0
       for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
         set character [string index $text $end]
         if { $character eq "\{" } {
           incr depth
         } elseif { $character eq "\}" && [incr depth -1] == 0 } {
-          break
+          return $end
         }
       }
+      fail "unbalanced group at $start"
+    }
+
+    # the timing groups of a pin group, each as its text
+    proc timing_groups { group } {
+      set found {}
+      foreach match [regexp -all -inline -indices {timing\(\) \{} $group] {
+        set start [lindex $match 0]
+        lappend found [string range $group $start [group_end $group $start]]
+      }
+      return $found
+    }
+
+    # a timing group with a delay added to every value of one table
+    proc shift_table { timing table delay } {
+      set start [string first "$table\(" $timing]
+      if { $start < 0 } {
+        return $timing
+      }
+      if { ![regexp -indices -start $start {values\("([^"]*)"\)} $timing -> range] } {
+        fail "no values in $table"
+      }
+      set shifted {}
+      foreach value [split [string range $timing {*}$range] ,] {
+        lappend shifted [format %.5f [expr { [string trim $value] + [sta::time_sta_ui $delay] }]]
+      }
+      return [string replace $timing {*}$range [join $shifted ,]]
+    }
+
+    # Each arc of an output is written from the latest arrival only, so the chip would time hold at the block's
+    # ports from the slowest path (0.675 ns late at apb_prdata[20], slow corner). Each is given a second arc from
+    # the earliest arrival, marked by min_delay_flag. OpenSTA reads no such flag and keeps one of two arcs that
+    # differ only in their values, so the second one also names the functional mode, in which the model is
+    # written, as its sdf_cond. A when condition would not do: under case analysis OpenSTA then drops the first.
+    set early_attributes [list "min_delay_flag : true;" "sdf_cond : \"test_mode == 1'b0 && scan_en == 1'b0\";"]
+    proc early_arc { timing attributes } {
+      regexp -indices {timing_type : [a-z_]+;} $timing range
+      set lines [join [lmap attribute $attributes { string cat "\n" [string repeat { } 8] $attribute }] ""]
+      return [string replace $timing [lindex $range 1] [lindex $range 1] ";$lines"]
+    }
+
+    # scalar arcs from core_clk, written in the same way as those of write_timing_model
+    proc scalar_arc { rise fall rise_slew fall_slew attributes } {
+      set lines [list "timing() \{" "  related_pin : \"core_clk\";" "  timing_type : rising_edge;"]
+      foreach attribute $attributes {
+        lappend lines "  $attribute"
+      }
+      lappend lines "  cell_rise(scalar) \{" "    values(\"[format %.5f [sta::time_sta_ui $rise]]\");" "  \}" \
+        "  rise_transition(scalar) \{" "    values(\"[format %.5f $rise_slew]\");" "  \}" \
+        "  cell_fall(scalar) \{" "    values(\"[format %.5f [sta::time_sta_ui $fall]]\");" "  \}" \
+        "  fall_transition(scalar) \{" "    values(\"[format %.5f $fall_slew]\");" "  \}" "\}"
+      return [join $lines "\n[string repeat { } 6]"]
+    }
+
+    set stream [open $output]
+    set text [read $stream]
+    close $stream
+    set pins [lreverse [regexp -all -inline -indices {pin\("[^"]+"\) \{} $text]]
+    set counts {early 0 divided 0}
+    foreach match $pins {
+      set start [lindex $match 0]
+      set end [group_end $text $start]
       set group [string range $text $start $end]
-      set others [lsearch -all -inline -not -exact [regexp -all -inline {related_pin : "[^"]+"} $group] "related_pin : \"$name\""]
-      if { [llength $others] > 0 || ![regexp {capacitance : ([^;]+);} $group -> capacitance] } {
+      regexp {pin\("([^"]+)"\)} $group -> name
+
+      if { ![dict exists $outputs $name] } {
         continue
       }
-      lassign $values rise fall rise_slew fall_slew
-      set indent "\n[string repeat { } 4]"
-      set arc [join [list "pin(\"$name\") \{" "  direction : output;" "  capacitance : $capacitance;" \
-        "  timing() \{" "    related_pin : \"core_clk\";" "    timing_type : rising_edge;" \
-        "    cell_rise(scalar) \{" "      values(\"[format %.5f $rise]\");" "    \}" \
-        "    rise_transition(scalar) \{" "      values(\"[format %.5f $rise_slew]\");" "    \}" \
-        "    cell_fall(scalar) \{" "      values(\"[format %.5f $fall]\");" "    \}" \
-        "    fall_transition(scalar) \{" "      values(\"[format %.5f $fall_slew]\");" "    \}" \
-        "  \}"] $indent]
-      set text [string replace $text $start $end "$arc\n    \}"]
-      incr added
+      lassign [dict get $outputs $name] early late
+
+      # write_timing_model relates an output only to a clock defined on a
+      # port. The outputs launched by tx_clk get no arc, and each forwarded
+      # clock output one from itself. Both are given scalar arcs from
+      # core_clk at the SDC's output load, because the divider follows the
+      # rising edge of core_clk.
+      set others [lsearch -all -inline -not -exact [regexp -all -inline {related_pin : "[^"]+"} $group] "related_pin : \"$name\""]
+      set divided {}
+      foreach {side delays} [list min $early max $late] {
+        dict for {key delay} $delays {
+          lassign $key clock_name mark edge
+          if { [[sta::find_clock $clock_name] is_generated] } {
+            set key [list $side $edge]
+            if { ![dict exists $divided {*}$key] || [tcl::mathfunc::$side $delay [dict get $divided {*}$key]] == $delay } {
+              dict set divided {*}$key $delay
+            }
+          }
+        }
+      }
+      set complete 1
+      foreach key {{min rise} {min fall} {max rise} {max fall}} {
+        if { ![dict exists $divided {*}$key] } {
+          set complete 0
+        }
+      }
+      if { [llength $others] == 0 && $complete && [regexp {capacitance : ([^;]+);} $group -> capacitance] } {
+        set port [get_ports $name]
+        set slews [list [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+        set lines [list "pin(\"$name\") \{" "  direction : output;" "  capacitance : $capacitance;" \
+          "  [scalar_arc [dict get $divided max rise] [dict get $divided max fall] {*}$slews {}]" \
+          "  [scalar_arc [dict get $divided min rise] [dict get $divided min fall] {*}$slews $early_attributes]" "\}"]
+        set text [string replace $text $start $end [join $lines "\n[string repeat { } 4]"]]
+        dict incr counts divided
+        continue
+      }
+
+      # an early arc beside each clocked and each pin to pin arc
+      set edited $group
+      foreach timing [timing_groups $group] {
+        if { ![regexp {related_pin : "([^"]+)"} $timing -> related] || ![regexp {timing_type : ([a-z_]+);} $timing -> type] } {
+          continue
+        }
+        set shifts {}
+        if { $type in {rising_edge falling_edge} && [dict exists $port_clocks $related] } {
+          set mark [expr { $type eq "rising_edge" ? "^" : "v" }]
+          foreach edge {rise fall} {
+            set key [list [dict get $port_clocks $related] $mark $edge]
+            if { [dict exists $early $key] && [dict exists $late $key] } {
+              dict set shifts $edge [expr { [dict get $early $key] - [dict get $late $key] }]
+            }
+          }
+        } elseif { $type eq "combinational" } {
+          set delays [pin_to_pin $related $name]
+          foreach edge {rise fall} {
+            if { [dict exists $delays min $edge] && [dict exists $delays max $edge] } {
+              dict set shifts $edge [expr { [dict get $delays min $edge] - [dict get $delays max $edge] }]
+            }
+          }
+        }
+        if { [dict size $shifts] != 2 } {
+          continue
+        }
+        set changed [early_arc $timing $early_attributes]
+        foreach edge {rise fall} {
+          set changed [shift_table $changed cell_$edge [dict get $shifts $edge]]
+        }
+        set edited [string map [list $timing "$timing\n[string repeat { } 6]$changed"] $edited]
+        dict incr counts early
+      }
+      set text [string replace $text $start $end $edited]
     }
     set stream [open $output w]
     puts -nonewline $stream $text
     close $stream
-    puts "views: $added outputs of the divided clocks given arcs from core_clk"
+    puts "views: [dict get $counts early] early arcs, [dict get $counts divided] outputs of the divided clocks with arcs from core_clk"
   }
 
   default {

@@ -108,7 +108,7 @@ cause; the latest sign-off figures are those of run 022's pass `p17`
 | Setup and hold (`rtr:slack`) | run 022 (`p17`): setup -1.623 ns at sign-off (slot table, `age_enabled` to `slot_best[140]`, the age eject logic of about 25 cells in one core cycle; 1,563 endpoints), -1.083 ns in the flow's view after global routing's repair; hold misses of up to 0.113 ns on scan inputs of `g_fabric[2]`'s assembler and on `fab4_rx_ack`; no ECO stage runs while routing leaves violations |
 | Clocks, electrical | run 022 (`p17`): clock slew up to 165.1 ps at the typical corner on 6 of 15,647 clock pins (run 021: 32), 3 capacitance pins at the slow corner (a bank read data register at 340.5 fF, SRAM `B_DOUT`); no slew or fanout pin over. Antennas pass since this run |
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 022 (`p17`), on the views, which since `f0a5869` are extracted as sign-off extracts (the kit's per-corner rules had given about three times sign-off's capacitance): typical hold -0.042 ns in func and -0.060 ns in shift, sign-off's own figures; `core_clk` insertion 3.149 ns and skew 0.746 ns against 2.7 and 0.6 ns, `tx_clk` 2.764 ns, the SRAM clock pins 2.958 ns, each `rx_clk` 1.118 ns or less; scan links meet hold at the slow corner and miss on 2 links at the typical (-0.042 ns) and 7 at the fast corner (-0.113 ns). All three stay in `signoff/pending`; `hold_share` (0.516%), `scan_shift` and `xprop` pass |
-| Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) failed on 9 items. The 15 ns on the 150 `fab*_tx_*` outputs came from the check, which compared hold arrivals counted from different launching edges, and the hold errors on `apb_*` and `loc_*` outputs from the models, whose output arcs took the latest arrival only. Since `a1` the check counts each arrival from its launching edge and each output arc has an early twin for hold. Views written by hand with those scripts from `p17`'s layout fail on one item: the setup of 11 `loc_*` inputs at the slow corner, up to 0.076 ns optimistic (`loc_in_data[30]`), because the model's scalar checks cannot carry the slew of the long input wires before their buffers. Release 1.0 waits on SIGNOFF PASS and is not made |
+| Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) failed on 9 items. The 15 ns on the 150 `fab*_tx_*` outputs came from the check, which compared hold arrivals counted from different launching edges, and the hold errors on `apb_*` and `loc_*` outputs from the models, whose output arcs took the latest arrival only. Since `0d759cb` the check counts each arrival from its launching edge and each output arc has an early twin for hold. Views written by hand with those scripts from `p17`'s layout fail on one item: the setup of 11 `loc_*` inputs at the slow corner, up to 0.076 ns optimistic (`loc_in_data[30]`), because the model's scalar checks cannot carry the slew of the long input wires before their buffers. Release 1.0 waits on SIGNOFF PASS and is not made |
 | Floorplan keep-out on the final layout | run 022's `p17`: 20 cells in pin channels they do not serve or on an SRAM, put there after placement (`wire62478` and clock tree leaf buffers such as `clkbuf_leaf_1182_core_clk_root`); run 021's `p13` had 33 wire buffers. The placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |
 | Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
 | Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside |

@@ -555,8 +555,9 @@ module rtr_tb;
 
   // first flit in to first flit out, one packet at a time
   task automatic test_latency();
-    int pairs_in[12] = '{3, 4, 5, 4, 5, 3, 0, 1, 2, 1, 2, 0};
-    int pairs_out[12] = '{0, 1, 2, 0, 1, 2, 3, 4, 5, 3, 4, 5};
+    // owner outputs, requester outputs, then requester to requester
+    int pairs_in[18] = '{3, 4, 5, 4, 5, 3, 0, 1, 2, 1, 2, 0, 5, 3, 4, 4, 5, 3};
+    int pairs_out[18] = '{0, 1, 2, 0, 1, 2, 3, 4, 5, 3, 4, 5, 3, 4, 5, 3, 4, 5};
     real worst[2];
     real cycles;
     bench_packet packet;
@@ -564,11 +565,16 @@ module rtr_tb;
     worst[0] = 0.0;
     worst[1] = 0.0;
     for (int round = 0; round < 2; round++)
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 18; i++) begin
         packet = packet_to(round, node_beyond(pairs_out[i], 2), 8);
         wait_cycles(1 + int'($urandom % 8));
-        if (pairs_out[i] >= 3)
+        if (pairs_out[i] >= 3) begin
+          // the neighbour must hold the channel, or the packet would need no REQUEST
+          if (tx_arb[pairs_out[i]] || tx_oe[pairs_out[i]] || rx_arb[pairs_out[i]])
+            fail($sformatf("latency: output %0d not idle before packet %0d (REQUEST %b, oe %b, GRANT %b)", pairs_out[i],
+                           packet.tag, tx_arb[pairs_out[i]], tx_oe[pairs_out[i]], rx_arb[pairs_out[i]]));
           request_rise_ns[pairs_out[i]] = -1.0;
+        end
         send(pairs_in[i], packet);
         drain(800, "latency");
         wait_cycles(40);
@@ -608,6 +614,7 @@ module rtr_tb;
       for (int k = 0; k < 6; k++) begin
         int i;
         int vc;
+        // the first twelve pairs only
         i = (6 * step + k) % 12;
         vc = int'(k == 5);
         packet = packet_to(vc, node_beyond(pairs_out[i], 2), 8);

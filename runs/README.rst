@@ -178,6 +178,14 @@ the eight SRAMs (770,133 um2).
      - none
      - 671 after nine iterations, 1,067 after the antenna round; sign-off 112 shorts
      - not read
+   * - 023-port-reset-mask
+     - pass ``p18`` (clean clone of ``ba71b00``, 14 threads) of the masked port reset, in detailed routing when recorded
+     - -0.220 (placed); -0.163 (tree); -0.630 (global routing, slow capacitance)
+     - -92.3 (placed); -100.2 (tree); -166.9 (global routing)
+     - -0.012 (fast corner, global routing, after its session)
+     - none
+     - 28,964 after iteration 1 (running)
+     - not read
 
 History
 -------

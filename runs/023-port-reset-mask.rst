@@ -1,0 +1,109 @@
+023: layout of the masked port reset
+====================================
+
+Pass ``p18`` is ``make signoff`` on a clean clone of ``ba71b00``, 14 threads,
+an empty HOME, on the machine of run 022. Its RTL differs from ``p17``'s
+(run 022) in one way. Inside each fabric port, the registers that a port
+reset leaves alone took the slice's registers in their next-state terms, and
+the slice's asynchronous clear, which follows the core edge at which
+``reset_request_n`` falls, reached them inside that cycle on paths that
+sign-off's timing does not follow. Since ``ba71b00`` every slice register that
+such a register reads (56 groups a port) is read through ``slice_request_n``,
+low exactly while the slice is held clear, so each reads as its reset value
+from that edge on. The flow is that of run 022.
+
+The reset domain check (``scripts/check_reset_domains.py``) lost its
+allowance for these paths. A crossing passes when the destination's next state
+is free of the source while the register whose edge starts the source's clear
+holds its asserting value. Without the allowance the check fails on the RTL of
+``3b0715e`` (324 source groups) and passes on ``ba71b00`` with 336 masked
+source registers, at SLOTS 32, 40 and 48.
+
+Every figure below was read from the pass's log and reports unless marked as
+by hand.
+
+Synthesis and stages
+--------------------
+
+The masks add 14,781 um2 of cell area after synthesis (2,278,108 um2 with the
+SRAMs, against 2,263,327 for ``p17``), and the floorplan's effective
+utilization rose from 0.527 to 0.531.
+
+.. list-table:: Figures by stage (setup in the flow's view, slow corner)
+   :header-rows: 1
+
+   * - Stage
+     - ``p17`` (run 022)
+     - ``p18``
+   * - repair at placement, setup WNS / TNS (ns), after the rebuffer strings are removed
+     - -0.290 / -95.8
+     - -0.220 / -92.3
+   * - cells moved after that repair: off the SRAMs, out of channels
+     - 598, 100
+     - 595, 102
+   * - tree: setup after its two repairs (ns)
+     - -0.537 / -145.5, then -0.536 / -127.2
+     - -0.314 / -122.8, then -0.163 / -100.2
+   * - tree: SRAM clock pins on their registers' leaves
+     - 9 of 16
+     - 8 of 16
+   * - fast hold after the tree, before and after its session (ns)
+     - -0.299 to +0.050
+     - -0.342 to +0.024 (1,036 scan inputs buffered)
+   * - global routing: overflow, Metal2, wire length
+     - none, 72.95%, 12.53 m
+     - none, 74.58%, 12.85 m
+   * - global routing: repair, setup WNS / TNS (ns)
+     - -1.633 to -1.083 / -265.6
+     - -3.228 to -0.630 / -166.9 (a split clock gate's enable, ``clock_gate_copy_2410/GATE``)
+   * - global routing: antenna rounds, nets found
+     - 422, 223, 19, 14, 1, 1 (447 diodes)
+     - 403, 212, 29, 18, 5, 1 (404 diodes)
+   * - fast hold after global routing, before and after its session, and typical hold (ns)
+     - -0.093 to -0.066, +0.011
+     - -0.172 to -0.012, +0.096
+   * - detailed routing, violations after iterations 0 to 8
+     - 58,137, 22,415, 23,173, 3,519, 1,773, 1,251, 1,024, 896, 671; 1,067 after the antenna round
+     - 64,829, 28,964 (running when recorded)
+
+Routing hot spot, on ``p17``'s databases (by hand)
+--------------------------------------------------
+
+Every routing, DRC and LVS result of runs 021 and 022 lies at the west edge
+of the SRAM column. OpenROAD sessions on ``p17``'s databases, not in the
+repository, gave the cause. The 50 to 60 um of the switch strip in front of
+the column (x 1,170 to 1,227 um) hold 2,905 cells (1,567 of the entry switch,
+1,023 of the exit switch, 214 wire buffers), with a median of 19 signal pins
+per 100 um2 against 11 in the rest of the core. The last 27 um before the
+SRAMs filled from 39% cell area after global placement to 68% after the
+repair at placement (exit switch cells upsized from 3,126 to 6,940 um2) and
+73% after the tree. Global routing uses 91% of the allowed Metal2 and Metal4
+tracks there (96% at y 680 to 880 um) and reports no overflow, so detailed
+routing has no Metal2 left for pin access. Of the 741 Metal2 markers of
+``p17``'s last routing, 460 lie within 0.45 um of a Via1 of one of their nets,
+and 111 at the VDD strap at x 1,194 to 1,197 um, whose via stacks from
+Metal1 to TopMetal1 block 2.2 um of Metal2 to Metal5 every 7.56 um. Only 2 of
+the 150 diodes of the antenna round lie in the band.
+
+.. figure:: 023-p17-switch-band.png
+   :width: 240
+
+   ``p17``'s final layout at x 1,150 to 1,250 um and y 680 to 960 um: switch
+   cells blue, other cells grey, SRAMs green, routing violations by layer.
+
+Region adjustments on the 50 um in front of the column (Metal2 0.3, Metal4
+0.15, on top of the layer adjustments), tried on copies of ``p17``'s
+``5_1_grt.odb`` with global routing only, moved wires out of the band with no
+overflow (Metal2 wires per gcell in the band 4.32 to 2.53, Metal4 13.08 to
+10.10, 2.6% more wire) for -0.18 ns of setup in the unrepaired view. A
+stronger setting (Metal2 0.8 over 60 um) overflowed Metal5. Neither the
+flow's repair nor detailed routing was run with them, and the change is not
+in the flow.
+
+Not run or not ended
+--------------------
+
+* ``p18`` was in detailed routing when this record was written, so its
+  sign-off, own checks and views are not in it.
+* The own checks and the views with the early output arcs of ``0d759cb`` have
+  not run on ``p18``.

@@ -546,7 +546,6 @@ module rtr_slot_table
   logic [1:0][15:0]       route_bus;
   logic                   route_any;
   logic [SLOTS-1:0]       route_load;
-  logic                   eject_write;
   logic [SLOTS-1:0]       eject_candidate;
   logic [SLOTS-1:0]       eject_mark;
 
@@ -587,9 +586,8 @@ module rtr_slot_table
     end
   end
 
-  // an age eject uses the buses in a cycle without route decisions, never on a slot presenting an output
-  assign eject_write = ~route_any & (|eject_candidate);
-
+  // an age eject uses the buses in a cycle without route decisions, never on a slot presenting an output.
+  // the mark implies a candidate, so neither the load nor the route registers wait for the or of them all
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic picked;
@@ -597,7 +595,7 @@ module rtr_slot_table
       for (int p = 0; p < 7; p++) begin
         picked = picked | (route_pick[2 * p + int'(is_priority(s))] & (writer[s] == 3'(p)));
       end
-      route_load[s] = (filling[s] & picked) | (eject_write & eject_mark[s]);
+      route_load[s] = (filling[s] & picked) | (~route_any & eject_mark[s]);
     end
   end
 
@@ -1063,10 +1061,10 @@ module rtr_slot_table
 
         // route, or the local output after an age eject
         if (route_load[s]) begin
-          best[s] <= eject_write ? 7'b1000000 : route_bus[is_priority(s)][6:0];
-          nofar[s] <= eject_write ? 7'd0 : route_bus[is_priority(s)][13:7];
-          fault[s] <= ~eject_write & route_bus[is_priority(s)][14];
-          exception[s] <= eject_write | route_bus[is_priority(s)][15];
+          best[s] <= route_any ? route_bus[is_priority(s)][6:0] : 7'b1000000;
+          nofar[s] <= route_any ? route_bus[is_priority(s)][13:7] : 7'd0;
+          fault[s] <= route_any & route_bus[is_priority(s)][14];
+          exception[s] <= ~route_any | route_bus[is_priority(s)][15];
         end
 
         if (claim_init[s] | grant[s]) begin

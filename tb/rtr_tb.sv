@@ -483,6 +483,21 @@ module rtr_tb;
     end
   endtask
 
+  // call only once the traffic has drained, because EJECT_COUNT moves when the host takes a last word. the
+  // scoreboard counts a good packet that the host took as an exception when its destination is not NODE_ID
+  // or word 1 has eject set
+  task automatic expect_ejects(input int expected, input string what);
+    logic [31:0] value;
+    if (exceptions != expected)
+      fail($sformatf("%s: the host took %0d exception packets, expected %0d", what, exceptions, expected));
+    apb_expect(REG_EJECT_COUNT, exceptions, 32'hFFFF, $sformatf("%s: EJECT_COUNT against the exception packets the host took", what));
+    if (expected == 0) begin
+      apb_read(REG_FAULT_STATUS, value);
+      if (value[16])
+        fail($sformatf("%s: FAULT_STATUS %h has the eject bit, but no exception packet was sent", what, value));
+    end
+  endtask
+
   task automatic core_reset_sequence();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -551,6 +566,7 @@ module rtr_tb;
     apb_read(REG_FAULT_STATUS, value);
     if (value != 0)
       fail($sformatf("workload: FAULT_STATUS %h after clean traffic", value));
+    expect_ejects(0, "workload");
   endtask
 
   // first flit in to first flit out, one packet at a time
@@ -638,6 +654,7 @@ module rtr_tb;
     end
     host_ready_percent = 100;
     drain(4000, "latency, held slots released");
+    expect_ejects(0, "latency");
 
     note($sformatf("latency: worst %0.2f cycles through owner outputs, %0.2f through requester outputs", worst[0], worst[1]));
     $display("FIGURE latency_cycles %0.2f", worst[0] > worst[1] ? worst[0] : worst[1]);
@@ -703,6 +720,7 @@ module rtr_tb;
     // every copy a neighbour acknowledged is counted once on its output
     for (int p = 0; p < 6; p++)
       apb_expect(REG_PKT_OUT + 12'(4 * p), delivered_count[p], 32'hFFFF, $sformatf("PKT_OUT[%0d] against the acknowledged copies", p));
+    expect_ejects(0, "priority");
   endtask
 
   function automatic logic [14:0] random_destination();
@@ -854,6 +872,7 @@ module rtr_tb;
     note($sformatf("contention: host flooded, a packet passed by at most %0d later ones", passed_most));
     if (passed_most > 64)
       fail($sformatf("contention: a packet to the host was passed by %0d later ones", passed_most));
+    expect_ejects(0, "contention");
   endtask
 
   // a neighbour stops in mid-packet, or never answers

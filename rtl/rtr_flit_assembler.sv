@@ -77,45 +77,27 @@ module rtr_flit_assembler (
   localparam int F_FRAGMENT = 4;
 
   logic        stage_valid;
-  logic        stage_valid_r;
   logic [15:0] stage_data;
-  logic [15:0] stage_data_r;
   logic        stage_last;
-  logic        stage_last_r;
   logic        stage_vc;
-  logic        stage_vc_r;
   logic        stage_other;
-  logic        stage_other_r;
   logic        tail_vc;
-  logic        tail_vc_r;
   logic        stage_consume;
 
   logic [1:0]       tail_half;
-  logic [1:0]       tail_half_r;
   logic [1:0]       fresh;
-  logic [1:0]       fresh_r;
   logic [1:0][15:0] tail_low;
-  logic [1:0][15:0] tail_low_r;
   logic [1:0][15:0] route_low;
-  logic [1:0][15:0] route_low_r;
   logic [1:0][5:0]  word_index;
-  logic [1:0][5:0]  word_index_r;
   logic [1:0][5:0]  length;
-  logic [1:0][5:0]  length_r;
   logic [1:0]       length_bad;
-  logic [1:0]       length_bad_r;
   logic [1:0]       prio_bad;
-  logic [1:0]       prio_bad_r;
   logic [1:0]       tail_drop;
-  logic [1:0]       tail_drop_r;
   logic [1:0]       close_pending;
   logic [1:0]       close_pending_r;
   logic [1:0]       close_answer;
-  logic [1:0]       close_answer_r;
   logic [1:0]       close_fragment;
-  logic [1:0]       close_fragment_r;
   logic [1:0]       route_wait;
-  logic [1:0]       route_wait_r;
 
   logic [1:0][1:0][36:0] queue_entry;
   logic [1:0]            queue_write_ptr;
@@ -148,7 +130,6 @@ module rtr_flit_assembler (
   logic [1:0]       head_drop;
   logic [1:0]       current_seq;
   logic [1:0]       route_pending;
-  logic [1:0]       route_pending_r;
   logic [1:0]       route_arrived;
   logic [1:0]       wait_next;
   logic [1:0]       pending_next;
@@ -180,30 +161,11 @@ module rtr_flit_assembler (
   logic [1:0]        head_good;
 
   // slice registers as read through the slice request (rtr_fabric_port)
-  assign stage_valid = slice_live ? stage_valid_r : '0;
-  assign stage_data = slice_live ? stage_data_r : '0;
-  assign stage_last = slice_live ? stage_last_r : '0;
-  assign stage_vc = slice_live ? stage_vc_r : '0;
-  assign stage_other = slice_live ? stage_other_r : '1;
-  assign tail_vc = slice_live ? tail_vc_r : '1;
-  assign tail_half = slice_live ? tail_half_r : '0;
-  assign tail_low = slice_live ? tail_low_r : '0;
-  assign word_index = slice_live ? word_index_r : '0;
-  assign length = slice_live ? length_r : '0;
-  assign length_bad = slice_live ? length_bad_r : '0;
-  assign prio_bad = slice_live ? prio_bad_r : '0;
-  assign tail_drop = slice_live ? tail_drop_r : '0;
   assign close_pending = slice_live ? close_pending_r : '0;
-  assign close_answer = slice_live ? close_answer_r : '0;
-  assign close_fragment = slice_live ? close_fragment_r : '0;
-  assign route_low = slice_live ? route_low_r : '1;
-  assign fresh = slice_live ? fresh_r : '1;
   assign queue_write_ptr = slice_live ? queue_write_ptr_r : '0;
   assign queue_read_ptr = slice_live ? queue_read_ptr_r : '0;
   assign queue_count = slice_live ? queue_count_r : '0;
   assign head_flag = slice_live ? head_flag_r : '0;
-  assign route_wait = slice_live ? route_wait_r : '0;
-  assign route_pending = slice_live ? route_pending_r : '0;
   assign crc_error_pending = slice_live ? crc_error_pending_r : '0;
 
   // flit stage
@@ -211,19 +173,19 @@ module rtr_flit_assembler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid_r <= 1'b0;
-      stage_data_r <= '0;
-      stage_last_r <= 1'b0;
-      stage_vc_r <= 1'b0;
-      stage_other_r <= 1'b1;
-      tail_vc_r <= 1'b1;
+      stage_valid <= 1'b0;
+      stage_data <= '0;
+      stage_last <= 1'b0;
+      stage_vc <= 1'b0;
+      stage_other <= 1'b1;
+      tail_vc <= 1'b1;
     end else if (!stage_valid || stage_consume) begin
-      stage_valid_r <= fifo_read;
-      stage_data_r <= fifo_data[15:0];
-      stage_last_r <= fifo_data[16];
-      stage_vc_r <= fifo_data[17];
-      stage_other_r <= !fifo_data[17];
-      tail_vc_r <= fifo_data[17];
+      stage_valid <= fifo_read;
+      stage_data <= fifo_data[15:0];
+      stage_last <= fifo_data[16];
+      stage_vc <= fifo_data[17];
+      stage_other <= !fifo_data[17];
+      tail_vc <= fifo_data[17];
     end
   end
 
@@ -289,66 +251,66 @@ module rtr_flit_assembler (
     // assembly context
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tail_half_r[v] <= 1'b0;
-        tail_low_r[v] <= '0;
-        word_index_r[v] <= '0;
-        length_r[v] <= '0;
-        length_bad_r[v] <= 1'b0;
-        prio_bad_r[v] <= 1'b0;
-        tail_drop_r[v] <= 1'b0;
+        tail_half[v] <= 1'b0;
+        tail_low[v] <= '0;
+        word_index[v] <= '0;
+        length[v] <= '0;
+        length_bad[v] <= 1'b0;
+        prio_bad[v] <= 1'b0;
+        tail_drop[v] <= 1'b0;
         close_pending_r[v] <= 1'b0;
-        close_answer_r[v] <= 1'b0;
-        close_fragment_r[v] <= 1'b0;
+        close_answer[v] <= 1'b0;
+        close_fragment[v] <= 1'b0;
       end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
-        tail_half_r[v] <= 1'b0;
-        word_index_r[v] <= '0;
-        tail_drop_r[v] <= 1'b0;
+        tail_half[v] <= 1'b0;
+        word_index[v] <= '0;
+        tail_drop[v] <= 1'b0;
         close_pending_r[v] <= 1'b1;
-        close_answer_r[v] <= 1'b0;
-        close_fragment_r[v] <= word_index[v] == 6'd0;
+        close_answer[v] <= 1'b0;
+        close_fragment[v] <= word_index[v] == 6'd0;
       end else if (close_pending[v]) begin
         if (queue_count[v] != 2'd2) begin
           close_pending_r[v] <= 1'b0;
         end
       end else if (hit[v] && consume[v] && !discard) begin
         if (tail_drop[v]) begin
-          tail_drop_r[v] <= !stage_last;
+          tail_drop[v] <= !stage_last;
           if (stage_last) begin
-            word_index_r[v] <= '0;
+            word_index[v] <= '0;
             close_pending_r[v] <= 1'b1;
-            close_answer_r[v] <= 1'b1;
-            close_fragment_r[v] <= 1'b0;
+            close_answer[v] <= 1'b1;
+            close_fragment[v] <= 1'b0;
           end
         end else if (!tail_half[v]) begin
           if (stage_last) begin
-            word_index_r[v] <= '0;
+            word_index[v] <= '0;
             close_pending_r[v] <= 1'b1;
-            close_answer_r[v] <= 1'b1;
-            close_fragment_r[v] <= first_word;
+            close_answer[v] <= 1'b1;
+            close_fragment[v] <= first_word;
           end else begin
-            tail_half_r[v] <= 1'b1;
-            tail_low_r[v] <= stage_data;
+            tail_half[v] <= 1'b1;
+            tail_low[v] <= stage_data;
           end
           if (first_word) begin
-            prio_bad_r[v] <= stage_data[15] != 1'(v);
+            prio_bad[v] <= stage_data[15] != 1'(v);
           end
         end else if (limit_hit[v]) begin
           // a packet longer than its length field is dropped up to its last flit and then closed,
           // so that its nack is a late answer
-          tail_half_r[v] <= 1'b0;
-          tail_drop_r[v] <= !stage_last;
+          tail_half[v] <= 1'b0;
+          tail_drop[v] <= !stage_last;
           if (stage_last) begin
-            word_index_r[v] <= '0;
+            word_index[v] <= '0;
             close_pending_r[v] <= 1'b1;
-            close_answer_r[v] <= 1'b1;
-            close_fragment_r[v] <= 1'b0;
+            close_answer[v] <= 1'b1;
+            close_fragment[v] <= 1'b0;
           end
         end else begin
-          tail_half_r[v] <= 1'b0;
-          word_index_r[v] <= stage_last ? 6'd0 : word_index[v] + 6'd1;
+          tail_half[v] <= 1'b0;
+          word_index[v] <= stage_last ? 6'd0 : word_index[v] + 6'd1;
           if (word_index[v] == 6'd1) begin
-            length_r[v] <= word[5:0];
-            length_bad_r[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
+            length[v] <= word[5:0];
+            length_bad[v] <= word[5:0] < 6'd8 || word[5:0] > 6'd40;
           end
         end
       end
@@ -357,9 +319,9 @@ module rtr_flit_assembler (
     // low half for the route unit, loaded with tail_low
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        route_low_r[v] <= '1;
+        route_low[v] <= '1;
       end else if (accept[v] && !tail_half[v] && !stage_last) begin
-        route_low_r[v] <= stage_data;
+        route_low[v] <= stage_data;
       end
     end
 
@@ -367,22 +329,22 @@ module rtr_flit_assembler (
     // crc takes its start from a register
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fresh_r[v] <= 1'b1;
+        fresh[v] <= 1'b1;
       end else if (close && (tail_half[v] || word_index[v] != 6'd0)) begin
-        fresh_r[v] <= 1'b1;
+        fresh[v] <= 1'b1;
       end else if (close_pending[v]) begin
-        fresh_r[v] <= fresh[v];
+        fresh[v] <= fresh[v];
       end else if (hit[v] && consume[v] && !discard) begin
         if (tail_drop[v]) begin
           if (stage_last) begin
-            fresh_r[v] <= !tail_half[v];
+            fresh[v] <= !tail_half[v];
           end
         end else if (!tail_half[v]) begin
-          fresh_r[v] <= stage_last;
+          fresh[v] <= stage_last;
         end else if (limit_hit[v]) begin
-          fresh_r[v] <= stage_last || word_index[v] == 6'd0;
+          fresh[v] <= stage_last || word_index[v] == 6'd0;
         end else begin
-          fresh_r[v] <= stage_last || word_index[v] + 6'd1 == 6'd0;
+          fresh[v] <= stage_last || word_index[v] + 6'd1 == 6'd0;
         end
       end
     end
@@ -606,11 +568,11 @@ module rtr_flit_assembler (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        route_wait_r[v] <= 1'b0;
-        route_pending_r[v] <= 1'b0;
+        route_wait[v] <= 1'b0;
+        route_pending[v] <= 1'b0;
       end else begin
-        route_wait_r[v] <= wait_next[v];
-        route_pending_r[v] <= pending_next[v];
+        route_wait[v] <= wait_next[v];
+        route_pending[v] <= pending_next[v];
       end
     end
 

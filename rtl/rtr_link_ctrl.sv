@@ -39,10 +39,8 @@ module rtr_link_ctrl (
 );
 
   logic [1:0] pending;
-  logic [1:0] pending_r;
   logic [1:0] pending_next;
   logic [1:0] pending_nack;
-  logic [1:0] pending_nack_r;
   logic [1:0] pending_seq;
 
   logic       flushing;
@@ -60,8 +58,6 @@ module rtr_link_ctrl (
 
   // slice registers as read through the slice request (rtr_fabric_port)
   assign quiet_timer = slice_live ? quiet_timer_r : '0;
-  assign pending = slice_live ? pending_r : '0;
-  assign pending_nack = slice_live ? pending_nack_r : '0;
 
   // a packet cut by a reset or disable stays open at the neighbour. keep quiet until its flit
   // watchdog has closed it, so that the next packet is not taken as its tail
@@ -114,18 +110,18 @@ module rtr_link_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_r <= '0;
-      pending_nack_r <= '0;
+      pending <= '0;
+      pending_nack <= '0;
       pending_seq <= '0;
       answer_valid <= 1'b0;
       answer_negative <= 1'b0;
       answer_vc <= 1'b0;
       answer_bit <= 1'b0;
     end else begin
-      pending_r <= pending_next;
+      pending <= pending_next;
       for (int v = 0; v < 2; v++) begin
         if (answer_request[v] && !pending[v]) begin
-          pending_nack_r[v] <= answer_nack[v];
+          pending_nack[v] <= answer_nack[v];
           pending_seq[v] <= answer_seq[v];
         end
       end

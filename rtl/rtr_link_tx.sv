@@ -105,7 +105,6 @@ module rtr_link_tx #(
   logic                  high_pending;
   logic                  high_pending_r;
   logic                  high_prio;
-  logic                  high_prio_r;
   logic [9:0]            valid_run;
   logic [1:0]            available;
   logic                  boundary;
@@ -133,7 +132,6 @@ module rtr_link_tx #(
   // slice registers as read through the slice request (rtr_fabric_port)
   assign resync = slice_live ? resync_r : '1;
   assign high_pending = slice_live ? high_pending_r : '0;
-  assign high_prio = slice_live ? high_prio_r : '0;
 
   // core edges that are not tx edges
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -411,7 +409,7 @@ module rtr_link_tx #(
       open_packet <= '0;
       sent_toggle_r <= '0;
       high_pending_r <= 1'b0;
-      high_prio_r <= 1'b0;
+      high_prio <= 1'b0;
       valid_run <= '0;
       crc_follow <= 1'b0;
       crc_first <= 1'b0;
@@ -452,7 +450,7 @@ module rtr_link_tx #(
       end else if (load_open) begin
         open_packet[load_vc] <= 1'b1;
         high_pending_r <= 1'b1;
-        high_prio_r <= load_vc;
+        high_prio <= load_vc;
         valid_run <= valid_run + 10'd1;
         crc_follow <= !head_entry[load_vc][E_LAST];
         crc_first <= !open_packet[load_vc];

@@ -18,10 +18,6 @@ module rtr_link_watchdog (
   output logic        fault_set_link
 );
 
-  logic close_r;
-  // slice registers as read through the slice request (rtr_fabric_port)
-  assign close = slice_live ? close_r : '0;
-
   logic [15:0] flit_timer;
   logic        flit_expired;
   logic        flit_due;
@@ -149,9 +145,9 @@ module rtr_link_watchdog (
 
   always_ff @(posedge clk or negedge monitor_rst_n) begin
     if (!monitor_rst_n) begin
-      close_r <= 1'b0;
+      close <= 1'b0;
     end else begin
-      close_r <= flit_seen ? clock_close : flit_overdue || clock_close;
+      close <= flit_seen ? clock_close : flit_overdue || clock_close;
     end
   end
 

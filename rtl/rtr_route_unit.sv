@@ -26,10 +26,6 @@ module rtr_route_unit (
   output logic [1:0]       route_eject
 );
 
-  logic [1:0] route_valid_r;
-  // slice registers as read through the slice request (rtr_fabric_port)
-  assign route_valid = slice_live ? route_valid_r : '0;
-
   localparam logic [6:0] LOCAL_ONLY = 7'b1000000;
 
   // wrap vectors are the six rotations of (2R+1, -R, -R-1)
@@ -280,25 +276,23 @@ module rtr_route_unit (
   logic        stage2_valid;
   logic        stage2_valid_r;
   logic        stage2_vc;
-  logic        stage2_vc_r;
   logic        stage2_illegal;
   logic [11:0] stage2_r;
   logic        stage2_kill;
 
   // slice registers as read through the slice request (rtr_fabric_port)
   assign stage2_valid = slice_live ? stage2_valid_r : '0;
-  assign stage2_vc = slice_live ? stage2_vc_r : '0;
 
   assign stage2_kill = word0_valid & (word0_vc == stage2_vc);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid_r <= 1'b0;
-      stage2_vc_r <= 1'b0;
+      stage2_vc <= 1'b0;
     end else begin
       stage2_valid_r <= stage1_valid & ~stage1_kill;
       if (stage1_valid) begin
-        stage2_vc_r <= stage1_vc;
+        stage2_vc <= stage1_vc;
       end
     end
   end
@@ -431,7 +425,6 @@ module rtr_route_unit (
 
   // per-channel packet context
   logic [1:0]      geometry_valid;
-  logic [1:0]      geometry_valid_r;
   logic [1:0][5:0] geometry_best;
   logic [1:0][5:0] geometry_nofar;
   logic [1:0]      geometry_local;
@@ -445,7 +438,6 @@ module rtr_route_unit (
   logic [1:0]      decide;
 
   // slice registers as read through the slice request (rtr_fabric_port)
-  assign geometry_valid = slice_live ? geometry_valid_r : '0;
   assign header_valid = slice_live ? header_valid_r : '0;
 
   for (genvar v = 0; v < 2; v++) begin : channel
@@ -463,13 +455,13 @@ module rtr_route_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        geometry_valid_r[v] <= 1'b0;
+        geometry_valid[v] <= 1'b0;
         header_valid_r[v] <= 1'b0;
       end else begin
         if (restart | decide[v]) begin
-          geometry_valid_r[v] <= 1'b0;
+          geometry_valid[v] <= 1'b0;
         end else if (geometry_load) begin
-          geometry_valid_r[v] <= 1'b1;
+          geometry_valid[v] <= 1'b1;
         end
         if (restart | decide[v]) begin
           header_valid_r[v] <= 1'b0;
@@ -514,9 +506,9 @@ module rtr_route_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        route_valid_r[v] <= 1'b0;
+        route_valid[v] <= 1'b0;
       end else begin
-        route_valid_r[v] <= route_valid_next[v];
+        route_valid[v] <= route_valid_next[v];
       end
     end
 

@@ -64,7 +64,7 @@ utilization rose from 0.527 to 0.531.
      - -0.172 to -0.012, +0.096
    * - detailed routing, violations after iterations 0 to 8
      - 58,137, 22,415, 23,173, 3,519, 1,773, 1,251, 1,024, 896, 671; 1,067 after the antenna round
-     - 64,829, 28,964 (running when recorded)
+     - 64,829, 28,964, 28,894, 8,709, 6,528, 5,396, 4,854, 4,232, 3,769; antenna round of 114 nets (200 diodes), then 12,816, 8,261, 8,053, 7,066, 6,768, 6,525, 6,299, 6,140, 5,932 (running when recorded)
 
 Routing hot spot, on ``p17``'s databases (by hand)
 --------------------------------------------------
@@ -99,6 +99,30 @@ overflow (Metal2 wires per gcell in the band 4.32 to 2.53, Metal4 13.08 to
 stronger setting (Metal2 0.8 over 60 um) overflowed Metal5. Neither the
 flow's repair nor detailed routing was run with them, and the change is not
 in the flow.
+
+Detailed routing of ``p18`` ended its nine iterations at 3,769 violations,
+more than five times ``p17``'s 671, and the antenna round that follows
+started again at 12,816. Global routing's Metal2 use rose from 72.95% to
+74.58%, in line with the masks' extra cells and wires, and the band in front
+of the SRAM column was already full in ``p17`` (above).
+
+After the pass
+--------------
+
+The following changes are on main and are not in ``p18``:
+
+* ``7e89855`` keeps only 25 of the 56 masked groups a port, the ones the
+  reset domain check needs. The masks of ``ba71b00`` gave each port's
+  ``reset_request_n`` a fan-out of about 250, and a session on ``p18``'s
+  global routes (not in the repository) found a new setup family behind it
+  (629 endpoints, -0.589 ns, about 1 ns of buffers before the route unit).
+* ``7a7b6cc`` takes the OR of the age eject candidates off the slot table's
+  route registers and loads, ``p17``'s worst setup family (717 endpoints
+  from ``age_enabled``, -1.623 ns). Proven equivalent at SLOTS 32, 40 and 48.
+* ``ad39885`` and ``5392ae7`` add the bench checks for the two survivors that
+  the mutant draws of the new RTL left (REQUEST from the route hint of
+  packets from requester inputs, and EJECT_COUNT against the exception
+  packets the host took).
 
 Not run or not ended
 --------------------

@@ -64,7 +64,7 @@ utilization rose from 0.527 to 0.531.
      - -0.172 to -0.012, +0.096
    * - detailed routing, violations after iterations 0 to 8
      - 58,137, 22,415, 23,173, 3,519, 1,773, 1,251, 1,024, 896, 671; 1,067 after the antenna round
-     - 64,829, 28,964, 28,894, 8,709, 6,528, 5,396, 4,854, 4,232, 3,769; antenna round of 114 nets (200 diodes), then 12,816, 8,261, 8,053, 7,066, 6,768, 6,525, 6,299, 6,140, 5,932 (running when recorded)
+     - 64,829, 28,964, 28,894, 8,709, 6,528, 5,396, 4,854, 4,232, 3,769; antenna round of 114 nets (200 diodes), then 12,816, 8,261, 8,053, 7,066, 6,768, 6,525, 6,299, 6,140, 5,932 at the end
 
 Routing hot spot, on ``p17``'s databases (by hand)
 --------------------------------------------------
@@ -102,9 +102,17 @@ in the flow.
 
 Detailed routing of ``p18`` ended its nine iterations at 3,769 violations,
 more than five times ``p17``'s 671, and the antenna round that follows
-started again at 12,816. Global routing's Metal2 use rose from 72.95% to
+started again at 12,816 and ended at 5,932 (3,845 on Metal2, 1,210 on
+Metal3, 558 on Metal4, 319 on Metal5), all but 6 of them at x 1,150 to
+1,250 um, the band in front of the SRAM column. Global routing's Metal2 use rose from 72.95% to
 74.58%, in line with the masks' extra cells and wires, and the band in front
 of the SRAM column was already full in ``p17`` (above).
+
+.. figure:: 023-route-p18.png
+   :width: 320
+
+   ``p18`` after detailed routing and its antenna round: standard cells
+   grey, SRAMs green, routing violations coloured by layer.
 
 After the pass
 --------------
@@ -127,7 +135,7 @@ The following changes are on main and are not in ``p18``:
 Not run or not ended
 --------------------
 
-* ``p18`` was in detailed routing when this record was written, so its
+* ``p18`` was in its finishing stage when this record was written, so its
   sign-off, own checks and views are not in it.
 * The own checks and the views with the early output arcs of ``0d759cb`` have
   not run on ``p18``.

@@ -184,7 +184,7 @@ the eight SRAMs (770,133 um2).
      - -92.3 (placed); -100.2 (tree); -166.9 (global routing)
      - -0.012 (fast corner, global routing, after its session)
      - none
-     - 3,769 after nine iterations; 5,932 in the antenna round (running)
+     - 3,769 after nine iterations, 5,932 after the antenna round
      - not read
 
 History

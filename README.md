@@ -44,8 +44,9 @@ request, so that the slice's asynchronous clear no longer reaches them inside
 a cycle; the behaviour at the ports is unchanged, and synthesis gives
 14,781 um2 more cell area. Its layout is run 023's pass `p18`
 ([runs/023-port-reset-mask.rst](runs/023-port-reset-mask.rst)), which was
-still in detailed routing when this was written (3,769 violations after nine
-iterations, against 671 for `p17`), so it has no sign-off yet. Since
+still finishing when this was written. Its detailed routing left 5,932
+violations after the antenna round (1,067 for `p17`), all in the band in
+front of the SRAM column, and it has no sign-off yet. Since
 `7e89855` only the slice registers that the reset domain check needs are
 read through the request (25 groups a port instead of 56), which gives back
 most of that area and the request's fan-out. Since

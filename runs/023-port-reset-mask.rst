@@ -114,6 +114,32 @@ of the SRAM column was already full in ``p17`` (above).
    ``p18`` after detailed routing and its antenna round: standard cells
    grey, SRAMs green, routing violations coloured by layer.
 
+Sign-off of ``p18``, groups ended before this record
+----------------------------------------------------
+
+``make signoff`` wrote the GDS, and its sign-off had ended these groups
+when this record was written:
+
+* Pass: design, size, structure, placement, bench (22 of 22), equiv, coverage,
+  grid, parasitics, corners, macros, power, constrained, exceptions, sdc, ir,
+  rtl. The clocks group passes its items and fails only because
+  ``signoff/pending`` still lists it.
+* slack: setup -0.825 ns (func, slow corner; 674 of 35,542 endpoints, 112.4 ns
+  in all), worst from ``g_fabric[5]``'s ``reset_request_n`` to a split clock
+  gate's enable, the masks' fan-out that ``7e89855`` reduces; hold func
+  -0.032 ns fast (``stage_data_r`` to ``in_claim_sender``), shift -0.170 ns
+  (``fab4_rx_ack`` to an answer FIFO latch), output hold in shift -0.061 ns at
+  ``loc_out_data[4]``. ``p17`` read -1.623 ns.
+* crossings: 960 crossings from the flit FIFO entries unlisted, because
+  ``ba71b00`` renamed the assembler registers that the ``[[crossing]]`` entry
+  names (``stage_last`` and others gained ``_r``). ``7e89855`` reads those
+  registers directly again under their old names.
+* antenna: 8 nets over the ratio of 200 (worst 272.47 on Metal4); ``p17``
+  passed.
+* electrical: 4 slew pins at the slow corner (2.735 ns against 2.507 at an
+  exit switch wire buffer) and 2 capacitance pins.
+* lvs: 62 shorts.
+
 After the pass
 --------------
 
@@ -124,6 +150,8 @@ The following changes are on main and are not in ``p18``:
   ``reset_request_n`` a fan-out of about 250, and a session on ``p18``'s
   global routes (not in the repository) found a new setup family behind it
   (629 endpoints, -0.589 ns, about 1 ns of buffers before the route unit).
+  Synthesis in the CI dry run of ``7e89855`` gives 2,267,929 um2 with the
+  SRAMs, 4,602 um2 above ``p17``'s RTL.
 * ``7a7b6cc`` takes the OR of the age eject candidates off the slot table's
   route registers and loads, ``p17``'s worst setup family (717 endpoints
   from ``age_enabled``, -1.623 ns). Proven equivalent at SLOTS 32, 40 and 48.
@@ -135,7 +163,7 @@ The following changes are on main and are not in ``p18``:
 Not run or not ended
 --------------------
 
-* ``p18`` was in its finishing stage when this record was written, so its
-  sign-off, own checks and views are not in it.
+* The sign-off groups routing and drc, the own checks and the views of
+  ``p18`` had not ended when this record was written.
 * The own checks and the views with the early output arcs of ``0d759cb`` have
   not run on ``p18``.

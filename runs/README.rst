@@ -180,9 +180,9 @@ the eight SRAMs (770,133 um2).
      - not read
    * - 023-port-reset-mask
      - pass ``p18`` (clean clone of ``ba71b00``, 14 threads) of the masked port reset, in detailed routing when recorded
-     - -0.220 (placed); -0.163 (tree); -0.630 (global routing, slow capacitance)
+     - -0.220 (placed); -0.163 (tree); -0.630 (global routing, slow capacitance); -0.825 (sign-off, extracted)
      - -92.3 (placed); -100.2 (tree); -166.9 (global routing)
-     - -0.012 (fast corner, global routing, after its session)
+     - -0.012 (fast corner, global routing, after its session); -0.032 (sign-off)
      - none
      - 3,769 after nine iterations, 5,932 after the antenna round
      - not read

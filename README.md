@@ -44,23 +44,27 @@ request, so that the slice's asynchronous clear no longer reaches them inside
 a cycle; the behaviour at the ports is unchanged, and synthesis gives
 14,781 um2 more cell area. Its layout is run 023's pass `p18`
 ([runs/023-port-reset-mask.rst](runs/023-port-reset-mask.rst)), which was
-still finishing when this was written. Its detailed routing left 5,932
+still in sign-off when this was written. Its detailed routing left 5,932
 violations after the antenna round (1,067 for `p17`), all in the band in
-front of the SRAM column, and it has no sign-off yet. Since
+front of the SRAM column. The groups of its sign-off that had ended read
+setup -0.825 ns (`p17`: -1.623 ns), hold -0.032 ns, 62 LVS shorts, 8
+antenna nets, and 960 unlisted crossings from register names that
+`7e89855` restores. Since
 `7e89855` only the slice registers that the reset domain check needs are
 read through the request (25 groups a port instead of 56), which gives back
-most of that area and the request's fan-out. Since
+most of that area (synthesis 4,602 um2 above `p17`'s RTL, CI dry run of
+`7e89855`) and the request's fan-out. Since
 `7a7b6cc` the slot table's route registers and loads no longer wait for the
 OR of the age eject candidates, `p17`'s worst setup family. That change is
 proven equivalent to the slot table before it and has not been laid out.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `ad39885` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | CI dry run of `ad39885` |
-| Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `ad39885`); every run passes on the final netlist (`gatesim`) | run 022, pass `p17` (`6f138dc`) |
-| Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `ad39885` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst). The draw of `ba71b00` also left port 5's route hint of flit 0 undetected; since `ad39885` the latency test checks REQUEST for packets from every requester input, which catches it | CI dry run of `ad39885` |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `7e89855` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | CI dry run of `7e89855` |
+| Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `7e89855`); every run passes on the final netlist (`gatesim`) | run 022, pass `p17` (`6f138dc`) |
+| Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `7e89855` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst). The draws of the changed RTL left two more, each caught since by a new bench check: port 5's route hint of flit 0 (`ad39885`, REQUEST for packets from every requester input) and slot 25's exception flag (`5392ae7`, EJECT_COUNT against the exception packets the host took) | CI dry run of `7e89855` |
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 022, pass `p17` (`6f138dc`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |

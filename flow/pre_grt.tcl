@@ -30,6 +30,29 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
+# Band in front of the SRAM column's west edge. The 50 um of the switch strip in front of the SRAMs hold about twice
+# the core's signal pins per area, and global routing filled them with vertical wires: 4.3 Metal2 wires a gcell where
+# it allows 4.2, and 13.1 on Metal4 of about 14 tracks. Detailed routing of run 022's pass p17 left all of its
+# violations at this edge, 460 of the 741 on Metal2 next to a pin's Via1, and that of run 023's pass p18 all 5,932 of
+# its final violations between 1,125 and 1,250 um. Metal2 and Metal4 keep more tracks back in this band, so that wires
+# passing through go west and leave room for pin access. On p17's tree-built database, global routing with this band
+# had no overflow and 2.53 Metal2 wires a gcell in the band instead of 4.32 (worst slack before repair -0.18 ns).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column_west [$core xMax]
+set column_top [$core yMin]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set column_west [expr { min($column_west, [[$inst getBBox] xMin]) }]
+    set column_top [expr { max($column_top, [[$inst getBBox] yMax]) }]
+  }
+}
+set edge_band [list [expr { $column_west / double($dbu) - 50.0 }] [expr { [$core yMin] / double($dbu) }] \
+  [expr { $column_west / double($dbu) }] [expr { $column_top / double($dbu) }]]
+set_global_routing_region_adjustment $edge_band -layer Metal2 -adjustment 0.3
+set_global_routing_region_adjustment $edge_band -layer Metal4 -adjustment 0.15
+
 # The flow's incremental routing after each repair runs without -allow_congestion, so a few overflows left by the
 # repair's buffers stop the run (GRT-0116, after repair_design on the clean-checkout pass of run 013, where the full
 # routing before it had none). The incremental calls keep the flag, and any overflow they leave stands in their

@@ -179,12 +179,20 @@ the eight SRAMs (770,133 um2).
      - 671 after nine iterations, 1,067 after the antenna round; sign-off 112 shorts
      - not read
    * - 023-port-reset-mask
-     - pass ``p18`` (clean clone of ``ba71b00``, 14 threads) of the masked port reset, in detailed routing when recorded
+     - pass ``p18`` (clean clone of ``ba71b00``, 14 threads) of the masked port reset, GDS written, stopped in sign-off
      - -0.220 (placed); -0.163 (tree); -0.630 (global routing, slow capacitance); -0.825 (sign-off, extracted)
      - -92.3 (placed); -100.2 (tree); -166.9 (global routing)
      - -0.012 (fast corner, global routing, after its session); -0.032 (sign-off)
      - none
      - 3,769 after nine iterations, 5,932 after the antenna round
+     - not read
+   * - 024-eject-search
+     - pass ``p19`` (clean clone of ``15c651c``, 14 threads), stopped in the fast hold session after global routing
+     - -0.472 (placed); -0.917 (tree); -2.115 (global routing, slow capacitance)
+     - -5.2 (placed); -162.1 (tree); -743.5 (global routing)
+     - +0.048 (fast corner, tree, after its session); -0.729 (global routing, before its session)
+     - none
+     - not run
      - not read
 
 History

@@ -1,0 +1,136 @@
+024: the age eject search after global routing
+==============================================
+
+Pass ``p19`` is ``make signoff`` on a clean clone of ``15c651c``, 14 threads,
+an empty HOME, on the machine of runs 022 and 023. Against ``p18`` (run 023)
+its RTL has ``7e89855`` (25 of the 56 masked slice register groups a port,
+those the reset domain check needs) and ``7a7b6cc`` (the slot table's route
+registers and loads no longer wait for the OR of the age eject candidates).
+Its flow has one change, ``15c651c``: global routing keeps more Metal2 and
+Metal4 tracks back (region adjustments 0.3 and 0.15 on top of the layer
+adjustments) in the 50 um band in front of the SRAM column's west edge, where
+the detailed routing of ``p17`` and ``p18`` left all of its violations.
+
+The pass was stopped during the fast hold session after global routing,
+because the repair there had left setup at -2.115 ns on the age eject search,
+which no sizing can mend. Every figure below was read from the pass's log
+unless marked as by hand.
+
+Figures by stage
+----------------
+
+.. list-table:: Setup in the flow's view, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - ``p18`` (run 023)
+     - ``p19``
+   * - synthesis, cell area with the SRAMs (um2)
+     - 2,278,108
+     - 2,267,929
+   * - repair at placement, setup WNS / TNS (ns)
+     - -0.220 / -92.3
+     - -0.472 / -5.2 (``slot_table/route_valid[31]``)
+   * - tree: setup after its two repairs (ns)
+     - -0.314 / -122.8, then -0.163 / -100.2
+     - -0.950 / -171.5, then -0.917 / -162.1 (``route_valid[31]``)
+   * - fast hold after the tree, before and after its session (ns)
+     - -0.342 to +0.024
+     - -0.228 to +0.048 (1,101 scan inputs buffered)
+   * - global routing: overflow, Metal2, wire length, extra iterations, time
+     - none, 74.58%, 12.85 m, 10, 145 s
+     - none, 73.99%, 13.05 m, 24, 432 s
+   * - global routing: design repair
+     - 711 buffers on 779 nets, 346 s
+     - 857 buffers on 909 nets (908 slew, 7 capacitance), 1,955 s
+   * - global routing: timing repair, setup WNS / TNS (ns)
+     - -3.228 to -0.630 / -166.9, 1,047 s
+     - -2.886 to -2.115 / -743.5 (2,629 endpoints), 2,603 s
+   * - global routing: antenna rounds, nets found
+     - 403, 212, 29, 18, 5, 1
+     - 409, 213, 21, 8, 1, 1 (372 diodes, 266 jumpers)
+   * - fast hold after global routing, before its session (ns)
+     - -0.172
+     - -0.729 (1,487 endpoints)
+
+The timing repair after global routing spent 1,600 iterations on one
+endpoint, ``slot_table/route_valid[31]``, between -2.17 and -2.27 ns, while
+the total slack stayed near -777 ns.
+
+The worst path
+--------------
+
+A session on the tree's database (``4_cts.odb``) with the band and the
+flow's layer settings, global routing and its parasitics at the slow corner,
+before any repair (by hand, not in the repository), reads -3.921 ns:
+
+.. code-block:: text
+
+   slot_best[22]/Q (sdfrbpq_2)      6   0.360 pF   1.017 ns
+   _32243_ nor2, _32245_ nand3, _32246_ nor2 (0.286 pF, 1.456 ns)
+   a21oi, nand2, then nand4 / nor3 pairs to _33042_    about 5.1 ns
+   _34615_, _34616_ nor2 to route_valid[31]/D         13.030 arrival
+   slack (VIOLATED)                                   -3.921
+
+The start is the "local output alone" compare of one slot inside its eject
+candidate term, and the nand4 and nor3 pairs are ``lowest()`` over the 32
+candidates, which the area script of ABC maps as a chain. Since ``7a7b6cc``
+the route registers' data no longer wait for that search, but ``route_load``
+and the clock gates of the route registers still do: 116 of the failing
+endpoints in that session start at ``slot_best`` and end at ``route_valid``
+bits (16) or at clock gate enables (100). The estimate made for ``7a7b6cc`` on ``p17``'s
+sign-off paths (-0.18 ns for the family) had read the gate path through the
+mark as passing, which does not hold on ``p19``.
+
+The next families in the same session, before the design repair, start at
+the slot table's ``reset_q`` (into the allocator's ``offer_q``,
+``present_request``, ``choice_q``, ``waited_q`` and ``grant_nofar``, 340
+endpoints, -2.687 ns), ``port_vc`` into the bank write data (22, -2.785 ns),
+``writing_q`` into clock gate enables and ``in_word_taken`` (39, -2.668 ns),
+the exit switch's ``select`` into the local port (96, -2.172 ns) and
+``in_word_taken`` into ``slot_best`` and ``slot_nofar`` (268, -1.684 ns).
+
+The fix
+-------
+
+``8093564`` picks the lowest candidate a cycle ahead into a register
+(``eject_pick``), and the mark takes it only while the slot is still a
+candidate, so at most one slot is marked, and only a candidate. The search
+then ends at a register. The mark comes one core cycle later than before,
+and the specification's Age limit section says so. Standalone synthesis of
+the slot table without wires at the slow corner (by hand, as in run 023):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``15c651c``
+     - ``8093564``
+   * - eject sources to the route clock gates (ns)
+     - 3.442
+     - 2.290
+   * - any source to the route clock gates (ns)
+     - 4.209
+     - 3.376
+   * - eject sources to the route data (ns)
+     - 3.510
+     - 3.183
+   * - slot table cell area (um2)
+     - 381,423
+     - 384,326
+
+On ``8093564`` the buffer's unit bench and the bench pass (22 of 22, 160.18
+cycles a packet and 21.89 latency), and pytest passes 65 tests.
+
+.. figure:: 024-tree-p19.png
+   :width: 320
+
+   ``p19`` after the tree: standard cells grey, SRAMs green.
+
+Not run
+-------
+
+* ``p19`` was stopped before detailed routing, so the band of ``15c651c``
+  has not been judged on detailed routing, and ``p19`` has no sign-off.
+* Pass ``p20`` (``make signoff`` on a clean clone of ``8093564``, 14
+  threads) was started when ``p19`` was stopped.

@@ -105,7 +105,11 @@ def netlist(top, files, macros, work, parameters=()):
     result = subprocess.run(["yosys", "-q", "-l", log, "-p", "; ".join(script)],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0 or not os.path.isfile(output):
-        raise CheckError("yosys failed:\n" + result.stdout[-4000:])
+        logged = ""
+        if os.path.isfile(log):
+            with open(log, errors="replace") as stream:
+                logged = stream.read()[-4000:]
+        raise CheckError(f"yosys failed (exit status {result.returncode}):\n" + result.stdout[-4000:] + logged)
     with open(output) as stream:
         modules = json.load(stream)["modules"]
     if top not in modules:

@@ -130,4 +130,4 @@ cause; the latest sign-off figures are those of run 022's pass `p17`
 | Floorplan keep-out on the final layout | run 022's `p17`: 20 cells in pin channels they do not serve or on an SRAM, put there after placement (`wire62478` and clock tree leaf buffers such as `clkbuf_leaf_1182_core_clk_root`); run 021's `p13` had 33 wire buffers. The placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |
 | Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
 | Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside |
-| Mutants in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014), and again in one CI dry run of run 020 (the write port of `g_fabric[1]`'s flit fifo missing, so the bench failed with no mutant on); 23 reads of the same RTL by hand, two runs of the group and the next CI dry run kept it. A CI run can fail this way |
+| Intermittent RTL reads in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014), and again in one CI dry run of run 020 (the write port of `g_fabric[1]`'s flit fifo missing, so the bench failed with no mutant on); 23 reads of the same RTL by hand, two runs of the group and the next CI dry run kept it. A CI run can fail this way. The reset domain check's own Yosys read at SLOTS 48 failed once in the CI dry run of `8093564` with no message, and three reruns on the same clone passed; since `392be95` such a failure reports Yosys's exit status and log |

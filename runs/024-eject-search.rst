@@ -13,7 +13,8 @@ the detailed routing of ``p17`` and ``p18`` left all of its violations.
 
 The pass was stopped during the fast hold session after global routing,
 because the repair there had left setup at -2.115 ns on the age eject search,
-which no sizing can mend. Every figure below was read from the pass's log
+which no sizing can mend, and taken up again from the same database when the
+change below could not be placed. Every figure below was read from the pass's log
 unless marked as by hand.
 
 Figures by stage
@@ -90,15 +91,14 @@ endpoints, -2.687 ns), ``port_vc`` into the bank write data (22, -2.785 ns),
 the exit switch's ``select`` into the local port (96, -2.172 ns) and
 ``in_word_taken`` into ``slot_best`` and ``slot_nofar`` (268, -1.684 ns).
 
-The fix
--------
+A register ahead of the mark
+----------------------------
 
-``8093564`` picks the lowest candidate a cycle ahead into a register
-(``eject_pick``), and the mark takes it only while the slot is still a
-candidate, so at most one slot is marked, and only a candidate. The search
-then ends at a register. The mark comes one core cycle later than before,
-and the specification's Age limit section says so. Standalone synthesis of
-the slot table without wires at the slow corner (by hand, as in run 023):
+``8093564`` picked the lowest candidate a cycle ahead into a register
+(``eject_pick``), and the mark took it only while the slot was still a
+candidate, so at most one slot was marked, and only a candidate, one core
+cycle later than before. Standalone synthesis of the slot table without wires
+at the slow corner (by hand, as in run 023):
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +119,22 @@ the slot table without wires at the slow corner (by hand, as in run 023):
      - 381,423
      - 384,326
 
-On ``8093564`` the buffer's unit bench and the bench pass (22 of 22, 160.18
-cycles a packet and 21.89 latency), and pytest passes 65 tests.
+On ``8093564`` the buffer's unit bench and the bench passed (22 of 22,
+160.18 cycles a packet and 21.89 latency), and pytest passed 65 tests. Pass
+``p20`` (``make signoff`` on a clean clone of ``8093564``, 14 threads) and
+the CI dry run of ``392be95`` then stopped alike in timing-driven global
+placement, in the resizer's buffering of the buffer's reset copy, which the
+32 new registers load:
+
+.. code-block:: text
+
+   [CRITICAL RSZ-2008] buffering pin u_buffer_rst_copy/_7_/Y: wire step options empty
+   Command exited with non-zero status 1
+
+``49747ad`` reverts the change, so main's RTL is ``15c651c``'s again, and
+``p19`` was taken up again from its global routing database. The change
+waits for a way round the resizer's stop, such as a reset copy of its own
+for the slot table.
 
 .. figure:: 024-tree-p19.png
    :width: 320
@@ -132,5 +146,6 @@ Not run
 
 * ``p19`` was stopped before detailed routing, so the band of ``15c651c``
   has not been judged on detailed routing, and ``p19`` has no sign-off.
-* Pass ``p20`` (``make signoff`` on a clean clone of ``8093564``, 14
-  threads) was started when ``p19`` was stopped.
+* ``p19`` was taken up again from ``5_1_grt.odb`` (its hold sessions after
+  global routing, then detailed routing), and had not ended when this record
+  was written.

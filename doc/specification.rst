@@ -529,12 +529,15 @@ Every claimed slot has an age of three bits, cleared at the claim and advanced
 by a tick common to all slots, which comes every ``AGE_INTERVAL`` frames
 (``AGE_INTERVAL`` x 4 core cycles). ``AGE_INTERVAL`` = 0 turns the limit off.
 When the age has reached 5 and the slot is waiting, with no reader and no
-unanswered copy, it is marked for eject and routed to the local output as an
-exception. The mark is therefore set between ``AGE_INTERVAL`` x 16 and
-``AGE_INTERVAL`` x 20 core cycles after the claim, or later if a copy was still
-out at that time. A slot whose route is already the local output alone is not
-marked. The age limit breaks the deadlock in which two neighbours with full
-buffers NACK each other's packets for ever.
+unanswered copy, it is a candidate for eject. The lowest-numbered candidate is
+picked at a core clock edge, and one cycle later, if it is still a candidate
+and no route decision is being stored, it is marked for eject and routed to
+the local output as an exception. The mark is therefore set between
+``AGE_INTERVAL`` x 16 + 1 and ``AGE_INTERVAL`` x 20 + 1 core cycles after the
+claim, or later if a copy was still out at that time. A slot whose route is
+already the local output alone is not marked. The age limit breaks the
+deadlock in which two neighbours with full buffers NACK each other's packets
+for ever.
 
 Allocation
 ----------

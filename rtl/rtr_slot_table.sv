@@ -547,6 +547,7 @@ module rtr_slot_table
   logic                   route_any;
   logic [SLOTS-1:0]       route_load;
   logic [SLOTS-1:0]       eject_candidate;
+  logic [SLOTS-1:0]       eject_pick;
   logic [SLOTS-1:0]       eject_mark;
 
   always_comb begin
@@ -674,7 +675,17 @@ module rtr_slot_table
       expired[s] = (age[s] == 3'd5) & age_enabled;
       eject_candidate[s] = expired[s] & busy[s] & ~bad[s] & ~owned[s] & ~held[s] & (route_valid[s] | ended[s]) & ~(route_valid[s] & (best[s] == 7'b1000000) & (nofar[s] == 7'd0)) & ~present_request[s];
     end
-    eject_mark = lowest(eject_candidate);
+    eject_mark = eject_pick & eject_candidate;
+  end
+
+  // the lowest candidate is picked a cycle ahead and marked only while it is still a candidate, so the search over
+  // all slots ends at a register rather than at the route loads and their clock gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eject_pick <= '0;
+    end else begin
+      eject_pick <= lowest(eject_candidate);
+    end
   end
 
   assign may_read = owned;

@@ -85,7 +85,8 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # placement stops at 5% overflow, because at 10% it left 164 cells on the SRAMs and in their pin channels
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overflow {30 15}
-export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RTR_FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(RTR_FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(RTR_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(RTR_FLOW_DIR)/post_detail_place.tcl

@@ -1,4 +1,4 @@
-# sourced after global placement (POST_GLOBAL_PLACE_TCL), so that chains
+# sourced after global placement (post_global_place.tcl), so that chains
 # follow the placement. ORFS sources hooks inside a proc, so the procs below
 # share state through ::scan.
 

@@ -13,8 +13,8 @@ the detailed routing of ``p17`` and ``p18`` left all of its violations.
 
 The pass was stopped during the fast hold session after global routing,
 because the repair there had left setup at -2.115 ns on the age eject search,
-which no sizing can mend, and taken up again from the same database when the
-change below could not be placed. Every figure below was read from the pass's log
+which no sizing can mend, and taken up again from the same database while
+the change below was reverted. Every figure below was read from the pass's log
 unless marked as by hand.
 
 Figures by stage
@@ -131,10 +131,25 @@ placement, in the resizer's buffering of the buffer's reset copy, which the
    [CRITICAL RSZ-2008] buffering pin u_buffer_rst_copy/_7_/Y: wire step options empty
    Command exited with non-zero status 1
 
-``49747ad`` reverts the change, so main's RTL is ``15c651c``'s again, and
-``p19`` was taken up again from its global routing database. The change
-waits for a way round the resizer's stop, such as a reset copy of its own
-for the slot table.
+``49747ad`` reverted the change. The buffer's reset net had 5,073 loads
+there against 5,041 in ``p19``, but a reset copy of its own for the slot
+table (a trial on a branch, not on main) left that net with 1,770 loads, and
+placement stopped the same way, so the load count alone is not the cause.
+Holding the outputs of the reset synchronizers and copies (105 nets in the
+trial) as dont_touch through global placement, and releasing them before the
+scan chains are stitched, let the same trial pass global placement (5 min
+22 s) and scan stitching (15,663 flip-flops in 10 chains). ``0dc525e`` puts
+that into the flow (``flow/pre_global_place.tcl``,
+``flow/post_global_place.tcl``) on top of ``d041046``, which brings the
+register ahead of the mark back on main. The resize after placement buffers
+the reset nets as before.
+
+``p19`` was taken up again from its global routing database. Its hold
+sessions after global routing left -0.512 ns at the fast corner (1,487
+endpoints before, 451 hold buffers; 33,541 nets within 0.8 ns of setup are
+held) and -0.343 ns at the typical corner. Detailed routing read 75,502
+violations after iteration 0 (``p18``: 64,829) before it was stopped to free
+the machine for the CI dry runs.
 
 .. figure:: 024-tree-p19.png
    :width: 320
@@ -144,8 +159,11 @@ for the slot table.
 Not run
 -------
 
-* ``p19`` was stopped before detailed routing, so the band of ``15c651c``
-  has not been judged on detailed routing, and ``p19`` has no sign-off.
-* ``p19`` was taken up again from ``5_1_grt.odb`` (its hold sessions after
-  global routing, then detailed routing), and had not ended when this record
-  was written.
+* The band of ``15c651c`` has not been judged on a finished detailed
+  routing.
+* ``p19`` has no detailed routing beyond iteration 0 and no sign-off. Its
+  database after global routing and the hold sessions is kept outside the
+  repository.
+* Pass ``p21`` (``make signoff`` on a clean clone of ``0dc525e``, 14
+  threads) was started with the change and had not passed the repair at
+  placement when this record was written.

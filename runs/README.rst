@@ -187,12 +187,12 @@ the eight SRAMs (770,133 um2).
      - 3,769 after nine iterations, 5,932 after the antenna round
      - not read
    * - 024-eject-search
-     - pass ``p19`` (clean clone of ``15c651c``, 14 threads), stopped in the fast hold session after global routing
+     - pass ``p19`` (clean clone of ``15c651c``, 14 threads), stopped after iteration 0 of detailed routing
      - -0.472 (placed); -0.917 (tree); -2.115 (global routing, slow capacitance)
      - -5.2 (placed); -162.1 (tree); -743.5 (global routing)
-     - +0.048 (fast corner, tree, after its session); -0.729 (global routing, before its session)
+     - +0.048 (fast corner, tree, after its session); -0.512 (fast corner, global routing, after its session)
      - none
-     - not run
+     - 75,502 after iteration 0
      - not read
 
 History

@@ -51,11 +51,13 @@ that had ended read setup -0.825 ns, 62 LVS shorts and 8 antenna nets. Run
 024's pass `p19` ([runs/024-eject-search.rst](runs/024-eject-search.rst)),
 a clean clone of `15c651c` with `7e89855`, `7a7b6cc` and a routing band in
 front of the SRAM column, was stopped after global routing, whose repair left
-setup at -2.115 ns on the slot table's age eject search. A register ahead of
-the mark (`8093564`) stopped timing-driven global placement in the resizer
-(RSZ-2008 on the buffer's reset copy) and was reverted (`49747ad`), so main's
-RTL is `p19`'s. `p19` was then taken up again from its global routing
-database and has no sign-off figures in this README.
+setup at -2.115 ns on the slot table's age eject search, and hold at -0.512
+ns. Since `d041046` that search ends at a register one cycle ahead of the
+mark. With it, timing-driven global placement stopped in the resizer
+(RSZ-2008 on the buffer's reset net), and since `0dc525e` placement keeps the
+reset copy nets out of its trial resize. Pass `p21`, a clean clone of
+`0dc525e`, was started with both. Neither `p19` nor `p21` has sign-off
+figures in this README.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -124,7 +126,7 @@ cause; the latest sign-off figures are those of run 022's pass `p17`
 | Item | State |
 |---|---|
 | Detailed routing, DRC, LVS | run 022 (`p17`, `6f138dc`): 671 violations after nine iterations, 1,067 after the antenna round (150 diodes, which the incremental routing does not absorb, as in runs 019 and 021), all at the west edge of the SRAM column between y 536 and 1,344 um, mostly entry switch nets; sign-off reads 112 shorts, LVS 52 shorts and 62 DRC results of the kit's deck (44 M2.b, 10 M4.b, 5 M3.b, 2 M2.a, 1 M5.b) |
-| Setup and hold (`rtr:slack`) | run 022 (`p17`): setup -1.623 ns at sign-off (slot table, `age_enabled` to `slot_best[140]`, the age eject logic of about 25 cells in one core cycle; 1,563 endpoints), -1.083 ns in the flow's view after global routing's repair; hold misses of up to 0.113 ns on scan inputs of `g_fabric[2]`'s assembler and on `fab4_rx_ack`; no ECO stage runs while routing leaves violations. By start register, `p17`'s failing endpoints form three families: the age eject (717 endpoints, -1.623 ns), the slot table's port reset fan-out `reset_q` (331, -1.233 ns at `ev_eject`) and the word handshake round trip through `in_word_taken` (450, -0.754 ns). On `p18`'s global routes the slice request of each fabric port, which then drove the slice masks, added a fourth (629 endpoints, -0.589 ns), which `7e89855` reduces. On `p19` (run 024) the repair after global routing left -2.115 ns (TNS -743.5 ns) on the age eject search into the route loads and clock gates, which `7a7b6cc` had left in place (a register ahead of the mark, `8093564`, was reverted because global placement stopped on it); the `reset_q` family into the allocator (340 endpoints) and `in_word_taken` (268) follow, read by a session on `p19`'s tree database not in the repository |
+| Setup and hold (`rtr:slack`) | run 022 (`p17`): setup -1.623 ns at sign-off (slot table, `age_enabled` to `slot_best[140]`, the age eject logic of about 25 cells in one core cycle; 1,563 endpoints), -1.083 ns in the flow's view after global routing's repair; hold misses of up to 0.113 ns on scan inputs of `g_fabric[2]`'s assembler and on `fab4_rx_ack`; no ECO stage runs while routing leaves violations. By start register, `p17`'s failing endpoints form three families: the age eject (717 endpoints, -1.623 ns), the slot table's port reset fan-out `reset_q` (331, -1.233 ns at `ev_eject`) and the word handshake round trip through `in_word_taken` (450, -0.754 ns). On `p18`'s global routes the slice request of each fabric port, which then drove the slice masks, added a fourth (629 endpoints, -0.589 ns), which `7e89855` reduces. On `p19` (run 024) the repair after global routing left -2.115 ns (TNS -743.5 ns) on the age eject search into the route loads and clock gates, which `7a7b6cc` had left in place and `d041046` moves a cycle ahead of the mark; the `reset_q` family into the allocator (340 endpoints) and `in_word_taken` (268) follow, read by a session on `p19`'s tree database not in the repository |
 | Clocks, electrical | run 022 (`p17`): clock slew up to 165.1 ps at the typical corner on 6 of 15,647 clock pins (run 021: 32), 3 capacitance pins at the slow corner (a bank read data register at 340.5 fF, SRAM `B_DOUT`); no slew or fanout pin over. Antennas pass since this run |
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 022 (`p17`), on the views, which since `f0a5869` are extracted as sign-off extracts (the kit's per-corner rules had given about three times sign-off's capacitance): typical hold -0.042 ns in func and -0.060 ns in shift, sign-off's own figures; `core_clk` insertion 3.149 ns and skew 0.746 ns against 2.7 and 0.6 ns, `tx_clk` 2.764 ns, the SRAM clock pins 2.958 ns, each `rx_clk` 1.118 ns or less; scan links meet hold at the slow corner and miss on 2 links at the typical (-0.042 ns) and 7 at the fast corner (-0.113 ns). All three stay in `signoff/pending`; `hold_share` (0.516%), `scan_shift` and `xprop` pass |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) failed on 9 items. The 15 ns on the 150 `fab*_tx_*` outputs came from the check, which compared hold arrivals counted from different launching edges, and the hold errors on `apb_*` and `loc_*` outputs from the models, whose output arcs took the latest arrival only. Since `0d759cb` the check counts each arrival from its launching edge and each output arc has an early twin for hold. Views written by hand with those scripts from `p17`'s layout fail on one item: the setup of 11 `loc_*` inputs at the slow corner, up to 0.076 ns optimistic (`loc_in_data[30]`), because the model's scalar checks cannot carry the slew of the long input wires before their buffers. Release 1.0 waits on SIGNOFF PASS and is not made |

@@ -31,7 +31,7 @@ Figures by stage
      - 2,267,929
    * - repair at placement, setup WNS / TNS (ns)
      - -0.220 / -92.3
-     - -0.472 / -5.2 (``slot_table/route_valid[31]``)
+     - -0.472 / -97.2 (``slot_table/route_valid[31]``)
    * - tree: setup after its two repairs (ns)
      - -0.314 / -122.8, then -0.163 / -100.2
      - -0.950 / -171.5, then -0.917 / -162.1 (``route_valid[31]``)
@@ -165,5 +165,8 @@ Not run
   database after global routing and the hold sessions is kept outside the
   repository.
 * Pass ``p21`` (``make signoff`` on a clean clone of ``0dc525e``, 14
-  threads) was started with the change and had not passed the repair at
-  placement when this record was written.
+  threads) was started with the change. Its repair at placement left -0.270
+  ns (TNS -98.0 ns, worst at ``slot_table/g_bank[7].phase_read_at[5]``; ``p19``:
+  -0.472 ns at ``route_valid[31]``), and it was stopped in the tree stage to
+  free the machine for the CI dry run. Its databases through detailed
+  placement are kept outside the repository.

@@ -189,7 +189,7 @@ the eight SRAMs (770,133 um2).
    * - 024-eject-search
      - pass ``p19`` (clean clone of ``15c651c``, 14 threads), stopped after iteration 0 of detailed routing
      - -0.472 (placed); -0.917 (tree); -2.115 (global routing, slow capacitance)
-     - -5.2 (placed); -162.1 (tree); -743.5 (global routing)
+     - -97.2 (placed); -162.1 (tree); -743.5 (global routing)
      - +0.048 (fast corner, tree, after its session); -0.512 (fast corner, global routing, after its session)
      - none
      - 75,502 after iteration 0

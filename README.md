@@ -61,15 +61,15 @@ figures in this README.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `7e89855` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | CI dry run of `7e89855` |
-| Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `7e89855`); every run passes on the final netlist (`gatesim`) | run 022, pass `p17` (`6f138dc`) |
-| Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `7e89855` |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `0dc525e` |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | CI dry run of `0dc525e` |
+| Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `0dc525e`); every run passes on the final netlist (`gatesim`) | run 022, pass `p17` (`6f138dc`) |
+| Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `0dc525e` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst). The draws of the changed RTL left two more, each caught since by a new bench check: port 5's route hint of flit 0 (`ad39885`, REQUEST for packets from every requester input) and slot 25's exception flag (`5392ae7`, EJECT_COUNT against the exception packets the host took) | CI dry run of `7e89855` |
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 022, pass `p17` (`6f138dc`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |
-| Starting utilization | 56% (the floorplan check allows 2 points) | 58.4% (1,703,605 um2 of cells at the floorplan, registers at scan size); 58.5% with all 56 slice masks of `ba71b00` (CI dry run of `ad39885`), 58.2% at `7fae244`, 58.0% at `f0c4188` before the port rules were mended | CI dry run of `7e89855` (open, `check_floorplan/utilization` in `signoff/pending`) |
+| Starting utilization | 56% (the floorplan check allows 2 points) | 58.5% (1,708,203 um2 of cells at the floorplan, registers at scan size; 58.4% before the eject pick of `d041046`); 58.5% with all 56 slice masks of `ba71b00` (CI dry run of `ad39885`), 58.2% at `7fae244`, 58.0% at `f0c4188` before the port rules were mended | CI dry run of `0dc525e` (open, `check_floorplan/utilization` in `signoff/pending`) |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,615 own cells | floorplan check, CI dry run of `564bbdd` |
 | Setup, routed, sign-off | no negative slack | -1.623 ns (func, slow corner; 1,563 of 35,497 endpoints, slot table `age_enabled` to `slot_best[140]`, the age eject logic); -1.083 ns in the flow's view after global routing's repair | run 022, pass `p17` (`6f138dc`) (open) |
 | Hold, routed, sign-off | no negative slack | func -0.113 ns fast (15 endpoints), -0.042 ns typical (scan input of `g_fabric[2]`'s assembler check state); shift -0.113 ns fast, -0.060 ns typical, -0.042 ns slow (`fab4_rx_ack` to an answer fifo latch) | run 022, pass `p17` (`6f138dc`) (open) |

@@ -1193,9 +1193,10 @@ to back. A pair is 2 x 136.97 + 112.51 = 386.45 um high, so the column reaches
 660 um high above it.
 
 Each channel holds the input registers, read data registers and tie cells of
-its two banks, about 150 flops and 500 tie cells, which leaves room for the
-hold buffers of the SRAM inputs. The channels open west into the logic. Metal5
-over the SRAMs is free for signals between the power straps.
+its two banks, about 220 flops and 70 tie cells, which leaves room for the
+hold buffers of the SRAM inputs. The tied pins of one register or one SRAM
+share a tie cell, up to eight pins a cell. The channels open west into the
+logic. Metal5 over the SRAMs is free for signals between the power straps.
 
 A channel holds its own banks' cells and no others. These are the cells of
 its two banks (registers, tie cells and the banks' logic), cells whose every

@@ -56,7 +56,7 @@ export POST_MACRO_PLACE_TCL = $(RTR_FLOW_DIR)/pins.tcl
 export PRE_TAPCELL_TCL = $(RTR_FLOW_DIR)/regions.tcl
 export PDN_TCL = $(RTR_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(RTR_FLOW_DIR)/post_pdn.tcl
-export POST_FLOORPLAN_TCL = $(RTR_FLOW_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(RTR_FLOW_DIR)/post_floorplan.tcl
 # wire and via parasitics of every estimate, fitted to sign-off's extraction (flow/layer_rc.tcl); the platform's file
 # read setup on global routing 0.53 ns more optimistic than sign-off at the median endpoint (run 019)
 export LAYER_PARASITICS_FILE = $(RTR_FLOW_DIR)/layer_rc.tcl

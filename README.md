@@ -69,7 +69,7 @@ figures in this README.
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 022, pass `p17` (`6f138dc`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |
-| Starting utilization | 56% (the floorplan check allows 2 points) | 58.5% (1,708,203 um2 of cells at the floorplan, registers at scan size; 58.4% before the eject pick of `d041046`); 58.5% with all 56 slice masks of `ba71b00` (CI dry run of `ad39885`), 58.2% at `7fae244`, 58.0% at `f0c4188` before the port rules were mended | CI dry run of `0dc525e` (open, `check_floorplan/utilization` in `signoff/pending`) |
+| Starting utilization | 56% (the floorplan check allows 2 points) | 57.5% (1,666,762 um2 of cells at the floorplan, scan flops included and 680 clock gates counted at scan size) | floorplan of the synthesis of `0dc525e` with the tie cells shared (`flow/tie_share.tcl`) |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,615 own cells | floorplan check, CI dry run of `564bbdd` |
 | Setup, routed, sign-off | no negative slack | -1.623 ns (func, slow corner; 1,563 of 35,497 endpoints, slot table `age_enabled` to `slot_best[140]`, the age eject logic); -1.083 ns in the flow's view after global routing's repair | run 022, pass `p17` (`6f138dc`) (open) |
 | Hold, routed, sign-off | no negative slack | func -0.113 ns fast (15 endpoints), -0.042 ns typical (scan input of `g_fabric[2]`'s assembler check state); shift -0.113 ns fast, -0.060 ns typical, -0.042 ns slow (`fab4_rx_ack` to an answer fifo latch) | run 022, pass `p17` (`6f138dc`) (open) |

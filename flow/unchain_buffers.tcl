@@ -50,12 +50,12 @@ proc rtr_unchain_buffers { min_length } {
     }
   }
   # remove_buffers with no cells strips every buffer, so the cells go by object and the count is held. In pass p22 the
-  # names of 22 cells under g_fabric[2] matched nothing, and the call removed 19,219 buffers, the reset trees too.
+  # names of 22 cells under g_fabric[2] matched nothing, and the call removed 19,219 buffers, the reset trees among them.
   set cells {}
   foreach name $names {
     set cell [sta::find_instance $name]
     if { $cell eq "NULL" || $cell eq "" || [sta::sta_to_db_inst $cell] ne [$block findInst $name] } {
-      utl::warn FLW 769 "rebuffer cell $name not found in the timing network, left in place"
+      utl::warn FLW 774 "rebuffer cell $name not found in the timing network, left in place"
       continue
     }
     lappend cells $cell
@@ -65,7 +65,7 @@ proc rtr_unchain_buffers { min_length } {
     remove_buffers {*}$cells
     set removed [expr { $before - [llength [$block getInsts]] }]
     if { $removed != [llength $cells] } {
-      utl::error FLW 770 "remove_buffers took $removed cells for [llength $cells] rebuffer cells"
+      utl::error FLW 775 "remove_buffers took $removed cells for [llength $cells] rebuffer cells"
     }
   }
   utl::info FLW 768 "[llength $cells] rebuffer cells removed in $strings strings of $min_length or more"

@@ -7,9 +7,9 @@ interface. Packets of 8 to 40 words are stored whole in eight two-port SRAMs
 and forwarded by virtual cut-through. The block is taken from RTL to GDS in
 IHP SG13G2 at 133 MHz as one flat level, `rtr`, with top module `rtr_top`.
 
-<img src="runs/022-final-p17.png" alt="Final layout of pass p17 of run 022, standard cells grey, SRAMs green, routing violations red" width="320">
+<img src="runs/025-route-p22.png" alt="Final layout of pass p22 of run 025, standard cells grey, SRAMs green, routing violations red" width="320">
 
-Final layout of pass `p17` (run 022): standard cells grey, the eight SRAMs
+Final layout of pass `p22` (run 025): standard cells grey, the eight SRAMs
 green, routing violations left red.
 
 The function is given in the [specification](doc/specification.rst), the ports
@@ -43,21 +43,24 @@ port keeps through its reset read the slice's registers through the slice
 request, so that the slice's asynchronous clear no longer reaches them inside
 a cycle; the behaviour at the ports is unchanged. Since `7e89855` only the
 slice registers that the reset domain check needs are read that way (25
-groups a port). The layout of `ba71b00` is run 023's pass `p18`
-([runs/023-port-reset-mask.rst](runs/023-port-reset-mask.rst)), which was
-stopped in sign-off: detailed routing left 5,932 violations after the
-antenna round, all in the band in front of the SRAM column, and the groups
-that had ended read setup -0.825 ns, 62 LVS shorts and 8 antenna nets. Run
-024's pass `p19` ([runs/024-eject-search.rst](runs/024-eject-search.rst)),
-a clean clone of `15c651c` with `7e89855`, `7a7b6cc` and a routing band in
-front of the SRAM column, was stopped after global routing, whose repair left
-setup at -2.115 ns on the slot table's age eject search, and hold at -0.512
-ns. Since `d041046` that search ends at a register one cycle ahead of the
-mark. With it, timing-driven global placement stopped in the resizer
-(RSZ-2008 on the buffer's reset net), and since `0dc525e` placement keeps the
-reset copy nets out of its trial resize. Pass `p21`, a clean clone of
-`0dc525e`, was started with both. Neither `p19` nor `p21` has sign-off
-figures in this README.
+groups a port). Since `d041046` the slot table's age eject search ends at a
+register one cycle ahead of the mark, and since `0dc525e` global placement
+keeps the reset copy nets out of its trial resize. Since `bc6e7b1` the tied
+pins of one register or one SRAM share a tie cell, which brings the starting
+utilization to 57.5%, and since `ebe70d1` the removal of rebuffer strings can
+no longer strip every buffer of the design when a name is not found.
+
+The layout of that RTL and flow is run 025's pass `p22`
+([runs/025-tie-cells.rst](runs/025-tie-cells.rst)), `make signoff` on a clean
+clone of `bc6e7b1`, taken up again from the resize after placement with
+`ebe70d1`, 14 threads. The repair after global routing left setup at -0.592
+ns (the slot table's eject event to the counters), and the hold sessions left
+one scan input at -0.183 ns fast. Detailed routing ended its nine iterations
+at 348 violations, and the routing after the antenna round (302 nets, 544
+diodes) at 551, all at the west edge of the SRAM column on entry switch nets
+(picture above). The pass has its final database but no sign-off yet. The
+layouts of the RTL between `p17` and `p22` (run 023's `p18` and run 024's
+`p19`) were stopped before sign-off.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -69,7 +72,7 @@ figures in this README.
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 022, pass `p17` (`6f138dc`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |
-| Starting utilization | 56% (the floorplan check allows 2 points) | 57.5% (1,666,762 um2 of cells at the floorplan, scan flops included and 680 clock gates counted at scan size) | floorplan of the synthesis of `0dc525e` with the tie cells shared (`flow/tie_share.tcl`) |
+| Starting utilization | 56% (the floorplan check allows 2 points) | 57.5% (1,666,762 um2 of cells at the floorplan, scan flops included and 680 clock gates counted at scan size) | CI dry run of `39ea69a`, and pass `p22` (run 025) |
 | SRAM pin channel keep-out | only the banks' own cells in the channels | 0 other cells; 3,615 own cells | floorplan check, CI dry run of `564bbdd` |
 | Setup, routed, sign-off | no negative slack | -1.623 ns (func, slow corner; 1,563 of 35,497 endpoints, slot table `age_enabled` to `slot_best[140]`, the age eject logic); -1.083 ns in the flow's view after global routing's repair | run 022, pass `p17` (`6f138dc`) (open) |
 | Hold, routed, sign-off | no negative slack | func -0.113 ns fast (15 endpoints), -0.042 ns typical (scan input of `g_fabric[2]`'s assembler check state); shift -0.113 ns fast, -0.060 ns typical, -0.042 ns slow (`fab4_rx_ack` to an answer fifo latch) | run 022, pass `p17` (`6f138dc`) (open) |
@@ -125,7 +128,7 @@ cause; the latest sign-off figures are those of run 022's pass `p17`
 
 | Item | State |
 |---|---|
-| Detailed routing, DRC, LVS | run 022 (`p17`, `6f138dc`): 671 violations after nine iterations, 1,067 after the antenna round (150 diodes, which the incremental routing does not absorb, as in runs 019 and 021), all at the west edge of the SRAM column between y 536 and 1,344 um, mostly entry switch nets; sign-off reads 112 shorts, LVS 52 shorts and 62 DRC results of the kit's deck (44 M2.b, 10 M4.b, 5 M3.b, 2 M2.a, 1 M5.b) |
+| Detailed routing, DRC, LVS | run 022 (`p17`, `6f138dc`): 671 violations after nine iterations, 1,067 after the antenna round (150 diodes, which the incremental routing does not absorb, as in runs 019 and 021), all at the west edge of the SRAM column between y 536 and 1,344 um, mostly entry switch nets; sign-off reads 112 shorts, LVS 52 shorts and 62 DRC results of the kit's deck (44 M2.b, 10 M4.b, 5 M3.b, 2 M2.a, 1 M5.b) Run 025 (`p22`): 348 violations after nine iterations, 551 after the antenna round (544 diodes), at x 1,104 to 1,305 um and y 795 to 1,324 um, 507 on entry switch nets; no sign-off yet |
 | Setup and hold (`rtr:slack`) | run 022 (`p17`): setup -1.623 ns at sign-off (slot table, `age_enabled` to `slot_best[140]`, the age eject logic of about 25 cells in one core cycle; 1,563 endpoints), -1.083 ns in the flow's view after global routing's repair; hold misses of up to 0.113 ns on scan inputs of `g_fabric[2]`'s assembler and on `fab4_rx_ack`; no ECO stage runs while routing leaves violations. By start register, `p17`'s failing endpoints form three families: the age eject (717 endpoints, -1.623 ns), the slot table's port reset fan-out `reset_q` (331, -1.233 ns at `ev_eject`) and the word handshake round trip through `in_word_taken` (450, -0.754 ns). On `p18`'s global routes the slice request of each fabric port, which then drove the slice masks, added a fourth (629 endpoints, -0.589 ns), which `7e89855` reduces. On `p19` (run 024) the repair after global routing left -2.115 ns (TNS -743.5 ns) on the age eject search into the route loads and clock gates, which `7a7b6cc` had left in place and `d041046` moves a cycle ahead of the mark; the `reset_q` family into the allocator (340 endpoints) and `in_word_taken` (268) follow, read by a session on `p19`'s tree database not in the repository |
 | Clocks, electrical | run 022 (`p17`): clock slew up to 165.1 ps at the typical corner on 6 of 15,647 clock pins (run 021: 32), 3 capacitance pins at the slow corner (a bank read data register at 340.5 fF, SRAM `B_DOUT`); no slew or fanout pin over. Antennas pass since this run |
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 022 (`p17`), on the views, which since `f0a5869` are extracted as sign-off extracts (the kit's per-corner rules had given about three times sign-off's capacitance): typical hold -0.042 ns in func and -0.060 ns in shift, sign-off's own figures; `core_clk` insertion 3.149 ns and skew 0.746 ns against 2.7 and 0.6 ns, `tx_clk` 2.764 ns, the SRAM clock pins 2.958 ns, each `rx_clk` 1.118 ns or less; scan links meet hold at the slow corner and miss on 2 links at the typical (-0.042 ns) and 7 at the fast corner (-0.113 ns). All three stay in `signoff/pending`; `hold_share` (0.516%), `scan_shift` and `xprop` pass |

@@ -158,8 +158,29 @@ round ends with more violations than before it.
    :width: 320
    :alt: Final layout of pass p22, standard cells grey, SRAMs green, routing violations red
 
-The final database was written, and the pass was in sign-off when this record
-was written; it has no sign-off figures yet.
+The final database was written. Sign-off was stopped after 19 of its groups
+had ended, before DRC, LVS, routing, power and drop; those that had ended
+read, from the pass's log:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 246 s
+           fail nets: 16 nets break an antenna rule: cfg_wdog_answer[9] on Metal3 at u_counters/_4455_/A1 (ratio 287.96, at most 200.00), ...
+   OPEN  electrical   17 of 19 items passed, 618 s
+   OPEN  slack        28 of 36 items passed, 621 s
+           fail recovery/func/slow_1p08V_125C: -0.43299 ns (at least 0), u_buffer_rst_copy/stage2$_DFF_PN0_/Q to u_buffer/slot_table/sender[406]$_DFFE_PN0P_/RESET_B; 91 of 11060 endpoints miss
+           fail setup/func/slow_1p08V_125C: -1.207 ns (at least 0), u_buffer/exit_switch/out_word_valid[13]$_DFF_PN0_/Q to u_local_port/loc_out_data[16]$_DFFE_PN0P_/D; 610 of 35173 endpoints miss, by 194.6 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.20183 ns (at least 0), ... to u_buffer/allocator/reading[12]$_DFF_PN0_/SCD; 6 of 34991 endpoints miss
+   OPEN  clocks       27 of 31 items passed, 1142 s
+           fail port_skew/func/slow_1p08V_125C/core_clk: 0.65276 ns (at most 0.5), u_local_port/unanswered[3]$_DFF_PN0_/CLK at 3.236, mean 2.583
+
+Design, size, structure, placement, bench, crossings, equiv, coverage, grid,
+parasitics, corners, macros, constrained, exceptions and sdc passed. The
+antenna group, which passed on ``p17``, fails, and stands in
+``signoff/pending`` as ``rtr:antenna``. The setup miss at sign-off is not the
+flow's worst endpoint after global routing (``ev_eject``) but the exit switch
+to the local port's output data, and the recovery miss on the buffer's reset
+copy is new; neither has been looked into.
 
 Pass p19 taken up again
 -----------------------
@@ -181,8 +202,8 @@ sign-off, to give the machine to ``p22``.
 Not run
 -------
 
-No sign-off, own check or hand-off view has run on ``p22`` yet; ``make
-signoff`` in its clone starts again at sign-off, since every stage before it
-is up to date. The 348 and 551 routing results have not been read in the
+Sign-off of ``p22`` has not run to its end, and no own check or hand-off view
+has run on it; ``make signoff`` in its clone starts again at sign-off, since
+every stage before it is up to date. The 348 and 551 routing results have not been read in the
 layout beyond their positions and nets. No ECO ran on the routed database
 (``RTR_ECO_ENABLE`` is 0 while routing leaves violations).

@@ -195,7 +195,7 @@ the eight SRAMs (770,133 um2).
      - 75,502 after iteration 0
      - not read
    * - 025-tie-cells
-     - pass ``p22`` (clean clone of ``bc6e7b1``, from the resize after placement with ``ebe70d1``, 14 threads), routed and finished, stopped in sign-off
+     - pass ``p22`` (clean clone of ``bc6e7b1``, from the resize after placement with ``ebe70d1``, 14 threads), routed and finished, sign-off stopped after 19 groups
      - -0.279 (placed); -0.157 (tree); -0.592 (global routing, slow capacitance)
      - -93.3 (placed); -99.8 (tree); -134.5 (global routing)
      - +0.050 (fast corner, tree, after its session); -0.183 (fast corner, global routing, after its session)

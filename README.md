@@ -58,7 +58,13 @@ ns (the slot table's eject event to the counters), and the hold sessions left
 one scan input at -0.183 ns fast. Detailed routing ended its nine iterations
 at 348 violations, and the routing after the antenna round (302 nets, 544
 diodes) at 551, all at the west edge of the SRAM column on entry switch nets
-(picture above). The pass has its final database but no sign-off yet. The
+(picture above). Its sign-off was stopped before the DRC, LVS, power and
+drop groups ended. The groups that had ended read setup -1.207 ns (the exit
+switch to the local port's output data, 610 endpoints), recovery -0.433 ns
+(the buffer's reset copy to slot table registers, 91 endpoints), hold -0.202
+ns fast at one scan input, 16 nets over an antenna ratio, core_clk port skew
+0.653 ns at the local port and one SRAM address pin over the slew limit
+(`signoff/pending`). The
 layouts of the RTL between `p17` and `p22` (run 023's `p18` and run 024's
 `p19`) were stopped before sign-off.
 

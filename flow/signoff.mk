@@ -88,10 +88,10 @@ $(VIEW_PINS): $(RTR_PIN_ODB)
 
 # the project's own checks on the final layout, one after the other; a
 # failing check listed in signoff/pending (hold_typical, hold_share,
-# clock_tree, scan_shift, scan_links, xprop; check_floorplan/ITEM for the
+# clock_tree, scan_shift, scan_links, xprop, antenna_gds; check_floorplan/ITEM for the
 # floorplan items) is reported as pending, and one that passes while listed fails
 RTR_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS = hold_typical hold_share clock_tree scan_shift scan_links xprop check_floorplan
+OWN_CHECKS = hold_typical hold_share clock_tree scan_shift scan_links xprop check_floorplan antenna_gds
 
 .PHONY: own_checks $(addprefix own_,$(OWN_CHECKS))
 
@@ -158,3 +158,9 @@ own_check_floorplan: $(RTR_FINAL).odb $(RTR_RESULTS)/2_floorplan.odb
 		--odb $(RTR_FINAL).odb --floorplan $(RTR_RESULTS)/2_floorplan.odb --config flow/config.mk \
 		$(foreach key,$(patsubst check_floorplan/%,%,$(filter check_floorplan/%,$(OWN_PENDING))),--pending $(key)) \
 		2>&1 | tee $(RTR_OWN)/check_floorplan.rpt
+
+# antenna ratios on the GDS with the SRAMs' own metal and gates, by a stricter copy of the kit's deck
+own_antenna_gds: $(RTR_FINAL).gds
+	@mkdir -p $(RTR_OWN)
+	cd $(RTR_ROOT_DIR) && set -o pipefail && python3 scripts/check_antenna_gds.py --gds $(RTR_FINAL).gds --top rtr_top \
+		--work $(RTR_OWN)/antenna_gds --threads 8 2>&1 | tee $(RTR_OWN)/antenna_gds.rpt

@@ -150,7 +150,7 @@ export TNS_END_PERCENT ?= 10
 # several ns (runs 007 to 011).
 export SKIP_INCREMENTAL_REPAIR = 0
 export FASTROUTE_TCL = $(RTR_FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_grt_stage.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RTR_FLOW_DIR)/post_grt.tcl
 # the run goes on to detailed routing even if a few global routing edges still overflow, so that one pass reaches
 # the GDS and sign-off; the overflow left is in the global routing log and congestion report

@@ -114,6 +114,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 rtr_lift_off_macros
 if { $routed } {
   global_route -start_incremental
+  # diodes for hold cells on SRAM outputs (flow/macro_diodes.tcl)
+  source $::env(RTR_FLOW_DIR)/macro_diodes.tcl
+  rtr_macro_diodes
   detailed_placement
   rtr_release_channels
   global_route -end_incremental -congestion_report_file $::env(RTR_CONGESTION_REPORT)
@@ -125,6 +128,9 @@ if { $routed } {
 set violations [check_placement -verbose]
 if { $violations ne "" && $violations > 0 } {
   utl::error FLW 767 "$violations placement violations after the hold repair at the $corner corner"
+}
+if { $routed } {
+  rtr_macro_diode_report
 }
 global_connect
 

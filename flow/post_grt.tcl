@@ -4,6 +4,15 @@
 # a round left 23, but the round after detailed routing found 153 nets, since the detailed routes climb to other
 # layers than the global ones, and its diodes and the router's incremental runs took the routing violations from
 # 3,867 to 6,709. Three rounds at a margin of 30% here catch the nets near the limit before detailed routing.
+# diodes for the gates that the repairs put on SRAM outputs
+source $::env(RTR_FLOW_DIR)/macro_diodes.tcl
+global_route -start_incremental
+rtr_macro_diodes
+global_connect
+detailed_placement
+global_route -end_incremental
+rtr_macro_diode_report
+
 repair_antennas -iterations 3 -ratio_margin 30
 # check_placement returns the number of violations, or nothing when there are none
 set violations [check_placement -verbose]

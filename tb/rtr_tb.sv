@@ -1867,10 +1867,47 @@ module rtr_tb;
     test_mode = 1'b0;
     wait_cycles(4);
     core_reset_sequence();
+    local_disable_after_reset();
     for (int p = 0; p < 6; p++)
       send(p, packet_to(0, node_beyond((p + 3) % 6, 2), 8));
     send(LOCAL, packet_to(1, node_beyond(0, 2), 8));
     drain(3000, "core_reset, after test mode");
+  endtask
+
+  // The disable comes before any packet has left through the local port since the reset, so its egress state
+  // is still the one the reset gave it. Packets for the host wait in the buffer meanwhile and a packet from
+  // the host is refused. All of them pass once the port is enabled again.
+  task automatic local_disable_after_reset();
+    bench_packet inbound[2];
+    bench_packet outbound;
+
+    set_port_ctrl(32'h0000_003F);
+    for (int v = 0; v < 2; v++) begin
+      inbound[v] = packet_to(v, pack_node(0, 0, 0), 8);
+      send(3 + v, inbound[v]);
+    end
+    outbound = packet_to(0, node_beyond(2, 2), 8);
+    send(LOCAL, outbound);
+
+    // port disabled
+    repeat (300) begin
+      @(negedge core_clk);
+      if (loc_out_valid)
+        fail_once("local disable", "core_reset: loc_out_valid while the local port is disabled with no word held");
+    end
+    for (int v = 0; v < 2; v++)
+      if (records[inbound[v].tag].accepted == 0)
+        fail($sformatf("core_reset: packet %0d for the disabled local port was not accepted by input %0d", inbound[v].tag, 3 + v));
+    if (records[outbound.tag].nacked == 0)
+      fail($sformatf("core_reset: packet %0d from the host was not refused while the local port was disabled", outbound.tag));
+
+    // port enabled again
+    set_port_ctrl(32'h0000_007F);
+    drain(3000, "core_reset, local port enabled again");
+    for (int v = 0; v < 2; v++)
+      if (records[inbound[v].tag].delivered != 1)
+        fail($sformatf("core_reset: packet %0d on channel %0d waited over a disable of the local port and was delivered %0d times after the enable, expected 1",
+                       inbound[v].tag, v, records[inbound[v].tag].delivered));
   endtask
 
   // a host packet for a requester output starts, and a reset of one cycle follows in test mode, where no

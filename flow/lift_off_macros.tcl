@@ -91,6 +91,22 @@ proc rtr_lift_off_macros { } {
   # of its inputs is (the first buffers of the read data on its way out of the channel)
   proc rtr_serves { inst index own channels } {
     set srams_here [dict get [lindex $channels $index] srams]
+    # an antenna diode serves the channel of the SRAM pin or own cell on its net (flow/macro_diodes.tcl)
+    if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if { ([dict exists $own $cell] && [dict get $own $cell] == $index) || [lsearch -exact $srams_here $cell] >= 0 } {
+            return 1
+          }
+        }
+      }
+      return 0
+    }
     foreach side {output input} {
       set all 1
       set count 0

@@ -161,8 +161,9 @@ def main():
            f"channels {', '.join(f'{(c[3] - c[1]) / dbu:.2f}' for c in channels)} um")
 
     # keep-outs: a channel holds its own banks' cells, cells whose every load is one of those cells or one of the
-    # pair's SRAMs (ties, clock leaves and fanout buffers of the bank registers), and cells that only those drive
-    # (buffers of the read data on its way out), as flow/lift_off_macros.tcl has it; no cell overlaps a macro
+    # pair's SRAMs (ties, clock leaves and fanout buffers of the bank registers), cells that only those drive
+    # (buffers of the read data on its way out), and antenna diodes on their nets, as flow/lift_off_macros.tcl has
+    # it; no cell overlaps a macro
     prefixes = []
     for index in range(0, len(macros) - 1, 2):
         names = [m.getName().replace("\\", "") for m in macros[index:index + 2]]
@@ -199,6 +200,18 @@ def main():
                        for driver in iterm.getNet().getITerms()
                        if driver.isOutputSignal() and driver.getInst().getName() != inst.getName()]
             driven_by_port = any(iterm.getNet().getBTerms() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None)
+            # an antenna diode serves the channel of the SRAM pin or own cell on its net
+            if inst.getMaster().getType() == "CORE_ANTENNACELL":
+                others = [other.getInst().getName() for iterm in inst.getITerms() if iterm.getNet() is not None
+                          and iterm.getNet().getSigType() not in ("POWER", "GROUND")
+                          for other in iterm.getNet().getITerms() if other.getInst().getName() != inst.getName()]
+                if any(owner.get(name) == k or name in pair_macros[k] for name in others):
+                    owner[inst.getName()] = k
+                    serving += 1
+                    changed = True
+                else:
+                    left.append((inst, k))
+                continue
             serves_loads = loads and not ports and all(owner.get(load.getName()) == k or load.getName() in pair_macros[k] for load in loads)
             serves_drivers = drivers and not driven_by_port and all(owner.get(d.getName()) == k or d.getName() in pair_macros[k] for d in drivers)
             if serves_loads or serves_drivers:

@@ -12,7 +12,11 @@ proc rtr_macro_diodes { } {
   if { $master eq "NULL" } {
     utl::error FLW 776 "no sg13g2_antennanp in the libraries"
   }
-  set diode_height [$master getHeight]
+  set first_row [lindex [$block getRows] 0]
+  set site_width [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
+  set origin [[$first_row getBBox] xMin]
+  set width [expr { [$master getWidth] / $site_width }]
 
   # pins already served
   set served {}
@@ -25,60 +29,150 @@ proc rtr_macro_diodes { } {
     }
   }
 
-  # targets: each SRAM input pin, and each gate input on a net that an SRAM output drives
+  # row segments by lower edge, in sites
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [expr { ([$box xMin] - $origin) / $site_width }] \
+      [expr { ([$box xMax] - $origin) / $site_width }]]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+
+  # sites taken: fixed cells, and the gates that get a diode
+  array set taken {}
+  proc rtr_take { name y x1 x2 origin site_width } {
+    upvar $name taken
+    for { set site [expr { ($x1 - $origin) / $site_width }] } { $site * $site_width + $origin < $x2 } { incr site } {
+      set taken($y,$site) 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      rtr_take taken [$box yMin] [$box xMin] [$box xMax] $origin $site_width
+    }
+  }
+
+  # targets: each SRAM input pin, in the rows outside its edge, and each gate input on a net that an SRAM output
+  # drives, in the gate's row and the rows beside it
   set targets {}
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
     }
     set box [$inst getBBox]
+    set above {}
+    set below {}
+    foreach y $row_ys {
+      if { $y >= [$box yMax] } {
+        lappend above $y
+      } elseif { $y + $row_height <= [$box yMin] } {
+        set below [linsert $below 0 $y]
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
         continue
       }
       set pin [$iterm getBBox]
-      set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
       if { [$iterm isInputSignal] } {
-        # pins lie on one long edge: the diode goes in the row outside it
         if { [$pin yMax] - [$box yMin] > [$box yMax] - [$pin yMin] } {
-          set y [$box yMax]
+          set candidates [lrange $above 0 2]
         } else {
-          set y [expr { [$box yMin] - $diode_height }]
+          set candidates [lrange $below 0 2]
         }
-        lappend targets [list $net $x $y "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lappend targets [list $net [expr { ([$pin xMin] + [$pin xMax]) / 2 }] $candidates \
+          "[$inst getName]/[[$iterm getMTerm] getName]"]
       } elseif { [$iterm isOutputSignal] } {
         foreach load [$net getITerms] {
           set gate [$load getInst]
           if { [$load isInputSignal] && ![[$gate getMaster] isBlock] && [$gate getMaster] ne $master } {
+            set gate_box [$gate getBBox]
+            set y [$gate_box yMin]
+            rtr_take taken $y [$gate_box xMin] [$gate_box xMax] $origin $site_width
             set gate_pin [$load getBBox]
-            lappend targets [list $net [expr { ([$gate_pin xMin] + [$gate_pin xMax]) / 2 }] [[$gate getBBox] yMin] \
-              "[$gate getName]/[[$load getMTerm] getName]"]
+            lappend targets [list $net [expr { ([$gate_pin xMin] + [$gate_pin xMax]) / 2 }] \
+              [list $y [expr { $y + $row_height }] [expr { $y - $row_height }]] "[$gate getName]/[[$load getMTerm] getName]"]
           }
         }
       }
     }
   }
 
+  # Each diode takes the sites nearest its pin that no fixed cell, gate or other diode holds, within 20 um, and is
+  # placed FIRM, so that the legalizer moves movable cells out of its way. Left to the legalizer, a diode goes to
+  # the nearest free sites, which in the crowded pin channels after the tree can lie over 100 um from the pin.
+  set reach [expr { round(20.0 * $dbu / $site_width) }]
   set added 0
+  set unslotted 0
   set index 0
   foreach target $targets {
-    lassign $target net x y pin
+    lassign $target net x candidates pin
     if { [dict exists $served $pin] } {
       continue
+    }
+    set centre [expr { round(double($x - $origin) / $site_width - $width / 2.0) }]
+    set best {}
+    set best_cost 0
+    foreach y $candidates {
+      if { ![dict exists $rows $y] } {
+        continue
+      }
+      for { set step 0 } { $step <= $reach } { incr step } {
+        set found {}
+        foreach site [list [expr { $centre + $step }] [expr { $centre - $step }]] {
+          set inside 0
+          foreach segment [dict get $rows $y] {
+            if { $site >= [lindex $segment 0] && $site + $width <= [lindex $segment 1] } {
+              set inside 1
+            }
+          }
+          set free $inside
+          for { set offset 0 } { $free && $offset < $width } { incr offset } {
+            if { [info exists taken($y,[expr { $site + $offset }])] } {
+              set free 0
+            }
+          }
+          if { $free } {
+            set found $site
+            break
+          }
+        }
+        if { $found ne {} } {
+          set cost [expr { $step * $site_width + abs($y - [lindex $candidates 0]) }]
+          if { $best eq {} || $cost < $best_cost } {
+            set best [list $found $y]
+            set best_cost $cost
+          }
+          break
+        }
+      }
     }
     while { [$block findInst macro_diode_$index] ne "NULL" } {
       incr index
     }
     set diode [odb::dbInst_create $block $master macro_diode_$index]
-    $diode setLocation [expr { $x - [$master getWidth] / 2 }] $y
-    $diode setPlacementStatus PLACED
+    if { $best eq {} } {
+      # no free sites near: the legalizer places it
+      $diode setLocation [expr { $x - [$master getWidth] / 2 }] [lindex $candidates 0]
+      $diode setPlacementStatus PLACED
+      incr unslotted
+    } else {
+      lassign $best site y
+      set diode_x [expr { $origin + $site * $site_width }]
+      $diode setLocation $diode_x $y
+      $diode setPlacementStatus FIRM
+      rtr_take taken $y $diode_x [expr { $diode_x + [$master getWidth] }] $origin $site_width
+    }
     [$diode findITerm A] connect $net
     odb::dbStringProperty_create $diode rtr_diode_pin $pin
     # inside a fence the legalizer keeps only the fence's members
+    set box [$diode getBBox]
     foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+      foreach boundary [$region getBoundaries] {
+        if { [$box xMin] >= [$boundary xMin] && [$box xMin] < [$boundary xMax] && [$box yMin] >= [$boundary yMin] \
+          && [$box yMin] < [$boundary yMax] } {
           foreach group [lrange [$region getGroups] 0 0] {
             $group addInst $diode
           }
@@ -88,7 +182,8 @@ proc rtr_macro_diodes { } {
     dict set served $pin 1
     incr added
   }
-  utl::info FLW 777 "[llength $targets] SRAM input pins and gates on SRAM outputs, $added antenna diodes added"
+  utl::info FLW 777 "[llength $targets] SRAM input pins and gates on SRAM outputs, $added antenna diodes added,\
+ $unslotted of them left to the legalizer"
   return $added
 }
 

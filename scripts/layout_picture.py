@@ -2,7 +2,8 @@
 
 Run inside OpenROAD: openroad -exit -no_init -python scripts/layout_picture.py DATABASE.odb PICTURE.png
 Standard cells are grey, SRAMs green, regions outlined in blue and pins red.
-With --window X1 Y1 X2 Y2 (um) only that part is drawn, at --width pixels, and --violations draws the markers of a
+With --window X1 Y1 X2 Y2 (um) only that part is drawn, at --width pixels, with switch cells blue and antenna diodes
+yellow, and --violations draws the markers of a
 detailed routing report on top: Metal2 red, Metal3 yellow, Metal4 cyan, Metal5 magenta.
 """
 
@@ -17,6 +18,7 @@ import odb
 BACKGROUND = (16, 16, 16)
 CELL = (150, 150, 150)
 SWITCH = (90, 90, 160)
+DIODE = (240, 200, 40)
 MACRO = (110, 200, 90)
 REGION = (80, 120, 230)
 PIN = (230, 60, 60)
@@ -111,13 +113,19 @@ def main():
                 py = min(height - 1, max(0, row + dy))
                 pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
 
-    # cells, then macros on top; in a window the switch cells are blue and every cell is framed
+    # cells, then macros on top; in a window the switch cells are blue, diodes yellow, and every cell is framed
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         box = inst.getBBox()
         if args.window:
-            fill(box, SWITCH if SWITCH_CELL.match(inst.getName().replace("\\", "")) else CELL)
+            if inst.getMaster().getType() == "CORE_ANTENNACELL":
+                colour = DIODE
+            elif SWITCH_CELL.match(inst.getName().replace("\\", "")):
+                colour = SWITCH
+            else:
+                colour = CELL
+            fill(box, colour)
             frame(box, BACKGROUND)
         else:
             fill(box, CELL)

@@ -381,6 +381,11 @@ proc rtr_lift_off_macros { } {
   # channels: on the release pass's resized database, 148 of the 290 cells moved out.
   set members [dict create]
   dict for {inst index} $own {
+    # fixed cells (the SRAM pin diodes) stay out: as members they made the legalizer move the others about three
+    # times as far
+    if { [$inst isFixed] } {
+      continue
+    }
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
     if { [rtr_channel_at [expr { $x + [$master getWidth] / 2 }] [expr { $y + [$master getHeight] / 2 }] $channels] == $index } {

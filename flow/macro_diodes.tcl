@@ -167,9 +167,13 @@ proc rtr_macro_diodes { } {
     }
     [$diode findITerm A] connect $net
     odb::dbStringProperty_create $diode rtr_diode_pin $pin
-    # inside a fence the legalizer keeps only the fence's members
+    # inside a fence the legalizer keeps only the fence's members; a FIRM diode is no member (flow/lift_off_macros.tcl)
     set box [$diode getBBox]
-    foreach region [$block getRegions] {
+    set regions {}
+    if { ![$diode isFixed] } {
+      set regions [$block getRegions]
+    }
+    foreach region $regions {
       foreach boundary [$region getBoundaries] {
         if { [$box xMin] >= [$boundary xMin] && [$box xMin] < [$boundary xMax] && [$box yMin] >= [$boundary yMin] \
           && [$box yMin] < [$boundary yMax] } {

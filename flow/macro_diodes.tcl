@@ -31,8 +31,10 @@ proc rtr_macro_diodes { } {
 
   # row segments by lower edge, in sites
   set rows {}
+  set orients {}
   foreach row [$block getRows] {
     set box [$row getBBox]
+    dict set orients [$box yMin] [$row getOrient]
     dict lappend rows [$box yMin] [list [expr { ([$box xMin] - $origin) / $site_width }] \
       [expr { ([$box xMax] - $origin) / $site_width }]]
   }
@@ -161,6 +163,8 @@ proc rtr_macro_diodes { } {
     } else {
       lassign $best site y
       set diode_x [expr { $origin + $site * $site_width }]
+      # a FIRM cell keeps its orientation through legalization, so it takes its row's to meet the rails
+      $diode setOrient [dict get $orients $y]
       $diode setLocation $diode_x $y
       $diode setPlacementStatus FIRM
       rtr_take taken $y $diode_x [expr { $diode_x + [$master getWidth] }] $origin $site_width

@@ -202,6 +202,14 @@ the eight SRAMs (770,133 um2).
      - none
      - 348 after nine iterations, 551 after the antenna round
      - not read
+   * - 026-sram-antennas
+     - pass ``p23`` (clean clone of ``f6137d4``, from global routing with ``5d4e447``, 14 threads), routed; the final report stopped on 1,378 misoriented diodes, no sign-off
+     - -0.279 (placed); -0.157 (tree); -0.916 (global routing, slow capacitance)
+     - -93.3 (placed); -99.8 (tree); -158.6 (global routing)
+     - +0.050 (fast corner, tree, after its session); +0.004 (fast corner, global routing, after its session)
+     - 7
+     - 107 after nine iterations, 467 after the antenna round
+     - not read
 
 History
 -------

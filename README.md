@@ -68,13 +68,30 @@ ns fast at one scan input, 16 nets over an antenna ratio, core_clk port skew
 layouts of the RTL between `p17` and `p22` (run 023's `p18` and run 024's
 `p19`) were stopped before sign-off.
 
+Since `e200c13` and `5d4e447` an antenna diode stands beside every SRAM
+input pin and every gate that an SRAM output drives, placed before global
+routing ([runs/026-sram-antennas.rst](runs/026-sram-antennas.rst)), because
+sign-off's antenna group sees the SRAMs through their LEF only. The own
+check `antenna_gds` reads the final GDS with the SRAMs' own metal and gates.
+The flow's layout of that change, pass `p23` (a clean clone of `f6137d4`
+with those commits taken in before global routing, 14 threads), starts from
+the same placement and tree as `p22`. Its global routing left 7 overflows in
+the switch strip and its repair setup at -0.916 ns (`p22`: none and -0.592
+ns). Detailed routing ended at 107 violations after nine iterations and
+467 after the antenna round (`p22`: 348 and 551). The finishing stage
+stopped on the grid check, since 1,378 of the diodes, placed FIRM, kept an
+orientation unlike their row (mended in `58b323f`, and the pin channel
+fences in `8cbbc8a`, neither in `p23`), so `p23` is not a layout to sign
+off and sign-off did not run on it. The own check `antenna_gds` on its GDS,
+streamed by hand, had not ended when the run was recorded.
+
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `0dc525e` |
 | Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | CI dry run of `0dc525e` |
 | Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `0dc525e`); every run passes on the final netlist (`gatesim`) | run 022, pass `p17` (`6f138dc`) |
 | Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `0dc525e` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst). The draws of the changed RTL left two more, each caught since by a new bench check: port 5's route hint of flit 0 (`ad39885`, REQUEST for packets from every requester input) and slot 25's exception flag (`5392ae7`, EJECT_COUNT against the exception packets the host took) | CI dry run of `7e89855` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst). The draws of the changed RTL left two more, each caught since by a new bench check: port 5's route hint of flit 0 (`ad39885`, REQUEST for packets from every requester input) and slot 25's exception flag (`5392ae7`, EJECT_COUNT against the exception packets the host took). The local port's egress `receiving` flag reset to 1, which the draws never took, passed every run until `b482804`: `core_reset` now disables the local port before its first packet after a reset and fails on it, on either channel | CI dry run of `7e89855`; `b482804` by its bench with the fault in a copy of the RTL |
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 022, pass `p17` (`6f138dc`) |
 | Synthesized cells | 93,000 | 92,962 with buffers and ties | run 010, `cba65c4` |
 | Die area | at most 4,364,700 um2 | 4,364,693 um2 (1,940.64 by 2,249.10 um); judged by sign-off's `goals` at the end of `make signoff` | floorplan of `269acbe` |
@@ -89,7 +106,7 @@ layouts of the RTL between `p17` and `p22` (run 023's `p18` and run 024's
 | Power | reported | 144.7 mW from the workload's activity (`power`) | run 022, pass `p17` (`6f138dc`) |
 | Global routing | no overflow | none (Metal2 72.95% of its allowed tracks, 12.53 m of wire) | run 022, pass `p17` (`6f138dc`) |
 | Detailed routing | no violation | 671 after nine iterations, 1,067 after the antenna round, all at the west edge of the SRAM column; sign-off reads 112 shorts | run 022, pass `p17` (`6f138dc`) (open) |
-| Antennas | none | none (`antenna` passes) | run 022, pass `p17` (`6f138dc`) |
+| Antennas | none | sign-off's `antenna` (`check_antennas`, SRAMs by their LEF): 16 nets, among them `cfg_wdog_answer[9]` at 287.96 against 200 on Metal3. On the GDS with the SRAMs' own metal (`antenna_gds`): no layout with the SRAM diodes measured yet; a clean-checkout layout of `f6137d4` was reported with one net, `B_MEN` of `g_bank[5]`'s SRAM at 220 against 200 on Metal4 (not rebuilt here) | run 025, pass `p22` (`bc6e7b1`) (open) |
 | DRC and LVS | clean | LVS: 52 shorts at the west edge of the SRAM column, among them VDD with entry switch nets; DRC: 62 results of the kit's deck (44 M2.b, 10 M4.b, 5 M3.b, 2 M2.a, 1 M5.b) at the same place | run 022, pass `p17` (`6f138dc`) (open) |
 
 ## Tests
@@ -116,6 +133,17 @@ sign-off with `--record` (65 minutes there, most of it the DRC deck),
 the project's own checks on the final layout (`make own_checks`) and writes
 and checks the hand-off views (`make views`, in `build/views/`).
 
+Sign-off's antenna group runs `check_antennas`, which sees an SRAM only
+through its LEF (antenna values on Metal2 alone), and the kit's antenna deck
+lets a diode or driver protect a gate from Metal1 up even where only a higher
+metal joins it. The own check `antenna_gds` (`scripts/check_antenna_gds.py`)
+stands in for that part: it runs a stricter copy of the kit's deck on the
+final GDS, with the SRAMs' own metal and gates, and fails on any marker. CI
+cannot show such a fault, since its flow stops before routing; it runs the
+check's own test (`tests/test_antenna_gds.py`) on three one-gate layouts, of
+which a long Metal2 wire and a diode joined only through Metal3 must fail
+and a diode on Metal1 must pass.
+
 ## Tools
 
 The project needs the tools installed on the build machine: OpenROAD and
@@ -136,7 +164,8 @@ cause; the latest sign-off figures are those of run 022's pass `p17`
 |---|---|
 | Detailed routing, DRC, LVS | run 022 (`p17`, `6f138dc`): 671 violations after nine iterations, 1,067 after the antenna round (150 diodes, which the incremental routing does not absorb, as in runs 019 and 021), all at the west edge of the SRAM column between y 536 and 1,344 um, mostly entry switch nets; sign-off reads 112 shorts, LVS 52 shorts and 62 DRC results of the kit's deck (44 M2.b, 10 M4.b, 5 M3.b, 2 M2.a, 1 M5.b) Run 025 (`p22`): 348 violations after nine iterations, 551 after the antenna round (544 diodes), at x 1,104 to 1,305 um and y 795 to 1,324 um, 507 on entry switch nets; no sign-off yet |
 | Setup and hold (`rtr:slack`) | run 022 (`p17`): setup -1.623 ns at sign-off (slot table, `age_enabled` to `slot_best[140]`, the age eject logic of about 25 cells in one core cycle; 1,563 endpoints), -1.083 ns in the flow's view after global routing's repair; hold misses of up to 0.113 ns on scan inputs of `g_fabric[2]`'s assembler and on `fab4_rx_ack`; no ECO stage runs while routing leaves violations. By start register, `p17`'s failing endpoints form three families: the age eject (717 endpoints, -1.623 ns), the slot table's port reset fan-out `reset_q` (331, -1.233 ns at `ev_eject`) and the word handshake round trip through `in_word_taken` (450, -0.754 ns). On `p18`'s global routes the slice request of each fabric port, which then drove the slice masks, added a fourth (629 endpoints, -0.589 ns), which `7e89855` reduces. On `p19` (run 024) the repair after global routing left -2.115 ns (TNS -743.5 ns) on the age eject search into the route loads and clock gates, which `7a7b6cc` had left in place and `d041046` moves a cycle ahead of the mark; the `reset_q` family into the allocator (340 endpoints) and `in_word_taken` (268) follow, read by a session on `p19`'s tree database not in the repository |
-| Clocks, electrical | run 022 (`p17`): clock slew up to 165.1 ps at the typical corner on 6 of 15,647 clock pins (run 021: 32), 3 capacitance pins at the slow corner (a bank read data register at 340.5 fF, SRAM `B_DOUT`); no slew or fanout pin over. Antennas pass since this run |
+| Clocks, electrical | run 022 (`p17`): clock slew up to 165.1 ps at the typical corner on 6 of 15,647 clock pins (run 021: 32), 3 capacitance pins at the slow corner (a bank read data register at 340.5 fF, SRAM `B_DOUT`); no slew or fanout pin over. Antennas passed on this layout, and run 025's `p22` reads 16 nets (`rtr:antenna`) |
+| Antennas on the GDS (`antenna_gds`) | sign-off's antenna group does not count the SRAMs' own metal and gates, and a clean-checkout layout of `f6137d4` was reported with `B_MEN` of `g_bank[5]`'s SRAM at 220 against 200 on Metal4. The SRAM diodes of `5d4e447` answer it, and the own check `antenna_gds` judges it on the final GDS, but the check had not ended on the one GDS with the diodes (run 026's `p23`, a layout with misoriented diodes) when the run was recorded; the item stands in `signoff/pending` |
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 022 (`p17`), on the views, which since `f0a5869` are extracted as sign-off extracts (the kit's per-corner rules had given about three times sign-off's capacitance): typical hold -0.042 ns in func and -0.060 ns in shift, sign-off's own figures; `core_clk` insertion 3.149 ns and skew 0.746 ns against 2.7 and 0.6 ns, `tx_clk` 2.764 ns, the SRAM clock pins 2.958 ns, each `rx_clk` 1.118 ns or less; scan links meet hold at the slow corner and miss on 2 links at the typical (-0.042 ns) and 7 at the fast corner (-0.113 ns). All three stay in `signoff/pending`; `hold_share` (0.516%), `scan_shift` and `xprop` pass |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) failed on 9 items. The 15 ns on the 150 `fab*_tx_*` outputs came from the check, which compared hold arrivals counted from different launching edges, and the hold errors on `apb_*` and `loc_*` outputs from the models, whose output arcs took the latest arrival only. Since `0d759cb` the check counts each arrival from its launching edge and each output arc has an early twin for hold. Views written by hand with those scripts from `p17`'s layout fail on one item: the setup of 11 `loc_*` inputs at the slow corner, up to 0.076 ns optimistic (`loc_in_data[30]`), because the model's scalar checks cannot carry the slew of the long input wires before their buffers. Release 1.0 waits on SIGNOFF PASS and is not made |
 | Floorplan keep-out on the final layout | run 022's `p17`: 20 cells in pin channels they do not serve or on an SRAM, put there after placement (`wire62478` and clock tree leaf buffers such as `clkbuf_leaf_1182_core_clk_root`); run 021's `p13` had 33 wire buffers. The placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |

@@ -205,7 +205,7 @@ was not run on it. Its GDS was streamed by hand for the antenna check, whose
 ratios do not depend on the supply rails.
 
 ``antenna_gds`` on that GDS (14 threads) had evaluated the ratios up to
-Metal5 after 15 minutes and had not ended when the run was recorded.
+TopMetal1 after 23 minutes and had not ended when the run was recorded.
 
 Not run or not checked
 ----------------------

@@ -56,6 +56,11 @@ cts: place
 	fi
 
 RTR_ROUTE_HOLD_STAMP = $(RTR_RESULTS)/5_1_grt.hold
+# After global routing the fast and typical sessions run once more with the shift constraints, where the receive
+# inputs have 0 ns of minimum input delay against 2 ns in func: on run 026's p23 sign-off read shift hold at
+# -0.076 ns fast (51 endpoints) and -0.049 ns typical from fab4_rx_ack into an answer fifo clock gate, a path that
+# the func sessions see with 2 ns more margin. The setup-critical nets of func stay held out.
+RTR_SHIFT_SDC = $(abspath $(RTR_ROOT_DIR)/constraints/shift.sdc)
 
 # timing repair on the detailed routes before the fill (flow/eco.tcl): setup at the slow corner, then hold at the fast
 # and typical corners, each corner in sessions of its own. They work on a copy, which replaces 5_2_route.odb once every
@@ -82,6 +87,11 @@ route: cts
 			$(RTR_HOLD) RTR_ODB=$(RTR_RESULTS)/5_1_grt.odb RTR_SETUP_CRITICAL=$(RTR_RESULTS)/5_1_grt.critical \
 			RTR_HOLD_CORNER=$$corner RTR_HOLD_PARASITICS=global_routing \
 			openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/5_1_hold_$$corner.log flow/hold_corner.tcl || exit 1; \
+		done; \
+		for corner in fast typ; do \
+			$(RTR_HOLD) RTR_SDC_FILE=$(RTR_SHIFT_SDC) RTR_ODB=$(RTR_RESULTS)/5_1_grt.odb \
+			RTR_SETUP_CRITICAL=$(RTR_RESULTS)/5_1_grt.critical RTR_HOLD_CORNER=$$corner RTR_HOLD_PARASITICS=global_routing \
+			openroad -exit -no_init -threads $(RTR_THREADS) -log $(RTR_LOGS)/5_1_hold_$${corner}_shift.log flow/hold_corner.tcl || exit 1; \
 		done; \
 		touch $(RTR_ROUTE_HOLD_STAMP); \
 	fi

@@ -39,6 +39,18 @@ if { $routed } {
   source $::env(RTR_FLOW_DIR)/pre_grt.tcl
   source $::env(RTR_FLOW_DIR)/sram_hold.tcl
   rtr_sram_hold_uncertainty $corner
+  # On p24's layout sign-off read fast-corner hold below this session's view by 0.07 to 0.09 ns at scan inputs and by
+  # 0.14 to 0.19 ns from core_clk into tx_clk (transmit/tx_nack of port 3: +0.114 ns here, -0.075 ns at sign-off),
+  # where the core clock's trunk and the short data nets read slower on global routes. The fast sessions therefore
+  # repair with that much more hold uncertainty; sign-off reads the SDC's.
+  if { $corner eq "fast" } {
+    set_clock_uncertainty -hold 0.10 [all_clocks]
+    set core [get_clocks -quiet core_clk]
+    set tx [get_clocks -quiet tx_clk]
+    if { $core ne "" && $tx ne "" } {
+      set_clock_uncertainty -hold -from $core -to $tx 0.25
+    }
+  }
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

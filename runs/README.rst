@@ -218,6 +218,14 @@ the eight SRAMs (770,133 um2).
      - none (stage), 13 (fast session's routing after the repairs)
      - 184 after nine iterations, 706 after three antenna rounds
      - not read
+   * - 028-signoff-p24
+     - sign-off of pass ``p24`` (``cca180d``; ``make signoff`` again in its checkout), SIGNOFF FAIL with 21 groups passed; trials of the hold sessions on ``p24``'s global routing database and of a placement band in front of the SRAM column (``ta``, ``tb``, ``tc``)
+     - -1.319 (sign-off)
+     - not read
+     - -0.075 (fast corner, sign-off)
+     - as run 027
+     - sign-off: 25 shorts, 74 rule results; 17 results of the kit's deck
+     - not read
 
 History
 -------

@@ -137,9 +137,6 @@ export SKIP_REPORT_METRICS = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
-# the slow corner's setup slack below which the hold sessions of the other corners leave a net alone: the delay of
-# sg13g2_dlygate4sd3_1, the repair's hold cell, into one load at the slow corner (0.665 ns in run 017), and a margin
-export RTR_SETUP_CRITICAL_MARGIN ?= 0.8
 # setup repair after the tree works on the worst tenth of the failing endpoints, which bounds it to about an hour
 # while setup misses by over 2 ns (runs 007 and 008)
 export TNS_END_PERCENT ?= 10

@@ -1,0 +1,48 @@
+# Global routing of every net once more, from scratch, after the global routing stage and before the hold sessions.
+# openroad -exit -no_init flow/route_again.tcl with RTR_ODB (read and written back), RTR_SDC_FILE,
+# RTR_CONGESTION_REPORT, RTR_ANTENNA_REPORT and RTR_SETUP_CRITICAL (written).
+#
+# The stage's repairs and the hold sessions route only the nets they change, and detailed routing follows the guides
+# in the database. On pass p25's (1,612,482 guides) it stood at 17,606 violations after its iteration 3; on the same
+# database routed again from scratch (1,182,448 guides, no overflow) at 4,072 (run 028). Setup on the new routes read
+# -1.128 ns against -0.908 ns with the worst 30% of the nets routed first, and -1.636 ns without. The hold sessions
+# then repair on the routes that detailed routing follows.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_db $::env(RTR_ODB)
+# the flow's parasitics (flow/layer_rc.tcl), with the slow corner's capacitance
+set ::env(RTR_WIRE_CORNER) slow
+source $::env(RTR_FLOW_DIR)/layer_rc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(RTR_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+source $::env(RTR_FLOW_DIR)/pre_grt.tcl
+
+estimate_parasitics -global_routing
+puts "setup on the routes before:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+global_route -congestion_iterations 60 -critical_nets_percentage 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(RTR_CONGESTION_REPORT)
+
+# antennas again, since the jumpers of flow/post_grt.tcl went with the old routes
+repair_antennas -iterations 3 -ratio_margin 30
+# check_placement returns the number of violations, or nothing when there are none
+set violations [check_placement -verbose]
+if { $violations ne "" && $violations > 0 } {
+  utl::error FLW 944 "$violations placement violations after the antenna repair on the new routes"
+}
+check_antennas -report_file $::env(RTR_ANTENNA_REPORT)
+global_connect
+
+estimate_parasitics -global_routing
+puts "setup on the routes after:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+# the hold sessions' list of setup-critical nets, on these routes
+source $::env(RTR_FLOW_DIR)/setup_critical.tcl
+rtr_write_setup_critical $::env(RTR_SETUP_CRITICAL)
+write_db $::env(RTR_ODB)

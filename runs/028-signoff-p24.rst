@@ -203,4 +203,153 @@ global placement:
 The mend is not in the flow: it costs 0.39 ns of setup at placement, and
 whether the tree and global routing's repairs win that back, and whether
 the violations leave or only move (``ta``'s early overflow moved to channel
-3's mouth), is not known.
+3's mouth), is not known. Trial ``ta`` was taken on through the tree in a
+scratch clone (4 threads): the tree's repair left -0.776 ns (``p24``:
+-0.273 ns at the same step, -0.157 ns after the stage), and the timing repair
+that follows stood at -0.816 ns when the trial was stopped, so the band costs
+about 0.6 ns of setup after the tree as well.
+
+Pass p25
+--------
+
+``p25`` is ``make signoff`` on a clean clone of ``f3f0064`` at 14 threads,
+with ``74a77fa`` taken in before its global routing stage and ``9942702``
+before its hold sessions. Its results up to the tree are ``p24``'s, copied
+and dated after the clone, since no input of those stages differs between
+``cca180d`` and ``9942702`` (the changes are in ``flow/pre_grt.tcl``,
+``flow/hold_corner.tcl``, ``flow/flow.mk`` after the tree, and documents);
+make then started at global routing.
+
+Global routing's first routing had no overflow after 17 of its 60
+iterations (Metal2 at 73.33% of its tracks, Metal3 52.82%). The design repair
+added 891 buffers (654 s), the timing repair left setup at -0.912 ns (TNS
+-163.0 ns, 549 s), and ``flow/post_grt.tcl`` added 45 hold cells at the SRAM
+inputs, sized 48 reset tree buffers and ran three antenna rounds (170, 19 and
+4 violations, 291 diodes, 377 jumpers, then none); 32 minutes in all. No
+incremental routing left an overflow. The hold sessions found the stage's
+routes in the database and routed only what they changed:
+
+.. code-block:: text
+
+   fast, func    -0.300 -> -0.065 ns (518 hold buffers; legalization moved a cell up to 267.8 um)
+   typ, func     +0.069 ns, no repair
+   fast, shift   -0.275 -> -0.001 ns (142 hold buffers)
+   typ, shift    +0.057 ns, no repair
+
+(the fast figures with the sessions' added uncertainty, 0.05 ns over the
+SDC's on every clock and 0.20 ns from ``core_clk`` into ``tx_clk``). Setup at
+the slow corner on the stored routes read -0.908 ns before the sessions and
+-0.908 ns after them (TNS -307.8 and -305.7 ns).
+
+Detailed routing read 1,612,482 route guides (``p24``: 1,259,296) and did
+not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - ``p25`` (stage's routes, routed on incrementally)
+     - 81,003
+     - 42,598
+     - 42,260
+     - 17,606
+     - 14,550
+   * - ``p24`` (routed again from scratch in the fast session)
+     - 59,411
+     - 20,452
+     - 20,560
+     - 1,980
+     - 829
+
+Iteration 3 alone took 40 minutes, and the run was stopped in iteration 5
+(13,206 violations at 90%). ``p23`` and ``p24``, whose fast hold sessions
+found no routes in the database and routed the whole design again
+(``FLW-0773``), started detailed routing from fresh routes; ``p25`` routed on
+the stage's routes throughout.
+
+A full global routing of ``p25``'s database after its hold sessions (a
+session by hand, the flow's Tcl, 60 iterations) ends without overflow after
+21 iterations with 1,182,448 guides, but reads setup at -1.636 ns (TNS
+-689.8 ns) against -0.908 ns on the incremental routes, as ``p24`` lost
+setup between its repair (-0.699 ns) and its routes from scratch (-1.313 ns,
+sign-off -1.319 ns).
+
+Trial ``dt`` took that database (routed again from scratch, without the
+critical nets option) through the flow's detailed routing stage in a scratch
+clone, 14 threads, the same stage script and settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``dt`` (``p25``'s cells, routed again from scratch)
+     - 65,872
+     - 26,227
+     - 26,046
+     - 4,072
+     - 2,148
+     - 1,435
+     - 976
+     - 890
+   * - ``p24``
+     - 59,411
+     - 20,452
+     - 20,560
+     - 1,980
+     - 829
+     - 312
+     - 230
+     - 209
+
+``dt``'s detailed routing (iteration 8 and the antenna rounds) was still
+running when this was written.
+
+``flow/route_again.tcl`` routes every net again from
+scratch after the global routing stage and before the hold sessions, with
+the worst 30% of the nets routed first (``-critical_nets_percentage 30``),
+repairs antennas on the new routes as ``flow/post_grt.tcl`` does (their
+jumpers go with the old routes), and writes the hold sessions' list of
+setup-critical nets again. On a copy of ``p25``'s database after the stage
+(before its hold sessions), by hand:
+
+.. code-block:: text
+
+   setup on the routes    -0.908 ns (TNS -307.9 ns) before, -1.252 ns (TNS -552.5 ns) after
+   global routing         no overflow
+   antennas               421, 107, 15, 5, 2 and 1 violations, 229 diodes, then none (check_antennas)
+   setup-critical nets    31,897 (30,241 on the stage's routes)
+   fast session, func     -0.473 -> -0.231 ns (100 hold buffers), stopped at slot_table/disabled_q[3] D, a held net
+   fast session, shift    -0.371 -> -0.187 ns (24 hold buffers), stopped at u_local_port/_1486_ GATE
+
+(the fast figures again with the sessions' added uncertainty). On the
+routes from scratch two held nets keep hold misses that the session may
+not mend, since their setup at the slow corner is within 0.8 ns; on the
+stage's routes ``disabled_q[3]`` had stopped ``p25``'s fast session at
+-0.065 ns. Setup loses 0.34 ns on the new routes. Both are the price of
+guides that detailed routing can finish; no layout of the flow with
+``ebd3719`` has been through detailed routing and sign-off yet.
+
+Open
+----
+
+- No layout of the current flow (``ebd3719``) has a sign-off. ``p25`` was
+  stopped in detailed routing, and ``dt`` is a trial on a database by hand.
+- The routing hot spot in front of ``g_bank[3]`` and ``g_bank[4]``: the
+  placement band was not taken in.
+- ``antenna_gds`` fails on ``p24`` on two standard cells at 200.4 and 200.5,
+  which ``check_antennas`` passes; the antenna rounds after detailed routing
+  repair with no ratio margin.
+- Held nets with hold misses after the routing from scratch (above).

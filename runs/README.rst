@@ -219,12 +219,12 @@ the eight SRAMs (770,133 um2).
      - 184 after nine iterations, 706 after three antenna rounds
      - not read
    * - 028-signoff-p24
-     - sign-off of pass ``p24`` (``cca180d``; ``make signoff`` again in its checkout), SIGNOFF FAIL with 21 groups passed; trials of the hold sessions on ``p24``'s global routing database and of a placement band in front of the SRAM column (``ta``, ``tb``, ``tc``)
-     - -1.319 (sign-off)
-     - not read
-     - -0.075 (fast corner, sign-off)
-     - as run 027
-     - sign-off: 25 shorts, 74 rule results; 17 results of the kit's deck
+     - sign-off of pass ``p24`` (``cca180d``; ``make signoff`` again in its checkout), SIGNOFF FAIL with 21 groups passed; pass ``p25`` (``9942702``, from ``p24``'s tree, 14 threads), stopped in detailed routing; trials of the hold sessions, of routing from scratch (``dt``) and of a placement band in front of the SRAM column (``ta``, ``tb``, ``tc``)
+     - -1.319 (``p24``, sign-off); -0.912 (``p25``, global routing, slow capacitance)
+     - -163.0 (``p25``, global routing)
+     - -0.075 (``p24``, fast corner, sign-off); -0.065 (``p25``, fast session, with its added uncertainty)
+     - none (``p25``)
+     - ``p24`` sign-off: 25 shorts, 74 rule results, 17 results of the kit's deck; ``p25``: 14,550 after iteration 4, stopped; ``dt``: 890 after iteration 7
      - not read
 
 History

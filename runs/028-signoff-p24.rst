@@ -314,8 +314,10 @@ clone, 14 threads, the same stage script and settings:
      - 230
      - 209
 
-``dt``'s detailed routing (iteration 8 and the antenna rounds) was still
-running when this was written.
+Iteration 8 left 837 violations (``p24``: 184). The first antenna round then
+found 368 violations and inserted 665 diodes (``p24``: 307 and 581), and
+``dt`` was stopped in the routing after that round, to free the machine for
+the next pass.
 
 ``flow/route_again.tcl`` routes every net again from
 scratch after the global routing stage and before the hold sessions, with

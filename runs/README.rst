@@ -224,7 +224,7 @@ the eight SRAMs (770,133 um2).
      - -163.0 (``p25``, global routing)
      - -0.075 (``p24``, fast corner, sign-off); -0.065 (``p25``, fast session, with its added uncertainty)
      - none (``p25``)
-     - ``p24`` sign-off: 25 shorts, 74 rule results, 17 results of the kit's deck; ``p25``: 14,550 after iteration 4, stopped; ``dt``: 890 after iteration 7
+     - ``p24`` sign-off: 25 shorts, 74 rule results, 17 results of the kit's deck; ``p25``: 14,550 after iteration 4, stopped; ``dt``: 837 after iteration 8
      - not read
 
 History

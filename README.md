@@ -43,8 +43,8 @@ scratch after the global routing stage, before the hold sessions
 (run 028) laid out the first three from `p24`'s tree: its hold sessions
 routed on the stage's routes, and its detailed routing did not converge
 (14,550 violations after iteration 4), so it was stopped without a sign-off.
-The same cells routed again from scratch (trial `dt`) read 890 after
-iteration 7. No layout of the current flow has been through sign-off.
+The same cells routed again from scratch (trial `dt`) read 837 after
+iteration 8. No layout of the current flow has been through sign-off.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -66,7 +66,7 @@ iteration 7. No layout of the current flow has been through sign-off.
 | Static IR drop | 2% per rail | VDD 0.234%, VSS 0.235% (`ir`) | run 028, pass `p24` (`cca180d`) |
 | Power | reported | 146.0 mW from the workload's activity (`power`) | run 028, pass `p24` (`cca180d`) |
 | Global routing | no overflow | `p25`: the stage's first routing none after 17 of 60 iterations (Metal2 at 73.33% of its tracks), none after the repairs and hold sessions; routed again from scratch (`ebd3719`, a copy by hand) none after 21 iterations. `p24`'s fast session, which routed every net again at the 0.2 Metal3 adjustment that `3423705` lowers to 0.1, left 13 overflows on Metal5 | run 028, pass `p25` (`9942702`) |
-| Detailed routing | no violation | `p24`: 184 violations after nine iterations, 706 after three antenna rounds; sign-off (`routing`): 25 shorts, 54 short and 20 spacing results on Metal2 to Metal4, all in the box at x 1,108 to 1,184 um, y 743 to 918 um in front of the SRAMs of `g_bank[3]` and `g_bank[4]`, on entry switch nets. `p25`, on the stage's incremental routes: 14,550 after iteration 4, stopped; the same cells routed again from scratch (trial `dt`): 890 after iteration 7 | run 028, passes `p24` (`cca180d`) and `p25` (`9942702`) (open) |
+| Detailed routing | no violation | `p24`: 184 violations after nine iterations, 706 after three antenna rounds; sign-off (`routing`): 25 shorts, 54 short and 20 spacing results on Metal2 to Metal4, all in the box at x 1,108 to 1,184 um, y 743 to 918 um in front of the SRAMs of `g_bank[3]` and `g_bank[4]`, on entry switch nets. `p25`, on the stage's incremental routes: 14,550 after iteration 4, stopped; the same cells routed again from scratch (trial `dt`): 837 after iteration 8 | run 028, passes `p24` (`cca180d`) and `p25` (`9942702`) (open) |
 | Antennas | none | sign-off's `antenna` (`check_antennas`, SRAMs by their LEF): no net. On the GDS with the SRAMs' own metal (`antenna_gds`): 18 markers on 4 gates of two slot table cells, cumulative ratios 200.4 and 200.5 against 200, none at an SRAM pin | run 028, pass `p24` (`cca180d`) (open: `antenna_gds`) |
 | DRC and LVS | clean | LVS: 12 shorts, among them VDD with an entry switch net; DRC: 17 results of the kit's deck (2 M2.a, 11 M2.b, 2 M3.b, 2 M4.b), all in the same box | run 028, pass `p24` (`cca180d`) (open) |
 

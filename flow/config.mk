@@ -168,6 +168,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # round (326 nets, 623 diodes) the routing after it left 18 nets over, 13 of them without a diode of the round, so
 # the reroute had made them; sign-off reads what the last round leaves (p22: 16 nets).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# with a ratio margin (flow/pre_drt.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(RTR_FLOW_DIR)/pre_drt.tcl
 
 # Detailed routing stops after its iteration 8, whatever violations are left, so that one pass from a clean checkout
 # reaches the GDS and sign-off within a working session. In run 010 (8 threads) pin access took 6 min and

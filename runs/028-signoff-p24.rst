@@ -129,8 +129,7 @@ Setup after global routing
 -1.319 ns. The flow's view on the global routes stored after the hold
 sessions reads -1.313 ns (slow corner, a session by hand), so the loss came
 before detailed routing: ``p24``'s fast session found no routes in the
-database after the antenna rounds of ``flow/post_grt.tcl`` and routed every
-net again (``FLW-0773``, 13 overflows on Metal5 at the 0.2 Metal3
+database and routed every net again (``FLW-0773``, 13 overflows on Metal5 at the 0.2 Metal3
 adjustment of that pass), and detailed routing followed those routes. The
 worst path at sign-off runs from the slot table at (1,060, 442) um through
 wire buffers at (1,214, 911) and (1,336, 1,599) um to an XOR at (1,405,

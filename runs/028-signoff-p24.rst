@@ -351,6 +351,7 @@ Open
 - The routing hot spot in front of ``g_bank[3]`` and ``g_bank[4]``: the
   placement band was not taken in.
 - ``antenna_gds`` fails on ``p24`` on two standard cells at 200.4 and 200.5,
-  which ``check_antennas`` passes; the antenna rounds after detailed routing
-  repair with no ratio margin.
+  which ``check_antennas`` passes. ``b22ab42`` gives the antenna rounds
+  after detailed routing a ratio margin of 5% (``flow/pre_drt.tcl``), not
+  yet through a pass.
 - Held nets with hold misses after the routing from scratch (above).

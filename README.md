@@ -126,7 +126,7 @@ cause; the latest sign-off figures are those of run 028's pass `p24`
 | Detailed routing, DRC, LVS | run 028 (`p24`): detailed routing left 184 violations after nine iterations and 706 after three antenna rounds, each round's rerouting ending with more (462, 629, 706); sign-off reads 25 shorts, LVS 12 shorts and 17 DRC results, all in the box at x 1,108 to 1,184 um, y 743 to 918 um in front of the SRAMs of `g_bank[3]` and `g_bank[4]`, among 776 entry switch selector gates at 22 pins per 100 um2, where global routing's only overflowing gcells lie after its repairs. A placement mend (fill cells in a band at the column edge during global placement) halves the pins there but cost 0.39 ns of setup at placement and has not been through detailed routing (run 028). The flow's ECO stage (`flow/eco.tcl`, timing repair on the detailed routes, `RTR_ECO_ENABLE=1`) stays off while detailed routing leaves violations and has not run on this design |
 | Setup and hold (`rtr:slack`) | run 028 (`p24`): setup -1.319 ns (968 endpoints; the slot table to `g_bank[6]`'s write address through wire buffers on a net about three times its Manhattan length). The repair at global routing had left -0.699 ns; the fast hold session, finding no routes in the database, routed every net again, and the flow's view on those routes reads -1.313 ns. Hold: -0.075 ns fast in func on `core_clk` into `tx_clk` paths, where the flow's view on global routes read up to 0.19 ns more slack than sign-off, and up to -0.042 ns in shift at `fab4_rx_ack`, which the func sessions did not time; `74a77fa` and `9942702` answer both and are not yet read by sign-off |
 | Clocks, electrical | run 028 (`p24`): core_clk port skew 0.478 ns, within 0.5 (run 027's `p23`: 0.366 ns on the same tree); clock slew up to 215.9 ps at the typical corner on 15 of 15,682 clock pins; 3 slew pins (SRAM `B_ADDR`) and 6 capacitance pins at the slow corner |
-| Antennas on the GDS (`antenna_gds`) | sign-off's antenna group does not count the SRAMs' own metal and gates. The SRAM diodes of `5d4e447` stand beside every SRAM input pin and every gate an SRAM output drives; on `p24`'s GDS `antenna_gds` finds no marker at an SRAM pin and 18 markers on 4 gates of two slot table cells (`sender[237]` at 200.5 on Metal3, `_28795_` at 200.4 on Metal4, against 200), which `check_antennas` passes; the item stands in `signoff/pending` |
+| Antennas on the GDS (`antenna_gds`) | sign-off's antenna group does not count the SRAMs' own metal and gates. The SRAM diodes of `5d4e447` stand beside every SRAM input pin and every gate an SRAM output drives; on `p24`'s GDS `antenna_gds` finds no marker at an SRAM pin and 18 markers on 4 gates of two slot table cells (`sender[237]` at 200.5 on Metal3, `_28795_` at 200.4 on Metal4, against 200), which `check_antennas` passes; since `b22ab42` the antenna rounds after detailed routing repair with a 5% ratio margin, not yet through a pass; the item stands in `signoff/pending` |
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 028 (`p24`), on the views extracted as sign-off extracts: typical hold -0.031 ns in shift (func passes), sign-off's own figure; `core_clk` insertion 3.178 ns and skew 1.018 ns against 2.7 and 0.6 ns, `tx_clk` 2.949 ns, the SRAM clock pins 3.022 ns, each `rx_clk` within 1.5 ns; 5 scan links miss hold, worst -0.022 ns. All three stay in `signoff/pending`; `hold_share` (0.389%), `scan_shift` and `xprop` pass |
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) failed on 9 items. The 15 ns on the 150 `fab*_tx_*` outputs came from the check, which compared hold arrivals counted from different launching edges, and the hold errors on `apb_*` and `loc_*` outputs from the models, whose output arcs took the latest arrival only. Since `0d759cb` the check counts each arrival from its launching edge and each output arc has an early twin for hold. Views written by hand with those scripts from `p17`'s layout fail on one item: the setup of 11 `loc_*` inputs at the slow corner, up to 0.076 ns optimistic (`loc_in_data[30]`), because the model's scalar checks cannot carry the slew of the long input wires before their buffers. Release 1.0 waits on SIGNOFF PASS and is not made |
 | Floorplan keep-out on the final layout | run 028's `p24`: 34 cells in pin channels they do not serve or on an SRAM, put there after placement (clock tree leaf buffers such as `clkbuf_leaf_1129_core_clk_root`). The placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |

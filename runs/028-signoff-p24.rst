@@ -343,11 +343,33 @@ stage's routes ``disabled_q[3]`` had stopped ``p25``'s fast session at
 guides that detailed routing can finish; no layout of the flow with
 ``ebd3719`` has been through detailed routing and sign-off yet.
 
+Pass p26
+--------
+
+``p26`` is ``make signoff`` on a clean clone of ``9c5240f`` at 14 threads,
+with ``b22ab42`` taken in before detailed routing, started from ``p25``'s
+results up to the tree (the flow's changes since are after the tree, and
+``RTR_SETUP_CRITICAL_MARGIN`` keeps its value). Its global routing stage
+repeated ``p25``'s figures (-0.912 ns after the repair, 76 and 45 hold
+cells). ``flow/route_again.tcl`` at 14 threads then routed without overflow,
+repaired antennas (385, 108, 8 and 3 violations, then none) and read setup
+-0.908 ns before and -1.406 ns after (TNS -310.2 and -533.8 ns; the same
+script at 3 threads on the copy above read -1.252 ns), with 31,022
+setup-critical nets. Its fast hold session started at -0.922 ns (TNS
+-161.0 ns, 1,096 endpoints, against -0.473 ns and 671 on the copy) and
+stood at -0.478 ns when this was written, before detailed routing, so
+``p26`` has no detailed routing or sign-off here.
+
 Open
 ----
 
-- No layout of the current flow (``ebd3719``) has a sign-off. ``p25`` was
-  stopped in detailed routing, and ``dt`` is a trial on a database by hand.
+- No layout of the current flow (``b22ab42``) has a sign-off. ``p25`` was
+  stopped in detailed routing, ``dt`` is a trial on a database by hand, and
+  ``p26`` had not reached detailed routing.
+- Routing from scratch costs setup on the global routes (-0.908 ns before;
+  -1.252 ns after at 3 threads on a copy of ``p25``'s database, -1.406 ns
+  at 14 threads in ``p26``) and leaves more hold to repair at the fast
+  corner (-0.473 and -0.922 ns before the session).
 - The routing hot spot in front of ``g_bank[3]`` and ``g_bank[4]``: the
   placement band was not taken in.
 - ``antenna_gds`` fails on ``p24`` on two standard cells at 200.4 and 200.5,

@@ -219,7 +219,7 @@ the eight SRAMs (770,133 um2).
      - 184 after nine iterations, 706 after three antenna rounds
      - not read
    * - 028-signoff-p24
-     - sign-off of pass ``p24`` (``cca180d``; ``make signoff`` again in its checkout), SIGNOFF FAIL with 21 groups passed; pass ``p25`` (``9942702``, from ``p24``'s tree, 14 threads), stopped in detailed routing; trials of the hold sessions, of routing from scratch (``dt``) and of a placement band in front of the SRAM column (``ta``, ``tb``, ``tc``)
+     - sign-off of pass ``p24`` (``cca180d``; ``make signoff`` again in its checkout), SIGNOFF FAIL with 21 groups passed; pass ``p25`` (``9942702``, from ``p24``'s tree, 14 threads), stopped in detailed routing; pass ``p26`` (``9c5240f`` with ``b22ab42``, from the same tree), in its fast hold session when recorded; trials of the hold sessions, of routing from scratch (``dt``) and of a placement band in front of the SRAM column (``ta``, ``tb``, ``tc``)
      - -1.319 (``p24``, sign-off); -0.912 (``p25``, global routing, slow capacitance)
      - -163.0 (``p25``, global routing)
      - -0.075 (``p24``, fast corner, sign-off); -0.065 (``p25``, fast session, with its added uncertainty)

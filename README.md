@@ -44,7 +44,9 @@ scratch after the global routing stage, before the hold sessions
 routed on the stage's routes, and its detailed routing did not converge
 (14,550 violations after iteration 4), so it was stopped without a sign-off.
 The same cells routed again from scratch (trial `dt`) read 837 after
-iteration 8. No layout of the current flow has been through sign-off.
+iteration 8. Pass `p26` of the current flow had not reached detailed
+routing when this was written, so no layout of it has been through
+sign-off.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|

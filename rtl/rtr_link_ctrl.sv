@@ -177,6 +177,7 @@ module rtr_link_ctrl (
     logic [1:0]  count_next;
     logic [1:0]  sent_after_pop;
     logic        oldest_after_pop;
+    logic        mark_sent;
 
     // an answer may meet the release of the packet before it, so it is matched against the
     // window as it stands after that release
@@ -186,6 +187,13 @@ module rtr_link_ctrl (
     assign count_after_pop = deliver ? count - 2'd1 : count;
     assign sent_after_pop = deliver ? {1'b0, sent[1]} : sent;
     assign oldest_after_pop = deliver ? !oldest_seq : oldest_seq;
+
+    // a last flit marks the oldest unsent entry left after this cycle's pop. a flush pops entries
+    // whose packets may still be on the wire, so while flushing, or with no unsent entry left, the
+    // flit is that of a packet already out of the window and marks nothing
+    assign mark_sent = last_sent[v] && !flushing
+                       && ((count_after_pop != 2'd0 && !sent_after_pop[0])
+                           || (count_after_pop == 2'd2 && !sent_after_pop[1]));
 
     // answers are ignored during the quiet time, when a word 0 may already wait in the egress fifo
     assign match_hit[v] = !reply_empty && reply_vc == 1'(v) && !flushing && !cut && count_after_pop != 2'd0
@@ -259,7 +267,7 @@ module rtr_link_ctrl (
           next_seq[v] <= !next_seq[v];
         end
 
-        if (last_sent[v]) begin
+        if (mark_sent) begin
           sent <= sent_after_pop[0] ? {1'b1, sent_after_pop[0]} : {sent_after_pop[1], 1'b1};
         end else begin
           sent <= sent_after_pop;

@@ -466,8 +466,8 @@ host may hold ``loc_out_ready`` at 0 for as long as it likes.
 An exception packet (ejected here) is recognized by a destination other than
 ``NODE_ID`` or by eject set in word 1.
 
-When the port is disabled, it still delivers the words that it already holds
-(the word on offer and up to two queued words per channel). Once its output
+When the port is disabled, it still delivers words, those that arrive
+meanwhile included, until its output register is empty. Once its output
 register is empty it drops the rest of the packets in progress, which are
 NACKed and offered again from word 0 once the port is enabled again. Packets
 for the local output wait in the buffer meanwhile. A port reset also abandons

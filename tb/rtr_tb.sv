@@ -1411,6 +1411,142 @@ module rtr_tb;
     apb_write(REG_WDOG_FLIT, 32'd256);
   endtask
 
+  // A disable of an output flushes its window one entry a cycle, while the transmit side stops at its next
+  // tx update, so the last flit of a packet that the flush has already taken out of the window may still be
+  // sent. That flit marks no entry: the packets sent after the enable, from word 0, are accepted once each
+  // and no answer timeout is counted, though the flush lasts longer than WDOG_ANSWER. The flush comes at
+  // delays that grow in steps finer than a core cycle, from 14 flits before the end of the packet (an
+  // 8-word packet alone, or a 40-word packet with a second one from the host queued behind it), so that
+  // it meets the last flit before, in and after the cycle in which it is sent. In this bench the second
+  // packet's word 0 reaches the output only in the first cycle of the flush, so the flush of two entries
+  // checks the same rules without meeting the last flit with an entry left. A port reset holds the
+  // transmit half in reset before its flush starts; its rounds check the same rules across the same delays.
+  function automatic string flush_kind(input bit port_reset, input bit queued);
+    string kind;
+    kind = "disable";
+    if (port_reset)
+      kind = "port reset";
+    if (queued)
+      kind = {kind, ", a second packet queued"};
+    return kind;
+  endfunction
+
+  task automatic flush_last_flit_round(input int port, input int vc, input bit port_reset, input bit queued,
+                                       input real delay_ns, inout int whole, inout int cut);
+    bench_packet first;
+    bench_packet second;
+    bench_packet next;
+    logic [31:0] value;
+    int source;
+    int last_flits;
+    int length;
+    int start_flit;
+    string round;
+
+    source = (port + 3) % 6;
+    length = queued ? 40 : 8;
+    start_flit = 2 * length - 14;
+    round = $sformatf("output %0d, channel %0d, %s, %0.1f ns after flit %0d of %0d", port, vc, flush_kind(port_reset, queued),
+                      delay_ns, start_flit, 2 * length);
+    apb_write(REG_WDOG_EVENT + 12'(4 * port), 32'h0);
+    apb_write(REG_FAULT_STATUS, 32'h3F3F);
+    watch_flits = 1'b1;
+    flits_seen[port].delete();
+    first = packet_to(vc, node_beyond(port, 2), length);
+    send(source, first);
+    records[first.tag].may_cut = 1;
+    records[first.tag].may_duplicate = 1;
+    // the second packet comes from the host once the first has started, so that it waits in the buffer for
+    // the output and reaches it before the first has been sent
+    for (int waited = 0; waited < 800 && flits_of(port, vc) < 2; waited++)
+      @(posedge core_clk);
+    if (queued) begin
+      second = packet_to(vc, node_beyond(port, 2), 8);
+      send(LOCAL, second);
+      records[second.tag].may_cut = 1;
+      records[second.tag].may_duplicate = 1;
+    end
+    for (int waited = 0; waited < 800 && flits_of(port, vc) < start_flit; waited++)
+      @(posedge core_clk);
+    if (flits_of(port, vc) < start_flit) begin
+      fail($sformatf("flush_last_flit: %s: the packet did not start on its output", round));
+      watch_flits = 1'b0;
+      return;
+    end
+    #(delay_ns);
+    if (port_reset) begin
+      // a port reset drops tx_oe in whatever cycle it lands (Specification, Resets, port reset), so the closing
+      // idle flit that the link monitor asks of a side that stops driving is not asked here
+      relaxed_until_ns = $realtime + 40.0 * period_ns;
+      expect_silence[port] = 1'b1;
+      set_port_ctrl(32'h0000_007F | (32'h100 << port));
+      resync_request[port] = 1'b1;
+    end else begin
+      set_port_ctrl(32'h0000_007F & ~(32'h1 << port));
+    end
+    wait_cycles(300);
+    last_flits = 0;
+    foreach (flits_seen[port][i])
+      last_flits += int'(flits_seen[port][i][17] && flits_seen[port][i][16] == vc[0]);
+    whole += int'(last_flits > 0);
+    cut += int'(last_flits == 0);
+    watch_flits = 1'b0;
+    if (!port_reset)
+      close_cut_copy(port);
+    set_port_ctrl(32'h0000_007F);
+    drain(4000, $sformatf("flush_last_flit, %s", round));
+    expect_silence[port] = 1'b0;
+
+    next = packet_to(vc, node_beyond(port, 2), 8);
+    send(source, next);
+    drain(4000, $sformatf("flush_last_flit, %s, next packet", round));
+    if (records[next.tag].delivered != 1)
+      fail($sformatf("flush_last_flit: %s: the next packet of the channel was delivered %0d times", round,
+                     records[next.tag].delivered));
+    if (records[first.tag].delivered > 1 + int'(last_flits > 0 || port_reset))
+      fail($sformatf("flush_last_flit: %s: the flushed packet was delivered %0d times, %0s", round,
+                     records[first.tag].delivered, last_flits > 0 ? "once whole before the flush" : "cut by the flush"));
+    apb_read(REG_FAULT_STATUS, value);
+    if (value[8 + port])
+      fail($sformatf("flush_last_flit: %s: FAULT_STATUS[%0d] set, an answer timeout after the flush", round, 8 + port));
+    apb_expect(REG_WDOG_EVENT + 12'(4 * port), 0, 32'hFFFF,
+               $sformatf("flush_last_flit: %s: WDOG_EVENT[%0d], answer timeouts after the flush", round, port));
+  endtask
+
+  task automatic test_flush_last_flit();
+    // requester outputs 3 and 4 and owner output 1; on output 3 also with a second packet queued behind the
+    // first, so that the flush takes two entries
+    int ports[6] = '{3, 3, 4, 1, 3, 1};
+    int vcs[6] = '{0, 1, 1, 1, 0, 1};
+    bit resets[6] = '{0, 0, 0, 0, 1, 1};
+    bit queue[6] = '{0, 1, 0, 0, 0, 0};
+    int whole;
+    int cut;
+    apb_write(REG_WDOG_FLIT, 32'd64);
+    apb_write(REG_WDOG_ANSWER, 32'd128);
+    for (int variant = 0; variant < 6; variant++) begin
+      int port;
+      int vc;
+      bit port_reset;
+      bit queued;
+      port = ports[variant];
+      vc = vcs[variant];
+      port_reset = resets[variant];
+      queued = queue[variant];
+      whole = 0;
+      cut = 0;
+      for (int step = 0; step < 40; step++)
+        flush_last_flit_round(port, vc, port_reset, queued, 95.0 + 1.5 * step, whole, cut);
+      note($sformatf("flush_last_flit: output %0d, channel %0d, %s: last flit sent before the end of the flush in %0d of 40 steps",
+                     port, vc, flush_kind(port_reset, queued), whole));
+      if (whole == 0 || cut == 0)
+        fail($sformatf("flush_last_flit: output %0d, channel %0d: the flush came %s the last flit in every step, so it never met it",
+                       port, vc, whole == 0 ? "before" : "after"));
+    end
+    apb_write(REG_WDOG_ANSWER, 32'd1024);
+    apb_write(REG_WDOG_FLIT, 32'd256);
+  endtask
+
   // A port reset of input source lands about when word 0 of packet has been written and its slot granted to
   // output port, so the slot can end bad holding one word. A copy of that word alone is its crc word, the
   // inverted crc of no words, 0xFFFFFFFF.
@@ -3104,7 +3240,7 @@ module rtr_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    watchdog_us = 250.0;
+    watchdog_us = test_name == "flush_last_flit" ? 2000.0 : 250.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -3135,6 +3271,7 @@ module rtr_tb;
       "route_after_core_reset": test_route_after_core_reset();
       "owner_reset_grant": test_owner_reset_grant();
       "disable_cut": test_disable_cut();
+      "flush_last_flit": test_flush_last_flit();
       "bad_copy_crc": test_bad_copy_crc();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -21,6 +21,7 @@ TESTS=(
   route_after_core_reset
   owner_reset_grant
   disable_cut
+  flush_last_flit
   bad_copy_crc
 )
 if [ $# -gt 0 ]; then TESTS=("$@"); fi

@@ -226,6 +226,22 @@ the eight SRAMs (770,133 um2).
      - none (``p25``)
      - ``p24`` sign-off: 25 shorts, 74 rule results, 17 results of the kit's deck; ``p25``: 14,550 after iteration 4, stopped; ``dt``: 837 after iteration 8
      - not read
+   * - 029-clock-routes
+     - pass ``p27`` (``fa41918``, from ``p25``'s global routing database, 14 threads): ``route_again`` with the clock nets kept, hold sessions, detailed routing ended with the machine in the rerouting of its first antenna round; trials ``ra2``, ``ra3``, ``ra3a``/``ra3b`` and ``hl1``
+     - -0.923 (``p27``, after ``route_again``, slow capacitance)
+     - -298.4 (``p27``, after ``route_again``)
+     - -0.111 (``p27``, fast session, with its added uncertainty); +0.050 (trial ``hl1``)
+     - none (``p27``)
+     - ``p27``: 1,466 after iteration 8; 2,505 after iteration 6 of the first antenna round's rerouting
+     - not read
+   * - 030-window-mend
+     - pass ``p28`` (``9e56ebd``, from synthesis, 14 threads) in detailed routing iteration 0 when recorded
+     - -0.716 (global routing repair); -1.793 (after ``route_again``)
+     - -147.8 (global routing repair); -398.9 (after ``route_again``)
+     - -0.083 (fast session, with its added uncertainty)
+     - none
+     - 42,107 at 70% of iteration 0
+     - not read
 
 History
 -------

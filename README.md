@@ -34,25 +34,26 @@ DRC, LVS, clock slew and electrical stay open, with the figures below, in
 in one box in front of the SRAMs of `g_bank[3]` and `g_bank[4]`, among the
 entry switch's selectors, where detailed routing left its violations.
 
-The flow has changed since `p24`. Global routing keeps 0.1 of Metal3 back
-(`3423705`); the hold sessions after global routing run once more with the
-shift constraints (`74a77fa`), and the fast ones repair with more hold
-uncertainty than the SDC's (`9942702`); and every net is routed again from
-scratch after the global routing stage, before the hold sessions
-(`ebd3719`), so that detailed routing starts from fresh guides. Pass `p25`
-(run 028) laid out the first three from `p24`'s tree: its hold sessions
-routed on the stage's routes, and its detailed routing did not converge
-(14,550 violations after iteration 4), so it was stopped without a sign-off.
-The same cells routed again from scratch (trial `dt`) read 837 after
-iteration 8. Pass `p26` of the current flow had not reached detailed
-routing when this was written, so no layout of it has been through
-sign-off.
+The RTL and the flow have changed since `p24`, and no layout of either has
+been through sign-off. The sender window's last flit no longer marks an entry
+that a flush has emptied (`9e56ebd`, run 030). Global routing keeps 0.1 of
+Metal3 back (`3423705`); the hold sessions after global routing run once
+more with the shift constraints (`74a77fa`), repair the fast corner with
+more hold uncertainty than the SDC's (`9942702`) and buffer the loads of
+held nets that keep their setup margin (`2273a01`); the signal nets are
+routed again from scratch after the global routing stage while the clock
+nets keep its routes (`ebd3719`, `fa41918`); and the antenna rounds after
+detailed routing repair with a 5% ratio margin (`b22ab42`). Passes `p25` to
+`p27` (runs 028 and 029) were stopped, or ended with the machine, in
+detailed routing, `p27` at 2,505 violations in the rerouting of its first
+antenna round. Pass `p28` (run 030), `make signoff` on a clean clone of
+`9e56ebd` at 14 threads, was in the first iteration of detailed routing when this was written, so it has no sign-off figure yet.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | CI dry run of `0dc525e` |
-| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | CI dry run of `0dc525e` |
-| Bench, twelve runs | all pass | 12 of 12 on the RTL (CI dry run of `0dc525e`); every run passes on the final netlist (`gatesim`) | run 028, pass `p24` (`cca180d`) |
+| Throughput, every port busy (`bench_cycles_per_packet`) | at most 161 core cycles per 40-word packet | 160.18 | sign-off's bench on `9e56ebd` (run 030) |
+| Latency, first flit in to first flit out (`bench_latency_cycles`) | at most 24 core cycles | 21.89 | sign-off's bench on `9e56ebd` (run 030) |
+| Bench, twelve runs | all pass | 12 of 12 on the RTL (sign-off's bench on `9e56ebd`, run 030); every run passes on the final netlist (`gatesim`) | run 028, pass `p24` (`cca180d`) |
 | Line and branch coverage | 90% each | pass (`coverage`) | CI dry run of `0dc525e` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20; the survivor, port 2's `claim_refused` never reset, is listed in the [release notes](doc/release.rst). The draws of the changed RTL left two more, each caught since by a new bench check: port 5's route hint of flit 0 (`ad39885`, REQUEST for packets from every requester input) and slot 25's exception flag (`5392ae7`, EJECT_COUNT against the exception packets the host took). With the local port's egress `receiving` flag reset to 1, on either channel, the `core_reset` run fails, since it disables the local port before its first packet after a reset | CI dry run of `7e89855`; `b482804` by its bench with the fault in a copy of the RTL |
 | Equivalence, final netlist to RTL | proved | pass (`equiv`), compared with `scan_en` and `test_mode` at 0 | run 028, pass `p24` (`cca180d`) |
@@ -133,5 +134,5 @@ cause; the latest sign-off figures are those of run 028's pass `p24`
 | Hand-off views and release 1.0 | the views are written by `make views` from the final layout. On run 022's `p17` their check (`scripts/check_views.py`) failed on 9 items. The 15 ns on the 150 `fab*_tx_*` outputs came from the check, which compared hold arrivals counted from different launching edges, and the hold errors on `apb_*` and `loc_*` outputs from the models, whose output arcs took the latest arrival only. Since `0d759cb` the check counts each arrival from its launching edge and each output arc has an early twin for hold. Views written by hand with those scripts from `p17`'s layout fail on one item: the setup of 11 `loc_*` inputs at the slow corner, up to 0.076 ns optimistic (`loc_in_data[30]`), because the model's scalar checks cannot carry the slew of the long input wires before their buffers. Release 1.0 waits on SIGNOFF PASS and is not made |
 | Floorplan keep-out on the final layout | run 028's `p24`: 34 cells in pin channels they do not serve or on an SRAM, put there after placement (clock tree leaf buffers such as `clkbuf_leaf_1129_core_clk_root`). The placed database passes (CI), so the item cannot stand in `signoff/pending`, whose key CI's check shares |
 | Port behaviour found while mending the port rules, not changed | a bad copy of word 0 alone is answered with the sequence bit read from bit 31 of its CRC word, so the sender can wait for `WDOG_ANSWER` with the slot held, and the timeout counts towards the four in a row that mark a link faulty; `rtr_link_tx`'s `out_word_ready` is gated by `flush_next` only, so the buffer can see a ready from a transmit half already in reset in the first two cycles of a port reset; a requester port's WAIT state reads the reset value of its `arb` synchronizer as the owner's did, with no effect found because of the quiet time and no test; `rtr_route_unit`'s word hold register (`hold_word`, `held_valid`) can never be loaded, since a staged word 0 and flit 0 never coincide (sign-off's mutant check proved its stuck-at-0 mutant equivalent); a disable shorter than one tx cycle could escape `rtr_link_tx`'s abort while the buffer ends the read (a `PORT_CTRL` write cannot make one); the back-off after a NACK is 16 to 32 core cycles, aligned to a shared 16-cycle tick, where the specification says 16 |
-| Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside |
+| Reach of the directed port tests | `clock_mark_clear` guards against a second close and `WDOG_EVENT` count with a packet open, but the RTL before the mend never produced them in the bench; `route_after_core_reset` failed before the mend with normal packets only; the order of silicon at the shared `core_clk` and `tx_clk` edge is modelled in the fabric port bench only, on one owner and requester pair, since `rtr_top` divides `tx_clk` inside; `flush_last_flit` fails before `9e56ebd` on a one-entry flush at requester outputs 3 and 4, but in the bench a queued second packet reaches the output only in the flush's first cycle, so the flush of two entries that meets a last flit with an entry left is not produced, and the owner output and the port reset rounds pass on the RTL before the mend too (run 030) |
 | Intermittent RTL reads in CI | the sign-off command's read of the RTL for mutants dropped one memory write port in one of five runs on this machine (run 014), and again in one CI dry run of run 020 (the write port of `g_fabric[1]`'s flit fifo missing, so the bench failed with no mutant on); 23 reads of the same RTL by hand, two runs of the group and the next CI dry run kept it. A CI run can fail this way. The reset domain check's own Yosys read at SLOTS 48 failed once in the CI dry run of `8093564` with no message, and three reruns on the same clone passed; since `392be95` such a failure reports Yosys's exit status and log |

@@ -112,8 +112,9 @@ up). Figures from the pass's logs:
        Macro diodes after the sessions' legalization: worst 231.10 um from
        an SRAM pin, 156 beyond 20 um
    * - detailed routing
-     - 42,107 violations at 70% of iteration 0 after 35 minutes, when this
-       was written
+     - 100,011 violations after iteration 0 (``p27``: 75,278; ``p26``,
+       whose clock nets were routed again too: 100,198); iteration 1
+       running when this was written
 
 The view of setup that ``route_again`` prints before it routes (-1.678 ns)
 is 0.96 ns worse than the repair's last figure in the stage (-0.716 ns); in

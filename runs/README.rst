@@ -235,12 +235,12 @@ the eight SRAMs (770,133 um2).
      - ``p27``: 1,466 after iteration 8; 2,505 after iteration 6 of the first antenna round's rerouting
      - not read
    * - 030-window-mend
-     - pass ``p28`` (``9e56ebd``, from synthesis, 14 threads) in detailed routing iteration 0 when recorded
+     - pass ``p28`` (``9e56ebd``, from synthesis, 14 threads) in detailed routing iteration 1 when recorded
      - -0.716 (global routing repair); -1.793 (after ``route_again``)
      - -147.8 (global routing repair); -398.9 (after ``route_again``)
      - -0.083 (fast session, with its added uncertainty)
      - none
-     - 42,107 at 70% of iteration 0
+     - 100,011 after iteration 0
      - not read
 
 History

@@ -47,7 +47,7 @@ detailed routing repair with a 5% ratio margin (`b22ab42`). Passes `p25` to
 `p27` (runs 028 and 029) were stopped, or ended with the machine, in
 detailed routing, `p27` at 2,505 violations in the rerouting of its first
 antenna round. Pass `p28` (run 030), `make signoff` on a clean clone of
-`9e56ebd` at 14 threads, was in the first iteration of detailed routing when this was written, so it has no sign-off figure yet.
+`9e56ebd` at 14 threads, was in the second iteration of detailed routing (100,011 violations after the first) when this was written, so it has no sign-off figure yet.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|

@@ -467,13 +467,14 @@ An exception packet (ejected here) is recognized by a destination other than
 ``NODE_ID`` or by eject set in word 1.
 
 When the port is disabled, it still delivers words, those that arrive
-meanwhile included, until its output register is empty. Once its output
-register is empty it drops the rest of the packets in progress, which are
-NACKed and offered again from word 0 once the port is enabled again. Packets
-for the local output wait in the buffer meanwhile. A port reset also abandons
-the packet in progress, which is offered again in full after the reset. In both
-cases the host sees a word 0 while a packet of the same channel is still open,
-and must discard the unfinished packet.
+meanwhile included, until its output register is empty, and the one word, if
+any, that enters it in that cycle. Once its output register is empty it
+drops the rest of the packets in progress, which are NACKed and offered again
+from word 0 once the port is enabled again. Packets for the local output wait
+in the buffer meanwhile. A port reset also abandons the packet in progress,
+which is offered again in full after the reset. In both cases the host sees a
+word 0 while a packet of the same channel is still open, and must discard the
+unfinished packet.
 
 APB
 ---

@@ -44,14 +44,17 @@ early:
 	signoff run $(CONFIG) --early $(RTR_RESULTS)/3_4_place_resized.odb -j 8
 
 # the whole flow to GDS, the complete sign-off, the own checks and the hand-off views; hours long, outside CI.
-# The own checks and the views run even when sign-off fails, and the target then fails with sign-off's status.
+# The own checks and the views run beside sign-off, on the same final layout (sign-off writes build/signoff, they
+# build/own and build/views), and the target then fails with sign-off's status, or with theirs when sign-off passes.
 # The run writes its figures to runs/signoff.csv (--record), which is committed with the run's record.
 signoff:
 	$(MAKE) finish
-	@mkdir -p $(RTR_OWN)
-	signoff run $(CONFIG) -j 8 --record; echo $$? > $(RTR_OWN)/signoff.status
-	$(MAKE) -k own_checks views
-	exit $$(cat $(RTR_OWN)/signoff.status)
+	@mkdir -p $(RTR_OWN); rm -f $(RTR_OWN)/signoff.status
+	@{ signoff run $(CONFIG) -j 8 --record; echo $$? > $(RTR_OWN)/signoff.status; } & \
+	$(MAKE) -k own_checks views; own=$$?; wait; \
+	status=$$(cat $(RTR_OWN)/signoff.status 2>/dev/null || echo 1); \
+	echo "sign-off exit $$status, own checks and views exit $$own"; \
+	if [ "$$status" != 0 ]; then exit $$status; fi; exit $$own
 
 clean:
 	rm -rf build/flow build/signoff build/unit_* build/tb build/views build/own

@@ -160,7 +160,9 @@ own_check_floorplan: $(RTR_FINAL).odb $(RTR_RESULTS)/2_floorplan.odb
 		2>&1 | tee $(RTR_OWN)/check_floorplan.rpt
 
 # antenna ratios on the GDS with the SRAMs' own metal and gates, by a stricter copy of the kit's deck
+# (6 threads, since it runs beside sign-off's eight jobs in make signoff)
+RTR_ANTENNA_THREADS ?= 6
 own_antenna_gds: $(RTR_FINAL).gds
 	@mkdir -p $(RTR_OWN)
 	cd $(RTR_ROOT_DIR) && set -o pipefail && python3 scripts/check_antenna_gds.py --gds $(RTR_FINAL).gds --top rtr_top \
-		--work $(RTR_OWN)/antenna_gds --threads 8 2>&1 | tee $(RTR_OWN)/antenna_gds.rpt
+		--work $(RTR_OWN)/antenna_gds --threads $(RTR_ANTENNA_THREADS) 2>&1 | tee $(RTR_OWN)/antenna_gds.rpt

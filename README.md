@@ -93,9 +93,10 @@ runs that sign-off's bench takes, and the fabric port bench runs once in each
 order of the shared edge of `core_clk` and `tx_clk`. `make model` runs the Murphi models (about six minutes).
 `make signoff` rebuilds the block from this checkout to GDS (4 h 16 min at
 14 threads, `RTR_THREADS=14`, in run 022's pass `p17`), runs the complete
-sign-off with `--record` (65 minutes there, most of it the DRC deck),
-the project's own checks on the final layout (`make own_checks`) and writes
-and checks the hand-off views (`make views`, in `build/views/`).
+sign-off with `--record` (65 minutes there, most of it the DRC deck) and,
+beside it on the same final layout, the project's own checks (`make
+own_checks`) and the hand-off views, written and checked (`make views`, in
+`build/views/`).
 
 Sign-off's antenna group runs `check_antennas`, which sees an SRAM only
 through its LEF (antenna values on Metal2 alone), and the kit's antenna deck

@@ -137,9 +137,7 @@ export SKIP_REPORT_METRICS = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
-# setup repair after the tree works on the worst tenth of the failing endpoints, which bounds it to about an hour
-# while setup misses by over 2 ns (runs 007 and 008)
-export TNS_END_PERCENT ?= 10
+# TNS_END_PERCENT: flow/padding.mk
 
 # routing: setup and hold are repaired on global routing parasitics. On the release pass of run 012 (trial g1) the
 # repair took setup in the flow's view from -1.396 to -0.490 ns (TNS -250 to -130 ns) in 5 minutes, with 147 buffers

@@ -1,5 +1,6 @@
 # Settings shared by flow/config.mk (the flow's stages) and flow/flow.mk (the hold, routing and ECO sessions, which
-# legalize on their own): cell padding, placement density and the setup margin of the hold sessions.
+# legalize on their own): cell padding, placement density, the setup margin of the hold sessions and the share of
+# failing endpoints that the setup repairs work on.
 #
 # Run 015's detailed routing left 3,019 violations after nine iterations, 2,925 of them in the switch strip at
 # x 1,160 to 1,227 um, in clusters at the mouths of pin channels 1 to 3. Their nets are mostly the entry switch's own
@@ -21,3 +22,8 @@ RTR_PLACE_DENSITY ?= $(if $(filter 0,$(RTR_CELL_PAD)),0.55,0.68)
 # the slow corner's setup slack below which the hold sessions of the other corners leave a net alone: the delay of
 # sg13g2_dlygate4sd3_1, the repair's hold cell, into one load at the slow corner (0.665 ns in run 017), and a margin
 export RTR_SETUP_CRITICAL_MARGIN ?= 0.8
+
+# setup repairs (after the tree, after global routing and on the routes made again, flow/route_again.tcl) work on the
+# worst tenth of the failing endpoints, which bounds the repair after the tree to about an hour while setup misses by
+# over 2 ns (runs 007 and 008)
+export TNS_END_PERCENT ?= 10

@@ -1,7 +1,8 @@
 # Global routing of every signal net once more, from scratch, after the global routing stage and before the hold
 # sessions. openroad -exit -no_init flow/route_again.tcl with RTR_ROUTE_AGAIN_STEP (route, then repair), RTR_ODB
-# (read and written back), RTR_SDC_FILE, RTR_CONGESTION_REPORT (route), RTR_ANTENNA_REPORT and RTR_SETUP_CRITICAL
-# (repair, written).
+# (read and written back), RTR_SDC_FILE, RTR_CONGESTION_REPORT, RTR_ANTENNA_REPORT and RTR_SETUP_CRITICAL (repair,
+# written), TNS_END_PERCENT (repair). The route step routes; the repair step repairs design and setup on the new
+# routes, routes what it changed, repairs antennas and writes the hold sessions' list of setup-critical nets.
 #
 # The stage's repairs and the hold sessions route only the nets they change, and detailed routing follows the guides
 # in the database. On pass p25's (1,612,482 guides) it stood at 17,606 violations after its iteration 3; on the same
@@ -63,6 +64,36 @@ if { $step eq "route" } {
   write_db $::env(RTR_ODB)
   exit
 }
+
+# Design and setup repair on the new routes, before the antennas. The stage's repairs are timed on estimates for the
+# nets they change, whose routes come only in the incremental routing after them, and some of those routes take long
+# detours in the crowded band in front of the SRAM column: on pass p29's stage (as on p28's) setup read -0.716 ns at
+# the end of the stage's repair and -1.678 ns on its routes, where exit_switch/select[49]'s buffer wire68205 at
+# y 476 um drove loads at y 1,058 to 1,323 um over 6,192 um of guides (0.974 pF, 2.85 ns of slew), and the reset
+# net of wire69507 ran 2,988 um of guides to four exit switch registers 800 um away (recovery -1.443 ns). The repair
+# here is timed on the routes that detailed routing will follow. On a copy of p29's stage database (run 031, trial
+# ra1): -1.792 ns (TNS -445.8) on the new routes, repair_design 36 buffers on 21 nets (18 s), repair_timing -0.566 ns
+# (205 s), -0.565 ns (TNS -98.0) once its nets were routed, -0.556 ns (TNS -94.7) after the antenna repair.
+estimate_parasitics -global_routing
+puts "setup on the new routes before repair:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+global_route -start_incremental
+repair_design -verbose -match_cell_footprint
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -match_cell_footprint \
+  -verbose
+# the legalization of every flow session (flow/lift_off_macros.tcl, flow/padding.mk)
+source $::env(RTR_FLOW_DIR)/lift_off_macros.tcl
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+rtr_lift_off_macros
+detailed_placement
+rtr_release_channels
+global_route -end_incremental -congestion_report_file $::env(RTR_CONGESTION_REPORT).repair
+estimate_parasitics -global_routing
+puts "setup after the repairs and their routing:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
 
 # antennas again, since the jumpers of flow/post_grt.tcl went with the old routes
 repair_antennas -iterations 3 -ratio_margin 30

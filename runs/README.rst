@@ -242,6 +242,14 @@ the eight SRAMs (770,133 um2).
      - none
      - 100,011 after iteration 0
      - not read
+   * - 031-route-repair
+     - pass ``p29`` (``3b8d92f``, from synthesis, 14 threads, ``519405d`` taken in before ``route_again``) in detailed routing when recorded; trial ``ra1``
+     - -1.678 (the stage's routes); -0.556 (after ``route_again``'s repairs)
+     - -391.8 (the stage's routes); -94.7 (after ``route_again``'s repairs)
+     - -0.080 (fast session, with its added uncertainty)
+     - none
+     - 122,050, 98,943, 94,537 after iterations 0 to 2
+     - not read
 
 History
 -------

@@ -42,12 +42,17 @@ more with the shift constraints (`74a77fa`), repair the fast corner with
 more hold uncertainty than the SDC's (`9942702`) and buffer the loads of
 held nets that keep their setup margin (`2273a01`); the signal nets are
 routed again from scratch after the global routing stage while the clock
-nets keep its routes (`ebd3719`, `fa41918`); and the antenna rounds after
-detailed routing repair with a 5% ratio margin (`b22ab42`). Passes `p25` to
-`p27` (runs 028 and 029) were stopped, or ended with the machine, in
-detailed routing, `p27` at 2,505 violations in the rerouting of its first
-antenna round. Pass `p28` (run 030), `make signoff` on a clean clone of
-`9e56ebd` at 14 threads, was in the second iteration of detailed routing (100,011 violations after the first) when this was written, so it has no sign-off figure yet.
+nets keep its routes (`ebd3719`, `fa41918`), and design and setup are
+repaired on those routes (`519405d`: setup on them -0.556 ns, TNS -94.7,
+where it read -1.793 ns, TNS -398.9, without that repair, and -0.993 ns after
+the hold sessions; run 031); and the
+antenna rounds after detailed routing repair with a 5% ratio margin
+(`b22ab42`). Passes `p25` to `p28` (runs 028 to 030) were stopped, or ended
+with their machine, in detailed routing. Pass `p29` (run 031), `make signoff`
+on a clean clone of main from synthesis at 14 threads with `519405d` taken in
+before `route_again`, was in detailed routing when this was written, so it
+has no sign-off figure yet. `make signoff` runs the own checks beside
+sign-off since `8d1e4c1`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -128,7 +133,7 @@ cause; the latest sign-off figures are those of run 028's pass `p24`
 | Item | State |
 |---|---|
 | Detailed routing, DRC, LVS | run 028 (`p24`): detailed routing left 184 violations after nine iterations and 706 after three antenna rounds, each round's rerouting ending with more (462, 629, 706); sign-off reads 25 shorts, LVS 12 shorts and 17 DRC results, all in the box at x 1,108 to 1,184 um, y 743 to 918 um in front of the SRAMs of `g_bank[3]` and `g_bank[4]`, among 776 entry switch selector gates at 22 pins per 100 um2, where global routing's only overflowing gcells lie after its repairs. A placement mend (fill cells in a band at the column edge during global placement) halves the pins there but cost 0.39 ns of setup at placement and has not been through detailed routing (run 028). The flow's ECO stage (`flow/eco.tcl`, timing repair on the detailed routes, `RTR_ECO_ENABLE=1`) stays off while detailed routing leaves violations and has not run on this design |
-| Setup and hold (`rtr:slack`) | run 028 (`p24`): setup -1.319 ns (968 endpoints; the slot table to `g_bank[6]`'s write address through wire buffers on a net about three times its Manhattan length). The repair at global routing had left -0.699 ns; the fast hold session, finding no routes in the database, routed every net again, and the flow's view on those routes reads -1.313 ns. Hold: -0.075 ns fast in func on `core_clk` into `tx_clk` paths, where the flow's view on global routes read up to 0.19 ns more slack than sign-off, and up to -0.042 ns in shift at `fab4_rx_ack`, which the func sessions did not time; `74a77fa` and `9942702` answer both and are not yet read by sign-off |
+| Setup and hold (`rtr:slack`) | run 028 (`p24`): setup -1.319 ns (968 endpoints; the slot table to `g_bank[6]`'s write address through wire buffers on a net about three times its Manhattan length). The repair at global routing had left -0.699 ns; the fast hold session, finding no routes in the database, routed every net again, and the flow's view on those routes reads -1.313 ns. Hold: -0.075 ns fast in func on `core_clk` into `tx_clk` paths, where the flow's view on global routes read up to 0.19 ns more slack than sign-off, and up to -0.042 ns in shift at `fab4_rx_ack`, which the func sessions did not time; `74a77fa` and `9942702` answer both and are not yet read by sign-off. The loss of setup between a repair and its routes is repaired on the routes made again since `519405d` (run 031: -0.556 ns on `p29`'s global routes), not yet through detailed routing and sign-off |
 | Clocks, electrical | run 028 (`p24`): core_clk port skew 0.478 ns, within 0.5 (run 027's `p23`: 0.366 ns on the same tree); clock slew up to 215.9 ps at the typical corner on 15 of 15,682 clock pins; 3 slew pins (SRAM `B_ADDR`) and 6 capacitance pins at the slow corner |
 | Antennas on the GDS (`antenna_gds`) | sign-off's antenna group does not count the SRAMs' own metal and gates. The SRAM diodes of `5d4e447` stand beside every SRAM input pin and every gate an SRAM output drives; on `p24`'s GDS `antenna_gds` finds no marker at an SRAM pin and 18 markers on 4 gates of two slot table cells (`sender[237]` at 200.5 on Metal3, `_28795_` at 200.4 on Metal4, against 200), which `check_antennas` passes; since `b22ab42` the antenna rounds after detailed routing repair with a 5% ratio margin, not yet through a pass; the item stands in `signoff/pending` |
 | Own checks `hold_typical`, `clock_tree`, `scan_links` | run 028 (`p24`), on the views extracted as sign-off extracts: typical hold -0.031 ns in shift (func passes), sign-off's own figure; `core_clk` insertion 3.178 ns and skew 1.018 ns against 2.7 and 0.6 ns, `tx_clk` 2.949 ns, the SRAM clock pins 3.022 ns, each `rx_clk` within 1.5 ns; 5 scan links miss hold, worst -0.022 ns. All three stay in `signoff/pending`; `hold_share` (0.389%), `scan_shift` and `xprop` pass |

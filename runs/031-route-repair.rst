@@ -177,21 +177,27 @@ machine until 18:56):
      - 0
      - 1
      - 2
+     - 3
    * - ``p29`` (``519405d``)
      - 122,050
      - 98,943
      - 94,537
+     - 68,547
    * - ``p28`` (no repair in ``route_again``)
      - 100,011
+     - not reached
      - not reached
      - not reached
    * - ``p27`` (run 029)
      - 75,278
      - 33,189
      - 33,296
+     - 6,734
 
-Each iteration took 25 to 27 minutes. Iteration 3 was running when this was
-written. Where the violations lie was not read: the router writes its report
+After iteration 2 the router's table by layer read 47,418 shorts and 17,387
+spacing results on Metal2, 15,937 and 926 on Metal3, 8,563 and 1,746 on
+Metal4, 2,403 and 117 on Metal5. Iterations 0 to 2 took 25 to 27 minutes each
+and iteration 3 about 50. Iteration 4 was running when this was written. Where the violations lie was not read: the router writes its report
 only after iteration 5, and the iterations' counts give no places. ``p29``
 converges more slowly than ``p24`` (59,411 / 20,452 / 20,560), ``p25`` and
 ``p27`` did and than trial ``dt`` of run 028, so its detailed routing, finishing stage and sign-off would not end within

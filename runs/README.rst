@@ -248,7 +248,7 @@ the eight SRAMs (770,133 um2).
      - -391.8 (the stage's routes); -94.7 (after ``route_again``'s repairs)
      - -0.080 (fast session, with its added uncertainty)
      - none
-     - 122,050, 98,943, 94,537 after iterations 0 to 2
+     - 122,050, 98,943, 94,537, 68,547 after iterations 0 to 3
      - not read
 
 History
